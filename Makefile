@@ -1,0 +1,47 @@
+# Top-level targets: build, tests, and the test blocks' flow runs
+PROJECT_ROOT := $(CURDIR)
+BUILD := build
+NUM_CORES ?= 7
+export PROJECT_ROOT NUM_CORES
+
+TILE := $(PROJECT_ROOT)/tests/cases/compute_tile
+TILE_CONFIG ?= reduced
+TILE_WORK := $(PROJECT_ROOT)/$(BUILD)/flow/compute_tile_$(TILE_CONFIG)
+TILE_RESULTS := $(TILE_WORK)/results/asap7/compute_tile_$(TILE_CONFIG)
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TILE)/config.mk \
+	TILE_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES)
+STAGE := $(PROJECT_ROOT)/flow/stage.sh
+
+.PHONY: test engine unit bench start variant variants judge full clean-tile
+
+test:
+	bash tests/run_ci.sh
+
+# Engine and its tests
+engine:
+	cmake -S . -B $(BUILD)/engine -DCMAKE_BUILD_TYPE=Release >/dev/null
+	cmake --build $(BUILD)/engine -j $(NUM_CORES)
+
+unit: engine
+	ctest --test-dir $(BUILD)/engine --output-on-failure
+
+# Workload bench on the RTL
+bench:
+	bash $(TILE)/bench/run.sh $(TILE_CONFIG)
+
+# Start: synthesis to detailed placement
+# Redone when the content of the RTL, constraints, settings or flow scripts changes.
+start:
+	$(STAGE) $(TILE_WORK)/start.stamp "$(TILE_CONFIG)" $(TILE)/rtl $(TILE)/sdc $(TILE)/config.mk \
+	  flow/synth.tcl flow/floorplan_macros.tcl flow/post_floorplan.tcl flow/post_tapcell.tcl flow/post_detail_place.tcl flow/synchronizers.tcl -- \
+	  bash -c 'rm -rf $(TILE_WORK)/results $(TILE_WORK)/logs $(TILE_WORK)/reports $(TILE_WORK)/objects && \
+	    $(ORFS) synth && $(ORFS) floorplan && $(ORFS) place'
+
+# Continuation of one variant: tree with repair, global route with repair, detailed route, final
+VARIANT ?= stock
+VARIANT_START ?= $(TILE_RESULTS)/base/3_place.odb
+variant:
+	bash flow/continue.sh $(TILE_CONFIG) $(VARIANT) $(VARIANT_START)
+
+clean-tile:
+	rm -rf $(TILE_WORK)

@@ -1,0 +1,81 @@
+Models and decisions
+====================
+
+The engine predicts what the tree builder will do with each candidate edit, and compares candidates by predicted
+enable slack and clock power. Every coefficient comes from the Liberty files and the clock-layer ``wire`` record
+of the export. Nothing is fitted to a block.
+
+Cell figures
+------------
+
+For each corner the engine reads from Liberty, for the gate cells and the tree buffer: the clock-to-output delay
+and output transition tables (``cell_rise``, ``rise_transition`` of the CLK to GCLK arc, A to Y for the buffer), the
+input pin capacitance, the internal energy of the clock pin (``internal_power`` rise plus fall), and the cell area.
+Tables are looked up by bilinear interpolation, clamped at the table's edges. The input transition used at every
+clock pin is the tree buffer's output transition at a load of one cluster (below), because the tree builder drives
+every gate from a buffer.
+
+A gate cell is one whose Liberty cell has ``clock_gating_integrated_cell``. Its pins come from
+``clock_gate_clock_pin``, ``clock_gate_enable_pin``, ``clock_gate_test_pin`` and ``clock_gate_out_pin``. Kinds
+``latch_posedge``, ``latch_posedge_precontrol`` and ``latch_posedge_postcontrol`` are edited. Negative-edge and
+plain kinds (``latch_negedge*``, ``none_posedge``, ``none_negedge``) are fixed. A gate cell without all four pin
+attributes, or with an unknown kind, is an input error.
+
+Subtree delay
+-------------
+
+For a gate g with n sinks (register, macro and child-gate clock pins) spread over a Steiner length S(g):
+
+- Buffer levels. With cluster size c, L = 0 when n <= c, else L = ceil(log(n) / log(c)).
+- Wire. S is estimated from the sinks' bounding box (half-perimeter h) as S = h * q(n), with q the standard
+  rectilinear Steiner correction factor for n pins (1.0 up to 3 pins, growing as sqrt(n) beyond, as tabulated in
+  the usual wirelength estimates). Each level's wire is S / 2^L spread over its clusters.
+- D(g) = gate delay at its load + L buffer delays at a cluster's load + Elmore delay of the last level's wire
+  (0.5 * r * c * l^2 with l the wire per cluster) + the largest D of its child gates, where a child gate is one sink.
+
+The tree builder balances every sink of a root to the root's deepest arrival W. A gate's clock pin therefore
+arrives at W - D(g), and its enable's setup slack is the ideal-clock slack minus the gap between the launching
+registers' arrival (W) and the gate's clock pin: predicted slack = ideal slack - D(g). Hold gains D(g).
+
+Padding
+-------
+
+A branch whose natural arrival A(b) is below W gets padding buffers in front of it: p = floor((W - A(b)) / d_p),
+with d_p the tree buffer's delay at its own input load. Padding comes in whole buffers, so a cut in D(g) smaller
+than d_p moves the gate's clock pin by nothing, and the engine credits only the cut that whole buffers realize.
+When the deepest branch is shortened, W falls for the whole root, padding falls everywhere below it, and every path
+between this root's sinks and another root's sinks (``xpath``) moves by the change in W. The engine recomputes W
+from the edited graph for every candidate.
+
+Power
+-----
+
+Clock power at the typical corner is f * (V^2 * sum(a * C) + sum(a * E)) over the tree's wires and buffers, the
+gates, and the register clock pins, where a is the rate at that point (1 above the first gate, a gate's output
+rate below it), C is switched capacitance and E is a pin's internal energy per cycle. A gate costs its clock-pin
+energy and input capacitance at its parent's rate, plus the wire and padding in front of it. Below it, wire and
+buffers follow S(g) and n at the gate's rate. A clone or a merged gate keeps its family's rate. Register clock pins
+cost the same whatever the edit, so they appear in the total but never decide.
+
+Decisions
+---------
+
+1. Merge. Gates with the same parent node, the same test-enable signal and neither fixed are compared by 64-bit
+   random simulation of their enable cones, then each candidate pair is proved by a SAT miter. A pair is merged only
+   if the merged family is predicted at least as good as the separate gates in every scene. Parents are merged
+   before their children are compared.
+2. Budget. From each root down, each gate gets the largest subtree delay that its own enable slack and the slacks of
+   every gate above it allow in every scene.
+3. Partition. From the leaves up, each family's sinks are split into k clusters by capacitated k-medians on their
+   locations, for k from the fewest that the cluster size allows up to ``max_clones``. The lowest predicted power k
+   that meets the budget wins. A gate is unfixable only when it still fails with every gate below it at its smallest
+   subtree delay, and the ``unfixable`` record gives that arithmetic.
+4. Place. Each clone goes between its cluster's capacitance-weighted centre and its enable driver, where enable wire
+   delay plus subtree delay leave the most slack, then to the nearest free site outside blockages.
+5. Pull. Registers move toward their clone's centre, inside their feasible region (a Manhattan diamond whose radius
+   is what their smallest margin allows at the clock layer's wire delay) and within ``max_displacement_um``. A
+   register whose margin is below ``guard_ps`` in any scene stays put and is listed as ``stuck``.
+6. Leave alone. Every gate not edited gets its reason.
+
+The area that clones, ties and upsizing add is held under ``area_budget_pct`` of the cell area. A clone uses its
+original's master, upsized among the gate cells only where its load needs it.

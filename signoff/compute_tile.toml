@@ -1,0 +1,28 @@
+# Sign-off of the compute tile; $config picks full, reduced or plus, $variant the routed variant
+include = "signoff/compute_tile.limits.toml"
+name = "compute_tile-$config-$variant"
+design = "tests/cases/compute_tile/design.json"
+
+[vars]
+config = "full"
+variant = "stock"
+
+[files]
+synth = "build/flow/compute_tile_$config/results/asap7/compute_tile_$config/base/1_2_yosys.v"
+odb = "build/flow/compute_tile_$config/results/asap7/compute_tile_$config/$variant/6_final.odb"
+gds = "build/flow/compute_tile_$config/results/asap7/compute_tile_$config/$variant/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["tests/cases/compute_tile/sdc/func.sdc"]
+
+[[mode]]
+name = "host"
+sdc = ["tests/cases/compute_tile/sdc/host.sdc"]
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[power]
+workload = "test=workload"
+mode = "func"

@@ -1,0 +1,669 @@
+`timescale 1ns / 1ps
+
+// Self-checking testbench of the compute tile against a reference model. Every
+// result on the result port is compared with the model, and each run checks
+// its own reset or workload case. The bench drives and samples every port on
+// the falling edge of the clock of its domain.
+module compute_tile_tb #(
+  parameter int ROWS   = 8,
+  parameter int COLS   = 8,
+  parameter int WBANKS = 8,
+  parameter int ABANKS = 4,
+  parameter int LAYERS = 4
+);
+
+  localparam int BANKS = WBANKS + ABANKS;
+
+  // Host register map
+  localparam logic [7:0] CONTROL = 8'h00;
+  localparam logic [7:0] STATUS  = 8'h01;
+  localparam logic [7:0] COMMIT  = 8'h02;
+
+  typedef struct {
+    logic [7:0] row_mask;
+    logic [7:0] column_mask;
+    int         length;
+    logic [7:0] weight_base;
+    logic [7:0] activation_base;
+    logic [3:0] activation_bank;
+  } layer_t;
+
+  typedef struct {
+    logic [23:0] data;
+    logic [3:0]  row;
+    logic [3:0]  column;
+    logic [3:0]  layer;
+  } result_t;
+
+  // Ports
+  logic        clk_core = 1'b0;
+  logic        clk_host = 1'b0;
+  logic        host_mode = 1'b0;
+  logic        test_en = 1'b0;
+  logic        rst_core_n = 1'b0;
+  logic        rst_host_n = 1'b0;
+  logic        host_valid = 1'b0;
+  logic        host_write = 1'b0;
+  logic [7:0]  host_addr = '0;
+  logic [31:0] host_wdata = '0;
+  logic        host_ready;
+  logic        host_rvalid;
+  logic [31:0] host_rdata;
+  logic        host_irq;
+  logic        load_valid = 1'b0;
+  logic [3:0]  load_bank = '0;
+  logic [7:0]  load_addr = '0;
+  logic [31:0] load_data = '0;
+  logic        load_ready;
+  logic        res_ready = 1'b0;
+  logic        res_valid;
+  logic [23:0] res_data;
+  logic [3:0]  res_row;
+  logic [3:0]  res_col;
+  logic [3:0]  res_layer;
+
+  // The design keeps its own defaults here. run.sh passes a reduced configuration down to it in a build copy.
+  compute_tile dut (.*);
+
+  // Clocks
+  realtime core_period = 1.0;
+  realtime host_period = 1.37;
+  logic    core_clock;
+
+  assign core_clock = host_mode ? clk_host : clk_core;
+
+  initial begin
+    real value;
+
+    if ($value$plusargs("period_ns=%f", value)) core_period = value;
+    if ($value$plusargs("host_period_ns=%f", value)) host_period = value;
+    else host_period = core_period * 1.37;
+    if ($test$plusargs("host_mode=1")) host_mode = 1'b1;
+  end
+
+  initial forever #(core_period / 2.0) clk_core = ~clk_core;
+  initial forever #(host_period / 2.0) clk_host = ~clk_host;
+
+  // Failure and watchdog
+  string test_name = "workload";
+
+  task automatic fail(input string message);
+    $display("BENCH FAIL %s: %s at %0t", test_name, message, $realtime);
+    $fatal(1, "BENCH FAIL");
+  endtask
+
+  initial begin
+    #(400000.0 * (core_period > host_period ? core_period : host_period));
+    fail("watchdog expired");
+  end
+
+  // Reference memories
+  // Every run loads every word before it reads, so the starting contents never matter.
+  logic [31:0] memory [BANKS][256];
+
+  initial
+    for (int b = 0; b < BANKS; b++)
+      for (int a = 0; a < 256; a++) memory[b][a] = '0;
+
+  // Host register copies
+  logic [31:0] host_masks [LAYERS];
+  logic [31:0] host_geometry [LAYERS];
+  int          host_accesses = 0;
+
+  function automatic logic [31:0] masks_word(input layer_t layer);
+    return {16'd0, layer.column_mask, layer.row_mask};
+  endfunction
+
+  function automatic logic [31:0] geometry_word(input layer_t layer);
+    return {4'd0, layer.activation_bank, 8'(layer.length - 1), layer.activation_base, layer.weight_base};
+  endfunction
+
+  function automatic layer_t decode_layer(input logic [31:0] masks, input logic [31:0] geometry);
+    layer_t layer;
+
+    layer.row_mask        = masks[7:0];
+    layer.column_mask     = masks[15:8];
+    layer.weight_base     = geometry[7:0];
+    layer.activation_base = geometry[15:8];
+    layer.length          = int'(geometry[23:16]) + 1;
+    layer.activation_bank = geometry[27:24];
+    return layer;
+  endfunction
+
+  // Reference model
+  function automatic void model_run(input layer_t layers [LAYERS], input int count, ref result_t expected [$]);
+    expected.delete();
+    for (int l = 0; l < count && l < LAYERS; l++)
+      for (int r = 0; r < ROWS; r++) begin
+        if (!layers[l].row_mask[r]) continue;
+        for (int c = 0; c < COLS; c++) begin
+          logic [23:0] sum;
+
+          if (!layers[l].column_mask[c]) continue;
+          sum = '0;
+          for (int t = 0; t < layers[l].length; t++) begin
+            logic [7:0]  weight_address;
+            logic [7:0]  activation_address;
+            int          activation_bank;
+            logic signed [7:0] weight;
+            logic signed [7:0] activation;
+
+            weight_address     = layers[l].weight_base + 8'(t);
+            activation_address = layers[l].activation_base + 8'(t);
+            activation_bank    = WBANKS + (int'(layers[l].activation_bank) + c / 4) % ABANKS;
+            weight     = memory[r % WBANKS][weight_address][((r / WBANKS) % 4) * 8 +: 8];
+            activation = memory[activation_bank][activation_address][(c % 4) * 8 +: 8];
+            sum = sum + 24'(32'(weight) * 32'(activation));
+          end
+          expected.push_back('{sum, 4'(r), 4'(c), 4'(l)});
+        end
+      end
+  endfunction
+
+  // Host port
+  task automatic host_cycle(input logic valid, input logic write, input logic [7:0] address,
+                            input logic [31:0] data, output logic accepted);
+    @(negedge clk_host);
+    host_valid = valid;
+    host_write = write;
+    host_addr  = address;
+    host_wdata = data;
+    #0.001;
+    accepted = valid & host_ready;
+    if (host_ready && !valid) fail("host_ready without host_valid");
+    if (accepted) host_accesses++;
+  endtask
+
+  task automatic host_idle(input int cycles);
+    logic accepted;
+
+    repeat (cycles) host_cycle(1'b0, 1'b0, '0, '0, accepted);
+  endtask
+
+  task automatic host_write_register(input logic [7:0] address, input logic [31:0] data);
+    logic accepted;
+    int   tries = 0;
+
+    do begin
+      host_cycle(1'b1, 1'b1, address, data, accepted);
+      if (++tries > 5000) fail($sformatf("host write to %02h never accepted", address));
+    end while (!accepted);
+    host_cycle(1'b0, 1'b0, '0, '0, accepted);
+    if (address[7:4] != 4'd0 && address[1:0] == 2'd0) host_masks[(address - 8'h10) / 4] = data;
+    if (address[7:4] != 4'd0 && address[1:0] == 2'd1) host_geometry[(address - 8'h10) / 4] = data;
+  endtask
+
+  task automatic host_read_register(input logic [7:0] address, output logic [31:0] data);
+    logic accepted;
+    int   tries = 0;
+
+    do begin
+      host_cycle(1'b1, 1'b0, address, '0, accepted);
+      if (++tries > 5000) fail($sformatf("host read of %02h never accepted", address));
+    end while (!accepted);
+    host_cycle(1'b0, 1'b0, '0, '0, accepted);
+    if (!host_rvalid) fail("host_rvalid missing after an accepted read");
+    data = host_rdata;
+  endtask
+
+  task automatic host_expect(input logic [7:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+
+    host_read_register(address, data);
+    if (data !== expected)
+      fail($sformatf("register %02h reads %08h, expected %08h", address, data, expected));
+  endtask
+
+  task automatic write_layer(input int l, input layer_t layer);
+    host_write_register(8'(8'h10 + 4 * l), masks_word(layer));
+    host_write_register(8'(8'h11 + 4 * l), geometry_word(layer));
+  endtask
+
+  task automatic wait_transfer_idle;
+    logic [31:0] status;
+    int          polls = 0;
+
+    do begin
+      host_read_register(STATUS, status);
+      if (++polls > 2000) fail("configuration transfer never completed");
+    end while (status[3]);
+  endtask
+
+  task automatic commit;
+    host_write_register(COMMIT, '0);
+    wait_transfer_idle();
+  endtask
+
+  // Load port
+  task automatic load_word(input int bank, input logic [7:0] address, input logic [31:0] data);
+    int waits = 0;
+
+    forever begin
+      @(negedge core_clock);
+      load_valid = 1'b1;
+      load_bank  = 4'(bank);
+      load_addr  = address;
+      load_data  = data;
+      if (load_ready) break;
+      if (++waits > 5000) fail("load never accepted");
+    end
+    memory[bank][address] = data;
+    @(negedge core_clock);
+    load_valid = 1'b0;
+  endtask
+
+  task automatic load_random(input int bank, input int first, input int count);
+    for (int a = first; a < first + count; a++) begin
+      load_word(bank, 8'(a), $urandom());
+      if ($urandom_range(3) == 0) @(negedge core_clock);
+    end
+  endtask
+
+  // Result sink
+  result_t received [$];
+  int      ready_percent = 70;
+
+  initial forever begin
+    @(negedge core_clock);
+    res_ready = $urandom_range(99) < ready_percent;
+    if (res_valid && res_ready)
+      received.push_back('{res_data, res_row, res_col, res_layer});
+  end
+
+  function automatic string show(input result_t result);
+    return $sformatf("layer %0d row %0d column %0d data %06h", result.layer, result.row, result.column, result.data);
+  endfunction
+
+  function automatic bit same(input result_t a, input result_t b);
+    return a.data == b.data && a.row == b.row && a.column == b.column && a.layer == b.layer;
+  endfunction
+
+  task automatic check_prefix(input result_t expected [$], input string label);
+    if (received.size() > expected.size())
+      fail($sformatf("%s: %0d results, expected %0d", label, received.size(), expected.size()));
+    foreach (received[i])
+      if (!same(received[i], expected[i]))
+        fail($sformatf("%s: result %0d is %s, expected %s", label, i, show(received[i]), show(expected[i])));
+  endtask
+
+  task automatic check_results(input result_t expected [$], input string label);
+    check_prefix(expected, label);
+    if (received.size() != expected.size())
+      fail($sformatf("%s: %0d results, expected %0d", label, received.size(), expected.size()));
+    $display("%s: %0d results match the model", label, received.size());
+  endtask
+
+  // Configuration
+  layer_t committed [LAYERS];
+
+  function automatic logic [7:0] random_mask(input int width);
+    logic [7:0] mask;
+
+    do mask = 8'($urandom()) & 8'((1 << width) - 1);
+    while (mask == '0);
+    return mask;
+  endfunction
+
+  function automatic layer_t random_layer(input int l, input int longest);
+    layer_t layer;
+
+    layer.row_mask        = random_mask(ROWS);
+    layer.column_mask     = random_mask(COLS);
+    layer.length          = 1 + $urandom_range(longest - 1);
+    layer.weight_base     = 8'($urandom());
+    layer.activation_base = 8'($urandom());
+    layer.activation_bank = 4'($urandom());
+    if (l == 0) begin
+      layer.row_mask = 8'((1 << ROWS) - 1);
+      layer.column_mask = 8'((1 << COLS) - 1);
+    end
+    return layer;
+  endfunction
+
+  task automatic configure(input layer_t layers [LAYERS]);
+    for (int l = 0; l < LAYERS; l++) write_layer(l, layers[l]);
+  endtask
+
+  function automatic void snapshot_host(ref layer_t layers [LAYERS]);
+    for (int l = 0; l < LAYERS; l++) layers[l] = decode_layer(host_masks[l], host_geometry[l]);
+  endfunction
+
+  task automatic load_all;
+    for (int b = 0; b < BANKS; b++) load_random(b, 0, 256);
+  endtask
+
+  task automatic start_run(input int count);
+    host_write_register(CONTROL, {20'd0, 4'(count), 7'd0, 1'b1});
+  endtask
+
+  task automatic wait_irq;
+    int cycles = 0;
+
+    while (!host_irq) begin
+      host_idle(1);
+      if (++cycles > 100000) fail("run never completed");
+    end
+  endtask
+
+  task automatic reset_all;
+    rst_core_n = 1'b0;
+    rst_host_n = 1'b0;
+    repeat (4) @(negedge clk_host);
+    repeat (4) @(negedge core_clock);
+    rst_core_n = 1'b1;
+    rst_host_n = 1'b1;
+    host_idle(4);
+    for (int l = 0; l < LAYERS; l++) begin
+      host_masks[l] = '0;
+      host_geometry[l] = '0;
+    end
+  endtask
+
+  task automatic check_status_counts(input int runs);
+    logic [31:0] status;
+    int          accesses;
+
+    host_idle(6);
+    accesses = host_accesses;
+    host_read_register(STATUS, status);
+    if (status[15:8] != 8'(runs))
+      fail($sformatf("status counts %0d runs, expected %0d", status[15:8], runs));
+    if (status[31:16] != 16'(accesses))
+      fail($sformatf("status counts %0d accesses, expected %0d", status[31:16], accesses));
+  endtask
+
+  // Workload
+  task automatic run_workload;
+    layer_t      layers [LAYERS];
+    result_t     expected [$];
+    logic [31:0] data;
+    int          cycles;
+
+    for (int l = 0; l < LAYERS; l++) layers[l] = random_layer(l, 96);
+    load_all();
+    configure(layers);
+    for (int l = 0; l < LAYERS; l++) begin
+      host_expect(8'(8'h10 + 4 * l), masks_word(layers[l]));
+      host_expect(8'(8'h11 + 4 * l), geometry_word(layers[l]));
+    end
+    commit();
+    model_run(layers, LAYERS, expected);
+    received.delete();
+    start_run(LAYERS);
+
+    cycles = 0;
+    fork
+      begin : count_cycles
+        forever begin
+          @(posedge core_clock);
+          cycles++;
+        end
+      end
+      wait_irq();
+    join_any
+    disable count_cycles;
+
+    host_idle(4);
+    check_results(expected, "run");
+    host_read_register(CONTROL, data);
+    if (data !== {20'd0, 4'(LAYERS), 7'd0, 1'b1}) fail("control register lost its value");
+    check_status_counts(1);
+    host_write_register(CONTROL, {20'd0, 4'(LAYERS), 8'd0});
+    host_idle(2);
+    if (host_irq) fail("host_irq not cleared by a control write");
+    $display("FIGURE cycles %0d", cycles);
+  endtask
+
+  // Core reset alone
+  bit host_checks_done;
+  bit core_released;
+
+  task automatic run_core_reset;
+    layer_t      layers [LAYERS];
+    layer_t      changed;
+    result_t     expected [$];
+    logic        accepted;
+    logic [31:0] data;
+    int          load_waits;
+    int          commit_waits;
+
+    for (int l = 0; l < LAYERS; l++) layers[l] = random_layer(l, 48);
+    load_all();
+    configure(layers);
+    commit();
+    model_run(layers, LAYERS, expected);
+    received.delete();
+    start_run(LAYERS);
+    while (received.size() < 3) @(negedge core_clock);
+    host_checks_done = 0;
+    core_released = 0;
+
+    fork
+      begin
+        @(negedge core_clock);
+        rst_core_n = 1'b0;
+        load_valid = 1'b1;
+        load_bank  = '0;
+        load_addr  = '0;
+        load_data  = 32'hffff_ffff;
+        while (!host_checks_done) begin
+          #0.001;
+          if (load_ready) fail("load_ready during core reset");
+          if (res_valid) fail("res_valid during core reset");
+          @(negedge core_clock);
+        end
+        repeat (3) @(negedge core_clock);
+        check_prefix(expected, "results before core reset");
+        received.delete();
+
+        // First load after the reset, into a word that layer 0 reads
+        rst_core_n = 1'b1;
+        core_released = 1;
+        load_bank = '0;
+        load_addr = layers[0].weight_base;
+        load_data = $urandom();
+        load_waits = 0;
+        while (!load_ready) begin
+          @(negedge core_clock);
+          if (++load_waits > 3) fail("load port not ready in the first cycle after core reset");
+        end
+        memory[0][load_addr] = load_data;
+        @(negedge core_clock);
+        load_valid = 1'b0;
+      end
+
+      begin
+        @(negedge core_clock);
+        host_idle(1);
+        host_cycle(1'b1, 1'b1, COMMIT, '0, accepted);
+        if (accepted) fail("commit accepted during core reset");
+        host_cycle(1'b1, 1'b1, CONTROL, 32'h0000_0101, accepted);
+        if (accepted) fail("control write accepted during core reset");
+        host_cycle(1'b0, 1'b0, '0, '0, accepted);
+        host_read_register(8'h10, data);
+        if (data !== masks_word(layers[0])) fail("layer register unreadable during core reset");
+        host_read_register(STATUS, data);
+        if (!data[1]) fail("status does not show the core in reset");
+        changed = random_layer(1, 48);
+        if (LAYERS > 1) write_layer(1, changed);
+        host_cycle(1'b1, 1'b1, COMMIT, '0, accepted);
+        if (accepted) fail("commit accepted during core reset");
+        host_idle(1);
+        host_checks_done = 1;
+
+        // First commit after the reset
+        while (!core_released) @(negedge clk_host);
+        commit_waits = 0;
+        do begin
+          host_cycle(1'b1, 1'b1, COMMIT, '0, accepted);
+          if (++commit_waits > 3) fail("commit not accepted in the first cycle after core reset");
+        end while (!accepted);
+        host_cycle(1'b0, 1'b0, '0, '0, accepted);
+      end
+    join
+
+    wait_transfer_idle();
+    if (received.size() != 0) fail("results delivered after core reset without a run");
+    snapshot_host(layers);
+    model_run(layers, LAYERS, expected);
+    start_run(LAYERS);
+    wait_irq();
+    host_idle(4);
+    check_results(expected, "run after core reset");
+  endtask
+
+  // Host reset alone
+  task automatic run_host_reset;
+    layer_t      layers [LAYERS];
+    layer_t      changed;
+    result_t     expected [$];
+    logic        accepted;
+    logic [31:0] data;
+    int          waits;
+
+    for (int l = 0; l < LAYERS; l++) layers[l] = random_layer(l, 64);
+    load_all();
+    configure(layers);
+    commit();
+    model_run(layers, LAYERS, expected);
+    received.delete();
+    start_run(LAYERS);
+    while (received.size() < 3) @(negedge core_clock);
+
+    @(negedge clk_host);
+    rst_host_n = 1'b0;
+    host_accesses = 0;
+    for (int l = 0; l < LAYERS; l++) begin
+      host_masks[l] = '0;
+      host_geometry[l] = '0;
+    end
+    repeat (8) begin
+      host_cycle(1'b1, 1'b0, 8'h10, '0, accepted);
+      if (accepted) fail("host access accepted during host reset");
+      if (host_irq) fail("host_irq set during host reset");
+    end
+
+    // First access after the reset
+    changed = random_layer(0, 64);
+    rst_host_n = 1'b1;
+    waits = 0;
+    do begin
+      host_cycle(1'b1, 1'b1, 8'h10, masks_word(changed), accepted);
+      if (++waits > 3) fail("host port not ready in the first cycle after host reset");
+    end while (!accepted);
+    host_masks[0] = masks_word(changed);
+    host_cycle(1'b0, 1'b0, '0, '0, accepted);
+    host_expect(8'h10, masks_word(changed));
+    host_expect(8'h11, '0);
+
+    wait_irq();
+    host_idle(4);
+    check_results(expected, "run across host reset");
+    check_status_counts(1);
+  endtask
+
+  // Host reset during a configuration transfer
+  task automatic run_host_reset_transfer;
+    layer_t  old_layers [LAYERS];
+    layer_t  new_layers [LAYERS];
+    result_t old_expected [$];
+    result_t new_expected [$];
+    logic    accepted;
+    int      delay;
+    int      tries;
+    bit      matches_old;
+    bit      matches_new;
+    int      loaded_new = 0;
+
+    load_all();
+    for (int l = 0; l < LAYERS; l++) old_layers[l] = random_layer(l, 12);
+    configure(old_layers);
+    commit();
+
+    for (int iteration = 0; iteration < 8; iteration++) begin
+      delay = iteration - 1;
+      for (int l = 0; l < LAYERS; l++) begin
+        new_layers[l] = random_layer(l + 1, 12);
+        new_layers[l].row_mask = ~old_layers[l].row_mask & 8'((1 << ROWS) - 1);
+        if (new_layers[l].row_mask == '0) new_layers[l].row_mask = 8'(1 << (ROWS - 1));
+      end
+      configure(new_layers);
+
+      if (delay < 0) begin
+        @(negedge clk_host);
+        rst_host_n = 1'b0;
+        host_cycle(1'b1, 1'b1, COMMIT, '0, accepted);
+        if (accepted) fail("commit accepted during host reset");
+      end else begin
+        tries = 0;
+        do begin
+          host_cycle(1'b1, 1'b1, COMMIT, '0, accepted);
+          if (++tries > 100) fail("commit never accepted");
+        end while (!accepted);
+        host_cycle(1'b0, 1'b0, '0, '0, accepted);
+        repeat (delay) @(negedge clk_host);
+        rst_host_n = 1'b0;
+      end
+      repeat (6) begin
+        host_cycle(1'b1, 1'b0, STATUS, '0, accepted);
+        if (accepted) fail("host access accepted during host reset");
+      end
+      rst_host_n = 1'b1;
+      host_idle(3);
+      wait_transfer_idle();
+      for (int l = 0; l < LAYERS; l++) begin
+        host_expect(8'(8'h10 + 4 * l), '0);
+        host_expect(8'(8'h11 + 4 * l), '0);
+        host_masks[l] = '0;
+        host_geometry[l] = '0;
+      end
+
+      model_run(old_layers, LAYERS, old_expected);
+      model_run(new_layers, LAYERS, new_expected);
+      received.delete();
+      start_run(LAYERS);
+      wait_irq();
+      host_idle(4);
+
+      matches_old = received.size() == old_expected.size();
+      matches_new = received.size() == new_expected.size();
+      foreach (received[i]) begin
+        if (matches_old && !same(received[i], old_expected[i])) matches_old = 0;
+        if (matches_new && !same(received[i], new_expected[i])) matches_new = 0;
+      end
+      if (!matches_old && !matches_new)
+        fail($sformatf("host reset %0d host cycles after the commit: results match neither configuration", delay + 1));
+      if (matches_new) begin
+        old_layers = new_layers;
+        loaded_new++;
+      end
+      if (delay < 0)
+        $display("host reset before the commit: core kept the %s configuration",
+                 matches_new ? "new" : "old");
+      else
+        $display("host reset %0d host cycles after the commit: core loaded the %s configuration",
+                 delay + 1, matches_new ? "new" : "old");
+      host_write_register(CONTROL, '0);
+    end
+    if (loaded_new == 0) fail("no commit survived a host reset");
+  endtask
+
+  // Test selection
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    $display("compute_tile_tb: test %s, %0dx%0d MACs, %0d+%0d banks, %0d layers, host_mode %0d",
+             test_name, ROWS, COLS, WBANKS, ABANKS, LAYERS, host_mode);
+
+    reset_all();
+    case (test_name)
+      "workload":            run_workload();
+      "core_reset":          run_core_reset();
+      "host_reset":          run_host_reset();
+      "host_reset_transfer": run_host_reset_transfer();
+      default:               fail("unknown test");
+    endcase
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule

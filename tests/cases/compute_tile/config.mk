@@ -1,0 +1,68 @@
+# Stock flow settings of the compute tile, for ORFS on ASAP7
+# TILE_CONFIG picks the parameter set: full, reduced (CI) or plus (one more layer).
+TILE_CONFIG ?= full
+TILE_DIR := $(PROJECT_ROOT)/tests/cases/compute_tile
+
+export DESIGN_NAME = compute_tile
+export DESIGN_NICKNAME = compute_tile_$(TILE_CONFIG)
+export PLATFORM = asap7
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell cat $(TILE_DIR)/rtl/files.f))
+export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
+export CLOCK_GATE_MIN_REGISTERS = 4
+export ABC_AREA = 0
+export CORNER = WC
+ifeq ($(TILE_CONFIG),reduced)
+export VERILOG_TOP_PARAMS = ROWS 2 COLS 2 WBANKS 1 ABANKS 1 LAYERS 2
+endif
+ifeq ($(TILE_CONFIG),plus)
+export VERILOG_TOP_PARAMS = LAYERS 5
+endif
+
+# Constraints, mode func (the flow times one mode)
+export SDC_FILE = $(TILE_DIR)/sdc/func.sdc
+export FLOW_SDC_FILE = $(TILE_DIR)/sdc/func.sdc
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Floorplan
+# The core is derived from the synthesized cell area at about 65% utilization (see the specification).
+ifeq ($(TILE_CONFIG),reduced)
+export DIE_AREA = 0 0 70 62
+export CORE_AREA = 2 2 68 60
+export TILE_MACROS_PER_COLUMN = 1
+else
+export DIE_AREA = 0 0 162 154
+export CORE_AREA = 2 2 160 152
+export TILE_MACROS_PER_COLUMN = 3
+endif
+export TILE_MACRO_EDGE_GAP = 1.0
+export TILE_MACRO_CHANNEL = 10.0
+export TILE_MACRO_ROW_GAP = 4.0
+export MACRO_PLACE_HALO = 2 2
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/floorplan_macros.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/post_floorplan.tcl
+export POST_TAPCELL_TCL = $(PROJECT_ROOT)/flow/post_tapcell.tcl
+export PLACE_DENSITY = 0.70
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/post_detail_place.tcl
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/pre_cts.tcl
+
+# Clock tree, with the tree builder's defaults written out so that the owner's threshold can be derived from them
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 50
+
+# Timing repair
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/post_cts.tcl
+
+# The clock mux's select makes report_checks -from run without end in the stock metrics
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,45 @@
+# Mode host: the whole tile runs on clk_host, the core domain through the clock mux
+# Periods in ps, set so that the start's slow-corner WNS lies between -10% and -5% of each mode's period
+set core_period 900
+set host_period 950
+source /opt/signoff/sdc.tcl
+
+# Clocks
+create_clock -name clk_host -period $host_period [get_ports clk_host]
+
+# The divided clock is defined on the buffer after the divider, since one on the divider's own output stops the tree builder
+create_generated_clock -name clk_host_div -source [get_ports clk_host] -divide_by 2 [get_pins u_clock_div_buf/Y]
+
+set_clock_uncertainty -setup 20 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Static controls
+# host_mode selects clk_host at the clock mux in this mode
+set_case_analysis 1 [get_ports host_mode]
+# Clock gates pass their enable only in operation
+set_case_analysis 0 [get_ports test_en]
+
+set_load 2 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# Core interface, load and result ports, on the core domain's clock
+set core_inputs [get_ports {load_valid load_bank* load_addr* load_data* res_ready}]
+set core_outputs [get_ports {load_ready res_valid res_data* res_row* res_col* res_layer*}]
+set host_clock [at_mean_arrival clk_host]
+set_input_delay {*}$host_clock -max [expr {0.3 * $host_period}] $core_inputs
+set_input_delay {*}$host_clock -min 0 $core_inputs
+set_output_delay {*}$host_clock -max [expr {0.3 * $host_period}] $core_outputs
+set_output_delay {*}$host_clock -min 0 $core_outputs
+
+# Host interface
+set host_inputs [get_ports {host_valid host_write host_addr* host_wdata*}]
+set host_outputs [get_ports {host_ready host_rvalid host_rdata* host_irq}]
+set_input_delay {*}$host_clock -max [expr {0.3 * $host_period}] $host_inputs
+set_input_delay {*}$host_clock -min 0 $host_inputs
+set_output_delay {*}$host_clock -max [expr {0.3 * $host_period}] $host_outputs
+set_output_delay {*}$host_clock -min 0 $host_outputs
+
+# Resets
+# Both resets are asserted asynchronously and released through synchronizers, so they are bounded like a crossing
+set_max_delay -ignore_clock_latency $host_period -from [get_ports {rst_core_n rst_host_n}]
+set_false_path -hold -from [get_ports {rst_core_n rst_host_n}]

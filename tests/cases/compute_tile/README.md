@@ -1,0 +1,60 @@
+# Compute tile
+
+The compute tile is a MAC array of `ROWS` × `COLS` cells fed by `WBANKS` weight and `ABANKS` activation SRAMs (`fakeram7_256x32`). A host writes each layer's configuration over a register port on `clk_host`, commits it to the core, and starts a run. For every layer the core clears its accumulators, streams one weight word and one activation word per step through the pipeline (SRAM, read data register, operand registers, product register, accumulator), and then presents every active row and column on the result port in ascending order.
+
+| Configuration | ROWS | COLS | WBANKS | ABANKS | LAYERS |
+|---|---|---|---|---|---|
+| full (default) | 8 | 8 | 8 | 4 | 4 |
+| reduced | 2 | 2 | 1 | 1 | 2 |
+| one more layer | 8 | 8 | 8 | 4 | 5 |
+
+Row `r` takes byte `(r / WBANKS) % 4` of weight bank `r % WBANKS`, and column `c` takes byte `c % 4` of activation bank `(abank + c / 4) % ABANKS`. Accumulators are 24 bits wide and wrap.
+
+## Clocks and resets
+
+The core domain runs on `clk_core` when `host_mode` is 0 and on `clk_host` when it is 1. The mux is the kit inverter `u_clock_mux_inv` and the AO22 cell `u_clock_mux`. The register `clk_div_q` divides `clk_host` by two and drives the buffer `u_clock_div_buf`, whose output clocks the two status counters. Events reach those counters through registers that change only on the `clk_host` edges where the divided clock falls, so each counter sees a settled value on its rising edge.
+
+Each reset is asserted asynchronously and released on the second clock edge of its domain, so a port takes its first transfer in the cycle after that edge. Configuration, commits, starts and completions cross between the domains over four-phase handshakes with two-flop synchronizers. Every synchronizer register is named `sync_q`.
+
+A host reset alone clears the host registers and leaves the core running. The commit and start requests and the configuration they carry are cleared synchronously, and only once no transfer is pending or the core is in reset, so the core loads either the old or the new configuration in full. A core reset alone clears the core's state, shadows and accumulators, and the host port then refuses writes to the control and commit registers. SRAM contents survive both resets.
+
+## Registers
+
+| Address | Name | Access | Contents |
+|---|---|---|---|
+| 0x00 | control | read, write | bit 0 start, bits 11:8 layer count. A write clears `host_irq`, and a write with bit 0 set starts a run |
+| 0x01 | status | read | bit 0 busy, bit 1 core in reset, bit 2 `host_irq`, bit 3 transfer pending, bits 15:8 runs completed, bits 31:16 accesses accepted |
+| 0x02 | commit | write | copies every layer's configuration into the core's shadows |
+| 0x10 + 4l | layer l masks | read, write | bits 7:0 row mask, bits 15:8 column mask |
+| 0x11 + 4l | layer l geometry | read, write | bits 7:0 weight base, bits 15:8 activation base, bits 23:16 length − 1, bits 27:24 activation bank |
+
+A run covers the first `min(count, LAYERS)` layers. Unused mask bits read as zero. Writes to the control, commit and layer registers are refused while a commit or start is still in flight, and `host_ready` stays low until the transfer is over.
+
+## Clock gates
+
+Gates on SRAM clock pins and gates that feed other gates are instantiated `ICGx1_ASAP7_75t_R` cells with `SE` on `test_en`. All other gates are inferred by synthesis, one for each enabled register group in its own module.
+
+| Gate | Instance | Enable |
+|---|---|---|
+| array | `u_array.u_array_gate` | a layer is clearing, computing or flushing |
+| row | `u_array.g_row[r].u_row.u_row_gate` | row active and its pipeline holds data or is clearing |
+| operands, product, accumulator | `mac_operands`, `mac_product`, `mac_accumulator` in `g_row[r].u_row.g_column[c].u_mac` | stage valid and column active |
+| SRAM clock | `g_weight_bank[b].u_bank.u_sram_gate`, `g_activation_bank[b].u_bank.u_sram_gate` | bank read or written this cycle |
+| read data | `bank_read_register` in each bank | read issued in the previous cycle |
+| layer shadow | `u_sequencer.g_layer[l].u_layer_shadow` | commit load |
+| host layer | `u_host.g_layer[l].u_masks`, `u_host.g_layer[l].u_geometry` | host write to layer l, the same function in both |
+| status | `u_host.u_access_counter`, `u_host.u_run_counter` | staged event count not zero |
+
+## Testbench
+
+`bench/run.sh full` or `bench/run.sh reduced`, run from the repository root with plusargs, builds the testbench into `build/tile_rtl/` and runs it. It needs `FLOW_HOME` for the kit's cell and SRAM models. `+period_ns` sets the core period, `+host_period_ns` the host period (1.37 times the core period by default) and `+host_mode=1` selects mode host.
+
+| Run | Checks |
+|---|---|
+| `+test=workload` | random SRAM contents and layers with different masks and lengths, every result against the model under random `res_ready` stalls, register readback, status counts, `host_irq` |
+| `+test=workload +host_mode=1` | the same in mode host |
+| `+test=core_reset` | core reset while results flow, with no load or result transfer and no commit or control write accepted during it, and a load and a commit in the first cycle after it |
+| `+test=host_reset` | host reset while results flow, with every result still correct and a write in the first cycle after it |
+| `+test=host_reset_transfer` | host reset before and one to seven host cycles after a commit, with the results of the following run matching the old or the new configuration in full |
+
+The kit's SRAM model ORs a written word into the stored one, so the model in the testbench does the same.
