@@ -1,0 +1,1771 @@
+#include "engine.hpp"
+
+#include "exchange.hpp"
+#include "liberty.hpp"
+#include "logic.hpp"
+#include "model.hpp"
+#include "partition.hpp"
+#include "placement.hpp"
+#include "text.hpp"
+
+#include <algorithm>
+#include <cmath>
+#include <cstdio>
+#include <fstream>
+#include <functional>
+#include <map>
+#include <numeric>
+#include <set>
+#include <sstream>
+
+namespace regate {
+
+namespace {
+
+const double nan_value = std::nan("");
+const long conflict_limit = 20000;
+const int simulation_rounds = 4;
+
+uint64_t hash_text(const std::string& text, uint64_t seed)
+{
+    uint64_t hash = 1469598103934665603ULL ^ seed;
+    for (unsigned char c : text) {
+        hash ^= c;
+        hash *= 1099511628211ULL;
+    }
+    return hash;
+}
+
+struct Family {
+    int id = 0;
+    int survivor = -1;
+    std::vector<int> members;
+    std::vector<int> instances;
+    double rate = nan_value;
+    double budget = infinity;
+    double minimum_base = 0.0;
+    double minimum_delay = 0.0;
+    std::string action = "keep";
+    std::string reason;
+    std::string unfixable;
+};
+
+struct Candidate {
+    Plan plan;
+    Figures figures;
+    std::vector<int> instances;
+    int clusters = 1;
+    bool identity = false;
+    double worst = infinity;      // worst predicted enable setup slack of the family, slow scenes
+    double worst_hold = infinity; // worst predicted enable hold slack of the family, fast scenes
+    double deepest = 0.0;         // largest subtree delay of the family, slow corner
+    double widest_base = 0.0;     // largest own stage delay of the family, slow corner
+    double power = 0.0;
+    double added_area = 0.0;
+    bool harms = false;
+};
+
+class Engine {
+public:
+    explicit Engine(const Export& data) : data_(data), space_(data) {}
+
+    std::vector<std::string> run();
+    std::string summary() const { return summary_; }
+
+private:
+    // setup
+    void load_libraries();
+    void build_graph();
+    void classify_gates();
+    void build_cones();
+
+    // steps
+    void merge_families();
+    void set_budgets();
+    void partition_families();
+    void pull_registers();
+
+    // candidates
+    Candidate identity(const Plan& plan, const Figures& figures, const std::vector<int>& instances) const;
+    Candidate partition(const Plan& plan, const Figures& figures, int survivor, const std::vector<int>& members,
+                        const std::vector<int>& instances, int clusters, double rate, bool fastest = false) const;
+    void measure(Candidate& candidate, const Figures& reference) const;
+    double quick_base(const Plan& plan, const std::vector<int>& instances, int clusters, uint64_t seed) const;
+    void accept(Candidate& candidate, int family);
+    void try_merge(std::vector<int> members);
+    int largest_clusters(const Plan& plan, const std::vector<int>& instances) const;
+    bool area_fits(const Candidate& candidate, const Candidate& current) const;
+
+    // figures
+    double ideal_setup(int gate, int scene) const;
+    double ideal_hold(int gate, int scene) const;
+    double enable_wire(int corner, int gate, const Point& at) const;
+    double predicted_setup(const Plan& plan, const Figures& figures, int instance, int scene) const;
+    double predicted_hold(const Plan& plan, const Figures& figures, int instance, int scene) const;
+    double start_skew(int gate, int corner, int mode) const;
+    double root_shift(const Figures& figures, int root, int corner) const;
+    double plan_area(const Plan& plan, const Figures& figures) const;
+    const GateCell* sized_cell(const std::string& master, double load) const;
+    const GateCell* fastest_cell(const std::string& master, double load) const;
+    bool swappable(const GateCell& cell, const GateCell& current) const;
+    double cell_width(const std::string& master) const;
+    std::vector<double> current_slacks(const Plan& plan, const Figures& figures, int instance) const;
+
+    // output
+    std::vector<std::string> records();
+    std::string unique_name(const std::string& base);
+
+    const Export& data_;
+    Model model_;
+    FreeSpace space_;
+
+    std::map<std::pair<int, std::string>, const Node*> nodes_;
+    std::vector<int> physical_parent_;
+    std::vector<std::vector<std::string>> parent_node_;
+    std::vector<bool> clocked_;
+    std::vector<std::string> fixed_reason_;
+    std::vector<int> depth_;
+    std::vector<int> leaf_parent_;                 // original gate of each sink, -1 under a root
+    std::vector<std::vector<int>> sink_root_;      // [mode][sink] root of a sink in that mode
+    std::map<std::string, int> sink_of_instance_;  // first sink of each instance name
+    std::vector<int> gate_instance_;               // instance of each gate in the original plan
+    std::vector<std::pair<int, int>> xpath_roots_; // launch and capture root of each cross-tree path
+    std::vector<int> slow_scenes_;
+    std::vector<int> fast_scenes_;
+
+    Aig graph_;
+    std::vector<uint32_t> enable_literal_;
+    std::vector<bool> has_cone_;
+
+    Plan original_;
+    Figures before_;
+    Plan plan_;
+    Figures figures_;
+    std::vector<std::vector<double>> reference_;  // [instance][scene] setup slack edits must not spoil
+    std::vector<Family> families_;
+    std::vector<int> family_of_;
+    std::vector<std::pair<int, int>> undecided_;
+
+    struct Move {
+        int register_index;
+        Point location;
+    };
+    std::vector<Move> moves_;
+    struct Stuck {
+        int register_index;
+        int scene;
+        double margin;
+    };
+    std::vector<Stuck> stuck_;
+    std::set<std::string> names_;
+    std::string summary_;
+};
+
+// Setup
+
+void Engine::load_libraries()
+{
+    model_.data = &data_;
+    model_.slow = data_.corner_of_role(Role::slow);
+    model_.typical = data_.corner_of_role(Role::typical);
+    model_.power_mode = 0;
+    model_.corners.resize(data_.corners.size());
+
+    for (size_t c = 0; c < data_.corners.size(); ++c) {
+        const Corner& corner = data_.corners[c];
+        CornerModel& figures = model_.corners[c];
+        figures.role = corner.role;
+        figures.library = read_cell_library(corner.liberty, data_.tree_buffer);
+        if (!figures.library.buffer)
+            throw InputError(data_.path + ": tree buffer " + data_.tree_buffer + " is not in the Liberty of corner " + corner.name);
+        figures.buffer = &*figures.library.buffer;
+        figures.wire_resistance = corner.wire_resistance;
+        figures.wire_capacitance = corner.wire_capacitance;
+
+        // a cluster's load settles the transition every clock pin sees
+        double cluster_load = data_.cluster_size * figures.buffer->input_capacitance + data_.cluster_diameter * figures.wire_capacitance;
+        double transition = figures.buffer->transition.lookup(20.0, cluster_load);
+        for (int i = 0; i < 4; ++i)
+            transition = figures.buffer->transition.lookup(transition, cluster_load);
+        figures.clock_transition = transition;
+        figures.padding_delay = figures.buffer_delay(figures.buffer->input_capacitance);
+        if (figures.padding_delay <= 0.0)
+            throw InputError(data_.path + ": tree buffer " + data_.tree_buffer + " has no positive delay in corner " + corner.name);
+
+        for (const Gate& gate : data_.gates)
+            if (!figures.library.find_gate(gate.master))
+                throw InputError(data_.path + ":" + std::to_string(gate.line) + ": gate: master " + gate.master + " of " + gate.name +
+                                 " is not a clock-gating cell in the Liberty of corner " + corner.name);
+    }
+    model_.voltage = model_.corners[model_.typical].library.voltage;
+    if (model_.voltage <= 0.0)
+        throw InputError(data_.path + ": the Liberty of corner " + data_.corners[model_.typical].name + " gives no nom_voltage");
+
+    for (size_t s = 0; s < data_.scenes.size(); ++s) {
+        Role role = data_.corners[data_.scenes[s].corner].role;
+        if (role == Role::slow)
+            slow_scenes_.push_back(static_cast<int>(s));
+        else if (role == Role::fast)
+            fast_scenes_.push_back(static_cast<int>(s));
+    }
+
+    model_.rates.assign(data_.gates.size(), nan_value);
+    for (size_t g = 0; g < data_.gates.size(); ++g)
+        if (data_.gates[g].has_activity)
+            model_.rates[g] = data_.gates[g].rate;
+}
+
+void Engine::build_graph()
+{
+    const size_t gate_count = data_.gates.size();
+    const size_t mode_count = data_.modes.size();
+    for (const Node& node : data_.nodes)
+        nodes_[{node.mode, node.name}] = &node;
+
+    physical_parent_.assign(gate_count, -1);
+    parent_node_.assign(gate_count, std::vector<std::string>(mode_count));
+    clocked_.assign(gate_count, false);
+    for (const Node& node : data_.nodes) {
+        if (node.kind != NodeKind::gate)
+            continue;
+        int gate = data_.gate_index.at(node.name);
+        clocked_[gate] = true;
+        parent_node_[gate][node.mode] = node.parent;
+        const Node* parent = nodes_.at({node.mode, node.parent});
+        int parent_gate = parent->kind == NodeKind::gate ? data_.gate_index.at(parent->name) : -1;
+        bool first = true;
+        for (size_t m = 0; m < mode_count; ++m)
+            if (static_cast<int>(m) != node.mode && !parent_node_[gate][m].empty())
+                first = false;
+        if (first) {
+            physical_parent_[gate] = parent_gate;
+        } else if (physical_parent_[gate] != parent_gate) {
+            throw InputError(data_.path + ":" + std::to_string(node.line) + ": node: gate " + node.name +
+                             " hangs from a different gate in another mode");
+        }
+    }
+
+    // depth, refusing loops
+    depth_.assign(gate_count, -1);
+    for (size_t g = 0; g < gate_count; ++g) {
+        std::vector<int> chain;
+        int current = static_cast<int>(g);
+        while (current >= 0 && depth_[current] < 0) {
+            if (std::find(chain.begin(), chain.end(), current) != chain.end())
+                throw InputError(data_.path + ": gate " + data_.gates[current].name + " is its own ancestor");
+            chain.push_back(current);
+            current = physical_parent_[current];
+        }
+        int depth = current >= 0 ? depth_[current] : -1;
+        for (auto it = chain.rbegin(); it != chain.rend(); ++it)
+            depth_[*it] = ++depth;
+    }
+
+    // sinks, merged over modes
+    leaf_parent_.clear();
+    std::map<std::pair<std::string, std::string>, int> sink_index;
+    std::vector<std::vector<std::pair<int, std::string>>> sink_modes;
+    for (const Sink& sink : data_.sinks) {
+        if (sink.kind == SinkKind::gate)
+            continue;
+        auto key = std::make_pair(sink.instance, sink.pin);
+        auto found = sink_index.find(key);
+        int index = 0;
+        if (found == sink_index.end()) {
+            index = static_cast<int>(model_.sinks.size());
+            sink_index.emplace(key, index);
+            PhysicalSink entry;
+            entry.instance = sink.instance;
+            entry.pin = sink.pin;
+            entry.kind = sink.kind;
+            entry.location = sink.location;
+            entry.capacitance = sink.capacitance;
+            entry.movable = sink.movable;
+            auto reg = data_.register_index.find(sink.instance);
+            entry.register_index = reg != data_.register_index.end() ? reg->second : -1;
+            model_.sinks.push_back(entry);
+            leaf_parent_.push_back(-2);
+            sink_modes.emplace_back();
+            sink_of_instance_.emplace(sink.instance, index);
+        } else {
+            index = found->second;
+        }
+        const Node* parent = nodes_.at({sink.mode, sink.parent});
+        int parent_gate = parent->kind == NodeKind::gate ? data_.gate_index.at(parent->name) : -1;
+        if (leaf_parent_[index] != -2 && leaf_parent_[index] != parent_gate)
+            throw InputError(data_.path + ":" + std::to_string(sink.line) + ": sink: " + sink.instance + " " + sink.pin +
+                             " hangs from different gates in different modes");
+        leaf_parent_[index] = parent_gate;
+        sink_modes[index].push_back({sink.mode, sink.parent});
+    }
+
+    // one instance for each clocked gate
+    gate_instance_.assign(gate_count, -1);
+    for (size_t g = 0; g < gate_count; ++g) {
+        if (!clocked_[g])
+            continue;
+        Instance instance;
+        instance.name = data_.gates[g].name;
+        instance.gate = static_cast<int>(g);
+        instance.master = data_.gates[g].master;
+        instance.location = data_.gates[g].location;
+        instance.enable_gate = static_cast<int>(g);
+        instance.rate = model_.rates[g];
+        gate_instance_[g] = static_cast<int>(original_.instances.size());
+        original_.instances.push_back(instance);
+    }
+    for (size_t g = 0; g < gate_count; ++g) {
+        if (!clocked_[g] || physical_parent_[g] < 0)
+            continue;
+        int parent = gate_instance_[physical_parent_[g]];
+        original_.instances[gate_instance_[g]].parent = parent;
+        original_.instances[parent].children.push_back(gate_instance_[g]);
+    }
+    for (size_t s = 0; s < model_.sinks.size(); ++s)
+        if (leaf_parent_[s] >= 0)
+            original_.instances[gate_instance_[leaf_parent_[s]]].leaves.push_back(static_cast<int>(s));
+
+    // source and logic nodes start the roots
+    std::map<std::pair<int, std::string>, int> root_index;
+    for (const Node& node : data_.nodes) {
+        if (node.kind == NodeKind::gate)
+            continue;
+        Root root;
+        root.mode = node.mode;
+        root.node = node.name;
+        root.location = node.location;
+        root_index[{node.mode, node.name}] = static_cast<int>(original_.roots.size());
+        original_.roots.push_back(root);
+    }
+    for (Root& root : original_.roots) {
+        const Node* node = nodes_.at({root.mode, root.node});
+        std::string above = node->parent;
+        while (above != "-") {
+            const Node* parent = nodes_.at({root.mode, above});
+            if (parent->kind != NodeKind::gate) {
+                root.parent_root = root_index.at({root.mode, above});
+                break;
+            }
+            above = parent->parent;
+        }
+    }
+    for (const Node& node : data_.nodes) {
+        if (node.kind != NodeKind::gate)
+            continue;
+        const Node* parent = nodes_.at({node.mode, node.parent});
+        if (parent->kind == NodeKind::gate)
+            continue;
+        int gate = data_.gate_index.at(node.name);
+        if (physical_parent_[gate] >= 0)
+            throw InputError(data_.path + ":" + std::to_string(node.line) + ": node: gate " + node.name +
+                             " hangs from a gate in one mode and from node " + node.parent + " in another");
+        original_.roots[root_index.at({node.mode, node.parent})].children.push_back(gate_instance_[gate]);
+    }
+    sink_root_.assign(data_.modes.size(), std::vector<int>(model_.sinks.size(), -1));
+    for (size_t s = 0; s < model_.sinks.size(); ++s) {
+        for (const auto& [mode, parent] : sink_modes[s]) {
+            const Node* node = nodes_.at({mode, parent});
+            if (node->kind != NodeKind::gate)
+                original_.roots[root_index.at({mode, parent})].leaves.push_back(static_cast<int>(s));
+        }
+    }
+
+    // clock of each root, and its rate relative to that clock
+    auto clock_at = [&](int mode, const std::string& node) -> const Clock* {
+        for (const Clock& clock : data_.clocks)
+            if (clock.mode == mode && clock.source_instance + "/" + clock.source_pin == node)
+                return &clock;
+        return nullptr;
+    };
+    auto clock_named = [&](int mode, const std::string& name) -> const Clock* {
+        for (const Clock& clock : data_.clocks)
+            if (clock.mode == mode && clock.name == name)
+                return &clock;
+        return nullptr;
+    };
+    std::function<double(int, const std::string&)> node_rate = [&](int mode, const std::string& name) -> double {
+        if (name == "-")
+            return 1.0;
+        const Node* node = nodes_.at({mode, name});
+        if (node->kind == NodeKind::gate) {
+            double rate = model_.rates[data_.gate_index.at(name)];
+            return std::isnan(rate) ? node_rate(mode, node->parent) : rate;
+        }
+        double above = node_rate(mode, node->parent);
+        if (node->kind == NodeKind::source) {
+            const Clock* clock = clock_at(mode, name);
+            const Clock* master = clock && clock->master != "-" ? clock_named(mode, clock->master) : nullptr;
+            if (master)
+                above *= std::min(1.0, master->period / clock->period);
+        }
+        return above;
+    };
+    for (Root& root : original_.roots) {
+        int top = static_cast<int>(&root - &original_.roots[0]);
+        while (original_.roots[top].parent_root >= 0)
+            top = original_.roots[top].parent_root;
+        const Clock* clock = clock_at(root.mode, original_.roots[top].node);
+        if (!clock)
+            for (const Clock& candidate : data_.clocks)
+                if (candidate.mode == root.mode && !clock)
+                    clock = &candidate;
+        root.frequency = clock ? 1.0 / clock->period : 0.0;
+        root.rate_scale = node_rate(root.mode, root.node);
+    }
+    for (size_t r = 0; r < original_.roots.size(); ++r) {
+        const Root& root = original_.roots[r];
+        for (int leaf : root.leaves)
+            sink_root_[root.mode][leaf] = static_cast<int>(r);
+    }
+    std::vector<std::vector<int>> gate_root(data_.modes.size(), std::vector<int>(original_.instances.size(), -1));
+    std::function<void(int, int, int)> mark = [&](int mode, int root, int instance) {
+        gate_root[mode][instance] = root;
+        for (int leaf : original_.instances[instance].leaves)
+            sink_root_[mode][leaf] = root;
+        for (int child : original_.instances[instance].children)
+            mark(mode, root, child);
+    };
+    for (size_t r = 0; r < original_.roots.size(); ++r)
+        for (int child : original_.roots[r].children)
+            mark(original_.roots[r].mode, static_cast<int>(r), child);
+
+    for (const CrossPath& path : data_.xpaths) {
+        int roots[2] = {-1, -1};
+        for (int end = 0; end < 2; ++end) {
+            const std::string& name = end == 0 ? path.launch : path.capture;
+            auto sink = sink_of_instance_.find(name);
+            auto gate = data_.gate_index.find(name);
+            if (sink != sink_of_instance_.end())
+                roots[end] = sink_root_[path.mode][sink->second];
+            else if (gate != data_.gate_index.end() && gate_instance_[gate->second] >= 0)
+                roots[end] = gate_root[path.mode][gate_instance_[gate->second]];
+            if (roots[end] < 0)
+                throw InputError(data_.path + ": xpath: " + name + " is not a clock sink of mode " + data_.modes[path.mode]);
+        }
+        xpath_roots_.push_back({roots[0], roots[1]});
+    }
+
+    // every instance name stays taken
+    for (const Gate& gate : data_.gates)
+        names_.insert(gate.name);
+    for (const Register& reg : data_.registers)
+        names_.insert(reg.name);
+    for (const PhysicalSink& sink : model_.sinks)
+        names_.insert(sink.instance);
+    for (const Gate& gate : data_.gates)
+        if (gate.has_driver)
+            names_.insert(gate.driver_instance);
+}
+
+void Engine::classify_gates()
+{
+    const size_t gate_count = data_.gates.size();
+    fixed_reason_.assign(gate_count, "");
+    for (size_t g = 0; g < gate_count; ++g) {
+        const Gate& gate = data_.gates[g];
+        if (!clocked_[g])
+            fixed_reason_[g] = "not_clocked";
+        else if (gate.fixed)
+            fixed_reason_[g] = gate.fixed_reason;
+        else if (!model_.corners[model_.slow].library.find_gate(gate.master)->supported)
+            fixed_reason_[g] = "fixed_kind";
+    }
+
+    // generated clocks at or below a gate, or above it
+    auto is_generated = [&](const Node& node) {
+        if (node.kind != NodeKind::source)
+            return false;
+        for (const Clock& clock : data_.clocks)
+            if (clock.mode == node.mode && clock.source_instance + "/" + clock.source_pin == node.name)
+                return clock.master != "-";
+        return false;
+    };
+    auto mark = [&](int gate) {
+        if (fixed_reason_[gate].empty())
+            fixed_reason_[gate] = "fixed_generated";
+    };
+    for (const Node& node : data_.nodes) {
+        if (is_generated(node)) {
+            std::string above = node.parent;
+            while (above != "-") {
+                const Node* parent = nodes_.at({node.mode, above});
+                if (parent->kind == NodeKind::gate)
+                    mark(data_.gate_index.at(parent->name));
+                above = parent->parent;
+            }
+        }
+        if (node.kind == NodeKind::gate) {
+            std::string above = node.parent;
+            while (above != "-") {
+                const Node* parent = nodes_.at({node.mode, above});
+                if (is_generated(*parent))
+                    mark(data_.gate_index.at(node.name));
+                above = parent->parent;
+            }
+        }
+    }
+}
+
+void Engine::build_cones()
+{
+    ConeBuilder builder(data_, graph_);
+    enable_literal_.assign(data_.gates.size(), 0);
+    has_cone_.assign(data_.gates.size(), false);
+    for (size_t g = 0; g < data_.gates.size(); ++g) {
+        if (!fixed_reason_[g].empty())
+            continue;
+        enable_literal_[g] = builder.net(data_.gates[g].enable_net);
+        has_cone_[g] = true;
+    }
+}
+
+// Figures
+
+double Engine::ideal_setup(int gate, int scene) const
+{
+    double value = data_.gates[gate].setup[scene];
+    return std::isnan(value) ? infinity : value;
+}
+
+double Engine::ideal_hold(int gate, int scene) const
+{
+    double value = data_.gates[gate].hold[scene];
+    return std::isnan(value) ? infinity : value;
+}
+
+double Engine::enable_wire(int corner, int gate, const Point& at) const
+{
+    const Gate& entry = data_.gates[gate];
+    if (!entry.has_driver)
+        return 0.0;
+    return model_.corners[corner].elmore(manhattan(entry.driver_location, at));
+}
+
+double Engine::predicted_setup(const Plan& plan, const Figures& figures, int instance, int scene) const
+{
+    const Scene& entry = data_.scenes[scene];
+    double lag = figures.lag[entry.corner][entry.mode][instance];
+    if (std::isnan(lag))
+        return nan_value;
+    const Instance& item = plan.instances[instance];
+    int enable = item.enable_gate;
+    double ideal = ideal_setup(enable, scene);
+    if (std::isinf(ideal))
+        return ideal;
+    double shift = enable_wire(entry.corner, enable, data_.gates[enable].location) - enable_wire(entry.corner, enable, item.location);
+    return ideal + shift - lag + start_skew(item.gate, entry.corner, entry.mode);
+}
+
+double Engine::predicted_hold(const Plan& plan, const Figures& figures, int instance, int scene) const
+{
+    const Scene& entry = data_.scenes[scene];
+    double lag = figures.lag[entry.corner][entry.mode][instance];
+    if (std::isnan(lag))
+        return nan_value;
+    const Instance& item = plan.instances[instance];
+    int enable = item.enable_gate;
+    double ideal = ideal_hold(enable, scene);
+    if (std::isinf(ideal))
+        return ideal;
+    double shift = enable_wire(entry.corner, enable, item.location) - enable_wire(entry.corner, enable, data_.gates[enable].location);
+    return ideal + shift + lag - start_skew(item.gate, entry.corner, entry.mode);
+}
+
+// The padding left short of W at the start. Slack is ideal minus D(g) at the start, and edits are credited
+// only with the change in clock-pin arrival that whole padding buffers realize.
+double Engine::start_skew(int gate, int corner, int mode) const
+{
+    int index = gate_instance_[gate];
+    if (index < 0)
+        return 0.0;
+    double skew = before_.lag[corner][mode][index] - before_.subtree[corner][index];
+    return std::isnan(skew) ? 0.0 : skew;
+}
+
+double Engine::root_shift(const Figures& figures, int root, int corner) const
+{
+    return figures.root_arrival[corner][root] - before_.root_arrival[corner][root];
+}
+
+double Engine::cell_width(const std::string& master) const
+{
+    const GateCell* cell = model_.corners[model_.slow].library.find_gate(master);
+    return std::max(data_.site_width, cell->area / data_.row_height);
+}
+
+double Engine::plan_area(const Plan& plan, const Figures& figures) const
+{
+    const CornerModel& slow = model_.corners[model_.slow];
+    double area = 0.0;
+    long buffers = 0;
+    for (size_t i = 0; i < plan.instances.size(); ++i) {
+        const Instance& instance = plan.instances[i];
+        if (instance.removed)
+            continue;
+        area += slow.library.find_gate(instance.master)->area;
+        const std::string& test = data_.gates[instance.gate].test_signal;
+        if (instance.clone && (test == "tie0" || test == "tie1")) {
+            const TieCell* tie = slow.library.smallest_tie(test == "tie1" ? 1 : 0);
+            area += tie ? tie->area : 0.0;
+        }
+        buffers += figures.stage[model_.slow][i].buffers;
+        buffers += figures.padding[model_.power_mode][i] + figures.leaf_padding[model_.power_mode][i];
+    }
+    for (size_t r = 0; r < plan.roots.size(); ++r) {
+        if (plan.roots[r].mode != model_.power_mode)
+            continue;
+        buffers += figures.root_stage[model_.slow][r].buffers + figures.root_leaf_padding[model_.power_mode][r];
+    }
+    return area + static_cast<double>(buffers) * slow.buffer->area;
+}
+
+bool Engine::swappable(const GateCell& cell, const GateCell& current) const
+{
+    if (!cell.supported || cell.kind != current.kind || cell.clock_pin != current.clock_pin || cell.enable_pin != current.enable_pin ||
+        cell.test_pin != current.test_pin || cell.out_pin != current.out_pin)
+        return false;
+    for (const CornerModel& corner : model_.corners)
+        if (!corner.library.find_gate(cell.name))
+            return false;
+    return true;
+}
+
+const GateCell* Engine::sized_cell(const std::string& master, double load) const
+{
+    const CellLibrary& library = model_.corners[model_.slow].library;
+    const GateCell* current = library.find_gate(master);
+    if (load <= current->max_capacitance)
+        return current;
+    const GateCell* best = nullptr;
+    for (const GateCell& cell : library.gates)
+        if (swappable(cell, *current) && cell.max_capacitance >= load &&
+            (!best || cell.area < best->area || (cell.area == best->area && cell.name < best->name)))
+            best = &cell;
+    return best ? best : current;
+}
+
+// The quickest cell at this load in the slow corner, offered to a failing enable
+const GateCell* Engine::fastest_cell(const std::string& master, double load) const
+{
+    const CornerModel& slow = model_.corners[model_.slow];
+    const GateCell* current = sized_cell(master, load);
+    const GateCell* best = current;
+    double best_delay = current->delay.lookup(slow.clock_transition, load);
+    for (const GateCell& cell : slow.library.gates) {
+        if (!swappable(cell, *current) || cell.max_capacitance < load)
+            continue;
+        double delay = cell.delay.lookup(slow.clock_transition, load);
+        if (delay < best_delay - 1e-9) {
+            best = &cell;
+            best_delay = delay;
+        }
+    }
+    return best;
+}
+
+std::vector<double> Engine::current_slacks(const Plan& plan, const Figures& figures, int instance) const
+{
+    std::vector<double> slacks(data_.scenes.size(), nan_value);
+    for (size_t s = 0; s < data_.scenes.size(); ++s)
+        slacks[s] = predicted_setup(plan, figures, instance, static_cast<int>(s));
+    return slacks;
+}
+
+// Candidates
+
+Candidate Engine::identity(const Plan& plan, const Figures& figures, const std::vector<int>& instances) const
+{
+    Candidate candidate;
+    candidate.plan = plan;
+    candidate.figures = figures;
+    candidate.instances = instances;
+    candidate.clusters = static_cast<int>(instances.size());
+    candidate.identity = true;
+    measure(candidate, figures);
+    return candidate;
+}
+
+double Engine::quick_base(const Plan& plan, const std::vector<int>& instances, int clusters, uint64_t seed) const
+{
+    std::vector<int> leaves;
+    std::vector<int> children;
+    for (int index : instances) {
+        leaves.insert(leaves.end(), plan.instances[index].leaves.begin(), plan.instances[index].leaves.end());
+        children.insert(children.end(), plan.instances[index].children.begin(), plan.instances[index].children.end());
+    }
+    std::vector<Point> points;
+    for (int leaf : leaves)
+        points.push_back(model_.sinks[leaf].location);
+    for (int child : children)
+        points.push_back(plan.instances[child].location);
+    std::vector<int> assignment = capacitated_medians(points, clusters, seed);
+    int count = assignment.empty() ? 1 : *std::max_element(assignment.begin(), assignment.end()) + 1;
+    const GateCell& cell = model_.cell(model_.slow, plan.instances[instances.front()].master);
+    double widest = 0.0;
+    for (int j = 0; j < count; ++j) {
+        std::vector<int> own_leaves;
+        std::vector<int> own_children;
+        Point centre;
+        double weight = 0.0;
+        for (size_t i = 0; i < points.size(); ++i) {
+            if (assignment[i] != j)
+                continue;
+            if (i < leaves.size())
+                own_leaves.push_back(leaves[i]);
+            else
+                own_children.push_back(children[i - leaves.size()]);
+            centre.x += points[i].x;
+            centre.y += points[i].y;
+            weight += 1.0;
+        }
+        if (weight > 0.0)
+            centre = {centre.x / weight, centre.y / weight};
+        Stage stage = model_.distribution(model_.slow, plan, own_leaves, own_children, centre, &cell);
+        widest = std::max(widest, stage.base);
+    }
+    return widest;
+}
+
+Candidate Engine::partition(const Plan& plan, const Figures& figures, int survivor, const std::vector<int>& members,
+                            const std::vector<int>& instances, int clusters, double rate, bool fastest) const
+{
+    Candidate candidate;
+    candidate.plan = plan;
+    Plan& next = candidate.plan;
+
+    // items to split: leaves and child instances of the current instances
+    std::vector<int> leaves;
+    std::vector<int> children;
+    for (int index : instances) {
+        leaves.insert(leaves.end(), plan.instances[index].leaves.begin(), plan.instances[index].leaves.end());
+        children.insert(children.end(), plan.instances[index].children.begin(), plan.instances[index].children.end());
+    }
+    std::vector<Point> points;
+    std::vector<double> weights;
+    for (int leaf : leaves) {
+        points.push_back(model_.sinks[leaf].location);
+        weights.push_back(std::max(1e-3, model_.sinks[leaf].capacitance));
+    }
+    for (int child : children) {
+        points.push_back(plan.instances[child].location);
+        weights.push_back(std::max(1e-3, model_.cell(model_.slow, plan.instances[child].master).clock_capacitance));
+    }
+    uint64_t seed = hash_text(data_.gates[survivor].name, data_.options.seed) + static_cast<uint64_t>(clusters);
+    std::vector<int> assignment = capacitated_medians(points, clusters, seed);
+    int count = assignment.empty() ? 1 : *std::max_element(assignment.begin(), assignment.end()) + 1;
+    candidate.clusters = count;
+
+    std::vector<std::vector<int>> cluster_leaves(count);
+    std::vector<std::vector<int>> cluster_children(count);
+    std::vector<Point> centres(count);
+    std::vector<double> totals(count, 0.0);
+    for (size_t i = 0; i < points.size(); ++i) {
+        int j = assignment[i];
+        if (i < leaves.size())
+            cluster_leaves[j].push_back(leaves[i]);
+        else
+            cluster_children[j].push_back(children[i - leaves.size()]);
+        centres[j].x += weights[i] * points[i].x;
+        centres[j].y += weights[i] * points[i].y;
+        totals[j] += weights[i];
+    }
+    // the survivor keeps the cluster nearest to it
+    int survivor_instance = -1;
+    for (int index : instances)
+        if (plan.instances[index].gate == survivor && !plan.instances[index].clone)
+            survivor_instance = index;
+    if (survivor_instance < 0)
+        survivor_instance = instances.front();
+    for (int j = 0; j < count; ++j) {
+        if (totals[j] > 0.0)
+            centres[j] = {centres[j].x / totals[j], centres[j].y / totals[j]};
+        else
+            centres[j] = plan.instances[survivor_instance].location;
+    }
+    int home = 0;
+    for (int j = 1; j < count; ++j)
+        if (manhattan(centres[j], plan.instances[survivor_instance].location) < manhattan(centres[home], plan.instances[survivor_instance].location))
+            home = j;
+
+    // detach the old instances from their parent
+    int parent = plan.instances[instances.front()].parent;
+    for (int index : instances)
+        next.instances[index].removed = true;
+    std::vector<int> fresh;
+    for (int j = 0; j < count; ++j) {
+        int index = 0;
+        if (j == home) {
+            index = survivor_instance;
+            next.instances[index].removed = false;
+        } else {
+            index = static_cast<int>(next.instances.size());
+            Instance clone;
+            clone.gate = survivor;
+            clone.clone = true;
+            clone.master = plan.instances[survivor_instance].master;
+            next.instances.push_back(clone);
+        }
+        Instance& instance = next.instances[index];
+        instance.family = plan.instances[survivor_instance].family;
+        instance.rate = rate;
+        instance.parent = parent;
+        instance.leaves = cluster_leaves[j];
+        instance.children = cluster_children[j];
+        for (int child : instance.children)
+            next.instances[child].parent = index;
+        fresh.push_back(index);
+    }
+    auto replace = [&](std::vector<int>& list) {
+        bool touched = false;
+        std::vector<int> kept;
+        for (int index : list) {
+            if (std::find(instances.begin(), instances.end(), index) != instances.end())
+                touched = true;
+            else
+                kept.push_back(index);
+        }
+        if (touched) {
+            kept.insert(kept.end(), fresh.begin(), fresh.end());
+            list = kept;
+        }
+    };
+    if (parent >= 0)
+        replace(next.instances[parent].children);
+    else
+        for (Root& root : next.roots)
+            replace(root.children);
+
+    // place each instance between its centre and an enable driver
+    for (int j = 0; j < count; ++j) {
+        Instance& instance = next.instances[fresh[j]];
+        const GateCell& cell = model_.cell(model_.slow, instance.master);
+        double deepest_child = 0.0;
+        for (int child : instance.children)
+            deepest_child = std::max(deepest_child, figures.subtree[model_.slow][child]);
+        double best_score = -infinity;
+        Point best_point = centres[j];
+        int best_enable = survivor;
+        for (int member : members) {
+            // the survivor keeps its own enable pin and net
+            if (j == home && member != survivor)
+                continue;
+            const Gate& gate = data_.gates[member];
+            int steps = gate.has_driver ? 10 : 0;
+            for (int step = 0; step <= steps; ++step) {
+                double t = steps > 0 ? static_cast<double>(step) / steps : 0.0;
+                Point point = centres[j];
+                if (gate.has_driver)
+                    point = {centres[j].x + t * (gate.driver_location.x - centres[j].x), centres[j].y + t * (gate.driver_location.y - centres[j].y)};
+                Stage stage = model_.distribution(model_.slow, next, instance.leaves, instance.children, point, &cell);
+                double delay = stage.base + deepest_child;
+                double score = infinity;
+                for (int scene : slow_scenes_) {
+                    double ideal = ideal_setup(member, scene);
+                    if (std::isinf(ideal))
+                        continue;
+                    double shift = enable_wire(model_.slow, member, gate.location) - enable_wire(model_.slow, member, point);
+                    score = std::min(score, ideal + shift - delay);
+                }
+                if (std::isinf(score))
+                    score = -delay * 1e-3;
+                if (score > best_score + 1e-9) {
+                    best_score = score;
+                    best_point = point;
+                    best_enable = member;
+                }
+            }
+        }
+        instance.enable_gate = best_enable;
+        Stage stage = model_.distribution(model_.slow, next, instance.leaves, instance.children, best_point, &cell);
+        instance.master = fastest ? fastest_cell(instance.master, stage.load)->name : sized_cell(instance.master, stage.load)->name;
+        double width = cell_width(instance.master);
+        Point snapped;
+        if (space_.snap(best_point, width, data_.row_height, snapped))
+            instance.location = snapped;
+        else
+            instance.location = space_.on_grid(best_point, width, data_.row_height);
+    }
+    candidate.instances = fresh;
+    candidate.figures = model_.evaluate(next);
+    measure(candidate, figures);
+    return candidate;
+}
+
+void Engine::measure(Candidate& candidate, const Figures& reference) const
+{
+    const Plan& plan = candidate.plan;
+    const Figures& figures = candidate.figures;
+    candidate.worst = infinity;
+    candidate.worst_hold = infinity;
+    candidate.deepest = 0.0;
+    candidate.widest_base = 0.0;
+    for (int index : candidate.instances) {
+        for (int scene : slow_scenes_) {
+            double slack = predicted_setup(plan, figures, index, scene);
+            if (!std::isnan(slack))
+                candidate.worst = std::min(candidate.worst, slack);
+        }
+        for (int scene : fast_scenes_) {
+            double slack = predicted_hold(plan, figures, index, scene);
+            if (!std::isnan(slack))
+                candidate.worst_hold = std::min(candidate.worst_hold, slack);
+        }
+        candidate.deepest = std::max(candidate.deepest, figures.subtree[model_.slow][index]);
+        candidate.widest_base = std::max(candidate.widest_base, figures.stage[model_.slow][index].base);
+    }
+    candidate.power = figures.total();
+    candidate.added_area = plan_area(plan, figures) - plan_area(original_, before_);
+    if (candidate.identity)
+        return;
+
+    // other gates: no loss beyond the guard that ends below the guard
+    double guard = data_.options.guard_ps;
+    auto spoils = [&](double after, double limit) { return after < guard && after < limit - guard; };
+    for (size_t i = 0; i < plan.instances.size() && !candidate.harms; ++i) {
+        if (plan.instances[i].removed || std::find(candidate.instances.begin(), candidate.instances.end(), static_cast<int>(i)) != candidate.instances.end())
+            continue;
+        if (i >= reference_.size())
+            continue;
+        for (int scene : slow_scenes_) {
+            double after = predicted_setup(plan, figures, static_cast<int>(i), scene);
+            double limit = reference_[i][scene];
+            if (!std::isnan(after) && !std::isnan(limit) && spoils(after, limit)) {
+                candidate.harms = true;
+                break;
+            }
+        }
+    }
+
+    // paths between trees move with their roots
+    for (size_t p = 0; p < data_.xpaths.size() && !candidate.harms; ++p) {
+        const CrossPath& path = data_.xpaths[p];
+        int corner = data_.scenes[path.scene].corner;
+        auto [launch, capture] = xpath_roots_[p];
+        double delta = root_shift(figures, capture, corner) - root_shift(figures, launch, corner);
+        double previous = root_shift(reference, capture, corner) - root_shift(reference, launch, corner);
+        if (!std::isinf(path.setup) && spoils(path.setup + delta, std::min(path.setup, path.setup + previous)))
+            candidate.harms = true;
+        if (!std::isinf(path.hold) && spoils(path.hold - delta, std::min(path.hold, path.hold - previous)))
+            candidate.harms = true;
+    }
+}
+
+void Engine::accept(Candidate& candidate, int family)
+{
+    // free room follows the gates that appear, move or go
+    const CellLibrary& library = model_.corners[model_.slow].library;
+    for (size_t i = 0; i < plan_.instances.size(); ++i) {
+        const Instance& old = plan_.instances[i];
+        if (!old.removed)
+            space_.give(old.location, library.find_gate(old.master)->area);
+    }
+    for (size_t i = 0; i < candidate.plan.instances.size(); ++i) {
+        const Instance& fresh = candidate.plan.instances[i];
+        if (!fresh.removed)
+            space_.take(fresh.location, library.find_gate(fresh.master)->area);
+    }
+    plan_ = std::move(candidate.plan);
+    figures_ = std::move(candidate.figures);
+    families_[family].instances = candidate.instances;
+    for (int index : candidate.instances)
+        plan_.instances[index].family = family;
+    reference_.resize(plan_.instances.size());
+    for (int index : candidate.instances)
+        reference_[index] = current_slacks(plan_, figures_, index);
+}
+
+int Engine::largest_clusters(const Plan& plan, const std::vector<int>& instances) const
+{
+    size_t items = 0;
+    for (int index : instances)
+        items += plan.instances[index].leaves.size() + plan.instances[index].children.size();
+    return static_cast<int>(std::max<size_t>(1, std::min<size_t>(static_cast<size_t>(data_.options.max_clones), items)));
+}
+
+bool Engine::area_fits(const Candidate& candidate, const Candidate& current) const
+{
+    double budget = data_.options.area_budget_pct / 100.0 * data_.cell_area;
+    return candidate.added_area <= budget + 1e-9 || candidate.added_area <= current.added_area + 1e-9;
+}
+
+// Merge
+
+void Engine::try_merge(std::vector<int> members)
+{
+    auto best_ideal = [&](int gate) {
+        double worst = infinity;
+        for (int scene : slow_scenes_)
+            worst = std::min(worst, ideal_setup(gate, scene));
+        return worst;
+    };
+    std::stable_sort(members.begin(), members.end(), [&](int a, int b) { return best_ideal(a) > best_ideal(b); });
+
+    int family = family_of_[members.front()];
+    for (size_t n = 1; n < members.size(); ++n) {
+        int joining = members[n];
+        Family& target = families_[family];
+        Family& other = families_[family_of_[joining]];
+        std::vector<int> trial = target.members;
+        trial.push_back(joining);
+        std::vector<int> instances = target.instances;
+        instances.insert(instances.end(), other.instances.begin(), other.instances.end());
+        double rate = target.rate;
+        if (std::isnan(rate) || (!std::isnan(other.rate) && other.rate > rate))
+            rate = other.rate;
+
+        // the separate gates as they stand
+        std::vector<double> setup(data_.scenes.size(), infinity);
+        std::vector<double> hold(data_.scenes.size(), infinity);
+        for (int index : instances) {
+            for (int scene : slow_scenes_) {
+                double value = predicted_setup(plan_, figures_, index, scene);
+                if (!std::isnan(value))
+                    setup[scene] = std::min(setup[scene], value);
+            }
+            for (int scene : fast_scenes_) {
+                double value = predicted_hold(plan_, figures_, index, scene);
+                if (!std::isnan(value))
+                    hold[scene] = std::min(hold[scene], value);
+            }
+        }
+        Candidate current = identity(plan_, figures_, instances);
+
+        int limit = std::min<int>(static_cast<int>(trial.size()), data_.options.max_clones);
+        std::optional<Candidate> chosen;
+        for (int clusters = 1; clusters <= limit; ++clusters) {
+            Candidate candidate = partition(plan_, figures_, target.survivor, trial, instances, clusters, rate);
+            if (candidate.harms || !area_fits(candidate, current) || candidate.power > figures_.total() + 1e-9)
+                continue;
+            bool no_worse = true;
+            for (int scene : slow_scenes_) {
+                double worst = infinity;
+                for (int index : candidate.instances) {
+                    double value = predicted_setup(candidate.plan, candidate.figures, index, scene);
+                    if (!std::isnan(value))
+                        worst = std::min(worst, value);
+                }
+                no_worse &= worst >= setup[scene] - 1e-6;
+            }
+            for (int scene : fast_scenes_) {
+                double worst = infinity;
+                for (int index : candidate.instances) {
+                    double value = predicted_hold(candidate.plan, candidate.figures, index, scene);
+                    if (!std::isnan(value))
+                        worst = std::min(worst, value);
+                }
+                no_worse &= worst >= hold[scene] - 1e-6;
+            }
+            if (no_worse && (!chosen || candidate.power < chosen->power))
+                chosen = std::move(candidate);
+        }
+        if (!chosen)
+            continue;
+
+        int dissolved = family_of_[joining];
+        target.members = trial;
+        target.rate = rate;
+        families_[dissolved].members.clear();
+        families_[dissolved].instances.clear();
+        family_of_[joining] = family;
+        accept(*chosen, family);
+    }
+}
+
+void Engine::merge_families()
+{
+    const size_t gate_count = data_.gates.size();
+    families_.assign(gate_count, Family());
+    family_of_.assign(gate_count, -1);
+    for (size_t g = 0; g < gate_count; ++g) {
+        Family& family = families_[g];
+        family.id = static_cast<int>(g) + 1;
+        family.survivor = static_cast<int>(g);
+        family.members = {static_cast<int>(g)};
+        family.rate = model_.rates[g];
+        if (gate_instance_[g] >= 0) {
+            family.instances = {gate_instance_[g]};
+            plan_.instances[gate_instance_[g]].family = static_cast<int>(g);
+        }
+        family_of_[g] = static_cast<int>(g);
+    }
+
+    std::vector<std::vector<uint64_t>> words = simulate(graph_, data_.options.seed, simulation_rounds);
+    auto signature = [&](int gate) {
+        std::vector<uint64_t> value;
+        uint32_t literal = enable_literal_[gate];
+        for (const auto& round : words)
+            value.push_back((literal & 1) ? ~round[literal >> 1] : round[literal >> 1]);
+        return value;
+    };
+
+    int deepest = 0;
+    for (int depth : depth_)
+        deepest = std::max(deepest, depth);
+    for (int depth = 0; depth <= deepest; ++depth) {
+        // same parent family in every mode, same test-enable signal
+        std::map<std::string, std::vector<int>> groups;
+        for (size_t g = 0; g < gate_count; ++g) {
+            if (depth_[g] != depth || !fixed_reason_[g].empty() || !has_cone_[g])
+                continue;
+            std::string key;
+            for (size_t m = 0; m < data_.modes.size(); ++m) {
+                const std::string& parent = parent_node_[g][m];
+                if (parent.empty())
+                    key += "-";
+                else if (nodes_.at({static_cast<int>(m), parent})->kind == NodeKind::gate)
+                    key += "family " + std::to_string(family_of_[data_.gate_index.at(parent)]);
+                else
+                    key += "node " + parent;
+                key += '\n';
+            }
+            key += data_.gates[g].test_signal;
+            groups[key].push_back(static_cast<int>(g));
+        }
+        for (const auto& [key, group] : groups) {
+            if (group.size() < 2)
+                continue;
+            std::map<std::vector<uint64_t>, std::vector<int>> buckets;
+            for (int gate : group)
+                buckets[signature(gate)].push_back(gate);
+            for (const auto& [value, bucket] : buckets) {
+                if (bucket.size() < 2)
+                    continue;
+                std::vector<std::vector<int>> classes;
+                for (int gate : bucket) {
+                    bool joined = false;
+                    for (std::vector<int>& members : classes) {
+                        Equivalence result = prove_equal(graph_, enable_literal_[members.front()], enable_literal_[gate], conflict_limit);
+                        if (result == Equivalence::equal) {
+                            members.push_back(gate);
+                            joined = true;
+                            break;
+                        }
+                        if (result == Equivalence::undecided)
+                            undecided_.push_back({members.front(), gate});
+                    }
+                    if (!joined)
+                        classes.push_back({gate});
+                }
+                for (const std::vector<int>& members : classes)
+                    if (members.size() > 1)
+                        try_merge(members);
+            }
+        }
+    }
+}
+
+// Budgets and partitions
+
+void Engine::set_budgets()
+{
+    std::vector<int> order;
+    for (size_t f = 0; f < families_.size(); ++f)
+        if (!families_[f].members.empty() && !families_[f].instances.empty())
+            order.push_back(static_cast<int>(f));
+    std::stable_sort(order.begin(), order.end(), [&](int a, int b) { return depth_[families_[a].survivor] < depth_[families_[b].survivor]; });
+
+    double guard = data_.options.guard_ps;
+    for (int f : order) {
+        Family& family = families_[f];
+        double own = infinity;
+        for (int scene : slow_scenes_) {
+            double best = -infinity;
+            for (int member : family.members)
+                best = std::max(best, ideal_setup(member, scene));
+            own = std::min(own, best - guard);
+        }
+        int parent_gate = physical_parent_[family.survivor];
+        double from_parent = infinity;
+        if (parent_gate >= 0) {
+            const Family& parent = families_[family_of_[parent_gate]];
+            from_parent = parent.budget - parent.minimum_base;
+        }
+        family.budget = std::min(own, from_parent);
+
+        if (!fixed_reason_[family.survivor].empty()) {
+            family.minimum_base = figures_.stage[model_.slow][family.instances.front()].base;
+            continue;
+        }
+        family.minimum_base = infinity;
+        int limit = largest_clusters(plan_, family.instances);
+        for (int clusters = 1; clusters <= limit; ++clusters) {
+            uint64_t seed = hash_text(data_.gates[family.survivor].name, data_.options.seed) + static_cast<uint64_t>(clusters);
+            family.minimum_base = std::min(family.minimum_base, quick_base(plan_, family.instances, clusters, seed));
+        }
+        if (family.members.size() == 1)
+            family.minimum_base = std::min(family.minimum_base, figures_.stage[model_.slow][family.instances.front()].base);
+    }
+}
+
+void Engine::partition_families()
+{
+    std::vector<int> order;
+    for (size_t f = 0; f < families_.size(); ++f)
+        if (!families_[f].members.empty())
+            order.push_back(static_cast<int>(f));
+    std::stable_sort(order.begin(), order.end(), [&](int a, int b) { return depth_[families_[a].survivor] > depth_[families_[b].survivor]; });
+
+    const double guard = data_.options.guard_ps;
+    for (int f : order) {
+        Family& family = families_[f];
+        if (family.instances.empty()) {
+            family.reason = "not_clocked";
+            continue;
+        }
+
+        // smallest subtree delay of everything below
+        double deepest_child = 0.0;
+        std::string deepest_name = "-";
+        for (int index : family.instances) {
+            for (int child : plan_.instances[index].children) {
+                double below = families_[plan_.instances[child].family].minimum_delay;
+                if (below > deepest_child) {
+                    deepest_child = below;
+                    deepest_name = data_.gates[plan_.instances[child].gate].name;
+                }
+            }
+        }
+
+        if (!fixed_reason_[family.survivor].empty()) {
+            family.reason = fixed_reason_[family.survivor];
+            family.minimum_delay = figures_.stage[model_.slow][family.instances.front()].base + deepest_child;
+            continue;
+        }
+
+        bool merged = family.members.size() > 1;
+        Candidate current = identity(plan_, figures_, family.instances);
+        std::vector<Candidate> candidates;
+        int limit = largest_clusters(plan_, family.instances);
+        bool failing = current.worst < guard;
+        for (int clusters = 1; clusters <= limit; ++clusters) {
+            if (merged || clusters > 1)
+                candidates.push_back(partition(plan_, figures_, family.survivor, family.members, family.instances, clusters, family.rate));
+            if (failing)
+                candidates.push_back(partition(plan_, figures_, family.survivor, family.members, family.instances, clusters, family.rate, true));
+        }
+
+        int fewest_clusters = static_cast<int>(family.instances.size());
+        family.minimum_base = current.widest_base;
+        for (const Candidate& candidate : candidates) {
+            if (candidate.widest_base < family.minimum_base) {
+                family.minimum_base = candidate.widest_base;
+                fewest_clusters = candidate.clusters;
+            }
+        }
+        family.minimum_delay = family.minimum_base + deepest_child;
+
+        // hold gains the subtree delay, so a shorter subtree must not eat the hold margin
+        auto holds = [&](const Candidate& candidate) { return candidate.worst_hold >= std::min(guard, current.worst_hold); };
+        auto feasible = [&](const Candidate& candidate) {
+            return !candidate.harms && holds(candidate) && candidate.worst >= guard && candidate.deepest <= family.budget + 1e-9;
+        };
+        auto lowest_power = [&](bool with_area) -> Candidate* {
+            Candidate* best = nullptr;
+            for (Candidate& candidate : candidates)
+                if (feasible(candidate) && (!with_area || area_fits(candidate, current)) && (!best || candidate.power < best->power - 1e-12))
+                    best = &candidate;
+            return best;
+        };
+        auto edit = [&](Candidate& candidate) {
+            accept(candidate, f);
+            family.action = merged ? "merge" : "clone";
+            family.reason = "edited";
+        };
+
+        if (merged) {
+            Candidate* best = lowest_power(true);
+            if (!best) {
+                for (Candidate& candidate : candidates)
+                    if (!candidate.harms && holds(candidate) && area_fits(candidate, current) && candidate.worst > current.worst + 1e-9 &&
+                        (!best || candidate.worst > best->worst))
+                        best = &candidate;
+            }
+            if (best)
+                edit(*best);
+            family.action = "merge";
+            family.reason = "edited";
+            continue;
+        }
+
+        if (current.worst >= guard) {
+            // the enable meets: edit only for a parent's budget or for power
+            bool within_budget = current.deepest <= family.budget + 1e-9;
+            Candidate* best = lowest_power(true);
+            bool saves = best && current.power - best->power >= data_.options.save_threshold_pct / 100.0 *
+                                                                  current.figures.subtree_power[family.instances.front()];
+            if (best && (!within_budget || (saves && best->power < current.power)))
+                edit(*best);
+            else if (!best && !within_budget && lowest_power(false))
+                family.reason = "area_budget";
+            else
+                family.reason = "meets";
+            continue;
+        }
+
+        // the enable fails
+        if (Candidate* best = lowest_power(true)) {
+            edit(*best);
+            continue;
+        }
+        double enable = infinity;
+        int worst_scene = -1;
+        for (int scene : slow_scenes_) {
+            double best_ideal = -infinity;
+            for (int member : family.members)
+                best_ideal = std::max(best_ideal, ideal_setup(member, scene));
+            if (best_ideal - family.minimum_delay < enable - family.minimum_delay) {
+                enable = best_ideal;
+                worst_scene = scene;
+            }
+        }
+        if (worst_scene >= 0 && enable - family.minimum_delay < 0.0) {
+            std::ostringstream text;
+            text << "scene " << data_.scenes[worst_scene].name << ": ideal enable slack " << format_number(enable)
+                 << " ps - smallest subtree delay " << format_number(family.minimum_delay) << " ps (own stage "
+                 << format_number(family.minimum_base) << " ps with " << fewest_clusters << " instances, deepest gate below "
+                 << deepest_name << " at " << format_number(deepest_child) << " ps) = " << format_number(enable - family.minimum_delay)
+                 << " ps";
+            family.unfixable = text.str();
+            family.reason = "unfixable";
+            continue;
+        }
+        if (lowest_power(false))
+            family.reason = "area_budget";
+        else
+            family.reason = "no_gain";
+    }
+}
+
+// Register pulls
+
+void Engine::pull_registers()
+{
+    const double guard = data_.options.guard_ps;
+    const CornerModel& slow = model_.corners[model_.slow];
+    std::set<int> handled;
+    for (const Family& family : families_) {
+        if (family.action == "keep")
+            continue;
+        for (int index : family.instances) {
+            const Instance& instance = plan_.instances[index];
+            // the cluster's capacitance-weighted centre
+            Point centre;
+            double weight = 0.0;
+            for (int leaf : instance.leaves) {
+                const PhysicalSink& sink = model_.sinks[leaf];
+                double share = std::max(1e-3, sink.capacitance);
+                centre.x += share * sink.location.x;
+                centre.y += share * sink.location.y;
+                weight += share;
+            }
+            for (int child : instance.children) {
+                double share = std::max(1e-3, model_.cell(model_.slow, plan_.instances[child].master).clock_capacitance);
+                centre.x += share * plan_.instances[child].location.x;
+                centre.y += share * plan_.instances[child].location.y;
+                weight += share;
+            }
+            if (weight <= 0.0)
+                continue;
+            centre = {centre.x / weight, centre.y / weight};
+
+            // registers beyond the median distance are pulled in
+            std::vector<int> candidates;
+            std::vector<double> distances;
+            for (int leaf : instance.leaves) {
+                const PhysicalSink& sink = model_.sinks[leaf];
+                if (sink.kind != SinkKind::reg || sink.register_index < 0)
+                    continue;
+                candidates.push_back(leaf);
+                distances.push_back(manhattan(sink.location, centre));
+            }
+            if (candidates.empty())
+                continue;
+            std::vector<double> sorted = distances;
+            std::sort(sorted.begin(), sorted.end());
+            double median = sorted[sorted.size() / 2];
+
+            for (size_t n = 0; n < candidates.size(); ++n) {
+                PhysicalSink& sink = model_.sinks[candidates[n]];
+                const Register& reg = data_.registers[sink.register_index];
+                double distance = distances[n];
+                if (distance <= median + data_.site_width || !reg.movable || !handled.insert(sink.register_index).second)
+                    continue;
+
+                // smallest margin over every scene
+                double margin = infinity;
+                int margin_scene = -1;
+                for (size_t s = 0; s < reg.margins.size(); ++s) {
+                    const Margin& entry = reg.margins[s];
+                    if (!entry.present)
+                        continue;
+                    double smallest = std::min({entry.setup_in, entry.setup_out, entry.hold_in, entry.hold_out});
+                    if (smallest < margin) {
+                        margin = smallest;
+                        margin_scene = static_cast<int>(s);
+                    }
+                }
+                if (margin_scene < 0)
+                    continue;
+                if (margin < guard) {
+                    stuck_.push_back({sink.register_index, margin_scene, margin});
+                    continue;
+                }
+
+                // a diamond whose wire delay stays inside the margin
+                double radius = std::isinf(margin) ? infinity
+                                                   : std::sqrt(2.0 * (margin - guard) / (slow.wire_resistance * slow.wire_capacitance * 1e-3));
+                double allowed = std::min({radius, data_.options.max_displacement_um, distance - median});
+                if (allowed < data_.site_width)
+                    continue;
+                double width = reg.width > 0.0 ? reg.width : data_.site_width;
+                double height = reg.height > 0.0 ? reg.height : data_.row_height;
+                for (double share : {1.0, 0.75, 0.5, 0.25}) {
+                    double fraction = share * allowed / distance;
+                    Point target{reg.location.x + fraction * (centre.x - reg.location.x),
+                                 reg.location.y + fraction * (centre.y - reg.location.y)};
+                    target = space_.on_grid(target, width, height);
+                    if (manhattan(target, reg.location) > data_.options.max_displacement_um + 1e-6)
+                        continue;
+                    if (!space_.fits(target, width, height))
+                        continue;
+                    space_.take(target, width * height);
+                    space_.give(reg.location, width * height);
+                    moves_.push_back({sink.register_index, target});
+                    for (PhysicalSink& other : model_.sinks)
+                        if (other.register_index == sink.register_index)
+                            other.location = target;
+                    break;
+                }
+            }
+        }
+    }
+}
+
+// Output
+
+std::string Engine::unique_name(const std::string& base)
+{
+    std::string name = base;
+    for (int suffix = 2; names_.count(name); ++suffix)
+        name = base + "_" + std::to_string(suffix);
+    names_.insert(name);
+    return name;
+}
+
+std::vector<std::string> Engine::records()
+{
+    std::vector<std::string> lines;
+    auto add = [&](std::initializer_list<std::string> fields) {
+        std::string line;
+        for (const std::string& field : fields) {
+            if (!line.empty())
+                line += ' ';
+            line += field;
+        }
+        lines.push_back(line);
+    };
+    auto number = [](double value) { return format_number(value); };
+    const CornerModel& slow = model_.corners[model_.slow];
+
+    // names of the new instances
+    std::map<int, int> clone_count;
+    for (size_t i = 0; i < plan_.instances.size(); ++i) {
+        Instance& instance = plan_.instances[i];
+        if (instance.removed || !instance.clone)
+            continue;
+        int count = ++clone_count[instance.gate];
+        instance.name = unique_name(data_.gates[instance.gate].name + "_clone" + std::to_string(count));
+    }
+
+    // families
+    for (const Family& family : families_) {
+        if (family.members.empty())
+            continue;
+        std::string line = "family " + std::to_string(family.id) + " " + data_.gates[family.survivor].name;
+        for (int member : family.members)
+            if (member != family.survivor)
+                line += " " + data_.gates[member].name;
+        lines.push_back(line);
+    }
+
+    // new gates and ties
+    int tie_count = 0;
+    for (size_t i = 0; i < plan_.instances.size(); ++i) {
+        const Instance& instance = plan_.instances[i];
+        if (instance.removed || !instance.clone)
+            continue;
+        add({"clone", instance.name, data_.gates[instance.gate].name, instance.master, number(instance.location.x),
+             number(instance.location.y), data_.gates[instance.enable_gate].name});
+    }
+    for (size_t i = 0; i < plan_.instances.size(); ++i) {
+        const Instance& instance = plan_.instances[i];
+        if (instance.removed || !instance.clone)
+            continue;
+        const std::string& test = data_.gates[instance.gate].test_signal;
+        if (test != "tie0" && test != "tie1")
+            continue;
+        const TieCell* tie = slow.library.smallest_tie(test == "tie1" ? 1 : 0);
+        if (!tie)
+            throw InputError(data_.path + ": clone of " + data_.gates[instance.gate].name + " needs a tie cell of value " +
+                             (test == "tie1" ? "1" : "0") + " and the Liberty has none");
+        double tie_width = std::max(data_.site_width, tie->area / data_.row_height);
+        Point beside{instance.location.x + cell_width(instance.master) / 2 + tie_width / 2, instance.location.y};
+        beside = space_.on_grid(beside, tie_width, data_.row_height);
+        add({"tie", unique_name(instance.name + "_tie"), instance.name, tie->name, number(beside.x), number(beside.y)});
+        ++tie_count;
+    }
+    for (size_t i = 0; i < plan_.instances.size(); ++i) {
+        const Instance& instance = plan_.instances[i];
+        if (!instance.removed && !instance.clone && instance.master != data_.gates[instance.gate].master)
+            add({"resize", instance.name, instance.master});
+    }
+
+    // sink reconnection
+    int connections = 0;
+    for (size_t i = 0; i < plan_.instances.size(); ++i) {
+        const Instance& instance = plan_.instances[i];
+        if (instance.removed)
+            continue;
+        for (int leaf : instance.leaves) {
+            const PhysicalSink& sink = model_.sinks[leaf];
+            if (leaf_parent_[leaf] < 0 || data_.gates[leaf_parent_[leaf]].name != instance.name) {
+                add({"connect", sink.instance, sink.pin, instance.name});
+                ++connections;
+            }
+        }
+        for (int child : instance.children) {
+            const Instance& below = plan_.instances[child];
+            int start = physical_parent_[below.gate];
+            if (start < 0 || data_.gates[start].name != instance.name) {
+                add({"connect", below.name, model_.cell(model_.slow, below.master).clock_pin, instance.name});
+                ++connections;
+            }
+        }
+    }
+
+    // removals
+    int removals = 0;
+    for (const Family& family : families_) {
+        for (int member : family.members) {
+            if (member != family.survivor) {
+                add({"remove", data_.gates[member].name});
+                ++removals;
+            }
+        }
+    }
+
+    // target locations and register moves
+    for (size_t i = 0; i < plan_.instances.size(); ++i) {
+        const Instance& instance = plan_.instances[i];
+        if (instance.removed)
+            continue;
+        const Point& start = data_.gates[instance.gate].location;
+        if (instance.clone || std::fabs(instance.location.x - start.x) > 1e-6 || std::fabs(instance.location.y - start.y) > 1e-6)
+            add({"place", instance.name, number(instance.location.x), number(instance.location.y)});
+    }
+    for (const Move& move : moves_)
+        add({"move", data_.registers[move.register_index].name, number(move.location.x), number(move.location.y)});
+
+    // latencies, deepest arrivals and padding at the slow corner
+    const int corner = model_.slow;
+    for (size_t m = 0; m < data_.modes.size(); ++m) {
+        const std::string& mode = data_.modes[m];
+        for (size_t i = 0; i < original_.instances.size(); ++i) {
+            double pin = before_.pin_arrival[corner][m][i];
+            if (!std::isnan(pin))
+                add({"latency", mode, original_.instances[i].name, "before", number(pin), number(before_.sink_arrival[corner][m][i])});
+        }
+        for (size_t i = 0; i < plan_.instances.size(); ++i) {
+            double pin = figures_.pin_arrival[corner][m][i];
+            if (!plan_.instances[i].removed && !std::isnan(pin))
+                add({"latency", mode, plan_.instances[i].name, "after", number(pin), number(figures_.sink_arrival[corner][m][i])});
+        }
+    }
+    for (size_t r = 0; r < plan_.roots.size(); ++r)
+        add({"deepest", data_.modes[plan_.roots[r].mode], plan_.roots[r].node, number(before_.deepest[corner][r]),
+             number(figures_.deepest[corner][r])});
+    for (size_t m = 0; m < data_.modes.size(); ++m) {
+        for (size_t i = 0; i < plan_.instances.size(); ++i) {
+            if (plan_.instances[i].removed || std::isnan(figures_.pin_arrival[corner][m][i]))
+                continue;
+            int count = figures_.padding[m][i];
+            add({"padding", data_.modes[m], plan_.instances[i].name, std::to_string(count), number(count * slow.padding_delay)});
+        }
+    }
+
+    // enable slack before and after
+    int failing_before = 0;
+    int failing_after = 0;
+    for (size_t g = 0; g < data_.gates.size(); ++g) {
+        if (gate_instance_[g] < 0)
+            continue;
+        bool fails = false;
+        for (int scene : slow_scenes_) {
+            double value = predicted_setup(original_, before_, gate_instance_[g], scene);
+            fails |= !std::isnan(value) && value < 0.0;
+        }
+        failing_before += fails;
+    }
+    std::set<int> failing_families;
+    for (size_t i = 0; i < plan_.instances.size(); ++i) {
+        const Instance& instance = plan_.instances[i];
+        if (instance.removed)
+            continue;
+        bool fails = false;
+        int origin = gate_instance_[instance.gate];
+        for (size_t s = 0; s < data_.scenes.size(); ++s) {
+            double before = predicted_setup(original_, before_, origin, static_cast<int>(s));
+            double after = predicted_setup(plan_, figures_, static_cast<int>(i), static_cast<int>(s));
+            if (std::isnan(before) || std::isnan(after))
+                continue;
+            add({"predict", instance.name, data_.scenes[s].name, number(before), number(after)});
+            if (data_.corners[data_.scenes[s].corner].role == Role::slow)
+                fails |= after < 0.0;
+        }
+        if (fails)
+            failing_families.insert(family_of_[instance.gate]);
+    }
+    for (size_t g = 0; g < data_.gates.size(); ++g)
+        failing_after += failing_families.count(family_of_[g]) > 0;
+    for (size_t p = 0; p < data_.xpaths.size(); ++p) {
+        const CrossPath& path = data_.xpaths[p];
+        int scene_corner = data_.scenes[path.scene].corner;
+        auto [launch, capture] = xpath_roots_[p];
+        double delta = root_shift(figures_, capture, scene_corner) - root_shift(figures_, launch, scene_corner);
+        add({"xpredict", data_.modes[path.mode], data_.scenes[path.scene].name, path.launch, path.capture, number(path.setup),
+             number(path.setup + delta)});
+    }
+
+    // power
+    add({"power", "tree", number(before_.tree_power), number(figures_.tree_power)});
+    add({"power", "gates", number(before_.gate_power), number(figures_.gate_power)});
+    add({"power", "registers", number(before_.register_power), number(figures_.register_power)});
+
+    // a row for every gate
+    int merged_gates = 0;
+    int clones = 0;
+    int unfixable = 0;
+    for (size_t g = 0; g < data_.gates.size(); ++g) {
+        const Family& family = families_[family_of_[g]];
+        std::string action = "keep";
+        std::string reason = family.reason.empty() ? "no_gain" : family.reason;
+        int family_clones = 0;
+        for (int index : family.instances)
+            family_clones += plan_.instances[index].clone && !plan_.instances[index].removed;
+        if (family.survivor != static_cast<int>(g)) {
+            action = "merged";
+            reason = "edited";
+            ++merged_gates;
+        } else {
+            action = family.action;
+            if (action != "keep")
+                reason = "edited";
+            clones += family_clones;
+        }
+        int sinks = 0;
+        if (gate_instance_[g] >= 0)
+            sinks = static_cast<int>(original_.instances[gate_instance_[g]].leaves.size() + original_.instances[gate_instance_[g]].children.size());
+        add({"row", data_.gates[g].name, action, reason, std::to_string(family.id),
+             std::to_string(family.survivor == static_cast<int>(g) ? family_clones : 0), std::to_string(sinks)});
+    }
+    for (const Stuck& entry : stuck_)
+        add({"stuck", data_.registers[entry.register_index].name, data_.scenes[entry.scene].name, number(entry.margin)});
+    for (const Family& family : families_) {
+        if (!family.unfixable.empty()) {
+            lines.push_back("unfixable " + data_.gates[family.survivor].name + " " + family.unfixable);
+            ++unfixable;
+        }
+    }
+    for (const auto& [first, second] : undecided_)
+        add({"undecided", data_.gates[first].name, data_.gates[second].name});
+
+    double added_area = plan_area(plan_, figures_) - plan_area(original_, before_);
+    add({"summary", "gates", std::to_string(data_.gates.size())});
+    add({"summary", "merged_gates", std::to_string(merged_gates)});
+    add({"summary", "clones", std::to_string(clones)});
+    add({"summary", "ties", std::to_string(tie_count)});
+    add({"summary", "connections", std::to_string(connections)});
+    add({"summary", "removals", std::to_string(removals)});
+    add({"summary", "register_moves", std::to_string(moves_.size())});
+    add({"summary", "stuck_registers", std::to_string(stuck_.size())});
+    add({"summary", "unfixable_gates", std::to_string(unfixable)});
+    add({"summary", "undecided_pairs", std::to_string(undecided_.size())});
+    add({"summary", "failing_gates_before", std::to_string(failing_before)});
+    add({"summary", "failing_gates_after", std::to_string(failing_after)});
+    add({"summary", "area_added_um2", number(added_area)});
+    add({"summary", "area_budget_um2", number(data_.options.area_budget_pct / 100.0 * data_.cell_area)});
+    add({"summary", "power_before_uw", number(before_.total())});
+    add({"summary", "power_after_uw", number(figures_.total())});
+    add({"summary", "power_mode", data_.modes[model_.power_mode]});
+
+    std::ostringstream text;
+    text << "regate-engine: " << data_.gates.size() << " gates, " << merged_gates << " merged, " << clones << " clones, "
+         << moves_.size() << " register moves, " << unfixable << " unfixable, failing " << failing_before << " -> " << failing_after
+         << ", clock power " << number(before_.total()) << " -> " << number(figures_.total()) << " uW";
+    summary_ = text.str();
+    return lines;
+}
+
+std::vector<std::string> Engine::run()
+{
+    load_libraries();
+    build_graph();
+    classify_gates();
+    build_cones();
+
+    before_ = model_.evaluate(original_);
+    plan_ = original_;
+    figures_ = before_;
+    reference_.assign(plan_.instances.size(), {});
+    for (size_t i = 0; i < plan_.instances.size(); ++i)
+        reference_[i] = current_slacks(plan_, figures_, static_cast<int>(i));
+
+    merge_families();
+    set_budgets();
+    partition_families();
+    pull_registers();
+
+    figures_ = model_.evaluate(plan_);
+    return records();
+}
+
+}  // namespace
+
+std::string decide(const std::string& export_path, const std::string& decision_path)
+{
+    Export data = read_export(export_path);
+    Engine engine(data);
+    std::vector<std::string> lines = engine.run();
+
+    // written aside and renamed, so a failure never leaves half a decision
+    std::string temporary = decision_path + ".tmp";
+    {
+        std::ofstream output(temporary, std::ios::binary | std::ios::trunc);
+        if (!output)
+            throw std::runtime_error("cannot write " + temporary);
+        output << "regate-decision 1\n";
+        for (const std::string& line : lines)
+            output << line << '\n';
+        output << "end\n";
+        if (!output.flush())
+            throw std::runtime_error("cannot write " + temporary);
+    }
+    if (std::rename(temporary.c_str(), decision_path.c_str()) != 0) {
+        std::remove(temporary.c_str());
+        throw std::runtime_error("cannot rename " + temporary + " to " + decision_path);
+    }
+    return engine.summary();
+}
+
+std::string describe_gate_cells(const std::vector<std::string>& files)
+{
+    CellLibrary library = read_cell_library(files, "");
+    std::ostringstream text;
+    for (const GateCell& cell : library.gates)
+        text << "gatecell " << cell.name << " " << cell.kind << " " << (cell.supported ? 1 : 0) << " " << cell.clock_pin << " "
+             << cell.enable_pin << " " << (cell.test_pin.empty() ? "-" : cell.test_pin) << " " << cell.out_pin << " "
+             << format_number(cell.area, 5) << "\n";
+    return text.str();
+}
+
+}  // namespace regate

@@ -1,0 +1,189 @@
+#pragma once
+
+#include <limits>
+#include <map>
+#include <string>
+#include <vector>
+
+namespace regate {
+
+constexpr double infinity = std::numeric_limits<double>::infinity();
+
+struct Point {
+    double x = 0.0;
+    double y = 0.0;
+};
+
+struct Box {
+    double x0 = 0.0;
+    double y0 = 0.0;
+    double x1 = 0.0;
+    double y1 = 0.0;
+
+    bool contains(const Point& point) const { return point.x >= x0 && point.x <= x1 && point.y >= y0 && point.y <= y1; }
+    bool overlaps(const Box& other) const { return x0 < other.x1 && other.x0 < x1 && y0 < other.y1 && other.y0 < y1; }
+};
+
+enum class Role { slow, typical, fast };
+
+struct Options {
+    double guard_ps = 2.0;
+    double area_budget_pct = 1.0;
+    double max_displacement_um = 10.0;
+    double save_threshold_pct = 2.0;
+    int max_clones = 8;
+    int cone_limit = 200;
+    int xpath_limit = 2000;
+    unsigned long seed = 1;
+};
+
+struct Corner {
+    std::string name;
+    Role role = Role::slow;
+    std::vector<std::string> liberty;
+    bool has_wire = false;
+    double wire_resistance = 0.0;   // ohm per um
+    double wire_capacitance = 0.0;  // fF per um
+};
+
+struct Scene {
+    std::string name;
+    int mode = 0;
+    int corner = 0;
+};
+
+struct Clock {
+    int mode = 0;
+    std::string name;
+    double period = 0.0;
+    std::string source_instance;
+    std::string source_pin;
+    std::string master;
+};
+
+struct Gate {
+    std::string name;
+    std::string master;
+    Point location;
+    bool fixed = false;
+    std::string fixed_reason;
+    std::string enable_net;
+    std::string test_signal;
+    std::string output_net;
+    int line = 0;
+
+    bool has_driver = false;
+    std::string driver_instance;
+    std::string driver_pin;
+    Point driver_location;
+
+    bool has_activity = false;
+    double rate = 1.0;
+    std::string rate_source;
+
+    std::vector<double> setup;  // ideal-clock enable slack for each scene, NaN when not exported
+    std::vector<double> hold;
+};
+
+enum class NodeKind { source, gate, logic };
+enum class SinkKind { reg, macro, gate, logic, other };
+
+struct Node {
+    int mode = 0;
+    std::string name;
+    NodeKind kind = NodeKind::source;
+    std::string parent;
+    Point location;
+    int line = 0;
+};
+
+struct Sink {
+    int mode = 0;
+    std::string parent;
+    SinkKind kind = SinkKind::reg;
+    std::string instance;
+    std::string pin;
+    Point location;
+    double capacitance = 0.0;
+    bool movable = false;
+    int line = 0;
+};
+
+struct Margin {
+    bool present = false;
+    double setup_in = infinity;
+    double setup_out = infinity;
+    double hold_in = infinity;
+    double hold_out = infinity;
+};
+
+struct Register {
+    std::string name;
+    std::string master;
+    Point location;
+    double width = 0.0;
+    double height = 0.0;
+    bool movable = false;
+    std::vector<Margin> margins;  // for each scene
+};
+
+struct Logic {
+    std::string output;
+    std::vector<std::string> inputs;
+    std::string function;
+    int line = 0;
+};
+
+struct Blockage {
+    Box box;
+    std::string kind;
+};
+
+struct DensityBin {
+    Box box;
+    double free_fraction = 0.0;
+};
+
+struct CrossPath {
+    int mode = 0;
+    int scene = 0;
+    std::string launch;
+    std::string capture;
+    double setup = infinity;
+    double hold = infinity;
+};
+
+struct Export {
+    std::string path;
+    std::string design;
+    Box core;
+    double row_height = 0.0;
+    double site_width = 0.0;
+    Options options;
+    std::vector<Corner> corners;
+    std::vector<std::string> modes;
+    std::vector<Scene> scenes;
+    std::vector<Clock> clocks;
+    std::string tree_buffer;
+    int cluster_size = 0;
+    double cluster_diameter = 0.0;
+    double cell_area = 0.0;
+    std::vector<Gate> gates;
+    std::vector<Node> nodes;
+    std::vector<Sink> sinks;
+    std::vector<Register> registers;
+    std::map<std::string, Logic> logic;
+    std::map<std::string, std::string> cuts;
+    std::vector<Blockage> blockages;
+    std::vector<DensityBin> density;
+    std::vector<CrossPath> xpaths;
+
+    std::map<std::string, int> gate_index;
+    std::map<std::string, int> register_index;
+
+    int corner_of_role(Role role) const;
+};
+
+Export read_export(const std::string& path);
+
+}  // namespace regate

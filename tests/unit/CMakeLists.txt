@@ -1,0 +1,48 @@
+find_package(Python3 REQUIRED COMPONENTS Interpreter)
+
+# The engine is looked for where the build puts it even when its target is
+# missing, so the engine tests fail by name instead of vanishing.
+if(TARGET regate-engine)
+  set(regate_engine $<TARGET_FILE:regate-engine>)
+else()
+  set(regate_engine ${CMAKE_BINARY_DIR}/regate-engine)
+endif()
+
+# Engine tests
+set(engine_tests
+  format_version format_unknown format_truncated
+  r4_two_roots r5_nest r5_unfixable subtree_wire
+  clock_logic far_members tie_test_enable equivalence
+  rows_fixed_stuck determinism)
+foreach(test ${engine_tests})
+  add_test(NAME engine_${test}
+    COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/engine_check.py
+      --engine ${regate_engine}
+      --cases ${CMAKE_CURRENT_SOURCE_DIR}/cases
+      --work ${CMAKE_CURRENT_BINARY_DIR}/engine
+      ${test})
+  set_tests_properties(engine_${test} PROPERTIES LABELS engine TIMEOUT 600)
+endforeach()
+
+# Tool tests
+set(tool_command ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/tool_check.py
+  --regate ${PROJECT_SOURCE_DIR}/bin/regate
+  --case ${PROJECT_SOURCE_DIR}/tests/cases/regate_small
+  --work ${CMAKE_CURRENT_BINARY_DIR}/tool)
+
+add_test(NAME tool_place COMMAND ${tool_command} place)
+set_tests_properties(tool_place PROPERTIES LABELS tool TIMEOUT 600 FIXTURES_SETUP regate_small_start)
+
+add_test(NAME tool_run COMMAND ${tool_command} run)
+set_tests_properties(tool_run PROPERTIES LABELS tool TIMEOUT 1500
+  FIXTURES_REQUIRED regate_small_start FIXTURES_SETUP regate_small_run)
+
+foreach(test bad_corner bad_sdc bad_case_analysis bad_activity bad_unplaced bad_illegal bad_gate_cell)
+  add_test(NAME tool_${test} COMMAND ${tool_command} ${test})
+  set_tests_properties(tool_${test} PROPERTIES LABELS tool TIMEOUT 1500 FIXTURES_REQUIRED regate_small_start)
+endforeach()
+
+foreach(test r6_locked r8_joint_rate replay test_enable)
+  add_test(NAME tool_${test} COMMAND ${tool_command} ${test})
+  set_tests_properties(tool_${test} PROPERTIES LABELS tool TIMEOUT 1500 FIXTURES_REQUIRED regate_small_run)
+endforeach()

@@ -1,0 +1,413 @@
+#!/usr/bin/env python3
+"""Engine tests: feed a hand-written export to regate-engine decide and check decision.txt."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+
+class Failure(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise Failure(message)
+
+
+DECISION_RECORDS = {
+    "regate-decision", "family", "clone", "tie", "resize", "connect", "remove", "place", "move",
+    "latency", "deepest", "padding", "predict", "xpredict", "power", "row", "stuck", "unfixable",
+    "summary", "end",
+}
+ACTIONS = {"keep", "clone", "merge", "merged"}
+REASONS = {
+    "edited", "fixed_dont_touch", "fixed_generated", "fixed_kind", "meets", "no_gain", "unfixable",
+    "area_budget", "dropped", "not_clocked",
+}
+
+
+class Context:
+    def __init__(self, engine, cases, work):
+        self.engine = Path(engine)
+        self.cases = Path(cases)
+        self.work = Path(work)
+
+    def expand(self, case, name=None):
+        """Write the case with ${FLOW_HOME} filled in and return its path."""
+        flow_home = os.environ.get("FLOW_HOME", "")
+        require(flow_home, "FLOW_HOME is not set, so the case's Liberty files can't be found")
+        text = (self.cases / f"{case}.txt").read_text()
+        text = text.replace("${FLOW_HOME}", flow_home)
+        for line in text.splitlines():
+            fields = line.split()
+            if fields and fields[0] == "liberty":
+                require(Path(fields[2]).is_file(), f"Liberty file {fields[2]} of case {case} is missing")
+        folder = self.work / (name or case)
+        folder.mkdir(parents=True, exist_ok=True)
+        for stale in folder.iterdir():
+            if stale.is_file():
+                stale.unlink()
+        export = folder / "export.txt"
+        export.write_text(text)
+        return export
+
+    def decide(self, export):
+        require(self.engine.is_file(), f"engine {self.engine} is not built")
+        decision = export.parent / "decision.txt"
+        try:
+            result = subprocess.run([str(self.engine), "decide", str(export), str(decision)],
+                                    capture_output=True, text=True, timeout=300)
+        except subprocess.TimeoutExpired:
+            raise Failure(f"regate-engine decide {export} timed out after 300 s")
+        return result.returncode, result.stdout + result.stderr, decision
+
+    def decide_ok(self, case, name=None):
+        export = self.expand(case, name)
+        status, output, decision = self.decide(export)
+        require(status == 0, f"decide on {case} exited {status}, expected 0:\n{output}")
+        require(decision.is_file(), f"decide on {case} exited 0 but wrote no {decision}")
+        exported = read_records(export)
+        decided = read_decision(decision)
+        check_common(exported, decided, case)
+        return exported, decided
+
+
+# Readers
+
+def read_records(path):
+    records = []
+    for line in Path(path).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        keyword = line.split(" ", 1)[0]
+        if keyword == "logic":
+            fields = line.split(" ")
+            count = int(fields[2])
+            records.append(fields[:3 + count] + [" ".join(fields[3 + count:])])
+        else:
+            records.append(line.split())
+    return records
+
+
+def read_decision(path):
+    records = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        keyword = line.split(" ", 1)[0]
+        require(keyword in DECISION_RECORDS, f"{path}:{number}: unknown decision record '{keyword}'")
+        if keyword == "unfixable":
+            parts = line.split(" ", 2)
+            records.append(parts + [""] * (3 - len(parts)))
+        else:
+            records.append(line.split())
+    return records
+
+
+def select(records, keyword):
+    return [record[1:] for record in records if record[0] == keyword]
+
+
+def check_common(exported, decided, case):
+    require(decided and decided[0] == ["regate-decision", "1"],
+            f"{case}: decision does not start with 'regate-decision 1'")
+    require(decided[-1] == ["end"], f"{case}: decision does not finish with 'end'")
+    gates = [fields[0] for fields in select(exported, "gate")]
+    rows = select(decided, "row")
+    counts = {}
+    for fields in rows:
+        require(len(fields) == 6, f"{case}: row record {' '.join(fields)} does not have 6 fields")
+        counts[fields[0]] = counts.get(fields[0], 0) + 1
+        gate, action, reason = fields[0], fields[1], fields[2]
+        require(action in ACTIONS, f"{case}: row {gate} has unknown action '{action}'")
+        require(reason in REASONS, f"{case}: row {gate} has unknown reason '{reason}'")
+        if action == "keep":
+            require(reason != "edited", f"{case}: row {gate} keeps the gate with reason 'edited'")
+        else:
+            require(reason == "edited", f"{case}: row {gate} has action {action} but reason {reason}")
+    for gate in gates:
+        require(counts.get(gate, 0) == 1, f"{case}: gate {gate} has {counts.get(gate, 0)} rows, expected 1")
+    for gate in counts:
+        require(gate in gates, f"{case}: row for {gate}, which is not a gate of the export")
+
+
+def rows_by_gate(decided):
+    return {fields[0]: fields for fields in select(decided, "row")}
+
+
+def clones_of(decided, original):
+    return [fields for fields in select(decided, "clone") if fields[1] == original]
+
+
+def clone_location(decided, clone):
+    for fields in select(decided, "place"):
+        if fields[0] == clone[0]:
+            return float(fields[1]), float(fields[2])
+    return float(clone[3]), float(clone[4])
+
+
+def families(decided):
+    return [set(fields[1:]) for fields in select(decided, "family")]
+
+
+def same_family(decided, first, second):
+    return any(first in members and second in members for members in families(decided))
+
+
+def resolution(text):
+    return 10.0 ** -len(text.split(".")[1]) if "." in text else 1.0
+
+
+def clock_roots(exported, mode):
+    """Map every sink instance of a mode to the root (source or logic node) above it."""
+    nodes = {fields[1]: fields for fields in select(exported, "node") if fields[0] == mode}
+
+    def root(name):
+        while nodes[name][2] == "gate":
+            name = nodes[name][3]
+        return name
+
+    owner = {}
+    for fields in select(exported, "sink"):
+        if fields[0] == mode and fields[2] == "reg":
+            owner[fields[3]] = root(fields[1])
+    return owner
+
+
+# Format
+
+def check_format(context, case, line_numbers, words):
+    context.decide_ok("one_gate", f"{case}_base")
+    export = context.expand(case)
+    status, output, decision = context.decide(export)
+    require(status == 1, f"{case}: decide exited {status}, expected 1:\n{output}")
+    require(export.name in output, f"{case}: message does not name the file {export.name}:\n{output}")
+    require(any(re.search(rf"(line\s*|:){number}\b", output) for number in line_numbers),
+            f"{case}: message gives no line number {' or '.join(map(str, line_numbers))}:\n{output}")
+    for word in words:
+        require(word in output, f"{case}: message does not name '{word}':\n{output}")
+    require(not decision.exists(), f"{case}: a decision file was written for a bad export")
+
+
+def test_format_version(context):
+    check_format(context, "format_version", [1], [])
+
+
+def test_format_unknown(context):
+    check_format(context, "format_unknown", [38], ["register"])
+
+
+def test_format_truncated(context):
+    lines = len((context.cases / "format_truncated.txt").read_text().splitlines())
+    check_format(context, "format_truncated", [lines, lines + 1], [])
+
+
+# Decisions
+
+def test_r4_two_roots(context):
+    exported, decided = context.decide_ok("r4_two_roots")
+    require(clones_of(decided, "g1"),
+            "r4: g1 was not cloned, so no leaf clone shortens the core root and R4 is not exercised")
+    deepest = {(fields[0], fields[1]): fields for fields in select(decided, "deepest")}
+    owner = clock_roots(exported, "host")
+    core = deepest.get(("host", "cmux/Y"))
+    require(core, "r4: no deepest record for root cmux/Y in mode host")
+    require(float(core[3]) < float(core[2]),
+            f"r4: cloning g1 did not lower the core root's deepest arrival ({core[2]} -> {core[3]})")
+    xpredicts = {(fields[0], fields[1], fields[2], fields[3]): fields for fields in select(decided, "xpredict")}
+    xpaths = [fields for fields in select(exported, "xpath") if fields[0] == "host"]
+    roles = {fields[0]: fields[1] for fields in select(exported, "corner")}
+    corners = {fields[0]: fields[2] for fields in select(exported, "scene")}
+    for mode, scene, launch, capture, setup, hold in xpaths:
+        predicted = xpredicts.get((mode, scene, launch, capture))
+        require(predicted, f"r4: no xpredict for the path {launch} -> {capture} in {scene}")
+        shift = 0.0
+        tolerance = resolution(predicted[4]) + resolution(predicted[5])
+        for end, sign in ((capture, 1.0), (launch, -1.0)):
+            record = deepest.get((mode, owner[end]))
+            require(record, f"r4: no deepest record for root {owner[end]} in mode {mode}")
+            shift += sign * (float(record[3]) - float(record[2]))
+            tolerance += resolution(record[2]) + resolution(record[3])
+        moved = float(predicted[5]) - float(predicted[4])
+
+        # A deepest record carries one arrival for each mode, the setup corner's, so
+        # only slow scenes can be held to it exactly. Other scenes must move the same way.
+        if roles[corners[scene]] == "slow":
+            require(abs(moved - shift) <= tolerance,
+                    f"r4: path {launch} -> {capture} in {scene} moved by {moved:.3f} ps, but the deepest "
+                    f"arrivals of its roots moved it by {shift:.3f} ps")
+        else:
+            require(moved * shift > 0,
+                    f"r4: path {launch} -> {capture} in {scene} moved by {moved:.3f} ps, against the "
+                    f"{shift:.3f} ps that the deepest arrivals of its roots give")
+
+
+def test_r5_nest(context):
+    exported, decided = context.decide_ok("r5_nest")
+    rows = rows_by_gate(decided)
+    require(rows["top"][2] != "unfixable" and not any(fields[0] == "top" for fields in select(decided, "unfixable")),
+            "r5: the top gate was reported unfixable although cloning the gates below it fixes it")
+    for gate in ("row", "leaf"):
+        require(rows[gate][1] == "clone", f"r5: gate {gate} has action {rows[gate][1]}, expected clone")
+    top = {"top"} | {fields[0] for fields in clones_of(decided, "top")}
+    predictions = [fields for fields in select(decided, "predict") if fields[0] in top and fields[1] == "func_ss"]
+    require(predictions, "r5: no predicted enable slack for the top gate or its clones in func_ss")
+    for gate, scene, before, after in predictions:
+        require(float(after) >= 0, f"r5: {gate} is predicted to fail in {scene} ({after} ps) after the edit")
+
+
+def test_subtree_wire(context):
+    exported, decided = context.decide_ok("r5_nest")
+    slow = [fields[0] for fields in select(exported, "corner") if fields[1] == "slow"][0]
+    wire = [fields for fields in select(exported, "wire") if fields[0] == slow][0]
+    resistance, capacitance = float(wire[1]), float(wire[2])
+    sinks = [fields for fields in select(exported, "sink") if fields[1] == "leaf"]
+    xs = [float(fields[5]) for fields in sinks]
+    ys = [float(fields[6]) for fields in sinks]
+    half_perimeter = max(xs) - min(xs) + max(ys) - min(ys)
+    elmore = 0.5 * resistance * capacitance * half_perimeter ** 2 * 1e-3
+    latency = [fields for fields in select(decided, "latency")
+               if fields[0] == "func" and fields[1] == "leaf" and fields[2] == "before"]
+    require(latency, "subtree wire: no latency record for leaf before the edit")
+    delay = float(latency[0][4]) - float(latency[0][3])
+    require(delay >= elmore,
+            f"subtree wire: leaf's predicted subtree delay is {delay:.3f} ps, less than the Elmore delay "
+            f"{elmore:.3f} ps of its wire alone ({len(sinks)} sinks, cluster size not reached, half-perimeter "
+            f"{half_perimeter:.3f} um)")
+
+
+def test_r5_unfixable(context):
+    exported, decided = context.decide_ok("r5_unfixable")
+    rows = rows_by_gate(decided)
+    require(rows["top"][1:3] == ["keep", "unfixable"],
+            f"r5 counter-case: the top gate's row is {' '.join(rows['top'])}, expected keep unfixable")
+    arithmetic = [fields[1] for fields in select(decided, "unfixable") if fields[0] == "top"]
+    require(arithmetic, "r5 counter-case: no unfixable record for the top gate")
+    require(re.search(r"\d", arithmetic[0]), f"r5 counter-case: the unfixable record has no figures: '{arithmetic[0]}'")
+
+
+def test_clock_logic(context):
+    exported, decided = context.decide_ok("clock_inverter_mux")
+    require(not same_family(decided, "a", "b"), "clock logic: a (clk) and b (inverted clk) ended in one family")
+    rows = rows_by_gate(decided)
+    require(not ({rows["a"][1], rows["b"][1]} & {"merge", "merged"} and rows["a"][3] == rows["b"][3]),
+            "clock logic: a and b share a family id in their rows")
+    sinks = {}
+    for fields in select(exported, "sink"):
+        sinks.setdefault(fields[1], set()).add(fields[3])
+    reach = {"a": {"a"} | {fields[0] for fields in clones_of(decided, "a")},
+             "b": {"b"} | {fields[0] for fields in clones_of(decided, "b")}}
+    for instance, pin, parent in select(decided, "connect"):
+        for gate, other in (("a", "b"), ("b", "a")):
+            require(not (instance in sinks[gate] and parent in reach[other]),
+                    f"clock logic: {instance}, a sink of {gate}, was connected to {parent} of {other}")
+    require(clones_of(decided, "p"),
+            "clock logic: p was not cloned, so the check on the sinks below the mux is not exercised")
+    below = sinks["cmux/Y"]
+    for instance, pin, parent in select(decided, "connect"):
+        require(instance not in below, f"clock logic: {instance}, below the clock mux, was connected to {parent}")
+
+
+def test_far_members(context):
+    exported, decided = context.decide_ok("far_members")
+    listed = [fields[0] for fields in select(decided, "unfixable")]
+    require(not listed, f"far members: {', '.join(listed)} reported unfixable")
+    for gate, row in rows_by_gate(decided).items():
+        require(row[2] != "unfixable", f"far members: {gate} has reason unfixable")
+    for gate, scene, before, after in select(decided, "predict"):
+        require(float(after) >= 0, f"far members: {gate} is predicted to fail in {scene} ({after} ps)")
+    east = []
+    for clone in clones_of(decided, "fa") + clones_of(decided, "fb"):
+        x, y = clone_location(decided, clone)
+        expected = "fb" if x > 150 else "fa"
+        require(clone[5] == expected,
+                f"far members: clone {clone[0]} at x {x:.3f} takes {clone[5]}'s enable net, expected {expected}'s")
+        if x > 150:
+            east.append(clone[0])
+    if same_family(decided, "fa", "fb"):
+        require(east, "far members: fa and fb merged, but no clone near fb takes en_b")
+
+
+def test_tie_test_enable(context):
+    exported, decided = context.decide_ok("tie_test_enable")
+    require(same_family(decided, "ta", "tb"), "m1: ta and tb (both tie0) were not merged into one family")
+    rows = rows_by_gate(decided)
+    require(sorted([rows["ta"][1], rows["tb"][1]]) == ["merge", "merged"],
+            f"m1: ta and tb have actions {rows['ta'][1]} and {rows['tb'][1]}, expected merge and merged")
+    for first, second in (("tc", "td"), ("tc", "ta"), ("tc", "tb"), ("td", "ta"), ("td", "tb")):
+        require(not same_family(decided, first, second),
+                f"m1: {first} and {second} have different test-enable signals but share a family")
+
+
+def test_equivalence(context):
+    exported, decided = context.decide_ok("equivalence")
+    require(same_family(decided, "qa", "qb"), "equivalence: qa and qb (De Morgan forms) were not merged")
+    for other in ("qa", "qb"):
+        require(not same_family(decided, "qc", other),
+                f"equivalence: qc differs from {other} on one minterm but shares its family")
+    rows = rows_by_gate(decided)
+    require(rows["qc"][1] not in ("merge", "merged"), f"equivalence: qc has action {rows['qc'][1]}")
+
+
+def test_rows_fixed_stuck(context):
+    exported, decided = context.decide_ok("rows_fixed_stuck")
+    rows = rows_by_gate(decided)
+    for gate, reason in (("gd", "fixed_dont_touch"), ("gg", "fixed_generated"), ("gk", "fixed_kind"),
+                         ("gn", "not_clocked")):
+        require(rows[gate][1:3] == ["keep", reason],
+                f"fixed: {gate}'s row is {' '.join(rows[gate])}, expected keep {reason}")
+    fixed = {"gd", "gg", "gk"}
+    for keyword, position in (("clone", 1), ("resize", 0), ("remove", 0), ("place", 0), ("connect", 2)):
+        for fields in select(decided, keyword):
+            require(fields[position] not in fixed, f"fixed: {keyword} {' '.join(fields)} edits a fixed gate")
+    for members in families(decided):
+        require(not (members & fixed) or len(members) == 1, f"fixed: family {sorted(members)} holds a fixed gate")
+    sinks = {fields[3] for fields in select(exported, "sink") if fields[1] in fixed}
+    for fields in select(decided, "connect"):
+        require(fields[0] not in sinks, f"fixed: {fields[0]}, a sink of a fixed gate, was reconnected")
+    moved = {fields[0] for fields in select(decided, "move")}
+    for register in ("dw0", "dw1", "de0", "de1"):
+        require(register not in moved, f"fixed: {register}, below the dont_touch gate, was moved")
+    require(rows["gs"][1] == "clone", f"stuck: gs has action {rows['gs'][1]}, so its registers are never pulled")
+    require("st" not in moved, "stuck: register st (margin 1 ps, guard 2 ps) was moved")
+    require(any(fields[0] == "st" for fields in select(decided, "stuck")), "stuck: register st is not listed as stuck")
+
+
+def test_determinism(context):
+    for case in ("r4_two_roots", "equivalence"):
+        first = context.expand(case, f"{case}_first")
+        second = context.expand(case, f"{case}_second")
+        for export in (first, second):
+            status, output, decision = context.decide(export)
+            require(status == 0, f"determinism: decide on {case} exited {status}:\n{output}")
+        one = (first.parent / "decision.txt").read_bytes()
+        two = (second.parent / "decision.txt").read_bytes()
+        require(one == two, f"determinism: two runs on {case} gave different decision files")
+
+
+TESTS = {name[len("test_"):]: function for name, function in globals().items() if name.startswith("test_")}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--engine", required=True)
+    parser.add_argument("--cases", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("test", choices=sorted(TESTS))
+    arguments = parser.parse_args()
+    context = Context(arguments.engine, arguments.cases, Path(arguments.work) / arguments.test)
+    try:
+        TESTS[arguments.test](context)
+    except Failure as failure:
+        print(f"FAIL {arguments.test}: {failure}")
+        return 1
+    print(f"PASS {arguments.test}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,357 @@
+#!/usr/bin/env python3
+"""Tool tests: run bin/regate on the small hand-placed case inside OpenROAD."""
+
+import argparse
+import hashlib
+import os
+import re
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+
+class Failure(Exception):
+    pass
+
+
+def require(condition, message):
+    if not condition:
+        raise Failure(message)
+
+
+HERE = Path(__file__).resolve().parent
+CORNERS = {"ss": ("slow", "SS"), "tt": ("typical", "TT"), "ff": ("fast", "FF")}
+LIBRARIES = [
+    "asap7sc7p5t_SEQ_RVT_{}_nldm_220123.lib",
+    "asap7sc7p5t_INVBUF_RVT_{}_nldm_220122.lib.gz",
+    "asap7sc7p5t_SIMPLE_RVT_{}_nldm_211120.lib.gz",
+    "asap7sc7p5t_AO_RVT_{}_nldm_211120.lib.gz",
+]
+BARE_CELL = "ICGx1_BARE_ASAP7_75t_R"
+
+
+def flow_home():
+    path = os.environ.get("FLOW_HOME", "")
+    require(path and Path(path, "platforms/asap7").is_dir(), "FLOW_HOME does not point at a flow with the asap7 platform")
+    return Path(path)
+
+
+def checksum(path):
+    return hashlib.sha256(Path(path).read_bytes()).hexdigest()
+
+
+def run(command, timeout, environment=None):
+    try:
+        result = subprocess.run([str(part) for part in command], capture_output=True, text=True,
+                                timeout=timeout, env=environment)
+    except FileNotFoundError:
+        raise Failure(f"{command[0]} was not found")
+    except subprocess.TimeoutExpired:
+        raise Failure(f"{' '.join(map(str, command[:2]))} timed out after {timeout} s")
+    return result.returncode, result.stdout + result.stderr
+
+
+def openroad(script, timeout=600, **variables):
+    environment = dict(os.environ, **{key: str(value) for key, value in variables.items()})
+    status, output = run(["openroad", "-no_init", "-no_splash", "-exit", script], timeout, environment)
+    require(status == 0 and "[ERROR" not in output, f"openroad {Path(script).name} failed ({status}):\n{output[-3000:]}")
+    return output
+
+
+class Context:
+    def __init__(self, regate, case, work):
+        self.regate = Path(regate)
+        self.case = Path(case)
+        self.work = Path(work)
+        self.start = self.work / "start.odb"
+        self.run_folder = self.work / "run"
+
+    def scratch(self, name):
+        folder = self.work / name
+        if folder.exists():
+            shutil.rmtree(folder)
+        folder.mkdir(parents=True)
+        return folder
+
+    def inputs(self, corners=("ss", "tt", "ff"), modes=None, activity=None, extra=()):
+        platform = flow_home() / "platforms/asap7"
+        arguments = []
+        for corner in corners:
+            arguments += ["-corner", f"{corner}={CORNERS[corner][0]}"]
+        for corner in corners:
+            for pattern in LIBRARIES:
+                arguments += ["-liberty", f"{corner}={platform}/lib/NLDM/{pattern.format(CORNERS[corner][1])}"]
+        for name, sdc in (modes or {"func": self.case / "func.sdc", "host": self.case / "host.sdc"}).items():
+            arguments += ["-mode", f"{name}={sdc}"]
+        arguments += ["-activity", activity or self.case / "regate_small.saif", "-activity_scope", "tb/dut"]
+        arguments += ["-rc", platform / "setRC.tcl", "-tree_buffer", "BUFx4_ASAP7_75t_R"]
+
+        # The case holds 47 cells (about 12 um2), where the default 1% budget would
+        # not pay for one clone.
+        arguments += ["-option", "area_budget_pct=25"]
+        return arguments + list(extra)
+
+    def regate_command(self, *arguments, timeout=1200):
+        require(self.regate.is_file(), f"launcher {self.regate} does not exist")
+        return run([self.regate, *arguments], timeout)
+
+    def require_start(self):
+        require(self.start.is_file(), f"start database {self.start} is missing (the placement test did not run)")
+
+    def require_run(self):
+        require((self.run_folder / "edited.odb").is_file(),
+                f"{self.run_folder}/edited.odb is missing (the run test did not pass)")
+
+    def dump(self, database, name):
+        out = self.work / "dumps" / f"{name}.txt"
+        out.parent.mkdir(exist_ok=True)
+        openroad(HERE / "tool/dump_db.tcl", REGATE_DUMP_DB=database, REGATE_DUMP_OUT=out)
+        instances, nets = {}, {}
+        for line in out.read_text().splitlines():
+            fields = line.split()
+            if fields[0] == "inst":
+                instances[fields[1]] = fields[2:]
+            else:
+                nets[fields[1]] = fields[2:]
+        return instances, nets
+
+
+def read_records(path, keyword):
+    return [line.split()[1:] for line in Path(path).read_text().splitlines() if line.split()[:1] == [keyword]]
+
+
+def signal(instances, nets, instance, pin):
+    """Name the signal on a pin, looking through buffers, with tie cells as tie0 and tie1."""
+    pin_net = {}
+    for net, pins in nets.items():
+        for entry in pins:
+            pin_net[entry.rsplit("/", 1)[0]] = net
+    net = pin_net.get(f"{instance}/{pin}")
+    require(net, f"pin {instance}/{pin} is not connected")
+    for _ in range(50):
+        drivers = [entry for entry in nets[net] if entry.endswith("/OUTPUT") and not entry.startswith("PORT/")]
+        if not drivers:
+            return net
+        driver = drivers[0].split("/")[0]
+        master = instances[driver][0]
+        if master.startswith("TIELO"):
+            return "tie0"
+        if master.startswith("TIEHI"):
+            return "tie1"
+        if not master.startswith(("BUF", "HB")):
+            return net
+        net = pin_net.get(f"{driver}/A")
+        require(net, f"buffer {driver} has no input net")
+    raise Failure(f"buffer chain from {instance}/{pin} does not end")
+
+
+# Setup
+
+def test_place(context):
+    flow_home()
+    context.work.mkdir(parents=True, exist_ok=True)
+    if context.start.exists():
+        context.start.unlink()
+    openroad(context.case / "place.tcl", REGATE_SMALL_DB=context.start)
+    require(context.start.is_file(), "place.tcl wrote no database")
+
+
+def test_run(context):
+    context.require_start()
+    before = checksum(context.start)
+    if context.run_folder.exists():
+        shutil.rmtree(context.run_folder)
+    status, output = context.regate_command("run", "-db", context.start, *context.inputs(), "-out", context.run_folder)
+    require(status == 0, f"regate run exited {status}:\n{output[-3000:]}")
+    require(checksum(context.start) == before, "regate run wrote the start database")
+    for name in ("edited.odb", "edited.v", "changes.tcl", "gates.tsv", "report.txt", "export.txt", "decision.txt"):
+        require((context.run_folder / name).is_file(), f"regate run wrote no {name}")
+
+
+# Bad input
+
+def check_refused(context, name, arguments, words, database=None):
+    context.require_start()
+    database = database or context.start
+    before = checksum(database)
+    folder = context.scratch(name)
+    out = folder / "out"
+    status, output = context.regate_command("run", "-db", database, *arguments, "-out", out)
+    report = out / "report.txt"
+    text = output + (report.read_text() if report.is_file() else "")
+    require(status == 1, f"{name}: regate exited {status}, expected 1:\n{text[-3000:]}")
+    require(checksum(database) == before, f"{name}: the input database was written")
+    require(out.is_dir() and sorted(path.name for path in out.iterdir()) == ["report.txt"],
+            f"{name}: the output folder should hold report.txt alone, it holds "
+            f"{sorted(path.name for path in out.iterdir()) if out.is_dir() else 'nothing'}")
+    require(any(re.search(word, text, re.IGNORECASE) for word in words),
+            f"{name}: the message names none of {', '.join(words)}:\n{text[-3000:]}")
+
+
+def test_bad_corner(context):
+    check_refused(context, "bad_corner", context.inputs(corners=("ss", "tt")), [r"\bfast\b"])
+
+
+def test_bad_sdc(context):
+    missing = context.work / "bad_sdc" / "missing_host.sdc"
+    modes = {"func": context.case / "func.sdc", "host": missing}
+    check_refused(context, "bad_sdc", context.inputs(modes=modes), [re.escape(missing.name)])
+
+
+def test_bad_case_analysis(context):
+    folder = context.work / "bad_case_sdc"
+    folder.mkdir(parents=True, exist_ok=True)
+    text = (context.case / "host.sdc").read_text()
+    require("set_case_analysis" in text, "host.sdc has no case analysis to remove")
+    sdc = folder / "host_no_case.sdc"
+    sdc.write_text("".join(line for line in text.splitlines(True) if not line.startswith("set_case_analysis")))
+    modes = {"func": context.case / "func.sdc", "host": sdc}
+    check_refused(context, "bad_case_analysis", context.inputs(modes=modes), [r"\bcmux\b", r"host_mode", r"clk_tile"])
+
+
+def test_bad_activity(context):
+    folder = context.work / "bad_activity_saif"
+    folder.mkdir(parents=True, exist_ok=True)
+    text = (context.case / "regate_small.saif").read_text()
+    text = re.sub(r"^(\s+\()(\w+)( \(T0)", r"\1\2_stale\3", text, flags=re.M)
+    text = re.sub(r"\(INSTANCE (?!tb\b|dut\b)(\w+)", r"(INSTANCE \1_stale", text)
+    saif = folder / "stale.saif"
+    saif.write_text(text)
+    check_refused(context, "bad_activity", context.inputs(activity=saif), [r"activity", r"saif"])
+
+
+def bad_database(context, kind):
+    context.require_start()
+    folder = context.work / f"{kind}_database"
+    folder.mkdir(parents=True, exist_ok=True)
+    database = folder / f"{kind}.odb"
+    openroad(HERE / "tool/bad_db.tcl", REGATE_BAD_IN=context.start, REGATE_BAD_OUT=database, REGATE_BAD_KIND=kind)
+    return database
+
+
+def test_bad_unplaced(context):
+    database = bad_database(context, "unplaced")
+    check_refused(context, "bad_unplaced", context.inputs(), [r"placed", r"placement"], database)
+
+
+def test_bad_illegal(context):
+    database = bad_database(context, "illegal")
+    check_refused(context, "bad_illegal", context.inputs(), [r"legal", r"overlap", r"placement", r"\bd1\b"], database)
+
+
+def test_bad_gate_cell(context):
+    source = flow_home() / "platforms/asap7/lib/NLDM" / LIBRARIES[0].format("SS")
+    text = source.read_text()
+    header = text[:text.index("\n  cell (")]
+    begin = text.index("  cell (ICGx1_ASAP7_75t_R)")
+    depth, position = 0, text.index("{", begin)
+    while True:
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                break
+        position += 1
+    cell = text[begin:position + 1].replace("ICGx1_ASAP7_75t_R", BARE_CELL)
+    cell = "\n".join(line for line in cell.splitlines() if not re.search(r"clock_gate_\w+_pin", line))
+    header = re.sub(r"library \(\w+\)", "library (regate_bare_gate)", header, count=1)
+    folder = context.work / "bare_gate_lib"
+    folder.mkdir(parents=True, exist_ok=True)
+    library = folder / "bare_gate.lib"
+    library.write_text(f"{header}\n{cell}\n}}\n")
+    check_refused(context, "bad_gate_cell", context.inputs(extra=["-liberty", f"ss={library}"]), [BARE_CELL])
+
+
+# After a good run
+
+def clones(context):
+    found = read_records(context.run_folder / "decision.txt", "clone")
+    require(found, "the run made no clone, so this check is not exercised")
+    return found
+
+
+def test_r6_locked(context):
+    context.require_run()
+    start, _ = context.dump(context.start, "r6_start")
+    edited, _ = context.dump(context.run_folder / "edited.odb", "r6_edited")
+    require(start["rz"][1:4] == edited["rz"][1:4],
+            f"R6: register rz moved from {' '.join(start['rz'][1:4])} to {' '.join(edited['rz'][1:4])}")
+    decision = context.run_folder / "decision.txt"
+    targets = [(float(fields[1]), float(fields[2])) for fields in read_records(decision, "move")]
+    require(targets, "R6: the run pulled no register, so rz's neighbourhood was never disturbed")
+    rz = [fields for fields in read_records(context.run_folder / "export.txt", "reg") if fields[0] == "rz"]
+    require(rz, "R6: export.txt has no reg record for rz")
+    centre = (float(rz[0][2]), float(rz[0][3]))
+    nearest = min(abs(tx - centre[0]) + abs(ty - centre[1]) for tx, ty in targets)
+    require(nearest <= 15.0, f"R6: no pull target lies within 15 um of rz (nearest {nearest:.1f} um)")
+
+
+def test_r8_joint_rate(context):
+    context.require_run()
+    rates = {fields[0]: fields[1:] for fields in read_records(context.run_folder / "export.txt", "activity")}
+    require("g_op" in rates, "R8: export.txt has no activity record for g_op")
+    rate, origin = float(rates["g_op"][0]), rates["g_op"][1]
+    require(origin == "saif", f"R8: g_op's activity comes from {origin}, not the SAIF")
+    require(abs(rate - 0.2) <= 0.01,
+            f"R8: g_op's activity is {rate}, expected its joint rate 0.2 (its own enable duty is 0.8)")
+
+
+def test_replay(context):
+    context.require_run()
+    before = checksum(context.start)
+    folder = context.scratch("replay")
+    out = folder / "out"
+    status, output = context.regate_command("replay", "-db", context.start, "-changes",
+                                            context.run_folder / "changes.tcl", "-out", out, *context.inputs())
+    require(status == 0, f"regate replay exited {status}:\n{output[-3000:]}")
+    require(checksum(context.start) == before, "regate replay wrote the start database")
+    replayed = out / "edited.odb"
+    require(replayed.is_file(), f"regate replay wrote no {replayed}")
+    start, _ = context.dump(context.start, "replay_start")
+    edited, edited_nets = context.dump(context.run_folder / "edited.odb", "replay_edited")
+    again, again_nets = context.dump(replayed, "replay_replayed")
+    require(start != edited, "the run left every instance as it was, so the replay check is not exercised")
+    for name in sorted(set(edited) | set(again)):
+        require(edited.get(name) == again.get(name),
+                f"replay: instance {name} is {edited.get(name)} in edited.odb but {again.get(name)} after replay")
+    for name in sorted(set(edited_nets) | set(again_nets)):
+        require(edited_nets.get(name) == again_nets.get(name),
+                f"replay: net {name} connects {edited_nets.get(name)} in edited.odb but {again_nets.get(name)} after replay")
+
+
+def test_test_enable(context):
+    context.require_run()
+    instances, nets = context.dump(context.run_folder / "edited.odb", "test_enable_edited")
+    start_instances, start_nets = context.dump(context.start, "test_enable_start")
+    for fields in clones(context):
+        clone, original = fields[0], fields[1]
+        require(clone in instances, f"clone {clone} is not in edited.odb")
+        expected = signal(start_instances, start_nets, original, "SE")
+        found = signal(instances, nets, clone, "SE")
+        require(found == expected, f"clone {clone}'s test enable carries {found}, its original {original}'s carries {expected}")
+
+
+TESTS = {name[len("test_"):]: function for name, function in globals().items() if name.startswith("test_")}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--regate", required=True)
+    parser.add_argument("--case", required=True)
+    parser.add_argument("--work", required=True)
+    parser.add_argument("test", choices=sorted(TESTS))
+    arguments = parser.parse_args()
+    context = Context(arguments.regate, arguments.case, arguments.work)
+    try:
+        TESTS[arguments.test](context)
+    except Failure as failure:
+        print(f"FAIL {arguments.test}: {failure}")
+        return 1
+    print(f"PASS {arguments.test}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
