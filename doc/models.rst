@@ -26,7 +26,9 @@ Subtree delay
 
 For a gate g with n sinks (register, macro and child-gate clock pins) spread over a Steiner length S(g):
 
-- Buffer levels. With cluster size c, L = 0 when n <= c, else L = ceil(log(n) / log(c)).
+- Buffer levels. The tree builder clusters sinks by count (cluster size c) and by spread (cluster diameter d),
+  so the leaf clusters number m = max(ceil(n / c), ceil(h / d)), at most n, with h the half-perimeter below.
+  L = 0 when n <= c and h <= d. Otherwise L = 1 + ceil(log(m) / log(c)) for m > 1, else 1.
 - Wire. S is estimated from the sinks' bounding box (half-perimeter h) as S = h * q(n), with q the standard
   rectilinear Steiner correction factor for n pins (1.0 up to 3 pins, growing as sqrt(n) beyond, as tabulated in
   the usual wirelength estimates). Each level's wire is S / 2^L spread over its clusters.

@@ -66,13 +66,18 @@ Stage Model::distribution(int corner, const Plan& plan, const std::vector<int>& 
     double input_capacitance = figures.buffer->input_capacitance;
     stage.wire = stage.steiner;
 
-    if (n <= cluster_size) {
+    // leaf clusters by count and by spread, as the tree builder clusters by size and diameter
+    long by_diameter = diameter > 0.0 ? static_cast<long>(std::ceil(half_perimeter / diameter - 1e-9)) : 1;
+    if (n <= cluster_size && by_diameter <= 1) {
         stage.load = stage.pin_capacitance + stage.steiner * figures.wire_capacitance;
         stage.wire_delay = figures.elmore(stage.steiner);
     } else {
-        stage.levels = static_cast<int>(std::ceil(std::log(static_cast<double>(n)) / std::log(static_cast<double>(cluster_size)) - 1e-9));
+        long leaf_clusters = std::min<long>(n, std::max<long>((n + cluster_size - 1) / cluster_size, by_diameter));
+        stage.levels = 1;
+        if (leaf_clusters > 1)
+            stage.levels += static_cast<int>(std::ceil(std::log(static_cast<double>(leaf_clusters)) / std::log(static_cast<double>(cluster_size)) - 1e-9));
         std::vector<long> count(static_cast<size_t>(stage.levels) + 1, 1);
-        count[stage.levels] = (n + cluster_size - 1) / cluster_size;
+        count[stage.levels] = leaf_clusters;
         for (int level = stage.levels - 1; level >= 1; --level)
             count[level] = std::max<long>(1, (count[level + 1] + cluster_size - 1) / cluster_size);
 

@@ -270,14 +270,16 @@ def test_subtree_wire(context):
     ys = [float(fields[6]) for fields in sinks]
     half_perimeter = max(xs) - min(xs) + max(ys) - min(ys)
     elmore = 0.5 * resistance * capacitance * half_perimeter ** 2 * 1e-3
+    diameter = float(select(exported, "tree")[0][2])
+    require(half_perimeter > diameter, "subtree wire: the case's sinks no longer spread beyond one cluster diameter")
     latency = [fields for fields in select(decided, "latency")
                if fields[0] == "func" and fields[1] == "leaf" and fields[2] == "before"]
     require(latency, "subtree wire: no latency record for leaf before the edit")
     delay = float(latency[0][4]) - float(latency[0][3])
-    require(delay >= elmore,
-            f"subtree wire: leaf's predicted subtree delay is {delay:.3f} ps, less than the Elmore delay "
-            f"{elmore:.3f} ps of its wire alone ({len(sinks)} sinks, cluster size not reached, half-perimeter "
-            f"{half_perimeter:.3f} um)")
+    require(0 < delay < elmore,
+            f"subtree wire: leaf's predicted subtree delay is {delay:.3f} ps; its {len(sinks)} sinks spread over "
+            f"{half_perimeter:.3f} um, beyond the cluster diameter {diameter:g} um, so the tree builder buffers them "
+            f"and the delay must lie below the unbuffered wire's Elmore delay {elmore:.3f} ps")
 
 
 def test_r5_unfixable(context):
