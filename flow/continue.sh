@@ -10,7 +10,7 @@ work=$root/build/flow/compute_tile_$config
 results=$work/results/asap7/compute_tile_$config
 start_sdc=${4:-$results/base/3_place.sdc}
 
-# The seed variants change only the detailed router's seed
+# The seed variants change only the detailed router's seed, and share the stock run's tree and global route
 seed=
 case $variant in
   seed*) seed=${variant#seed} ;;
@@ -30,13 +30,24 @@ run() {
   cp "$start_sdc" "$results/$variant/3_place.sdc"
   cp "$results/base/1_synth.sdc" "$results/$variant/1_synth.sdc" 2>/dev/null || true
   cp -r "$work/objects/asap7/compute_tile_$config/base/." "$work/objects/asap7/compute_tile_$config/$variant/" 2>/dev/null || true
-  orfs do-cts
-  orfs do-route
+  if [ -n "$seed" ]; then
+    for file in 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc; do
+      cp "$results/stock/$file" "$results/$variant/$file"
+    done
+    orfs do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+  else
+    orfs do-cts
+    orfs do-route
+  fi
   orfs do-finish
   orfs gds
 }
 
 export -f orfs run
 export config variant start_odb start_sdc root work results seed
-"$root/flow/stage.sh" "$work/$variant.stamp" "$config $variant $seed" "$start_odb" "$start_sdc" \
+shared=()
+if [ -n "$seed" ]; then
+  shared=("$results/stock/5_1_grt.odb")
+fi
+"$root/flow/stage.sh" "$work/$variant.stamp" "$config $variant $seed" "$start_odb" "$start_sdc" "${shared[@]}" \
   "$root/tests/cases/compute_tile/config.mk" "$root/flow/post_cts.tcl" "$root/tests/cases/compute_tile/sdc" -- bash -c run

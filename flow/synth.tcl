@@ -6,13 +6,14 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Coarse synthesis, keeping every module
 synth -top $::env(DESIGN_NAME) -run :fine -booth
 
-# Clock gates, one for each enable in each module
-# Every gate's test pin is tied low here; the floorplan gives each tie its own cell.
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_REGISTERS)
-
 # Fine synthesis and mapping, module by module
 synth -top $::env(DESIGN_NAME) -run fine:check -noabc
 opt -purge
+
+# Clock gates, one for each enable in each module
+# clockgate works on the fine-grained flip-flops. Every gate's test pin is tied low here, and the floorplan gives each
+# tie its own cell.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(CLOCK_GATE_MIN_REGISTERS)
 
 # Registers named after their outputs and inferred gates numbered in their module, so both keep the module path
 splitnets

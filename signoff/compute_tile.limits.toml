@@ -4,20 +4,20 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 0.95
+max_delay_ns = 0.975
 
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.01, 0.02]
-period_ns = 0.95
+period_ns = 0.975
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 0.9
+period_ns = 0.93
 
 [[timing.clock]]
 name = "clk_host_div"
-period_ns = 1.9
+period_ns = 1.95
 
 [[timing.port]]
 name = "*"

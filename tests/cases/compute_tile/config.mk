@@ -35,12 +35,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
 # Floorplan
 # The core is derived from the synthesized cell area at about 65% utilization (see the specification).
 ifeq ($(TILE_CONFIG),reduced)
-export DIE_AREA = 0 0 70 62
-export CORE_AREA = 2 2 68 60
+export DIE_AREA = 0 0 50 52
+export CORE_AREA = 2 2 48 50
 export TILE_MACROS_PER_COLUMN = 1
 else
-export DIE_AREA = 0 0 162 154
-export CORE_AREA = 2 2 160 152
+export DIE_AREA = 0 0 111 142
+export CORE_AREA = 2 2 109 140
 export TILE_MACROS_PER_COLUMN = 3
 endif
 export TILE_MACRO_EDGE_GAP = 1.0

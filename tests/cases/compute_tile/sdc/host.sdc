@@ -1,7 +1,7 @@
 # Mode host: the whole tile runs on clk_host, the core domain through the clock mux
 # Periods in ps, set so that the start's slow-corner WNS lies between -10% and -5% of each mode's period
-set core_period 900
-set host_period 950
+set core_period 930
+set host_period 975
 source /opt/signoff/sdc.tcl
 
 # Clocks
@@ -12,6 +12,13 @@ create_generated_clock -name clk_host_div -source [get_ports clk_host] -divide_b
 
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAM has a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_256x32]
 
 # Static controls
 # host_mode selects clk_host at the clock mux in this mode

@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Workload activity of the synthesized compute tile, as SAIF for read_saif
+# usage: run.sh TILE_CONFIG NETLIST SAIF [PLUSARG...]
+set -euo pipefail
+root=$(cd "$(dirname "$0")/../.." && pwd)
+if [[ $# -lt 3 ]]; then
+  echo "usage: run.sh TILE_CONFIG NETLIST SAIF [PLUSARG...]" >&2
+  exit 1
+fi
+config=$1
+netlist=$2
+saif=$3
+shift 3
+plusargs=("$@")
+tile=$root/tests/cases/compute_tile
+bench=$tile/bench/compute_tile_tb.sv
+kit=$FLOW_HOME/platforms/asap7/verilog
+models=("$kit"/stdcell/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_TT_*.v "$root/flow/activity/sequential_cells.v"
+  "$kit/fakeram7_256x32.v")
+for file in "$netlist" "$bench" "${models[@]}"; do
+  if [[ ! -f $file ]]; then
+    echo "activity: missing file $file" >&2
+    exit 1
+  fi
+done
+build=$root/build/activity/$config
+mkdir -p "$build"
+
+# The bench's parameters, as the flow gives them to synthesis
+parameters=$(make --no-print-directory -f "$tile/config.mk" TILE_CONFIG="$config" PROJECT_ROOT="$root" \
+  -E 'print-parameters: ; @echo $(VERILOG_TOP_PARAMS)' print-parameters)
+overrides=()
+read -ra words <<< "$parameters"
+for ((index = 0; index + 1 < ${#words[@]}; index += 2)); do
+  overrides+=("-G${words[index]}=${words[index + 1]}")
+done
+
+# Build and run; names that begin with an underscore are traced too, since most of the netlist's cells have them
+verilator --cc --exe --build --timing -j 4 -O3 --trace-saif --trace-underscore \
+  --timescale 1ns/1ps --top-module compute_tile_tb --prefix Vbench --Mdir "$build/model" -o bench \
+  -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY "${overrides[@]}" \
+  "$netlist" "${models[@]}" "$bench" "$root/flow/activity/main.cpp" > "$build/build.log" 2>&1 \
+  || { tail -30 "$build/build.log" >&2; echo "activity: the bench did not build on the netlist" >&2; exit 1; }
+
+"$build/model/bench" +test=workload "${plusargs[@]}" +saif="$saif" > "$build/run.log" 2>&1 \
+  || { tail -20 "$build/run.log" >&2; echo "activity: the workload failed on the netlist" >&2; exit 1; }
+last=$(grep -v '^- ' "$build/run.log" | tail -n 1)
+if [[ $last != "BENCH PASS" ]]; then
+  tail -20 "$build/run.log" >&2
+  echo "activity: the workload did not pass on the netlist" >&2
+  exit 1
+fi
+echo "activity: $saif, scope TOP/compute_tile_tb/dut"

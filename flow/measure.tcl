@@ -1,0 +1,532 @@
+# Judged figures of a routed variant, each scene in a fresh OpenSTA session
+
+proc fail {message} {
+  puts stderr "measure: $message"
+  exit 1
+}
+
+proc setting {name {default ""}} {
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  if {$default ne ""} {
+    return $default
+  }
+  fail "$name is not set"
+}
+
+proc needed_file {path} {
+  if {![file isfile $path]} {
+    fail "missing file $path"
+  }
+  return $path
+}
+
+# Sign-off's output folder, each mode with its SDC, and the macros' Liberty, which has a typical view only
+set signoff [setting MEASURE_SIGNOFF]
+set modes [setting MEASURE_MODES]
+set macro_liberty [setting MEASURE_MACRO_LIBERTY]
+set out [setting MEASURE_OUT]
+set corners [setting MEASURE_CORNERS "SS TT FF"]
+if {[llength $modes] % 2 || ![llength $modes]} {
+  fail "MEASURE_MODES must hold pairs of mode name and SDC file"
+}
+foreach {mode sdc} $modes {
+  needed_file $sdc
+}
+foreach corner $corners {
+  if {$corner ni {SS TT FF}} {
+    fail "corner $corner is none of SS, TT and FF"
+  }
+}
+
+# Scenes, one process each, when none is named
+if {![info exists ::env(MEASURE_SCENE)]} {
+  file delete $out
+  set jobs [setting MEASURE_JOBS 3]
+  set scenes {}
+  foreach {mode sdc} $modes {
+    foreach corner $corners {
+      lappend scenes [list $mode $corner]
+    }
+  }
+  set figures {}
+  for {set first 0} {$first < [llength $scenes]} {incr first $jobs} {
+    set running {}
+    foreach scene [lrange $scenes $first [expr {$first + $jobs - 1}]] {
+      set part "$out.[join $scene .]"
+      file delete $part
+      set ::env(MEASURE_SCENE) $scene
+      set ::env(MEASURE_OUT) $part
+      set pipe [open [list | [info nameofexecutable] -no_init -exit [info script] >& $part.log] w]
+      lappend running $scene $part $pipe
+    }
+    foreach {scene part pipe} $running {
+      set failed [catch {close $pipe}]
+      if {$failed || ![file isfile $part]} {
+        set channel [open $part.log]
+        set causes [regexp -all -inline -line {^(?:measure: |Error).*$} [read $channel]]
+        close $channel
+        fail "scene [join $scene .] failed, see $part.log\n[join $causes \n]"
+      }
+      set channel [open $part]
+      append figures [read $channel]
+      close $channel
+      file delete $part $part.log
+    }
+  }
+  set channel [open $out w]
+  puts -nonewline $channel $figures
+  close $channel
+  exit 0
+}
+
+lassign [setting MEASURE_SCENE] mode corner
+if {![dict exists $modes $mode] || $corner ni $corners} {
+  fail "MEASURE_SCENE names no scene of MEASURE_MODES and MEASURE_CORNERS"
+}
+set scene "$mode.$corner"
+
+# Power at the typical corner of the mode that the workload runs in, the first unless named
+set power_mode [setting MEASURE_POWER_MODE [lindex $modes 0]]
+set typical [expr {$corner eq "TT" && $mode eq $power_mode}]
+set netlist [needed_file $signoff/layout/final.v]
+set spef [needed_file $signoff/parasitics/$corner.spef]
+
+# Liberty of the corner, RVT cells
+set kit $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set cell_liberty {}
+foreach {part date suffix} {AO 211120 .lib.gz INVBUF 220122 .lib.gz OA 211120 .lib.gz SEQ 220123 .lib SIMPLE 211120 .lib.gz} {
+  lappend cell_liberty [needed_file $kit/asap7sc7p5t_${part}_RVT_${corner}_nldm_$date$suffix]
+}
+foreach path $macro_liberty {
+  needed_file $path
+}
+
+# Clock gates, their pins and each library's voltage, from the Liberty text
+# An ASAP7 gate's falling arc carries a condition that, once read, disables its unconditioned arc, so a gate held open
+# would pass no rising edge. The arc is read without its condition, as the sign-off timer reads it.
+set mended_folder "$out.liberty"
+file mkdir $mended_folder
+set gate_pins {}
+set cell_voltage {}
+set read_liberty {}
+foreach path [concat $cell_liberty $macro_liberty] {
+  set channel [open $path rb]
+  set text [read $channel]
+  close $channel
+  if {[string match *.gz $path]} {
+    set text [zlib gunzip $text]
+  }
+  if {![regexp {\mnom_voltage\s*:\s*([0-9.eE+-]+)} $text -> voltage]} {
+    fail "$path gives no nom_voltage"
+  }
+  set marks {}
+  foreach {whole group name} [regexp -all -inline -line -indices {^\s*(cell|pin)\s*\(\s*"?([^")\s]+)"?\s*\)} $text] {
+    lappend marks [list [lindex $group 0] [string range $text {*}$group] [string range $text {*}$name]]
+  }
+  foreach {whole attribute value} [regexp -all -inline -line -indices {^\s*(clock_gating_integrated_cell|clock_gate_enable_pin)\s*:\s*"?([^";\s]+)} $text] {
+    set attribute [string range $text {*}$attribute]
+    if {$attribute eq "clock_gate_enable_pin" && [string range $text {*}$value] ne "true"} {
+      continue
+    }
+    lappend marks [list [lindex $whole 0] $attribute ""]
+  }
+  set cell ""
+  set pin ""
+  foreach mark [lsort -integer -index 0 $marks] {
+    lassign $mark position kind name
+    switch $kind {
+      cell {
+        set cell $name
+        set pin ""
+        dict set cell_voltage $cell $voltage
+      }
+      pin {
+        set pin $name
+      }
+      clock_gating_integrated_cell {
+        dict lappend gate_pins $cell
+      }
+      clock_gate_enable_pin {
+        if {[dict exists $gate_pins $cell]} {
+          dict lappend gate_pins $cell $pin
+        }
+      }
+    }
+  }
+  set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$mended} {
+    set path $mended_folder/[file rootname [file tail $path]]
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+  }
+  lappend read_liberty $path
+}
+dict for {cell pins} $gate_pins {
+  if {[llength $pins] != 1} {
+    fail "gate cell $cell has [llength $pins] enable pins in its Liberty"
+  }
+}
+if {![dict size $gate_pins]} {
+  fail "no Liberty cell is a clock gate"
+}
+
+# Design and parasitics
+suppress_msg 1212
+foreach path $read_liberty {
+  read_liberty $path
+}
+file delete -force $mended_folder
+set macro_cells {}
+foreach library [get_libs *] {
+  if {[get_property $library filename] in $macro_liberty} {
+    foreach cell [get_lib_cells [get_name $library]/*] {
+      lappend macro_cells [get_name $cell]
+    }
+  }
+}
+set channel [open $netlist]
+set modules [regexp -all -inline -line {^\s*module\s+(\S+?)\s*\(} [read $channel]]
+close $channel
+if {[llength $modules] != 2} {
+  fail "$netlist must hold exactly one module"
+}
+read_verilog $netlist
+link_design [lindex $modules 1]
+
+proc read_parasitics {spef} {
+  set channel [open $spef]
+  set head [read $channel 4096]
+  close $channel
+  if {![regexp {\*DIVIDER\s+(\S)} $head -> divider]} {
+    fail "$spef has no *DIVIDER"
+  }
+  sta::set_path_divider $divider
+  read_spef $spef
+  sta::set_path_divider /
+}
+read_parasitics $spef
+
+# Derates, 5% on cells and nets, 10% on macros with a typical view only
+proc set_derates {macros} {
+  set_timing_derate -early 0.95 -cell_delay
+  set_timing_derate -late 1.05 -cell_delay
+  set_timing_derate -early 0.95 -net_delay
+  set_timing_derate -late 1.05 -net_delay
+  if {[llength $macros]} {
+    set_timing_derate -early 0.90 -cell_delay $macros
+    set_timing_derate -late 1.10 -cell_delay $macros
+  }
+}
+set macros {}
+foreach inst [get_cells *] {
+  if {[get_property $inst ref_name] in $macro_cells} {
+    lappend macros $inst
+  }
+}
+set_derates $macros
+
+# Constraints of the mode, with the built tree
+# The SDC's port budgets follow the tree's mean arrival, and the timer keeps each net's reduced model from the first
+# arrival the SDC asks for, so the parasitics are read again afterwards.
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+
+# Sign-off's arrival helper leaves macro clock pins out of the mean only where it finds an OpenROAD database, so it
+# is given the macro cells here, each time the SDC sources it.
+proc skip_macros {command code result operation} {
+  if {[file tail [lindex $command end]] eq "sdc.tcl" && [namespace exists ::clock_arrival]} {
+    proc ::clock_arrival::macros {} [list return $::macro_cells]
+  }
+}
+trace add execution source leave skip_macros
+if {[catch {source [dict get $modes $mode]} message]} {
+  fail "[dict get $modes $mode]: $message"
+}
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} {
+    set_propagated_clock $clock
+  }
+}
+set_derates $macros
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+read_parasitics $spef
+
+set figures {}
+proc figure {name value} {
+  if {[string is wideinteger -strict $value]} {
+    lappend ::figures "$::scene.$name $value"
+  } elseif {[string is double -strict $value] && abs($value) < 1e20} {
+    lappend ::figures [format "%s.%s %.6g" $::scene $name $value]
+  } else {
+    fail "unparsed figure $name: $value"
+  }
+}
+
+# Gate enable pins
+set ps [expr {[sta::time_ui_sta 1.0] / 1e-12}]
+set enable_pins {}
+set gate_instances {}
+foreach inst [get_cells *] {
+  set cell [get_property $inst ref_name]
+  if {[dict exists $gate_pins $cell]} {
+    lappend gate_instances $inst
+    lappend enable_pins [get_pins [get_full_name $inst]/[dict get $gate_pins $cell]]
+  }
+}
+if {![llength $enable_pins]} {
+  fail "the netlist holds no clock gate"
+}
+set setup_failing 0
+set setup_worst 1e30
+set setup_total 0.0
+set hold_failing 0
+set hold_worst 1e30
+set unconstrained 0
+set enable_names {}
+set pin_lines {}
+foreach pin $enable_pins {
+  set name [get_full_name $pin]
+  dict set enable_names $name 1
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e20 || abs($hold) > 1e20} {
+    incr unconstrained
+    continue
+  }
+  set setup [expr {$setup * $ps}]
+  set hold [expr {$hold * $ps}]
+  lappend pin_lines [list enable_setup_ps/$name $setup] [list enable_hold_ps/$name $hold]
+  set setup_worst [expr {min($setup_worst, $setup)}]
+  set hold_worst [expr {min($hold_worst, $hold)}]
+  if {$setup < 0} {
+    incr setup_failing
+    set setup_total [expr {$setup_total + $setup}]
+  }
+  if {$hold < 0} {
+    incr hold_failing
+  }
+}
+if {$unconstrained == [llength $enable_pins]} {
+  fail "no gate enable pin is constrained"
+}
+figure enable_pins [llength $enable_pins]
+figure enable_unconstrained $unconstrained
+figure enable_setup_failing $setup_failing
+figure enable_setup_worst_ps $setup_worst
+figure enable_setup_tns_ps $setup_total
+figure enable_hold_failing $hold_failing
+figure enable_hold_worst_ps $hold_worst
+
+# Setup on every other endpoint
+set worst {}
+foreach group [find_timing_paths -path_delay max -group_path_count 100000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+  set name [get_full_name [get_property $group endpoint]]
+  set slack [expr {[get_property $group slack] * $ps}]
+  if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+    dict set worst $name $slack
+  }
+}
+set other_count 0
+set other_failing 0
+set other_worst 1e30
+set other_total 0.0
+set all_total 0.0
+dict for {name slack} $worst {
+  if {$slack < 0} {
+    set all_total [expr {$all_total + $slack}]
+  }
+  if {[dict exists $enable_names $name]} {
+    continue
+  }
+  incr other_count
+  set other_worst [expr {min($other_worst, $slack)}]
+  if {$slack < 0} {
+    incr other_failing
+    set other_total [expr {$other_total + $slack}]
+  }
+}
+if {$other_worst == 1e30} {
+  fail "no endpoint besides the gate enables is constrained"
+}
+
+# The endpoint sum must agree with the timer's own total
+set timer_total [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+if {abs($timer_total - $all_total) > 0.01 + 1e-6 * abs($timer_total)} {
+  fail "setup TNS over endpoints is $all_total ps, the timer's is $timer_total ps"
+}
+figure other_endpoints $other_count
+figure other_setup_failing $other_failing
+figure other_setup_wns_ps [expr {min($other_worst, 0.0)}]
+figure other_setup_worst_ps $other_worst
+figure other_setup_tns_ps $other_total
+
+# Hold on every endpoint
+figure hold_failing [sta::endpoint_violation_count min]
+figure hold_worst_ps [expr {[sta::worst_slack_cmd min] * 1e12}]
+figure hold_tns_ps [expr {[sta::total_negative_slack_cmd min] * 1e12}]
+
+# Cell area, macros apart
+set area 0.0
+set macro_count 0
+foreach inst [get_cells *] {
+  if {[get_property $inst ref_name] in $macro_cells} {
+    incr macro_count
+    continue
+  }
+  set area [expr {$area + [get_property [$inst liberty_cell] area]}]
+}
+figure cell_area_um2 $area
+figure macros $macro_count
+
+if {$typical} {
+  # Workload activity on every pin
+  namespace eval ::so {}
+  source [needed_file $signoff/activity/activity.tcl]
+
+  # Clock network, by its cells
+  set power_scene [sta::cmd_scene]
+  set registers {}
+  foreach inst [all_registers -cells] {
+    dict set registers [get_full_name $inst] 1
+  }
+  set gate_set {}
+  foreach inst $gate_instances {
+    dict set gate_set [get_full_name $inst] 1
+  }
+  set tree {}
+  set register_list {}
+  set sram_list {}
+  foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    if {[dict exists $gate_set $name]} {
+      continue
+    }
+    if {[get_property [$inst liberty_cell] is_memory]} {
+      lappend sram_list $inst
+    } elseif {[dict exists $registers $name]} {
+      lappend register_list $inst
+    } else {
+      foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        if {[sta::is_clock $pin]} {
+          lappend tree $inst
+          break
+        }
+      }
+    }
+  }
+
+  # Every clock network pin must carry the workload's own activity
+  # The timer keeps the clock's own rate on pins that no gate follows, which the workload runs at the same period.
+  proc clock_pins {inst} {
+    set found {}
+    foreach pin [get_pins -of_objects $inst] {
+      set port [$pin liberty_port]
+      if {$port ne "NULL" && [get_property $port is_clock]} {
+        lappend found $pin
+      }
+    }
+    return $found
+  }
+  set unannotated {}
+  foreach inst [concat $tree $gate_instances] {
+    foreach pin [get_pins -of_objects $inst -filter "direction != internal"] {
+      if {[lindex [get_property $pin activity] 2] ni {user clock}} {
+        lappend unannotated [get_full_name $pin]
+      }
+    }
+  }
+  foreach inst [concat $register_list $sram_list] {
+    foreach pin [clock_pins $inst] {
+      if {[lindex [get_property $pin activity] 2] ni {user clock}} {
+        lappend unannotated [get_full_name $pin]
+      }
+    }
+  }
+  if {[llength $unannotated]} {
+    fail "the workload gives no activity for [llength $unannotated] clock pins, such as [lrange $unannotated 0 4]"
+  }
+
+  # Every clock net must carry extracted wire
+  set bare {}
+  foreach inst [concat $tree $gate_instances] {
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set net [$pin net]
+      if {$net ne "NULL" && [$net wire_capacitance $power_scene max] <= 0} {
+        lappend bare [get_full_name $net]
+      }
+    }
+  }
+  if {[llength $bare]} {
+    fail "the parasitics give no wire for [llength $bare] clock nets, such as [lrange $bare 0 4]"
+  }
+
+  # Tree cells whole, and the gates' own energy, their output load going to the tree
+  set tree_power 0.0
+  foreach inst $tree {
+    set tree_power [expr {$tree_power + [lindex [sta::instance_power $inst $power_scene] 3]}]
+  }
+  set gate_power 0.0
+  foreach inst $gate_instances {
+    lassign [sta::instance_power $inst $power_scene] internal switching leakage
+    set tree_power [expr {$tree_power + $switching}]
+    set gate_power [expr {$gate_power + $internal + $leakage}]
+  }
+
+  # Clock nets driven from ports, which the timer leaves out of every instance
+  foreach port [get_ports -filter "direction == input"] {
+    set pin [[sta::top_instance] find_pin [get_name $port]]
+    set net [$pin net]
+    if {$net eq "NULL" || ![sta::is_clock $pin]} {
+      continue
+    }
+    set loads [sta::net_load_pins $net]
+    if {![llength $loads]} {
+      continue
+    }
+    set load [lindex $loads 0]
+    set rate [lindex [get_property $load activity] 0]
+    set voltage [dict get $cell_voltage [get_property [$load instance] ref_name]]
+    set capacitance [$net capacitance $power_scene max]
+    set tree_power [expr {$tree_power + 0.5 * $capacitance * $voltage * $voltage * $rate}]
+  }
+
+  # Register and SRAM clock pins alone
+  # Every other pin of these cells is set still, with its duty kept, so that their internal power is the clock pin's.
+  foreach inst [concat $register_list $sram_list] {
+    set clocks [clock_pins $inst]
+    foreach pin [get_pins -of_objects $inst] {
+      if {$pin ni $clocks} {
+        sta::set_power_pin_activity $pin 0 [lindex [get_property $pin activity] 1]
+      }
+    }
+  }
+  set register_power 0.0
+  foreach inst $register_list {
+    set register_power [expr {$register_power + [lindex [sta::instance_power $inst $power_scene] 0]}]
+  }
+  set sram_power 0.0
+  foreach inst $sram_list {
+    set sram_power [expr {$sram_power + [lindex [sta::instance_power $inst $power_scene] 0]}]
+  }
+
+  figure clock_tree_cells [llength $tree]
+  figure clock_registers [llength $register_list]
+  figure clock_srams [llength $sram_list]
+  figure clock_tree_uw [expr {$tree_power * 1e6}]
+  figure clock_gates_uw [expr {$gate_power * 1e6}]
+  figure clock_registers_uw [expr {$register_power * 1e6}]
+  figure clock_total_uw [expr {($tree_power + $gate_power + $register_power) * 1e6}]
+  figure sram_clock_uw [expr {$sram_power * 1e6}]
+}
+
+foreach line $pin_lines {
+  figure {*}$line
+}
+set channel [open $out w]
+puts $channel [join $figures \n]
+close $channel

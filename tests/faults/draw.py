@@ -1,0 +1,129 @@
+#!/usr/bin/env python3
+"""Draws planted faults: a line of a tool source or of the test block's constraints and flow settings, and a fault
+from the fixed operator list. New rows are appended to faults.tsv; existing rows are never redrawn."""
+import argparse
+import random
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+TABLE = Path(__file__).with_name("faults.tsv")
+COLUMNS = ["id", "group", "file", "line", "operator", "original", "planted"]
+
+GROUPS = {
+    "tool": ["src/*.cpp", "tcl/*.tcl"],
+    "constraints": ["tests/cases/compute_tile/sdc/*.sdc"],
+}
+
+# Operators, in the order tried on a drawn line
+def flip_relation(text):
+    for old, new in (("<=", ">"), (">=", "<"), ("==", "!="), ("!=", "=="), (" < ", " >= "), (" > ", " <= ")):
+        if old in text:
+            return text.replace(old, new, 1)
+    return None
+
+def swap_logic(text):
+    for old, new in (("&&", "||"), ("||", "&&")):
+        if old in text:
+            return text.replace(old, new, 1)
+    return None
+
+def change_constant(text):
+    match = re.search(r"(?<![\w.])(\d+\.\d+|\d+)(?![\w.])", text)
+    if not match:
+        return None
+    value = match.group(1)
+    changed = str(float(value) * 1.5) if "." in value else str(int(value) + 1)
+    return text[:match.start(1)] + changed + text[match.end(1):]
+
+def swap_arithmetic(text):
+    match = re.search(r"(?<=\w|\)) ([-+]) (?=\w|\()", text)
+    if not match:
+        return None
+    sign = "-" if match.group(1) == "+" else "+"
+    return text[:match.start(1)] + sign + text[match.end(1):]
+
+def delete_line(text):
+    stripped = text.strip()
+    if not stripped or stripped.startswith(("#", "//", "}", "{")) or stripped.endswith("{"):
+        return None
+    indent = text[:len(text) - len(text.lstrip())]
+    return indent + ("// deliberate test bug: line removed" if stripped.endswith(";") else "# deliberate test bug: line removed")
+
+OPERATORS = {
+    "relation": flip_relation,
+    "logic": swap_logic,
+    "constant": change_constant,
+    "arithmetic": swap_arithmetic,
+    "delete": delete_line,
+}
+
+def candidate_lines(patterns):
+    files = sorted({path for pattern in patterns for path in ROOT.glob(pattern)})
+    for path in files:
+        for number, text in enumerate(path.read_text().splitlines(), 1):
+            stripped = text.strip()
+            if not stripped or stripped.startswith(("#", "//")):
+                continue
+            yield path.relative_to(ROOT).as_posix(), number, text
+
+def read_table():
+    if not TABLE.exists():
+        return []
+    lines = TABLE.read_text().splitlines()
+    if not lines or lines[0].split("\t") != COLUMNS:
+        sys.exit(f"draw: {TABLE} has no header {COLUMNS}")
+    rows = []
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != len(COLUMNS):
+            sys.exit(f"draw: {TABLE} line {number}: {len(fields)} fields, expected {len(COLUMNS)}")
+        rows.append(dict(zip(COLUMNS, fields)))
+    return rows
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--group", choices=sorted(GROUPS), required=True)
+    parser.add_argument("--count", type=int, default=1)
+    parser.add_argument("--seed", type=int, required=True)
+    arguments = parser.parse_args()
+
+    rows = read_table()
+    taken = {(row["file"], row["original"]) for row in rows}
+    generator = random.Random(arguments.seed)
+    lines = list(candidate_lines(GROUPS[arguments.group]))
+    if not lines:
+        sys.exit(f"draw: no lines in group {arguments.group}")
+    added = 0
+    attempts = 0
+    while added < arguments.count:
+        attempts += 1
+        if attempts > 10000:
+            sys.exit("draw: no line takes any operator")
+        file, number, text = generator.choice(lines)
+        if (file, text) in taken or "\t" in text:
+            continue
+        names = list(OPERATORS)
+        generator.shuffle(names)
+        for name in names:
+            planted = OPERATORS[name](text)
+            if planted is not None and planted != text:
+                break
+        else:
+            continue
+        identifier = f"F{len(rows) + 1:02d}"
+        rows.append({"id": identifier, "group": arguments.group, "file": file, "line": str(number),
+                     "operator": name, "original": text, "planted": planted})
+        taken.add((file, text))
+        added += 1
+        print(f"{identifier} {file}:{number} {name}")
+
+    with TABLE.open("w") as out:
+        out.write("\t".join(COLUMNS) + "\n")
+        for row in rows:
+            out.write("\t".join(row[column] for column in COLUMNS) + "\n")
+
+if __name__ == "__main__":
+    main()

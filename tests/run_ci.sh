@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# The project's test command: unit tests, the reduced compute tile to its start, sign-off's early checks,
+# regate on that start with its result checks, and the planted faults.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+root=$PWD
+export PROJECT_ROOT=$root
+jobs=${NUM_CORES:-8}
+log=$root/build/ci
+mkdir -p "$log"
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name"
+  if "$@" > "$log/$name.log" 2>&1; then
+    echo "   passed"
+    passed=$((passed + 1))
+  else
+    echo "   FAILED (see $log/$name.log)"
+    tail -n 20 "$log/$name.log" | sed 's/^/   | /'
+    failed=$((failed + 1))
+    failures+=("$name")
+  fi
+}
+
+# Engine and unit tests
+step engine make engine NUM_CORES=$jobs
+step unit ctest --test-dir build/engine --output-on-failure -j 4
+
+# Workload bench, reduced configuration
+for run in "+test=workload" "+test=workload +host_mode=1" "+test=core_reset" "+test=host_reset" "+test=host_reset_transfer"; do
+  name=bench_$(echo "$run" | tr -c 'a-z0-9\n' '_' | sed 's/_*$//; s/^_*//')
+  step "$name" bash tests/cases/compute_tile/bench/run.sh reduced $run
+done
+
+# Reduced tile to its start, and sign-off's early checks on it
+step start make start TILE_CONFIG=reduced NUM_CORES=$jobs
+step early bash tests/ci/early.sh
+
+# regate on the start, and its result checks
+step regate bash tests/ci/regate.sh
+
+# Planted faults, each in a copy of its own, side by side
+step faults bash tests/ci/faults.sh
+
+echo
+echo "CI: $passed passed, $failed failed"
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+  exit 1
+fi
