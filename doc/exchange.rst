@@ -19,15 +19,17 @@ Instance and net names are written exactly as the database holds them (OpenDB na
 They never contain spaces. A pin is written as two fields, instance and pin name. A top-level port is written as
 instance ``PORT`` and the port name. The name ``-`` means none.
 
-| Quantity | Unit |
-|---|---|
-| length, coordinate | um, three decimals, instance centre for locations |
-| time, slack | ps |
-| capacitance | fF |
-| resistance | ohm |
-| energy | fJ |
-| area | um2 |
-| rate | fraction of the mode's root clock cycles in which a clock pulses, 0 to 1 |
+==================  ========================================================================
+Quantity            Unit
+==================  ========================================================================
+length, coordinate  um, three decimals, instance centre for locations
+time, slack         ps
+capacitance         fF
+resistance          ohm
+energy              fJ
+area                um2
+rate                fraction of the mode's root clock cycles in which a clock pulses, 0 to 1
+==================  ========================================================================
 
 A slack of ``inf`` means unconstrained.
 
@@ -37,34 +39,36 @@ export.txt
 Records may come in any order, except that ``regate-export 1`` is first and ``end`` is last. A missing ``end``
 means a truncated file and is an error.
 
-| Record | Fields |
-|---|---|
-| ``design`` | top name |
-| ``core`` | x0 y0 x1 y1 |
-| ``rows`` | row height, site width |
-| ``option`` | key, value (see Options) |
-| ``corner`` | corner, role (``slow``, ``typical`` or ``fast``) |
-| ``liberty`` | corner, path of a Liberty file read for that corner |
-| ``wire`` | corner, clock-layer resistance per um, clock-layer capacitance per um |
-| ``tree`` | buffer master used by the tree builder, cluster size, cluster diameter |
-| ``mode`` | mode |
-| ``scene`` | scene, mode, corner |
-| ``clock`` | mode, clock, period, source instance, source pin, master clock or ``-`` |
-| ``cellarea`` | total cell area of the design |
-| ``gate`` | instance, master, x, y, fixed (0 or 1), fixed reason or ``-``, enable net, test-enable signal, output net |
-| ``node`` | mode, node, kind, parent node or ``-``, x, y |
-| ``sink`` | mode, parent node, kind, instance, pin, x, y, pin capacitance, movable (0 or 1) |
-| ``reg`` | instance, master, x, y, width, height, movable (0 or 1) |
-| ``margin`` | instance, scene, setup slack at D, worst setup slack of paths from Q, hold slack at D, worst hold slack from Q |
-| ``enable`` | gate instance, scene, setup slack at the enable pin, hold slack at the enable pin |
-| ``driver`` | gate instance, driver instance, driver pin, x, y |
-| ``activity`` | gate instance, rate of its output clock, source (``saif`` or ``default``) |
-| ``logic`` | output net, input count k, k input nets, *rest*: Liberty function over ``$0`` .. ``$k-1`` |
-| ``cut`` | net, reason (``register``, ``port``, ``macro``, ``limit``, ``loop``) |
-| ``blockage`` | x0 y0 x1 y1, kind (``macro``, ``halo``, ``placement``) |
-| ``density`` | x0 y0 x1 y1, free fraction of the bin's site area |
-| ``xpath`` | mode, scene, launch instance, capture instance, setup slack, hold slack |
-| ``end`` | |
+============  ==============================================================================================================
+Record        Fields
+============  ==============================================================================================================
+``design``    top name
+``core``      x0 y0 x1 y1
+``rows``      row height, site width
+``option``    key, value (see Options)
+``corner``    corner, role (``slow``, ``typical`` or ``fast``)
+``liberty``   corner, path of a Liberty file read for that corner
+``wire``      corner, clock-layer resistance per um, clock-layer capacitance per um
+``tree``      buffer master used by the tree builder, cluster size, cluster diameter
+``mode``      mode
+``scene``     scene, mode, corner
+``clock``     mode, clock, period, source instance, source pin, master clock or ``-``
+``cellarea``  total cell area of the design
+``gate``      instance, master, x, y, fixed (0 or 1), fixed reason or ``-``, enable net, test-enable signal, output net
+``node``      mode, node, kind, parent node or ``-``, x, y
+``sink``      mode, parent node, kind, instance, pin, x, y, pin capacitance, movable (0 or 1)
+``reg``       instance, master, x, y, width, height, movable (0 or 1)
+``margin``    instance, scene, setup slack at D, worst setup slack of paths from Q, hold slack at D, worst hold slack from Q
+``enable``    gate instance, scene, setup slack at the enable pin, hold slack at the enable pin
+``driver``    gate instance, driver instance, driver pin, x, y
+``activity``  gate instance, rate of its output clock, source (``saif`` or ``default``)
+``logic``     output net, input count k, k input nets, *rest*: Liberty function over ``$0`` .. ``$k-1``
+``cut``       net, reason (``register``, ``port``, ``macro``, ``limit``, ``loop``)
+``blockage``  x0 y0 x1 y1, kind (``macro``, ``halo``, ``placement``)
+``density``   x0 y0 x1 y1, free fraction of the bin's site area
+``xpath``     mode, scene, launch instance, capture instance, setup slack, hold slack
+``end``
+============  ==============================================================================================================
 
 Nodes and sinks describe the clock graph of each mode as the timer sees it under that mode's case analysis.
 A node is the output of something that can be a parent. Its kind is ``source`` (a clock's source pin or port, or a
@@ -84,34 +88,39 @@ Constants are ``logic NET 0 0`` and ``logic NET 0 1``. Two cones that stop at th
 
 ``margin`` slacks are taken with ideal clocks. ``enable`` slacks are at the gate's enable pin, also with ideal
 clocks, so the engine subtracts the predicted subtree delay. ``xpath`` lists the worst paths that launch and
-capture on sinks of different roots of one mode's clock graph (in mode host, the paths between the host tree and
-the core tree below the clock mux), up to the ``xpath_limit`` option.
+capture on register sinks of different roots of one mode's clock graph (in mode host, the paths between the host
+tree and the core tree below the clock mux), up to the ``xpath_limit`` option. A root is a ``source`` or ``logic``
+node. Paths into gate enables are left out, because ``enable`` records cover them. The two worst paths into each
+endpoint are searched, and a side (setup or hold) that this search did not reach carries the capture register's
+own worst slack on that side, which never flatters the path.
 
 decision.txt
 ------------
 
-| Record | Fields |
-|---|---|
-| ``family`` | family id, survivor gate, the other members |
-| ``clone`` | new instance, original gate, master, x, y, gate whose enable net the clone takes |
-| ``tie`` | new instance, clone it serves, tie master, x, y |
-| ``resize`` | gate or clone, new master |
-| ``connect`` | sink instance, sink pin, new parent gate or clone |
-| ``remove`` | instance (a merged-away gate) |
-| ``place`` | instance, x, y (a clone's or a kept gate's target) |
-| ``move`` | register instance, x, y |
-| ``latency`` | mode, gate or clone, state (``before`` or ``after``), predicted clock-pin arrival, predicted sink arrival |
-| ``deepest`` | mode, root node, predicted deepest arrival before, after |
-| ``padding`` | mode, gate or clone, predicted padding buffers, predicted padding delay |
-| ``predict`` | gate or clone, scene, enable setup slack before, after |
-| ``xpredict`` | mode, scene, launch instance, capture instance, setup slack before, after |
-| ``power`` | part (``tree``, ``gates``, ``registers``), predicted before, after, in uW at the typical corner in the first mode |
-| ``row`` | gate, action, reason, family id, clone count, sink count |
-| ``stuck`` | register, scene, margin |
-| ``unfixable`` | gate, *rest*: the arithmetic |
-| ``undecided`` | gate, other gate (a pair the SAT check left undecided at its conflict limit, never merged) |
-| ``summary`` | key, value |
-| ``end`` | |
+=============  =================================================================================================================
+Record         Fields
+=============  =================================================================================================================
+``family``     family id, survivor gate, the other members
+``clone``      new instance, original gate, master, x, y, gate whose enable net the clone takes
+``tie``        new instance, clone it serves, tie master, x, y
+``resize``     gate or clone, new master
+``connect``    sink instance, sink pin, new parent gate or clone
+``remove``     instance (a merged-away gate)
+``place``      instance, x, y (a clone's or a kept gate's target)
+``move``       register instance, x, y
+``latency``    mode, gate or clone, state (``before`` or ``after``), predicted clock-pin arrival, predicted sink arrival
+``deepest``    mode, root node, predicted deepest arrival before, after
+``padding``    mode, gate or clone, predicted padding buffers, predicted padding delay
+``predict``    gate or clone, scene, enable setup slack before, after
+``xpredict``   mode, scene, launch instance, capture instance, setup slack before, after
+``power``      part (``tree``, ``gates``, ``registers``), predicted before, after, in uW at the typical corner in the first mode
+``row``        gate, action, reason, family id, clone count, sink count
+``stuck``      register, scene, margin
+``unfixable``  gate, *rest*: the arithmetic
+``undecided``  gate, other gate (a pair the SAT check left undecided at its conflict limit, never merged)
+``summary``    key, value
+``end``
+=============  =================================================================================================================
 
 Edits are listed in the order the Tcl layer applies them: new gates and ties, sink reconnection, removals, target
 locations, register moves. A clone takes its original's clock net and test-enable signal. Where that signal is a tie,
@@ -125,29 +134,34 @@ Actions and reasons
 Every gate of the export gets exactly one ``row``. Its action is ``keep``, ``clone``, ``merge`` (the family's
 survivor) or ``merged`` (removed into a survivor). A gate whose action is ``keep`` carries one reason.
 
-| Reason | Meaning |
-|---|---|
-| ``edited`` | the gate was cloned, merged or resized (any action but ``keep``) |
-| ``fixed_dont_touch`` | the gate or one of its sinks is dont_touch |
-| ``fixed_generated`` | a generated clock is defined at or below its output, or its clock is a generated clock |
-| ``fixed_kind`` | its cell is a clock-gating kind the tool does not edit (negative-edge latch or plain logic) |
-| ``meets`` | its enable meets with margin in every scene and no partition saves the power threshold |
-| ``no_gain`` | no feasible edit improves it |
-| ``unfixable`` | it fails with every gate below it at its smallest subtree delay (see ``unfixable``) |
-| ``area_budget`` | an edit was found but the area budget was spent |
-| ``dropped`` | the edit was applied and then dropped by retiming (set by the Tcl layer) |
-| ``not_clocked`` | no mode's clock reaches it |
+====================  ===========================================================================================
+Reason                Meaning
+====================  ===========================================================================================
+``edited``            the gate was cloned, merged or resized (any action but ``keep``)
+``fixed_dont_touch``  the gate or one of its sinks is dont_touch
+``fixed_generated``   a generated clock is defined at or below its output, or its clock is a generated clock
+``fixed_kind``        its cell is a clock-gating kind the tool does not edit (negative-edge latch or plain logic)
+``meets``             its enable meets with margin in every scene and no partition saves the power threshold
+``no_gain``           no feasible edit improves it
+``unfixable``         it fails with every gate below it at its smallest subtree delay (see ``unfixable``)
+``area_budget``       an edit was found but the area budget was spent
+``dropped``           the edit was applied and then dropped by retiming (set by the Tcl layer)
+``not_clocked``       no mode's clock reaches it
+====================  ===========================================================================================
 
 Options
 -------
 
-| Key | Default | Meaning |
-|---|---|---|
-| ``guard_ps`` | 2 | a register whose margin is below this in any scene is stuck; an edit that costs a path more than this is dropped |
-| ``area_budget_pct`` | 1.0 | net cell area an edit may add, as a percentage of ``cellarea`` |
-| ``max_displacement_um`` | 10 | farthest a register may be pulled |
-| ``save_threshold_pct`` | 2.0 | least predicted power saving, as a percentage of the gate's subtree power, to edit a gate that meets |
-| ``max_clones`` | 8 | most clones of one family |
-| ``cone_limit`` | 200 | cells in one enable cone before it is cut |
-| ``xpath_limit`` | 2000 | most cross-tree paths exported for each scene |
-| ``seed`` | 1 | seed of the random simulation |
+=======================  =======  ================================================================================================================
+Key                      Default  Meaning
+=======================  =======  ================================================================================================================
+``guard_ps``             2        a register whose margin is below this in any scene is stuck; an edit that costs a path more than this is dropped
+``hold_allowance_ps``    20       an edit may leave a fast-corner hold path missing by up to this, which hold repair closes with a buffer or two
+``area_budget_pct``      1.0      net cell area an edit may add, as a percentage of ``cellarea``
+``max_displacement_um``  10       farthest a register may be pulled
+``save_threshold_pct``   2.0      least predicted power saving, as a percentage of the gate's subtree power, to edit a gate that meets
+``max_clones``           8        most clones of one family
+``cone_limit``           200      cells in one enable cone before it is cut
+``xpath_limit``          2000     most cross-tree paths exported for each scene
+``seed``                 1        seed of the random simulation
+=======================  =======  ================================================================================================================

@@ -141,7 +141,7 @@ private:
     Figures before_;
     Plan plan_;
     Figures figures_;
-    std::vector<std::vector<double>> reference_;  // [instance][scene] setup slack edits must not spoil
+    std::vector<std::vector<double>> reference_;  // [instance][scene] slack edits must not spoil: setup slow, hold fast
     std::vector<Family> families_;
     std::vector<int> family_of_;
     std::vector<std::pair<int, int>> undecided_;
@@ -665,9 +665,13 @@ const GateCell* Engine::fastest_cell(const std::string& master, double load) con
 
 std::vector<double> Engine::current_slacks(const Plan& plan, const Figures& figures, int instance) const
 {
+    // setup at the slow scenes, hold at the fast ones
     std::vector<double> slacks(data_.scenes.size(), nan_value);
-    for (size_t s = 0; s < data_.scenes.size(); ++s)
-        slacks[s] = predicted_setup(plan, figures, instance, static_cast<int>(s));
+    for (size_t s = 0; s < data_.scenes.size(); ++s) {
+        int scene = static_cast<int>(s);
+        bool fast = std::find(fast_scenes_.begin(), fast_scenes_.end(), scene) != fast_scenes_.end();
+        slacks[s] = fast ? predicted_hold(plan, figures, instance, scene) : predicted_setup(plan, figures, instance, scene);
+    }
     return slacks;
 }
 
@@ -918,7 +922,7 @@ void Engine::measure(Candidate& candidate, const Figures& reference) const
     if (candidate.identity)
         return;
 
-    // other gates: no loss beyond the guard that ends below the guard
+    // other gates: no setup loss beyond the guard that ends below the guard, no hold loss that ends below the allowance
     double guard = data_.options.guard_ps;
     auto spoils = [&](double after, double limit) { return after < guard && after < limit - guard; };
     for (size_t i = 0; i < plan.instances.size() && !candidate.harms; ++i) {
@@ -930,6 +934,14 @@ void Engine::measure(Candidate& candidate, const Figures& reference) const
             double after = predicted_setup(plan, figures, static_cast<int>(i), scene);
             double limit = reference_[i][scene];
             if (!std::isnan(after) && !std::isnan(limit) && spoils(after, limit)) {
+                candidate.harms = true;
+                break;
+            }
+        }
+        for (int scene : fast_scenes_) {
+            double after = predicted_hold(plan, figures, static_cast<int>(i), scene);
+            double limit = reference_[i][scene];
+            if (!std::isnan(after) && !std::isnan(limit) && after < -data_.options.hold_allowance_ps && after < limit - guard) {
                 candidate.harms = true;
                 break;
             }
@@ -1254,8 +1266,9 @@ void Engine::partition_families()
         }
         family.minimum_delay = family.minimum_base + deepest_child;
 
-        // hold gains the subtree delay, so a shorter subtree must not eat the hold margin
-        auto holds = [&](const Candidate& candidate) { return candidate.worst_hold >= std::min(guard, current.worst_hold); };
+        // hold gains the subtree delay, so a shorter subtree may eat the hold margin only down to what hold repair absorbs
+        const double hold_floor = -data_.options.hold_allowance_ps;
+        auto holds = [&](const Candidate& candidate) { return candidate.worst_hold >= std::min(hold_floor, current.worst_hold); };
         auto feasible = [&](const Candidate& candidate) {
             return !candidate.harms && holds(candidate) && candidate.worst >= guard && candidate.deepest <= family.budget + 1e-9;
         };

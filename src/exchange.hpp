@@ -28,6 +28,7 @@ enum class Role { slow, typical, fast };
 
 struct Options {
     double guard_ps = 2.0;
+    double hold_allowance_ps = 20.0;
     double area_budget_pct = 1.0;
     double max_displacement_um = 10.0;
     double save_threshold_pct = 2.0;

@@ -298,6 +298,8 @@ private:
         Options& options = data_.options;
         if (key == "guard_ps")
             options.guard_ps = fraction();
+        else if (key == "hold_allowance_ps")
+            options.hold_allowance_ps = fraction();
         else if (key == "area_budget_pct")
             options.area_budget_pct = fraction();
         else if (key == "max_displacement_um")

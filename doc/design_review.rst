@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it
+and recomputing its budgets. Rows R1 to R11 and m1 to m4 come from the review of the plan, and rows S1 to S5 from
+the review of the revised plan. Unit tests are named as CTest knows them, and bench runs are the compute tile's
+testbench with the plusarg given. "Not yet" means that the test or run is still to be made. The figures behind R1
+are worked out in "Specification", section "Clock power".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The clock-power figure was mostly SRAM energy. Twelve fakeram7_256x32 banks at a duty of 0.25 take about
+       8 pJ a cycle against about 3.5 pJ for the rest of the clock network, so an 8% cut was out of reach by
+       arithmetic.
+     - Serious
+     - The measure is the tree, the gates and the register clock pins, with each SRAM clock pin's capacitance as
+       wire load. SRAM internal clock energy is reported apart. The 8% bar asks about 28% of tree and gate power.
+     - ``tests/flow/measure_sram_clock.py``, and the breakdown on the stock run (not yet)
+   * - R2
+     - The noise band was zero. An empty edit gives back the start and the continuation is deterministic, so a
+       baseline taken as the best of three runs would fail an unchanged design on most figures by chance.
+     - Serious
+     - One owner threshold, fixed before any run. The band of each figure is its spread over stock and three reruns
+       with detailed-router seeds 2, 3 and 4, recorded before the tool runs at full size.
+     - The seed runs at full size (not yet)
+   * - R3
+     - ASAP7 has no mux cell. A tracer that followed only buffers, inverters, muxes and gates stopped at the AO22
+       standing in, and a host-mode SDC without case analysis let both clocks reach the core unnoticed.
+     - Serious
+     - The mux is an AO22 with an inverter, both dont_touch. The tracer asks the timer which arcs carry a clock in
+       each mode. Two clocks at one cell, or a select that is not constant, is an input error.
+     - Unit test ``tool_bad_case_analysis``
+   * - R4
+     - Cloning that shortened the core tree's deepest branch moved every path between the host and core trees in
+       mode host, while the plan held that offset fixed. The flow's repair also saw one mode only.
+     - Serious
+     - The deepest arrival is recomputed from the edited graph for every candidate, and the paths between the trees
+       are retimed with the new offset. The specification states that the flow's repair times mode func only.
+     - Unit test ``engine_r4_two_roots``
+   * - R5
+     - A row gate kept one clone because that was its cheapest feasible choice, and the array gate above it was then
+       listed as unfixable, although cloning the row gates would have fixed it.
+     - Serious
+     - Budgets go down from each root first, then partitions go up within them. A gate is unfixable only when it
+       fails with every gate below it at its smallest subtree delay.
+     - Unit tests ``engine_r5_nest`` and ``engine_r5_unfixable``
+   * - R6
+     - Pulled registers and clones landed beside a register with no slack, the legalizer shifted it, and the revert
+       loop had no end state.
+     - Serious
+     - Every instance that the edit neither created nor chose to move is locked during legalization. After the last
+       round, any edit that still costs slack is dropped without another round.
+     - Unit tests ``tool_r6_locked`` and ``engine_rows_fixed_stuck``
+   * - R7
+     - Host registers fed core gate enables as held values with no synchronizer, so a host reset in mid-layer
+       changed them at any moment relative to clk_core.
+     - Serious
+     - The core loads its own shadow copies on a synchronized strobe, and gate enables come only from core registers.
+       A host reset alone leaves core traffic undisturbed.
+     - Bench run ``+test=host_reset``
+   * - R8
+     - Nested gates were given their own enable duty. An operand gate with a duty of 0.8 under a row gate open a
+       quarter of the time toggles at about 0.2, so the model pushed clone counts the wrong way.
+     - Serious
+     - The rate below each gate is the simulated toggle rate of its gated clock on the synthesized netlist.
+     - Unit test ``tool_r8_joint_rate``
+   * - R9
+     - The models left out the tree builder's padding. A clone's enable gain comes from that padding, costs buffers
+       at the parent's rate, and comes only in whole buffers.
+     - Serious
+     - The latency and power models predict the padding, credit only the gain that whole buffers realize, and count
+       a lower deepest arrival as a saving.
+     - The full-size record of predicted against built latency and padding (not yet)
+   * - R10
+     - The host period rule contradicted the func window. In mode host the MAC array runs on clk_host, so a period
+       tight for the host's own paths would leave the MAC paths far behind.
+     - Serious
+     - clk_host's period is set so that the window holds on host mode's own worst path, and the start records the
+       paths between the trees.
+     - The start's figures in both modes (not yet)
+   * - R11
+     - A clock period made 10% longer, or a case analysis deleted, passed every check that CI ran on the tool's
+       outputs.
+     - Serious
+     - CI runs signoff's early checks on the reduced start against the specification's limits, and the tool's own
+       mode checks. Faulted copies run side by side.
+     - The planted constraints fault in CI (not yet)
+   * - m1
+     - The flow gives every gate's test pin its own tie cell, so no two gates shared a test-enable net and none
+       could merge.
+     - Minor
+     - Test-enable signals are compared through tie cells and buffers.
+     - Unit test ``engine_tie_test_enable``
+   * - m2
+     - ASAP7 rows alternate orientation, and the change list lost it when a cell moved by one row.
+     - Minor
+     - The change list records location, orientation and placement status, and the replay check compares all three.
+     - Unit test ``tool_replay``
+   * - m3
+     - Six SRAMs in one column stand 252 µm tall and would force a strip of a core.
+     - Minor
+     - Two columns of three on each side, with the core derived in the specification.
+     - The start's floorplan (not yet)
+   * - m4
+     - Each clone adds a gate, a tie cell and a share of tree buffers, and nothing bounded the total.
+     - Minor
+     - The edit holds its added area under ``area_budget_pct`` (1% of cell area).
+     - Not yet
+   * - S1
+     - Gates on opposite clock phases (one behind an inverter), or on either side of a clock mux, were given the same
+       parent. A merge or clone could then clock registers on the wrong edge or bypass the mux.
+     - Serious
+     - Only buffers are looked through. Every inverter, mux or other logic output on a clock path is a parent of its
+       own.
+     - Unit test ``engine_clock_logic``
+   * - S2
+     - Edits dropped after the last round were written without legalization or retiming. A returning register could
+       overlap a clone, and a dropped clone lengthened its original's subtree.
+     - Serious
+     - Sites left by moved cells stay reserved until the end, a family's edits are dropped together, and placement
+       and timing are checked again after the last drop.
+     - Not yet
+   * - S3
+     - The bars were measured without the required 5% derate.
+     - Serious
+     - 5% early and late derates in every measurement session, in the tool's timer sessions and in each mode's SDC,
+       and 10% on the SRAM, which has only a typical view.
+     - signoff's early check ``sdc`` on the reduced start, run by ``tests/ci/early.sh``
+   * - S4
+     - Unconditional merging could discard a local enable that a distant gate needed, leaving the merged family's far
+       sinks on a far enable.
+     - Serious
+     - A merge is scored against keeping the members apart in every scene, and a clone may take any original
+       member's enable net.
+     - Unit test ``engine_far_members``
+   * - S5
+     - A host reset during a configuration transfer could clear the host registers while the core was loading its
+       shadows from them.
+     - Serious
+     - The host reset reaches the transfer registers synchronously and is held off until the handshake is idle or
+       the core is in reset.
+     - Bench run ``+test=host_reset_transfer``

@@ -1,0 +1,881 @@
+Specification
+=============
+
+``regate`` takes a block after detailed placement and before clock-tree synthesis, and clones, merges and places its
+integrated clock gates and pulls their registers, so that every gate's enable meets setup once the tree is built and
+the clock network costs less power. It is a C++ engine driven by a Tcl layer inside OpenROAD. The Tcl layer reads
+the database and the timer and applies the edits, and the engine makes every decision. The two talk through the
+files described in "Exchange files", and the models behind its decisions are in "Models and decisions".
+
+The tool
+--------
+
+Operation
+~~~~~~~~~
+
+A run has five stages. *Check* validates every input and stops before any edit. *Export* writes the clock graph of
+each mode, the gates, their sinks and enable cones, the timing of each scene, the activity and the free space.
+*Decide* is the engine. *Apply* edits the database in memory, legalizes with every untouched instance locked,
+retimes with the predicted latencies and drops edits that hurt. *Write* puts the results into a fresh folder, which
+is renamed into place only when every stage has passed.
+
+A scene is one mode at one corner. Setup is judged at the slow corner, hold at the fast corner and power at the
+typical corner. No edit is accepted on the evidence of one scene alone. Every timer session of the tool sets 5%
+early and late derates on cell and net delays (``-derate``) after reading the SDCs, and keeps any derate that an SDC
+sets on particular cells, such as the 10% on the compute tile's SRAM.
+
+Commands
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Command
+     - Work
+   * - ``regate run``
+     - The whole job on a placed database
+   * - ``regate check``
+     - The input checks alone, with nothing written but the report
+   * - ``regate replay``
+     - Applies a change list to the unedited database and writes the edited database, its Verilog and a report
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Option
+     - Meaning
+   * - ``-db FILE``
+     - Placed database (OpenDB). It is read and never written.
+   * - ``-out FOLDER``
+     - Output folder. After a failure it holds only the report.
+   * - ``-corner NAME=ROLE``
+     - One for each corner, with role ``slow``, ``typical`` or ``fast``. Exactly one corner of each role.
+   * - ``-liberty CORNER=FILE``
+     - Liberty for a corner, repeated for every file of that corner, macros included.
+   * - ``-mode NAME=FILE``
+     - One SDC for each mode.
+   * - ``-activity FILE``
+     - Switching activity (SAIF) of the block's workload, and ``-activity_scope`` for the instance path of the
+       block in it.
+   * - ``-rc FILE``
+     - Tcl file with the platform's ``set_wire_rc`` and ``set_layer_rc`` commands.
+   * - ``-tree_buffer``, ``-cluster_size``, ``-cluster_diameter``
+     - The tree builder's buffer, cluster size (default 20) and cluster diameter in µm (default 50), as the flow
+       sets them. Without ``-tree_buffer`` the buffer of median area in the libraries is taken.
+   * - ``-derate FRACTION``
+     - Early and late derate of the timer sessions, default 0.05.
+   * - ``-option KEY=VALUE``
+     - Any key of the table in "Budgets, margins and guards" below.
+   * - ``-changes FILE``
+     - The change list, for ``replay`` only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Exit
+     - Meaning
+   * - 0
+     - Done. The outputs are complete.
+   * - 1
+     - Bad or unsupported input. The message names the input and the reason, the output folder holds only the
+       report, and the database is untouched.
+   * - 2
+     - Internal failure (a crash, a failed legalization, a broken invariant). The output folder holds only the report.
+
+Inputs
+~~~~~~
+
+The database must be placed and legal, with no clock tree. Liberty is given for a slow, a typical and a fast corner.
+Each mode's SDC must define its clocks and hold every clock-mux select with case analysis. The tool traces the clock
+graph of each mode by asking the timer which arcs carry a clock, so a clock mux built from any logic cells is
+followed. A cell that two clocks reach in one mode, or a clock path through a select that is not constant, is an
+input error. A gate cell is any Liberty cell with ``clock_gating_integrated_cell``, and its pins come from the
+Liberty pin attributes, never from names.
+
+Activity comes from a simulation of the block's workload on the synthesized netlist, which already holds the gates.
+The file must give the gated clock of at least 90% of the gates, or the run stops with exit 1, because fewer means a
+wrong scope or a stale file. A gate that it misses takes the rate of its nearest gate above that it gives, or 1
+where there is none, so its power is never underestimated.
+
+Outputs
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``edited.odb``
+     - The legalized edited placement
+   * - ``edited.v``
+     - Verilog of the edited netlist
+   * - ``changes.tcl``
+     - OpenROAD commands that replay the edit on the unedited database. Every instance that moved gets its final
+       location, orientation and placement status. The file first checks a fingerprint of the start database and
+       stops on any other.
+   * - ``gates.tsv``
+     - One row for each gate: action, reason, family, clone count, sink count, and the predicted enable setup slack
+       of each scene before and after
+   * - ``report.txt``
+     - Summary, stuck registers, unfixable gates with their arithmetic, dropped edits and stage times
+   * - ``export.txt``, ``decision.txt``
+     - The exchange files, version 1, as "Exchange files" defines them
+
+The actions and reason codes of ``gates.tsv`` are those of "Exchange files", section "Actions and reasons". Every
+gate of the block gets exactly one row, and every gate left alone gets exactly one reason.
+
+Edits
+~~~~~
+
+A clone takes its original's master, upsized among the library's gate cells only where its load needs it. Its clock
+pin joins the original's clock net. Its enable pin joins the enable net of one of the family's original members, the
+one whose driver serves the clone's place best, so a merge never forces a distant cluster onto a far enable. Its
+test-enable pin joins the original's test-enable net, and where that is a tie cell, the clone gets its own tie cell
+of the same kind beside it. Each test-enable pin is checked against its original's signal before anything is
+written.
+
+Only buffers are looked through when the clock graph is built. The output of an inverter, a mux or any other logic
+cell on a clock path is a parent node of its own, so gates on opposite clock phases or on either side of a clock mux
+never share a parent and are never merged or cloned across it.
+
+A merge is made only when the merged family is predicted at least as good as its members kept apart, in every scene.
+In a merged family the survivor is the member with the best enable timing. The others are removed with their output
+nets, and enable logic left without loads is removed too.
+
+Fixed gates are left alone and still timed. A gate is fixed when it or one of its sinks is dont_touch, when a
+generated clock is defined at or below its output, or when its cell is a negative-edge or plain-logic gating kind.
+Registers that are dont_touch never move.
+
+Apply and retiming
+~~~~~~~~~~~~~~~~~~
+
+Edits are made in one order: new gates and ties, sink reconnection, removals, target locations, register moves.
+Every instance that the edit neither created nor chose to move is locked while ``detailed_placement`` runs, and the
+site that a moved cell leaves stays reserved until the end, so a dropped move can always return to it. The timer
+then retimes every scene with the predicted latencies set as ideal network latency on the clock pins. An edit that
+makes any path worse than at the start by more than ``guard_ps`` is dropped, together with the other edits of its
+family, and the design is legalized again, for at most two rounds. Whatever still costs slack after the second round
+is dropped without another round, and placement and timing are checked once more. ``check_placement`` must be clean
+and no path may be worse than the guard allows, or the run fails with exit 2. A stuck register is therefore never
+written moved.
+
+Models
+~~~~~~
+
+The latency, padding and power models and the six decisions are given in "Models and decisions". Every coefficient
+comes from Liberty, the platform's wire estimate or the tree builder's settings, never from a fit to a block. The
+sources are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Coefficient
+     - Source
+   * - Gate clock-to-output delay and transition
+     - Liberty ``cell_rise`` and ``rise_transition`` of the CLK to GCLK arc, each corner
+   * - Tree buffer delay, transition, input capacitance and energy
+     - Liberty of the buffer given by ``-tree_buffer``
+   * - Cluster size and diameter
+     - The tree builder's ``CTS_CLUSTER_SIZE`` and ``CTS_CLUSTER_DIAMETER`` as the flow sets them (20 and 50 µm)
+   * - Clock wire resistance and capacitance per µm
+     - The platform's ``set_wire_rc -clock`` (51.4 ohm and 0.145 fF per µm on ASAP7)
+   * - Sink pin capacitance
+     - Liberty, through the timer, in the ``sink`` records
+   * - Clock-pin internal energy
+     - Liberty ``internal_power`` of the clock pin, rise plus fall, averaged over the ``when`` states
+   * - Supply voltage
+     - Liberty ``nom_voltage`` of the typical corner (0.7 V)
+   * - Clock frequency
+     - The period of the mode's clock in its SDC
+   * - Rate below each gate
+     - The workload's toggle rate of the gate's output net, from the activity file
+   * - Steiner length correction
+     - The usual rectilinear Steiner factor for n pins
+
+One point is not in "Models and decisions". Predicted subtree delays are not derated, while the exported slacks
+carry the derates. Once the tree is built, the launching registers' branch is taken late (5% longer) and the gate's
+own branch early (5% shorter) below the point where the two part, so the predicted enable slack is optimistic by up
+to 10% of the clock delay below that point. The full-size run records predicted against built latency and padding
+for every gate, which shows that error.
+
+Equivalence
+~~~~~~~~~~~
+
+Two gates merge only when their enables are proved to be the same function. The Tcl layer exports each enable cone
+as cells with their Liberty functions, cut at register outputs, ports, macro outputs, combinational loops and
+``cone_limit`` cells. The engine builds an and-inverter graph of each cone, buckets candidates by 64-bit random
+simulation (seeded by ``seed``), and proves each candidate pair with a SAT miter.
+
+The proof is combinational. Two enables that agree only in the states the block can reach are not found equal and
+stay apart. A cone cut at a net treats that net as a free input, which is sound when both cones stop at the same
+net. A pair whose cones are cut at different nets, or whose miter the solver doesn't settle within its conflict
+limit, is not merged and is reported. Test-enable signals are compared through buffers and tie cells, so two pins
+tied low by separate tie cells match. The final netlist is proved equal to the synthesized netlist by signoff, apart
+from the tool.
+
+Budgets, margins and guards
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below are ASAP7 RVT Liberty at the slow corner unless named otherwise, with a clock-pin transition of 68
+ps (a BUFx4 driving a cluster of 20 flip-flops and their wire).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Option
+     - Default
+     - Meaning
+   * - ``guard_ps``
+     - 2
+     - A register whose margin is below this in any scene is stuck. An edit that makes a path worse by more is dropped.
+   * - ``area_budget_pct``
+     - 1.0
+     - Net cell area that the edit may add, as a percentage of the block's standard-cell area (macros excluded, as
+       in the area bar)
+   * - ``max_displacement_um``
+     - 10
+     - Longest pull of a register
+   * - ``save_threshold_pct``
+     - 2.0
+     - Least predicted saving, as a percentage of the gate's subtree power, to edit a gate whose enable meets
+   * - ``max_clones``
+     - 8
+     - Most clones in one family
+   * - ``cone_limit``
+     - 200
+     - Cells in one enable cone before it is cut
+   * - ``xpath_limit``
+     - 2000
+     - Paths between the trees of one mode exported for each scene
+   * - ``seed``
+     - 1
+     - Seed of the random simulation
+
+**Guard.** The guard separates a change from rounding. An x1 flip-flop's clock-to-output delay grows by about 9 ps
+per fF, and signal wire is estimated at 0.173 fF per µm, so 2 ps is what about 1.3 µm of extra wire costs a weak
+driver. It is also under 4% of one padding buffer (a BUFx4 at its own input load takes 56 ps), the smallest step in
+which the tree builder moves a clock pin. A tighter guard would drop edits for shifts that the placement estimate
+can't resolve, and a looser one would let edits eat into the noise band of the other paths, which the guard must
+stay under. The band is compared with the guard when it is recorded.
+
+**Area.** The bar allows 2% of cell area over the baseline. Half of it is kept for the difference in what timing
+repair after the tree adds to each variant, because that repair follows the timing each variant leaves. A clone
+costs an ICGx1 (0.262 µm²), a TIELOx1 (0.044 µm²) and usually one tree buffer in front of it (a BUFx4, 0.102 µm²),
+about 0.41 µm² in all. At 1% the edit can therefore add about 24 clones for every 1,000 µm² of cell area. On the
+full compute tile at the core now set (about 4,900 µm² of cells at 65%) that is about 120 clones, against about 95
+gates in its RTL that drive more than 20 sinks.
+
+**Displacement.** A pull is meant to shorten a clone's leaf wire, not to carry registers from one cluster to
+another, which is the partition's job. 10 µm is a fifth of the cluster diameter (50 µm), so a pull changes a
+cluster's spread only a little and the predicted tree still holds. A 10 µm pull adds at most 1.7 fF to each of the
+register's data nets, which costs an x1 flip-flop's output about 16 ps. For a register with less margin than that,
+the feasible region stops the pull first.
+
+**Power threshold.** Padding comes in whole buffers, so a predicted saving smaller than one tree buffer is not
+realized. At the typical corner a BUFx4 costs about 1.2 fJ a cycle (internal energy plus its 0.54 fF input), and a
+cluster of 20 flip-flops costs about 16 fJ (0.8 fJ a clock pin). A saving of 2% of a subtree is one buffer in a gate
+of about four clusters. Larger gates must therefore save at least a buffer's worth before a power-only edit is made,
+and smaller ones are decided by the whole-buffer rule.
+
+**Clone count.** Each clone puts another enable pin (0.40 fF) and its wire on the enable net, whose driver was sized
+for one. Eight clones add 3.2 fF of pins alone, about 29 ps on a driver as weak as an x1 flip-flop's output, which
+is more than half the 56 ps of the buffer level that a split removes. At sixteen the pins alone would cost more
+than the split gives back, and the wire to each clone comes on top, so the limit is half that. Eight clones of 20
+sinks also serve a family of 160 sinks with no buffer level at all.
+
+**Cone limit.** Every enable in the compute tile's RTL is a decode of at most about twenty register bits and ports.
+The widest are the host's layer write strobes, which combine an 8-bit address, the request, the handshake state and
+the resets. A limit of 200 cells leaves ample room for such cones and keeps each miter under 400 cells. Cutting only
+loses merges, never makes a wrong one.
+
+**Cross-tree paths.** In mode ``host`` the paths between the host tree and the core tree are the configuration
+crossing and its handshakes. They end on LAYERS × (ROWS + COLS + 28) shadow bits (176 in the full tile, 220 with one
+more layer) and about a dozen handshake and status bits, so 2000 paths hold the worst path of each endpoint several
+times over.
+
+**Runtime.** The budget on the full compute tile is 20 minutes. The stages are given about 2 minutes for reading
+three corners of Liberty and the activity, 4 for export, 1 for decide, 3 for apply and legalization, 5 for retiming
+and checks, and 1 for writing, which leaves 4 minutes in hand. Stage times are written to the report.
+
+Rules
+~~~~~
+
+The tool knows no block by name. It reads no instance, net or module name for meaning, only Liberty attributes, SDC
+clocks and case analysis, dont_touch flags and the database's placement. Bad or unsupported input gives a clear
+error and exit 1 before any edit, and the input database is never written. Examples are a missing or unreadable
+file, a corner role given twice or not at all, a mode without a clock, a clock-mux select without case analysis, two
+clocks at one cell, a gate cell with an unknown kind or missing pin attribute, and an unplaced or illegal start.
+
+Bars and how they are measured
+------------------------------
+
+Judging
+~~~~~~~
+
+Every variant is taken by the same continuation to a routed and extracted database and judged in fresh processes.
+``signoff`` gives timing, placement, routing, DRC, equivalence with the synthesized netlist, and power on the
+workload. Our measurement script reads signoff's final netlist and extracted parasitics in a fresh OpenSTA session
+for each scene. Scenes are the modes ``func`` and ``host`` at the slow and fast corners for timing, and at the
+typical corner for power. Every session sets 5% early and late derates on cell and net delays, and 10% on the SRAM
+instances, which have only a typical view. Clocks are propagated. Setup bars are judged at the slow corner and hold
+at the fast corner, and both are reported at both corners.
+
+Bars
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Measure
+     - Bar
+     - Measured as
+   * - Setup at gate enable pins
+     - No violation, apart from listed gates shown to be unfixable
+     - Setup slack at the enable pin of every gate cell, each mode, slow corner
+   * - Clock power
+     - At least 8% below the baseline
+     - The clock measure defined below, typical corner, workload activity, each mode
+   * - Setup WNS and TNS of every other endpoint
+     - No worse than the baseline by more than the noise band
+     - Each mode, slow corner
+   * - Hold after repair
+     - No worse than the baseline by more than the noise band
+     - Worst hold slack and hold TNS of every endpoint, each mode, fast corner
+   * - Cell area
+     - At most 2% above the baseline
+     - Liberty area of every instance of the final netlist except the SRAMs
+   * - Runtime
+     - Under 20 minutes on the full compute tile
+     - Wall time of ``regate run``, from its stage times
+
+A gate's enable violation is *shown to be unfixable* only when three things hold. The gate is listed in
+``report.txt`` with its arithmetic, that arithmetic holds when recomputed from the Liberty tables (its enable slack
+with ideal clocks is below the sum of the smallest subtree delays of it and every gate below it), and neither the
+stock nor the owner variant meets at that pin. The run record lists each such gate.
+
+Clock power
+~~~~~~~~~~~
+
+The measure is what the requirements name, the tree, the gates and the register clock pins. In each mode it is the
+sum of these parts at the workload's rates. Every clock pin of the tree, the gates, the registers and the SRAMs must
+carry an activity from the workload, or the measurement fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Part
+     - What counts
+   * - Tree
+     - Every cell that is not a gate, register or SRAM and has an output on a clock path (the tree builder's buffers,
+       the clock mux and its inverter, the divided clock's buffer), whole: internal power, switching of its output
+       nets and leakage. The switching of every gate's output net, and of every clock net driven from a port, also
+       counts here. Each clock net's switching includes its wire and every pin on it, so register, gate and SRAM
+       clock-pin capacitance is tree load.
+   * - Gates
+     - Internal power and leakage of every clock-gate instance
+   * - Registers
+     - Internal power of every flip-flop and latch, computed with every pin but the clock held still, so that only
+       the clock pin's share is counted
+
+Data nets, enable logic and register leakage are left out. The SRAMs' clock-pin internal power, computed the same
+way as the registers', is reported on a line of its own and left out of the measure.
+
+The split follows the arithmetic of the design review. The fakeram7_256x32 clock pin has 1.345 pJ of internal energy
+an edge, 2.69 pJ a cycle. Twelve banks at a duty of 0.25 give 12 × 0.25 × 2.69 = 8.07 pJ a cycle, against about 2.5
+pJ for the register clock pins and about 1 pJ for the tree and gates. With the SRAMs in, the measure would be about
+11.6 pJ, and an 8% cut (0.93 pJ) would ask 93% of the tree and gate power, which no edit can reach. Without them the
+measure is about 3.5 pJ, of which the register pins are 2.5 / 3.5 = 71%. Register pins cost the same whatever the
+edit, so the 8% bar (0.28 pJ) must come from the tree and gates, and asks 0.28 / 1.0 = 28% of their power.
+
+As a check on the register figure, Liberty gives the flip-flops that synthesis maps to (DFFHQx4 and DFFASRHQNx1)
+0.76 to 0.92 fJ a cycle at the clock pin at the typical corner, internal energy plus 0.46 to 0.48 fF at 0.7 V. The
+full tile's RTL holds about 4,600 flip-flops, so at about 0.8 fJ each, 2.5 pJ means an average clock rate of about
+0.7 at the registers. The measurement script's breakdown on the stock run replaces all these estimates. Its figures
+are to be recorded in the run record of the stock run.
+
+Baseline, owner variant and noise band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No stock step clones gates, so the baseline of each figure is the better of two variants, the stock flow alone and
+the stock flow plus the script a block owner would write. The owner's script splits every gate with more than 20
+sinks by recursive bisection of its registers' bounding box, puts a clone at the centre of each part and legalizes.
+The threshold is the tree builder's cluster size (``CTS_CLUSTER_SIZE`` = 20). A gate with more sinks than one
+cluster gets a buffer level under it, which is the delay the owner wants to remove, so splitting at that size is
+what an owner would do. It is fixed before any run.
+
+The noise band of each figure is its spread (largest minus smallest) over the stock run and three reruns of the
+continuation that change only the detailed router's seed (``OR_SEED`` = 2, 3 and 4). The seed feeds only detailed
+routing, and the reruns share the stock run's tree and global route. The band is recorded before ``regate`` is run
+at full size. The bands are to be recorded in the run record of the seed runs.
+
+Start window
+~~~~~~~~~~~~
+
+The start is the stock flow's detailed placement. Its slow-corner setup WNS in each mode must lie between −10% and
+−5% of that mode's period, so that enable paths fail for real reasons and the block is still closable. In mode
+``func`` the worst path must end on clk_core, and the window is taken against clk_core's period. In mode ``host``
+the window is taken against clk_host's period, on host mode's own worst path. The window is measured on the start
+with placement parasitics, ideal clocks and 5% early and late derates. The periods that place the start in the
+window are set in the SDCs and are to be recorded in the run record of the start, together with the start's cell
+count, cell area, utilization, the predicted offset between the two trees and the host-mode slack of the paths
+between them.
+
+The compute tile
+----------------
+
+The compute tile is a MAC array fed by weight and activation SRAMs, with a host register interface on its own clock.
+The host writes layer configurations and starts a run. The core streams SRAM words through the array for each layer
+and presents every active accumulator on the result port. It is written in parameterized SystemVerilog, and every
+MAC, bank and register group is its own module that gates its own registers.
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - Unit
+     - Contents
+     - Gating
+   * - MAC array
+     - ROWS × COLS MACs with 8-bit operands, a 16-bit product and a 24-bit accumulator
+     - Array gate, a gate for each row under it, and each MAC's operand, product and accumulator gates under its row
+   * - Weight memory
+     - WBANKS fakeram7_256x32 banks, each with a 32-bit read data register
+     - For each bank, a gate on the SRAM clock pin and one on the read data register
+   * - Activation memory
+     - ABANKS banks, as above
+     - As above
+   * - Sequencer
+     - Layer schedule, layer shadows, current layer, result register
+     - A gate for each register group. Every layer's shadow has its own gate, and all share the load strobe.
+   * - Host interface
+     - Control, status and layer registers on clk_host, handshakes, status counters on the divided clock
+     - For each layer's mask and geometry groups, on that layer's write strobe
+
+Row r reads byte (r / WBANKS) mod 4 of weight bank r mod WBANKS. Column c reads byte c mod 4 of activation bank
+(offset + c / 4) mod ABANKS, where the offset is the layer's activation bank.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 16 48
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Use
+   * - ``clk_core``
+     - in
+     - 1
+     -
+     - Core clock in mode ``func``
+   * - ``clk_host``
+     - in
+     - 1
+     -
+     - Host clock, and the core's clock in mode ``host``
+   * - ``host_mode``
+     - in
+     - 1
+     - static
+     - Selects clk_host for the core
+   * - ``test_en``
+     - in
+     - 1
+     - static
+     - Test enable of every clock gate, low in operation
+   * - ``rst_core_n``
+     - in
+     - 1
+     - async
+     - Core reset, active low
+   * - ``rst_host_n``
+     - in
+     - 1
+     - async
+     - Host reset, active low
+   * - ``host_valid``
+     - in
+     - 1
+     - clk_host
+     - Host request
+   * - ``host_write``
+     - in
+     - 1
+     - clk_host
+     - Request is a write
+   * - ``host_addr``
+     - in
+     - 8
+     - clk_host
+     - Register address
+   * - ``host_wdata``
+     - in
+     - 32
+     - clk_host
+     - Write data
+   * - ``host_ready``
+     - out
+     - 1
+     - clk_host
+     - Request accepted in this cycle
+   * - ``host_rvalid``
+     - out
+     - 1
+     - clk_host
+     - Read data valid, the cycle after a read is accepted
+   * - ``host_rdata``
+     - out
+     - 32
+     - clk_host
+     - Read data
+   * - ``host_irq``
+     - out
+     - 1
+     - clk_host
+     - A run has finished, cleared by a write to control
+   * - ``load_valid``
+     - in
+     - 1
+     - core
+     - SRAM load request
+   * - ``load_bank``
+     - in
+     - 4
+     - core
+     - Bank, weight banks first, then activation banks
+   * - ``load_addr``
+     - in
+     - 8
+     - core
+     - SRAM word address
+   * - ``load_data``
+     - in
+     - 32
+     - core
+     - SRAM word
+   * - ``load_ready``
+     - out
+     - 1
+     - core
+     - Load accepted, high only while the core is idle and out of reset
+   * - ``res_valid``
+     - out
+     - 1
+     - core
+     - Result valid
+   * - ``res_ready``
+     - in
+     - 1
+     - core
+     - Result taken
+   * - ``res_data``
+     - out
+     - 24
+     - core
+     - Accumulator
+   * - ``res_row``, ``res_col``, ``res_layer``
+     - out
+     - 4 each
+     - core
+     - Row, column and layer of the result
+
+A transfer happens on a port in a cycle in which both its valid and its ready are high. The core's ports are timed
+on clk_core in mode ``func`` and on clk_host in mode ``host``. Each input has an outside delay of 30% of its clock's
+period, and each output leaves 30% of the period to the outside, both counted from the mean clock arrival at the
+registers.
+
+Host registers
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 10 58
+
+   * - Address
+     - Register
+     - Access
+     - Fields
+   * - 0x00
+     - control
+     - RW
+     - Bit 0 starts a run when written as 1. Bits 11:8 give the number of layers to run. A write clears the interrupt.
+   * - 0x01
+     - status
+     - R
+     - Bit 0 busy, bit 1 core in reset, bit 2 interrupt, bit 3 transfer pending, bits 15:8 completed runs, bits
+       31:16 accepted host requests
+   * - 0x02
+     - commit
+     - W
+     - Any write loads every layer's configuration into the core's shadows
+   * - 0x10 + 4l
+     - layer l masks
+     - RW
+     - Bits 7:0 row mask, bits 15:8 column mask
+   * - 0x11 + 4l
+     - layer l geometry
+     - RW
+     - Bits 7:0 weight base, 15:8 activation base, 23:16 length − 1, 27:24 activation bank
+
+Layer registers exist for l from 0 to LAYERS − 1. A run covers the first min(count, LAYERS) layers, each in turn. It
+clears the accumulators, reads length words from every bank that the layer's active rows and columns need, starting
+at the layer's bases, waits for the MAC pipeline to drain, and then presents every active row and column on the
+result port, row by row. When the last layer is done the core signals completion to the host, which sets the
+interrupt and counts the run.
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+ASAP7 has no mux cell, so the core's clock comes from an AO22 with an inverter on its select. Both are dont_touch
+and are steered by ``host_mode``, which each mode's SDC holds with case analysis. In mode ``func`` the core domain
+runs on clk_core and the host domain on clk_host, and the two are asynchronous. In mode ``host`` the whole tile runs
+on clk_host, and the paths between the host tree and the core tree below the mux become single-cycle paths whose
+timing moves with the depth of the core tree. A clone that helps one mode can therefore hurt the other.
+
+A divide-by-two clock from clk_host clocks the host's status counters. Its generated clock is defined on the buffer
+after the divider register, because one on the divider's own output stops the tree builder. The gates below it are
+fixed objects. Events for the counters are staged on the clk_host edges where the divided clock falls, so the
+counters always sample a settled value.
+
+Both modes set a clock uncertainty of 20 ps for setup and 10 ps for hold. In mode ``func`` every crossing between
+the domains, and every reset input, keeps a bound of one period of its capturing clock without clock latency and has
+no hold check.
+
+Resets
+~~~~~~
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer on its own
+clock. The core reset is also synchronized to clk_host, so the host side knows when the core is in reset.
+
+A host reset alone clears the host's control and layer registers, the interrupt, the clock divider, the status
+counters and the read port, and leaves the core's shadows and traffic undisturbed. The completion handshake on the
+host side follows the core reset, not the host reset, so a host reset neither stalls the core nor counts a run
+twice.
+
+A core reset alone stops the core, clears the sequencer, the shadows, the accumulators and the result port, and
+makes the host port refuse writes to control and commit until it ends. Layer registers stay writable, because they
+live in the host domain. SRAM contents survive both resets.
+
+No port accepts a transfer while the logic behind it is in reset. The host port holds ``host_ready`` low during a
+host reset, and low for control and commit writes during a core reset. The load port holds ``load_ready`` low during
+a core reset, and the result port's ``res_valid`` is cleared by it. The first cycle after a reset ends is an
+ordinary cycle, and an access in it must work.
+
+Configuration crossing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The host writes layer configurations into its own registers. A write to commit raises a request that the core
+synchronizes, and the core, when idle, loads every layer's configuration into its own shadow registers and
+acknowledges. The host register values are held stable from the request to the end of the four-phase handshake, so
+the core samples settled data. Every core gate enable comes from core registers only. A start request crosses the
+same way, and completion crosses back.
+
+A host reset during a transfer must not reach the configuration while the core may be loading it. The host reset
+therefore reaches the transfer registers (the commit and start requests, control and layer registers) synchronously,
+and is held off while a handshake is in progress. It is applied when the handshake is idle or when the core is in
+reset, and until then the clear stays pending and host writes to these registers are refused. Status bit 3 shows a
+transfer pending.
+
+Clock gating
+~~~~~~~~~~~~
+
+Gates are inferred by Yosys's ``clockgate`` ahead of flip-flop mapping, one for every enable of four or more
+registers in a module, and instantiated as kit cells (ICGx1) where they nest or drive SRAM clocks. Inferred gates
+have their test pin tied low, and the instantiated ones take ``test_en``. Synthesis keeps the module boundaries
+until the gates are inferred and mapped, so equal enables computed in sibling modules stay separate gates, as in
+production blocks.
+
+Gating nests two and three levels deep. The array gate feeds the row gates, which is two levels, and each row gate
+feeds its MACs' operand, product and accumulator gates, which is three. Each bank's SRAM clock pin is driven by a
+gate of its own, which has only the SRAM as sink. The host's mask and geometry groups of one layer share their write
+strobe, and the core's layer shadows share their load strobe, so both give the tool gates with equal enables to
+merge. Every row gate stays open while the row is active and any stage of its pipeline holds data, so the pipeline
+always drains.
+
+Fixed objects
+~~~~~~~~~~~~~
+
+The clock mux and its inverter, the divided clock's buffer, every register of every synchronizer and the SRAM gate
+of the first weight bank are dont_touch. That bank gate stands for a gate that a block owner has tuned by hand, so
+the tool must leave it and its SRAM alone. The gates on the divided clock are fixed because a generated clock lies
+above them.
+
+Floorplan
+~~~~~~~~~
+
+The SRAMs stand in two columns of three on each side of the core, each fakeram7_256x32 being 8.36 µm wide and 42 µm
+tall. The SRAMs on the left are mirrored, so on both sides their pins face the logic. The two columns of a side are
+10 µm apart, which leaves a pin channel, and the outer column stands 1 µm in from the core edge. The SRAMs of a
+column are 4 µm apart, so a column is 3 × 42 + 2 × 4 = 134 µm tall, centred vertically. One placement blockage fills
+the left pin channel over the middle third of the column.
+
+Each SRAM has a placement halo of 2 µm, which leaves 6 µm of each pin channel for cells.
+
+The core is as tall as a column with its halos, 134 + 2 × 2 = 138 µm, and its width is derived from the cell area
+for about 65% utilization after placement. Utilization counts standard cells against the core area less the SRAMs
+with their halos (12 × 12.36 × 46 = 6,823 µm²) and the blockage (10 × 44.7 = 447 µm²). For a placed cell area A the
+width is therefore (A / 0.65 + 6,823 + 447) / 138 µm. The core of 107 × 138 µm now set has 7,497 µm² free, which
+holds 4,873 µm² of cells at 65%. The placed cell area and utilization are to be recorded in the run record of the
+start, and the width is derived again if the utilization falls outside 60 to 70%.
+
+Configurations
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 9 10 10 10 10 28
+
+   * - Name
+     - ROWS
+     - COLS
+     - WBANKS
+     - ABANKS
+     - LAYERS
+     - SRAMs
+     - Use
+   * - full
+     - 8
+     - 8
+     - 8
+     - 4
+     - 4
+     - 12
+     - First release, about 45,000 cells
+   * - reduced
+     - 2
+     - 2
+     - 1
+     - 1
+     - 2
+     - 2
+     - CI, with every feature of the full tile
+   * - plus
+     - 8
+     - 8
+     - 8
+     - 4
+     - 5
+     - 12
+     - Second release, one more layer of gated registers
+
+The reduced tile has one SRAM in each inner column, a core of 46 × 48 µm (931 µm² free, 605 µm² of cells at 65%),
+and its blockage in the channel on the pin side of the left SRAM. The RTL refuses ROWS or COLS outside 1 to 8, fewer
+than one bank of either kind, more than 16 banks, and LAYERS outside 1 to 15.
+
+The stock flow
+--------------
+
+The stock flow is ORFS on ASAP7 with RVT cells only. It runs with ``CORNERS = slow fast``, so placement and repair
+see the slow and the fast Liberty together, and with every repair step on. Timing repair after the tree is skipped
+in its usual place (``SKIP_CTS_REPAIR_TIMING``) and done in the post-tree hook, after the SDC has been read again,
+because the port budgets count from the mean clock arrival that only the built tree gives. The tree builder's
+cluster size (20) and diameter (50 µm) are written out in the settings, hold is repaired with a margin of 10 ps,
+setup repair covers every endpoint (``TNS_END_PERCENT`` = 100), and placement runs at a density of 0.70.
+
+Each mode's SDC sets the derates of the judged measurement (5% early and late on cells and nets, 10% on the SRAM),
+so the flow repairs against what is judged. ORFS reads one SDC, and the flow gives it mode ``func``. The flow's
+repair steps therefore time mode ``func`` only, and mode ``host`` is seen first by the tool and by the judged
+measurement. This holds for every variant alike, so it favours none.
+
+The flow is split once. Synthesis, floorplan and placement up to detailed placement give the start, which is kept.
+One frozen continuation (the tree with its repair, global route with its repair, detailed route, final) takes every
+variant of the start to a routed database, with the same settings for all.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Variant
+     - Start
+   * - stock
+     - The start as it is
+   * - seed 2, 3, 4
+     - The start as it is, with the detailed router's seed changed
+   * - owner
+     - The start after the owner's script
+   * - regate
+     - The start after ``regate run``
+
+Test plan
+---------
+
+CI builds the engine, runs its unit tests, takes the reduced tile from RTL to the start, runs signoff's early checks
+on it against the specification's limits, and runs ``regate`` on it. It then checks that the placement is legal,
+that a replay on the unedited database gives the same locations, orientations and placement status, that the edited
+netlist is equivalent to the synthesized one, and that every gate's test-enable pin carries its original's signal.
+It plants the drawn faults in copies, one of them in the constraints or flow settings, and fails unless each is
+caught. Full-size runs are one make target, run outside CI.
+
+The tests below cover the faults that review of the plan found. Each must be seen to fail on a bad input once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Finding
+     - Test
+   * - R1
+     - The measurement script's breakdown on the stock run, and a small netlist on which the SRAM's internal energy
+       is left out of the measure and its pin capacitance counted in it
+   * - R2
+     - The three seed runs at full size, recorded before ``regate`` runs at full size
+   * - R3
+     - A host-mode SDC without case analysis on the mux select, which must give exit 1 and leave the database
+       untouched
+   * - R4
+     - A leaf clone that shortens the core root's deepest branch, after which the predicted host-mode slack of the
+       paths between the trees moves by that amount
+   * - R5
+     - Three levels of gates where only cloning the lower gates fixes the top one, and its counter-case where the
+       top gate fails at every smallest subtree delay and is listed with its arithmetic
+   * - R6
+     - A register with no slack in a dense region beside a pull target, whose location must not change
+   * - R7
+     - The bench's host reset in mid-traffic, with the core's results checked
+   * - R8
+     - A nested gate whose own enable duty and joint rate differ
+   * - R9
+     - The full-size record of predicted against built latency and padding for each gate
+   * - R10
+     - The start's figures in both modes
+   * - R11
+     - The planted constraints fault, which CI must catch
+   * - m1
+     - Two gates tied low by separate tie cells, which must merge, and gates with other test-enable signals, which
+       must not
+   * - m2
+     - The replay check, which compares location, orientation and placement status
+   * - m3
+     - The floorplan of the start, with the numbers above
+   * - m4
+     - The area added by the edit against ``area_budget_pct`` in the report
+   * - S1
+     - Gates on opposite clock phases and on either side of a clock mux, which must never share a family or a clone
+   * - S2
+     - A dropped register move beside a clone, after which placement is legal and timing is checked again
+   * - S3
+     - signoff's early check of each mode's SDC, which requires the derates that the measurement and the tool also
+       set
+   * - S4
+     - Two equal-enable gates far apart, where each clone takes the enable of the member nearest it
+   * - S5
+     - The bench's host reset asserted while a commit is in flight, with the core's shadows checked afterwards
+
+The compute tile's testbench runs the workload in each mode, a core reset and a host reset each alone and in
+mid-traffic with an access in the first cycle after each ends, and a host reset just before a commit and one to
+seven host cycles after it. Results are checked against a reference model in every run. "Design review" gives, for
+each finding, the test or run that now covers it.

@@ -1,0 +1,144 @@
+User guide
+==========
+
+``regate`` runs on a placed block before clock-tree synthesis. It reads the placed database, Liberty for a slow, a
+typical and a fast corner, one SDC for each mode and the workload's switching activity, and writes an edited copy of
+the placement with a record of what it did. The input database is never written. What the tool must do and how its
+results are judged are in "Specification".
+
+Building
+--------
+
+The engine is built with ``make engine``, which leaves ``regate-engine`` in ``build/engine``. The launcher
+``bin/regate`` starts OpenROAD with the Tcl layer and finds the engine there, or wherever ``REGATE_ENGINE`` points.
+OpenROAD must be on the path.
+
+Running
+-------
+
+The example below runs the tool on the reduced compute tile's start, with the RVT Liberty of each corner and the
+SRAM's single view in all three. The activity comes from the tile's workload simulated on its synthesized netlist.
+
+.. code-block:: bash
+
+   results=build/flow/compute_tile_reduced/results/asap7/compute_tile_reduced/base
+   flow/activity/run.sh reduced $results/1_2_yosys.v build/activity/reduced.saif
+
+   lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+   liberty=()
+   for pair in ss:SS tt:TT ff:FF; do
+     corner=${pair%:*}
+     view=${pair#*:}
+     for file in SEQ_RVT_${view}_nldm_220123.lib INVBUF_RVT_${view}_nldm_220122.lib.gz \
+                 SIMPLE_RVT_${view}_nldm_211120.lib.gz AO_RVT_${view}_nldm_211120.lib.gz \
+                 OA_RVT_${view}_nldm_211120.lib.gz; do
+       liberty+=(-liberty $corner=$lib/asap7sc7p5t_$file)
+     done
+     liberty+=(-liberty $corner=$lib/fakeram7_256x32.lib)
+   done
+
+   bin/regate run -db $results/3_place.odb -out build/regate/reduced \
+     -corner ss=slow -corner tt=typical -corner ff=fast "${liberty[@]}" \
+     -mode func=tests/cases/compute_tile/sdc/func.sdc \
+     -mode host=tests/cases/compute_tile/sdc/host.sdc \
+     -activity build/activity/reduced.saif -activity_scope TOP/compute_tile_tb/dut \
+     -rc $FLOW_HOME/platforms/asap7/setRC.tcl -tree_buffer BUFx4_ASAP7_75t_R
+
+``-activity_scope`` is the block's instance path in the SAIF. The tool stops with an error when the SAIF gives fewer
+than 90% of the gates, which usually means a wrong scope. The tree builder's cluster size and diameter default to 20
+and 50 µm, and are given with ``-cluster_size`` and ``-cluster_diameter`` when the flow sets others. Margins are
+changed with ``-option KEY=VALUE``, for example ``-option guard_ps=3``. The keys, their defaults and the reasons for
+them are in "Specification", section "Budgets, margins and guards".
+
+``regate check`` takes the same arguments, runs only the input checks and writes only the report. It is the quick
+way to find a wrong scope, a missing Liberty file or an SDC without case analysis on a clock mux.
+
+The tool prints each stage as it starts (check, export, decide, apply, write). The results go to ``OUT.tmp`` first
+and are renamed to ``OUT`` only at the end, replacing an older ``OUT``.
+
+Exit status
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Exit
+     - Meaning
+   * - 0
+     - Done. ``OUT`` holds every output.
+   * - 1
+     - Bad input. The message starts with ``regate: error:`` and names the input, and ``OUT`` holds only
+       ``report.txt`` with the same message.
+   * - 2
+     - Internal failure, including an engine that refuses the export. ``OUT`` holds only ``report.txt``.
+
+Outputs
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - File
+     - Contents
+   * - ``edited.odb``
+     - The edited, legalized placement, ready for clock-tree synthesis
+   * - ``edited.v``
+     - Its netlist
+   * - ``changes.tcl``
+     - The change list, for ``regate replay``
+   * - ``gates.tsv``
+     - One row for each gate
+   * - ``report.txt``
+     - What was done and why
+   * - ``export.txt``, ``decision.txt``
+     - The exchange files between the Tcl layer and the engine
+
+Reading gates.tsv
+~~~~~~~~~~~~~~~~~
+
+``gates.tsv`` is tab-separated with a header line. Its columns are the gate, its action, its reason, its family, the
+number of clones, the number of sinks, and then two columns for each scene (``func_ss_before``, ``func_ss_after``
+and so on) with the predicted enable setup slack in ps before and after the edit. A dash means that the engine made
+no prediction for the gate in that scene.
+
+The action is ``clone``, ``merge`` (the survivor of a family), ``merged`` (removed into its survivor) or ``keep``.
+Gates with the same family number were proved to have the same enable and now share one set of clones. A kept gate
+carries one of the reasons of "Exchange files", section "Actions and reasons". The usual ones are ``meets`` (its
+enable has margin and no split saves enough power), ``fixed_dont_touch`` and ``fixed_generated`` (the tool may not
+touch it), ``dropped`` (its edit was applied, cost slack when retimed and was taken back) and ``unfixable``.
+
+To find the gates that are still predicted to fail, sort on the ``after`` columns of the slow scenes. Every negative
+figure there should belong to a gate that is fixed, dropped or unfixable, and any other is a fault of the tool.
+
+Reading report.txt
+~~~~~~~~~~~~~~~~~~
+
+The report starts with a summary of the decision and a count of gates by action and reason. Then come the families
+dropped by retiming, the stuck registers (registers with less margin than ``guard_ps`` in some scene, which were not
+moved, with the scene and margin), the unfixable gates with their arithmetic, every gate left alone with its reason,
+any notes, and the time each stage took. The arithmetic of an unfixable gate compares its enable slack with ideal
+clocks against the smallest subtree delays of the gate and every gate below it. If the slack is smaller, no clone
+can help, and the enable logic or the clock period has to change.
+
+Replay
+------
+
+``regate replay`` applies ``changes.tcl`` to the unedited start and writes ``edited.odb``, ``edited.v`` and a short
+report into the output folder.
+
+.. code-block:: bash
+
+   bin/regate replay -db START.odb -changes build/regate/reduced/changes.tcl -out build/regate/replay
+
+The change list begins with a fingerprint of the start (every instance's master, location, orientation, status and
+connections) and stops with an error on any other database, so it can't be replayed on a database that has moved on.
+It gives every moved instance its final location, orientation and placement status, so a replay matches the edit
+exactly. ``-liberty`` can be added where the database needs Liberty to link.
+
+The engine can also be run alone on the exchange files of a run, without OpenROAD, to reproduce or debug a decision.
+
+.. code-block:: bash
+
+   build/engine/regate-engine decide build/regate/reduced/export.txt decision.txt

@@ -1,0 +1,1050 @@
+# Applying decision.txt
+
+namespace eval regate {
+  variable decision
+  variable edits
+  variable snapshots
+  variable reservations
+  variable dropped_families {}
+  variable edit_log {}
+  variable final_places {}
+}
+
+# Reading the decision
+proc regate::read_decision {path} {
+  variable decision
+  set decision [dict create families {} clones {} ties {} resizes {} connects {} removes {} \
+    places {} moves {} latency {} deepest {} predict {} rows {} stuck {} unfixable {} summary {}]
+  set fields {family 2 clone 6 tie 5 resize 2 connect 3 remove 1 place 3 move 3 latency 5 deepest 4
+    padding 4 predict 4 xpredict 6 power 3 row 6 stuck 3 unfixable 2 summary 2 end 0}
+  set channel [open $path r]
+  set number 0
+  set ended 0
+  while {[gets $channel line] >= 0} {
+    incr number
+    if {$number == 1} {
+      if {$line ne "regate-decision 1"} {
+        close $channel
+        internal_error "$path line 1: expected 'regate-decision 1', got '$line'"
+      }
+      continue
+    }
+    if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set keyword [lindex $line 0]
+    if {![dict exists $fields $keyword]} {
+      close $channel
+      internal_error "$path line $number: unknown record '$keyword'"
+    }
+    set values [lrange $line 1 end]
+    if {$keyword eq "unfixable"} {
+      set values [list [lindex $line 1] [string trim [string range $line [string length "unfixable [lindex $line 1]"] end]]]
+    }
+    if {[llength $values] < [dict get $fields $keyword]} {
+      close $channel
+      internal_error "$path line $number: record '$keyword' needs [dict get $fields $keyword] fields: $line"
+    }
+    switch $keyword {
+      family {dict set decision families [lindex $values 0] [lrange $values 1 end]}
+      clone {dict lappend decision clones $values}
+      tie {dict lappend decision ties $values}
+      resize {dict lappend decision resizes $values}
+      connect {dict lappend decision connects $values}
+      remove {dict lappend decision removes [lindex $values 0]}
+      place {dict lappend decision places $values}
+      move {dict lappend decision moves $values}
+      latency {dict lappend decision latency $values}
+      deepest {dict lappend decision deepest $values}
+      predict {dict set decision predict [lrange $values 0 1] [lrange $values 2 3]}
+      row {dict set decision rows [lindex $values 0] [lrange $values 1 end]}
+      stuck {dict lappend decision stuck $values}
+      unfixable {dict lappend decision unfixable $values}
+      summary {dict set decision summary [lindex $values 0] [lrange $values 1 end]}
+      end {set ended 1}
+    }
+  }
+  close $channel
+  if {!$ended} {
+    internal_error "$path has no end record, the file is truncated"
+  }
+  foreach gate [gate_instances] {
+    if {![dict exists $decision rows $gate]} {
+      internal_error "$path gives no row for gate $gate"
+    }
+  }
+}
+
+# Edits grouped by family
+proc regate::family_of_gate {gate} {
+  variable decision
+  return [lindex [dict get $decision rows $gate] 2]
+}
+
+proc regate::group_edits {} {
+  variable decision
+  variable edits
+  variable owner
+  array unset owner
+  set edits {}
+
+  foreach clone [dict get $decision clones] {
+    lassign $clone name original
+    set family [family_of_gate $original]
+    set owner($name) $family
+    dict lappend edits $family [list clone {*}$clone]
+  }
+  foreach tie [dict get $decision ties] {
+    lassign $tie name clone
+    set family $owner($clone)
+    set owner($name) $family
+    dict lappend edits $family [list tie {*}$tie]
+  }
+  foreach resize [dict get $decision resizes] {
+    set family [owning_family [lindex $resize 0]]
+    dict lappend edits $family [list resize {*}$resize]
+  }
+  foreach connect [dict get $decision connects] {
+    lassign $connect inst pin parent
+    set family [owning_family $parent]
+    set owner($inst) $family
+    dict lappend edits $family [list connect {*}$connect]
+  }
+  foreach inst [dict get $decision removes] {
+    set family [removal_family $inst]
+    dict lappend edits $family [list remove $inst]
+  }
+  foreach place [dict get $decision places] {
+    set family [owning_family [lindex $place 0]]
+    dict lappend edits $family [list place {*}$place]
+  }
+  foreach move [dict get $decision moves] {
+    set register [lindex $move 0]
+    if {[info exists owner($register)]} {
+      set family $owner($register)
+    } else {
+      set family [family_of_gate [register_gate $register]]
+      set owner($register) $family
+    }
+    dict lappend edits $family [list move {*}$move]
+  }
+}
+
+proc regate::owning_family {inst} {
+  variable owner
+  variable decision
+  if {[dict exists $decision rows $inst]} {
+    return [family_of_gate $inst]
+  }
+  if {[info exists owner($inst)]} {
+    return $owner($inst)
+  }
+  internal_error "decision edits '$inst', which is neither a gate nor a clone"
+}
+
+# Gate whose clock reaches a register in the first mode
+proc regate::register_gate {register} {
+  variable modes
+  set block [ord::get_db_block]
+  set info [master_info [[[$block findInst $register] getMaster] getName]]
+  foreach mode [dict keys $modes] {
+    foreach pin [dict get $info clock_pins] {
+      set parent [sink_parent $mode $register/$pin]
+      if {$parent ne ""} {
+        set gates [gate_ancestors $mode $parent]
+        if {[llength $gates] > 0} {
+          return [lindex $gates 0]
+        }
+      }
+    }
+  }
+  internal_error "decision moves register '$register', which no gate clocks"
+}
+
+# A removed gate belongs to its own family. Removed enable logic belongs
+# to the family of the merged gate whose enable cone holds it.
+proc regate::removal_family {inst} {
+  variable decision
+  variable cone_logic
+  if {[dict exists $decision rows $inst]} {
+    return [family_of_gate $inst]
+  }
+  set block [ord::get_db_block]
+  set target [$block findInst $inst]
+  if {$target eq "NULL"} {
+    internal_error "decision removes '$inst', which is not in the design"
+  }
+  set nets {}
+  foreach iterm [$target getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  dict for {gate row} [dict get $decision rows] {
+    if {[lindex $row 0] ne "merged"} {
+      continue
+    }
+    set gate_inst [$block findInst $gate]
+    set gate_cell [dict get [master_info [[$gate_inst getMaster] getName]] gate]
+    set pending [list [pin_net_name $gate_inst [dict get $gate_cell enable]]]
+    set seen {}
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending net]
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      if {$net in $nets} {
+        return [lindex $row 2]
+      }
+      if {[info exists cone_logic($net)]} {
+        set fields $cone_logic($net)
+        lappend pending {*}[lrange $fields 1 [lindex $fields 0]]
+      }
+    }
+  }
+  internal_error "decision removes '$inst', which is in no merged gate's enable cone"
+}
+
+# State of an instance, kept so a dropped family can be put back
+proc regate::snapshot {name} {
+  variable snapshots
+  if {[info exists snapshots($name)]} {
+    return
+  }
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    set snapshots($name) {}
+    return
+  }
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend connections [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  set snapshots($name) [dict create master [[$inst getMaster] getName] location [$inst getLocation] \
+    orient [$inst getOrient] status [$inst getPlacementStatus] connections $connections]
+}
+
+# Original sites of moved and removed cells stay taken until the end, so a
+# dropped family always finds its cells' sites free.
+proc regate::reserve {family name} {
+  variable snapshots
+  variable reservations
+  snapshot $name
+  if {[llength $snapshots($name)] == 0} {
+    return
+  }
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [dict get $snapshots($name) master]]
+  set reserve [odb::dbInst_create $block $master "regate_reserved_[incr ::regate::reserve_count]"]
+  $reserve setOrient [dict get $snapshots($name) orient]
+  $reserve setLocation {*}[dict get $snapshots($name) location]
+  $reserve setPlacementStatus LOCKED
+  dict lappend reservations $family [$reserve getName]
+}
+
+proc regate::release_reservations {family} {
+  variable reservations
+  if {![dict exists $reservations $family]} {
+    return
+  }
+  set block [ord::get_db_block]
+  foreach name [dict get $reservations $family] {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  dict unset reservations $family
+}
+
+# Database edits, each also written as a change-list command
+proc regate::unique_net_name {base} {
+  set block [ord::get_db_block]
+  set name $base
+  set count 0
+  while {[$block findNet $name] ne "NULL"} {
+    set name ${base}_[incr count]
+  }
+  return $name
+}
+
+proc regate::centre_to_origin {master x y} {
+  set dbu [dbu]
+  return [list [expr {round($x * $dbu - [$master getWidth] / 2.0)}] \
+    [expr {round($y * $dbu - [$master getHeight] / 2.0)}]]
+}
+
+proc regate::log_command {command} {
+  variable pending_log
+  lappend pending_log $command
+}
+
+proc regate::create_instance {master_name name x y} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    internal_error "decision names cell '$master_name', which is in no library"
+  }
+  if {[$block findInst $name] ne "NULL"} {
+    internal_error "decision creates '$name', which already exists"
+  }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation {*}[centre_to_origin $master $x $y]
+  $inst setPlacementStatus PLACED
+  log_command "odb::dbInst_create \$block \[\$db findMaster [list $master_name]\] [list $name]"
+  return $inst
+}
+
+proc regate::connect_pin {inst_name pin_name net_name} {
+  set block [ord::get_db_block]
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  if {$iterm eq "NULL"} {
+    internal_error "instance $inst_name has no pin $pin_name"
+  }
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $net_name]
+    log_command "odb::dbNet_create \$block [list $net_name]"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+    log_command "\[\[\$block findInst [list $inst_name]\] findITerm [list $pin_name]\] disconnect"
+  }
+  $iterm connect $net
+  log_command "\[\[\$block findInst [list $inst_name]\] findITerm [list $pin_name]\] connect \[\$block findNet [list $net_name]\]"
+}
+
+proc regate::remove_instance {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      lappend nets [[$iterm getNet] getName]
+    }
+  }
+  odb::dbInst_destroy $inst
+  log_command "odb::dbInst_destroy \[\$block findInst [list $inst_name]\]"
+
+  # Nets left empty go only at the end, because a dropped family needs
+  # them back and a net made anew would change the order of the Verilog.
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      lappend ::regate::empty_nets $net_name
+      log_command "odb::dbNet_destroy \[\$block findNet [list $net_name]\]"
+    }
+  }
+}
+
+proc regate::destroy_empty_nets {} {
+  set block [ord::get_db_block]
+  foreach net_name [lsort -unique $::regate::empty_nets] {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc regate::apply_edit {family edit} {
+  variable test_signals
+  set block [ord::get_db_block]
+  set arguments [lassign $edit kind]
+  switch $kind {
+    clone {
+      lassign $arguments name original master x y enable_gate
+      set original_inst [$block findInst $original]
+      set gate_cell [dict get [master_info [[$original_inst getMaster] getName]] gate]
+      create_instance $master $name $x $y
+      set clone_cell [dict get [master_info $master] gate]
+      connect_pin $name [dict get $clone_cell clock] [pin_net_name $original_inst [dict get $gate_cell clock]]
+      set enable_inst [$block findInst $enable_gate]
+      set enable_cell [dict get [master_info [[$enable_inst getMaster] getName]] gate]
+      connect_pin $name [dict get $clone_cell enable] [pin_net_name $enable_inst [dict get $enable_cell enable]]
+      if {[dict get $clone_cell test] ne "-" && ![string match tie* $test_signals($original)]
+          && $test_signals($original) ne "-"} {
+        connect_pin $name [dict get $clone_cell test] [pin_net_name $original_inst [dict get $gate_cell test]]
+      }
+      connect_pin $name [dict get $clone_cell out] [unique_net_name ${name}_gclk]
+    }
+    tie {
+      lassign $arguments name clone master x y
+      set inst [create_instance $master $name $x $y]
+      set info [master_info $master]
+      set net_name [unique_net_name ${name}_tie]
+      connect_pin $name [lindex [dict get $info outputs] 0] $net_name
+      set clone_cell [dict get [master_info [[[$block findInst $clone] getMaster] getName]] gate]
+      connect_pin $clone [dict get $clone_cell test] $net_name
+    }
+    resize {
+      lassign $arguments name master
+      snapshot $name
+      [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+      log_command "\[\$block findInst [list $name]\] swapMaster \[\$db findMaster [list $master]\]"
+    }
+    connect {
+      lassign $arguments inst pin parent
+      snapshot $inst
+      set parent_inst [$block findInst $parent]
+      set parent_cell [dict get [master_info [[$parent_inst getMaster] getName]] gate]
+      connect_pin $inst $pin [pin_net_name $parent_inst [dict get $parent_cell out]]
+    }
+    remove {
+      lassign $arguments name
+      reserve $family $name
+      set inst [$block findInst $name]
+      set info [master_info [[$inst getMaster] getName]]
+      set ties {}
+      if {[dict get $info kind] eq "gate"} {
+        set test_net [[$inst findITerm [dict get $info gate test]] getNet]
+        if {$test_net ne "NULL"} {
+          set driver [driver_iterm $test_net]
+          if {$driver ne "NULL" && [dict get [master_info [[[$driver getInst] getMaster] getName]] kind] eq "tie"
+              && [llength [$test_net getITerms]] == 2} {
+            lappend ties [[$driver getInst] getName]
+          }
+        }
+      }
+      remove_instance $name
+      foreach tie $ties {
+        reserve $family $tie
+        remove_instance $tie
+        dict lappend ::regate::extra_removals $family $tie
+      }
+    }
+    place - move {
+      lassign $arguments name x y
+      if {[dict exists $::regate::start_places $name]} {
+        reserve $family $name
+      }
+      set inst [$block findInst $name]
+      $inst setLocation {*}[centre_to_origin [$inst getMaster] $x $y]
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Put a dropped family back to its start
+proc regate::revert_family {family} {
+  variable edits
+  variable snapshots
+  set block [ord::get_db_block]
+  release_reservations $family
+  set created {}
+  set touched {}
+  foreach edit [dict get $edits $family] {
+    lassign $edit kind name
+    switch $kind {
+      clone - tie {lappend created $name}
+      connect - resize - place - move - remove {lappend touched $name}
+    }
+  }
+  if {[dict exists $::regate::extra_removals $family]} {
+    lappend touched {*}[dict get $::regate::extra_removals $family]
+  }
+  set created_nets {}
+  foreach name $created {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+        lappend created_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  foreach name [lsort -unique $touched] {
+    if {[info exists snapshots($name)] && [llength $snapshots($name)] > 0} {
+      restore_instance $name
+    }
+  }
+  foreach name $created {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  foreach net_name $created_nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc regate::restore_instance {name} {
+  variable snapshots
+  set block [ord::get_db_block]
+  set state $snapshots($name)
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster [dict get $state master]]
+  if {$inst eq "NULL"} {
+    set inst [odb::dbInst_create $block $master $name]
+  } elseif {[$inst getMaster] ne $master} {
+    $inst swapMaster $master
+  }
+  $inst setOrient [dict get $state orient]
+  $inst setLocation {*}[dict get $state location]
+  $inst setPlacementStatus [dict get $state status]
+  foreach {pin net_name} [dict get $state connections] {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block $net_name]
+    }
+    set iterm [$inst findITerm $pin]
+    if {[$iterm getNet] ne $net} {
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+  }
+}
+
+# Legalization with every instance that the edit did not create or choose
+# to move locked in place
+proc regate::legalize {movable} {
+  set block [ord::get_db_block]
+  set free {}
+  foreach name $movable {
+    dict set free $name 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set status [catch {detailed_placement} message]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$status} {
+    internal_error "legalization of the edit failed: $message"
+  }
+}
+
+proc regate::movable_instances {} {
+  variable edits
+  variable dropped
+  set result {}
+  dict for {family list} $edits {
+    if {[dict exists $dropped $family]} {
+      continue
+    }
+    foreach edit $list {
+      lassign $edit kind name
+      if {$kind in {clone tie place move}} {
+        lappend result $name
+      }
+    }
+  }
+  return [lsort -unique $result]
+}
+
+# Latencies for retiming: ideal network latency on clock pins. A tree that
+# no surviving edit touches keeps its start latencies, and so do the gates
+# of a dropped family.
+proc regate::set_latencies {state} {
+  variable decision
+  variable modes
+  variable dropped
+  set block [ord::get_db_block]
+  foreach mode [dict keys $modes] {
+    select_mode $mode
+    set live_roots {}
+    set live_gates {}
+    if {$state eq "after"} {
+      dict for {gate row} [dict get $decision rows] {
+        set family [lindex $row 2]
+        if {[lindex $row 0] ne "keep" && ![dict exists $dropped $family] && [has_node $mode $gate]} {
+          dict set live_roots [node_root $mode $gate] 1
+        }
+      }
+      dict for {gate row} [dict get $decision rows] {
+        if {![dict exists $dropped [lindex $row 2]] && [has_node $mode $gate]
+            && [dict exists $live_roots [node_root $mode $gate]]} {
+          dict set live_gates $gate 1
+        }
+      }
+      foreach clone [dict get $decision clones] {
+        lassign $clone name original
+        if {[dict exists $live_gates $original]} {
+          dict set live_gates $name 1
+        }
+      }
+    }
+
+    foreach entry [dict get $decision deepest] {
+      lassign $entry entry_mode root before after
+      if {$entry_mode ne $mode || ![has_node $mode $root]} {
+        continue
+      }
+      set arrival [expr {[dict exists $live_roots $root] ? $after : $before}]
+      set pins {}
+      foreach sink [node_children $mode $root] {
+        set pin [sta::find_pin $sink]
+        if {$pin ne "NULL" && ![has_node $mode [pin_inst $sink]]} {
+          lappend pins $pin
+        }
+      }
+      if {[llength $pins] > 0} {
+        set_clock_latency $arrival $pins
+      }
+    }
+
+    foreach entry [dict get $decision latency] {
+      lassign $entry entry_mode gate entry_state clock_arrival sink_arrival
+      if {$entry_mode ne $mode} {
+        continue
+      }
+      set wanted [expr {$state eq "after" && [dict exists $live_gates $gate] ? "after" : "before"}]
+      if {$entry_state ne $wanted} {
+        continue
+      }
+      set inst [$block findInst $gate]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set gate_cell [dict get [master_info [[$inst getMaster] getName]] gate]
+      set_clock_latency $clock_arrival [sta::find_pin $gate/[dict get $gate_cell clock]]
+      set net [[$inst findITerm [dict get $gate_cell out]] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set pins {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set load_cell [master_info [[[$iterm getInst] getMaster] getName]]
+        if {[dict get $load_cell kind] ne "gate"} {
+          lappend pins [sta::find_pin [iterm_name $iterm]]
+        }
+      }
+      if {[llength $pins] > 0} {
+        set_clock_latency $sink_arrival $pins
+      }
+    }
+  }
+}
+
+# Pins whose slack is compared: register data and outputs, gate enables
+proc regate::watched_pins {} {
+  variable reservations
+  set block [ord::get_db_block]
+  set reserved {}
+  dict for {family names} $reservations {
+    foreach name $names {
+      dict set reserved $name 1
+    }
+  }
+  set result {}
+  foreach inst [$block getInsts] {
+    set info [master_info [[$inst getMaster] getName]]
+    set name [$inst getName]
+    if {[dict exists $reserved $name]} {
+      continue
+    }
+    switch [dict get $info kind] {
+      register {
+        lassign [register_pins $name] data outputs
+        foreach pin [concat $data $outputs] {
+          lappend result [get_full_name $pin]
+        }
+      }
+      gate {
+        lappend result $name/[dict get $info gate enable]
+      }
+    }
+  }
+  return $result
+}
+
+proc regate::measure {pins estimate} {
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
+  sta::find_requireds
+  set result {}
+  foreach name $pins {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL"} {
+      dict set result $name [pin_slacks $pin]
+    }
+  }
+  return $result
+}
+
+# Families that made a path worse than at the start. Setup counts at the
+# slow corner and hold at the fast one. A setup path that still meets with
+# the guard to spare is not counted, however far it moved, because only a
+# failing path costs the repair steps anything. A hold path counts only
+# once it misses by more than the hold allowance, which the flow's hold
+# repair closes with a buffer or two.
+proc regate::harmful_families {before after} {
+  variable decision
+  variable owner
+  variable edits
+  variable dropped
+  set guard [expr {[option guard_ps] * 1e-12}]
+  set hold_floor [expr {-[option hold_allowance_ps] * 1e-12}]
+  set harmful {}
+  set unexplained 0
+  dict for {name slacks} $after {
+    set reference $name
+    if {![dict exists $before $name]} {
+      set reference [clone_reference $name]
+      if {$reference eq "" || ![dict exists $before $reference]} {
+        continue
+      }
+    }
+    set start [dict get $before $reference]
+    dict for {key slack} $slacks {
+      if {![dict exists $start $key]} {
+        continue
+      }
+      set old [dict get $start $key]
+      lassign $key scene min_max
+      set role [scene_role $scene]
+      if {$min_max eq "max"} {
+        if {$role ne "slow" || $slack >= $old - $guard || $slack >= $guard} {
+          continue
+        }
+      } elseif {$role ne "fast" || $slack >= $old - $guard || $slack >= $hold_floor} {
+        continue
+      }
+      set families [blame $name [lindex $key 0] [lindex $key 1]]
+      if {[llength $families] == 0} {
+        incr unexplained
+        if {$unexplained <= 10} {
+          note "path to $name in [lindex $key 0] ([lindex $key 1]) lost [ps [expr {$old - $slack}]] ps with no edit on it"
+        }
+      }
+      foreach family $families {
+        if {![dict exists $harmful $family]} {
+          dict set harmful $family "$name in [lindex $key 0] [expr {[lindex $key 1] eq "max" ? "setup" : "hold"}]\
+            [ps $old] -> [ps $slack] ps"
+        }
+      }
+    }
+  }
+  if {$unexplained > 10} {
+    note "[expr {$unexplained - 10}] more paths lost slack with no edit on them"
+  }
+  return $harmful
+}
+
+proc regate::clone_reference {pin_name} {
+  variable decision
+  set inst [pin_inst $pin_name]
+  foreach clone [dict get $decision clones] {
+    if {[lindex $clone 0] eq $inst} {
+      return [lindex $clone 1]/[pin_port $pin_name]
+    }
+  }
+  return ""
+}
+
+# Families with an edit on the worst path through a pin: on its cells, or
+# on a load that an edit added to one of its nets
+proc regate::blame {pin_name scene min_max} {
+  variable owner
+  set families [edited_families [pin_inst $pin_name]]
+  set pin [sta::find_pin $pin_name]
+  set ends [find_timing_paths -through $pin -scenes $scene -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+  foreach path_end $ends {
+    foreach end {startpoint endpoint} {
+      lappend families {*}[tree_families [pin_inst [get_full_name [get_property $path_end $end]]]]
+    }
+    set path_pins [[$path_end path] pins]
+    if {[get_full_name [lindex $path_pins 0]] ne [get_full_name [get_property $path_end endpoint]]} {
+      set path_pins [lreverse $path_pins]
+    }
+
+    # From the endpoint back to the launching clock pin, where the ideal
+    # clock network begins
+    foreach path_pin $path_pins {
+      if {$path_pin eq "NULL"} {
+        continue
+      }
+      set name [get_full_name $path_pin]
+      if {[sta::Pin_is_top_level_port $path_pin]} {
+        set net [db_net_of PORT/$name]
+      } else {
+        if {[is_clock_pin $name]} {
+          break
+        }
+        lappend families {*}[edited_families [pin_inst $name]]
+        set net [db_net_of $name]
+      }
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set load [[$iterm getInst] getName]
+        if {[info exists owner($load)]} {
+          lappend families {*}[edited_families $load]
+        }
+      }
+    }
+  }
+  return [lsort -unique $families]
+}
+
+# Families whose edits move the deepest arrival of a register's tree, and
+# with it every path between that tree and another
+proc regate::tree_families {inst_name} {
+  variable decision
+  variable modes
+  variable dropped
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return {}
+  }
+  set info [master_info [[$inst getMaster] getName]]
+  set result {}
+  foreach mode [dict keys $modes] {
+    foreach pin [dict get $info clock_pins] {
+      set parent [sink_parent $mode $inst_name/$pin]
+      if {$parent eq ""} {
+        continue
+      }
+      set root [node_root $mode $parent]
+      foreach entry [dict get $decision deepest] {
+        lassign $entry entry_mode entry_root before after
+        if {$entry_mode ne $mode || $entry_root ne $root || $before == $after} {
+          continue
+        }
+        dict for {gate row} [dict get $decision rows] {
+          lassign $row action reason family
+          if {$action ne "keep" && ![dict exists $dropped $family] && [has_node $mode $gate]
+              && [node_root $mode $gate] eq $root} {
+            lappend result $family
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $result]
+}
+
+proc regate::is_clock_pin {pin_name} {
+  set inst [[ord::get_db_block] findInst [pin_inst $pin_name]]
+  set info [master_info [[$inst getMaster] getName]]
+  if {[pin_port $pin_name] in [dict get $info clock_pins]} {
+    return 1
+  }
+  return [expr {[dict get $info kind] eq "gate" && [pin_port $pin_name] eq [dict get $info gate clock]}]
+}
+
+proc regate::edited_families {inst} {
+  variable owner
+  variable decision
+  variable edits
+  variable dropped
+  set result {}
+  if {[info exists owner($inst)]} {
+    lappend result $owner($inst)
+  }
+  if {[dict exists $decision rows $inst]} {
+    lappend result [family_of_gate $inst]
+  }
+  set block [ord::get_db_block]
+  set target [$block findInst $inst]
+  if {$target ne "NULL" && [dict get [master_info [[$target getMaster] getName]] kind] eq "register"} {
+    if {![catch {register_gate $inst} gate]} {
+      lappend result [family_of_gate $gate]
+    }
+  }
+  set live {}
+  foreach family $result {
+    if {[dict exists $edits $family] && ![dict exists $dropped $family]} {
+      lappend live $family
+    }
+  }
+  return $live
+}
+
+# Whole apply stage
+proc regate::apply_decision {path} {
+  variable decision
+  variable edits
+  variable dropped
+  variable dropped_families
+  variable reservations
+  variable snapshots
+  variable test_signals
+  variable pending_log
+  array unset snapshots
+  array unset test_signals
+  set reservations {}
+  set ::regate::extra_removals {}
+  set ::regate::empty_nets {}
+  set dropped {}
+  set dropped_families {}
+  set ::regate::reserve_count 0
+  set block [ord::get_db_block]
+
+  read_decision $path
+  start_fingerprint
+  set ::regate::start_places {}
+  foreach inst [$block getInsts] {
+    dict set ::regate::start_places [$inst getName] \
+      [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  foreach gate [gate_instances] {
+    set inst [$block findInst $gate]
+    set gate_cell [dict get [master_info [[$inst getMaster] getName]] gate]
+    set test_signals($gate) [test_signal $inst [dict get $gate_cell test]]
+  }
+  group_edits
+
+  # Start timing under the predicted latencies before the edit. The start
+  # parasitics are still those of the check stage.
+  set pins [watched_pins]
+  set_latencies before
+  set before [measure $pins 0]
+
+  # Edits in the exchange order, family by family within each kind
+  set ::regate::edit_commands {}
+  foreach kind {clone tie resize connect remove place move} {
+    dict for {family list} $edits {
+      foreach edit $list {
+        if {[lindex $edit 0] eq $kind} {
+          set pending_log {}
+          apply_edit $family $edit
+          dict set ::regate::edit_commands [list $family $edit] $pending_log
+        }
+      }
+    }
+  }
+  if {[llength [$block getGlobalConnects]] > 0} {
+    $block globalConnect
+  }
+
+  # Legalize, retime, drop what hurts, two rounds at most
+  set current {}
+  set harmful {}
+  if {[dict size $edits] > 0} {
+    for {set round 1} {$round <= 2} {incr round} {
+      legalize [movable_instances]
+      set_latencies after
+      set current [measure [watched_pins] 1]
+      set harmful [harmful_families $before $current]
+      if {[dict size $harmful] == 0} {
+        break
+      }
+      drop_families $harmful $round
+      set current {}
+    }
+  }
+
+  # Whatever still costs slack after the last round goes without another
+  # legalization, since a dropped family's cells return to reserved sites.
+  if {[dict size $harmful] > 0} {
+    set_latencies after
+    set current [measure [watched_pins] 1]
+    set harmful [harmful_families $before $current]
+    if {[dict size $harmful] > 0} {
+      drop_families $harmful final
+      set current {}
+    }
+  }
+
+  # Reserved sites are given up before the final checks
+  foreach family [dict keys $reservations] {
+    release_reservations $family
+  }
+  destroy_empty_nets
+  if {[catch {check_placement} message]} {
+    internal_error "the edited placement is not legal: $message"
+  }
+  if {[llength $current] == 0} {
+    set_latencies after
+    set current [measure [watched_pins] [expr {[dict size $edits] > 0}]]
+  }
+  set ::regate::final_slacks $current
+  check_test_enables
+  record_changes
+}
+
+proc regate::drop_families {harmful round} {
+  variable decision
+  variable dropped
+  variable dropped_families
+  dict for {family reason} $harmful {
+    revert_family $family
+    dict set dropped $family 1
+    lappend dropped_families [list family $family round $round: $reason]
+    dict for {gate row} [dict get $decision rows] {
+      if {[lindex $row 2] eq $family} {
+        dict set decision rows $gate [list keep dropped $family 1 [lindex $row 4]]
+      }
+    }
+  }
+}
+
+# Every clone's test-enable pin carries its original's signal
+proc regate::check_test_enables {} {
+  variable decision
+  variable dropped
+  variable owner
+  variable test_signals
+  set block [ord::get_db_block]
+  foreach clone [dict get $decision clones] {
+    lassign $clone name original
+    if {[dict exists $dropped $owner($name)]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    set gate_cell [dict get [master_info [[$inst getMaster] getName]] gate]
+    if {[dict get $gate_cell test] eq "-"} {
+      continue
+    }
+    set signal [test_signal $inst [dict get $gate_cell test]]
+    if {$signal ne $test_signals($original)} {
+      internal_error "clone $name has test-enable signal '$signal', its original $original has '$test_signals($original)'"
+    }
+  }
+}
+
+# Change-list commands of the surviving edits and the final placement
+proc regate::record_changes {} {
+  variable edits
+  variable dropped
+  variable edit_log
+  variable final_places
+  set block [ord::get_db_block]
+
+  set edit_log {}
+  foreach kind {clone tie resize connect remove place move} {
+    dict for {family list} $edits {
+      if {[dict exists $dropped $family]} {
+        continue
+      }
+      foreach edit $list {
+        if {[lindex $edit 0] ne $kind} {
+          continue
+        }
+        lappend edit_log {*}[dict get $::regate::edit_commands [list $family $edit]]
+      }
+    }
+  }
+
+  # Every instance that was created or whose place, orientation or status
+  # differs from the start
+  set final_places {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set place [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    if {![dict exists $::regate::start_places $name] || [dict get $::regate::start_places $name] ne $place} {
+      lappend final_places [list $name {*}$place]
+    }
+  }
+}

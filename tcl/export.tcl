@@ -1,0 +1,711 @@
+# export.txt from the database and the timer
+
+proc regate::write_export {path} {
+  variable args
+  variable corners
+  variable modes
+  variable activity
+  set block [ord::get_db_block]
+  set channel [open $path.part w]
+  sta::find_requireds
+
+  puts $channel "regate-export 1"
+  puts $channel "design [$block getName]"
+  set core [$block getCoreArea]
+  puts $channel "core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]"
+  set site [[lindex [$block getRows] 0] getSite]
+  puts $channel "rows [um [$site getHeight]] [um [$site getWidth]]"
+  dict for {key value} $::regate::options {
+    puts $channel "option $key $value"
+  }
+
+  # Corners, modes and scenes
+  dict for {name corner} $corners {
+    puts $channel "corner $name [dict get $corner role]"
+    foreach file [dict get $corner liberty] {
+      puts $channel "liberty $name $file"
+    }
+    set scene [scene_name [lindex [dict keys $modes] 0] $name]
+    puts $channel [format "wire %s %.6g %.6g" $name \
+      [expr {[est::wire_clk_resistance $scene] * 1e-6}] \
+      [expr {[est::wire_clk_capacitance $scene] * 1e9}]]
+  }
+  puts $channel "tree [tree_buffer] $args(cluster_size) $args(cluster_diameter)"
+  foreach mode [dict keys $modes] {
+    puts $channel "mode $mode"
+  }
+  foreach scene [scenes] {
+    puts $channel "scene $scene [scene_mode $scene] [scene_corner $scene]"
+  }
+  foreach mode [dict keys $modes] {
+    select_mode $mode
+    foreach clock [all_clocks] {
+      if {[get_property $clock is_virtual]} {
+        continue
+      }
+      foreach source [get_property $clock sources] {
+        set master -
+        if {[get_property $clock is_generated]} {
+          set master [generated_master $mode [get_full_name $source]]
+        }
+        if {[sta::Pin_is_top_level_port $source]} {
+          set where "PORT [get_full_name $source]"
+        } else {
+          set name [get_full_name $source]
+          set where "[pin_inst $name] [pin_port $name]"
+        }
+        puts $channel "clock $mode [get_property $clock name] [format %.2f [get_property $clock period]] $where $master"
+      }
+    }
+  }
+  puts $channel [format "cellarea %.3f" [cell_area]]
+
+  # Gates
+  set fixed [fixed_gates]
+  foreach gate [gate_instances] {
+    set inst [$block findInst $gate]
+    set gate_cell [dict get [master_info [[$inst getMaster] getName]] gate]
+    set reason [expr {[dict exists $fixed $gate] ? [dict get $fixed $gate] : "-"}]
+    puts $channel "gate $gate [[$inst getMaster] getName] [join [inst_centre $inst]] [expr {$reason ne "-"}] $reason\
+      [pin_net_name $inst [dict get $gate_cell enable]] [test_signal $inst [dict get $gate_cell test]]\
+      [pin_net_name $inst [dict get $gate_cell out]]"
+  }
+
+  # Clock graph
+  set typical [scene_name [lindex [dict keys $modes] 0] $::regate::corner_of_role(typical)]
+  set registers {}
+  foreach mode [dict keys $modes] {
+    foreach node [graph_nodes $mode] {
+      lassign [node_record $mode $node] kind parent x y
+      puts $channel "node $mode $node $kind $parent $x $y"
+    }
+    foreach sink [graph_sinks $mode] {
+      lassign $sink parent kind inst_name pin_name x y
+      if {$kind eq "reg" && $inst_name ni $registers} {
+        lappend registers $inst_name
+      }
+      set inst [$block findInst $inst_name]
+      puts $channel [format "sink %s %s %s %s %s %s %s %.3f %d" $mode $parent $kind $inst_name $pin_name $x $y \
+        [pin_capacitance $inst $pin_name $typical] [movable $inst]]
+    }
+  }
+
+  # Registers and their margins
+  foreach inst_name $registers {
+    set inst [$block findInst $inst_name]
+    set master [$inst getMaster]
+    puts $channel "reg $inst_name [$master getName] [join [inst_centre $inst]] [um [$master getWidth]] [um [$master getHeight]] [movable $inst]"
+  }
+  foreach inst_name $registers {
+    lassign [register_pins $inst_name] data_pins output_pins
+    set data [worst_slacks $data_pins]
+    set outputs [worst_slacks $output_pins]
+    foreach scene [scenes] {
+      lassign [dict get $data $scene] setup_d hold_d
+      lassign [dict get $outputs $scene] setup_q hold_q
+      puts $channel "margin $inst_name $scene $setup_d $setup_q $hold_d $hold_q"
+    }
+  }
+
+  # Enables, drivers and activity
+  foreach gate [gate_instances] {
+    set inst [$block findInst $gate]
+    set gate_cell [dict get [master_info [[$inst getMaster] getName]] gate]
+    set slacks [worst_slacks [list [sta::find_pin $gate/[dict get $gate_cell enable]]]]
+    foreach scene [scenes] {
+      puts $channel "enable $gate $scene [join [dict get $slacks $scene]]"
+    }
+    set driver [net_driver [[$inst findITerm [dict get $gate_cell enable]] getNet]]
+    if {$driver ne ""} {
+      puts $channel "driver $gate $driver"
+    }
+    puts $channel "activity $gate [join $activity($gate)]"
+  }
+
+  # Enable cones
+  write_cones $channel
+
+  # Free space
+  foreach line [blockage_lines] {
+    puts $channel $line
+  }
+  foreach line [density_lines] {
+    puts $channel $line
+  }
+
+  # Paths between trees
+  foreach line [xpath_lines] {
+    puts $channel $line
+  }
+
+  puts $channel "end"
+  close $channel
+  file rename -force $path.part $path
+}
+
+# Helpers for records
+proc regate::tree_buffer {} {
+  variable args
+  if {$args(tree_buffer) ne ""} {
+    return $args(tree_buffer)
+  }
+
+  # With no buffer named, take the median-area buffer of the libraries, a
+  # drive in the middle of what the tree builder would choose from.
+  set buffers {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set name [$master getName]
+      set cell [sta::find_liberty_cell $name]
+      if {$cell eq "NULL" || [get_property $cell dont_use]} {
+        continue
+      }
+      if {[dict get [master_info $name] kind] eq "buffer"} {
+        lappend buffers [list $name [dict get [master_info $name] area]]
+      }
+    }
+  }
+  if {[llength $buffers] == 0} {
+    input_error "the libraries hold no buffer cell for the tree, give -tree_buffer"
+  }
+  set buffers [lsort -real -index 1 $buffers]
+  return [lindex $buffers [expr {[llength $buffers] / 2}] 0]
+}
+
+proc regate::cell_area {} {
+  set total 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set info [master_info [[$inst getMaster] getName]]
+    set area [dict get $info area]
+    if {$area <= 0} {
+      set area [expr {[um [dict get $info width]] * [um [dict get $info height]]}]
+    }
+    set total [expr {$total + $area}]
+  }
+  return $total
+}
+
+proc regate::pin_net_name {inst pin_name} {
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return -
+  }
+  return [[$iterm getNet] getName]
+}
+
+proc regate::pin_capacitance {inst pin_name scene} {
+  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
+  if {$cell eq "NULL"} {
+    return 0.0
+  }
+  set port [$cell find_liberty_port $pin_name]
+  if {$port eq "NULL"} {
+    return 0.0
+  }
+  return [expr {[$port capacitance [sta::find_scene $scene] max] * 1e15}]
+}
+
+proc regate::movable {inst} {
+  if {[$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} {
+    return 0
+  }
+  return [expr {![[$inst getMaster] isBlock]}]
+}
+
+proc regate::register_pins {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set info [master_info [[$inst getMaster] getName]]
+  set data_pins {}
+  foreach input [dict get $info inputs] {
+    if {$input ni [dict get $info clock_pins]} {
+      set pin [sta::find_pin $inst_name/$input]
+      if {$pin ne "NULL"} {
+        lappend data_pins $pin
+      }
+    }
+  }
+  set output_pins {}
+  foreach output [dict get $info outputs] {
+    set pin [sta::find_pin $inst_name/$output]
+    if {$pin ne "NULL"} {
+      lappend output_pins $pin
+    }
+  }
+  return [list $data_pins $output_pins]
+}
+
+# Driver of a net as "instance pin x y", or "PORT name x y"
+proc regate::net_driver {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set inst [$iterm getInst]
+      return "[$inst getName] [[$iterm getMTerm] getName] [join [inst_centre $inst]]"
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return "PORT [$bterm getName] [join [port_location $bterm]]"
+    }
+  }
+  return ""
+}
+
+proc regate::driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Test-enable signal through buffers, ties as tie0 or tie1
+proc regate::test_signal {inst pin_name} {
+  set iterm [$inst findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    return -
+  }
+  set net [$iterm getNet]
+  while 1 {
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set info [master_info [[[$driver getInst] getMaster] getName]]
+    switch [dict get $info kind] {
+      tie {
+        set function [string trim [dict get [dict get $info functions] [[$driver getMTerm] getName]]]
+        return [expr {$function eq "1" ? "tie1" : "tie0"}]
+      }
+      buffer {
+        set input [[$driver getInst] findITerm [lindex [dict get $info inputs] 0]]
+        if {[$input getNet] eq "NULL"} {
+          return [$net getName]
+        }
+        set net [$input getNet]
+      }
+      default {
+        return [$net getName]
+      }
+    }
+  }
+}
+
+# Fixed gates and their reasons
+proc regate::fixed_gates {} {
+  variable modes
+  variable gate_cells
+  set block [ord::get_db_block]
+  set fixed {}
+
+  foreach gate [gate_instances] {
+    set inst [$block findInst $gate]
+    set master [[$inst getMaster] getName]
+    if {![dict get $gate_cells $master supported]} {
+      dict set fixed $gate fixed_kind
+      continue
+    }
+    if {[first_mode_of $gate] eq ""} {
+      dict set fixed $gate not_clocked
+      continue
+    }
+    if {[$inst isDoNotTouch]} {
+      dict set fixed $gate fixed_dont_touch
+      continue
+    }
+    foreach mode [dict keys $modes] {
+      if {![has_node $mode $gate]} {
+        continue
+      }
+      foreach sink [node_children $mode $gate] {
+        if {[[$block findInst [pin_inst $sink]] isDoNotTouch]} {
+          dict set fixed $gate fixed_dont_touch
+        }
+      }
+    }
+  }
+
+  # Generated clocks
+  foreach mode [dict keys $modes] {
+    select_mode $mode
+    foreach clock [all_clocks] {
+      if {![get_property $clock is_generated]} {
+        continue
+      }
+      foreach source [get_property $clock sources] {
+        foreach gate [gates_above_pin $mode [get_full_name $source]] {
+          if {![dict exists $fixed $gate]} {
+            dict set fixed $gate fixed_generated
+          }
+        }
+      }
+    }
+    foreach gate [gate_instances] {
+      if {[dict exists $fixed $gate] || ![has_node $mode $gate]} {
+        continue
+      }
+      set source [node_source $mode $gate]
+      set clock [get_clocks $::regate::graph($mode,clock,$source)]
+      if {[get_property $clock is_generated]} {
+        dict set fixed $gate fixed_generated
+      }
+    }
+  }
+  return $fixed
+}
+
+# Clock graph nodes that drive a pin, walking back through logic to the
+# clock pins of registers
+proc regate::nodes_above_pin {mode pin_name} {
+  set block [ord::get_db_block]
+  set result {}
+  set pending [list $pin_name]
+  set seen {}
+  set steps 0
+  while {[llength $pending] > 0 && $steps < 200} {
+    incr steps
+    set pending [lassign $pending current]
+    if {[dict exists $seen $current] || [string match PORT/* $current]} {
+      continue
+    }
+    dict set seen $current 1
+    set inst_name [pin_inst $current]
+    if {[has_node $mode $inst_name]} {
+      lappend result $inst_name
+      continue
+    }
+    if {[has_node $mode $current] && $current ne $pin_name} {
+      lappend result $current
+      continue
+    }
+    set inst [$block findInst $inst_name]
+    set info [master_info [[$inst getMaster] getName]]
+    if {[dict get $info kind] eq "register"} {
+      foreach clock_pin [dict get $info clock_pins] {
+        set parent [sink_parent $mode $inst_name/$clock_pin]
+        if {$parent ne ""} {
+          lappend result $parent
+        }
+      }
+      continue
+    }
+    foreach input [dict get $info inputs] {
+      set net [db_net_of $inst_name/$input]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set driver [driver_iterm $net]
+      if {$driver ne "NULL"} {
+        lappend pending [iterm_name $driver]
+      }
+    }
+  }
+  return [lsort -unique $result]
+}
+
+proc regate::gates_above_pin {mode pin_name} {
+  set result {}
+  foreach node [nodes_above_pin $mode $pin_name] {
+    lappend result {*}[gate_ancestors $mode $node]
+  }
+  return [lsort -unique $result]
+}
+
+# Master of a generated clock: the clock of the registers or nodes behind
+# its source pin
+proc regate::generated_master {mode pin_name} {
+  variable graph
+  foreach node [nodes_above_pin $mode $pin_name] {
+    return $graph($mode,clock,[node_source $mode $node])
+  }
+  return -
+}
+
+# Enable cones as Liberty functions, cut at registers, ports, macros and the limit
+proc regate::write_cones {channel} {
+  variable cone_state
+  variable cone_logic
+  variable cone_cut
+  variable cone_budget
+  array unset cone_state
+  array unset cone_logic
+  array unset cone_cut
+  set block [ord::get_db_block]
+  set limited {}
+  set loops {}
+
+  foreach gate [gate_instances] {
+    set inst [$block findInst $gate]
+    set gate_cell [dict get [master_info [[$inst getMaster] getName]] gate]
+    set net [[$inst findITerm [dict get $gate_cell enable]] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set cone_budget [option cone_limit]
+    cone_visit $net limited loops
+  }
+
+  foreach net $loops {
+    unset -nocomplain cone_logic($net)
+    set cone_cut($net) loop
+  }
+  foreach net $limited {
+    if {![info exists cone_logic($net)] && ![info exists cone_cut($net)]} {
+      set cone_cut($net) limit
+    }
+  }
+  foreach net [lsort [array names cone_logic]] {
+    puts $channel "logic $net $cone_logic($net)"
+  }
+  foreach net [lsort [array names cone_cut]] {
+    puts $channel "cut $net $cone_cut($net)"
+  }
+}
+
+proc regate::cone_visit {net limited_name loops_name} {
+  variable cone_state
+  variable cone_logic
+  variable cone_cut
+  variable cone_budget
+  upvar 1 $limited_name limited $loops_name loops
+  set name [$net getName]
+  if {[info exists cone_state($name)]} {
+    if {$cone_state($name) eq "open"} {
+      lappend loops $name
+    }
+    return
+  }
+
+  set driver [driver_iterm $net]
+  if {$driver eq "NULL"} {
+    set cone_cut($name) port
+    set cone_state($name) done
+    return
+  }
+  set inst [$driver getInst]
+  set info [master_info [[$inst getMaster] getName]]
+  set output [[$driver getMTerm] getName]
+  switch [dict get $info kind] {
+    tie {
+      set cone_logic($name) "0 [string trim [dict get [dict get $info functions] $output]]"
+      set cone_state($name) done
+      return
+    }
+    buffer - logic {
+    }
+    macro {
+      set cone_cut($name) macro
+      set cone_state($name) done
+      return
+    }
+    default {
+      set cone_cut($name) register
+      set cone_state($name) done
+      return
+    }
+  }
+
+  if {$cone_budget <= 0} {
+    lappend limited $name
+    return
+  }
+  incr cone_budget -1
+  set cone_state($name) open
+
+  # Inputs in order of first appearance in the function
+  set function [dict get [dict get $info functions] $output]
+  set inputs {}
+  foreach word [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function] {
+    if {$word ni $inputs} {
+      lappend inputs $word
+    }
+  }
+  set nets {}
+  set mapped $function
+  set index 0
+  foreach input $inputs {
+    set input_net [[$inst findITerm $input] getNet]
+    if {$input_net eq "NULL"} {
+      internal_error "input $input of [$inst getName] in an enable cone is unconnected"
+    }
+    lappend nets [$input_net getName]
+    set mapped [regsub -all "\\m$input\\M" $mapped "\$$index"]
+    incr index
+  }
+  foreach input_net_name $nets {
+    cone_visit [[ord::get_db_block] findNet $input_net_name] limited loops
+  }
+  set cone_logic($name) "[llength $nets] [join $nets] [string trim $mapped]"
+  set cone_state($name) done
+}
+
+# Macros, halos and placement blockages
+proc regate::blockage_lines {} {
+  set block [ord::get_db_block]
+  set lines {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend lines "blockage [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] macro"
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      lappend lines "blockage [um [expr {[$box xMin] - [$halo xMin]}]] [um [expr {[$box yMin] - [$halo yMin]}]]\
+        [um [expr {[$box xMax] + [$halo xMax]}]] [um [expr {[$box yMax] + [$halo yMax]}]] halo"
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      continue
+    }
+    set box [$blockage getBBox]
+    lappend lines "blockage [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] placement"
+  }
+  return $lines
+}
+
+# Free fraction of the site area in square bins of twenty rows
+proc regate::density_lines {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set size [expr {20 * [$site getHeight]}]
+  set x0 [$core xMin]
+  set y0 [$core yMin]
+  set columns [expr {int(ceil(double([$core xMax] - $x0) / $size))}]
+  set rows [expr {int(ceil(double([$core yMax] - $y0) / $size))}]
+  array set used {}
+
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+      set halo [$inst getHalo]
+      if {$halo ne "NULL"} {
+        lappend boxes [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+          [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+        continue
+      }
+    }
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    set first_column [expr {max(0, int(($bx0 - $x0) / $size))}]
+    set last_column [expr {min($columns - 1, int(($bx1 - $x0 - 1) / $size))}]
+    set first_row [expr {max(0, int(($by0 - $y0) / $size))}]
+    set last_row [expr {min($rows - 1, int(($by1 - $y0 - 1) / $size))}]
+    for {set column $first_column} {$column <= $last_column} {incr column} {
+      set cx0 [expr {$x0 + $column * $size}]
+      set overlap_x [expr {min($bx1, $cx0 + $size) - max($bx0, $cx0)}]
+      if {$overlap_x <= 0} {
+        continue
+      }
+      for {set row $first_row} {$row <= $last_row} {incr row} {
+        set cy0 [expr {$y0 + $row * $size}]
+        set overlap_y [expr {min($by1, $cy0 + $size) - max($by0, $cy0)}]
+        if {$overlap_y > 0} {
+          set key $column,$row
+          if {![info exists used($key)]} {
+            set used($key) 0.0
+          }
+          set used($key) [expr {$used($key) + double($overlap_x) * $overlap_y}]
+        }
+      }
+    }
+  }
+
+  set lines {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set cx0 [expr {$x0 + $column * $size}]
+      set cy0 [expr {$y0 + $row * $size}]
+      set cx1 [expr {min([$core xMax], $cx0 + $size)}]
+      set cy1 [expr {min([$core yMax], $cy0 + $size)}]
+      set area [expr {double($cx1 - $cx0) * ($cy1 - $cy0)}]
+      set taken [expr {[info exists used($column,$row)] ? $used($column,$row) : 0.0}]
+      set free [expr {max(0.0, 1.0 - $taken / $area)}]
+      lappend lines [format "density %s %s %s %s %.3f" [um $cx0] [um $cy0] [um $cx1] [um $cy1] $free]
+    }
+  }
+  return $lines
+}
+
+# Worst register-to-register paths between different trees of one mode.
+# One search over every endpoint per scene is far cheaper than a search
+# from each tree to each other, and the two worst paths into each endpoint
+# catch most crossing paths that are not the endpoint's worst.
+proc regate::xpath_lines {} {
+  variable modes
+  set limit [option xpath_limit]
+  set lines {}
+  foreach mode [dict keys $modes] {
+    select_mode $mode
+    set root_of {}
+    foreach sink [graph_sinks $mode] {
+      lassign $sink parent kind inst_name
+      if {$kind eq "reg"} {
+        dict set root_of $inst_name [node_root $mode $parent]
+      }
+    }
+    foreach scene [scenes] {
+      if {[scene_mode $scene] ne $mode} {
+        continue
+      }
+      set found {}
+      foreach min_max {max min} {
+        set ends [find_timing_paths -scenes $scene -path_delay $min_max -group_path_count 1000000 \
+          -endpoint_path_count 2 -unique_paths_to_endpoint -sort_by_slack]
+        set index [expr {$min_max eq "max" ? 0 : 1}]
+        foreach path_end $ends {
+          set launch [pin_inst [get_full_name [get_property $path_end startpoint]]]
+          set capture [pin_inst [get_full_name [get_property $path_end endpoint]]]
+          if {![dict exists $root_of $launch] || ![dict exists $root_of $capture]
+              || [dict get $root_of $launch] eq [dict get $root_of $capture]} {
+            continue
+          }
+          set key [list $launch $capture]
+          set slack [format %.2f [get_property $path_end slack]]
+          if {![dict exists $found $key]} {
+            dict set found $key {inf inf}
+          }
+          set pair [dict get $found $key]
+          if {[lindex $pair $index] eq "inf" || $slack < [lindex $pair $index]} {
+            dict set found $key [lreplace $pair $index $index $slack]
+          }
+        }
+      }
+      # A side that neither search reached takes the capture register's own
+      # worst slack on that side, a bound that never flatters the path.
+      set ranked {}
+      dict for {key pair} $found {
+        if {"inf" in $pair} {
+          set bound [dict get [worst_slacks [lindex [register_pins [lindex $key 1]] 0]] $scene]
+          foreach index {0 1} {
+            if {[lindex $pair $index] eq "inf"} {
+              set pair [lreplace $pair $index $index [lindex $bound $index]]
+            }
+          }
+        }
+        set setup [lindex $pair 0]
+        lappend ranked [list [expr {$setup eq "inf" ? 1e30 : $setup}] $key $pair]
+      }
+      foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$limit - 1}]] {
+        lassign $entry - key pair
+        lappend lines "xpath $mode $scene [join $key] [join $pair]"
+      }
+    }
+  }
+  return $lines
+}

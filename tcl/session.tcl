@@ -1,0 +1,404 @@
+# Command line and timer session
+
+namespace eval regate {
+  variable stage_times {}
+  variable stage_start 0
+  variable log_lines {}
+}
+
+# Errors
+proc regate::input_error {message} {
+  return -code error -errorcode {REGATE INPUT} $message
+}
+
+proc regate::internal_error {message} {
+  return -code error -errorcode {REGATE INTERNAL} $message
+}
+
+proc regate::note {message} {
+  variable log_lines
+  lappend log_lines $message
+  puts "regate: $message"
+}
+
+# Stage timing
+proc regate::stage_begin {name} {
+  variable stage_start
+  variable current_stage
+  set current_stage $name
+  set stage_start [clock milliseconds]
+  puts "regate: stage $name"
+}
+
+proc regate::stage_end {} {
+  variable stage_start
+  variable stage_times
+  variable current_stage
+  lappend stage_times $current_stage [expr {([clock milliseconds] - $stage_start) / 1000.0}]
+}
+
+# Command line
+proc regate::parse_arguments {words} {
+  variable args
+  array unset args
+  set args(command) [lindex $words 0]
+  set args(corners) {}
+  set args(liberty) {}
+  set args(modes) {}
+  set args(options) {}
+  set args(activity_scope) ""
+  set args(rc) ""
+  set args(tree_buffer) ""
+  set args(cluster_size) 20
+  set args(cluster_diameter) 50
+  set args(derate) 0.05
+  if {$args(command) ni {run check replay}} {
+    input_error "unknown command '$args(command)', expected run, check or replay"
+  }
+
+  set repeated {-corner corners -liberty liberty -mode modes -option options}
+  set single {-db db -activity activity -activity_scope activity_scope -out out -rc rc
+    -tree_buffer tree_buffer -cluster_size cluster_size -cluster_diameter cluster_diameter
+    -derate derate -changes changes}
+  set index 1
+  while {$index < [llength $words]} {
+    set flag [lindex $words $index]
+    if {$index + 1 >= [llength $words]} {
+      input_error "option $flag needs a value"
+    }
+    set value [lindex $words [expr {$index + 1}]]
+    if {[dict exists $repeated $flag]} {
+      set key [dict get $repeated $flag]
+      if {![regexp {^([^=]+)=(.+)$} $value -> name item]} {
+        input_error "option $flag expects NAME=VALUE, got '$value'"
+      }
+      lappend args($key) $name $item
+    } elseif {[dict exists $single $flag]} {
+      set args([dict get $single $flag]) $value
+    } else {
+      input_error "unknown option '$flag'"
+    }
+    incr index 2
+  }
+
+  foreach required {db out} {
+    if {![info exists args($required)]} {
+      input_error "missing -$required"
+    }
+  }
+  if {$args(command) eq "replay"} {
+    if {![info exists args(changes)]} {
+      input_error "missing -changes"
+    }
+    return
+  }
+  if {![info exists args(activity)]} {
+    input_error "missing -activity"
+  }
+  if {![string is double -strict $args(derate)] || $args(derate) < 0 || $args(derate) >= 0.5} {
+    input_error "-derate must be a fraction between 0 and 0.5, got '$args(derate)'"
+  }
+  if {![string is integer -strict $args(cluster_size)] || $args(cluster_size) < 2} {
+    input_error "-cluster_size must be an integer of at least 2, got '$args(cluster_size)'"
+  }
+  if {![string is double -strict $args(cluster_diameter)] || $args(cluster_diameter) <= 0} {
+    input_error "-cluster_diameter must be a positive length in um, got '$args(cluster_diameter)'"
+  }
+}
+
+# Options of the exchange file
+proc regate::option_defaults {} {
+  return {guard_ps 2 hold_allowance_ps 20 area_budget_pct 1.0 max_displacement_um 10 save_threshold_pct 2.0
+    max_clones 8 cone_limit 200 xpath_limit 2000 seed 1}
+}
+
+proc regate::resolve_options {} {
+  variable args
+  variable options
+  set options [option_defaults]
+  foreach {key value} $args(options) {
+    if {![dict exists $options $key]} {
+      input_error "unknown -option key '$key' (known: [join [dict keys $options] {, }])"
+    }
+    if {![string is double -strict $value]} {
+      input_error "-option $key needs a number, got '$value'"
+    }
+    dict set options $key $value
+  }
+  foreach key {max_clones cone_limit xpath_limit seed} {
+    if {![string is integer -strict [dict get $options $key]]} {
+      input_error "-option $key needs an integer, got '[dict get $options $key]'"
+    }
+  }
+}
+
+proc regate::option {key} {
+  variable options
+  return [dict get $options $key]
+}
+
+# Input files
+proc regate::check_readable {what path} {
+  if {![file exists $path]} {
+    input_error "$what '$path' does not exist"
+  }
+  if {![file isfile $path] || ![file readable $path]} {
+    input_error "$what '$path' is not a readable file"
+  }
+}
+
+proc regate::check_corners {} {
+  variable args
+  variable corners
+  variable corner_of_role
+  set corners {}
+  array unset corner_of_role
+  foreach {name role} $args(corners) {
+    if {![regexp {^[A-Za-z0-9_]+$} $name]} {
+      input_error "corner name '$name' may hold only letters, digits and underscores"
+    }
+    if {$role ni {slow typical fast}} {
+      input_error "corner $name has role '$role', expected slow, typical or fast"
+    }
+    if {[dict exists $corners $name]} {
+      input_error "corner $name is given twice"
+    }
+    if {[info exists corner_of_role($role)]} {
+      input_error "corners $corner_of_role($role) and $name both have role $role, exactly one corner of each role is needed"
+    }
+    set corner_of_role($role) $name
+    dict set corners $name [dict create role $role liberty {}]
+  }
+  foreach role {slow typical fast} {
+    if {![info exists corner_of_role($role)]} {
+      input_error "no corner has role $role, exactly one corner of each role is needed"
+    }
+  }
+  foreach {name path} $args(liberty) {
+    if {![dict exists $corners $name]} {
+      input_error "-liberty names corner '$name', which no -corner defines"
+    }
+    check_readable "Liberty file" $path
+    dict with corners $name {
+      lappend liberty [file normalize $path]
+    }
+  }
+  dict for {name corner} $corners {
+    if {[llength [dict get $corner liberty]] == 0} {
+      input_error "corner $name has no -liberty file"
+    }
+  }
+}
+
+proc regate::check_modes {} {
+  variable args
+  variable modes
+  set modes {}
+  if {[llength $args(modes)] == 0} {
+    input_error "no -mode given, every mode needs its SDC"
+  }
+  foreach {name path} $args(modes) {
+    if {![regexp {^[A-Za-z0-9_]+$} $name]} {
+      input_error "mode name '$name' may hold only letters, digits and underscores"
+    }
+    if {[dict exists $modes $name]} {
+      input_error "mode $name is given twice, every mode has exactly one SDC"
+    }
+    check_readable "SDC of mode $name" $path
+    dict set modes $name [file normalize $path]
+  }
+}
+
+# Timer session
+proc regate::read_database {path} {
+  check_readable "database" $path
+  if {[catch {read_db $path} message]} {
+    input_error "database '$path' does not read: $message"
+  }
+  set block [ord::get_db_block]
+  if {$block eq "NULL"} {
+    input_error "database '$path' holds no design"
+  }
+  return $block
+}
+
+proc regate::scene_name {mode corner} {
+  return ${mode}_$corner
+}
+
+proc regate::scenes {} {
+  variable modes
+  variable corners
+  set result {}
+  foreach mode [dict keys $modes] {
+    foreach corner [dict keys $corners] {
+      lappend result [scene_name $mode $corner]
+    }
+  }
+  return $result
+}
+
+proc regate::scene_role {scene} {
+  variable corners
+  return [dict get $corners [scene_corner $scene] role]
+}
+
+proc regate::scene_mode {scene} {
+  variable scene_modes
+  return $scene_modes($scene)
+}
+
+proc regate::scene_corner {scene} {
+  variable scene_corners
+  return $scene_corners($scene)
+}
+
+# Queries such as all_clocks and get_property follow the command scene, and
+# new constraints go to the command mode, so both are switched together.
+proc regate::select_mode {mode} {
+  variable corners
+  set scene [scene_name $mode [lindex [dict keys $corners] 0]]
+  sta::set_cmd_scene [sta::find_scene $scene]
+  set_mode $mode
+}
+
+proc regate::open_timer {} {
+  variable args
+  variable corners
+  variable modes
+  variable scene_modes
+  variable scene_corners
+
+  # Liberty files of some kits carry timing groups on output ports, and the
+  # warning for each one is noise here.
+  suppress_message STA 1212
+
+  set read_files {}
+  dict for {name corner} $corners {
+    foreach path [dict get $corner liberty] {
+      if {$path in $read_files} {
+        continue
+      }
+      if {[catch {read_liberty $path} message]} {
+        input_error "Liberty file '$path' of corner $name does not read: $message"
+      }
+      lappend read_files $path
+    }
+  }
+
+  dict for {mode path} $modes {
+    if {[catch {read_sdc -mode $mode $path} message]} {
+      input_error "SDC '$path' of mode $mode does not read: $message"
+    }
+  }
+
+  dict for {mode path} $modes {
+    dict for {name corner} $corners {
+      set scene [scene_name $mode $name]
+      define_scene $scene -mode $mode -liberty [dict get $corner liberty]
+      set scene_modes($scene) $mode
+      set scene_corners($scene) $name
+    }
+  }
+
+  # Ideal clocks and the derates
+  set early [expr {1.0 - $args(derate)}]
+  set late [expr {1.0 + $args(derate)}]
+  foreach mode [dict keys $modes] {
+    select_mode $mode
+    if {[llength [all_clocks]] == 0} {
+      input_error "SDC of mode $mode defines no clock"
+    }
+    unset_propagated_clock [all_clocks]
+    set_timing_derate -early -cell_delay $early
+    set_timing_derate -early -net_delay $early
+    set_timing_derate -late -cell_delay $late
+    set_timing_derate -late -net_delay $late
+  }
+
+  # Wire parasitics
+  if {$args(rc) ne ""} {
+    check_readable "RC file" $args(rc)
+    if {[catch {source $args(rc)} message]} {
+      input_error "RC file '$args(rc)' fails: $message"
+    }
+  }
+  foreach scene [scenes] {
+    if {[est::wire_clk_resistance $scene] <= 0 || [est::wire_clk_capacitance $scene] <= 0} {
+      input_error "no clock wire resistance and capacitance for scene $scene, give -rc with set_wire_rc -clock"
+    }
+  }
+  estimate_parasitics -placement
+}
+
+# Geometry
+proc regate::dbu {} {
+  return [[ord::get_db_block] getDbUnitsPerMicron]
+}
+
+proc regate::um {value} {
+  return [format %.3f [expr {double($value) / [dbu]}]]
+}
+
+proc regate::inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] \
+    [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+}
+
+proc regate::ps {seconds} {
+  return [format %.2f [expr {$seconds * 1e12}]]
+}
+
+# Slack of a pin in every scene, from the timer's paths at its vertices
+proc regate::pin_slacks {pin} {
+  set result {}
+  foreach vertex [sta::Pin_vertices $pin] {
+    if {$vertex eq "NULL"} {
+      continue
+    }
+    foreach min_max {max min} {
+      foreach rise_fall {rise fall} {
+        set iterator [sta::Vertex_path_iterator $vertex $rise_fall $min_max]
+        while {[$iterator has_next]} {
+          set path [$iterator next]
+          set slack [$path slack]
+          if {$slack > 1e20} {
+            continue
+          }
+          set key [list [lindex [$path tag] 1] $min_max]
+          if {![dict exists $result $key] || $slack < [dict get $result $key]} {
+            dict set result $key $slack
+          }
+        }
+        $iterator finish
+      }
+    }
+  }
+  return $result
+}
+
+# Worst slack of a set of pins per scene, as {scene {setup hold}} in ps
+proc regate::worst_slacks {pins} {
+  set worst {}
+  foreach pin $pins {
+    dict for {key slack} [pin_slacks $pin] {
+      if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
+        dict set worst $key $slack
+      }
+    }
+  }
+  set result {}
+  foreach scene [scenes] {
+    set pair {}
+    foreach min_max {max min} {
+      if {[dict exists $worst [list $scene $min_max]]} {
+        lappend pair [ps [dict get $worst [list $scene $min_max]]]
+      } else {
+        lappend pair inf
+      }
+    }
+    dict set result $scene $pair
+  }
+  return $result
+}
