@@ -50,4 +50,4 @@ if [ -n "$seed" ]; then
   shared=("$results/stock/5_1_grt.odb")
 fi
 "$root/flow/stage.sh" "$work/$variant.stamp" "$config $variant $seed" "$start_odb" "$start_sdc" "${shared[@]}" \
-  "$root/tests/cases/compute_tile/config.mk" "$root/flow/post_cts.tcl" "$root/tests/cases/compute_tile/sdc" -- bash -c run
+  "$root/tests/cases/compute_tile/config.mk" "$root/flow/pre_cts.tcl" "$root/flow/post_cts.tcl" "$root/tests/cases/compute_tile/sdc" -- bash -c run

@@ -195,6 +195,11 @@ if {[llength $modules] != 2} {
 }
 read_verilog $netlist
 link_design [lindex $modules 1]
+foreach inst [get_cells *] {
+  if {[$inst liberty_cell] eq "NULL"} {
+    fail "[get_full_name $inst] is a [get_property $inst ref_name], which no Liberty file holds"
+  }
+}
 
 proc read_parasitics {spef} {
   set channel [open $spef]
@@ -435,14 +440,14 @@ if {$typical} {
   set unannotated {}
   foreach inst [concat $tree $gate_instances] {
     foreach pin [get_pins -of_objects $inst -filter "direction != internal"] {
-      if {[lindex [get_property $pin activity] 2] ni {user clock}} {
+      if {[lindex [get_property $pin activity] 2] ni {user saif clock}} {
         lappend unannotated [get_full_name $pin]
       }
     }
   }
   foreach inst [concat $register_list $sram_list] {
     foreach pin [clock_pins $inst] {
-      if {[lindex [get_property $pin activity] 2] ni {user clock}} {
+      if {[lindex [get_property $pin activity] 2] ni {user saif clock}} {
         lappend unannotated [get_full_name $pin]
       }
     }
@@ -497,13 +502,18 @@ if {$typical} {
 
   # Register and SRAM clock pins alone
   # Every other pin of these cells is set still, with its duty kept, so that their internal power is the clock pin's.
+  # Duties are all read before any is set, since every change makes the timer propagate activity afresh.
+  set still {}
   foreach inst [concat $register_list $sram_list] {
     set clocks [clock_pins $inst]
-    foreach pin [get_pins -of_objects $inst] {
+    foreach pin [get_pins -of_objects $inst -filter "direction != internal"] {
       if {$pin ni $clocks} {
-        sta::set_power_pin_activity $pin 0 [lindex [get_property $pin activity] 1]
+        lappend still $pin [lindex [get_property $pin activity] 1]
       }
     }
+  }
+  foreach {pin duty} $still {
+    sta::set_power_pin_activity $pin 0 $duty
   }
   set register_power 0.0
   foreach inst $register_list {

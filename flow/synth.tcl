@@ -20,11 +20,13 @@ splitnets
 yosys rename -wire t:\$_*DFF*
 yosys rename -enumerate -pattern clock_gate_% t:ICGx1_ASAP7_75t_R n:\$*
 
-# Full and half adders from the platform's map
-extract_fa
-techmap -map $::env(ADDER_MAP_FILE)
-techmap
-opt -fast -purge
+# Full and half adders, where a map is given
+if { [env_var_exists_and_non_empty ADDER_MAP_FILE] } {
+  extract_fa
+  techmap -map $::env(ADDER_MAP_FILE)
+  techmap
+  opt -fast -purge
+}
 
 if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
   techmap -map $::env(LATCH_MAP_FILE)

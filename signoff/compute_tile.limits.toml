@@ -4,20 +4,20 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 0.975
+max_delay_ns = 0.8
 
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.01, 0.02]
-period_ns = 0.975
+period_ns = 0.8
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 0.93
+period_ns = 0.79
 
 [[timing.clock]]
 name = "clk_host_div"
-period_ns = 1.95
+period_ns = 1.6
 
 [[timing.port]]
 name = "*"

@@ -6,11 +6,12 @@ design = "tests/cases/compute_tile/design.json"
 [vars]
 config = "full"
 variant = "stock"
+results = "build/flow/compute_tile_$config/results/asap7/compute_tile_$config"
 
 [files]
-synth = "build/flow/compute_tile_$config/results/asap7/compute_tile_$config/base/1_2_yosys.v"
-odb = "build/flow/compute_tile_$config/results/asap7/compute_tile_$config/$variant/6_final.odb"
-gds = "build/flow/compute_tile_$config/results/asap7/compute_tile_$config/$variant/6_final.gds"
+synth = "$results/base/1_2_yosys.v"
+odb = "$results/$variant/6_final.odb"
+gds = "$results/$variant/6_final.gds"
 
 [[mode]]
 name = "func"
