@@ -4,20 +4,20 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 0.8
+max_delay_ns = 0.84
 
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.01, 0.02]
-period_ns = 0.8
+period_ns = 0.84
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 0.79
+period_ns = 0.835
 
 [[timing.clock]]
 name = "clk_host_div"
-period_ns = 1.6
+period_ns = 1.68
 
 [[timing.port]]
 name = "*"

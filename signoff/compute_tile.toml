@@ -7,10 +7,11 @@ design = "tests/cases/compute_tile/design.json"
 config = "full"
 variant = "stock"
 results = "build/flow/compute_tile_$config/results/asap7/compute_tile_$config"
+odb = "$results/$variant/6_final.odb"
 
 [files]
 synth = "$results/base/1_2_yosys.v"
-odb = "$results/$variant/6_final.odb"
+odb = "$odb"
 gds = "$results/$variant/6_final.gds"
 
 [[mode]]

@@ -14,9 +14,9 @@ namespace eval regate {
 proc regate::read_decision {path} {
   variable decision
   set decision [dict create families {} clones {} ties {} resizes {} connects {} removes {} \
-    places {} moves {} latency {} deepest {} predict {} rows {} stuck {} unfixable {} summary {}]
+    places {} moves {} latency {} deepest {} predict {} rows {} stuck {} unfixable {} undecided {} summary {}]
   set fields {family 2 clone 6 tie 5 resize 2 connect 3 remove 1 place 3 move 3 latency 5 deepest 4
-    padding 4 predict 4 xpredict 6 power 3 row 6 stuck 3 unfixable 2 summary 2 end 0}
+    padding 4 predict 4 xpredict 6 power 3 row 6 stuck 3 unfixable 2 undecided 2 summary 2 end 0}
   set channel [open $path r]
   set number 0
   set ended 0
@@ -32,14 +32,16 @@ proc regate::read_decision {path} {
     if {[string trim $line] eq "" || [string index $line 0] eq "#"} {
       continue
     }
-    set keyword [lindex $line 0]
+    # Names keep their backslashes, so the line is split on spaces and never read as a Tcl list
+    set words [split $line " "]
+    set keyword [lindex $words 0]
     if {![dict exists $fields $keyword]} {
       close $channel
       internal_error "$path line $number: unknown record '$keyword'"
     }
-    set values [lrange $line 1 end]
+    set values [lrange $words 1 end]
     if {$keyword eq "unfixable"} {
-      set values [list [lindex $line 1] [string trim [string range $line [string length "unfixable [lindex $line 1]"] end]]]
+      set values [list [lindex $words 1] [string trim [string range $line [string length "unfixable [lindex $words 1]"] end]]]
     }
     if {[llength $values] < [dict get $fields $keyword]} {
       close $channel
@@ -60,6 +62,7 @@ proc regate::read_decision {path} {
       row {dict set decision rows [lindex $values 0] [lrange $values 1 end]}
       stuck {dict lappend decision stuck $values}
       unfixable {dict lappend decision unfixable $values}
+      undecided {dict lappend decision undecided $values}
       summary {dict set decision summary [lindex $values 0] [lrange $values 1 end]}
       end {set ended 1}
     }
@@ -218,14 +221,20 @@ proc regate::snapshot {name} {
     return
   }
   set connections {}
+  set supplies {}
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      lappend supplies [[$iterm getMTerm] getName] [$net getName]
+    } else {
       lappend connections [[$iterm getMTerm] getName] [$net getName]
     }
   }
   set snapshots($name) [dict create master [[$inst getMaster] getName] location [$inst getLocation] \
-    orient [$inst getOrient] status [$inst getPlacementStatus] connections $connections]
+    orient [$inst getOrient] status [$inst getPlacementStatus] connections $connections supplies $supplies]
 }
 
 # Original sites of moved and removed cells stay taken until the end, so a
@@ -489,7 +498,7 @@ proc regate::restore_instance {name} {
   $inst setOrient [dict get $state orient]
   $inst setLocation {*}[dict get $state location]
   $inst setPlacementStatus [dict get $state status]
-  foreach {pin net_name} [dict get $state connections] {
+  foreach {pin net_name} [concat [dict get $state connections] [dict get $state supplies]] {
     set net [$block findNet $net_name]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block $net_name]
@@ -654,7 +663,7 @@ proc regate::watched_pins {} {
       register {
         lassign [register_pins $name] data outputs
         foreach pin [concat $data $outputs] {
-          lappend result [get_full_name $pin]
+          lappend result [pin_full_name $pin]
         }
       }
       gate {
@@ -759,10 +768,10 @@ proc regate::blame {pin_name scene min_max} {
   set ends [find_timing_paths -through $pin -scenes $scene -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
   foreach path_end $ends {
     foreach end {startpoint endpoint} {
-      lappend families {*}[tree_families [pin_inst [get_full_name [get_property $path_end $end]]]]
+      lappend families {*}[tree_families [pin_inst [pin_full_name [get_property $path_end $end]]]]
     }
     set path_pins [[$path_end path] pins]
-    if {[get_full_name [lindex $path_pins 0]] ne [get_full_name [get_property $path_end endpoint]]} {
+    if {[pin_full_name [lindex $path_pins 0]] ne [pin_full_name [get_property $path_end endpoint]]} {
       set path_pins [lreverse $path_pins]
     }
 
@@ -772,7 +781,7 @@ proc regate::blame {pin_name scene min_max} {
       if {$path_pin eq "NULL"} {
         continue
       }
-      set name [get_full_name $path_pin]
+      set name [pin_full_name $path_pin]
       if {[sta::Pin_is_top_level_port $path_pin]} {
         set net [db_net_of PORT/$name]
       } else {
@@ -924,9 +933,7 @@ proc regate::apply_decision {path} {
       }
     }
   }
-  if {[llength [$block getGlobalConnects]] > 0} {
-    $block globalConnect
-  }
+  # Supply pins of new cells are left to the flow's own global connect, as for the stock flow's placement buffers
 
   # Legalize, retime, drop what hurts, two rounds at most
   set current {}

@@ -221,7 +221,7 @@ proc regate::trace_mode {mode} {
       continue
     }
     foreach source [get_property $clock sources] {
-      set name [get_full_name $source]
+      set name [pin_full_name $source]
       if {[sta::Pin_is_top_level_port $source]} {
         set name PORT/$name
         set location [port_location [$block findBTerm [string range $name 5 end]]]
@@ -467,4 +467,16 @@ proc regate::gate_ancestors {mode node} {
     set node $parent
   }
   return $result
+}
+
+# A timer pin's name as the database spells it. The timer drops the backslashes that the database keeps before
+# brackets in escaped instance names; port names and a macro's bus pins have none.
+proc regate::pin_full_name {pin} {
+  set name [get_full_name $pin]
+  if {[sta::Pin_is_top_level_port $pin]} {
+    return $name
+  }
+  set cut [string last / $name]
+  set inst [string map {\[ \\\[ \] \\\]} [string range $name 0 [expr {$cut - 1}]]]
+  return $inst[string range $name $cut end]
 }

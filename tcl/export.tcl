@@ -46,12 +46,12 @@ proc regate::write_export {path} {
       foreach source [get_property $clock sources] {
         set master -
         if {[get_property $clock is_generated]} {
-          set master [generated_master $mode [get_full_name $source]]
+          set master [generated_master $mode [pin_full_name $source]]
         }
         if {[sta::Pin_is_top_level_port $source]} {
-          set where "PORT [get_full_name $source]"
+          set where "PORT [pin_full_name $source]"
         } else {
-          set name [get_full_name $source]
+          set name [pin_full_name $source]
           set where "[pin_inst $name] [pin_port $name]"
         }
         puts $channel "clock $mode [get_property $clock name] [format %.2f [get_property $clock period]] $where $master"
@@ -336,7 +336,7 @@ proc regate::fixed_gates {} {
         continue
       }
       foreach source [get_property $clock sources] {
-        foreach gate [gates_above_pin $mode [get_full_name $source]] {
+        foreach gate [gates_above_pin $mode [pin_full_name $source]] {
           if {![dict exists $fixed $gate]} {
             dict set fixed $gate fixed_generated
           }
@@ -669,8 +669,8 @@ proc regate::xpath_lines {} {
           -endpoint_path_count 2 -unique_paths_to_endpoint -sort_by_slack]
         set index [expr {$min_max eq "max" ? 0 : 1}]
         foreach path_end $ends {
-          set launch [pin_inst [get_full_name [get_property $path_end startpoint]]]
-          set capture [pin_inst [get_full_name [get_property $path_end endpoint]]]
+          set launch [pin_inst [pin_full_name [get_property $path_end startpoint]]]
+          set capture [pin_inst [pin_full_name [get_property $path_end endpoint]]]
           if {![dict exists $root_of $launch] || ![dict exists $root_of $capture]
               || [dict get $root_of $launch] eq [dict get $root_of $capture]} {
             continue

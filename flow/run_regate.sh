@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Runs regate on a compute-tile start: the workload's activity on the synthesized netlist, then the tool.
+# usage: run_regate.sh TILE_CONFIG OUT [regate options...]
+set -euo pipefail
+root=$(cd "$(dirname "$0")/.." && pwd)
+config=$1
+out=$2
+shift 2
+results=$root/build/flow/compute_tile_$config/results/asap7/compute_tile_$config/base
+start=$results/3_place.odb
+netlist=$results/1_2_yosys.v
+sdc=$root/tests/cases/compute_tile/sdc
+for file in "$start" "$netlist"; do
+  [ -f "$file" ] || { echo "run_regate: missing $file" >&2; exit 1; }
+done
+
+# Periods as the SDCs give them, for the workload bench
+core_period=$(sed -n 's/^set core_period \([0-9.]*\).*/\1/p' "$sdc/func.sdc")
+host_period=$(sed -n 's/^set host_period \([0-9.]*\).*/\1/p' "$sdc/func.sdc")
+[ -n "$core_period" ] && [ -n "$host_period" ] || { echo "run_regate: no periods in $sdc/func.sdc" >&2; exit 1; }
+core_ns=$(awk -v p="$core_period" 'BEGIN { printf "%.4f", p / 1000 }')
+host_ns=$(awk -v p="$host_period" 'BEGIN { printf "%.4f", p / 1000 }')
+
+mkdir -p "$(dirname "$out")"
+saif=$(dirname "$out")/$(basename "$out").saif
+bash "$root/flow/activity/run.sh" "$config" "$netlist" "$saif" +period_ns="$core_ns" +host_period_ns="$host_ns"
+
+# Liberty of each corner, as the platform lists them, with the SRAM's one view
+lib=$FLOW_HOME/platforms/asap7/lib/NLDM
+liberty=()
+for pair in slow=SS typical=TT fast=FF; do
+  corner=${pair%=*}
+  tag=${pair#*=}
+  for file in asap7sc7p5t_AO_RVT_${tag}_nldm_211120.lib.gz asap7sc7p5t_INVBUF_RVT_${tag}_nldm_220122.lib.gz \
+      asap7sc7p5t_OA_RVT_${tag}_nldm_211120.lib.gz asap7sc7p5t_SIMPLE_RVT_${tag}_nldm_211120.lib.gz \
+      asap7sc7p5t_SEQ_RVT_${tag}_nldm_220123.lib fakeram7_256x32.lib; do
+    liberty+=(-liberty "$corner=$lib/$file")
+  done
+done
+
+"$root/bin/regate" run -db "$start" \
+  -corner slow=slow -corner typical=typical -corner fast=fast "${liberty[@]}" \
+  -mode func="$sdc/func.sdc" -mode host="$sdc/host.sdc" \
+  -activity "$saif" -activity_scope TOP/compute_tile_tb/dut \
+  -rc "$FLOW_HOME/platforms/asap7/setRC.tcl" -cluster_size 20 -cluster_diameter 50 \
+  -out "$out" "$@"
