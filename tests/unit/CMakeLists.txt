@@ -46,3 +46,15 @@ foreach(test r6_locked r8_joint_rate replay test_enable)
   add_test(NAME tool_${test} COMMAND ${tool_command} ${test})
   set_tests_properties(tool_${test} PROPERTIES LABELS tool TIMEOUT 1500 FIXTURES_REQUIRED regate_small_run)
 endforeach()
+
+# Bad Liberty
+add_test(NAME engine_liberty_errors
+  COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/liberty_check.py
+    --engine ${regate_engine} --work ${CMAKE_CURRENT_BINARY_DIR}/liberty)
+set_tests_properties(engine_liberty_errors PROPERTIES LABELS engine TIMEOUT 120)
+
+# SAT solver against enumeration
+add_executable(sat_test sat_test.cpp ${PROJECT_SOURCE_DIR}/src/sat.cpp)
+target_include_directories(sat_test PRIVATE ${PROJECT_SOURCE_DIR}/src)
+add_test(NAME engine_sat COMMAND sat_test)
+set_tests_properties(engine_sat PROPERTIES LABELS engine TIMEOUT 120)

@@ -12,7 +12,11 @@ export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell cat $(TILE_DIR)/rtl/files.f))
 export SYNTH_SCRIPT = $(PROJECT_ROOT)/flow/synth.tcl
 export CLOCK_GATE_MIN_REGISTERS = 4
+# No full-adder cells: the resizer takes FAx1's SN for a load of its CON net and stops (ODB-1200) in hold repair
+export ADDER_MAP_FILE :=
 export ABC_AREA = 0
+# ABC maps without a delay target, so the netlist doesn't follow the SDC's period
+export ABC_CLOCK_PERIOD_IN_PS :=
 export CORNER = WC
 ifeq ($(TILE_CONFIG),reduced)
 export VERILOG_TOP_PARAMS = ROWS 2 COLS 2 WBANKS 1 ABANKS 1 LAYERS 2
@@ -39,8 +43,8 @@ export DIE_AREA = 0 0 50 52
 export CORE_AREA = 2 2 48 50
 export TILE_MACROS_PER_COLUMN = 1
 else
-export DIE_AREA = 0 0 111 142
-export CORE_AREA = 2 2 109 140
+export DIE_AREA = 0 0 138 142
+export CORE_AREA = 2 2 136 140
 export TILE_MACROS_PER_COLUMN = 3
 endif
 export TILE_MACRO_EDGE_GAP = 1.0

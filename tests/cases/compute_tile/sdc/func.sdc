@@ -1,7 +1,7 @@
 # Mode func: the core domain runs on clk_core, the host on clk_host
 # Periods in ps, set so that the start's slow-corner WNS lies between -10% and -5% of each mode's period
-set core_period 930
-set host_period 975
+set core_period 835
+set host_period 840
 source /opt/signoff/sdc.tcl
 
 # Clocks
