@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it, working concrete cases through it
-and recomputing its budgets. Rows R1 to R11 and m1 to m4 come from the review of the plan, and rows S1 to S5 from
-the review of the revised plan. Unit tests are named as CTest knows them, and bench runs are the compute tile's
+Each row is a fault found in the plan by working a concrete case through it, with its fix and the test or run
+that covers it. Rows R1 to R11 and m1 to m4 come from the first reading of the plan, and rows S1 to S5 from a second
+reading of the revised plan. Unit tests are named as CTest knows them, and bench runs are the compute tile's
 testbench with the plusarg given. "Not yet" means that the test or run is still to be made. The figures behind R1
 are worked out in "Specification", section "Clock power".
 

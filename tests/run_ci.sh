@@ -27,6 +27,9 @@ step() {
   fi
 }
 
+# Frozen inputs of the full-size start
+step freeze bash flow/freeze.sh check runs/compute_tile/freeze.sha256
+
 # Engine and unit tests
 step engine make engine NUM_CORES=$jobs
 step unit ctest --test-dir build/engine --output-on-failure -j 4

@@ -23,6 +23,7 @@ check_tool() {
 
 check_constraints() {
   local copy=$1
+  (cd "$copy" && bash flow/freeze.sh check runs/compute_tile/freeze.sha256) || return 1
   (cd "$copy" && signoff run signoff/compute_tile.toml --early "$start" -D config=reduced --out build/signoff/early) \
     > "$copy/early.log" 2>&1
   tail -n 3 "$copy/early.log"

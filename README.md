@@ -1,0 +1,93 @@
+# regate
+
+`regate` clones, merges and regroups the integrated clock gates of a placed block and pulls their registers toward
+them, between detailed placement and clock-tree synthesis. Its aim is that every gate's enable meets setup once the
+tree is built, and that the clock network costs less power than the stock flow's, without giving up data-path
+slack, hold or area. It is a C++ engine (`src/`) that makes every decision, driven by a Tcl layer (`tcl/`) inside
+OpenROAD that reads the database and the timer and applies the edits. The two talk through the plain-text files
+described in `doc/exchange.rst`.
+
+The repository also holds the two test blocks' sources and their stock flow. Only the compute tile exists so far.
+
+| Path | Contents |
+|---|---|
+| `src/`, `CMakeLists.txt` | Engine (`regate-engine`) |
+| `tcl/`, `bin/regate` | Tcl layer and launcher |
+| `doc/` | Specification, exchange files, models, design review table, user guide |
+| `tests/unit/` | Engine and tool tests (CTest) |
+| `tests/cases/compute_tile/` | RTL, bench, SDCs for modes func and host, flow settings, design description |
+| `tests/cases/regate_small/`, `regate_dev/`, `measure/` | Small hand-written cases |
+| `tests/faults/` | Planted-fault draw, table and planting |
+| `tests/ci/`, `tests/run_ci.sh` | CI steps |
+| `flow/` | Synthesis script and flow hooks, start and continuation, owner's split, activity, judging, compare |
+| `signoff/` | Sign-off configuration and the specification's limits for the compute tile |
+| `runs/` | Run records and figures |
+
+## Use
+
+```
+make engine                      # build/engine/regate-engine
+bin/regate run -db START.odb -corner slow=slow -corner typical=typical -corner fast=fast \
+  -liberty slow=... -liberty typical=... -liberty fast=... -mode func=func.sdc -mode host=host.sdc \
+  -activity workload.saif -activity_scope TOP/tb/dut -rc setRC.tcl -out OUT
+```
+
+`doc/user_guide.rst` describes the options, the outputs and the replay. `flow/run_regate.sh` runs the tool on the
+compute tile's start with the right inputs.
+
+## Tests
+
+The test command, which CI runs through `.ci/run`, is
+
+```
+make test
+```
+
+It checks the frozen inputs of the full-size start, builds the engine, runs the unit tests (CTest), runs the
+workload bench on the reduced compute tile, takes that tile through the stock flow to its start, runs sign-off's
+early checks on it, runs `regate` on it and checks the result (legal placement and equivalence by sign-off, replay
+and test enables by our own check), and plants the drawn faults in copies and requires each to be caught. It ends
+with a line `CI: N passed, N failed`.
+
+Full-size runs are make targets outside CI:
+
+```
+make start TILE_CONFIG=full NUM_CORES=8                           # the start, redone when its inputs change
+bash flow/run_owner.sh full build/owner/full/owner.odb            # the owner's split
+make variant TILE_CONFIG=full VARIANT=stock NUM_CORES=7           # also seed2, seed3, seed4
+make variant TILE_CONFIG=full VARIANT=owner VARIANT_START=$PWD/build/owner/full/owner.odb
+bash flow/run_regate.sh full build/regate/full/out
+make variant TILE_CONFIG=full VARIANT=regate VARIANT_START=$PWD/build/regate/full/out/edited.odb
+bash flow/judge.sh full VARIANT                                   # sign-off, then our measurement
+```
+
+## Status
+
+Figures below come from the runs recorded in `runs/`, each naming its commit.
+
+What is met:
+
+- The compute tile's start is frozen in its window: slow-corner WNS -6.4% of the period in func and -5.8% in host,
+  at 65.7% utilization (`runs/compute_tile/start.md`).
+- The engine and the Tcl layer run end to end on the reduced tile, with replay, legal placement and equivalence
+  checked in CI.
+
+What is open is in the known issues.
+
+## Known issues
+
+- **Full-size judging is still running.** The run records say which variants were judged.
+- **Cell count.** The full compute tile's start has 62,074 cells, not the 45,000 that the architecture expects, and
+  more than the 25,000 to 45,000 the requirements name for the blocks the tool serves. The synthesized netlist has
+  about 48,000 cells; the stock placement repair adds the rest. Nothing was cut to match.
+- **Stock repair sees mode func only.** ORFS reads one SDC. In a probe, adding the host mode to the flow's own
+  timer session lost the first mode's paths, so the flow's repair steps time func alone; regate and the judging time
+  both modes.
+- **The full-adder map is off.** The stock hold repair stopped with ODB-1200 on FAx1 cells, so synthesis maps adders
+  to simple gates, as the closing notes advise.
+- **dont_touch marks are cleared before the tree.** The tree builder can't reconnect a dont_touch clock pin
+  (ODB-0370) and repair can't buffer a net that reaches one (RSZ-3006), so the start carries the fixed objects' marks
+  for regate and the continuation clears them.
+- **Enable paths launched from another clock root** are predicted by the engine as if launched at the gate's own
+  root. The apply stage's retiming catches the difference and drops the edit.
+- **DMA engine and the one-more-layer netlist drop** are not built (second release).
