@@ -109,7 +109,7 @@ Record         Fields
 ``place``      instance, x, y (a clone's or a kept gate's target)
 ``move``       register instance, x, y
 ``latency``    mode, gate or clone, state (``before`` or ``after``), predicted clock-pin arrival, predicted sink arrival
-``deepest``    mode, root node, predicted deepest arrival before, after
+``deepest``    mode, root node, predicted arrival of the root's sinks before, after
 ``padding``    mode, gate or clone, predicted padding buffers, predicted padding delay
 ``predict``    gate or clone, scene, enable setup slack before, after
 ``xpredict``   mode, scene, launch instance, capture instance, setup slack before, after
@@ -125,7 +125,9 @@ Record         Fields
 Edits are listed in the order the Tcl layer applies them: new gates and ties, sink reconnection, removals, target
 locations, register moves. A clone takes its original's clock net and test-enable signal. Where that signal is a tie,
 the decision adds a ``tie`` of the same kind beside the clone. ``latency`` gives what the Tcl layer sets as ideal
-network latency when it retimes (``after``) and what it compares against (``before``). The engine doesn't see the
+network latency when it retimes (``after``) and what it compares against (``before``). ``deepest`` is the root's deepest
+branch plus the arrival of the root it hangs from (in mode host, the core tree below the clock mux starts where the
+host tree ends), on the same time base as ``latency``. The engine doesn't see the
 loads of enable logic, so the Tcl layer removes any enable logic that a ``remove`` leaves without loads.
 
 Actions and reasons

@@ -1595,8 +1595,8 @@ std::vector<std::string> Engine::records()
         }
     }
     for (size_t r = 0; r < plan_.roots.size(); ++r)
-        add({"deepest", data_.modes[plan_.roots[r].mode], plan_.roots[r].node, number(before_.deepest[corner][r]),
-             number(figures_.deepest[corner][r])});
+        add({"deepest", data_.modes[plan_.roots[r].mode], plan_.roots[r].node, number(before_.root_arrival[corner][r]),
+             number(figures_.root_arrival[corner][r])});
     for (size_t m = 0; m < data_.modes.size(); ++m) {
         for (size_t i = 0; i < plan_.instances.size(); ++i) {
             if (plan_.instances[i].removed || std::isnan(figures_.pin_arrival[corner][m][i]))

@@ -435,6 +435,105 @@ proc regate::apply_edit {family edit} {
   }
 }
 
+# Enable logic that a removed gate leaves without loads is removed too.
+# A cell that drives nothing is an endpoint to the timer, with a required
+# time of zero, and that false requirement spreads back over its whole fanin
+# cone, up to register outputs that report_checks finds meeting.
+proc regate::prune_unloaded_logic {} {
+  variable edits
+  variable snapshots
+  variable pruned
+  set block [ord::get_db_block]
+  set pending {}
+  dict for {family list} $edits {
+    foreach edit $list {
+      lassign $edit kind name
+      if {$kind ne "remove" || [$block findInst $name] ne "NULL" || [llength $snapshots($name)] == 0} {
+        continue
+      }
+      set info [master_info [dict get $snapshots($name) master]]
+      if {[dict get $info kind] ne "gate"} {
+        continue
+      }
+      foreach {pin net_name} [dict get $snapshots($name) connections] {
+        if {$pin in [list [dict get $info gate enable] [dict get $info gate test]]} {
+          lappend pending $net_name
+        }
+      }
+    }
+  }
+
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net_name]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [net_has_loads $net]} {
+      continue
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[dict get [master_info [[$inst getMaster] getName]] kind] ni {logic buffer tie} || [$inst isDoNotTouch]} {
+      continue
+    }
+    set loaded 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"
+          && ([net_has_loads [$iterm getNet]] || [llength [[$iterm getNet] getBTerms]] > 0)} {
+        set loaded 1
+      }
+    }
+    if {$loaded} {
+      continue
+    }
+    reserve [list prune $name] $name
+    foreach {pin input_net} [dict get $snapshots($name) connections] {
+      lappend pending $input_net
+    }
+    set ::regate::pending_log {}
+    remove_instance $name
+    dict set pruned $name 1
+  }
+}
+
+proc regate::net_has_loads {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Pruned cells whose outputs have loads again, after a family was put back
+proc regate::restore_pruned {} {
+  variable pruned
+  variable snapshots
+  set block [ord::get_db_block]
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach name [dict keys $pruned] {
+      set info [master_info [dict get $snapshots($name) master]]
+      set needed 0
+      foreach {pin net_name} [dict get $snapshots($name) connections] {
+        set net [$block findNet $net_name]
+        if {$pin in [dict get $info outputs] && $net ne "NULL" && ([net_has_loads $net] || [llength [$net getBTerms]] > 0)} {
+          set needed 1
+        }
+      }
+      if {$needed} {
+        release_reservations [list prune $name]
+        restore_instance $name
+        dict unset pruned $name
+        set changed 1
+      }
+    }
+  }
+}
+
 # Put a dropped family back to its start
 proc regate::revert_family {family} {
   variable edits
@@ -588,12 +687,55 @@ proc regate::set_latencies {state} {
       }
     }
 
+    # Root arrivals, each on top of the arrival of the root it hangs from
+    set records {}
     foreach entry [dict get $decision deepest] {
       lassign $entry entry_mode root before after
-      if {$entry_mode ne $mode || ![has_node $mode $root]} {
-        continue
+      if {$entry_mode eq $mode && [has_node $mode $root]} {
+        dict set records $root [list $before $after]
       }
-      set arrival [expr {[dict exists $live_roots $root] ? $after : $before}]
+    }
+    set arrivals {}
+    foreach root [dict keys $records] {
+      root_arrival $mode $root $records $live_roots arrivals
+    }
+
+    # Each clock's own latency is the arrival of its register nearest the
+    # mean, as the SDC's port budgets take it from the built tree. The model
+    # balances every register of a root to the root's arrival.
+    set register_counts {}
+    foreach sink [graph_sinks $mode] {
+      lassign $sink parent kind
+      if {$kind eq "reg"} {
+        set root [node_root $mode $parent]
+        if {[dict exists $arrivals $root]} {
+          dict incr register_counts $root
+        }
+      }
+    }
+    set clock_roots {}
+    dict for {root count} $register_counts {
+      dict lappend clock_roots $::regate::graph($mode,clock,[node_source $mode $root]) $root
+    }
+    dict for {name roots} $clock_roots {
+      set total 0.0
+      set count 0
+      foreach root $roots {
+        set total [expr {$total + [dict get $register_counts $root] * [lindex [dict get $arrivals $root] 0]}]
+        incr count [dict get $register_counts $root]
+      }
+      set mean [expr {$total / $count}]
+      set nearest ""
+      foreach root $roots {
+        set arrival [lindex [dict get $arrivals $root] 0]
+        if {$nearest eq "" || abs($arrival - $mean) < abs($nearest - $mean)} {
+          set nearest $arrival
+        }
+      }
+      set_clock_latency $nearest [get_clocks $name]
+    }
+
+    dict for {root figures} $arrivals {
       set pins {}
       foreach sink [node_children $mode $root] {
         set pin [sta::find_pin $sink]
@@ -602,10 +744,14 @@ proc regate::set_latencies {state} {
         }
       }
       if {[llength $pins] > 0} {
-        set_clock_latency $arrival $pins
+        set_clock_latency [lindex $figures 0] $pins
       }
     }
 
+    set originals {}
+    foreach clone [dict get $decision clones] {
+      dict set originals [lindex $clone 0] [lindex $clone 1]
+    }
     foreach entry [dict get $decision latency] {
       lassign $entry entry_mode gate entry_state clock_arrival sink_arrival
       if {$entry_mode ne $mode} {
@@ -618,6 +764,12 @@ proc regate::set_latencies {state} {
       set inst [$block findInst $gate]
       if {$inst eq "NULL"} {
         continue
+      }
+      set node [expr {[dict exists $originals $gate] ? [dict get $originals $gate] : $gate}]
+      if {[has_node $mode $node] && [dict exists $arrivals [node_root $mode $node]]} {
+        set shift [lindex [dict get $arrivals [node_root $mode $node]] [expr {$wanted eq "before" ? 1 : 2}]]
+        set clock_arrival [expr {$clock_arrival + $shift}]
+        set sink_arrival [expr {$sink_arrival + $shift}]
       }
       set gate_cell [dict get [master_info [[$inst getMaster] getName]] gate]
       set_clock_latency $clock_arrival [sta::find_pin $gate/[dict get $gate_cell clock]]
@@ -642,6 +794,31 @@ proc regate::set_latencies {state} {
   }
 }
 
+# Arrival of a root's sinks as {arrival shift_before shift_after}. A root
+# whose own edits were all dropped keeps its start depth, and still moves
+# with the root above it, so the shifts carry that move to its gates'
+# latency records, which hold the engine's arrival of the root above.
+proc regate::root_arrival {mode root records live_roots arrivals_name} {
+  upvar 1 $arrivals_name arrivals
+  if {[dict exists $arrivals $root]} {
+    return [dict get $arrivals $root]
+  }
+  lassign [dict get $records $root] before after
+  set parent [node_parent $mode $root]
+  set parent_root [expr {$parent eq "-" ? "" : [node_root $mode $parent]}]
+  if {$parent_root eq "" || ![dict exists $records $parent_root]} {
+    set arrival [expr {[dict exists $live_roots $root] ? $after : $before}]
+    dict set arrivals $root [list $arrival 0.0 0.0]
+    return [dict get $arrivals $root]
+  }
+  lassign [dict get $records $parent_root] parent_before parent_after
+  set parent_arrival [lindex [root_arrival $mode $parent_root $records $live_roots arrivals] 0]
+  set depth [expr {[dict exists $live_roots $root] ? $after - $parent_after : $before - $parent_before}]
+  dict set arrivals $root [list [expr {$parent_arrival + $depth}] [expr {$parent_arrival - $parent_before}] \
+    [expr {$parent_arrival - $parent_after}]]
+  return [dict get $arrivals $root]
+}
+
 # Pins whose slack is compared: register data and outputs, gate enables
 proc regate::watched_pins {} {
   variable reservations
@@ -662,8 +839,16 @@ proc regate::watched_pins {} {
     switch [dict get $info kind] {
       register {
         lassign [register_pins $name] data outputs
-        foreach pin [concat $data $outputs] {
+        foreach pin $data {
           lappend result [pin_full_name $pin]
+        }
+
+        # An output that drives nothing has no path to time
+        foreach pin $outputs {
+          set net [[$inst findITerm [pin_port [pin_full_name $pin]]] getNet]
+          if {$net ne "NULL" && ([net_has_loads $net] || [llength [$net getBTerms]] > 0)} {
+            lappend result [pin_full_name $pin]
+          }
         }
       }
       gate {
@@ -898,6 +1083,7 @@ proc regate::apply_decision {path} {
   set dropped {}
   set dropped_families {}
   set ::regate::reserve_count 0
+  set ::regate::pruned {}
   set block [ord::get_db_block]
 
   read_decision $path
@@ -933,6 +1119,7 @@ proc regate::apply_decision {path} {
       }
     }
   }
+  prune_unloaded_logic
   # Supply pins of new cells are left to the flow's own global connect, as for the stock flow's placement buffers
 
   # Legalize, retime, drop what hurts, two rounds at most
@@ -995,6 +1182,7 @@ proc regate::drop_families {harmful round} {
       }
     }
   }
+  restore_pruned
 }
 
 # Every clone's test-enable pin carries its original's signal
@@ -1042,6 +1230,27 @@ proc regate::record_changes {} {
         lappend edit_log {*}[dict get $::regate::edit_commands [list $family $edit]]
       }
     }
+  }
+
+  # Pruned enable logic goes after every edit that left it without loads
+  set destroyed {}
+  foreach command $edit_log {
+    if {[regexp {^odb::dbNet_destroy \[\$block findNet (.*)\]$} $command -> quoted]} {
+      dict set destroyed [lindex $quoted 0] 1
+    }
+  }
+  set empty {}
+  foreach name [dict keys $::regate::pruned] {
+    lappend edit_log "odb::dbInst_destroy \[\$block findInst [list $name]\]"
+    foreach {pin net_name} [dict get $::regate::snapshots($name) connections] {
+      if {[$block findNet $net_name] eq "NULL" && ![dict exists $destroyed $net_name]} {
+        dict set destroyed $net_name 1
+        lappend empty $net_name
+      }
+    }
+  }
+  foreach net_name $empty {
+    lappend edit_log "odb::dbNet_destroy \[\$block findNet [list $net_name]\]"
   }
 
   # Every instance that was created or whose place, orientation or status
