@@ -85,14 +85,14 @@ are worked out in "Specification", section "Clock power".
      - Serious
      - clk_host's period is set so that the window holds on host mode's own worst path, and the start records the
        paths between the trees.
-     - The start's figures in both modes (not yet)
+     - The start's run record (``runs/compute_tile/start.md``): func -6.4% and host -5.8% of their periods
    * - R11
      - A clock period made 10% longer, or a case analysis deleted, passed every check that CI ran on the tool's
        outputs.
      - Serious
      - CI runs signoff's early checks on the reduced start against the specification's limits, and the tool's own
        mode checks. Faulted copies run side by side.
-     - The planted constraints fault in CI (not yet)
+     - Planted faults F03 and F04 in the constraints, caught in CI by ``tests/ci/faults.sh``
    * - m1
      - The flow gives every gate's test pin its own tie cell, so no two gates shared a test-enable net and none
        could merge.
@@ -108,7 +108,7 @@ are worked out in "Specification", section "Clock power".
      - Six SRAMs in one column stand 252 µm tall and would force a strip of a core.
      - Minor
      - Two columns of three on each side, with the core derived in the specification.
-     - The start's floorplan (not yet)
+     - The start's floorplan (``runs/compute_tile/start.md``, 134 x 138 um core)
    * - m4
      - Each clone adds a gate, a tie cell and a share of tree buffers, and nothing bounded the total.
      - Minor
@@ -127,7 +127,8 @@ are worked out in "Specification", section "Clock power".
      - Serious
      - Sites left by moved cells stay reserved until the end, a family's edits are dropped together, and placement
        and timing are checked again after the last drop.
-     - Not yet
+     - The CI run of regate on the reduced tile (``tests/ci/regate.sh``), where families are dropped and sign-off
+       then judges the written placement legal and the replay equal
    * - S3
      - The bars were measured without the required 5% derate.
      - Serious

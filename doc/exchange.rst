@@ -60,6 +60,7 @@ Record        Fields
 ``reg``       instance, master, x, y, width, height, movable (0 or 1)
 ``margin``    instance, scene, setup slack at D, worst setup slack of paths from Q, hold slack at D, worst hold slack from Q
 ``enable``    gate instance, scene, setup slack at the enable pin, hold slack at the enable pin
+``launch``    gate instance, scene, what launches the worst setup path into the enable pin (two fields), the same for hold
 ``driver``    gate instance, driver instance, driver pin, x, y
 ``activity``  gate instance, rate of its output clock, source (``saif`` or ``default``)
 ``logic``     output net, input count k, k input nets, *rest*: Liberty function over ``$0`` .. ``$k-1``
@@ -85,6 +86,11 @@ where the net is driven by a tie cell or a constant, so gates tied low by separa
 Enable cones are given by ``logic`` records, one for every cell output within the cut limit of any gate's enable
 net. A net with no ``logic`` record is a free input of every cone that reaches it, and ``cut`` says why it was cut.
 Constants are ``logic NET 0 0`` and ``logic NET 0 1``. Two cones that stop at the same net share that input.
+
+A ``launch`` side is two fields. It is ``root`` and a root node (``source`` or ``logic``) when the path starts at
+a clock sink below that root, ``clock`` and a clock name when it starts at a port whose delay refers to that clock,
+and ``- -`` when the side has no path. An export without ``launch`` records is still read, and each enable is then
+taken as launched under its own gate's root.
 
 ``margin`` slacks are taken with ideal clocks. ``enable`` slacks are at the gate's enable pin, also with ideal
 clocks, so the engine subtracts the predicted subtree delay. ``xpath`` lists the worst paths that launch and
@@ -112,7 +118,7 @@ Record         Fields
 ``deepest``    mode, root node, predicted arrival of the root's sinks before, after
 ``padding``    mode, gate or clone, predicted padding buffers, predicted padding delay
 ``predict``    gate or clone, scene, enable setup slack before, after
-``xpredict``   mode, scene, launch instance, capture instance, setup slack before, after
+``xpredict``   mode, scene, launch instance, capture instance, setup slack under the predicted root arrivals before, after
 ``power``      part (``tree``, ``gates``, ``registers``), predicted before, after, in uW at the typical corner in the first mode
 ``row``        gate, action, reason, family id, clone count, sink count
 ``stuck``      register, scene, margin
@@ -127,7 +133,8 @@ locations, register moves. A clone takes its original's clock net and test-enabl
 the decision adds a ``tie`` of the same kind beside the clone. ``latency`` gives what the Tcl layer sets as ideal
 network latency when it retimes (``after``) and what it compares against (``before``). ``deepest`` is the root's deepest
 branch plus the arrival of the root it hangs from (in mode host, the core tree below the clock mux starts where the
-host tree ends), on the same time base as ``latency``. The engine doesn't see the
+host tree ends, and a generated clock's tree starts where its master's tree ends), on the same time base as
+``latency``. The engine doesn't see the
 loads of enable logic, so the Tcl layer removes any enable logic that a ``remove`` leaves without loads.
 
 Actions and reasons
@@ -158,7 +165,7 @@ Options
 Key                      Default  Meaning
 =======================  =======  ================================================================================================================
 ``guard_ps``             2        a register whose margin is below this in any scene is stuck; an edit that costs a path more than this is dropped
-``hold_allowance_ps``    20       an edit may leave a fast-corner hold path missing by up to this, which hold repair closes with a buffer or two
+``hold_allowance_ps``    20       an edit may add up to this to what hold repair must insert on a fast-corner path, a buffer or two
 ``area_budget_pct``      1.0      net cell area an edit may add, as a percentage of ``cellarea``
 ``max_displacement_um``  10       farthest a register may be pulled
 ``save_threshold_pct``   2.0      least predicted power saving, as a percentage of the gate's subtree power, to edit a gate that meets

@@ -39,6 +39,16 @@ The tree builder balances every sink of a root to the root's deepest arrival W. 
 arrives at W - D(g), and its enable's setup slack is the ideal-clock slack minus the gap between the launching
 registers' arrival (W) and the gate's clock pin: predicted slack = ideal slack - D(g). Hold gains D(g).
 
+An enable launched under another root, or from a port, sees a different launch. The export names what launches each
+enable's worst setup and hold path, and the engine adds the gap between the gate's own root arrival and the
+launching root's arrival (for a port, its clock's latency, which is the arrival of that clock's root nearest its
+register-weighted mean). In mode host a host gate whose enable comes from core registers loses the whole depth of
+the core tree below the clock mux this way, which no edit of the gate can recover.
+
+A root's sinks arrive at its deepest branch plus the arrival of the root it hangs from. The core tree below the
+clock mux hangs from the clock that the mux selects in each mode. A generated clock's tree hangs from its master's
+tree, because the register that divides the clock is a sink of that tree.
+
 Padding
 -------
 
@@ -49,6 +59,16 @@ When the deepest branch is shortened, W falls for the whole root, padding falls 
 between this root's sinks and another root's sinks (``xpath``) moves by the change in W. The engine recomputes W
 from the edited graph for every candidate.
 
+A candidate is refused when it harms a path by the rule that retiming applies against the start, so the engine
+never proposes what the Tcl layer would drop. At a slow scene a setup path may not lose more than ``guard_ps`` and
+end below ``guard_ps``. At a fast scene a hold path may not add more than ``hold_allowance_ps`` to what hold
+repair must insert on it, that is to the larger of zero and its negative slack. A path that already misses hold by
+470 ps and moves by 3 ps costs repair one small delay more, while a path that meets and ends 27 ps short costs a
+buffer or two. This holds for every gate's enable (a clone answers for its original's start) and for every
+``xpath``, whose slack under the predicted latencies is its ideal slack plus the capture arrival less the launch
+arrival. Paths between trees are checked with both ends at their roots' arrivals and at their gates' sink arrivals,
+because a small change in W can add or remove a whole padding buffer in front of a register.
+
 Power
 -----
 
@@ -57,14 +77,16 @@ gates, and the register clock pins, where a is the rate at that point (1 above t
 rate below it), C is switched capacitance and E is a pin's internal energy per cycle. A gate costs its clock-pin
 energy and input capacitance at its parent's rate, plus the wire and padding in front of it. Below it, wire and
 buffers follow S(g) and n at the gate's rate. A clone or a merged gate keeps its family's rate. Register clock pins
-cost the same whatever the edit, so they appear in the total but never decide.
+cost the same whatever the edit, so they appear in the total but never decide. A generated clock's rate is taken
+relative to its master, so its tree is priced at the master's frequency.
 
 Decisions
 ---------
 
 1. Merge. Gates with the same parent node, the same test-enable signal and neither fixed are compared by 64-bit
    random simulation of their enable cones, then each candidate pair is proved by a SAT miter. A pair is merged only
-   if the merged family is predicted at least as good as the separate gates in every scene. Parents are merged
+   if the merged family is predicted at least as good as the separate gates in every scene and costs no more power.
+   Where every member meets, the merge must save ``save_threshold_pct`` of the members' own power. Parents are merged
    before their children are compared.
 2. Budget. From each root down, each gate gets the largest subtree delay that its own enable slack and the slacks of
    every gate above it allow in every scene.

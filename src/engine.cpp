@@ -89,7 +89,7 @@ private:
     Candidate identity(const Plan& plan, const Figures& figures, const std::vector<int>& instances) const;
     Candidate partition(const Plan& plan, const Figures& figures, int survivor, const std::vector<int>& members,
                         const std::vector<int>& instances, int clusters, double rate, bool fastest = false) const;
-    void measure(Candidate& candidate, const Figures& reference) const;
+    void measure(Candidate& candidate) const;
     double quick_base(const Plan& plan, const std::vector<int>& instances, int clusters, uint64_t seed) const;
     void accept(Candidate& candidate, int family);
     void try_merge(std::vector<int> members);
@@ -103,7 +103,11 @@ private:
     double predicted_setup(const Plan& plan, const Figures& figures, int instance, int scene) const;
     double predicted_hold(const Plan& plan, const Figures& figures, int instance, int scene) const;
     double start_skew(int gate, int corner, int mode) const;
-    double root_shift(const Figures& figures, int root, int corner) const;
+    double launch_offset(const Figures& figures, int gate, int enable, int scene, bool hold) const;
+    double clock_latency(const Figures& figures, int corner, int clock) const;
+    double sink_arrival(const Figures& figures, const std::vector<int>& owner, int corner, int mode, int sink) const;
+    std::vector<int> leaf_owners(const Plan& plan) const;
+    double cross_skew(const Figures& figures, const std::vector<int>* owner, size_t path) const;
     double plan_area(const Plan& plan, const Figures& figures) const;
     const GateCell* sized_cell(const std::string& master, double load) const;
     const GateCell* fastest_cell(const std::string& master, double load) const;
@@ -129,7 +133,13 @@ private:
     std::vector<std::vector<int>> sink_root_;      // [mode][sink] root of a sink in that mode
     std::map<std::string, int> sink_of_instance_;  // first sink of each instance name
     std::vector<int> gate_instance_;               // instance of each gate in the original plan
-    std::vector<std::pair<int, int>> xpath_roots_; // launch and capture root of each cross-tree path
+    std::vector<std::pair<int, int>> xpath_sinks_; // launch and capture sink of each cross-tree path
+    std::vector<std::vector<int>> gate_root_;      // [mode][gate] root of a gate in that mode
+    std::vector<std::vector<int>> setup_launch_;   // [gate][scene] launching root, a clock as -2 - index, -1 own root
+    std::vector<std::vector<int>> hold_launch_;
+    std::vector<std::vector<std::pair<int, int>>> clock_roots_;  // [clock] roots with their register counts
+    std::vector<std::vector<double>> start_slack_; // [gate][scene] start slack: setup slow, hold fast
+    std::vector<int> start_owner_;                 // gate instance of each sink at the start
     std::vector<int> slow_scenes_;
     std::vector<int> fast_scenes_;
 
@@ -141,7 +151,6 @@ private:
     Figures before_;
     Plan plan_;
     Figures figures_;
-    std::vector<std::vector<double>> reference_;  // [instance][scene] slack edits must not spoil: setup slow, hold fast
     std::vector<Family> families_;
     std::vector<int> family_of_;
     std::vector<std::pair<int, int>> undecided_;
@@ -409,8 +418,22 @@ void Engine::build_graph()
             for (const Clock& candidate : data_.clocks)
                 if (candidate.mode == root.mode && !clock)
                     clock = &candidate;
-        root.frequency = clock ? 1.0 / clock->period : 0.0;
+        // a generated clock's rate is already relative to its master
+        const Clock* master = clock && clock->master != "-" ? clock_named(root.mode, clock->master) : nullptr;
+        root.frequency = master ? 1.0 / master->period : clock ? 1.0 / clock->period : 0.0;
         root.rate_scale = node_rate(root.mode, root.node);
+    }
+
+    // The register that divides a generated clock is a sink of its master's tree, so the generated tree starts
+    // where the master's tree ends, as the core tree below the clock mux does.
+    for (Root& root : original_.roots) {
+        const Clock* clock = clock_at(root.mode, root.node);
+        const Clock* master = clock && clock->master != "-" ? clock_named(root.mode, clock->master) : nullptr;
+        if (root.parent_root >= 0 || !master)
+            continue;
+        auto found = root_index.find({root.mode, master->source_instance + "/" + master->source_pin});
+        if (found != root_index.end() && &original_.roots[found->second] != &root)
+            root.parent_root = found->second;
     }
     for (size_t r = 0; r < original_.roots.size(); ++r) {
         const Root& root = original_.roots[r];
@@ -430,19 +453,70 @@ void Engine::build_graph()
             mark(original_.roots[r].mode, static_cast<int>(r), child);
 
     for (const CrossPath& path : data_.xpaths) {
-        int roots[2] = {-1, -1};
+        int ends[2] = {-1, -1};
         for (int end = 0; end < 2; ++end) {
             const std::string& name = end == 0 ? path.launch : path.capture;
             auto sink = sink_of_instance_.find(name);
-            auto gate = data_.gate_index.find(name);
-            if (sink != sink_of_instance_.end())
-                roots[end] = sink_root_[path.mode][sink->second];
-            else if (gate != data_.gate_index.end() && gate_instance_[gate->second] >= 0)
-                roots[end] = gate_root[path.mode][gate_instance_[gate->second]];
-            if (roots[end] < 0)
+            if (sink != sink_of_instance_.end() && sink_root_[path.mode][sink->second] >= 0)
+                ends[end] = sink->second;
+            else
                 throw InputError(data_.path + ": xpath: " + name + " is not a clock sink of mode " + data_.modes[path.mode]);
         }
-        xpath_roots_.push_back({roots[0], roots[1]});
+        xpath_sinks_.push_back({ends[0], ends[1]});
+    }
+
+    gate_root_.assign(mode_count, std::vector<int>(gate_count, -1));
+    for (size_t m = 0; m < mode_count; ++m)
+        for (size_t g = 0; g < gate_count; ++g)
+            if (gate_instance_[g] >= 0)
+                gate_root_[m][g] = gate_root[m][gate_instance_[g]];
+
+    // roots of each clock with their registers, as the port delays follow the clock's latency
+    clock_roots_.assign(data_.clocks.size(), {});
+    for (size_t k = 0; k < data_.clocks.size(); ++k) {
+        const Clock& clock = data_.clocks[k];
+        for (size_t r = 0; r < original_.roots.size(); ++r) {
+            const Root& root = original_.roots[r];
+            if (root.mode != clock.mode)
+                continue;
+            size_t top = r;
+            while (original_.roots[top].parent_root >= 0 && nodes_.at({root.mode, original_.roots[top].node})->kind != NodeKind::source)
+                top = static_cast<size_t>(original_.roots[top].parent_root);
+            if (original_.roots[top].node != clock.source_instance + "/" + clock.source_pin)
+                continue;
+            int registers = 0;
+            for (size_t s = 0; s < model_.sinks.size(); ++s)
+                registers += model_.sinks[s].kind == SinkKind::reg && sink_root_[root.mode][s] == static_cast<int>(r);
+            if (registers > 0)
+                clock_roots_[k].push_back({static_cast<int>(r), registers});
+        }
+    }
+
+    // what launches each enable's worst paths
+    setup_launch_.assign(gate_count, std::vector<int>(data_.scenes.size(), -1));
+    hold_launch_ = setup_launch_;
+    for (size_t g = 0; g < gate_count; ++g) {
+        for (size_t s = 0; s < data_.scenes.size(); ++s) {
+            int mode = data_.scenes[s].mode;
+            for (int side = 0; side < 2; ++side) {
+                const Launch& launch = side == 0 ? data_.gates[g].setup_launch[s] : data_.gates[g].hold_launch[s];
+                int& target = side == 0 ? setup_launch_[g][s] : hold_launch_[g][s];
+                if (launch.kind == Launch::Kind::root) {
+                    auto found = root_index.find({mode, launch.name});
+                    if (found == root_index.end())
+                        throw InputError(data_.path + ":" + std::to_string(launch.line) + ": launch: " + launch.name +
+                                         " is not a source or logic node of mode " + data_.modes[mode]);
+                    target = found->second;
+                } else if (launch.kind == Launch::Kind::clock) {
+                    for (size_t k = 0; k < data_.clocks.size() && target == -1; ++k)
+                        if (data_.clocks[k].mode == mode && data_.clocks[k].name == launch.name)
+                            target = -2 - static_cast<int>(k);
+                    if (target == -1)
+                        throw InputError(data_.path + ":" + std::to_string(launch.line) + ": launch: " + launch.name +
+                                         " is not a clock of mode " + data_.modes[mode]);
+                }
+            }
+        }
     }
 
     // every instance name stays taken
@@ -553,7 +627,7 @@ double Engine::predicted_setup(const Plan& plan, const Figures& figures, int ins
     if (std::isinf(ideal))
         return ideal;
     double shift = enable_wire(entry.corner, enable, data_.gates[enable].location) - enable_wire(entry.corner, enable, item.location);
-    return ideal + shift - lag + start_skew(item.gate, entry.corner, entry.mode);
+    return ideal + shift - lag + start_skew(item.gate, entry.corner, entry.mode) + launch_offset(figures, item.gate, enable, scene, false);
 }
 
 double Engine::predicted_hold(const Plan& plan, const Figures& figures, int instance, int scene) const
@@ -568,7 +642,64 @@ double Engine::predicted_hold(const Plan& plan, const Figures& figures, int inst
     if (std::isinf(ideal))
         return ideal;
     double shift = enable_wire(entry.corner, enable, item.location) - enable_wire(entry.corner, enable, data_.gates[enable].location);
-    return ideal + shift + lag - start_skew(item.gate, entry.corner, entry.mode);
+    return ideal + shift + lag - start_skew(item.gate, entry.corner, entry.mode) - launch_offset(figures, item.gate, enable, scene, true);
+}
+
+// The lag is taken from the gate's own root. An enable launched under another root, or from a port whose delay
+// follows its clock's latency, gains or loses the gap between that arrival and the own root's.
+double Engine::launch_offset(const Figures& figures, int gate, int enable, int scene, bool hold) const
+{
+    const Scene& entry = data_.scenes[scene];
+    int launch = hold ? hold_launch_[enable][scene] : setup_launch_[enable][scene];
+    int own = gate_root_[entry.mode][gate];
+    if (launch == -1 || own < 0 || launch == own)
+        return 0.0;
+    double from = launch >= 0 ? figures.root_arrival[entry.corner][launch] : clock_latency(figures, entry.corner, -2 - launch);
+    return figures.root_arrival[entry.corner][own] - from;
+}
+
+// The arrival of the clock's root nearest its register-weighted mean, as the Tcl layer sets it
+double Engine::clock_latency(const Figures& figures, int corner, int clock) const
+{
+    const std::vector<std::pair<int, int>>& roots = clock_roots_[clock];
+    if (roots.empty())
+        return 0.0;
+    double total = 0.0;
+    int count = 0;
+    for (const auto& [root, registers] : roots) {
+        total += registers * figures.root_arrival[corner][root];
+        count += registers;
+    }
+    double mean = total / count;
+    double nearest = figures.root_arrival[corner][roots.front().first];
+    for (const auto& [root, registers] : roots) {
+        double arrival = figures.root_arrival[corner][root];
+        if (std::fabs(arrival - mean) < std::fabs(nearest - mean))
+            nearest = arrival;
+    }
+    return nearest;
+}
+
+std::vector<int> Engine::leaf_owners(const Plan& plan) const
+{
+    std::vector<int> owner(model_.sinks.size(), -1);
+    for (size_t i = 0; i < plan.instances.size(); ++i)
+        if (!plan.instances[i].removed)
+            for (int leaf : plan.instances[i].leaves)
+                owner[leaf] = static_cast<int>(i);
+    return owner;
+}
+
+// A register below a gate takes the gate's sink arrival, one on a root's own stage the root's arrival
+double Engine::sink_arrival(const Figures& figures, const std::vector<int>& owner, int corner, int mode, int sink) const
+{
+    if (owner[sink] >= 0) {
+        double arrival = figures.sink_arrival[corner][mode][owner[sink]];
+        if (!std::isnan(arrival))
+            return arrival;
+    }
+    int root = sink_root_[mode][sink];
+    return root >= 0 ? figures.root_arrival[corner][root] : 0.0;
 }
 
 // The padding left short of W at the start. Slack is ideal minus D(g) at the start, and edits are credited
@@ -580,11 +711,6 @@ double Engine::start_skew(int gate, int corner, int mode) const
         return 0.0;
     double skew = before_.lag[corner][mode][index] - before_.subtree[corner][index];
     return std::isnan(skew) ? 0.0 : skew;
-}
-
-double Engine::root_shift(const Figures& figures, int root, int corner) const
-{
-    return figures.root_arrival[corner][root] - before_.root_arrival[corner][root];
 }
 
 double Engine::cell_width(const std::string& master) const
@@ -685,7 +811,7 @@ Candidate Engine::identity(const Plan& plan, const Figures& figures, const std::
     candidate.instances = instances;
     candidate.clusters = static_cast<int>(instances.size());
     candidate.identity = true;
-    measure(candidate, figures);
+    measure(candidate);
     return candidate;
 }
 
@@ -891,11 +1017,11 @@ Candidate Engine::partition(const Plan& plan, const Figures& figures, int surviv
     }
     candidate.instances = fresh;
     candidate.figures = model_.evaluate(next);
-    measure(candidate, figures);
+    measure(candidate);
     return candidate;
 }
 
-void Engine::measure(Candidate& candidate, const Figures& reference) const
+void Engine::measure(Candidate& candidate) const
 {
     const Plan& plan = candidate.plan;
     const Figures& figures = candidate.figures;
@@ -922,44 +1048,62 @@ void Engine::measure(Candidate& candidate, const Figures& reference) const
     if (candidate.identity)
         return;
 
-    // other gates: no setup loss beyond the guard that ends below the guard, no hold loss that ends below the allowance
-    double guard = data_.options.guard_ps;
-    auto spoils = [&](double after, double limit) { return after < guard && after < limit - guard; };
+    // The Tcl layer's rule against the start: a setup path at a slow scene may not lose more than the guard and end
+    // below the guard, and a hold path at a fast scene may not add more than the allowance to what hold repair
+    // must insert on it. Clones answer for their original's start.
+    const double guard = data_.options.guard_ps;
+    const double allowance = data_.options.hold_allowance_ps;
+    auto setup_harm = [&](double after, double start) { return after < start - guard && after < guard; };
+    auto hold_harm = [&](double after, double start) { return std::max(0.0, -after) - std::max(0.0, -start) > allowance; };
     for (size_t i = 0; i < plan.instances.size() && !candidate.harms; ++i) {
-        if (plan.instances[i].removed || std::find(candidate.instances.begin(), candidate.instances.end(), static_cast<int>(i)) != candidate.instances.end())
+        if (plan.instances[i].removed)
             continue;
-        if (i >= reference_.size())
-            continue;
+        const std::vector<double>& start = start_slack_[plan.instances[i].gate];
         for (int scene : slow_scenes_) {
             double after = predicted_setup(plan, figures, static_cast<int>(i), scene);
-            double limit = reference_[i][scene];
-            if (!std::isnan(after) && !std::isnan(limit) && spoils(after, limit)) {
+            if (!std::isnan(after) && !std::isnan(start[scene]) && setup_harm(after, start[scene]))
                 candidate.harms = true;
-                break;
-            }
         }
         for (int scene : fast_scenes_) {
             double after = predicted_hold(plan, figures, static_cast<int>(i), scene);
-            double limit = reference_[i][scene];
-            if (!std::isnan(after) && !std::isnan(limit) && after < -data_.options.hold_allowance_ps && after < limit - guard) {
+            if (!std::isnan(after) && !std::isnan(start[scene]) && hold_harm(after, start[scene]))
                 candidate.harms = true;
-                break;
-            }
         }
     }
 
-    // paths between trees move with their roots
+    // Paths between trees move with their roots' deepest arrivals, and the Tcl layer retimes them with each
+    // register at its gate's predicted sink arrival, which padding steps can move further. Both must pass.
+    if (candidate.harms || data_.xpaths.empty())
+        return;
+    std::vector<int> owner = leaf_owners(plan);
     for (size_t p = 0; p < data_.xpaths.size() && !candidate.harms; ++p) {
         const CrossPath& path = data_.xpaths[p];
-        int corner = data_.scenes[path.scene].corner;
-        auto [launch, capture] = xpath_roots_[p];
-        double delta = root_shift(figures, capture, corner) - root_shift(figures, launch, corner);
-        double previous = root_shift(reference, capture, corner) - root_shift(reference, launch, corner);
-        if (!std::isinf(path.setup) && spoils(path.setup + delta, std::min(path.setup, path.setup + previous)))
-            candidate.harms = true;
-        if (!std::isinf(path.hold) && spoils(path.hold - delta, std::min(path.hold, path.hold - previous)))
-            candidate.harms = true;
+        Role role = data_.corners[data_.scenes[path.scene].corner].role;
+        if (role == Role::typical)
+            continue;
+        std::pair<double, double> skews[2] = {{cross_skew(before_, nullptr, p), cross_skew(figures, nullptr, p)},
+                                              {cross_skew(before_, &start_owner_, p), cross_skew(figures, &owner, p)}};
+        for (const auto& [start, after] : skews) {
+            if (role == Role::slow && !std::isinf(path.setup) && setup_harm(path.setup + after, path.setup + start))
+                candidate.harms = true;
+            if (role == Role::fast && !std::isinf(path.hold) && hold_harm(path.hold - after, path.hold - start))
+                candidate.harms = true;
+        }
     }
+}
+
+// Capture arrival less launch arrival of a cross-tree path, at the roots or, given the owners, at the registers
+double Engine::cross_skew(const Figures& figures, const std::vector<int>* owner, size_t path) const
+{
+    const CrossPath& entry = data_.xpaths[path];
+    int corner = data_.scenes[entry.scene].corner;
+    auto [launch, capture] = xpath_sinks_[path];
+    auto arrival = [&](int sink) {
+        if (owner)
+            return sink_arrival(figures, *owner, corner, entry.mode, sink);
+        return figures.root_arrival[corner][sink_root_[entry.mode][sink]];
+    };
+    return arrival(capture) - arrival(launch);
 }
 
 void Engine::accept(Candidate& candidate, int family)
@@ -981,9 +1125,6 @@ void Engine::accept(Candidate& candidate, int family)
     families_[family].instances = candidate.instances;
     for (int index : candidate.instances)
         plan_.instances[index].family = family;
-    reference_.resize(plan_.instances.size());
-    for (int index : candidate.instances)
-        reference_[index] = current_slacks(plan_, figures_, index);
 }
 
 int Engine::largest_clusters(const Plan& plan, const std::vector<int>& instances) const
@@ -1042,11 +1183,20 @@ void Engine::try_merge(std::vector<int> members)
         }
         Candidate current = identity(plan_, figures_, instances);
 
+        // gates that meet merge only for the power threshold
+        bool meets = true;
+        for (int scene : slow_scenes_)
+            meets &= setup[scene] >= data_.options.guard_ps;
+        double own_power = 0.0;
+        for (int index : instances)
+            own_power += figures_.subtree_power[index];
+        double least_saving = meets ? data_.options.save_threshold_pct / 100.0 * own_power : 0.0;
+
         int limit = std::min<int>(static_cast<int>(trial.size()), data_.options.max_clones);
         std::optional<Candidate> chosen;
         for (int clusters = 1; clusters <= limit; ++clusters) {
             Candidate candidate = partition(plan_, figures_, target.survivor, trial, instances, clusters, rate);
-            if (candidate.harms || !area_fits(candidate, current) || candidate.power > figures_.total() + 1e-9)
+            if (candidate.harms || !area_fits(candidate, current) || candidate.power > figures_.total() - least_saving + 1e-9)
                 continue;
             bool no_worse = true;
             for (int scene : slow_scenes_) {
@@ -1266,9 +1416,11 @@ void Engine::partition_families()
         }
         family.minimum_delay = family.minimum_base + deepest_child;
 
-        // hold gains the subtree delay, so a shorter subtree may eat the hold margin only down to what hold repair absorbs
-        const double hold_floor = -data_.options.hold_allowance_ps;
-        auto holds = [&](const Candidate& candidate) { return candidate.worst_hold >= std::min(hold_floor, current.worst_hold); };
+        // hold gains the subtree delay, so a shorter subtree may add to hold repair only what the allowance absorbs
+        const double allowance = data_.options.hold_allowance_ps;
+        auto holds = [&](const Candidate& candidate) {
+            return std::max(0.0, -candidate.worst_hold) - std::max(0.0, -current.worst_hold) <= allowance;
+        };
         auto feasible = [&](const Candidate& candidate) {
             return !candidate.harms && holds(candidate) && candidate.worst >= guard && candidate.deepest <= family.budget + 1e-9;
         };
@@ -1286,11 +1438,15 @@ void Engine::partition_families()
         };
 
         if (merged) {
+            // a merged family that meets takes a new partition only where it costs less
             Candidate* best = lowest_power(true);
-            if (!best) {
+            if (best && current.worst >= guard && best->power >= current.power - 1e-12)
+                best = nullptr;
+            // where nothing closes the enable, a partial gain is taken only if it costs no power
+            if (!best && current.worst < guard) {
                 for (Candidate& candidate : candidates)
                     if (!candidate.harms && holds(candidate) && area_fits(candidate, current) && candidate.worst > current.worst + 1e-9 &&
-                        (!best || candidate.worst > best->worst))
+                        candidate.power <= current.power + 1e-12 && (!best || candidate.worst > best->worst))
                         best = &candidate;
             }
             if (best)
@@ -1321,23 +1477,33 @@ void Engine::partition_families()
             continue;
         }
         double enable = infinity;
+        double offset = 0.0;
         int worst_scene = -1;
         for (int scene : slow_scenes_) {
             double best_ideal = -infinity;
-            for (int member : family.members)
-                best_ideal = std::max(best_ideal, ideal_setup(member, scene));
-            if (best_ideal - family.minimum_delay < enable - family.minimum_delay) {
+            double best_offset = 0.0;
+            for (int member : family.members) {
+                double gap = launch_offset(figures_, member, member, scene, false);
+                if (ideal_setup(member, scene) + gap > best_ideal + best_offset) {
+                    best_ideal = ideal_setup(member, scene);
+                    best_offset = gap;
+                }
+            }
+            if (best_ideal + best_offset < enable + offset) {
                 enable = best_ideal;
+                offset = best_offset;
                 worst_scene = scene;
             }
         }
-        if (worst_scene >= 0 && enable - family.minimum_delay < 0.0) {
+        if (worst_scene >= 0 && enable + offset - family.minimum_delay < 0.0) {
             std::ostringstream text;
-            text << "scene " << data_.scenes[worst_scene].name << ": ideal enable slack " << format_number(enable)
-                 << " ps - smallest subtree delay " << format_number(family.minimum_delay) << " ps (own stage "
+            text << "scene " << data_.scenes[worst_scene].name << ": ideal enable slack " << format_number(enable) << " ps";
+            if (offset != 0.0)
+                text << " + launch from another root " << format_number(offset) << " ps";
+            text << " - smallest subtree delay " << format_number(family.minimum_delay) << " ps (own stage "
                  << format_number(family.minimum_base) << " ps with " << fewest_clusters << " instances, deepest gate below "
-                 << deepest_name << " at " << format_number(deepest_child) << " ps) = " << format_number(enable - family.minimum_delay)
-                 << " ps";
+                 << deepest_name << " at " << format_number(deepest_child) << " ps) = "
+                 << format_number(enable + offset - family.minimum_delay) << " ps";
             family.unfixable = text.str();
             family.reason = "unfixable";
             continue;
@@ -1642,11 +1808,8 @@ std::vector<std::string> Engine::records()
         failing_after += failing_families.count(family_of_[g]) > 0;
     for (size_t p = 0; p < data_.xpaths.size(); ++p) {
         const CrossPath& path = data_.xpaths[p];
-        int scene_corner = data_.scenes[path.scene].corner;
-        auto [launch, capture] = xpath_roots_[p];
-        double delta = root_shift(figures_, capture, scene_corner) - root_shift(figures_, launch, scene_corner);
-        add({"xpredict", data_.modes[path.mode], data_.scenes[path.scene].name, path.launch, path.capture, number(path.setup),
-             number(path.setup + delta)});
+        add({"xpredict", data_.modes[path.mode], data_.scenes[path.scene].name, path.launch, path.capture,
+             number(path.setup + cross_skew(before_, nullptr, p)), number(path.setup + cross_skew(figures_, nullptr, p))});
     }
 
     // power
@@ -1729,9 +1892,11 @@ std::vector<std::string> Engine::run()
     before_ = model_.evaluate(original_);
     plan_ = original_;
     figures_ = before_;
-    reference_.assign(plan_.instances.size(), {});
-    for (size_t i = 0; i < plan_.instances.size(); ++i)
-        reference_[i] = current_slacks(plan_, figures_, static_cast<int>(i));
+    start_owner_ = leaf_owners(original_);
+    start_slack_.assign(data_.gates.size(), std::vector<double>(data_.scenes.size(), nan_value));
+    for (size_t g = 0; g < data_.gates.size(); ++g)
+        if (gate_instance_[g] >= 0)
+            start_slack_[g] = current_slacks(original_, before_, gate_instance_[g]);
 
     merge_families();
     set_budgets();

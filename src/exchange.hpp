@@ -62,6 +62,14 @@ struct Clock {
     std::string master;
 };
 
+// What launches the worst path into an enable on one side
+struct Launch {
+    enum class Kind { none, root, clock };
+    Kind kind = Kind::none;
+    std::string name;
+    int line = 0;
+};
+
 struct Gate {
     std::string name;
     std::string master;
@@ -84,6 +92,8 @@ struct Gate {
 
     std::vector<double> setup;  // ideal-clock enable slack for each scene, NaN when not exported
     std::vector<double> hold;
+    std::vector<Launch> setup_launch;  // for each scene
+    std::vector<Launch> hold_launch;
 };
 
 enum class NodeKind { source, gate, logic };

@@ -158,6 +158,23 @@ private:
         return found->second;
     }
 
+    Launch launch(size_t index) const
+    {
+        Launch entry;
+        std::string kind = field(index);
+        entry.name = field(index + 1);
+        entry.line = current_->number;
+        if (kind == "root")
+            entry.kind = Launch::Kind::root;
+        else if (kind == "clock")
+            entry.kind = Launch::Kind::clock;
+        else if (kind != "-")
+            fail("launch kind '" + kind + "' must be root, clock or -");
+        if ((entry.kind == Launch::Kind::none) != (entry.name == "-"))
+            fail("launch kind '" + kind + "' does not fit name '" + entry.name + "'");
+        return entry;
+    }
+
     int gate(size_t index) const
     {
         auto found = data_.gate_index.find(field(index));
@@ -275,7 +292,7 @@ private:
         } else {
             static const std::set<std::string_view> known = {
                 "liberty", "wire", "scene", "clock", "node", "sink", "margin", "enable", "driver",
-                "activity", "logic", "cut", "blockage", "density", "xpath"};
+                "activity", "logic", "cut", "blockage", "density", "xpath", "launch"};
             if (!known.count(keyword))
                 fail("unknown record");
         }
@@ -488,6 +505,16 @@ private:
                 fail("enable slack given twice for this gate and scene");
             entry.setup[index] = number(3, true);
             entry.hold[index] = number(4, true);
+        } else if (keyword == "launch") {
+            count(6);
+            Gate& entry = data_.gates[gate(1)];
+            entry.setup_launch.resize(data_.scenes.size());
+            entry.hold_launch.resize(data_.scenes.size());
+            int index = scene(2);
+            if (entry.setup_launch[index].line != 0)
+                fail("launch given twice for this gate and scene");
+            entry.setup_launch[index] = launch(3);
+            entry.hold_launch[index] = launch(5);
         } else if (keyword == "driver") {
             count(5);
             Gate& entry = data_.gates[gate(1)];
@@ -539,6 +566,8 @@ private:
         for (Gate& entry : data_.gates) {
             entry.setup.resize(data_.scenes.size(), std::nan(""));
             entry.hold.resize(data_.scenes.size(), std::nan(""));
+            entry.setup_launch.resize(data_.scenes.size());
+            entry.hold_launch.resize(data_.scenes.size());
         }
         for (Register& entry : data_.registers)
             entry.margins.resize(data_.scenes.size());

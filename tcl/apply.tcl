@@ -878,15 +878,15 @@ proc regate::measure {pins estimate} {
 # slow corner and hold at the fast one. A setup path that still meets with
 # the guard to spare is not counted, however far it moved, because only a
 # failing path costs the repair steps anything. A hold path counts only
-# once it misses by more than the hold allowance, which the flow's hold
-# repair closes with a buffer or two.
+# once the edit adds more than the hold allowance to what the flow's hold
+# repair must insert on it, which is a buffer or two.
 proc regate::harmful_families {before after} {
   variable decision
   variable owner
   variable edits
   variable dropped
   set guard [expr {[option guard_ps] * 1e-12}]
-  set hold_floor [expr {-[option hold_allowance_ps] * 1e-12}]
+  set allowance [expr {[option hold_allowance_ps] * 1e-12}]
   set harmful {}
   set unexplained 0
   dict for {name slacks} $after {
@@ -909,7 +909,7 @@ proc regate::harmful_families {before after} {
         if {$role ne "slow" || $slack >= $old - $guard || $slack >= $guard} {
           continue
         }
-      } elseif {$role ne "fast" || $slack >= $old - $guard || $slack >= $hold_floor} {
+      } elseif {$role ne "fast" || max(0.0, -$slack) - max(0.0, -$old) <= $allowance} {
         continue
       }
       set families [blame $name [lindex $key 0] [lindex $key 1]]

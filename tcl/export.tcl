@@ -114,6 +114,7 @@ proc regate::write_export {path} {
     set slacks [worst_slacks [list [sta::find_pin $gate/[dict get $gate_cell enable]]]]
     foreach scene [scenes] {
       puts $channel "enable $gate $scene [join [dict get $slacks $scene]]"
+      puts $channel "launch $gate $scene [enable_launch $gate/[dict get $gate_cell enable] $scene]"
     }
     set driver [net_driver [[$inst findITerm [dict get $gate_cell enable]] getNet]]
     if {$driver ne ""} {
@@ -640,6 +641,44 @@ proc regate::density_lines {} {
     }
   }
   return $lines
+}
+
+# What launches the worst setup and hold paths into an enable pin, for
+# each side as two fields: root NODE for a clock sink, clock NAME for a
+# port whose delay follows that clock's latency, or - -.
+proc regate::enable_launch {pin_name scene} {
+  set mode [scene_mode $scene]
+  select_mode $mode
+  set pin [sta::find_pin $pin_name]
+  set fields {}
+  foreach min_max {max min} {
+    set launch {- -}
+    foreach path_end [find_timing_paths -to $pin -scenes $scene -path_delay $min_max -group_path_count 1 -endpoint_path_count 1] {
+      set start [get_property $path_end startpoint]
+      set clock [get_property $path_end startpoint_clock]
+      if {[sta::Pin_is_top_level_port $start]} {
+        if {$clock ne "" && $clock ne "NULL"} {
+          set launch [list clock [get_property $clock name]]
+        }
+      } else {
+        set name [pin_full_name $start]
+        set parent [sink_parent $mode $name]
+        set inst [[ord::get_db_block] findInst [pin_inst $name]]
+        if {$parent eq "" && $inst ne "NULL"} {
+          foreach clock_pin [dict get [master_info [[$inst getMaster] getName]] clock_pins] {
+            if {$parent eq ""} {
+              set parent [sink_parent $mode [pin_inst $name]/$clock_pin]
+            }
+          }
+        }
+        if {$parent ne ""} {
+          set launch [list root [node_root $mode $parent]]
+        }
+      }
+    }
+    lappend fields {*}$launch
+  }
+  return [join $fields]
 }
 
 # Worst register-to-register paths between different trees of one mode.
