@@ -4,6 +4,7 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 start=build/flow/compute_tile_reduced/results/asap7/compute_tile_reduced/base/3_place.odb
 out=build/signoff/early_reduced
+mkdir -p build/signoff
 [ -f "$start" ] || { echo "early: no start database $start"; exit 1; }
 signoff run signoff/compute_tile.toml --early "$start" -D config=reduced --out "$out" | tee "$out.log"
 verdict=$(tail -n 1 "$out.log")

@@ -6,6 +6,7 @@ cd "$(dirname "$0")/../.."
 results=build/flow/compute_tile_reduced/results/asap7/compute_tile_reduced/base
 out=build/regate/reduced/out
 replay=build/regate/reduced/replay
+mkdir -p build/signoff
 
 bash flow/run_regate.sh reduced "$out"
 cat "$out/report.txt"
