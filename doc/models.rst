@@ -59,6 +59,10 @@ When the deepest branch is shortened, W falls for the whole root, padding falls 
 between this root's sinks and another root's sinks (``xpath``) moves by the change in W. The engine recomputes W
 from the edited graph for every candidate.
 
+When the Tcl layer retimes, every register and macro clock pin sits at its root's arrival W, because the tree
+builder balances the sinks there and takes up what whole padding buffers leave over. Only a gate's own clock pin
+carries its padding, so the whole-buffer steps move enables and never the skew between two registers of one root.
+
 A candidate is refused when it harms a path by the rule that retiming applies against the start, so the engine
 never proposes what the Tcl layer would drop. At a slow scene a setup path may not lose more than ``guard_ps`` and
 end below ``guard_ps``. At a fast scene a hold path may not add more than ``hold_allowance_ps`` to what hold

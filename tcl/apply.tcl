@@ -13,6 +13,8 @@ namespace eval regate {
 # Reading the decision
 proc regate::read_decision {path} {
   variable decision
+  variable before_sinks
+  unset -nocomplain before_sinks
   set decision [dict create families {} clones {} ties {} resizes {} connects {} removes {} \
     places {} moves {} latency {} deepest {} predict {} rows {} stuck {} unfixable {} undecided {} summary {}]
   set fields {family 2 clone 6 tie 5 resize 2 connect 3 remove 1 place 3 move 3 latency 5 deepest 4
@@ -765,11 +767,13 @@ proc regate::set_latencies {state} {
       if {$inst eq "NULL"} {
         continue
       }
+      # Registers sit at their root's arrival. The tree builder balances them there and takes up what whole
+      # padding buffers leave over, so only a gate's own clock pin carries its padding.
       set node [expr {[dict exists $originals $gate] ? [dict get $originals $gate] : $gate}]
       if {[has_node $mode $node] && [dict exists $arrivals [node_root $mode $node]]} {
-        set shift [lindex [dict get $arrivals [node_root $mode $node]] [expr {$wanted eq "before" ? 1 : 2}]]
-        set clock_arrival [expr {$clock_arrival + $shift}]
-        set sink_arrival [expr {$sink_arrival + $shift}]
+        set figures [dict get $arrivals [node_root $mode $node]]
+        set clock_arrival [expr {$clock_arrival + [lindex $figures [expr {$wanted eq "before" ? 1 : 2}]]}]
+        set sink_arrival [lindex $figures 0]
       }
       set gate_cell [dict get [master_info [[$inst getMaster] getName]] gate]
       set_clock_latency $clock_arrival [sta::find_pin $gate/[dict get $gate_cell clock]]
@@ -1015,17 +1019,59 @@ proc regate::tree_families {inst_name} {
         if {$entry_mode ne $mode || $entry_root ne $root || $before == $after} {
           continue
         }
+
+        # The deepest arrival moves with the branches that set it, so the edited families on the root's deepest
+        # branches are blamed first, and every edited family under the root only where none of them is
+        set edited {}
+        set deep {}
+        set deepest_sinks -1e30
         dict for {gate row} [dict get $decision rows] {
           lassign $row action reason family
-          if {$action ne "keep" && ![dict exists $dropped $family] && [has_node $mode $gate]
-              && [node_root $mode $gate] eq $root} {
-            lappend result $family
+          if {![has_node $mode $gate] || [node_root $mode $gate] ne $root} {
+            continue
+          }
+          set sinks [before_sink_arrival $mode $gate]
+          if {$sinks ne "" && $sinks > $deepest_sinks} {
+            set deepest_sinks $sinks
+          }
+          if {$action ne "keep" && ![dict exists $dropped $family]} {
+            lappend edited [list $family $sinks]
+          }
+        }
+        foreach pair $edited {
+          lassign $pair family sinks
+          if {$sinks ne "" && $sinks >= $deepest_sinks - 1.0} {
+            lappend deep $family
+          }
+        }
+        if {[llength $deep] > 0} {
+          lappend result {*}$deep
+        } else {
+          foreach pair $edited {
+            lappend result [lindex $pair 0]
           }
         }
       }
     }
   }
   return [lsort -unique $result]
+}
+
+# A gate's predicted sink arrival before the edit, in ps
+proc regate::before_sink_arrival {mode gate} {
+  variable decision
+  variable before_sinks
+  if {![info exists before_sinks]} {
+    set before_sinks {}
+    foreach entry [dict get $decision latency] {
+      lassign $entry entry_mode entry_gate state clock_arrival sink_arrival
+      if {$state eq "before"} {
+        dict set before_sinks [list $entry_mode $entry_gate] $sink_arrival
+      }
+    }
+  }
+  set key [list $mode $gate]
+  return [expr {[dict exists $before_sinks $key] ? [dict get $before_sinks $key] : ""}]
 }
 
 proc regate::is_clock_pin {pin_name} {
