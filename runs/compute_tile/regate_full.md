@@ -1,0 +1,40 @@
+# regate on the full compute tile's start
+
+`bash flow/run_regate.sh full build/regate/full/out` at commit of this record, on the frozen start
+(`start.md`). The workload's activity comes from `flow/activity/run.sh` on the synthesized netlist, which
+annotated all 247 gate outputs.
+
+## What the tool did
+
+| Figure | Value |
+|---|---|
+| Run time (check, export, decide, apply, write) | 66 + 67 + 2 + 80 + 1 s, 3 min 40 s in all, against the 20-minute bar |
+| Gates | 247: 188 meet and are left alone, 31 no gain, 11 unfixable, 2 generated-clock, 1 dont_touch |
+| Merges | 3 layer-shadow gates of the sequencer into one (enables proved equal, the commit strobe) |
+| Clones | 10 gates edited by cloning or upsizing, most of them MAC accumulator gates in column 0 |
+| Register pulls | 157; 1 register stuck (a product register at -3.5 ps) |
+| Cell area added | 2.7 um2 (0.04%); budget 117.5 um2 |
+| Failing enables, predicted | 46 before, 43 after |
+| Clock power, predicted, typical corner, mode func | 773.8 uW before, 753.2 uW after (-2.7%) |
+| Families dropped by retiming | none |
+
+Sign-off judged the written `edited.odb` before routing: placement legal (4 of 4 items) and the netlist equal to the
+synthesized one (6 of 6 items), in `build/signoff/full_regate_edit`.
+
+## Where the tool is limited
+
+Of the 11 gates listed as unfixable, 10 are host gates whose enables, in mode host, are launched by registers of the
+core tree below the clock mux. The model puts that tree's deepest arrival at 1,056.7 ps against 318.2 ps for the host
+tree, an offset of 738.5 ps, so these enables fail by about 385 ps whatever is done below the gates. For the same
+reason the worst predicted host-mode setup slack between the two trees is -267 ps (core state register to a host
+synchronizer). The eleventh, a weight bank's SRAM gate, misses by 4.6 ps with its own stage at its smallest delay.
+
+Two attempts were needed before anything survived retiming. The first run of the day dropped every family: the
+retime set each register at its gate's whole-buffer sink arrival, so a 48 ps padding step between two unedited MAC
+gates showed up as a setup loss on a MAC path and was blamed on every family under the core root. The fix puts
+registers at their root's arrival, which is where the tree builder balances them, and blames the deepest branches'
+families first. An earlier pass on the reduced tile had found and fixed the false -640 ps slack of enable logic left
+without loads and a time-base mismatch between root and gate arrivals.
+
+The predicted power cut (2.7%) is far from what the bar needs. Most gates meet and no partition saves the 2% power
+threshold of their own subtree, so the savings come from the three merged gates and the pulls.
