@@ -1,6 +1,6 @@
 # regate on the full compute tile's start
 
-`bash flow/run_regate.sh full build/regate/full/out` at commit of this record, on the frozen start
+`bash flow/run_regate.sh full build/regate/full/out` at commit 44af657, on the frozen start
 (`start.md`). The workload's activity comes from `flow/activity/run.sh` on the synthesized netlist, which
 annotated all 247 gate outputs.
 
