@@ -12,7 +12,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TI
 	TILE_CONFIG=$(TILE_CONFIG) WORK_HOME=$(TILE_WORK) PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES)
 STAGE := $(PROJECT_ROOT)/flow/stage.sh
 
-.PHONY: test engine unit bench start variant variants judge full clean-tile
+.PHONY: test engine unit bench start variant full clean-tile
 
 test:
 	bash tests/run_ci.sh
@@ -42,6 +42,10 @@ VARIANT ?= stock
 VARIANT_START ?= $(TILE_RESULTS)/base/3_place.odb
 variant:
 	bash flow/continue.sh $(TILE_CONFIG) $(VARIANT) $(VARIANT_START)
+
+# Every full-size result of the compute tile, outside CI
+full:
+	bash flow/full.sh
 
 clean-tile:
 	rm -rf $(TILE_WORK)

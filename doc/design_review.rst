@@ -1,11 +1,11 @@
 Design review
 =============
 
-Each row is a fault found in the plan by working a concrete case through it, with its fix and the test or run
-that covers it. Rows R1 to R11 and m1 to m4 come from the first reading of the plan, and rows S1 to S5 from a second
-reading of the revised plan. Unit tests are named as CTest knows them, and bench runs are the compute tile's
-testbench with the plusarg given. "Not yet" means that the test or run is still to be made. The figures behind R1
-are worked out in "Specification", section "Clock power".
+Each row is a fault found in the plan by working a concrete case through it, with its fix and the test or run that
+covers it. Rows R1 to R11 and m1 to m4 come from the first reading of the plan, and rows S1 to S5 from a second reading
+of the revised plan. Unit tests are named as CTest knows them, bench runs are the compute tile's testbench with the
+plusarg given, CI steps are named as the CI log names them, and run records are cited by title. "Not yet" means that the
+test or run is still to be made. The figures behind R1 are worked out in "Specification", section "Clock power".
 
 .. list-table::
    :header-rows: 1
@@ -23,13 +23,14 @@ are worked out in "Specification", section "Clock power".
      - Serious
      - The measure is the tree, the gates and the register clock pins, with each SRAM clock pin's capacitance as
        wire load. SRAM internal clock energy is reported apart. The 8% bar asks about 28% of tree and gate power.
-     - ``tests/flow/measure_sram_clock.py``, and the breakdown on the stock run (not yet)
+     - The measurement case ``tests/flow/measure_sram_clock.py``, which is run by hand and not in CI, and the
+       breakdown on the stock run (not yet)
    * - R2
      - The noise band was zero. An empty edit gives back the start and the continuation is deterministic, so a
        baseline taken as the best of three runs would fail an unchanged design on most figures by chance.
      - Serious
      - One owner threshold, fixed before any run. The band of each figure is its spread over stock and three reruns
-       with detailed-router seeds 2, 3 and 4, recorded before the tool runs at full size.
+       with detailed-router seeds 2, 3 and 4, recorded before the tool's variant is judged at full size.
      - The seed runs at full size (not yet)
    * - R3
      - ASAP7 has no mux cell. A tracer that followed only buffers, inverters, muxes and gates stopped at the AO22
@@ -85,14 +86,16 @@ are worked out in "Specification", section "Clock power".
      - Serious
      - clk_host's period is set so that the window holds on host mode's own worst path, and the start records the
        paths between the trees.
-     - The start's run record (``runs/compute_tile/start.md``): func -6.4% and host -5.8% of their periods
+     - The run records "Compute tile start" (WNS in both modes) and "regate on the full compute tile's start"
+       (predicted offset between the trees and host-mode slack of the paths between them)
    * - R11
      - A clock period made 10% longer, or a case analysis deleted, passed every check that CI ran on the tool's
        outputs.
      - Serious
      - CI runs signoff's early checks on the reduced start against the specification's limits, and the tool's own
        mode checks. Faulted copies run side by side.
-     - Planted faults F03 and F04 in the constraints, caught in CI by ``tests/ci/faults.sh``
+     - CI step ``early`` on the reduced start, and planted faults F03 and F04 in the constraints, which CI step
+       ``faults`` must catch. In the runs so far the freeze check caught both before the early checks ran on them.
    * - m1
      - The flow gives every gate's test pin its own tie cell, so no two gates shared a test-enable net and none
        could merge.
@@ -103,17 +106,17 @@ are worked out in "Specification", section "Clock power".
      - ASAP7 rows alternate orientation, and the change list lost it when a cell moved by one row.
      - Minor
      - The change list records location, orientation and placement status, and the replay check compares all three.
-     - Unit test ``tool_replay``
+     - Unit test ``tool_replay``, and the replay check of CI step ``regate`` on the reduced tile
    * - m3
      - Six SRAMs in one column stand 252 µm tall and would force a strip of a core.
      - Minor
      - Two columns of three on each side, with the core derived in the specification.
-     - The start's floorplan (``runs/compute_tile/start.md``, 134 x 138 um core)
+     - The start's floorplan, in the run record "Compute tile start" (134 × 138 µm core)
    * - m4
      - Each clone adds a gate, a tie cell and a share of tree buffers, and nothing bounded the total.
      - Minor
      - The edit holds its added area under ``area_budget_pct`` (1% of cell area).
-     - Not yet
+     - Not yet. The report gives the added area and the budget, and no test checks them.
    * - S1
      - Gates on opposite clock phases (one behind an inverter), or on either side of a clock mux, were given the same
        parent. A merge or clone could then clock registers on the wrong edge or bypass the mux.
@@ -126,15 +129,15 @@ are worked out in "Specification", section "Clock power".
        overlap a clone, and a dropped clone lengthened its original's subtree.
      - Serious
      - Sites left by moved cells stay reserved until the end, a family's edits are dropped together, and placement
-       and timing are checked again after the last drop.
-     - The CI run of regate on the reduced tile (``tests/ci/regate.sh``), where families are dropped and sign-off
-       then judges the written placement legal and the replay equal
+       is checked and timing measured again after the last drop.
+     - CI step ``regate`` on the reduced tile, where sign-off judges the written placement legal and the replay
+       must match it. Retiming dropped a family there in the runs so far, but nothing forces a drop.
    * - S3
      - The bars were measured without the required 5% derate.
      - Serious
      - 5% early and late derates in every measurement session, in the tool's timer sessions and in each mode's SDC,
        and 10% on the SRAM, which has only a typical view.
-     - signoff's early check ``sdc`` on the reduced start, run by ``tests/ci/early.sh``
+     - Sign-off's early check ``sdc`` on the reduced start in both modes, in CI step ``early``
    * - S4
      - Unconditional merging could discard a local enable that a distant gate needed, leaving the merged family's far
        sinks on a far enable.

@@ -13,15 +13,15 @@ The tool
 Operation
 ~~~~~~~~~
 
-A run has five stages. *Check* validates every input and stops before any edit. *Export* writes the clock graph of
-each mode, the gates, their sinks and enable cones, the timing of each scene, the activity and the free space.
-*Decide* is the engine. *Apply* edits the database in memory, legalizes with every untouched instance locked,
-retimes with the predicted latencies and drops edits that hurt. *Write* puts the results into a fresh folder, which
-is renamed into place only when every stage has passed.
+A run has five stages. *Check* validates every input and stops before any edit. *Export* writes the clock graph of each
+mode, the gates, their sinks and enable cones, the timing of each scene with what launches each enable, the activity and
+the free space. *Decide* is the engine. *Apply* edits the database in memory, legalizes with every untouched instance
+locked, retimes with the predicted latencies and drops edits that hurt. *Write* puts the results into a fresh folder,
+which is renamed into place only when every stage has passed.
 
-A scene is one mode at one corner. Setup is judged at the slow corner, hold at the fast corner and power at the
-typical corner. No edit is accepted on the evidence of one scene alone. Every timer session of the tool sets 5%
-early and late derates on cell and net delays (``-derate``) after reading the SDCs, and keeps any derate that an SDC
+A scene is one mode at one corner. Setup is judged at the slow corner, hold at the fast corner and power at the typical
+corner of the first mode. No edit is accepted on the evidence of one scene alone. Every timer session of the tool sets
+5% early and late derates on cell and net delays (``-derate``) after reading the SDCs, and keeps any derate that an SDC
 sets on particular cells, such as the 10% on the compute tile's SRAM.
 
 Commands
@@ -154,14 +154,24 @@ Apply and retiming
 ~~~~~~~~~~~~~~~~~~
 
 Edits are made in one order: new gates and ties, sink reconnection, removals, target locations, register moves.
-Every instance that the edit neither created nor chose to move is locked while ``detailed_placement`` runs, and the
-site that a moved cell leaves stays reserved until the end, so a dropped move can always return to it. The timer
-then retimes every scene with the predicted latencies set as ideal network latency on the clock pins. An edit that
-makes any path worse than at the start by more than ``guard_ps`` is dropped, together with the other edits of its
-family, and the design is legalized again, for at most two rounds. Whatever still costs slack after the second round
-is dropped without another round, and placement and timing are checked once more. ``check_placement`` must be clean
-and no path may be worse than the guard allows, or the run fails with exit 2. A stuck register is therefore never
-written moved.
+Enable logic that a removal leaves without loads is then removed as well. A cell that drives nothing is an endpoint
+with a required time of zero to the timer, and that false requirement would spread over its whole fanin cone. Every
+instance that the edit neither created nor chose to move is locked while ``detailed_placement`` runs, and the site
+that a moved cell leaves stays reserved until the end, so a dropped move can always return to it.
+
+The timer then retimes every scene with the predicted latencies set as ideal network latency, with registers at
+their root's arrival and padding on the gates' own clock pins only ("Models and decisions", section "Padding"). Each
+clock's latency, from which the port budgets count, is the arrival of its root nearest the register-weighted mean.
+
+A path counts against the edit by the rule that the engine applies to its candidates ("Models and decisions", section
+"Padding"), which takes setup at the slow scenes against ``guard_ps`` and hold at the fast scenes against
+``hold_allowance_ps``. A counted path is blamed on the families that edited a cell on it or a load of one of its nets,
+and on the families that moved the deepest arrival of its launching or capturing register's root. Of the latter, only
+the families on the root's deepest branches are blamed where there are any, because the deepest arrival moves with them.
+Each blamed family is dropped with all its edits and the design is legalized again, for at most two rounds. Whatever
+still counts after the second round is dropped without another legalization, since its cells return to reserved sites.
+``check_placement`` must then be clean, or the run fails with exit 2. The report gives the worst enable and register
+slack of each scene in the written design under the predicted latencies. A stuck register is never moved.
 
 Models
 ~~~~~~
@@ -179,7 +189,7 @@ sources are these.
    * - Gate clock-to-output delay and transition
      - Liberty ``cell_rise`` and ``rise_transition`` of the CLK to GCLK arc, each corner
    * - Tree buffer delay, transition, input capacitance and energy
-     - Liberty of the buffer given by ``-tree_buffer``
+     - Liberty of the buffer given by ``-tree_buffer``, or of the buffer of median area
    * - Cluster size and diameter
      - The tree builder's ``CTS_CLUSTER_SIZE`` and ``CTS_CLUSTER_DIAMETER`` as the flow sets them (20 and 50 µm)
    * - Clock wire resistance and capacitance per µm
@@ -199,9 +209,9 @@ sources are these.
 
 One point is not in "Models and decisions". Predicted subtree delays are not derated, while the exported slacks
 carry the derates. Once the tree is built, the launching registers' branch is taken late (5% longer) and the gate's
-own branch early (5% shorter) below the point where the two part, so the predicted enable slack is optimistic by up
-to 10% of the clock delay below that point. The full-size run records predicted against built latency and padding
-for every gate, which shows that error.
+own branch early (5% shorter) below the point where the two part, so the predicted enable slack is optimistic by
+up to 10% of the clock delay below that point. The latency check of the flow compares predicted with built latency
+and padding for every gate once the tree is built, which measures that error.
 
 Equivalence
 ~~~~~~~~~~~
@@ -233,11 +243,15 @@ ps (a BUFx4 driving a cluster of 20 flip-flops and their wire).
      - Meaning
    * - ``guard_ps``
      - 2
-     - A register whose margin is below this in any scene is stuck. An edit that makes a path worse by more is dropped.
+     - A register whose margin is below this in any scene is stuck. A setup path that loses more and ends below it
+       counts against an edit.
+   * - ``hold_allowance_ps``
+     - 20
+     - Delay that an edit may add to what hold repair must insert on a path at a fast scene
    * - ``area_budget_pct``
      - 1.0
-     - Net cell area that the edit may add, as a percentage of the block's standard-cell area (macros excluded, as
-       in the area bar)
+     - Net cell area that the edit may add, as a percentage of the cell area in the export (every instance, SRAMs
+       included)
    * - ``max_displacement_um``
      - 10
      - Longest pull of a register
@@ -264,12 +278,19 @@ which the tree builder moves a clock pin. A tighter guard would drop edits for s
 can't resolve, and a looser one would let edits eat into the noise band of the other paths, which the guard must
 stay under. The band is compared with the guard when it is recorded.
 
+**Hold allowance.** Hold is repaired after the tree by inserting delay, so what an edit costs on a hold path is the
+delay that repair must add, not the slack that it moves. At the fast corner a BUFx2 or the hold buffer HB1xp67
+driving about 1.4 fF takes 13 to 17 ps at an input transition of 10 to 20 ps. An allowance of 20 ps is a little more
+than one such buffer, so an edit may cost the hold repair of a path one or two buffers and no more.
+
 **Area.** The bar allows 2% of cell area over the baseline. Half of it is kept for the difference in what timing
 repair after the tree adds to each variant, because that repair follows the timing each variant leaves. A clone
 costs an ICGx1 (0.262 µm²), a TIELOx1 (0.044 µm²) and usually one tree buffer in front of it (a BUFx4, 0.102 µm²),
-about 0.41 µm² in all. At 1% the edit can therefore add about 24 clones for every 1,000 µm² of cell area. On the
-full compute tile at the core now set (about 4,900 µm² of cells at 65%) that is about 120 clones, against about 95
-gates in its RTL that drive more than 20 sinks.
+about 0.41 µm² in all. At 1% the edit can therefore add about 24 clones for every 1,000 µm² of cell area. The tool
+takes the cell area from the export, which counts the Liberty area of every instance, SRAMs included, while the bar
+leaves the SRAMs out. On the full compute tile that is 11,746 µm², of which the twelve SRAMs are 4,128 µm², so the
+budget is 117.5 µm² (about 285 clones), where 1% of the standard cells alone would give about 76 µm² (about 185
+clones). Either leaves room for two clones on each of the 88 gates of the start that drive more than 20 sinks.
 
 **Displacement.** A pull is meant to shorten a clone's leaf wire, not to carry registers from one cluster to
 another, which is the partition's job. 10 µm is a fifth of the cluster diameter (50 µm), so a pull changes a
@@ -319,12 +340,15 @@ Judging
 ~~~~~~~
 
 Every variant is taken by the same continuation to a routed and extracted database and judged in fresh processes.
-``signoff`` gives timing, placement, routing, DRC, equivalence with the synthesized netlist, and power on the
-workload. Our measurement script reads signoff's final netlist and extracted parasitics in a fresh OpenSTA session
-for each scene. Scenes are the modes ``func`` and ``host`` at the slow and fast corners for timing, and at the
-typical corner for power. Every session sets 5% early and late derates on cell and net delays, and 10% on the SRAM
-instances, which have only a typical view. Clocks are propagated. Setup bars are judged at the slow corner and hold
-at the fast corner, and both are reported at both corners.
+Sign-off's timing, placement, routing and power checks are run on every variant, and its equivalence check with the
+synthesized netlist on the owner and ``regate`` variants, whose netlists the edit changes. The routing check holds
+the technology LEF's rules and looks for opens and shorts. The kit's DRC deck is not part of the judging. Our
+measurement script then reads sign-off's final netlist and extracted parasitics in a fresh OpenSTA session for each
+scene. Scenes are the modes ``func`` and ``host`` at the slow, typical and fast corners. Power is taken at the
+typical corner of mode ``func``, in which the workload that gives the activity runs, and mode ``host`` has no power
+figure. Every session sets 5% early and late derates on cell and net delays, and 10% on the SRAM instances, which
+have only a typical view. Clocks are propagated. Setup bars are judged at the slow corner and hold at the fast
+corner, and both are reported at every corner.
 
 Bars
 ~~~~
@@ -341,7 +365,7 @@ Bars
      - Setup slack at the enable pin of every gate cell, each mode, slow corner
    * - Clock power
      - At least 8% below the baseline
-     - The clock measure defined below, typical corner, workload activity, each mode
+     - The clock measure defined below, typical corner, workload activity, mode ``func``
    * - Setup WNS and TNS of every other endpoint
      - No worse than the baseline by more than the noise band
      - Each mode, slow corner
@@ -363,9 +387,9 @@ stock nor the owner variant meets at that pin. The run record lists each such ga
 Clock power
 ~~~~~~~~~~~
 
-The measure is what the requirements name, the tree, the gates and the register clock pins. In each mode it is the
-sum of these parts at the workload's rates. Every clock pin of the tree, the gates, the registers and the SRAMs must
-carry an activity from the workload, or the measurement fails.
+The measure is what the requirements name, the tree, the gates and the register clock pins. It is the sum of these parts
+at the workload's rates. Every clock pin of the tree, the gates, the registers and the SRAMs must carry an activity from
+the workload, or the measurement fails.
 
 .. list-table::
    :header-rows: 1
@@ -395,26 +419,27 @@ pJ for the register clock pins and about 1 pJ for the tree and gates. With the S
 measure is about 3.5 pJ, of which the register pins are 2.5 / 3.5 = 71%. Register pins cost the same whatever the
 edit, so the 8% bar (0.28 pJ) must come from the tree and gates, and asks 0.28 / 1.0 = 28% of their power.
 
-As a check on the register figure, Liberty gives the flip-flops that synthesis maps to (DFFHQx4 and DFFASRHQNx1)
-0.76 to 0.92 fJ a cycle at the clock pin at the typical corner, internal energy plus 0.46 to 0.48 fF at 0.7 V. The
-full tile's RTL holds about 4,600 flip-flops, so at about 0.8 fJ each, 2.5 pJ means an average clock rate of about
-0.7 at the registers. The measurement script's breakdown on the stock run replaces all these estimates. Its figures
-are to be recorded in the run record of the stock run.
+As a check on the register figure, Liberty gives the flip-flops that synthesis maps to (DFFHQx4 and DFFASRHQNx1) 0.76 to
+0.92 fJ a cycle at the clock pin at the typical corner, internal energy plus 0.46 to 0.48 fF at 0.7 V. The full tile's
+start holds 4,382 flip-flops (2,460 DFFHQx4 and 1,922 DFFASRHQNx1), so at about 0.8 fJ each, 2.5 pJ means an average
+clock rate of about 0.7 at the registers. The measurement script's breakdown on the stock run replaces all these
+estimates. Its figures are to be recorded in the run record of the stock run.
 
 Baseline, owner variant and noise band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 No stock step clones gates, so the baseline of each figure is the better of two variants, the stock flow alone and
 the stock flow plus the script a block owner would write. The owner's script splits every gate with more than 20
-sinks by recursive bisection of its registers' bounding box, puts a clone at the centre of each part and legalizes.
-The threshold is the tree builder's cluster size (``CTS_CLUSTER_SIZE`` = 20). A gate with more sinks than one
+sinks by recursive bisection of its registers' bounding box at the median, leaves the part nearest the gate on the
+gate, puts a clone at the centre of each other part and legalizes. A dont_touch gate keeps its registers. The
+threshold is the tree builder's cluster size (``CTS_CLUSTER_SIZE`` = 20). A gate with more sinks than one
 cluster gets a buffer level under it, which is the delay the owner wants to remove, so splitting at that size is
 what an owner would do. It is fixed before any run.
 
 The noise band of each figure is its spread (largest minus smallest) over the stock run and three reruns of the
 continuation that change only the detailed router's seed (``OR_SEED`` = 2, 3 and 4). The seed feeds only detailed
-routing, and the reruns share the stock run's tree and global route. The band is recorded before ``regate`` is run
-at full size. The bands are to be recorded in the run record of the seed runs.
+routing, and the reruns share the stock run's tree and global route. The bands are to be recorded in the run record
+of the seed runs before any ``regate`` variant is judged.
 
 Start window
 ~~~~~~~~~~~~
@@ -424,9 +449,9 @@ The start is the stock flow's detailed placement. Its slow-corner setup WNS in e
 ``func`` the worst path must end on clk_core, and the window is taken against clk_core's period. In mode ``host``
 the window is taken against clk_host's period, on host mode's own worst path. The window is measured on the start
 with placement parasitics, ideal clocks and 5% early and late derates. The periods that place the start in the
-window are set in the SDCs and are to be recorded in the run record of the start, together with the start's cell
-count, cell area, utilization, the predicted offset between the two trees and the host-mode slack of the paths
-between them.
+window are set in the SDCs, 835 ps for clk_core and 840 ps for clk_host. The run record "Compute tile start" gives
+the start's cell count, cell area, utilization and WNS in each mode. The run record "regate on the full compute
+tile's start" gives the predicted offset between the two trees and the host-mode slack of the paths between them.
 
 The compute tile
 ----------------
@@ -652,8 +677,8 @@ fixed objects. Events for the counters are staged on the clk_host edges where th
 counters always sample a settled value.
 
 Both modes set a clock uncertainty of 20 ps for setup and 10 ps for hold. In mode ``func`` every crossing between
-the domains, and every reset input, keeps a bound of one period of its capturing clock without clock latency and has
-no hold check.
+the domains keeps a bound of one period of its capturing clock without clock latency and has no hold check. Every
+reset input is bounded the same way, by clk_core's period in mode ``func`` and by clk_host's in mode ``host``.
 
 Resets
 ~~~~~~
@@ -687,8 +712,9 @@ same way, and completion crosses back.
 A host reset during a transfer must not reach the configuration while the core may be loading it. The host reset
 therefore reaches the transfer registers (the commit and start requests, control and layer registers) synchronously,
 and is held off while a handshake is in progress. It is applied when the handshake is idle or when the core is in
-reset, and until then the clear stays pending and host writes to these registers are refused. Status bit 3 shows a
-transfer pending.
+reset, and until then the clear stays pending. Host writes to control, commit and the layer registers are refused
+while a handshake is in progress or a clear is pending, so the core loads either the old or the new configuration in
+full. Status bit 3 shows a transfer pending.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -709,10 +735,12 @@ always drains.
 Fixed objects
 ~~~~~~~~~~~~~
 
-The clock mux and its inverter, the divided clock's buffer, every register of every synchronizer and the SRAM gate
-of the first weight bank are dont_touch. That bank gate stands for a gate that a block owner has tuned by hand, so
-the tool must leave it and its SRAM alone. The gates on the divided clock are fixed because a generated clock lies
-above them.
+The clock mux and its inverter, the divided clock's buffer, every register of every synchronizer and the SRAM gate of
+the first weight bank are dont_touch in the start. The floorplan step marks the mux, its inverter, the buffer and the
+bank gate, and detailed placement marks the synchronizer stages, so the start carries every mark for the tools that edit
+it. That bank gate stands for a gate that a block owner has tuned by hand, so the tool must leave it and its SRAM alone.
+The gates on the divided clock are fixed because a generated clock lies above them. The continuation clears the marks
+before the tree is built, as "The stock flow" explains.
 
 Floorplan
 ~~~~~~~~~
@@ -720,17 +748,19 @@ Floorplan
 The SRAMs stand in two columns of three on each side of the core, each fakeram7_256x32 being 8.36 µm wide and 42 µm
 tall. The SRAMs on the left are mirrored, so on both sides their pins face the logic. The two columns of a side are
 10 µm apart, which leaves a pin channel, and the outer column stands 1 µm in from the core edge. The SRAMs of a
-column are 4 µm apart, so a column is 3 × 42 + 2 × 4 = 134 µm tall, centred vertically. One placement blockage fills
-the left pin channel over the middle third of the column.
+column are 4 µm apart, so a column is 3 × 42 + 2 × 4 = 134 µm tall, centred vertically. One placement blockage
+stands in the left pin channel over the middle third of the column. It is 4 µm wide and keeps 3 µm clear at each
+side of the channel, where the rows' end caps stand.
 
 Each SRAM has a placement halo of 2 µm, which leaves 6 µm of each pin channel for cells.
 
 The core is as tall as a column with its halos, 134 + 2 × 2 = 138 µm, and its width is derived from the cell area
 for about 65% utilization after placement. Utilization counts standard cells against the core area less the SRAMs
-with their halos (12 × 12.36 × 46 = 6,823 µm²) and the blockage (10 × 44.7 = 447 µm²). For a placed cell area A the
-width is therefore (A / 0.65 + 6,823 + 447) / 138 µm. The core of 107 × 138 µm now set has 7,497 µm² free, which
-holds 4,873 µm² of cells at 65%. The placed cell area and utilization are to be recorded in the run record of the
-start, and the width is derived again if the utilization falls outside 60 to 70%.
+with their halos (12 × 12.36 × 46 = 6,823 µm²) and the blockage (4 × 44.7 = 179 µm²). For a placed cell area A the
+width is therefore (A / 0.65 + 6,823 + 179) / 138 µm. The start's 7,514.5 µm² of placed cells give 134.5 µm, so the
+core is set to 134 × 138 µm. The site and row grid trims it to 133.9 × 137.7 µm (18,441 µm²), which leaves 11,439
+µm² free. The run record "Compute tile start" gives the placed cell area and utilization, and the width is derived
+again if the utilization falls outside 60 to 70%.
 
 Configurations
 ~~~~~~~~~~~~~~
@@ -754,7 +784,7 @@ Configurations
      - 4
      - 4
      - 12
-     - First release, about 45,000 cells
+     - First release (the start has 62,074 cells)
    * - reduced
      - 2
      - 2
@@ -772,9 +802,9 @@ Configurations
      - 12
      - Second release, one more layer of gated registers
 
-The reduced tile has one SRAM in each inner column, a core of 46 × 48 µm (931 µm² free, 605 µm² of cells at 65%),
-and its blockage in the channel on the pin side of the left SRAM. The RTL refuses ROWS or COLS outside 1 to 8, fewer
-than one bank of either kind, more than 16 banks, and LAYERS outside 1 to 15.
+The reduced tile has one SRAM in each outer column, a core of 46 × 48 µm (about 1,000 µm² free, 650 µm² of cells at
+65%), and its blockage, 4 × 14 µm, in the channel on the pin side of the left SRAM. The RTL refuses ROWS or COLS outside
+1 to 8, fewer than one bank of either kind, more than 16 banks, and LAYERS outside 1 to 15.
 
 The stock flow
 --------------
@@ -786,14 +816,27 @@ because the port budgets count from the mean clock arrival that only the built t
 cluster size (20) and diameter (50 µm) are written out in the settings, hold is repaired with a margin of 10 ps,
 setup repair covers every endpoint (``TNS_END_PERCENT`` = 100), and placement runs at a density of 0.70.
 
-Each mode's SDC sets the derates of the judged measurement (5% early and late on cells and nets, 10% on the SRAM),
-so the flow repairs against what is judged. ORFS reads one SDC, and the flow gives it mode ``func``. The flow's
-repair steps therefore time mode ``func`` only, and mode ``host`` is seen first by the tool and by the judged
-measurement. This holds for every variant alike, so it favours none.
+Synthesis maps multipliers with Booth encoding, and ABC maps without a delay target (``ABC_CLOCK_PERIOD_IN_PS``
+empty), so the netlist doesn't follow the SDC's period. The platform's full-adder map is off (``ADDER_MAP_FILE``
+empty). With it, the stock hold repair after the tree stopped with ODB-1200 on an FAx1 cell, whose SN output the
+resizer took for a load of its CON net.
 
-The flow is split once. Synthesis, floorplan and placement up to detailed placement give the start, which is kept.
-One frozen continuation (the tree with its repair, global route with its repair, detailed route, final) takes every
-variant of the start to a routed database, with the same settings for all.
+Each mode's SDC sets the derates of the judged measurement (5% early and late on cells and nets, 10% on the SRAM),
+so the flow repairs against what is judged. ORFS reads one SDC, and the flow gives it mode ``func``. The repair after
+the tree and the repair after global route therefore time mode ``func`` only, and mode ``host`` is seen first by the
+tool and by the judged measurement. A probe that added mode ``host`` to the flow's own timer session lost the first
+mode's paths, so the flow keeps to one mode. This holds for every variant alike, so it favours none.
+
+The start carries the dont_touch marks of the fixed objects for the tools that edit it. The continuation clears them
+before the tree, because the tree builder can't reconnect a dont_touch clock pin (ODB-0370) and repair can't buffer
+a net that reaches one (RSZ-3006).
+
+The flow is split once. Synthesis, floorplan and placement up to detailed placement give the start, which is frozen.
+A manifest of checksums over its RTL, constraints, settings, flow scripts and bench is kept with its run record, and
+CI fails when any of them changes, because the start and every variant would then have to be run again. One frozen
+continuation (the tree with its repair, global route with its repair, detailed route, final) takes every variant of
+the start to a routed database, with the same settings for all. The owner's script takes its threshold from the
+cluster size that the settings give.
 
 .. list-table::
    :header-rows: 1
@@ -804,7 +847,7 @@ variant of the start to a routed database, with the same settings for all.
    * - stock
      - The start as it is
    * - seed 2, 3, 4
-     - The start as it is, with the detailed router's seed changed
+     - The stock run's tree and global route, with only the detailed router's seed (``OR_SEED``) changed
    * - owner
      - The start after the owner's script
    * - regate
@@ -813,12 +856,20 @@ variant of the start to a routed database, with the same settings for all.
 Test plan
 ---------
 
-CI builds the engine, runs its unit tests, takes the reduced tile from RTL to the start, runs signoff's early checks
-on it against the specification's limits, and runs ``regate`` on it. It then checks that the placement is legal,
-that a replay on the unedited database gives the same locations, orientations and placement status, that the edited
-netlist is equivalent to the synthesized one, and that every gate's test-enable pin carries its original's signal.
-It plants the drawn faults in copies, one of them in the constraints or flow settings, and fails unless each is
-caught. Full-size runs are one make target, run outside CI.
+CI first checks that the frozen inputs of the full-size start are unchanged. It builds the engine and runs the 28 CTest
+tests: the engine's cases, the SAT solver against enumeration, bad Liberty, and the tool on a small hand-written block
+with its bad-input, locking, joint-rate, replay and test-enable checks. It runs the workload bench on the reduced tile
+five ways (the workload in each mode, a core reset, a host reset, and a host reset around a commit), takes the reduced
+tile from RTL to its start, and runs sign-off's early checks on that start in both modes against the specification's
+limits. It then runs ``regate`` on the start and replays the change list on the unedited start. Our own check requires
+the replay to give the same placement and netlist and every clone's test-enable pin to carry its original's signal, and
+sign-off must judge the written placement legal and its netlist equal to the synthesized one.
+
+Last, CI plants each drawn fault in a copy of its own and fails unless each is caught. A fault in the tool must fail
+the engine tests, or the tool tests where it lies in the Tcl layer. A fault in the constraints must fail the freeze
+check or the early checks. The table holds three engine faults and two constraint faults. One engine fault was
+shown to be equivalent and stays listed as such, so four are planted. Full-size runs are make targets and scripts
+run outside CI.
 
 The tests below cover the faults that review of the plan found. Each must be seen to fail on a bad input once.
 
@@ -832,7 +883,7 @@ The tests below cover the faults that review of the plan found. Each must be see
      - The measurement script's breakdown on the stock run, and a small netlist on which the SRAM's internal energy
        is left out of the measure and its pin capacitance counted in it
    * - R2
-     - The three seed runs at full size, recorded before ``regate`` runs at full size
+     - The three seed runs at full size, recorded before any ``regate`` variant is judged
    * - R3
      - A host-mode SDC without case analysis on the mux select, which must give exit 1 and leave the database
        untouched
@@ -853,7 +904,7 @@ The tests below cover the faults that review of the plan found. Each must be see
    * - R10
      - The start's figures in both modes
    * - R11
-     - The planted constraints fault, which CI must catch
+     - The planted constraint faults, which CI must catch
    * - m1
      - Two gates tied low by separate tie cells, which must merge, and gates with other test-enable signals, which
        must not

@@ -17,12 +17,15 @@ Running
 -------
 
 The example below runs the tool on the reduced compute tile's start, with the RVT Liberty of each corner and the
-SRAM's single view in all three. The activity comes from the tile's workload simulated on its synthesized netlist.
+SRAM's single view in all three. The activity comes from the tile's workload simulated on its synthesized netlist
+at the periods of the SDCs. ``flow/run_regate.sh`` does the same for either configuration of the tile
+(``bash flow/run_regate.sh reduced build/regate/reduced/out``).
 
 .. code-block:: bash
 
    results=build/flow/compute_tile_reduced/results/asap7/compute_tile_reduced/base
-   flow/activity/run.sh reduced $results/1_2_yosys.v build/activity/reduced.saif
+   flow/activity/run.sh reduced $results/1_2_yosys.v build/activity/reduced.saif \
+     +period_ns=0.835 +host_period_ns=0.840
 
    lib=$FLOW_HOME/platforms/asap7/lib/NLDM
    liberty=()
@@ -45,10 +48,10 @@ SRAM's single view in all three. The activity comes from the tile's workload sim
      -rc $FLOW_HOME/platforms/asap7/setRC.tcl -tree_buffer BUFx4_ASAP7_75t_R
 
 ``-activity_scope`` is the block's instance path in the SAIF. The tool stops with an error when the SAIF gives fewer
-than 90% of the gates, which usually means a wrong scope. The tree builder's cluster size and diameter default to 20
-and 50 µm, and are given with ``-cluster_size`` and ``-cluster_diameter`` when the flow sets others. Margins are
-changed with ``-option KEY=VALUE``, for example ``-option guard_ps=3``. The keys, their defaults and the reasons for
-them are in "Specification", section "Budgets, margins and guards".
+than 90% of the gates, which usually means a wrong scope. The tree builder's cluster size and diameter default to 20 and
+50 µm, and are given with ``-cluster_size`` and ``-cluster_diameter`` when the flow sets others. Margins are changed
+with ``-option KEY=VALUE``, for example ``-option guard_ps=3`` or ``-option hold_allowance_ps=10``. The keys, their
+defaults and the reasons for them are in "Specification", section "Budgets, margins and guards".
 
 ``regate check`` takes the same arguments, runs only the input checks and writes only the report. It is the quick
 way to find a wrong scope, a missing Liberty file or an SDC without case analysis on a clock mux.
@@ -103,24 +106,32 @@ number of clones, the number of sinks, and then two columns for each scene (``fu
 and so on) with the predicted enable setup slack in ps before and after the edit. A dash means that the engine made
 no prediction for the gate in that scene.
 
-The action is ``clone``, ``merge`` (the survivor of a family), ``merged`` (removed into its survivor) or ``keep``.
-Gates with the same family number were proved to have the same enable and now share one set of clones. A kept gate
-carries one of the reasons of "Exchange files", section "Actions and reasons". The usual ones are ``meets`` (its
-enable has margin and no split saves enough power), ``fixed_dont_touch`` and ``fixed_generated`` (the tool may not
-touch it), ``dropped`` (its edit was applied, cost slack when retimed and was taken back) and ``unfixable``.
+The action is ``clone``, ``merge`` (the survivor of a family), ``merged`` (removed into its survivor) or ``keep``. A
+``clone`` row with no clones is a gate that was only resized or moved. Gates with the same family number were proved to
+have the same enable and now share one set of clones. A kept gate carries one of the reasons of "Exchange files",
+section "Actions and reasons". The usual ones are ``meets`` (its enable has margin and no split saves enough power),
+``fixed_dont_touch`` and ``fixed_generated`` (the tool may not touch it), ``no_gain`` (no feasible edit improves it),
+``dropped`` (its edit was applied, cost slack when retimed and was taken back) and ``unfixable``.
 
 To find the gates that are still predicted to fail, sort on the ``after`` columns of the slow scenes. Every negative
-figure there should belong to a gate that is fixed, dropped or unfixable, and any other is a fault of the tool.
+figure there should belong to a gate kept as fixed, ``no_gain``, dropped or unfixable, and any other is a fault of
+the tool.
 
 Reading report.txt
 ~~~~~~~~~~~~~~~~~~
 
-The report starts with a summary of the decision and a count of gates by action and reason. Then come the families
-dropped by retiming, the stuck registers (registers with less margin than ``guard_ps`` in some scene, which were not
-moved, with the scene and margin), the unfixable gates with their arithmetic, every gate left alone with its reason,
-any notes, and the time each stage took. The arithmetic of an unfixable gate compares its enable slack with ideal
-clocks against the smallest subtree delays of the gate and every gate below it. If the slack is smaller, no clone
-can help, and the enable logic or the clock period has to change.
+The report starts with a summary of the decision and a count of gates by action and reason. The summary gives the area
+added against the area budget, the gates predicted to fail before and after, and the predicted clock power before and
+after at the typical corner of the first mode. Then come the families dropped by retiming, each with the path that
+counted against it (scene, setup or hold, slack at the start and after), the stuck registers (registers with less margin
+than ``guard_ps`` in some scene, which were not moved, with the scene and margin), the unfixable gates with their
+arithmetic, and every gate left alone with its reason. A table gives the worst enable and register slack, setup and
+hold, of each scene in the written design under the predicted latencies. The notes (input counts, the engine's summary,
+and paths that lost slack with no edit on them) and the time each stage took close the report.
+
+The arithmetic of an unfixable gate compares its enable slack with ideal clocks against the smallest subtree delays of
+the gate and every gate below it. If the slack is smaller, no clone can help, and the enable logic or the clock period
+has to change.
 
 Replay
 ------

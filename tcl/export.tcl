@@ -173,10 +173,15 @@ proc regate::tree_buffer {} {
   return [lindex $buffers [expr {[llength $buffers] / 2}] 0]
 }
 
+# Standard-cell area, as the area bar counts it: no macros, taps or end caps
 proc regate::cell_area {} {
   set total 0.0
   foreach inst [[ord::get_db_block] getInsts] {
-    set info [master_info [[$inst getMaster] getName]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+      continue
+    }
+    set info [master_info [$master getName]]
     set area [dict get $info area]
     if {$area <= 0} {
       set area [expr {[um [dict get $info width]] * [um [dict get $info height]]}]

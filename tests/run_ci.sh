@@ -34,6 +34,12 @@ step freeze bash flow/freeze.sh check runs/compute_tile/freeze.sha256
 step engine make engine NUM_CORES=$jobs
 step unit ctest --test-dir build/engine --output-on-failure -j 4
 
+# Flow scripts on their own small cases
+step flow_compare python3 tests/flow/compare_bars.py
+step flow_sram_clock python3 tests/flow/measure_sram_clock.py
+step flow_owner_split python3 tests/flow/owner_split_case.py
+step flow_gate_model bash tests/flow/gate_model.sh
+
 # Workload bench, reduced configuration
 for run in "+test=workload" "+test=workload +host_mode=1" "+test=core_reset" "+test=host_reset" "+test=host_reset_transfer"; do
   name=bench_$(echo "$run" | tr -c 'a-z0-9\n' '_' | sed 's/_*$//; s/^_*//')
@@ -43,6 +49,7 @@ done
 # Reduced tile to its start, and sign-off's early checks on it
 step start make start TILE_CONFIG=reduced NUM_CORES=$jobs
 step early bash tests/ci/early.sh
+step flow_activity python3 tests/flow/activity_annotation.py
 
 # regate on the start, and its result checks
 step regate bash tests/ci/regate.sh
