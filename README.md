@@ -68,26 +68,47 @@ Figures below come from the runs recorded in `runs/`, each naming its commit.
 What is met:
 
 - The compute tile's start is frozen in its window: slow-corner WNS -6.4% of the period in func and -5.8% in host,
-  at 65.7% utilization (`runs/compute_tile/start.md`).
-- The engine and the Tcl layer run end to end on the reduced tile, with replay, legal placement and equivalence
-  checked in CI.
+  at 65.7% utilization ("Compute tile start" in `runs/compute_tile/`).
+- On that start, regate runs in 3 min 40 s (bar: 20 minutes), merges three proven-equal layer-shadow gates, clones
+  or upsizes 11 gates, pulls 157 registers, keeps every family through retiming, and writes a placement that
+  sign-off finds legal and a netlist that it proves equal to the synthesized one ("regate on the full compute
+  tile's start").
+- CI runs the unit tests, the bench, the reduced tile to its start with sign-off's early checks, regate on it with
+  replay, test-enable, placement and equivalence checks, and four planted faults, all caught.
 
 What is open is in the known issues.
 
 ## Known issues
 
-- **Full-size judging is still running.** The run records say which variants were judged.
-- **Cell count.** The full compute tile's start has 62,074 cells, not the 45,000 that the architecture expects, and
-  more than the 25,000 to 45,000 the requirements name for the blocks the tool serves. The synthesized netlist has
-  about 48,000 cells; the stock placement repair adds the rest. Nothing was cut to match.
+- **Bars not yet judged.** The stock, owner and regate variants were still in the continuation when these figures
+  were written, and the three seed runs for the noise band had not started. The run records say which variants were
+  judged; no bar is claimed as met.
+- **Clock power.** regate predicts a 2.7% cut of clock power on the full tile, against the 8% bar. Most gates meet
+  their enables and no split saves the 2% threshold of their own subtree, so the savings come from three merged
+  gates and the register pulls.
+- **Host mode.** In mode host the core tree hangs from the clock mux below the host tree. The model puts its deepest
+  arrival 738.5 ps after the host tree's, so ten host gates whose enables are launched from core registers are
+  unfixable by about 385 ps, and paths between the trees miss setup by up to 267 ps before repair. The stock flow's
+  repair times mode func only (next item), so nothing in the flow closes them.
 - **Stock repair sees mode func only.** ORFS reads one SDC. In a probe, adding the host mode to the flow's own
   timer session lost the first mode's paths, so the flow's repair steps time func alone; regate and the judging time
   both modes.
+- **Clock power is judged in mode func only.** Sign-off's power check runs one workload in one mode.
+- **Cell count.** The full compute tile's start has 62,074 cells, not the 45,000 that the architecture expects, and
+  more than the 25,000 to 45,000 the requirements name for the blocks the tool serves. Synthesis gives 53,381 cells
+  without the full-adder map, and the stock placement repair adds the rest. Nothing was cut to match.
 - **The full-adder map is off.** The stock hold repair stopped with ODB-1200 on FAx1 cells, so synthesis maps adders
-  to simple gates, as the closing notes advise.
+  to simple gates, as the closing notes for ASAP7 at size advise.
 - **dont_touch marks are cleared before the tree.** The tree builder can't reconnect a dont_touch clock pin
   (ODB-0370) and repair can't buffer a net that reaches one (RSZ-3006), so the start carries the fixed objects' marks
   for regate and the continuation clears them.
-- **Enable paths launched from another clock root** are predicted by the engine as if launched at the gate's own
-  root. The apply stage's retiming catches the difference and drops the edit.
+- **The reduced tile's edits are all dropped.** On the reduced tile the one family that regate proposes is dropped
+  by retiming for a host-mode setup loss between the trees, so CI's replay and test-enable checks run on an
+  unedited result there; the unit tests' small case exercises both with real edits.
+- **Planted constraint faults are caught by the freeze check.** F03 (a 1 ps minimum output delay) lies inside
+  sign-off's own 1 to 10 ps tolerance for port delays, so only the check of the frozen inputs' hashes catches it.
+- **No test of the area budget.** Design review m4 has no test yet.
+- **No second review of later changes.** Clearing dont_touch before the tree, the func-only repair, the hold
+  allowance and placing registers at their root's arrival in the retime changed the plan after its review, and
+  have had no review of their own.
 - **DMA engine and the one-more-layer netlist drop** are not built (second release).

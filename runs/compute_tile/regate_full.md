@@ -1,6 +1,6 @@
 # regate on the full compute tile's start
 
-`bash flow/run_regate.sh full build/regate/full/out` at commit 44af657, on the frozen start
+`bash flow/run_regate.sh full build/regate/full/out` at commit 368f812, on the frozen start
 (`start.md`). The workload's activity comes from `flow/activity/run.sh` on the synthesized netlist, which
 annotated all 247 gate outputs.
 
@@ -8,12 +8,12 @@ annotated all 247 gate outputs.
 
 | Figure | Value |
 |---|---|
-| Run time (check, export, decide, apply, write) | 66 + 67 + 2 + 80 + 1 s, 3 min 40 s in all, against the 20-minute bar |
+| Run time | about 4 minutes in all (3 min 54 s, 1 min of it in the check stage), against the 20-minute bar |
 | Gates | 247: 188 meet and are left alone, 31 no gain, 11 unfixable, 2 generated-clock, 1 dont_touch |
 | Merges | 3 layer-shadow gates of the sequencer into one (enables proved equal, the commit strobe) |
-| Clones | 10 gates edited by cloning or upsizing, most of them MAC accumulator gates in column 0 |
+| Clones | 11 gates edited: 10 cloned once each (9 MAC accumulator gates, mostly in column 0, and a product gate), one SRAM gate upsized |
 | Register pulls | 157; 1 register stuck (a product register at -3.5 ps) |
-| Cell area added | 2.7 um2 (0.04%); budget 117.5 um2 |
+| Cell area added | 2.7 um2 (0.04%); budget 75.1 um2 (1% of standard-cell area) |
 | Failing enables, predicted | 46 before, 43 after |
 | Clock power, predicted, typical corner, mode func | 773.8 uW before, 753.2 uW after (-2.7%) |
 | Families dropped by retiming | none |

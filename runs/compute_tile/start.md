@@ -22,9 +22,9 @@ late derates.
 | clk_host period, host WNS | 840 ps, -48.5 ps (-5.8%) |
 | Worst endpoint, both modes | a MAC product register (`u_array.g_row[1].u_row.g_column[5].u_mac.u_product.product_q[15]`) |
 
-The cell count is well above the 45,000 that the architecture expects. Synthesis gives about 48,000 cells without
-the platform's full-adder map, and the stock placement repair adds the rest while it holds the multiplier paths
-near the period. Nothing was padded or cut to move the count.
+The cell count is well above the 45,000 that the architecture expects. Synthesis gives 53,381 cells without the
+platform's full-adder map, and the stock placement repair adds the rest while it holds the multiplier paths near
+the period. Nothing was padded or cut to move the count.
 
 ## How the window was reached
 
@@ -51,7 +51,7 @@ cells inferred no gates.
 ## Reduced configuration
 
 CI takes the reduced tile (2 x 2 MACs, one weight and one activation bank, 2 layers) to its start with the same
-flow and settings. On the run that chose the periods it had 4,382 cells, 35 gates in three levels and 57.3%
-utilization; its WNS is not held to the window.
+flow and settings. At the frozen periods it has 4,796 cells, 35 gates in three levels and 63.8% utilization; its
+WNS is not held to the window.
 
 ![start placement, each gate's registers in a colour of their own](start.png)
