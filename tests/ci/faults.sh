@@ -23,11 +23,18 @@ check_tool() {
 
 check_constraints() {
   local copy=$1
-  (cd "$copy" && bash flow/freeze.sh check runs/compute_tile/freeze.sha256) || return 1
+  local status=0
+  (cd "$copy" && bash flow/freeze.sh check runs/compute_tile/freeze.sha256) || status=1
   (cd "$copy" && signoff run signoff/compute_tile.toml --early "$start" -D config=reduced --out build/signoff/early) \
     > "$copy/early.log" 2>&1
   tail -n 3 "$copy/early.log"
-  grep -q "^SIGNOFF PARTIAL" "$copy/early.log" && ! grep -q "^FAIL" "$copy/early.log"
+  if grep -q "^SIGNOFF PARTIAL" "$copy/early.log" && ! grep -q "^FAIL" "$copy/early.log"; then
+    echo "early checks pass on this copy"
+  else
+    echo "early checks fail on this copy"
+    status=1
+  fi
+  return $status
 }
 
 ids=()
