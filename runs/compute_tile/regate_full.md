@@ -38,3 +38,21 @@ without loads and a time-base mismatch between root and gate arrivals.
 
 The predicted power cut (2.7%) is far from what the bar needs. Most gates meet and no partition saves the 2% power
 threshold of their own subtree, so the savings come from the three merged gates and the pulls.
+
+## Predicted against built latency
+
+`latency_stock.tsv` holds, for each gate, the engine's prediction for the unedited start beside the stock run's
+built tree (mode func, slow corner, placement parasitics of `4_cts.odb`, by `flow/latency_check.tcl`). The model
+puts gate clock pins a median 85 ps earlier than built (range -129 to +254 ps) and registers 68 ps earlier (range -61
+to +307 ps). It predicts 1.8 padding buffers above a gate on average, where the built tree has 4.6 buffers of any kind
+between a gate and the gate or port above it. The underestimate is mostly in the trunk above the gates, which the
+model builds from the cluster size alone.
+
+## What limits the result and what to change next
+
+The core tree's deepest arrival is set by dozens of MAC branches within a few picoseconds of each other (array gate,
+row gate, MAC gate, 24 registers). The engine weighs one family at a time, and no single family can lower that
+arrival, so the padding that a lower arrival would remove across the whole tree, which is where most of the modelled
+tree power lies (453 padding buffers in mode func), is never on offer. The next change should evaluate lowering the
+deepest arrival as one move over all the branches that set it, and the trunk model should be checked against the
+built tree above before its padding figures are trusted.
