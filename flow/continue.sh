@@ -40,7 +40,6 @@ run() {
     orfs do-route
   fi
   orfs do-finish
-  orfs gds
 }
 
 export -f orfs run
