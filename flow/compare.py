@@ -168,4 +168,5 @@ def main():
     print(f"compare: {len(rows) - len(missed)} of {len(rows)} bars met" + (f", missed: {'; '.join(missed)}" if missed else ""))
 
 
-main()
+if __name__ == "__main__":
+    main()

@@ -26,5 +26,5 @@ sdc = ["tests/cases/compute_tile/sdc/host.sdc"]
 name = "fakeram7_256x32"
 
 [power]
-workload = "test=workload"
+workload = "test=workload +host_period_ns=0.84"
 mode = "func"
