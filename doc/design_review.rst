@@ -23,8 +23,8 @@ test or run is still to be made. The figures behind R1 are worked out in "Specif
      - Serious
      - The measure is the tree, the gates and the register clock pins, with each SRAM clock pin's capacitance as
        wire load. SRAM internal clock energy is reported apart. The 8% bar asks about 28% of tree and gate power.
-     - The measurement case ``tests/flow/measure_sram_clock.py``, which is run by hand and not in CI, and the
-       breakdown on the stock run (not yet)
+     - The CI step ``flow_sram_clock`` (``tests/flow/measure_sram_clock.py``), and the breakdown on the stock run
+       in the run record "Compute tile variants"
    * - R2
      - The noise band was zero. An empty edit gives back the start and the continuation is deterministic, so a
        baseline taken as the best of three runs would fail an unchanged design on most figures by chance.
@@ -79,7 +79,8 @@ test or run is still to be made. The figures behind R1 are worked out in "Specif
      - Serious
      - The latency and power models predict the padding, credit only the gain that whole buffers realize, and count
        a lower deepest arrival as a saving.
-     - The full-size record of predicted against built latency and padding (not yet)
+     - Run record "regate on the full compute tile's start", section "Predicted against built latency", for the
+       stock and regate trees
    * - R10
      - The host period rule contradicted the func window. In mode host the MAC array runs on clk_host, so a period
        tight for the host's own paths would leave the MAC paths far behind.
