@@ -80,12 +80,19 @@ What is open is in the known issues.
 
 ## Known issues
 
-- **Bars not yet judged.** The stock, owner and regate variants were still in the continuation when these figures
-  were written, and the three seed runs for the noise band had not started. The run records say which variants were
-  judged; no bar is claimed as met.
-- **Clock power.** regate predicts a 2.7% cut of clock power on the full tile, against the 8% bar. Most gates meet
-  their enables and no split saves the 2% threshold of their own subtree, so the savings come from three merged
-  gates and the register pulls.
+- **Bars not all judged.** Stock, owner, seed 2 and regate were routed and judged ("Compute tile variants" in
+  `runs/compute_tile/`). Seeds 3 and 4 were not run, so `flow/compare.py` has not written the bars table, and no bar
+  is claimed as met.
+- **No noise band.** The seed-2 run's routed database is byte for byte the stock run's: `OR_SEED` does not perturb
+  this router on this block, so the reruns that the plan takes the band from give a band of zero. The band needs
+  another source of variation.
+- **Clock power.** regate predicted a 2.7% cut on the full tile against the 8% bar; the judged figures are in the
+  variants' run record. Most gates meet their enables and no split saves the 2% threshold of their own subtree, and
+  lowering the core tree's deepest arrival, which would remove padding across the tree, needs a move over dozens of
+  near-equal MAC branches at once that the engine does not make. Its latency model also places gate clock pins a
+  median 85 ps early against the built tree. One attempt at full size so far.
+- **Enable setup.** After the stock tree, 129 of 247 enable pins fail setup in func at the slow corner (worst
+  -196 ps); the bar asks for none apart from listed unfixable cases.
 - **Host mode.** In mode host the core tree hangs from the clock mux below the host tree. The model puts its deepest
   arrival 738.5 ps after the host tree's, so ten host gates whose enables are launched from core registers are
   unfixable by about 385 ps, and paths between the trees miss setup by up to 267 ps before repair. The stock flow's
