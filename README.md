@@ -63,16 +63,19 @@ bash flow/judge.sh full VARIANT                                   # sign-off, th
 
 ## Status
 
-Figures below come from the runs recorded in `runs/`, each naming its commit.
+Figures below come from the runs recorded in `runs/compute_tile/`, each record naming its commits; this text was
+last brought up to date with them at the commit that adds the variants' run record.
 
 What is met:
 
 - The compute tile's start is frozen in its window: slow-corner WNS -6.4% of the period in func and -5.8% in host,
   at 65.7% utilization ("Compute tile start" in `runs/compute_tile/`).
-- On that start, regate runs in 3 min 40 s (bar: 20 minutes), merges three proven-equal layer-shadow gates, clones
+- On that start, regate runs in about 4 minutes (bar: 20 minutes), merges three proven-equal layer-shadow gates, clones
   or upsizes 11 gates, pulls 157 registers, keeps every family through retiming, and writes a placement that
   sign-off finds legal and a netlist that it proves equal to the synthesized one ("regate on the full compute
   tile's start").
+- Stock, owner, seed 2 and regate were routed and judged in both modes ("Compute tile variants"). Sign-off finds
+  regate's routed layout legal and routed clean, and proves its netlist equal to the synthesized one.
 - CI runs the unit tests, the bench, the reduced tile to its start with sign-off's early checks, regate on it with
   replay, test-enable, placement and equivalence checks, and four planted faults, all caught.
 
@@ -86,13 +89,17 @@ What is open is in the known issues.
 - **No noise band.** The seed-2 run's routed database is byte for byte the stock run's: `OR_SEED` does not perturb
   this router on this block, so the reruns that the plan takes the band from give a band of zero. The band needs
   another source of variation.
-- **Clock power.** regate predicted a 2.7% cut on the full tile against the 8% bar; the judged figures are in the
-  variants' run record. Most gates meet their enables and no split saves the 2% threshold of their own subtree, and
-  lowering the core tree's deepest arrival, which would remove padding across the tree, needs a move over dozens of
-  near-equal MAC branches at once that the engine does not make. Its latency model also places gate clock pins a
-  median 85 ps early against the built tree. One attempt at full size so far.
-- **Enable setup.** After the stock tree, 129 of 247 enable pins fail setup in func at the slow corner (worst
-  -196 ps); the bar asks for none apart from listed unfixable cases.
+- **Clock power, missed.** Judged at full size, regate's variant takes 2,197 uW of clock power against stock's 2,118
+  (+3.7%), where the bar asks at least 8% below the baseline; the engine had predicted a 2.7% cut. Its tree model
+  puts about 600 uW in the tree where the built tree takes about 2,000 uW, and places gate clock pins a median 85 ps
+  early, so it underprices clones and pulls. Lowering the core tree's deepest arrival, which would remove padding
+  across the tree, needs a move over dozens of near-equal MAC branches at once that the engine does not make. One
+  attempt at full size so far ("Compute tile variants", "regate on the full compute tile's start").
+- **Enable setup, missed.** After the tree, 107 of 247 enable pins still fail setup in func at the slow corner in
+  regate's variant (worst -199 ps), against 129 in stock; the bar asks for none apart from listed unfixable cases.
+- **Hold.** regate's variant has func hold at -42 ps after repair against the baseline's -12 ps (stock); with the
+  zero band that the seed run gave, that is worse than the baseline. Its cell area, 1.5% above stock's, is inside
+  the 2% bar on this one run.
 - **Host mode.** In mode host the core tree hangs from the clock mux below the host tree. The model puts its deepest
   arrival 738.5 ps after the host tree's, so ten host gates whose enables are launched from core registers are
   unfixable by about 385 ps, and paths between the trees miss setup by up to 267 ps before repair. The stock flow's
