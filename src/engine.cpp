@@ -103,6 +103,8 @@ private:
     double predicted_setup(const Plan& plan, const Figures& figures, int instance, int scene) const;
     double predicted_hold(const Plan& plan, const Figures& figures, int instance, int scene) const;
     double start_skew(int gate, int corner, int mode) const;
+    bool setup_harms(double after, double start) const;
+    bool hold_harms(double after, double start) const;
     double launch_offset(const Figures& figures, int gate, int enable, int scene, bool hold) const;
     double clock_latency(const Figures& figures, int corner, int clock) const;
     double sink_arrival(const Figures& figures, const std::vector<int>& owner, int corner, int mode, int sink) const;
@@ -713,6 +715,19 @@ double Engine::start_skew(int gate, int corner, int mode) const
     return std::isnan(skew) ? 0.0 : skew;
 }
 
+// The Tcl layer's harm rule. A setup path at a slow scene may not lose more than the guard and end below the
+// guard. A hold path at a fast scene may not add more than the allowance to what hold repair must insert on it.
+bool Engine::setup_harms(double after, double start) const
+{
+    const double guard = data_.options.guard_ps;
+    return after < start - guard && after < guard;
+}
+
+bool Engine::hold_harms(double after, double start) const
+{
+    return std::max(0.0, -after) - std::max(0.0, -start) > data_.options.hold_allowance_ps;
+}
+
 double Engine::cell_width(const std::string& master) const
 {
     const GateCell* cell = model_.corners[model_.slow].library.find_gate(master);
@@ -1048,25 +1063,19 @@ void Engine::measure(Candidate& candidate) const
     if (candidate.identity)
         return;
 
-    // The Tcl layer's rule against the start: a setup path at a slow scene may not lose more than the guard and end
-    // below the guard, and a hold path at a fast scene may not add more than the allowance to what hold repair
-    // must insert on it. Clones answer for their original's start.
-    const double guard = data_.options.guard_ps;
-    const double allowance = data_.options.hold_allowance_ps;
-    auto setup_harm = [&](double after, double start) { return after < start - guard && after < guard; };
-    auto hold_harm = [&](double after, double start) { return std::max(0.0, -after) - std::max(0.0, -start) > allowance; };
+    // The Tcl layer's rule against the start, clones answering for their original's start
     for (size_t i = 0; i < plan.instances.size() && !candidate.harms; ++i) {
         if (plan.instances[i].removed)
             continue;
         const std::vector<double>& start = start_slack_[plan.instances[i].gate];
         for (int scene : slow_scenes_) {
             double after = predicted_setup(plan, figures, static_cast<int>(i), scene);
-            if (!std::isnan(after) && !std::isnan(start[scene]) && setup_harm(after, start[scene]))
+            if (!std::isnan(after) && !std::isnan(start[scene]) && setup_harms(after, start[scene]))
                 candidate.harms = true;
         }
         for (int scene : fast_scenes_) {
             double after = predicted_hold(plan, figures, static_cast<int>(i), scene);
-            if (!std::isnan(after) && !std::isnan(start[scene]) && hold_harm(after, start[scene]))
+            if (!std::isnan(after) && !std::isnan(start[scene]) && hold_harms(after, start[scene]))
                 candidate.harms = true;
         }
     }
@@ -1084,9 +1093,9 @@ void Engine::measure(Candidate& candidate) const
         std::pair<double, double> skews[2] = {{cross_skew(before_, nullptr, p), cross_skew(figures, nullptr, p)},
                                               {cross_skew(before_, &start_owner_, p), cross_skew(figures, &owner, p)}};
         for (const auto& [start, after] : skews) {
-            if (role == Role::slow && !std::isinf(path.setup) && setup_harm(path.setup + after, path.setup + start))
+            if (role == Role::slow && !std::isinf(path.setup) && setup_harms(path.setup + after, path.setup + start))
                 candidate.harms = true;
-            if (role == Role::fast && !std::isinf(path.hold) && hold_harm(path.hold - after, path.hold - start))
+            if (role == Role::fast && !std::isinf(path.hold) && hold_harms(path.hold - after, path.hold - start))
                 candidate.harms = true;
         }
     }
@@ -1417,10 +1426,7 @@ void Engine::partition_families()
         family.minimum_delay = family.minimum_base + deepest_child;
 
         // hold gains the subtree delay, so a shorter subtree may add to hold repair only what the allowance absorbs
-        const double allowance = data_.options.hold_allowance_ps;
-        auto holds = [&](const Candidate& candidate) {
-            return std::max(0.0, -candidate.worst_hold) - std::max(0.0, -current.worst_hold) <= allowance;
-        };
+        auto holds = [&](const Candidate& candidate) { return !hold_harms(candidate.worst_hold, current.worst_hold); };
         auto feasible = [&](const Candidate& candidate) {
             return !candidate.harms && holds(candidate) && candidate.worst >= guard && candidate.deepest <= family.budget + 1e-9;
         };
