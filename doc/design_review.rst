@@ -29,9 +29,11 @@ test or run is still to be made. The figures behind R1 are worked out in "Specif
      - The noise band was zero. An empty edit gives back the start and the continuation is deterministic, so a
        baseline taken as the best of three runs would fail an unchanged design on most figures by chance.
      - Serious
-     - One owner threshold, fixed before any run. The band of each figure is its spread over stock and three reruns
-       with detailed-router seeds 2, 3 and 4, recorded before the tool's variant is judged at full size.
-     - The seed runs at full size (not yet)
+     - One owner threshold, fixed before any run. The band of each figure is its spread over stock and three
+       unedited reruns. The detailed-router seed alone changed nothing (the seed-2 run's routed database equalled
+       stock's), so each rerun also starts from a seeded null edit of the tool's size (160 registers moved up to
+       5 um and legalized).
+     - The seed runs at full size (running)
    * - R3
      - ASAP7 has no mux cell. A tracer that followed only buffers, inverters, muxes and gates stopped at the AO22
        standing in, and a host-mode SDC without case analysis let both clocks reach the core unnoticed.

@@ -436,10 +436,15 @@ threshold is the tree builder's cluster size (``CTS_CLUSTER_SIZE`` = 20). A gate
 cluster gets a buffer level under it, which is the delay the owner wants to remove, so splitting at that size is
 what an owner would do. It is fixed before any run.
 
-The noise band of each figure is its spread (largest minus smallest) over the stock run and three reruns of the
-continuation that change only the detailed router's seed (``OR_SEED`` = 2, 3 and 4). The seed feeds only detailed
-routing, and the reruns share the stock run's tree and global route. The bands are to be recorded in the run record
-of the seed runs before any ``regate`` variant is judged.
+The noise band of each figure is its spread (largest minus smallest) over the stock run and three unedited reruns
+(seeds 2, 3 and 4). A rerun that changed only the detailed router's seed (``OR_SEED``) gave a routed database
+byte for byte equal to the stock run's, so the continuation has no noise of its own to measure. Each rerun therefore
+starts from a null edit of the start, drawn with its seed, that is the size of the tool's first full-size edit (169
+cells moved by a median of 5.1 um). The edit moves 160 flip-flops, drawn at random among those that are placed and
+not dont_touch, by up to 5 um in x and in y, and legalizes them with every other instance locked, as ``regate``
+legalizes its own edits. The whole continuation then runs from that start with ``OR_SEED`` set to the same seed.
+The band so answers the question that matters for the bars, namely how far the figures move when a few hundred
+registers shift by a few microns for no reason. The bands are recorded in the run record of the seed runs.
 
 Start window
 ~~~~~~~~~~~~
@@ -847,7 +852,8 @@ cluster size that the settings give.
    * - stock
      - The start as it is
    * - seed 2, 3, 4
-     - The stock run's tree and global route, with only the detailed router's seed (``OR_SEED``) changed
+     - The start after the null edit of that seed (``flow/perturb.tcl``), with the detailed router's seed set to
+       the same number
    * - owner
      - The start after the owner's script
    * - regate
@@ -883,7 +889,7 @@ The tests below cover the faults that review of the plan found. Each must be see
      - The measurement script's breakdown on the stock run, and a small netlist on which the SRAM's internal energy
        is left out of the measure and its pin capacitance counted in it
    * - R2
-     - The three seed runs at full size, recorded before any ``regate`` variant is judged
+     - The three seed runs at full size, each from its own null edit of the start
    * - R3
      - A host-mode SDC without case analysis on the mux select, which must give exit 1 and leave the database
        untouched

@@ -10,7 +10,9 @@ work=$root/build/flow/compute_tile_$config
 results=$work/results/asap7/compute_tile_$config
 start_sdc=${4:-$results/base/3_place.sdc}
 
-# The seed variants change only the detailed router's seed, and share the stock run's tree and global route
+# A seed variant is an unedited rerun for the noise band. The detailed router's seed alone left the routed database
+# byte-identical to stock's, so the start also gets a null edit of the tool's size: 160 registers nudged by up to 5 um
+# in x and y and legalized with everything else locked.
 seed=
 case $variant in
   seed*) seed=${variant#seed} ;;
@@ -26,27 +28,26 @@ run() {
   rm -rf "$results/$variant" "$work/logs/asap7/compute_tile_$config/$variant" \
     "$work/reports/asap7/compute_tile_$config/$variant" "$work/objects/asap7/compute_tile_$config/$variant"
   mkdir -p "$results/$variant" "$work/objects/asap7/compute_tile_$config/$variant"
-  cp "$start_odb" "$results/$variant/3_place.odb"
+  if [ -n "$seed" ]; then
+    PERTURB_START="$start_odb" PERTURB_OUTPUT="$results/$variant/3_place.odb" PERTURB_SEED="$seed" \
+      PERTURB_COUNT=160 PERTURB_REACH=5 openroad -no_init -exit "$root/flow/perturb.tcl" \
+      >"$results/$variant/perturb.log" 2>&1
+  else
+    cp "$start_odb" "$results/$variant/3_place.odb"
+  fi
   cp "$start_sdc" "$results/$variant/3_place.sdc"
   cp "$results/base/1_synth.sdc" "$results/$variant/1_synth.sdc" 2>/dev/null || true
   cp -r "$work/objects/asap7/compute_tile_$config/base/." "$work/objects/asap7/compute_tile_$config/$variant/" 2>/dev/null || true
-  if [ -n "$seed" ]; then
-    for file in 4_cts.odb 4_cts.sdc 5_1_grt.odb 5_1_grt.sdc; do
-      cp "$results/stock/$file" "$results/$variant/$file"
-    done
-    orfs do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-  else
-    orfs do-cts
-    orfs do-route
-  fi
+  orfs do-cts
+  orfs do-route
   orfs do-finish
 }
 
 export -f orfs run
 export config variant start_odb start_sdc root work results seed
-shared=()
+null_edit=()
 if [ -n "$seed" ]; then
-  shared=("$results/stock/5_1_grt.odb")
+  null_edit=("$root/flow/perturb.tcl" "$root/flow/continue.sh")
 fi
-"$root/flow/stage.sh" "$work/$variant.stamp" "$config $variant $seed" "$start_odb" "$start_sdc" "${shared[@]}" \
+"$root/flow/stage.sh" "$work/$variant.stamp" "$config $variant $seed" "$start_odb" "$start_sdc" "${null_edit[@]}" \
   "$root/tests/cases/compute_tile/config.mk" "$root/flow/pre_cts.tcl" "$root/flow/post_cts.tcl" "$root/tests/cases/compute_tile/sdc" -- bash -c run

@@ -12,7 +12,7 @@ make start TILE_CONFIG=full NUM_CORES=$((2 * cores))
 bash flow/run_owner.sh full build/owner/full/owner.odb
 bash flow/run_regate.sh full build/regate/full/out
 
-# Continuations, two side by side; the seed runs reuse the stock run's tree and global route
+# Continuations, two side by side; each seed run starts from its own null edit of the start
 make variant TILE_CONFIG=full VARIANT=stock NUM_CORES=$cores &
 make variant TILE_CONFIG=full VARIANT=owner VARIANT_START=$root/build/owner/full/owner.odb NUM_CORES=$cores &
 wait
