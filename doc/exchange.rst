@@ -116,6 +116,7 @@ Record         Fields
 ``move``       register instance, x, y
 ``latency``    mode, gate or clone, state (``before`` or ``after``), predicted clock-pin arrival, predicted sink arrival
 ``deepest``    mode, root node, predicted arrival of the root's sinks before, after
+``mover``      mode, root node, family id (a family whose accepted edit or register pulls moved that arrival)
 ``padding``    mode, gate or clone, predicted padding buffers, predicted padding delay
 ``predict``    gate or clone, scene, enable setup slack before, after
 ``xpredict``   mode, scene, launch instance, capture instance, setup slack under the predicted root arrivals before, after
@@ -134,7 +135,8 @@ the decision adds a ``tie`` of the same kind beside the clone. ``latency`` gives
 network latency when it retimes (``after``) and what it compares against (``before``). ``deepest`` is the root's deepest
 branch plus the arrival of the root it hangs from (in mode host, the core tree below the clock mux starts where the
 host tree ends, and a generated clock's tree starts where its master's tree ends), on the same time base as
-``latency``. The engine doesn't see the
+``latency``. When the Tcl layer's retiming finds a path between trees that lost slack because a root's arrival
+moved, it blames the families that ``mover`` lists for that root. The engine doesn't see the
 loads of enable logic, so the Tcl layer removes any enable logic that a ``remove`` leaves without loads.
 
 Actions and reasons

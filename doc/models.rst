@@ -59,6 +59,12 @@ When the deepest branch is shortened, W falls for the whole root, padding falls 
 between this root's sinks and another root's sinks (``xpath``) moves by the change in W. The engine recomputes W
 from the edited graph for every candidate.
 
+The tree builder's balancer works differently in one respect. It compares the branches at every node of the built
+tree, inserts a chain for each difference between siblings, and passes the smallest need upwards, so branches that
+sit together in one cluster share their padding. The model gives every gate edge its own padding, and so counts
+more padding buffers than are built (529 in mode func on the compute tile's start against 114 built) and values a
+change of W higher than the balancer will realize it.
+
 When the Tcl layer retimes, every register and macro clock pin sits at its root's arrival W, because the tree
 builder balances the sinks there and takes up what whole padding buffers leave over. Only a gate's own clock pin
 carries its padding, so the whole-buffer steps move enables and never the skew between two registers of one root.
@@ -100,10 +106,17 @@ Decisions
    subtree delay, and the ``unfixable`` record gives that arithmetic.
 4. Place. Each clone goes between its cluster's capacitance-weighted centre and its enable driver, where enable wire
    delay plus subtree delay leave the most slack, then to the nearest free site outside blockages.
-5. Pull. Registers move toward their clone's centre, inside their feasible region (a Manhattan diamond whose radius
+5. Lower the deepest arrival. In the power mode, the gates at one depth on every branch within d_p / 2 of a root's
+   W are sized up together, each to the smallest cell that is quicker at its load, since sizing only some of the
+   near-equal branches leaves W where it is. The step stands when W falls, the predicted power falls and no path is
+   harmed, and it is repeated while one does. A family edited by this step alone keeps its registers where they are.
+   The tree builder inserts its balancing buffers in front of every branch that is shorter than W (on the compute
+   tile's stock tree, 114 BUFx24 on the core clock took 1,037 of the 2,118 uW of clock power), so W is where most
+   of the tree's power is decided.
+6. Pull. Registers move toward their clone's centre, inside their feasible region (a Manhattan diamond whose radius
    is what their smallest margin allows at the clock layer's wire delay) and within ``max_displacement_um``. A
    register whose margin is below ``guard_ps`` in any scene stays put and is listed as ``stuck``.
-6. Leave alone. Every gate not edited gets its reason.
+7. Leave alone. Every gate not edited gets its reason.
 
 The area that clones, ties and upsizing add is held under ``area_budget_pct`` of the cell area. A clone uses its
 original's master, upsized among the gate cells only where its load needs it.

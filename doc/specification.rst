@@ -166,8 +166,10 @@ clock's latency, from which the port budgets count, is the arrival of its root n
 A path counts against the edit by the rule that the engine applies to its candidates ("Models and decisions", section
 "Padding"), which takes setup at the slow scenes against ``guard_ps`` and hold at the fast scenes against
 ``hold_allowance_ps``. A counted path is blamed on the families that edited a cell on it or a load of one of its nets,
-and on the families that moved the deepest arrival of its launching or capturing register's root. Of the latter, only
-the families on the root's deepest branches are blamed where there are any, because the deepest arrival moves with them.
+and on the families that moved the deepest arrival of its launching or capturing register's root. The engine lists
+those families (``mover`` records), and only they are blamed while any of them stands. Without such a list, the families
+on the root's deepest branches are blamed first. An earlier rule that blamed every edited family on a branch within
+1 ps of the deepest dropped 26 families for one 3.4 ps path on the full compute tile, where the engine's list names 6.
 Each blamed family is dropped with all its edits and the design is legalized again, for at most two rounds. Whatever
 still counts after the second round is dropped without another legalization, since its cells return to reserved sites.
 ``check_placement`` must then be clean, or the run fails with exit 2. The report gives the worst enable and register
@@ -176,7 +178,7 @@ slack of each scene in the written design under the predicted latencies. A stuck
 Models
 ~~~~~~
 
-The latency, padding and power models and the six decisions are given in "Models and decisions". Every coefficient
+The latency, padding and power models and the seven decisions are given in "Models and decisions". Every coefficient
 comes from Liberty, the platform's wire estimate or the tree builder's settings, never from a fit to a block. The
 sources are these.
 
@@ -189,7 +191,9 @@ sources are these.
    * - Gate clock-to-output delay and transition
      - Liberty ``cell_rise`` and ``rise_transition`` of the CLK to GCLK arc, each corner
    * - Tree buffer delay, transition, input capacitance and energy
-     - Liberty of the buffer given by ``-tree_buffer``, or of the buffer of median area
+     - Liberty of the buffer given by ``-tree_buffer``, or of the buffer of median area. The flow must name the
+       buffer that its tree builder uses. With the median buffer (BUFx5) the model put the compute tile's start at
+       774 uW of clock power against about 2,100 uW built, and with the tree builder's BUFx24 at 2,279 uW.
    * - Cluster size and diameter
      - The tree builder's ``CTS_CLUSTER_SIZE`` and ``CTS_CLUSTER_DIAMETER`` as the flow sets them (20 and 50 µm)
    * - Clock wire resistance and capacitance per µm

@@ -471,9 +471,17 @@ if {$typical} {
   }
 
   # Tree cells whole, and the gates' own energy, their output load going to the tree
+  # The tree builder names its latency-balancing buffers delaybuf_*, which are counted apart as well
   set tree_power 0.0
+  set balancing_power 0.0
+  set balancing_count 0
   foreach inst $tree {
-    set tree_power [expr {$tree_power + [lindex [sta::instance_power $inst $power_scene] 3]}]
+    set power [lindex [sta::instance_power $inst $power_scene] 3]
+    set tree_power [expr {$tree_power + $power}]
+    if {[string match delaybuf_* [get_name $inst]]} {
+      set balancing_power [expr {$balancing_power + $power}]
+      incr balancing_count
+    }
   }
   set gate_power 0.0
   foreach inst $gate_instances {
@@ -528,6 +536,8 @@ if {$typical} {
   figure clock_registers [llength $register_list]
   figure clock_srams [llength $sram_list]
   figure clock_tree_uw [expr {$tree_power * 1e6}]
+  figure clock_balancing_buffers $balancing_count
+  figure clock_balancing_uw [expr {$balancing_power * 1e6}]
   figure clock_gates_uw [expr {$gate_power * 1e6}]
   figure clock_registers_uw [expr {$register_power * 1e6}]
   figure clock_total_uw [expr {($tree_power + $gate_power + $register_power) * 1e6}]

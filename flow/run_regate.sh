@@ -38,9 +38,11 @@ for pair in slow=SS typical=TT fast=FF; do
   done
 done
 
+# The settings name no buffer list, so the tree builder takes the library's largest buffer as its root, sink and
+# delay buffer (BUFx24, CTS-0049 to CTS-0051 in the tree step's log), and the tool is told the same
 "$root/bin/regate" run -db "$start" \
   -corner slow=slow -corner typical=typical -corner fast=fast "${liberty[@]}" \
   -mode func="$sdc/func.sdc" -mode host="$sdc/host.sdc" \
   -activity "$saif" -activity_scope TOP/compute_tile_tb/dut \
-  -rc "$FLOW_HOME/platforms/asap7/setRC.tcl" -cluster_size 20 -cluster_diameter 50 \
+  -rc "$FLOW_HOME/platforms/asap7/setRC.tcl" -tree_buffer BUFx24_ASAP7_75t_R -cluster_size 20 -cluster_diameter 50 \
   -out "$out" "$@"

@@ -48,6 +48,7 @@ struct Family {
     std::string action = "keep";
     std::string reason;
     std::string unfixable;
+    bool sized_only = false;  // edited by lower_deepest alone, so its registers stay put
 };
 
 struct Candidate {
@@ -83,6 +84,7 @@ private:
     void merge_families();
     void set_budgets();
     void partition_families();
+    void lower_deepest();
     void pull_registers();
 
     // candidates
@@ -113,6 +115,7 @@ private:
     double plan_area(const Plan& plan, const Figures& figures) const;
     const GateCell* sized_cell(const std::string& master, double load) const;
     const GateCell* fastest_cell(const std::string& master, double load) const;
+    const GateCell* next_faster(const std::string& master, double load) const;
     bool swappable(const GateCell& cell, const GateCell& current) const;
     double cell_width(const std::string& master) const;
     std::vector<double> current_slacks(const Plan& plan, const Figures& figures, int instance) const;
@@ -168,6 +171,8 @@ private:
         double margin;
     };
     std::vector<Stuck> stuck_;
+    std::set<std::pair<int, int>> movers_;  // root and family whose accepted edit moved the root's arrival
+    void note_movers(const Figures& after, const std::vector<int>& families);
     std::set<std::string> names_;
     std::string summary_;
 };
@@ -804,6 +809,24 @@ const GateCell* Engine::fastest_cell(const std::string& master, double load) con
     return best;
 }
 
+// The smallest cell quicker than this one at this load in the slow corner
+const GateCell* Engine::next_faster(const std::string& master, double load) const
+{
+    const CornerModel& slow = model_.corners[model_.slow];
+    const GateCell* current = slow.library.find_gate(master);
+    double current_delay = current->delay.lookup(slow.clock_transition, load);
+    const GateCell* best = nullptr;
+    for (const GateCell& cell : slow.library.gates) {
+        if (!swappable(cell, *current) || cell.max_capacitance < load)
+            continue;
+        if (cell.delay.lookup(slow.clock_transition, load) > current_delay - 0.5)
+            continue;
+        if (!best || cell.area < best->area || (cell.area == best->area && cell.name < best->name))
+            best = &cell;
+    }
+    return best;
+}
+
 std::vector<double> Engine::current_slacks(const Plan& plan, const Figures& figures, int instance) const
 {
     // setup at the slow scenes, hold at the fast ones
@@ -1129,11 +1152,26 @@ void Engine::accept(Candidate& candidate, int family)
         if (!fresh.removed)
             space_.take(fresh.location, library.find_gate(fresh.master)->area);
     }
+    note_movers(candidate.figures, {family});
     plan_ = std::move(candidate.plan);
     figures_ = std::move(candidate.figures);
     families_[family].instances = candidate.instances;
     for (int index : candidate.instances)
         plan_.instances[index].family = family;
+}
+
+// The Tcl layer blames a moved root arrival on these families alone when it retimes
+void Engine::note_movers(const Figures& after, const std::vector<int>& families)
+{
+    const int corner = model_.slow;
+    for (size_t r = 0; r < plan_.roots.size() && r < after.root_arrival[corner].size(); ++r) {
+        double old_arrival = figures_.root_arrival[corner][r];
+        double new_arrival = after.root_arrival[corner][r];
+        if (std::isnan(old_arrival) || std::isnan(new_arrival) || std::fabs(new_arrival - old_arrival) < 1e-3)
+            continue;
+        for (int family : families)
+            movers_.insert({static_cast<int>(r), family});
+    }
 }
 
 int Engine::largest_clusters(const Plan& plan, const std::vector<int>& instances) const
@@ -1521,6 +1559,97 @@ void Engine::partition_families()
     }
 }
 
+// Deepest arrival
+
+// The tree builder pads every branch up to its root's deepest arrival, so lowering that arrival lowers the
+// padding on every other branch. The gates at one depth on the branches within half a padding step of it are
+// sized up together, since sizing only some of the near-equal branches moves nothing. A step stands when the
+// predicted clock power falls and no path is harmed.
+void Engine::lower_deepest()
+{
+    const int slow = model_.slow;
+    const int mode = model_.power_mode;
+    const double tolerance = model_.corners[slow].padding_delay / 2.0;
+    const size_t root_count = plan_.roots.size();
+
+    for (int round = 0; round < 32; ++round) {
+        // root and depth of every instance below the power mode's roots
+        std::vector<int> root_of(plan_.instances.size(), -1);
+        std::vector<int> level(plan_.instances.size(), 0);
+        std::function<void(int, int, int)> descend = [&](int index, int root, int depth) {
+            root_of[index] = root;
+            level[index] = depth;
+            for (int child : plan_.instances[index].children)
+                descend(child, root, depth + 1);
+        };
+        for (size_t r = 0; r < root_count; ++r)
+            if (plan_.roots[r].mode == mode)
+                for (int child : plan_.roots[r].children)
+                    descend(child, static_cast<int>(r), 0);
+
+        bool accepted = false;
+        for (size_t r = 0; r < root_count && !accepted; ++r) {
+            if (plan_.roots[r].mode != mode)
+                continue;
+            std::map<int, std::vector<int>> critical;
+            for (size_t i = 0; i < plan_.instances.size(); ++i) {
+                const Instance& instance = plan_.instances[i];
+                if (instance.removed || root_of[i] != static_cast<int>(r))
+                    continue;
+                double lag = figures_.lag[slow][mode][i];
+                if (std::isnan(lag) || figures_.subtree[slow][i] - lag < -tolerance)
+                    continue;
+                critical[level[i]].push_back(static_cast<int>(i));
+            }
+            for (const auto& [depth, members] : critical) {
+                Candidate candidate = identity(plan_, figures_, members);
+                candidate.identity = false;
+                bool complete = true;
+                std::vector<int> families;
+                for (int index : members) {
+                    Instance& instance = candidate.plan.instances[index];
+                    const GateCell* faster = fixed_reason_[instance.gate].empty()
+                                                 ? next_faster(instance.master, figures_.stage[slow][index].load)
+                                                 : nullptr;
+                    if (!faster) {
+                        complete = false;
+                        break;
+                    }
+                    instance.master = faster->name;
+                    families.push_back(family_of_[instance.gate]);
+                }
+                if (!complete)
+                    continue;
+                candidate.figures = model_.evaluate(candidate.plan);
+                measure(candidate);
+                Candidate current = identity(plan_, figures_, members);
+                measure(current);
+                if (candidate.harms || !area_fits(candidate, current) ||
+                    candidate.figures.deepest[slow][r] > figures_.deepest[slow][r] - 1e-3 ||
+                    candidate.power > figures_.total() - 1e-3)
+                    continue;
+
+                std::sort(families.begin(), families.end());
+                families.erase(std::unique(families.begin(), families.end()), families.end());
+                note_movers(candidate.figures, families);
+                plan_ = std::move(candidate.plan);
+                figures_ = std::move(candidate.figures);
+                for (int family : families) {
+                    if (families_[family].action == "keep") {
+                        families_[family].action = "clone";
+                        families_[family].reason = "edited";
+                        families_[family].sized_only = true;
+                    }
+                }
+                accepted = true;
+                break;
+            }
+        }
+        if (!accepted)
+            break;
+    }
+}
+
 // Register pulls
 
 void Engine::pull_registers()
@@ -1529,7 +1658,7 @@ void Engine::pull_registers()
     const CornerModel& slow = model_.corners[model_.slow];
     std::set<int> handled;
     for (const Family& family : families_) {
-        if (family.action == "keep")
+        if (family.action == "keep" || family.sized_only)
             continue;
         for (int index : family.instances) {
             const Instance& instance = plan_.instances[index];
@@ -1769,6 +1898,8 @@ std::vector<std::string> Engine::records()
     for (size_t r = 0; r < plan_.roots.size(); ++r)
         add({"deepest", data_.modes[plan_.roots[r].mode], plan_.roots[r].node, number(before_.root_arrival[corner][r]),
              number(figures_.root_arrival[corner][r])});
+    for (const auto& [root, family] : movers_)
+        add({"mover", data_.modes[plan_.roots[root].mode], plan_.roots[root].node, std::to_string(families_[family].id)});
     for (size_t m = 0; m < data_.modes.size(); ++m) {
         for (size_t i = 0; i < plan_.instances.size(); ++i) {
             if (plan_.instances[i].removed || std::isnan(figures_.pin_arrival[corner][m][i]))
@@ -1907,9 +2038,24 @@ std::vector<std::string> Engine::run()
     merge_families();
     set_budgets();
     partition_families();
+    lower_deepest();
     pull_registers();
 
-    figures_ = model_.evaluate(plan_);
+    // pulls move only registers of edited families, which answer for any arrival they move
+    Figures pulled = model_.evaluate(plan_);
+    std::vector<int> pulling;
+    for (const Move& move : moves_) {
+        int gate = -1;
+        for (size_t i = 0; i < model_.sinks.size() && gate < 0; ++i)
+            if (model_.sinks[i].register_index == move.register_index)
+                gate = leaf_parent_[i];
+        if (gate >= 0)
+            pulling.push_back(family_of_[gate]);
+    }
+    std::sort(pulling.begin(), pulling.end());
+    pulling.erase(std::unique(pulling.begin(), pulling.end()), pulling.end());
+    note_movers(pulled, pulling);
+    figures_ = std::move(pulled);
     return records();
 }
 

@@ -16,8 +16,8 @@ proc regate::read_decision {path} {
   variable before_sinks
   unset -nocomplain before_sinks
   set decision [dict create families {} clones {} ties {} resizes {} connects {} removes {} \
-    places {} moves {} latency {} deepest {} predict {} rows {} stuck {} unfixable {} undecided {} summary {}]
-  set fields {family 2 clone 6 tie 5 resize 2 connect 3 remove 1 place 3 move 3 latency 5 deepest 4
+    places {} moves {} latency {} deepest {} movers {} predict {} rows {} stuck {} unfixable {} undecided {} summary {}]
+  set fields {family 2 clone 6 tie 5 resize 2 connect 3 remove 1 place 3 move 3 latency 5 deepest 4 mover 3
     padding 4 predict 4 xpredict 6 power 3 row 6 stuck 3 unfixable 2 undecided 2 summary 2 end 0}
   set channel [open $path r]
   set number 0
@@ -60,6 +60,7 @@ proc regate::read_decision {path} {
       move {dict lappend decision moves $values}
       latency {dict lappend decision latency $values}
       deepest {dict lappend decision deepest $values}
+      mover {dict lappend decision movers $values}
       predict {dict set decision predict [lrange $values 0 1] [lrange $values 2 3]}
       row {dict set decision rows [lindex $values 0] [lrange $values 1 end]}
       stuck {dict lappend decision stuck $values}
@@ -1020,8 +1021,20 @@ proc regate::tree_families {inst_name} {
           continue
         }
 
-        # The deepest arrival moves with the branches that set it, so the edited families on the root's deepest
-        # branches are blamed first, and every edited family under the root only where none of them is
+        # The engine lists the families whose edits moved this arrival, and they alone are blamed while any of
+        # them stands. Otherwise the edited families on the root's deepest branches are blamed first, and every
+        # edited family under the root only where none of them is.
+        set movers {}
+        foreach mover [dict get $decision movers] {
+          lassign $mover mover_mode mover_root family
+          if {$mover_mode eq $mode && $mover_root eq $root && ![dict exists $dropped $family]} {
+            lappend movers $family
+          }
+        }
+        if {[llength $movers] > 0} {
+          lappend result {*}$movers
+          continue
+        }
         set edited {}
         set deep {}
         set deepest_sinks -1e30

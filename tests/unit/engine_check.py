@@ -20,7 +20,7 @@ def require(condition, message):
 
 DECISION_RECORDS = {
     "regate-decision", "family", "clone", "tie", "resize", "connect", "remove", "place", "move",
-    "latency", "deepest", "padding", "predict", "xpredict", "power", "row", "stuck", "unfixable",
+    "latency", "deepest", "mover", "padding", "predict", "xpredict", "power", "row", "stuck", "unfixable",
     "summary", "end",
 }
 ACTIONS = {"keep", "clone", "merge", "merged"}
