@@ -3,7 +3,10 @@
 The start is the stock flow's detailed placement of the full compute tile (8 x 8 MACs, 8 weight and 4 activation
 banks, 4 layers), taken from `make start TILE_CONFIG=full` at commit f689611. Its inputs are frozen in
 `freeze.sha256` beside this record; CI checks them, and a change to any of them means the start and every variant
-are run again.
+are run again. One frozen file changed since, `flow/continue.sh` at 71406c1, and only in the branch that the seed
+variants take (each now starts from its own null edit, see "Compute tile variants"). The commands that stock, owner
+and regate run are the same as before, so only the seed variants were run again, and the manifest holds the new
+checksum.
 
 ## Figures
 
