@@ -1574,18 +1574,21 @@ void Engine::lower_deepest()
 
     for (int round = 0; round < 32; ++round) {
         // root and depth of every instance below the power mode's roots
+        // A branch that padding brings near W is not one that sets it, so only unpadded paths count
         std::vector<int> root_of(plan_.instances.size(), -1);
         std::vector<int> level(plan_.instances.size(), 0);
-        std::function<void(int, int, int)> descend = [&](int index, int root, int depth) {
+        std::vector<char> unpadded(plan_.instances.size(), 0);
+        std::function<void(int, int, int, bool)> descend = [&](int index, int root, int depth, bool clear) {
             root_of[index] = root;
             level[index] = depth;
+            unpadded[index] = clear && figures_.padding[mode][index] == 0;
             for (int child : plan_.instances[index].children)
-                descend(child, root, depth + 1);
+                descend(child, root, depth + 1, unpadded[index]);
         };
         for (size_t r = 0; r < root_count; ++r)
             if (plan_.roots[r].mode == mode)
                 for (int child : plan_.roots[r].children)
-                    descend(child, static_cast<int>(r), 0);
+                    descend(child, static_cast<int>(r), 0, true);
 
         bool accepted = false;
         for (size_t r = 0; r < root_count && !accepted; ++r) {
@@ -1594,7 +1597,7 @@ void Engine::lower_deepest()
             std::map<int, std::vector<int>> critical;
             for (size_t i = 0; i < plan_.instances.size(); ++i) {
                 const Instance& instance = plan_.instances[i];
-                if (instance.removed || root_of[i] != static_cast<int>(r))
+                if (instance.removed || root_of[i] != static_cast<int>(r) || !unpadded[i])
                     continue;
                 double lag = figures_.lag[slow][mode][i];
                 if (std::isnan(lag) || figures_.subtree[slow][i] - lag < -tolerance)

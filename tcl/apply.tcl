@@ -391,8 +391,9 @@ proc regate::apply_edit {family edit} {
       connect_pin $clone [dict get $clone_cell test] $net_name
     }
     resize {
+      # A wider cell must be legalized, and its old site is kept free in case the family is dropped
       lassign $arguments name master
-      snapshot $name
+      reserve $family $name
       [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
       log_command "\[\$block findInst [list $name]\] swapMaster \[\$db findMaster [list $master]\]"
     }
@@ -649,7 +650,7 @@ proc regate::movable_instances {} {
     }
     foreach edit $list {
       lassign $edit kind name
-      if {$kind in {clone tie place move}} {
+      if {$kind in {clone tie place move resize}} {
         lappend result $name
       }
     }
@@ -956,9 +957,21 @@ proc regate::blame {pin_name scene min_max} {
   set families [edited_families [pin_inst $pin_name]]
   set pin [sta::find_pin $pin_name]
   set ends [find_timing_paths -through $pin -scenes $scene -path_delay $min_max -group_path_count 1 -endpoint_path_count 1]
+  set mode [scene_mode $scene]
   foreach path_end $ends {
+    # Registers of one root all sit at its arrival when retimed, so a moved arrival can't explain a path
+    # between two of them
+    set end_insts {}
+    set end_roots {}
     foreach end {startpoint endpoint} {
-      lappend families {*}[tree_families [pin_inst [pin_full_name [get_property $path_end $end]]]]
+      set inst_name [pin_inst [pin_full_name [get_property $path_end $end]]]
+      lappend end_insts $inst_name
+      lappend end_roots [register_root $mode $inst_name]
+    }
+    if {"" in $end_roots || [lindex $end_roots 0] ne [lindex $end_roots 1]} {
+      foreach inst_name $end_insts {
+        lappend families {*}[tree_families $inst_name]
+      }
     }
     set path_pins [[$path_end path] pins]
     if {[pin_full_name [lindex $path_pins 0]] ne [pin_full_name [get_property $path_end endpoint]]} {
@@ -993,6 +1006,28 @@ proc regate::blame {pin_name scene min_max} {
     }
   }
   return [lsort -unique $families]
+}
+
+# Root of a register's or macro's clock pins in a mode, empty for any other instance
+proc regate::register_root {mode inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    return ""
+  }
+  set info [master_info [[$inst getMaster] getName]]
+  if {[dict get $info kind] ni {register macro}} {
+    return ""
+  }
+  set roots {}
+  foreach pin [dict get $info clock_pins] {
+    set parent [sink_parent $mode $inst_name/$pin]
+    if {$parent eq ""} {
+      return ""
+    }
+    lappend roots [node_root $mode $parent]
+  }
+  set roots [lsort -unique $roots]
+  return [expr {[llength $roots] == 1 ? [lindex $roots 0] : ""}]
 }
 
 # Families whose edits move the deepest arrival of a register's tree, and

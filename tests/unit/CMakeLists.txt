@@ -13,7 +13,8 @@ set(engine_tests
   format_version format_unknown format_truncated
   r4_two_roots r5_nest r5_unfixable subtree_wire
   clock_logic far_members tie_test_enable equivalence
-  rows_fixed_stuck determinism)
+  rows_fixed_stuck determinism
+  lower_deepest lower_deepest_refused lower_deepest_padded mover)
 foreach(test ${engine_tests})
   add_test(NAME engine_${test}
     COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/engine_check.py

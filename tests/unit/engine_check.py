@@ -2,6 +2,8 @@
 """Engine tests: feed a hand-written export to regate-engine decide and check decision.txt."""
 
 import argparse
+import gzip
+import math
 import os
 import re
 import subprocess
@@ -21,7 +23,7 @@ def require(condition, message):
 DECISION_RECORDS = {
     "regate-decision", "family", "clone", "tie", "resize", "connect", "remove", "place", "move",
     "latency", "deepest", "mover", "padding", "predict", "xpredict", "power", "row", "stuck", "unfixable",
-    "summary", "end",
+    "undecided", "summary", "end",
 }
 ACTIONS = {"keep", "clone", "merge", "merged"}
 REASONS = {
@@ -176,6 +178,168 @@ def clock_roots(exported, mode):
         if fields[0] == mode and fields[2] == "reg":
             owner[fields[3]] = root(fields[1])
     return owner
+
+
+def summary_text(decided, key):
+    values = [fields[1] for fields in select(decided, "summary") if fields[0] == key]
+    require(values, f"no summary record {key}")
+    return values[0]
+
+
+def summary(decided, key):
+    return float(summary_text(decided, key))
+
+
+def latencies(decided, mode, state):
+    """Map each gate of a mode to its predicted clock-pin and sink arrivals in one state."""
+    return {fields[1]: (float(fields[3]), float(fields[4])) for fields in select(decided, "latency")
+            if fields[0] == mode and fields[2] == state}
+
+
+def check_movers(decided, case):
+    deepest = {(fields[0], fields[1]): fields for fields in select(decided, "deepest")}
+    listed = {fields[0] for fields in select(decided, "family")}
+    rows = select(decided, "row")
+    for mode, root, family in select(decided, "mover"):
+        record = deepest.get((mode, root))
+        require(record, f"{case}: mover {mode} {root} {family} names a root with no deepest record")
+        require(record[2] != record[3],
+                f"{case}: mover {mode} {root} {family} blames a root whose deepest arrival did not move "
+                f"({record[2]} -> {record[3]})")
+        require(family in listed, f"{case}: mover {mode} {root} {family} names no family of the decision")
+        for fields in rows:
+            require(not (fields[3] == family and fields[1:3] == ["keep", "meets"]),
+                    f"{case}: mover {mode} {root} {family} blames {fields[0]}, which was kept because it meets")
+
+
+# Liberty
+
+def liberty_block(text, start):
+    """Return the index of the brace closing the group whose opening brace is at start."""
+    depth = 0
+    for position in range(start, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return position
+    raise Failure("unbalanced braces in a Liberty file")
+
+
+def liberty_groups(text, keyword):
+    for match in re.finditer(rf"\b{keyword}\s*\(\s*\"?([^)\"]*)\"?\s*\)\s*\{{", text):
+        opening = match.end() - 1
+        yield match.group(1).strip(), text[opening + 1:liberty_block(text, opening)]
+
+
+def liberty_numbers(body, name):
+    match = re.search(rf"\b{name}\s*\(([^;]*)\)\s*;", body)
+    require(match, f"Liberty table without {name}")
+    return [[float(value) for value in row.split(",")] for row in re.findall(r'"([^"]*)"', match.group(1))]
+
+
+def liberty_text(path):
+    """Return a Liberty file's text and each table template's variables."""
+    opener = gzip.open if path.endswith(".gz") else open
+    with opener(path, "rt") as handle:
+        text = handle.read()
+    variables = {}
+    for name, body in liberty_groups(text, "lu_table_template"):
+        variables[name] = re.findall(r"variable_\d\s*:\s*(\w+)", body)
+    return text, variables
+
+
+def rise_table(timing, variables):
+    """Return a timing group's cell_rise table with slews on rows and loads on columns, or None."""
+    rise = list(liberty_groups(timing, "cell_rise"))
+    if not rise:
+        return None
+    template, rise_body = rise[0]
+    slews, loads = liberty_numbers(rise_body, "index_1")[0], liberty_numbers(rise_body, "index_2")[0]
+    values = liberty_numbers(rise_body, "values")
+    if variables.get(template, [""])[0] != "input_net_transition":
+        slews, loads = loads, slews
+        values = [list(column) for column in zip(*values)]
+    return slews, loads, values
+
+
+def gate_cells(paths):
+    """Read each clock-gating cell's kind and clock-to-output rise delay table."""
+    cells = {}
+    for path in paths:
+        text, variables = liberty_text(path)
+        for cell, body in liberty_groups(text, "cell"):
+            kind = re.search(r"clock_gating_integrated_cell\s*:\s*\"?(\w+)", body)
+            if not kind:
+                continue
+            pins = dict(liberty_groups(body, "pin"))
+            clock = [name for name, pin in pins.items() if re.search(r"clock_gate_clock_pin\s*:\s*true", pin)]
+            output = [name for name, pin in pins.items() if re.search(r"clock_gate_out_pin\s*:\s*true", pin)]
+            require(clock and output, f"gate cell {cell} in {path} lacks its clock or output pin")
+            table = None
+            for name, timing in liberty_groups(pins[output[0]], "timing"):
+                related = re.search(r"related_pin\s*:\s*\"?(\w+)", timing)
+                if related and related.group(1) == clock[0]:
+                    table = rise_table(timing, variables)
+                    if table:
+                        break
+            require(table, f"gate cell {cell} in {path} has no {clock[0]} to {output[0]} cell_rise table")
+            cells[cell] = {"kind": kind.group(1), "delay": table}
+    return cells
+
+
+def buffer_cell(paths, cell):
+    """Read a buffer's input pin capacitance and its rise delay table."""
+    for path in paths:
+        text, variables = liberty_text(path)
+        for name, body in liberty_groups(text, "cell"):
+            if name != cell:
+                continue
+            pins = dict(liberty_groups(body, "pin"))
+            inputs = [pin for pin in pins.values() if re.search(r"direction\s*:\s*\"?input", pin)]
+            outputs = [pin for pin in pins.values() if re.search(r"direction\s*:\s*\"?output", pin)]
+            require(len(inputs) == 1 and len(outputs) == 1, f"buffer {cell} in {path} is not a one-input buffer")
+            capacitance = re.search(r"\bcapacitance\s*:\s*([0-9.eE+-]+)", inputs[0])
+            require(capacitance, f"buffer {cell} in {path} gives no input capacitance")
+            for timing_name, timing in liberty_groups(outputs[0], "timing"):
+                table = rise_table(timing, variables)
+                if table:
+                    return float(capacitance.group(1)), table
+            raise Failure(f"buffer {cell} in {path} has no cell_rise table")
+    raise Failure(f"buffer {cell} is in none of {', '.join(paths)}")
+
+
+def table_lookup(table, slew, load):
+    """Bilinear interpolation, clamped at the table's edges."""
+    slews, loads, values = table
+
+    def bracket(axis, value):
+        value = min(max(value, axis[0]), axis[-1])
+        for index in range(len(axis) - 1):
+            if value <= axis[index + 1]:
+                return index, (value - axis[index]) / (axis[index + 1] - axis[index])
+        return len(axis) - 2, 1.0
+
+    row, across = bracket(slews, slew)
+    column, down = bracket(loads, load)
+    low = values[row][column] * (1 - down) + values[row][column + 1] * down
+    high = values[row + 1][column] * (1 - down) + values[row + 1][column + 1] * down
+    return low * (1 - across) + high * across
+
+
+def gate_load(exported, mode, gate):
+    """Bounds on a gate's output load: its sinks' pins alone, and with a generous Steiner wire over them."""
+    sinks = [fields for fields in select(exported, "sink") if fields[0] == mode and fields[1] == gate]
+    require(sinks, f"gate {gate} has no sinks in mode {mode}")
+    slow = [fields[0] for fields in select(exported, "corner") if fields[1] == "slow"][0]
+    capacitance = float([fields for fields in select(exported, "wire") if fields[0] == slow][0][2])
+    location = [fields for fields in select(exported, "gate") if fields[0] == gate][0]
+    xs = [float(fields[5]) for fields in sinks] + [float(location[2])]
+    ys = [float(fields[6]) for fields in sinks] + [float(location[3])]
+    pins = sum(float(fields[7]) for fields in sinks)
+    wire = (max(xs) - min(xs) + max(ys) - min(ys)) * max(1.0, math.sqrt(len(sinks))) * capacitance
+    return pins, pins + wire
 
 
 # Format
@@ -377,6 +541,162 @@ def test_rows_fixed_stuck(context):
     require(rows["gs"][1] == "clone", f"stuck: gs has action {rows['gs'][1]}, so its registers are never pulled")
     require("st" not in moved, "stuck: register st (margin 1 ps, guard 2 ps) was moved")
     require(any(fields[0] == "st" for fields in select(decided, "stuck")), "stuck: register st is not listed as stuck")
+
+
+def check_lower_deepest(exported, decided, cells):
+    mode = summary_text(decided, "power_mode")
+    deepest = {(fields[0], fields[1]): fields for fields in select(decided, "deepest")}
+    record = deepest.get((mode, "PORT/clk"))
+    require(record, f"lower deepest: no deepest record for root PORT/clk in mode {mode}")
+    require(float(record[3]) < float(record[2]),
+            f"lower deepest: the deepest arrival of PORT/clk did not fall ({record[2]} -> {record[3]})")
+    before, after = summary(decided, "power_before_uw"), summary(decided, "power_after_uw")
+    require(after < before, f"lower deepest: predicted clock power did not fall ({before} -> {after} uW)")
+
+    masters = {fields[0]: fields[1] for fields in select(exported, "gate")}
+    resized = dict(select(decided, "resize"))
+    require("gd" in resized, "lower deepest: the deepest branch's gate gd was not sized up")
+    for gate in ("gn", "gs"):
+        require(gate not in resized,
+                f"lower deepest: {gate}, a shallow branch's gate, was resized to {resized.get(gate)}")
+
+    # Sized up
+    rows = rows_by_gate(decided)
+    moved = {fields[0] for fields in select(decided, "move")}
+    clones = {fields[0]: fields for fields in select(decided, "clone")}
+    sinks = {}
+    for fields in select(exported, "sink"):
+        sinks.setdefault(fields[1], set()).add(fields[3])
+    for gate, master in resized.items():
+        original = masters[gate] if gate in masters else clones[gate][2]
+        owner = gate if gate in masters else clones[gate][1]
+        require(master in cells, f"lower deepest: {gate} was resized to {master}, which is no gate cell")
+        require(cells[master]["kind"] == cells[original]["kind"],
+                f"lower deepest: {gate} was resized from {original} ({cells[original]['kind']}) to {master} "
+                f"({cells[master]['kind']}), a cell of another kind")
+        for load in gate_load(exported, mode, gate):
+            for slew in (10.0, 40.0, 100.0):
+                new = table_lookup(cells[master]["delay"], slew, load)
+                old = table_lookup(cells[original]["delay"], slew, load)
+                require(new < old, f"lower deepest: {gate} was resized from {original} to {master}, which is no "
+                                   f"quicker at {load:.2f} fF and {slew:g} ps ({old:.1f} -> {new:.1f} ps)")
+        require(rows[owner][1] != "keep", f"lower deepest: {gate} was resized but its row is {' '.join(rows[owner])}")
+        if rows[owner][4] == "0":
+            members = [family for family in families(decided) if owner in family] or [{owner}]
+            pulled = sorted(set().union(*(sinks.get(member, set()) for member in members[0])) & moved)
+            require(not pulled,
+                    f"lower deepest: {owner}'s family was resized and not cloned, yet its registers "
+                    f"{', '.join(pulled)} moved")
+    movers = [fields[2] for fields in select(decided, "mover") if fields[:2] == [mode, "PORT/clk"]]
+    require(rows["gd"][3] in movers,
+            f"lower deepest: no mover record for PORT/clk names gd's family {rows['gd'][3]}")
+    check_movers(decided, "lower deepest")
+
+    # Padding in front of the shallow branches
+    early, late = latencies(decided, mode, "before"), latencies(decided, mode, "after")
+    for gate in ("gn", "gs"):
+        require(late[gate][0] < early[gate][0],
+                f"lower deepest: the padding in front of {gate} did not fall (clock pin {early[gate][0]} -> "
+                f"{late[gate][0]} ps)")
+
+
+def test_lower_deepest(context):
+    exported, decided = context.decide_ok("lower_deepest")
+    slow = [fields[0] for fields in select(exported, "corner") if fields[1] == "slow"][0]
+    cells = gate_cells([fields[1] for fields in select(exported, "liberty") if fields[0] == slow])
+    check_lower_deepest(exported, decided, cells)
+
+
+def check_lower_deepest_refused(exported, decided):
+    mode = summary_text(decided, "power_mode")
+    early = latencies(decided, mode, "before")
+    deepest = {(fields[0], fields[1]): fields for fields in select(decided, "deepest")}
+    record = deepest.get((mode, "PORT/clk"))
+    require(record, f"lower deepest refused: no deepest record for root PORT/clk in mode {mode}")
+    resized = [" ".join(fields) for fields in select(decided, "resize")]
+    require(not resized, f"lower deepest refused: {'; '.join(resized)} resized although ge, as deep as gd, "
+                         f"is dont_touch")
+    require(record[2] == record[3],
+            f"lower deepest refused: the deepest arrival of PORT/clk moved ({record[2]} -> {record[3]})")
+
+    # Twin within half a padding buffer
+    padding = [fields for fields in select(decided, "padding") if fields[:2] == [mode, "gn"] and fields[2] != "0"]
+    require(padding, "lower deepest refused: gn no longer gets a padding buffer, so the case can't give its delay")
+    buffer = float(padding[0][3]) / int(padding[0][2])
+    gap = float(record[2]) - early["ge"][1]
+    require(0 <= gap < buffer / 2,
+            f"lower deepest refused: ge arrives {gap:.3f} ps below W, no longer within half a padding buffer "
+            f"({buffer / 2:.3f} ps) of the deepest branch")
+
+
+def test_lower_deepest_refused(context):
+    exported, decided = context.decide_ok("lower_deepest_refused")
+    check_lower_deepest_refused(exported, decided)
+
+
+def check_lower_deepest_padded(decided, buffer):
+    mode = summary_text(decided, "power_mode")
+    early = latencies(decided, mode, "before")
+    deepest = {(fields[0], fields[1]): fields for fields in select(decided, "deepest")}
+    record = deepest.get((mode, "PORT/clk"))
+    require(record, f"lower deepest padded: no deepest record for root PORT/clk in mode {mode}")
+    deepest_arrival = float(record[2])
+    require(abs(early["gd"][1] - deepest_arrival) <= resolution(record[2]),
+            f"lower deepest padded: gd's sinks arrive at {early['gd'][1]} ps, so gd's branch is no longer the "
+            f"deepest ({record[2]} ps)")
+
+    # One padding buffer in front of gn
+    # Gates gd and gn hang from the same root and gd's branch is the deepest, so gn's clock pin is later than
+    # gd's only by its padding.
+    padding = early["gn"][0] - early["gd"][0]
+    capacitance, table = buffer
+    quickest = min(table_lookup(table, slew, capacitance) for slew in table[0])
+    require(quickest <= padding < 2 * quickest,
+            f"lower deepest padded: gn's padding of {padding:.3f} ps is not one tree buffer (at least "
+            f"{quickest:.3f} ps each at the slow corner)")
+    padded_gap = deepest_arrival - early["gn"][1]
+    natural_gap = padded_gap + padding
+    require(natural_gap > padding / 2 and 0 <= padded_gap < padding / 2,
+            f"lower deepest padded: gn's branch arrives {natural_gap:.3f} ps below W on its own and "
+            f"{padded_gap:.3f} ps below with its padding buffer, so the case no longer puts only its padded "
+            f"arrival within half a buffer ({padding / 2:.3f} ps) of W")
+
+    # Shallow branches left alone
+    clones = {fields[0]: fields[1] for fields in select(decided, "clone")}
+    for gate, master in select(decided, "resize"):
+        original = clones.get(gate, gate)
+        if original in ("gn", "gs"):
+            own = deepest_arrival - early[original][1] + early[original][0] - early["gd"][0]
+            raise Failure(f"lower deepest padded: resize {gate} {master} sizes up {original}'s branch, which "
+                          f"arrives {own:.3f} ps below W on its own and is not a deepest branch")
+    rows = rows_by_gate(decided)
+    shallow = {rows[gate][3]: gate for gate in ("gn", "gs")}
+    for fields in select(decided, "mover"):
+        require(fields[2] not in shallow,
+                f"lower deepest padded: mover {' '.join(fields)} blames {shallow.get(fields[2])}'s family, "
+                f"which no edit of the step touched")
+
+
+def test_lower_deepest_padded(context):
+    exported, decided = context.decide_ok("lower_deepest_padded")
+    slow = [fields[0] for fields in select(exported, "corner") if fields[1] == "slow"][0]
+    libraries = [fields[1] for fields in select(exported, "liberty") if fields[0] == slow]
+    tree_buffer = select(exported, "tree")[0][0]
+    check_lower_deepest_padded(decided, buffer_cell(libraries, tree_buffer))
+    check_lower_deepest(exported, decided, gate_cells(libraries))
+
+
+def check_mover(decided):
+    rows = rows_by_gate(decided)
+    movers = [fields[2] for fields in select(decided, "mover") if fields[:2] == ["host", "cmux/Y"]]
+    require(rows["g1"][3] in movers,
+            f"mover: no mover record for root cmux/Y in mode host names g1's family {rows['g1'][3]}")
+    check_movers(decided, "mover")
+
+
+def test_mover(context):
+    exported, decided = context.decide_ok("r4_two_roots")
+    check_mover(decided)
 
 
 def test_determinism(context):
