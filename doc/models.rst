@@ -106,9 +106,12 @@ Decisions
    subtree delay, and the ``unfixable`` record gives that arithmetic.
 4. Place. Each clone goes between its cluster's capacitance-weighted centre and its enable driver, where enable wire
    delay plus subtree delay leave the most slack, then to the nearest free site outside blockages.
-5. Lower the deepest arrival. In the power mode, the gates at one depth on every branch within d_p / 2 of a root's
-   W are sized up together, each to the smallest cell that is quicker at its load, since sizing only some of the
-   near-equal branches leaves W where it is. The step stands when W falls, the predicted power falls and no path is
+5. Lower the deepest arrival. In the power mode, the gates at one depth on every unpadded branch within d_p of a
+   root's W are sized up together, each to the smallest cell that is quicker at its load, since sizing only some of
+   the near-equal branches leaves W where it is. The other children of such a gate's parent gate are sized with it,
+   because the children of one gate are mostly replicas (the rows under the array gate, the MAC gates under a row
+   gate) and the model's error between replicas is larger than their differences (the built tree put rows 6 and 7
+   deepest where the model put rows 0, 4 and 5). The step stands when W falls, the predicted power falls and no path is
    harmed, and it is repeated while one does. A family edited by this step alone keeps its registers where they are.
    The tree builder inserts its balancing buffers in front of every branch that is shorter than W (on the compute
    tile's stock tree, 114 BUFx24 on the core clock took 1,037 of the 2,118 uW of clock power), so W is where most

@@ -1569,7 +1569,7 @@ void Engine::lower_deepest()
 {
     const int slow = model_.slow;
     const int mode = model_.power_mode;
-    const double tolerance = model_.corners[slow].padding_delay / 2.0;
+    const double tolerance = model_.corners[slow].padding_delay;
     const size_t root_count = plan_.roots.size();
 
     for (int round = 0; round < 32; ++round) {
@@ -1605,18 +1605,39 @@ void Engine::lower_deepest()
                 critical[level[i]].push_back(static_cast<int>(i));
             }
             for (const auto& [depth, members] : critical) {
-                Candidate candidate = identity(plan_, figures_, members);
+                // The children of one gate are replicas more often than not, and the model can't rank replicas
+                // within its own error, so the others below a critical gate's parent gate are sized with it
+                std::set<int> critical_set(members.begin(), members.end());
+                std::vector<int> siblings;
+                for (int index : members) {
+                    int parent = plan_.instances[index].parent;
+                    if (parent < 0)
+                        continue;
+                    for (int child : plan_.instances[parent].children)
+                        if (!critical_set.count(child) && !plan_.instances[child].removed &&
+                            fixed_reason_[plan_.instances[child].gate].empty())
+                            siblings.push_back(child);
+                }
+                std::sort(siblings.begin(), siblings.end());
+                siblings.erase(std::unique(siblings.begin(), siblings.end()), siblings.end());
+                std::vector<int> sized = members;
+                sized.insert(sized.end(), siblings.begin(), siblings.end());
+
+                Candidate candidate = identity(plan_, figures_, sized);
                 candidate.identity = false;
                 bool complete = true;
                 std::vector<int> families;
-                for (int index : members) {
+                for (int index : sized) {
                     Instance& instance = candidate.plan.instances[index];
                     const GateCell* faster = fixed_reason_[instance.gate].empty()
                                                  ? next_faster(instance.master, figures_.stage[slow][index].load)
                                                  : nullptr;
                     if (!faster) {
-                        complete = false;
-                        break;
+                        if (critical_set.count(index)) {
+                            complete = false;
+                            break;
+                        }
+                        continue;
                     }
                     instance.master = faster->name;
                     families.push_back(family_of_[instance.gate]);
@@ -1625,7 +1646,7 @@ void Engine::lower_deepest()
                     continue;
                 candidate.figures = model_.evaluate(candidate.plan);
                 measure(candidate);
-                Candidate current = identity(plan_, figures_, members);
+                Candidate current = identity(plan_, figures_, sized);
                 measure(current);
                 if (candidate.harms || !area_fits(candidate, current) ||
                     candidate.figures.deepest[slow][r] > figures_.deepest[slow][r] - 1e-3 ||

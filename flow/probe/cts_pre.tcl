@@ -2,6 +2,33 @@
 source $::env(PROJECT_ROOT)/flow/pre_cts.tcl
 set_debug_level CTS "insertion delay" 2
 
+# Sizing: gate master pairs, then legalization of those gates alone
+if {[info exists ::env(PROBE_RESIZE)] && $::env(PROBE_RESIZE) ne ""} {
+  set block [ord::get_db_block]
+  set sized {}
+  # Names keep their backslashes, so the setting is split on spaces and never read as a Tcl list
+  foreach {name master} [regexp -all -inline {\S+} $::env(PROBE_RESIZE)] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "probe: no instance $name"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    lappend sized $inst
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $sized} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "probe: sized [llength $sized] gates"
+}
+
 # Lifting: the gates under one parent gate take its clock, and its enable ANDed into their own, the parent goes
 if {$::env(PROBE_LIFT) ne ""} {
   set block [ord::get_db_block]
