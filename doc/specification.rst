@@ -866,9 +866,10 @@ cluster size that the settings give.
 Test plan
 ---------
 
-CI first checks that the frozen inputs of the full-size start are unchanged. It builds the engine and runs the 28 CTest
-tests: the engine's cases, the SAT solver against enumeration, bad Liberty, and the tool on a small hand-written block
-with its bad-input, locking, joint-rate, replay and test-enable checks. It runs the workload bench on the reduced tile
+CI first checks that the frozen inputs of the full-size start are unchanged. It builds the engine and runs the 32 CTest
+tests: the engine's cases (the deepest-arrival step and its ``mover`` records among them), the SAT solver against
+enumeration, bad Liberty, and the tool on a small hand-written block with its bad-input, locking, joint-rate, replay
+and test-enable checks. It runs the workload bench on the reduced tile
 five ways (the workload in each mode, a core reset, a host reset, and a host reset around a commit), takes the reduced
 tile from RTL to its start, and runs sign-off's early checks on that start in both modes against the specification's
 limits. It then runs ``regate`` on the start and replays the change list on the unedited start. Our own check requires
