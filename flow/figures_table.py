@@ -19,6 +19,8 @@ ROWS = (
     ("host", "FF", "hold_worst_ps", "Worst hold, host, fast (ps)"),
     ("func", "TT", "cell_area_um2", "Cell area (um2)"),
     ("func", "TT", "clock_tree_uw", "Clock tree (uW)"),
+    ("func", "TT", "clock_balancing_buffers", "Of the tree, balancing buffers"),
+    ("func", "TT", "clock_balancing_uw", "Of the tree, balancing buffers (uW)"),
     ("func", "TT", "clock_gates_uw", "Clock gates (uW)"),
     ("func", "TT", "clock_registers_uw", "Register clock pins (uW)"),
     ("func", "TT", "clock_total_uw", "Clock power, the bar's measure (uW)"),
