@@ -2,8 +2,9 @@ Design review
 =============
 
 Each row is a fault found in the plan by working a concrete case through it, with its fix and the test or run that
-covers it. Rows R1 to R11 and m1 to m4 come from the first reading of the plan, and rows S1 to S5 from a second reading
-of the revised plan. Unit tests are named as CTest knows them, bench runs are the compute tile's testbench with the
+covers it. Rows R1 to R11 and m1 to m4 come from the first reading of the plan, rows S1 to S5 from a second reading
+of the revised plan, and rows T1 to T5 from a reading of two later changes, the deepest-arrival decision and the
+blame by ``mover`` records, made from the documents alone. Unit tests are named as CTest knows them, bench runs are the compute tile's testbench with the
 plusarg given, CI steps are named as the CI log names them, and run records are cited by title. "Not yet" means that the
 test or run is still to be made. The figures behind R1 are worked out in "Specification", section "Clock power".
 
@@ -155,3 +156,43 @@ test or run is still to be made. The figures behind R1 are worked out in "Specif
      - The host reset reaches the transfer registers synchronously and is held off until the handshake is idle or
        the core is in reset.
      - Bench run ``+test=host_reset_transfer``
+   * - T1
+     - Whole padding steps move enables unseen. The model's step is 51 ps (BUFx24 at its own input load and the
+       clock pins' transition) where a built chain buffer adds 32.8 ps. A bank gate 40 ps short of W has one built
+       chain buffer and no modelled one. Lowering W by 11 ps removes the built buffer, so its enable loses 21.8 ps
+       where the model predicts an 11 ps gain, and retiming with the predicted latencies misses it too.
+     - Serious
+     - Not yet. The step should come from a chain buffer driven by another, and a change of W should be charged to
+       every padded enable of its root by what it can cost in whole built steps.
+     - Not yet
+   * - T2
+     - A joint sizing step is dropped one family at a time. The step sized about 200 gates in as many families. If
+       a path blames the core root's movers, either all of them drop, with the families' enable clones, or a few
+       drop and W returns while the other resizes stay as pure cost, an edit the engine never evaluated.
+     - Serious
+     - Not yet. Each step should carry a group of its own in the ``mover`` records, and a blamed group should drop
+       its resizes alone, together.
+     - Not yet
+   * - T3
+     - Blame ignores which way an arrival moved. A core-to-host path in mode host that loses 26 ps to clone loads
+       on its data net and gains 11 ps from a lower core tree counts, and the movers, which helped it, are blamed
+       and dropped first.
+     - Serious
+     - Not yet. A counted path's change should be split into its clock term and its data term, and movers blamed
+       only for a clock term that costs more than the guard.
+     - Not yet
+   * - T4
+     - A resize had no place in the apply order or legalization. A gate sized up by the decision alone was locked,
+       overlapped its neighbour (ICGx1 to ICGx2 is one site wider), and ``check_placement`` failed the run.
+     - Serious
+     - Resizes are applied after new gates and ties, a resized gate is legalized with its old site reserved, and the
+       change list carries its ``swapMaster``. The overlap was seen on the full start (DPL-0033, 37 overlaps)
+       before the fix.
+     - The full-size run in "regate with the deepest-arrival step" (placement legal in sign-off); no unit test yet
+   * - T5
+     - Cells are chosen at the model's load, not behind the tree builder's root buffer. With a BUFx24 below the
+       gate, ICGx1 to ICGx2 gains 11.8 ps at the slow corner where the model expects 28 ps, ICGx4 is no quicker
+       than ICGx2, and ICGx8DC is 13.3 ps quicker still.
+     - Minor
+     - Not yet. Size with the gate driving one tree buffer, and offer the DC cells against the area budget.
+     - Not yet

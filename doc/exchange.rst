@@ -129,8 +129,8 @@ Record         Fields
 ``end``
 =============  =================================================================================================================
 
-Edits are listed in the order the Tcl layer applies them: new gates and ties, sink reconnection, removals, target
-locations, register moves. A clone takes its original's clock net and test-enable signal. Where that signal is a tie,
+Edits are listed in the order the Tcl layer applies them: new gates and ties, resizes, sink reconnection, removals,
+target locations, register moves. A clone takes its original's clock net and test-enable signal. Where that signal is a tie,
 the decision adds a ``tie`` of the same kind beside the clone. ``latency`` gives what the Tcl layer sets as ideal
 network latency when it retimes (``after``) and what it compares against (``before``). ``deepest`` is the root's deepest
 branch plus the arrival of the root it hangs from (in mode host, the core tree below the clock mux starts where the

@@ -153,11 +153,12 @@ Registers that are dont_touch never move.
 Apply and retiming
 ~~~~~~~~~~~~~~~~~~
 
-Edits are made in one order: new gates and ties, sink reconnection, removals, target locations, register moves.
-Enable logic that a removal leaves without loads is then removed as well. A cell that drives nothing is an endpoint
-with a required time of zero to the timer, and that false requirement would spread over its whole fanin cone. Every
-instance that the edit neither created nor chose to move is locked while ``detailed_placement`` runs, and the site
-that a moved cell leaves stays reserved until the end, so a dropped move can always return to it.
+Edits are made in one order: new gates and ties, resizes, sink reconnection, removals, target locations, register
+moves. Enable logic that a removal leaves without loads is then removed as well. A cell that drives nothing is an
+endpoint with a required time of zero to the timer, and that false requirement would spread over its whole fanin
+cone. Every instance that the edit neither created, resized nor chose to move is locked while ``detailed_placement``
+runs, and the site that a moved or resized cell leaves stays reserved until the end, so a dropped edit can always
+return to it.
 
 The timer then retimes every scene with the predicted latencies set as ideal network latency, with registers at
 their root's arrival and padding on the gates' own clock pins only ("Models and decisions", section "Padding"). Each

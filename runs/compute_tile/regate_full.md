@@ -41,7 +41,7 @@ threshold of their own subtree, so the savings come from the three merged gates 
 
 ## Predicted against built latency
 
-`latency_stock.tsv` holds, for each gate, the engine's prediction for the unedited start beside the stock run's
+`latency_stock_368f812.tsv` (and `latency_regate_368f812.tsv` for the edit) holds, for each gate, the engine's prediction for the unedited start beside the stock run's
 built tree (mode func, slow corner, placement parasitics of `4_cts.odb`, by `flow/latency_check.tcl`). The model
 puts gate clock pins a median 85 ps earlier than built (range -129 to +254 ps) and registers 68 ps earlier (range -61
 to +307 ps). It predicts 1.8 padding buffers above a gate on average, where the built tree has 4.6 buffers of any kind
