@@ -640,6 +640,65 @@ proc regate::legalize {movable} {
   }
 }
 
+# Legalization that drops the families of resized gates left without a legal site, then tries once more.
+# A wider gate can fail to find a gap with every other instance locked, where the stock placer would have
+# shifted its neighbours.
+proc regate::legalize_or_drop {round} {
+  variable edits
+  variable dropped
+  if {![catch {legalize [movable_instances]} message]} {
+    return
+  }
+  set resized {}
+  dict for {family list} $edits {
+    if {[dict exists $dropped $family]} {
+      continue
+    }
+    foreach edit $list {
+      if {[lindex $edit 0] eq "resize"} {
+        dict set resized [lindex $edit 1] $family
+      }
+    }
+  }
+  set harmful {}
+  foreach name [overlapping [dict keys $resized]] {
+    dict set harmful [dict get $resized $name] "$name found no legal site"
+  }
+  if {[dict size $harmful] == 0} {
+    internal_error $message
+  }
+  note "legalization left [dict size $harmful] resized gates without a site, and their families are dropped"
+  drop_families $harmful $round
+  legalize [movable_instances]
+}
+
+# Those of the named instances that overlap another placed instance
+proc regate::overlapping {names} {
+  set block [ord::get_db_block]
+  set wanted {}
+  foreach name $names {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      set box [$inst getBBox]
+      dict lappend wanted [$box yMin] [list $name [$box xMin] [$box xMax]]
+    }
+  }
+  set result {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $wanted [$box yMin]] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    foreach entry [dict get $wanted [$box yMin]] {
+      lassign $entry name x0 x1
+      if {[$inst getName] ne $name && [$box xMin] < $x1 && [$box xMax] > $x0} {
+        lappend result $name
+      }
+    }
+  }
+  return [lsort -unique $result]
+}
+
 proc regate::movable_instances {} {
   variable edits
   variable dropped
@@ -1221,7 +1280,7 @@ proc regate::apply_decision {path} {
   set harmful {}
   if {[dict size $edits] > 0} {
     for {set round 1} {$round <= 2} {incr round} {
-      legalize [movable_instances]
+      legalize_or_drop $round
       set_latencies after
       set current [measure [watched_pins] 1]
       set harmful [harmful_families $before $current]
