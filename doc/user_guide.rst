@@ -45,7 +45,12 @@ at the periods of the SDCs. ``flow/run_regate.sh`` does the same for either conf
      -mode func=tests/cases/compute_tile/sdc/func.sdc \
      -mode host=tests/cases/compute_tile/sdc/host.sdc \
      -activity build/activity/reduced.saif -activity_scope TOP/compute_tile_tb/dut \
-     -rc $FLOW_HOME/platforms/asap7/setRC.tcl -tree_buffer BUFx4_ASAP7_75t_R
+     -rc $FLOW_HOME/platforms/asap7/setRC.tcl -tree_buffer BUFx24_ASAP7_75t_R
+
+``-tree_buffer`` must name the buffer that the flow's tree builder will use, because the tree's power and the
+padding in front of every short branch are priced with it. With no buffer list in its settings, OpenROAD's tree
+builder takes the library's largest buffer (its log names it in CTS-0049 to CTS-0051), which on ASAP7 is BUFx24.
+Priced with a middling buffer, the compute tile's clock tree came out at a third of its built power.
 
 ``-activity_scope`` is the block's instance path in the SAIF. The tool stops with an error when the SAIF gives fewer
 than 90% of the gates, which usually means a wrong scope. The tree builder's cluster size and diameter default to 20 and

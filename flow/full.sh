@@ -27,10 +27,13 @@ wait
 for variant in stock seed2 seed3 seed4 owner regate; do
   bash flow/judge.sh full $variant
 done
+# The enables that regate lists as unfixable, with its arithmetic in its report, as the bar's listed cases
 figures=runs/compute_tile/figures
+sed -n 's/^unfixable \([^ ]*\) .*/\1\/ENA/p' build/regate/full/out/decision.txt | sed 's/\\//g' \
+  > runs/compute_tile/unfixable_enables.txt
 python3 flow/compare.py runs/compute_tile/bars.md stock=$figures/full_stock.txt seed2=$figures/full_seed2.txt \
   seed3=$figures/full_seed3.txt seed4=$figures/full_seed4.txt owner=$figures/full_owner.txt \
-  regate=$figures/full_regate.txt
+  regate=$figures/full_regate.txt --listed runs/compute_tile/unfixable_enables.txt
 
 # Predicted against built latency (design review R9)
 for pair in stock=before regate=after; do
