@@ -152,7 +152,8 @@ def main():
         if arguments.listed:
             if not arguments.listed.is_file():
                 raise Refused(f"no listed-cases file {arguments.listed}")
-            listed = {line.strip() for line in arguments.listed.read_text().splitlines() if line.strip()}
+            listed = {line.strip() for line in arguments.listed.read_text().splitlines()
+                      if line.strip() and not line.startswith("#")}
         modes, power_mode, rows = bars(figures, listed)
         table = figures_table(figures, modes, power_mode)
     except Refused as error:

@@ -54,56 +54,71 @@ Full-size runs are make targets outside CI:
 ```
 make start TILE_CONFIG=full NUM_CORES=8                           # the start, redone when its inputs change
 bash flow/run_owner.sh full build/owner/full/owner.odb            # the owner's split
-make variant TILE_CONFIG=full VARIANT=stock NUM_CORES=7           # also seed2, seed3, seed4
+make variant TILE_CONFIG=full VARIANT=stock NUM_CORES=7           # also seed2, seed3, seed4 (null edits)
 make variant TILE_CONFIG=full VARIANT=owner VARIANT_START=$PWD/build/owner/full/owner.odb
 bash flow/run_regate.sh full build/regate/full/out
 make variant TILE_CONFIG=full VARIANT=regate VARIANT_START=$PWD/build/regate/full/out/edited.odb
 bash flow/judge.sh full VARIANT                                   # sign-off, then our measurement
+make full                                                         # all of the above, then the bars table
 ```
+
+`flow/probe/cts.sh` runs the stock tree step alone on a start and prices the clock cells, in about 8 minutes.
 
 ## Status
 
-Figures below come from the runs recorded in `runs/compute_tile/`, each record naming its commits; this text was
-last brought up to date with them at the commit that adds the variants' run record.
+Figures below come from the runs recorded in `runs/compute_tile/`, each record naming its commits. This text was
+last brought up to date with them at the commit that adds the second attempt's judged record (tool at 42777e3,
+figures judged at that commit's successors, nothing in the engine changed since).
 
 What is met:
 
 - The compute tile's start is frozen in its window: slow-corner WNS -6.4% of the period in func and -5.8% in host,
-  at 65.7% utilization ("Compute tile start" in `runs/compute_tile/`).
-- On that start, regate runs in about 4 minutes (bar: 20 minutes), merges three proven-equal layer-shadow gates, clones
-  or upsizes 11 gates, pulls 157 registers, keeps every family through retiming, and writes a placement that
-  sign-off finds legal and a netlist that it proves equal to the synthesized one ("regate on the full compute
-  tile's start").
-- Stock, owner, seed 2 and regate were routed and judged in both modes ("Compute tile variants"). Sign-off finds
-  regate's routed layout legal and routed clean, and proves its netlist equal to the synthesized one.
-- CI runs the unit tests, the bench, the reduced tile to its start with sign-off's early checks, regate on it with
-  replay, test-enable, placement and equivalence checks, and four planted faults, all caught.
+  at 65.7% utilization ("Compute tile start").
+- Stock, three seed reruns (each from its own null edit of the start), owner and two regate attempts were routed
+  and judged in both modes, and `flow/compare.py` wrote the bars table against the baseline and the noise band
+  (`runs/compute_tile/bars.md`, "Compute tile variants").
+- regate's second attempt ("regate with the deepest-arrival step") runs in under 5 minutes (bar: 20), and its
+  routed result is legal, routed clean and proved equal to the synthesized netlist by sign-off. Against the
+  baseline and band it meets the bars on setup WNS and TNS of the other paths in both modes, worst hold in both
+  modes, hold TNS in func, and cell area (+1.0%). It cuts clock power by 3.3% (2,049 against 2,118 uW), short of
+  the 8% bar.
+- CI runs the unit tests (32), the bench, the reduced tile to its start with sign-off's early checks, regate on it
+  with replay, test-enable, placement and equivalence checks on real edits (one clone, one merge, resizes), and
+  four planted faults, all caught.
 
 What is open is in the known issues.
 
 ## Known issues
 
-- **Bars not all judged.** Stock, owner, seed 2 and regate were routed and judged ("Compute tile variants" in
-  `runs/compute_tile/`). Seeds 3 and 4 were not run, so `flow/compare.py` has not written the bars table, and no bar
-  is claimed as met.
-- **No noise band.** The seed-2 run's routed database is byte for byte the stock run's: `OR_SEED` does not perturb
-  this router on this block, so the reruns that the plan takes the band from give a band of zero. The band needs
-  another source of variation.
-- **Clock power, missed.** Judged at full size, regate's variant takes 2,197 uW of clock power against stock's 2,118
-  (+3.7%), where the bar asks at least 8% below the baseline; the engine had predicted a 2.7% cut. Its tree model
-  puts about 600 uW in the tree where the built tree takes about 2,000 uW, and places gate clock pins a median 85 ps
-  early, so it underprices clones and pulls. Lowering the core tree's deepest arrival, which would remove padding
-  across the tree, needs a move over dozens of near-equal MAC branches at once that the engine does not make. One
-  attempt at full size so far ("Compute tile variants", "regate on the full compute tile's start").
-- **Enable setup, missed.** After the tree, 107 of 247 enable pins still fail setup in func at the slow corner in
-  regate's variant (worst -199 ps), against 129 in stock; the bar asks for none apart from listed unfixable cases.
-- **Hold.** regate's variant has func hold at -42 ps after repair against the baseline's -12 ps (stock); with the
-  zero band that the seed run gave, that is worse than the baseline. Its cell area, 1.5% above stock's, is inside
-  the 2% bar on this one run.
-- **Host mode.** In mode host the core tree hangs from the clock mux below the host tree. The model puts its deepest
-  arrival 738.5 ps after the host tree's, so ten host gates whose enables are launched from core registers are
-  unfixable by about 385 ps, and paths between the trees miss setup by up to 267 ps before repair. The stock flow's
-  repair times mode func only (next item), so nothing in the flow closes them.
+- **Clock power, missed after two attempts.** Best figure: 2,049 uW against the baseline's 2,118 (-3.3%, regate at
+  42777e3), where the bar asks at least 8% below. Half of the measure is the tree builder's latency-balancing
+  chains of BUFx24, whose length follows each root's deepest arrival ("Where the compute tile's clock power
+  goes"). The second attempt sized the gates on the deepest branches and removed 10 of 127 balancing buffers. The
+  model still differs from the tree builder's structure (separate register and macro trees, macros clustered by
+  four, a root buffer below every gate), pads each gate edge where the balancer shares chains, and takes a 51 ps
+  padding step where a built chain buffer adds 32.8 ps, so it sizes with the wrong loads and misjudges whole-step
+  effects (design review T1, T5). A hand-sized probe of the nine gates common to all MAC branches reached -6.8% at
+  the tree step. A third attempt needs those model changes first.
+- **Enable setup, missed.** 122 enables in func and 120 in host still fail setup after routing, apart from the nine
+  that regate lists as unfixable, against stock's 126 and 122. The worst is -158 ps (stock -196). The seed reruns
+  moved the count by up to 32, so counts can't tell regate from the baseline.
+- **Hold TNS in host, missed by 0.2 ns.** -100.9 ns against at least -100.7 ns, in a mode whose hold the stock
+  flow's repair doesn't see (below).
+- **The noise band is wide.** A null edit of 160 registers moved by up to 5 um moved func setup WNS by up to 81 ps
+  and func hold by up to 20 ps, so the slack and hold bars are met with a wide margin that says little. A router
+  seed alone changed nothing.
+- **Design review T1 to T3 and T5 are open.** Whole padding steps move enables that neither the engine nor
+  retiming sees (T1), a joint sizing step is dropped family by family (T2, which emptied a trial run of all 207
+  families), blame ignores which way an arrival moved (T3), and cells are chosen at the model's direct load (T5).
+- **Macro clock sinks are exported at the instance centre.** For a 42 um SRAM that is up to 20 um from the pin. The
+  fix moved the model's start by 88 uW and turned one SRAM gate's enable by a padding step, so it waits for the
+  model changes above.
+- **No unit test for the fallback after a failed legalization.** A resized gate left without a site drops its
+  family; this was seen only on a trial run at full size.
+- **Host mode.** In mode host the core tree hangs from the clock mux below the host tree, about 740 ps after it in
+  the model, so eight host gates whose enables are launched from core registers are unfixable by 300 to 580 ps,
+  and paths between the trees miss setup before repair. The stock flow's repair times mode func only (next item),
+  so nothing in the flow closes them.
 - **Stock repair sees mode func only.** ORFS reads one SDC. In a probe, adding the host mode to the flow's own
   timer session lost the first mode's paths, so the flow's repair steps time func alone; regate and the judging time
   both modes.
@@ -116,13 +131,12 @@ What is open is in the known issues.
 - **dont_touch marks are cleared before the tree.** The tree builder can't reconnect a dont_touch clock pin
   (ODB-0370) and repair can't buffer a net that reaches one (RSZ-3006), so the start carries the fixed objects' marks
   for regate and the continuation clears them.
-- **The reduced tile's edits are all dropped.** On the reduced tile the one family that regate proposes is dropped
-  by retiming for a host-mode setup loss between the trees, so CI's replay and test-enable checks run on an
-  unedited result there; the unit tests' small case exercises both with real edits.
+- **A frozen file changed.** `flow/continue.sh` changed after the freeze, only in the branch that the seed variants
+  take; stock, owner and regate run the same commands, so only the seeds were run again ("Compute tile start").
 - **Planted constraint faults are caught by the freeze check.** F03 (a 1 ps minimum output delay) lies inside
   sign-off's own 1 to 10 ps tolerance for port delays, so only the check of the frozen inputs' hashes catches it.
 - **No test of the area budget.** Design review m4 has no test yet.
-- **No second review of later changes.** Clearing dont_touch before the tree, the func-only repair, the hold
-  allowance and placing registers at their root's arrival in the retime changed the plan after its review, and
-  have had no review of their own.
+- **Earlier changes without a review of their own.** Clearing dont_touch before the tree, the func-only repair, the
+  hold allowance and placing registers at their root's arrival in the retime changed the plan after its review.
+  The deepest-arrival step and the `mover` blame were reviewed (rows T1 to T5).
 - **DMA engine and the one-more-layer netlist drop** are not built (second release).

@@ -42,5 +42,38 @@ decisions", section "Padding", and design review rows T1 and T5).
 
 ## Judged figures
 
-Filled in from `figures/full_regate.txt` below, with the bars against the baseline and the noise band in
-`bars.md`.
+Sign-off on the routed edit: placement legal (4 of 4), the netlist proved equal to the synthesized one (6 of 6),
+routing clean (4 of 4). Slack, clocks and electrical fail as they do for stock (the same port-skew, clock-slew and
+test-enable slew items). Figures by `flow/measure.tcl`, from `figures/full_regate.txt` and
+`figures/full_stock.txt`:
+
+| Figure | stock | regate, first attempt (368f812) | regate, this attempt (42777e3) |
+|---|---:|---:|---:|
+| Enable pins failing setup, func, slow | 129 | 107 | 127 |
+| Worst enable setup slack, func, slow (ps) | -196 | -199 | -158 |
+| Setup WNS, other endpoints, func, slow (ps) | -104 | -102 | -137 |
+| Setup TNS, other endpoints, func, slow (ps) | -61,672 | -51,128 | -44,663 |
+| Worst hold, func, fast (ps) | -12.2 | -42.0 | -10.7 |
+| Cell area (um2) | 8,090 | 8,215 | 8,170 |
+| Balancing buffers of the tree | 127 | 140 | 117 |
+| Their power (uW) | 1,213 | 1,272 | 1,120 |
+| Clock power, the bar's measure (uW) | 2,118 | 2,197 | 2,049 |
+
+Clock power fell 3.3% below stock, the first cut that a routed edit has shown, where the tree-step probe had seen
+3.9%. The balancing buffers fell by 10 and 93 uW, and the rest of the tree, the 43 clones' own trees among it, grew
+by 24 uW. The bar asks 8%, so it is missed on this attempt. The worst enable improved by 38 ps against
+stock and 14 ps against the owner's split, but 127 enables still fail. Against the baseline and the noise band of
+the seed runs the bars are in `bars.md` ("Compute tile variants").
+
+## What limits the result
+
+The step lowered the built core tree's deepest arrival by less than the model predicted (673 to 591 ps in the
+model's terms), because ICGx2 behind the tree builder's root buffer gains about 12 ps per level where the model,
+which loads the gate with its sinks directly, expects 28 (design review T5). By hand, the nine gates common to all
+MAC branches at ICGx8DC took the tree-step probe to -6.8%. A trial that let the engine choose such cells behind a
+root buffer picked ICGx8DC for the array gate and ICGx5p33DC for the row gates. One row gate then found no legal
+site with every other cell locked, and once its family was dropped the shorter W moved a row gate's enable by one
+whole padding step, so retiming blamed every family that had moved the root and dropped all 207 (design review T1
+and T2). That trial was not landed. The next attempt needs the tree builder's structure in the model (register and
+macro trees, macros clustered four at a time, a root buffer below every gate), a padding step taken from a chain
+buffer, and a drop of the whole sizing step as one group.
