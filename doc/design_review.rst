@@ -3,8 +3,10 @@ Design review
 
 Each row is a fault found in the plan by working a concrete case through it, with its fix and the test or run that
 covers it. Rows R1 to R11 and m1 to m4 come from the first reading of the plan, rows S1 to S5 from a second reading
-of the revised plan, and rows T1 to T5 from a reading of two later changes, the deepest-arrival decision and the
-blame by ``mover`` records, made from the documents alone. Unit tests are named as CTest knows them, bench runs are the compute tile's testbench with the
+of the revised plan, rows T1 to T5 from a reading of two later changes, the deepest-arrival decision and the blame
+by ``mover`` records, and rows U1 to U4 from a reading of four earlier changes (dont_touch cleared before the tree,
+repair in mode func only, the hold allowance, registers at their root's arrival in retiming), both made from the
+documents and the run records alone. Unit tests are named as CTest knows them, bench runs are the compute tile's testbench with the
 plusarg given, CI steps are named as the CI log names them, and run records are cited by title. "Not yet" means that the
 test or run is still to be made. The figures behind R1 are worked out in "Specification", section "Clock power".
 
@@ -178,9 +180,11 @@ test or run is still to be made. The figures behind R1 are worked out in "Specif
        on its data net and gains 11 ps from a lower core tree counts, and the movers, which helped it, are blamed
        and dropped first.
      - Serious
-     - Not yet. A counted path's change should be split into its clock term and its data term, and movers blamed
-       only for a clock term that costs more than the guard.
-     - Not yet
+     - The clock term of a counted path (the change of capture less launch latency that retiming set, launch less
+       capture for hold) is taken from the latencies set before and after, and movers are blamed only where it
+       costs more than ``guard_ps`` (``hold_allowance_ps`` for hold), or where a clock pin has no latency to compare.
+     - The full-start run at the second attempt's decision gave the same four drops with and without it; no unit
+       test yet
    * - T4
      - A resize had no place in the apply order or legalization. A gate sized up by the decision alone was locked,
        overlapped its neighbour (ICGx1 to ICGx2 is one site wider), and ``check_placement`` failed the run.
@@ -195,4 +199,37 @@ test or run is still to be made. The figures behind R1 are worked out in "Specif
        than ICGx2, and ICGx8DC is 13.3 ps quicker still.
      - Minor
      - Not yet. Size with the gate driving one tree buffer, and offer the DC cells against the area budget.
+     - Not yet
+   * - U1
+     - Clearing every dont_touch mark before the tree frees the clock mux. The tree builder hangs nine BUFx24 in
+       front of its host input, which it can't trace through in mode func, and moves it 75.6 um. In mode host that
+       adds 302.9 ps before the core tree (a core-to-host path fails setup by 315 ps that nothing repairs), and in
+       mode func the chain switches at the host clock's rate for about 82 uW in every variant.
+     - Serious
+     - Not yet. Restore the marks and a fixed status on the mux, its inverter and the divider buffer right after
+       the tree builder has reconnected the sinks, and keep the host clock from being balanced at the mux input.
+     - Not yet
+   * - U2
+     - Mode host gets no repair, so its hold after repair is judged on paths that no flow step looks at, and the
+       hold allowance's own example (a path 470 ps short that moves by 3 ps) moves the judged figure by nearly the
+       whole 3.66 ps band.
+     - Serious
+     - Not yet. A merged-mode SDC for the flow, with both clocks through the mux and the mux outputs physically
+       exclusive, so that repair sees host paths. Until then host hold is not a bar that the flow can be said to
+       meet.
+     - Not yet
+   * - U3
+     - The hold allowance ignores the flow's 10 ps repair margin. A path that goes from +10 to -19.5 ps counts as
+       19.5 ps and is accepted, but repair must insert 29.5 ps, three BUFx2 at the fast corner.
+     - Minor
+     - Not yet. Count max(0, margin - slack) with the margin from the flow settings.
+     - Not yet
+   * - U4
+     - With every register at its root's arrival, retiming can't see skew that the edit moves between register
+       families. In one MAC the built product registers came 72.1 ps earlier and the operand registers 9.7 ps
+       earlier in regate's first attempt than in stock, so the multiplier's paths lost 62.4 ps of setup that the
+       retime read as zero.
+     - Serious
+     - Not yet. Retime with registers at their gates' predicted sink arrivals, count only the change from the start
+       under the same model, and charge whole-step flips to the families in the ``mover`` records.
      - Not yet

@@ -167,8 +167,12 @@ clock's latency, from which the port budgets count, is the arrival of its root n
 A path counts against the edit by the rule that the engine applies to its candidates ("Models and decisions", section
 "Padding"), which takes setup at the slow scenes against ``guard_ps`` and hold at the fast scenes against
 ``hold_allowance_ps``. A counted path is blamed on the families that edited a cell on it or a load of one of its nets,
-and on the families that moved the deepest arrival of its launching or capturing register's root. The engine lists
-those families (``mover`` records), and only they are blamed while any of them stands. Without such a list, the families
+and on the families that moved the deepest arrival of its launching or capturing register's root. The latter are
+blamed only where the path's clock term, the change of its capture less its launch latency as retiming set them
+(launch less capture for hold), costs more than ``guard_ps`` (``hold_allowance_ps`` for hold), or where a clock pin
+has no latency in one of the two states, such as a clone's. Registers of one root all sit at its arrival, so a path
+between two of them never blames a moved arrival. The engine lists the families that moved an arrival (``mover``
+records), and only they are blamed while any of them stands. Without such a list, the families
 on the root's deepest branches are blamed first. An earlier rule that blamed every edited family on a branch within
 1 ps of the deepest dropped 26 families for one 3.4 ps path on the full compute tile, where the engine's list names 6.
 Each blamed family is dropped with all its edits and the design is legalized again, for at most two rounds. Whatever

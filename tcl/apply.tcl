@@ -808,6 +808,7 @@ proc regate::set_latencies {state} {
       }
       if {[llength $pins] > 0} {
         set_clock_latency [lindex $figures 0] $pins
+        record_latency $state $mode [lindex $figures 0] $pins
       }
     }
 
@@ -838,6 +839,7 @@ proc regate::set_latencies {state} {
       }
       set gate_cell [dict get [master_info [[$inst getMaster] getName]] gate]
       set_clock_latency $clock_arrival [sta::find_pin $gate/[dict get $gate_cell clock]]
+      record_latency $state $mode $clock_arrival [list [sta::find_pin $gate/[dict get $gate_cell clock]]]
       set net [[$inst findITerm [dict get $gate_cell out]] getNet]
       if {$net eq "NULL"} {
         continue
@@ -854,9 +856,50 @@ proc regate::set_latencies {state} {
       }
       if {[llength $pins] > 0} {
         set_clock_latency $sink_arrival $pins
+        record_latency $state $mode $sink_arrival $pins
       }
     }
   }
+}
+
+# Latency set on each clock pin in each state, for the clock term of a blamed path
+proc regate::record_latency {state mode value pins} {
+  variable latencies
+  foreach pin $pins {
+    dict set latencies [list $state $mode [pin_full_name $pin]] $value
+  }
+}
+
+# Change in capture less launch latency of a path in ps (launch less capture for hold), or "" where a clock
+# pin has none
+proc regate::clock_term {mode path_end min_max} {
+  variable latencies
+  set moved {}
+  foreach end {startpoint endpoint} {
+    set pin_name [pin_full_name [get_property $path_end $end]]
+    set inst [[ord::get_db_block] findInst [pin_inst $pin_name]]
+    if {$inst eq "NULL"} {
+      return ""
+    }
+    set info [master_info [[$inst getMaster] getName]]
+    set clock_pins [dict get $info clock_pins]
+    if {[dict get $info kind] eq "gate"} {
+      set clock_pins [list [dict get $info gate clock]]
+    }
+    if {[llength $clock_pins] != 1} {
+      return ""
+    }
+    set clock_pin [pin_inst $pin_name]/[lindex $clock_pins 0]
+    foreach state {before after} {
+      set key [list $state $mode $clock_pin]
+      if {![dict exists $latencies $key]} {
+        return ""
+      }
+    }
+    lappend moved [expr {[dict get $latencies [list after $mode $clock_pin]] - [dict get $latencies [list before $mode $clock_pin]]}]
+  }
+  lassign $moved launch capture
+  return [expr {$min_max eq "max" ? $capture - $launch : $launch - $capture}]
 }
 
 # Arrival of a root's sinks as {arrival shift_before shift_after}. A root
@@ -1027,7 +1070,10 @@ proc regate::blame {pin_name scene min_max} {
       lappend end_insts $inst_name
       lappend end_roots [register_root $mode $inst_name]
     }
-    if {"" in $end_roots || [lindex $end_roots 0] ne [lindex $end_roots 1]} {
+    # A moved arrival is blamed only where the path's clock term costs more than the rule allows
+    set term [clock_term $mode $path_end $min_max]
+    set allowed [expr {$min_max eq "max" ? [option guard_ps] : [option hold_allowance_ps]}]
+    if {("" in $end_roots || [lindex $end_roots 0] ne [lindex $end_roots 1]) && ($term eq "" || $term < -$allowed)} {
       foreach inst_name $end_insts {
         lappend families {*}[tree_families $inst_name]
       }
@@ -1237,6 +1283,7 @@ proc regate::apply_decision {path} {
   set dropped_families {}
   set ::regate::reserve_count 0
   set ::regate::pruned {}
+  set ::regate::latencies {}
   set block [ord::get_db_block]
 
   read_decision $path

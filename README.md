@@ -68,7 +68,8 @@ make full                                                         # all of the a
 
 Figures below come from the runs recorded in `runs/compute_tile/`, each record naming its commits. This text was
 last brought up to date with them at the commit that adds the second attempt's judged record (tool at 42777e3,
-figures judged at that commit's successors, nothing in the engine changed since).
+figures judged at that commit's successors; the engine has not changed since, and the Tcl layer only in its
+fallback after a failed legalization and in the blame of moved arrivals, neither of which acts on that decision).
 
 What is met:
 
@@ -107,9 +108,13 @@ What is open is in the known issues.
 - **The noise band is wide.** A null edit of 160 registers moved by up to 5 um moved func setup WNS by up to 81 ps
   and func hold by up to 20 ps, so the slack and hold bars are met with a wide margin that says little. A router
   seed alone changed nothing.
-- **Design review T1 to T3 and T5 are open.** Whole padding steps move enables that neither the engine nor
-  retiming sees (T1), a joint sizing step is dropped family by family (T2, which emptied a trial run of all 207
-  families), blame ignores which way an arrival moved (T3), and cells are chosen at the model's direct load (T5).
+- **Design review T1, T2, T5 and U1 to U4 are open.** Whole padding steps move enables that neither the engine
+  nor retiming sees (T1), a joint sizing step is dropped family by family (T2, which emptied a trial run of all 207
+  families), and cells are chosen at the model's direct load (T5). Clearing dont_touch frees the clock mux, which
+  the tree builder then pads with nine BUFx24 and moves (U1, about 82 uW in every variant and 303 ps in mode host),
+  mode host gets no repair (U2), the hold allowance ignores the flow's repair margin (U3), and retiming with every
+  register at its root's arrival hides skew that edits move between register families (U4). T3 (blame blind to
+  direction) is fixed in the Tcl layer after the judged runs, with no unit test.
 - **Macro clock sinks are exported at the instance centre.** For a 42 um SRAM that is up to 20 um from the pin. The
   fix moved the model's start by 88 uW and turned one SRAM gate's enable by a padding step, so it waits for the
   model changes above.
@@ -136,7 +141,4 @@ What is open is in the known issues.
 - **Planted constraint faults are caught by the freeze check.** F03 (a 1 ps minimum output delay) lies inside
   sign-off's own 1 to 10 ps tolerance for port delays, so only the check of the frozen inputs' hashes catches it.
 - **No test of the area budget.** Design review m4 has no test yet.
-- **Earlier changes without a review of their own.** Clearing dont_touch before the tree, the func-only repair, the
-  hold allowance and placing registers at their root's arrival in the retime changed the plan after its review.
-  The deepest-arrival step and the `mover` blame were reviewed (rows T1 to T5).
 - **DMA engine and the one-more-layer netlist drop** are not built (second release).
