@@ -1562,7 +1562,7 @@ void Engine::partition_families()
 // Deepest arrival
 
 // The tree builder pads every branch up to its root's deepest arrival, so lowering that arrival lowers the
-// padding on every other branch. The gates at one depth on the branches within half a padding step of it are
+// padding on every other branch. The gates at one depth on the unpadded branches within a padding step of it are
 // sized up together, since sizing only some of the near-equal branches moves nothing. A step stands when the
 // predicted clock power falls and no path is harmed.
 void Engine::lower_deepest()
@@ -2069,10 +2069,7 @@ std::vector<std::string> Engine::run()
     Figures pulled = model_.evaluate(plan_);
     std::vector<int> pulling;
     for (const Move& move : moves_) {
-        int gate = -1;
-        for (size_t i = 0; i < model_.sinks.size() && gate < 0; ++i)
-            if (model_.sinks[i].register_index == move.register_index)
-                gate = leaf_parent_[i];
+        int gate = leaf_parent_[sink_of_instance_.at(data_.registers[move.register_index].name)];
         if (gate >= 0)
             pulling.push_back(family_of_[gate]);
     }

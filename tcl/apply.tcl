@@ -890,13 +890,12 @@ proc regate::clock_term {mode path_end min_max} {
       return ""
     }
     set clock_pin [pin_inst $pin_name]/[lindex $clock_pins 0]
-    foreach state {before after} {
-      set key [list $state $mode $clock_pin]
-      if {![dict exists $latencies $key]} {
-        return ""
-      }
+    set before [list before $mode $clock_pin]
+    set after [list after $mode $clock_pin]
+    if {![dict exists $latencies $before] || ![dict exists $latencies $after]} {
+      return ""
     }
-    lappend moved [expr {[dict get $latencies [list after $mode $clock_pin]] - [dict get $latencies [list before $mode $clock_pin]]}]
+    lappend moved [expr {[dict get $latencies $after] - [dict get $latencies $before]}]
   }
   lassign $moved launch capture
   return [expr {$min_max eq "max" ? $capture - $launch : $launch - $capture}]
@@ -1062,7 +1061,7 @@ proc regate::blame {pin_name scene min_max} {
   set mode [scene_mode $scene]
   foreach path_end $ends {
     # Registers of one root all sit at its arrival when retimed, so a moved arrival can't explain a path
-    # between two of them
+    # between two of them. Elsewhere it is blamed only where the path's clock term costs more than the rule allows.
     set end_insts {}
     set end_roots {}
     foreach end {startpoint endpoint} {
@@ -1070,12 +1069,13 @@ proc regate::blame {pin_name scene min_max} {
       lappend end_insts $inst_name
       lappend end_roots [register_root $mode $inst_name]
     }
-    # A moved arrival is blamed only where the path's clock term costs more than the rule allows
-    set term [clock_term $mode $path_end $min_max]
-    set allowed [expr {$min_max eq "max" ? [option guard_ps] : [option hold_allowance_ps]}]
-    if {("" in $end_roots || [lindex $end_roots 0] ne [lindex $end_roots 1]) && ($term eq "" || $term < -$allowed)} {
-      foreach inst_name $end_insts {
-        lappend families {*}[tree_families $inst_name]
+    if {"" in $end_roots || [lindex $end_roots 0] ne [lindex $end_roots 1]} {
+      set term [clock_term $mode $path_end $min_max]
+      set allowed [expr {$min_max eq "max" ? [option guard_ps] : [option hold_allowance_ps]}]
+      if {$term eq "" || $term < -$allowed} {
+        foreach inst_name $end_insts {
+          lappend families {*}[tree_families $inst_name]
+        }
       }
     }
     set path_pins [[$path_end path] pins]

@@ -543,11 +543,17 @@ def test_rows_fixed_stuck(context):
     require(any(fields[0] == "st" for fields in select(decided, "stuck")), "stuck: register st is not listed as stuck")
 
 
-def check_lower_deepest(exported, decided, cells):
+def power_root_record(decided, label):
+    """The power mode and the deepest record of its root PORT/clk, as the lower-deepest cases name them."""
     mode = summary_text(decided, "power_mode")
     deepest = {(fields[0], fields[1]): fields for fields in select(decided, "deepest")}
     record = deepest.get((mode, "PORT/clk"))
-    require(record, f"lower deepest: no deepest record for root PORT/clk in mode {mode}")
+    require(record, f"{label}: no deepest record for root PORT/clk in mode {mode}")
+    return mode, record
+
+
+def check_lower_deepest(exported, decided, cells):
+    mode, record = power_root_record(decided, "lower deepest")
     require(float(record[3]) < float(record[2]),
             f"lower deepest: the deepest arrival of PORT/clk did not fall ({record[2]} -> {record[3]})")
     before, after = summary(decided, "power_before_uw"), summary(decided, "power_after_uw")
@@ -608,11 +614,8 @@ def test_lower_deepest(context):
 
 
 def check_lower_deepest_refused(exported, decided):
-    mode = summary_text(decided, "power_mode")
+    mode, record = power_root_record(decided, "lower deepest refused")
     early = latencies(decided, mode, "before")
-    deepest = {(fields[0], fields[1]): fields for fields in select(decided, "deepest")}
-    record = deepest.get((mode, "PORT/clk"))
-    require(record, f"lower deepest refused: no deepest record for root PORT/clk in mode {mode}")
     resized = [" ".join(fields) for fields in select(decided, "resize")]
     require(not resized, f"lower deepest refused: {'; '.join(resized)} resized although ge, as deep as gd, "
                          f"is dont_touch")
@@ -635,11 +638,8 @@ def test_lower_deepest_refused(context):
 
 
 def check_lower_deepest_padded(decided, buffer):
-    mode = summary_text(decided, "power_mode")
+    mode, record = power_root_record(decided, "lower deepest padded")
     early = latencies(decided, mode, "before")
-    deepest = {(fields[0], fields[1]): fields for fields in select(decided, "deepest")}
-    record = deepest.get((mode, "PORT/clk"))
-    require(record, f"lower deepest padded: no deepest record for root PORT/clk in mode {mode}")
     deepest_arrival = float(record[2])
     require(abs(early["gd"][1] - deepest_arrival) <= resolution(record[2]),
             f"lower deepest padded: gd's sinks arrive at {early['gd'][1]} ps, so gd's branch is no longer the "
