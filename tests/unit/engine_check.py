@@ -835,6 +835,58 @@ def test_lower_deepest_padded(context):
     check_lower_deepest(exported, decided, gate_cells(libraries))
 
 
+# From the case's comment: W of PORT/clk and gd's subtree delay before and after, at the slow corner
+SUBTREE_DEEPEST = (222.03, 221.37)
+SUBTREE_DELAY = (96.94, 96.28)
+
+
+def test_lower_deepest_subtree(context):
+    # gd's only load is its root buffer, where ICGx3 is slower than ICGx2 on its own arc but quicker through the
+    # transition it hands the buffer ("Models and decisions", section "Decisions", step 5)
+    label = "lower deepest subtree"
+    exported, decided = context.decide_ok("lower_deepest_subtree")
+    slow = [fields[0] for fields in select(exported, "corner") if fields[1] == "slow"][0]
+    libraries = [fields[1] for fields in select(exported, "liberty") if fields[0] == slow]
+    tree_buffer = select(exported, "tree")[0][0]
+    cells = gate_cells(libraries)
+    load = buffer_cell(libraries, tree_buffer)[0]
+    original, expected = "ICGx2_ASAP7_75t_R", "ICGx3_ASAP7_75t_R"
+    own = {cell: table_extrapolate(cells[cell]["delay"], CLOCK_PIN_TRANSITION, load) for cell in (original, expected)}
+    require(own[expected] > own[original],
+            f"{label}: {expected} takes {own[expected]:.2f} ps on its own arc at {load:.2f} fF against {original}'s "
+            f"{own[original]:.2f} ps, so the case no longer tells the arc from the subtree")
+
+    # Sized by the subtree
+    resized = dict(select(decided, "resize"))
+    require(resized == {"gd": expected},
+            f"{label}: the resizes are {resized or 'none'}, where the subtree behind the root buffer takes gd to "
+            f"{expected} and leaves gs alone")
+    rows = rows_by_gate(decided)
+    require(rows["gd"][1] != "keep" and rows["gd"][2] == "edited",
+            f"{label}: gd was resized but its row is {' '.join(rows['gd'])}")
+
+    # Deepest arrival and gd's subtree
+    mode, record = power_root_record(decided, label)
+    for index, state in enumerate(("before", "after")):
+        deepest = float(record[2 + index])
+        require(abs(deepest - SUBTREE_DEEPEST[index]) <= 0.01,
+                f"{label}: W of PORT/clk is {deepest:.3f} ps {state} the step, where the case's comment gives "
+                f"{SUBTREE_DEEPEST[index]} ps")
+        pin, sinks = latencies(decided, mode, state)["gd"]
+        require(abs(sinks - pin - SUBTREE_DELAY[index]) <= 0.01,
+                f"{label}: gd's subtree takes {sinks - pin:.3f} ps {state} the step, where the case's comment gives "
+                f"{SUBTREE_DELAY[index]} ps")
+
+    # gs's chain step
+    step = chain_step(libraries, tree_buffer)
+    early, late = latencies(decided, mode, "before"), latencies(decided, mode, "after")
+    moved = early["gs"][0] - late["gs"][0]
+    require(abs(moved - step) <= 2 * resolution(record[2]),
+            f"{label}: gs's clock pin moved by {moved:.3f} ps, not by its one chain step ({step:.3f} ps)")
+    before, after = summary(decided, "power_before_uw"), summary(decided, "power_after_uw")
+    require(after < before, f"{label}: predicted clock power did not fall ({before} -> {after} uW)")
+
+
 def check_mover(decided):
     rows = rows_by_gate(decided)
     movers = [fields[2] for fields in select(decided, "mover") if fields[:2] == ["host", "cmux/Y"]]
