@@ -207,8 +207,8 @@ test or run is still to be made. The figures behind R1 are worked out in "Specif
      - The deepest-arrival step judges a cell by the subtree that the tree model times behind it, with the gate
        driving its root buffers at the cell's own output transition, so behind BUFx24 it takes ICGx3 after ICGx2.
        The DC cells are offered like the others, within the area budget.
-     - Not yet by a unit test. The full start's decision in the run record "The deepest-arrival step on the full
-       tile" sizes the array and row gates to ICGx3
+     - ``engine_lower_deepest_subtree``, and the full start's decision in the run record "The deepest-arrival step
+       on the full tile", which sizes the array and row gates to ICGx3
    * - U1
      - Clearing every dont_touch mark before the tree frees the clock mux. The tree builder hangs nine BUFx24 in
        front of its host input, which it can't trace through in mode func, and moves it 75.6 um. In mode host that
