@@ -31,7 +31,8 @@ pin sees behind BUFx24, ICGx1 takes 188.52 ps there with 377.08 ps of transition
 
 The chain step d is the tree buffer driving another one, at the transition that a chain of them settles to. For
 BUFx24 at the slow corner that is 30.75 ps at 12.8 ps, and for BUFx4 31.47 ps. A gate's clock pin sees the
-transition of a tree buffer that drives one macro cluster of the smallest gate cell's clock pins.
+transition of a tree buffer that drives one macro cluster of the smallest gate cell's clock pins. A clock port hands
+its root buffers that same transition, since the tool reads no input transition for a port.
 
 A gate cell is one whose Liberty cell has ``clock_gating_integrated_cell``. Its pins come from
 ``clock_gate_clock_pin``, ``clock_gate_enable_pin``, ``clock_gate_test_pin`` and ``clock_gate_out_pin``. Kinds
