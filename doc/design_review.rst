@@ -240,9 +240,14 @@ test or run is still to be made. The figures behind R1 are worked out in "Specif
        earlier in regate's first attempt than in stock, so the multiplier's paths lost 62.4 ps of setup that the
        retime read as zero.
      - Serious
-     - Not yet. Retime with registers at their gates' predicted sink arrivals, count only the change from the start
-       under the same model, and charge whole-step flips to the families in the ``mover`` records.
-     - Not yet
+     - Not yet. The gates' predicted sink arrivals were held to the built trees of regate's fourth attempt and
+       followed each family's change no better than the root's W (error spread 16.3 against 15.2 ps once each
+       root's mean error is taken out, 128 against 164 of 241 families within 10 ps), because the model misses
+       W's move and the tree builder's whole-step flips. Retiming keeps every register at W until the model's
+       change under sizing and the builder's step boundaries are predicted. A one-step bound on paths between
+       families of a root whose W moves, charged to the ``mover`` families, is the proposed interim rule.
+     - Not yet. The measurement is in the run record "Tree model against the built tree", section "Register
+       arrivals per family".
    * - W1
      - Mode host timed the designed crossings as single-cycle paths across a tree offset of about 740 ps, and port
        delays counted from the mean arrival of a clock that spans both trees. Stock showed setup WNS -775 ps and port

@@ -290,6 +290,12 @@ spot, where the model puts them on it. For ICGx1 that wire (about 1.3 fF) lifts 
 buffer above it than the model's runs of four put it, because the tree builder clusters macro sinks within its own
 diameter. Neither is modelled yet. "Tree model against the built tree" gives the figures stage by stage.
 
+An edit also moves skew between the register families of one root, in whole chain steps that the model doesn't
+place. Where an edit sized the MAC array's gates, the built tree gave 40 of the array's 192 families a step more
+than the rest, as the builder's own view decided, and the model's predicted sink arrivals placed none of those
+steps. Retiming therefore keeps every register at its root's arrival, which tracked the built change of each family
+a little better ("Tree model against the built tree", section "Register arrivals per family").
+
 Power
 -----
 

@@ -209,3 +209,94 @@ more, which was not traced further. At the tree step 30 fewer enables fail in fu
   judged figures of this edit are not known.
 - Whether the bank gates' enables meet after the repair that follows the tree. On the stock run that repair took
   them from -95 to -231 ps at the probe's tree to -14 to -100 ps at sign-off.
+
+## Register arrivals per family
+
+When the Tcl layer retimes, every register sits at its root's W, so retiming can't see skew that an edit moves
+between register families (design review U4). Before placing each gate's registers at that gate's predicted sink
+arrival instead, we held that figure to the built tree.
+
+### How it was run
+
+`flow/sink_arrivals.tcl` (98d43d2) read the tree-step probe's trees of the start
+(`build/probe/results/asap7/compute_tile_full/probe_stock/4_1_cts.odb`) and of regate's fourth attempt
+(`probe_m5b/4_1_cts.odb`, built on the edit that retiming kept, whose placement equals
+`build/regate/full/out4/edited.odb`), in mode func at the slow corner with placement parasitics and without
+derates, as `flow/latency_check.tcl` reads them. It gives each of the 4,535 registers its built clock arrival and the gate (or root) that drives it.
+
+```
+probe=build/probe/results/asap7/compute_tile_full
+CHECK_ODB=$probe/probe_stock/4_1_cts.odb CHECK_DECISION=build/regate/full/out4/decision.txt CHECK_MODE=func \
+  CHECK_SDC=tests/cases/compute_tile/sdc/func.sdc CHECK_OUT=start_func.tsv openroad -no_init -exit flow/sink_arrivals.tcl
+CHECK_ODB=$probe/probe_m5b/4_1_cts.odb ... CHECK_OUT=edit_func.tsv openroad -no_init -exit flow/sink_arrivals.tcl
+tclsh flow/family_compare.tcl start_func.tsv edit_func.tsv build/regate/full/out4/decision.txt \
+  build/regate/full/out4/evaluated.txt build/regate/full/out4/dropped.txt func families_func.tsv
+```
+
+`flow/family_compare.tcl` groups the registers by their gate at the start (241 families, a root's own registers
+counting as one) and compares each family's mean built change with two predictions. The first is the change of the
+predicted sink arrival of each register's gate, from the decision's `before` record to the `after` record of the
+edit that was kept (`evaluated.txt`, families 226 and 232 dropped). The second is the change of the root's W. The
+table is `tree_model/families_func.tsv`.
+
+### Figures
+
+The error is the predicted change less the built change, and the spread is its standard deviation.
+
+| Families | Count | Gate's sink arrival, mean / spread (ps) | Within 10 ps | Root's W, mean / spread (ps) | Within 10 ps |
+|---|---:|---:|---:|---:|---:|
+| All | 241 | 28.6 / 18.1 | 22 (9%) | 27.7 / 17.0 | 18 (7%) |
+| Edited | 180 | 29.3 / 12.9 | 1 (1%) | 28.6 / 12.4 | 0 (0%) |
+| Left alone | 61 | 26.7 / 28.4 | 21 (34%) | 24.8 / 26.1 | 18 (30%) |
+| All, each root's mean error taken out | 241 | 0.0 / 16.3 | 128 (53%) | 0.0 / 15.2 | 164 (68%) |
+
+The last row is the one that matters for skew between families, since a root's common error cancels on every path
+between its registers. The 17 families of the host and divided clocks moved by less than 0.5 ps built (4.4 ps on
+`u_host.u_control`) and by nothing predicted.
+
+### What it shows
+
+The gate's predicted sink arrival does not track the built change of its family better than W does, so the rule
+was not written into the documents or the Tcl layer. Two things stand in the way.
+
+The model's W moved far less than the built one. Below the clock mux the built W fell from 873.5 to 808.1 ps
+(-65.4 ps), where the engine's figures for the kept edit give 741.15 to 718.11 ps (-23.04 ps). The 224 core families
+fell by 52.8 ps on average (spread 15.7 ps), against 22.0 ps predicted by their gates (spread 8.4 ps). The MAC
+families that kept their steps fell by 36 to 57 ps where the model gave 21.6 to 23.1 ps for sizing their gates and
+row gates to ICGx2, and the shallow families behind chain steps followed the built W down by whole steps
+(`u_sequencer.u_current_layer.clock_gate_1` -115.0 ps built, -26.4 ps predicted).
+
+The skew that the edit moved between families came in whole chain steps, and the model placed none of them. The
+core families fell by amounts about one step (30.8 ps) apart: 161 by 39 to 57 ps, 49 by 60 to 80 ps, 7 by 88 to
+122 ps and 7 by 19 to 38 ps. In the MAC array the extra step fell on 40 of the 96 families of rows 0 to 3 (21 of
+row 3's 24) and on none of rows 4 to 7. The model's change stayed within 15 ps of its W change for 199 families,
+and of the 25 families where it predicted a step, the built tree took one in the same direction on 3. Within one
+MAC the product registers moved a step against the operand registers in 10 of 64 MACs (9 of them earlier, so the
+multiplier's paths lose setup as in U4's case, row 0, column 0 at -73.9 against -43.1 ps). The model predicted
+such a step in 5 other MACs, all under row 4's gate (ICGx8DC), and in none of the 10. The correlation between the
+predicted and the built change of the core families is 0.12.
+
+Which branch takes a step is set by where its arrival falls within a step of W in the tree builder's own timing
+view, which puts the MAC register trees 80 to 100 ps later than the timer does ("Where the built tree differs" in
+"Models and decisions"). The model times each branch as the timer does, so its remainders say nothing about where
+the builder's step boundaries fall, and a register at its gate's predicted arrival is wrong by a step more often
+than one at W.
+
+### What would track
+
+- The change of each stage under sizing first. The unflipped MAC families gained about twice what the model
+  predicts for their gates and row gates going from ICGx1 to ICGx2. Part of that may be the row gate's split-tree
+  buffers, which the model puts on the gate ("Where the built tree differs"), since their wire costs ICGx1 more
+  than ICGx2. This was not checked stage by stage on the edited tree. Once the model's W change and the unflipped
+  families' change come within a few ps, `flow/family_compare.tcl` should show it before retiming relies on either.
+- The step boundaries in the tree builder's view. Only a model of the needs as the builder times them can say
+  which families take a step, and no such model exists yet.
+- Until then, retiming can bound what it can't place: where an edit moves a root's W, a setup path between two
+  families of that root may lose one chain step, and a path that this bound turns into harm is charged to the
+  root's `mover` families. How many edits that would refuse on the full tile was not measured.
+
+### Not checked
+
+Mode host (the probe's trees stop before the clock mux's host input is restored, as noted above), the other
+corners, and macro clock pins, which the comparison leaves out. Whether these flips explain the fourth attempt's
+829 ps of setup TNS in mode func was not traced here.
