@@ -172,7 +172,7 @@ run with exit 2.
 
 The timer then retimes every scene with the predicted latencies of its own corner set as ideal network latency,
 with registers at their root's arrival and padding on the gates' own clock pins only ("Models and decisions",
-section "Padding"). A mode's SDC holds one latency for all of its scenes, so the corners are timed in turn, each
+section "Padding records and W across roots"). A mode's SDC holds one latency for all of its scenes, so the corners are timed in turn, each
 under its own latencies and keeping the slacks of its own scenes, and a path is traced for blame under the
 latencies of its corner. The tree is quicker at the fast corner, and the slow corner's latencies taken there
 overstate hold. In a run on the reduced compute tile's start with ``-option guard_ps=20``, the written design's
@@ -188,7 +188,7 @@ from that. The engine predicts an enable launched from a port by the same rule (
 "Enable slack").
 
 A path counts against the edit by the rule that the engine applies to its candidates ("Models and decisions",
-section "Padding"), which takes setup at the slow scenes against ``guard_ps`` and hold at the fast scenes against
+section "Padding records and W across roots"), which takes setup at the slow scenes against ``guard_ps`` and hold at the fast scenes against
 ``hold_allowance_ps`` and ``hold_margin_ps``. A counted path is blamed on the families that edited a cell on it or a
 load of one of its nets, and on the families that moved the deepest arrival of its launching or capturing register's
 root. The latter are blamed only where the path's clock term, the change of its capture less its launch latency as
