@@ -92,7 +92,143 @@ Clock power fell by half of the model's figure, as at the tree step (-6.4% there
 SRAM pins' slew inside the limit, apart from `g_weight_bank[0]`'s gate, which is dont_touch. In func the failing
 enables are the 12 bank gates (launched from the load ports), 5 array and row gates, 7 accumulator gates and one
 other. TNS of the other paths is 829 ps worse than stock, three times the stock-to-seed2 spread, while WNS is 23 ps
-better, and that TNS loss was not traced in this round. Against the bars this attempt still misses clock power (8%
-below the baseline) and the enables, and TNS is outside the noise seen so far.
+better. Section "Where the setup TNS went" below traces that loss. Against the bars this attempt still misses clock
+power (8% below the baseline) and the enables, and TNS is outside the noise seen so far.
 
 ![edited placement of the fourth attempt, each gate's registers in a colour of their own](regate_edit4.png)
+
+### Where the setup TNS went
+
+The SRAM address pins of the twelve banks, which the `load_valid` port reaches, lost 2,101 ps, more than the whole
+829 ps. Sizing the bank gates to ICGx2 nearly halved each gate's own stage, and the built tree did not move the gates
+later to make up for it as the model predicted, so the SRAM clock pins now arrive 21 to 103 ps earlier. The core
+inputs' budget counts from the register nearest the core tree's mean arrival, which moved by only 55.7 ps. Every
+other group of endpoints gained 1,272 ps between them. The WNS of these figures is the host reset's recovery in all
+three runs (-80.9, -57.9 and -72.3 ps), which the edit doesn't reach.
+
+We timed sign-off's `layout/final.v` and `parasitics/SS.spef` of stock, seed2 and regate4 in each mode with
+`flow/tns_trace.tcl`, which loads them as `flow/measure.tcl` does (through `flow/trace_load.tcl`) and writes the
+worst setup path to every endpoint: slack, launch clock arrival (late, at the launching clock pin, or the port's
+reference arrival for an input), capture clock arrival (early, as the check takes it), setup time, the path's cells
+and the first gate above each end. Its sum over the non-enable endpoints is checked against the judged figure:
+
+```
+TRACE_SIGNOFF=build/signoff/full_regate4 TRACE_MODE=func TRACE_SDC=tests/cases/compute_tile/sdc/func.sdc \
+  TRACE_MACRO_LIBERTY=$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_256x32.lib TRACE_OUT=regate4.func.tsv \
+  TRACE_EXPECT_TNS_PS=-4855.6 sta -no_init -exit flow/tns_trace.tcl
+tns_trace: 7322 endpoints, setup TNS of other endpoints -4855.605 ps
+```
+
+Stock gave -4026.945 ps and seed2 -4300.648 ps in func, and stock and regate4 gave -2827.188 and -1859.897 ps in
+host. A run of seed2 in host told to expect -3000 ps failed with "setup TNS of other endpoints is -3108.277 ps".
+`flow/tns_compare.py` matched the 7,062 other endpoints by name, split each slack change into launch, capture,
+reconvergence pessimism, data path and setup time (the five add up to the change), grouped the TNS change by the
+gates above each end, and read the decision's `move`, `connect`, `clone` and `resize` records. For the repair, it
+counted the cells that each step added by name prefix, from instance lists that `flow/instance_list.tcl` wrote of
+`base/3_place.odb`, the edit's `edited.odb` and each run's `4_1_cts.odb` and `5_1_grt.odb`. `flow/trace_paths.tcl`
+printed the bank gates' arrivals and three full paths. Each timing session took about a minute.
+
+| Endpoints (changed / worse in func, regate4) | stock to regate4, func (ps) | stock to seed2, func (ps) | stock to regate4, host (ps) |
+|---|---:|---:|---:|
+| SRAM address and enable pins (97 / 89) | -2,101.2 | +15.5 | 0 |
+| MAC product registers (180 / 44) | +522.4 | +112.4 | +434.5 |
+| MAC accumulator registers (66 / 2) | +415.9 | -433.8 | +180.0 |
+| Host read-data resets, recovery (18 / 0) | +387.3 | +98.3 | +387.3 |
+| Sequencer result registers (14 / 10) | -59.2 | -64.2 | -45.3 |
+| Three others (3 / 2) | +5.9 | -1.9 | +10.6 |
+| All (378 / 147) | -828.7 | -273.7 | +967.3 |
+
+In func, 147 endpoints got worse by 2,599.2 ps between them and 231 better by 1,770.6 ps. The 54 worst losers are all
+SRAM pins, and the 20 worst lose 34.3 to 38.0 ps each. The first and the third of them:
+
+```
+change  before  after  launch capture pessim.  data  setup  path  cause  endpoint
+ -38.0   15.1   -38.0  +55.7   -85.6   +0.0   -23.3  -0.0  cells clock, skew between families  g_weight_bank[1].u_bank.u_sram/addr_in[6]
+ -37.3   64.0   -37.3  +55.7   -74.5   +0.0   -82.6  -0.0  cells data, path differs            g_weight_bank[4].u_bank.u_sram/addr_in[3]
+```
+
+Every one of the 88 SRAM endpoints that kept its startpoint is launched from `load_valid`. On average their launch
+term is +55.7 ps, their capture term -76.6 ps and their data path -18.3 ps, for -39.1 ps of slack. In stock 65 of
+them met (median +14.7 ps, worst -18.6 ps). With the clock terms alone they would have lost 1,229 ps of TNS, with the
+data path alone 736 ps, and together they lost 1,955 ps. The launch term is the port budget's reference, which went
+from an accumulator register at 770.4 ps to a product-valid register at 714.6 ps (late arrivals). The capture term is
+the SRAM clock pin, and the table shows where it moved (the model's figures are the decision's `latency` records at
+the slow corner, the built ones early arrivals in sign-off's timing, so only the size of each move compares):
+
+| Bank gate | Cell | Gate clock pin, model (ps) | Gate clock pin, built (ps) | SRAM clock, model (ps) | SRAM clock, built (ps) | TNS change (ps) |
+|---|---|---:|---:|---:|---:|---:|
+| `g_activation_bank[0]` | ICGx1 to ICGx2 | +57.8 | +24.4 | -20.5 | -49.7 | -281.2 |
+| `g_activation_bank[1]` | ICGx1 to ICGx2 | +52.3 | -4.0 | -27.0 | -78.2 | -107.5 |
+| `g_activation_bank[2]` | ICGx1 to ICGx2 | +41.6 | -5.8 | -36.9 | -79.4 | -204.2 |
+| `g_activation_bank[3]` | ICGx1 to ICGx2 | +80.7 | +57.4 | -0.8 | -20.6 | -108.6 |
+| `g_weight_bank[0]` | ICGx1, dont_touch | -1.7 | -95.1 | -1.7 | -102.5 | -160.8 |
+| `g_weight_bank[1]` | ICGx1 to ICGx2 | +71.8 | -5.7 | -11.1 | -85.6 | -274.1 |
+| `g_weight_bank[2]` | ICGx1 to ICGx2 | +71.9 | -22.1 | -10.9 | -101.1 | -221.5 |
+| `g_weight_bank[3]` | ICGx1 to ICGx2 | +64.1 | +5.5 | -17.6 | -76.4 | -211.0 |
+| `g_weight_bank[4]` | ICGx1 to ICGx2 | +52.7 | +5.8 | -29.0 | -74.5 | -278.2 |
+| `g_weight_bank[5]` | ICGx1 to ICGx2 | +53.3 | -22.0 | -25.1 | -96.5 | -279.5 |
+| `g_weight_bank[6]` | ICGx1 to ICGx2 | +53.9 | -23.1 | -23.9 | -95.9 | -76.4 |
+| `g_weight_bank[7]` | ICGx1 to ICGx2 | +64.3 | +39.3 | -14.2 | -36.2 | +101.8 |
+
+The gate's own stage (early, clock pin to GCLK) fell from 170 to 180 ps to 94 to 99 ps, as the cell swap on the stock
+tree had shown ("Tree model against the built tree", section "Bank gates"). The model expected the tree to move each
+sized gate's clock pin 42 to 81 ps later and so leave its SRAM within 37 ps of where it was. The built gate pins
+moved by -23 to +57 ps instead, and the dont_touch gate of `g_weight_bank[0]`, which the model left in place, came 95
+ps earlier from the tree above it. In stock the SRAM pins arrived 53 to 114 ps after the reference register (early,
+698 to 760 ps against 645 ps), and the paths from the load ports had been living on that. Nine of the twelve SRAM
+pins moved 19 to 47 ps more than the reference. `g_weight_bank[7]`'s moved 19.5 ps less and its pins gained, and
+`g_activation_bank[3]`'s moved 35.1 ps less and its pins lost through the data term alone. This is the skew of row U4
+of the design review, with the SRAM pins as one family. Retiming puts the SRAM pins and the port's reference at the
+same root arrival, so it read zero for paths whose two ends moved apart by up to 47 ps.
+
+The data term is the port net. All the SRAM paths start with `load_valid` and its one load, the input buffer
+`input2298`, which sits 99 um from its port. The repair's legalization after the tree moved the buffer by 0.8 um in
+regate4 (0.2 um in stock), and the routed net's capacitance in `SS.spef` is 19.9 fF in stock, 24.3 fF in regate4 and
+17.6 fF in seed2. The first two stages are 20 ps slower on either edge (`g_weight_bank[1]`'s `addr_in[6]`):
+
+```
+stock     1   22.07  100.82   54.60 1085.96 ^ load_valid (in)
+          2    2.28   14.71   49.05 1135.01 ^ input2298/Y (BUFx12f_ASAP7_75t_R)
+regate4   1   26.51  119.51   67.61 1043.23 ^ load_valid (in)
+          2    2.48   16.77   56.15 1099.38 ^ input2298/Y (BUFx12f_ASAP7_75t_R)
+```
+
+Beyond the input buffer the change differs from bank to bank, from about 61 ps slower a path (`g_weight_bank[4]`) to
+47 ps quicker (`g_weight_bank[0]`), where the repair buffered the shared address logic differently, and it nets about
+2 ps quicker. So the edit's skew and the routing of one long port net, which the edit did not touch and which varies
+between the unedited runs as well, share the SRAM loss (1,229 and 736 ps alone), and the repair's differences beyond
+the buffer cancel.
+
+The other endpoints kept their startpoint in 234 cases, with +49.8 ps of launch, -32.2 ps of capture, -5.4 ps of
+pessimism and +0.8 ps of data on average, so the lower W brought launching registers forward more than capturing
+ones. The MAC products show U4 both ways. The first loser that isn't an SRAM pin ranks 55th,
+`u_array.g_row[0].u_row.g_column[2].u_mac.u_product.product_q[15]` at -23.6 ps, whose operands launch 40.3 ps and
+whose product registers capture 57.4 ps earlier, the case that row U4 describes. The product registers lost 311.1 ps
+on 44 endpoints and gained 833.6 ps on 136. The recovery gain comes from the host reset's path through 25 hold
+buffers (26 in stock), 24 ps quicker, of the same kind as seed2's +98 ps.
+
+The edit's other traces are small. 73 endpoints have a register of a `move` record at one end, and none changed its
+share of TNS. 131 have a register of a `connect` record, +10.3 ps between them. The only paths through a cell that
+drives an edited gate's enable are the eleven SRAM `ce_in` pins, and one of them lost 6.4 ps. The repair's counts lie
+near the two unedited runs, apart from the hold buffers:
+
+| Cells added by the flow, by name prefix | stock | seed2 | regate4 |
+|---|---|---|---|
+| After the tree: rebuffer / hold / split / clone | 506 / 345 / 33 / 15 | 528 / 458 / 34 / 15 | 535 / 265 / 37 / 20 |
+| After the tree: cells resized | 707 | 727 | 741 |
+| After the tree: balancing buffers (`delaybuf`) | 123 | 120 | 91 |
+| After global route: rebuffer / hold / split / clone | 314 / 147 / 12 / 6 | 336 / 513 / 13 / 6 | 358 / 70 / 11 / 5 |
+| After global route: cells resized | 450 | 488 | 531 |
+
+In mode host TNS is 967.3 ps better (-2,827.2 against -1,859.9 ps). The SRAM pins lose slack there too
+(`g_weight_bank[1]`'s `addr_in[6]` from +176.3 to +115.2 ps), but all 96 address pins still meet (worst +66.0 against
++73.4 ps), because the worst path to each of them in host starts at `u_bank_access.bank_write`. The 40 endpoints that
+lose in host, 260.2 ps between them, all lose in func as well (the product registers and the sequencer's result
+registers).
+
+Not checked: why the tree builder did not delay the sized bank gates as the model's padding has it, and whether a
+retime with the SRAM pins at their gates' predicted sink arrivals would have dropped the sizing (no run was made).
+Nor why `load_valid`'s route took 4.4 fF more, layer by layer. The hold-named cells don't match the repair log's
+counts (RSZ-0032 reports 6 and 13 hold buffers in stock and none in regate4), so the prefix does not tell which pass
+made them. Only the worst path to each endpoint was split, as the measurement counts TNS, and where the startpoint
+changed (9 SRAM and 47 other endpoints) launch and data time trade against each other and were not split.
