@@ -6,6 +6,9 @@ source [file join [file dirname [info script]] trace_load.tcl]
 set out [setting TRACE_OUT]
 set channel [open $out w]
 
+# Reading a pin's arrival before any search crashes the timer, so the search runs first
+sta::worst_slack_cmd max
+
 # Register that the SDC's port delays count from
 if {[info exists ::env(TRACE_REFERENCE)]} {
   foreach word [at_tree_mean_arrival {*}$::env(TRACE_REFERENCE)] {
