@@ -124,6 +124,7 @@ def main():
     parser.add_argument("--stages", nargs="*", default=[],
                         help="NAME=FILE instance lists, in flow order, for each run: before.start=... after.tree=...")
     parser.add_argument("--out")
+    parser.add_argument("--changed", action="store_true", help="write only endpoints whose share of TNS changed")
     parser.add_argument("--top", type=int, default=20)
     arguments = parser.parse_args()
 
@@ -296,6 +297,8 @@ def main():
         with open(arguments.out, "w") as channel:
             channel.write("\t".join(columns) + "\n")
             for row in sorted(rows, key=lambda row: row["change"]):
+                if arguments.changed and row["change"] == 0:
+                    continue
                 values = []
                 for column in columns:
                     value = row[column]
