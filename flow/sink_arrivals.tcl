@@ -1,4 +1,4 @@
-# Built clock arrival of every register and macro clock pin, with the gate or root that drives it
+# Built clock arrival of every register, macro and gate clock pin, with the gate or root that drives it
 # usage: openroad -no_init -exit sink_arrivals.tcl
 #   CHECK_ODB: a built tree (the tree-step probe's 4_1_cts.odb), CHECK_DECISION: regate's decision.txt,
 #   CHECK_MODE: func or host, CHECK_SDC: that mode's constraints, CHECK_OUT: the table to write
@@ -119,6 +119,10 @@ dict for {net_name root} $root_nets {
       dict set seen $name 1
       set master [$inst getMaster]
       if {[dict exists $gates $name]} {
+        set value [arrival [sta::find_pin $name/[[$iterm getMTerm] getName]]]
+        if {$value ne ""} {
+          puts $out [join [list $name gate $owner $root [format %.2f $value]] "\t"]
+        }
         set next [output_net $inst]
         if {$next ne "NULL"} {
           lappend pending [list $next $name]

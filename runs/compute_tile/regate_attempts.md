@@ -238,8 +238,87 @@ lose in host, 260.2 ps between them, all lose in func as well (the product regis
 registers).
 
 Not checked: why the tree builder did not delay the sized bank gates as the model's padding has it, and whether a
-retime with the SRAM pins at their gates' predicted sink arrivals would have dropped the sizing (no run was made).
+retime with the SRAM pins at their gates' predicted sink arrivals would have dropped the sizing (no run was made, and
+the next section shows that those arrivals don't track the built pins).
 Nor why `load_valid`'s route took 4.4 fF more, layer by layer. The hold-named cells don't match the repair log's
 counts (RSZ-0032 reports 6 and 13 hold buffers in stock and none in regate4), so the prefix does not tell which pass
 made them. Only the worst path to each endpoint was split, as the measurement counts TNS, and where the startpoint
 changed (9 SRAM and 47 other endpoints) launch and data time trade against each other and were not split.
+
+### SRAM clock pins in retiming
+
+Retiming puts every register and macro clock pin at its root's arrival W. A bank gate drives its SRAM clock pin alone,
+so that pin sees the gate's own stage directly, and the gate's predicted sink arrival (the second figure of its
+`latency` record) is the SRAM pin's arrival with the stage and the wire to the pin in it. We held both figures to the
+built SRAM pins before moving macro pins off W.
+
+`flow/sink_arrivals.tcl` now also writes each gate's clock pin. It read the stock run's `4_1_cts.odb` and the
+probe's trees of the start and of the fourth attempt's kept edit, as in "Tree model against the built tree", section
+"Register arrivals per family" (mode func, slow corner, placement parasitics, no derates). On the stock run's tree
+the SRAM and bank gate pins arrive at the probe start tree's times to 0.01 ps, so the start figures below stand for
+both. `flow/macro_compare.py` compares each SRAM pin's built change with the change of W (`decision.txt` before,
+`evaluated.txt` after) and of its gate's predicted sink arrival, and each pin's skew against W and against the
+core tree's reference register, the one nearest the mean arrival of the core tree's registers, from which the load
+ports' budget counts. Its table is `tree_model/macros_func.tsv`.
+
+```
+CHECK_ODB=build/flow/compute_tile_full/results/asap7/compute_tile_full/stock/4_1_cts.odb \
+  CHECK_DECISION=build/regate/full/out4/decision.txt CHECK_MODE=func CHECK_SDC=tests/cases/compute_tile/sdc/func.sdc \
+  CHECK_OUT=stock_func.tsv openroad -no_init -exit flow/sink_arrivals.tcl
+# the same with CHECK_ODB=$probe/probe_stock/4_1_cts.odb CHECK_OUT=start_func.tsv and probe_m5b, edit_func.tsv
+python3 flow/macro_compare.py start_func.tsv edit_func.tsv build/regate/full/out4/decision.txt \
+  build/regate/full/out4/evaluated.txt func runs/compute_tile/tree_model/macros_func.tsv
+```
+
+The built W fell from 875.1 to 810.6 ps (-64.5 ps) and the reference register from 788.6 to 735.5 ps (-53.2 ps),
+where the model's W fell from 741.15 to 718.11 ps (-23.04 ps). The clock term of a path from a load port to an SRAM
+pin is the pin's change less the reference's. With the pin at W retiming reads it as zero.
+
+| Bank | SRAM pin, start / edit, built (ps) | Change, built (ps) | Gate's sink arrival, change (ps) | Gate pin to SRAM pin, change built / model (ps) | Clock term, built (ps) | Clock term at the gate's sink arrival (ps) |
+|---|---:|---:|---:|---:|---:|---:|
+| `g_activation_bank[0]` | 823.6 / 763.6 | -60.1 | -22.8 | -79.8 / -78.3 | -6.9 | +0.3 |
+| `g_activation_bank[1]` | 813.7 / 736.9 | -76.8 | -34.8 | -79.2 / -79.3 | -23.6 | -11.8 |
+| `g_activation_bank[2]` | 819.3 / 735.9 | -83.4 | -8.7 | -79.9 / -78.5 | -30.2 | +14.4 |
+| `g_activation_bank[3]` | 795.9 / 769.0 | -26.9 | -0.3 | -82.3 / -81.6 | +26.3 | +22.7 |
+| `g_weight_bank[0]` (dont_touch) | 829.4 / 733.2 | -96.2 | -0.8 | -1.1 / 0.0 | -43.0 | +22.3 |
+| `g_weight_bank[1]` | 827.7 / 742.9 | -84.8 | -13.5 | -85.2 / -82.8 | -31.6 | +9.5 |
+| `g_weight_bank[2]` | 854.3 / 758.3 | -96.0 | -11.4 | -83.7 / -82.8 | -42.8 | +11.7 |
+| `g_weight_bank[3]` | 830.0 / 757.5 | -72.5 | -17.9 | -83.0 / -81.7 | -19.3 | +5.2 |
+| `g_weight_bank[4]` | 831.2 / 757.0 | -74.2 | -28.7 | -83.2 / -81.8 | -21.0 | -5.6 |
+| `g_weight_bank[5]` | 839.0 / 749.0 | -90.1 | -25.5 | -78.0 / -78.4 | -36.9 | -2.5 |
+| `g_weight_bank[6]` | 839.1 / 749.9 | -89.2 | -24.2 | -76.5 / -77.8 | -36.0 | -1.1 |
+| `g_weight_bank[7]` | 819.5 / 784.0 | -35.5 | -13.8 | -80.4 / -78.5 | +17.7 | +9.2 |
+
+| Error of the prediction, over the 12 pins | Root's W, mean / spread (ps) | Within 10 ps | Gate's sink arrival, mean / spread (ps) | Within 10 ps |
+|---|---:|---:|---:|---:|
+| Change of the pin | 50.8 / 21.6 | 1 | 56.9 / 22.0 | 0 |
+| Clock term against the reference register | 20.6 / 21.6 | 1 | 26.8 / 22.0 | 3 |
+| Skew against W | 9.3 / 21.6 | 3 | 15.5 / 22.0 | 3 |
+
+The gate's sink arrival tracks the SRAM pins no better than W does, so the rule stays as it is: macro clock pins sit
+at W with the registers. At the start the built pins lie 20.8 to 79.2 ps before the built W and 7.3 to 65.6 ps after
+the reference register (late arrivals, where sign-off's early ones gave 53 to 114 ps), and the gates' sink arrivals
+put them 8.9 to 28.3 ps before the model's W. Across the banks the two offsets correlate at 0.32. The stock tree in
+mode host gives the same offsets, 21.1 ps later throughout.
+
+The stage between the gate's clock pin and its SRAM pin is not where the error lies. The model's figure was 0.0 to
+14.0 ps longer than the built one at the start and -0.6 to +15.1 ps after the edit, and its change came within 2.4 ps
+of the built change on every bank. The error sits in front of the gate's pin. The model pads each sized gate 68 to
+104 ps later against its W, so that its SRAM pin stays within a step of W. The built tree moved the gate pins 52 to
+120 ps later against its own W, about one chain step (31 ps) less than predicted on `g_weight_bank[1]`, `[2]`, `[5]`
+and `[6]` and on `g_activation_bank[2]`, and it brought the dont_touch gate of `g_weight_bank[0]` 31 ps earlier
+against W where the model has it 22 ps later. W itself fell by 41 ps more than the model's W. These are the whole
+steps that the tree builder places in its own view and the missed move of W, the same two things that kept the
+register families from tracking.
+
+At the gates' sink arrivals the clock term on the load-port paths would have read -11.8 to +22.7 ps, a gain on
+eight banks, where the built term was -43.0 to +26.3 ps with a loss on ten. Only `g_activation_bank[1]`,
+`g_weight_bank[4]` and `[5]` would have lost more than `guard_ps` (2 ps). The four largest built losses
+(`g_weight_bank[0]`, `[2]`, `[5]` and `[6]`, -36.0 to -43.0 ps) would have read +22.3, +11.7, -2.5 and -1.1 ps. So
+the rule would have let most of the 2,101 ps through, and retiming with it was not run on the full start.
+
+Not checked: mode host and the other corners on the edited tree (the probe stops before the clock mux's host input is
+restored), and sign-off's arrivals, which only the table of the previous section gives. Nor was the blame of a
+counted load-port path tried. By its code, such a path has no latency at its port end, so its clock term is empty and
+`regate::blame` charges the `mover` families of the SRAM's root (the whole core tree), not the bank gate that moved
+the pin.
