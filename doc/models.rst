@@ -294,7 +294,12 @@ An edit also moves skew between the register families of one root, in whole chai
 place. Where an edit sized the MAC array's gates, the built tree gave 40 of the array's 192 families a step more
 than the rest, as the builder's own view decided, and the model's predicted sink arrivals placed none of those
 steps. Retiming therefore keeps every register at its root's arrival, which tracked the built change of each family
-a little better ("Tree model against the built tree", section "Register arrivals per family").
+a little better ("Tree model against the built tree", section "Register arrivals per family"). The same holds for a
+macro clock pin, although a bank gate that drives its SRAM alone hands the pin its own stage. On the same edit the
+model's change of that stage came within 2.4 ps of the built one for all twelve SRAM pins, but the chain steps in
+front of the sized bank gates and the move of W were missed as for the registers, and the gates' sink arrivals
+followed the pins' built change no better than W (error spread 22.0 against 21.6 ps). Macro clock pins therefore
+stay at W as well ("regate on the current start", section "SRAM clock pins in retiming").
 
 Power
 -----
