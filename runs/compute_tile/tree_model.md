@@ -300,3 +300,93 @@ than one at W.
 Mode host (the probe's trees stop before the clock mux's host input is restored, as noted above), the other
 corners, and macro clock pins, which the comparison leaves out. Whether these flips explain the fourth attempt's
 829 ps of setup TNS in mode func was not traced here.
+
+## Clock power, predicted against built, by part
+
+The engine at 3d930a2 predicted 1,769.5 uW of clock power for the start and 1,572.1 uW for the edit that retiming
+left (-197.4 uW, -11.2%), in mode func at the typical corner, where the probe's trees built 1,877.2 and 1,757.0 uW
+(-120.2 uW, -6.4%). We split both sides into the same parts to find where the 77.2 uW between the two changes lies.
+
+### How it was run
+
+`flow/clock_power_parts.tcl` (43bf6f7) read the probe's `4_1_cts.odb` of the start and of the edit with mode func's
+SDC, placement parasitics and `build/regate/full/out.saif`, and `flow/clock_power_parts.py` summed its rows. A cell's
+internal and leakage power is its own part, and the switching power of its output net is split over the net's wire
+and load pins by capacitance, so a chain buffer carries its own cell and its input pin, as the model prices it. The
+totals are the figures that `flow/latency_check.tcl` gave in "Figures" above. The engine's figures by part came from a print added to the engine
+for this and not kept, run through `regate-engine evaluate` on the fourth attempt's export, decision and dropped
+families (its `evaluated.txt` came out the same byte for byte). The model's tree buffers are matched to the built
+ones by their level below the gate or root that drives them, which is only approximate where a register tree hangs
+behind a buffer of its own.
+
+### Figures
+
+| Part (uW, count) | Predicted start | Built start | Predicted edit | Built edit | Predicted change | Built change |
+|---|---:|---:|---:|---:|---:|---:|
+| Chain buffers | 882.9 (105) | 909.6 (123) | 636.7 (79) | 726.8 (91) | -246.2 | -182.8 |
+| Tree buffers, first level | 125.1 (263) | 95.9 (253) | 126.6 (271) | 97.3 (261) | +1.5 | +1.3 |
+| Tree buffers, second level | 272.8 (540) | 169.8 (524) | 274.4 (550) | 171.2 (534) | +1.6 | +1.4 |
+| Tree buffers, third and fourth levels | 177.3 (61) | 359.7 (91) | 203.0 (64) | 385.1 (93) | +25.7 | +25.4 |
+| Gates, bank | 49.7 | 40.7 | 64.2 | 54.7 | +14.5 | +14.0 |
+| Gates, array and row | 2.6 | 2.2 | 2.8 | 2.3 | +0.2 | +0.2 |
+| Gates, MAC | 8.5 | 8.0 | 9.0 | 8.6 | +0.5 | +0.6 |
+| Gates, other | 53.4 | 43.3 | 53.4 | 43.3 | 0.0 | 0.0 |
+| Register clock pins | 35.3 | 35.3 | 35.3 | 35.2 | 0.0 | 0.0 |
+| Macro clock pins | 8.5 | 8.3 | 8.5 | 8.3 | 0.0 | 0.0 |
+| Wire | 153.3 | 178.6 | 158.2 | 191.1 | +4.9 | +12.5 |
+| Dummy loads and other cells | not modelled | 25.9 | not modelled | 33.2 | | +7.3 |
+| Total | 1,769.5 | 1,877.2 | 1,572.1 | 1,757.0 | -197.4 | -120.2 |
+
+The gates that the edit sizes up and the tree buffers that it adds cost what the model says, within a microwatt. The
+gap lies in the chain buffers (63.4 uW), in wire (7.6 uW) and in the dummy loads that the tree builder adds (7.3 uW).
+Each chain buffer is priced right. Built, a BUFx24 in a chain takes 10.04 fJ of internal energy a cycle, and with its
+input pin it costs 12.86 uW at the core clock's full rate, the engine's own figure. What differs is how many of
+them the edit removes at that rate.
+
+| Chain buffers | Predicted start | Built start | Predicted edit | Built edit |
+|---|---:|---:|---:|---:|
+| Core tree below the clock mux, macro tree | 52 | 50 | 33 | 38 |
+| Core tree, the root's register tree | 13 | 16 | 13 | 14 |
+| Below the array and row gates | 37 | 53 | 30 | 35 |
+| Host clock | 3 | 4 | 3 | 4 |
+
+The model takes 19 buffers out of the core tree's macro tree and the tree builder 12. At 12.86 uW each, those seven
+are 90 uW, of which the two that the builder also takes out of the root's register tree give back 25.7 uW. Below
+the array and row gates the builder removes 18 buffers and the model 7, but at those gates' rates (at most 2.4% of
+the clock) they come to 3.5 and 1.8 uW.
+
+### Cause
+
+The model clusters the 36 gates of the core tree's macro tree in runs of four along the space-filling order of
+their clock pins, and in the start most of its nine clusters hold a bank SRAM gate (6 to 7 chain steps) beside
+read-data or sequencer gates (9 to 10 steps). Each such cluster buffer then carries a chain of its own, 3 to 4 steps
+long, by the counting rule of "Chains and the deepest arrival" in "Models and decisions". The edit sizes the SRAM
+gates to ICGx2, their need rises to 8 or 9 steps (`g_weight_bank[0]`'s, which keeps ICGx1, stays at 6), and those
+chains vanish. The tree builder's clusters of the same
+sinks are different (none of the nine is the same in both trees). They put the four activation read-data gates
+together, the weight SRAM gates at the right-hand edge together and most sequencer gates together, so they held fewer such
+chains in the start and the edit had less to remove. Counting each tree's clusters with each side's needs (the
+chain steps in front of every gate) separates the grouping from the needs:
+
+| Core tree's macro tree, chain buffers | Start | Edit | Change |
+|---|---:|---:|---:|
+| Model's clusters, predicted needs | 52 | 33 | -19 |
+| Model's clusters, built needs | 58 | 41 | -17 |
+| Built clusters, predicted needs | 46 | 35 | -11 |
+| Built clusters, built needs | 50 | 38 | -12 |
+
+With the same needs, the builder's grouping removes 8 buffers fewer than the model's, 103 uW at the full rate, so
+the grouping and not the needs makes the gap. The model also puts no wire on a chain buffer's output, yet built the
+chain buffers drive 38.9 uW of wire in the start and 48.9 uW after the edit (from the same rows), 10.0 uW more with
+fewer buffers, which covers the wire part of the gap.
+
+### What was not fixed
+
+The engine was left as it is. The tree builder's log reports macro clusters of up to four within 84 um (CTS-0029,
+CTS-0204), nearly the rule that the model follows, which takes no diameter. A rendering of that rule on the gates'
+clock pins (starting offsets 0 to 3 or 1 to 3, with and without the 84 um), made for this and not kept, gave none of
+the built clusters either.
+So the builder groups these sinks by something the model doesn't see, and a change to the model's clustering would
+swap one guess for another. To close the gap, the builder's grouping of macro sinks has to be found first, then the
+model's macro trees clustered the same way and the engine cases whose figures rest on the runs of four derived
+again. Host mode was not split, and the chain wire and the dummy loads were not modelled.
