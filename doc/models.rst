@@ -61,14 +61,32 @@ both                                       a macro tree on the driver's net, and
 A tree has a root buffer at the driver and leaf buffers below it (a logic root's trees are the exception given
 below). Its region is halved across its longer side until every part holds at most 15 sinks, at least once, and each
 part gets a leaf buffer at its sinks' centre. Sinks at the same coordinate across that side are ordered by the other
-one, so the parts never depend on the order in which a plan lists its sinks. The levels between the root and the
-leaves carry wire and no buffers. A macro tree with more than 10 sinks first clusters them in runs of at most four
-along the tree builder's space-filling order, and each cluster gets a buffer of its own below a leaf buffer. A
-register tree does the same with the ``tree`` record's cluster size and diameter above 200 sinks. In a split, a macro
-side of one sink is left on the driver's net, and a register side of one sink hangs directly from its own buffer,
-which sits at the tree's origin with the wire to the register on its net. So a row gate that drives 24 MAC gates and
-two registers, as on the compute tile, gets a macro tree of six clusters below two leaf buffers and a root buffer
-(three buffers to each MAC gate), and a register tree of three buffers.
+one, so the parts never depend on the order in which a plan lists its sinks, and of an odd count the lower half takes
+the extra sink. The levels between the root and the leaves carry wire and no buffers. A macro tree with more than 10
+sinks first clusters them in runs of at most four along the tree builder's space-filling order, and each cluster
+gets a buffer of its own at the centre of its members' clock pins, below a leaf buffer, which stands in for its
+members in the halving. A register tree does the same with the ``tree`` record's cluster size and diameter above
+200 sinks. In a split, a macro side of one sink is left on the driver's net, and a register side of one sink hangs
+directly from its own buffer, which sits at the tree's origin with the wire to the register on its net. So a row gate
+that drives 24 MAC gates and two registers, as on the compute tile, gets a macro tree of six clusters below two leaf
+buffers and a root buffer (three buffers to each MAC gate), and a register tree of three buffers.
+
+The runs of a macro tree are cut as the tree builder cuts them. Each sink takes a place: a macro pin and a child
+gate with one sink their own, and a child gate with more sinks the centre of the bounding box of its own sinks (its
+registers, macro pins and child gates), where the tree builder starts that gate's own trees. The places are scaled
+into the unit square of their bounding box, each side on its own, and sorted along the curve, which runs through the
+square's quarters from the bottom left to the top left, the top right and the bottom right, and through each
+quarter in the same way. A cut starts at the second, third or fourth place of that order and wraps round, and each
+run closes at four sinks. The cut is scored by the sum, over every run but the last, of the largest distance (x plus
+y, in the unit square) between a sink and an earlier sink of the same run, and the cut with the lowest score is
+taken, the earlier on a tie. The tree builder also closes a run at a diameter that it takes from the macros' size
+(84 um on the compute tile), which the export doesn't carry and which changes no cluster of the compute tile's start.
+On that start the cut gives all 9 clusters of the core tree's macro tree and all 4 of the host tree's as the tree
+builder built them, and 24 of the 48 of the eight row gates' trees, where the clock pins alone gave none, none and
+one. A MAC gate's clock pin sits at the edge of its registers while its trees start at their centre. The rest of the
+row clusters turn on half a micron, because the export places a register at its cell's centre and the tree builder
+at its clock pin. Register trees keep the earlier rule (every start, scored by each run's span in um), which was not
+held to a built tree.
 
 Each buffer's delay is taken at its own load (the input capacitance of what it drives and the wire to it) and at the
 transition that the stage above hands it. Wire is the rectilinear Steiner estimate over the driver and its loads,

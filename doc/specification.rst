@@ -1372,7 +1372,8 @@ Test plan
 
 CI first checks that the frozen inputs of the full-size start are unchanged. It builds the engine and runs the 91 CTest
 tests: the engine's cases (the deepest-arrival step, groups and ``evaluate``, the hold margin, the power of each
-mode, paths through enable drivers, the derate's parting point, each corner's figures and port launches among them),
+mode, paths through enable drivers, the derate's parting point, each corner's figures, port launches and the cut of
+a macro tree among them),
 the SAT solver against enumeration, bad Liberty, and the tool on small hand-written blocks with their bad-input,
 locking, joint-rate, replay, test-enable, fallback, blame, area-budget, port-budget, corner-latency and activity
 checks. It checks the flow scripts on their own cases, repair in both modes among them (``two_mode``). It runs the

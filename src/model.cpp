@@ -184,6 +184,50 @@ std::vector<std::vector<int>> cluster_runs(const std::vector<Point>& points, con
     return best;
 }
 
+// The tree builder's cut of a macro tree's sinks: places scaled into the unit square of their box, in curve order,
+// cut into runs of size from the second to the size-th place. A cut is scored by the largest distance within each
+// run but the last, as the tree builder scores it.
+std::vector<std::vector<int>> macro_runs(const std::vector<Point>& places, const std::vector<int>& members, int size)
+{
+    Box box = bounds(places, members);
+    double width = box.x1 - box.x0;
+    double height = box.y1 - box.y0;
+    std::vector<std::pair<double, int>> order;
+    std::vector<Point> unit(places.size());
+    for (int member : members) {
+        Point scaled{width > 0.0 ? (places[member].x - box.x0) / width : 0.0,
+                     height > 0.0 ? (places[member].y - box.y0) / height : 0.0};
+        unit[member] = scaled;
+        order.emplace_back(curve_position(scaled.x, scaled.y), member);
+    }
+    std::sort(order.begin(), order.end());
+
+    std::vector<std::vector<int>> best;
+    double best_score = infinity;
+    const size_t count = order.size();
+    for (size_t start = 1; start < static_cast<size_t>(size) && start < count; ++start) {
+        std::vector<std::vector<int>> runs(1);
+        double score = 0.0;
+        double widest = 0.0;
+        for (size_t n = 0; n < count; ++n) {
+            int member = order[(start + n) % count].second;
+            if (static_cast<int>(runs.back().size()) >= size) {
+                score += widest;
+                runs.emplace_back();
+                widest = 0.0;
+            }
+            for (int other : runs.back())
+                widest = std::max(widest, manhattan(unit[member], unit[other]));
+            runs.back().push_back(member);
+        }
+        if (score < best_score) {
+            best_score = score;
+            best = runs;
+        }
+    }
+    return best;
+}
+
 }  // namespace
 
 double table_value(const Table& table, double transition, double load)
@@ -319,6 +363,23 @@ Stage Model::distribution(int corner, const Plan& plan, const std::vector<int>& 
     }
     stage.sinks = static_cast<int>(points.size());
 
+    // A child gate's place on the tree builder's curve is the centre of its own sinks, where its trees start
+    std::vector<Point> places = points;
+    for (size_t c = 0; c < children.size(); ++c) {
+        const Instance& instance = plan.instances[children[c]];
+        std::vector<Point> own;
+        for (int leaf : instance.leaves)
+            own.push_back(sinks[leaf].location);
+        for (int grandchild : instance.children)
+            own.push_back(plan.instances[grandchild].location);
+        if (own.size() < 2)
+            continue;
+        std::vector<int> all(own.size());
+        std::iota(all.begin(), all.end(), 0);
+        Box box = bounds(own, all);
+        places[points.size() - children.size() + c] = Point{(box.x0 + box.x1) / 2, (box.y0 + box.y1) / 2};
+    }
+
     auto pins_of = [&](const std::vector<int>& members) {
         double total = 0.0;
         for (int member : members)
@@ -380,7 +441,7 @@ Stage Model::distribution(int corner, const Plan& plan, const std::vector<int>& 
             const size_t count = members.size();
             std::vector<std::vector<int>> clusters;
             if (macro && static_cast<int>(count) > limits.macro_clustering)
-                clusters = cluster_runs(points, members, limits.macro_cluster_size, 0.0);
+                clusters = macro_runs(places, members, limits.macro_cluster_size);
             else if (!macro && static_cast<int>(count) > limits.register_clustering)
                 clusters = cluster_runs(points, members, data->cluster_size, data->cluster_diameter);
 

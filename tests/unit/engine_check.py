@@ -2649,6 +2649,49 @@ def test_drive_limit(context):
             f"{label}: with {ideal:g} ps of ideal hold gb is still resized, which takes its hold from {start:.2f} to "
             f"{after:.2f} ps and asks repair for {cost:.2f} ps, past the allowance of 20 ps")
 
+
+def test_macro_cut(context):
+    # The root drives eleven gates and two registers, so its macro tree is clustered ("Trees below a driver" in
+    # "Models and decisions"). Each P, Q and R gate's own sinks sit about a corner of the square 50..250 um, and x
+    # has one sink, so x stands at its clock pin, the bottom left corner. The corners come on the curve in the order
+    # x, P, Q, R, and the cut from the second place gives the runs P, Q and (R, x) with a score of zero, where the
+    # cuts from the third and fourth places each pay two unit distances.
+    label = "macro cut"
+    exported, decided = context.decide_ok("macro_cut")
+    runs = [("p0", "p1", "p2", "p3"), ("q0", "q1", "q2", "q3"), ("r0", "r1", "x")]
+
+    # Cluster buffers sit at their members' clock pins' centre. The three are halved once across the longer side
+    # of their box, y here, with ties ordered on x, and the lower half takes the odd one.
+    pins = {fields[0]: (float(fields[2]), float(fields[3])) for fields in select(exported, "gate")}
+    centres = [(sum(pins[g][0] for g in run) / len(run), sum(pins[g][1] for g in run) / len(run)) for run in runs]
+    width = max(c[0] for c in centres) - min(c[0] for c in centres)
+    height = max(c[1] for c in centres) - min(c[1] for c in centres)
+    require(height > width, f"{label}: the cluster buffers' box is {width:.1f} by {height:.1f} um, so the case no "
+                            f"longer halves across y")
+    order = sorted(range(3), key=lambda r: (centres[r][1], centres[r][0]))
+    leaves = [order[:2], order[2:]]
+
+    # Needs from the padding records. The root's registers, 900 um away, set W, so every gate needs a chain.
+    need = {fields[1]: int(fields[2]) for fields in select(decided, "padding") if fields[0] == "func"}
+    require(set(need) == set(pins), f"{label}: padding records for {sorted(need)}, expected {sorted(pins)}")
+    require(min(need.values()) > 0, f"{label}: a gate has no chain in front of it, so the root's registers no longer "
+                                    f"set W")
+    spread = {run: max(need[g] for g in run) - min(need[g] for g in run) for run in runs}
+    lows = [min(need[g] for g in run) for run in runs]
+    require(len(set(lows)) > 1, f"{label}: the three runs need {lows} chain steps, so the count can't tell them apart")
+
+    # A node carries the most that its children need less its own need, which is the least of theirs
+    # ("Chains and the deepest arrival")
+    leaf_needs = [min(lows[r] for r in leaf) for leaf in leaves]
+    expected = min(lows)  # in front of the macro tree, beside the root's register tree
+    expected += max(leaf_needs) - min(leaf_needs)
+    expected += sum(max(lows[r] for r in leaf) - min(lows[r] for r in leaf) for leaf in leaves)
+    expected += sum(spread.values())
+    chains = summary(decided, "chain_buffers_func_before")
+    require(chains == expected,
+            f"{label}: {chains:g} chain buffers predicted, where the runs {runs} with their leaves "
+            f"{[[runs[r] for r in leaf] for leaf in leaves]} and the needs {need} give {expected}")
+
 TESTS = {name[len("test_"):]: function for name, function in globals().items() if name.startswith("test_")}
 
 
