@@ -313,13 +313,13 @@ left (-197.4 uW, -11.2%), in mode func at the typical corner, where the probe's 
 SDC, placement parasitics and `build/regate/full/out.saif`, and `flow/clock_power_parts.py` summed its rows. A cell's
 internal and leakage power is its own part, and the switching power of its output net is split over the net's wire
 and load pins by capacitance, so a chain buffer carries its own cell and its input pin, as the model prices it. The
-totals are the figures that `flow/latency_check.tcl` gave in "Figures" above. The engine's figures by part came from a print added to the engine
-for this and not kept, run through `regate-engine evaluate` on the fourth attempt's export, decision and dropped
-families (its `evaluated.txt` came out the same byte for byte). The model's tree buffers are matched to the built
-ones by their level below the gate or root that drives them, which is only approximate where a register tree hangs
-behind a buffer of its own.
+totals are the figures that `flow/latency_check.tcl` gave in "Figures" above. The engine's figures by part came from
+a print added to the engine for this and not kept, run through `regate-engine evaluate` on the fourth attempt's
+export, decision and dropped families (its `evaluated.txt` came out the same byte for byte). The model's tree buffers
+are matched to the built ones by their level below the gate or root that drives them, which is only approximate where
+a register tree hangs behind a buffer of its own.
 
-### Figures
+### Figures of the fourth attempt
 
 | Part (uW, count) | Predicted start | Built start | Predicted edit | Built edit | Predicted change | Built change |
 |---|---:|---:|---:|---:|---:|---:|
@@ -353,20 +353,19 @@ them the edit removes at that rate.
 The model takes 19 buffers out of the core tree's macro tree and the tree builder 12. At 12.86 uW each, those seven
 are 90 uW, of which the two that the builder also takes out of the root's register tree give back 25.7 uW. Below
 the array and row gates the builder removes 18 buffers and the model 7, but at those gates' rates (at most 2.4% of
-the clock) they come to 3.5 and 1.8 uW.
+the clock) they come to 3.5 and 1.8 uW. The model also puts no wire on a chain buffer's output, yet built the chain
+buffers drive 38.9 uW of wire in the start and 48.9 uW after the edit (from the same rows), 10.0 uW more with fewer
+buffers, which covers the wire part of the gap.
 
 ### Cause
 
-The model clusters the 36 gates of the core tree's macro tree in runs of four along the space-filling order of
-their clock pins, and in the start most of its nine clusters hold a bank SRAM gate (6 to 7 chain steps) beside
-read-data or sequencer gates (9 to 10 steps). Each such cluster buffer then carries a chain of its own, 3 to 4 steps
-long, by the counting rule of "Chains and the deepest arrival" in "Models and decisions". The edit sizes the SRAM
-gates to ICGx2, their need rises to 8 or 9 steps (`g_weight_bank[0]`'s, which keeps ICGx1, stays at 6), and those
-chains vanish. The tree builder's clusters of the same
-sinks are different (none of the nine is the same in both trees). They put the four activation read-data gates
-together, the weight SRAM gates at the right-hand edge together and most sequencer gates together, so they held fewer such
-chains in the start and the edit had less to remove. Counting each tree's clusters with each side's needs (the
-chain steps in front of every gate) separates the grouping from the needs:
+The chains sit where the gates' needs differ inside one cluster of the macro tree, so the count depends on which
+gates share a cluster buffer. In the start most of the model's nine clusters of the core tree held a bank SRAM gate
+(6 to 7 chain steps) beside read-data or sequencer gates (9 to 10 steps), so each such cluster buffer carried a chain
+of its own, 3 to 4 steps long. The edit sizes the SRAM gates to ICGx2, their need rises to 8 or 9 steps
+(`g_weight_bank[0]`'s, which keeps ICGx1, stays at 6), and those chains vanish. None of the nine built clusters was
+among the model's. Counting each tree's clusters with each side's needs (the chain steps in front of every gate)
+separates the grouping from the needs:
 
 | Core tree's macro tree, chain buffers | Start | Edit | Change |
 |---|---:|---:|---:|
@@ -375,18 +374,68 @@ chain steps in front of every gate) separates the grouping from the needs:
 | Built clusters, predicted needs | 46 | 35 | -11 |
 | Built clusters, built needs | 50 | 38 | -12 |
 
-With the same needs, the builder's grouping removes 8 buffers fewer than the model's, 103 uW at the full rate, so
-the grouping and not the needs makes the gap. The model also puts no wire on a chain buffer's output, yet built the
-chain buffers drive 38.9 uW of wire in the start and 48.9 uW after the edit (from the same rows), 10.0 uW more with
-fewer buffers, which covers the wire part of the gap.
+With the same needs, the builder's grouping removes 8 buffers fewer than the model's, 103 uW at the full rate, so the
+grouping and not the needs makes the gap.
 
-### What was not fixed
+The tree builder's log of a probe run with its clustering trace (`set_debug_level CTS clustering 2` added to
+`flow/probe/cts_pre.tcl` for that run only) gives the cut of the core tree's macro tree as indices into the net's
+sinks: the runs of four along its curve, cut from the fourth place, score 3.180. The sinks' order in the database
+turns the indices into exactly the nine built clusters, so the grouping is the builder's sink clustering and nothing
+later. The model cut the same curve differently in three ways. The builder puts a child gate with more than one sink
+at the centre of its own sinks, where that gate's trees start, and not at its clock pin. It tries only the cuts from
+the second to the fourth place. It scores a cut by the largest distance in the unit square within each run but the
+last. A rendering of that rule (not kept) on the clock pins of the database gives all 48 clusters of the eight
+row gates' macro trees at the start and after the edit, with the spans and scores of the builder's trace (30.272 by
+26.300 wire units and 2.782 for row 7, against 30.273, 26.300 and 2.783 logged), where the model's rule gives one.
 
-The engine was left as it is. The tree builder's log reports macro clusters of up to four within 84 um (CTS-0029,
-CTS-0204), nearly the rule that the model follows, which takes no diameter. A rendering of that rule on the gates'
-clock pins (starting offsets 0 to 3 or 1 to 3, with and without the 84 um), made for this and not kept, gave none of
-the built clusters either.
-So the builder groups these sinks by something the model doesn't see, and a change to the model's clustering would
-swap one guess for another. To close the gap, the builder's grouping of macro sinks has to be found first, then the
-model's macro trees clustered the same way and the engine cases whose figures rest on the runs of four derived
-again. Host mode was not split, and the chain wire and the dummy loads were not modelled.
+### Fix
+
+d5e1f7f cuts a macro tree's runs by that rule ("Trees below a driver" in "Models and decisions") and adds the engine
+case `macro_cut`, eleven gates whose places sit at the corners of a square, so the cut can be derived by hand. Its
+check counts the chain buffers from the derived runs and the decision's padding records, passes on the new engine
+and fails on the old one (112 buffers against 101 derived). All 91 CTest tests pass, and no earlier figure changed.
+
+On the full start (`regate-engine decide` on the fourth attempt's export, the same byte for byte as the new run's)
+the engine now cuts all 9 clusters of the core tree's macro tree and all 4 of the host tree's as built, and 24 of the
+48 of the row trees, against none, none and one before. The rest of the row clusters turn on half a micron, because
+the export places a register at its cell's centre where the builder takes its clock pin. The predicted deepest arrival
+of the core tree rose from 741.1 to 773.3 ps (873.5 ps built), so a quarter of the gap that "Where the core tree's
+W is lost" gave is closed. The predicted start is 1,765.1 uW with 104 chain buffers.
+
+`bin/regate run` with the arguments of `flow/run_regate.sh full` and the workload files of the fourth attempt ran the
+new engine on the start in 9 min 10 s (`build/regate/full/fix`), and the probe built its edit (`flow/probe/cts.sh fix
+.../fix/edited.odb`, two cores). The decision is a
+different one. It sizes the 11 movable bank SRAM gates, the array gate and seven row gates to ICGx2 and row 4's gate
+to ICGx8DC, and clones row 7's gate twice, while retiming dropped four families (an activation read-data gate's
+clones, two MAC accumulator families and a host layer pair). It sizes no MAC gate.
+
+| Part (uW, count) | Predicted start | Built start | Predicted edit | Built edit | Predicted change | Built change |
+|---|---:|---:|---:|---:|---:|---:|
+| Chain buffers | 870.0 (104) | 909.6 (123) | 727.4 (88) | 714.5 (92) | -142.6 | -195.1 |
+| Tree buffers, first level | 125.1 (263) | 95.9 (253) | 125.4 (265) | 96.0 (255) | +0.3 | +0.1 |
+| Tree buffers, second level | 272.9 (540) | 169.8 (524) | 273.4 (544) | 169.8 (528) | +0.5 | 0.0 |
+| Tree buffers, third and fourth levels | 177.5 (61) | 359.7 (91) | 176.6 (55) | 359.1 (85) | -0.9 | -0.6 |
+| Gates | 114.2 | 94.2 | 114.6 | 94.4 | +0.4 | +0.2 |
+| Register and macro clock pins | 43.8 | 43.6 | 43.8 | 43.6 | 0.0 | 0.0 |
+| Wire | 161.6 | 178.6 | 161.6 | 183.4 | 0.0 | +4.8 |
+| Dummy loads and other cells | not modelled | 25.9 | not modelled | 42.3 | | +16.4 |
+| Total | 1,765.1 | 1,877.2 | 1,623.0 | 1,703.0 | -142.1 | -174.2 |
+
+The built edit saves 174.2 uW (-9.3%) at the tree step, against 120.2 uW for the fourth attempt, and the model now
+predicts less than the builder gives (-8.1%), on the safe side. The core tree's own chains fall from 64 to 53
+predicted and from 66 to 51 built. The builder's cut of the core tree after the edit keeps none of the start's nine
+clusters, since the resized and legalized gates move its places by fractions of a micron, while the model keeps all
+nine, so the chain count after an edit still rests on a cut that the model can't follow that closely. At the tree
+step the predicted deepest arrival after the edit is 741.8 ps against 807.8 ps built, and 75 enables fail at
+func_slow with the derates (79 at the start, 49 after the fourth attempt's edit, which sized 168 MAC gates).
+
+### Not checked
+
+- The new edit was not continued or judged, so its routed clock power, its enables after repair and its sign-off
+  figures are not known. It fixes 26 fewer enables at the tree step than the fourth attempt.
+- Host mode was not split by part.
+- The dummy loads and the chain buffers' output wire are not modelled (16.4 and 4.8 uW of the new edit's change).
+- The tree builder closes a macro run at 84 um (CTS-0029), a diameter that it takes from the macros' size and that
+  the export doesn't carry. The rendering cuts the start the same with and without it, but cuts the core tree after
+  the fourth attempt's edit differently (8 of 11 clusters as built with it, 3 without).
+- Register trees above 200 sinks keep the earlier cut, which was not held to a built tree.
