@@ -245,9 +245,13 @@ test or run is still to be made. The figures behind R1 are worked out in "Specif
        root's mean error is taken out, 128 against 164 of 241 families within 10 ps), because the model misses
        W's move and the tree builder's whole-step flips. Retiming keeps every register at W until the model's
        change under sizing and the builder's step boundaries are predicted. A one-step bound on paths between
-       families of a root whose W moves, charged to the ``mover`` families, is the proposed interim rule.
-     - Not yet. The measurement is in the run record "Tree model against the built tree", section "Register
-       arrivals per family".
+       families of a root whose W moves, charged to the ``mover`` families, is the proposed interim rule. The
+       same skew cost the fourth attempt 2,101 ps of setup TNS at the SRAM address pins (bank gates sized to
+       ICGx2 brought the SRAM clocks 21 to 103 ps earlier), and the bank gates' predicted sink arrivals tracked
+       those pins no better than W either (change error spread 22.0 against 21.6 ps).
+     - Not yet. The measurements are in the run records "Tree model against the built tree", section "Register
+       arrivals per family", and "regate on the current start", sections "Where the setup TNS went" and "SRAM
+       clock pins in retiming".
    * - W1
      - Mode host timed the designed crossings as single-cycle paths across a tree offset of about 740 ps, and port
        delays counted from the mean arrival of a clock that spans both trees. Stock showed setup WNS -775 ps and port
