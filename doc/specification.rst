@@ -170,14 +170,14 @@ return to it. A cell of the edit that ``detailed_placement`` reports as unplaced
 design is legalized once more. A second failure, or a report that names no cell or a cell outside the edit, ends the
 run with exit 2.
 
-The timer then retimes every scene with the predicted latencies of its own corner set as ideal network latency,
-with registers at their root's arrival and padding on the gates' own clock pins only ("Models and decisions",
-section "Padding records and W across roots"). A mode's SDC holds one latency for all of its scenes, so the corners are timed in turn, each
-under its own latencies and keeping the slacks of its own scenes, and a path is traced for blame under the
-latencies of its corner. The tree is quicker at the fast corner, and the slow corner's latencies taken there
-overstate hold. In a run on the reduced compute tile's start with ``-option guard_ps=20``, the written design's
-worst register hold at the fast corner of mode func was -143.90 ps under the slow corner's latencies and -62.21 ps
-under its own, and its worst enable hold there -8.75 and +21.13 ps.
+The timer then retimes every scene with the predicted latencies of its own corner set as ideal network latency, with
+registers at their root's arrival and padding on the gates' own clock pins only ("Models and decisions", section
+"Padding records and W across roots"). A mode's SDC holds one latency for all of its scenes, so the corners are timed
+in turn, each under its own latencies and keeping the slacks of its own scenes, and a path is traced for blame under
+the latencies of its corner. The tree is quicker at the fast corner, and the slow corner's latencies taken there
+overstate hold. In a run on the reduced compute tile's start with ``-option guard_ps=20``, the written design's worst
+register hold at the fast corner of mode func was -143.90 ps under the slow corner's latencies and -62.21 ps under its
+own, and its worst enable hold there -8.75 and +21.13 ps.
 
 Each port's delay counts from the roots of its clock that hold the registers behind that port, at the arrival of
 the one nearest their register-weighted mean, so in mode ``host`` the host ports count from the host tree and the
@@ -187,17 +187,18 @@ root nearest the register-weighted mean of all its roots, and a port with no reg
 from that. The engine predicts an enable launched from a port by the same rule ("Models and decisions", section
 "Enable slack").
 
-A path counts against the edit by the rule that the engine applies to its candidates ("Models and decisions",
-section "Padding records and W across roots"), which takes setup at the slow scenes against ``guard_ps`` and hold at the fast scenes against
-``hold_allowance_ps`` and ``hold_margin_ps``. A counted path is blamed on the families that edited a cell on it or a
-load of one of its nets, and on the families that moved the deepest arrival of its launching or capturing register's
-root. The latter are blamed only where the path's clock term, the change of its capture less its launch latency as
-retiming set them (launch less capture for hold), costs more than ``guard_ps`` (``hold_allowance_ps`` for hold), or
-where a clock pin has no latency in one of the two states, such as a clone's. Registers of one root all sit at its
-arrival, so a path between two of them never blames a moved arrival. The engine lists the families that moved an
-arrival (``mover`` records), and only they are blamed while any of them stands. Without such a list, the families on
-the root's deepest branches are blamed first. An earlier rule that blamed every edited family on a branch within 1
-ps of the deepest dropped 26 families for one 3.4 ps path on the full compute tile, where the engine's list names 6.
+A path counts against the edit by the rule that the engine applies to its candidates ("Models and decisions", section
+"Padding records and W across roots"), which takes setup at the slow scenes against ``guard_ps`` and hold at the fast
+scenes against ``hold_allowance_ps`` and ``hold_margin_ps``. A counted path is blamed on the families that edited a
+cell on it or a load of one of its nets, and on the families that moved the deepest arrival of its launching or
+capturing register's root. The latter are blamed only where the path's clock term, the change of its capture less its
+launch latency as retiming set them (launch less capture for hold), costs more than ``guard_ps``
+(``hold_allowance_ps`` for hold), or where a clock pin has no latency in one of the two states, such as a clone's.
+Registers of one root all sit at its arrival, so a path between two of them never blames a moved arrival. The engine
+lists the families that moved an arrival (``mover`` records), and only they are blamed while any of them stands.
+Without such a list, the families on the root's deepest branches are blamed first. An earlier rule that blamed every
+edited family on a branch within 1 ps of the deepest dropped 26 families for one 3.4 ps path on the full compute tile,
+where the engine's list names 6.
 
 Each blamed family is dropped with all its edits, together with every other family of its group. A group holds the
 families that one step of the deepest-arrival decision sized together ("Models and decisions", section "Decisions",
