@@ -402,9 +402,17 @@ Decisions
    refuses the step, although the next depth, or the next cell at the same depth, would make up the step. The step
    therefore judges every combination over the four shallowest of a root's critical depths where every critical
    gate has a quicker cell, each depth left as it is or sized up by one or two cells. A combination stands when W
-   falls, the predicted power falls, the area fits and no path is harmed, and the one with the lowest predicted power
-   among those that stand is taken. Where two come within 0.001 uW of each other, the one that sizes fewer gates is
-   taken. The step is repeated while one stands.
+   falls, the predicted power falls, the area fits and no path is harmed. Of those that stand, the one that leaves
+   the fewest enables failing (predicted below zero in a slow scene) is taken, and among those the one with the
+   lowest predicted power. Where two come within 0.001 uW of each other, the one that sizes fewer gates is taken.
+   The step is repeated while one stands.
+
+   The count comes first because a gate on the deepest branch shortens its own D(g) only together with its
+   replicas. Edited alone in step 3, its sinks fall short of W, which the replicas hold, by less than a chain step,
+   so no step leaves the front of its clock pin and D(g) stays. Sized with its replicas, it takes W down with it,
+   and D(g) falls by its stage's gain. Sizing the parent gate instead lowers W as far and brings the replicas' clock
+   pins forward by as much, so their D(g) again stays, and on power alone the parent often comes out a fraction of a
+   microwatt ahead.
 
    Example. In the engine case of a root whose deepest branch runs through two nested gates (``gt`` above ``gc``,
    with BUFx24), a dont_touch gate ``gs`` fails its enable by 35.06 ps, and its register arrives 10.11 ps short of W
@@ -413,6 +421,13 @@ Decisions
    the guard of 2 ps, so no depth can be sized alone. Both at ICGx2 lower W by 35.34 ps, within one step plus the
    10.11 ps to spare, so ``gs`` loses one step and its enable gains 35.34 - 30.75 = 4.59 ps. The step stands and
    cuts the predicted power from 166.2 to 155.3 uW.
+
+   Example. In a second case ``gt`` drives two replicas ``g1`` and ``g2``, each with six registers, and their enables
+   fail at 107 - (341.91 - 231.88) = -3.04 ps. ICGx2 takes either depth 10.28 ps quicker, so W falls to 331.64 ps
+   whichever is sized. With ``gt`` sized, the replicas' pins come 10.28 ps earlier too and both enables stay at -3.04
+   ps, for 191.55 uW against 202.45 uW at the start. With ``g1`` and ``g2`` sized, their pins stay and both enables
+   meet at 107 - (331.64 - 231.88) = +7.24 ps, for 191.78 uW. The step takes the replicas. Had both enables met, it
+   would have taken ``gt``.
 6. Pull. Registers move toward their clone's centre, inside their feasible region (a Manhattan diamond whose radius
    is what their smallest margin allows at the clock layer's wire delay) and within ``max_displacement_um``. A
    register whose margin is below ``guard_ps`` in any scene stays put and is listed as ``stuck``.

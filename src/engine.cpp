@@ -71,6 +71,7 @@ struct Candidate {
     double power = 0.0;
     double added_area = 0.0;
     bool harms = false;
+    int failing = 0;              // enables of the whole plan predicted below zero in a slow scene
 };
 
 class Engine {
@@ -122,6 +123,7 @@ private:
     double ideal_hold(int gate, int scene) const;
     double enable_wire(int corner, int gate, const Point& at) const;
     double predicted_setup(const Plan& plan, const Figures& figures, int instance, int scene) const;
+    int failing_enables(const Plan& plan, const Figures& figures) const;
     double predicted_hold(const Plan& plan, const Figures& figures, int instance, int scene) const;
     bool setup_harms(double after, double start) const;
     bool hold_harms(double after, double start) const;
@@ -744,6 +746,22 @@ double Engine::enable_wire(int corner, int gate, const Point& at) const
     if (!entry.has_driver)
         return 0.0;
     return model_.corners[corner].elmore(manhattan(entry.driver_location, at));
+}
+
+int Engine::failing_enables(const Plan& plan, const Figures& figures) const
+{
+    int failing = 0;
+    for (size_t i = 0; i < plan.instances.size(); ++i) {
+        if (plan.instances[i].removed)
+            continue;
+        bool fails = false;
+        for (int scene : slow_scenes_) {
+            double slack = predicted_setup(plan, figures, static_cast<int>(i), scene);
+            fails |= !std::isnan(slack) && slack < 0.0;
+        }
+        failing += fails;
+    }
+    return failing;
 }
 
 double Engine::predicted_setup(const Plan& plan, const Figures& figures, int instance, int scene) const
@@ -2137,8 +2155,9 @@ void Engine::lower_deepest()
 
             // One depth alone can lower W by part of a chain step. Every shallow branch with less than that to
             // spare then loses a whole step of padding, and its enable the rest of the step. Another depth or a
-            // further rung can make up the step, so every combination of rungs is judged and the lowest power that
-            // stands is taken.
+            // further rung can make up the step, so every combination of rungs is judged. Of those that stand, the
+            // one that leaves the fewest enables failing is taken, since sizing the replicas on the deepest branch
+            // together is the only way to shorten their own D(g), and then the lowest power.
             Candidate current = identity(plan_, figures_, {});
             std::unique_ptr<Candidate> best;
             std::vector<int> best_families;
@@ -2171,8 +2190,10 @@ void Engine::lower_deepest()
                     candidate.figures.deepest[slow][r] > figures_.deepest[slow][r] - 1e-3 ||
                     candidate.power > figures_.total() - 1e-3)
                     continue;
-                if (best && (candidate.power > best->power - 1e-3 &&
-                             (candidate.power > best->power + 1e-3 || candidate.instances.size() >= best->instances.size())))
+                candidate.failing = failing_enables(candidate.plan, candidate.figures);
+                if (best && (candidate.failing > best->failing ||
+                             (candidate.failing == best->failing && candidate.power > best->power - 1e-3 &&
+                              (candidate.power > best->power + 1e-3 || candidate.instances.size() >= best->instances.size()))))
                     continue;
                 best = std::make_unique<Candidate>(std::move(candidate));
                 best_families = std::move(families);

@@ -14,7 +14,8 @@ set(engine_tests
   r4_two_roots r5_nest r5_unfixable subtree_wire
   clock_logic far_members tie_test_enable equivalence
   rows_fixed_stuck determinism
-  lower_deepest lower_deepest_refused lower_deepest_padded lower_deepest_depths lower_deepest_subtree mover
+  lower_deepest lower_deepest_refused lower_deepest_padded lower_deepest_depths lower_deepest_subtree
+  lower_deepest_enables mover
   evaluate_empty evaluate_group evaluate_foreign evaluate_unknown_family
   area_budget mode_conflict nest_budget padded_shallow whole_edit
   hold_margin mode_power

@@ -887,6 +887,62 @@ def test_lower_deepest_subtree(context):
     require(after < before, f"{label}: predicted clock power did not fall ({before} -> {after} uW)")
 
 
+# From the case's comment: W of PORT/clk before and after either step, the clock pins of g1 and g2 before, the
+# ideal enable slack of g1 and g2, and the predicted power after each step
+ENABLES_DEEPEST = (341.91, 331.64)
+ENABLES_PIN = 231.88
+ENABLES_IDEAL = 107.0
+ENABLES_POWER = {"replicas": 191.78, "parent": 191.55}
+
+
+def check_lower_deepest_enables(decided, label, expected, power):
+    resized = dict(select(decided, "resize"))
+    require(resized == expected, f"{label}: the resizes are {resized or 'none'}, expected {expected}")
+    mode, record = power_root_record(decided, label)
+    for index, state in enumerate(("before", "after")):
+        require(abs(float(record[2 + index]) - ENABLES_DEEPEST[index]) <= 0.01,
+                f"{label}: W of PORT/clk is {record[2 + index]} ps {state} the step, where the case's comment gives "
+                f"{ENABLES_DEEPEST[index]} ps")
+    after = summary(decided, "power_after_uw")
+    require(abs(after - power) <= 0.01,
+            f"{label}: predicted power after the step is {after} uW, where the case's comment gives {power} uW")
+    check_movers(decided, label)
+
+
+def test_lower_deepest_enables(context):
+    # Sizing the parent gt lowers W as far as sizing its replicas g1 and g2 and costs less power, but only the
+    # replicas' own cells shorten their D(g), so the step takes the combination that leaves the fewest enables
+    # failing ("Models and decisions", section "Decisions", step 5)
+    label = "lower deepest enables"
+    exported, decided = context.decide_ok("lower_deepest_enables")
+    check_lower_deepest_enables(decided, label, {"g1": "ICGx2_ASAP7_75t_R", "g2": "ICGx2_ASAP7_75t_R"},
+                                ENABLES_POWER["replicas"])
+    mode, record = power_root_record(decided, label)
+    early, late = latencies(decided, mode, "before"), latencies(decided, mode, "after")
+    predicted = {(fields[0], fields[1]): (float(fields[2]), float(fields[3])) for fields in select(decided, "predict")}
+    for gate in ("g1", "g2"):
+        require(abs(early[gate][0] - ENABLES_PIN) <= 0.01 and abs(late[gate][0] - ENABLES_PIN) <= 0.01,
+                f"{label}: {gate}'s clock pin arrives at {early[gate][0]} and {late[gate][0]} ps, where the case's "
+                f"comment keeps it at {ENABLES_PIN} ps")
+        for index, state in enumerate(("before", "after")):
+            expected = ENABLES_IDEAL - (ENABLES_DEEPEST[index] - ENABLES_PIN)
+            slack = predicted[(gate, "func_ss")][index]
+            require(abs(slack - expected) <= 0.01,
+                    f"{label}: {gate}'s enable is predicted at {slack} ps {state} the step, where the case's comment "
+                    f"gives {ENABLES_IDEAL} - ({ENABLES_DEEPEST[index]} - {ENABLES_PIN}) = {expected:.2f} ps")
+    require(summary(decided, "failing_gates_before") == 2 and summary(decided, "failing_gates_after") == 0,
+            f"{label}: failing gates {summary_text(decided, 'failing_gates_before')} -> "
+            f"{summary_text(decided, 'failing_gates_after')}, expected 2 -> 0")
+
+    # With both enables meeting, no combination leaves fewer failing and the lowest power takes gt alone
+    decided = context.decide_variant("lower_deepest_enables", "lower_deepest_enables_meeting",
+                                     "enable g1 func_ss 107 100\nenable g2 func_ss 107 100\n",
+                                     "enable g1 func_ss 600 100\nenable g2 func_ss 600 100\n",
+                                     f"{label}, enables meeting")
+    check_lower_deepest_enables(decided, f"{label}, enables meeting", {"gt": "ICGx2_ASAP7_75t_R"},
+                                ENABLES_POWER["parent"])
+
+
 def check_mover(decided):
     rows = rows_by_gate(decided)
     movers = [fields[2] for fields in select(decided, "mover") if fields[:2] == ["host", "cmux/Y"]]
@@ -1760,7 +1816,7 @@ SELF_CASES = (
     "equivalence", "rows_fixed_stuck", "lower_deepest", "lower_deepest_refused", "lower_deepest_padded",
     "evaluate_group", "area_budget", "mode_conflict", "nest_budget", "padded_shallow", "whole_edit", "hold_margin",
     "mode_power", "evaluate_guard", "through_path", "derate_parting", "corner_records", "fails_after_merge",
-    "port_launch", "lower_deepest_depths")
+    "port_launch", "lower_deepest_depths", "lower_deepest_enables")
 
 
 def evaluate(context, folder, export, decision, dropped):
