@@ -185,7 +185,8 @@ from an older engine. It is still read, and its slow figures then stand for ever
 branch plus the arrival of the root it hangs from (the core tree below the clock mux starts where the selected
 clock's own net starts, and a generated clock's tree starts where its master's tree ends), on the same time base as
 ``latency``. When the Tcl layer's retiming finds a path between trees that lost slack because a root's arrival
-moved, it blames the families that ``mover`` lists for that root. The engine doesn't see the
+moved, it blames the families that ``mover`` lists for that root. Register pulls are judged family by family, so a
+family is listed only for the roots whose arrival its own pulls move. The engine doesn't see the
 loads of enable logic, so the Tcl layer removes any enable logic that a ``remove`` leaves without loads.
 
 The ``summary`` records give the predicted clock power as ``power_before_uw`` and ``power_after_uw`` (the sum of the

@@ -2674,20 +2674,28 @@ std::vector<std::string> Engine::run()
     set_budgets();
     partition_families();
     lower_deepest();
+    const std::vector<PhysicalSink> placed = model_.sinks;
     pull_registers();
 
-    // pulls move only registers of edited families, which answer for any arrival they move
-    Figures pulled = model_.evaluate(plan_);
-    std::vector<int> pulling;
+    // Pulls move only registers of edited families. Each family answers for the arrivals that its own pulls move,
+    // because retiming drops a mover with its whole group.
+    const std::vector<PhysicalSink> pulled_sinks = model_.sinks;
+    std::map<int, std::vector<const Move*>> pulling;
     for (const Move& move : moves_) {
         int gate = leaf_parent_[sink_of_instance_.at(data_.registers[move.register_index].name)];
         if (gate >= 0)
-            pulling.push_back(family_of_[gate]);
+            pulling[family_of_[gate]].push_back(&move);
     }
-    std::sort(pulling.begin(), pulling.end());
-    pulling.erase(std::unique(pulling.begin(), pulling.end()), pulling.end());
-    note_movers(pulled, pulling);
-    figures_ = std::move(pulled);
+    for (const auto& [family, moves] : pulling) {
+        model_.sinks = placed;
+        for (const Move* move : moves)
+            for (PhysicalSink& sink : model_.sinks)
+                if (sink.register_index == move->register_index)
+                    sink.location = move->location;
+        note_movers(model_.evaluate(plan_), {family});
+    }
+    model_.sinks = pulled_sinks;
+    figures_ = model_.evaluate(plan_);
     return records();
 }
 

@@ -951,6 +951,27 @@ def check_mover(decided):
     check_movers(decided, "mover")
 
 
+def test_mover_pulls(context):
+    # A family answers for the arrivals that its own edit or register pulls move ("Exchange files", the mover
+    # record), so pulls under one root never list a family of another
+    label = "mover pulls"
+    exported, decided = context.decide_ok("mover_pulls")
+    rows = rows_by_gate(decided)
+    moved = {fields[0] for fields in select(decided, "move")}
+    deepest = {fields[1]: fields for fields in select(decided, "deepest") if fields[0] == "func"}
+    for gate, root, prefix in (("gx", "PORT/clk2", "x"), ("gy", "PORT/clk", "y")):
+        require(rows[gate][1] != "keep", f"{label}: {gate} was not edited (row {' '.join(rows[gate])})")
+        require(any(register.startswith(prefix) for register in moved),
+                f"{label}: no register of {gate} was pulled (moves: {sorted(moved) or 'none'})")
+        require(deepest[root][2] != deepest[root][3],
+                f"{label}: the deepest arrival of {root} did not move ({deepest[root][2]} -> {deepest[root][3]})")
+        movers = sorted(fields[2] for fields in select(decided, "mover") if fields[:2] == ["func", root])
+        require(movers == [rows[gate][3]],
+                f"{label}: the movers of {root} are families {movers or 'none'}, expected {gate}'s family "
+                f"{rows[gate][3]} alone")
+    check_movers(decided, label)
+
+
 def test_mover(context):
     exported, decided = context.decide_ok("r4_two_roots")
     check_mover(decided)
@@ -1816,7 +1837,7 @@ SELF_CASES = (
     "equivalence", "rows_fixed_stuck", "lower_deepest", "lower_deepest_refused", "lower_deepest_padded",
     "evaluate_group", "area_budget", "mode_conflict", "nest_budget", "padded_shallow", "whole_edit", "hold_margin",
     "mode_power", "evaluate_guard", "through_path", "derate_parting", "corner_records", "fails_after_merge",
-    "port_launch", "lower_deepest_depths", "lower_deepest_enables")
+    "port_launch", "lower_deepest_depths", "lower_deepest_enables", "mover_pulls")
 
 
 def evaluate(context, folder, export, decision, dropped):
