@@ -340,8 +340,14 @@ foreach gate [lsort [dict keys $gates]] {
   }
 
   # Worst path into the enable
-  # The path is read before the full report, which frees every path found before it.
-  set path_end [lindex [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] 0]
+  # The path is read before the full report, which frees every path found before it. The search gives one path per
+  # path group, and an enable with a crossing's max_delay path as well finds that group's path first.
+  set path_end ""
+  foreach found [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+    if {$path_end eq "" || [get_property $found slack] < [get_property $path_end slack]} {
+      set path_end $found
+    }
+  }
   if {$path_end eq "" || abs([get_property $path_end slack] * $ps - $slack) > 0.001} {
     fail "$name: the worst path found does not carry the pin's slack"
   }
