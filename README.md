@@ -71,7 +71,8 @@ make full                                                         # all of the a
 ## Status
 
 Figures below come from the runs recorded in `runs/compute_tile/`, each record naming its commits. This text was
-brought up to date with them at the commit that adds regate's fourth attempt to "regate on the current start".
+brought up to date with them at the commit that adds regate's fourth attempt to "regate on the current start". The
+known issues below on variants not yet judged and on the fifth decision were written at fd558b3.
 
 The first baselines, and regate's two attempts judged against them, are superseded (`runs/compute_tile/first/`),
 because they couldn't judge the tool in mode host. The block, its constraints, its flow and the judging were remade
@@ -121,11 +122,21 @@ What is open is in the known issues.
 
 ## Known issues
 
-- **Variants not all run on the current start.** stock_list, seeds 3 and 4 and the owner variant from the corrected
-  split are not run, so the band rests on stock and seed2 alone and there is no bars table against the new
-  baseline. Each continuation takes 1 h 40 min to 1 h 50 min on 7 cores, and at most two run side by side.
-- **The owner variant must be run again.** Its split had legalized with every cell free and turned two fixed objects
-  from MY to R0, which judging caught. The split now locks them (cd40e77), and its flow case fails on the old script.
+- **Variants continued but not yet judged.** stock_list (`TREE_BUFFERS=list`), seeds 3 and 4 and the owner variant
+  from the corrected split (cd40e77) were continued on the current start, each ending with exit 0, with a peak
+  memory of 17.1 to 17.7 GB in routing and about 2 GB at the tree and final steps (`results/VARIANT/memory.txt`).
+  None of the four is judged yet, so the band still rests on stock and seed2 alone and there is no bars table
+  against the new baseline. The first judging of stock_list stopped in the enable table on a bank access gate whose
+  enable also ends a crossing's max_delay path. The table took the crossing's path (453.1 ps) for the worst, where
+  the pin's slack is -29.9 ps in clk_core, and now takes the worst over every path group (fd558b3). Its judging was
+  started again and had not finished when this text was written.
+- **Fifth decision not continued.** With the deepest-arrival step taking the combination that leaves the fewest
+  enables failing (93630bf) and register pulls naming movers family by family (41980cc), regate on the full start
+  predicts clock power 1,765.1 to 1,582.0 uW in func (-10.4%) and 1,644.7 to 1,457.2 uW in host (-11.4%), with 28 of
+  32 failing gates still failing, 21 listed unfixable and one family dropped by retiming (run at 41980cc,
+  `build/regate/full/out5/report.txt`). Its tree was built by `flow/probe/cts.sh` alone, and it was neither
+  continued nor judged. The engine cases of both rules were derived by the author of the code. Cases written from
+  the specification by another writer are not yet in.
 - **The baseline takes each figure from a different setting.** The BUFx4 list cut clock power by 60% and gave away
   52 ps of WNS, 39 ns of TNS and 86 enables (superseded runs of this start, `runs/compute_tile/superseded_sdc/`).
   Since each bar's baseline is the better stock run on that figure, the power bars follow the list and the timing

@@ -14,13 +14,16 @@ this start, continued before the bank access exception, are kept in `superseded_
 |---|---|---|---|
 | stock | yes | yes | |
 | owner | yes | yes | two fixed objects flipped by the owner's split, see below |
-| stock_list | no | no | the only figures are the superseded run's |
+| stock_list | yes, exit 0 | no | first judging stopped in the enable table (fixed at fd558b3), the second not finished |
+| owner, corrected split (cd40e77) | yes, exit 0 | no | |
 | seed2 | yes | yes | |
-| seed3, seed4 | no | no | |
+| seed3, seed4 | yes, exit 0 | no | |
 
 Each continuation took 1 h 40 min to 1 h 50 min (stock: tree 13.6 min, global route 16.7 min, detailed route 64.5
 min, final 2 min; seed2: 13.5, 23.6, 71.0 and 2 min). Peak memory was 2.1 GB at the tree step, 17.3 to 17.8 GB in
-routing and 2.1 GB at the final step, so two continuations fit in 40 GiB side by side and three would not.
+routing and 2.1 GB at the final step, so two continuations fit in 40 GiB side by side and three would not. stock_list and the corrected owner run
+(NUM_CORES=7 each), then seeds 3 and 4 (NUM_CORES=6 each), ran two side by side with 17.1 to 17.7 GB each in routing
+(`results/VARIANT/memory.txt`).
 
 ## Failures and fixes
 
