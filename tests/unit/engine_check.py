@@ -943,6 +943,87 @@ def test_lower_deepest_enables(context):
                                 ENABLES_POWER["parent"])
 
 
+# From the case's comment: W of PORT/clk before the step and after each choice, the replicas' subtree delay
+# before and after, and their ideal enable slack
+COUNT_DEEPEST = {"before": 284.70, "replicas": 273.83, "parents": 274.42}
+COUNT_REPLICA_DELAY = (47.26, 36.39)
+COUNT_IDEAL = 43.0
+COUNT_REPLICAS = ("c1", "c2", "c3", "c4")
+
+
+def check_lower_deepest_count(decided, label, expected, deepest):
+    resized = dict(select(decided, "resize"))
+    require(resized == expected, f"{label}: the resizes are {resized or 'none'}, expected {expected}")
+    mode, record = power_root_record(decided, label)
+    for index, (state, figure) in enumerate((("before", COUNT_DEEPEST["before"]), ("after", deepest))):
+        require(abs(float(record[2 + index]) - figure) <= 0.02,
+                f"{label}: W of PORT/clk is {record[2 + index]} ps {state} the step, where the case's comment gives "
+                f"{figure} ps")
+    before, after = summary(decided, "power_before_uw"), summary(decided, "power_after_uw")
+    require(after < before, f"{label}: predicted clock power did not fall ({before} -> {after} uW)")
+    check_movers(decided, label)
+    return after
+
+
+def test_lower_deepest_count(context):
+    # Sizing the parents ga and gb is the lowest power, but only sizing the four replicas below them shortens the
+    # replicas' own D(g), so the step takes the combination that leaves the fewest enables failing, and power
+    # decides only between equal counts ("Models and decisions", section "Decisions", step 5)
+    label = "lower deepest count"
+    exported, decided = context.decide_ok("lower_deepest_count")
+    replicas = {gate: "ICGx2_ASAP7_75t_R" for gate in COUNT_REPLICAS}
+    power = check_lower_deepest_count(decided, label, replicas, COUNT_DEEPEST["replicas"])
+    rows = rows_by_gate(decided)
+    grouped = [set(fields[1:]) for fields in select(decided, "group")]
+    require({rows[gate][3] for gate in COUNT_REPLICAS} in grouped,
+            f"{label}: the replicas' families form no group of their own "
+            f"(groups: {[sorted(group) for group in grouped] or 'none'})")
+
+    # gp's chain step
+    # p0 arrives spare ps short of W behind one step, so every combination takes that step and no other
+    mode, record = power_root_record(decided, label)
+    early, late = latencies(decided, mode, "before"), latencies(decided, mode, "after")
+    spare = float(record[2]) - early["gp"][1]
+    require(abs(spare - 4.40) <= 0.02, f"{label}: p0 arrives {spare:.3f} ps short of W, where the case's comment "
+                                       f"gives 4.40 ps")
+    step = early["gp"][0] - late["gp"][0]
+    require(abs(step - 30.75) <= 0.02, f"{label}: gp's clock pin moved by {step:.3f} ps, not by its one chain step")
+
+    # Replicas' enables
+    predicted = {(fields[0], fields[1]): (float(fields[2]), float(fields[3])) for fields in select(decided, "predict")}
+    for gate in COUNT_REPLICAS:
+        require((gate, "func_ss") in predicted, f"{label}: no predict record for {gate} in func_ss")
+        for index, state in enumerate(("before", "after")):
+            delay = float(record[2 + index]) - latencies(decided, mode, state)[gate][0]
+            require(abs(delay - COUNT_REPLICA_DELAY[index]) <= 0.02,
+                    f"{label}: {gate}'s D(g) is {delay:.3f} ps {state} the step, where the case's comment gives "
+                    f"{COUNT_REPLICA_DELAY[index]} ps")
+            expected = COUNT_IDEAL - COUNT_REPLICA_DELAY[index]
+            slack = predicted[(gate, "func_ss")][index]
+            require(abs(slack - expected) <= 0.02,
+                    f"{label}: {gate}'s enable is predicted at {slack} ps {state} the step, where the case's comment "
+                    f"gives {COUNT_IDEAL} - {COUNT_REPLICA_DELAY[index]} = {expected:.2f} ps")
+    require(summary(decided, "failing_gates_before") == 4 and summary(decided, "failing_gates_after") == 0,
+            f"{label}: failing gates {summary_text(decided, 'failing_gates_before')} -> "
+            f"{summary_text(decided, 'failing_gates_after')}, expected 4 -> 0")
+
+    # Tied count
+    # With the replicas failing by more than any fall, every combination leaves four failing and the lowest power
+    # takes the parents. That power is below the replicas' choice, which the count alone must have decided.
+    decided = context.decide_variant("lower_deepest_count", "lower_deepest_count_tied",
+                                     "".join(f"enable {gate} func_ss 43.0 100\n" for gate in COUNT_REPLICAS),
+                                     "".join(f"enable {gate} func_ss 10.0 100\n" for gate in COUNT_REPLICAS),
+                                     f"{label}, tied count")
+    parents = {gate: "ICGx2_ASAP7_75t_R" for gate in ("ga", "gb")}
+    lowest = check_lower_deepest_count(decided, f"{label}, tied count", parents, COUNT_DEEPEST["parents"])
+    require(summary(decided, "failing_gates_before") == 4 and summary(decided, "failing_gates_after") == 4,
+            f"{label}, tied count: failing gates {summary_text(decided, 'failing_gates_before')} -> "
+            f"{summary_text(decided, 'failing_gates_after')}, expected 4 -> 4")
+    require(lowest < power,
+            f"{label}: the parents' combination predicts {lowest} uW against the replicas' {power} uW, so the case "
+            f"no longer puts the lower power on the side with more enables failing")
+
+
 def check_mover(decided):
     rows = rows_by_gate(decided)
     movers = [fields[2] for fields in select(decided, "mover") if fields[:2] == ["host", "cmux/Y"]]
