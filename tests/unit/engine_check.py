@@ -1053,6 +1053,45 @@ def test_mover_pulls(context):
     check_movers(decided, label)
 
 
+def test_mover_families(context):
+    # Two families edit below PORT/clk (ga above gb) and one below PORT/clk2 (gc), and each family answers only for
+    # the arrivals that its own edit or pulls move ("Exchange files", the mover record)
+    label = "mover families"
+    exported, decided = context.decide_ok("mover_families")
+    rows = rows_by_gate(decided)
+    moved = {fields[0] for fields in select(decided, "move")}
+    deepest = [fields for fields in select(decided, "deepest") if fields[0] == "func"]
+    roots = {fields[1]: fields for fields in deepest}
+    for gate in ("ga", "gb", "gc"):
+        require(rows[gate][1] != "keep", f"{label}: {gate} was not edited (row {' '.join(rows[gate])})")
+    for gate, prefix in (("gb", "b"), ("gc", "c")):
+        require(any(register.startswith(prefix) for register in moved),
+                f"{label}: no register of {gate} was pulled (moves: {sorted(moved) or 'none'})")
+    for root in ("PORT/clk", "PORT/clk2"):
+        require(root in roots and roots[root][2] != roots[root][3],
+                f"{label}: the deepest arrival of {root} did not move "
+                f"({' '.join(roots[root][2:4]) if root in roots else 'no deepest record'})")
+
+    # gb's registers set W of PORT/clk
+    early = latencies(decided, "func", "before")
+    require(abs(early["gb"][1] - float(roots["PORT/clk"][2])) <= resolution(roots["PORT/clk"][2]),
+            f"{label}: gb's sinks arrive at {early['gb'][1]} ps, so gb's branch no longer sets W of PORT/clk "
+            f"({roots['PORT/clk'][2]} ps)")
+
+    # Movers by root
+    expected = {"PORT/clk2": [rows["gc"][3]], "PORT/clk": sorted({rows["ga"][3], rows["gb"][3]}, key=int)}
+    movers = select(decided, "mover")
+    for root, families_expected in expected.items():
+        listed = [fields[2] for fields in movers if fields[:2] == ["func", root]]
+        require(listed == families_expected,
+                f"{label}: the movers of {root} are families {listed or 'none'}, expected {families_expected} "
+                f"(gc's family {rows['gc'][3]}, ga's {rows['ga'][3]}, gb's {rows['gb'][3]})")
+    order = [fields[1] for fields in deepest]
+    require([fields[1] for fields in movers] == sorted((fields[1] for fields in movers), key=order.index),
+            f"{label}: the mover records do not follow the order of the deepest records ({order})")
+    check_movers(decided, label)
+
+
 def test_mover(context):
     exported, decided = context.decide_ok("r4_two_roots")
     check_mover(decided)
