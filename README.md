@@ -72,7 +72,7 @@ make full                                                         # all of the a
 
 Figures below come from the runs recorded in `runs/compute_tile/`, each record naming its commits. This text was
 brought up to date with them at the commit that adds regate's fourth attempt to "regate on the current start". The
-known issues below on variants not yet judged and on the fifth decision were written at fd558b3.
+known issues below on variants not yet judged and on the fifth decision were written at fd558b3 and cbec62c.
 
 The first baselines, and regate's two attempts judged against them, are superseded (`runs/compute_tile/first/`),
 because they couldn't judge the tool in mode host. The block, its constraints, its flow and the judging were remade
@@ -135,8 +135,18 @@ What is open is in the known issues.
   predicts clock power 1,765.1 to 1,582.0 uW in func (-10.4%) and 1,644.7 to 1,457.2 uW in host (-11.4%), with 28 of
   32 failing gates still failing, 21 listed unfixable and one family dropped by retiming (run at 41980cc,
   `build/regate/full/out5/report.txt`). Its tree was built by `flow/probe/cts.sh` alone, and it was neither
-  continued nor judged. The engine cases of both rules were derived by the author of the code. Cases written from
-  the specification by another writer are not yet in.
+  continued nor judged. The engine cases lower_deepest_enables and mover_pulls were derived by the author of the
+  code. Cases written from the specification by another writer (lower_deepest_count, mover_families) pass at
+  22b9f4d and later and fail on the engine before each rule. Gaps they leave and doubts they raised:
+  - No case has a family on a root whose pulls alone leave that root's deepest arrival where it was, so the
+    "not listed" side of the mover rule is untested (the engine resized or placed every such gate tried).
+  - The models don't say what a repeat of the deepest-arrival step compares against. In a single-depth case that
+    was not committed, the engine stops after ICGx2 (enable +16.59 ps, 74.55 uW), where a literal reading would
+    take ICGx3 on a repeat (about 11 uW lower, enable -7.69 ps, not harmed against the start).
+  - Two replica families that move W only together would be listed by neither.
+  - The Steiner correction between 3 and 50 pins, which the cases' figures need, is not given in the models.
+  - lower_deepest_enables' comment puts gs's register behind four chain steps at the start, where the figures
+    give five (four after the step).
 - **The baseline takes each figure from a different setting.** The BUFx4 list cut clock power by 60% and gave away
   52 ps of WNS, 39 ns of TNS and 86 enables (superseded runs of this start, `runs/compute_tile/superseded_sdc/`).
   Since each bar's baseline is the better stock run on that figure, the power bars follow the list and the timing
