@@ -123,6 +123,7 @@ private:
     double ideal_hold(int gate, int scene) const;
     double enable_wire(int corner, int gate, const Point& at) const;
     double predicted_setup(const Plan& plan, const Figures& figures, int instance, int scene) const;
+    bool fails_setup(const Plan& plan, const Figures& figures, int instance) const;
     int failing_enables(const Plan& plan, const Figures& figures) const;
     double predicted_hold(const Plan& plan, const Figures& figures, int instance, int scene) const;
     bool setup_harms(double after, double start) const;
@@ -748,19 +749,21 @@ double Engine::enable_wire(int corner, int gate, const Point& at) const
     return model_.corners[corner].elmore(manhattan(entry.driver_location, at));
 }
 
+bool Engine::fails_setup(const Plan& plan, const Figures& figures, int instance) const
+{
+    for (int scene : slow_scenes_) {
+        double slack = predicted_setup(plan, figures, instance, scene);
+        if (!std::isnan(slack) && slack < 0.0)
+            return true;
+    }
+    return false;
+}
+
 int Engine::failing_enables(const Plan& plan, const Figures& figures) const
 {
     int failing = 0;
-    for (size_t i = 0; i < plan.instances.size(); ++i) {
-        if (plan.instances[i].removed)
-            continue;
-        bool fails = false;
-        for (int scene : slow_scenes_) {
-            double slack = predicted_setup(plan, figures, static_cast<int>(i), scene);
-            fails |= !std::isnan(slack) && slack < 0.0;
-        }
-        failing += fails;
-    }
+    for (size_t i = 0; i < plan.instances.size(); ++i)
+        failing += !plan.instances[i].removed && fails_setup(plan, figures, static_cast<int>(i));
     return failing;
 }
 
@@ -2523,16 +2526,8 @@ std::vector<std::string> Engine::records()
     // enable slack before and after
     int failing_before = 0;
     int failing_after = 0;
-    for (size_t g = 0; g < data_.gates.size(); ++g) {
-        if (gate_instance_[g] < 0)
-            continue;
-        bool fails = false;
-        for (int scene : slow_scenes_) {
-            double value = predicted_setup(original_, before_, gate_instance_[g], scene);
-            fails |= !std::isnan(value) && value < 0.0;
-        }
-        failing_before += fails;
-    }
+    for (size_t g = 0; g < data_.gates.size(); ++g)
+        failing_before += gate_instance_[g] >= 0 && fails_setup(original_, before_, gate_instance_[g]);
     std::set<int> failing_families;
     for (size_t i = 0; i < plan_.instances.size(); ++i) {
         const Instance& instance = plan_.instances[i];

@@ -719,6 +719,10 @@ def test_lower_deepest_refused(context):
     check_lower_deepest_refused(exported, decided)
 
 
+def predictions(decided):
+    return {(fields[0], fields[1]): (float(fields[2]), float(fields[3])) for fields in select(decided, "predict")}
+
+
 def check_lower_deepest_depths(decided, step, guard):
     mode, record = power_root_record(decided, "lower deepest depths")
     resized = dict(select(decided, "resize"))
@@ -750,7 +754,7 @@ def check_lower_deepest_depths(decided, step, guard):
 
     # gs's enable
     # No derates here, so the enable gains what W falls less the step that gs's clock pin moves
-    predicted = {(fields[0], fields[1]): (float(fields[2]), float(fields[3])) for fields in select(decided, "predict")}
+    predicted = predictions(decided)
     require(("gs", "func_ss") in predicted, "lower deepest depths: no predict record for gs in func_ss")
     before, after = predicted[("gs", "func_ss")]
     require(before < guard, f"lower deepest depths: gs's enable starts at {before} ps, so the harm rule does not bind it")
@@ -919,7 +923,7 @@ def test_lower_deepest_enables(context):
                                 ENABLES_POWER["replicas"])
     mode, record = power_root_record(decided, label)
     early, late = latencies(decided, mode, "before"), latencies(decided, mode, "after")
-    predicted = {(fields[0], fields[1]): (float(fields[2]), float(fields[3])) for fields in select(decided, "predict")}
+    predicted = predictions(decided)
     for gate in ("g1", "g2"):
         require(abs(early[gate][0] - ENABLES_PIN) <= 0.01 and abs(late[gate][0] - ENABLES_PIN) <= 0.01,
                 f"{label}: {gate}'s clock pin arrives at {early[gate][0]} and {late[gate][0]} ps, where the case's "
@@ -990,7 +994,7 @@ def test_lower_deepest_count(context):
     require(abs(step - 30.75) <= 0.02, f"{label}: gp's clock pin moved by {step:.3f} ps, not by its one chain step")
 
     # Replicas' enables
-    predicted = {(fields[0], fields[1]): (float(fields[2]), float(fields[3])) for fields in select(decided, "predict")}
+    predicted = predictions(decided)
     for gate in COUNT_REPLICAS:
         require((gate, "func_ss") in predicted, f"{label}: no predict record for {gate} in func_ss")
         for index, state in enumerate(("before", "after")):
