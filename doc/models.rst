@@ -90,9 +90,11 @@ held to a built tree.
 
 Each buffer's delay is taken at its own load (the input capacitance of what it drives and the wire to it) and at the
 transition that the stage above hands it. Wire is the rectilinear Steiner estimate over the driver and its loads,
-h * q(n) with h the half-perimeter and q the usual correction for n pins (1.0 up to 3 pins, growing as sqrt(n) past
-50), and each pin's wire delay is r * l * (c * l / 2 + C) over its Manhattan distance l from the driving buffer,
-with C the pin's capacitance. The register tree's delay is the mean over its sinks, because the tree builder
+h * q(n) with h the half-perimeter and q the usual correction for n pins, the RISA wirelength table (Cheng, "RISA:
+Accurate and Efficient Placement Routability Modeling"): 1.0 up to 3 pins, then 1.0828, 1.1536, 1.2206, 1.2823,
+1.3385, 1.3991 and 1.4493 for 4 to 10 pins, 1.6899, 1.8924, 2.0743, 2.2334, 2.3895, 2.5356, 2.6625 and 2.7933 for
+15 to 50 pins in steps of 5, linear between entries, and 2.7933 * sqrt(n / 50) past 50. Each pin's wire delay is
+r * l * (c * l / 2 + C) over its Manhattan distance l from the driving buffer, with C the pin's capacitance. The register tree's delay is the mean over its sinks, because the tree builder
 balances against a register tree's mean arrival.
 
 Chains and the deepest arrival

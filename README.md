@@ -144,9 +144,6 @@ What is open is in the known issues.
     was not committed, the engine stops after ICGx2 (enable +16.59 ps, 74.55 uW), where a literal reading would
     take ICGx3 on a repeat (about 11 uW lower, enable -7.69 ps, not harmed against the start).
   - Two replica families that move W only together would be listed by neither.
-  - The Steiner correction between 3 and 50 pins, which the cases' figures need, is not given in the models.
-  - lower_deepest_enables' comment puts gs's register behind four chain steps at the start, where the figures
-    give five (four after the step).
 - **The baseline takes each figure from a different setting.** The BUFx4 list cut clock power by 60% and gave away
   52 ps of WNS, 39 ns of TNS and 86 enables (superseded runs of this start, `runs/compute_tile/superseded_sdc/`).
   Since each bar's baseline is the better stock run on that figure, the power bars follow the list and the timing
