@@ -15,7 +15,7 @@ set(engine_tests
   clock_logic far_members tie_test_enable equivalence
   rows_fixed_stuck determinism
   lower_deepest lower_deepest_refused lower_deepest_padded lower_deepest_depths lower_deepest_subtree
-  lower_deepest_enables lower_deepest_count mover mover_pulls mover_families
+  lower_deepest_enables lower_deepest_count mover mover_pulls mover_families mover_held
   evaluate_empty evaluate_group evaluate_foreign evaluate_unknown_family
   area_budget mode_conflict nest_budget padded_shallow whole_edit
   hold_margin mode_power

@@ -1096,6 +1096,80 @@ def test_mover_families(context):
     check_movers(decided, label)
 
 
+def check_mover_held(exported, decided, label):
+    rows = rows_by_gate(decided)
+    moved = {fields[0] for fields in select(decided, "move")}
+    roots = {fields[1]: fields for fields in select(decided, "deepest") if fields[0] == "func"}
+    for root in ("PORT/clk", "PORT/clk2"):
+        require(root in roots, f"{label}: no deepest record for {root} in mode func")
+
+    # gd untouched
+    require(rows["gd"][1:3] == ["keep", "fixed_dont_touch"],
+            f"{label}: gd's row is {' '.join(rows['gd'])}, expected keep fixed_dont_touch")
+    edited = {fields[0] for keyword in ("resize", "place") for fields in select(decided, keyword)}
+    require("gd" not in edited, f"{label}: gd, a dont_touch gate, was resized or placed")
+    require(not any(register.startswith("d") for register in moved),
+            f"{label}: a register of gd was pulled (moves: {sorted(moved)})")
+
+    # gp and gq edited and pulled
+    for gate, prefix in (("gp", "p"), ("gq", "q")):
+        require(rows[gate][1] != "keep", f"{label}: {gate} was not edited (row {' '.join(rows[gate])})")
+        require(any(register.startswith(prefix) for register in moved),
+                f"{label}: no register of {gate} was pulled (moves: {sorted(moved) or 'none'})")
+
+    # gp's leaf buffer stays inside the bounding box of PORT/clk's tree, so the root buffer's load stays
+    nodes = {fields[1]: fields for fields in select(exported, "node") if fields[0] == "func"}
+    corners = [nodes[name] for name in ("PORT/clk", "gd")]
+    xs = sorted(float(fields[4]) for fields in corners)
+    ys = sorted(float(fields[5]) for fields in corners)
+    places = [fields for fields in select(decided, "place") if fields[0] == "gp"]
+    x, y = (float(places[0][1]), float(places[0][2])) if places else (float(nodes["gp"][4]), float(nodes["gp"][5]))
+    require(xs[0] < x < xs[1] and ys[0] < y < ys[1],
+            f"{label}: gp was placed at ({x}, {y}), outside the bounding box {xs} x {ys} of PORT/clk's tree, so the "
+            f"case no longer keeps gd's arrival apart from gp's edit")
+
+    # W of PORT/clk held by gd
+    held = roots["PORT/clk"]
+    for corner in range(len(held[2:]) // 2):
+        before, after = held[2 + 2 * corner], held[3 + 2 * corner]
+        require(before == after, f"{label}: the deepest arrival of PORT/clk moved ({' '.join(held[2:])}), although "
+                                 f"gd, which sets it, is dont_touch and gp's branch lies below it")
+    early = latencies(decided, "func", "before")
+    late = latencies(decided, "func", "after")
+    window = float(held[2])
+    for state, figures in (("before", early), ("after", late)):
+        require(abs(figures["gd"][1] - window) <= resolution(held[2]),
+                f"{label}: gd's sinks arrive at {figures['gd'][1]} ps {state} the edit, so gd's branch no longer "
+                f"sets W of PORT/clk ({held[2]} ps)")
+    require(early["gp"][1] < window,
+            f"{label}: gp's sinks arrive at {early['gp'][1]} ps at the start, not below W of PORT/clk ({held[2]} ps)")
+
+    # W of PORT/clk2 moved by gq
+    require(roots["PORT/clk2"][2] != roots["PORT/clk2"][3],
+            f"{label}: the deepest arrival of PORT/clk2 did not move ({' '.join(roots['PORT/clk2'][2:4])})")
+
+    # Movers by root
+    expected = {"PORT/clk": [], "PORT/clk2": [rows["gq"][3]]}
+    movers = select(decided, "mover")
+    for root, families_expected in expected.items():
+        listed = [fields[2] for fields in movers if fields[:2] == ["func", root]]
+        require(listed == families_expected,
+                f"{label}: the movers of {root} are families {listed or 'none'}, expected "
+                f"{families_expected or 'none'} (gp's family {rows['gp'][3]}, gq's {rows['gq'][3]})")
+    require(all(fields[:2] in (["func", "PORT/clk"], ["func", "PORT/clk2"]) for fields in movers),
+            f"{label}: a mover record names another root ({movers})")
+    check_movers(decided, label)
+
+
+def test_mover_held(context):
+    # gd, dont_touch, sets W of PORT/clk, and gp's edit and pulls shorten a branch that lies below it, so that W
+    # stays and gp's family is no mover. gq alone sets W of PORT/clk2 and its edit moves it ("Exchange files", the
+    # mover record: a family is listed only for the roots whose arrival its own pulls move)
+    label = "mover held"
+    exported, decided = context.decide_ok("mover_held")
+    check_mover_held(exported, decided, label)
+
+
 def test_mover(context):
     exported, decided = context.decide_ok("r4_two_roots")
     check_mover(decided)
