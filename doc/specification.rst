@@ -1371,7 +1371,7 @@ cluster size that the settings give.
 Test plan
 ---------
 
-CI first checks that the frozen inputs of the full-size start are unchanged. It builds the engine and runs the 96 CTest
+CI first checks that the frozen inputs of the full-size start are unchanged. It builds the engine and runs the 97 CTest
 tests: the engine's cases (the deepest-arrival step, groups and ``evaluate``, the hold margin, the power of each
 mode, paths through enable drivers, the derate's parting point, each corner's figures, port launches and the cut of
 a macro tree among them),

@@ -94,7 +94,7 @@ What is met:
   objects' comparison, a port check per clock tree and a table of every failing enable.
 - The deepest-arrival step now takes a harm-free edit on the full start (array and row gates sized together),
   predicted -5.8% of clock power in func and -6.2% in host ("The deepest-arrival step on the full tile").
-- CI runs 96 unit tests (CTest), the flow scripts' cases, the bench in both modes (eight runs), the reduced tile to its
+- CI runs 97 unit tests (CTest), the flow scripts' cases, the bench in both modes (eight runs), the reduced tile to its
   start with a null edit and sign-off's early checks, regate on it with replay, test-enable, placement and
   equivalence checks, and the six drawn faults, of which four are planted and two are listed as equivalent, each
   caught without the freeze check.
