@@ -137,13 +137,17 @@ What is open is in the known issues.
   `build/regate/full/out5/report.txt`). Its tree was built by `flow/probe/cts.sh` alone, and it was neither
   continued nor judged. The engine cases lower_deepest_enables and mover_pulls were derived by the author of the
   code. Cases written from the specification by another writer (lower_deepest_count, mover_families) pass at
-  22b9f4d and later and fail on the engine before each rule. Gaps they leave and doubts they raised:
-  - No case has a family on a root whose pulls alone leave that root's deepest arrival where it was, so the
-    "not listed" side of the mover rule is untested (the engine resized or placed every such gate tried).
+  22b9f4d and later and fail on the engine before each rule. The case mover_held, also written from the
+  specification, covers the "not listed" side of the mover rule. A dont_touch gate holds W of its root while a
+  sibling family is resized and pulled below it, and the root must name no mover. It passes on the current engine.
+  Gaps and doubts that remain:
   - The models don't say what a repeat of the deepest-arrival step compares against. In a single-depth case that
     was not committed, the engine stops after ICGx2 (enable +16.59 ps, 74.55 uW), where a literal reading would
     take ICGx3 on a repeat (about 11 uW lower, enable -7.69 ps, not harmed against the start).
   - Two replica families that move W only together would be listed by neither.
+  - The exchange format doesn't say against which state a family's own pulls are judged where another family
+    moves the same root's W (the start with its pulls, or the whole edit without them). No case has such a root,
+    and mover_held keeps the pulled branch below W in both states.
 - **The baseline takes each figure from a different setting.** The BUFx4 list cut clock power by 60% and gave away
   52 ps of WNS, 39 ns of TNS and 86 enables (superseded runs of this start, `runs/compute_tile/superseded_sdc/`).
   Since each bar's baseline is the better stock run on that figure, the power bars follow the list and the timing
