@@ -246,11 +246,33 @@ proc launch_of {pin start path_slack} {
   sta::redirect_string_begin
   report_checks -to $pin -path_delay max -format full_clock_expanded -digits 4
   set text [sta::redirect_string_end]
+
+  # One path a group, so an enable that also ends a crossing's max_delay path gets two: keep the one with the slack
+  set blocks {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*Startpoint:} $line] || ![llength $blocks]} {
+      lappend blocks {}
+    }
+    lset blocks end [concat [lindex $blocks end] [list $line]]
+  }
+  set chosen {}
+  foreach block $blocks {
+    foreach line $block {
+      if {[regexp "^\\s*($number)\\s+slack \\((?:MET|VIOLATED)\\)\\s*$" $line -> block_slack]
+          && abs($block_slack - $path_slack) <= 0.001} {
+        set chosen $block
+      }
+    }
+  }
+  if {![llength $chosen]} {
+    fail "report to [get_full_name $pin] holds no path with slack $path_slack"
+  }
+
   set edge {(?:[\^v]\s+)}
   set section header
   set launch {}
   set slack ""
-  foreach line [split $text \n] {
+  foreach line $chosen {
     set line [string trim $line]
     if {$line eq "" || [regexp {^-+$} $line] || [regexp {^Delay\s+Time\s+Description$} $line]
         || [regexp {^(Startpoint|Endpoint|Path Group|Path Type):} $line]
