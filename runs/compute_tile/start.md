@@ -27,7 +27,9 @@ the manifest holds the new `host.sdc` and the start was made again from it at 10
 tree looks at hold, so the figures below stand for both. The continuation's repairs after the tree do see the
 exception, so every variant is run again. The build folder was later lost with its machine, and `make start
 TILE_CONFIG=full NUM_CORES=13` at 237c765 made the start again on a new machine in 7 minutes 20 seconds, byte for
-byte the same (md5 1a7f4eda), with the owner's split of it the same as before too (md5 70c725bf). The stock runs in "Compute tile baselines in both modes" were made before
+byte the same (md5 1a7f4eda), with the owner's split of it the same as before too (md5 70c725bf). The build folder was lost once more, and `make start TILE_CONFIG=full NUM_CORES=13` at a189907 made the
+start again in about 16 minutes, byte for byte the same (md5 1a7f4eda), with the owner's corrected split the same as
+before (md5 73ffd0ff). The stock runs in "Compute tile baselines in both modes" were made before
 the fix, with the flow's host-mode hold repair padding that one path, and judged with the corrected constraints.
 
 ## Figures
