@@ -1336,8 +1336,9 @@ BUFx4 and BUFx2, all were BUFx4. The list is therefore the one buffer that serve
 list, not the tree's settings. The platform's clock wire estimate (51 Ω/µm, where M5 has 19 Ω/µm) is
 left as the platform gives it, since it is the stock figure.
 
-Judged on the new start, the list cut the bar's clock power by 60% and lost 52 ps of setup WNS and 39 ns of TNS,
-with 86 more failing enables ("Compute tile baselines in both modes"). The derivation above weighs leaf slew and
+Judged on the new start, the list cut the bar's clock power by 60% and lost 58 ps of setup WNS and 41 ns of TNS,
+with 75 more failing enables in func ("Compute tile baselines in both modes", section "stock_list and the corrected
+owner run"). The derivation above weighs leaf slew and
 padding energy but not the trunk's insertion delay, which a BUFx4 root and trunk make far longer. Every variant other
 than the two stock runs therefore takes the default (``TREE_BUFFERS ?= default`` in the settings), and both stock
 runs stay baseline candidates on every figure. A list with a strong root and trunk can't be given to the tree builder apart

@@ -71,8 +71,8 @@ make full                                                         # all of the a
 ## Status
 
 Figures below come from the runs recorded in `runs/compute_tile/`, each record naming its commits. This text was
-brought up to date with them at the commit that adds regate's fourth attempt to "regate on the current start". The
-known issues below on variants not yet judged and on the fifth decision were written at fd558b3 and cbec62c.
+brought up to date with them at the commit that adds the judged stock_list and corrected owner runs to "Compute tile
+baselines in both modes" (the commit after f676917).
 
 The first baselines, and regate's two attempts judged against them, are superseded (`runs/compute_tile/first/`),
 because they couldn't judge the tool in mode host. The block, its constraints, its flow and the judging were remade
@@ -101,41 +101,49 @@ What is met:
 
 Judged in both modes on the current start ("Compute tile baselines in both modes"):
 
-| Figure | stock | seed2 (rerun) | owner (old split) | regate, third attempt | regate, fourth attempt |
-|---|---|---|---|---|---|
-| Enables failing setup, func / host | 38 / 22 | 30 / 19 | 39 / 17 | 38 / 24 | 25 / 10 |
-| Setup WNS of other paths, func and host (ps) | -80.9 | -72.3 | -79.5 | -81.0 | -57.9 |
-| Setup TNS of other paths, func (ns) | -4.03 | -4.30 | -4.35 | -3.85 | -4.86 |
-| Worst hold, func / host, fast (ps) | -7.0 / -0.8 | -12.1 / +0.5 | -1.9 / +11.5 | -8.8 / +2.8 | -5.0 / +9.4 |
-| Clock power, func / host (uW) | 2,055 / 1,877 | 2,066 / 1,887 | 2,324 / 2,114 | 2,003 / 1,826 | 1,931 / 1,752 |
-| Cell area (um2) | 7,921 | 7,963 | 8,088 | 7,930 | 7,925 |
-| Slew violations, slow corner | 12 | 12 | 12 | 12 | 1 |
-| Fixed objects as at the start | yes | yes | no | yes | yes |
+| Figure | stock | stock_list | owner | seed2 (rerun) | regate, third attempt | regate, fourth attempt |
+|---|---|---|---|---|---|---|
+| Enables failing setup, func / host | 38 / 22 | 113 / 95 | 54 / 33 | 30 / 19 | 38 / 24 | 25 / 10 |
+| Setup WNS of other paths, func and host (ps) | -80.9 | -139 | -77.5 | -72.3 | -81.0 | -57.9 |
+| Setup TNS of other paths, func (ns) | -4.03 | -45.2 | -4.33 | -4.30 | -3.85 | -4.86 |
+| Worst hold, func / host, fast (ps) | -7.0 / -0.8 | -9.4 / -2.1 | -4.7 / +10.9 | -12.1 / +0.5 | -8.8 / +2.8 | -5.0 / +9.4 |
+| Clock power, func / host (uW) | 2,055 / 1,877 | 819 / 723 | 2,323 / 2,113 | 2,066 / 1,887 | 2,003 / 1,826 | 1,931 / 1,752 |
+| Cell area (um2) | 7,921 | 7,574 | 8,075 | 7,963 | 7,930 | 7,925 |
+| Slew violations, slow corner | 12 | 12 | 12 | 12 | 12 | 1 |
+| Fixed objects as at the start | yes | yes | yes | yes | yes | yes |
 
-The owner run comes from a split that flipped two fixed objects, and stock_list has only its superseded run, so the
-baseline is not complete, and two unedited runs give only a lower bound on the noise band. Against stock, the third
+stock_list takes the derived buffer list (BUFx4) and owner the owner's corrected split. The baseline on each figure
+is the best of stock, stock_list and owner: 38 and 22 failing enables (stock), WNS -77.5 ps (owner), TNS -4.03 ns
+(stock), hold -4.7 and +10.9 ps (owner), 7,574 um2 and 819 and 723 uW of clock power (stock_list). Seeds 3 and 4
+are not judged, so two unedited runs give only a lower bound on the noise band, and there is no bars table
+(`flow/compare.py` needs every rerun). Against stock, the third
 attempt cut clock power by 2.5% in func and 2.7% in host, with WNS 0.1 ps and hold 1.8 ps worse, both within or at
 the edge of the spread between stock and seed2. The fourth cut it by 6.0% and 6.6%, with 13 and 12 fewer failing
-enables and 11 fewer slew violations, but 829 ps more TNS ("regate on the current start").
+enables and 11 fewer slew violations, but 829 ps more TNS ("regate on the current start"). Against the baseline's
+clock power, which comes from stock_list, every regate attempt is far above the bar (753 uW in func), since the
+variants are continued with the tree builder's default buffers.
 
 What is open is in the known issues.
 
 ## Known issues
 
-- **Variants continued but not yet judged.** stock_list (`TREE_BUFFERS=list`), seeds 3 and 4 and the owner variant
-  from the corrected split (cd40e77) were continued on the current start, each ending with exit 0, with a peak
-  memory of 17.1 to 17.7 GB in routing and about 2 GB at the tree and final steps (`results/VARIANT/memory.txt`).
-  None of the four is judged yet, so the band still rests on stock and seed2 alone and there is no bars table
-  against the new baseline. The first judging of stock_list stopped in the enable table on a bank access gate whose
-  enable also ends a crossing's max_delay path. The table took the crossing's path (453.1 ps) for the worst, where
-  the pin's slack is -29.9 ps in clk_core, and now takes the worst over every path group (fd558b3). Its judging was
-  started again and had not finished when this text was written.
+- **Seeds 3 and 4 not judged.** Both were continued with exit 0 once, and the build folder was then lost with its
+  machine. stock_list and the corrected owner run were continued again and judged; each took 3 h 27 min to 3 h 45
+  min side by side, twice the earlier runs' time, mostly in detailed routing. Seed3 was continued again after them
+  and seed4 not, since neither could be continued and judged in the time left. So the band rests on stock and seed2
+  alone and there is no bars table. Judging stock_list found two faults in the enable table, both on a bank access
+  gate whose enable also ends a crossing's max_delay path: it took that path for the worst (fixed at fd558b3), and
+  its report parser stopped on the max_delay path (fixed at f19f236). The second fix has no case of its own in CI.
+- **Sign-off fails stock_list on clock slew.** At the typical corner three result-column registers' clock pins see
+  61.1 ps against 60 in both modes with the BUFx4 tree. No pending row covers it, so stock_list's sign-off verdict
+  is FAIL. Stock and owner pass that item.
 - **Fifth decision not continued.** With the deepest-arrival step taking the combination that leaves the fewest
   enables failing (93630bf) and register pulls naming movers family by family (41980cc), regate on the full start
   predicts clock power 1,765.1 to 1,582.0 uW in func (-10.4%) and 1,644.7 to 1,457.2 uW in host (-11.4%), with 28 of
-  32 failing gates still failing, 21 listed unfixable and one family dropped by retiming (run at 41980cc,
-  `build/regate/full/out5/report.txt`). Its tree was built by `flow/probe/cts.sh` alone, and it was neither
-  continued nor judged. The engine cases lower_deepest_enables and mover_pulls were derived by the author of the
+  32 failing gates still failing, 21 listed unfixable and one family dropped by retiming (run at 41980cc, and again
+  at 8cbed75 on the remade start with the same figures after apply, `build/regate/full/out5/report.txt`). Its tree
+  was built by `flow/probe/cts.sh` alone, and it was neither continued nor judged, since the baseline's runs took
+  the continuation slots. The engine cases lower_deepest_enables and mover_pulls were derived by the author of the
   code. Cases written from the specification by another writer (lower_deepest_count, mover_families) pass at
   22b9f4d and later and fail on the engine before each rule. The case mover_held, also written from the
   specification, covers the "not listed" side of the mover rule. A dont_touch gate holds W of its root while a
@@ -149,7 +157,9 @@ What is open is in the known issues.
     moves the same root's W (the start with its pulls, or the whole edit without them). No case has such a root,
     and mover_held keeps the pulled branch below W in both states.
 - **The baseline takes each figure from a different setting.** The BUFx4 list cut clock power by 60% and gave away
-  52 ps of WNS, 39 ns of TNS and 86 enables (superseded runs of this start, `runs/compute_tile/superseded_sdc/`).
+  58 ps of WNS, 41 ns of TNS and 75 enables in func (stock_list in "Compute tile baselines in both modes"). It also
+  gives the smallest area (7,574 um2, 4.4% below stock), so the area bar (2% above the baseline) is 7,725 um2, which
+  every default-setting variant misses (stock 7,921).
   Since each bar's baseline is the better stock run on that figure, the power bars follow the list and the timing
   bars the default, which no single setting meets. The variants keep the default. A strong root can't be set apart
   from the rest, since the tree builder takes the root buffer under every gate and as its delay buffer ("Tree buffers

@@ -8,24 +8,44 @@ null edit drawn with seed 2, 160 registers stepped) was continued at 053fa64 bes
 judged at b892808. The first stock runs of
 this start, continued before the bank access exception, are kept in `superseded_sdc/`. The figures are in `figures/`.
 
+The build folder was lost again before the judging of stock_list, seeds 3 and 4 and the corrected owner run, whose
+continuations had ended with exit 0. The start was made once more at a189907 (md5 1a7f4eda, "Compute tile start"),
+with the owner's corrected split the same as before (md5 73ffd0ff). stock_list (`TREE_BUFFERS=list`) and the owner
+variant were continued again side by side at a189907 with NUM_CORES=7 each, and judged at 8cbed75 (owner) and with
+the enable-table fix below (stock_list). Seed3 was continued after them, and seed4 was not run again.
+
 ## What was run and what was not
 
 | Variant | Continued | Judged | Note |
 |---|---|---|---|
 | stock | yes | yes | |
 | owner | yes | yes | two fixed objects flipped by the owner's split, see below |
-| stock_list | yes, exit 0 | no | first judging stopped in the enable table (fixed at fd558b3), the second not finished |
-| owner, corrected split (cd40e77) | yes, exit 0 | no | |
+| stock_list | yes, exit 0 | yes | the enable table stopped twice on one bank access gate, fixed below |
+| owner, corrected split (cd40e77) | yes, exit 0 | yes | replaces the old split's run |
 | seed2 | yes | yes | |
-| seed3, seed4 | yes, exit 0 | no | |
+| seed3 | yes, exit 0, lost with the build folder; continued again | no | |
+| seed4 | yes, exit 0, lost with the build folder | no | not run again |
 
 Each continuation took 1 h 40 min to 1 h 50 min (stock: tree 13.6 min, global route 16.7 min, detailed route 64.5
 min, final 2 min; seed2: 13.5, 23.6, 71.0 and 2 min). Peak memory was 2.1 GB at the tree step, 17.3 to 17.8 GB in
-routing and 2.1 GB at the final step, so two continuations fit in 40 GiB side by side and three would not. stock_list and the corrected owner run
-(NUM_CORES=7 each), then seeds 3 and 4 (NUM_CORES=6 each), ran two side by side with 17.1 to 17.7 GB each in routing
-(`results/VARIANT/memory.txt`).
+routing and 2.1 GB at the final step, so two continuations fit in 40 GiB side by side and three would not. The first
+runs of stock_list and the corrected owner variant (NUM_CORES=7 each), then of seeds 3 and 4 (NUM_CORES=6 each),
+ran two side by side with 17.1 to 17.7 GB each in routing (`results/VARIANT/memory.txt`). Run again on the new
+machine, stock_list took 3 h 27 min (tree 32 min, global route 32 min, detailed route 2 h 23 min) and owner 3 h 45
+min (25, 32 and 2 h 47 min), with 17.5 and 17.6 GB in routing. Regate's run on the start and the unit tests shared
+the machine with them for the first 40 minutes. The detailed router needed three to five optimization passes where
+stock's first run needed fewer, and its first pass left 17,755 (owner) and 17,874 (stock_list) violations.
 
 ## Failures and fixes
+
+The second judging of stock_list stopped in the enable table again, on the same bank access gate
+(`u_bank_access.clock_gate_1692/ENA`). The table now takes the worst path over every path group (fd558b3), but the
+full report that it reads for the launch arrival still gives one path for each group, and its parser stopped on the
+max_delay path's required-time line ("870.0000 870.0000 max_delay"). The report is now split into its paths, and
+only the path whose slack the table took is read. The rest of the judging (both modes' tables and the fixed objects)
+was then run on the same sign-off output with the changed script, and both tables agree with the measurement's
+counts. The owner run's judging ran through. Its mode host table was made with the changed script, and its mode func table
+started within a minute of the change, so we can't tell which script it read.
 
 Both continuations stopped in the platform's final report with GUI-0074 ("Unable to find clock: clk_core"), after
 `6_final` had been written. The report saves pictures of each scene's clocks, and the clock viewer can't find
@@ -44,30 +64,30 @@ fixed-object check.
 
 ## Figures
 
-| Figure | stock | seed2 | owner (old split) | stock, superseded | stock_list, superseded |
-|---|---|---|---|---|---|
-| Enable pins failing setup, func, slow | 38 | 30 | 39 | 31 | 117 |
-| Worst enable setup slack, func, slow (ps) | -99.8 | -99.9 | -113 | -94.8 | -250 |
-| Enable pins failing setup, host, slow | 22 | 19 | 17 | 19 | 103 |
-| Worst enable setup slack, host, slow (ps) | -88.8 | -94.9 | -104 | -82.5 | -245 |
-| Setup WNS, other endpoints, func, slow (ps) | -80.9 | -72.3 | -79.5 | -83.1 | -135 |
-| Setup TNS, other endpoints, func, slow (ps) | -4027 | -4301 | -4349 | -3838 | -42690 |
-| Setup WNS, other endpoints, host, slow (ps) | -80.9 | -72.3 | -79.5 | -83.1 | -130 |
-| Worst hold, func, fast (ps) | -7.0 | -12.1 | -1.9 | -1.7 | -11.6 |
-| Worst hold, host, fast (ps) | -0.8 | 0.5 | 11.5 | 1.1 | -2.7 |
-| Slew violations, func and host, slow | 12 | 12 | 12 | 41 | 12 |
-| Capacitance and fanout violations, slow | 0 | 0 | 0 | 0 | 0 |
-| Cell area (um2) | 7921 | 7963 | 8088 | 7918 | 7574 |
-| Clock tree, func (uW) | 1836 | 1846 | 2091 | 1837 | 602 |
-| Of the tree, balancing buffers | 123 | 120 | 121 | 123 | 148 |
-| Of the tree, balancing buffers, func (uW) | 955 | 969 | 1053 | 955 | 264 |
-| Clock gates, func (uW) | 27.1 | 27.0 | 40.0 | 27.1 | 27.1 |
-| Register clock pins, func (uW) | 192 | 192 | 192 | 192 | 190 |
-| Clock power, the bar's measure, func (uW) | 2055 | 2066 | 2324 | 2057 | 819 |
-| Clock power, the bar's measure, host (uW) | 1877 | 1887 | 2114 | 1878 | 723 |
-| SRAM clock energy, apart, func / host (uW) | 1821 / 191 | 1821 / 191 | 1821 / 191 | 1821 / 191 | 1821 / 191 |
-| Port-check failures (`flow/port_check.sh`) | 6 | 6 | 10 | not run | not run |
-| Fixed objects as at the start | yes | yes | no | yes | yes |
+| Figure | stock | stock_list | owner | seed2 | owner (old split) | stock, superseded | stock_list, superseded |
+|---|---|---|---|---|---|---|---|
+| Enable pins failing setup, func, slow | 38 | 113 | 54 | 30 | 39 | 31 | 117 |
+| Worst enable setup slack, func, slow (ps) | -99.8 | -260 | -114 | -99.9 | -113 | -94.8 | -250 |
+| Enable pins failing setup, host, slow | 22 | 95 | 33 | 19 | 17 | 19 | 103 |
+| Worst enable setup slack, host, slow (ps) | -88.8 | -255 | -109 | -94.9 | -104 | -82.5 | -245 |
+| Setup WNS, other endpoints, func, slow (ps) | -80.9 | -139 | -77.5 | -72.3 | -79.5 | -83.1 | -135 |
+| Setup TNS, other endpoints, func, slow (ps) | -4027 | -45194 | -4325 | -4301 | -4349 | -3838 | -42690 |
+| Setup WNS, other endpoints, host, slow (ps) | -80.9 | -134 | -77.5 | -72.3 | -79.5 | -83.1 | -130 |
+| Worst hold, func, fast (ps) | -7.0 | -9.4 | -4.7 | -12.1 | -1.9 | -1.7 | -11.6 |
+| Worst hold, host, fast (ps) | -0.8 | -2.1 | 10.9 | 0.5 | 11.5 | 1.1 | -2.7 |
+| Slew violations, func and host, slow | 12 | 12 | 12 | 12 | 12 | 41 | 12 |
+| Capacitance and fanout violations, slow | 0 | 0 | 0 | 0 | 0 | 0 | 0 |
+| Cell area (um2) | 7921 | 7574 | 8075 | 7963 | 8088 | 7918 | 7574 |
+| Clock tree, func (uW) | 1836 | 602 | 2091 | 1846 | 2091 | 1837 | 602 |
+| Of the tree, balancing buffers | 123 | 148 | 121 | 120 | 121 | 123 | 148 |
+| Of the tree, balancing buffers, func (uW) | 955 | 264 | 1052 | 969 | 1053 | 955 | 264 |
+| Clock gates, func (uW) | 27.1 | 27.1 | 39.9 | 27.0 | 40.0 | 27.1 | 27.1 |
+| Register clock pins, func (uW) | 192 | 190 | 192 | 192 | 192 | 192 | 190 |
+| Clock power, the bar's measure, func (uW) | 2055 | 819 | 2323 | 2066 | 2324 | 2057 | 819 |
+| Clock power, the bar's measure, host (uW) | 1877 | 723 | 2113 | 1887 | 2114 | 1878 | 723 |
+| SRAM clock energy, apart, func / host (uW) | 1821 / 191 | 1821 / 191 | 1821 / 191 | 1821 / 191 | 1821 / 191 | 1821 / 191 | 1821 / 191 |
+| Port-check failures (`flow/port_check.sh`) | 6 | 14 | 6 | 6 | 10 | not run | not run |
+| Fixed objects as at the start | yes | yes | yes | yes | no | yes | yes |
 
 Setup and hold are at the slow and fast corners with 5% derates, power at the typical corner from each mode's own
 workload, by `flow/measure.tcl` in a fresh session per scene.
@@ -81,11 +101,11 @@ stock runs is of the same kind as the noise that the reruns are to measure, and 
 slew count fell from 41 to 12. The 12 are the SRAM gates' outputs, and we can't tell which 29 pins the superseded
 run added, since its sign-off report was lost with the build folder.
 
-The owner's split (83 gates split, 93 clones added at the tree builder's cluster size of 20) cost 269 uW (13%) of
+The owner's old split (83 gates split, 93 clones added at the tree builder's cluster size of 20) cost 269 uW (13%) of
 clock power in func and 237 uW in host, 12.9 uW of it in the gates and 98 uW in balancing buffers, and 167 um2 of
 area. It gave 1.4 ps of WNS and 5 fewer failing
-enables in host, 1 more in func. On each figure the baseline is the better of stock, stock_list and owner, and
-owner is better than stock on WNS and host enables only.
+enables in host, 1 more in func. (This paragraph reads the old split's run. The corrected split's run is read
+below.)
 
 Sign-off (signoff 1.6d) passes placement, parasitics, routing, corners, constrained and exceptions in both runs, and
 the owner run's equivalence check (6 of 6). It still fails, as listed in `signoff/pending`, on the SRAM gates' output
@@ -98,6 +118,43 @@ output-setup miss, so sign-off asks for the row that stock still needs to be rem
 `flow/port_check.sh` passes every port delay in both modes. Its failures are the core tree's result-port registers,
 97 ps from the tree's mean at SS against 43.5 ps (stock, both modes and every corner), which is the block's own
 miss and the same as before.
+
+## stock_list and the corrected owner run
+
+The derived buffer list (BUFx4 alone, "Tree buffers" in the specification) gives the same picture on the
+remade start as in its superseded run. Clock power falls to 819 uW in func and 723 uW in host (-60% and -61% against
+stock), the tree holds 148 balancing buffers at 264 uW against 123 at 955 uW, and cell area is 4.4% smaller. Timing
+pays for it: WNS of the other paths -139 ps against -80.9, TNS -45.2 ns against -4.0, and 113 and 95 failing
+enables against 38 and 22. Sign-off fails stock_list on one item that is on no pending row, the clock slew at the
+typical corner (61.1 ps against 60 at three result-column registers, both modes). Its recovery miss is the core
+reset's copy this time (-55 ps), and it adds eight port-check failures at TT and FF, where the core tree's input and
+output budgets miss by 2 ps.
+
+The owner variant from the corrected split keeps all 29 fixed objects as at the start, and its equivalence check
+passes (6 of 6). Its clock figures are within 1 uW of the old split's run. Its timing landed elsewhere, as the
+reruns do: 54 and 33 failing
+enables (old split 39 and 17), WNS -77.5 ps (-79.5), hold -4.7 and +10.9 ps (-1.9 and +11.5). Its figures replace the old
+split's in `figures/full_owner.*`, and the old split's are kept as `figures/full_owner_old_split.*`.
+
+![the owner's corrected split of the start, each gate's registers in a colour of their own](owner_split.png)
+
+With these two runs the baseline on each figure, the best of stock, stock_list and owner, comes from three runs:
+
+| Figure | Baseline | From |
+|---|---:|---|
+| Enable pins failing setup, func / host | 38 / 22 | stock |
+| Setup WNS, other endpoints, func and host (ps) | -77.5 | owner |
+| Setup TNS, other endpoints, func (ps) | -4,027 | stock |
+| Worst hold, func / host, fast (ps) | -4.7 / +10.9 | owner |
+| Slew violations, slow, each mode | 12 | all three |
+| Cell area (um2) | 7,574 | stock_list |
+| Clock power, func / host (uW) | 819 / 723 | stock_list |
+
+So the clock power bar (8% below) stands at 753 uW in func and 665 uW in host, and the area bar (2% above) at 7,725
+um2, both from the buffer list, while the timing bars come from the default setting and the owner's split. The
+variants, regate among them, are continued with the default, whose own stock run gives 2,055 and 1,877 uW. This
+is the conflict that the README lists under the baseline's settings. No bars table is written, because
+`flow/compare.py` needs the seed reruns 3 and 4, and it refuses to run without them.
 
 ## Noise so far
 
@@ -124,7 +181,10 @@ tree").
 
 ## Not run or not checked
 
-- stock_list, seeds 3 and 4 and the corrected owner variant, so the band rests on two runs and there is no bars table
-  against the new baseline.
+- Seeds 3 and 4 on the remade build folder. Seed3 was continued again after stock_list and was in detailed routing
+  when the work stopped, and seed4 was not started, since the two could not be continued and judged in the time
+  left. The band therefore rests on stock and seed2, and there is no bars table.
+- The enable table's fix has no case of its own in CI. It was exercised only on the stock_list run, where it had
+  stopped.
 - The stage stamps of the stock and owner runs were not written, since each stopped in the final report, so
   `make full` would run them again. Seed2, continued with the pictures left out, ended with exit 0.
