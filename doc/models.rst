@@ -94,8 +94,9 @@ h * q(n) with h the half-perimeter and q the usual correction for n pins, the RI
 Accurate and Efficient Placement Routability Modeling"): 1.0 up to 3 pins, then 1.0828, 1.1536, 1.2206, 1.2823,
 1.3385, 1.3991 and 1.4493 for 4 to 10 pins, 1.6899, 1.8924, 2.0743, 2.2334, 2.3895, 2.5356, 2.6625 and 2.7933 for
 15 to 50 pins in steps of 5, linear between entries, and 2.7933 * sqrt(n / 50) past 50. Each pin's wire delay is
-r * l * (c * l / 2 + C) over its Manhattan distance l from the driving buffer, with C the pin's capacitance. The register tree's delay is the mean over its sinks, because the tree builder
-balances against a register tree's mean arrival.
+r * l * (c * l / 2 + C) over its Manhattan distance l from the driving buffer, with C the pin's capacitance. The
+register tree's delay is the mean over its sinks, because the tree builder balances against a register tree's mean
+arrival.
 
 Chains and the deepest arrival
 ------------------------------
