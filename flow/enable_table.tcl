@@ -241,32 +241,14 @@ proc sinks_of {gate} {
 # The launch clock arrives at the clock pin in front of the startpoint, or for a port at the reference pin in front of
 # its external delay, which belongs to the enable path.
 set number {-?[0-9]+(?:\.[0-9]+)?}
-proc launch_of {pin start path_slack} {
+proc launch_of {pin path_end start path_slack} {
   global number
+  # The chosen path end alone, in the format and digits that report_checks would set
+  set options {-format full_clock_expanded -digits 4}
+  sta::parse_report_path_options launch_of options full 1
   sta::redirect_string_begin
-  report_checks -to $pin -path_delay max -format full_clock_expanded -digits 4
-  set text [sta::redirect_string_end]
-
-  # One path a group, so an enable that also ends a crossing's max_delay path gets two: keep the one with the slack
-  set blocks {}
-  foreach line [split $text \n] {
-    if {[regexp {^\s*Startpoint:} $line] || ![llength $blocks]} {
-      lappend blocks {}
-    }
-    lset blocks end [concat [lindex $blocks end] [list $line]]
-  }
-  set chosen {}
-  foreach block $blocks {
-    foreach line $block {
-      if {[regexp "^\\s*($number)\\s+slack \\((?:MET|VIOLATED)\\)\\s*$" $line -> block_slack]
-          && abs($block_slack - $path_slack) <= 0.001} {
-        set chosen $block
-      }
-    }
-  }
-  if {![llength $chosen]} {
-    fail "report to [get_full_name $pin] holds no path with slack $path_slack"
-  }
+  sta::report_path_end $path_end
+  set chosen [split [sta::redirect_string_end] \n]
 
   set edge {(?:[\^v]\s+)}
   set section header
@@ -362,8 +344,8 @@ foreach gate [lsort [dict keys $gates]] {
   }
 
   # Worst path into the enable
-  # The path is read before the full report, which frees every path found before it. The search gives one path per
-  # path group, and an enable with a crossing's max_delay path as well finds that group's path first.
+  # The search gives one path per path group, and an enable with a crossing's max_delay path as well finds that
+  # group's path too. The worst is kept (the first on a tie) and reported alone before the next search frees it.
   set path_end ""
   foreach found [find_timing_paths -to $pin -path_delay max -group_path_count 1 -endpoint_path_count 1] {
     if {$path_end eq "" || [get_property $found slack] < [get_property $path_end slack]} {
@@ -376,7 +358,7 @@ foreach gate [lsort [dict keys $gates]] {
   set start [get_full_name [get_property $path_end startpoint]]
   set data_arrival [expr {[$path_end data_arrival_time] * 1e12}]
   set clock_pin [expr {[$path_end target_clk_delay] * 1e12}]
-  lassign [launch_of $pin $start [expr {[$path_end slack] * 1e12}]] launch_edge launch_arrival
+  lassign [launch_of $pin $path_end $start [expr {[$path_end slack] * 1e12}]] launch_edge launch_arrival
 
   # Tree as built
   set padding_below [lindex [dict get $trees $gate] 2]
