@@ -18,15 +18,20 @@ GATES = {"cross_gate": "cross_sink", "port_gate": "port_sink", "bank_gate": "ban
          "held_gate": "held_sink"}
 ALSO = "bank_*"
 
-# Clock pin in front of each startpoint, the port's being the reference of its input delay
-LAUNCH_PINS = {"launch_reg/QN": "launch_reg/CLK", "go": "reference_reg/CLK", "bank_reg/QN": "bank_reg/CLK"}
-
-# clk_core rises 30 ps into each period
+# clk_core rises 30 ps into each period, clk_host at its start
 CORE_EDGE = 30.0
+HOST_EDGE = 0.0
+
+# Clock pin in front of each startpoint, the port's being the reference of its input delay, and its clock's edge
+LAUNCH = {"launch_reg/QN": ("launch_reg/CLK", CORE_EDGE), "go": ("reference_reg/CLK", CORE_EDGE),
+          "bank_reg/QN": ("bank_reg/CLK", CORE_EDGE), "held_reg/QN": ("held_reg/CLK", HOST_EDGE)}
 
 # The crossing bounded at 100 ps, so that its path, with no clock edge in front, becomes cross_gate's worst
 TIGHT_CROSSING = ("set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_host]",
                   "set_max_delay -ignore_clock_latency 100 -from [get_clocks clk_host]")
+
+# held_gate's crossing bounded with its clock latency, which puts its path in clk_core's group, with a clock edge
+HELD_CROSSING = "set_max_delay 120 -from [get_cells held_reg] -to [get_pins held_gate/ENA]\n"
 
 # Table values are written with three decimals, the launch read from a report with four
 TOLERANCE = 0.002
@@ -37,7 +42,7 @@ def query(work, name, sdc_text):
     sdc = work / f"{name}.sdc"
     sdc.write_text(sdc_text)
     out = work / f"{name}.expected"
-    clock_pins = sorted(set(LAUNCH_PINS.values()) | {f"{gate}/CLK" for gate in GATES} |
+    clock_pins = sorted({pin for pin, edge in LAUNCH.values()} | {f"{gate}/CLK" for gate in GATES} |
                         {f"{sink}/CLK" for sink in GATES.values()})
     environment = dict(os.environ, CASE_NETLIST=str(CASE / "enable_table.v"), CASE_SPEF=str(CASE / "enable_table.spef"),
                        CASE_SDC=str(sdc), CASE_ENABLES=" ".join(f"{gate}/ENA" for gate in GATES),
@@ -99,10 +104,11 @@ def last_words(run):
 def expected_row(gate, slacks, paths, arrivals):
     """Columns in the specification's order up to the padding, from the case's own query."""
     path = worst(paths[gate])
-    launch = arrivals[LAUNCH_PINS[path["start"]]][0]
+    launch_pin, edge = LAUNCH[path["start"]]
+    launch = arrivals[launch_pin][0]
     gate_late, gate_early = arrivals[f"{gate}/CLK"]
     sink_late = arrivals[f"{GATES[gate]}/CLK"][0]
-    return [gate, slacks[gate], path["start"], launch - CORE_EDGE, path["arrival"] - launch, gate_early - CORE_EDGE,
+    return [gate, slacks[gate], path["start"], launch - edge, path["arrival"] - launch, gate_early - CORE_EDGE,
             sink_late - gate_late, 1, 0, 0]
 
 
@@ -213,6 +219,20 @@ def main():
         problem = refusal(run, out, "cross_gate/ENA")
         if problem:
             failures.append(f"a worst path with no clock edge in front of its startpoint was not refused: {problem}")
+
+        # A crossing's max_delay path that is the worst, with a clock edge in front of its startpoint, gives the row
+        held_sdc, held_slacks, held_paths, held_arrivals = query(work, "held", SDC + HELD_CROSSING)
+        held_worst = worst(held_paths["held_gate"])
+        if held_worst["kind"] != "delay" or held_worst["start"] != "held_reg/QN" or held_worst["slack"] >= 0:
+            sys.exit("FAIL: the case has changed, held_gate's bounded crossing is not its failing worst path")
+        expected = {gate: expected_row(gate, held_slacks, held_paths, held_arrivals)
+                    for gate in ("cross_gate", "port_gate", "bank_gate", "held_gate")}
+        run, out = table(script, work, "held", held_sdc, figures(work, "held", held_slacks))
+        if run.returncode:
+            failures.append(f"the table failed with held_gate's crossing bounded (exit {run.returncode}): "
+                            f"{last_words(run)}")
+        else:
+            failures += compare_rows(out, expected)
     finally:
         shutil.rmtree(work, ignore_errors=True)
 
@@ -221,7 +241,7 @@ def main():
         return 1
     print(f"enable_table_case: cross_gate {slacks['cross_gate']:.3f} ps from launch_reg/QN with its crossing at "
           f"{worst(crossing)['slack']:.3f} ps, port_gate {slacks['port_gate']:.3f} ps from go, bank_gate listed, "
-          f"3 bad inputs refused")
+          f"held_gate {held_slacks['held_gate']:.3f} ps from its bounded crossing, 3 bad inputs refused")
     return 0
 
 
