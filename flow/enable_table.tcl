@@ -265,6 +265,11 @@ proc launch_of {pin path_end start path_slack} {
         && $section eq "capture"} {
       continue
     }
+    # A crossing bounded with its clock latency has its max_delay in place of the capture edge
+    if {[regexp "^$number\\s+$number\\s+max_delay$" $line] && $section eq "between"} {
+      set section capture
+      continue
+    }
     if {[regexp "^$number\\s+data (?:arrival|required) time$" $line]} {
       set section [expr {$section eq "launch" ? "between" : $section}]
       continue
