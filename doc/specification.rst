@@ -426,18 +426,20 @@ The figures also carry sign-off's slew, capacitance and fanout violations in eac
 timing reports, one count for each pin, and must equal the counts in its verdict. A report with no section for a
 limit means that sign-off checked no such limit, so the judging fails there rather than count zero.
 
-Every failing gate enable of each mode, and every bank gate's enable whether it fails or not, is written to an enable
-table (``flow/enable_table.tcl``, one tab-separated file for each mode) from the same netlist, parasitics, derates
-and constraints as the measurement, at the slow corner. Its columns are the gate, the enable's setup slack, the
-startpoint of the worst path into the enable, the launch clock's arrival at that startpoint less the launch edge
-(for a port, at the reference in front of its external delay), the enable path's delay from there to the pin, the
-gate's clock-pin arrival, the subtree delay (mean arrival of the gate's own register and SRAM clock pins, or of the
-gates' below when it has none, less its clock-pin arrival), the number of those sinks, and the tree builder's delay
-buffers above the gate's clock pin and below its output. The worst path is the one of least slack over every path
-group, since an enable that also ends a crossing's ``set_max_delay`` path has a path in that group too, and its
-launch is read from the report of that path alone. The table's count of failing enables, its worst slack and each
-listed pin's slack must equal the measurement's, and a report line that the table can't read, a path whose slack
-differs from the pin's, or a startpoint with no clock edge in front of it fails the judging.
+Every failing gate enable of each mode, and the enable of every bank gate (``*.u_bank.u_sram_gate``) whether it
+fails or not, is written to an enable table (``flow/enable_table.tcl``, one tab-separated file for each mode) from
+the same netlist, parasitics, derates and constraints as the measurement, at the slow corner. Its columns are the
+gate, the enable's setup slack, the startpoint pin of the worst path into the enable, the launch clock's late arrival
+at that startpoint less the launch edge (for a port, at the reference pin in front of its external delay), the enable
+path's delay from there to the pin, the gate's clock-pin arrival as the setup check takes it, less the capture edge,
+the subtree delay (mean late arrival of the gate's own register and SRAM clock pins, or of the gates' below when it
+has none, less its clock pin's late arrival), the number of those sinks, and the tree builder's delay buffers above
+the gate's clock pin and below its output. The worst path is the one of least slack over every path group, the first
+found on a tie, since a crossing bounded by ``set_max_delay -ignore_clock_latency`` puts its path in a group of its
+own, and its launch is read from the report of that path alone. The table's count of failing enables, its worst slack
+and each listed pin's slack must equal the measurement's. A report line that the table can't read (a port delay with
+no reference pin among them), a path whose slack differs from the pin's, or a startpoint with no clock edge in front
+of it fails the judging.
 
 The fixed objects (see "Fixed objects") are compared between the start and each routed database, for their cell,
 place and connections. The figures record the result (``fixed_objects_equal``, 1 or 0), and a difference fails the
