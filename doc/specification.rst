@@ -194,6 +194,11 @@ cell on it or a load of one of its nets, and on the families that moved the deep
 capturing register's root. The latter are blamed only where the path's clock term, the change of its capture less its
 launch latency as retiming set them (launch less capture for hold), costs more than ``guard_ps``
 (``hold_allowance_ps`` for hold), or where a clock pin has no latency in one of the two states, such as a clone's.
+A port whose delay retiming sets again counts here as a register of the root from which that delay counts in each
+state, the one nearest the register-weighted mean above, with that root's arrival as its latency. A path from or to
+such a port therefore blames the families that moved that root, and both roots' where the nearest one differs
+between the two states. A port whose delay is left as written keeps its latency in both states, and a path from or
+to it is judged by the clock term of its other end alone.
 Registers of one root all sit at its arrival, so a path between two of them never blames a moved arrival. The engine
 lists the families that moved an arrival (``mover`` records), and only they are blamed while any of them stands.
 Without such a list, the families on the root's deepest branches are blamed first. An earlier rule that blamed every
