@@ -10,6 +10,7 @@ namespace eval regate {
   variable final_places {}
   variable decision_path
   variable latency_setting {}
+  variable port_latencies {}
 }
 
 # Reading the decision
@@ -878,7 +879,7 @@ proc regate::set_latencies {state {corner ""}} {
       set_clock_latency $nearest [get_clocks $name]
       dict set clock_latencies $name $nearest
     }
-    set_port_delays $mode $clock_latencies $register_counts $arrivals
+    set_port_delays $state $mode $corner $clock_latencies $register_counts $arrivals
 
     dict for {root figures} $arrivals {
       set pins {}
@@ -966,8 +967,12 @@ proc regate::corner_figures {entry named corner} {
   return [lrange $entry $first [expr {$first + 1}]]
 }
 
-# Arrival of the root nearest the register-weighted mean of some roots' arrivals
+# Root nearest the register-weighted mean of some roots' arrivals, and its arrival
 proc regate::nearest_arrival {roots register_counts arrivals} {
+  return [lindex [dict get $arrivals [nearest_root $roots $register_counts $arrivals]] 0]
+}
+
+proc regate::nearest_root {roots register_counts arrivals} {
   set total 0.0
   set count 0
   foreach root $roots {
@@ -976,10 +981,12 @@ proc regate::nearest_arrival {roots register_counts arrivals} {
   }
   set mean [expr {$total / $count}]
   set nearest ""
+  set best ""
   foreach root $roots {
     set arrival [lindex [dict get $arrivals $root] 0]
-    if {$nearest eq "" || abs($arrival - $mean) < abs($nearest - $mean)} {
-      set nearest $arrival
+    if {$nearest eq "" || abs($arrival - $mean) < abs($best - $mean)} {
+      set nearest $root
+      set best $arrival
     }
   }
   return $nearest
@@ -990,8 +997,9 @@ proc regate::nearest_arrival {roots register_counts arrivals} {
 # by most of a period (a clock that also drives a mux below it). Each port delay is therefore set again, counted
 # from the roots of its clock that hold the registers behind the port, as a budget taken from the built tree counts
 # it. A delay with a reference pin or with network latency included is left as the SDC gave it.
-proc regate::set_port_delays {mode clock_latencies register_counts arrivals} {
+proc regate::set_port_delays {state mode corner clock_latencies register_counts arrivals} {
   variable port_delays
+  variable port_latencies
   if {![dict exists $port_delays $mode]} {
     return
   }
@@ -1000,6 +1008,7 @@ proc regate::set_port_delays {mode clock_latencies register_counts arrivals} {
     dict lappend by_port [lindex $entry 1] $entry
   }
   dict for {pin entries} $by_port {
+    set key [list $state $mode $corner [get_full_name $pin]]
     set fixed 0
     foreach entry $entries {
       lassign $entry kind - - clock - reference - network
@@ -1008,11 +1017,13 @@ proc regate::set_port_delays {mode clock_latencies register_counts arrivals} {
       }
     }
     if {$fixed} {
+      dict set port_latencies $key written
       continue
     }
 
     # Replayed in the SDC's order, so that a delay without -add_delay replaces what it replaced there
     set roots [port_roots $mode $pin [lindex $entries 0 0]]
+    set counted {}
     foreach entry $entries {
       lassign $entry kind pin rise_fall clock clock_edge reference source network min_max add delay
       set name [sta::get_name $clock]
@@ -1029,7 +1040,24 @@ proc regate::set_port_delays {mode clock_latencies register_counts arrivals} {
       set shift [sta::time_ui_sta $shift]
       set value [expr {$kind eq "input" ? $delay + $shift : $delay - $shift}]
       ${kind}_delay_command $pin $rise_fall $clock $clock_edge $reference $source $network $min_max $add $value
+
+      # Root that the delay now counts from, with its arrival as the port's latency. A clock without registers
+      # under any root gets no latency from retiming, so its ports stand where the SDC puts them in both states.
+      if {![dict exists $clock_latencies $name]} {
+        dict set counted $name written
+        continue
+      }
+      if {[llength $own] == 0} {
+        dict for {root count} $register_counts {
+          if {[root_clock $mode $root] eq $name} {
+            lappend own $root
+          }
+        }
+      }
+      set root [nearest_root $own $register_counts $arrivals]
+      dict set counted $name [list $root [lindex [dict get $arrivals $root] 0]]
     }
+    dict set port_latencies $key [list set $counted]
   }
 }
 
@@ -1042,12 +1070,22 @@ proc regate::record_latency {state mode corner value pins} {
 }
 
 # Change in capture less launch latency of a path in ps (launch less capture for hold), or "" where a clock
-# pin has none
+# pin has none. A port whose delay retiming sets stands at the arrival of the root it counts from, and one whose
+# delay is left as written keeps its latency.
 proc regate::clock_term {mode corner path_end min_max} {
   variable latencies
   set moved {}
   foreach end {startpoint endpoint} {
-    set pin_name [pin_full_name [get_property $path_end $end]]
+    set pin [get_property $path_end $end]
+    if {[sta::Pin_is_top_level_port $pin]} {
+      set change [port_change $mode $corner [get_full_name $pin] [get_property $path_end ${end}_clock]]
+      if {$change eq ""} {
+        return ""
+      }
+      lappend moved $change
+      continue
+    }
+    set pin_name [pin_full_name $pin]
     set inst [[ord::get_db_block] findInst [pin_inst $pin_name]]
     if {$inst eq "NULL"} {
       return ""
@@ -1070,6 +1108,49 @@ proc regate::clock_term {mode corner path_end min_max} {
   }
   lassign $moved launch capture
   return [expr {$min_max eq "max" ? $capture - $launch : $launch - $capture}]
+}
+
+# What retiming set a port's delay from for one clock: "written" where the delay stands as the SDC gave it,
+# {root arrival} where it counts from a root, or "" where nothing is recorded
+proc regate::port_latency {state mode corner port clock} {
+  variable port_latencies
+  set key [list $state $mode $corner $port]
+  if {![dict exists $port_latencies $key]} {
+    return ""
+  }
+  lassign [dict get $port_latencies $key] kind counted
+  if {$kind eq "written"} {
+    return written
+  }
+  if {$clock eq "" || $clock eq "NULL"} {
+    return [expr {[dict size $counted] == 1 ? [lindex $counted 1] : ""}]
+  }
+  set name [get_property $clock name]
+  return [expr {[dict exists $counted $name] ? [dict get $counted $name] : ""}]
+}
+
+# Change of a port's latency between the two states in ps, or "" where only one state has it. A port without a
+# delay of its own gets none from retiming and keeps its latency.
+proc regate::port_change {mode corner port clock} {
+  set before [port_latency before $mode $corner $port $clock]
+  set after [port_latency after $mode $corner $port $clock]
+  if {($before eq "" && $after eq "") || ($before eq "written" && $after eq "written")} {
+    return 0.0
+  }
+  if {[llength $before] != 2 || [llength $after] != 2} {
+    return ""
+  }
+  return [expr {[lindex $after 1] - [lindex $before 1]}]
+}
+
+# Roots that a port's delay counts from before and after the edit, empty where it counts from none
+proc regate::port_end_roots {mode corner port clock} {
+  set roots {}
+  foreach state {before after} {
+    set counted [port_latency $state $mode $corner $port $clock]
+    lappend roots [expr {[llength $counted] == 2 ? [lindex $counted 0] : ""}]
+  }
+  return $roots
 }
 
 # Arrival of a root's sinks as {arrival shift_before shift_after}. A root
@@ -1284,19 +1365,36 @@ proc regate::blame {pin_name scene min_max threshold} {
 
     # Registers of one root all sit at its arrival when retimed, so a moved arrival can't explain a path
     # between two of them. Elsewhere it is blamed only where the path's clock term costs more than the rule allows.
+    # A port whose delay retiming sets counts as a register of the root it counts from in each state.
+    set corner [scene_corner $scene]
     set end_insts {}
+    set end_ports {}
     set end_roots {}
     foreach end {startpoint endpoint} {
-      set inst_name [pin_inst [pin_full_name [get_property $path_end $end]]]
+      set end_pin [get_property $path_end $end]
+      if {[sta::Pin_is_top_level_port $end_pin]} {
+        set roots [port_end_roots $mode $corner [get_full_name $end_pin] [get_property $path_end ${end}_clock]]
+        lappend end_ports $roots
+        lappend end_roots $roots
+        continue
+      }
+      set inst_name [pin_inst [pin_full_name $end_pin]]
       lappend end_insts $inst_name
-      lappend end_roots [register_root $mode $inst_name]
+      set root [register_root $mode $inst_name]
+      lappend end_roots [list $root $root]
     }
-    if {"" in $end_roots || [lindex $end_roots 0] ne [lindex $end_roots 1]} {
-      set term [clock_term $mode [scene_corner $scene] $path_end $min_max]
+    lassign $end_roots launch_roots capture_roots
+    if {"" in [concat $launch_roots $capture_roots] || $launch_roots ne $capture_roots} {
+      set term [clock_term $mode $corner $path_end $min_max]
       set allowed [expr {$min_max eq "max" ? [option guard_ps] : [option hold_allowance_ps]}]
       if {$term eq "" || $term < -$allowed} {
         foreach inst_name $end_insts {
           lappend families {*}[tree_families $inst_name]
+        }
+        foreach root [lsort -unique [concat {*}$end_ports]] {
+          if {$root ne ""} {
+            lappend families {*}[root_families $mode $root]
+          }
         }
       }
     }
@@ -1369,9 +1467,7 @@ proc regate::register_root {mode inst_name} {
 # Families whose edits move the deepest arrival of a register's tree, and
 # with it every path between that tree and another
 proc regate::tree_families {inst_name} {
-  variable decision
   variable modes
-  variable dropped
   set block [ord::get_db_block]
   set inst [$block findInst $inst_name]
   if {$inst eq "NULL"} {
@@ -1385,56 +1481,64 @@ proc regate::tree_families {inst_name} {
       if {$parent eq ""} {
         continue
       }
-      set root [node_root $mode $parent]
-      foreach entry [dict get $decision deepest] {
-        lassign $entry entry_mode entry_root before after
-        if {$entry_mode ne $mode || $entry_root ne $root || $before == $after} {
-          continue
-        }
+      lappend result {*}[root_families $mode [node_root $mode $parent]]
+    }
+  }
+  return [lsort -unique $result]
+}
 
-        # The engine lists the families whose edits moved this arrival, and they alone are blamed while any of
-        # them stands. Otherwise the edited families on the root's deepest branches are blamed first, and every
-        # edited family under the root only where none of them is.
-        set movers {}
-        foreach mover [dict get $decision movers] {
-          lassign $mover mover_mode mover_root family
-          if {$mover_mode eq $mode && $mover_root eq $root && ![dict exists $dropped $family]} {
-            lappend movers $family
-          }
-        }
-        if {[llength $movers] > 0} {
-          lappend result {*}$movers
-          continue
-        }
-        set edited {}
-        set deep {}
-        set deepest_sinks -1e30
-        dict for {gate row} [dict get $decision rows] {
-          lassign $row action reason family
-          if {![has_node $mode $gate] || [node_root $mode $gate] ne $root} {
-            continue
-          }
-          set sinks [before_sink_arrival $mode $gate]
-          if {$sinks ne "" && $sinks > $deepest_sinks} {
-            set deepest_sinks $sinks
-          }
-          if {$action ne "keep" && ![dict exists $dropped $family]} {
-            lappend edited [list $family $sinks]
-          }
-        }
-        foreach pair $edited {
-          lassign $pair family sinks
-          if {$sinks ne "" && $sinks >= $deepest_sinks - 1.0} {
-            lappend deep $family
-          }
-        }
-        if {[llength $deep] > 0} {
-          lappend result {*}$deep
-        } else {
-          foreach pair $edited {
-            lappend result [lindex $pair 0]
-          }
-        }
+# Families whose edits move the deepest arrival of one root in one mode
+proc regate::root_families {mode root} {
+  variable decision
+  variable dropped
+  set result {}
+  foreach entry [dict get $decision deepest] {
+    lassign $entry entry_mode entry_root before after
+    if {$entry_mode ne $mode || $entry_root ne $root || $before == $after} {
+      continue
+    }
+
+    # The engine lists the families whose edits moved this arrival, and they alone are blamed while any of
+    # them stands. Otherwise the edited families on the root's deepest branches are blamed first, and every
+    # edited family under the root only where none of them is.
+    set movers {}
+    foreach mover [dict get $decision movers] {
+      lassign $mover mover_mode mover_root family
+      if {$mover_mode eq $mode && $mover_root eq $root && ![dict exists $dropped $family]} {
+        lappend movers $family
+      }
+    }
+    if {[llength $movers] > 0} {
+      lappend result {*}$movers
+      continue
+    }
+    set edited {}
+    set deep {}
+    set deepest_sinks -1e30
+    dict for {gate row} [dict get $decision rows] {
+      lassign $row action reason family
+      if {![has_node $mode $gate] || [node_root $mode $gate] ne $root} {
+        continue
+      }
+      set sinks [before_sink_arrival $mode $gate]
+      if {$sinks ne "" && $sinks > $deepest_sinks} {
+        set deepest_sinks $sinks
+      }
+      if {$action ne "keep" && ![dict exists $dropped $family]} {
+        lappend edited [list $family $sinks]
+      }
+    }
+    foreach pair $edited {
+      lassign $pair family sinks
+      if {$sinks ne "" && $sinks >= $deepest_sinks - 1.0} {
+        lappend deep $family
+      }
+    }
+    if {[llength $deep] > 0} {
+      lappend result {*}$deep
+    } else {
+      foreach pair $edited {
+        lappend result [lindex $pair 0]
       }
     }
   }
@@ -1515,6 +1619,7 @@ proc regate::apply_decision {path} {
   set ::regate::reserve_count 0
   set ::regate::pruned {}
   set ::regate::latencies {}
+  set ::regate::port_latencies {}
   set ::regate::latency_setting {}
   set block [ord::get_db_block]
 
