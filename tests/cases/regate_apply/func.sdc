@@ -8,5 +8,13 @@ set_case_analysis 0 [get_ports scan_en]
 
 set_input_delay 200 -clock clk_a [get_ports {din_a en_p en_q en_l}]
 set_input_delay 200 -clock clk_b [get_ports {din_b en_b}]
+
+# din_k counts from clk_b into k on clk_a and meets setup by about 35 ps at
+# the slow corner with ideal clocks. din_s misses by about 13 ps into s on
+# clk_a, and din_r by as much into r on clk_b, which rises 40 ps after clk_a.
+set_input_delay 900 -clock clk_b [get_ports din_k]
+set_input_delay 960 -clock clk_a [get_ports din_s]
+set_input_delay 0 -clock clk_a [get_ports din_r]
+
 set_output_delay 200 -clock clk_a [get_ports {dout_p dout_q dout_x}]
 set_output_delay 200 -clock clk_b [get_ports {dout_c dout_b}]

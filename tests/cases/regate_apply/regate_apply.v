@@ -9,6 +9,9 @@ module regate_apply (
   input  en_l,
   input  din_a,
   input  din_b,
+  input  din_k,
+  input  din_s,
+  input  din_r,
   output dout_p,
   output dout_q,
   output dout_x,
@@ -20,6 +23,7 @@ module regate_apply (
   wire qp, lq;
   wire [2:0] qq;
   wire qx, qb;
+  wire ds, dr;
 
   // gate p, packed between its two registers
   DFFHQNx1_ASAP7_75t_R nl (.CLK(gclk_p), .D(din_a), .QN(qp));
@@ -45,5 +49,14 @@ module regate_apply (
   ICGx1_ASAP7_75t_R gb (.CLK(clk_b), .ENA(en_b), .SE(scan_en), .GCLK(gclk_b));
   DFFHQNx1_ASAP7_75t_R b0 (.CLK(gclk_b), .D(din_b), .QN(qb));
   DFFHQNx1_ASAP7_75t_R b1 (.CLK(gclk_b), .D(qb), .QN(dout_b));
+
+  // ports counted from a root: din_k from clk_b into k on clk_a, din_s and
+  // din_r from clk_a into s below gate l and r below gate b. The last two
+  // pass a weak hold buffer, so a register move costs their paths tens of ps.
+  DFFHQNx1_ASAP7_75t_R k (.CLK(clk_a), .D(din_k), .QN());
+  HB1xp67_ASAP7_75t_R bs (.A(din_s), .Y(ds));
+  DFFHQNx1_ASAP7_75t_R s (.CLK(gclk_l), .D(ds), .QN());
+  HB1xp67_ASAP7_75t_R br (.A(din_r), .Y(dr));
+  DFFHQNx1_ASAP7_75t_R r (.CLK(gclk_b), .D(dr), .QN());
 
 endmodule
