@@ -1247,6 +1247,65 @@ def test_apply_blame_harm(context):
     require("gb_clone1" not in instances, f"{name}: clone gb_clone1 is written although its family was dropped")
 
 
+def drop_reason(name, rows, dropped, gate):
+    """The path, scene and slacks for which a gate's family was dropped."""
+    family = rows[gate][3]
+    match = re.fullmatch(r"round \d+: (\S+) in (\S+) (setup|hold) (\S+) -> (\S+) ps", dropped[family])
+    require(match, f"{name}: the report gives family {family}'s drop as '{dropped[family]}'")
+    pin, scene, check, before, after = match.groups()
+    return pin, scene, check, float(before), float(after)
+
+
+def test_apply_blame_port(context):
+    # A port whose delay retiming sets counts as a register of the root that its delay counts from, so a path from
+    # it blames the mover of that root ("Specification", section "Apply and retiming")
+    name = "blame_port"
+    out, rows, dropped, instances, nets = apply_run(context, name)
+    require_dropped(name, rows, dropped, "gb",
+                    "gb's family moved PORT/clk_b, from which din_k's delay counts, 60 ps later, a clock term of "
+                    "-60 ps on the failing path from din_k to k")
+    require("gb_clone1" not in instances, f"{name}: clone gb_clone1 is written although its family was dropped")
+
+    # The port launches at its root's arrival and k stays at 100 ps, so the path loses the root's 60 ps exactly
+    pin, scene, check, before, after = drop_reason(name, rows, dropped, "gb")
+    require((pin, scene, check) == ("k/D", "func_ss", "setup"),
+            f"{name}: gb's family was dropped for {pin} in {scene} {check}, not for the path from din_k to k/D in "
+            f"func_ss setup")
+    require(abs(after - before + 60.0) <= 0.1,
+            f"{name}: the path from din_k to k went from {before} to {after} ps, where the port's root arrives 60 ps "
+            f"later and nothing else on the path changed")
+
+
+def test_apply_blame_port_root(context):
+    # A port counted from the root of the register it feeds never blames that root's mover
+    name = "blame_port_root"
+    start, _ = context.dump(context.start, "blame_port_root_start")
+    out, rows, dropped, instances, nets = apply_run(context, name)
+    require_dropped(name, rows, dropped, "gl", "the move of s lengthens the failing path from din_s to s")
+    pin = drop_reason(name, rows, dropped, "gl")[0]
+    require(pin == "s/D", f"{name}: gl's family was dropped for {pin}, not for the path from din_s to s/D")
+    require(instances["s"] == start["s"], f"{name}: s is written at {' '.join(instances['s'][1:])}, not where it started")
+    require_standing(name, rows, dropped, "gq",
+                     "gq's family moved PORT/clk_a, which both din_s's delay and s count from, so the path from din_s "
+                     "to s has a clock term of 0")
+    require("gq_clone1" in instances, f"{name}: clone gq_clone1 is not written")
+
+
+def test_apply_blame_port_gain(context):
+    # A port path that gains from its root's moved arrival does not blame the mover
+    name = "blame_port_gain"
+    start, _ = context.dump(context.start, "blame_port_gain_start")
+    out, rows, dropped, instances, nets = apply_run(context, name)
+    require_dropped(name, rows, dropped, "gb", "the move of r lengthens the failing path from din_r to r")
+    pin = drop_reason(name, rows, dropped, "gb")[0]
+    require(pin == "r/D", f"{name}: gb's family was dropped for {pin}, not for the path from din_r to r/D")
+    require(instances["r"] == start["r"], f"{name}: r is written at {' '.join(instances['r'][1:])}, not where it started")
+    require_standing(name, rows, dropped, "gq",
+                     "gq's family moved PORT/clk_a, from which din_r's delay counts, 11 ps earlier, a clock term of "
+                     "+11 ps on the path from din_r to r")
+    require("gq_clone1" in instances, f"{name}: clone gq_clone1 is not written")
+
+
 # Port budgets under the predicted latencies
 
 PORT_BUDGET = """foreach file {session clock_graph check export apply write} {
