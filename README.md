@@ -94,7 +94,7 @@ What is met:
   objects' comparison, a port check per clock tree and a table of every failing enable.
 - The deepest-arrival step now takes a harm-free edit on the full start (array and row gates sized together),
   predicted -5.8% of clock power in func and -6.2% in host ("The deepest-arrival step on the full tile").
-- CI runs 97 unit tests (CTest), the flow scripts' cases, the bench in both modes (eight runs), the reduced tile to its
+- CI runs 100 unit tests (CTest), the flow scripts' cases (the enable table among them), the bench in both modes (eight runs), the reduced tile to its
   start with a null edit and sign-off's early checks, regate on it with replay, test-enable, placement and
   equivalence checks, and the six drawn faults, of which four are planted and two are listed as equivalent, each
   caught without the freeze check.
@@ -133,7 +133,8 @@ What is open is in the known issues.
   and seed4 not, since neither could be continued and judged in the time left. So the band rests on stock and seed2
   alone and there is no bars table. Judging stock_list found two faults in the enable table, both on a bank access
   gate whose enable also ends a crossing's max_delay path: it took that path for the worst (fixed at fd558b3), and
-  its report parser stopped on the max_delay path (fixed at f19f236). The second fix has no case of its own in CI.
+  its report parser stopped on the max_delay path (fixed at f19f236). The CI step flow_enable_table now holds both,
+  and found a third, a crossing bounded with its clock latency, fixed at 516bbd8.
 - **Sign-off fails stock_list on clock slew.** At the typical corner three result-column registers' clock pins see
   61.1 ps against 60 in both modes with the BUFx4 tree. No pending row covers it, so stock_list's sign-off verdict
   is FAIL. Stock and owner pass that item.
@@ -203,8 +204,9 @@ What is open is in the known issues.
   counters on clk_host_div fail by about 180 ps, a known effect of a divided clock's latency mixing corners; it
   gives up on them. Sign-off times one corner at a time.
 - **Weaknesses found in the tool and not yet fixed.** Only the 10 worst paths through each enable driver are priced
-  for the load that clones add. Retiming's blame covers the roots of launching and capturing registers only, so where
-  a port's delay follows a root's arrival, the family that moved that root is never blamed for the port's path. The
+  for the load that clones add. A port whose delay retiming sets is blamed through the root it counts from, but a port
+  delay with a reference pin is counted as unmoved, where the timer moves it with that pin's latency, and no case
+  has a port whose nearest root differs between the two states or a port with delays on several clocks. The
   engine prices register clock pins by their capacitance alone, which moves no decision since no edit changes the
   registers' count or rate. `regate-engine evaluate` on a decision with the slow corner's figures alone writes every
   corner's figures. A gate that is only resized or moved reads action `clone` with no clones. On the full tile the
