@@ -331,6 +331,6 @@ it was empty before and blamed every mover of the core tree. Regate ran again on
 (`bash flow/run_regate.sh full build/regate/full/out6`), beside the detailed routing of seeds 3 and 4. Its decision,
 `applied.txt` and `dropped.txt` are byte for byte those of the run at 8cbed75 (`out5`): the same single family 231
 is dropped, for `u_host.g_layer[0].u_geometry.geometry_q[17]`, and the predicted clock power after apply is again
-1,582.0 uW in func and 1,457.2 uW in host. So on this start no counted path ran through a port, and the rule changes
-nothing here. The run took 1,167 s (check 104.6, export 218.7, decide 27.4, apply 815.7 s) with the machine loaded
+1,582.0 uW in func and 1,457.2 uW in host. So the rule changed no drop on this start. Whether any counted path ran
+through a port was not read from the log. The run took 1,167 s (check 104.6, export 218.7, decide 27.4, apply 815.7 s) with the machine loaded
 by the two continuations. Not continued or judged.
