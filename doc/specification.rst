@@ -198,9 +198,10 @@ A port whose delay retiming sets again counts here as a register of the root fro
 state, the one nearest the register-weighted mean above, with that root's arrival as its latency. A path from or to
 such a port therefore blames the families that moved that root, and both roots' where the nearest one differs
 between the two states. Each clock of a port counts from a root of its own, and a path takes the entry of its own
-clock. A port whose delay is left as written is counted as unmoved, and a path from or to it is judged by the clock
-term of its other end alone. That holds for a delay with network latency included. A delay with a reference pin is
-moved by the timer with that pin's latency, so blame counts it short by that pin's change.
+clock. A delay with a reference pin moves in the timer with the latency that retiming sets on that pin, so the port's
+latency is that pin's, and its root is the root of the register or macro that owns the pin. Any other delay that is
+left as written, such as one with network latency included, is counted as unmoved, and a path from or to its port is
+judged by the clock term of its other end alone.
 Registers of one root all sit at its arrival, so a path between two of them never blames a moved arrival. The engine
 lists the families that moved an arrival (``mover`` records), and only they are blamed while any of them stands.
 Without such a list, the families on the root's deepest branches are blamed first. An earlier rule that blamed every
