@@ -182,7 +182,10 @@ own, and its worst enable hold there -8.75 and +21.13 ps.
 Each port's delay counts from the roots of its clock that hold the registers behind that port, at the arrival of
 the one nearest their register-weighted mean, so in mode ``host`` the host ports count from the host tree and the
 core's ports from the core tree below the mux, as the SDCs mean them to once the tree is built. A port delay that
-names a reference pin or includes network latency is left as written. A clock's own latency is the arrival of its
+names a reference pin counts from that pin's arrival once the tree is built, but with ideal clocks the timer leaves
+the pin's latency out of it (OpenSTA counts an ideal reference pin's insertion delay, not its latency), so retiming
+sets such a delay again with the latency that it set on the pin. A delay with network latency included is left as
+written. A clock's own latency is the arrival of its
 root nearest the register-weighted mean of all its roots, and a port with no register of its clock behind it counts
 from that. The engine predicts an enable launched from a port by the same rule ("Models and decisions", section
 "Enable slack").
@@ -198,9 +201,9 @@ A port whose delay retiming sets again counts here as a register of the root fro
 state, the one nearest the register-weighted mean above, with that root's arrival as its latency. A path from or to
 such a port therefore blames the families that moved that root, and both roots' where the nearest one differs
 between the two states. Each clock of a port counts from a root of its own, and a path takes the entry of its own
-clock. A delay with a reference pin moves in the timer with the latency that retiming sets on that pin, so the port's
-latency is that pin's, and its root is the root of the register or macro that owns the pin. Any other delay that is
-left as written, such as one with network latency included, is counted as unmoved, and a path from or to its port is
+clock. A delay with a reference pin takes that pin's latency as the port's, and the root of the register or macro that
+owns the pin as its root. A delay that is left as written, such as one with network latency included, is counted
+as unmoved, and a path from or to its port is
 judged by the clock term of its other end alone.
 Registers of one root all sit at its arrival, so a path between two of them never blames a moved arrival. The engine
 lists the families that moved an arrival (``mover`` records), and only they are blamed while any of them stands.
