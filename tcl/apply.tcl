@@ -1017,7 +1017,7 @@ proc regate::set_port_delays {state mode corner clock_latencies register_counts 
       }
     }
     if {$fixed} {
-      dict set port_latencies $key written
+      dict set port_latencies $key [written_latencies $entries]
       continue
     }
 
@@ -1061,6 +1061,34 @@ proc regate::set_port_delays {state mode corner clock_latencies register_counts 
   }
 }
 
+# Latencies of a port left as written, for blame. The timer moves a delay with a reference pin by the latency that
+# retiming sets on that pin, and any other delay left as written stays where it is. A clock whose delays all name
+# one reference pin takes that pin. One that mixes a reference pin with another pin or with other delays has no
+# single latency, so it is taken as unknown and blames as a clock pin without latency does.
+proc regate::written_latencies {entries} {
+  set references {}
+  foreach entry $entries {
+    lassign $entry kind - - clock - reference - network
+    set name [expr {$clock eq "NULL" ? "" : [sta::get_name $clock]}]
+    dict lappend references $name [expr {$reference eq "NULL" || $network ? "" : [pin_full_name $reference]}]
+  }
+  set counted {}
+  set referenced 0
+  dict for {name pin_names} $references {
+    set pin_names [lsort -unique $pin_names]
+    if {$pin_names eq [list {}]} {
+      dict set counted $name written
+    } elseif {[llength $pin_names] == 1} {
+      dict set counted $name [list reference [lindex $pin_names 0]]
+      set referenced 1
+    } else {
+      dict set counted $name unknown
+      set referenced 1
+    }
+  }
+  return [expr {$referenced ? [list reference $counted] : "written"}]
+}
+
 # Latency set on each clock pin in each state and corner, for the clock term of a blamed path
 proc regate::record_latency {state mode corner value pins} {
   variable latencies
@@ -1070,8 +1098,8 @@ proc regate::record_latency {state mode corner value pins} {
 }
 
 # Change in capture less launch latency of a path in ps (launch less capture for hold), or "" where a clock
-# pin has none. A port whose delay retiming sets stands at the arrival of the root it counts from, and one whose
-# delay is left as written keeps its latency.
+# pin has none. A port whose delay retiming sets stands at the arrival of the root it counts from, one whose delay
+# names a reference pin at that pin's latency, and any other whose delay is left as written keeps its latency.
 proc regate::clock_term {mode corner path_end min_max} {
   variable latencies
   set moved {}
@@ -1111,9 +1139,12 @@ proc regate::clock_term {mode corner path_end min_max} {
 }
 
 # What retiming set a port's delay from for one clock: "written" where the delay stands as the SDC gave it,
-# {root arrival} where it counts from a root, or "" where nothing is recorded
+# {root arrival} where it counts from a root or a reference pin, "unknown" where its delays mix a reference pin with
+# others, or "" where nothing is recorded. A reference pin's arrival is the latency recorded on it in that state,
+# empty where it has none, and its root is that of the register or macro that owns it.
 proc regate::port_latency {state mode corner port clock} {
   variable port_latencies
+  variable latencies
   set key [list $state $mode $corner $port]
   if {![dict exists $port_latencies $key]} {
     return ""
@@ -1122,11 +1153,21 @@ proc regate::port_latency {state mode corner port clock} {
   if {$kind eq "written"} {
     return written
   }
-  if {$clock eq "" || $clock eq "NULL"} {
-    return [expr {[dict size $counted] == 1 ? [lindex $counted 1] : ""}]
+  set name [expr {$clock eq "" || $clock eq "NULL" ? "" : [get_property $clock name]}]
+  if {[dict exists $counted $name]} {
+    set entry [dict get $counted $name]
+  } elseif {$name eq "" && [dict size $counted] == 1} {
+    set entry [lindex $counted 1]
+  } else {
+    return ""
   }
-  set name [get_property $clock name]
-  return [expr {[dict exists $counted $name] ? [dict get $counted $name] : ""}]
+  if {[lindex $entry 0] ne "reference"} {
+    return $entry
+  }
+  set pin_name [lindex $entry 1]
+  set pin_key [list $state $mode $corner $pin_name]
+  set latency [expr {[dict exists $latencies $pin_key] ? [dict get $latencies $pin_key] : ""}]
+  return [list [register_root $mode [pin_inst $pin_name]] $latency]
 }
 
 # Change of a port's latency between the two states in ps, or "" where only one state has it. A port without a
@@ -1137,7 +1178,7 @@ proc regate::port_change {mode corner port clock} {
   if {($before eq "" && $after eq "") || ($before eq "written" && $after eq "written")} {
     return 0.0
   }
-  if {[llength $before] != 2 || [llength $after] != 2} {
+  if {[llength $before] != 2 || [llength $after] != 2 || [lindex $before 1] eq "" || [lindex $after 1] eq ""} {
     return ""
   }
   return [expr {[lindex $after 1] - [lindex $before 1]}]
@@ -1365,7 +1406,8 @@ proc regate::blame {pin_name scene min_max threshold} {
 
     # Registers of one root all sit at its arrival when retimed, so a moved arrival can't explain a path
     # between two of them. Elsewhere it is blamed only where the path's clock term costs more than the rule allows.
-    # A port whose delay retiming sets counts as a register of the root it counts from in each state.
+    # A port whose delay retiming sets counts as a register of the root it counts from in each state, and one whose
+    # delay names a reference pin as a register of that pin's root.
     set corner [scene_corner $scene]
     set end_insts {}
     set end_ports {}
