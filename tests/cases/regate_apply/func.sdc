@@ -16,5 +16,13 @@ set_input_delay 900 -clock clk_b [get_ports din_k]
 set_input_delay 960 -clock clk_a [get_ports din_s]
 set_input_delay 0 -clock clk_a [get_ports din_r]
 
+# din_t and din_u count from the clock pins of b0 on clk_b and nl on clk_a.
+# With that pin's latency of 100 ps din_t meets setup into t by about 21 ps
+# and din_u misses into u by about 67 ps. The timer leaves an ideal clock's
+# latency at a reference pin out, which puts both paths 100 ps ahead. din_u's
+# delay is set large so that its path still fails once u moves in that case.
+set_input_delay 914 -clock clk_b -reference_pin [get_pins b0/CLK] [get_ports din_t]
+set_input_delay 1012 -clock clk_a -reference_pin [get_pins nl/CLK] [get_ports din_u]
+
 set_output_delay 200 -clock clk_a [get_ports {dout_p dout_q dout_x}]
 set_output_delay 200 -clock clk_b [get_ports {dout_c dout_b}]

@@ -15,6 +15,7 @@ source $platform/openRoad/make_tracks.tcl
 set pins {
   clk_a 0 3.0  clk_b 0 4.0  scan_en 0 5.0  en_p 0 6.0  en_q 0 7.0  en_b 0 8.0
   en_l 0 8.5  din_a 0 9.0  din_b 0 10.0  din_k 0 1.0  din_s 0 1.5  din_r 0 2.0
+  din_t 0 2.5  din_u 0 0.5
   dout_p 28.08 3.0  dout_q 28.08 4.0  dout_x 28.08 5.0  dout_c 28.08 6.0  dout_b 28.08 7.0
 }
 foreach {name x y} $pins {
@@ -25,7 +26,7 @@ foreach {name x y} $pins {
 # Row 4 holds gate p packed between its registers. Rows 8, 16 (right end)
 # and 20 hold free windows of 2.16 um, narrower than any DC gate cell.
 set row_cells {
-  0  4.32  {k bs s br r}
+  0  4.32  {k bs s br r t bu u}
   4  4.32  {nl gp nr}
   12 4.32  {gq q0 q1 q2 q3 gl}
   16 4.32  {l c gx x0 x1}

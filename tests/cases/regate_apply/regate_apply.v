@@ -12,6 +12,8 @@ module regate_apply (
   input  din_k,
   input  din_s,
   input  din_r,
+  input  din_t,
+  input  din_u,
   output dout_p,
   output dout_q,
   output dout_x,
@@ -23,7 +25,7 @@ module regate_apply (
   wire qp, lq;
   wire [2:0] qq;
   wire qx, qb;
-  wire ds, dr;
+  wire ds, dr, du;
 
   // gate p, packed between its two registers
   DFFHQNx1_ASAP7_75t_R nl (.CLK(gclk_p), .D(din_a), .QN(qp));
@@ -58,5 +60,13 @@ module regate_apply (
   DFFHQNx1_ASAP7_75t_R s (.CLK(gclk_l), .D(ds), .QN());
   HB1xp67_ASAP7_75t_R br (.A(din_r), .Y(dr));
   DFFHQNx1_ASAP7_75t_R r (.CLK(gclk_b), .D(dr), .QN());
+
+  // ports whose delays name a reference pin: din_t counts from the clock pin
+  // of b0 on clk_b into t on clk_a, and din_u from the clock pin of nl below
+  // gate p into u below gate l, all three on clk_a. din_u passes a weak hold
+  // buffer as din_s does.
+  DFFHQNx1_ASAP7_75t_R t (.CLK(clk_a), .D(din_t), .QN());
+  HB1xp67_ASAP7_75t_R bu (.A(din_u), .Y(du));
+  DFFHQNx1_ASAP7_75t_R u (.CLK(gclk_l), .D(du), .QN());
 
 endmodule
