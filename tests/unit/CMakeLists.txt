@@ -68,7 +68,8 @@ add_test(NAME tool_apply_place COMMAND ${apply_command} apply_place)
 set_tests_properties(tool_apply_place PROPERTIES LABELS tool TIMEOUT 600 FIXTURES_SETUP regate_apply_start)
 
 foreach(test fallback_resize fallback_clone fallback_group blame_gain blame_gain_move blame_harm
-    blame_port blame_port_root blame_port_gain summary_group summary_whole resize_abutted)
+    blame_port blame_port_root blame_port_gain blame_port_reference blame_port_reference_root summary_group
+    summary_whole resize_abutted)
   add_test(NAME tool_apply_${test} COMMAND ${apply_command} apply_${test})
   set_tests_properties(tool_apply_${test} PROPERTIES LABELS tool TIMEOUT 1500 FIXTURES_REQUIRED regate_apply_start)
 endforeach()

@@ -1306,6 +1306,41 @@ def test_apply_blame_port_gain(context):
     require("gq_clone1" in instances, f"{name}: clone gq_clone1 is not written")
 
 
+def test_apply_blame_port_reference(context):
+    # A port delay with a reference pin moves with that pin's latency and counts from the root of the pin's
+    # register, so a path from it blames the mover of that root ("Specification", section "Apply and retiming")
+    name = "blame_port_reference"
+    out, rows, dropped, instances, nets = apply_run(context, name)
+    require_dropped(name, rows, dropped, "gb",
+                    "gb's family moved PORT/clk_b, the root of b0 that owns din_t's reference pin, 26 ps later, a "
+                    "clock term of -26 ps on the failing path from din_t to t")
+    require("gb_clone1" not in instances, f"{name}: clone gb_clone1 is written although its family was dropped")
+
+    # The port launches at b0's latency and t stays at 100 ps, so the path loses the root's 26 ps exactly
+    pin, scene, check, before, after = drop_reason(name, rows, dropped, "gb")
+    require((pin, scene, check) == ("t/D", "func_ss", "setup"),
+            f"{name}: gb's family was dropped for {pin} in {scene} {check}, not for the path from din_t to t/D in "
+            f"func_ss setup")
+    require(abs(after - before + 26.0) <= 0.1,
+            f"{name}: the path from din_t to t went from {before} to {after} ps, where b0's clock pin arrives 26 ps "
+            f"later and nothing else on the path changed")
+
+
+def test_apply_blame_port_reference_root(context):
+    # A port whose reference pin sits on the root of the register it feeds never blames that root's mover
+    name = "blame_port_reference_root"
+    start, _ = context.dump(context.start, "blame_port_reference_root_start")
+    out, rows, dropped, instances, nets = apply_run(context, name)
+    require_dropped(name, rows, dropped, "gl", "the move of u lengthens the failing path from din_u to u")
+    pin = drop_reason(name, rows, dropped, "gl")[0]
+    require(pin == "u/D", f"{name}: gl's family was dropped for {pin}, not for the path from din_u to u/D")
+    require(instances["u"] == start["u"], f"{name}: u is written at {' '.join(instances['u'][1:])}, not where it started")
+    require_standing(name, rows, dropped, "gq",
+                     "gq's family moved PORT/clk_a, the root of both nl, which owns din_u's reference pin, and u, so "
+                     "the path from din_u to u has a clock term of 0")
+    require("gq_clone1" in instances, f"{name}: clone gq_clone1 is not written")
+
+
 # Port budgets under the predicted latencies
 
 PORT_BUDGET = """foreach file {session clock_graph check export apply write} {
