@@ -879,7 +879,6 @@ proc regate::set_latencies {state {corner ""}} {
       set_clock_latency $nearest [get_clocks $name]
       dict set clock_latencies $name $nearest
     }
-    set_port_delays $state $mode $corner $clock_latencies $register_counts $arrivals
 
     dict for {root figures} $arrivals {
       set pins {}
@@ -943,6 +942,9 @@ proc regate::set_latencies {state {corner ""}} {
         record_latency $state $mode $corner $sink_arrival $pins
       }
     }
+
+    # Port delays last, since one with a reference pin reads the latency set on that pin
+    set_port_delays $state $mode $corner $clock_latencies $register_counts $arrivals
   }
 }
 
@@ -1018,6 +1020,7 @@ proc regate::set_port_delays {state mode corner clock_latencies register_counts 
     }
     if {$fixed} {
       dict set port_latencies $key [written_latencies $entries]
+      reference_input_delays $state $mode $corner $entries
       continue
     }
 
@@ -1058,6 +1061,29 @@ proc regate::set_port_delays {state mode corner clock_latencies register_counts 
       dict set counted $name [list $root [lindex [dict get $arrivals $root] 0]]
     }
     dict set port_latencies $key [list set $counted]
+  }
+}
+
+# Input delays with a reference pin count from that pin's arrival once the tree is built, but with ideal clocks the
+# timer leaves the pin's latency out of them (it adds the insertion delay alone). Each is set again with the latency
+# that retiming set on the pin. A port that mixes them with other delays, or whose pin has no latency, is left.
+proc regate::reference_input_delays {state mode corner entries} {
+  variable latencies
+  set values {}
+  foreach entry $entries {
+    lassign $entry kind - - clock - reference - network - - delay
+    if {$kind ne "input" || $reference eq "NULL" || $network} {
+      return
+    }
+    set key [list $state $mode $corner [pin_full_name $reference]]
+    if {![dict exists $latencies $key]} {
+      return
+    }
+    lappend values [expr {$delay + [sta::time_ui_sta [dict get $latencies $key]]}]
+  }
+  foreach entry $entries value $values {
+    lassign $entry kind pin rise_fall clock clock_edge reference source network min_max add
+    ${kind}_delay_command $pin $rise_fall $clock $clock_edge $reference $source $network $min_max $add $value
   }
 }
 
