@@ -190,7 +190,8 @@ test or run is still to be made. The figures behind R1 are worked out in "Specif
        A register pin counts only for paths that miss by the rule and don't end on another gate's enable, which is
        judged at its own pin. Before that change the mover was still dropped for a path into a clone's enable.
      - ``tool_apply_blame_gain``, ``tool_apply_blame_gain_move``, ``tool_apply_blame_harm``, and for a port's root
-       ``tool_apply_blame_port``, ``tool_apply_blame_port_root``, ``tool_apply_blame_port_gain``
+       ``tool_apply_blame_port``, ``tool_apply_blame_port_root``, ``tool_apply_blame_port_gain``,
+       ``tool_apply_blame_port_reference``, ``tool_apply_blame_port_reference_root``
    * - T4
      - A resize had no place in the apply order or legalization. A gate sized up by the decision alone was locked,
        overlapped its neighbour (ICGx1 to ICGx2 is one site wider), and ``check_placement`` failed the run.

@@ -182,10 +182,10 @@ own, and its worst enable hold there -8.75 and +21.13 ps.
 Each port's delay counts from the roots of its clock that hold the registers behind that port, at the arrival of
 the one nearest their register-weighted mean, so in mode ``host`` the host ports count from the host tree and the
 core's ports from the core tree below the mux, as the SDCs mean them to once the tree is built. A port delay that
-names a reference pin counts from that pin's arrival once the tree is built, but with ideal clocks the timer leaves
-the pin's latency out of it (OpenSTA counts an ideal reference pin's insertion delay, not its latency), so retiming
-sets such a delay again with the latency that it set on the pin. A delay with network latency included is left as
-written. A clock's own latency is the arrival of its
+names a reference pin counts from that pin's arrival once the tree is built. The timer moves an output delay of that
+kind with the latency that retiming sets on the pin, but leaves the latency out of an input delay (OpenSTA counts an
+ideal reference pin's insertion delay alone), so retiming sets such an input delay again with the latency that it set
+on the pin. A delay with network latency included is left as written. A clock's own latency is the arrival of its
 root nearest the register-weighted mean of all its roots, and a port with no register of its clock behind it counts
 from that. The engine predicts an enable launched from a port by the same rule ("Models and decisions", section
 "Enable slack").

@@ -94,7 +94,7 @@ What is met:
   objects' comparison, a port check per clock tree and a table of every failing enable.
 - The deepest-arrival step now takes a harm-free edit on the full start (array and row gates sized together),
   predicted -5.8% of clock power in func and -6.2% in host ("The deepest-arrival step on the full tile").
-- CI runs 100 unit tests (CTest), the flow scripts' cases (the enable table among them), the bench in both modes (eight runs), the reduced tile to its
+- CI runs 102 unit tests (CTest), the flow scripts' cases (the enable table among them), the bench in both modes (eight runs), the reduced tile to its
   start with a null edit and sign-off's early checks, regate on it with replay, test-enable, placement and
   equivalence checks, and the six drawn faults, of which four are planted and two are listed as equivalent, each
   caught without the freeze check.
@@ -204,9 +204,10 @@ What is open is in the known issues.
   counters on clk_host_div fail by about 180 ps, a known effect of a divided clock's latency mixing corners; it
   gives up on them. Sign-off times one corner at a time.
 - **Weaknesses found in the tool and not yet fixed.** Only the 10 worst paths through each enable driver are priced
-  for the load that clones add. A port whose delay retiming sets is blamed through the root it counts from, but a port
-  delay with a reference pin is counted as unmoved, where the timer moves it with that pin's latency, and no case
-  has a port whose nearest root differs between the two states or a port with delays on several clocks. The
+  for the load that clones add. A port is blamed through the root its delay counts from, or through its reference pin.
+  No case has a port whose nearest root differs between the two states or a port with delays on several clocks, or
+  an output delay with a reference pin. A port that mixes a delay with network latency and a plain one is left as
+  written and counted as unmoved, although the timer moves the plain one with its clock's latency. The
   engine prices register clock pins by their capacitance alone, which moves no decision since no edit changes the
   registers' count or rate. `regate-engine evaluate` on a decision with the slow corner's figures alone writes every
   corner's figures. A gate that is only resized or moved reads action `clone` with no clones. On the full tile the
