@@ -334,3 +334,8 @@ is dropped, for `u_host.g_layer[0].u_geometry.geometry_q[17]`, and the predicted
 1,582.0 uW in func and 1,457.2 uW in host. So the rule changed no drop on this start. Whether any counted path ran
 through a port was not read from the log. The run took 1,167 s (check 104.6, export 218.7, decide 27.4, apply 815.7 s) with the machine loaded
 by the two continuations. Not continued or judged.
+
+Run once more at ba8d8d6, where an input delay with a reference pin is set again with its pin's latency and port
+delays are set after the clock pins' latencies (`build/regate/full/out7`), the decision, `applied.txt`, `dropped.txt`
+and `gates.tsv` are again byte for byte those of `out5`. The compute tile's SDCs name no reference pin before the
+tree. It took 1,023 s (check 91.0, export 257.3, decide 23.4, apply 650.1 s), again beside the two routings.
