@@ -37,7 +37,8 @@ test or run is still to be made. The figures behind R1 are worked out in "Specif
        unedited reruns. The detailed-router seed alone changed nothing (the seed-2 run's routed database equalled
        stock's), so each rerun also starts from a seeded null edit of the tool's size (160 registers moved up to
        5 um and legalized).
-     - The seed runs at full size, in the run record "Compute tile variants"
+     - The seed runs at full size, in the run record "Compute tile baselines in both modes", section "Noise band"
+       (the first seed runs, in the superseded record "Compute tile variants", measured harm, see W3)
    * - R3
      - ASAP7 has no mux cell. A tracer that followed only buffers, inverters, muxes and gates stopped at the AO22
        standing in, and a host-mode SDC without case analysis let both clocks reach the core unnoticed.

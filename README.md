@@ -71,8 +71,8 @@ make full                                                         # all of the a
 ## Status
 
 Figures below come from the runs recorded in `runs/compute_tile/`, each record naming its commits. This text was
-brought up to date with them at the commit that adds the judged stock_list and corrected owner runs to "Compute tile
-baselines in both modes" (the commit after f676917).
+brought up to date with them at 7f6d1e7, the commit that adds the judged seeds 3 and 4, the noise band and the bars
+table to "Compute tile baselines in both modes".
 
 The first baselines, and regate's two attempts judged against them, are superseded (`runs/compute_tile/first/`),
 because they couldn't judge the tool in mode host. The block, its constraints, its flow and the judging were remade
@@ -94,10 +94,10 @@ What is met:
   objects' comparison, a port check per clock tree and a table of every failing enable.
 - The deepest-arrival step now takes a harm-free edit on the full start (array and row gates sized together),
   predicted -5.8% of clock power in func and -6.2% in host ("The deepest-arrival step on the full tile").
-- CI runs 102 unit tests (CTest), the flow scripts' cases (the enable table among them), the bench in both modes (eight runs), the reduced tile to its
-  start with a null edit and sign-off's early checks, regate on it with replay, test-enable, placement and
-  equivalence checks, and the six drawn faults, of which four are planted and two are listed as equivalent, each
-  caught without the freeze check.
+- CI runs 102 unit tests (CTest), the flow scripts' cases (the enable table among them), the bench in both modes
+  (eight runs), the reduced tile to its start with a null edit and sign-off's early checks, regate on it with replay,
+  test-enable, placement and equivalence checks, and the six drawn faults, of which four are planted and two are
+  listed as equivalent, each caught without the freeze check.
 
 Judged in both modes on the current start ("Compute tile baselines in both modes"):
 
@@ -114,9 +114,12 @@ Judged in both modes on the current start ("Compute tile baselines in both modes
 
 stock_list takes the derived buffer list (BUFx4) and owner the owner's corrected split. The baseline on each figure
 is the best of stock, stock_list and owner: 38 and 22 failing enables (stock), WNS -77.5 ps (owner), TNS -4.03 ns
-(stock), hold -4.7 and +10.9 ps (owner), 7,574 um2 and 819 and 723 uW of clock power (stock_list). Seeds 3 and 4
-are not judged, so two unedited runs give only a lower bound on the noise band, and there is no bars table
-(`flow/compare.py` needs every rerun). Against stock, the third
+(stock), hold -4.7 and +10.9 ps (owner), 7,574 um2 and 819 and 723 uW of clock power (stock_list). The noise band
+is the spread over stock and seeds 2, 3 and 4: 33.2 ps of WNS, 995 ps of TNS in func and 664 ps in host, 18 and 21
+failing enables, 5.1 and 10.5 ps of worst hold, 27 slew violations (seed3 alone has 39), and 11.4 uW (0.6%) of clock
+power. The bars table (`runs/compute_tile/bars.md`) judges the fourth attempt: 15 of its 20 rows are met, WNS, TNS,
+hold, design-rule counts and fixed objects among them, and the enables in both modes, clock power in both modes and
+area are missed. Against stock, the third
 attempt cut clock power by 2.5% in func and 2.7% in host, with WNS 0.1 ps and hold 1.8 ps worse, both within or at
 the edge of the spread between stock and seed2. The fourth cut it by 6.0% and 6.6%, with 13 and 12 fewer failing
 enables and 11 fewer slew violations, but 829 ps more TNS ("regate on the current start"). Against the baseline's
@@ -127,14 +130,12 @@ What is open is in the known issues.
 
 ## Known issues
 
-- **Seeds 3 and 4 not judged.** Both were continued with exit 0 once, and the build folder was then lost with its
-  machine. stock_list and the corrected owner run were continued again and judged; each took 3 h 27 min to 3 h 45
-  min side by side, twice the earlier runs' time, mostly in detailed routing. Seed3 was continued again after them
-  and seed4 not, since neither could be continued and judged in the time left. So the band rests on stock and seed2
-  alone and there is no bars table. Judging stock_list found two faults in the enable table, both on a bank access
-  gate whose enable also ends a crossing's max_delay path: it took that path for the worst (fixed at fd558b3), and
-  its report parser stopped on the max_delay path (fixed at f19f236). The CI step flow_enable_table now holds both,
-  and found a third, a crossing bounded with its clock latency, fixed at 516bbd8.
+- **The band is wide and rests on four runs.** A null edit of one or two sites turns into 33 ps of WNS, up to 1 ns
+  of TNS and up to 21 failing enables after the continuation, so the timing bars are loose, and the TNS bar of func
+  is decided by the band (the fourth attempt at -4,856 ps against -5,022). The specification asks for more reruns
+  where the band decides a bar, and none was added, since each continuation takes about 3 h 40 min on this machine.
+  The bars table counts every failing enable, because the fourth attempt's list of unfixable enables was lost with
+  its build folder.
 - **Sign-off fails stock_list on clock slew.** At the typical corner three result-column registers' clock pins see
   61.1 ps against 60 in both modes with the BUFx4 tree. No pending row covers it, so stock_list's sign-off verdict
   is FAIL. Stock and owner pass that item.
@@ -172,7 +173,8 @@ What is open is in the known issues.
   transition limit, 186 gates to ICGx2), continued and judged, cut clock power by 6.0% in func and 6.6% in host
   against stock, where the model predicted 11.2% and 12.0%. It also took the failing enables from 38/22 to 25/10, the
   slew violations from 12 to 1 and WNS from -80.9 to -57.9 ps, but TNS of the other paths from -4.03 to -4.86 ns,
-  three times the stock-to-seed2 spread ("regate on the current start").
+  three times the stock-to-seed2 spread ("regate on the current start") but within the band of all four unedited
+  runs (995 ps, "Compute tile baselines in both modes").
 - **Enables not closed.** The fourth attempt leaves 25 failing enables in func and 10 in host (stock 38 and 22,
   third attempt 38 and 24). In the third attempt the array and row gates fail by 14 to 107 ps after sizing, because the model puts the core tree's deepest arrival
   132 ps early, 32.6 ps of it the model's own error on the row stage and above, and 99.7 ps the tree builder's
@@ -216,8 +218,9 @@ What is open is in the known issues.
   requirements' range of 25,000 to 45,000. Nothing was cut to match.
 - **The full-adder map is off.** The stock hold repair stopped with ODB-1200 on FAx1 cells, so synthesis maps adders
   to simple gates, as the closing notes for ASAP7 at size advise.
-- **Release 1.0 is not made.** No clean-checkout `make full` was run. It takes the start (7 min), seven
-  continuations two at a time (about 7 h) and seven judgings (25 to 35 min each), more than one working session, and
-  it resumes only where the build folder survives. The user guide was followed step by step on the reduced tile and
-  mended where it did not work as written (becb4d0).
+- **Release 1.0 is not made.** No clean-checkout `make full` was run. It takes the start (7 to 16 min), seven
+  continuations two at a time (3 h 30 min to 3 h 45 min each on this machine, so about 11 h for the three rounds) and
+  seven judgings (25 to 35 min each, run beside the last continuation and kept while their inputs are unchanged since
+  c846665), more than one working session, and it resumes only where the build folder survives. The user guide was
+  followed step by step on the reduced tile and mended where it did not work as written (becb4d0).
 - **DMA engine and the one-more-layer netlist drop** are not built (second release).
