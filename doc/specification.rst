@@ -203,8 +203,7 @@ such a port therefore blames the families that moved that root, and both roots' 
 between the two states. Each clock of a port counts from a root of its own, and a path takes the entry of its own
 clock. A delay with a reference pin takes that pin's latency as the port's, and the root of the register or macro that
 owns the pin as its root. A delay that is left as written, such as one with network latency included, is counted
-as unmoved, and a path from or to its port is
-judged by the clock term of its other end alone.
+as unmoved, and a path from or to its port is judged by the clock term of its other end alone.
 Registers of one root all sit at its arrival, so a path between two of them never blames a moved arrival. The engine
 lists the families that moved an arrival (``mover`` records), and only they are blamed while any of them stands.
 Without such a list, the families on the root's deepest branches are blamed first. An earlier rule that blamed every

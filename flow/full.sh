@@ -47,14 +47,14 @@ make variant TILE_CONFIG=full VARIANT=seed3 NUM_CORES=$cores &
 wait
 
 # Judging in fresh processes, kept while the routed database and the judging's own files are unchanged. A stamp
-# stands only with the figures that it judged, since a fresh checkout brings the committed ones.
+# whose figures file is missing is dropped, so those figures are judged again.
 judge() {
   local variant=$1 figure=$figures/full_$1.txt
   [ -f "$figure" ] || rm -f "$root/build/judge/$variant.stamp"
   bash flow/stage.sh "$root/build/judge/$variant.stamp" "judge $variant" \
     "$results/$variant/6_final.odb" "$results/$variant/6_final.spef" "$results/$variant/6_final.v" \
     "$results/base/3_place.odb" flow/judge.sh flow/measure.tcl flow/sta_session.tcl flow/enable_table.tcl \
-    flow/port_check.sh flow/fixed_objects.sh flow/activity $sdc tests/cases/compute_tile/bench \
+    flow/port_check.sh flow/port_check.tcl flow/fixed_objects.sh flow/fixed_objects.tcl flow/activity $sdc tests/cases/compute_tile/bench \
     tests/cases/compute_tile/rtl signoff -- env NUM_CORES=$cores bash flow/judge.sh full "$variant"
 }
 # The last rerun is continued beside the judging of the others
