@@ -221,6 +221,7 @@ What is open is in the known issues.
 - **Release 1.0 is not made.** No clean-checkout `make full` was run. It takes the start (7 to 16 min), seven
   continuations two at a time (3 h 30 min to 3 h 45 min each on this machine, so about 11 h for the three rounds) and
   seven judgings (25 to 35 min each, run beside the last continuation and kept while their inputs are unchanged since
-  c846665), more than one working session, and it resumes only where the build folder survives. The user guide was
-  followed step by step on the reduced tile and mended where it did not work as written (becb4d0).
+  c846665, a stage that has not been run yet), more than one working session, and it resumes only where the build
+  folder survives. The user guide was followed step by step on the reduced tile and mended where it did not work as
+  written (becb4d0).
 - **DMA engine and the one-more-layer netlist drop** are not built (second release).
