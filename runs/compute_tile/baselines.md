@@ -185,9 +185,9 @@ So a null edit of 160 registers, each one or two sites, turns into 33 ps of WNS,
 failing enables after the tree and routing with repair, while clock power and area stay within 0.6%. Seed4's extra
 failing enables are MAC accumulator gates (27 against stock's 17) and the row gates, whose worst is -149 ps at
 `u_array.g_row[6].u_row.u_row_gate` from the sequencer's state register. Seed3's 27 extra slew violations are the
-loads of one net, an INVx4 driving 72 pins that include the banks' write-address AO21 gates, at 0.33 ns against
-0.32, which no other run has. Which repair step left it there was not traced. Sign-off reads seed3 as PARTIAL (open items only)
-and seed4 as FAIL on the bookkeeping of one pending row: like the owner run, seed4 has no output-setup miss, so
+loads of one net, an INVx4 driving 72 pins that include the banks' write-address AO21 gates, at 0.33 ns against 0.32,
+which no other run has. Which repair step left it there was not traced. Sign-off reads seed3 as PARTIAL (open items
+only) and seed4 as FAIL on the bookkeeping of one pending row: like the owner run, seed4 has no output-setup miss, so
 sign-off asks for that row to be removed.
 
 ## Bars
