@@ -1068,18 +1068,17 @@ proc regate::set_port_delays {state mode corner clock_latencies register_counts 
 # timer leaves the pin's latency out of them (it adds the insertion delay alone). Each is set again with the latency
 # that retiming set on the pin. A port that mixes them with other delays, or whose pin has no latency, is left.
 proc regate::reference_input_delays {state mode corner entries} {
-  variable latencies
   set values {}
   foreach entry $entries {
     lassign $entry kind - - clock - reference - network - - delay
     if {$kind ne "input" || $reference eq "NULL" || $network} {
       return
     }
-    set key [list $state $mode $corner [pin_full_name $reference]]
-    if {![dict exists $latencies $key]} {
+    set latency [recorded_latency $state $mode $corner [pin_full_name $reference]]
+    if {$latency eq ""} {
       return
     }
-    lappend values [expr {$delay + [sta::time_ui_sta [dict get $latencies $key]]}]
+    lappend values [expr {$delay + [sta::time_ui_sta $latency]}]
   }
   foreach entry $entries value $values {
     lassign $entry kind pin rise_fall clock clock_edge reference source network min_max add
@@ -1087,8 +1086,9 @@ proc regate::reference_input_delays {state mode corner entries} {
   }
 }
 
-# Latencies of a port left as written, for blame. The timer moves a delay with a reference pin by the latency that
-# retiming sets on that pin, and any other delay left as written stays where it is. A clock whose delays all name
+# Latencies of a port left as written, for blame. A delay with a reference pin stands at the latency that retiming
+# sets on that pin (the timer moves an output delay, reference_input_delays an input one), and any other delay left
+# as written stays where it is. A clock whose delays all name
 # one reference pin takes that pin. One that mixes a reference pin with another pin or with other delays has no
 # single latency, so it is taken as unknown and blames as a clock pin without latency does.
 proc regate::written_latencies {entries} {
@@ -1116,6 +1116,12 @@ proc regate::written_latencies {entries} {
 }
 
 # Latency set on each clock pin in each state and corner, for the clock term of a blamed path
+proc regate::recorded_latency {state mode corner pin_name} {
+  variable latencies
+  set key [list $state $mode $corner $pin_name]
+  return [expr {[dict exists $latencies $key] ? [dict get $latencies $key] : ""}]
+}
+
 proc regate::record_latency {state mode corner value pins} {
   variable latencies
   foreach pin $pins {
@@ -1127,7 +1133,6 @@ proc regate::record_latency {state mode corner value pins} {
 # pin has none. A port whose delay retiming sets stands at the arrival of the root it counts from, one whose delay
 # names a reference pin at that pin's latency, and any other whose delay is left as written keeps its latency.
 proc regate::clock_term {mode corner path_end min_max} {
-  variable latencies
   set moved {}
   foreach end {startpoint endpoint} {
     set pin [get_property $path_end $end]
@@ -1153,12 +1158,12 @@ proc regate::clock_term {mode corner path_end min_max} {
       return ""
     }
     set clock_pin [pin_inst $pin_name]/[lindex $clock_pins 0]
-    set before [list before $mode $corner $clock_pin]
-    set after [list after $mode $corner $clock_pin]
-    if {![dict exists $latencies $before] || ![dict exists $latencies $after]} {
+    set before [recorded_latency before $mode $corner $clock_pin]
+    set after [recorded_latency after $mode $corner $clock_pin]
+    if {$before eq "" || $after eq ""} {
       return ""
     }
-    lappend moved [expr {[dict get $latencies $after] - [dict get $latencies $before]}]
+    lappend moved [expr {$after - $before}]
   }
   lassign $moved launch capture
   return [expr {$min_max eq "max" ? $capture - $launch : $launch - $capture}]
@@ -1170,7 +1175,6 @@ proc regate::clock_term {mode corner path_end min_max} {
 # empty where it has none, and its root is that of the register or macro that owns it.
 proc regate::port_latency {state mode corner port clock} {
   variable port_latencies
-  variable latencies
   set key [list $state $mode $corner $port]
   if {![dict exists $port_latencies $key]} {
     return ""
@@ -1191,9 +1195,7 @@ proc regate::port_latency {state mode corner port clock} {
     return $entry
   }
   set pin_name [lindex $entry 1]
-  set pin_key [list $state $mode $corner $pin_name]
-  set latency [expr {[dict exists $latencies $pin_key] ? [dict get $latencies $pin_key] : ""}]
-  return [list [register_root $mode [pin_inst $pin_name]] $latency]
+  return [list [register_root $mode [pin_inst $pin_name]] [recorded_latency $state $mode $corner $pin_name]]
 }
 
 # Change of a port's latency between the two states in ps, or "" where only one state has it. A port without a
