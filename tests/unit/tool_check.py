@@ -975,6 +975,11 @@ def require_standing(name, rows, dropped, gate, why):
                and rows[gate][3] in dropped else ""))
 
 
+def require_put_back(name, start, instances, register):
+    require(instances[register] == start[register],
+            f"{name}: {register} is written at {' '.join(instances[register][1:])}, not where it started")
+
+
 def test_apply_fallback_resize(context):
     # A resized gate left without a legal site drops its family and the run goes on
     name = "fallback_resize"
@@ -1232,7 +1237,7 @@ def test_apply_blame_gain_move(context):
     start, _ = context.dump(context.start, "blame_start")
     out, rows, dropped, instances, nets = apply_run(context, name)
     require_dropped(name, rows, dropped, "gl", "the move of l lengthens the failing path from l to c")
-    require(instances["l"] == start["l"], f"{name}: l is written at {' '.join(instances['l'][1:])}, not where it started")
+    require_put_back(name, start, instances, "l")
     require_standing(name, rows, dropped, "gq",
                      "gq's family moved the launching root's arrival 11 ps earlier, a gain on the path from l to c")
 
@@ -1256,6 +1261,24 @@ def drop_reason(name, rows, dropped, gate):
     return pin, scene, check, float(before), float(after)
 
 
+def require_dropped_for(name, rows, dropped, gate, start, endpoint):
+    """A gate's family dropped for the path from start to endpoint, whatever the scene."""
+    pin = drop_reason(name, rows, dropped, gate)[0]
+    require(pin == endpoint,
+            f"{name}: {gate}'s family was dropped for {pin}, not for the path from {start} to {endpoint}")
+
+
+def require_port_loss(name, rows, dropped, gate, start, endpoint, loss, cause):
+    """A gate's family dropped for the path from a port to endpoint in func_ss setup, which lost exactly loss ps."""
+    pin, scene, check, before, after = drop_reason(name, rows, dropped, gate)
+    require((pin, scene, check) == (endpoint, "func_ss", "setup"),
+            f"{name}: {gate}'s family was dropped for {pin} in {scene} {check}, not for the path from {start} to "
+            f"{endpoint} in func_ss setup")
+    require(abs(after - before + loss) <= 0.1,
+            f"{name}: the path from {start} to {endpoint.split('/')[0]} went from {before} to {after} ps, where "
+            f"{cause} and nothing else on the path changed")
+
+
 def test_apply_blame_port(context):
     # A port whose delay retiming sets counts as a register of the root that its delay counts from, so a path from
     # it blames the mover of that root ("Specification", section "Apply and retiming")
@@ -1267,13 +1290,7 @@ def test_apply_blame_port(context):
     require("gb_clone1" not in instances, f"{name}: clone gb_clone1 is written although its family was dropped")
 
     # The port launches at its root's arrival and k stays at 100 ps, so the path loses the root's 60 ps exactly
-    pin, scene, check, before, after = drop_reason(name, rows, dropped, "gb")
-    require((pin, scene, check) == ("k/D", "func_ss", "setup"),
-            f"{name}: gb's family was dropped for {pin} in {scene} {check}, not for the path from din_k to k/D in "
-            f"func_ss setup")
-    require(abs(after - before + 60.0) <= 0.1,
-            f"{name}: the path from din_k to k went from {before} to {after} ps, where the port's root arrives 60 ps "
-            f"later and nothing else on the path changed")
+    require_port_loss(name, rows, dropped, "gb", "din_k", "k/D", 60.0, "the port's root arrives 60 ps later")
 
 
 def test_apply_blame_port_root(context):
@@ -1282,9 +1299,8 @@ def test_apply_blame_port_root(context):
     start, _ = context.dump(context.start, "blame_port_root_start")
     out, rows, dropped, instances, nets = apply_run(context, name)
     require_dropped(name, rows, dropped, "gl", "the move of s lengthens the failing path from din_s to s")
-    pin = drop_reason(name, rows, dropped, "gl")[0]
-    require(pin == "s/D", f"{name}: gl's family was dropped for {pin}, not for the path from din_s to s/D")
-    require(instances["s"] == start["s"], f"{name}: s is written at {' '.join(instances['s'][1:])}, not where it started")
+    require_dropped_for(name, rows, dropped, "gl", "din_s", "s/D")
+    require_put_back(name, start, instances, "s")
     require_standing(name, rows, dropped, "gq",
                      "gq's family moved PORT/clk_a, which both din_s's delay and s count from, so the path from din_s "
                      "to s has a clock term of 0")
@@ -1297,9 +1313,8 @@ def test_apply_blame_port_gain(context):
     start, _ = context.dump(context.start, "blame_port_gain_start")
     out, rows, dropped, instances, nets = apply_run(context, name)
     require_dropped(name, rows, dropped, "gb", "the move of r lengthens the failing path from din_r to r")
-    pin = drop_reason(name, rows, dropped, "gb")[0]
-    require(pin == "r/D", f"{name}: gb's family was dropped for {pin}, not for the path from din_r to r/D")
-    require(instances["r"] == start["r"], f"{name}: r is written at {' '.join(instances['r'][1:])}, not where it started")
+    require_dropped_for(name, rows, dropped, "gb", "din_r", "r/D")
+    require_put_back(name, start, instances, "r")
     require_standing(name, rows, dropped, "gq",
                      "gq's family moved PORT/clk_a, from which din_r's delay counts, 11 ps earlier, a clock term of "
                      "+11 ps on the path from din_r to r")
@@ -1317,13 +1332,7 @@ def test_apply_blame_port_reference(context):
     require("gb_clone1" not in instances, f"{name}: clone gb_clone1 is written although its family was dropped")
 
     # The port launches at b0's latency and t stays at 100 ps, so the path loses the root's 26 ps exactly
-    pin, scene, check, before, after = drop_reason(name, rows, dropped, "gb")
-    require((pin, scene, check) == ("t/D", "func_ss", "setup"),
-            f"{name}: gb's family was dropped for {pin} in {scene} {check}, not for the path from din_t to t/D in "
-            f"func_ss setup")
-    require(abs(after - before + 26.0) <= 0.1,
-            f"{name}: the path from din_t to t went from {before} to {after} ps, where b0's clock pin arrives 26 ps "
-            f"later and nothing else on the path changed")
+    require_port_loss(name, rows, dropped, "gb", "din_t", "t/D", 26.0, "b0's clock pin arrives 26 ps later")
 
 
 def test_apply_blame_port_reference_root(context):
@@ -1332,9 +1341,8 @@ def test_apply_blame_port_reference_root(context):
     start, _ = context.dump(context.start, "blame_port_reference_root_start")
     out, rows, dropped, instances, nets = apply_run(context, name)
     require_dropped(name, rows, dropped, "gl", "the move of u lengthens the failing path from din_u to u")
-    pin = drop_reason(name, rows, dropped, "gl")[0]
-    require(pin == "u/D", f"{name}: gl's family was dropped for {pin}, not for the path from din_u to u/D")
-    require(instances["u"] == start["u"], f"{name}: u is written at {' '.join(instances['u'][1:])}, not where it started")
+    require_dropped_for(name, rows, dropped, "gl", "din_u", "u/D")
+    require_put_back(name, start, instances, "u")
     require_standing(name, rows, dropped, "gq",
                      "gq's family moved PORT/clk_a, the root of both nl, which owns din_u's reference pin, and u, so "
                      "the path from din_u to u has a clock term of 0")
