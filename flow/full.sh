@@ -35,16 +35,36 @@ CHECK_START=$results/base/3_place.odb CHECK_EDITS="${edits[*]}" CHECK_MODES="fun
 bash flow/run_owner.sh full build/owner/full/owner.odb
 bash flow/run_regate.sh full build/regate/full/out
 
-# Continuations, two side by side: both tree-builder settings of stock first, then the rest with the chosen one
-TREE_BUFFERS=default make variant TILE_CONFIG=full VARIANT=stock NUM_CORES=$cores &
-TREE_BUFFERS=list make variant TILE_CONFIG=full VARIANT=stock_list NUM_CORES=$cores &
-wait
-make variant TILE_CONFIG=full VARIANT=owner VARIANT_START=$root/build/owner/full/owner.odb NUM_CORES=$cores &
-make variant TILE_CONFIG=full VARIANT=regate VARIANT_START=$root/build/regate/full/out/edited.odb NUM_CORES=$cores &
-wait
-make variant TILE_CONFIG=full VARIANT=seed2 NUM_CORES=$cores &
-make variant TILE_CONFIG=full VARIANT=seed3 NUM_CORES=$cores &
-wait
+# Continuations, two side by side (FULL_CONTINUATIONS=1 runs them one at a time, for a machine that already runs one
+# full-size continuation): both tree-builder settings of stock first, then the rest with the chosen one
+side_by_side=${FULL_CONTINUATIONS:-2}
+case $side_by_side in
+  1 | 2) ;;
+  *) echo "full: FULL_CONTINUATIONS must be 1 or 2, not $side_by_side" >&2; exit 1 ;;
+esac
+# usage: pair 'ENV...' VARIANT [START] -- 'ENV...' VARIANT [START]; a failure of either stops make full
+pair() {
+  local first=() second=() status=0
+  while [ "$1" != "--" ]; do first+=("$1"); shift; done
+  shift
+  second=("$@")
+  if [ "$side_by_side" = 2 ]; then
+    continuation "${first[@]}" &
+    local job=$!
+    continuation "${second[@]}" || status=$?
+    wait $job || status=$?
+  else
+    continuation "${first[@]}" && continuation "${second[@]}" || status=$?
+  fi
+  return $status
+}
+# usage: continuation TREE_BUFFERS VARIANT [START]
+continuation() {
+  TREE_BUFFERS=$1 make variant TILE_CONFIG=full VARIANT=$2 ${3:+VARIANT_START=$3} NUM_CORES=$cores
+}
+pair default stock -- list stock_list
+pair "$setting" owner "$root/build/owner/full/owner.odb" -- "$setting" regate "$root/build/regate/full/out/edited.odb"
+pair "$setting" seed2 -- "$setting" seed3
 
 # Judging in fresh processes, kept while the routed database and the judging's own files are unchanged. A stamp
 # whose figures file is missing is dropped, so those figures are judged again.
@@ -58,7 +78,7 @@ judge() {
     tests/cases/compute_tile/rtl signoff -- env NUM_CORES=$cores bash flow/judge.sh full "$variant"
 }
 # The last rerun is continued beside the judging of the others
-make variant TILE_CONFIG=full VARIANT=seed4 NUM_CORES=$cores &
+continuation "$setting" seed4 &
 last=$!
 for variant in stock stock_list seed2 seed3 owner regate; do
   judge $variant

@@ -64,6 +64,7 @@ bash flow/run_regate.sh full build/regate/full/out
 make variant TILE_CONFIG=full VARIANT=regate VARIANT_START=$PWD/build/regate/full/out/edited.odb
 bash flow/judge.sh full VARIANT                                   # sign-off, each mode's workload, our measurement
 make full                                                         # all of the above, then the bars table
+FULL_CONTINUATIONS=1 make full                                    # the same with one continuation at a time
 ```
 
 `flow/probe/cts.sh` runs the stock tree step alone on a start and prices the clock cells, in about 8 minutes.
