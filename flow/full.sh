@@ -19,6 +19,8 @@ case $setting in
   *) echo "full: unknown TREE_BUFFERS $setting" >&2; exit 1 ;;
 esac
 
+# The engine that bin/regate runs, then the start
+make engine NUM_CORES=$cores
 make start TILE_CONFIG=full NUM_CORES=$((2 * cores))
 
 # Null edits, judged at the start before any rerun starts from them
