@@ -368,7 +368,10 @@ Decisions
 3. Partition. From the leaves up, each family's sinks are split into k clusters by capacitated k-medians on their
    locations, for k from the fewest that the cluster size allows up to ``max_clones``. The lowest predicted power k
    that meets the budget wins. A gate is unfixable only when it still fails with every gate below it at its smallest
-   subtree delay, and the ``unfixable`` record gives that arithmetic. The harm rule is applied to the whole edit, as
+   subtree delay and itself at the cell that leaves its enable the most slack, and the ``unfixable`` record gives
+   that arithmetic with the cell and its setup growth. The smallest subtree delay that a gate hands to the arithmetic
+   of the gates above it is its quickest cell's, whatever that cell's setup, since a child's setup time is no part of
+   its parent's enable. The harm rule is applied to the whole edit, as
    given below.
 
    A gate that this step leaves alone and whose cell drives its own load past its output limits is sized to the
@@ -377,8 +380,10 @@ Decisions
    power, because sign-off counts the violation and the tool may remove one but must add none. A fixed gate keeps
    its cell. The gate then sits behind more chain steps, so its D(g) falls by the difference of the two cells' stages
    less at most one step, its enable gains that and its hold loses it. Every clone and survivor of an edited family
-   likewise takes the smallest cell that drives its own load within the limits, and the quickest cell offered to a
-   failing enable is the quickest among those that do. The bank gate of the example in "Cell figures" goes from
+   likewise takes the smallest cell that drives its own load within the limits. The cell offered to a failing enable
+   is the one among those that leaves the enable the most slack at the slow scenes, its stage delay plus the growth
+   of its setup time against the start's cell (as "Enable slack" prices a resized gate), since the ICG cells with a DC suffix are
+   the quickest on their own arc but need about 45 ps more setup. The bank gate of the example in "Cell figures" goes from
    ICGx1 to ICGx2 and its stage falls by 81.09 ps, two chain steps of BUFx24 at the slow corner and 19.59 ps over.
    With W held by another branch, its D(g) therefore falls by 61.50 ps, which its enable gains.
 4. Place. Each clone goes between its cluster's capacitance-weighted centre and its enable driver, where enable wire

@@ -492,7 +492,8 @@ Bars
 
 A gate's enable violation is *shown to be unfixable* only when three things hold. The gate is listed in
 ``report.txt`` with its arithmetic, that arithmetic holds when recomputed from the Liberty tables (its enable slack
-with ideal clocks is below the sum of the smallest subtree delays of it and every gate below it), and neither the
+with ideal clocks, with its setup time at the cell named in the arithmetic, is below the sum of the smallest subtree
+delays of it and every gate below it), and neither the
 stock nor the owner variant meets at that pin. The run record lists each such gate.
 
 Clock power

@@ -157,8 +157,9 @@ The notes (input counts, the engine's summary, and paths that lost slack with no
 took close the report.
 
 The arithmetic of an unfixable gate compares its enable slack with ideal clocks against the smallest subtree delays of
-the gate and every gate below it. If the slack is smaller, no clone can help, and the enable logic or the clock period
-has to change.
+the gate and every gate below it, with the gate at the cell that leaves its enable the most slack and that cell's
+setup growth against the start's cell as its own term. If the slack is smaller, no clone or resize can help, and the
+enable logic or the clock period has to change.
 
 Replay
 ------
