@@ -1011,24 +1011,18 @@ proc regate::set_port_delays {state mode corner clock_latencies register_counts 
   }
   dict for {pin entries} $by_port {
     set key [list $state $mode $corner [get_full_name $pin]]
-    set fixed 0
-    foreach entry $entries {
-      lassign $entry kind - - clock - reference - network
-      if {$reference ne "NULL" || $network || $clock eq "NULL"} {
-        set fixed 1
-      }
-    }
-    if {$fixed} {
-      dict set port_latencies $key [written_latencies $entries]
+    set class [port_delay_class $entries]
+    if {$class ne "set"} {
+      dict set port_latencies $key $class
       reference_input_delays $state $mode $corner $entries
       continue
     }
 
-    # Replayed in the SDC's order, so that a delay without -add_delay replaces what it replaced there
     set roots [port_roots $mode $pin [lindex $entries 0 0]]
+    set values {}
     set counted {}
     foreach entry $entries {
-      lassign $entry kind pin rise_fall clock clock_edge reference source network min_max add delay
+      lassign $entry kind - - clock - - - - - - delay
       set name [sta::get_name $clock]
       set own {}
       foreach root $roots {
@@ -1041,8 +1035,7 @@ proc regate::set_port_delays {state mode corner clock_latencies register_counts 
         set shift [expr {[nearest_arrival $own $register_counts $arrivals] - [dict get $clock_latencies $name]}]
       }
       set shift [sta::time_ui_sta $shift]
-      set value [expr {$kind eq "input" ? $delay + $shift : $delay - $shift}]
-      ${kind}_delay_command $pin $rise_fall $clock $clock_edge $reference $source $network $min_max $add $value
+      lappend values [expr {$kind eq "input" ? $delay + $shift : $delay - $shift}]
 
       # Root that the delay now counts from, with its arrival as the port's latency. A clock without registers
       # under any root gets no latency from retiming, so its ports stand where the SDC puts them in both states.
@@ -1060,6 +1053,7 @@ proc regate::set_port_delays {state mode corner clock_latencies register_counts 
       set root [nearest_root $own $register_counts $arrivals]
       dict set counted $name [list $root [lindex [dict get $arrivals $root] 0]]
     }
+    replay_port_delays $entries $values
     dict set port_latencies $key [list set $counted]
   }
 }
@@ -1080,24 +1074,39 @@ proc regate::reference_input_delays {state mode corner entries} {
     }
     lappend values [expr {$delay + [sta::time_ui_sta $latency]}]
   }
+  replay_port_delays $entries $values
+}
+
+# A port's recorded delays set again with new values. They are replayed in the SDC's order, so that a delay
+# without -add_delay replaces what it replaced there.
+proc regate::replay_port_delays {entries values} {
   foreach entry $entries value $values {
     lassign $entry kind pin rise_fall clock clock_edge reference source network min_max add
     ${kind}_delay_command $pin $rise_fall $clock $clock_edge $reference $source $network $min_max $add $value
   }
 }
 
-# Latencies of a port left as written, for blame. A delay with a reference pin stands at the latency that retiming
-# sets on that pin (the timer moves an output delay, reference_input_delays an input one), and any other delay left
-# as written stays where it is. A clock whose delays all name
-# one reference pin takes that pin. One that mixes a reference pin with another pin or with other delays has no
-# single latency, so it is taken as unknown and blames as a clock pin without latency does.
-proc regate::written_latencies {entries} {
+# Class of a port's delays. A port whose delays all name a clock and neither a reference pin nor network latency
+# is "set", since retiming sets its delays again. Any other is left as written and gets its latencies for blame. A
+# delay with a reference pin stands at the latency that retiming sets on that pin (the timer moves an output delay,
+# reference_input_delays an input one), and any other delay left as written stays where it is. A clock whose
+# delays all name one reference pin takes that pin. One that mixes a reference pin with another pin or with other
+# delays has no single latency, so it is taken as unknown and blames as a clock pin without latency does.
+proc regate::port_delay_class {entries} {
+  set fixed 0
   set references {}
   foreach entry $entries {
     lassign $entry kind - - clock - reference - network
+    if {$reference ne "NULL" || $network || $clock eq "NULL"} {
+      set fixed 1
+    }
     set name [expr {$clock eq "NULL" ? "" : [sta::get_name $clock]}]
     dict lappend references $name [expr {$reference eq "NULL" || $network ? "" : [pin_full_name $reference]}]
   }
+  if {!$fixed} {
+    return set
+  }
+
   set counted {}
   set referenced 0
   dict for {name pin_names} $references {
