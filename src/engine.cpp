@@ -57,12 +57,17 @@ struct Family {
     bool sized_only = false;  // edited by lower_deepest alone, so its registers stay put
 };
 
+// The cell each instance of a partition takes: the smallest that drives its load within the limits, the quickest
+// on its own arc, or the one that leaves its enable the most slack
+enum class CellChoice { sized, quickest, fastest };
+
 struct Candidate {
     Plan plan;
     Figures figures;
     std::vector<int> instances;
     int clusters = 1;
     bool identity = false;
+    CellChoice choice = CellChoice::sized;
     double worst = infinity;      // worst predicted enable setup slack of the family, slow scenes
     double worst_hold = infinity; // worst predicted enable hold slack of the family, fast scenes
     double deepest = 0.0;         // largest subtree delay of the family, slow corner
@@ -102,7 +107,8 @@ private:
     // candidates
     Candidate identity(const Plan& plan, const Figures& figures, const std::vector<int>& instances) const;
     Candidate partition(const Plan& plan, const Figures& figures, int survivor, const std::vector<int>& members,
-                        const std::vector<int>& instances, int clusters, const Rates& rates, bool fastest = false) const;
+                        const std::vector<int>& instances, int clusters, const Rates& rates,
+                        CellChoice choice = CellChoice::sized) const;
     void measure(Candidate& candidate) const;
     std::pair<double, double> quick_base(const Plan& plan, const std::vector<int>& instances, int clusters, uint64_t seed) const;
     void accept(Candidate& candidate, int family);
@@ -138,7 +144,9 @@ private:
     double plan_area(const Plan& plan, const Figures& figures) const;
     bool drives(const GateCell& cell, double load) const;
     const GateCell* sized_cell(const std::string& master, double load) const;
-    const GateCell* fastest_cell(const std::string& master, double load) const;
+    const GateCell* quickest_cell(const std::string& master, double load) const;
+    const GateCell* fastest_cell(const Plan& plan, const Instance& instance, const Point& at, double load, double deepest_child,
+                                 const std::function<double(const std::string&)>& added) const;
     const GateCell* next_faster(const Plan& plan, const Figures& figures, int instance, const std::string& master) const;
     bool swappable(const GateCell& cell, const GateCell& current) const;
     double cell_width(const std::string& master) const;
@@ -992,8 +1000,8 @@ const GateCell* Engine::sized_cell(const std::string& master, double load) const
     return best ? best : current;
 }
 
-// The quickest cell at this load in the slow corner, offered to a failing enable
-const GateCell* Engine::fastest_cell(const std::string& master, double load) const
+// The quickest cell at this load in the slow corner, on its own arc
+const GateCell* Engine::quickest_cell(const std::string& master, double load) const
 {
     const CornerModel& slow = model_.corners[model_.slow];
     const GateCell* current = sized_cell(master, load);
@@ -1006,6 +1014,45 @@ const GateCell* Engine::fastest_cell(const std::string& master, double load) con
         if (delay < best_delay - 1e-9) {
             best = &cell;
             best_delay = delay;
+        }
+    }
+    return best;
+}
+
+// The cell offered to a failing enable, the one that leaves it the most slack at the slow scenes with its stage
+// delay and its setup growth against the start's cell together. The quickest arc alone would pick a cell with a DC
+// suffix, whose setup is about 45 ps larger. The added capacitance on the enable net is given for each master.
+const GateCell* Engine::fastest_cell(const Plan& plan, const Instance& instance, const Point& at, double load, double deepest_child,
+                                     const std::function<double(const std::string&)>& added) const
+{
+    const int slow = model_.slow;
+    const int enable = instance.enable_gate;
+    const int driver = model_.enable_load ? model_.driver_of[enable] : -1;
+    auto slack = [&](const GateCell& cell) {
+        Stage stage = model_.distribution(slow, plan, instance.leaves, instance.children, at, &cell);
+        double delay = stage.delay(deepest_child);
+        double worst = infinity;
+        for (int scene : slow_scenes_) {
+            double ideal = ideal_setup(enable, scene);
+            if (std::isinf(ideal))
+                continue;
+            double growth = driver >= 0 ? model_.pin_penalty(model_.driver_load(driver, scene, added(cell.name)), driver, scene, cell.name,
+                                                             data_.gates[enable].master)
+                                        : 0.0;
+            worst = std::min(worst, ideal - delay - growth);
+        }
+        return std::isinf(worst) ? -delay : worst;
+    };
+    const GateCell* current = sized_cell(instance.master, load);
+    const GateCell* best = current;
+    double best_slack = slack(*current);
+    for (const GateCell& cell : model_.corners[slow].library.gates) {
+        if (&cell == current || !swappable(cell, *current) || !drives(cell, load))
+            continue;
+        double value = slack(cell);
+        if (value > best_slack + 1e-9) {
+            best = &cell;
+            best_slack = value;
         }
     }
     return best;
@@ -1110,10 +1157,11 @@ std::pair<double, double> Engine::quick_base(const Plan& plan, const std::vector
 }
 
 Candidate Engine::partition(const Plan& plan, const Figures& figures, int survivor, const std::vector<int>& members,
-                            const std::vector<int>& instances, int clusters, const Rates& rates, bool fastest) const
+                            const std::vector<int>& instances, int clusters, const Rates& rates, CellChoice choice) const
 {
     Candidate candidate;
     candidate.plan = plan;
+    candidate.choice = choice;
     Plan& next = candidate.plan;
 
     // items to split: leaves and child instances of the current instances
@@ -1289,12 +1337,19 @@ Candidate Engine::partition(const Plan& plan, const Figures& figures, int surviv
         }
         instance.enable_gate = best_enable;
         int driver = model_.enable_load ? model_.driver_of[best_enable] : -1;
+        Stage stage = model_.distribution(model_.slow, next, instance.leaves, instance.children, best_point, &cell);
+        const GateCell* chosen = nullptr;
+        if (choice == CellChoice::fastest) {
+            auto added = [&](const std::string& master) { return driver >= 0 ? added_load(driver, best_point, master) : 0.0; };
+            chosen = fastest_cell(next, instance, best_point, stage.load, deepest_child, added);
+        } else {
+            chosen = choice == CellChoice::quickest ? quickest_cell(instance.master, stage.load) : sized_cell(instance.master, stage.load);
+        }
         if (driver >= 0) {
             net_added[driver] = added_load(driver, best_point, instance.master);
             pins_of(driver).push_back(best_point);
         }
-        Stage stage = model_.distribution(model_.slow, next, instance.leaves, instance.children, best_point, &cell);
-        instance.master = fastest ? fastest_cell(instance.master, stage.load)->name : sized_cell(instance.master, stage.load)->name;
+        instance.master = chosen->name;
         // The free room is taken only when a candidate is accepted, so two instances of one candidate, both drawn
         // to their enable driver or to the one free spot near it, could land on one site. The tree model would then
         // order them by index alone. A later instance steps aside, onto the grid where no free site is left.
@@ -1942,22 +1997,34 @@ void Engine::decide_partition(int f)
     std::vector<Candidate> candidates;
     int limit = largest_clusters(plan_, family.instances);
     bool failing = current.worst < guard;
+    // A failing enable is offered the cell that leaves it the most slack. The same partitions at the quickest cells
+    // are never offered, but give the smallest subtree delay that the gates above count on, since a child's setup
+    // time is no part of its parent's enable.
+    std::vector<Candidate> quickest;
     for (int clusters = 1; clusters <= limit; ++clusters) {
         if (merged || clusters > 1)
             candidates.push_back(partition(plan_, figures_, family.survivor, family.members, family.instances, clusters, family.rates));
-        if (failing)
-            candidates.push_back(partition(plan_, figures_, family.survivor, family.members, family.instances, clusters, family.rates, true));
+        if (failing) {
+            candidates.push_back(partition(plan_, figures_, family.survivor, family.members, family.instances, clusters, family.rates,
+                                           CellChoice::fastest));
+            quickest.push_back(partition(plan_, figures_, family.survivor, family.members, family.instances, clusters, family.rates,
+                                         CellChoice::quickest));
+        }
     }
 
     int fewest_clusters = static_cast<int>(family.instances.size());
     family.minimum_base = current.widest_base;
     family.minimum_through = current.widest_through;
-    for (const Candidate& candidate : candidates) {
-        if (candidate.widest_base < family.minimum_base) {
-            family.minimum_base = candidate.widest_base;
-            fewest_clusters = candidate.clusters;
+    for (const std::vector<Candidate>* list : {&candidates, &quickest}) {
+        for (const Candidate& candidate : *list) {
+            if (candidate.choice == CellChoice::fastest)
+                continue;
+            if (candidate.widest_base < family.minimum_base) {
+                family.minimum_base = candidate.widest_base;
+                fewest_clusters = candidate.clusters;
+            }
+            family.minimum_through = std::min(family.minimum_through, candidate.widest_through);
         }
-        family.minimum_through = std::min(family.minimum_through, candidate.widest_through);
     }
     family.minimum_delay = std::max(family.minimum_base, family.minimum_through + deepest_child);
 
@@ -2018,6 +2085,7 @@ void Engine::decide_partition(int f)
         edit(*best);
         return;
     }
+
     double enable = infinity;
     double offset = 0.0;
     double loss = 0.0;
