@@ -271,7 +271,7 @@ Reason                Meaning
 ``fixed_kind``        its cell is a clock-gating kind the tool does not edit (negative-edge latch or plain logic)
 ``meets``             its enable meets with margin in every scene, no partition saves the power threshold, and its family meets after the edit
 ``no_gain``           no feasible edit improves it
-``unfixable``         it fails with every gate below it at its smallest subtree delay (see ``unfixable``)
+``unfixable``         it fails with every gate below it at its smallest subtree delay and itself at the cell that leaves its enable the most slack (see ``unfixable``)
 ``area_budget``       an edit was found but the area budget was spent
 ``dropped``           the edit was applied and then dropped by retiming or legalization, alone or with its group (set by the Tcl layer)
 ``not_clocked``       no mode's clock reaches it

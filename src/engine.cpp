@@ -147,6 +147,7 @@ private:
     const GateCell* quickest_cell(const std::string& master, double load) const;
     const GateCell* fastest_cell(const Plan& plan, const Instance& instance, const Point& at, double load, double deepest_child,
                                  const std::function<double(const std::string&)>& added) const;
+    double setup_growth(int gate, int scene, const std::string& master) const;
     const GateCell* next_faster(const Plan& plan, const Figures& figures, int instance, const std::string& master) const;
     bool swappable(const GateCell& cell, const GateCell& current) const;
     double cell_width(const std::string& master) const;
@@ -1056,6 +1057,16 @@ const GateCell* Engine::fastest_cell(const Plan& plan, const Instance& instance,
         }
     }
     return best;
+}
+
+// Growth of a gate's setup time with the given master in place of its start's cell, at the enable transition of
+// the start, as the enable load prices it
+double Engine::setup_growth(int gate, int scene, const std::string& master) const
+{
+    int driver = model_.enable_load ? model_.driver_of[gate] : -1;
+    if (driver < 0)
+        return 0.0;
+    return model_.pin_penalty(model_.driver_load(driver, scene, 0.0), driver, scene, master, data_.gates[gate].master);
 }
 
 // The smallest cell that takes the instance's subtree quicker than the given master at the slow corner. The cell's
@@ -2012,17 +2023,13 @@ void Engine::decide_partition(int f)
         }
     }
 
-    int fewest_clusters = static_cast<int>(family.instances.size());
     family.minimum_base = current.widest_base;
     family.minimum_through = current.widest_through;
     for (const std::vector<Candidate>* list : {&candidates, &quickest}) {
         for (const Candidate& candidate : *list) {
             if (candidate.choice == CellChoice::fastest)
                 continue;
-            if (candidate.widest_base < family.minimum_base) {
-                family.minimum_base = candidate.widest_base;
-                fewest_clusters = candidate.clusters;
-            }
+            family.minimum_base = std::min(family.minimum_base, candidate.widest_base);
             family.minimum_through = std::min(family.minimum_through, candidate.widest_through);
         }
     }
@@ -2086,41 +2093,114 @@ void Engine::decide_partition(int f)
         return;
     }
 
-    double enable = infinity;
-    double offset = 0.0;
-    double loss = 0.0;
-    int worst_scene = -1;
-    for (int scene : slow_scenes_) {
-        double best_ideal = -infinity;
-        double best_offset = 0.0;
-        double best_loss = 0.0;
-        for (int member : family.members) {
-            double gap = launch_offset(figures_, member, member, scene, false);
-            double derated = derate_loss(plan_, figures_, gate_instance_[member], member, scene, family.minimum_delay, false);
-            if (ideal_setup(member, scene) + gap - derated > best_ideal + best_offset - best_loss) {
-                best_ideal = ideal_setup(member, scene);
-                best_offset = gap;
-                best_loss = derated;
+    // Unfixable only when no cell leaves the enable any slack with every gate below at its smallest subtree delay.
+    // Each cell is timed on every partition looked at, where it drives each instance's load within the limits or
+    // the instance already has it.
+    struct Bound {
+        const GateCell* cell = nullptr;
+        double base = infinity;
+        double through = infinity;
+        int clusters = 0;
+        double delay = 0.0;
+        int scene = -1;
+        double enable = infinity;
+        double offset = 0.0;
+        double loss = 0.0;
+        double growth = 0.0;
+        double result = -infinity;
+    };
+    const int slow = model_.slow;
+    const CellLibrary& library = model_.corners[slow].library;
+    std::vector<const Candidate*> layouts{&current};
+    for (const std::vector<Candidate>* list : {&candidates, &quickest})
+        for (const Candidate& candidate : *list)
+            layouts.push_back(&candidate);
+    const GateCell& start_cell = *library.find_gate(data_.gates[family.survivor].master);
+    Bound most;
+    for (const GateCell& cell : library.gates) {
+        if (&cell != &start_cell && !swappable(cell, start_cell))
+            continue;
+        Bound bound;
+        bound.cell = &cell;
+        for (const Candidate* layout : layouts) {
+            double widest = 0.0;
+            double latest = 0.0;
+            bool fits = true;
+            for (int index : layout->instances) {
+                const Instance& instance = layout->plan.instances[index];
+                const Stage& built = layout->figures.stage[slow][index];
+                if (instance.master == cell.name) {
+                    widest = std::max(widest, built.base);
+                    latest = std::max(latest, built.through());
+                    continue;
+                }
+                if (!drives(cell, built.load)) {
+                    fits = false;
+                    break;
+                }
+                Stage stage = model_.distribution(slow, layout->plan, instance.leaves, instance.children, instance.location, &cell);
+                widest = std::max(widest, stage.base);
+                latest = std::max(latest, stage.through());
+            }
+            if (!fits)
+                continue;
+            if (widest < bound.base) {
+                bound.base = widest;
+                bound.clusters = layout->clusters;
+            }
+            bound.through = std::min(bound.through, latest);
+        }
+        if (std::isinf(bound.base))
+            continue;
+        bound.delay = std::max(bound.base, bound.through + deepest_child);
+
+        // the worst slow scene, each at the member that leaves the most
+        double worst = infinity;
+        for (int scene : slow_scenes_) {
+            double best = -infinity;
+            double best_ideal = -infinity;
+            double best_offset = 0.0;
+            double best_loss = 0.0;
+            double best_growth = 0.0;
+            for (int member : family.members) {
+                double ideal = ideal_setup(member, scene);
+                double gap = launch_offset(figures_, member, member, scene, false);
+                double derated = derate_loss(plan_, figures_, gate_instance_[member], member, scene, bound.delay, false);
+                double growth = setup_growth(member, scene, cell.name);
+                if (ideal + gap - derated - growth > best) {
+                    best = ideal + gap - derated - growth;
+                    best_ideal = ideal;
+                    best_offset = gap;
+                    best_loss = derated;
+                    best_growth = growth;
+                }
+            }
+            if (best < worst) {
+                worst = best;
+                bound.scene = scene;
+                bound.enable = best_ideal;
+                bound.offset = best_offset;
+                bound.loss = best_loss;
+                bound.growth = best_growth;
             }
         }
-        if (best_ideal + best_offset - best_loss < enable + offset - loss) {
-            enable = best_ideal;
-            offset = best_offset;
-            loss = best_loss;
-            worst_scene = scene;
-        }
+        if (bound.scene < 0)
+            continue;
+        bound.result = bound.enable + bound.offset - bound.loss - bound.delay - bound.growth;
+        if (!most.cell || bound.result > most.result + 1e-9)
+            most = bound;
     }
-    if (worst_scene >= 0 && enable + offset - loss - family.minimum_delay < 0.0) {
+    if (most.cell && most.result < 0.0) {
         std::ostringstream text;
-        text << "scene " << data_.scenes[worst_scene].name << ": ideal enable slack " << format_number(enable) << " ps";
-        if (offset != 0.0)
-            text << " + launch from another root " << format_number(offset) << " ps";
-        if (loss != 0.0)
-            text << " - clock derates " << format_number(loss) << " ps";
-        text << " - smallest subtree delay " << format_number(family.minimum_delay) << " ps (own stage "
-             << format_number(family.minimum_base) << " ps with " << fewest_clusters << " instances, deepest gate below "
-             << deepest_name << " at " << format_number(deepest_child) << " ps) = "
-             << format_number(enable + offset - loss - family.minimum_delay) << " ps";
+        text << "scene " << data_.scenes[most.scene].name << ": ideal enable slack " << format_number(most.enable) << " ps";
+        if (most.offset != 0.0)
+            text << " + launch from another root " << format_number(most.offset) << " ps";
+        if (most.loss != 0.0)
+            text << " - clock derates " << format_number(most.loss) << " ps";
+        text << " - smallest subtree delay " << format_number(most.delay) << " ps (own stage " << format_number(most.base)
+             << " ps with " << most.clusters << " instances, deepest gate below " << deepest_name << " at "
+             << format_number(deepest_child) << " ps) - setup growth of " << most.cell->name << " "
+             << format_number(most.growth) << " ps = " << format_number(most.result) << " ps";
         family.unfixable = text.str();
         family.reason = "unfixable";
         return;
