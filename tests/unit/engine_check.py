@@ -2925,6 +2925,104 @@ def test_drive_limit(context):
             f"{after:.2f} ps and asks repair for {cost:.2f} ps, past the allowance of 20 ps")
 
 
+
+def offer_figures(exported, libraries, gate, distance):
+    """Each gate cell that drives a gate's one macro pin within its limits, at that distance from the pin, with its
+    stage delay and its setup growth against the start's cell at the enable transitions of the start ("Models and
+    decisions", sections "Cell figures" and "Enable slack")."""
+    limits, cells = gate_limits(libraries), gate_cells(libraries)
+    clock_wire = [fields for fields in select(exported, "wire") if fields[0] == "ss"][0]
+    resistance, per_um = float(clock_wire[1]), float(clock_wire[2])
+    start = [fields for fields in select(exported, "gate") if fields[0] == gate][0][1]
+    pin = float([fields for fields in select(exported, "sink") if fields[1] == gate and fields[2] == "macro"][0][7])
+    load = pin + distance * per_um
+    wire = resistance * distance * (per_um * distance / 2 + pin) * 1e-3
+    driver = [fields for fields in select(exported, "driver") if fields[0] == gate][0]
+    drive = [fields for fields in select(exported, "drive") if fields[:3] == [driver[1], driver[2], "func_ss"]][0]
+    arc = driver_arc(libraries, driver[5], drive[3])
+    edges = {edge: table_extrapolate(arc[f"{edge}_transition"], float(drive[4]), float(drive[5]))
+             for edge in ("rise", "fall")}
+    reference = enable_pin(libraries, start)[1]
+    figures = {}
+    for cell in cells:
+        if table_extrapolate(limits[cell]["transition"], CLOCK_PIN_TRANSITION, load) > limits[cell]["limit"]:
+            continue
+        setup = enable_pin(libraries, cell)[1]
+        growth = max(table_extrapolate(setup[f"{edge}_constraint"], edges[edge], CLOCK_PIN_TRANSITION)
+                     - table_extrapolate(reference[f"{edge}_constraint"], edges[edge], CLOCK_PIN_TRANSITION)
+                     for edge in edges)
+        figures[cell] = (table_extrapolate(cells[cell]["delay"], CLOCK_PIN_TRANSITION, load) + wire, growth)
+    return figures
+
+
+def test_offer_setup(context):
+    # Figures and their derivation are in the case's comment
+    label = "offer setup"
+    exported, decided = context.decide_ok("offer_setup")
+    libraries = [fields[1] for fields in select(exported, "liberty") if fields[0] == "ss"]
+    guard = float([fields[1] for fields in select(exported, "option") if fields[0] == "guard_ps"][0])
+    ideal = float([fields[2] for fields in select(exported, "enable") if fields[:2] == ["g", "func_ss"]][0])
+    pin = [fields for fields in select(exported, "clockpin") if fields[0] == "m"][0]
+    places = {fields[0]: (float(fields[1]), float(fields[2])) for fields in select(decided, "place")}
+    gate = [fields for fields in select(exported, "gate") if fields[0] == "g"][0]
+    x, y = places.get("g", (float(gate[2]), float(gate[3])))
+    distance = abs(x - float(pin[2])) + abs(y - float(pin[3]))
+    require(distance <= 1.0, f"{label}: g is placed {distance:.3f} um from the SRAM pin, so the case no longer keeps "
+                             f"the clock wire out of the cell choice")
+
+    # The cell that leaves the enable the most slack, and the quickest one, which must not meet
+    figures = offer_figures(exported, libraries, "g", distance)
+    left = {cell: ideal - delay - growth for cell, (delay, growth) in figures.items()}
+    best = max(left, key=left.get)
+    quickest = min(figures, key=lambda cell: figures[cell][0])
+    runner = max(value for cell, value in left.items() if cell != best)
+    require(best != quickest and left[quickest] < guard and left[best] >= guard and left[best] - runner > 1.0,
+            f"{label}: {best} leaves {left[best]:.2f} ps (the next cell {runner:.2f} ps) and the quickest cell "
+            f"{quickest} {left[quickest]:.2f} ps, so the case no longer tells the two rules apart")
+    resized = {fields[0]: fields[1] for fields in select(decided, "resize")}
+    require(resized.get("g") == best,
+            f"{label}: g is resized to {resized.get('g')}, where {best} leaves its enable the most slack, "
+            f"{ideal:g} - {figures[best][0]:.2f} - {figures[best][1]:.2f} = {left[best]:.2f} ps (the quickest cell "
+            f"{quickest} leaves {left[quickest]:.2f} ps)")
+
+    # Predicted at that cell, with the load that the resize and the move add to the enable net
+    added, makeup = added_capacitance(exported, decided, libraries, gate[6])
+    driver = [fields for fields in select(exported, "driver") if fields[0] == "g"][0]
+    drive = [fields for fields in select(exported, "drive") if fields[:3] == [driver[1], driver[2], "func_ss"]][0]
+    loss = enable_load_loss(driver_arc(libraries, driver[5], drive[3]), enable_pin(libraries, best)[1],
+                            float(drive[5]), added, float(drive[4]), CLOCK_PIN_TRANSITION,
+                            enable_pin(libraries, gate[1])[1])
+    expected = ideal - figures[best][0] - loss
+    after = float([fields[3] for fields in select(decided, "predict") if fields[:2] == ["g", "func_ss"]][0])
+    require(abs(after - expected) <= 0.02,
+            f"{label}: g is predicted at {after:.3f} ps in func_ss, where {ideal:g} - {figures[best][0]:.3f} - "
+            f"{loss:.3f} ({makeup}) = {expected:.3f} ps")
+    rows = rows_by_gate(decided)
+    require(rows["g"][1:3] == ["clone", "edited"], f"{label}: g's row is {' '.join(rows['g'])}")
+
+    # With 60 ps no cell meets, and the arithmetic names the cell that leaves the most
+    tight = 60.0
+    unfixable = context.decide_variant("offer_setup", "offer_setup_unfixable", f"enable g func_ss {ideal:g} 300\n",
+                                       f"enable g func_ss {tight:g} 300\n", label)
+    records = [fields[1] for fields in select(unfixable, "unfixable") if fields[0] == "g"]
+    require(len(records) == 1, f"{label}: {len(records)} unfixable records for g with {tight:g} ps")
+    match = re.fullmatch(r"scene func_ss: ideal enable slack (\S+) ps - smallest subtree delay (\S+) ps \(own stage "
+                         r"(\S+) ps with 1 instances, deepest gate below - at 0\.000 ps\) - setup growth of (\S+) "
+                         r"(\S+) ps = (\S+) ps", records[0])
+    require(match, f"{label}: the unfixable arithmetic of g does not take the form of \"Decisions\": '{records[0]}'")
+    slack, smallest, stage, cell, growth, result = match.groups()
+    slack, smallest, stage, growth, result = map(float, (slack, smallest, stage, growth, result))
+    at_pin = offer_figures(exported, libraries, "g", 0.0)
+    require(cell == best, f"{label}: the arithmetic names {cell}, where {best} leaves the enable the most slack")
+    require(slack == tight and abs(growth - at_pin[best][1]) <= 0.002,
+            f"{label}: the arithmetic gives {slack:g} ps of ideal slack and {growth} ps of setup growth, where the case "
+            f"has {tight:g} ps and {best} needs {at_pin[best][1]:.3f} ps more setup than {gate[1]}")
+    require(smallest == stage and abs(smallest - at_pin[best][0]) <= 0.01,
+            f"{label}: the smallest subtree delay is given as {smallest} ps (own stage {stage} ps), where {best} "
+            f"drives the SRAM pin at its spot in {at_pin[best][0]:.3f} ps")
+    require(abs(slack - smallest - growth - result) <= 0.002 and result < 0,
+            f"{label}: the arithmetic {slack} - {smallest} - {growth} gives {result} ps")
+
 def test_macro_cut(context):
     # The root drives eleven gates and two registers, so its macro tree is clustered ("Trees below a driver" in
     # "Models and decisions"). Each P, Q and R gate's own sinks sit about a corner of the square 50..250 um, and x
