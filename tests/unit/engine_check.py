@@ -2227,13 +2227,21 @@ def test_mode_area(context):
 
 # Enable load of clones
 
+LIBERTY_CELLS = {}
+
+
 def liberty_cell(paths, cell):
-    for path in paths:
-        text, variables = liberty_text(path)
-        for name, body in liberty_groups(text, "cell"):
-            if name == cell:
-                return body, variables
-    raise Failure(f"cell {cell} is in none of {', '.join(paths)}")
+    # Each set of files is split into cells once, because the brace scan is slow in Python
+    key = tuple(paths)
+    if key not in LIBERTY_CELLS:
+        found = {}
+        for path in paths:
+            text, variables = liberty_text(path)
+            for name, body in liberty_groups(text, "cell"):
+                found.setdefault(name, (body, variables))
+        LIBERTY_CELLS[key] = found
+    require(cell in LIBERTY_CELLS[key], f"cell {cell} is in none of {', '.join(paths)}")
+    return LIBERTY_CELLS[key][cell]
 
 
 def driver_arc(paths, cell, pin):
