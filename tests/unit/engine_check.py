@@ -3073,6 +3073,263 @@ def test_macro_cut(context):
             f"{label}: {chains:g} chain buffers predicted, where the runs {runs} with their leaves "
             f"{[[runs[r] for r in leaf] for leaf in leaves]} and the needs {need} give {expected}")
 
+# Cell offered to a failing enable
+
+# A placed centre can sit half a site (0.027 um) off its sink's pin, which costs a stage up to 0.031 ps into 20 fF.
+# A setup growth has no such term, and the 19.89 ps clock pin transition, given to 0.01 ps, moves it by 0.001 ps.
+STAGE_TOLERANCE = 0.035
+GROWTH_TOLERANCE = 0.01
+
+UNFIXABLE_FORM = re.compile(
+    r"scene (\S+): ideal enable slack (\S+) ps(?: \+ launch from another root (\S+) ps)?(?: - clock derates (\S+) ps)?"
+    r" - smallest subtree delay (\S+) ps \(own stage (\S+) ps with (\d+) instances(?:, deepest gate below (\S+) at "
+    r"(\S+) ps)?\) - setup growth of (\S+) (\S+) ps = (\S+) ps$")
+
+
+def unfixable_record(decided, gate, label):
+    """The one unfixable record of a gate, split into the terms of "Exchange files", section "decision.txt"."""
+    records = [fields[1] for fields in select(decided, "unfixable") if fields[0] == gate]
+    require(len(records) == 1, f"{label}: {len(records)} unfixable records for {gate}, expected 1")
+    match = UNFIXABLE_FORM.fullmatch(records[0])
+    require(match, f"{label}: the unfixable arithmetic of {gate} does not name a cell and its setup growth: "
+                   f"'{records[0]}'")
+    keys = ("scene", "ideal", "launch", "derates", "smallest", "stage", "instances", "below", "below_delay", "cell",
+            "growth", "result")
+    terms = dict(zip(keys, match.groups()))
+    for key in ("ideal", "launch", "derates", "smallest", "stage", "below_delay", "growth", "result"):
+        terms[key] = float(terms[key]) if terms[key] is not None else 0.0
+    terms["text"] = records[0]
+    return terms
+
+
+def clock_pin_capacitance(paths, cell):
+    body, _ = liberty_cell(paths, cell)
+    pins = [pin for name, pin in liberty_groups(body, "pin") if re.search(r"clock_gate_clock_pin\s*:\s*true", pin)]
+    require(len(pins) == 1, f"{cell} has no single clock_gate_clock_pin")
+    return float(re.search(r"\bcapacitance\s*:\s*([0-9.eE+-]+)", pins[0]).group(1))
+
+
+class GateStages:
+    """Slow-corner stage and setup growth of each gate cell for the one-sink gates of the unfixable_setup case."""
+
+    def __init__(self, exported):
+        slow = [fields[0] for fields in select(exported, "corner") if fields[1] == "slow"][0]
+        self.libraries = [fields[1] for fields in select(exported, "liberty") if fields[0] == slow]
+        self.delays = gate_cells(self.libraries)
+        self.limits = gate_limits(self.libraries)
+        self.enables = {cell: enable_pin(self.libraries, cell) for cell in self.delays}
+        self.clocks = {cell: clock_pin_capacitance(self.libraries, cell) for cell in self.delays}
+        wire = [fields for fields in select(exported, "wire") if fields[0] == slow][0]
+        self.resistance, self.capacitance = float(wire[1]), float(wire[2])
+        self.exported = exported
+        self.arcs = {}
+
+    def stage(self, cell, load, length=0.0):
+        """CLK to GCLK delay into a pin of load fF at length um, with that wire's r l (c l / 2 + C)."""
+        wire = self.capacitance * length
+        return (table_extrapolate(self.delays[cell]["delay"], CLOCK_PIN_TRANSITION, load + wire)
+                + self.resistance * length * (wire / 2 + load) / 1000.0)
+
+    def within(self, load):
+        return [cell for cell in self.delays
+                if table_extrapolate(self.limits[cell]["transition"], CLOCK_PIN_TRANSITION, load)
+                <= self.limits[cell]["limit"]]
+
+    def growth(self, gate, cell, added=None):
+        """What the gate's enable loses at cell: the driver's added delay and the cell's setup at the new transition
+        less the start cell's at the old one, the worse edge ("Enable slack"). Returns the loss and the growth of
+        that edge."""
+        start = [fields[1] for fields in select(self.exported, "gate") if fields[0] == gate][0]
+        driver = [fields for fields in select(self.exported, "driver") if fields[0] == gate][0]
+        drive = [fields for fields in select(self.exported, "drive")
+                 if fields[0] == driver[1] and fields[2] == "func_ss"][0]
+        if (driver[5], drive[3]) not in self.arcs:
+            self.arcs[driver[5], drive[3]] = driver_arc(self.libraries, driver[5], drive[3])
+        arc = self.arcs[driver[5], drive[3]]
+        slew, load = float(drive[4]), float(drive[5])
+        if added is None:
+            added = self.enables[cell][0] - self.enables[start][0]
+        worst = None
+        for edge in ("rise", "fall"):
+            delay = [table_extrapolate(arc[f"cell_{edge}"], slew, value) for value in (load, load + added)]
+            transition = [table_extrapolate(arc[f"{edge}_transition"], slew, value) for value in (load, load + added)]
+            grown = (table_extrapolate(self.enables[cell][1][f"{edge}_constraint"], transition[1], CLOCK_PIN_TRANSITION)
+                     - table_extrapolate(self.enables[start][1][f"{edge}_constraint"], transition[0],
+                                         CLOCK_PIN_TRANSITION))
+            loss = delay[1] - delay[0] + grown
+            if worst is None or loss > worst[0]:
+                worst = (loss, grown)
+        return worst
+
+    def slacks(self, gate, ideal, load, below=0.0):
+        """Enable slack of a gate at every cell that drives its load within limits, in place at its sink."""
+        return {cell: ideal - self.stage(cell, load) - below - self.growth(gate, cell)[0] for cell in self.within(load)}
+
+
+def one_sink(exported, gate):
+    sinks = [fields for fields in select(exported, "sink") if fields[1] == gate]
+    require(len(sinks) == 1, f"unfixable setup: {gate} has {len(sinks)} sinks, the case gives each gate one")
+    return sinks[0]
+
+
+def ideal_setup(exported, gate):
+    return float([fields[2] for fields in select(exported, "enable") if fields[:2] == [gate, "func_ss"]][0])
+
+
+def quickest(stages, load):
+    return min(stages.within(load), key=lambda cell: stages.stage(cell, load))
+
+
+def check_cell_offered(exported, decided, stages):
+    # ga meets at its best plain cell, and ICGx8DC, the quickest arc, fails on its setup
+    label = "unfixable setup (a)"
+    load = float(one_sink(exported, "ga")[7])
+    ideal = ideal_setup(exported, "ga")
+    slacks = stages.slacks("ga", ideal, load)
+    ranked = sorted(slacks, key=lambda cell: -slacks[cell])
+    best, fast = ranked[0], quickest(stages, load)
+    require(best != fast and slacks[best] >= 2.0 and slacks[fast] < 0 and slacks[best] - slacks[ranked[1]] > 0.5,
+            f"{label}: ga's slacks {', '.join(f'{cell} {slacks[cell]:.2f}' for cell in ranked)} no longer set the "
+            f"best cell apart from the quickest arc {fast}")
+    resized = {fields[0]: fields[1] for fields in select(decided, "resize")}
+    cells = [resized.get("ga")] + [resized.get(fields[0], fields[2]) for fields in clones_of(decided, "ga")]
+    cells = [cell for cell in cells if cell]
+    require(cells == [best],
+            f"{label}: ga takes {cells or 'no new cell'}, where {best} leaves its enable {slacks[best]:+.2f} ps and "
+            f"the quickest arc {fast} {slacks[fast]:+.2f} ps ({stages.stage(fast, load):.2f} ps stage, "
+            f"{stages.growth('ga', fast)[1]:.2f} ps more setup)")
+
+    # Predicted slack at the decision's place. The change in the enable wire's own delay is left out, under 0.01 ps
+    # for a tenth of a micron 10 um from the driver.
+    sink = one_sink(exported, "ga")
+    gate = [fields for fields in select(exported, "gate") if fields[0] == "ga"][0]
+    place = {fields[0]: (float(fields[1]), float(fields[2])) for fields in select(decided, "place")}
+    x, y = place.get("ga", (float(gate[2]), float(gate[3])))
+    length = abs(x - float(sink[5])) + abs(y - float(sink[6]))
+    added, makeup = added_capacitance(exported, decided, stages.libraries, gate[6])
+    expected = ideal - stages.stage(best, load, length) - stages.growth("ga", best, added)[0]
+    after = [float(fields[3]) for fields in select(decided, "predict") if fields[:2] == ["ga", "func_ss"]]
+    require(after and abs(after[0] - expected) <= 0.02,
+            f"{label}: ga is predicted at {after} ps in func_ss, where {best} placed {length:.3f} um from its pin, "
+            f"with {makeup} on its enable, gives {expected:.3f} ps")
+    rows = rows_by_gate(decided)
+    require(rows["ga"][1:3] == ["clone", "edited"], f"{label}: ga's row is {' '.join(rows['ga'])}")
+
+
+def check_unfixable_cell(exported, decided, stages):
+    # gb fails at every cell and is listed at the cell that leaves it the most slack
+    label = "unfixable setup (b)"
+    load = float(one_sink(exported, "gb")[7])
+    ideal = ideal_setup(exported, "gb")
+    slacks = stages.slacks("gb", ideal, load)
+    ranked = sorted(slacks, key=lambda cell: -slacks[cell])
+    best, fast = ranked[0], quickest(stages, load)
+    require(slacks[best] < -2.0 and best != fast and slacks[best] - slacks[ranked[1]] > 0.5,
+            f"{label}: gb's slacks {', '.join(f'{cell} {slacks[cell]:.2f}' for cell in ranked)} no longer make it "
+            f"unfixable at one cell other than the quickest arc {fast}")
+    rows = rows_by_gate(decided)
+    require(rows["gb"][1:3] == ["keep", "unfixable"], f"{label}: gb's row is {' '.join(rows['gb'])}, expected keep "
+                                                      f"unfixable ({best} leaves it {slacks[best]:+.2f} ps)")
+    terms = unfixable_record(decided, "gb", label)
+    require(terms["cell"] == best,
+            f"{label}: gb's arithmetic names {terms['cell']}, where {best} leaves it the most slack "
+            f"({slacks[best]:+.2f} ps, {terms['cell']} {slacks.get(terms['cell'], float('nan')):+.2f} ps): "
+            f"'{terms['text']}'")
+
+    # Each term against the Liberty tables
+    stage = stages.stage(best, load)
+    growth = stages.growth("gb", best)[1]
+    require(terms["scene"] == "func_ss" and terms["ideal"] == ideal and terms["launch"] == 0 and terms["derates"] == 0,
+            f"{label}: gb's arithmetic starts from scene {terms['scene']}, {terms['ideal']} ps with "
+            f"{terms['launch']} ps of launch and {terms['derates']} ps of derates, where the case gives func_ss, "
+            f"{ideal:g} ps and neither: '{terms['text']}'")
+    require(terms["instances"] == "1" and abs(terms["stage"] - stage) <= STAGE_TOLERANCE and terms["below_delay"] == 0,
+            f"{label}: gb's own stage is {terms['stage']} ps with {terms['instances']} instances, where {best} "
+            f"takes {stage:.3f} ps into its one {load:g} fF pin: '{terms['text']}'")
+    require(abs(terms["growth"] - growth) <= GROWTH_TOLERANCE,
+            f"{label}: gb's setup growth at {best} is given as {terms['growth']} ps, where its setup less "
+            f"ICGx1's at the same enable transition is {growth:.3f} ps (worse edge): '{terms['text']}'")
+    require(abs(terms["smallest"] - terms["stage"]) <= 0.002
+            and abs(terms["ideal"] - terms["smallest"] - terms["growth"] - terms["result"]) <= 0.003
+            and terms["result"] < 0,
+            f"{label}: gb's arithmetic does not add up: '{terms['text']}'")
+
+
+def check_handed_delay(exported, decided, stages, label):
+    # gp's arithmetic takes gc at its quickest cell, whatever that cell's setup
+    child = float(one_sink(exported, "gc")[7])
+    fast = quickest(stages, child)
+    handed = stages.stage(fast, child)
+    child_slacks = stages.slacks("gc", ideal_setup(exported, "gc"), child)
+    offered = max(child_slacks, key=lambda cell: child_slacks[cell])
+    require(offered != fast and stages.stage(offered, child) - handed > 1.0,
+            f"{label}: gc's best cell {offered} and its quickest {fast} no longer differ")
+    rows = rows_by_gate(decided)
+    require(rows["gp"][1:3] == ["keep", "unfixable"], f"{label}: gp's row is {' '.join(rows['gp'])}, expected keep "
+                                                      f"unfixable")
+    below = [fields[1] for fields in select(decided, "unfixable") if fields[0] == "gp"]
+    named = re.search(r"deepest gate below (\S+) at (\S+) ps", below[0]) if len(below) == 1 else None
+    require(named and named.group(1) == "gc" and abs(float(named.group(2)) - handed) <= STAGE_TOLERANCE,
+            f"{label}: gp's arithmetic takes {named.groups() if named else below}, where gc hands up {handed:.3f} ps "
+            f"at its quickest cell {fast} ({offered}, which leaves gc's enable the most slack, takes "
+            f"{stages.stage(offered, child):.3f} ps)")
+    require(not [fields for fields in select(decided, "unfixable") if fields[0] == "gc"],
+            f"{label}: gc is listed unfixable, although {offered} leaves it {child_slacks[offered]:+.2f} ps")
+
+    # gp's own terms at the cell that it names
+    terms = unfixable_record(decided, "gp", label)
+    cell = terms["cell"]
+    require(cell in stages.delays, f"{label}: gp's arithmetic names {cell}, which is no gate cell")
+    pin = one_sink(exported, "gc")
+    gate = [fields for fields in select(exported, "gate") if fields[0] == "gp"][0]
+    length = abs(float(pin[5]) - float(gate[2])) + abs(float(pin[6]) - float(gate[3]))
+    lightest = stages.stage(cell, min(stages.clocks.values()))
+    heaviest = stages.stage(cell, max(stages.clocks.values()), length)
+    require(lightest - STAGE_TOLERANCE <= terms["stage"] <= heaviest + STAGE_TOLERANCE,
+            f"{label}: gp's own stage at {cell} is {terms['stage']} ps, outside {lightest:.3f} ps (the lightest gate "
+            f"clock pin on gp's output) to {heaviest:.3f} ps (the heaviest, {length:.3f} um away): '{terms['text']}'")
+    growth = stages.growth("gp", cell)[1]
+    require(abs(terms["growth"] - growth) <= GROWTH_TOLERANCE,
+            f"{label}: gp's setup growth at {cell} is given as {terms['growth']} ps, where the tables give "
+            f"{growth:.3f} ps: '{terms['text']}'")
+    light = min(stages.clocks.values())
+    quick = quickest(stages, light)
+    quick_slack = terms["ideal"] - stages.stage(quick, light) - handed - stages.growth("gp", quick)[0]
+    require(cell != quick and terms["result"] > quick_slack,
+            f"{label}: gp's arithmetic names {cell} and ends at {terms['result']} ps, no better than its quickest arc "
+            f"{quick} would at its lightest load ({quick_slack:.2f} ps): '{terms['text']}'")
+    require(abs(terms["smallest"] - terms["stage"] - terms["below_delay"]) <= 0.003
+            and abs(terms["ideal"] - terms["smallest"] - terms["growth"] - terms["result"]) <= 0.003
+            and terms["result"] < 0,
+            f"{label}: gp's arithmetic does not add up: '{terms['text']}'")
+
+
+def test_unfixable_setup(context):
+    # Figures and their derivation are in the case's comment. The parts are checked one by one and every failure
+    # is given, since each covers its own rule.
+    exported, decided = context.decide_ok("unfixable_setup")
+    stages = GateStages(exported)
+    failures = []
+    for part in (lambda: check_cell_offered(exported, decided, stages),
+                 lambda: check_unfixable_cell(exported, decided, stages),
+                 lambda: check_handed_delay(exported, decided, stages, "unfixable setup (c)")):
+        try:
+            part()
+        except Failure as failure:
+            failures.append(str(failure))
+
+    # gc with room to spare still hands its quickest cell's delay to gp
+    try:
+        roomy = context.decide_variant("unfixable_setup", "unfixable_setup_roomy", "enable gc func_ss 80 100\n",
+                                       "enable gc func_ss 500 100\n", "unfixable setup (c, gc meets)")
+        roomy_export = read_records(context.work / "unfixable_setup_roomy" / "export.txt")
+        check_common(roomy_export, roomy, "unfixable_setup_roomy")
+        check_handed_delay(roomy_export, roomy, stages, "unfixable setup (c, gc meets)")
+    except Failure as failure:
+        failures.append(str(failure))
+    require(not failures, "\n".join(failures))
+
+
 TESTS = {name[len("test_"):]: function for name, function in globals().items() if name.startswith("test_")}
 
 
