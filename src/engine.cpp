@@ -2009,18 +2009,17 @@ void Engine::decide_partition(int f)
     int limit = largest_clusters(plan_, family.instances);
     bool failing = current.worst < guard;
     // A failing enable is offered the cell that leaves it the most slack. The same partitions at the quickest cells
-    // are never offered, but give the smallest subtree delay that the gates above count on, since a child's setup
-    // time is no part of its parent's enable.
+    // are never offered, but give the smallest subtree delay that the gates above count on, whether this enable
+    // fails or meets, since a child's setup time is no part of its parent's enable.
     std::vector<Candidate> quickest;
     for (int clusters = 1; clusters <= limit; ++clusters) {
         if (merged || clusters > 1)
             candidates.push_back(partition(plan_, figures_, family.survivor, family.members, family.instances, clusters, family.rates));
-        if (failing) {
+        if (failing)
             candidates.push_back(partition(plan_, figures_, family.survivor, family.members, family.instances, clusters, family.rates,
                                            CellChoice::fastest));
-            quickest.push_back(partition(plan_, figures_, family.survivor, family.members, family.instances, clusters, family.rates,
-                                         CellChoice::quickest));
-        }
+        quickest.push_back(partition(plan_, figures_, family.survivor, family.members, family.instances, clusters, family.rates,
+                                     CellChoice::quickest));
     }
 
     family.minimum_base = current.widest_base;
