@@ -287,7 +287,13 @@ goes from +10 to -19.5 ps costs 29.5 ps and is harmed, and one that goes from +2
 With M = 0 the same two paths cost 19.5 and 5 ps.
 
 The rule holds for every gate's enable (a clone answers for its original's start) and for every ``xpath``, whose
-slack under the predicted latencies is its ideal slack plus the capture arrival less the launch arrival. Paths
+slack under the predicted latencies is its ideal slack plus the capture arrival less the launch arrival. Retiming
+sets the predicted latencies on ideal clocks, and the timer does not derate a latency that is set, so an enable's
+predicted slack is held to the rule twice, once with the change of its clock paths' derate loss ("Enable slack") and
+once without it. An edit that lowers W can otherwise gain an enable a few ps of derate loss while moving its clock
+pin further than its launch, which retiming counts as a loss. On the full compute tile's start, a dont_touch bank
+gate's enable launched from a port was predicted 2.4 ps better after an edit that retiming found 2.97 ps worse, and
+the drop took 135 families with it. Paths
 between trees are checked with both ends at their roots' arrivals and at their gates' sink arrivals, because a small
 change in W can add or remove a whole chain step in front of a register. The partition step applies the rule to the
 whole edit rather than to each step, as the section "Decisions" describes.

@@ -137,6 +137,7 @@ private:
     Rates gate_rates(int gate) const;
     double launch_offset(const Figures& figures, int gate, int enable, int scene, bool hold) const;
     double derate_loss(const Plan& plan, const Figures& figures, int instance, int enable, int scene, double lag, bool hold) const;
+    double clock_derate(const Plan& plan, const Figures& figures, int instance, int scene, bool hold) const;
     double clock_latency(const Figures& figures, int corner, int clock) const;
     double sink_arrival(const Figures& figures, const std::vector<int>& owner, int corner, int mode, int sink) const;
     std::vector<int> leaf_owners(const Plan& plan) const;
@@ -1489,19 +1490,38 @@ bool Engine::xpath_harmed(const Figures& figures, const std::vector<int>& owner,
     return false;
 }
 
+// Derate loss of an instance's enable check, as its predicted slack takes it
+double Engine::clock_derate(const Plan& plan, const Figures& figures, int instance, int scene, bool hold) const
+{
+    const Scene& entry = data_.scenes[scene];
+    double lag = figures.lag[entry.corner][entry.mode][instance];
+    if (instance < 0 || std::isnan(lag))
+        return nan_value;
+    return derate_loss(plan, figures, instance, plan.instances[instance].enable_gate, scene, lag, hold);
+}
+
+// An enable is harmed with the change of its clock paths' derate loss, and also without it, since retiming sets the
+// predicted latencies on ideal clocks, which the timer does not derate. A clone answers for its original's start.
 bool Engine::enable_harmed(const Plan& plan, const Figures& figures, int instance) const
 {
     if (plan.instances[instance].removed)
         return false;
-    const std::vector<double>& start = start_slack_[plan.instances[instance].gate];
+    int gate = plan.instances[instance].gate;
+    const std::vector<double>& start = start_slack_[gate];
+    auto underated = [&](double after, int scene, bool hold) {
+        double change = clock_derate(plan, figures, instance, scene, hold) - clock_derate(original_, before_, gate_instance_[gate], scene, hold);
+        return std::isnan(change) ? after : after + change;
+    };
     for (int scene : slow_scenes_) {
         double after = predicted_setup(plan, figures, instance, scene);
-        if (!std::isnan(after) && !std::isnan(start[scene]) && setup_harms(after, start[scene]))
+        if (!std::isnan(after) && !std::isnan(start[scene]) &&
+            (setup_harms(after, start[scene]) || setup_harms(underated(after, scene, false), start[scene])))
             return true;
     }
     for (int scene : fast_scenes_) {
         double after = predicted_hold(plan, figures, instance, scene);
-        if (!std::isnan(after) && !std::isnan(start[scene]) && hold_harms(after, start[scene]))
+        if (!std::isnan(after) && !std::isnan(start[scene]) &&
+            (hold_harms(after, start[scene]) || hold_harms(underated(after, scene, true), start[scene])))
             return true;
     }
     return false;
