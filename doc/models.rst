@@ -291,7 +291,7 @@ slack under the predicted latencies is its ideal slack plus the capture arrival 
 sets the predicted latencies on ideal clocks, and the timer does not derate a latency that is set, so an enable's
 predicted slack is held to the rule twice, once with the change of its clock paths' derate loss ("Enable slack") and
 once without it. An edit that lowers W can otherwise gain an enable a few ps of derate loss while moving its clock
-pin further than its launch, which retiming counts as a loss. On the full compute tile's start, a dont_touch bank
+pin further than its launch, which retiming counts as a loss. In regate's run at b6956f3 on the full compute tile's start, a dont_touch bank
 gate's enable launched from a port was predicted 2.4 ps better after an edit that retiming found 2.97 ps worse, and
 the drop took 135 families with it. Paths
 between trees are checked with both ends at their roots' arrivals and at their gates' sink arrivals, because a small
