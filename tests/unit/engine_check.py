@@ -2933,6 +2933,107 @@ def test_drive_limit(context):
             f"{after:.2f} ps and asks repair for {cost:.2f} ps, past the allowance of 20 ps")
 
 
+# Harm rule without the derate loss
+
+# From the case's comment: W of PORT/clk and gs's clock pin at the start and with gb at ICGx2, gs's ideal enable
+# slack and the derate
+UNDERATED_DEEPEST = (333.10, 252.00)
+UNDERATED_PIN = (285.27, 193.02)
+UNDERATED_IDEAL = 65.0
+UNDERATED_DERATE = 0.05
+UNDERATED_RESIZE = {"gb": "ICGx2_ASAP7_75t_R"}
+
+
+def underated_views(ideal):
+    """gs's enable at the start, and with gb at ICGx2 once with the change of its derate loss and once without it
+    ("Models and decisions", section "Padding records and W across roots")."""
+    delay = [deepest - pin for deepest, pin in zip(UNDERATED_DEEPEST, UNDERATED_PIN)]
+    loss = [UNDERATED_DERATE * pin for pin in UNDERATED_PIN]
+    start = ideal - delay[0] - loss[0]
+    return start, ideal - delay[1] - loss[1], ideal - delay[1] - loss[0]
+
+
+def setup_harmed(start, after, guard):
+    return start - after > guard and after < guard
+
+
+def underated_guard(exported):
+    return float([fields[1] for fields in select(exported, "option") if fields[0] == "guard_ps"][0])
+
+
+def check_underated_refused(exported, decided, label):
+    guard = underated_guard(exported)
+    start, derated, underated = underated_views(UNDERATED_IDEAL)
+    require(not setup_harmed(start, derated, guard) and setup_harmed(start, underated, guard),
+            f"{label}: with guard_ps {guard:g} gs goes from {start:.2f} to {derated:.2f} ps with its derate loss and "
+            f"to {underated:.2f} ps without, so the case no longer puts the two views on either side of the rule")
+
+    # No resize, so W and gs stay
+    resized = dict(select(decided, "resize"))
+    require(not resized,
+            f"{label}: the resizes are {resized}, although gb at ICGx2 takes gs from {start:.2f} to {underated:.2f} ps "
+            f"without the change of its derate loss, more than guard_ps {guard:g} and below it")
+    rows = rows_by_gate(decided)
+    require(rows["gb"][1] == "keep", f"{label}: gb's row is {' '.join(rows['gb'])}, expected keep")
+    mode, record = power_root_record(decided, label)
+    require(abs(float(record[2]) - UNDERATED_DEEPEST[0]) <= 0.01 and record[3] == record[2],
+            f"{label}: W of PORT/clk goes from {record[2]} to {record[3]} ps, where the case's comment keeps it at "
+            f"{UNDERATED_DEEPEST[0]} ps")
+    early, late = latencies(decided, mode, "before"), latencies(decided, mode, "after")
+    require(abs(early["gs"][0] - UNDERATED_PIN[0]) <= 0.01 and late["gs"][0] == early["gs"][0],
+            f"{label}: gs's clock pin arrives at {early['gs'][0]} and {late['gs'][0]} ps, where the case's comment "
+            f"keeps it at {UNDERATED_PIN[0]} ps behind three chain steps")
+    before, after = predictions(decided)[("gs", "func_ss")]
+    require(abs(before - start) <= 0.01 and after == before,
+            f"{label}: gs's enable is predicted at {before} and {after} ps, where the case's comment gives "
+            f"{start:.2f} ps, unmoved")
+
+
+def check_underated_taken(exported, decided, label, ideal):
+    guard = underated_guard(exported)
+    start, derated, underated = underated_views(ideal)
+    require(not setup_harmed(start, derated, guard) and not setup_harmed(start, underated, guard),
+            f"{label}: with guard_ps {guard:g} gs goes from {start:.2f} to {derated:.2f} ps with its derate loss and "
+            f"to {underated:.2f} ps without, so the case no longer meets the rule in both views")
+
+    # gb at ICGx2, W down to gf's branch and gs's three steps gone
+    resized = dict(select(decided, "resize"))
+    require(resized == UNDERATED_RESIZE,
+            f"{label}: the resizes are {resized or 'none'}, where gb's limit asks for {UNDERATED_RESIZE} and both "
+            f"views of gs's enable meet the rule")
+    mode, record = power_root_record(decided, label)
+    for index, state in enumerate(("before", "after")):
+        require(abs(float(record[2 + index]) - UNDERATED_DEEPEST[index]) <= 0.01,
+                f"{label}: W of PORT/clk is {record[2 + index]} ps {state} the resize, where the case's comment "
+                f"gives {UNDERATED_DEEPEST[index]} ps")
+        pin = latencies(decided, mode, state)["gs"][0]
+        require(abs(pin - UNDERATED_PIN[index]) <= 0.01,
+                f"{label}: gs's clock pin arrives at {pin} ps {state} the resize, where the case's comment gives "
+                f"{UNDERATED_PIN[index]} ps")
+    before, after = predictions(decided)[("gs", "func_ss")]
+    require(abs(before - start) <= 0.01 and abs(after - derated) <= 0.01,
+            f"{label}: gs's enable is predicted at {before} -> {after} ps, where the case's comment gives "
+            f"{start:.2f} -> {derated:.2f} ps")
+
+
+def test_harm_underated(context):
+    # An enable's predicted slack is held to the harm rule with and without the change of its derate loss, since
+    # retiming does not derate the latencies it sets ("Models and decisions", section "Padding records and W across
+    # roots"). The case's comment gives the figures.
+    label = "harm underated"
+    exported, decided = context.decide_ok("harm_underated")
+    check_underated_refused(exported, decided, label)
+
+    # Both views meet, by a larger guard or by more ideal slack
+    for name, old, new, ideal in (
+            ("harm_underated_guard", "option guard_ps 9\n", "option guard_ps 14\n", UNDERATED_IDEAL),
+            ("harm_underated_slack", "enable gs func_ss 65 300\n", "enable gs func_ss 100 300\n", 100.0)):
+        variant = f"{label} ({new.strip()})"
+        decided = context.decide_variant("harm_underated", name, old, new, variant)
+        exported = read_records(context.work / name / "export.txt")
+        check_common(exported, decided, name)
+        check_underated_taken(exported, decided, variant, ideal)
+
 
 def offer_figures(exported, libraries, gate, distance):
     """Each gate cell that drives a gate's one macro pin within its limits, at that distance from the pin, with its
