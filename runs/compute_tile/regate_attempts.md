@@ -339,3 +339,51 @@ Run once more at ba8d8d6, where an input delay with a reference pin is set again
 delays are set after the clock pins' latencies (`build/regate/full/out7`), the decision, `applied.txt`, `dropped.txt`
 and `gates.tsv` are again byte for byte those of `out5`. The compute tile's SDCs name no reference pin before the
 tree. It took 1,023 s (check 91.0, export 257.3, decide 23.4, apply 650.1 s), again beside the two routings.
+
+## Sixth decision: cells by their setup, and the harm rule without derates
+
+The partition step now offers a failing enable the cell that leaves it the most slack, stage delay and setup growth
+together, where it took the quickest arc, a DC cell with about 45 ps more setup (2d2c924). The unfixable arithmetic
+takes that cell and names it with its setup growth, and every family, failing or not, hands its quickest cell's delay
+to the arithmetic of the gates above it (939e810, b6956f3; "Models and decisions", section "Decisions", item 3). The
+engine case offer_setup was written with the code. The case unfixable_setup was written from the specification by a
+writer who did not write the code, and it fails on the engine at 02a9b7d and again on 939e810, where a meeting child
+handed up its start cell's stage (147.3 against 38.6 ps). On the full start's export (`out5/export.txt`) the
+decision then resizes `g_weight_bank[4]`'s gate to ICGx5 and predicts it at +15.0 ps where it failed at -55.6 ps,
+lists 22 gates unfixable (21 before) and leaves 27 of 32 failing (28 before).
+
+Regate at b6956f3 (`bash flow/run_regate.sh full build/regate/full/out8`) dropped 135 families in its first round,
+groups 1 and 2 of the deepest-arrival step among them, for one enable that retiming found worse:
+
+```
+family 1 round 1: g_weight_bank\[0\].u_bank.u_sram_gate/ENA in func_slow setup -167.80 -> -170.77 ps
+group 1 of 120 families round 1: family 25, g_weight_bank\[0\].u_bank.u_sram_gate/ENA in func_slow setup -167.80 -> -170.77 ps
+```
+
+That gate is dont_touch, and its enable is launched from the load ports, whose delays count from the core tree's
+root. The decision lowered the root's W by 52.3 ps and the gate's clock pin by 55.3 ps (the `latency` and `deepest`
+records at the slow corner), a clock term of -3.0 ps, which retiming counts in full. The engine predicted the same
+enable 2.4 ps better (-232.8 to -230.4 ps), because the shorter capture path also takes 5% less derate loss, and
+the timer does not derate a latency that retiming sets. The fifth decision had lowered W by 50.4 ps and the pin by
+48.7 ps, so the same path gained there. The harm rule now holds an enable's predicted slack to the rule with and
+without the change of its derate loss (a74c1ae, "Models and decisions", section "Padding records and W across
+roots"). The case harm_underated, written from the specification by a writer who did not write the code, fails on
+b6956f3, which takes the edit it forbids.
+
+Regate at a74c1ae (`out9`) lowers W by 51.3 ps and that pin by 52.7 ps (a clock term of -1.4 ps, inside the 2 ps
+guard), and retiming drops only family 231, as in the fifth decision. Figures are the engine's after apply
+(`applied.txt`), at the typical corner, in uW:
+
+| Run | Commit | Families dropped | Clock power, func | Clock power, host | Failing enables | Listed unfixable | Time (s) |
+|---|---|---:|---:|---:|---:|---:|---:|
+| fifth decision (`out5`) | 8cbed75 | 1 | 1,582.0 (-10.4%) | 1,457.2 (-11.4%) | 28 | 21 | 1,167 |
+| `out8` | b6956f3 | 135 | 1,700.8 (-3.6%) | 1,580.7 (-3.9%) | 32 | 22 | 1,169 |
+| sixth decision (`out9`) | a74c1ae | 1 | 1,552.5 (-12.0%) | 1,425.0 (-13.4%) | 27 | 22 | 1,345 |
+
+Percentages are against the start's 1,765.1 and 1,644.7 uW in the same figures. Of the sixth decision's 27 failing
+enables, 22 are listed unfixable, one is the dont_touch gate of `g_weight_bank[0]`, two are the row gates of rows 3
+and 5 (-28.5 and -46.4 ps predicted, with no cell or partition that meets), and two are the host gates of family
+231, which retiming dropped. The run took 1,345 s (check 106.4, export 210.0, decide 53.2, apply 973.9 s) beside
+two continuations of seven threads each, over the 20 minute bar. It was not timed on an idle machine. The sixth
+decision was neither continued nor judged in this session, since both continuation slots were taken (the fifth
+decision's continuation and the release run).
