@@ -376,8 +376,8 @@ guard), and retiming drops only family 231, as in the fifth decision. Figures ar
 
 | Run | Commit | Families dropped | Clock power, func | Clock power, host | Failing enables | Listed unfixable | Time (s) |
 |---|---|---:|---:|---:|---:|---:|---:|
-| fifth decision (`out5`) | 8cbed75 | 1 | 1,582.0 (-10.4%) | 1,457.2 (-11.4%) | 28 | 21 | 1,167 |
-| `out8` | b6956f3 | 135 | 1,700.8 (-3.6%) | 1,580.7 (-3.9%) | 32 | 22 | 1,169 |
+| fifth decision (`out5`) | 8cbed75 | 1 | 1,582.0 (-10.4%) | 1,457.2 (-11.4%) | 28 | 21 | 1,085 |
+| `out8` | b6956f3 | 135 | 1,700.8 (-3.6%) | 1,580.7 (-3.9%) | 32 | 22 | 1,168 |
 | sixth decision (`out9`) | a74c1ae | 1 | 1,552.5 (-12.0%) | 1,425.0 (-13.4%) | 27 | 22 | 1,345 |
 
 Percentages are against the start's 1,765.1 and 1,644.7 uW in the same figures. Of the sixth decision's 27 failing
