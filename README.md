@@ -186,9 +186,11 @@ What is open is in the known issues.
   one buffer at 87 to 88% (target 90%), clock-cell power is predicted 5.7% low on the stock tree, the change of power
   that an edit makes is predicted about twice too large, and the failing-enable count is off by more than 10%.
 - **Design review U4 is open.** Retiming with every register at its root's arrival hides skew that edits move
-  between register families. The deepest-arrival step judges a cell through its subtree behind the root buffer
-  (T5), but a cell's setup time is not part of that choice, so the unfixable arithmetic of a bank gate takes
-  ICGx8DC's stage delay without its 45 ps larger setup.
+  between register families. The cell that a failing enable is offered and the unfixable arithmetic now take the
+  cell's setup growth with its stage delay (2d2c924, 939e810, b6956f3), so a bank gate is no longer listed against
+  ICGx8DC's stage without its 45 ps larger setup. The deepest-arrival step still picks its cells by subtree delay
+  alone (T5) and weighs their setup only through the enables that it counts, so a group resize may leave a row gate
+  failing by more than before as long as no more enables fail (row 3's gate at -28.5 ps in the sixth decision).
 - **Sign-off still fails every variant** on slew at the SRAM gates' outputs (an ICGx1 drives each SRAM clock pin,
   0.435 ns against 0.32), on host reset recovery (-81 ps, the host reset has no registered copies), on setup, as the
   start's window means it to, on host_ready's output setup (-10.6 ps in stock) and on hold at six SRAM write-data
@@ -219,10 +221,20 @@ What is open is in the known issues.
   requirements' range of 25,000 to 45,000. Nothing was cut to match.
 - **The full-adder map is off.** The stock hold repair stopped with ODB-1200 on FAx1 cells, so synthesis maps adders
   to simple gates, as the closing notes for ASAP7 at size advise.
-- **Release 1.0 is not made.** No clean-checkout `make full` was run. It takes the start (7 to 16 min), seven
-  continuations two at a time (3 h 30 min to 3 h 45 min each on this machine, so about 11 h for the three rounds) and
-  seven judgings (25 to 35 min each, run beside the last continuation and kept while their inputs are unchanged since
-  c846665, a stage that has not been run yet), more than one working session, and it resumes only where the build
-  folder survives. The user guide was followed step by step on the reduced tile and mended where it did not work as
-  written (becb4d0).
+- **Release 1.0 is not made.** `make full` was started at 9ea4b5c in a clean clone with an empty build folder, with
+  `FULL_CONTINUATIONS=1`, since the fifth decision's continuation held the other slot. It takes the start (about 35
+  min there), seven continuations (3 h 30 min to 3 h 45 min each two at a time on this machine, so about 11 h for
+  the three rounds, and more one at a time) and seven judgings (25 to 35 min each), more than one working session.
+  It resumes only where its build folder survives, and stages whose inputs changed are run again. How far it got is
+  in the run record "Release run". The user guide was followed step by step on the reduced
+  tile and mended where it did not work as written (becb4d0).
+- **The start depends on the checkout's path.** The release clone's synthesis gave a netlist with the same 54,229
+  cells and area as the recorded start but other internal names (its canonical RTLIL is the same byte for byte), so
+  its placement and every figure after it differ from the recorded start's. Synthesis again from the recorded
+  start's checkout, with another work folder and another NUM_CORES, gave the recorded netlist byte for byte. The
+  cause inside the synthesis script was not found. A release run therefore judges its own start, and its figures
+  agree with the records within the noise band at best.
+- **Runtime at the edge of its bar.** On the full tile regate took 1,085 s for the fifth decision and 1,345 s for the
+  sixth (apply 974 s), each beside two continuations of seven threads. The bar is 20 minutes. No run was timed on an
+  idle machine since the fourth attempt's 10 min 29 s.
 - **DMA engine and the one-more-layer netlist drop** are not built (second release).
