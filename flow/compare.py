@@ -108,12 +108,27 @@ def band_of(values, setting):
     return min(runs), max(runs)
 
 
+def excused(figures, mode, listed):
+    """Listed pins shown to be unfixable in a mode: the specification's third condition, that neither stock nor
+    owner meets there, is checked here. A listed pin that either meets at, or that either lacks, counts as failing."""
+    kept, refused = set(), []
+    for pin in sorted(listed):
+        key = (mode, SLOW, "enable_setup_ps/" + pin)
+        if all(key in figures[variant] and figures[variant][key] < 0 for variant in ("stock", "owner")):
+            kept.add(pin)
+        else:
+            refused.append(pin)
+    return kept, refused
+
+
 def bars(figures, listed, setting):
     modes = sorted({mode for mode, _, _ in figures["stock"] if mode})
     rows = []
+    refused = {}
     for mode in modes:
-        # Enable setup violations
-        counts = {variant: len(failing_enables(figures, variant, mode, listed)) for variant in VARIANTS}
+        # Enable setup violations, apart from the listed pins at which neither stock nor owner meets
+        kept, refused[mode] = excused(figures, mode, listed)
+        counts = {variant: len(failing_enables(figures, variant, mode, kept)) for variant in VARIANTS}
         best = min(BASELINES, key=lambda variant: counts[variant])
         low, high = band_of(counts, setting)
         rows.append(("Setup violations at gate enable pins", mode, "0" + (", listed cases apart" if listed else ""),
@@ -163,7 +178,7 @@ def bars(figures, listed, setting):
     moved = [variant for variant in VARIANTS if need(figures, variant, "", "", "fixed_objects_equal") != 1]
     rows.append(("Fixed objects as at the start", "all", "every variant", "", "",
                  "differ in " + ", ".join(moved) if moved else "all equal", not moved))
-    return modes, rows
+    return modes, rows, refused
 
 
 def band_table(figures, modes, setting):
@@ -185,6 +200,20 @@ def band_table(figures, modes, setting):
                 cells.append(number(value) + mark)
             lines.append(f"| {name} | {mode} | {corner} | {number(low)} to {number(high)} | " + " | ".join(cells) + " |")
     return lines
+
+
+def listed_notes(listed, refused):
+    """What the listed cases excused, mode by mode"""
+    if not listed:
+        return []
+    notes = []
+    for mode, pins in refused.items():
+        text = f"In mode {mode}, {len(listed) - len(pins)} of the {len(listed)} listed pins are excused"
+        if pins:
+            text += ". Stock or owner meets at, or has no figure for, " + ", ".join(f"`{pin}`" for pin in pins)
+            text += ", so they count as failing"
+        notes += [text + ".", ""]
+    return notes
 
 
 def main():
@@ -212,7 +241,7 @@ def main():
                 raise Refused(f"no listed-cases file {arguments.listed}")
             listed = {line.strip() for line in arguments.listed.read_text().splitlines()
                       if line.strip() and not line.startswith("#")}
-        modes, rows = bars(figures, listed, arguments.setting)
+        modes, rows, refused = bars(figures, listed, arguments.setting)
         table = band_table(figures, modes, arguments.setting)
     except Refused as error:
         print(f"compare: {error}", file=sys.stderr)
@@ -230,6 +259,7 @@ def main():
         "## Bars", "",
         f"Baseline: the best of {', '.join(BASELINES)} on each figure. Noise band: the spread over {band_runs}.", "",
         *lines, "",
+        *listed_notes(listed, refused),
         "## Figures against the band", "",
         "A run outside the band is marked + on its better side and - on its worse.", "",
         *table, ""]))
