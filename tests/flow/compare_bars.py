@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""compare.py picks the baseline, the noise band and the bar of each figure, and refuses bad figures files."""
+"""compare.py picks the baseline, the noise band and the bar of each figure, excuses listed enable pins mode by mode,
+and refuses bad figures files."""
 
+import re
 import shutil
 import subprocess
 import sys
@@ -45,6 +47,46 @@ EXPECTED = [
     "| clock_total_uw | host | TT | 1600 to 1600 | 1600 | 1580 + | 1600 | 1600 | 1600 | 1590 + | 1500 + |",
 ]
 
+# A listed pin is excused in a mode only where neither stock nor owner meets at it, and a pin without a figure in
+# stock or owner has not been shown to fail there. Each case holds the listed file (None runs without --listed), the
+# changed figures, the regate count and Met of each mode, and the pins the text must name as not excused.
+ROW0 = "u_mac_array.u_row0.clock_gate/ENA"
+ROW1 = "u_mac_array.u_row1.clock_gate/ENA"
+REGATE_ROW0 = {"SS.enable_setup_ps/" + ROW0: -10, "SS.enable_setup_failing": 1}
+REGATE_BOTH = {"SS.enable_setup_ps/" + ROW0: -10, "SS.enable_setup_ps/" + ROW1: -3, "SS.enable_setup_failing": 2}
+LISTED_CASES = {
+    "regate failing at an unlisted pin": (
+        None, {"regate": {"changes": REGATE_ROW0}},
+        {"func": ("1", "no"), "host": ("1", "no")}, {}),
+    "a listed pin failing in regate, stock and owner": (
+        ROW0 + "\n", {"regate": {"changes": REGATE_ROW0}},
+        {"func": ("0", "yes"), "host": ("0", "yes")}, {}),
+    "a listed pin at which stock meets in host": (
+        ROW0 + "\n", {"regate": {"changes": REGATE_ROW0},
+                      "stock": {"changes": {"host.SS.enable_setup_ps/" + ROW0: 5, "host.SS.enable_setup_failing": 1}}},
+        {"func": ("0", "yes"), "host": ("1", "no")}, {"host": [ROW0]}),
+    "two listed pins, owner meeting at one in func": (
+        f"{ROW0}\n{ROW1}\n", {"regate": {"changes": REGATE_BOTH},
+                              "owner": {"changes": {"host.SS.enable_setup_ps/" + ROW1: -2,
+                                                    "host.SS.enable_setup_failing": 2}}},
+        {"func": ("1", "no"), "host": ("0", "yes")}, {"func": [ROW1]}),
+    "a listed pin absent from stock in func": (
+        ROW0 + "\n", {"regate": {"changes": REGATE_ROW0},
+                      "stock": {"drop": "func.SS.enable_setup_ps/" + ROW0,
+                                "changes": {"func.SS.enable_setup_failing": 1}}},
+        {"func": ("1", "no"), "host": ("0", "yes")}, {"func": [ROW0]}),
+    "a listed pin absent from owner in host": (
+        ROW0 + "\n", {"regate": {"changes": REGATE_ROW0},
+                      "owner": {"drop": "host.SS.enable_setup_ps/" + ROW0,
+                                "changes": {"host.SS.enable_setup_failing": 0}}},
+        {"func": ("0", "yes"), "host": ("1", "no")}, {"host": [ROW0]}),
+    "comment lines in the listed file": (
+        f"# Listed by the report\n# {ROW0}\n\n{ROW1}\n",
+        {"regate": {"changes": REGATE_BOTH},
+         "owner": {"changes": {"SS.enable_setup_ps/" + ROW1: -2, "SS.enable_setup_failing": 2}}},
+        {"func": ("1", "no"), "host": ("1", "no")}, {}),
+}
+
 
 def write_variant(folder, variant, drop=None, extra="", name=None, changes=None):
     changes = {**CHANGES[variant], **(changes or {})}
@@ -72,6 +114,24 @@ def replaced(arguments, variant, argument):
     return [argument if entry.startswith(variant + "=") else entry for entry in arguments]
 
 
+def enable_row(table, mode):
+    """Regate and Met cells of the enable setup row of one mode"""
+    header = None
+    for line in table.splitlines():
+        cells = [cell.strip() for cell in line.strip().strip("|").split("|")]
+        if cells[:2] == ["Measure", "Mode"]:
+            header = cells
+        elif header and cells[:2] == ["Setup violations at gate enable pins", mode] and len(cells) == len(header):
+            return cells[header.index("regate")], cells[header.index("Met")]
+    return None
+
+
+def names_pin(table, mode, pin):
+    """Whether a line of text outside the tables names the pin for that mode"""
+    return any(pin in line and re.search(rf"\b{mode}\b", line)
+               for line in table.splitlines() if not line.startswith(("|", "<!--")))
+
+
 def main():
     folder = Path(tempfile.mkdtemp(prefix="compare_bars."))
     failures = []
@@ -90,6 +150,40 @@ def main():
         row = "| Fixed objects as at the start | all | every variant |  |  | differ in owner | no |"
         if run.returncode or row not in table:
             failures.append(f"a moved fixed object in owner did not fail its row: {run.stdout.strip()}")
+
+        # Listed pins, excused mode by mode
+        for number, (case, (listed, variants, expected, named)) in enumerate(LISTED_CASES.items()):
+            case_arguments = arguments
+            for variant, change in variants.items():
+                case_arguments = replaced(case_arguments, variant, write_variant(
+                    folder, variant, name=f"listed{number}_{variant}", **change))
+            setting = ("--setting", "stock")
+            if listed is not None:
+                listed_path = folder / f"listed{number}.txt"
+                listed_path.write_text(listed)
+                setting += ("--listed", str(listed_path))
+            run, table = compare(folder, case_arguments, setting)
+            if run.returncode:
+                failures.append(f"{case}: compare.py failed: {run.stdout.strip()}")
+                continue
+            for mode, (count, met) in expected.items():
+                found = enable_row(table, mode)
+                if found != (count, met):
+                    failures.append(f"{case}: enable setup row in {mode} gives regate and Met {found}, "
+                                    f"not {(count, met)}")
+                for pin in named.get(mode, []):
+                    if not names_pin(table, mode, pin):
+                        failures.append(f"{case}: the text does not name {pin} as not excused in {mode}")
+            if listed and any(comment in line for comment in ("Listed by the report", "# " + ROW0)
+                              for line in table.splitlines() if not line.startswith("|")):
+                failures.append(f"{case}: a comment line of the listed file was read as a pin")
+
+        # A listed file that doesn't exist
+        missing = folder / "no_listed.txt"
+        run, table = compare(folder, arguments, ("--setting", "stock", "--listed", str(missing)))
+        if run.returncode != 1 or str(missing) not in run.stdout or table:
+            failures.append(f"compare.py did not refuse a missing listed file: exit {run.returncode}, "
+                            f"{run.stdout.strip()!r}")
 
         # Bad inputs, each refused with no table
         bad = {
@@ -138,7 +232,8 @@ def main():
         print(f"FAIL: {line}")
     if failures:
         sys.exit(1)
-    print(f"PASS: {len(EXPECTED)} rows as expected, a moved fixed object fails, {len(bad) + 2} bad inputs refused")
+    print(f"PASS: {len(EXPECTED)} rows as expected, a moved fixed object fails, {len(LISTED_CASES)} listed-pin cases "
+          f"as expected, {len(bad) + 3} bad inputs refused")
 
 
 main()
