@@ -228,12 +228,15 @@ What is open is in the known issues.
   It resumes only where its build folder survives, and stages whose inputs changed are run again. How far it got is
   in the run record "Release run". The user guide was followed step by step on the reduced
   tile and mended where it did not work as written (becb4d0).
-- **The start depends on the checkout's path.** The release clone's synthesis gave a netlist with the same 54,229
-  cells and area as the recorded start but other internal names (its canonical RTLIL is the same byte for byte), so
-  its placement and every figure after it differ from the recorded start's. Synthesis again from the recorded
-  start's checkout, with another work folder and another NUM_CORES, gave the recorded netlist byte for byte. The
-  cause inside the synthesis script was not found. A release run therefore judges its own start, and its figures
-  agree with the records within the noise band at best.
+- **The start depends on the checkout's path.** A clean clone at a longer path synthesized a netlist with the same
+  54,229 cells and area as the recorded start but other internal names (its canonical RTLIL was the same byte for
+  byte), and its start came out at -3.8% and -3.2% of the periods, outside the start window. Synthesis from a clone
+  at another path of the same length as the recorded start's (10 characters) gave the recorded netlist byte for byte,
+  and so did a run from the recorded start's own checkout with another work folder and another NUM_CORES, while a
+  10-character symbolic link to a longer path did not. So Yosys's result follows the length of the paths it is run
+  with, the working folder among them, which points at an order that depends on memory layout. The cause inside the
+  tool was not found. `make full` now stops when the start is outside its window (`flow/start_window.py`), and the
+  release run is made from a clone at a 10-character path.
 - **Runtime at the edge of its bar.** On the full tile regate took 1,085 s for the fifth decision and 1,345 s for the
   sixth (apply 974 s), each beside two continuations of seven threads. The bar is 20 minutes. No run was timed on an
   idle machine since the fourth attempt's 10 min 29 s.
