@@ -40,6 +40,7 @@ step flow_sram_clock python3 tests/flow/measure_sram_clock.py
 step flow_owner_split python3 tests/flow/owner_split_case.py
 step flow_tns_trace python3 tests/flow/tns_trace_case.py
 step flow_enable_table python3 tests/flow/enable_table_case.py
+step flow_start_window python3 tests/flow/start_window_case.py
 step flow_gate_model bash tests/flow/gate_model.sh
 step two_mode bash tests/cases/two_mode/run.sh
 
