@@ -72,7 +72,7 @@ FULL_CONTINUATIONS=1 make full                                    # the same wit
 ## Status
 
 Figures below come from the runs recorded in `runs/compute_tile/`, each record naming its commits. This text was
-brought up to date with them at 7f6d1e7, the commit that adds the judged seeds 3 and 4, the noise band and the bars
+brought up to date with them at 7f6d1e7 and, for the sixth decision and the release run, at the commit that adds "Release run"; 7f6d1e7 adds the judged seeds 3 and 4, the noise band and the bars
 table to "Compute tile baselines in both modes".
 
 The first baselines, and regate's two attempts judged against them, are superseded (`runs/compute_tile/first/`),
@@ -140,25 +140,18 @@ What is open is in the known issues.
 - **Sign-off fails stock_list on clock slew.** At the typical corner three result-column registers' clock pins see
   61.1 ps against 60 in both modes with the BUFx4 tree. No pending row covers it, so stock_list's sign-off verdict
   is FAIL. Stock and owner pass that item.
-- **Fifth decision not continued.** With the deepest-arrival step taking the combination that leaves the fewest
-  enables failing (93630bf) and register pulls naming movers family by family (41980cc), regate on the full start
-  predicts clock power 1,765.1 to 1,582.0 uW in func (-10.4%) and 1,644.7 to 1,457.2 uW in host (-11.4%), with 28 of
-  32 failing gates still failing, 21 listed unfixable and one family dropped by retiming (run at 41980cc, and again
-  at 8cbed75 on the remade start with the same figures after apply, `build/regate/full/out5/report.txt`). Its tree
-  was built by `flow/probe/cts.sh` alone, and it was neither continued nor judged, since the baseline's runs took
-  the continuation slots. The engine cases lower_deepest_enables and mover_pulls were derived by the author of the
-  code. Cases written from the specification by another writer (lower_deepest_count, mover_families) pass at
-  22b9f4d and later and fail on the engine before each rule. The case mover_held, also written from the
-  specification, covers the "not listed" side of the mover rule. A dont_touch gate holds W of its root while a
-  sibling family is resized and pulled below it, and the root must name no mover. It passes on the current engine.
-  Gaps and doubts that remain:
-  - The models don't say what a repeat of the deepest-arrival step compares against. In a single-depth case that
-    was not committed, the engine stops after ICGx2 (enable +16.59 ps, 74.55 uW), where a literal reading would
-    take ICGx3 on a repeat (about 11 uW lower, enable -7.69 ps, not harmed against the start).
-  - Two replica families that move W only together would be listed by neither.
-  - The exchange format doesn't say against which state a family's own pulls are judged where another family
-    moves the same root's W (the start with its pulls, or the whole edit without them). No case has such a root,
-    and mover_held keeps the pulled branch below W in both states.
+- **Fifth decision continued, judging unfinished; sixth decision not continued.** The fifth decision (regate at
+  8cbed75, `build/regate/full/out5`) was continued as variant `regate5` (exit 0, 3 h 28 min beside other runs). Its
+  judging was still running when this session stopped, so it has no figures here. The sixth decision (engine at
+  a74c1ae: cells offered by stage delay and setup growth, the unfixable arithmetic at that cell, and the harm rule
+  held with and without the change of derate loss) predicts 1,552.5 uW in func (-12.0%) and 1,425.0 uW in host
+  (-13.4%) after apply, with 27 of 32 gates failing, 22 of them listed unfixable ("regate on the current start",
+  section "Sixth decision"). It was neither continued nor judged. A run at b6956f3, before the harm rule's second
+  view, lost 135 families to one 2.97 ps retimed loss on a dont_touch bank gate. The cases offer_setup (written with
+  the code), unfixable_setup and harm_underated (written from the specification by writers who did not write the
+  code) hold these rules. The deepest-arrival step's open questions of the last attempts still stand: what a repeat
+  of the step compares against, two replica families that move W only together, and against which state a family's
+  own pulls are judged where another family moves the same root's W.
 - **The baseline takes each figure from a different setting.** The BUFx4 list cut clock power by 60% and gave away
   58 ps of WNS, 41 ns of TNS and 75 enables in func (stock_list in "Compute tile baselines in both modes"). It also
   gives the smallest area (7,574 um2, 4.4% below stock), so the area bar (2% above the baseline) is 7,725 um2, which
@@ -208,6 +201,13 @@ What is open is in the known issues.
 - **Divided-clock hold in the flow.** With both corners in one session, the flow's hold repair sees the status
   counters on clk_host_div fail by about 180 ps, a known effect of a divided clock's latency mixing corners; it
   gives up on them. Sign-off times one corner at a time.
+- **The start window check is partial.** `flow/start_window.py` takes both periods from the func SDC and does not
+  check that func's worst path ends on clk_core, which the specification also asks; the figures file names no
+  endpoint clock.
+- **The listed enables are excused per mode.** `flow/compare.py` excuses a listed pin only where stock and owner
+  both fail at it in that mode (ebfd686). Judged against the fourth attempt's figures with the sixth decision's list,
+  13 of 22 listed pins (`runs/compute_tile/unfixable_enables.txt`) are excused in func and 4 in host: stock meets at the host gates that the engine lists as
+  unfixable in func, so the engine's arithmetic for them is wrong after routing.
 - **Weaknesses found in the tool and not yet fixed.** Only the 10 worst paths through each enable driver are priced
   for the load that clones add. A port is blamed through the root its delay counts from, or through its reference pin.
   No case has a port whose nearest root differs between the two states or a port with delays on several clocks, or
