@@ -221,13 +221,13 @@ What is open is in the known issues.
   requirements' range of 25,000 to 45,000. Nothing was cut to match.
 - **The full-adder map is off.** The stock hold repair stopped with ODB-1200 on FAx1 cells, so synthesis maps adders
   to simple gates, as the closing notes for ASAP7 at size advise.
-- **Release 1.0 is not made.** `make full` was started at 9ea4b5c in a clean clone with an empty build folder, with
-  `FULL_CONTINUATIONS=1`, since the fifth decision's continuation held the other slot. It takes the start (about 35
-  min there), seven continuations (3 h 30 min to 3 h 45 min each two at a time on this machine, so about 11 h for
-  the three rounds, and more one at a time) and seven judgings (25 to 35 min each), more than one working session.
-  It resumes only where its build folder survives, and stages whose inputs changed are run again. How far it got is
-  in the run record "Release run". The user guide was followed step by step on the reduced
-  tile and mended where it did not work as written (becb4d0).
+- **Release 1.0 is not made.** `make full` runs in a clean clone at a 10-character path with an empty build folder
+  (second try at 4d42c10, `FULL_CONTINUATIONS=1`). It made the recorded start byte for byte, the owner's split and
+  the sixth decision, and was in the stock continuation when this session stopped (run record "Release run"). The
+  seven continuations take 3 h 30 min to 3 h 45 min each two at a time on this machine, about 11 h in all, and seven
+  judgings 25 to 35 min each, more than one working session. It resumes only where its build folder survives. The
+  first try, at 9ea4b5c from a longer path, made a start outside its window and was stopped. The user guide was
+  followed step by step on the reduced tile and mended where it did not work as written (becb4d0).
 - **The start depends on the checkout's path.** A clean clone at a longer path synthesized a netlist with the same
   54,229 cells and area as the recorded start but other internal names (its canonical RTLIL was the same byte for
   byte), and its start came out at -3.8% and -3.2% of the periods, outside the start window. Synthesis from a clone
