@@ -387,3 +387,28 @@ and 5 (-28.5 and -46.4 ps predicted, with no cell or partition that meets), and 
 two continuations of seven threads each, over the 20 minute bar. It was not timed on an idle machine. The sixth
 decision was neither continued nor judged in this session, since both continuation slots were taken (the fifth
 decision's continuation and the release run).
+
+## Fifth attempt judged (variant `regate5`)
+
+The fifth decision (`out5`, regate at 8cbed75) was continued with `make variant TILE_CONFIG=full VARIANT=regate5
+VARIANT_START=$PWD/build/regate/full/out5/edited.odb NUM_CORES=7` at 322a021 (exit 0, 3 h 28 min, 17.5 GB in
+routing) and judged with `NUM_CORES=7 bash flow/judge.sh full regate5`. The bars table (`bars.md`, made with the
+fifth decision's list of unfixable enables, `unfixable_enables_regate5.txt`) now judges this attempt; the fourth
+attempt's table is the version of `bars.md` at 7f6d1e7.
+
+| Figure | stock | fourth attempt | fifth attempt |
+|---|---:|---:|---:|
+| Clock power, func / host (uW) | 2,055 / 1,877 | 1,931 / 1,752 | 1,920 / 1,738 (-6.6% / -7.4%) |
+| Enables failing setup, func / host | 38 / 22 | 25 / 10 | 20 / 8 |
+| The same, excused listed pins apart | | | 9 / 4 |
+| Setup WNS, other paths, func / host (ps) | -80.9 | -57.9 | -61.3 / -57.3 |
+| Setup TNS, other paths, func / host (ps) | -4,027 / -2,827 | -4,856 / -1,860 | -3,520 / -1,927 |
+| Worst hold, fast, func / host (ps) | -7.0 / -0.8 | -5.0 / +9.4 | -8.5 / -1.4 |
+| Cell area (um2) | 7,921 | 7,925 | 7,927 |
+| Slew violations, slow | 12 | 1 | 1 |
+
+14 of the 20 bars are met. Missed: the enables in both modes, clock power in both modes against the stock_list
+baseline, area against it, and worst hold in host (-1.4 ps against a bar of +0.36 ps, owner's +10.9 less the band).
+Of the 21 listed pins, 12 are excused in func and fewer in host, since stock meets at the host-interface gates that
+the engine lists as unfixable in func. Clock power fell 6.6% and 7.4% against stock where the model predicted 10.4%
+and 11.4%. The figures files were not read line by line beyond the rows above.
