@@ -140,9 +140,11 @@ What is open is in the known issues.
 - **Sign-off fails stock_list on clock slew.** At the typical corner three result-column registers' clock pins see
   61.1 ps against 60 in both modes with the BUFx4 tree. No pending row covers it, so stock_list's sign-off verdict
   is FAIL. Stock and owner pass that item.
-- **Fifth decision continued, judging unfinished; sixth decision not continued.** The fifth decision (regate at
-  8cbed75, `build/regate/full/out5`) was continued as variant `regate5` (exit 0, 3 h 28 min beside other runs). Its
-  judging was still running when this session stopped, so it has no figures here. The sixth decision (engine at
+- **Fifth attempt judged; sixth decision not continued.** The fifth decision (regate at 8cbed75) was continued as
+  variant `regate5` and judged: clock power 1,920 and 1,738 uW (-6.6% and -7.4% against stock), 20 and 8 failing
+  enables (9 and 4 with the excused listed pins apart), WNS -61.3 ps, TNS -3,520 ps in func, and worst hold -1.4 ps
+  in host, which misses its bar. The bars table (`bars.md`) meets 14 of 20 rows ("regate on the current start",
+  section "Fifth attempt judged"). The sixth decision (engine at
   a74c1ae: cells offered by stage delay and setup growth, the unfixable arithmetic at that cell, and the harm rule
   held with and without the change of derate loss) predicts 1,552.5 uW in func (-12.0%) and 1,425.0 uW in host
   (-13.4%) after apply, with 27 of 32 gates failing, 22 of them listed unfixable ("regate on the current start",
