@@ -249,9 +249,10 @@ that dropped nothing leaves ``dropped.txt`` empty and writes no ``evaluated.txt`
 Actions and reasons
 -------------------
 
-Every gate of the export gets exactly one ``row``. Its action is ``keep``, ``clone``, ``merge`` (the family's
-survivor) or ``merged`` (removed into a survivor), and it carries one reason. A gate whose action is not ``keep``
-reads ``edited`` or ``fails_after``.
+Every gate of the export gets exactly one ``row``. Its action is ``keep``, ``clone`` (the gate keeps at least one
+clone), ``resize`` (the gate is resized or moved and keeps no clone), ``merge`` (the family's survivor) or ``merged``
+(removed into a survivor), and it carries one reason. A gate whose action is not ``keep`` reads ``edited`` or
+``fails_after``. A ``resize`` row's clone count is 0, and a ``clone`` row's is 1 or more.
 
 A family fails after the edit when any of its gates or clones has a negative ``after`` figure in a ``predict`` record
 of a slow scene. Every gate of such a family reads ``fails_after`` where it would otherwise read ``edited`` or

@@ -600,6 +600,12 @@ with placement parasitics, ideal clocks and 5% early and late derates. The perio
 window are set in the SDCs, 870 ps for clk_core and 875 ps for clk_host. The run record "Compute tile start" gives
 the start's cell count, cell area, utilization and WNS in each mode, and how the periods were reached.
 
+``flow/null_edit_check.tcl`` writes, for the start in each mode, the clock that captures the worst path
+(``start.MODE.worst_clock``) and the period of every clock of that mode as the timer reads it
+(``start.MODE.period_ps.CLOCK``), beside the WNS. ``flow/start_window.py`` judges the window from those lines alone.
+It fails when a line that it needs is missing or unparsed, when func's worst path is captured by another clock than
+clk_core, and when a WNS lies outside its window, and ``make full`` stops there.
+
 The compute tile
 ----------------
 

@@ -127,8 +127,8 @@ number of clones, the number of sinks, and then two columns for each scene (``fu
 and so on) with the predicted enable setup slack in ps before and after the edit as applied. A dash means that the
 engine made no prediction for the gate in that scene.
 
-The action is ``clone``, ``merge`` (the survivor of a family), ``merged`` (removed into its survivor) or ``keep``. A
-``clone`` row with no clones is a gate that was only resized or moved. Gates with the same family number were proved to
+The action is ``clone`` (the gate was split into clones), ``resize`` (the gate was only resized or moved), ``merge``
+(the survivor of a family), ``merged`` (removed into its survivor) or ``keep``. Gates with the same family number were proved to
 have the same enable and now share one set of clones. An edited gate has the reason ``edited``, and a kept gate
 carries one of the other reasons of "Exchange files",
 section "Actions and reasons". The usual ones are ``meets`` (its enable has margin and no split saves enough power),
