@@ -69,8 +69,51 @@ if {[info exists ::env(CHECK_DATABASE)]} {
       fail "unparsed figure $name: $value"
     }
   }
+
+  # Clock that captures the worst setup path
+  # The path is checked against the WNS above, so that the clock named is that of the path the WNS comes from.
+  set ends [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    fail "$mode: the timer gives no setup path"
+  }
+  set end [lindex $ends 0]
+  set slack [expr {[$end slack] * 1e12}]
+  if {abs($slack - $worst) > 0.001} {
+    fail [format "%s: the worst path found has slack %.3f ps, not the WNS %.3f ps" $mode $slack $worst]
+  }
+  set clock [get_property $end endpoint_clock]
+  if {$clock eq "" || $clock eq "NULL"} {
+    fail "$mode: the worst setup path, ending at [get_full_name [$end pin]], has no capturing clock"
+  }
+  set worst_clock [get_property $clock name]
+
+  # Period of every clock of the mode
+  # Read after the timing update above, since a generated clock's period reads 0 until its waveform is derived.
+  set periods {}
+  foreach clock [all_clocks] {
+    dict set periods [get_property $clock name] [expr {[$clock period] * 1e12}]
+  }
+  if {![dict size $periods]} {
+    fail "$mode: the timer reads no clock"
+  }
+  dict for {name period} $periods {
+    if {![string is double -strict $period] || $period <= 0 || $period > 1e20} {
+      fail "$mode: the period of $name is not a positive number: $period"
+    }
+  }
+  # The parent reads this file as a Tcl list
+  foreach name [concat [list $worst_clock] [dict keys $periods]] {
+    if {![regexp {^[^\s{}\\"]+$} $name]} {
+      fail "$mode: clock name '$name' can't be written as one word"
+    }
+  }
+
   set channel [open $::env(CHECK_OUT) w]
   puts $channel [format "wns_ps %.3f\ntns_ps %.3f\nwirelength_um %.3f" $worst $total [expr {double($length) / $dbu}]]
+  puts $channel "worst_clock $worst_clock"
+  foreach name [lsort [dict keys $periods]] {
+    puts $channel [format "period_ps.%s %.3f" $name [dict get $periods $name]]
+  }
   close $channel
   exit 0
 }
@@ -109,7 +152,10 @@ for {set first 0} {$first < [llength $sessions]} {incr first $jobs} {
   foreach {name mode part pipe} $running {
     set failed [catch {close $pipe}]
     if {$failed || ![file isfile $part]} {
-      fail "session $name $mode failed, see $part.log"
+      set channel [open $part.log]
+      set reasons [lsearch -all -inline [split [read $channel] \n] "null_edit_check: *"]
+      close $channel
+      fail "session $name $mode failed, see $part.log\n[join $reasons \n]"
     }
     set channel [open $part]
     foreach {key value} [read $channel] {
@@ -130,6 +176,10 @@ lappend lines [format "start.wirelength_um %.3f" $start_length]
 foreach {mode sdc} $modes {
   lappend lines [format "start.%s.wns_ps %.3f" $mode [dict get $figures start $mode wns_ps]]
   lappend lines [format "start.%s.tns_ps %.3f" $mode [dict get $figures start $mode tns_ps]]
+  lappend lines [format "start.%s.worst_clock %s" $mode [dict get $figures start $mode worst_clock]]
+  dict for {key value} [dict filter [dict get $figures start $mode] key period_ps.*] {
+    lappend lines [format "start.%s.%s %.3f" $mode $key $value]
+  }
 }
 dict for {name path} $databases {
   if {$name eq "start"} {
