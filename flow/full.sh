@@ -35,7 +35,7 @@ CHECK_START=$results/base/3_place.odb CHECK_EDITS="${edits[*]}" CHECK_MODES="fun
   CHECK_OUT=runs/compute_tile/null_edits.txt openroad -no_init -exit flow/null_edit_check.tcl
 # The start must lie in its window before anything is judged against it. Synthesis depends on the checkout's path
 # (README, known issues), so a checkout elsewhere can give another start.
-python3 flow/start_window.py runs/compute_tile/null_edits.txt $sdc/func.sdc
+python3 flow/start_window.py runs/compute_tile/null_edits.txt
 
 bash flow/run_owner.sh full build/owner/full/owner.odb
 bash flow/run_regate.sh full build/regate/full/out

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Start window of the specification: slow-corner setup WNS of each mode between -10% and -5% of its period."""
+"""Start window of the specification, judged from the start figures that the null-edit check writes."""
 
 import re
 import sys
@@ -9,47 +9,74 @@ from pathlib import Path
 # Bounds and figures are compared as decimals, because in binary floating point -43.4 / 868 falls below -0.05 and
 # would put a start exactly on the edge outside the window.
 LOW, HIGH = Decimal("-0.10"), Decimal("-0.05")
-# Mode, its clock's period variable in the SDC
-MODES = (("func", "core_period"), ("host", "host_period"))
+# Mode, the clock whose period sets its window, and whether that clock must capture the mode's worst path
+MODES = (("func", "clk_core", True), ("host", "clk_host", False))
+
+
+def read_figures(path):
+    """Value text of every start line, and the keys given more than once."""
+    figures, repeated = {}, set()
+    for line in path.read_text().splitlines():
+        key, *rest = line.split(None, 1) or [""]
+        if key.startswith("start."):
+            if key in figures:
+                repeated.add(key)
+            figures[key] = rest[0].strip() if rest else ""
+    return figures, repeated
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: start_window.py NULL_EDITS.txt FUNC.sdc", file=sys.stderr)
+    if len(sys.argv) != 2:
+        print("usage: start_window.py NULL_EDITS.txt", file=sys.stderr)
         return 2
-    figures_path, sdc_path = map(Path, sys.argv[1:])
-    for path in (figures_path, sdc_path):
-        if not path.is_file():
-            print(f"start_window: no file {path}", file=sys.stderr)
-            return 1
-    sdc = sdc_path.read_text()
-    figures = {}
-    for line in figures_path.read_text().splitlines():
-        found = re.match(r"^start\.(\w+)\.wns_ps (\S+)$", line)
-        if found:
-            figures[found[1]] = found[2]
+    figures_path = Path(sys.argv[1])
+    if not figures_path.is_file():
+        print(f"start_window: no file {figures_path}", file=sys.stderr)
+        return 1
+    figures, repeated = read_figures(figures_path)
     failures = []
-    for mode, variable in MODES:
-        period = re.search(rf"^set {variable} (\S+)", sdc, re.M)
-        if not period:
-            failures.append(f"{sdc_path} sets no {variable}")
-            continue
-        if mode not in figures:
-            failures.append(f"{figures_path} has no start.{mode}.wns_ps")
-            continue
+
+    def value(key):
+        if key not in figures:
+            failures.append(f"{figures_path} has no {key}")
+        elif key in repeated:
+            failures.append(f"{figures_path} gives {key} more than once")
+        elif not re.fullmatch(r"\S+", figures[key]):
+            failures.append(f"{figures_path} has an unparsed {key} '{figures[key]}'")
+        else:
+            return figures[key]
+        return None
+
+    def number(key, positive):
+        text = value(key)
+        if text is None:
+            return None
         try:
-            wns, period = Decimal(figures[mode]), Decimal(period[1])
-            usable = wns.is_finite() and period.is_finite() and period > 0
+            figure = Decimal(text)
+            usable = figure.is_finite() and (figure > 0 or not positive)
         except InvalidOperation:
             usable = False
         if not usable:
-            failures.append(f"mode {mode}: WNS or {variable} is not a usable number")
+            kind = "a positive" if positive else "a finite"
+            failures.append(f"{figures_path} has {key} '{text}', which is not {kind} number")
+            return None
+        return figure
+
+    for mode, clock, captures in MODES:
+        wns = number(f"start.{mode}.wns_ps", False)
+        period = number(f"start.{mode}.period_ps.{clock}", True)
+        if captures:
+            worst_clock = value(f"start.{mode}.worst_clock")
+            if worst_clock is not None and worst_clock != clock:
+                failures.append(f"mode {mode}: the worst path is captured by {worst_clock}, not {clock}")
+        if wns is None or period is None:
             continue
-        line = f"mode {mode}: WNS {wns} ps is {float(wns / period):+.2%} of {period} ps"
+        line = f"mode {mode}: WNS {wns} ps is {float(wns / period):+.2%} of {clock}'s {period} ps"
         if LOW * period <= wns <= HIGH * period:
             print(f"start_window: {line}, inside the window")
         else:
             failures.append(f"{line}, outside the window of {LOW:.0%} to {HIGH:.0%}")
+
     for failure in failures:
         print(f"start_window: {failure}", file=sys.stderr)
     return 1 if failures else 0
