@@ -9,6 +9,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from verdict import stop_on_failures
+
 ROOT = Path(__file__).resolve().parents[2]
 STOCK = (ROOT / "tests/cases/measure/compare_stock.txt").read_text()
 
@@ -228,10 +230,7 @@ def main():
     finally:
         shutil.rmtree(folder)
 
-    for line in failures:
-        print(f"FAIL: {line}")
-    if failures:
-        sys.exit(1)
+    stop_on_failures(failures)
     print(f"PASS: {len(EXPECTED)} rows as expected, a moved fixed object fails, {len(LISTED_CASES)} listed-pin cases "
           f"as expected, {len(bad) + 3} bad inputs refused")
 

@@ -10,6 +10,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from verdict import stop_on_failures
+
 ROOT = Path(__file__).resolve().parents[2]
 CASE = ROOT / "tests/cases/measure"
 MACRO_LIBERTY = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM/fakeram7_256x32.lib"
@@ -186,10 +188,7 @@ def main():
     finally:
         shutil.rmtree(work)
 
-    for line in failures:
-        print(f"FAIL: {line}")
-    if failures:
-        sys.exit(1)
+    stop_on_failures(failures)
     print(f"PASS: SRAM clock {with_sram['func.TT.sram_clock_uw']:.2f} uW in func and "
           f"{with_sram['host.TT.sram_clock_uw']:.2f} uW in host apart, its pin adds "
           f"{with_sram['func.TT.clock_tree_uw'] - without_sram['func.TT.clock_tree_uw']:.4f} uW to func's tree; "

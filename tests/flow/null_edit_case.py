@@ -9,6 +9,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from verdict import stop_on_failures
+
 ROOT = Path(__file__).resolve().parents[2]
 START = ROOT / "build/flow/compute_tile_reduced/results/asap7/compute_tile_reduced/base/3_place.odb"
 SDC = ROOT / "tests/cases/compute_tile/sdc"
@@ -119,10 +121,7 @@ def main():
     finally:
         shutil.rmtree(folder)
 
-    for line in failures:
-        print(f"FAIL: {line}")
-    if failures:
-        sys.exit(1)
+    stop_on_failures(failures)
     figures = [line for line in passed.splitlines() if "_change_" in line]
     print("PASS: null edits of one or two sites, repeatable and legal; the check passes them and refuses "
           f"a 5 um edit ({refusal[0].split('FAIL ', 1)[1]})\n" + "\n".join(figures))

@@ -9,6 +9,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from verdict import stop_on_failures
+
 ROOT = Path(__file__).resolve().parents[2]
 CASE = ROOT / "tests/cases/measure/owner_case.tcl"
 NLDM = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/lib/NLDM"
@@ -153,10 +155,7 @@ def main():
     finally:
         shutil.rmtree(folder)
 
-    for line in failures:
-        print(f"FAIL: {line}")
-    if failures:
-        sys.exit(1)
+    stop_on_failures(failures)
     print(f"PASS: {REGISTERS} registers on {len(bank)} gates of at most {THRESHOLD}, each with its own tie, legal")
 
 

@@ -9,6 +9,8 @@ import sys
 import tempfile
 from pathlib import Path
 
+from verdict import stop_on_failures
+
 ROOT = Path(__file__).resolve().parents[2]
 CASE = ROOT / "tests/cases/start_window"
 SCRIPT = Path(sys.argv[1]).resolve() if len(sys.argv) > 1 else ROOT / "flow/start_window.py"
@@ -105,11 +107,7 @@ def main():
     finally:
         shutil.rmtree(folder)
 
-    for line in failures:
-        print(f"FAIL: {line}")
-    if failures:
-        print(f"{len(failures)} of {len(CASES)} cases failed")
-        sys.exit(1)
+    stop_on_failures(failures, f"{len(failures)} of {len(CASES)} cases failed")
     print(f"PASS: {len(CASES)} cases, both modes inside and at both edges at three sets of periods, each mode outside "
           "alone, func's worst path on clk_host refused, host's judged on clk_host's period, and missing or unparsed "
           "lines and a missing file refused")
