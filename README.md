@@ -203,9 +203,6 @@ What is open is in the known issues.
 - **Divided-clock hold in the flow.** With both corners in one session, the flow's hold repair sees the status
   counters on clk_host_div fail by about 180 ps, a known effect of a divided clock's latency mixing corners; it
   gives up on them. Sign-off times one corner at a time.
-- **The start window check is partial.** `flow/start_window.py` takes both periods from the func SDC and does not
-  check that func's worst path ends on clk_core, which the specification also asks; the figures file names no
-  endpoint clock.
 - **The listed enables are excused per mode.** `flow/compare.py` excuses a listed pin only where stock and owner
   both fail at it in that mode (ebfd686). Judged against the fourth attempt's figures with the sixth decision's list,
   13 of 22 listed pins (`runs/compute_tile/unfixable_enables.txt`) are excused in func and 4 in host: stock meets at the host gates that the engine lists as
