@@ -250,8 +250,8 @@ Actions and reasons
 -------------------
 
 Every gate of the export gets exactly one ``row``. Its action is ``keep``, ``clone`` (the gate keeps at least one
-clone), ``resize`` (the gate is resized or moved and keeps no clone), ``merge`` (the family's survivor) or ``merged``
-(removed into a survivor), and it carries one reason. A gate whose action is not ``keep`` reads ``edited`` or
+clone), ``resize`` (the gate keeps no clone, and it is resized or it or its registers are moved), ``merge`` (the
+family's survivor) or ``merged`` (removed into a survivor), and it carries one reason. A gate whose action is not ``keep`` reads ``edited`` or
 ``fails_after``. A ``resize`` row's clone count is 0, and a ``clone`` row's is 1 or more.
 
 A family fails after the edit when any of its gates or clones has a negative ``after`` figure in a ``predict`` record
