@@ -25,7 +25,7 @@ DECISION_RECORDS = {
     "latency", "deepest", "mover", "padding", "predict", "xpredict", "power", "row", "stuck", "unfixable",
     "undecided", "summary", "end",
 }
-ACTIONS = {"keep", "clone", "merge", "merged"}
+ACTIONS = {"keep", "clone", "resize", "merge", "merged"}
 REASONS = {
     "edited", "fails_after", "fixed_dont_touch", "fixed_generated", "fixed_kind", "meets", "no_gain", "unfixable",
     "area_budget", "dropped", "not_clocked",
@@ -75,7 +75,9 @@ class Context:
         export.write_text(text.replace(old, new))
         status, output, decision = self.decide(export)
         require(status == 0, f"{label}: decide with {new.strip()!r} exited {status}:\n{output}")
-        return read_decision(decision)
+        decided = read_decision(decision)
+        check_row_actions(decided, f"{label} ({name})")
+        return decided
 
     def decide_ok(self, case, name=None):
         export = self.expand(case, name)
@@ -145,7 +147,41 @@ def check_common(exported, decided, case):
         require(counts.get(gate, 0) == 1, f"{case}: gate {gate} has {counts.get(gate, 0)} rows, expected 1")
     for gate in counts:
         require(gate in gates, f"{case}: row for {gate}, which is not a gate of the export")
+    check_row_actions(decided, case)
     check_fails_after(exported, decided, case)
+
+
+def check_row_actions(decided, case):
+    # A gate that keeps a clone reads clone, one resized or moved without a clone reads resize, and the clone count
+    # agrees with the action ("Exchange files", section "Actions and reasons"). The survivor and the removed members
+    # of a merged family share one set of clones, so their counts are not tied to clone records here.
+    made = {}
+    for fields in select(decided, "clone"):
+        made[fields[1]] = made.get(fields[1], 0) + 1
+    edited = {fields[0] for keyword in ("resize", "place") for fields in select(decided, keyword)}
+    for fields in select(decided, "row"):
+        require(len(fields) == 6, f"{case}: row record {' '.join(fields)} does not have 6 fields")
+        gate, action, count, sinks = fields[0], fields[1], fields[4], fields[5]
+        require(action in ACTIONS, f"{case}: row {gate} has unknown action '{action}'")
+        require(re.fullmatch(r"[0-9]+", count) and re.fullmatch(r"[0-9]+", sinks),
+                f"{case}: row {' '.join(fields)} gives a clone count '{count}' or sink count '{sinks}' that is not "
+                f"a whole number")
+        if action == "clone":
+            require(int(count) >= 1, f"{case}: row {' '.join(fields)} reads clone with clone count {count}, where a "
+                                     f"clone row's count is 1 or more")
+        if action == "resize":
+            require(int(count) == 0, f"{case}: row {' '.join(fields)} reads resize with clone count {count}, where a "
+                                     f"resize row's count is 0")
+        if action in ("merge", "merged"):
+            continue
+        expected = "clone" if made.get(gate) else "resize" if gate in edited else "keep"
+        require(action == expected,
+                f"{case}: row {' '.join(fields)} reads {action}, where the gate has {made.get(gate, 0)} clone "
+                f"records and {'a' if gate in edited else 'no'} resize or place record of its own, so it reads "
+                f"{expected}")
+        require(int(count) == made.get(gate, 0),
+                f"{case}: row {' '.join(fields)} gives {count} clones, where the decision has "
+                f"{made.get(gate, 0)} clone records of {gate}")
 
 
 def failing_families(exported, decided):
