@@ -22,7 +22,7 @@ set(engine_tests
   derate_example derate_absent derate_launch derate_unfixable derate_refused
   option_invalid evaluate_self evaluate_self_guard mode_deepest mode_area enable_load enable_load_refused
   through_path through_path_sum derate_parting corner_records fails_after port_launch split_register_wire
-  drive_limit clone_sites macro_cut offer_setup unfixable_setup harm_underated)
+  drive_limit clone_sites macro_cut offer_setup unfixable_setup harm_underated resize_only)
 foreach(test ${engine_tests})
   add_test(NAME engine_${test}
     COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/engine_check.py

@@ -3170,6 +3170,36 @@ def test_offer_setup(context):
     require(abs(slack - smallest - growth - result) <= 0.002 and result < 0,
             f"{label}: the arithmetic {slack} - {smallest} - {growth} gives {result} ps")
 
+def test_resize_only(context):
+    # Figures and their derivation are in the case's comment
+    label = "resize only"
+    exported, decided = context.decide_ok("resize_only")
+    libraries = [fields[1] for fields in select(exported, "liberty") if fields[0] == "ss"]
+    guard = float([fields[1] for fields in select(exported, "option") if fields[0] == "guard_ps"][0])
+    ideal = float([fields[2] for fields in select(exported, "enable") if fields[:2] == ["g", "func_ss"]][0])
+    start = [fields for fields in select(exported, "gate") if fields[0] == "g"][0][1]
+
+    # The case still needs a resize and offers one
+    figures = offer_figures(exported, libraries, "g", 0.0)
+    left = {cell: ideal - delay - growth for cell, (delay, growth) in figures.items()}
+    meeting = sorted(cell for cell, value in left.items() if value >= guard)
+    require(start in left and left[start] < 0 and meeting,
+            f"{label}: {start} leaves {left.get(start, 'no figure for')} ps and {len(meeting)} cells meet by the "
+            f"guard, so the case no longer makes g fail at its own cell and meet at a larger one")
+
+    # The family's only edit is the resize of g
+    resized = {fields[0]: fields[1] for fields in select(decided, "resize")}
+    require(resized.get("g") not in (None, start), f"{label}: g keeps {start}, although {', '.join(meeting)} meet")
+    for keyword in ("clone", "tie", "connect", "remove", "move"):
+        records = [" ".join(fields) for fields in select(decided, keyword)]
+        require(not records, f"{label}: the decision holds {keyword} records ({'; '.join(records)}), where g's "
+                             f"only edit is its resize to {resized['g']}")
+    rows = rows_by_gate(decided)
+    require(rows["g"][1:3] == ["resize", "edited"] and rows["g"][4] == "0",
+            f"{label}: g's row is {' '.join(rows['g'])}, expected resize edited with clone count 0, since g is "
+            f"resized to {resized['g']} and keeps no clone")
+
+
 def test_macro_cut(context):
     # The root drives eleven gates and two registers, so its macro tree is clustered ("Trees below a driver" in
     # "Models and decisions"). Each P, Q and R gate's own sinks sit about a corner of the square 50..250 um, and x
