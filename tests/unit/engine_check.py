@@ -175,13 +175,12 @@ def check_row_actions(decided, case):
         if action in ("merge", "merged"):
             continue
         expected = "clone" if made.get(gate) else "resize" if gate in edited else "keep"
+        clones = f"the decision's clone records name it as original {made.get(gate, 0)} times"
         require(action == expected,
-                f"{case}: row {' '.join(fields)} reads {action}, where the gate has {made.get(gate, 0)} clone "
-                f"records and {'a' if gate in edited else 'no'} resize or place record of its own, so it reads "
-                f"{expected}")
+                f"{case}: row {' '.join(fields)} reads {action}, where {clones} and it has "
+                f"{'a' if gate in edited else 'no'} resize or place record of its own, so it reads {expected}")
         require(int(count) == made.get(gate, 0),
-                f"{case}: row {' '.join(fields)} gives {count} clones, where the decision has "
-                f"{made.get(gate, 0)} clone records of {gate}")
+                f"{case}: row {' '.join(fields)} gives {count} clones, where {clones}")
 
 
 def failing_families(exported, decided):
@@ -486,6 +485,31 @@ def test_format_unknown(context):
 def test_format_truncated(context):
     lines = len((context.cases / "format_truncated.txt").read_text().splitlines())
     check_format(context, "format_truncated", [lines, lines + 1], [])
+
+
+# Every case
+
+REFUSED_CASES = {"format_version", "format_unknown", "format_truncated"}
+
+
+def test_row_actions(context):
+    # Every case that decides is held to check_common, whose row rules no single test covers on every case. A case
+    # that can't be decided fails here, and so does a sweep that never meets both a clone and a resize row.
+    cases = sorted(path.stem for path in context.cases.glob("*.txt") if path.stem not in REFUSED_CASES)
+    require(cases, f"no engine cases in {context.cases}")
+    failures = []
+    actions = set()
+    for case in cases:
+        try:
+            _, decided = context.decide_ok(case)
+            actions |= {fields[1] for fields in select(decided, "row")}
+        except Failure as failure:
+            failures.append(str(failure))
+    for action in ("clone", "resize"):
+        if action not in actions:
+            failures.append(f"no decision of the {len(cases)} cases holds a {action} row, so its clone count rule "
+                            f"was never applied")
+    require(not failures, "\n".join(failures))
 
 
 # Decisions
