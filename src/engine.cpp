@@ -1989,7 +1989,7 @@ void Engine::drive_within_limits(int f)
     if (candidate.harms || hold_harms(candidate.worst_hold, current.worst_hold) || !area_fits(candidate, current))
         return;
     accept(candidate, f);
-    family.action = "clone";
+    family.action = "resize";
     family.reason = "edited";
     family.sized_only = true;
 }
@@ -2380,7 +2380,7 @@ void Engine::lower_deepest()
             figures_ = std::move(best->figures);
             for (int family : families) {
                 if (families_[family].action == "keep") {
-                    families_[family].action = "clone";
+                    families_[family].action = "resize";
                     families_[family].reason = "edited";
                     families_[family].sized_only = true;
                 }
@@ -2747,6 +2747,9 @@ std::vector<std::string> Engine::records()
             action = family.action;
             if (action != "keep")
                 reason = "edited";
+            // a partition left with no clone only resized or moved the gate
+            if (action == "clone" && family_clones == 0)
+                action = "resize";
             clones += family_clones;
         }
         // An edit that leaves the enable failing, or that of another family moving a gate that met below zero
