@@ -195,7 +195,11 @@ What is open is in the known issues.
   clock's registers, which in mode host mixes the host tree and the core tree below the mux (signoff 1.6d).
   `flow/port_check.sh` stands in for them, with each interface counted from its own tree. Every port delay passes in
   both modes at every corner. The result port's registers on the core tree sit 97 ps from that tree's mean at SS in
-  stock against 43.5 ps, which is the block's own miss and the one that sign-off reports in mode func.
+  stock against 43.5 ps, which is the block's own miss and the one that sign-off reports in mode func. The three
+  pending rows that blame the tool were tried again with sign-off 1.6d on the fifth attempt's routed database
+  (`signoff run --only sdc,clocks`, 1,544 s): port_skew/host still measures all 320 host-port registers against
+  the mean of both trees (0.417 ns at SS against 0.044), and input_delay/host and output_delay/host still judge the
+  core ports' budgets against that mean, so the rows stay.
 - **Final-report pictures left out.** The platform's final report saves a picture of each scene's clocks, and with
   two modes loaded the clock viewer stops on a clock that a scene's mode lacks (GUI-0074). `make variant` leaves the
   pictures out (`flow/final_report.tcl`). The stock, owner and third regate runs stopped there after `6_final` was
