@@ -153,8 +153,8 @@ dropped by retiming, each with the path that counted against it (scene, setup or
 the stuck registers (registers with less margin than ``guard_ps`` in some scene, which were not moved, with the scene
 and margin), the unfixable gates with their arithmetic, and every gate left alone with its reason. A table gives the
 worst enable and register slack, setup and hold, of each scene in the written design under the predicted latencies.
-The notes (input counts, the engine's summary, and paths that lost slack with no edit on them) and the time each stage
-took close the report.
+The notes (input counts, the engine's summary, and paths that lost slack with no edit on them), the time each stage
+took, and the time and number of calls of each step of apply close the report.
 
 The arithmetic of an unfixable gate compares its enable slack with ideal clocks against the smallest subtree delays of
 the gate and every gate below it, with the gate at the cell that leaves its enable the most slack and that cell's

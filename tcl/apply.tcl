@@ -735,7 +735,7 @@ proc regate::legalize_or_drop {round} {
   variable dropped
   variable decision_path
   set report [file join [file dirname $decision_path] legalize_failures.json]
-  if {![catch {legalize [movable_instances] $report} message]} {
+  if {![timed legalization {catch {legalize [movable_instances] $report} message}]} {
     file delete $report
     return
   }
@@ -764,7 +764,7 @@ proc regate::legalize_or_drop {round} {
   }
   note "legalization left [llength $failed] edited cells without a site ([join $failed {, }]), and their groups are dropped"
   drop_families $harmful $round
-  legalize [movable_instances]
+  timed legalization {legalize [movable_instances]}
 }
 
 # Instances that detailed_placement lists in its report as failures
@@ -1302,26 +1302,28 @@ proc regate::watched_pins {} {
 proc regate::measure {pins estimate state {roles {slow typical fast}}} {
   variable corners
   if {$estimate} {
-    estimate_parasitics -placement
+    timed parasitics {estimate_parasitics -placement}
   }
   set result {}
   foreach corner [dict keys $corners] {
     if {[dict get $corners $corner role] ni $roles} {
       continue
     }
-    set_latencies $state $corner
-    sta::find_requireds
-    foreach name $pins {
-      set pin [sta::find_pin $name]
-      if {$pin eq "NULL"} {
-        continue
-      }
-      if {![dict exists $result $name]} {
-        dict set result $name {}
-      }
-      dict for {key slack} [pin_slacks $pin] {
-        if {[scene_corner [lindex $key 0]] eq $corner} {
-          dict set result $name $key $slack
+    timed latencies {set_latencies $state $corner}
+    timed "timing update" {sta::find_requireds}
+    timed "slack readout" {
+      foreach name $pins {
+        set pin [sta::find_pin $name]
+        if {$pin eq "NULL"} {
+          continue
+        }
+        if {![dict exists $result $name]} {
+          dict set result $name {}
+        }
+        dict for {key slack} [pin_slacks $pin] {
+          if {[scene_corner [lindex $key 0]] eq $corner} {
+            dict set result $name $key $slack
+          }
         }
       }
     }
@@ -1702,44 +1704,48 @@ proc regate::apply_decision {path} {
   set ::regate::latency_setting {}
   set block [ord::get_db_block]
 
-  read_decision $path
-  set ::regate::decision_path [file normalize $path]
+  timed "start state" {
+    read_decision $path
+    set ::regate::decision_path [file normalize $path]
 
-  # Empty until a drop, so the folder always names what apply dropped
-  close [open [file join [file dirname $::regate::decision_path] dropped.txt] w]
-  start_fingerprint
-  set ::regate::start_places {}
-  foreach inst [$block getInsts] {
-    dict set ::regate::start_places [$inst getName] \
-      [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    # Empty until a drop, so the folder always names what apply dropped
+    close [open [file join [file dirname $::regate::decision_path] dropped.txt] w]
+    start_fingerprint
+    set ::regate::start_places {}
+    foreach inst [$block getInsts] {
+      dict set ::regate::start_places [$inst getName] \
+        [list {*}[$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+    foreach gate [gate_instances] {
+      set inst [$block findInst $gate]
+      set gate_cell [dict get [master_info [[$inst getMaster] getName]] gate]
+      set test_signals($gate) [test_signal $inst [dict get $gate_cell test]]
+    }
+    group_edits
   }
-  foreach gate [gate_instances] {
-    set inst [$block findInst $gate]
-    set gate_cell [dict get [master_info [[$inst getMaster] getName]] gate]
-    set test_signals($gate) [test_signal $inst [dict get $gate_cell test]]
-  }
-  group_edits
 
   # Start timing under the predicted latencies before the edit. The start
   # parasitics are still those of the check stage.
-  set pins [watched_pins]
+  set pins [timed "watched pins" {watched_pins}]
   # Only setup at the slow corner and hold at the fast one are judged against the start
   set before [measure $pins 0 before {slow fast}]
 
   # Edits in the exchange order, family by family within each kind
   set ::regate::edit_commands {}
-  foreach kind {clone tie resize connect remove place move} {
-    dict for {family list} $edits {
-      foreach edit $list {
-        if {[lindex $edit 0] eq $kind} {
-          set pending_log {}
-          apply_edit $family $edit
-          dict set ::regate::edit_commands [list $family $edit] $pending_log
+  timed edits {
+    foreach kind {clone tie resize connect remove place move} {
+      dict for {family list} $edits {
+        foreach edit $list {
+          if {[lindex $edit 0] eq $kind} {
+            set pending_log {}
+            apply_edit $family $edit
+            dict set ::regate::edit_commands [list $family $edit] $pending_log
+          }
         }
       }
     }
+    prune_unloaded_logic
   }
-  prune_unloaded_logic
   # Supply pins of new cells are left to the flow's own global connect, as for the stock flow's placement buffers
 
   # Legalize, retime, drop what hurts, two rounds at most
@@ -1748,8 +1754,8 @@ proc regate::apply_decision {path} {
   if {[dict size $edits] > 0} {
     for {set round 1} {$round <= 2} {incr round} {
       legalize_or_drop $round
-      set current [measure [watched_pins] 1 after]
-      set harmful [harmful_families $before $current]
+      set current [measure [timed "watched pins" {watched_pins}] 1 after]
+      set harmful [timed blame {harmful_families $before $current}]
       if {[dict size $harmful] == 0} {
         break
       }
@@ -1761,8 +1767,8 @@ proc regate::apply_decision {path} {
   # Whatever still costs slack after the last round goes without another
   # legalization, since a dropped family's cells return to reserved sites.
   if {[dict size $harmful] > 0} {
-    set current [measure [watched_pins] 1 after]
-    set harmful [harmful_families $before $current]
+    set current [measure [timed "watched pins" {watched_pins}] 1 after]
+    set harmful [timed blame {harmful_families $before $current}]
     if {[dict size $harmful] > 0} {
       drop_families $harmful final
       set current {}
@@ -1770,19 +1776,23 @@ proc regate::apply_decision {path} {
   }
 
   # Reserved sites are given up before the final checks
-  foreach family [dict keys $reservations] {
-    release_reservations $family
-  }
-  destroy_empty_nets
-  if {[catch {check_placement} message]} {
-    internal_error "the edited placement is not legal: $message"
+  timed "final checks" {
+    foreach family [dict keys $reservations] {
+      release_reservations $family
+    }
+    destroy_empty_nets
+    if {[catch {check_placement} message]} {
+      internal_error "the edited placement is not legal: $message"
+    }
   }
   if {[llength $current] == 0} {
-    set current [measure [watched_pins] [expr {[dict size $edits] > 0}] after]
+    set current [measure [timed "watched pins" {watched_pins}] [expr {[dict size $edits] > 0}] after]
   }
   set ::regate::final_slacks $current
-  check_test_enables
-  record_changes
+  timed "final checks" {
+    check_test_enables
+    record_changes
+  }
 }
 
 # A family goes with every family of its group, because the engine judged a
@@ -1798,7 +1808,7 @@ proc regate::drop_families {harmful round} {
     }
     set members [group_members $family]
     foreach member $members {
-      revert_family $member
+      timed edits {revert_family $member}
       dict set dropped $member 1
     }
     dict for {gate row} [dict get $decision rows] {
@@ -1813,8 +1823,8 @@ proc regate::drop_families {harmful round} {
       lappend dropped_families [list family $family round $round: $reason]
     }
   }
-  restore_pruned
-  recompute_latencies
+  timed edits {restore_pruned}
+  timed evaluate {recompute_latencies}
 }
 
 # The engine recomputes every root's deepest arrival, padding and latency for

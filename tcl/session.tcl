@@ -3,6 +3,7 @@
 namespace eval regate {
   variable stage_times {}
   variable stage_start 0
+  variable step_times {}
   variable log_lines {}
 }
 
@@ -35,6 +36,22 @@ proc regate::stage_end {} {
   variable stage_times
   variable current_stage
   lappend stage_times $current_stage [expr {([clock milliseconds] - $stage_start) / 1000.0}]
+}
+
+# Time of one step of a stage, logged for each call and summed for the report
+proc regate::timed {step script} {
+  variable step_times
+  set start [clock milliseconds]
+  catch {uplevel 1 $script} result options
+  set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
+  if {![dict exists $step_times $step]} {
+    dict set step_times $step {0 0.0}
+  }
+  lassign [dict get $step_times $step] calls total
+  dict set step_times $step [list [incr calls] [expr {$total + $seconds}]]
+  puts [format "regate: %s %.1f s" $step $seconds]
+  dict incr options -level
+  return -options $options $result
 }
 
 # Command line

@@ -95,6 +95,7 @@ proc regate::write_gate_table {path} {
 proc regate::write_report {path error} {
   variable args
   variable stage_times
+  variable step_times
   variable decision
   variable dropped_families
   variable log_lines
@@ -196,6 +197,14 @@ proc regate::write_report {path error} {
   puts $channel "Stage times (s)"
   foreach {stage seconds} $stage_times {
     puts $channel [format "  %-10s %8.1f" $stage $seconds]
+  }
+  if {[dict size $step_times] > 0} {
+    puts $channel ""
+    puts $channel "Apply times (s)"
+    puts $channel [format "  %-16s %5s %8s" step calls seconds]
+    dict for {step figures} $step_times {
+      puts $channel [format "  %-16s %5d %8.1f" $step {*}$figures]
+    }
   }
   close $channel
 }
