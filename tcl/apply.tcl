@@ -1312,6 +1312,7 @@ proc regate::measure {pins estimate state {roles {slow typical fast}}} {
     timed latencies {set_latencies $state $corner}
     timed "timing update" {sta::find_requireds}
     timed "slack readout" {
+      set tag_scenes {}
       foreach name $pins {
         set pin [sta::find_pin $name]
         if {$pin eq "NULL"} {
@@ -1320,7 +1321,7 @@ proc regate::measure {pins estimate state {roles {slow typical fast}}} {
         if {![dict exists $result $name]} {
           dict set result $name {}
         }
-        dict for {key slack} [pin_slacks $pin] {
+        dict for {key slack} [pin_slacks $pin tag_scenes] {
           if {[scene_corner [lindex $key 0]] eq $corner} {
             dict set result $name $key $slack
           }

@@ -426,23 +426,43 @@ proc regate::ps {seconds} {
   return [format %.2f [expr {$seconds * 1e12}]]
 }
 
-# Slack of a pin in every scene, from the timer's paths at its vertices
-proc regate::pin_slacks {pin} {
+# Slack of a pin in every scene, from the timer's paths at its vertices.
+# Reading a path's scene from its tag costs far more than its slack, because
+# the tag is formatted with its exceptions. Vertices of one tag group keep
+# their paths in the same tag order, so a caller that reads many pins between
+# two timing updates passes a cache of the scene at each place of a group. It
+# must start empty after every update, since an update can change the groups.
+proc regate::pin_slacks {pin {cache_name ""}} {
+  if {$cache_name ne ""} {
+    upvar 1 $cache_name cache
+  }
   set result {}
   foreach vertex [sta::Pin_vertices $pin] {
     if {$vertex eq "NULL"} {
       continue
     }
+    set group [sta::Vertex_tag_group_index $vertex]
     foreach min_max {max min} {
       foreach rise_fall {rise fall} {
         set iterator [sta::Vertex_path_iterator $vertex $rise_fall $min_max]
+        set place -1
         while {[$iterator has_next]} {
           set path [$iterator next]
+          incr place
           set slack [$path slack]
           if {$slack > 1e20} {
             continue
           }
-          set key [list [lindex [$path tag] 1] $min_max]
+          set slot [list $group $rise_fall $min_max $place]
+          if {$cache_name ne "" && [dict exists $cache $slot]} {
+            set scene [dict get $cache $slot]
+          } else {
+            set scene [lindex [$path tag] 1]
+            if {$cache_name ne ""} {
+              dict set cache $slot $scene
+            }
+          }
+          set key [list $scene $min_max]
           if {![dict exists $result $key] || $slack < [dict get $result $key]} {
             dict set result $key $slack
           }
