@@ -126,10 +126,11 @@ proc regate::write_export {path} {
     set master [$inst getMaster]
     puts $channel "reg $inst_name [$master getName] [join [inst_centre $inst]] [um [$master getWidth]] [um [$master getHeight]] [movable $inst]"
   }
+  set tag_scenes {}
   foreach inst_name $registers {
     lassign [register_pins $inst_name] data_pins output_pins
-    set data [worst_slacks $data_pins]
-    set outputs [worst_slacks $output_pins]
+    set data [worst_slacks $data_pins tag_scenes]
+    set outputs [worst_slacks $output_pins tag_scenes]
     foreach scene [scenes] {
       lassign [dict get $data $scene] setup_d hold_d
       lassign [dict get $outputs $scene] setup_q hold_q

@@ -474,11 +474,15 @@ proc regate::pin_slacks {pin {cache_name ""}} {
   return $result
 }
 
-# Worst slack of a set of pins per scene, as {scene {setup hold}} in ps
-proc regate::worst_slacks {pins} {
+# Worst slack of a set of pins per scene, as {scene {setup hold}} in ps,
+# with the tag cache of pin_slacks where the caller keeps one
+proc regate::worst_slacks {pins {cache_name ""}} {
+  if {$cache_name ne ""} {
+    upvar 1 $cache_name cache
+  }
   set worst {}
   foreach pin $pins {
-    dict for {key slack} [pin_slacks $pin] {
+    dict for {key slack} [pin_slacks $pin [expr {$cache_name eq "" ? "" : "cache"}]] {
       if {![dict exists $worst $key] || $slack < [dict get $worst $key]} {
         dict set worst $key $slack
       }
