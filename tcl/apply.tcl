@@ -1749,13 +1749,16 @@ proc regate::apply_decision {path} {
   }
   # Supply pins of new cells are left to the flow's own global connect, as for the stock flow's placement buffers
 
-  # Legalize, retime, drop what hurts, two rounds at most
+  # Legalize, retime, drop what hurts, two rounds at most. A round times only
+  # the corners that judge harm, and the typical corner is added once for the
+  # edit that stays.
   set current {}
   set harmful {}
   if {[dict size $edits] > 0} {
     for {set round 1} {$round <= 2} {incr round} {
       legalize_or_drop $round
-      set current [measure [timed "watched pins" {watched_pins}] 1 after]
+      set watched [timed "watched pins" {watched_pins}]
+      set current [measure $watched 1 after {slow fast}]
       set harmful [timed blame {harmful_families $before $current}]
       if {[dict size $harmful] == 0} {
         break
@@ -1768,11 +1771,17 @@ proc regate::apply_decision {path} {
   # Whatever still costs slack after the last round goes without another
   # legalization, since a dropped family's cells return to reserved sites.
   if {[dict size $harmful] > 0} {
-    set current [measure [timed "watched pins" {watched_pins}] 1 after]
+    set watched [timed "watched pins" {watched_pins}]
+    set current [measure $watched 1 after {slow fast}]
     set harmful [timed blame {harmful_families $before $current}]
     if {[dict size $harmful] > 0} {
       drop_families $harmful final
       set current {}
+    }
+  }
+  if {[llength $current] > 0} {
+    dict for {name slacks} [measure $watched 0 after typical] {
+      dict set current $name [dict merge [dict get $current $name] $slacks]
     }
   }
 
