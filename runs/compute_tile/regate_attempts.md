@@ -412,3 +412,32 @@ baseline, area against it, and worst hold in host (-1.4 ps against a bar of +0.3
 Of the 21 listed pins, 12 are excused in func and fewer in host, since stock meets at the host-interface gates that
 the engine lists as unfixable in func. Clock power fell 6.6% and 7.4% against stock where the model predicted 10.4%
 and 11.4%. The figures files were not read line by line beyond the rows above.
+
+## Apply runtime
+
+The tool's stages were timed step by step on the full start (`bash flow/run_regate.sh full build/regate/full/prof1`,
+then `final`, in a separate clone), each run beside two continuations of seven threads at a load of about 15 on 15
+cores. The report now gives the apply stage's steps as "Apply times" (320a9c3). Reading a path's scene from its tag
+took about 90 us a path, since the tag is formatted with its exceptions, and it was read once for every path at
+about 10,000 watched pins, three corners a round. The readout now reads it once for each place of a tag group
+between two timing updates (b3c6b18), the export's register margins take the same cache (95f82e1), and a round of
+retiming times only the slow and fast corners that judge harm, with the typical corner timed once for the edit that
+stays (44cdd17).
+
+| Step (s) | before (`prof1`, at 320a9c3) | after (`final`, at 44cdd17) |
+|---|---:|---:|
+| timing update (calls) | 261.7 (8) | 244.5 (7) |
+| slack readout (calls) | 615.2 (8) | 21.7 (7) |
+| parasitics | 49.6 | 53.0 |
+| blame, latencies, legalization, evaluate, the rest | 35.0 | 32.6 |
+| apply | 961.5 | 351.8 |
+| check / export / decide / write | 121.3 / 259.0 / 54.9 / 1.1 | 116.6 / 166.6 / 43.3 / 1.1 |
+| total | 1,398 | 679 |
+
+Both runs give the sixth decision: `edited.odb` has the md5 of `out9` (760874db), and `export.txt`,
+`evaluated.txt`, `applied.txt`, `dropped.txt`, `changes.tcl` and `edited.v` are byte for byte those of `out9`.
+`decision.txt` and `gates.tsv` differ from `out9` only in the 136 rows that now read action `resize` (37a0777).
+The cache assumes that every vertex of a tag group keeps its paths in the same tag order. A probe on the reduced
+start read all 2,184 watched pins both ways at each corner and found them equal. The timing updates (the first after
+new parasitics takes 70 to 82 s, for all three corners) are now most of the stage. No run was timed on an idle
+machine.
