@@ -242,7 +242,8 @@ What is open is in the known issues.
   with, the working folder among them, which points at an order that depends on memory layout. The cause inside the
   tool was not found. `make full` now stops when the start is outside its window (`flow/start_window.py`), and the
   release run is made from a clone at a 10-character path.
-- **Runtime at the edge of its bar.** On the full tile regate took 1,085 s for the fifth decision and 1,345 s for the
-  sixth (apply 974 s), each beside two continuations of seven threads. The bar is 20 minutes. No run was timed on an
-  idle machine since the fourth attempt's 10 min 29 s.
+- **Runtime measured on a loaded machine only.** On the full tile regate took 679 s at 44cdd17 (apply 352 s), down
+  from 1,345 s for the sixth decision at a74c1ae, with the same edit ("regate on the current start", section "Apply
+  runtime"). The bar is 20 minutes. Both runs shared the machine with two continuations of seven threads; none was
+  timed on an idle machine.
 - **DMA engine and the one-more-layer netlist drop** are not built (second release).
