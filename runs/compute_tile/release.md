@@ -43,3 +43,15 @@ The release run is not finished. It resumes from the same build folder with the 
 10-character path. The start and the owner's split are kept while their inputs are unchanged, the stock
 continuation, cut off at the stop without its stamp, runs again, and regate, which `make full` always runs again,
 gave the same decision here as in the session's own run.
+
+## Resumed at dbd63cd
+
+The run was resumed in a new clone at `/work/rel0` on the same build folder with `FULL_CONTINUATIONS=1 NUM_CORES=7
+make full` from 13:27, beside the sixth decision's continuation. The start and the owner's split were kept, the null
+edits and the start window gave the recorded figures again (-7.18% and -6.57%), and regate, run again, gave the sixth
+decision's `decision.txt` and `edited.odb` byte for byte (1,387 s: check 125.5, export 260.7, decide 54.5, apply
+945.4 s, beside the other continuation). The stock continuation ran again from its start, finished its tree step at
+14:23 and global routing at 15:00, and was in detailed routing when this session stopped. The other six
+continuations, the judgings and the bars table were not reached. Commits after dbd63cd change the null-edit check,
+the start window check, the engine's row action and apply's runtime, but none of the continuation's inputs, so a
+later resume keeps any continuation that finishes.
