@@ -441,3 +441,44 @@ The cache assumes that every vertex of a tag group keeps its paths in the same t
 start read all 2,184 watched pins both ways at each corner and found them equal. The timing updates (the first after
 new parasitics takes 70 to 82 s, for all three corners) are now most of the stage. No run was timed on an idle
 machine.
+
+## Sixth attempt judged (variant `regate6`)
+
+The sixth decision (`out9`, regate at a74c1ae) was continued with `make variant TILE_CONFIG=full VARIANT=regate6
+VARIANT_START=$PWD/build/regate/full/out9/edited.odb NUM_CORES=7` at dbd63cd (exit 0, 13:27 to 17:48, 17.7 GB in
+routing, beside the release run's continuation) and judged with `NUM_CORES=7 bash flow/judge.sh full regate6`
+(exit 0). The bars table (`bars.md`, with the sixth decision's list `unfixable_enables.txt`) now judges this
+attempt; the fifth attempt's table is the version of `bars.md` at 42490d9. The picture is
+`regate_edit6.png` (the edited placement, `out9/edited.odb`).
+
+| Figure | stock | fifth attempt | sixth attempt |
+|---|---:|---:|---:|
+| Clock power, func / host (uW) | 2,055 / 1,877 | 1,920 / 1,738 (-6.6% / -7.4%) | 1,962 / 1,775 (-4.5% / -5.4%) |
+| of which balancing buffers, func (uW) | 954.8 | 770.2 | 844.8 |
+| Enables failing setup, func / host | 38 / 22 | 20 / 8 | 31 / 22 |
+| The same, excused listed pins apart | | 9 / 4 | 25 / 19 |
+| Setup WNS, other paths, func / host (ps) | -80.9 | -61.3 / -57.3 | -86.6 / -86.6 |
+| Setup TNS, other paths, func / host (ps) | -4,027 / -2,827 | -3,520 / -1,927 | -4,735 / -3,299 |
+| Worst hold, fast, func / host (ps) | -7.0 / -0.8 | -8.5 / -1.4 | +3.9 / +7.6 |
+| Cell area (um2) | 7,921 | 7,927 | 7,939 |
+| Slew violations, slow | 12 | 1 | 1 |
+
+15 of the 20 bars are met, one more than the fifth attempt: host hold now passes, and sign-off finds nothing under
+its pending hold row. Missed: the enables in both modes, clock power in both modes against the stock_list baseline
+and area against it. TNS in func is within its bar (-5,022 ps) but outside the band of the unedited runs.
+
+The sixth decision was predicted 1.6 points better than the fifth in clock power and came out 2.1 points worse.
+Most of the difference is in the balancing buffers that the tree builder adds (844.8 against 770.2 uW in func). At
+the tree step (`tree_model/latency_regate6_func.tsv`, `flow/latency_check.tcl` on `regate6/4_1_cts.odb` against
+`out9`), the model predicted 80 chain buffers and the builder placed 102, and the core tree's deepest arrival came
+out at 782.0 ps against 722.0 predicted. D(g) was within one chain step at 99% of the gates and padding within one
+buffer at 91%.
+
+At the same step 40 enables failed in func against 26 predicted (21 in the stock run's tree step). Among them are
+MAC accumulator gates predicted with 100 to 190 ps of slack. For row 0, column 0 the clock pins came out where the
+model put them (606.6 against 617.8 ps), but the enable path from `u_sequencer.state_q[1]` took 599.6 ps from the
+register's clock pin against 499.8 ps in stock, because the tree step's timing repair strung four more BUFx12f
+rebuffers and a BUFx2 at 22.8 fF on that net (`report_checks -format full_clock_expanded` on both 4_1_cts
+databases). After routing, 9 accumulator gates fail in func (worst -79.9 ps) and 17 row gates and row-gate clones
+(worst -96.1 ps), against one accumulator gate and five row gates in the fifth attempt. Why the repair took that
+path here and not in the fifth attempt was not traced.
