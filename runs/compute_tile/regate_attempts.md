@@ -480,5 +480,5 @@ model put them (606.6 against 617.8 ps), but the enable path from `u_sequencer.s
 register's clock pin against 499.8 ps in stock, because the tree step's timing repair strung four more BUFx12f
 rebuffers and a BUFx2 at 22.8 fF on that net (`report_checks -format full_clock_expanded` on both 4_1_cts
 databases). After routing, 9 accumulator gates fail in func (worst -79.9 ps) and 17 row gates and row-gate clones
-(worst -96.1 ps), against one accumulator gate and five row gates in the fifth attempt. Why the repair took that
+(worst -96.1 ps), against four accumulator gates and five row gates in the fifth attempt. Why the repair took that
 path here and not in the fifth attempt was not traced.
