@@ -72,7 +72,8 @@ FULL_CONTINUATIONS=1 make full                                    # the same wit
 ## Status
 
 Figures below come from the runs recorded in `runs/compute_tile/`, each record naming its commits. This text was
-brought up to date with them at 7f6d1e7 and, for the sixth decision and the release run, at the commit that adds "Release run"; 7f6d1e7 adds the judged seeds 3 and 4, the noise band and the bars
+brought up to date with them at 7f6d1e7, for the sixth decision and the release run at the commit that adds "Release run",
+and for the sixth attempt's judging, apply's runtime and the release run's resume at 761e74a; 7f6d1e7 adds the judged seeds 3 and 4, the noise band and the bars
 table to "Compute tile baselines in both modes".
 
 The first baselines, and regate's two attempts judged against them, are superseded (`runs/compute_tile/first/`),
@@ -95,7 +96,7 @@ What is met:
   objects' comparison, a port check per clock tree and a table of every failing enable.
 - The deepest-arrival step now takes a harm-free edit on the full start (array and row gates sized together),
   predicted -5.8% of clock power in func and -6.2% in host ("The deepest-arrival step on the full tile").
-- CI runs 102 unit tests (CTest), the flow scripts' cases (the enable table among them), the bench in both modes
+- CI runs 107 unit tests (CTest), the flow scripts' cases (the enable table among them), the bench in both modes
   (eight runs), the reduced tile to its start with a null edit and sign-off's early checks, regate on it with replay,
   test-enable, placement and equivalence checks, and the six drawn faults, of which four are planted and two are
   listed as equivalent, each caught without the freeze check.
@@ -127,6 +128,12 @@ enables and 11 fewer slew violations, but 829 ps more TNS ("regate on the curren
 clock power, which comes from stock_list, every regate attempt is far above the bar (753 uW in func), since the
 variants are continued with the tree builder's default buffers.
 
+The sixth attempt (regate6) meets 15 of the 20 bars, host hold among them, and misses the same five as the fifth
+less that one: clock power fell 4.5% in func and 5.4% in host against stock, less than the fifth's 6.6% and 7.4%,
+with 31 and 22 failing enables ("regate on the current start", section "Sixth attempt judged"). On the full tile
+regate took 679 s with the same edit after apply's slack readout was mended (section "Apply runtime"), against a bar
+of 20 minutes.
+
 What is open is in the known issues.
 
 ## Known issues
@@ -140,20 +147,19 @@ What is open is in the known issues.
 - **Sign-off fails stock_list on clock slew.** At the typical corner three result-column registers' clock pins see
   61.1 ps against 60 in both modes with the BUFx4 tree. No pending row covers it, so stock_list's sign-off verdict
   is FAIL. Stock and owner pass that item.
-- **Fifth attempt judged; sixth decision not continued.** The fifth decision (regate at 8cbed75) was continued as
-  variant `regate5` and judged: clock power 1,920 and 1,738 uW (-6.6% and -7.4% against stock), 20 and 8 failing
-  enables (9 and 4 with the excused listed pins apart), WNS -61.3 ps, TNS -3,520 ps in func, and worst hold -1.4 ps
-  in host, which misses its bar. The bars table (`bars.md`) meets 14 of 20 rows ("regate on the current start",
-  section "Fifth attempt judged"). The sixth decision (engine at
-  a74c1ae: cells offered by stage delay and setup growth, the unfixable arithmetic at that cell, and the harm rule
-  held with and without the change of derate loss) predicts 1,552.5 uW in func (-12.0%) and 1,425.0 uW in host
-  (-13.4%) after apply, with 27 of 32 gates failing, 22 of them listed unfixable ("regate on the current start",
-  section "Sixth decision"). It was neither continued nor judged. A run at b6956f3, before the harm rule's second
-  view, lost 135 families to one 2.97 ps retimed loss on a dont_touch bank gate. The cases offer_setup (written with
-  the code), unfixable_setup and harm_underated (written from the specification by writers who did not write the
-  code) hold these rules. The deepest-arrival step's open questions of the last attempts still stand: what a repeat
-  of the step compares against, two replica families that move W only together, and against which state a family's
-  own pulls are judged where another family moves the same root's W.
+- **Sixth attempt judged, and worse than the fifth.** The sixth decision (engine at a74c1ae: cells offered by stage
+  delay and setup growth, the unfixable arithmetic at that cell, and the harm rule held with and without the change
+  of derate loss) predicted -12.0% and -13.4% of clock power after apply. Continued as `regate6` and judged, it gave
+  1,962 and 1,775 uW (-4.5% and -5.4% against stock), 31 and 22 failing enables (25 and 19 with the excused listed
+  pins apart), WNS -86.6 ps and TNS -4,735 ps in func, and worst hold +3.9 and +7.6 ps. The fifth attempt (engine at
+  8cbed75) gave 1,920 and 1,738 uW, 20 and 8 failing enables and WNS -61.3 ps. The tree builder added 75 uW more
+  balancing buffers than in the fifth (102 chain buffers at the tree step against 80 predicted), and the tree step's
+  timing repair strung rebuffers on the sequencer's enable net to the MAC accumulator gates, which lost up to 100 ps
+  there ("regate on the current start", section "Sixth attempt judged"). Why the repair chose that net here was not
+  traced. The bars table (`bars.md`) judges the sixth attempt, and its version at 42490d9 the fifth. The
+  deepest-arrival step's open questions of the last attempts still stand: what a repeat of the step compares
+  against, two replica families that move W only together, and against which state a family's own pulls are judged
+  where another family moves the same root's W.
 - **The baseline takes each figure from a different setting.** The BUFx4 list cut clock power by 60% and gave away
   58 ps of WNS, 41 ns of TNS and 75 enables in func (stock_list in "Compute tile baselines in both modes"). It also
   gives the smallest area (7,574 um2, 4.4% below stock), so the area bar (2% above the baseline) is 7,725 um2, which
@@ -162,7 +168,8 @@ What is open is in the known issues.
   bars the default, which no single setting meets. The variants keep the default. A strong root can't be set apart
   from the rest, since the tree builder takes the root buffer under every gate and as its delay buffer ("Tree buffers
   with a strong root").
-- **Clock power, missed after four attempts.** The third attempt cut clock power by 2.5% in func and 2.7% in host
+- **Clock power, missed after six attempts.** The best figure is the fifth attempt's, -6.6% in func and -7.4% in host
+  against stock, far above the bar against the stock_list baseline. The third attempt cut clock power by 2.5% in func and 2.7% in host
   against the stock run of the same setting (regate at c9b6584, "regate on the current start"), against a bar of 8%
   below the baseline. The model predicted 5.8% and 6.2%, and counts about twice what a removed chain buffer saves at
   the tree step. The fourth attempt (engine at 3d930a2, gates sized to their Liberty
@@ -171,7 +178,8 @@ What is open is in the known issues.
   slew violations from 12 to 1 and WNS from -80.9 to -57.9 ps, but TNS of the other paths from -4.03 to -4.86 ns,
   three times the stock-to-seed2 spread ("regate on the current start") but within the band of all four unedited
   runs (995 ps, "Compute tile baselines in both modes").
-- **Enables not closed.** The fourth attempt leaves 25 failing enables in func and 10 in host (stock 38 and 22,
+- **Enables not closed.** The fifth attempt leaves 20 failing enables in func and 8 in host, 9 and 4 once the
+  excused listed pins are set apart, and the sixth 31 and 22. The fourth attempt leaves 25 failing enables in func and 10 in host (stock 38 and 22,
   third attempt 38 and 24). In the third attempt the array and row gates fail by 14 to 107 ps after sizing, because the model puts the core tree's deepest arrival
   132 ps early, 32.6 ps of it the model's own error on the row stage and above, and 99.7 ps the tree builder's
   padding against its own timing view ("Tree model against the built tree"). The bank gates fail from the
@@ -227,8 +235,9 @@ What is open is in the known issues.
 - **The full-adder map is off.** The stock hold repair stopped with ODB-1200 on FAx1 cells, so synthesis maps adders
   to simple gates, as the closing notes for ASAP7 at size advise.
 - **Release 1.0 is not made.** `make full` runs in a clean clone at a 10-character path with an empty build folder
-  (second try at 4d42c10, `FULL_CONTINUATIONS=1`). It made the recorded start byte for byte, the owner's split and
-  the sixth decision, and was in the stock continuation when this session stopped (run record "Release run"). The
+  (second try at 4d42c10, resumed at dbd63cd, `FULL_CONTINUATIONS=1`). It made the recorded start byte for byte, the
+  owner's split and the sixth decision, finished the stock continuation with its stamp, and was in the stock_list
+  continuation when this session stopped (run record "Release run"). The
   seven continuations take 3 h 30 min to 3 h 45 min each two at a time on this machine, about 11 h in all, and seven
   judgings 25 to 35 min each, more than one working session. It resumes only where its build folder survives. The
   first try, at 9ea4b5c from a longer path, made a start outside its window and was stopped. The user guide was

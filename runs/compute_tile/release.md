@@ -51,7 +51,8 @@ make full` from 13:27, beside the sixth decision's continuation. The start and t
 edits and the start window gave the recorded figures again (-7.18% and -6.57%), and regate, run again, gave the sixth
 decision's `decision.txt` and `edited.odb` byte for byte (1,387 s: check 125.5, export 260.7, decide 54.5, apply
 945.4 s, beside the other continuation). The stock continuation ran again from its start, finished its tree step at
-14:23 and global routing at 15:00, and was in detailed routing when this session stopped. The other six
-continuations, the judgings and the bars table were not reached. Commits after dbd63cd change the null-edit check,
+14:23 and global routing at 15:00, and ended at 17:55 with its stage stamp (17.6 GB in routing). stock_list was in
+its continuation when this session stopped, and the other five continuations, the judgings and the bars table were
+not reached. Commits after dbd63cd change the null-edit check,
 the start window check, the engine's row action and apply's runtime, but none of the continuation's inputs, so a
 later resume keeps any continuation that finishes.
