@@ -128,8 +128,8 @@ enables and 11 fewer slew violations, but 829 ps more TNS ("regate on the curren
 clock power, which comes from stock_list, every regate attempt is far above the bar (753 uW in func), since the
 variants are continued with the tree builder's default buffers.
 
-The sixth attempt (regate6) meets 15 of the 20 bars, host hold among them, and misses the same five as the fifth
-less that one: clock power fell 4.5% in func and 5.4% in host against stock, less than the fifth's 6.6% and 7.4%,
+The sixth attempt (regate6) meets 15 of the 20 bars, host hold among them, and misses the enables in both modes,
+clock power in both modes and area, as the fifth did. Its clock power fell 4.5% in func and 5.4% in host against stock, less than the fifth's 6.6% and 7.4%,
 with 31 and 22 failing enables ("regate on the current start", section "Sixth attempt judged"). On the full tile
 regate took 679 s with the same edit after apply's slack readout was mended (section "Apply runtime"), against a bar
 of 20 minutes.
