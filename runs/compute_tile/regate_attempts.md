@@ -463,8 +463,8 @@ attempt; the fifth attempt's table is the version of `bars.md` at 42490d9. The p
 | Cell area (um2) | 7,921 | 7,927 | 7,939 |
 | Slew violations, slow | 12 | 1 | 1 |
 
-15 of the 20 bars are met, one more than the fifth attempt: host hold now passes, and sign-off finds nothing under
-its pending hold row. Missed: the enables in both modes, clock power in both modes against the stock_list baseline
+15 of the 20 bars are met, one more than the fifth attempt: host hold now passes. Sign-off finds nothing under its
+pending hold row, which the stock run still needs, and so fails the run on that row. Missed: the enables in both modes, clock power in both modes against the stock_list baseline
 and area against it. TNS in func is within its bar (-5,022 ps) but outside the band of the unedited runs.
 
 The sixth decision was predicted 1.6 points better than the fifth in clock power and came out 2.1 points worse.
@@ -478,7 +478,7 @@ At the same step 40 enables failed in func against 26 predicted (21 in the stock
 MAC accumulator gates predicted with 100 to 190 ps of slack. For row 0, column 0 the clock pins came out where the
 model put them (606.6 against 617.8 ps), but the enable path from `u_sequencer.state_q[1]` took 599.6 ps from the
 register's clock pin against 499.8 ps in stock, because the tree step's timing repair strung four more BUFx12f
-rebuffers and a BUFx2 at 22.8 fF on that net (`report_checks -format full_clock_expanded` on both 4_1_cts
-databases). After routing, 9 accumulator gates fail in func (worst -79.9 ps) and 17 row gates and row-gate clones
+rebuffers and a BUFx2 at 22.8 fF on that net (`report_checks -format full_clock_expanded` on `regate6/4_1_cts.odb`
+and on the release run's `stock/4_1_cts.odb`). After routing, 9 accumulator gates fail in func (worst -79.9 ps) and 17 row gates and row-gate clones
 (worst -96.1 ps), against four accumulator gates and five row gates in the fifth attempt. Why the repair took that
 path here and not in the fifth attempt was not traced.
