@@ -38,7 +38,11 @@ CHECK_START=$results/base/3_place.odb CHECK_EDITS="${edits[*]}" CHECK_MODES="fun
 python3 flow/start_window.py runs/compute_tile/null_edits.txt
 
 bash flow/run_owner.sh full build/owner/full/owner.odb
-bash flow/run_regate.sh full build/regate/full/out
+# regate is run again only where the tool, its inputs or the start changed, and its continuation is kept while the
+# edit it gives is the same byte for byte
+bash flow/stage.sh build/regate/full/out.stamp "regate full" "$results/base/3_place.odb" "$results/base/1_2_yosys.v" \
+  build/engine/regate-engine bin tcl flow/run_regate.sh flow/activity tests/cases/compute_tile/bench $sdc \
+  tests/cases/compute_tile/config.mk -- bash flow/run_regate.sh full build/regate/full/out
 
 # Continuations, two side by side (FULL_CONTINUATIONS=1 runs them one at a time, for a machine that already runs one
 # full-size continuation): both tree-builder settings of stock first, then the rest with the chosen one, regate's
@@ -68,10 +72,6 @@ pair() {
 continuation() {
   TREE_BUFFERS=$1 make variant TILE_CONFIG=full VARIANT=$2 ${3:+VARIANT_START=$3} NUM_CORES=$cores
 }
-pair default stock -- list stock_list
-pair "$setting" seed2 -- "$setting" seed3
-pair "$setting" owner "$root/build/owner/full/owner.odb" -- "$setting" seed4
-
 # Judging in fresh processes, kept while the routed database and the judging's own files are unchanged. A stamp
 # whose figures file is missing is dropped, so those figures are judged again.
 judge() {
@@ -83,12 +83,27 @@ judge() {
     flow/port_check.sh flow/port_check.tcl flow/fixed_objects.sh flow/fixed_objects.tcl flow/activity $sdc tests/cases/compute_tile/bench \
     tests/cases/compute_tile/rtl signoff -- env NUM_CORES=$cores bash flow/judge.sh full "$variant"
 }
-# regate is continued beside the judging of the others
+# usage: judge_all VARIANT...; one after the other, the first failure stops them
+judge_all() {
+  local variant
+  for variant in "$@"; do
+    judge "$variant" || return
+  done
+}
+
+# A pair's judgings run beside the next pair's tree steps, which need far less memory than routing
+pair default stock -- list stock_list
+judge_all stock stock_list &
+judging=$!
+pair "$setting" seed2 -- "$setting" seed3
+wait $judging
+judge_all seed2 seed3 &
+judging=$!
+pair "$setting" owner "$root/build/owner/full/owner.odb" -- "$setting" seed4
+wait $judging
 continuation "$setting" regate "$root/build/regate/full/out/edited.odb" &
 last=$!
-for variant in stock stock_list seed2 seed3 seed4 owner; do
-  judge $variant
-done
+judge_all owner seed4
 wait $last
 judge regate
 # The enables that regate lists as unfixable, with its arithmetic in its report, as the bar's listed cases
