@@ -1749,14 +1749,18 @@ proc regate::apply_decision {path} {
   }
   # Supply pins of new cells are left to the flow's own global connect, as for the stock flow's placement buffers
 
-  # Legalize, retime, drop what hurts, two rounds at most. A round times only
+  # Legalize, retime and drop what hurts, two rounds at most. What still costs
+  # slack after the second round is dropped without another legalization,
+  # since a dropped family's cells return to reserved sites. A round times only
   # the corners that judge harm, and the typical corner is added once for the
   # edit that stays.
   set current {}
   set harmful {}
   if {[dict size $edits] > 0} {
-    for {set round 1} {$round <= 2} {incr round} {
-      legalize_or_drop $round
+    foreach round {1 2 final} {
+      if {$round ne "final"} {
+        legalize_or_drop $round
+      }
       set watched [timed "watched pins" {watched_pins}]
       set current [measure $watched 1 after {slow fast}]
       set harmful [timed blame {harmful_families $before $current}]
@@ -1764,18 +1768,6 @@ proc regate::apply_decision {path} {
         break
       }
       drop_families $harmful $round
-      set current {}
-    }
-  }
-
-  # Whatever still costs slack after the last round goes without another
-  # legalization, since a dropped family's cells return to reserved sites.
-  if {[dict size $harmful] > 0} {
-    set watched [timed "watched pins" {watched_pins}]
-    set current [measure $watched 1 after {slow fast}]
-    set harmful [timed blame {harmful_families $before $current}]
-    if {[dict size $harmful] > 0} {
-      drop_families $harmful final
       set current {}
     }
   }
@@ -1817,9 +1809,11 @@ proc regate::drop_families {harmful round} {
       continue
     }
     set members [group_members $family]
-    foreach member $members {
-      timed edits {revert_family $member}
-      dict set dropped $member 1
+    timed edits {
+      foreach member $members {
+        revert_family $member
+        dict set dropped $member 1
+      }
     }
     dict for {gate row} [dict get $decision rows] {
       if {[lindex $row 2] in $members} {
