@@ -118,7 +118,7 @@ done
 python3 flow/compare.py runs/compute_tile/bars.md "${arguments[@]}" --setting $chosen \
   --listed runs/compute_tile/unfixable_enables.txt
 
-# Predicted against built tree at the tree step, before the repair after it
+# Predicted against built tree at the tree step, whose database is written after the repair that follows the tree
 for pair in $chosen=before regate=after; do
   variant=${pair%=*}
   for mode in func host; do
