@@ -482,3 +482,50 @@ rebuffers and a BUFx2 at 22.8 fF on that net (`report_checks -format full_clock_
 and on the release run's `stock/4_1_cts.odb`). After routing, 9 accumulator gates fail in func (worst -79.9 ps) and 17 row gates and row-gate clones
 (worst -96.1 ps), against four accumulator gates and five row gates in the fifth attempt. Why the repair took that
 path here and not in the fifth attempt was not traced.
+
+### The tree step's rebuffering traced
+
+The tree step was run again as a probe at 5a9c14a, with the continuation's own hooks and its repair, on the release
+run's regate edit (`edited.odb` md5 760874db, the sixth decision) and on the start, two cores each, beside the
+release run's two continuations (`flow/probe/tree_step.sh`, 24 min each). The probe also writes the tree before the
+repair (`4_0_tree.odb`). Its edited tree after the repair is the sixth attempt's tree step line for line: the
+latency check on it gives every row of `tree_model/latency_regate6_func.tsv` again. `flow/probe/enable_net_trace.tcl`
+then timed the sequencer's `state_q[1]` enable net and its gate enables in each state (slow corner, placement
+parasitics, without the clock derates). The accumulator gate is that of row 0, column 0.
+
+| Figure | stock, before repair | stock, after | sixth attempt, before repair | after |
+|---|---:|---:|---:|---:|
+| Gate enables failing through `state_q[1]` | 53 | 13 | 41 | 30 |
+| of which MAC accumulator gates | 36 | 0 | 19 | 16 |
+| Launching register's clock pin (ps) | 870.8 | 870.8 | 804.0 | 804.0 |
+| Register output to the accumulator gate's enable (ps) | 420.4 | 393.3 | 420.7 | 494.3 |
+| That enable's slack (ps) | -27.6 | +10.3 | -4.0 | -65.5 |
+
+Before the repair the edit is better on this net. The lower core tree puts the launching register 66.8 ps earlier,
+and 12 fewer enables fail through it. The repair then splits the net differently. In stock it kept one level of
+placement buffers and added one BUFx3 in front of row 0's accumulator gates. In the sixth attempt it strung four
+BUFx12f in series below the AND3 that makes the enable, and peeled the rows off one by one, failing sinks first:
+rows 1 and 2 behind the first two, row 3's gate with its three clones behind the third, row 5's accumulator clones
+behind the fourth. Row 0's accumulator gates are left at the end of the chain, behind a BUFx2 that drives 13 loads
+at 184.6 ps of slew:
+
+```
+     2    3.0   10.7   27.7 1008.8 ^ place18121/Y (BUFx12f_ASAP7_75t_R)
+     2    6.6   15.7   24.0 1032.9 ^ rebuffer18488/Y (BUFx12f_ASAP7_75t_R)
+     2    3.0   10.4   28.5 1061.4 ^ rebuffer18487/Y (BUFx12f_ASAP7_75t_R)
+     2   12.0   21.8   25.5 1086.9 ^ rebuffer18509/Y (BUFx12f_ASAP7_75t_R)
+     2    5.2   14.4   43.4 1130.4 ^ rebuffer18486/Y (BUFx12f_ASAP7_75t_R)
+     2    3.1   11.2   29.4 1159.8 ^ place18109/Y (BUFx16f_ASAP7_75t_R)
+    13   22.8  184.6   91.5 1251.2 ^ rebuffer18482/Y (BUFx2_ASAP7_75t_R)
+```
+
+The sinks that the repair served first are the edit's own. Of the 17 clones in mode func, 14 fail before the repair
+with the derates (the engine predicted none), row 6's six clones by 44 to 127 ps and row 3's three by 51 to 89 ps,
+against +5 to +58 ps predicted. Their clock pins came out 5 to 52 ps later than predicted, which helps them, so the
+miss lies at the launching side. The core tree's deepest arrival is 782.0 ps built against 722.0 predicted, and
+the median gate's setup slack before the repair is 85.3 ps below the prediction (103.9 ps for the clones). Before the
+repair 66 enables fail at func_slow with the derates and 14 without them, after it 40 and 3. So the clones are
+predicted to meet by a margin that the builder's deeper W and its derate loss take away, and as failing sinks on a
+shared enable net they lead the repair to slow the accumulator gates behind them. The cause is the gap between the
+predicted and the built W (section "Where the core tree's W is lost" of "Tree model against the built tree"). It
+was not mended here. A clone is still priced for its enable net's load on the ten worst paths alone.
