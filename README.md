@@ -131,8 +131,8 @@ variants are continued with the tree builder's default buffers.
 The sixth attempt (regate6) meets 15 of the 20 bars, host hold among them, and misses the enables in both modes,
 clock power in both modes and area, as the fifth did. Its clock power fell 4.5% in func and 5.4% in host against stock, less than the fifth's 6.6% and 7.4%,
 with 31 and 22 failing enables ("regate on the current start", section "Sixth attempt judged"). On the full tile
-regate took 679 s with the same edit after apply's slack readout was mended (section "Apply runtime"), against a bar
-of 20 minutes.
+regate took 321 s on an idle machine in the release run at 5a9c14a, against a bar of 20 minutes (679 s beside two
+continuations after apply's slack readout was mended, section "Apply runtime").
 
 What is open is in the known issues.
 
@@ -155,8 +155,10 @@ What is open is in the known issues.
   8cbed75) gave 1,920 and 1,738 uW, 20 and 8 failing enables and WNS -61.3 ps. The tree builder added 75 uW more
   balancing buffers than in the fifth (102 chain buffers at the tree step against 80 predicted), and the tree step's
   timing repair strung rebuffers on the sequencer's enable net to the MAC accumulator gates, which lost up to 100 ps
-  there ("regate on the current start", section "Sixth attempt judged"). Why the repair chose that net here was not
-  traced. The bars table (`bars.md`) judges the sixth attempt, and its version at 42490d9 the fifth. The
+  there ("regate on the current start", section "Sixth attempt judged"). A probe of the tree step traced it (section "The tree
+  step's rebuffering traced"). The row-gate clones, predicted to meet, fail by 44 to 127 ps before the repair
+  because the built W lies 60 ps above the predicted one, and the repair serves them first on the enable net that
+  they share with the accumulator gates, which it leaves at the end of a chain of four BUFx12f. The bars table (`bars.md`) judges the sixth attempt, and its version at 42490d9 the fifth. The
   deepest-arrival step's open questions of the last attempts still stand: what a repeat of the step compares
   against, two replica families that move W only together, and against which state a family's own pulls are judged
   where another family moves the same root's W.
@@ -251,8 +253,8 @@ What is open is in the known issues.
   with, the working folder among them, which points at an order that depends on memory layout. The cause inside the
   tool was not found. `make full` now stops when the start is outside its window (`flow/start_window.py`), and the
   release run is made from a clone at a 10-character path.
-- **Runtime measured on a loaded machine only.** On the full tile regate took 679 s at 44cdd17 (apply 352 s), down
-  from 1,345 s for the sixth decision at a74c1ae, with the same edit ("regate on the current start", section "Apply
-  runtime"). The bar is 20 minutes. Both runs shared the machine with two continuations of seven threads; none was
-  timed on an idle machine.
+- **Runtime.** On an idle machine regate took 321 s on the full tile (check 49.8, export 97.3, decide 27.7, apply
+  145.6 s), 347 s with the two workload simulations before it, in the release run at 5a9c14a, against a bar of 20
+  minutes. That is the one idle timing. Beside two continuations it took 679 s at 44cdd17, and 406 s at 1a58e0e beside two continuations and two tree-step
+  probes, each time with the same edit.
 - **DMA engine and the one-more-layer netlist drop** are not built (second release).

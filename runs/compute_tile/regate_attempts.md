@@ -442,6 +442,13 @@ start read all 2,184 watched pins both ways at each corner and found them equal.
 new parasitics takes 70 to 82 s, for all three corners) are now most of the stage. No run was timed on an idle
 machine.
 
+On an idle machine, in the release run at 5a9c14a (nothing else ran while its regate stage did), the tool took
+321 s with the same edit (`edited.odb` md5 760874db, and the decision, applied and dropped lists, `gates.tsv`,
+export and change list byte for byte those of `out9` apart from the resize rows): check 49.8, export 97.3, decide
+27.7, apply 145.6 (of it 100.4 s in seven timing updates and 10.9 s of slack readout) and write 0.7 s. With the two
+workload simulations before it the stage took 347 s. The run at 1a58e0e in `build/regate/full/clean`, beside the
+two continuations and two tree-step probes, gave the same files in 406 s.
+
 ## Sixth attempt judged (variant `regate6`)
 
 The sixth decision (`out9`, regate at a74c1ae) was continued with `make variant TILE_CONFIG=full VARIANT=regate6
