@@ -443,11 +443,12 @@ new parasitics takes 70 to 82 s, for all three corners) are now most of the stag
 machine.
 
 On an idle machine, in the release run at 5a9c14a (nothing else ran while its regate stage did), the tool took
-321 s with the same edit (`edited.odb` md5 760874db, and the decision, applied and dropped lists, `gates.tsv`,
-export and change list byte for byte those of `out9` apart from the resize rows): check 49.8, export 97.3, decide
+321 s with the same edit (`edited.odb` has the md5 of `out9`, 760874db, which was lost with its build folder, so
+the other files could not be compared with it): check 49.8, export 97.3, decide
 27.7, apply 145.6 (of it 100.4 s in seven timing updates and 10.9 s of slack readout) and write 0.7 s. With the two
 workload simulations before it the stage took 347 s. The run at 1a58e0e in `build/regate/full/clean`, beside the
-two continuations and two tree-step probes, gave the same files in 406 s.
+two continuations and two tree-step probes, gave the same decision, applied and dropped lists, `gates.tsv`, export,
+change list, netlist and database byte for byte in 406 s.
 
 ## Sixth attempt judged (variant `regate6`)
 
