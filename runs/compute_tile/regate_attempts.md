@@ -537,3 +537,25 @@ predicted to meet by a margin that the builder's deeper W and its derate loss ta
 shared enable net they lead the repair to slow the accumulator gates behind them. The cause is the gap between the
 predicted and the built W (section "Where the core tree's W is lost" of "Tree model against the built tree"). It
 was not mended here. A clone is still priced for its enable net's load on the ten worst paths alone.
+
+The fifth decision was made again from a work tree at 8cbed75 on the same start (`run_regate.sh full`, the same
+figures as recorded: 32 failing enables predicted down to 28, 21 listed unfixable, one family dropped) and taken
+through the same probe. It resizes the row gates and clones only row 7's, which meets, twice. The sixth decision
+clones row 3's gate three times, row 4's twice and row 6's six times. Counts are of gates with a built figure at
+func_slow with the derates, from `flow/latency_check.tcl` on each probe's two trees:
+
+| Tree step | fifth, before repair | fifth, after | sixth, before repair | sixth, after |
+|---|---:|---:|---:|---:|
+| Failing enables | 66 | 28 | 66 | 40 |
+| Row gates and their clones failing | 10 of 10 | 6 of 10 | 19 of 19 | 13 of 19 |
+| Clones failing | 5 of 12 | 0 of 12 | 14 of 17 | 8 of 17 |
+| MAC accumulator gates failing | 26 | 10 | 23 | 16 |
+| Core tree's deepest arrival, predicted and built (ps) | 722.9, 799.9 | | 722.0, 782.0 | |
+| Enables failing through `state_q[1]`, without derates | 35 | 17 | 41 | 30 |
+
+Both decisions leave 66 enables failing when the tree is built, and the built W misses the predicted one by 77 and
+60 ps. The difference is the repair's. With nine more row-gate clones failing on the sequencer's enable net, it
+rescues 26 of the sixth decision's enables against 38 of the fifth's, and that gap stays after routing (31 against
+20 failing in func). The clones are what the sixth decision's cell offer led to. A row gate that the quickest cell
+by stage and setup growth leaves short is partitioned, and its clones are predicted to meet by 5 to 58 ps, less
+than the W gap.
