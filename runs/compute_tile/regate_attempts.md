@@ -556,6 +556,7 @@ func_slow with the derates, from `flow/latency_check.tcl` on each probe's two tr
 Both decisions leave 66 enables failing when the tree is built, and the built W misses the predicted one by 77 and
 60 ps. The difference is the repair's. With nine more row-gate clones failing on the sequencer's enable net, it
 rescues 26 of the sixth decision's enables against 38 of the fifth's, and that gap stays after routing (31 against
-20 failing in func). The clones are what the sixth decision's cell offer led to. A row gate that the quickest cell
-by stage and setup growth leaves short is partitioned, and its clones are predicted to meet by 5 to 58 ps, less
+20 failing in func). The clones came with the sixth decision's engine changes (cells offered by stage delay and
+setup growth, the quickest cell's delay handed upward, and the harm rule with and without the change of derate
+loss). Which of them led to each partition was not traced. The clones are predicted to meet by 5 to 58 ps, less
 than the W gap.
