@@ -222,7 +222,10 @@ What is open is in the known issues.
   13 of 22 listed pins (`runs/compute_tile/unfixable_enables.txt`) are excused in func and 4 in host: stock meets at the host gates that the engine lists as
   unfixable in func, so the engine's arithmetic for them is wrong after routing.
 - **Weaknesses found in the tool and not yet fixed.** Only the 10 worst paths through each enable driver are priced
-  for the load that clones add. A port is blamed through the root its delay counts from, or through its reference pin.
+  for the load that clones add. A gate is partitioned where its clones are predicted to meet by less than the gap
+  between the predicted and the built W (60 to 77 ps on the core tree at the tree step), so its clones fail before
+  the repair and add failing sinks to an enable net that other gates share (section "The tree step's rebuffering
+  traced"). A port is blamed through the root its delay counts from, or through its reference pin.
   No case has a port whose nearest root differs between the two states or a port with delays on several clocks, or
   an output delay with a reference pin. A port that mixes a delay with network latency and a plain one is left as
   written and counted as unmoved, although the timer moves the plain one with its clock's latency. The
