@@ -73,8 +73,10 @@ FULL_CONTINUATIONS=1 make full                                    # the same wit
 
 Figures below come from the runs recorded in `runs/compute_tile/`, each record naming its commits. This text was
 brought up to date with them at 7f6d1e7, for the sixth decision and the release run at the commit that adds "Release run",
-and for the sixth attempt's judging, apply's runtime and the release run's resume at 761e74a; 7f6d1e7 adds the judged seeds 3 and 4, the noise band and the bars
-table to "Compute tile baselines in both modes".
+for the sixth attempt's judging, apply's runtime and the release run's resume at 761e74a, and for the release run's
+third try, regate's idle runtime and the traced tree-step repair at the commit that adds "Third try, on a new
+machine, at 5a9c14a" to "Release run"; 7f6d1e7 adds the judged seeds 3 and 4, the noise band and the bars table to
+"Compute tile baselines in both modes".
 
 The first baselines, and regate's two attempts judged against them, are superseded (`runs/compute_tile/first/`),
 because they couldn't judge the tool in mode host. The block, its constraints, its flow and the judging were remade
@@ -212,8 +214,8 @@ What is open is in the known issues.
   core ports' budgets against that mean, so the rows stay.
 - **Final-report pictures left out.** The platform's final report saves a picture of each scene's clocks, and with
   two modes loaded the clock viewer stops on a clock that a scene's mode lacks (GUI-0074). `make variant` leaves the
-  pictures out (`flow/final_report.tcl`). The stock, owner and third regate runs stopped there after `6_final` was
-  written, so they carry no stage stamp and `make full` would run them again.
+  pictures out (`flow/final_report.tcl`). Before that, the first stock, owner and third regate runs stopped
+  there after `6_final` was written.
 - **Divided-clock hold in the flow.** With both corners in one session, the flow's hold repair sees the status
   counters on clk_host_div fail by about 180 ps, a known effect of a divided clock's latency mixing corners; it
   gives up on them. Sign-off times one corner at a time.
@@ -239,12 +241,13 @@ What is open is in the known issues.
   requirements' range of 25,000 to 45,000. Nothing was cut to match.
 - **The full-adder map is off.** The stock hold repair stopped with ODB-1200 on FAx1 cells, so synthesis maps adders
   to simple gates, as the closing notes for ASAP7 at size advise.
-- **Release 1.0 is not made.** `make full` runs in a clean clone at a 10-character path with an empty build folder
-  (second try at 4d42c10, resumed at dbd63cd, `FULL_CONTINUATIONS=1`). It made the recorded start byte for byte, the
-  owner's split and the sixth decision, finished the stock continuation with its stamp, and was in the stock_list
-  continuation when this session stopped (run record "Release run"). The
-  seven continuations take 3 h 30 min to 3 h 45 min each two at a time on this machine, about 11 h in all, and seven
-  judgings 25 to 35 min each, more than one working session. It resumes only where its build folder survives. The
+- **Release 1.0 is not made.** `make full` runs in a clean clone at a 10-character path with an empty build folder.
+  The build folder of the second try was lost with its machine, so a third try started on the new machine at
+  5a9c14a (`FULL_CONTINUATIONS=2`, run record "Release run", section "Third try, on a new machine, at 5a9c14a"). It
+  made the recorded start byte for byte, the owner's split and the sixth decision, and continued and judged stock,
+  stock_list, seed2 and seed3 with every figure as recorded. OWNER_SEED4_README Left are regate's continuation, the
+  judgings of owner, seed4 and regate, the bars table and the tree-step check, about 2 h 20 min on this machine,
+  where a continuation now takes 1 h 45 min two at a time. It resumes only where its build folder survives. The
   first try, at 9ea4b5c from a longer path, made a start outside its window and was stopped. The user guide was
   followed step by step on the reduced tile and mended where it did not work as written (becb4d0).
 - **The start depends on the checkout's path.** A clean clone at a longer path synthesized a netlist with the same

@@ -56,3 +56,40 @@ its continuation when this session stopped, and the other five continuations, th
 not reached. Commits after dbd63cd change the null-edit check,
 the start window check, the engine's row action and apply's runtime, but none of the continuation's inputs, so a
 later resume keeps any continuation that finishes.
+
+## Third try, on a new machine, at 5a9c14a
+
+The machine was replaced between two working sessions and its build folder was lost with it, so the release run
+started again from an empty build folder. A clone at `/work/rel0` ran `FULL_CONTINUATIONS=2 NUM_CORES=7 make full`
+at 2f64da3 from 19:10. It was stopped at 19:23, in its regate stage, and started again in a new clone at 5a9c14a,
+which keeps regate as a stage while the tool and its inputs are unchanged and judges each pair beside the next pair's
+tree steps. Nothing else ran on the machine until regate's stage had finished.
+
+| Stage | Result | Finished |
+|---|---|---|
+| Engine and start | start md5 1a7f4eda, the recorded start byte for byte, in 8 min at 14 threads | 19:18 |
+| Null edits and start window | -7.18% (func) and -6.57% (host), inside | 19:24 |
+| Owner's split | md5 73ffd0ff, as recorded | 19:24 |
+| regate | the sixth decision (`edited.odb` md5 760874db), 321 s of tool time on the idle machine | 19:30 |
+| stock and stock_list | 1 h 42 min and 1 h 45 min side by side, 17.6 and 17.7 GB in routing | 21:12, 21:15 |
+| Judging of stock and stock_list | 19 and 16 min, beside the next pair's tree steps | 21:31, 21:48 |
+| seed2 and seed3 | 1 h 45 min side by side, 17.4 and 17.5 GB in routing | 23:00 |
+| Judging of seed2 and seed3 | 16 min each, beside the next pair's tree steps | 23:16, 23:32 |
+| owner and seed4 | OWNER_SEED4_ROW |
+| regate's continuation, judging of owner, seed4 and regate, bars table, tree-step check | not reached | |
+
+Every judged figure of stock, stock_list, seed2 and seed3 is byte for byte the recorded one (`figures/full_*.txt`
+and the enable tables), apart from the line that names the sign-off folder, so the baselines and the noise band
+hold on the new machine. Sign-off 1.6d gives stock PARTIAL, with the same open items as before. Its three
+`port_skew/host` rows and the `input_delay/host` and `output_delay/host` rows still judge the host ports against the
+mean over both trees (0.464 ns at SS against 0.044 for `port_skew/host/SS/clk_host`, 320 of 320 port registers
+over), so the pending rows that blame the tool stay. The continuations took less than half the time that they took
+on the earlier machine (1 h 42 min to 1 h 45 min against 3 h 30 min to 3 h 45 min, two side by side at seven threads
+each).
+
+The run was stopped with this session, after the figures above. It resumes from the same build folder in a clone at
+a 10-character path with `FULL_CONTINUATIONS=2 NUM_CORES=7 make full`. Every finished continuation and judging is
+kept, since the figure files that the judgings wrote are committed. regate runs again, because `tcl/apply.tcl`
+changed after 5a9c14a (1a58e0e), and gave the same edit at 1a58e0e, so its continuation starts from the same
+database. What is left is regate's continuation beside the judgings of owner and seed4, then regate's judging, the
+bars table and the tree-step check, about 2 h 20 min on this machine.
