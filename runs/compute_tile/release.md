@@ -75,7 +75,7 @@ tree steps. Nothing else ran on the machine until regate's stage had finished.
 | Judging of stock and stock_list | 19 and 16 min, beside the next pair's tree steps | 21:31, 21:48 |
 | seed2 and seed3 | 1 h 45 min side by side, 17.4 and 17.5 GB in routing | 23:00 |
 | Judging of seed2 and seed3 | 16 min each, beside the next pair's tree steps | 23:16, 23:32 |
-| owner and seed4 | OWNER_SEED4_ROW |
+| owner and seed4 | in their continuation at the stop, from 23:01 | |
 | regate's continuation, judging of owner, seed4 and regate, bars table, tree-step check | not reached | |
 
 Every judged figure of stock, stock_list, seed2 and seed3 is byte for byte the recorded one (`figures/full_*.txt`
