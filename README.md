@@ -245,7 +245,7 @@ What is open is in the known issues.
   The build folder of the second try was lost with its machine, so a third try started on the new machine at
   5a9c14a (`FULL_CONTINUATIONS=2`, run record "Release run", section "Third try, on a new machine, at 5a9c14a"). It
   made the recorded start byte for byte, the owner's split and the sixth decision, and continued and judged stock,
-  stock_list, seed2 and seed3 with every figure as recorded. The third pair, owner and seed4, was in its continuation when this session stopped. Left are regate's continuation, the
+  stock_list, seed2 and seed3 with every figure as recorded. The third pair, owner and seed4, finished its continuations, and regate's was running when this session stopped. Left are regate's continuation, the
   judgings of owner, seed4 and regate, the bars table and the tree-step check, about 2 h 20 min on this machine,
   where a continuation now takes 1 h 45 min two at a time. It resumes only where its build folder survives. The
   first try, at 9ea4b5c from a longer path, made a start outside its window and was stopped. The user guide was

@@ -75,15 +75,16 @@ tree steps. Nothing else ran on the machine until regate's stage had finished.
 | Judging of stock and stock_list | 19 and 16 min, beside the next pair's tree steps | 21:31, 21:48 |
 | seed2 and seed3 | 1 h 45 min side by side, 17.4 and 17.5 GB in routing | 23:00 |
 | Judging of seed2 and seed3 | 16 min each, beside the next pair's tree steps | 23:16, 23:32 |
-| owner and seed4 | in their continuation at the stop, from 23:01 | |
-| regate's continuation, judging of owner, seed4 and regate, bars table, tree-step check | not reached | |
+| owner and seed4 | 1 h 40 min and 1 h 37 min side by side, 17.5 and 17.4 GB in routing | 00:40, 00:37 |
+| regate's continuation beside the judgings of owner and seed4 | running at the stop, from 00:40 | |
+| regate's judging, bars table, tree-step check | not reached | |
 
 Every judged figure of stock, stock_list, seed2 and seed3 is byte for byte the recorded one (`figures/full_*.txt`
 and the enable tables), apart from the line that names the sign-off folder, so the baselines and the noise band
-hold on the new machine. Sign-off 1.6d gives stock PARTIAL, with the same open items as before. Its three
+hold on the new machine. Sign-off 1.6d reads stock as PARTIAL (slack, clocks, electrical and sdc open, every other check that ran passing). Its three
 `port_skew/host` rows and the `input_delay/host` and `output_delay/host` rows still judge the host ports against the
 mean over both trees (0.464 ns at SS against 0.044 for `port_skew/host/SS/clk_host`, 320 of 320 port registers
-over), so the pending rows that blame the tool stay. The continuations took less than half the time that they took
+over), so the pending rows that blame the tool stay. The continuations took about half the time that they took
 on the earlier machine (1 h 42 min to 1 h 45 min against 3 h 30 min to 3 h 45 min, two side by side at seven threads
 each).
 
@@ -92,4 +93,5 @@ a 10-character path with `FULL_CONTINUATIONS=2 NUM_CORES=7 make full`. Every fin
 kept, since the figure files that the judgings wrote are committed. regate runs again, because `tcl/apply.tcl`
 changed after 5a9c14a (1a58e0e), and gave the same edit at 1a58e0e, so its continuation starts from the same
 database. What is left is regate's continuation beside the judgings of owner and seed4, then regate's judging, the
-bars table and the tree-step check, about 2 h 20 min on this machine.
+bars table and the tree-step check, about 2 h 20 min on this machine. A judging that was cut off has no stamp and
+runs again.
