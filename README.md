@@ -158,7 +158,7 @@ What is open is in the known issues.
   balancing buffers than in the fifth (102 chain buffers at the tree step against 80 predicted), and the tree step's
   timing repair strung rebuffers on the sequencer's enable net to the MAC accumulator gates, which lost up to 100 ps
   there ("regate on the current start", section "Sixth attempt judged"). A probe of the tree step traced it (section "The tree
-  step's rebuffering traced"). The row-gate clones, predicted to meet, fail by 44 to 127 ps before the repair
+  step's rebuffering traced"). The row-gate clones, predicted to meet, fail by 32 to 127 ps before the repair
   because the built W lies 60 ps above the predicted one, and the repair serves them first on the enable net that
   they share with the accumulator gates, which it leaves at the end of a chain of four BUFx12f. The bars table (`bars.md`) judges the sixth attempt, and its version at 42490d9 the fifth. The
   deepest-arrival step's open questions of the last attempts still stand: what a repeat of the step compares
@@ -224,9 +224,9 @@ What is open is in the known issues.
   13 of 22 listed pins (`runs/compute_tile/unfixable_enables.txt`) are excused in func and 4 in host: stock meets at the host gates that the engine lists as
   unfixable in func, so the engine's arithmetic for them is wrong after routing.
 - **Weaknesses found in the tool and not yet fixed.** Only the 10 worst paths through each enable driver are priced
-  for the load that clones add. A gate is partitioned where its clones are predicted to meet by less than the gap
-  between the predicted and the built W (60 to 77 ps on the core tree at the tree step), so its clones fail before
-  the repair and add failing sinks to an enable net that other gates share (section "The tree step's rebuffering
+  for the load that clones add. A gate is partitioned where its clones are predicted to meet by 5 to 78 ps, while
+  the built W lies 60 to 77 ps above the predicted one on the core tree at the tree step, so the row-gate clones fail
+  before the repair and add failing sinks to an enable net that other gates share (section "The tree step's rebuffering
   traced"). A port is blamed through the root its delay counts from, or through its reference pin.
   No case has a port whose nearest root differs between the two states or a port with delays on several clocks, or
   an output delay with a reference pin. A port that mixes a delay with network latency and a plain one is left as

@@ -558,5 +558,5 @@ Both decisions leave 66 enables failing when the tree is built, and the built W 
 rescues 26 of the sixth decision's enables against 38 of the fifth's, and that gap stays after routing (31 against
 20 failing in func). The clones came with the sixth decision's engine changes (cells offered by stage delay and
 setup growth, the quickest cell's delay handed upward, and the harm rule with and without the change of derate
-loss). Which of them led to each partition was not traced. The clones are predicted to meet by 5 to 58 ps, less
-than the W gap.
+loss). Which of them led to each partition was not traced. The clones of rows 3 and 6 are predicted to meet by 5 to 58 ps, less
+than the W gap, and row 4's two by 78 ps, and all of them fail before the repair.
