@@ -10,7 +10,7 @@ endif()
 
 # Engine tests
 set(engine_tests
-  format_version format_unknown format_truncated row_actions
+  format_version format_unknown format_truncated row_actions row_actions_moves
   r4_two_roots r5_nest r5_unfixable subtree_wire
   clock_logic far_members tie_test_enable equivalence
   rows_fixed_stuck determinism

@@ -76,7 +76,7 @@ class Context:
         status, output, decision = self.decide(export)
         require(status == 0, f"{label}: decide with {new.strip()!r} exited {status}:\n{output}")
         decided = read_decision(decision)
-        check_row_actions(decided, f"{label} ({name})")
+        check_row_actions(read_records(export), decided, f"{label} ({name})")
         return decided
 
     def decide_ok(self, case, name=None):
@@ -147,18 +147,55 @@ def check_common(exported, decided, case):
         require(counts.get(gate, 0) == 1, f"{case}: gate {gate} has {counts.get(gate, 0)} rows, expected 1")
     for gate in counts:
         require(gate in gates, f"{case}: row for {gate}, which is not a gate of the export")
-    check_row_actions(decided, case)
+    check_row_actions(exported, decided, case)
     check_fails_after(exported, decided, case)
 
 
-def check_row_actions(decided, case):
-    # A gate that keeps a clone reads clone, one resized or moved without a clone reads resize, and the clone count
-    # agrees with the action ("Exchange files", section "Actions and reasons"). The survivor and the removed members
-    # of a merged family share one set of clones, so their counts are not tied to clone records here.
+def register_owners(exported, decided, case):
+    """Map each moved register to the gates whose family its move belongs to."""
+    gates = {fields[0] for fields in select(exported, "gate")}
+    originals = {fields[0]: fields[1] for fields in select(decided, "clone")}
+    starts = {}
+    for fields in select(exported, "sink"):
+        if fields[2] == "reg":
+            starts.setdefault(fields[3], set()).add(fields[1])
+    connected = {fields[0]: fields[2] for fields in select(decided, "connect")}
+    owners = {}
+    for fields in select(decided, "move"):
+        register = fields[0]
+        if register in connected:
+            parent = connected[register]
+            owners[register] = {originals.get(parent, parent)}
+        else:
+            require(register in starts,
+                    f"{case}: move {' '.join(fields)} names a register that is no register sink of the export and "
+                    f"that no connect record reparents, so its family is unknown")
+            owners[register] = starts[register] & gates
+        require(owners[register],
+                f"{case}: move {' '.join(fields)} names a register that starts under no gate and that no connect "
+                f"record gives to one, so the move belongs to no family")
+    return owners
+
+
+def check_row_actions(exported, decided, case):
+    # A gate that keeps a clone reads clone. One that keeps none but is resized or placed, or whose registers are
+    # moved, reads resize, and the clone count agrees with the action ("Exchange files", section "Actions and
+    # reasons"). A move belongs to the gate that a connect record gives the register, otherwise to the gate it starts
+    # under in the export. The survivor and the removed members of a merged family share one set of clones, so their
+    # counts are not tied to clone records here.
     made = {}
     for fields in select(decided, "clone"):
         made[fields[1]] = made.get(fields[1], 0) + 1
-    edited = {fields[0] for keyword in ("resize", "place") for fields in select(decided, keyword)}
+    edits = {}
+    for keyword in ("resize", "place"):
+        for fields in select(decided, keyword):
+            edits.setdefault(fields[0], []).append(f"a {keyword} record of its own")
+    moved = {}
+    for register, owners in register_owners(exported, decided, case).items():
+        for gate in owners:
+            moved.setdefault(gate, []).append(register)
+    for gate, registers in moved.items():
+        edits.setdefault(gate, []).append(f"moves of its registers {', '.join(sorted(registers))}")
     for fields in select(decided, "row"):
         require(len(fields) == 6, f"{case}: row record {' '.join(fields)} does not have 6 fields")
         gate, action, count, sinks = fields[0], fields[1], fields[4], fields[5]
@@ -174,11 +211,12 @@ def check_row_actions(decided, case):
                                      f"resize row's count is 0")
         if action in ("merge", "merged"):
             continue
-        expected = "clone" if made.get(gate) else "resize" if gate in edited else "keep"
+        expected = "clone" if made.get(gate) else "resize" if gate in edits else "keep"
         clones = f"the decision's clone records name it as original {made.get(gate, 0)} times"
+        own = " and ".join(edits.get(gate, ["no resize or place record of its own and no moved register"]))
         require(action == expected,
-                f"{case}: row {' '.join(fields)} reads {action}, where {clones} and it has "
-                f"{'a' if gate in edited else 'no'} resize or place record of its own, so it reads {expected}")
+                f"{case}: row {' '.join(fields)} reads {action}, where {clones} and it has {own}, so it reads "
+                f"{expected}")
         require(int(count) == made.get(gate, 0),
                 f"{case}: row {' '.join(fields)} gives {count} clones, where {clones}")
 
@@ -510,6 +548,49 @@ def test_row_actions(context):
             failures.append(f"no decision of the {len(cases)} cases holds a {action} row, so its clone count rule "
                             f"was never applied")
     require(not failures, "\n".join(failures))
+
+
+def test_row_actions_moves(context):
+    # A family whose only edit moves its registers keeps no clone, so its gate reads resize ("Exchange files", section
+    # "Actions and reasons"). The hand-written decision gives gx's row as keep, which the row check must report, and
+    # passes once that row reads resize.
+    label = "row actions moves"
+    folder = Path(__file__).resolve().parents[1] / "cases" / "row_actions"
+    export, decision = folder / "export.txt", folder / "moves_only.decision"
+    for path in (export, decision):
+        require(path.is_file(), f"{label}: {path} is missing")
+    exported = read_records(export)
+    text = decision.read_text()
+    kept, resized = "row gx keep meets 1 0 4\n", "row gx resize edited 1 0 4\n"
+    require(text.count(kept) == 1, f"{label}: {decision.name} no longer holds the line {kept.strip()!r}")
+
+    # The case still moves gx's registers and nothing else of gx
+    written = read_decision(decision)
+    others = [" ".join([keyword] + fields) for keyword in ("clone", "resize", "place")
+              for fields in select(written, keyword) if "gx" in fields[:2]]
+    require(not others, f"{label}: {decision.name} edits gx by {'; '.join(others)}, not by register moves alone")
+    owners = register_owners(exported, written, label)
+    expected = {"x0": {"gx"}, "x3": {"gx"}, "y0": {"gy"}, "y1": {"gy"}}
+    require(owners == expected,
+            f"{label}: the moves are given to {owners}, expected {expected} (y0 and y1 through gy's clone)")
+
+    # Row keep is reported
+    try:
+        check_common(exported, written, label)
+        caught = None
+    except Failure as failure:
+        caught = str(failure)
+    reason = "moves of its registers x0, x3, so it reads resize"
+    require(caught and kept.strip() in caught and reason in caught,
+            f"{label}: {decision.name} with {kept.strip()!r} was "
+            f"{'passed' if caught is None else 'reported for another reason: ' + caught}")
+    print(f"{decision.name} as written is reported: {caught}")
+
+    # Row resize passes
+    context.work.mkdir(parents=True, exist_ok=True)
+    corrected = context.work / "moves_only_resize.decision"
+    corrected.write_text(text.replace(kept, resized))
+    check_common(exported, read_decision(corrected), f"{label} ({corrected.name})")
 
 
 # Decisions
