@@ -558,5 +558,44 @@ Both decisions leave 66 enables failing when the tree is built, and the built W 
 rescues 26 of the sixth decision's enables against 38 of the fifth's, and that gap stays after routing (31 against
 20 failing in func). The clones came with the sixth decision's engine changes (cells offered by stage delay and
 setup growth, the quickest cell's delay handed upward, and the harm rule with and without the change of derate
-loss). Which of them led to each partition was not traced. The clones of rows 3 and 6 are predicted to meet by 5 to 58 ps, less
+loss). Which of them led to each partition is traced in the next section. The clones of rows 3 and 6 are predicted to meet by 5 to 58 ps, less
 than the W gap, and row 4's two by 78 ps, and all of them fail before the repair.
+
+### Which engine change made the row-gate clones
+
+The engine was built at 8cbed75 (fifth decision), at each of the four later commits that changed `src/`, and run
+with `regate-engine decide` on the release run's export (`build/regate/full/out/export.txt` of "Release run", the
+same byte for byte as the fifth decision's export made again at 8cbed75). The decision at 8cbed75 is the fifth
+decision made again byte for byte. The one at a74c1ae is the release run's decision apart from the row action of
+136 gates that keep no clone, which 37a0777 relabels from clone to resize. Two copies of the engine at 8cbed75 and
+2d2c924 that print the candidates of each partition (not kept) gave the same decisions byte for byte. Enable setup
+slack at func_slow, before and after the edit, host_slow lies 5.0 ps higher throughout:
+
+| Gate | 8cbed75 | 2d2c924, 939e810, b6956f3 and a74c1ae |
+|---|---|---|
+| Row 3 | ICGx2, no clone, -35.8 to -3.8 ps | ICGx2p67DC at -28.4 ps, three ICGx3 clones at +13.0 to +13.3 ps |
+| Row 4 | ICGx8DC, no clone, -6.5 to +8.0 ps | ICGx2p67DC at +9.3 ps, two ICGx3 clones at +78.5 and +78.9 ps |
+| Row 6 | ICGx2, no clone, -8.8 to +39.7 ps | ICGx3 at +57.7 ps, six clones at +5.5 to +58.1 ps |
+| Row 7 | ICGx2, two ICGx2 clones, +59.2 to +113.4 ps | ICGx2, no clone, +93.0 ps |
+| Failing enables predicted, listed unfixable | 32 to 28, 21 | 32 to 27, 21 to 23 |
+| Clone records | 12 | 21 (17 at a74c1ae, which clones fewer bank gates) |
+
+2d2c924 alone brings every row-gate clone. The three later commits leave the row gates' clone, resize, place and
+connect records the same byte for byte. A failing enable takes the harm-free candidate of lowest predicted power
+that ends at or above the 2 ps guard. Before 2d2c924 its partitions took the quickest arc, the DC cells, whose setup
+growth left every partition of row 3 short (-14.5 to -65.7 ps) or harmful, so row 3 was only sized. From 2d2c924 the
+gate is offered ICGx4 (257.5 ps of stage and 5.4 ps of growth against ICGx8DC's 244.2 and 56.5 ps), the resize alone
+still fails at -8.7 ps, and three partitions meet by 5.1 to 10.1 ps. The cheapest, the gate with three clones, is
+taken. The deepest-arrival step then moves row 3's gate to ICGx2p67DC by its subtree delay alone (design review T5),
+which leaves it at -28.4 ps, within the harm rule against its start. Rows 4 and 6 follow row 3. At 8cbed75 each of
+their partitions harmed row 1's gate, row 3's or the dont_touch bank gate, while after row 3's edit (W 774.56 ps)
+they harm nothing, and the lowest-power rule takes a partition that meets by more than the resize alone (row 4
++70.2 against +24.5 ps, row 6 +28.5 against +18.8 ps). With row 3's edit left out at 2d2c924, rows 4 and 6 are only
+sized and no row gate is cloned. Row 7, cloned at 8cbed75 for 25.9 uW, saves nothing once row 6 is cloned and is
+kept.
+
+So the clones come from the cell choice of 2d2c924, which makes a partition meet by a few picoseconds where the
+model's W lies 60 ps below the built one, and from the lowest-power rule, which prefers such a partition to a
+resize with the same or more margin. Why row 3's edit lifts the harm on row 1's gate beyond the change of W, lag
+and buffer count was not traced, and mode host's lag was not printed.
+
