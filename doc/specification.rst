@@ -131,7 +131,7 @@ Outputs
    * - ``report.txt``
      - Summary, stuck registers, unfixable gates with their arithmetic, dropped edits and stage times
    * - ``export.txt``, ``decision.txt``
-     - The exchange files, version 1, as "Exchange files" defines them
+     - The exchange files, export version 2 and decision version 1, as "Exchange files" defines them
 
 The actions and reason codes of ``gates.tsv`` are those of "Exchange files", section "Actions and reasons". Every
 gate of the block gets exactly one row, and every gate left alone gets exactly one reason.

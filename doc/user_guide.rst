@@ -11,7 +11,9 @@ Building
 
 The engine is built with ``make engine``, which leaves ``regate-engine`` in ``build/engine``. The launcher
 ``bin/regate`` starts OpenROAD with the Tcl layer and finds the engine there, or wherever ``REGATE_ENGINE`` points.
-OpenROAD must be on the path.
+OpenROAD must be on the path. The example below also needs Verilator on the path for the workload and ``FLOW_HOME``
+set to the OpenROAD flow's ``flow`` folder, which holds the ASAP7 platform. The make targets take ``NUM_CORES``
+(7 when unset), and the workload build takes four.
 
 Running
 -------
@@ -21,7 +23,8 @@ in ``build/flow``. It takes the RVT Liberty of each corner and the SRAM's single
 from the tile's workload simulated on its synthesized netlist at the periods of the SDCs (``core_period`` and
 ``host_period`` at the top of each), once in each mode, and the hold margin is the flow's ``HOLD_SLACK_MARGIN``.
 ``flow/run_regate.sh`` does the same for either configuration of the tile
-(``bash flow/run_regate.sh reduced build/regate/reduced/out``).
+(``bash flow/run_regate.sh reduced build/regate/reduced/out``), with its corners named slow, typical and fast and the
+workload files written beside the output folder.
 
 .. code-block:: bash
 
@@ -55,7 +58,8 @@ from the tile's workload simulated on its synthesized netlist at the periods of 
 ``-tree_buffer`` must name the buffer that the flow's tree builder will use, because the tree's power and the
 padding in front of every short branch are priced with it. With no buffer list in its settings, OpenROAD's tree
 builder takes the library's largest buffer (its log names it in CTS-0049 to CTS-0051), which on ASAP7 is BUFx24.
-Priced with a middling buffer, the compute tile's clock tree came out at a third of its built power.
+Priced with the median buffer (BUFx5), the model put the first compute tile start's clock tree at 774 uW against
+2,118 uW built with BUFx24 ("Where the compute tile's clock power goes", section "Model against the tree builder").
 
 Each mode's workload is given with ``-activity MODE=FILE``, and the tool prices clock power in every mode that has
 one, summed with equal weight. The first mode must have a file. A plain ``-activity FILE`` is still accepted as the
@@ -92,8 +96,10 @@ Exit status
      - Done. ``OUT`` holds every output.
    * - 1
      - Bad input. The message starts with ``regate: error:`` and names the input, and ``OUT`` holds only
-       ``report.txt`` with the same message. An unknown option or subcommand is refused before ``OUT`` is
-       touched, so no report is written.
+       ``report.txt`` with the same message. An unknown option, an argument that can't be parsed (such as
+       ``-liberty FILE`` without a corner, an option without its value or a missing ``-out``) and an ``OUT`` that
+       may not be replaced are refused before ``OUT`` is touched, so no report is written and an older ``OUT``
+       stays as it was. An unknown subcommand prints the usage line.
    * - 2
      - Internal failure, including an engine that refuses the export. ``OUT`` holds only ``report.txt``.
 
@@ -118,6 +124,10 @@ Outputs
      - What was done and why
    * - ``export.txt``, ``decision.txt``
      - The exchange files between the Tcl layer and the engine
+   * - ``dropped.txt``
+     - The numbers of the families that retiming took back, one a line, empty when none was
+   * - ``applied.txt``, ``evaluated.txt``
+     - Written when a family was dropped: the edit that is left and the engine's figures for it
 
 Reading gates.tsv
 ~~~~~~~~~~~~~~~~~
@@ -153,13 +163,15 @@ dropped by retiming, each with the path that counted against it (scene, setup or
 the stuck registers (registers with less margin than ``guard_ps`` in some scene, which were not moved, with the scene
 and margin), the unfixable gates with their arithmetic, and every gate left alone with its reason. A table gives the
 worst enable and register slack, setup and hold, of each scene in the written design under the predicted latencies.
+Those figures are the timer's, with the latencies set on ideal clocks that it doesn't derate, so they can lie above
+the engine's predictions in ``gates.tsv``, which take the clock derates.
 The notes (input counts, the engine's summary, and paths that lost slack with no edit on them), the time each stage
 took, and the time and number of calls of each step of apply close the report.
 
-The arithmetic of an unfixable gate compares its enable slack with ideal clocks against the smallest subtree delays of
-the gate and every gate below it, with the gate at the cell that leaves its enable the most slack and that cell's
-setup growth against the start's cell as its own term. If the slack is smaller, no clone or resize can help, and the
-enable logic or the clock period has to change.
+The arithmetic of an unfixable gate compares its enable slack with ideal clocks, less the clock derates, against the
+smallest subtree delays of the gate and every gate below it, with the gate at the cell that leaves its enable the most
+slack and that cell's setup growth against the start's cell as its own term. If the slack is smaller, no clone or
+resize can help, and the enable logic or the clock period has to change.
 
 Replay
 ------
@@ -175,8 +187,8 @@ report into the output folder.
 The change list begins with a fingerprint of the start (every instance's master, location, orientation, status and
 connections) and stops with an error on any other database, so it can't be replayed on a database that has moved on.
 It gives every moved instance its final location, orientation and placement status, so a replay gives the edit's
-instances, locations and connections exactly (the netlist may list its wires in another order). ``-liberty`` can be
-added where the database needs Liberty to link.
+instances, locations and connections exactly (the netlist may list its wires in another order). ``-liberty NAME=FILE``
+can be added where the database needs Liberty to link. Replay has no corners, but takes the same form as ``run``.
 
 The engine can also be run alone on the exchange files of a run, without OpenROAD, to reproduce or debug a decision.
 

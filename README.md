@@ -29,7 +29,7 @@ The repository also holds the two test blocks' sources and their stock flow. Onl
 make engine                      # build/engine/regate-engine
 bin/regate run -db START.odb -corner slow=slow -corner typical=typical -corner fast=fast \
   -liberty slow=... -liberty typical=... -liberty fast=... -mode func=func.sdc -mode host=host.sdc \
-  -activity func=func.saif -activity host=host.saif -activity_scope TOP/tb/dut -rc setRC.tcl \
+  -activity func=func.saif -activity host=host.saif -activity_scope TOP/compute_tile_tb/dut -rc setRC.tcl \
   -tree_buffer BUFx24_ASAP7_75t_R -hold_margin 10 -out OUT
 ```
 
