@@ -233,10 +233,10 @@ What is open is in the known issues.
   written and counted as unmoved, although the timer moves the plain one with its clock's latency. The
   engine prices register clock pins by their capacitance alone, which moves no decision since no edit changes the
   registers' count or rate. `regate-engine evaluate` on a decision with the slow corner's figures alone writes every
-  corner's figures. The engine tests' row check reads a gate with no clone, resize or place record of its own as
-  `keep`, while the exchange format also lets a family whose only edit moves its registers read `resize`. The engine
-  pulls registers only in families that it partitioned or merged, and no case has one that keeps no clone and moves
-  only registers.
+  corner's figures. The engine pulls registers only in families that it partitioned or merged, and no engine case has
+  one that keeps no clone and moves only registers (the row check reads such a family as `resize` since 1f29ee7,
+  shown on a hand-written decision). `bin/regate` takes the last of a repeated `-db`, `-out` or `-activity_scope`
+  without an error, and the workload build takes four cores whatever `NUM_CORES` says.
 - **Cell count.** The start has 58,686 cells, more than the 45,000 that the architecture expects and the
   requirements' range of 25,000 to 45,000. Nothing was cut to match.
 - **The full-adder map is off.** The stock hold repair stopped with ODB-1200 on FAx1 cells, so synthesis maps adders

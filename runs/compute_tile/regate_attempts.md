@@ -10,7 +10,9 @@ The tool at c9b6584 carries the deepest-arrival step that judges combinations of
 on the full tile") and the tree model's wire to a split's lone register (6765acb). `bash flow/run_regate.sh full
 build/regate/full/out` ran it on the start in 11 min 37 s (exit 0). The edit was continued with `make variant
 TILE_CONFIG=full VARIANT=regate VARIANT_START=.../out/edited.odb NUM_CORES=7` (1 h 48 min, peak 17.3 GB in routing)
-and judged at b892808, with the equivalence check that judging adds for an edited netlist.
+and judged at b892808, with the equivalence check that judging adds for an edited netlist. Its figure files were
+written as `figures/full_regate.*` and renamed `figures/full_regate3.*` when the release run's regate took that
+name ("Release run").
 
 The decision sized the array gate and seven row gates to ICGx3 as one group, sized row 4's gate to ICGx8DC and
 cloned one MAC operand gate below it, and listed 17 gates as unfixable. Its predictions after retiming:
