@@ -76,8 +76,12 @@ tree steps. Nothing else ran on the machine until regate's stage had finished.
 | seed2 and seed3 | 1 h 45 min side by side, 17.4 and 17.5 GB in routing | 23:00 |
 | Judging of seed2 and seed3 | 16 min each, beside the next pair's tree steps | 23:16, 23:32 |
 | owner and seed4 | 1 h 40 min and 1 h 37 min side by side, 17.5 and 17.4 GB in routing | 00:40, 00:37 |
-| regate's continuation beside the judgings of owner and seed4 | running at the stop, from 00:40 | |
-| regate's judging, bars table, tree-step check | not reached | |
+| regate's continuation beside the judgings of owner and seed4 | cut off by the stop, from 00:40 | |
+| Resumed at 5437eef: engine, start, window, owner's split | start and split kept (1a7f4eda, 73ffd0ff), window as before | 00:53 |
+| regate, run again since `tcl/apply.tcl` changed | the same edit (`edited.odb` md5 760874db), 307 s of tool time | 00:58 |
+| Judging of owner and seed4, beside regate's continuation | 16 and 17 min | 01:14, 01:31 |
+| regate's continuation | 1 h 34 min, 17.5 GB in routing | 02:32 |
+| regate's judging, bars table, tree-step check | 16 min, then 3 min | 02:48, 02:51 |
 
 Every judged figure of stock, stock_list, seed2 and seed3 is byte for byte the recorded one (`figures/full_*.txt`
 and the enable tables), apart from the line that names the sign-off folder, so the baselines and the noise band
@@ -88,10 +92,57 @@ over), so the pending rows that blame the tool stay. The continuations took abou
 on the earlier machine (1 h 42 min to 1 h 45 min against 3 h 30 min to 3 h 45 min, two side by side at seven threads
 each).
 
-The run was stopped with this session, after the figures above. It resumes from the same build folder in a clone at
-a 10-character path with `FULL_CONTINUATIONS=2 NUM_CORES=7 make full`. Every finished continuation and judging is
+The run was stopped with a working session, after the continuations of owner and seed4. It resumes from the same
+build folder in a clone at a 10-character path with `FULL_CONTINUATIONS=2 NUM_CORES=7 make full`. Every finished continuation and judging is
 kept, since the figure files that the judgings wrote are committed. regate runs again, because `tcl/apply.tcl`
 changed after 5a9c14a (1a58e0e), and gave the same edit at 1a58e0e, so its continuation starts from the same
 database. What is left is regate's continuation beside the judgings of owner and seed4, then regate's judging, the
 bars table and the tree-step check, about 2 h 20 min on this machine. A judging that was cut off has no stamp and
 runs again.
+
+### Resumed at 5437eef, and finished
+
+A new clone at `/work/rel0` (5437eef) on the same build folder ran `FULL_CONTINUATIONS=2 NUM_CORES=7 make full` from
+00:52 and ended with exit 0 at 02:51, nothing else running on the machine but two small checks of two cores each.
+It kept the start, the null edits' figures (`null_edits.txt` byte for byte), the owner's split and every finished
+continuation and judging, ran regate again (same edit, 307 s of tool time: check 50.4, export 91.5, decide 20.5,
+apply 144.5, write 0.4 s), then continued regate and judged owner, seed4 and regate.
+
+Every judged figure of owner and seed4 is byte for byte the recorded one, apart from the line that names the sign-off
+folder. regate's judged figures (`figures/full_regate.txt` and its enable tables) are byte for byte those of the
+sixth attempt (`figures/full_regate6.*`), and so are its tree-step tables (`tree_model/latency_regate_*.tsv` against
+`latency_regate6_*.tsv`), apart from the same line and a header. The list of unfixable enables is the sixth decision's
+22 pins. So the release run reproduces on this machine, from a clean clone, every figure that the earlier records of
+the current start give for these seven variants. The third attempt's figure files, which used the name
+`full_regate.*`, are now `full_regate3.*`.
+
+| Figure | Baseline | Bar | regate, release run | Met |
+|---|---:|---:|---:|---|
+| Enables failing setup, func / host, listed pins excused | 25 / 18 | 0 / 0 | 25 / 19 | no |
+| Setup WNS of other paths, func and host (ps) | -77.5 (owner) | -110.7 | -86.6 | yes |
+| Setup TNS of other paths, func / host (ps) | -4,027 / -2,692 | -5,022 / -3,356 | -4,735 / -3,299 | yes |
+| Worst hold after repair, fast, func / host (ps) | -4.7 / +10.9 (owner) | -9.8 / +0.36 | +3.9 / +7.6 | yes |
+| Hold TNS after repair, func / host (ps) | -7.6 / 0 (owner) | -58.6 / -25.9 | 0 / 0 | yes |
+| Clock power, func / host (uW) | 818.6 / 723.4 (stock_list) | 753.1 / 665.5 | 1,962 / 1,775 | no |
+| Slew, capacitance, fanout violations, slow | 12, 0, 0 (stock) | 12, 0, 0 | 1, 0, 0 | yes |
+| Cell area (um2) | 7,574 (stock_list) | 7,725 | 7,939 | no |
+| Fixed objects as at the start | | every variant | all equal | yes |
+
+The bars table (`bars.md`, written by this run) meets 15 of 20 rows. Its baseline counts of failing enables (25 and
+18) are stock's once the listed pins that stock and owner both fail are set apart. Against stock, clock power fell
+4.5% in func and 5.4% in host.
+
+The tree-step check (`flow/latency_check.tcl` in `make full`, slow corner, placement parasitics) gives, on the stock
+run's tree against the release decision's `before` figures, D(g) within one chain step (30.8 ps) at 246 of 252 gates
+(98%) and padding within one buffer at 223 (88%, target 90%), with 31 and 24 failing enables predicted against 21 and
+10 built in func and host, 104 chain buffers predicted against 123, and the core tree's deepest arrival at 773.3
+against 873.5 ps (func). On regate's tree against the `after` figures it gives 265 of 269 (99%) and 244 (91%), 26 and
+16 failing enables predicted against 40 and 27 built, 80 chain buffers against 102, and 722.0 against 782.0 ps. The
+stock run's tables are `tree_model/latency_stock_*.tsv`, which until this run held the record of the tree model at
+2b6db50 (now `latency_stock_2b6db50_*.tsv`).
+
+Not run: sign-off's whole release check (`signoff run --release`) on the block. The judging runs the groups that
+bear on the edit (timing, placement, routing, power, and equivalence for the edited variants). The function, decks
+and project groups judge the test block rather than the tool and were not part of `make full`, and the pending rows
+would fail a release check in any case.
+

@@ -12,7 +12,8 @@ on the new start ("Compute tile start"), before any decision is tuned on it.
 `before` predictions for every gate. `flow/latency_check.tcl` read the stock run's `4_1_cts.odb` (the tree as built,
 before the repair after the tree) with each mode's SDC at the slow corner and placement parasitics, once for each
 mode, and once more with the workload's SAIF for the clock cells' power at the typical corner. The per-gate tables
-are in `tree_model/`.
+are `tree_model/latency_stock_2b6db50_func.tsv` and `_host.tsv` (named `latency_stock_*.tsv` until the release run
+wrote its own tables under that name).
 
 ## Figures
 
