@@ -71,13 +71,13 @@ FULL_CONTINUATIONS=1 make full                                    # the same wit
 
 ## Status
 
-Release 1.0 is the tool, the flow, the compute tile and its sign-off configuration at commit 5437eef. Its figures
-come from the release run ("Release run", section "Third try, on a new machine, at 5a9c14a"): `make full` in a clean
-clone at a 10-character path on an empty build folder, started at 5a9c14a and resumed at 5437eef, each stage kept
-while the content of its inputs was unchanged, and regate run again at 5437eef. The commits after 5437eef change the
-engine tests' row check, the user guide, the specification's table of outputs, this README and the run records, and
-no file that the release run reads. This text was brought up to date with the release run at the commit that adds
-"Resumed at 5437eef, and finished" to "Release run".
+Release 1.0 is the tool, the flow, the compute tile and its sign-off configuration at commit 5437eef. Its figures come
+from the release run ("Release run", section "Third try, on a new machine, at 5a9c14a"): `make full` in a clean clone
+at a 10-character path on an empty build folder, started at 5a9c14a and resumed at 5437eef, each stage kept while the
+content of its inputs was unchanged, and regate run again at 5437eef. The commits after 5437eef change the engine
+tests' row check, the user guide, the specification's table of outputs, this README and the run records, and none of
+the release run's inputs. This text was brought up to date with the release run at the commit that adds "Resumed at
+5437eef, and finished" to "Release run".
 
 Release 1.0 meets 15 of the 20 bars on the compute tile and misses five: the failing enables in both modes, clock
 power in both modes and cell area (`runs/compute_tile/bars.md`, written by the release run). It does not meet its
