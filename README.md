@@ -138,15 +138,15 @@ Judged in both modes on the current start ("Compute tile baselines in both modes
 | Slew violations, slow corner | 12 | 12 | 12 | 12 | 1 | 1 |
 | Fixed objects as at the start | yes | yes | yes | yes | yes | yes |
 
-stock_list takes the derived buffer list (BUFx4) and owner the owner's corrected split. The baseline on each figure
-is the best of stock, stock_list and owner. The noise band is the spread over stock and seeds 2, 3 and 4: 33.2 ps of
-WNS, 995 ps of TNS in func and 664 ps in host, 18 and 21 failing enables, 5.1 and 10.5 ps of worst hold, 27 slew
-violations (seed3 alone has 39), and 11.4 uW (0.6%) of clock power. Six regate attempts were continued and judged
-("regate on the current start"). The fifth (engine at 8cbed75) has the best figures, -6.6% and -7.4% of clock power
-against stock with 20 and 8 failing enables. The release keeps the sixth decision's engine (a74c1ae), whose changes
-mend a fault of the harm rule (the derate loss that retiming can't see) and weigh a cell's setup growth in the cell
-that a failing enable is offered (design review U4). It was predicted better than the fifth and came out worse, for
-reasons traced in the known issues.
+stock_list takes the derived buffer list (BUFx4) and owner the owner's corrected split. The baseline on each figure is
+the best of stock, stock_list and owner. The noise band is the spread over stock and seeds 2, 3 and 4: 33.2 ps of WNS,
+995 ps of TNS in func and 664 ps in host, 18 and 21 failing enables, 5.1 and 10.5 ps of worst hold, 27 slew violations
+(seed3 alone has 39), and 11.4 uW (0.6%) of clock power. Four regate attempts, the third to the sixth, were continued
+and judged on the current start ("regate on the current start"), after two on the first start. The fifth (engine at
+8cbed75) has the best figures, -6.6% and -7.4% of clock power against stock with 20 and 8 failing enables. The release
+keeps the sixth decision's engine (a74c1ae, with 37a0777's row labels), whose changes mend a fault of the harm rule
+(the derate loss that retiming can't see) and weigh a cell's setup growth in the cell that a failing enable is offered
+(design review U4). It was predicted better than the fifth and came out worse, for reasons traced in the known issues.
 
 What is open is in the known issues.
 
@@ -154,7 +154,7 @@ What is open is in the known issues.
 
 - **Release 1.0 misses five of its bars.** The failing enables in both modes, clock power in both modes and cell
   area are missed on the compute tile (the three items below), so the release does not meet its bars on the block
-  that it names. Six attempts were made on each ("regate on the current start").
+  that it names. Six attempts were made in all, four of them on the current start ("regate on the current start").
 - **Enables not closed.** The release's regate leaves 31 failing enables in func and 22 in host after routing (25
   and 19 once the excused listed pins are set apart), against stock's 38 and 22 and a bar of zero. The best figure
   is the fifth attempt's, 20 and 8 (9 and 4 with the excused pins apart). Most of the misses are the array's row
