@@ -96,7 +96,8 @@ bars on the one full-size block that it names. Each miss is in the known issues 
 | Fixed objects as at the start | | every variant | all equal | yes |
 
 The release's regate makes the sixth decision, and every judged figure of it is the sixth attempt's byte for byte.
-On the full tile it took 307 s on an idle machine at 5437eef (321 s at 5a9c14a), against a bar of 20 minutes.
+On the full tile it took 307 s at 5437eef beside an engine build and unit-test run on two cores, and 321 s on the idle
+machine at 5a9c14a, against a bar of 20 minutes.
 
 What is met:
 
@@ -263,9 +264,9 @@ What is open is in the known issues.
   on the content of its inputs, and every judged figure came out byte for byte as in the earlier records of the same
   variants, but no single uninterrupted `make full` has been run. The parts' times add up to about 7 h 20 min on this
   machine.
-- **Runtime measured once on an idle machine per commit.** regate took 307 s on the full tile at 5437eef (check 50.4,
-  export 91.5, decide 20.5, apply 144.5 s) and 321 s at 5a9c14a, in the release run with nothing else running, and
-  679 s at 44cdd17 beside two continuations. The bar is 20 minutes.
+- **Runtime measured once on an idle machine.** regate took 321 s on the full tile at 5a9c14a in the release run with
+  nothing else running, 307 s at 5437eef (check 50.4, export 91.5, decide 20.5, apply 144.5 s) beside an engine build
+  and unit-test run on two cores, and 679 s at 44cdd17 beside two continuations. The bar is 20 minutes.
 - **Cell count.** The start has 58,686 cells, more than the 45,000 that the architecture expects and the
   requirements' range of 25,000 to 45,000. Nothing was cut to match.
 - **The full-adder map is off.** The stock hold repair stopped with ODB-1200 on FAx1 cells, so synthesis maps adders

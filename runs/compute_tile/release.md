@@ -103,7 +103,9 @@ runs again.
 ### Resumed at 5437eef, and finished
 
 A new clone at `/work/rel0` (5437eef) on the same build folder ran `FULL_CONTINUATIONS=2 NUM_CORES=7 make full` from
-00:52 and ended with exit 0 at 02:51, nothing else running on the machine but two small checks of two cores each.
+00:52 and ended with exit 0 at 02:51. Beside it ran an engine build with the unit tests, engine builds and decisions
+from the export, and the reduced tile's start and regate run, each on two cores, and the first of them overlapped
+regate's stage.
 It kept the start, the null edits' figures (`null_edits.txt` byte for byte), the owner's split and every finished
 continuation and judging, ran regate again (same edit, 307 s of tool time: check 50.4, export 91.5, decide 20.5,
 apply 144.5, write 0.4 s), then continued regate and judged owner, seed4 and regate.
