@@ -405,10 +405,11 @@ Rules
 ~~~~~
 
 The tool knows no block by name. It reads no instance, net or module name for meaning, only Liberty attributes, SDC
-clocks and case analysis, dont_touch flags and the database's placement. Bad or unsupported input gives a clear
-error and exit 1 before any edit, and the input database is never written. Examples are a missing or unreadable
-file, a corner role given twice or not at all, a mode without a clock, a clock-mux select without case analysis, two
-clocks at one cell, a gate cell with an unknown kind or missing pin attribute, and an unplaced or illegal start.
+clocks and case analysis, dont_touch flags and the database's placement. Bad or unsupported input gives a clear error
+and exit 1 before any edit, and the input database is never written. Examples are a missing or unreadable file, a
+corner role given twice or not at all, an option or ``-option`` key given twice, a mode without a clock, a clock-mux
+select without case analysis, two clocks at one cell, a gate cell with an unknown kind or missing pin attribute, and
+an unplaced or illegal start.
 
 Bars and how they are measured
 ------------------------------

@@ -69,7 +69,9 @@ which usually means a wrong scope. The tree builder's cluster size and diameter 
 given with ``-cluster_size`` and ``-cluster_diameter`` when the flow sets others. Margins are changed with ``-option
 KEY=VALUE``, for example ``-option guard_ps=3`` or ``-option hold_allowance_ps=10``. The keys, their defaults and
 the reasons for them are in "Specification", section "Budgets, margins and guards". A value out of range, such as
-``-option guard_ps=-1``, is bad input and ends the run with exit 1.
+``-option guard_ps=-1``, is bad input and ends the run with exit 1. So is an ``-option`` key given twice, where
+``-hold_margin`` counts as ``-option hold_margin_ps``. Only ``-corner``, ``-liberty``, ``-mode``, ``-activity`` and
+``-option`` may be repeated, and any other option given twice is refused before ``OUT`` is touched.
 
 ``-hold_margin PS`` gives the hold margin that the flow's repair works to after the tree (``HOLD_SLACK_MARGIN``, 10 ps
 on the compute tile), and is the same as ``-option hold_margin_ps=PS``. An edit may add at most ``hold_allowance_ps``

@@ -99,6 +99,10 @@ proc regate::parse_arguments {words} {
         lappend args(activity) "" $value
       }
     } elseif {[dict exists $single $flag]} {
+      if {[info exists given($flag)]} {
+        input_error "option $flag is given twice, with '$given($flag)' and '$value'"
+      }
+      set given($flag) $value
       set args([dict get $single $flag]) $value
     } else {
       input_error "unknown option '$flag'"
@@ -166,6 +170,11 @@ proc regate::resolve_options {} {
     if {![dict exists $options $key]} {
       input_error "unknown -option key '$key' (known: [join [dict keys $options] {, }])"
     }
+    if {[info exists given($key)]} {
+      set also [expr {$key eq "hold_margin_ps" ? " (-hold_margin sets it too)" : ""}]
+      input_error "-option $key is given twice, with '$given($key)' and '$value'$also"
+    }
+    set given($key) $value
     if {![regexp {^[+-]?([0-9]+\.?[0-9]*|\.[0-9]+)([eE][+-]?[0-9]+)?$} $value] || abs($value) > 1e300} {
       input_error "-option $key needs a number, got '$value'"
     }
