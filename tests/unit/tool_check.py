@@ -191,6 +191,7 @@ def check_refused(context, name, arguments, words, database=None):
             f"{sorted(path.name for path in out.iterdir()) if out.is_dir() else 'nothing'}")
     require(any(re.search(word, text, re.IGNORECASE) for word in words),
             f"{name}: the message names none of {', '.join(words)}:\n{text[-3000:]}")
+    return output
 
 
 def test_bad_corner(context):
@@ -1630,6 +1631,107 @@ def test_bad_hold_margin(context):
 def test_bad_hold_margin_option(context):
     check_refused(context, "bad_hold_margin_option", context.inputs(extra=["-option", "hold_margin_ps=-5"]),
                   [r"hold_margin", r"hold margin"])
+
+
+# Options given twice
+
+def error_line(name, output, pattern):
+    lines = [line for line in output.splitlines() if line.startswith("regate: error:")]
+    require(lines, f"{name}: no message starts with 'regate: error:':\n{output[-3000:]}")
+    require(re.search(pattern, lines[0]), f"{name}: the message does not name {pattern}: {lines[0]}")
+    return lines[0]
+
+
+def folder_state(folder):
+    state = {}
+    for path in [folder, *sorted(folder.rglob("*"))]:
+        status = path.stat()
+        state[str(path.relative_to(folder))] = (status.st_ino, status.st_mtime_ns,
+                                                 path.read_bytes() if path.is_file() else None)
+    return state
+
+
+def check_refused_early(context, name, option, arguments, second_out=False):
+    context.require_start()
+    before = checksum(context.start)
+    folder = context.scratch(name)
+
+    # We make the older OUT with a real check, because a folder without a regate
+    # report is never replaced and the run would be refused for the wrong reason.
+    out = folder / "out"
+    status, output = context.regate_command("check", "-db", context.start, *context.inputs(), "-out", out)
+    require(status == 0 and (out / "report.txt").is_file(),
+            f"{name}: the check that makes the older OUT exited {status}:\n{output[-3000:]}")
+    older = folder_state(out)
+
+    spare = folder / "spare"
+    outs = ["-out", out] + (["-out", spare] if second_out else [])
+    status, output = context.regate_command("run", "-db", context.start, *arguments, *outs)
+    require(status == 1, f"{name}: regate exited {status}, expected 1:\n{output[-3000:]}")
+    error_line(name, output, rf"(?<![\w-])-?{re.escape(option)}(?!\w)")
+    require(checksum(context.start) == before, f"{name}: the input database was written")
+    require(folder_state(out) == older, f"{name}: the older OUT was changed")
+    require(not spare.exists(), f"{name}: the second -out folder was made")
+
+
+def check_key_twice(context, name, key, extra):
+    pattern = rf"(?<!\w){key}(?!\w)"
+    output = check_refused(context, name, context.inputs(extra=extra), [pattern])
+    message = error_line(name, output, pattern)[len("regate: error:"):].strip()
+    report = (context.work / name / "out/report.txt").read_text()
+    require(message in report, f"{name}: report.txt does not hold the message '{message}':\n{report}")
+
+
+def test_bad_db_twice(context):
+    check_refused_early(context, "bad_db_twice", "db", context.inputs(extra=["-db", context.start]))
+
+
+def test_bad_out_twice(context):
+    check_refused_early(context, "bad_out_twice", "out", context.inputs(), second_out=True)
+
+
+def test_bad_scope_twice(context):
+    check_refused_early(context, "bad_scope_twice", "activity_scope",
+                        context.inputs(extra=["-activity_scope", "tb/dut"]))
+
+
+def test_bad_tree_buffer_twice(context):
+    check_refused_early(context, "bad_tree_buffer_twice", "tree_buffer",
+                        context.inputs(extra=["-tree_buffer", "BUFx4_ASAP7_75t_R"]))
+
+
+def test_bad_rc_twice(context):
+    check_refused_early(context, "bad_rc_twice", "rc",
+                        context.inputs(extra=["-rc", flow_home() / "platforms/asap7/setRC.tcl"]))
+
+
+def test_bad_derate_twice(context):
+    check_refused_early(context, "bad_derate_twice", "derate",
+                        context.inputs(extra=["-derate", "0.05", "-derate", "0.05"]))
+
+
+def test_bad_cluster_size_twice(context):
+    check_refused_early(context, "bad_cluster_size_twice", "cluster_size",
+                        context.inputs(extra=["-cluster_size", "20", "-cluster_size", "20"]))
+
+
+def test_bad_hold_margin_twice(context):
+    check_refused_early(context, "bad_hold_margin_twice", "hold_margin",
+                        context.inputs(extra=["-hold_margin", "10", "-hold_margin", "10"]))
+
+
+def test_bad_guard_twice(context):
+    check_key_twice(context, "bad_guard_twice", "guard_ps", ["-option", "guard_ps=3", "-option", "guard_ps=3"])
+
+
+def test_bad_hold_margin_and_option(context):
+    check_key_twice(context, "bad_hold_margin_and_option", "hold_margin(_ps)?",
+                    ["-hold_margin", "10", "-option", "hold_margin_ps=10"])
+
+
+def test_bad_option_and_hold_margin(context):
+    check_key_twice(context, "bad_option_and_hold_margin", "hold_margin(_ps)?",
+                    ["-option", "hold_margin_ps=10", "-hold_margin", "10"])
 
 
 TESTS = {name[len("test_"):]: function for name, function in globals().items() if name.startswith("test_")}
