@@ -74,10 +74,14 @@ FULL_CONTINUATIONS=1 make full                                    # the same wit
 Release 1.0 is the tool, the flow, the compute tile and its sign-off configuration at commit 5437eef. Its figures come
 from the release run ("Release run", section "Third try, on a new machine, at 5a9c14a"): `make full` in a clean clone
 at a 10-character path on an empty build folder, started at 5a9c14a and resumed at 5437eef, each stage kept while the
-content of its inputs was unchanged, and regate run again at 5437eef. The commits after 5437eef change the engine
-tests' row check, the user guide, the specification's table of outputs, this README and the run records, and none of
-the release run's inputs. This text was brought up to date with the release run at the commit that adds "Resumed at
+content of its inputs was unchanged, and regate run again at 5437eef. Until c10adcf the commits after 5437eef change
+only the engine tests' row check, the user guide, the specification, this README and the run records, none of them an
+input of the release run. This text was brought up to date with the release run at the commit that adds "Resumed at
 5437eef, and finished" to "Release run".
+
+Since release 1.0, c10adcf refuses an option given twice, and an `-option` key given twice, where the launcher took
+the last value without a word (eleven tool tests, which fail on the earlier launcher). Where each option is given once
+it takes the same values as before (read from the code), and no full-size run was made with it.
 
 Release 1.0 meets 15 of the 20 bars on the compute tile and misses five: the failing enables in both modes, clock
 power in both modes and cell area (`runs/compute_tile/bars.md`, written by the release run). It does not meet its
@@ -118,7 +122,7 @@ What is met:
   modes.
 - The tree model gives D(g) within one chain step at 98% of the gates on the stock tree and 99% on regate's, in the
   release run's tree-step check.
-- CI runs 108 unit tests (CTest), the flow scripts' cases (the enable table among them), the bench in both modes
+- CI runs 119 unit tests (CTest), the flow scripts' cases (the enable table among them), the bench in both modes
   (eight runs), the reduced tile to its start with a null edit and sign-off's early checks, regate on it with replay,
   test-enable, placement and equivalence checks, and the six drawn faults, of which four are planted and two are
   listed as equivalent, each caught without the freeze check.
@@ -244,8 +248,7 @@ What is open is in the known issues.
   changes the registers' count or rate. `regate-engine evaluate` on a decision with the slow corner's figures alone
   writes every corner's figures. The engine pulls registers only in families that it partitioned or merged, and no
   engine case has one that keeps no clone and moves only registers (the row check reads such a family as `resize`
-  since 1f29ee7, shown on a hand-written decision). `bin/regate` takes the last of a repeated `-db`, `-out` or
-  `-activity_scope` without an error, and the workload build takes four cores whatever `NUM_CORES` says.
+  since 1f29ee7, shown on a hand-written decision). The workload build takes four cores whatever `NUM_CORES` says.
   `flow/run_regate.sh` and `flow/judge.sh` read the periods from the func SDC's first lines by pattern. The
   deepest-arrival step's open questions still stand: what a repeat of the step compares against, two replica
   families that move W only together, and against which state a family's own pulls are judged where another family
