@@ -171,7 +171,7 @@ proc regate::resolve_options {} {
       input_error "unknown -option key '$key' (known: [join [dict keys $options] {, }])"
     }
     if {[info exists given($key)]} {
-      set also [expr {$key eq "hold_margin_ps" ? " (-hold_margin sets it too)" : ""}]
+      set also [expr {$key eq "hold_margin_ps" && [info exists args(hold_margin)] ? " (-hold_margin sets it too)" : ""}]
       input_error "-option $key is given twice, with '$given($key)' and '$value'$also"
     }
     set given($key) $value
