@@ -972,7 +972,7 @@ Bus reset alone
      - The bus side leaves reset. From the cycle after B3 the register port serves every register apart from
        commit, queue command and the doorbells, and shows the completion queue as empty until step 7.
    * - 5
-     - B6 at the earliest
+     - B6, or 2 or 3 clk_bus edges after step 3 and one more if that is later
      - The bus side sees the acknowledge, clears its pointers, and its request falls
    * - 6
      - 2 or 3 clk_mem edges later, and one more
@@ -987,7 +987,7 @@ In mode ``single`` in RTL simulation, where both sides take the same edges, a bu
 links up in the cycle after B11 (request falling at B6, the mem side's acknowledge at B9, seen by the bus side at
 B11), whatever the command FIFO holds, because it holds four entries at most and the mem side's acknowledge
 rises by B3. In mode ``func`` it links up
-within four clk_mem edges and then three clk_bus edges after B6.
+within four clk_mem edges and then three clk_bus edges after step 5.
 
 A bus reset loses every entry of the request, response and completion FIFOs, so completions still queued are gone.
 The command FIFO is carried out before it is cleared, so every queue word and doorbell that the register port
@@ -1037,7 +1037,7 @@ Mem reset alone
      - M3
      - The mem side leaves reset
    * - 5
-     - M6 at the earliest
+     - M6, or 2 or 3 clk_mem edges after step 3 and one more if that is later
      - The mem side sees the acknowledge, clears its pointers, and its request falls
    * - 6
      - 2 or 3 clk_bus edges later, and one more
@@ -1048,7 +1048,7 @@ Mem reset alone
      - The mem side sees the acknowledge fall and carries on
 
 In mode ``single`` in RTL simulation a mem reset links the register port up in the cycle after B9, once the bus was
-idle before M3. In mode ``func`` it links up within four clk_bus edges after M6.
+idle before M3. In mode ``func`` it links up within four clk_bus edges after step 5.
 
 A mem reset clears the channels themselves, so no channel is left with a move in flight, and none posts a
 completion, not even an aborted one. The bus side can't post them in its place. The record of which descriptor each
