@@ -285,7 +285,8 @@ Ports
      - out
      - 1
      - clk_bus
-     - An enabled bit of interrupt status is set, from the cycle after it is set
+     - High in every cycle in which an enabled bit of interrupt status is set, the cycles in which a read would
+       return it set
    * - ``bus_timeout``
      - out
      - 1
@@ -438,21 +439,21 @@ Registers
      - RW
      - Bit 0 enable, bits 2:1 burst code, bit 3 two bursts in flight. Takes effect at the next commit.
 
-Unused addresses and unnamed bits read 0, and writes to them are accepted and dropped. Registers of channels from
-CHANNELS on read 0, and their doorbells, configurations and queue commands are accepted and dropped. Every register
-resets to 0. To post the example descriptor to slot 3 of channel 5, software writes 0x0000_1000, 0x0000_8000 and
-0x035 to 0x08, 0x09 and 0x0A, then 0x0002_0040, 0x0040_0100 and 0x1035, and rings the channel with its new tail at
-0x15.
+Unused addresses, write-only registers and unnamed bits read 0, and writes to unused addresses and unnamed bits are
+accepted and dropped. Registers of channels from CHANNELS on read 0, and their doorbells, configurations and queue
+commands are accepted and dropped. Every register resets to 0. To post the example descriptor to slot 3 of channel
+5, software writes 0x0000_1000, 0x0000_8000 and 0x035 to 0x08, 0x09 and 0x0A, then 0x0002_0040, 0x0040_0100 and
+0x1035, and rings the channel with its new tail at 0x15.
 
 The port never refuses a request with an error. A request that it can't take yet waits with ``reg_ready`` low, and
-a read is answered only once accepted.
+a read is answered only once accepted. Reads wait only for the bus reset.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 66
 
    * - Register
-     - ``reg_ready`` stays low while
+     - ``reg_ready`` stays low for a write while
    * - Every register
      - the bus side is in reset
    * - control, channel configurations
@@ -616,13 +617,13 @@ cycle for eight-beat bursts.
 
 The timeout counter runs on the divided clock, which rises on every second clk_bus edge. Its events are staged on
 the clk_bus edges at which the divided clock falls ("Clocks and modes"), so at each of its edges the counter sees
-the two clk_bus cycles that end at the falling edge before it. It clears when the bus master had no transaction
-on the bus or saw a transfer on any bus channel in those two cycles, and otherwise counts up to the limit. The
-timeout flag is set only at the edge at which the count first reaches a non-zero limit, and then drives
-``bus_timeout`` and interrupt status bit 1 until software clears it. It is not set again while the count stays at
-the limit. The maximum register keeps the largest count. A clear of either from the register port takes effect on
-the next edge of the divided clock and wins over a set or an update at that edge. A timeout reports a stuck bus and
-ends no transaction.
+the two clk_bus cycles that end at the falling edge before it. It counts up to the limit when in both of those
+cycles the bus master had a transaction on the bus (from presenting a request to its last read beat or its write
+response) and saw no transfer on any bus channel, and otherwise clears. The timeout flag is set only at the edge at
+which the count first reaches a non-zero limit, and then drives ``bus_timeout`` and interrupt status bit 1 until
+software clears it. It is not set again while the count stays at the limit. The maximum register keeps the largest
+count. A clear of either from the register port takes effect on the next edge of the divided clock and wins over a
+set or an update at that edge. A timeout reports a stuck bus and ends no transaction.
 
 For example, take a limit of 10 and clk_bus edges numbered so that the divided clock rises on the even ones. The
 count stands at 9 after edge 18, and the first beat of a stalled read transfers at edge 20. The counter at edge 20
@@ -909,7 +910,7 @@ arbiter, the shadows and the mem link. A side therefore leaves reset on the thir
 input rises (B3 or M3 below, Bn being the n-th clk_bus edge after the rise). ``rst_mem_n`` is also synchronized to
 clk_bus (``u_mem_reset_bus_sync``), asserted at once and released on the second clk_bus edge, so the register port
 knows at once when the mem side is in reset. At power-up both resets are low together for at least four edges of
-each clock.
+each clock. A reset of one side alone lasts at least one edge of that side's clock.
 
 Flush handshakes
 ~~~~~~~~~~~~~~~~
