@@ -687,7 +687,7 @@ Units
      - Contents
      - Gating
    * - MAC array
-     - ROWS × COLS MACs with 8-bit operands, a 16-bit product and a 24-bit accumulator
+     - ROWS × COLS MACs with signed (two's complement) 8-bit operands, a 16-bit product and a 24-bit accumulator
      - Array gate, a gate for each row under it, and each MAC's operand, product and accumulator gates under its row
    * - Weight memory
      - WBANKS fakeram7_256x32 banks, each with a 32-bit read data register
@@ -803,7 +803,8 @@ Ports
      - in
      - 4
      - core
-     - Bank, weight banks first, then activation banks
+     - Bank, weight banks first, then activation banks. A load to bank WBANKS + ABANKS or more is taken and
+       dropped.
    * - ``load_addr``
      - in
      - 8
@@ -840,14 +841,16 @@ Ports
      - core
      - Row, column and layer of the result
 
-A transfer happens on a port in a cycle in which both its valid and its ready are high. Each input has an outside
-delay of 30% of its clock's period, and each output leaves 30% of the period to the outside. Both count from the mean
-clock arrival at the registers of the tree that serves the interface. In mode ``host`` one clock feeds two trees,
-the host tree and the core tree below the clock mux, which reaches its registers most of a period later, so a mean
-over all of clk_host's registers would suit neither interface. The SDCs take the register nearest the mean of the
-interface's own tree at every corner as the delays' reference pin, and count from the clock's edge before the tree
-is built. Minimum delays are 0. A port delay is held to its budget within 1 ps, the resolution of sign-off's port
-check, so a delay written 1 ps off its budget is taken as equal to it.
+A transfer happens on a port in a cycle in which both its valid and its ready are high. A request on the host or
+load port that has not been accepted may be withdrawn or changed, and ``res_valid`` and its payload stay until
+``res_ready`` takes them or a core reset clears ``res_valid``. Each input has an outside delay of 30% of its clock's
+period, and each output leaves 30% of the period to the outside. Both count from the mean clock arrival at the
+registers of the tree that serves the interface. In mode ``host`` one clock feeds two trees, the host tree and the
+core tree below the clock mux, which reaches its registers most of a period later, so a mean over all of clk_host's
+registers would suit neither interface. The SDCs take the register nearest the mean of the interface's own tree at
+every corner as the delays' reference pin, and count from the clock's edge before the tree is built. Minimum delays
+are 0. A port delay is held to its budget within 1 ps, the resolution of sign-off's port check, so a delay written
+1 ps off its budget is taken as equal to it.
 
 .. list-table::
    :header-rows: 1
@@ -883,7 +886,8 @@ Host registers
    * - 0x00
      - control
      - RW
-     - Bit 0 starts a run when written as 1. Bits 11:8 give the number of layers to run. A write clears the interrupt.
+     - Bit 0 starts a run when written as 1 and reads back as written. Bits 11:8 give the number of layers to
+       run. A write clears the interrupt.
    * - 0x01
      - status
      - R
@@ -914,11 +918,15 @@ Host registers
      - RW
      - Bits 7:0 weight base, 15:8 activation base, 23:16 length − 1, 27:24 activation bank
 
-Layer registers exist for l from 0 to LAYERS − 1. A run covers the first min(count, LAYERS) layers, each in turn. It
-clears the accumulators, reads length words from every bank that the layer's active rows and columns need, starting
-at the layer's bases, waits for the MAC pipeline to drain, and then presents every active row and column on the
-result port, row by row. When the last layer is done the core signals completion to the host, which sets the
-interrupt and counts the run.
+Layer registers exist for l from 0 to LAYERS − 1. Unused addresses, the commit register and unused bits read 0,
+and writes to unused addresses store nothing.
+
+A run covers the first min(count, LAYERS) layers, each in turn. It clears the accumulators, reads length words from
+every bank that the layer's active rows and columns need, starting at the layer's bases, waits for the MAC pipeline
+to drain, and then presents every active row and column on the result port, row by row. Once the last layer is done
+and the run's last result has been taken, the core signals completion to the host, which sets the interrupt and
+counts the run. A count of 0 runs no layer and completes at once. A start written while a run is in progress is
+carried out after that run.
 
 Host-mode bank access
 ~~~~~~~~~~~~~~~~~~~~~
