@@ -862,12 +862,12 @@ are 0. A port delay is held to its budget within 1 ps, the resolution of sign-of
      - Mode ``host``
    * - Host
      - ``host_*``
-     - clk_host, host tree, 252 ps in and out
-     - clk_host, host tree, 252 ps in and out
+     - clk_host, host tree, 262.5 ps in and out
+     - clk_host, host tree, 262.5 ps in and out
    * - Load and result
      - ``load_*``, ``res_*``
-     - clk_core, core tree, 250.5 ps in and out
-     - clk_host, core tree below the mux, 252 ps in and out
+     - clk_core, core tree, 261 ps in and out
+     - clk_host, core tree below the mux, 262.5 ps in and out
 
 In mode ``host`` the load port stays closed (``load_ready`` low), and the banks are reached through the bank access
 registers.
