@@ -1068,7 +1068,8 @@ Resets
 ~~~~~~
 
 Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer on its own
-clock. The core reset is also synchronized to clk_host, so the host side knows when the core is in reset.
+clock. The core reset is also synchronized to clk_host, so the host side knows when the core is in reset. A reset of
+one domain alone lasts at least one edge of that domain's clock.
 
 The core's synchronizer does not drive the core's registers itself. It drives a small reset tree
 (``u_core_reset_tree``) with a registered copy for each group of registers: one for the sequencer, one for the banks
@@ -1083,11 +1084,14 @@ reach a few hundred pins near it.
 A host reset alone clears the host's control, layer and bank registers, the interrupt, the clock divider, the status
 counters and the read port, and leaves the core's shadows and traffic undisturbed. The completion handshake on the
 host side follows the core reset, not the host reset, so a host reset neither stalls the core nor counts a run
-twice.
+twice. A run that completes while the host is in reset sets no interrupt and is not counted.
 
-A core reset alone stops the core, clears the sequencer, the shadows, the accumulators, the result port and the
-bank access registers, and makes the host port refuse writes to control, commit and bank command until it ends. Layer registers stay writable, because they
-live in the host domain. SRAM contents survive both resets.
+A core reset alone stops the core, clears the sequencer, the shadows, the accumulators, the result port and the bank
+access registers other than ``data_q``, and makes the host port refuse writes to control, commit and bank command
+until it ends. Layer registers stay writable, because they live in the host domain. A commit or start whose request
+is still up at a core reset is carried out once the core leaves reset, the commit first, so a start alone then runs
+on the cleared shadows and completes with no result. The banks' read data registers keep their words. SRAM contents
+survive both resets.
 
 No port accepts a transfer while the logic behind it is in reset. The host port holds ``host_ready`` low during a
 host reset, and low for control, commit and bank command writes during a core reset. The load port holds

@@ -16,7 +16,7 @@ The core domain runs on `clk_core` when `host_mode` is 0 and on `clk_host` when 
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer. The host domain leaves reset on the second `clk_host` edge. The core synchronizer feeds `u_core_reset_tree`, which holds a registered copy of the reset for the sequencer, for the banks with the bank access, and for each MAC row, so the core leaves reset on the third core edge with every group on the same edge. The copies keep each reset net to a few hundred pins, where one net to all of the core's reset pins missed recovery. A port takes its first transfer in the cycle after its reset ends. Configuration, commits, starts, completions and bank accesses cross between the domains over four-phase handshakes with two-flop synchronizers. Every synchronizer register is named `sync_q`.
 
-A host reset alone clears the host registers, bank registers included, and leaves the core running. The commit and start requests and the configuration they carry are cleared synchronously, and only once no transfer is pending or the core is in reset, so the core loads either the old or the new configuration in full. A core reset alone clears the core's state, shadows, accumulators and access registers, and the host port then refuses writes to the control, commit and bank command registers. SRAM contents survive both resets.
+A host reset alone clears the host registers, bank registers included, and leaves the core running. The commit and start requests and the configuration they carry are cleared synchronously, and only once no transfer is pending or the core is in reset, so the core loads either the old or the new configuration in full. A core reset alone clears the sequencer, the shadows, the accumulators, the result port and the bank access registers other than `data_q`, and the host port then refuses writes to the control, commit and bank command registers. SRAM contents survive both resets.
 
 ## Registers
 
