@@ -31,7 +31,7 @@ A host reset alone clears the host registers, bank registers included, and leave
 | 0x10 + 4l | layer l masks | read, write | bits 7:0 row mask, bits 15:8 column mask |
 | 0x11 + 4l | layer l geometry | read, write | bits 7:0 weight base, bits 15:8 activation base, bits 23:16 length − 1, bits 27:24 activation bank |
 
-A run covers the first `min(count, LAYERS)` layers. Unused mask bits read as zero. Writes to the control, commit and layer registers are refused while a commit or start is still in flight, and `host_ready` stays low until the transfer is over.
+A run covers the first `min(count, LAYERS)` layers. Unused mask bits read as zero. Writes to the control, commit and layer registers are refused (`host_ready` low) while a commit, start or bank access is in flight or a host reset's clear is pending.
 
 ## Bank access
 
