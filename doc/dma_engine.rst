@@ -1508,7 +1508,8 @@ later fix touched says so.
      - A command-stage or register-port write always goes ahead of a fetch read, and a doorbell can't overtake the
        words of its descriptor in either mode.
    * - Each reset alone, cycle by cycle
-     - Both sequences, B6, link up after B11 and after B9 in mode ``single`` and the bounds in mode ``func`` hold.
+     - Both sequences, B6, link up after B11 and after B9 in mode ``single`` and the bounds in mode ``func``,
+       counted from step 5, hold.
        Each side's pointers are cleared while the other side holds its synchronizer at zero, pushes after the
        acknowledge falls show only after link up, and nothing deadlocks. The command FIFO's drain (Z1) was added
        after this case was worked, and B11 was derived again for it.
