@@ -1,0 +1,69 @@
+`timescale 1ns / 1ps
+
+// Write port with two resets. With PLANTED set, the port's accept term contains reset a's synchronized copy, which
+// falls with no clock, in front of a register with no reset, an SRAM and a flag that only reset b clears. The
+// register cleared by reset a and the register loaded without any reset term stay clean in both versions, and so
+// does the level synchronizer that carries a reset a register into the clock_b domain.
+module reset_terms_case #(
+  parameter bit PLANTED = 1
+) (
+  input  logic        clock,
+  input  logic        clock_b,
+  input  logic        rst_a_n,
+  input  logic        rst_b_n,
+  input  logic        valid,
+  input  logic [7:0]  data,
+  input  logic [7:0]  address,
+  output logic [7:0]  held,
+  output logic [7:0]  plain,
+  output logic [7:0]  cleared,
+  output logic        flag,
+  output logic [31:0] word,
+  output logic        seen
+);
+
+  // Resets
+  logic a_reset_n;
+  logic b_reset_n;
+  logic b_far_reset_n;
+
+  reset_sync u_a_sync (.clock (clock), .reset_n (rst_a_n), .reset_sync_n (a_reset_n));
+  reset_sync u_b_sync (.clock (clock), .reset_n (rst_b_n), .reset_sync_n (b_reset_n));
+  reset_sync u_b_far_sync (.clock (clock_b), .reset_n (rst_b_n), .reset_sync_n (b_far_reset_n));
+
+  logic accept;
+
+  assign accept = PLANTED ? valid & a_reset_n : valid;
+
+  // Registers
+  load_register u_held (.clock (clock), .load (accept), .d (data), .q (held));
+  load_register u_plain (.clock (clock), .load (valid), .d (data), .q (plain));
+  reset_register u_cleared (.clock (clock), .reset_n (a_reset_n), .load (accept), .d (data), .q (cleared));
+
+  logic flag_q;
+  logic busy_q;
+
+  always_ff @(posedge clock or negedge b_reset_n)
+    if (!b_reset_n) flag_q <= 1'b0;
+    else            flag_q <= accept;
+
+  always_ff @(posedge clock or negedge a_reset_n)
+    if (!a_reset_n) busy_q <= 1'b0;
+    else            busy_q <= valid;
+
+  assign flag = flag_q;
+
+  // SRAM
+  fakeram7_256x32 u_sram (
+    .clk     (clock),
+    .ce_in   (accept),
+    .we_in   (accept),
+    .addr_in (address),
+    .wd_in   ({4{data}}),
+    .rd_out  (word)
+  );
+
+  // Busy flag into the clock_b domain
+  bit_sync u_busy_sync (.clock (clock_b), .reset_n (b_far_reset_n), .d (busy_q), .q (seen));
+
+endmodule
