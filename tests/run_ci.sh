@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # The project's test command: unit tests, each test block's reduced configuration to its start, sign-off's early
-# checks, regate on that start with its result checks, and the planted faults.
+# checks and the reset-term check, regate on that start with its result checks, and the planted faults.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 root=$PWD
@@ -65,6 +65,7 @@ tool_chain() {
   step flow_start_window python3 tests/flow/start_window_case.py
   step flow_gate_model bash tests/flow/gate_model.sh
   step two_mode bash tests/cases/two_mode/run.sh
+  step reset_terms_case bash tests/cases/reset_terms/run.sh
 }
 
 # Compute tile: workload bench, reduced start, sign-off's early checks, and regate with its result checks
@@ -78,6 +79,8 @@ tile_chain() {
   done
   step start make start BLOCK_CONFIG=reduced NUM_CORES=$block_jobs
   step synth_paths bash tests/ci/synth_paths.sh
+  step reset_terms bash tests/ci/reset_terms.sh compute_tile reduced \
+    build/flow/compute_tile_reduced/results/asap7/compute_tile_reduced/base/1_2_yosys.v
   step flow_null_edit python3 tests/flow/null_edit_case.py
   step early bash tests/ci/early.sh
   step flow_activity python3 tests/flow/activity_annotation.py
@@ -98,6 +101,8 @@ dma_chain() {
     step "$name" bash tests/cases/dma_engine/bench/run.sh reduced $run
   done
   step dma_start make start BLOCK=dma_engine BLOCK_CONFIG=reduced NUM_CORES=$block_jobs
+  step dma_reset_terms bash tests/ci/reset_terms.sh dma_engine reduced \
+    build/flow/dma_engine_reduced/results/asap7/dma_engine_reduced/base/1_2_yosys.v
   step dma_null_edit python3 tests/flow/null_edit_case.py dma_engine
   step dma_early bash tests/ci/early.sh dma_engine
   step dma_activity python3 tests/flow/activity_annotation.py dma_engine
