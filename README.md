@@ -18,6 +18,7 @@ The repository also holds the two test blocks' sources and their stock flow: a c
 | `tests/cases/compute_tile/` | RTL, bench, SDCs for modes func and host, flow settings and hooks, design description |
 | `tests/cases/dma_engine/` | RTL, bench, SDCs for modes func and single, flow settings and hooks, design description |
 | `tests/cases/regate_small/`, `regate_dev/`, `measure/` | Small hand-written cases |
+| `tests/cases/reset_terms/` | Reset-term check's description and its own case |
 | `tests/faults/` | Planted-fault draw, table and planting |
 | `tests/ci/`, `tests/run_ci.sh` | CI steps |
 | `flow/` | Synthesis script and flow hooks, start and continuation, owner's split, activity, judging, compare |
@@ -50,7 +51,8 @@ It checks the frozen inputs of both full-size starts, builds the engine, runs th
 scripts on their own small cases (repair in both modes among them), and then takes each block's reduced
 configuration through the same steps: the workload bench in both modes with its crossing checks (eight runs on the
 compute tile, seventeen on the DMA engine), the stock flow to its start, a null edit judged at the start, sign-off's
-early checks, the workload's annotation of the netlist, and `regate` on the start with its result checks (legal
+early checks, the reset-term check on the synthesized netlist (`tests/cases/reset_terms/README.md`, also run on its
+own case), the workload's annotation of the netlist, and `regate` on the start with its result checks (legal
 placement and equivalence by sign-off, replay and test enables by our own check). The compute tile is also
 synthesized again from two copies at paths of other lengths, which must give the same netlist. Last, it plants the
 drawn faults in copies and requires each to be caught without the freeze check. It ends with a line
@@ -219,6 +221,14 @@ What is open is in the known issues.
 
 ## Known issues
 
+- **Both blocks fail the reset-term check.** CI steps `reset_terms` and `dma_reset_terms` fail on the current RTL,
+  and stay failing until both blocks are mended. On the reduced configurations the check finds 427 pins at 251
+  elements on the compute tile and 1,645 pins at 1,256 elements on the DMA engine, and on the full ones 1,421 at
+  1,039 and 2,840 at 2,387 (`tests/ci/reset_terms.sh BLOCK BLOCK_CONFIG` at the commit that adds this item). 343,
+  790, 685 and 874 of them are reached from a reset synchronizer used as a logic term (the accept terms, the held-off
+  transfer clears, `load_ready`, `linked`, `bus_rdata_ready`). The rest come from asynchronously cleared registers
+  (handshake flags and their synchronizers, `stopped`, state machines, pointers, valid flags and SRAM address
+  registers) that load registers, FIFO entries, clock gates or SRAM pins that their reset doesn't clear.
 - **Release 1.0 misses five of its bars.** The failing enables in both modes, clock power in both modes and cell
   area are missed on the compute tile (the three items below), so the release does not meet its bars on the block
   that it names. Six attempts were made in all, four of them on the current start ("regate on the current start").
