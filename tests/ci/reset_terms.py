@@ -95,7 +95,8 @@ def pin_roles(name, cell):
     def variables(groups, *keys):
         return {word for group in groups for key in keys for word in VARIABLE.findall(group.get(key, ""))}
 
-    clocks = {pin for pin in inputs if pins[pin].get("clock") == "true" or pins[pin].get("clock_gate_clock_pin") == "true"}
+    clocks = {pin for pin in inputs
+              if pins[pin].get("clock") == "true" or pins[pin].get("clock_gate_clock_pin") == "true"}
     clocks |= variables(cell["ff"], "clocked_on", "clocked_on_also") | variables(cell["latch"], "enable")
     asynchronous = variables(cell["ff"] + cell["latch"], "clear", "preset")
     captures = variables(cell["ff"], "next_state") | variables(cell["latch"], "data_in")
@@ -280,12 +281,13 @@ def gated_sinks(design, gate):
     while stack:
         bit = stack.pop()
         for instance, pin, _ in design.loads.get(bit, ()):
-            if design.kind[instance] == "logic" or design.kind[instance] == "gate" and design.roles[instance][pin] == "clock":
+            role = design.roles[instance][pin]
+            if design.kind[instance] == "logic" or design.kind[instance] == "gate" and role == "clock":
                 for out in design.outputs(instance):
                     if out not in seen:
                         seen.add(out)
                         stack.append(out)
-            elif design.roles[instance][pin] == "clock":
+            elif role == "clock":
                 sinks.append(instance)
     return sinks
 
