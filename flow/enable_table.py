@@ -25,8 +25,8 @@ def read_decision(path):
             lines = handle.read().splitlines()
     except OSError as error:
         fail(f"cannot read {path}: {error}")
-    if not lines or lines[0] != "regate-decision 1":
-        fail(f"{path}: first line is not 'regate-decision 1'")
+    if not lines or lines[0] != "regate-decision 2":
+        fail(f"{path}: first line is not 'regate-decision 2'")
     records = {}
     ended = False
     for number, line in enumerate(lines[1:], start=2):
@@ -41,9 +41,9 @@ def read_decision(path):
         if words[0] not in RECORDS:
             fail(f"{path}:{number}: unknown record '{words[0]}'")
         if words[0] == "unfixable":
-            if len(words) < 3:
+            if len(words) < 4:
                 fail(f"{path}:{number}: unparsed line '{line}'")
-            words = [words[0], words[1], line.split(" ", 2)[2]]
+            words = line.split(" ", 3)
         elif words[0] in FIELDS and len(words) != FIELDS[words[0]] + 1:
             fail(f"{path}:{number}: unparsed line '{line}'")
         if words[0] == "predict":
@@ -113,7 +113,7 @@ def read_table(mode, path):
     return source.group(1), summary, rows
 
 
-def edit_of(gate, decision, gates):
+def edit_of(gate, decision, gates, mode):
     rows = {row[0]: row for row in decision["row"]}
     if gate not in rows:
         fail(f"the decision has no row for {gate}")
@@ -121,10 +121,13 @@ def edit_of(gate, decision, gates):
         fail(f"gates.tsv has no row for {gate}")
     action, reason, family, clone_count = rows[gate][1:5]
     if action == "keep" and reason == "unfixable":
-        arithmetic = [record[1] for record in decision.get("unfixable", []) if record[0] == gate]
-        if len(arithmetic) != 1:
-            fail(f"{gate} is kept as unfixable, and the decision gives {len(arithmetic)} unfixable records for it")
-        text = f"unfixable, {arithmetic[0]}"
+        arithmetic = {record[1]: record[2] for record in decision.get("unfixable", []) if record[0] == gate}
+        if not arithmetic:
+            fail(f"{gate} is kept as unfixable, and the decision gives no unfixable record for it")
+        if mode in arithmetic:
+            text = f"unfixable in {mode}, {arithmetic[mode]}"
+        else:
+            text = f"unfixable in {', '.join(sorted(arithmetic))} alone"
     elif action == "keep":
         text = f"kept ({reason})"
     else:
@@ -196,7 +199,7 @@ def main():
                 f"| {row['enable_delay_ps']:.1f} | {row['gate_clock_ps']:.1f} | {row['subtree_ps']:.1f} "
                 f"({row['sinks']:.0f} sink{'s' if row['sinks'] != 1 else ''}) "
                 f"| {row['padding_above']:.0f} / {row['padding_below']:.0f} "
-                f"| {before:.1f} / {after:.1f} | {edit_of(gate, decision, gates)} |")
+                f"| {before:.1f} / {after:.1f} | {edit_of(gate, decision, gates, mode)} |")
         output.append("")
     with open(sys.argv[3], "w") as handle:
         handle.write("\n".join(output))

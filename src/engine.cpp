@@ -53,7 +53,7 @@ struct Family {
     double minimum_delay = 0.0;
     std::string action = "keep";
     std::string reason;
-    std::string unfixable;
+    std::vector<std::pair<int, std::string>> unfixable;  // mode, arithmetic
     bool sized_only = false;  // edited by lower_deepest alone, so its registers stay put
 };
 
@@ -126,6 +126,7 @@ private:
 
     // figures
     double ideal_setup(int gate, int scene) const;
+    double fastest_setup(int gate, int scene) const;
     double ideal_hold(int gate, int scene) const;
     double enable_wire(int corner, int gate, const Point& at) const;
     double predicted_setup(const Plan& plan, const Figures& figures, int instance, int scene) const;
@@ -745,6 +746,12 @@ double Engine::ideal_setup(int gate, int scene) const
     return std::isnan(value) ? infinity : value;
 }
 
+double Engine::fastest_setup(int gate, int scene) const
+{
+    double value = data_.gates[gate].fastest[scene];
+    return std::isnan(value) ? infinity : value;
+}
+
 double Engine::ideal_hold(int gate, int scene) const
 {
     double value = data_.gates[gate].hold[scene];
@@ -1029,7 +1036,7 @@ const GateCell* Engine::fastest_cell(const Plan& plan, const Instance& instance,
 {
     const int slow = model_.slow;
     const int enable = instance.enable_gate;
-    const int driver = model_.enable_load ? model_.driver_of[enable] : -1;
+    const int driver = model_.driver_of[enable];
     auto slack = [&](const GateCell& cell) {
         Stage stage = model_.distribution(slow, plan, instance.leaves, instance.children, at, &cell);
         double delay = stage.delay(deepest_child);
@@ -1064,7 +1071,7 @@ const GateCell* Engine::fastest_cell(const Plan& plan, const Instance& instance,
 // the start, as the enable load prices it
 double Engine::setup_growth(int gate, int scene, const std::string& master) const
 {
-    int driver = model_.enable_load ? model_.driver_of[gate] : -1;
+    int driver = model_.driver_of[gate];
     if (driver < 0)
         return 0.0;
     return model_.pin_penalty(model_.driver_load(driver, scene, 0.0), driver, scene, master, data_.gates[gate].master);
@@ -1328,7 +1335,7 @@ Candidate Engine::partition(const Plan& plan, const Figures& figures, int surviv
                 Stage stage = model_.distribution(model_.slow, next, instance.leaves, instance.children, point, &cell);
                 double delay = stage.delay(deepest_child);
                 double score = infinity;
-                int driver = model_.enable_load ? model_.driver_of[member] : -1;
+                int driver = model_.driver_of[member];
                 double added = driver >= 0 ? added_load(driver, point, instance.master) : 0.0;
                 for (int scene : slow_scenes_) {
                     double ideal = ideal_setup(member, scene);
@@ -1348,7 +1355,7 @@ Candidate Engine::partition(const Plan& plan, const Figures& figures, int surviv
             }
         }
         instance.enable_gate = best_enable;
-        int driver = model_.enable_load ? model_.driver_of[best_enable] : -1;
+        int driver = model_.driver_of[best_enable];
         Stage stage = model_.distribution(model_.slow, next, instance.leaves, instance.children, best_point, &cell);
         const GateCell* chosen = nullptr;
         if (choice == CellChoice::fastest) {
@@ -2112,9 +2119,9 @@ void Engine::decide_partition(int f)
         return;
     }
 
-    // Unfixable only when no cell leaves the enable any slack with every gate below at its smallest subtree delay.
-    // Each cell is timed on every partition looked at, where it drives each instance's load within the limits or
-    // the instance already has it.
+    // Unfixable in a mode only when no cell leaves the enable any slack in that mode's slow scenes, with the enable
+    // cone at its fastest cells and every gate below at its smallest subtree delay. Each cell is timed on every
+    // partition looked at, where it drives each instance's load within the limits or the instance already has it.
     struct Bound {
         const GateCell* cell = nullptr;
         double base = infinity;
@@ -2123,6 +2130,7 @@ void Engine::decide_partition(int f)
         double delay = 0.0;
         int scene = -1;
         double enable = infinity;
+        double placed = infinity;
         double offset = 0.0;
         double loss = 0.0;
         double growth = 0.0;
@@ -2135,7 +2143,7 @@ void Engine::decide_partition(int f)
         for (const Candidate& candidate : *list)
             layouts.push_back(&candidate);
     const GateCell& start_cell = *library.find_gate(data_.gates[family.survivor].master);
-    Bound most;
+    std::vector<Bound> most(data_.modes.size());
     for (const GateCell& cell : library.gates) {
         if (&cell != &start_cell && !swappable(cell, start_cell))
             continue;
@@ -2173,54 +2181,55 @@ void Engine::decide_partition(int f)
             continue;
         bound.delay = std::max(bound.base, bound.through + deepest_child);
 
-        // the worst slow scene, each at the member that leaves the most
-        double worst = infinity;
-        for (int scene : slow_scenes_) {
-            double best = -infinity;
-            double best_ideal = -infinity;
-            double best_offset = 0.0;
-            double best_loss = 0.0;
-            double best_growth = 0.0;
-            for (int member : family.members) {
-                double ideal = ideal_setup(member, scene);
-                double gap = launch_offset(figures_, member, member, scene, false);
-                double derated = derate_loss(plan_, figures_, gate_instance_[member], member, scene, bound.delay, false);
-                double growth = setup_growth(member, scene, cell.name);
-                if (ideal + gap - derated - growth > best) {
-                    best = ideal + gap - derated - growth;
-                    best_ideal = ideal;
-                    best_offset = gap;
-                    best_loss = derated;
-                    best_growth = growth;
+        // each mode at its worst slow scene, each scene at the member that leaves the most
+        for (size_t mode = 0; mode < data_.modes.size(); ++mode) {
+            Bound worst = bound;
+            worst.result = infinity;
+            for (int scene : slow_scenes_) {
+                if (data_.scenes[scene].mode != static_cast<int>(mode))
+                    continue;
+                Bound best = bound;
+                for (int member : family.members) {
+                    double fastest = fastest_setup(member, scene);
+                    double gap = launch_offset(figures_, member, member, scene, false);
+                    double derated = derate_loss(plan_, figures_, gate_instance_[member], member, scene, bound.delay, false);
+                    double growth = setup_growth(member, scene, cell.name);
+                    double result = fastest + gap - derated - bound.delay - growth;
+                    if (result > best.result) {
+                        best.result = result;
+                        best.scene = scene;
+                        best.enable = fastest;
+                        best.placed = ideal_setup(member, scene);
+                        best.offset = gap;
+                        best.loss = derated;
+                        best.growth = growth;
+                    }
                 }
+                if (best.scene >= 0 && best.result < worst.result)
+                    worst = best;
             }
-            if (best < worst) {
-                worst = best;
-                bound.scene = scene;
-                bound.enable = best_ideal;
-                bound.offset = best_offset;
-                bound.loss = best_loss;
-                bound.growth = best_growth;
-            }
+            if (worst.scene >= 0 && (!most[mode].cell || worst.result > most[mode].result + 1e-9))
+                most[mode] = worst;
         }
-        if (bound.scene < 0)
-            continue;
-        bound.result = bound.enable + bound.offset - bound.loss - bound.delay - bound.growth;
-        if (!most.cell || bound.result > most.result + 1e-9)
-            most = bound;
     }
-    if (most.cell && most.result < 0.0) {
+    for (size_t mode = 0; mode < data_.modes.size(); ++mode) {
+        const Bound& bound = most[mode];
+        if (!bound.cell || bound.result >= 0.0)
+            continue;
         std::ostringstream text;
-        text << "scene " << data_.scenes[most.scene].name << ": ideal enable slack " << format_number(most.enable) << " ps";
-        if (most.offset != 0.0)
-            text << " + launch from another root " << format_number(most.offset) << " ps";
-        if (most.loss != 0.0)
-            text << " - clock derates " << format_number(most.loss) << " ps";
-        text << " - smallest subtree delay " << format_number(most.delay) << " ps (own stage " << format_number(most.base)
-             << " ps with " << most.clusters << " instances, deepest gate below " << deepest_name << " at "
-             << format_number(deepest_child) << " ps) - setup growth of " << most.cell->name << " "
-             << format_number(most.growth) << " ps = " << format_number(most.result) << " ps";
-        family.unfixable = text.str();
+        text << "scene " << data_.scenes[bound.scene].name << ": fastest enable slack " << format_number(bound.enable)
+             << " ps (" << format_number(bound.placed) << " ps as placed)";
+        if (bound.offset != 0.0)
+            text << " + launch from another root " << format_number(bound.offset) << " ps";
+        if (bound.loss != 0.0)
+            text << " - clock derates " << format_number(bound.loss) << " ps";
+        text << " - smallest subtree delay " << format_number(bound.delay) << " ps (own stage " << format_number(bound.base)
+             << " ps with " << bound.clusters << " instances, deepest gate below " << deepest_name << " at "
+             << format_number(deepest_child) << " ps) - setup growth of " << bound.cell->name << " "
+             << format_number(bound.growth) << " ps = " << format_number(bound.result) << " ps";
+        family.unfixable.emplace_back(static_cast<int>(mode), text.str());
+    }
+    if (!family.unfixable.empty()) {
         family.reason = "unfixable";
         return;
     }
@@ -2765,10 +2774,9 @@ std::vector<std::string> Engine::records()
     for (const Stuck& entry : stuck_)
         add({"stuck", data_.registers[entry.register_index].name, data_.scenes[entry.scene].name, number(entry.margin)});
     for (const Family& family : families_) {
-        if (!family.unfixable.empty()) {
-            lines.push_back("unfixable " + data_.gates[family.survivor].name + " " + family.unfixable);
-            ++unfixable;
-        }
+        for (const auto& [mode, arithmetic] : family.unfixable)
+            lines.push_back("unfixable " + data_.gates[family.survivor].name + " " + data_.modes[mode] + " " + arithmetic);
+        unfixable += !family.unfixable.empty();
     }
     for (const auto& [first, second] : undecided_)
         add({"undecided", data_.gates[first].name, data_.gates[second].name});
@@ -2791,7 +2799,6 @@ std::vector<std::string> Engine::records()
     add({"summary", "power_before_uw", number(before_.total())});
     add({"summary", "power_after_uw", number(figures_.total())});
     add({"summary", "power_mode", data_.modes[model_.power_mode]});
-    add({"summary", "enable_load", model_.enable_load ? "modelled" : "not_exported"});
     for (size_t m = 0; m < data_.modes.size(); ++m) {
         if (!model_.priced[m])
             continue;
@@ -2897,7 +2904,7 @@ std::string decide(const std::string& export_path, const std::string& decision_p
         std::ofstream output(temporary, std::ios::binary | std::ios::trunc);
         if (!output)
             throw std::runtime_error("cannot write " + temporary);
-        output << "regate-decision 1\n";
+        output << "regate-decision 2\n";
         for (const std::string& line : lines)
             output << line << '\n';
         output << "end\n";

@@ -25,7 +25,7 @@ const std::map<std::string, std::pair<size_t, bool>> record_fields = {
     {"resize", {2, true}},  {"connect", {3, true}},  {"remove", {1, true}},    {"place", {3, true}},
     {"move", {3, true}},    {"latency", {5, false}}, {"deepest", {4, false}},  {"mover", {3, true}},
     {"padding", {4, true}}, {"predict", {4, false}}, {"xpredict", {6, false}}, {"power", {3, false}},
-    {"row", {6, true}},     {"stuck", {3, false}},   {"unfixable", {2, false}}, {"undecided", {2, false}},
+    {"row", {6, true}},     {"stuck", {3, false}},   {"unfixable", {3, false}}, {"undecided", {2, false}},
     {"summary", {2, false}}, {"end", {0, true}}};
 
 class Decision {
@@ -55,8 +55,8 @@ public:
             if (ended)
                 throw InputError(file + ":" + std::to_string(number) + ": record after 'end'");
             if (!header) {
-                if (view != "regate-decision 1")
-                    throw InputError(file + ":" + std::to_string(number) + ": first line must be 'regate-decision 1'");
+                if (view != "regate-decision 2")
+                    throw InputError(file + ":" + std::to_string(number) + ": first line must be 'regate-decision 2'");
                 header = true;
                 continue;
             }
@@ -75,7 +75,7 @@ public:
             records.push_back(std::move(record));
         }
         if (!header)
-            throw InputError(file + ": empty decision file (no 'regate-decision 1' line)");
+            throw InputError(file + ": empty decision file (no 'regate-decision 2' line)");
         if (!ended)
             throw InputError(file + ":" + std::to_string(number) + ": file is truncated (no 'end' record)");
 
@@ -601,7 +601,7 @@ void write_records(const std::string& path, const std::vector<std::string>& line
         std::ofstream output(temporary, std::ios::binary | std::ios::trunc);
         if (!output)
             throw std::runtime_error("cannot write " + temporary);
-        output << "regate-decision 1\n";
+        output << "regate-decision 2\n";
         for (const std::string& line : lines)
             output << line << '\n';
         output << "end\n";

@@ -99,7 +99,7 @@ struct Gate {
     bool has_driver = false;
     std::string driver_instance;
     std::string driver_pin;
-    std::string driver_master;  // "-" for a port, empty in a version 1 export
+    std::string driver_master;  // "-" for a port
     Point driver_location;
 
     // [mode], empty until the gate's first activity record
@@ -108,6 +108,7 @@ struct Gate {
     std::vector<std::string> rate_source;
 
     std::vector<double> setup;  // ideal-clock enable slack for each scene, NaN when not exported
+    std::vector<double> fastest;  // the same with the enable cone sized to its fastest cells, slow scenes only
     std::vector<double> hold;
     std::vector<Launch> setup_launch;  // for each scene
     std::vector<Launch> hold_launch;
@@ -226,7 +227,6 @@ struct CrossPath {
 
 struct Export {
     std::string path;
-    int version = 2;
     std::string design;
     Box core;
     double row_height = 0.0;

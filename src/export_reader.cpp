@@ -44,10 +44,14 @@ public:
             if (!header) {
                 auto fields = split_fields(view);
                 if (fields.size() != 2 || fields[0] != "regate-export")
-                    fail_at(number, "", "first line must be 'regate-export 2'");
-                if (fields[1] != "1" && fields[1] != "2")
-                    fail_at(number, "regate-export", "version " + std::string(fields[1]) + " is not supported (expected 2, or 1)");
-                data_.version = fields[1] == "1" ? 1 : 2;
+                    fail_at(number, "", "first line must be 'regate-export 3'");
+                if (fields[1] == "1" || fields[1] == "2")
+                    fail_at(number, "regate-export",
+                            "version " + std::string(fields[1]) +
+                                " is no longer read, since it gives no enable slack with the enable cone at its fastest cells; "
+                                "export the start again with this regate");
+                if (fields[1] != "3")
+                    fail_at(number, "regate-export", "version " + std::string(fields[1]) + " is not supported (expected 3)");
                 header = true;
                 continue;
             }
@@ -59,7 +63,7 @@ public:
                 ended = true;
         }
         if (!header)
-            throw InputError(path + ": empty export file (no 'regate-export 2' line)");
+            throw InputError(path + ": empty export file (no 'regate-export 3' line)");
         if (!ended)
             throw InputError(path + ":" + std::to_string(number) + ": file is truncated (no 'end' record)");
         for (Line& line : lines_)
@@ -305,7 +309,7 @@ private:
             static const std::set<std::string_view> known = {
                 "liberty", "wire", "scene", "clock", "node", "sink", "margin", "enable", "driver",
                 "activity", "logic", "cut", "blockage", "density", "xpath", "launch", "clockpin", "drive", "through", "nodecell",
-                "port"};
+                "port", "fastest"};
             if (!known.count(keyword))
                 fail("unknown record");
         }
@@ -380,18 +384,16 @@ private:
             count(2);
             data_.corners[corner(1)].liberty.push_back(field(2));
         } else if (keyword == "wire") {
-            count(data_.version == 1 ? 3 : 5);
+            count(5);
             Corner& entry = data_.corners[corner(1)];
             if (entry.has_wire)
                 fail("corner '" + entry.name + "' has two wire records");
             entry.has_wire = true;
             entry.wire_resistance = positive(2);
             entry.wire_capacitance = positive(3);
-            if (data_.version > 1) {
-                entry.has_signal = true;
-                entry.signal_resistance = positive(4);
-                entry.signal_capacitance = positive(5);
-            }
+            entry.has_signal = true;
+            entry.signal_resistance = positive(4);
+            entry.signal_capacitance = positive(5);
         } else if (keyword == "scene") {
             count(3);
             Scene entry{field(1), mode(2), corner(3)};
@@ -530,6 +532,17 @@ private:
                 fail("enable slack given twice for this gate and scene");
             entry.setup[index] = number(3, true);
             entry.hold[index] = number(4, true);
+        } else if (keyword == "fastest") {
+            count(3);
+            Gate& entry = data_.gates[gate(1)];
+            entry.fastest.resize(data_.scenes.size(), std::nan(""));
+            int index = scene(2);
+            if (data_.corners[data_.scenes[index].corner].role != Role::slow)
+                fail("scene '" + field(2) + "' is not of the slow corner");
+            if (!std::isnan(entry.fastest[index]))
+                fail("fastest enable slack given twice for this gate and scene");
+            entry.fastest[index] = number(3, true);
+            fastest_lines_[{gate(1), index}] = current_->number;
         } else if (keyword == "launch") {
             if (current_->fields.size() != 9)
                 count(6);
@@ -555,7 +568,7 @@ private:
                 }
             }
         } else if (keyword == "driver") {
-            count(data_.version == 1 ? 5 : 6);
+            count(6);
             Gate& entry = data_.gates[gate(1)];
             if (entry.has_driver)
                 fail("gate has two driver records");
@@ -563,11 +576,9 @@ private:
             entry.driver_instance = field(2);
             entry.driver_pin = field(3);
             entry.driver_location = {number(4), number(5)};
-            if (data_.version > 1) {
-                entry.driver_master = field(6);
-                if ((entry.driver_instance == "PORT") != (entry.driver_master == "-"))
-                    fail("driver master '" + entry.driver_master + "' does not fit driver " + entry.driver_instance);
-            }
+            entry.driver_master = field(6);
+            if ((entry.driver_instance == "PORT") != (entry.driver_master == "-"))
+                fail("driver master '" + entry.driver_master + "' does not fit driver " + entry.driver_instance);
         } else if (keyword == "activity") {
             // the mode field came later, and a record without it is the first mode's
             if (current_->fields.size() != 4)
@@ -627,8 +638,6 @@ private:
         std::string_view keyword = line.fields[0];
         if (keyword != "drive" && keyword != "through" && keyword != "nodecell")
             return;
-        if (data_.version == 1)
-            fail("record is not part of export version 1");
         auto known_driver = [&](size_t index) {
             for (const Gate& entry : data_.gates)
                 if (entry.has_driver && entry.driver_instance == current_->fields[index] && entry.driver_pin == current_->fields[index + 1])
@@ -737,8 +746,26 @@ private:
         for (Gate& entry : data_.gates) {
             entry.setup.resize(data_.scenes.size(), std::nan(""));
             entry.hold.resize(data_.scenes.size(), std::nan(""));
+            entry.fastest.resize(data_.scenes.size(), std::nan(""));
             entry.setup_launch.resize(data_.scenes.size());
             entry.hold_launch.resize(data_.scenes.size());
+        }
+
+        // Every enable slack of a slow scene has its fastest figure, which sizing can only raise. Both are written to
+        // two decimals.
+        for (size_t g = 0; g < data_.gates.size(); ++g) {
+            const Gate& entry = data_.gates[g];
+            for (size_t s = 0; s < data_.scenes.size(); ++s) {
+                if (data_.corners[data_.scenes[s].corner].role != Role::slow || std::isnan(entry.setup[s]))
+                    continue;
+                if (std::isnan(entry.fastest[s]))
+                    fail_at(entry.line, "gate", "gate '" + entry.name + "' has an enable slack in scene " + data_.scenes[s].name +
+                                                    " but no fastest record");
+                if (entry.fastest[s] < entry.setup[s] - 0.005)
+                    fail_at(fastest_lines_.at({static_cast<int>(g), static_cast<int>(s)}), "fastest",
+                            "fastest enable slack " + format_number(entry.fastest[s]) + " ps is below the enable slack " +
+                                format_number(entry.setup[s]) + " ps of the cone as placed");
+            }
         }
         for (Register& entry : data_.registers)
             entry.margins.resize(data_.scenes.size());
@@ -828,6 +855,7 @@ private:
     bool seen_derate_ = false;
     std::map<std::string, int> path_index_;
     std::set<std::string> path_drivers_;
+    std::map<std::pair<int, int>, int> fastest_lines_;
 };
 
 }  // namespace

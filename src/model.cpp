@@ -1035,7 +1035,6 @@ Figures Model::evaluate(const Plan& plan) const
 void Model::load_drivers()
 {
     const size_t scene_count = data->scenes.size();
-    enable_load = data->version > 1;
     drivers.clear();
     driver_of.assign(data->gates.size(), -1);
     std::map<std::pair<std::string, std::string>, int> index;
@@ -1125,7 +1124,7 @@ void Model::add_enable_load(const Plan& plan, Figures& figures) const
 {
     const size_t scene_count = data->scenes.size();
     figures.enable_load.assign(scene_count, std::vector<EnableLoad>(drivers.size()));
-    if (!enable_load || drivers.empty())
+    if (drivers.empty())
         return;
 
     std::vector<std::vector<Point>> points(drivers.size());

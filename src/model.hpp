@@ -221,7 +221,6 @@ struct Model {
     double voltage = 0.0;
 
     // enable drivers, and what else runs through their nets
-    bool enable_load = false;
     std::vector<EnableDriver> drivers;
     std::vector<int> driver_of;                         // [gate], -1 without a driver
     std::vector<std::vector<std::vector<int>>> through; // [gate][scene] other drivers on its enable's worst path

@@ -21,16 +21,16 @@ proc regate::read_decision {path} {
   set decision [dict create families {} groups {} clones {} ties {} resizes {} connects {} removes {} \
     places {} moves {} latency {} deepest {} movers {} predict {} rows {} stuck {} unfixable {} undecided {} summary {}]
   set fields {family 2 group 2 clone 6 tie 5 resize 2 connect 3 remove 1 place 3 move 3 latency 5 deepest 4 mover 3
-    padding 4 predict 4 xpredict 6 power 3 row 6 stuck 3 unfixable 2 undecided 2 summary 2 end 0}
+    padding 4 predict 4 xpredict 6 power 3 row 6 stuck 3 unfixable 3 undecided 2 summary 2 end 0}
   set channel [open $path r]
   set number 0
   set ended 0
   while {[gets $channel line] >= 0} {
     incr number
     if {$number == 1} {
-      if {$line ne "regate-decision 1"} {
+      if {$line ne "regate-decision 2"} {
         close $channel
-        internal_error "$path line 1: expected 'regate-decision 1', got '$line'"
+        internal_error "$path line 1: expected 'regate-decision 2', got '$line'"
       }
       continue
     }
@@ -46,7 +46,8 @@ proc regate::read_decision {path} {
     }
     set values [lrange $words 1 end]
     if {$keyword eq "unfixable"} {
-      set values [list [lindex $words 1] [string trim [string range $line [string length "unfixable [lindex $words 1]"] end]]]
+      set head "unfixable [lindex $words 1] [lindex $words 2]"
+      set values [list [lindex $words 1] [lindex $words 2] [string trim [string range $line [string length $head] end]]]
     }
     if {[llength $values] < [dict get $fields $keyword]} {
       close $channel
@@ -1860,7 +1861,7 @@ proc regate::recompute_latencies {} {
   set channel [open $evaluated_path r]
   set lines [split [read -nonewline $channel] \n]
   close $channel
-  if {[lindex $lines 0] ne "regate-decision 1" || [lindex $lines end] ne "end"} {
+  if {[lindex $lines 0] ne "regate-decision 2" || [lindex $lines end] ne "end"} {
     internal_error "$evaluated_path is not a whole decision file"
   }
   foreach line [lrange $lines 1 end-1] {
@@ -1892,7 +1893,7 @@ proc regate::recompute_latencies {} {
   set channel [open $applied_path r]
   set lines [split [read -nonewline $channel] \n]
   close $channel
-  if {[lindex $lines 0] ne "regate-decision 1" || [lindex $lines end] ne "end"} {
+  if {[lindex $lines 0] ne "regate-decision 2" || [lindex $lines end] ne "end"} {
     internal_error "$applied_path is not a whole decision file"
   }
   set predict {}

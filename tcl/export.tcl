@@ -9,7 +9,7 @@ proc regate::write_export {path} {
   set channel [open $path.part w]
   sta::find_requireds
 
-  puts $channel "regate-export 2"
+  puts $channel "regate-export 3"
   puts $channel "design [$block getName]"
   set core [$block getCoreArea]
   puts $channel "core [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]"
@@ -213,6 +213,11 @@ proc regate::write_export {path} {
     lassign $key mode clock port
     lassign $entry id roots
     puts $channel "port $id $mode $clock $port [join $roots]"
+  }
+
+  # Enable cones at their fastest cells, last, since every other figure is read from the cones as placed
+  foreach line [fastest_lines] {
+    puts $channel $line
   }
 
   puts $channel "end"
@@ -1079,4 +1084,300 @@ proc regate::xpath_lines {} {
     }
   }
   return [concat $lines $through_lines]
+}
+
+# Fastest enable cones
+
+# Enable slack of every gate in each slow scene with every cell of the enable cones at its fastest equivalent cell.
+# The cells are swapped in place and their nets estimated again, the slacks are read, and every cell is swapped back
+# and its nets estimated again. The cones are sized together, as a repair of every enable would size them, so a
+# cell shared by two cones takes one master. The cones as placed are one sizing too, so the figure never falls below
+# the slack as placed.
+proc regate::fastest_lines {} {
+  set block [ord::get_db_block]
+  set start [clock milliseconds]
+  set slow {}
+  foreach scene [scenes] {
+    if {[scene_role $scene] eq "slow"} {
+      lappend slow $scene
+    }
+  }
+  set pins {}
+  set nets {}
+  foreach gate [gate_instances] {
+    set inst [$block findInst $gate]
+    set gate_cell [dict get [master_info [[$inst getMaster] getName]] gate]
+    dict set pins $gate [sta::find_pin $gate/[dict get $gate_cell enable]]
+    set net [[$inst findITerm [dict get $gate_cell enable]] getNet]
+    if {$net ne "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  set read {
+    set slacks {}
+    dict for {gate pin} $pins {
+      dict set slacks $gate [worst_slacks [list $pin]]
+    }
+    set slacks
+  }
+  sta::find_requireds
+  set placed [eval $read]
+  set sizes [fastest_cones $nets [lindex $slow 0]]
+  set fastest [with_masters $sizes $read]
+  sta::find_requireds
+
+  set lines {}
+  dict for {gate pin} $pins {
+    foreach scene $slow {
+      set before [lindex [dict get $placed $gate $scene] 0]
+      set after [lindex [dict get $fastest $gate $scene] 0]
+      if {$before eq "inf" || ($after ne "inf" && $after < $before)} {
+        set after $before
+      }
+      lappend lines "fastest $gate $scene $after"
+    }
+  }
+  note [format "fastest enable cones: %d cells sized, %.1f s" [expr {[llength $sizes] / 2}] \
+    [expr {([clock milliseconds] - $start) / 1000.0}]]
+  return $lines
+}
+
+# Instances and masters that put the enable cones at their fastest cells, from the enables outward. Each cell takes
+# the equivalent cell of least intrinsic delay plus drive resistance times its load, with the input pins of the
+# cones' new cells on that load, plus its present driver's resistance times its input capacitance, at the worst
+# input. A dont_touch or fixed cell keeps its master.
+proc regate::fastest_cones {net_names scene} {
+  variable cone_logic
+  set block [ord::get_db_block]
+  set sizes {}
+  set added {}
+  foreach name [cone_nets $net_names] {
+    if {[lindex [split $cone_logic($name) " "] 0] == 0} {
+      continue
+    }
+    set net [$block findNet $name]
+    set driver [driver_iterm $net]
+    set inst [$driver getInst]
+    if {[$inst isDoNotTouch] || [$inst isFixed]} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set output [[$driver getMTerm] getName]
+    set load [expr {[net_load $net $scene] * 1e-15}]
+    if {[dict exists $added $name]} {
+      set load [expr {$load + [dict get $added $name]}]
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        set input_net [$iterm getNet]
+        set upstream [driver_iterm $input_net]
+        set resistance 0.0
+        if {$upstream ne "NULL"} {
+          set resistance [lindex [cell_drive [[$upstream getInst] getMaster] [[$upstream getMTerm] getName]] 1]
+        }
+        lappend inputs [[$iterm getMTerm] getName] [$input_net getName] $resistance
+      }
+    }
+
+    set best $master
+    set best_score [fastest_score $master $output $load $inputs]
+    foreach candidate [equivalent_masters $master] {
+      set score [fastest_score $candidate $output $load $inputs]
+      if {$score < $best_score * (1 - 1e-9)} {
+        set best $candidate
+        set best_score $score
+      }
+    }
+    if {$best eq $master} {
+      continue
+    }
+    lappend sizes [$inst getName] $best
+    foreach {pin input_net resistance} $inputs {
+      set change [expr {[input_capacitance $best $pin] - [input_capacitance $master $pin]}]
+      if {[dict exists $added $input_net]} {
+        set change [expr {$change + [dict get $added $input_net]}]
+      }
+      dict set added $input_net $change
+    }
+  }
+  return $sizes
+}
+
+# Nets of the enable cones in an order that puts each net after every cone net that its own loads drive
+proc regate::cone_nets {net_names} {
+  variable cone_logic
+  set order {}
+  set seen {}
+  foreach root $net_names {
+    if {[dict exists $seen $root]} {
+      continue
+    }
+    dict set seen $root 1
+    set stack [list [list $root 0]]
+    while {[llength $stack] > 0} {
+      lassign [lindex $stack end] name index
+      set inputs {}
+      if {[info exists cone_logic($name)]} {
+        set fields [split $cone_logic($name) " "]
+        set inputs [lrange $fields 1 [lindex $fields 0]]
+      }
+      if {$index < [llength $inputs]} {
+        lset stack end 1 [expr {$index + 1}]
+        set input [lindex $inputs $index]
+        if {![dict exists $seen $input]} {
+          dict set seen $input 1
+          lappend stack [list $input 0]
+        }
+        continue
+      }
+      set stack [lrange $stack 0 end-1]
+      if {[info exists cone_logic($name)]} {
+        lappend order $name
+      }
+    }
+  }
+  return [lreverse $order]
+}
+
+# Least intrinsic delay plus drive resistance times the load, and the present drivers' resistance times the input
+# capacitance, in seconds
+proc regate::fastest_score {master output load inputs} {
+  lassign [cell_drive [[ord::get_db] findMaster $master] $output] intrinsic resistance
+  set upstream 0.0
+  foreach {pin input_net driver_resistance} $inputs {
+    set upstream [expr {max($upstream, $driver_resistance * [input_capacitance $master $pin])}]
+  }
+  return [expr {$intrinsic + $resistance * $load + $upstream}]
+}
+
+# Intrinsic delay (s) and drive resistance (ohm) of a cell's output in the slow corner's Liberty
+proc regate::cell_drive {master output} {
+  variable drive_cache
+  set key [list [$master getName] $output]
+  if {![info exists drive_cache($key)]} {
+    set drive_cache($key) {0.0 0.0}
+    set cell [slow_liberty_cell [$master getName]]
+    if {$cell ne "NULL"} {
+      set port [$cell find_liberty_port $output]
+      if {$port ne "NULL"} {
+        set drive_cache($key) [list [sta::time_ui_sta [sta::liberty_port_property $port intrinsic_delay]] \
+          [sta::resistance_ui_sta [sta::liberty_port_property $port drive_resistance]]]
+      }
+    }
+  }
+  return $drive_cache($key)
+}
+
+# Capacitance of an input pin (F) in the slow corner's Liberty
+proc regate::input_capacitance {master pin} {
+  variable capacitance_cache
+  set key [list $master $pin]
+  if {![info exists capacitance_cache($key)]} {
+    set capacitance_cache($key) 0.0
+    set cell [slow_liberty_cell $master]
+    if {$cell ne "NULL"} {
+      set port [$cell find_liberty_port $pin]
+      if {$port ne "NULL"} {
+        set capacitance_cache($key) [sta::capacitance_ui_sta [sta::liberty_port_property $port capacitance]]
+      }
+    }
+  }
+  return $capacitance_cache($key)
+}
+
+proc regate::slow_liberty_cell {name} {
+  variable slow_libraries
+  foreach library $slow_libraries {
+    set cell [$library find_liberty_cell $name]
+    if {$cell ne "NULL"} {
+      return $cell
+    }
+  }
+  return [sta::find_liberty_cell $name]
+}
+
+# Masters that the flow's repair may put in place of a cell: the same function, pins and arcs, in the database,
+# and neither dont_use in the Liberty nor matched by -dont_use
+proc regate::equivalent_masters {name} {
+  variable args
+  variable equivalent_cache
+  if {[info exists equivalent_cache($name)]} {
+    return $equivalent_cache($name)
+  }
+  set info [master_info $name]
+  set signature [list [lsort [dict get $info inputs]] [dict get $info functions]]
+  set cell [slow_liberty_cell $name]
+  set result {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set other [$master getName]
+      if {$other eq $name || [dict get [master_info $other] kind] ni {buffer logic}} {
+        continue
+      }
+      set other_info [master_info $other]
+      if {[list [lsort [dict get $other_info inputs]] [dict get $other_info functions]] ne $signature} {
+        continue
+      }
+      set other_cell [slow_liberty_cell $other]
+      if {$other_cell eq "NULL" || ![sta::equiv_cells $cell $other_cell]
+          || [sta::liberty_cell_property $other_cell dont_use]} {
+        continue
+      }
+      set excluded 0
+      foreach pattern $args(dont_use) {
+        if {[string match $pattern $other]} {
+          set excluded 1
+        }
+      }
+      if {!$excluded} {
+        lappend result $other
+      }
+    }
+  }
+  set equivalent_cache($name) $result
+  return $result
+}
+
+# Runs a script with some instances swapped to other masters, then puts every master back. Every net of a swapped
+# instance has its parasitics estimated again both times, since a swap drops them.
+proc regate::with_masters {sizes script} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set nets {}
+  set originals {}
+  foreach {name master} $sizes {
+    set inst [$block findInst $name]
+    lappend originals $name [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  set status [catch {
+    foreach {name master} $sizes {
+      [$block findInst $name] swapMaster [$db findMaster $master]
+    }
+    foreach net [dict keys $nets] {
+      est::estimate_parasitic_net [sta::find_net $net]
+    }
+    sta::find_requireds
+    uplevel 1 $script
+  } result options]
+  foreach {name master} $originals {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne $master} {
+      $inst swapMaster [$db findMaster $master]
+    }
+  }
+  foreach net [dict keys $nets] {
+    est::estimate_parasitic_net [sta::find_net $net]
+  }
+  if {$status} {
+    dict incr options -level
+    return -options $options $result
+  }
+  return $result
 }

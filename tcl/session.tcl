@@ -171,7 +171,7 @@ proc regate::check_values {} {
     input_error "-trial_tree needs the tree builder's buffer list as the flow gives it, or default where it gives none"
   }
   if {$args(trial_tree) eq ""} {
-    foreach option {-tree_hook -dont_use -keep_trial} {
+    foreach option {-tree_hook -keep_trial} {
       if {$option in $args(given)} {
         input_error "$option is an option of the trial tree and needs -trial_tree"
       }
@@ -396,16 +396,26 @@ proc regate::open_timer {} {
   # warning for each one is noise here.
   suppress_message STA 1212
 
-  set read_files {}
+  # The libraries that each file brings, so that a cell can be looked up in the slow corner's own
+  variable slow_libraries {}
+  set file_libraries {}
   dict for {name corner} $corners {
     foreach path [dict get $corner liberty] {
-      if {$path in $read_files} {
-        continue
+      if {![dict exists $file_libraries $path]} {
+        set known [liberty_libraries]
+        if {[catch {read_liberty $path} message]} {
+          input_error "Liberty file '$path' of corner $name does not read: $message"
+        }
+        dict set file_libraries $path {}
+        foreach library [liberty_libraries] {
+          if {$library ni $known} {
+            dict lappend file_libraries $path $library
+          }
+        }
       }
-      if {[catch {read_liberty $path} message]} {
-        input_error "Liberty file '$path' of corner $name does not read: $message"
+      if {[dict get $corner role] eq "slow"} {
+        lappend slow_libraries {*}[dict get $file_libraries $path]
       }
-      lappend read_files $path
     }
   }
 
@@ -457,6 +467,16 @@ proc regate::open_timer {} {
     }
   }
   estimate_parasitics -placement
+}
+
+proc regate::liberty_libraries {} {
+  set result {}
+  set iterator [sta::liberty_library_iterator]
+  while {[$iterator has_next]} {
+    lappend result [$iterator next]
+  }
+  $iterator finish
+  return $result
 }
 
 # Geometry

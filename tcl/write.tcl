@@ -164,7 +164,8 @@ proc regate::write_report {path error} {
       puts $channel "  none"
     }
     foreach entry [dict get $decision unfixable] {
-      puts $channel "  [lindex $entry 0]: [lindex $entry 1]"
+      lassign $entry gate mode arithmetic
+      puts $channel "  $gate, mode $mode: $arithmetic"
     }
 
     puts $channel ""

@@ -118,7 +118,7 @@ def main():
 
         # Sizing the gate up brings its registers' and the SRAM's clock earlier
         decision = work / "decision.txt"
-        decision.write_text("regate-decision 1\nresize clock_gate ICGx2_ASAP7_75t_R\nend\n")
+        decision.write_text("regate-decision 2\nresize clock_gate ICGx2_ASAP7_75t_R\nend\n")
         run, rows = compare(work, work / "before.tsv", work / "after.tsv", decision,
                             before_folder / "layout/final.v", after_folder / "layout/final.v")
         if run.returncode:

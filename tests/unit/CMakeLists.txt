@@ -22,7 +22,7 @@ set(engine_tests
   derate_example derate_absent derate_launch derate_unfixable derate_refused
   option_invalid evaluate_self evaluate_self_guard mode_deepest mode_area enable_load enable_load_refused
   through_path through_path_sum derate_parting corner_records fails_after port_launch split_register_wire
-  drive_limit clone_sites macro_cut offer_setup unfixable_setup harm_underated resize_only)
+  drive_limit clone_sites macro_cut offer_setup unfixable_setup harm_underated resize_only fastest_cone)
 foreach(test ${engine_tests})
   add_test(NAME engine_${test}
     COMMAND ${Python3_EXECUTABLE} ${CMAKE_CURRENT_SOURCE_DIR}/engine_check.py
@@ -52,7 +52,7 @@ foreach(test bad_corner bad_sdc bad_case_analysis bad_activity bad_unplaced bad_
     bad_db_twice bad_out_twice bad_scope_twice bad_tree_buffer_twice bad_rc_twice bad_derate_twice
     bad_cluster_size_twice bad_hold_margin_twice bad_guard_twice bad_hold_margin_and_option bad_option_and_hold_margin
     trial_tree trial_discarded trial_session_lost bad_tree_hook_missing bad_tree_hook_error bad_trial_settings
-    bad_trial_dont_use bad_trial_buffer bad_tree_hook_alone)
+    bad_trial_dont_use bad_trial_buffer bad_tree_hook_alone export_restored)
   add_test(NAME tool_${test} COMMAND ${tool_command} ${test})
   set_tests_properties(tool_${test} PROPERTIES LABELS tool TIMEOUT 1500 FIXTURES_REQUIRED regate_small_start)
 endforeach()

@@ -72,7 +72,7 @@ class Context:
         export = self.expand(case, name)
         text = export.read_text()
         require(old in text, f"{label}: the case no longer holds the line {old.strip()!r}")
-        export.write_text(text.replace(old, new))
+        export.write_text(replace_records(text, old, new))
         status, output, decision = self.decide(export)
         require(status == 0, f"{label}: decide with {new.strip()!r} exited {status}:\n{output}")
         decided = read_decision(decision)
@@ -91,6 +91,20 @@ class Context:
 
 
 # Readers
+
+def replace_records(text, old, new):
+    """The export text with old replaced by new. The cases' enable cones are at their fastest cells as placed, so an
+    enable slack of a slow scene that the replacement changes takes its fastest record along."""
+    result = text.replace(old, new)
+    before = {tuple(line.split()[1:3]): line.split()[3] for line in old.splitlines() if line.startswith("enable ")}
+    for line in new.splitlines():
+        fields = line.split()
+        if fields[:1] != ["enable"] or before.get(tuple(fields[1:3]), fields[3]) == fields[3]:
+            continue
+        fastest = f"fastest {fields[1]} {fields[2]} {before[tuple(fields[1:3])]}\n"
+        result = result.replace(fastest, f"fastest {fields[1]} {fields[2]} {fields[3]}\n")
+    return result
+
 
 def read_records(path):
     records = []
@@ -115,8 +129,8 @@ def read_decision(path):
         keyword = line.split(" ", 1)[0]
         require(keyword in DECISION_RECORDS, f"{path}:{number}: unknown decision record '{keyword}'")
         if keyword == "unfixable":
-            parts = line.split(" ", 2)
-            records.append(parts + [""] * (3 - len(parts)))
+            parts = line.split(" ", 3)
+            records.append(parts + [""] * (4 - len(parts)))
         else:
             records.append(line.split())
     return records
@@ -127,8 +141,8 @@ def select(records, keyword):
 
 
 def check_common(exported, decided, case):
-    require(decided and decided[0] == ["regate-decision", "1"],
-            f"{case}: decision does not start with 'regate-decision 1'")
+    require(decided and decided[0] == ["regate-decision", "2"],
+            f"{case}: decision does not start with 'regate-decision 2'")
     require(decided[-1] == ["end"], f"{case}: decision does not finish with 'end'")
     gates = [fields[0] for fields in select(exported, "gate")]
     rows = select(decided, "row")
@@ -147,6 +161,20 @@ def check_common(exported, decided, case):
         require(counts.get(gate, 0) == 1, f"{case}: gate {gate} has {counts.get(gate, 0)} rows, expected 1")
     for gate in counts:
         require(gate in gates, f"{case}: row for {gate}, which is not a gate of the export")
+
+    # A gate that reads unfixable has an unfixable record for each mode it is unfixable in. One that a later step
+    # edited (a drive or deepest-arrival resize) keeps its records and reads as edited.
+    modes = [fields[0] for fields in select(exported, "mode")]
+    listed = {}
+    for gate, mode, arithmetic in select(decided, "unfixable"):
+        require(mode in modes, f"{case}: unfixable record of {gate} names mode '{mode}', which the export lacks")
+        require(mode not in listed.get(gate, []), f"{case}: {gate} has two unfixable records in mode {mode}")
+        require(arithmetic.startswith("scene "), f"{case}: the unfixable arithmetic of {gate} names no scene: "
+                                                 f"'{arithmetic}'")
+        listed.setdefault(gate, []).append(mode)
+    for gate, action, reason, *_ in rows:
+        require((reason == "unfixable") <= (gate in listed) and (gate in listed) <= (reason == "unfixable" or action != "keep"),
+                f"{case}: row {gate} reads {action} {reason} with {len(listed.get(gate, []))} unfixable records")
     check_row_actions(exported, decided, case)
     check_fails_after(exported, decided, case)
 
@@ -515,6 +543,17 @@ def check_format(context, case, line_numbers, words):
 def test_format_version(context):
     check_format(context, "format_version", [1], [])
 
+    # Versions 1 and 2 give no fastest enable slack and are refused by name ("Exchange files", section "Conventions")
+    for version in (1, 2):
+        case = f"format_version_{version}"
+        export = context.expand("one_gate", case)
+        export.write_text(export.read_text().replace("regate-export 3\n", f"regate-export {version}\n", 1))
+        status, output, decision = context.decide(export)
+        require(status == 1, f"{case}: decide exited {status}, expected 1:\n{output}")
+        require(re.search(rf"{re.escape(export.name)}:1\b", output) and f"version {version} is no longer read" in output,
+                f"{case}: the message does not name the file, line 1 and the old version:\n{output}")
+        require(not decision.exists(), f"{case}: a decision file was written for a version {version} export")
+
 
 def test_format_unknown(context):
     check_format(context, "format_unknown", [38], ["register"])
@@ -674,7 +713,7 @@ def test_r5_unfixable(context):
     rows = rows_by_gate(decided)
     require(rows["top"][1:3] == ["keep", "unfixable"],
             f"r5 counter-case: the top gate's row is {' '.join(rows['top'])}, expected keep unfixable")
-    arithmetic = [fields[1] for fields in select(decided, "unfixable") if fields[0] == "top"]
+    arithmetic = [fields[2] for fields in select(decided, "unfixable") if fields[0] == "top"]
     require(arithmetic, "r5 counter-case: no unfixable record for the top gate")
     require(re.search(r"\d", arithmetic[0]), f"r5 counter-case: the unfixable record has no figures: '{arithmetic[0]}'")
 
@@ -1081,8 +1120,10 @@ def test_lower_deepest_enables(context):
 
     # With both enables meeting, no combination leaves fewer failing and the lowest power takes gt alone
     decided = context.decide_variant("lower_deepest_enables", "lower_deepest_enables_meeting",
-                                     "enable g1 func_ss 107 100\nenable g2 func_ss 107 100\n",
-                                     "enable g1 func_ss 600 100\nenable g2 func_ss 600 100\n",
+                                     "enable g1 func_ss 107 100\nfastest g1 func_ss 107\nenable g2 func_ss 107 100\n"
+                                     "fastest g2 func_ss 107\n",
+                                     "enable g1 func_ss 600 100\nfastest g1 func_ss 600\nenable g2 func_ss 600 100\n"
+                                     "fastest g2 func_ss 600\n",
                                      f"{label}, enables meeting")
     check_lower_deepest_enables(decided, f"{label}, enables meeting", {"gt": "ICGx2_ASAP7_75t_R"},
                                 ENABLES_POWER["parent"])
@@ -1156,8 +1197,10 @@ def test_lower_deepest_count(context):
     # With the replicas failing by more than any fall, every combination leaves four failing and the lowest power
     # takes the parents. That power is below the replicas' choice, which the count alone must have decided.
     decided = context.decide_variant("lower_deepest_count", "lower_deepest_count_tied",
-                                     "".join(f"enable {gate} func_ss 43.0 100\n" for gate in COUNT_REPLICAS),
-                                     "".join(f"enable {gate} func_ss 10.0 100\n" for gate in COUNT_REPLICAS),
+                                     "".join(f"enable {gate} func_ss 43.0 100\nfastest {gate} func_ss 43.0\n"
+                                             for gate in COUNT_REPLICAS),
+                                     "".join(f"enable {gate} func_ss 10.0 100\nfastest {gate} func_ss 10.0\n"
+                                             for gate in COUNT_REPLICAS),
                                      f"{label}, tied count")
     parents = {gate: "ICGx2_ASAP7_75t_R" for gate in ("ga", "gb")}
     lowest = check_lower_deepest_count(decided, f"{label}, tied count", parents, COUNT_DEEPEST["parents"])
@@ -1342,7 +1385,7 @@ def decision_fields(path):
             continue
         keyword = line.split(" ", 1)[0]
         require(keyword in DECISION_RECORDS, f"{path}:{number}: unknown decision record '{keyword}'")
-        records.append(line.split(" ", 2) if keyword == "unfixable" else line.split())
+        records.append(line.split(" ", 3) if keyword == "unfixable" else line.split())
     return records
 
 
@@ -1413,7 +1456,7 @@ class GroupCase:
         require(status == 0, f"{name}: evaluate exited {status}, expected 0:\n{output}")
         require(out.is_file(), f"{name}: evaluate exited 0 but wrote no {out.name}")
         lines = [line for line in out.read_text().splitlines() if line.strip() and not line.startswith("#")]
-        require(lines and lines[0] == "regate-decision 1", f"{name}: OUT does not start with 'regate-decision 1'")
+        require(lines and lines[0] == "regate-decision 2", f"{name}: OUT does not start with 'regate-decision 2'")
         require(lines[-1] == "end", f"{name}: OUT does not finish with 'end'")
         records = [line.split() for line in lines[1:-1]]
         for fields in records:
@@ -1906,7 +1949,7 @@ def mode_power_variant(context, name, replace):
     text = export.read_text()
     for old, new in replace:
         require(old in text, f"mode power: the case no longer holds '{old.strip()}'")
-        text = text.replace(old, new)
+        text = replace_records(text, old, new)
     export.write_text(text)
     status, output, decision = context.decide(export)
     require(status == 0, f"mode power, {name}: decide exited {status}:\n{output}")
@@ -2077,11 +2120,11 @@ def test_derate_launch(context):
 
 
 def unfixable_terms(decided, gate, label):
-    records = [fields[1] for fields in select(decided, "unfixable") if fields[0] == gate]
+    records = [fields[2] for fields in select(decided, "unfixable") if fields[0] == gate]
     require(len(records) == 1, f"{label}: {len(records)} unfixable records for {gate}, expected 1")
-    match = re.search(r"ideal enable slack (\S+) ps - clock derates (\S+) ps - smallest subtree delay (\S+) ps "
-                      r".*= (\S+) ps$", records[0])
-    require(match, f"{label}: the unfixable arithmetic of {gate} does not give its ideal slack, clock derates and "
+    match = re.search(r"fastest enable slack (\S+) ps \(\S+ ps as placed\) - clock derates (\S+) ps - smallest subtree "
+                      r"delay (\S+) ps .*= (\S+) ps$", records[0])
+    require(match, f"{label}: the unfixable arithmetic of {gate} does not give its fastest slack, clock derates and "
                    f"smallest subtree delay: '{records[0]}'")
     return [float(value) for value in match.groups()]
 
@@ -2104,8 +2147,8 @@ def test_derate_unfixable(context):
             f"gate cell at no load) to {built:.2f} ps (its stage as built)")
 
     # The loss is taken with the clock pin at W less that delay
-    ideal_expected = float([fields[2] for fields in select(exported, "enable") if fields[:2] == ["gs", "func_ss"]][0])
-    require(ideal == ideal_expected, f"{label}: the arithmetic starts from {ideal} ps, not gs's ideal slack "
+    ideal_expected = float([fields[2] for fields in select(exported, "fastest") if fields[:2] == ["gs", "func_ss"]][0])
+    require(ideal == ideal_expected, f"{label}: the arithmetic starts from {ideal} ps, not gs's fastest enable slack "
                                      f"{ideal_expected:g} ps")
     expected_loss = EXAMPLE_DERATE * (2 * EXAMPLE_DEEPEST - smallest)
     require(abs(loss - expected_loss) <= 0.01,
@@ -2224,8 +2267,8 @@ def check_self_evaluation(context, guard=None):
         require(status == 0, f"{label}: evaluate on {case}'s own decision with nothing undone exited {status}:\n"
                              f"{output}")
         written = [line.split() for line in out.read_text().splitlines() if line.strip() and not line.startswith("#")]
-        require(written[:1] == [["regate-decision", "1"]] and written[-1:] == [["end"]],
-                f"{label}: OUT of {case} does not start with 'regate-decision 1' and finish with 'end'")
+        require(written[:1] == [["regate-decision", "2"]] and written[-1:] == [["end"]],
+                f"{label}: OUT of {case} does not start with 'regate-decision 2' and finish with 'end'")
         for index, expected in enumerate(figures):
             found = written[1 + index] if 1 + index < len(written) - 1 else ["(none)"]
             require(found == expected, f"{label}: record {index + 1} of OUT on {case} is '{' '.join(found)}', the "
@@ -2458,27 +2501,13 @@ def check_models_example(libraries):
                 f"decisions\", which states {expected} ps, so the test no longer reads the model as written")
 
 
-def enable_load_case(context, name, slack=None, version=2):
-    """The enable_load case, with another ideal setup slack of g2 at func_ss, or as a version 1 export."""
+def enable_load_case(context, name, slack=None):
+    """The enable_load case, with another ideal setup slack of g2 at func_ss."""
     export = context.expand("enable_load", name)
     text = export.read_text()
     if slack is not None:
         require("enable g2 func_ss 400 100\n" in text, "enable load: the case no longer gives g2 400 ps at func_ss")
-        text = text.replace("enable g2 func_ss 400 100\n", f"enable g2 func_ss {slack:.3f} 100\n")
-    if version == 1:
-        lines = []
-        for line in text.splitlines():
-            fields = line.split(" ")
-            if fields[0] == "regate-export":
-                line = "regate-export 1"
-            elif fields[0] == "wire":
-                line = " ".join(fields[:4])
-            elif fields[0] == "driver":
-                line = " ".join(fields[:6])
-            elif fields[0] in ("drive", "through"):
-                continue
-            lines.append(line)
-        text = "\n".join(lines) + "\n"
+        text = replace_records(text, "enable g2 func_ss 400 100\n", f"enable g2 func_ss {slack:.3f} 100\n")
     export.write_text(text)
     status, output, decision = context.decide(export)
     require(status == 0, f"enable load, {name}: decide exited {status}:\n{output}")
@@ -2558,8 +2587,6 @@ def test_enable_load(context):
     # Figures and their derivation are in the case's comment
     exported, decided = enable_load_case(context, "enable_load")
     check_models_example([fields[1] for fields in select(exported, "liberty") if fields[0] == "ss"])
-    require(summary_text(decided, "enable_load") == "modelled",
-            f"enable load: a version 2 export gives enable_load {summary_text(decided, 'enable_load')}")
     made = clones_of(decided, "g1")
     require(made and all(fields[5] == "g1" for fields in made),
             f"enable load: g1 is not cloned onto its own enable net ({[' '.join(fields) for fields in made]}), so "
@@ -2572,13 +2599,6 @@ def test_enable_load(context):
             f"enable load: g2 goes from {before:.3f} to {after:.3f} ps in func_ss, a loss of {before - after:.3f} ps, "
             f"where the edit adds {makeup} to en_1 and costs every enable pin on it {loss:.3f} ps")
 
-    # Version 1
-    # An export without the driver's figures charges no load ("Exchange files", section "Older exports").
-    exported, older = enable_load_case(context, "enable_load_version1", version=1)
-    require(summary_text(older, "enable_load") == "not_exported",
-            f"enable load: a version 1 export gives enable_load {summary_text(older, 'enable_load')}")
-    before, after = g2_setup(older, "enable load, version 1")
-    require(after == before, f"enable load: a version 1 export moves g2 from {before:.3f} to {after:.3f} ps")
 
 
 def test_enable_load_refused(context):
@@ -3256,11 +3276,11 @@ def test_offer_setup(context):
     tight = 60.0
     unfixable = context.decide_variant("offer_setup", "offer_setup_unfixable", f"enable g func_ss {ideal:g} 300\n",
                                        f"enable g func_ss {tight:g} 300\n", label)
-    records = [fields[1] for fields in select(unfixable, "unfixable") if fields[0] == "g"]
+    records = [fields[2] for fields in select(unfixable, "unfixable") if fields[0] == "g"]
     require(len(records) == 1, f"{label}: {len(records)} unfixable records for g with {tight:g} ps")
-    match = re.fullmatch(r"scene func_ss: ideal enable slack (\S+) ps - smallest subtree delay (\S+) ps \(own stage "
-                         r"(\S+) ps with 1 instances, deepest gate below - at 0\.000 ps\) - setup growth of (\S+) "
-                         r"(\S+) ps = (\S+) ps", records[0])
+    match = re.fullmatch(r"scene func_ss: fastest enable slack (\S+) ps \(\S+ ps as placed\) - smallest subtree delay "
+                         r"(\S+) ps \(own stage (\S+) ps with 1 instances, deepest gate below - at 0\.000 ps\) - setup "
+                         r"growth of (\S+) (\S+) ps = (\S+) ps", records[0])
     require(match, f"{label}: the unfixable arithmetic of g does not take the form of \"Decisions\": '{records[0]}'")
     slack, smallest, stage, cell, growth, result = match.groups()
     slack, smallest, stage, growth, result = map(float, (slack, smallest, stage, growth, result))
@@ -3355,22 +3375,23 @@ STAGE_TOLERANCE = 0.035
 GROWTH_TOLERANCE = 0.01
 
 UNFIXABLE_FORM = re.compile(
-    r"scene (\S+): ideal enable slack (\S+) ps(?: \+ launch from another root (\S+) ps)?(?: - clock derates (\S+) ps)?"
+    r"scene (\S+): fastest enable slack (\S+) ps \((\S+) ps as placed\)(?: \+ launch from another root (\S+) ps)?"
+    r"(?: - clock derates (\S+) ps)?"
     r" - smallest subtree delay (\S+) ps \(own stage (\S+) ps with (\d+) instances(?:, deepest gate below (\S+) at "
     r"(\S+) ps)?\) - setup growth of (\S+) (\S+) ps = (\S+) ps$")
 
 
 def unfixable_record(decided, gate, label):
     """The one unfixable record of a gate, split into the terms of "Exchange files", section "decision.txt"."""
-    records = [fields[1] for fields in select(decided, "unfixable") if fields[0] == gate]
+    records = [fields[2] for fields in select(decided, "unfixable") if fields[0] == gate]
     require(len(records) == 1, f"{label}: {len(records)} unfixable records for {gate}, expected 1")
     match = UNFIXABLE_FORM.fullmatch(records[0])
     require(match, f"{label}: the unfixable arithmetic of {gate} does not name a cell and its setup growth: "
                    f"'{records[0]}'")
-    keys = ("scene", "ideal", "launch", "derates", "smallest", "stage", "instances", "below", "below_delay", "cell",
-            "growth", "result")
+    keys = ("scene", "ideal", "placed", "launch", "derates", "smallest", "stage", "instances", "below", "below_delay",
+            "cell", "growth", "result")
     terms = dict(zip(keys, match.groups()))
-    for key in ("ideal", "launch", "derates", "smallest", "stage", "below_delay", "growth", "result"):
+    for key in ("ideal", "placed", "launch", "derates", "smallest", "stage", "below_delay", "growth", "result"):
         terms[key] = float(terms[key]) if terms[key] is not None else 0.0
     terms["text"] = records[0]
     return terms
@@ -3543,7 +3564,7 @@ def check_handed_delay(exported, decided, stages, label):
     rows = rows_by_gate(decided)
     require(rows["gp"][1:3] == ["keep", "unfixable"], f"{label}: gp's row is {' '.join(rows['gp'])}, expected keep "
                                                       f"unfixable")
-    below = [fields[1] for fields in select(decided, "unfixable") if fields[0] == "gp"]
+    below = [fields[2] for fields in select(decided, "unfixable") if fields[0] == "gp"]
     named = re.search(r"deepest gate below (\S+) at (\S+) ps", below[0]) if len(below) == 1 else None
     require(named and named.group(1) == "gc" and abs(float(named.group(2)) - handed) <= STAGE_TOLERANCE,
             f"{label}: gp's arithmetic takes {named.groups() if named else below}, where gc hands up {handed:.3f} ps "
@@ -3604,6 +3625,60 @@ def test_unfixable_setup(context):
     except Failure as failure:
         failures.append(str(failure))
     require(not failures, "\n".join(failures))
+
+
+def test_fastest_cone(context):
+    # Figures and their derivation are in the case's comment. The arithmetic takes each mode's fastest enable slack,
+    # and a gate is listed in each mode where no cell leaves it any ("Models and decisions", section "Decisions").
+    label = "fastest cone"
+    exported, decided = context.decide_ok("fastest_cone")
+    stages = GateStages(exported)
+    rows = rows_by_gate(decided)
+    records = {(fields[0], fields[1]): fields[2] for fields in select(decided, "unfixable")}
+    figures = {(fields[0], fields[1]): float(fields[2]) for fields in select(exported, "fastest")}
+    placed = {(fields[0], fields[1]): float(fields[2]) for fields in select(exported, "enable")}
+    failures = []
+    for gate, listed in (("gf", []), ("gu", ["func"]), ("gh", ["host"])):
+        load = [float(fields[7]) for fields in select(exported, "sink") if fields[:2] == ["func", gate]][0]
+        modes = sorted(mode for named, mode in records if named == gate)
+        expected = "unfixable" if listed else "no_gain"
+        if rows[gate][1:3] != ["keep", expected] or modes != listed:
+            failures.append(f"{gate}: row {' '.join(rows[gate])} with unfixable records in {modes or 'no mode'}, "
+                            f"expected keep {expected} in {listed or 'no mode'}")
+        for mode in ("func", "host"):
+            scene = f"{mode}_ss"
+            slacks = stages.slacks(gate, figures[gate, scene], load)
+            best = max(slacks, key=lambda cell: slacks[cell])
+            if (slacks[best] < 0) != (mode in listed):
+                failures.append(f"{gate}: the tables give {best} {slacks[best]:+.2f} ps at the fastest slack of "
+                                f"{scene}, so the case no longer lists it as the comment says")
+            if mode not in listed:
+                continue
+            terms = UNFIXABLE_FORM.fullmatch(records[gate, mode])
+            if not terms:
+                failures.append(f"{gate}: the arithmetic in {mode} does not take its form: '{records[gate, mode]}'")
+                continue
+            scene_named, fastest, as_placed = terms.group(1), float(terms.group(2)), float(terms.group(3))
+            cell, growth, result = terms.group(11), float(terms.group(12)), float(terms.group(13))
+            if (scene_named, fastest, as_placed, cell) != (scene, figures[gate, scene], placed[gate, scene], best):
+                failures.append(f"{gate}: the arithmetic in {mode} gives scene {scene_named}, {fastest:g} ps fastest, "
+                                f"{as_placed:g} ps as placed and {cell}, where the case gives {scene}, "
+                                f"{figures[gate, scene]:g} ps, {placed[gate, scene]:g} ps and the tables {best}")
+            if abs(growth - stages.growth(gate, best)[1]) > GROWTH_TOLERANCE or abs(result - slacks[best]) > 0.035:
+                failures.append(f"{gate}: the arithmetic in {mode} ends at {result} ps with {growth} ps of growth, "
+                                f"where the tables give {slacks[best]:.3f} ps and {stages.growth(gate, best)[1]:.3f} "
+                                f"ps: '{records[gate, mode]}'")
+
+    # Taken as placed, gf's cone leaves it unfixable in func, so the fastest figure is what keeps it off the list
+    try:
+        slow = context.decide_variant("fastest_cone", "fastest_cone_placed", "fastest gf func_ss 70\n",
+                                      "fastest gf func_ss 45\n", label)
+        modes = [fields[1] for fields in select(slow, "unfixable") if fields[0] == "gf"]
+        if modes != ["func"]:
+            failures.append(f"gf with its cone as placed is listed in {modes or 'no mode'}, expected func")
+    except Failure as failure:
+        failures.append(str(failure))
+    require(not failures, f"{label}: " + f"\n{label}: ".join(failures))
 
 
 TESTS = {name[len("test_"):]: function for name, function in globals().items() if name.startswith("test_")}

@@ -799,6 +799,40 @@ def check_trial_figures(context, name, out, database):
     return records
 
 
+def test_export_restored(context):
+    # The export swaps the enable cones' cells to their fastest masters and back ("Exchange files", section
+    # "export.txt"). The database, its netlist and every enable slack must come out as they went in, and the
+    # comparison must tell a netlist with one swapped cell apart.
+    context.require_start()
+    out = context.scratch("export_restored")
+    words = ["run", "-db", context.start, *context.inputs(extra=["-dont_use", "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*"]),
+             "-out", out / "unused"]
+    output = openroad(HERE / "tool/export_restored.tcl", REGATE_ARGS="\n".join(map(str, words)) + "\n",
+                      REGATE_HOME=context.regate.parent.parent, REGATE_RESTORED_OUT=out)
+    sized = re.search(r"fastest enable cones: (\d+) cells sized", output)
+    require(sized and int(sized.group(1)) > 0, f"export restored: the export sized no cell of the enable cones:\n"
+                                               f"{output[-2000:]}")
+    for suffix in ("v", "slacks"):
+        before, after = (out / f"before.{suffix}").read_text(), (out / f"after.{suffix}").read_text()
+        require(before and before == after, f"export restored: before.{suffix} and after.{suffix} differ, so the export "
+                                            f"left the design or its timing changed")
+    require(context.dump(out / "before.odb", "restored_before") == context.dump(out / "after.odb", "restored_after"),
+            "export restored: the database's instances or nets differ after the export")
+    require((out / "swapped.v").read_text() != (out / "before.v").read_text(),
+            "export restored: the netlist with one cell left swapped reads as the one before the export, so the "
+            "comparison would not see a cell left swapped")
+
+    # Every slow scene's enable slack has its fastest figure, never below it
+    records = {(fields[0], fields[1]): fields[2] for fields in read_records(out / "export.txt", "enable")}
+    fastest = {(fields[0], fields[1]): fields[2] for fields in read_records(out / "export.txt", "fastest")}
+    slow = {fields[0] for fields in read_records(out / "export.txt", "scene") if fields[2] == "ss"}
+    expected = {key for key in records if key[1] in slow}
+    require(set(fastest) == expected, f"export restored: fastest records for {sorted(fastest)}, expected "
+                                      f"{sorted(expected)}")
+    low = [key for key, value in fastest.items() if value != "inf" and float(value) < float(records[key])]
+    require(not low, f"export restored: fastest below the enable slack at {low}")
+
+
 def test_trial_tree(context):
     out = trial_run(context, "trial_tree", keep=True)
     records = check_trial_figures(context, "trial_tree", out, out / "trial.odb")
@@ -973,7 +1007,7 @@ def stand_in(arguments):
     staying = {(fields[1], fields[2]) for fields in lines if fields[0] == "mover" and fields[3] not in dropped}
     arrival = {key: figures[1] if key in staying else figures[0] for key, figures in deepest.items()}
     before = {(fields[1], fields[2]): fields[4:6] for fields in lines if fields[0] == "latency" and fields[3] == "before"}
-    result = ["regate-decision 1"]
+    result = ["regate-decision 2"]
     for fields in lines:
         if fields[0] == "latency":
             mode, gate, state = fields[1:4]
@@ -998,7 +1032,7 @@ def stand_in(arguments):
         except Failure as failure:
             print(f"stand-in: {failure}", file=sys.stderr)
             return 1
-        Path(arguments[7]).write_text("\n".join(["regate-decision 1", *records, "end"]) + "\n")
+        Path(arguments[7]).write_text("\n".join(["regate-decision 2", *records, "end"]) + "\n")
     return 0
 
 
