@@ -62,12 +62,32 @@ def band_of(values, roles):
     return min(runs), max(runs)
 
 
+def read_listed(path, modes):
+    """Pins listed as unfixable, by the mode in which each is listed: one pin and one mode a line"""
+    if not path.is_file():
+        raise Refused(f"no listed-cases file {path}")
+    listed = {mode: set() for mode in modes}
+    for number, line in enumerate(path.read_text().splitlines(), start=1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 2:
+            raise Refused(f"{path}:{number}: '{line.strip()}' is not a pin and the mode it is listed in")
+        pin, mode = words
+        if mode not in listed:
+            raise Refused(f"{path}:{number}: {pin} is listed in mode {mode}, which the figures lack "
+                          f"({', '.join(modes)})")
+        listed[mode].add(pin)
+    return listed
+
+
 def listed_defects(figures, modes, listed, roles):
-    """Listed pins that the routed runs show wrongly listed in a mode: most of the band meets there, or owner meets by
-    more than the band's spread of the pin's slack. A pin that no run of the band has a figure for is refused."""
+    """Listed pins that the routed runs show wrongly listed in their mode: most of the band meets there, or owner
+    meets by more than the band's spread of the pin's slack. A pin that no run of the band has a figure for in its
+    mode is refused."""
     defects = []
     for mode in modes:
-        for pin in sorted(listed):
+        for pin in sorted(listed[mode]):
             key = (mode, SLOW, "enable_setup_ps/" + pin)
             band = {variant: figures[variant].get(key) for variant in roles.band}
             slacks = [slack for slack in band.values() if slack is not None]
@@ -111,11 +131,12 @@ def bars(figures, modes, listed, defects, roles):
         # Enable setup violations, apart from the listed pins at which neither stock nor owner meets and that
         # are no tool defect
         defective = {pin for pin, at_mode, *_ in defects if at_mode == mode}
-        kept, refused[mode] = excused(figures, mode, listed, defective, roles)
+        kept, refused[mode] = excused(figures, mode, listed[mode], defective, roles)
         counts = {variant: len(failing_enables(figures, variant, mode, kept)) for variant in roles.shown}
         best = min(roles.baselines, key=lambda variant: counts[variant])
         low, high = band_of(counts, roles)
-        rows.append(("Setup violations at gate enable pins", mode, "0" + (", listed cases apart" if listed else ""),
+        bar = "0" + (", listed cases apart" if listed[mode] else "")
+        rows.append(("Setup violations at gate enable pins", mode, bar,
                      f"{counts[best]} ({best})", number(high - low), str(counts[regate]), counts[regate] == 0,
                      [str(counts[variant]) for variant in roles.references]))
 
@@ -194,11 +215,15 @@ def band_table(figures, modes, roles):
 
 def listed_notes(listed, refused):
     """What the listed cases excused, mode by mode"""
-    if not listed:
+    if not any(listed.values()):
         return []
     notes = []
     for mode, (met, wrong) in refused.items():
-        text = f"In mode {mode}, {len(listed) - len(met) - len(wrong)} of the {len(listed)} listed pins are excused"
+        count = len(listed[mode])
+        if not count:
+            notes += [f"No pin is listed in mode {mode}.", ""]
+            continue
+        text = f"In mode {mode}, {count - len(met) - len(wrong)} of the {count} pins listed in it are excused"
         if met:
             text += ". Stock or owner meets at, or has no figure for, " + ", ".join(f"`{pin}`" for pin in met)
             text += ", so they count as failing"
@@ -211,14 +236,17 @@ def listed_notes(listed, refused):
 
 def defect_lines(listed, modes, defects, roles):
     """The listed pins that are tool defects, with the slacks each was judged on"""
-    if not listed:
+    count = sum(len(pins) for pins in listed.values())
+    if not count:
         return []
     lines = ["## Tool defects among the listed pins", "",
-             f"A listed pin is a defect of the tool in a mode where more than half of the band ({', '.join(roles.band)}) "
-             f"meets setup at it, or where {roles.owner} meets by more than the spread of its slack over the band. "
-             f"Slacks are in ps at {SLOW}, and none means the run has no figure for the pin.", ""]
+             f"A listed pin is a defect of the tool in its mode where more than half of the band "
+             f"({', '.join(roles.band)}) meets setup at it, or where {roles.owner} meets by more than the spread of "
+             f"its slack over the band. A pin is judged only in the modes it is listed in. Slacks are in ps at {SLOW}, "
+             f"and none means the run has no figure for the pin.", ""]
     if not defects:
-        return lines + [f"None of the {len(listed)} listed pins is a defect in {' or '.join(modes)}.", ""]
+        listing = ", ".join(f"{len(listed[mode])} in {mode}" for mode in modes)
+        return lines + [f"None of the listed pins ({listing}) is a defect in its mode.", ""]
 
     def cell(slack):
         return "none" if slack is None else number(slack)
@@ -251,7 +279,7 @@ def main():
                         "ahead of it for a buffer list")
     parser.add_argument("--names", choices=NAME_SCHEMES, default="setting",
                         help="release1 reads release 1's names, where stock_list is the list's stock run")
-    parser.add_argument("--listed", type=Path, help="enable pins listed as unfixable, one a line")
+    parser.add_argument("--listed", type=Path, help="enable pins listed as unfixable, each with its mode, one a line")
     arguments = parser.parse_intermixed_args()
     try:
         paths, given = parse_variants(arguments.variants, arguments.names)
@@ -261,12 +289,7 @@ def main():
         timing, power, verdicts, judged, chosen = choose(figures, candidates, modes)
         check_roles(paths, chosen)
         roles = Roles(chosen, candidates, judged)
-        listed = set()
-        if arguments.listed:
-            if not arguments.listed.is_file():
-                raise Refused(f"no listed-cases file {arguments.listed}")
-            listed = {line.strip() for line in arguments.listed.read_text().splitlines()
-                      if line.strip() and not line.startswith("#")}
+        listed = read_listed(arguments.listed, modes) if arguments.listed else {mode: set() for mode in modes}
         defects = listed_defects(figures, modes, listed, roles)
         rows, refused = bars(figures, modes, listed, defects, roles)
         table = band_table(figures, modes, roles)

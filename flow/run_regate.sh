@@ -53,20 +53,22 @@ hold_margin=$(setting_of HOLD_SLACK_MARGIN)
 [[ $hold_margin =~ ^[0-9]+(\.[0-9]+)?$ ]] \
   || { echo "run_regate: can't read HOLD_SLACK_MARGIN from the settings ($hold_margin)" >&2; exit 1; }
 
+# The platform's cells that the flow's repair and tree step may not use come from the flow's own settings, not the
+# block's. The tool sizes the enable cones without them.
+dont_use=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$block_dir/config.mk" \
+  BLOCK_CONFIG="$config" PROJECT_ROOT="$root" WORK_HOME="$root/build/flow/$design" print-DONT_USE_CELLS)
+[[ $dont_use == "DONT_USE_CELLS: "* ]] \
+  || { echo "run_regate: can't read DONT_USE_CELLS from the flow's settings ($dont_use)" >&2; exit 1; }
+
 # With TRIAL_TREE=1 the tool also builds one trial tree, given the buffer list as the tree step gives it and the
 # flow's pre-tree hook, which takes the block's clock mux and SRAM cell from the environment
 trial=()
 if [ "${TRIAL_TREE:-0}" = 1 ]; then
-  # The platform's cells that the tree step may not use come from the flow's own settings, not the block's
-  dont_use=$(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$block_dir/config.mk" \
-    BLOCK_CONFIG="$config" PROJECT_ROOT="$root" WORK_HOME="$root/build/flow/$design" print-DONT_USE_CELLS)
-  [[ $dont_use == "DONT_USE_CELLS: "* ]] \
-    || { echo "run_regate: can't read DONT_USE_CELLS from the flow's settings ($dont_use)" >&2; exit 1; }
   MUX_PIN=$(setting_of MUX_PIN)
   MUX_CLOCK=$(setting_of MUX_CLOCK)
   MACRO_CELL=$(setting_of MACRO_CELL)
   export MUX_PIN MUX_CLOCK MACRO_CELL
-  trial=(-trial_tree "$tree_list" -dont_use "${dont_use#DONT_USE_CELLS: }" -tree_hook "$root/flow/pre_cts.tcl")
+  trial=(-trial_tree "$tree_list" -tree_hook "$root/flow/pre_cts.tcl")
 fi
 
 "$root/bin/regate" run -db "$start" \
@@ -75,5 +77,5 @@ fi
   -activity func="$workload.saif" -activity "$second_mode=$workload.$second_mode.saif" -activity_scope "$activity_scope" \
   -rc "$FLOW_HOME/platforms/asap7/setRC.tcl" -tree_buffer "$tree_buffer" -cluster_size "$(setting_of CTS_CLUSTER_SIZE)" \
   -cluster_diameter "$(setting_of CTS_CLUSTER_DIAMETER)" \
-  -hold_margin "$hold_margin" "${trial[@]}" \
+  -hold_margin "$hold_margin" -dont_use "${dont_use#DONT_USE_CELLS: }" "${trial[@]}" \
   -out "$out" "$@"

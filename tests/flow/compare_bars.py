@@ -61,7 +61,7 @@ BAND_EXPECTED = [
     "| clock_total_uw | host | TT | 1600 to 1600 | 1600 | 1600 | 1600 | 1600 | 1590 + | 1500 + | 1580 + |",
 ]
 
-# A listed pin is excused in a mode only where neither stock nor owner meets at it, and a pin without a figure in
+# A listed pin is excused in its mode only where neither stock nor owner meets at it, and a pin without a figure in
 # stock or owner has not been shown to fail there. Each case holds the listed file (None runs without --listed), the
 # changed figures, the regate count and Met of each mode, the pins the text must name as not excused, and the pins
 # that are tool defects in each mode. In the stock figures owner meets at row 1 by 6 ps and every band run fails
@@ -75,29 +75,29 @@ LISTED_CASES = {
         None, {"regate": {"changes": REGATE_ROW0}},
         {"func": ("1", "no"), "host": ("1", "no")}, {}, {}),
     "a listed pin failing in regate, stock and owner": (
-        ROW0 + "\n", {"regate": {"changes": REGATE_ROW0}},
+        f"{ROW0} func\n{ROW0} host\n", {"regate": {"changes": REGATE_ROW0}},
         {"func": ("0", "yes"), "host": ("0", "yes")}, {}, {}),
     "a listed pin at which stock meets in host": (
-        ROW0 + "\n", {"regate": {"changes": REGATE_ROW0},
+        f"{ROW0} func\n{ROW0} host\n", {"regate": {"changes": REGATE_ROW0},
                       "stock": {"changes": {"host.SS.enable_setup_ps/" + ROW0: 5, "host.SS.enable_setup_failing": 1}}},
         {"func": ("0", "yes"), "host": ("1", "no")}, {"host": [ROW0]}, {}),
     "two listed pins, owner meeting at one in func": (
-        f"{ROW0}\n{ROW1}\n", {"regate": {"changes": REGATE_BOTH},
+        f"{ROW0} func\n{ROW0} host\n{ROW1} func\n{ROW1} host\n", {"regate": {"changes": REGATE_BOTH},
                               "owner": {"changes": {"host.SS.enable_setup_ps/" + ROW1: -2,
                                                     "host.SS.enable_setup_failing": 2}}},
         {"func": ("1", "no"), "host": ("0", "yes")}, {"func": [ROW1]}, {"func": [ROW1]}),
     "a listed pin absent from stock in func": (
-        ROW0 + "\n", {"regate": {"changes": REGATE_ROW0},
+        f"{ROW0} func\n{ROW0} host\n", {"regate": {"changes": REGATE_ROW0},
                       "stock": {"drop": "func.SS.enable_setup_ps/" + ROW0,
                                 "changes": {"func.SS.enable_setup_failing": 1}}},
         {"func": ("1", "no"), "host": ("0", "yes")}, {"func": [ROW0]}, {}),
     "a listed pin absent from owner in host": (
-        ROW0 + "\n", {"regate": {"changes": REGATE_ROW0},
+        f"{ROW0} func\n{ROW0} host\n", {"regate": {"changes": REGATE_ROW0},
                       "owner": {"drop": "host.SS.enable_setup_ps/" + ROW0,
                                 "changes": {"host.SS.enable_setup_failing": 0}}},
         {"func": ("0", "yes"), "host": ("1", "no")}, {"host": [ROW0]}, {}),
     "comment lines in the listed file": (
-        f"# Listed by the report\n# {ROW0}\n\n{ROW1}\n",
+        f"# Listed by the report\n# {ROW0} func\n\n{ROW1} func\n{ROW1} host\n",
         {"regate": {"changes": REGATE_BOTH},
          "owner": {"changes": {"SS.enable_setup_ps/" + ROW1: -2, "SS.enable_setup_failing": 2}}},
         {"func": ("1", "no"), "host": ("1", "no")}, {}, {}),
@@ -226,7 +226,7 @@ def read_listed(path):
         if not words or words[0].startswith("#"):
             continue
         if words[0] == "listed":
-            case["listed"].append(words[1])
+            case["listed"] += [(words[1], mode) for mode in words[2:]]
         elif words[0] == "slack":
             case["slacks"][words[1], words[2]] = {variant: float(value)
                                                   for variant, value in zip(words[3::2], words[4::2])}
@@ -261,7 +261,7 @@ def check_listed(folder, path, failures):
         figures_path.write_text(recount(figures(CHANGES[variant], extra=extra)))
         arguments.append(f"{variant}={figures_path}")
     listed_path = folder / f"case_{name}_listed.txt"
-    listed_path.write_text("".join(pin + "\n" for pin in case["listed"]))
+    listed_path.write_text("".join(f"{pin} {mode}\n" for pin, mode in case["listed"]))
     run, table = compare(folder, arguments, ("--listed", str(listed_path)))
 
     if case["refused"]:
@@ -455,7 +455,7 @@ def main():
         (folder / "listed_slim_regate.txt").write_text(figures({**CHANGES["regate"], **REGATE_ROW0}))
         case_arguments = replaced(case_arguments, "slim_regate",
                                   "slim_regate=" + str(folder / "listed_slim_regate.txt"))
-        (folder / "listed_slim.txt").write_text(ROW0 + "\n")
+        (folder / "listed_slim.txt").write_text(f"{ROW0} func\n{ROW0} host\n")
         run, table = compare(folder, case_arguments, ("--listed", str(folder / "listed_slim.txt")))
         if run.returncode:
             failures.append(f"a listed pin in the list setting: compare.py failed: {run.stdout.strip()}")
@@ -468,12 +468,21 @@ def main():
                 failures.append(f"a listed pin in the list setting: the text does not name {ROW0} as not excused "
                                 f"in func")
 
-        # A listed file that doesn't exist
+        # A listed file that doesn't exist, and listed lines without a mode or with a mode the figures lack
         missing = folder / "no_listed.txt"
         run, table = compare(folder, arguments, ("--listed", str(missing)))
         if not refused(run, table) or str(missing) not in run.stdout:
             failures.append(f"compare.py did not refuse a missing listed file: exit {run.returncode}, "
                             f"{run.stdout.strip()!r}")
+        for case, text, message in (("a listed pin without its mode", f"{ROW0} func\n{ROW1}\n", ":2:"),
+                                    ("a listed pin in a mode the figures lack", f"{ROW0} scan\n", "scan")):
+            listed_path = folder / "listed_bad.txt"
+            listed_path.write_text(text)
+            run, table = compare(folder, arguments, ("--listed", str(listed_path)))
+            if not refused(run, table) or message not in run.stdout:
+                failures.append(f"compare.py did not refuse {case} with exit 1, no table and a message naming "
+                                f"{message!r}: exit {run.returncode}, {run.stdout.strip()!r}")
+            tally += 1
 
         # Bad inputs, each refused with exit 1, no table and a message naming the fault
         (folder / "func_only.txt").write_text("".join(line + "\n" for line in figures(CHANGES["seed3"]).splitlines()
