@@ -386,8 +386,10 @@ named as the CI log names them, and run records are cited by title. "Not yet" me
        listed gate that stock or its reruns mostly meet, or owner meets by more than its spread, is reported as a
        tool defect by the compare script.
      - CI step ``flow_compare`` (the compare script's defect report, with the listed-pin cases, which fail on the
-       earlier script); release 1's figures give 26 such defects. The engine's arithmetic with the cone at its
-       fastest: not yet
+       earlier script; the cases ``listed_func_meets_in_host`` and ``listed_host_wrong`` fail on a script that judges
+       a pin in both modes); release 1's figures and list, which gave no mode, gave 26 such defects. Engine test
+       ``engine_fastest_cone`` and tool test ``tool_export_restored`` for the arithmetic with the cone at its
+       fastest, which no full-size run has used yet
    * - X4
      - Synthesis from a clone at a longer path gave other internal names and a start outside its window, so a
        release could only be made from a checkout at a 10-character path.

@@ -12,8 +12,8 @@ Conventions
 -----------
 
 Each file is ASCII, one record a line. The first line names the file kind and its version
-(``regate-export 2``, ``regate-decision 1`` or ``regate-trial 1``). A reader refuses any other version, except that the engine still
-reads a version 1 export (see "Older exports"). Fields are separated by
+(``regate-export 3``, ``regate-decision 2`` or ``regate-trial 1``). A reader refuses any other version (see "Older
+exports"). Fields are separated by
 single spaces, and only the last field of a record marked *rest* may hold spaces. Lines starting with ``#`` and
 empty lines are ignored. An unknown record keyword is an error, so a reader never skips a line it doesn't
 understand. Errors give the file, the line number and the record.
@@ -64,6 +64,7 @@ Record        Fields
 ``reg``       instance, master, x, y, width, height, movable (0 or 1)
 ``margin``    instance, scene, setup slack at D, worst setup slack of paths from Q, hold slack at D, worst hold slack from Q
 ``enable``    gate instance, scene, setup slack at the enable pin, hold slack at the enable pin
+``fastest``   gate instance, slow scene, setup slack at the enable pin with the enable cones at their fastest cells
 ``launch``    gate instance, scene, what launches the worst setup path into the enable pin (two fields), the same for hold, the instance whose clock pin starts each of the two paths (``-`` for none)
 ``port``      id, mode, clock, port, the roots of that clock below which the port's registers, gates and macros sit (two or more)
 ``driver``    gate instance, driver instance, driver pin, x, y, driver master (``-`` for a port)
@@ -131,7 +132,23 @@ record must be the driver of some ``driver`` record. A ``nodecell`` record gives
 the node's cell and the input through which that scene's mode clocks it (the pin of the ``logic`` sink below its parent), with the transition the timer sees there.
 
 ``margin`` slacks are taken with ideal clocks. ``enable`` slacks are at the gate's enable pin, also with ideal
-clocks, so the engine subtracts the predicted subtree delay. ``xpath`` lists the worst paths that launch and
+clocks, so the engine subtracts the predicted subtree delay.
+
+A ``fastest`` record gives the enable's setup slack as ``enable`` does, but with every cell of the enable cones at
+its fastest equivalent cell. It is what the unfixable arithmetic starts from, since the flow's repair sizes these cells
+after the tree. The cones are those of the ``logic`` records, with the same cuts. A cell's equivalents are the cells
+of the same function, pins and timing arcs that the database holds and that are neither ``dont_use`` in the Liberty
+nor matched by ``-dont_use``, the cells that the flow's repair may put in its place. Each cell takes the equivalent
+of least intrinsic delay plus drive resistance times its load, plus its driver's drive resistance times its input
+capacitance at its worst input, all at the slow corner. The cells are chosen from the enables outward, so that a
+cell's load counts the new input pins of the cone cells it drives. A dont_touch or fixed cell keeps its master. The
+Tcl layer swaps the chosen cells of every cone in place at once, estimates the parasitics of their nets again, times
+the design and reads every enable, then swaps each cell back and estimates its nets again, which leaves the design
+and its timing as they were. The cones are sized together, as a repair of every enable would size them, so a cell
+that two cones share takes one master, and the larger input pins of one cone load a net that another cone shares.
+The cones as placed are one sizing too, so a ``fastest`` slack is never below the ``enable`` slack of its gate and
+scene, and the engine refuses one that is. Every gate with an ``enable`` record in a slow scene has a ``fastest``
+record there, and a scene of another corner has none. ``xpath`` lists the worst paths that launch and
 capture on register sinks of different roots of one mode's clock graph (in mode host, the paths between the host
 tree and the core tree below the clock mux), up to the ``xpath_limit`` option. A root is a ``source`` or ``logic``
 node. Paths into gate enables are left out, because ``enable`` records cover them. The two worst paths into each
@@ -141,10 +158,9 @@ own worst slack on that side, which never flatters the path.
 Older exports
 ~~~~~~~~~~~~~
 
-A version 1 export has no ``drive``, ``through`` or ``nodecell`` records, and its ``wire`` and ``driver`` records
-lack the signal figures and the driver master. The engine reads it as though no clone loaded its enable driver and
-a logic root had no delay, and marks the decision with the ``summary`` record ``enable_load not_exported``
-(``enable_load modelled`` for a version 2 export).
+Versions 1 and 2 of the export have no ``fastest`` records, and version 1 also lacks the enable drivers' figures.
+The engine refuses both with an error that names the file, line 1 and the version, since its unfixable arithmetic
+needs the fastest figure. Running the tool again on the start writes a version 3 export.
 
 decision.txt
 ------------
@@ -170,7 +186,7 @@ Record         Fields
 ``power``      part (``tree``, ``gates``, ``registers``), predicted before, after, in uW at the typical corner, summed over the priced modes
 ``row``        gate, action, reason, family id, clone count, sink count
 ``stuck``      register, scene, margin
-``unfixable``  gate, *rest*: the arithmetic
+``unfixable``  gate, mode, *rest*: the arithmetic in that mode
 ``undecided``  gate, other gate (a pair the SAT check left undecided at its conflict limit, never merged)
 ``summary``    key, value
 ``end``
@@ -189,6 +205,19 @@ clock's own net starts, and a generated clock's tree starts where its master's t
 moved, it blames the families that ``mover`` lists for that root. Register pulls are judged family by family, so a
 family is listed only for the roots whose arrival its own pulls move. The engine doesn't see the
 loads of enable logic, so the Tcl layer removes any enable logic that a ``remove`` leaves without loads.
+
+A gate has one ``unfixable`` record for each mode in which it is unfixable, and its row reads ``unfixable`` unless a
+later step resized it. The arithmetic is taken in the mode's worst slow scene at the cell that leaves the enable the
+most slack there. It starts from the ``fastest`` slack and gives the ``enable`` slack beside it. Gate gu of the engine
+case ``fastest_cone``, for example, fails only in func and has one record:
+
+.. code-block:: text
+
+   unfixable gu func scene func_ss: fastest enable slack 40.000 ps (30.000 ps as placed) - smallest subtree delay ...
+
+where the rest reads ``55.737 ps (own stage 55.737 ps with 1 instances, deepest gate below - at 0.000 ps) - setup
+growth of ICGx5_ASAP7_75t_R 1.810 ps = -17.547 ps``. Launch offsets and clock derates, where a scene has them, stand
+between the slack and the subtree delay.
 
 The ``summary`` records give the predicted clock power as ``power_before_uw`` and ``power_after_uw`` (the sum of the
 ``power`` records), the first mode as ``power_mode``, and each priced mode's own share as ``power_MODE_before_uw``
@@ -323,7 +352,7 @@ Reason                Meaning
 ``fixed_kind``        its cell is a clock-gating kind the tool does not edit (negative-edge latch or plain logic)
 ``meets``             its enable meets with margin in every scene, no partition saves the power threshold, and its family meets after the edit
 ``no_gain``           no feasible edit improves it
-``unfixable``         it fails with every gate below it at its smallest subtree delay and itself at the cell that leaves its enable the most slack (see ``unfixable``)
+``unfixable``         in some mode it fails with its enable cone at its fastest cells, every gate below it at its smallest subtree delay and itself at the cell that leaves its enable the most slack (see ``unfixable``)
 ``area_budget``       an edit was found but the area budget was spent
 ``dropped``           the edit was applied and then dropped by retiming or legalization, alone or with its group (set by the Tcl layer)
 ``not_clocked``       no mode's clock reaches it

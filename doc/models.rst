@@ -373,9 +373,11 @@ Decisions
    to a child gate's, because its own register tree runs beside that path.
 3. Partition. From the leaves up, each family's sinks are split into k clusters by capacitated k-medians on their
    locations, for k from the fewest that the cluster size allows up to ``max_clones``. The lowest predicted power k
-   that meets the budget wins. A gate is unfixable only when it still fails with every gate below it at its smallest
-   subtree delay and itself at the cell that leaves its enable the most slack, and the ``unfixable`` record gives
-   that arithmetic with the cell and its setup growth. The smallest subtree delay that a gate hands to the arithmetic
+   that meets the budget wins. A gate is unfixable in a mode only when it still fails in that mode's slow scenes with
+   its enable cone at its fastest cells (the ``fastest`` slack of "Exchange files"), every gate below it at its
+   smallest subtree delay and itself at the cell that leaves its enable the most slack, and an ``unfixable`` record
+   of that mode gives that arithmetic with the cell and its setup growth. A gate that each mode alone could close,
+   at different cells, is not unfixable. The smallest subtree delay that a gate hands to the arithmetic
    of the gates above it is its quickest cell's, whatever that cell's setup, since a child's setup time is no part of
    its parent's enable. The harm rule is applied to the whole edit, as
    given below.

@@ -14,8 +14,8 @@ Operation
 ~~~~~~~~~
 
 A run has five stages. *Check* validates every input and stops before any edit. *Export* writes the clock graph of each
-mode, the gates, their sinks and enable cones, the timing of each scene with what launches each enable, the activity and
-the free space. *Decide* is the engine. *Apply* edits the database in memory, legalizes with every untouched instance
+mode, the gates, their sinks and enable cones, the timing of each scene with what launches each enable, each enable's
+slack with its enable cone at its fastest cells, the activity and the free space. *Decide* is the engine. *Apply* edits the database in memory, legalizes with every untouched instance
 locked, retimes with the predicted latencies and drops edits that hurt. *Write* puts the results into a fresh folder,
 which is renamed into place only when every stage has passed. With ``-trial_tree``, a *trial* stage between apply and
 write builds one tree on a copy of the applied edit in an OpenROAD session of its own, as the flow's tree step builds
@@ -84,7 +84,8 @@ Commands
        (``CTS_BUF_LIST``), or ``default`` where the flow gives none. A list starts with the ``-tree_buffer`` cell.
        Needs ``-tree_buffer``, ``-cluster_size``, ``-cluster_diameter`` and ``-dont_use`` given explicitly.
    * - ``-dont_use PATTERNS``
-     - Cells that the tree builder may not use, as the flow's ``DONT_USE_CELLS`` gives them, for the trial only
+     - Cells that the flow's repair and tree builder may not use, as the flow's ``DONT_USE_CELLS`` gives them. The
+       export sizes the enable cones without them, and the trial's tree builder is given them.
    * - ``-tree_hook FILE``
      - Tcl file sourced in the trial's session before the tree is built, as the flow's pre-tree hook
    * - ``-keep_trial``
@@ -145,7 +146,7 @@ Outputs
    * - ``report.txt``
      - Summary, stuck registers, unfixable gates with their arithmetic, dropped edits and stage times
    * - ``export.txt``, ``decision.txt``
-     - The exchange files, export version 2 and decision version 1, as "Exchange files" defines them
+     - The exchange files, export version 3 and decision version 2, as "Exchange files" defines them
    * - ``trial.txt``, ``trial.log``
      - With ``-trial_tree``: the trial tree's figures (version 1) and its session's log. The report then gives the
        trial's stage time and the predicted against the built W of every root in each mode.
@@ -508,19 +509,23 @@ Bars
      - Under 20 minutes on the full compute tile
      - Wall time of ``regate run``, from its stage times
 
-A gate's enable violation is *shown to be unfixable* only when three things hold. The gate is listed in
-``report.txt`` with its arithmetic, that arithmetic holds when recomputed from the Liberty tables (its enable slack
-with ideal clocks, with its setup time at the cell named in the arithmetic, is below the sum of the smallest subtree
-delays of it and every gate below it), and neither the
-stock nor the owner variant meets at that pin. The run record lists each such gate.
+A gate's enable violation is *shown to be unfixable* in a mode only when three things hold. The gate is listed in
+``report.txt`` for that mode with its arithmetic, that arithmetic holds when recomputed from the Liberty tables (its
+enable slack with ideal clocks and its enable cone at its fastest cells, with its setup time at the cell named in the
+arithmetic, is below the sum of the smallest subtree delays of it and every gate below it, in the mode's worst slow
+scene), and neither the stock nor the owner variant meets at that pin in that mode. The cone is taken at its fastest
+because the flow's repair sizes its cells after the tree, so an enable that fails only with the cone as placed may
+still close. The run record lists each such gate with its mode.
 
-The routed runs also test the arithmetic itself. In each mode, a listed pin is a defect of the tool when at least
-three of the chosen setting's four unedited runs (the runs of the noise band) meet setup there, or when the owner run
-meets by more than the spread of that pin's slack over those four runs. One stock run that meets where three reruns
-fail is within the noise, and so is an owner run that meets by less than the spread. The list of unfixable enables
-gives no mode, so every listed pin is tested in both modes. A defect is not excused. ``flow/compare.py`` writes each
-one into the bars table with the rule it broke and the slacks it was judged on, and then exits 1. A listed pin that
-none of the four runs has a figure for in a mode is refused as a missing figure.
+The routed runs also test the arithmetic itself. In each mode in which a pin is listed, the pin is a defect of the
+tool when at least three of the chosen setting's four unedited runs (the runs of the noise band) meet setup there, or
+when the owner run meets by more than the spread of that pin's slack over those four runs. One stock run that meets
+where three reruns fail is within the noise, and so is an owner run that meets by less than the spread. The list of
+unfixable enables gives each pin with the mode it is listed in, one line for each, and a pin is tested and excused in
+its listed modes alone, since a gate that is unfixable in one mode says nothing of the other. A defect is not excused.
+``flow/compare.py`` writes each one into the bars table with the rule it broke and the slacks it was judged on, and
+then exits 1. A listed pin that none of the four runs has a figure for in its mode is refused as a missing figure, and
+so is a line of the list without a mode.
 
 Clock power
 ~~~~~~~~~~~

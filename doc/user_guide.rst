@@ -53,7 +53,8 @@ workload files written beside the output folder.
      -mode host=tests/cases/compute_tile/sdc/host.sdc \
      -activity func=build/activity/reduced.saif -activity host=build/activity/reduced.host.saif \
      -activity_scope TOP/compute_tile_tb/dut -hold_margin 10 \
-     -rc $FLOW_HOME/platforms/asap7/setRC.tcl -tree_buffer BUFx24_ASAP7_75t_R
+     -rc $FLOW_HOME/platforms/asap7/setRC.tcl -tree_buffer BUFx24_ASAP7_75t_R \
+     -dont_use '*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*'
 
 ``-tree_buffer`` must name the buffer that the flow's tree builder will use, because the tree's power and the
 padding in front of every short branch are priced with it. With no buffer list in its settings, OpenROAD's tree
@@ -77,6 +78,12 @@ the reasons for them are in "Specification", section "Budgets, margins and guard
 on the compute tile), and is the same as ``-option hold_margin_ps=PS``. An edit may add at most ``hold_allowance_ps``
 to what that repair must insert, max(0, margin - slack), on any hold path. Without ``-hold_margin`` the margin is 0
 and repair is counted up to zero slack, which lets through edits that a flow with a margin pays more for.
+
+``-dont_use PATTERNS`` gives the cells that the flow's repair may not use, the flow's ``DONT_USE_CELLS`` (on ASAP7
+the pattern list of the example). The export sizes every enable cone to its fastest cells to take the slack that the
+unfixable arithmetic starts from, and it leaves these cells out, as it leaves out cells marked ``dont_use`` in the
+Liberty. Without the option it may size to a cell that the flow never uses and so list fewer gates as unfixable.
+``flow/run_regate.sh`` passes the flow's own list.
 
 Trial tree
 ~~~~~~~~~~
@@ -205,10 +212,14 @@ the engine's predictions in ``gates.tsv``, which take the clock derates.
 The notes (input counts, the engine's summary, and paths that lost slack with no edit on them), the time each stage
 took, and the time and number of calls of each step of apply close the report.
 
-The arithmetic of an unfixable gate compares its enable slack with ideal clocks, less the clock derates, against the
-smallest subtree delays of the gate and every gate below it, with the gate at the cell that leaves its enable the most
-slack and that cell's setup growth against the start's cell as its own term. If the slack is smaller, no clone or
-resize can help, and the enable logic or the clock period has to change.
+The arithmetic of an unfixable gate is given once for each mode in which it is unfixable. It compares the gate's
+fastest enable slack, taken with ideal clocks once every cell of the enable cones is sized to its fastest cell that
+the flow's repair may use, less the clock derates, against the smallest subtree delays of the gate and every gate
+below it, with the gate at the cell that leaves its enable the most slack and that cell's setup growth against the
+start's cell as its own term. If the slack is smaller, neither a clone, a resize nor the flow's sizing of the cone
+can help, and the enable logic or the clock period has to change. The slack as placed stands beside the fastest one,
+and the gap between them is what the flow's repair must gain in the cone. A gate listed in one mode only is judged
+in that mode only ("Specification", section "Bars").
 
 Replay
 ------

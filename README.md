@@ -145,7 +145,16 @@ Work toward the second release, at the commit that adds this paragraph:
   two of which make the start again side by side in folders of their own (design review Y6). A fault in the flow
   settings that synthesis reads (F09, the full-adder map) is caught by a check of the start's cells.
 - `flow/compare.py` reports a listed enable that three of the band's four runs meet, or that owner meets by more
-  than the band's spread, as a tool defect and fails. On release 1's figures it reports 26 such pins.
+  than the band's spread, as a tool defect and fails. On release 1's figures and list it reported 26 such pins,
+  before the list gave modes.
+- The unfixable arithmetic takes each enable with every cell of the enable cones at its fastest equivalent cell that
+  the flow's repair may use (export version 3, `fastest` records), and the engine lists a gate once for each mode it
+  is unfixable in (decision version 2). `flow/full.sh` writes each listed pin with its mode, and `flow/compare.py`
+  judges and excuses a pin in its listed modes alone ("Specification", section "Bars"). Run by `tests/ci/regate.sh`
+  at 44b84b7 on the reduced starts, regate lists no gate on either block, where `flow/run_regate.sh` at 69a6a6a
+  listed two of the compute tile's 40 (both in func, at -1.2 and -7.2 ps as placed, with 45.4 and 57.3 ps more
+  slack at the fastest cells) and none of the DMA engine's 69. The cones' sizing adds 2.5 s to the compute tile's
+  export (141 cells sized) and 5.8 s to the DMA engine's (458 cells). No full-size start was run with it.
 
 Release 1.0 meets 15 of the 20 bars on the compute tile and misses five: the failing enables in both modes, clock
 power in both modes and cell area (`runs/compute_tile/bars.md`, written by the release run). It does not meet its
@@ -283,8 +292,10 @@ What is open is in the known issues.
   both fail at it in that mode. In the release's bars table 13 of the 22 listed pins
   (`runs/compute_tile/unfixable_enables.txt`) are excused in func and 4 in host. Stock or owner meets in func at all
   nine listed gates of the host interface, and in host at those nine and at nine of the ten listed bank gates, so the
-  engine's arithmetic for them does not hold after routing. `flow/compare.py` now reports 26 of those pins as tool
-  defects (9 in func, 17 in host) and fails, so release 1's figures would not pass `make full` today.
+  engine's arithmetic for them does not hold after routing. `flow/compare.py` as it stood before the list gave modes
+  reported 26 of those pins as tool defects (9 in func, 17 in host). Release 1's list gives no mode, so the present
+  `flow/compare.py` refuses it, and the listing of release 1's start under the fastest-cone arithmetic is not known,
+  since no full-size run was made with it.
 - **Sign-off fails stock_list on clock slew.** At the typical corner three result-column registers' clock pins see
   61.1 ps against 60 in both modes with the BUFx4 tree. No pending row covers it, so stock_list's sign-off verdict
   is FAIL. Stock and owner pass that item.
@@ -353,8 +364,7 @@ What is open is in the known issues.
   so no tree setting is chosen and no baseline, band or enable table is recorded. The compute tile's runs take about two
   hours each, and the two blocks' runs are made one at a time each, side by side. The tool does not yet predict the tree
   builder's own view of the tree (the engine's builder-view model is on a branch where 57 of its 65 engine tests, derived
-  again, pass), has no margin, builds its trial tree but neither fits its model to it nor decides again, and its unfixable
-  arithmetic still takes the enable cone as placed.
+  again, pass), has no margin, and builds its trial tree but neither fits its model to it nor decides again.
 - **The DMA engine is smaller than the requirements' size.** Its start has 20,329 cells where the requirements give
   about 25,000, and nothing was added to reach that.
 - **The DMA engine's worst path moves from start to start.** The path from the synchronized flush request through
@@ -367,8 +377,11 @@ What is open is in the known issues.
 - **regate on the reduced DMA engine raises predicted clock power.** In CI it clones six gates and resizes three to
   close one of 24 failing enables, and predicts 1,824 against 1,747 uW in func. The trial tree puts the core tree's
   built W 59 and 84 ps after the prediction there, and the divided clock's W 175 to 204 ps after it on every block.
-- **The listed enables carry no mode.** `flow/full.sh` writes each listed pin without the scene that the engine
-  listed it in, so `flow/compare.py` judges it in both modes.
+- **The fastest cones are sized together and by a rule of thumb.** The export sizes every enable cone at once, so a
+  cell's larger input pins in one cone load a net that another cone shares, and it takes each cell's equivalent of
+  least intrinsic delay plus drive resistance times its load rather than searching the sizes. The figure is the
+  timer's for that one sizing, or the slack as placed where that is higher, so it can lie below what a repair of
+  one cone alone reaches. A cone cut at `cone_limit` or at a loop is sized up to the cut only.
 - **CI time.** With the DMA engine's steps CI took about 26 minutes with NUM_CORES=4 on a loaded machine (the aim is
   20), since the two blocks' steps run one after the other.
 - **A mem reset of the DMA engine posts no error completions.** The plan asks for an error completion for every
