@@ -177,6 +177,23 @@ module compute_tile_tb #(
       end
   endfunction
 
+  // Edges since each reset input fell
+  // A reset takes hold on the second edge of the clock after it falls, so a port still takes a transfer on the
+  // first two edges, and each such transfer is carried out whole.
+  localparam int RESET_EDGES = 2;
+
+  int host_reset_edges      = 0;
+  int core_reset_host_edges = 0;
+  int core_reset_edges      = 0;
+
+  always @(posedge clk_host) begin
+    host_reset_edges      <= rst_host_n ? 0 : host_reset_edges + 1;
+    core_reset_host_edges <= rst_core_n ? 0 : core_reset_host_edges + 1;
+  end
+
+  always @(posedge core_clock)
+    core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
+
   // Host port
   task automatic host_cycle(input logic valid, input logic write, input logic [7:0] address,
                             input logic [31:0] data, output logic accepted);
@@ -221,6 +238,23 @@ module compute_tile_tb #(
     host_cycle(1'b0, 1'b0, '0, '0, accepted);
     if (!host_rvalid) fail("host_rvalid missing after an accepted read");
     data = host_rdata;
+  endtask
+
+  // Reads presented while the host reset holds. One taken before the reset's second host edge is answered with the
+  // cleared read data, and every later one is refused.
+  task automatic reads_in_host_reset(input logic [7:0] address, input int cycles);
+    logic accepted;
+    bit   answer_due;
+
+    answer_due = 0;
+    repeat (cycles) begin
+      host_cycle(1'b1, 1'b0, address, '0, accepted);
+      if (answer_due && (!host_rvalid || host_rdata !== '0))
+        fail("read taken as the host reset fell not answered with zero");
+      if (accepted && host_reset_edges >= RESET_EDGES) fail("host access accepted during host reset");
+      if (host_irq) fail("host_irq set during host reset");
+      answer_due = accepted;
+    end
   endtask
 
   task automatic host_expect(input logic [7:0] address, input logic [31:0] expected);
@@ -508,12 +542,18 @@ module compute_tile_tb #(
 
     fork
       begin
+        // A load that is ready before the reset takes hold lands
         @(negedge core_clock);
         rst_core_n = 1'b0;
         load_valid = 1'b1;
         load_bank  = '0;
         load_addr  = '0;
         load_data  = 32'hffff_ffff;
+        repeat (RESET_EDGES) begin
+          #0.001;
+          if (load_ready) memory[0][0] = 32'hffff_ffff;
+          @(posedge core_clock);
+        end
         while (!host_checks_done) begin
           #0.001;
           if (load_ready) fail("load_ready during core reset");
@@ -542,7 +582,8 @@ module compute_tile_tb #(
 
       begin
         @(negedge core_clock);
-        host_idle(1);
+        do host_idle(1);
+        while (core_reset_host_edges < RESET_EDGES);
         host_cycle(1'b1, 1'b1, COMMIT, '0, accepted);
         if (accepted) fail("commit accepted during core reset");
         host_cycle(1'b1, 1'b1, CONTROL, 32'h0000_0101, accepted);
@@ -600,16 +641,12 @@ module compute_tile_tb #(
 
     @(negedge clk_host);
     rst_host_n = 1'b0;
-    host_accesses = 0;
     for (int l = 0; l < LAYERS; l++) begin
       host_masks[l] = '0;
       host_geometry[l] = '0;
     end
-    repeat (8) begin
-      host_cycle(1'b1, 1'b0, 8'h10, '0, accepted);
-      if (accepted) fail("host access accepted during host reset");
-      if (host_irq) fail("host_irq set during host reset");
-    end
+    reads_in_host_reset(8'h10, 8);
+    host_accesses = 0;
 
     // First access after the reset
     changed = random_layer(0, 64);
@@ -660,6 +697,7 @@ module compute_tile_tb #(
       if (delay < 0) begin
         @(negedge clk_host);
         rst_host_n = 1'b0;
+        while (host_reset_edges < RESET_EDGES) @(negedge clk_host);
         host_cycle(1'b1, 1'b1, COMMIT, '0, accepted);
         if (accepted) fail("commit accepted during host reset");
       end else begin
@@ -672,10 +710,7 @@ module compute_tile_tb #(
         repeat (delay) @(negedge clk_host);
         rst_host_n = 1'b0;
       end
-      repeat (6) begin
-        host_cycle(1'b1, 1'b0, STATUS, '0, accepted);
-        if (accepted) fail("host access accepted during host reset");
-      end
+      reads_in_host_reset(STATUS, 6);
       rst_host_n = 1'b1;
       host_idle(3);
       wait_transfer_idle();
@@ -788,6 +823,10 @@ module compute_tile_tb #(
     end
   endtask
 
+  // Either reset ends for the host port on the third host edge after its input rises. A command presented from the
+  // first falling edge after the rise is refused twice and accepted on the third.
+  localparam int RELEASE_REFUSALS = 2;
+
   task automatic first_access(input string label);
     logic       accepted;
     int         refusals;
@@ -800,8 +839,9 @@ module compute_tile_tb #(
     do begin
       host_cycle(1'b1, 1'b1, BANK_COMMAND, bank_command(bank, address, 1'b0), accepted);
       if (!accepted) refusals++;
-      if (refusals > 1) fail($sformatf("bank command not accepted in the first cycle after %s", label));
+      if (refusals > RELEASE_REFUSALS) fail($sformatf("bank command not accepted in the first cycle after %s", label));
     end while (!accepted);
+    if (refusals < RELEASE_REFUSALS) fail($sformatf("bank command accepted before %s ended", label));
     host_cycle(1'b0, 1'b0, '0, '0, accepted);
     begin
       logic [31:0] data;
@@ -818,7 +858,8 @@ module compute_tile_tb #(
   bit core_in_reset;
 
   always @(posedge clk_host)
-    if (core_in_reset && host_valid && host_ready && host_write && host_addr == BANK_COMMAND)
+    if (core_in_reset && core_reset_host_edges >= RESET_EDGES && host_valid && host_ready && host_write
+        && host_addr == BANK_COMMAND)
       fail("bank command accepted during core reset");
 
   task automatic run_bank_core_reset;
@@ -836,6 +877,7 @@ module compute_tile_tb #(
           traffic_stop  = 1;
         end
       join
+      while (core_reset_host_edges < RESET_EDGES) @(negedge clk_host);
       host_read_register(STATUS, status);
       if (!status[1]) fail("status does not show the core in reset");
       host_cycle(1'b1, 1'b1, BANK_COMMAND, bank_command(0, '0, 1'b0), status[0]);
@@ -857,8 +899,7 @@ module compute_tile_tb #(
 
   // Host reset in mid-traffic, then with a write in flight, each with an access in the first cycle after it
   task automatic run_bank_host_reset;
-    logic accepted;
-    int   bank;
+    int         bank;
     logic [7:0] address;
 
     if (!host_mode) fail("bank_host_reset needs +host_mode=1");
@@ -872,10 +913,7 @@ module compute_tile_tb #(
           traffic_stop = 1;
         end
       join
-      repeat (4) begin
-        host_cycle(1'b1, 1'b0, BANK_DATA, '0, accepted);
-        if (accepted) fail("host access accepted during host reset");
-      end
+      reads_in_host_reset(BANK_DATA, 4);
       rst_host_n = 1'b1;
       host_idle(2);
       wait_transfer_idle();

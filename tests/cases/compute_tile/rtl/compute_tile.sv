@@ -72,34 +72,64 @@ module compute_tile #(
   );
 
   // Reset synchronizers
-  logic host_reset_n;
-  logic core_reset_synced_n;
-  logic core_reset_host_n;
-
-  reset_sync u_host_reset_sync (
-    .clock (clk_host), .reset_n (rst_host_n), .reset_sync_n (host_reset_n)
-  );
-
-  reset_sync u_core_reset_sync (
-    .clock (core_clock), .reset_n (rst_core_n), .reset_sync_n (core_reset_synced_n)
-  );
-
-  reset_sync u_core_reset_host_sync (
-    .clock (clk_host), .reset_n (rst_core_n), .reset_sync_n (core_reset_host_n)
-  );
-
-  // Core reset copies
-  // The synchronizer alone could not release nearly two thousand reset pins within
-  // a cycle, so each group gets a registered copy, all released on the next edge.
+  // The core and the host's view of the core reset use the synchronizers' clocked
+  // stages alone. The host reset also clears the divider, the status counters,
+  // the interrupt and the read data with no clock, since they feed only each
+  // other and the ports.
   localparam int SEQUENCER_RESET = 0;
   localparam int MEMORY_RESET    = 1;
   localparam int ROW_RESET       = 2;
 
+  logic            host_reset_n;
+  logic            host_reset_stage_n;
+  logic [ROWS+1:0] core_reset_stage_n;
+  logic            core_reset_host_stage_n;
+
+  reset_sync u_host_reset_sync (
+    .clock         (clk_host),
+    .reset_n       (rst_host_n),
+    .reset_sync_n  (host_reset_n),
+    .reset_stage_n (host_reset_stage_n)
+  );
+
+  reset_sync #(.COPIES(ROWS + 2)) u_core_reset_sync (
+    .clock         (core_clock),
+    .reset_n       (rst_core_n),
+    .reset_sync_n  (),
+    .reset_stage_n (core_reset_stage_n)
+  );
+
+  reset_sync u_core_reset_host_sync (
+    .clock         (clk_host),
+    .reset_n       (rst_core_n),
+    .reset_sync_n  (),
+    .reset_stage_n (core_reset_host_stage_n)
+  );
+
+  // Host reset copies
+  // The host port, the transfer registers and everything on the host side that
+  // follows the core reset take their reset from these copies, which change only
+  // on clk_host edges. A request accepted before a reset takes hold is then
+  // carried out whole, and never half cleared.
+  logic host_port_reset_n;
+  logic core_reset_host_n;
+
+  reset_copy u_host_reset_copy (
+    .clock (clk_host), .reset_n (host_reset_stage_n), .reset_copy_n (host_port_reset_n)
+  );
+
+  reset_copy u_core_reset_host_copy (
+    .clock (clk_host), .reset_n (core_reset_host_stage_n), .reset_copy_n (core_reset_host_n)
+  );
+
+  // Core reset copies
+  // The synchronizer alone could not release nearly two thousand reset pins within
+  // a cycle, so each group gets a registered copy, all released on the same edge.
   logic [ROWS+1:0] core_reset_n;
 
   reset_distribution #(.COPIES(ROWS + 2)) u_core_reset_tree (
     .clock        (core_clock),
-    .reset_n      (core_reset_synced_n),
+    .reset_n      (core_reset_stage_n),
     .reset_copy_n (core_reset_n)
   );
 
@@ -138,6 +168,7 @@ module compute_tile #(
   host_interface #(.ROWS(ROWS), .COLS(COLS), .LAYERS(LAYERS)) u_host (
     .clock              (clk_host),
     .reset_n            (host_reset_n),
+    .port_reset_n       (host_port_reset_n),
     .core_reset_n       (core_reset_host_n),
     .host_mode          (host_mode),
     .divided_clock      (divided_clock),

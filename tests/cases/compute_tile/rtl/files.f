@@ -1,3 +1,4 @@
+tests/cases/compute_tile/rtl/reset_stage.sv
 tests/cases/compute_tile/rtl/reset_sync.sv
 tests/cases/compute_tile/rtl/bit_sync.sv
 tests/cases/compute_tile/rtl/reset_copy.sv

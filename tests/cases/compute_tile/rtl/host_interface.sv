@@ -4,7 +4,9 @@
 // configuration of every layer and the bank access registers, and passes
 // commits, starts and bank accesses to the core over four-phase handshakes. A
 // host reset is held off the handshake registers and the data they carry until
-// no transfer is pending, so the core never loads a partly cleared value.
+// no transfer is pending, so the core never loads a partly cleared value. The
+// port and the transfer registers see both resets through copies that change
+// only on clock edges, so a request is either taken whole or refused.
 module host_interface #(
   parameter int ROWS   = 8,
   parameter int COLS   = 8,
@@ -12,6 +14,7 @@ module host_interface #(
 ) (
   input  logic                          clock,
   input  logic                          reset_n,
+  input  logic                          port_reset_n,
   input  logic                          core_reset_n,
   input  logic                          host_mode,
   input  logic                          divided_clock,
@@ -91,7 +94,7 @@ module host_interface #(
 
   assign bank_idle      = ~bank_request_q & ~bank_ack_synced;
   assign transfer_idle  = ~commit_request_q & ~commit_ack_synced & ~start_request_q & ~start_ack_synced & bank_idle;
-  assign reset_request  = ~reset_n | clear_pending_q;
+  assign reset_request  = ~port_reset_n | clear_pending_q;
   assign clear_allowed  = transfer_idle | ~core_reset_n;
   assign transfer_clear = reset_request & clear_allowed;
 
@@ -131,7 +134,7 @@ module host_interface #(
                   | (is_control | is_commit | is_bank_command) & ~core_reset_n
                   | is_bank_command & (~host_mode | busy))
                  | ~host_write & is_bank_read & ~bank_idle;
-  assign accept  = host_valid & reset_n & ~blocked;
+  assign accept  = host_valid & port_reset_n & ~blocked;
   assign write   = accept & host_write;
   assign read    = accept & ~host_write;
 
@@ -309,9 +312,10 @@ module host_interface #(
     if (!reset_n)  host_rdata <= '0;
     else if (read) host_rdata <= read_data;
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) host_rvalid <= 1'b0;
-    else          host_rvalid <= read;
+  // The valid has no reset of its own, so that a read accepted before the host
+  // reset takes hold on the port is still answered, with the cleared read data.
+  always_ff @(posedge clock)
+    host_rvalid <= read;
 
   // Outputs
   assign host_ready       = accept;

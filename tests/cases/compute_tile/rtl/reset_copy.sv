@@ -9,9 +9,12 @@ module reset_copy (
 
   logic copy_q;
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) copy_q <= 1'b0;
-    else          copy_q <= 1'b1;
+  // The copy has no asynchronous clear. It follows its synchronizer stage on
+  // every edge, so the registers behind it enter reset just after an edge, and
+  // none of their outputs changes between edges where it reaches a register
+  // without reset, a gate enable or an SRAM.
+  always_ff @(posedge clock)
+    copy_q <= reset_n;
 
   assign reset_copy_n = copy_q;
 
