@@ -117,6 +117,26 @@ module compute_tile_tb #(
       end
     end
 
+  // SRAM contents as the bench's SRAM models hold them, and as a case expects them
+  logic [31:0] sram [BANKS][256];
+  logic [31:0] sram_expected [BANKS][256];
+
+  for (genvar b = 0; b < WBANKS; b++) begin : g_weight_image
+    always_comb sram[b] = dut.g_weight_bank[b].u_bank.u_sram.memory;
+  end
+
+  for (genvar b = 0; b < ABANKS; b++) begin : g_activation_image
+    always_comb sram[WBANKS + b] = dut.g_activation_bank[b].u_bank.u_sram.memory;
+  end
+
+  task automatic check_sram(input string label);
+    for (int b = 0; b < BANKS; b++)
+      for (int a = 0; a < 256; a++)
+        if (sram[b][a] !== sram_expected[b][a])
+          fail($sformatf("%s: bank %0d word %02h holds %08h, expected %08h", label, b, a, sram[b][a],
+                         sram_expected[b][a]));
+  endtask
+
   // Host register copies
   logic [31:0] host_masks [LAYERS];
   logic [31:0] host_geometry [LAYERS];
@@ -946,6 +966,206 @@ module compute_tile_tb #(
     check_written();
   endtask
 
+  // Resets that fall inside the cycle of a transfer
+  // Each case drops a reset at these points before the next edge, in fractions of the period, while a transfer is
+  // presented, and samples the ready or enable 1 ps before the edge. The reset takes hold on its second edge, so the
+  // ready is still high on both, and whatever a port takes on them is carried out whole.
+  real reset_leads [5] = '{0.45, 0.3, 0.15, 0.03, 0.004};
+
+  task automatic reset_before_edge(input realtime period, input real lead, ref logic reset_n);
+    #(period * (0.5 - lead));
+    reset_n = 1'b0;
+    #(period * lead - 0.001);
+  endtask
+
+  // Two loads, one in the cycle in which the core reset falls and one in the next
+  task automatic loads_in_reset_cycle(input real lead);
+    int          bank;
+    logic [7:0]  address;
+    logic [31:0] data [2];
+    string       label;
+    int          waits;
+
+    bank    = $urandom_range(BANKS - 1);
+    address = 8'($urandom());
+    data    = '{$urandom(), $urandom()};
+    label   = $sformatf("core reset %0.3f periods before a load", lead);
+    sram_expected = sram;
+
+    @(negedge core_clock);
+    load_valid = 1'b1;
+    load_bank  = 4'(bank);
+    load_addr  = address;
+    load_data  = data[0];
+    reset_before_edge(core_period, lead, rst_core_n);
+    if (!load_ready) fail($sformatf("%s: load_ready low on the reset's first core edge", label));
+    sram_expected[bank][address] = data[0];
+    @(negedge core_clock);
+    load_addr = address + 8'd1;
+    load_data = data[1];
+    #(core_period / 2.0 - 0.001);
+    if (!load_ready) fail($sformatf("%s: load_ready low on the reset's second core edge", label));
+    sram_expected[bank][address + 8'd1] = data[1];
+    @(posedge core_clock);
+    #0.001;
+    if (load_ready) fail($sformatf("%s: load_ready high once the core reset has taken hold", label));
+    @(negedge core_clock);
+    load_valid = 1'b0;
+    repeat (3) @(negedge core_clock);
+    check_sram(label);
+    memory[bank][address]        = data[0];
+    memory[bank][address + 8'd1] = data[1];
+
+    rst_core_n = 1'b1;
+    waits = 0;
+    while (!load_ready) begin
+      @(negedge core_clock);
+      if (++waits > 4) fail($sformatf("%s: load port not ready after the reset", label));
+    end
+  endtask
+
+  task automatic commit_in_reset_cycle(input real lead, ref layer_t old_layers [LAYERS]);
+    layer_t  new_layers [LAYERS];
+    result_t new_expected [$];
+    string   label;
+    bit      matches_new;
+
+    label = $sformatf("host reset %0.3f periods before a commit", lead);
+    for (int l = 0; l < LAYERS; l++) begin
+      new_layers[l] = random_layer(l + 1, 12);
+      new_layers[l].row_mask = ~old_layers[l].row_mask & 8'((1 << ROWS) - 1);
+      if (new_layers[l].row_mask == '0) new_layers[l].row_mask = 8'(1 << (ROWS - 1));
+    end
+    configure(new_layers);
+
+    @(negedge clk_host);
+    host_valid = 1'b1;
+    host_write = 1'b1;
+    host_addr  = COMMIT;
+    host_wdata = '0;
+    reset_before_edge(host_period, lead, rst_host_n);
+    if (!host_ready) fail($sformatf("%s: host_ready low on the reset's first host edge", label));
+    reads_in_host_reset(8'h10, 5);
+    rst_host_n = 1'b1;
+    host_idle(3);
+    wait_transfer_idle();
+    for (int l = 0; l < LAYERS; l++) begin
+      host_masks[l] = '0;
+      host_geometry[l] = '0;
+    end
+
+    model_run(new_layers, LAYERS, new_expected);
+    received.delete();
+    start_run(LAYERS);
+    wait_irq();
+    host_idle(4);
+    matches_new = received.size() == new_expected.size();
+    foreach (received[i])
+      if (matches_new && !same(received[i], new_expected[i])) matches_new = 0;
+    if (!matches_new) fail($sformatf("%s: the commit did not load the new configuration in full", label));
+    old_layers = new_layers;
+    host_write_register(CONTROL, '0);
+    $display("%s: new configuration loaded in full", label);
+  endtask
+
+  task automatic bank_command_in_reset_cycle(input real lead, input logic write);
+    int          bank;
+    logic [7:0]  address;
+    logic [31:0] data;
+    string       label;
+
+    bank    = $urandom_range(BANKS - 1);
+    address = 8'($urandom());
+    data    = $urandom();
+    label   = $sformatf("host reset %0.3f periods before a bank %s", lead, write ? "write" : "read");
+    host_write_register(BANK_DATA, data);
+    sram_expected = sram;
+
+    @(negedge clk_host);
+    host_valid = 1'b1;
+    host_write = 1'b1;
+    host_addr  = BANK_COMMAND;
+    host_wdata = bank_command(bank, address, write);
+    reset_before_edge(host_period, lead, rst_host_n);
+    if (!host_ready) fail($sformatf("%s: host_ready low on the reset's first host edge", label));
+    reads_in_host_reset(8'h10, 4);
+    rst_host_n = 1'b1;
+    host_idle(3);
+    wait_transfer_idle();
+    if (write) begin
+      sram_expected[bank][address] = data;
+      memory[bank][address]        = data;
+      written[bank][address]       = 1'b1;
+    end
+    check_sram(label);
+    host_expect(BANK_COMMAND, '0);
+    host_expect(BANK_DATA, '0);
+    host_expect(BANK_READ, '0);
+  endtask
+
+  // A core reset that falls in the cycle in which a bank write's enable is high
+  task automatic bank_access_in_reset_cycle(input real lead);
+    int          bank;
+    logic [7:0]  address;
+    logic [31:0] data;
+    string       label;
+    int          waits;
+
+    bank    = $urandom_range(BANKS - 1);
+    address = 8'($urandom());
+    data    = $urandom();
+    label   = $sformatf("core reset %0.3f periods before a bank write's SRAM edge", lead);
+    host_write_register(BANK_DATA, data);
+    sram_expected = sram;
+    sram_expected[bank][address] = data;
+
+    fork
+      host_write_register(BANK_COMMAND, bank_command(bank, address, 1'b1));
+      begin
+        waits = 0;
+        do begin
+          @(negedge core_clock);
+          if (++waits > 20) fail($sformatf("%s: the bank was never enabled", label));
+        end while (dut.u_bank_access.enable_q == '0);
+        reset_before_edge(core_period, lead, rst_core_n);
+        if (!dut.u_bank_access.enable_q[bank])
+          fail($sformatf("%s: bank enable low on the reset's first core edge", label));
+        @(posedge core_clock);
+        #0.001;
+        check_sram(label);
+      end
+    join
+    memory[bank][address]  = data;
+    written[bank][address] = 1'b1;
+
+    // The request stays up through the reset, and the core writes the word again afterwards
+    host_idle(4);
+    rst_core_n = 1'b1;
+    host_idle(3);
+    wait_transfer_idle();
+    check_sram(label);
+  endtask
+
+  task automatic run_transfer_reset;
+    layer_t layers [LAYERS];
+
+    if (host_mode) begin
+      for (int i = 0; i < $size(reset_leads); i++) begin
+        bank_command_in_reset_cycle(reset_leads[i], 1'b1);
+        bank_command_in_reset_cycle(reset_leads[i], 1'b0);
+        bank_access_in_reset_cycle(reset_leads[i]);
+      end
+      check_written();
+    end else begin
+      for (int i = 0; i < $size(reset_leads); i++) loads_in_reset_cycle(reset_leads[i]);
+      load_all();
+      for (int l = 0; l < LAYERS; l++) layers[l] = random_layer(l, 12);
+      configure(layers);
+      commit();
+      for (int i = 0; i < $size(reset_leads); i++) commit_in_reset_cycle(reset_leads[i], layers);
+    end
+  endtask
+
   // Test selection
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -961,6 +1181,7 @@ module compute_tile_tb #(
       "bank_access":         run_bank_access();
       "bank_core_reset":     run_bank_core_reset();
       "bank_host_reset":     run_bank_host_reset();
+      "transfer_reset":      run_transfer_reset();
       default:               fail("unknown test");
     endcase
     $display("BENCH PASS");
