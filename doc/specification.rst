@@ -1072,19 +1072,34 @@ mode ``host``.
 Resets
 ~~~~~~
 
-Each domain has its own reset, asserted asynchronously and released through a two-flop synchronizer on its own
-clock. The core reset is also synchronized to clk_host, so the host side knows when the core is in reset. A reset of
-one domain alone lasts at least one edge of that domain's clock.
+Each domain has its own reset, taken asynchronously by a synchronizer on its own clock. The synchronizer's first
+register catches a reset of any length, and its second, cleared with it, releases the reset on the second edge. A
+further register without a clear samples the first one for each registered copy of the reset, so a copy asserts on
+the second edge after the reset input falls and releases on the third edge after it rises. The core reset is also
+synchronized to clk_host, so the host side knows when the core is in reset. A reset of one domain alone lasts at
+least one edge of that domain's clock.
 
 The core's synchronizer does not drive the core's registers itself. It drives a small reset tree
 (``u_core_reset_tree``) with a registered copy for each group of registers: one for the sequencer, one for the banks
 with the bank access, and one for each row of the MAC array. In the synthesized netlist of the full tile they reach
 about 280, 42 and 194 reset pins.
-Each copy is cleared together with the synchronizer and takes the release one core edge after it, so the core
-leaves reset on the third core edge after ``rst_core_n`` rises, with every group on the same edge. We added the copies
-because the synchronizer's output used to reach all of the core's reset pins (about 1,850), and the run record
-"Compute tile variants" shows its recovery check failing by 60 ps in every variant. A copy has a whole cycle to
-reach a few hundred pins near it.
+The core therefore enters reset on the second core edge after ``rst_core_n`` falls and leaves it on the third core
+edge after ``rst_core_n`` rises, with every group on the same edge. We added the copies because the synchronizer's
+output used to reach all of the core's reset pins (about 1,850), and the run record "Compute tile variants" shows its
+recovery check failing by 60 ps in every variant. A copy has a whole cycle to reach a few hundred pins near it.
+
+The copies have no asynchronous clear because the core's registers feed registers without a reset, clock gate
+enables and SRAM inputs through logic, the load port's ready and the bank access registers among them. A reset that
+cleared the core between edges changed those terms inside the capture window of the elements behind them, which
+could then keep a mix of old and new bits, and zero-delay simulation doesn't show it. Now every such term changes
+just after an edge. The register before each copy is a synchronizer stage whose output drives that copy alone. When
+``rst_core_n`` falls close to an edge, a copy may assert one edge after the others.
+
+On the host side two more copies serve the host port and the transfer registers: ``u_host_reset_copy`` for the host
+reset and ``u_core_reset_host_copy`` for the host's view of the core reset, which also clears the host's
+synchronizers and its completion acknowledge. The clock divider, the status counters, the interrupt and the read
+data register are cleared by the host synchronizer's second register with no clock, since they feed only each
+other and the ports.
 
 A host reset alone clears the host's control, layer and bank registers, the interrupt, the clock divider, the status
 counters and the read port, and leaves the core's shadows and traffic undisturbed. The completion handshake on the
@@ -1098,13 +1113,16 @@ is still up at a core reset is carried out once the core leaves reset, the commi
 on the cleared shadows and completes with no result. The banks' read data registers keep their words. SRAM contents
 survive both resets.
 
-No port accepts a transfer while the logic behind it is in reset. The host port holds ``host_ready`` low during a
-host reset, and low for control, commit and bank command writes during a core reset. The load port holds
-``load_ready`` low during a core reset, and the result port's ``res_valid`` is cleared by it. The first cycle after a
-reset ends is an ordinary cycle, and an access in it must work. For the host port a core reset ends when the host's
-copy of it is released, two host edges after ``rst_core_n`` rises. In mode ``host`` that is one edge before the core
-itself leaves reset, so a commit or bank command accepted in that cycle waits in its handshake, whose synchronizer
-in the core is still held in reset, and is carried out once the core is out.
+No port accepts a transfer while the logic behind it is in reset. For a port a reset begins on the second edge of
+its clock after the reset input falls, and a transfer that the port accepts on either of the first two edges is
+carried out in full. A read accepted on them during a host reset is answered with zero data, because the read data
+register is already cleared. The host port holds ``host_ready`` low during a host reset, and low for control, commit
+and bank command writes during a core reset. The load port holds ``load_ready`` low during a core reset, and the
+result port's ``res_valid`` is cleared by it. The first cycle after a reset ends is an ordinary cycle, and an access
+in it must work. For the host port either reset ends when the host's copy of it is released, three host edges after
+the reset input rises. In mode ``host`` the core leaves reset on that same edge. A commit or bank command accepted
+before the core itself is out waits in its handshake, whose synchronizer in the core is still held in reset, and is
+carried out once the core is out.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1187,8 +1205,10 @@ bank gate gets it back before the repair after the tree. The mux, its inverter a
 throughout. The synchronizer and divider registers stay unmarked, because the resizer stops with an error where a
 net that it must buffer reaches a dont_touch pin (RSZ-3006) or is itself dont_touch (ODB-0373). The core reset's
 copies drive a synchronizer's reset together with a few hundred other registers, and the fanout limit makes the
-repair buffer those nets. Each of these registers is the one size of its kind with an asynchronous reset, so the
-repair can't resize it either. The mux's clk_host input is taken off its net while the tree is built and put back on
+repair buffer those nets. Each of these registers with an asynchronous reset is the one size of its kind, so the
+repair can't resize it either. The reset synchronizers' registers without a clear could be resized, but each drives
+one copy register, and ``flow/fixed_objects.sh`` reports any that the repair changes. The mux's clk_host input is
+taken off its net while the tree is built and put back on
 the port's net afterwards, because the tree builder takes that input for a sink with the whole core tree below it
 and pads it with delay buffers.
 
@@ -1497,9 +1517,10 @@ a macro tree among them),
 the SAT solver against enumeration, bad Liberty, and the tool on small hand-written blocks with their bad-input,
 locking, joint-rate, replay, test-enable, fallback, blame, area-budget, port-budget, corner-latency, activity and
 trial-tree checks. It checks the flow scripts on their own cases, repair in both modes among them (``two_mode``). It runs the
-workload bench on the reduced tile eight ways (the workload in each mode, a core reset, a host reset, a host reset
-around a commit, and in mode host the bank access alone, with a core reset and with a host reset), each with the
-crossing checks, takes the reduced tile from RTL to its start, judges a null edit there, and runs sign-off's early
+workload bench on the reduced tile ten ways (the workload in each mode, a core reset, a host reset, a host reset
+around a commit, in mode host the bank access alone, with a core reset and with a host reset, and in each mode a
+reset that falls inside a transfer's cycle), each with the crossing checks, takes the reduced tile from RTL to its
+start, judges a null edit there, and runs sign-off's early
 checks on that start in both modes against the specification's limits. It then runs ``regate`` on the start and replays the change list on the unedited start. Our own check requires
 the replay to give the same placement and netlist and every clone's test-enable pin to carry its original's signal, and
 sign-off must judge the written placement legal and its netlist equal to the synthesized one.
@@ -1576,6 +1597,7 @@ The tests below cover the faults that review of the plan found. Each must be see
      - The bench's host reset asserted while a commit is in flight, with the core's shadows checked afterwards
 
 The compute tile's testbench runs the workload in each mode, a core reset and a host reset each alone and in
-mid-traffic with an access in the first cycle after each ends, and a host reset just before a commit and one to
-seven host cycles after it. Results are checked against a reference model in every run. "Design review" gives, for
-each finding, the test or run that now covers it.
+mid-traffic with an access in the first cycle after each ends, a host reset just before a commit and one to
+seven host cycles after it, and each reset falling at five points inside the cycle of a load, a commit, a bank
+command or a bank write's SRAM edge. Results are checked against a reference model in every run. "Design review"
+gives, for each finding, the test or run that now covers it.
