@@ -46,8 +46,9 @@ A capture pin reached from reset R is a finding, unless:
 - the element is the first stage of a synchronizer. Its D comes from one register output or port through buffers
   and inverters alone, and its output drives only the D of one other register on the same clock net.
 
-The reset synchronizers and their registered copies need no exemption. Their D is a constant or the stage before,
-and the reset they sample also clears them.
+A reset synchronizer's own stages that the reset clears need no exemption, since their D is a constant or the
+stage before and the reset they sample also clears them. A stage without a clear that samples such a stage, as in
+front of each of the compute tile's registered reset copies, is the first stage of a synchronizer and is set apart.
 
 A clock gate whose enable is hit makes every register behind it suspect, so the gate is reported with the number of
 registers and SRAMs that it clocks. A clock pin reached from a reset (a divided clock whose divider the reset
