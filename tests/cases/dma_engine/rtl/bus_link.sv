@@ -7,6 +7,7 @@
 module bus_link (
   input  logic clock,
   input  logic reset_n,
+  input  logic crossing_reset_n,
   input  logic mem_request,
   input  logic mem_acknowledge,
   input  logic bus_idle,
@@ -20,6 +21,8 @@ module bus_link (
   logic acknowledge_seen;
   logic request_q;
   logic acknowledge_q;
+  logic answering_q;
+  logic answering_next;
 
   bit_sync u_mem_request_sync (
     .clock (clock), .reset_n (reset_n), .d (mem_request), .q (mem_request_seen)
@@ -29,18 +32,27 @@ module bus_link (
     .clock (clock), .reset_n (reset_n), .d (mem_acknowledge), .q (acknowledge_seen)
   );
 
+  assign answering_next = mem_request_seen & (answering_q | bus_idle);
+
   always_ff @(posedge clock or negedge reset_n)
     if (!reset_n) begin
-      request_q     <= 1'b1;
-      acknowledge_q <= 1'b0;
+      request_q   <= 1'b1;
+      answering_q <= 1'b0;
     end else begin
-      request_q     <= request_q & ~acknowledge_seen;
-      acknowledge_q <= mem_request_seen & (acknowledge_q | bus_idle);
+      request_q   <= request_q & ~acknowledge_seen;
+      answering_q <= answering_next;
     end
+
+  // Acknowledge to the mem side
+  // reset_n clears answering_q only at the first clk_bus edge of a bus reset. The copy that the mem side sees is
+  // cleared at once, so the mem side never takes an acknowledge after the bus reset has fallen.
+  always_ff @(posedge clock or negedge crossing_reset_n)
+    if (!crossing_reset_n) acknowledge_q <= 1'b0;
+    else                   acknowledge_q <= answering_next;
 
   assign request        = request_q;
   assign acknowledge    = acknowledge_q;
-  assign stopped        = request_q | acknowledge_seen | mem_request_seen | acknowledge_q;
+  assign stopped        = request_q | acknowledge_seen | mem_request_seen | answering_q;
   assign clear_pointers = acknowledge_seen | mem_request_seen;
 
 endmodule

@@ -14,6 +14,7 @@ module bus_master #(
 ) (
   input  logic                      clock,
   input  logic                      reset_n,
+  input  logic                      port_reset_n,
   input  logic                      test_enable,
   input  logic                      stopped,
 
@@ -64,11 +65,14 @@ module bus_master #(
   logic wdata_transfer;
   logic resp_transfer;
 
-  assign read_transfer  = bus_read_valid & bus_read_ready;
-  assign rdata_transfer = bus_rdata_valid & bus_rdata_ready;
-  assign write_transfer = bus_write_valid & bus_write_ready;
-  assign wdata_transfer = bus_wdata_valid & bus_wdata_ready;
-  assign resp_transfer  = bus_resp_valid & bus_resp_ready;
+  // Transfers, as the sequence registers see them
+  logic resp_ready;
+
+  assign read_transfer  = read_valid_q & bus_read_ready;
+  assign rdata_transfer = bus_rdata_valid & reset_n;
+  assign write_transfer = write_valid_q & bus_write_ready;
+  assign wdata_transfer = wdata_valid_q & bus_wdata_ready;
+  assign resp_transfer  = bus_resp_valid & resp_ready;
 
   // Read request queue
   logic                     read_valid_q;
@@ -190,6 +194,7 @@ module bus_master #(
 
   assign head_skipped    = half_state[response_pointer_q] == SKIPPED;
   assign skip_release    = head_skipped & (stopped | ~response_full);
+  assign resp_ready      = reset_n & ~head_skipped & (stopped | ~response_full);
   assign written_release = resp_transfer & (half_state[response_pointer_q] == WRITTEN);
   assign response_step   = skip_release | written_release;
   assign release_half    = {response_step & response_pointer_q, response_step & ~response_pointer_q};
@@ -239,15 +244,17 @@ module bus_master #(
     end
 
   // Bus outputs
-  assign bus_read_valid  = read_valid_q;
+  // The sequence registers are cleared at the first clk_bus edge of a bus reset, and port_reset_n closes the port
+  // at once in front of them.
+  assign bus_read_valid  = read_valid_q & port_reset_n;
   assign bus_read_addr   = {queue_head[BEAT_BITS + 29 +: 29], 3'd0};
   assign bus_read_beats  = 3'(queue_head[BEAT_BITS-1:0]);
-  assign bus_rdata_ready = reset_n;
-  assign bus_write_valid = write_valid_q;
+  assign bus_rdata_ready = reset_n & port_reset_n;
+  assign bus_write_valid = write_valid_q & port_reset_n;
   assign bus_write_addr  = {write_destination, 3'd0};
   assign bus_write_beats = 3'(write_beats);
-  assign bus_wdata_valid = wdata_valid_q;
-  assign bus_resp_ready  = reset_n & ~head_skipped & (stopped | ~response_full);
+  assign bus_wdata_valid = wdata_valid_q & port_reset_n;
+  assign bus_resp_ready  = resp_ready & port_reset_n;
 
   // Flush and timeout
   logic [1:0] on_bus;

@@ -92,6 +92,10 @@ module dma_engine #(
   );
 
   // Reset synchronizers and copies
+  // A register that no reset clears, a clock gate and an SRAM input must not see a reset term change between clock
+  // edges, or each bit takes its own part of the change. So the copies that reach logic (bus_edge_reset_n,
+  // mem_reset_n, mem_reset_bus_edge_n) assert only at the first edge after their reset falls. The ones that assert at
+  // once (bus_reset_n, mem_reset_bus_n) only close the bus side's pins and clear the registers behind them.
   localparam int REGISTER_RESET = 0;
   localparam int MASTER_RESET   = 1;
   localparam int BANK_RESET     = CHANNELS;
@@ -100,19 +104,21 @@ module dma_engine #(
   logic                bus_reset_synced_n;
   logic                mem_reset_synced_n;
   logic                mem_reset_bus_n;
+  logic                mem_reset_bus_edge_n;
   logic [1:0]          bus_reset_n;
+  logic [1:0]          bus_edge_reset_n;
   logic [CHANNELS+1:0] mem_reset_n;
 
   reset_sync u_bus_reset_sync (
-    .clock (clk_bus), .reset_n (rst_bus_n), .reset_sync_n (bus_reset_synced_n)
+    .clock (clk_bus), .reset_n (rst_bus_n), .reset_sync_n (bus_reset_synced_n), .reset_edge_n ()
   );
 
   reset_sync u_mem_reset_sync (
-    .clock (mem_clock), .reset_n (rst_mem_n), .reset_sync_n (mem_reset_synced_n)
+    .clock (mem_clock), .reset_n (rst_mem_n), .reset_sync_n (mem_reset_synced_n), .reset_edge_n ()
   );
 
   reset_sync u_mem_reset_bus_sync (
-    .clock (clk_bus), .reset_n (rst_mem_n), .reset_sync_n (mem_reset_bus_n)
+    .clock (clk_bus), .reset_n (rst_mem_n), .reset_sync_n (mem_reset_bus_n), .reset_edge_n (mem_reset_bus_edge_n)
   );
 
   reset_distribution #(.COPIES(2)) u_bus_reset_tree (
@@ -121,7 +127,13 @@ module dma_engine #(
     .reset_copy_n (bus_reset_n)
   );
 
-  reset_distribution #(.COPIES(CHANNELS + 2)) u_mem_reset_tree (
+  reset_distribution #(.COPIES(2), .AT_EDGE(1'b1)) u_bus_edge_reset_tree (
+    .clock        (clk_bus),
+    .reset_n      (bus_reset_synced_n),
+    .reset_copy_n (bus_edge_reset_n)
+  );
+
+  reset_distribution #(.COPIES(CHANNELS + 2), .AT_EDGE(1'b1)) u_mem_reset_tree (
     .clock        (mem_clock),
     .reset_n      (mem_reset_synced_n),
     .reset_copy_n (mem_reset_n)
@@ -167,7 +179,8 @@ module dma_engine #(
 
   bus_link u_bus_link (
     .clock            (clk_bus),
-    .reset_n          (bus_reset_n[REGISTER_RESET]),
+    .reset_n          (bus_edge_reset_n[REGISTER_RESET]),
+    .crossing_reset_n (bus_reset_n[REGISTER_RESET]),
     .mem_request      (mem_request),
     .mem_acknowledge  (mem_acknowledge),
     .bus_idle         (bus_idle),
@@ -205,6 +218,7 @@ module dma_engine #(
   logic [4:0]                    queue_slot;
   logic                          queue_half;
   logic                          command_full;
+  logic                          command_almost_full;
   logic                          command_push;
   logic [COMMAND_WIDTH-1:0]      command_entry;
   logic                          completion_empty;
@@ -221,9 +235,11 @@ module dma_engine #(
     .CHANNELS(CHANNELS), .CHANNEL_BITS(CHANNEL_BITS), .COMPLETION_POINTER(COMPLETION_POINTER)
   ) u_register_port (
     .clock                 (clk_bus),
-    .reset_n               (bus_reset_n[REGISTER_RESET]),
-    .mem_reset_n           (mem_reset_bus_n),
     .single_mode           (single_mode),
+    .reset_n               (bus_edge_reset_n[REGISTER_RESET]),
+    .mem_reset_n           (mem_reset_bus_edge_n),
+    .port_reset_n          (bus_reset_n[REGISTER_RESET]),
+    .port_mem_reset_n      (mem_reset_bus_n),
     .reg_valid             (reg_valid),
     .reg_write             (reg_write),
     .reg_addr              (reg_addr),
@@ -245,6 +261,7 @@ module dma_engine #(
     .queue_slot            (queue_slot),
     .queue_half            (queue_half),
     .command_full          (command_full),
+    .command_almost_full   (command_almost_full),
     .command_push          (command_push),
     .command_entry         (command_entry),
     .completion_empty      (completion_empty),
@@ -296,6 +313,7 @@ module dma_engine #(
     .write_hold  (bus_stopped),
     .write_data  (command_entry),
     .full        (command_full),
+    .almost_full (command_almost_full),
     .read_clock  (mem_clock),
     .pop         (command_pop),
     .read_clear  (command_clear),
@@ -416,6 +434,7 @@ module dma_engine #(
     .write_hold  (bus_stopped),
     .write_data  (response_entry),
     .full        (response_full),
+    .almost_full (),
     .read_clock  (mem_clock),
     .pop         (response_pop),
     .read_clear  (mem_clear),
@@ -514,6 +533,7 @@ module dma_engine #(
     .write_hold  (mem_stopped),
     .write_data  (request_entry),
     .full        (request_full),
+    .almost_full (),
     .read_clock  (clk_bus),
     .pop         (request_pop),
     .read_clear  (bus_clear),
@@ -531,6 +551,7 @@ module dma_engine #(
     .write_hold  (mem_stopped),
     .write_data  (completion_entry),
     .full        (completion_full),
+    .almost_full (),
     .read_clock  (clk_bus),
     .pop         (completion_pop),
     .read_clear  (bus_clear),
@@ -545,7 +566,8 @@ module dma_engine #(
     .CHANNEL_BITS(CHANNEL_BITS), .HALF_BEATS(HALF_BEATS), .BEAT_BITS(BEAT_BITS)
   ) u_bus_master (
     .clock           (clk_bus),
-    .reset_n         (bus_reset_n[MASTER_RESET]),
+    .reset_n         (bus_edge_reset_n[MASTER_RESET]),
+    .port_reset_n    (bus_reset_n[MASTER_RESET]),
     .test_enable     (test_en),
     .stopped         (bus_stopped),
     .request_empty   (request_empty),

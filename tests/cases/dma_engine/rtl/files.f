@@ -2,6 +2,7 @@ tests/cases/dma_engine/rtl/reset_sync.sv
 tests/cases/dma_engine/rtl/bit_sync.sv
 tests/cases/dma_engine/rtl/gray_sync.sv
 tests/cases/dma_engine/rtl/reset_copy.sv
+tests/cases/dma_engine/rtl/reset_edge_copy.sv
 tests/cases/dma_engine/rtl/reset_distribution.sv
 tests/cases/dma_engine/rtl/load_register.sv
 tests/cases/dma_engine/rtl/reset_register.sv

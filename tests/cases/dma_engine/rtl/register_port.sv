@@ -2,9 +2,10 @@
 
 // Register port on clk_bus. It holds control, the channel configurations and the queue staging registers, passes
 // commits and, in mode single, queue writes to the mem side over four-phase handshakes, and pushes queue words (in
-// mode func) and doorbells into the command FIFO. A bus reset reaches the transfer registers synchronously and is
-// held off while either handshake is open, so the mem side never loads a partly cleared value. A write that can't
-// be taken yet waits with reg_ready low.
+// mode func) and doorbells into the command FIFO. A write is carried out from a write stage at the edge after the one
+// that takes it, and dropped there if a reset had closed the port at that edge, so registers alone decide whether it
+// lands and the outcome is the one that reg_ready showed. A bus reset reaches the transfer registers synchronously
+// and is held off while either handshake is open, so the mem side never loads a partly cleared value.
 module register_port #(
   parameter int CHANNELS            = 8,
   parameter int CHANNEL_BITS        = 3,
@@ -13,9 +14,16 @@ module register_port #(
   localparam int COMPLETION_WIDTH   = CHANNEL_BITS + 8
 ) (
   input  logic                          clock,
+  input  logic                          single_mode,
+
+  // Resets
+  // reset_n and mem_reset_n assert at the first clk_bus edge after their reset falls, and only they reach the logic in
+  // front of registers. port_reset_n and port_mem_reset_n assert at once, and close the port and clear the registers
+  // behind its pins.
   input  logic                          reset_n,
   input  logic                          mem_reset_n,
-  input  logic                          single_mode,
+  input  logic                          port_reset_n,
+  input  logic                          port_mem_reset_n,
 
   // Register port pins
   input  logic                          reg_valid,
@@ -47,6 +55,7 @@ module register_port #(
 
   // Command FIFO
   input  logic                          command_full,
+  input  logic                          command_almost_full,
   output logic                          command_push,
   output logic [COMMAND_WIDTH-1:0]      command_entry,
 
@@ -78,25 +87,6 @@ module register_port #(
     .clock (clock), .reset_n (mem_reset_n), .d (access_acknowledge), .q (access_acknowledge_seen)
   );
 
-  // Held-off reset of the transfer registers
-  logic commit_request_q;
-  logic access_request_q;
-  logic clear_pending_q;
-  logic commit_in_flight;
-  logic access_in_flight;
-  logic reset_request;
-  logic clear_allowed;
-  logic transfer_clear;
-
-  assign commit_in_flight = commit_request_q | commit_acknowledge_seen;
-  assign access_in_flight = access_request_q | access_acknowledge_seen;
-  assign reset_request    = ~reset_n | clear_pending_q;
-  assign clear_allowed    = ~commit_in_flight & ~access_in_flight | ~mem_reset_n;
-  assign transfer_clear   = reset_request & clear_allowed;
-
-  always_ff @(posedge clock)
-    clear_pending_q <= reset_request & ~clear_allowed;
-
   // Access decode
   logic linked;
   logic is_control;
@@ -113,6 +103,9 @@ module register_port #(
   logic is_doorbell;
   logic is_config;
   logic channel_present;
+  logic commit_busy;
+  logic access_busy;
+  logic command_busy;
   logic write_blocked;
   logic accept;
   logic write;
@@ -135,24 +128,87 @@ module register_port #(
   assign is_config           = reg_addr[7:3] == 5'h03;
   assign channel_present     = 32'(reg_addr[2:0]) < CHANNELS;
 
-  assign write_blocked = (is_control | is_config) & (commit_in_flight | clear_pending_q)
-                       | is_commit & (~linked | commit_in_flight | clear_pending_q)
-                       | (is_queue_low | is_queue_high) & (access_in_flight | clear_pending_q)
-                       | is_queue_command & (~linked | clear_pending_q
-                                             | (single_mode ? access_in_flight : command_full))
-                       | is_doorbell & (~linked | command_full | single_mode & access_in_flight);
+  assign write_blocked = (is_control | is_config) & (commit_busy | clear_pending_q)
+                       | is_commit & (~linked | commit_busy | clear_pending_q)
+                       | (is_queue_low | is_queue_high) & (access_busy | clear_pending_q)
+                       | is_queue_command & (~linked | clear_pending_q | (single_mode ? access_busy : command_busy))
+                       | is_doorbell & (~linked | command_busy | single_mode & access_busy);
 
   assign accept = reg_valid & reset_n & ~(reg_write & write_blocked);
   assign write  = accept & reg_write;
   assign read   = accept & ~reg_write;
 
-  // Queue commands and doorbells
-  // Those for a channel from CHANNELS on are accepted and dropped.
-  logic queue_write;
-  logic doorbell_write;
+  // The pins close at once on a reset, and the logic above only at the next edge, so a write that they refuse there
+  // is still staged, and dropped at the edge after.
+  assign reg_ready = accept & port_reset_n
+                   & ~(reg_write & (is_commit | is_queue_command | is_doorbell) & ~port_mem_reset_n);
 
-  assign queue_write    = write & is_queue_command & (32'(reg_wdata[2:0]) < CHANNELS);
-  assign doorbell_write = write & is_doorbell & channel_present;
+  // Write stage
+  logic        stage_valid_q;
+  logic [7:0]  stage_address;
+  logic [31:0] stage_data;
+
+  always_ff @(posedge clock)
+    stage_valid_q <= write;
+
+  load_register #(.WIDTH(40)) u_stage (
+    .clock (clock),
+    .load  (write),
+    .d     ({reg_addr, reg_wdata}),
+    .q     ({stage_address, stage_data})
+  );
+
+  // Staged write, carried out at the coming edge
+  // reset_n and mem_reset_n are low here where a reset had closed the pins at the edge that took the write.
+  logic stage_control;
+  logic stage_commit;
+  logic stage_queue_low;
+  logic stage_queue_high;
+  logic stage_queue_command;
+  logic stage_doorbell;
+  logic stage_config;
+  logic staged;
+  logic staged_commit;
+  logic staged_queue_write;
+  logic staged_doorbell;
+
+  assign stage_control       = stage_address == 8'h00;
+  assign stage_commit        = stage_address == 8'h02;
+  assign stage_queue_low     = stage_address == 8'h08;
+  assign stage_queue_high    = stage_address == 8'h09;
+  assign stage_queue_command = stage_address == 8'h0A;
+  assign stage_doorbell      = stage_address[7:3] == 5'h02;
+  assign stage_config        = stage_address[7:3] == 5'h03;
+
+  assign staged = stage_valid_q & reset_n & (mem_reset_n | ~(stage_commit | stage_queue_command | stage_doorbell));
+
+  // Queue commands and doorbells for a channel from CHANNELS on are accepted and dropped.
+  assign staged_commit      = staged & stage_commit;
+  assign staged_queue_write = staged & stage_queue_command & (32'(stage_data[2:0]) < CHANNELS);
+  assign staged_doorbell    = staged & stage_doorbell & (32'(stage_address[2:0]) < CHANNELS);
+
+  // Held-off reset of the transfer registers
+  // No write to a held register, commit or queue command is taken while a clear is pending, so none is staged when
+  // a clear is applied.
+  logic commit_request_q;
+  logic access_request_q;
+  logic clear_pending_q;
+  logic commit_in_flight;
+  logic access_in_flight;
+  logic reset_request;
+  logic clear_allowed;
+  logic transfer_clear;
+
+  assign commit_in_flight = commit_request_q | commit_acknowledge_seen;
+  assign access_in_flight = access_request_q | access_acknowledge_seen;
+  assign commit_busy      = commit_in_flight | staged_commit;
+  assign access_busy      = access_in_flight | staged_queue_write & single_mode;
+  assign reset_request    = ~reset_n | clear_pending_q;
+  assign clear_allowed    = ~commit_in_flight & ~access_in_flight | ~mem_reset_n;
+  assign transfer_clear   = reset_request & clear_allowed;
+
+  always_ff @(posedge clock)
+    clear_pending_q <= reset_request & ~clear_allowed;
 
   // Commit and access requests
   always_ff @(posedge clock)
@@ -160,66 +216,79 @@ module register_port #(
       commit_request_q <= 1'b0;
       access_request_q <= 1'b0;
     end else begin
-      if (write && is_commit)            commit_request_q <= 1'b1;
-      else if (commit_acknowledge_seen)  commit_request_q <= 1'b0;
+      if (staged_commit)                     commit_request_q <= 1'b1;
+      else if (commit_acknowledge_seen)      commit_request_q <= 1'b0;
 
-      if (queue_write && single_mode)    access_request_q <= 1'b1;
-      else if (access_acknowledge_seen)  access_request_q <= 1'b0;
+      if (staged_queue_write && single_mode) access_request_q <= 1'b1;
+      else if (access_acknowledge_seen)      access_request_q <= 1'b0;
     end
 
   // Transfer registers
+  // A read in the cycle of a load returns the value loaded.
+  logic                      control_next;
+  logic [CHANNELS*4-1:0]     configs_next;
+  logic [63:0]               queue_data_next;
+  logic [CHANNEL_BITS+5:0]   queue_command_next;
+
   held_register #(.WIDTH(1)) u_control (
-    .clock (clock),
-    .clear (transfer_clear),
-    .load  (write & is_control),
-    .d     (reg_wdata[0]),
-    .q     (control)
+    .clock      (clock),
+    .clear      (transfer_clear),
+    .load       (staged & stage_control),
+    .d          (stage_data[0]),
+    .q          (control),
+    .next_value (control_next)
   );
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel_config
     held_register #(.WIDTH(4)) u_config (
-      .clock (clock),
-      .clear (transfer_clear),
-      .load  (write && is_config && reg_addr[2:0] == 3'(c)),
-      .d     (reg_wdata[3:0]),
-      .q     (configs[c*4 +: 4])
+      .clock      (clock),
+      .clear      (transfer_clear),
+      .load       (staged && stage_config && stage_address[2:0] == 3'(c)),
+      .d          (stage_data[3:0]),
+      .q          (configs[c*4 +: 4]),
+      .next_value (configs_next[c*4 +: 4])
     );
   end
 
   held_register #(.WIDTH(32)) u_queue_data_low (
-    .clock (clock),
-    .clear (transfer_clear),
-    .load  (write & is_queue_low),
-    .d     (reg_wdata),
-    .q     (queue_data[31:0])
+    .clock      (clock),
+    .clear      (transfer_clear),
+    .load       (staged & stage_queue_low),
+    .d          (stage_data),
+    .q          (queue_data[31:0]),
+    .next_value (queue_data_next[31:0])
   );
 
   held_register #(.WIDTH(32)) u_queue_data_high (
-    .clock (clock),
-    .clear (transfer_clear),
-    .load  (write & is_queue_high),
-    .d     (reg_wdata),
-    .q     (queue_data[63:32])
+    .clock      (clock),
+    .clear      (transfer_clear),
+    .load       (staged & stage_queue_high),
+    .d          (stage_data),
+    .q          (queue_data[63:32]),
+    .next_value (queue_data_next[63:32])
   );
 
   held_register #(.WIDTH(CHANNEL_BITS + 6)) u_queue_command (
-    .clock (clock),
-    .clear (transfer_clear),
-    .load  (queue_write),
-    .d     ({reg_wdata[CHANNEL_BITS-1:0], reg_wdata[8:4], reg_wdata[12]}),
-    .q     ({queue_channel, queue_slot, queue_half})
+    .clock      (clock),
+    .clear      (transfer_clear),
+    .load       (staged_queue_write),
+    .d          ({stage_data[CHANNEL_BITS-1:0], stage_data[8:4], stage_data[12]}),
+    .q          ({queue_channel, queue_slot, queue_half}),
+    .next_value (queue_command_next)
   );
 
   // Command FIFO entry: kind, channel, slot, half and word
-  assign command_push  = doorbell_write | queue_write & ~single_mode;
-  assign command_entry = doorbell_write
-                       ? {1'b1, reg_addr[CHANNEL_BITS-1:0], 6'd0, 58'd0, reg_wdata[5:0]}
-                       : {1'b0, reg_wdata[CHANNEL_BITS-1:0], reg_wdata[8:4], reg_wdata[12], queue_data};
+  // The FIFO must have room for a staged entry as well as the one being taken.
+  assign command_push  = staged_doorbell | staged_queue_write & ~single_mode;
+  assign command_entry = staged_doorbell
+                       ? {1'b1, stage_address[CHANNEL_BITS-1:0], 6'd0, 58'd0, stage_data[5:0]}
+                       : {1'b0, stage_data[CHANNEL_BITS-1:0], stage_data[8:4], stage_data[12], queue_data};
+  assign command_busy  = command_full | command_almost_full & command_push;
 
   // Timeout limit
   reset_register #(.WIDTH(16)) u_timeout_limit (
     .clock   (clock),
-    .reset_n (reset_n),
+    .reset_n (port_reset_n),
     .load    (write & is_timeout_limit),
     .d       (reg_wdata[15:0]),
     .q       (timeout_limit)
@@ -243,13 +312,13 @@ module register_port #(
   logic [2:0] interrupt_enable_q;
   logic [2:0] interrupt_status;
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n)                                          mem_reset_seen_q <= 1'b0;
+  always_ff @(posedge clock or negedge port_reset_n)
+    if (!port_reset_n)                                     mem_reset_seen_q <= 1'b0;
     else if (!mem_reset_n || mem_request_seen)             mem_reset_seen_q <= 1'b1;
     else if (write && is_interrupt_status && reg_wdata[2]) mem_reset_seen_q <= 1'b0;
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n)                          interrupt_enable_q <= '0;
+  always_ff @(posedge clock or negedge port_reset_n)
+    if (!port_reset_n)                     interrupt_enable_q <= '0;
     else if (write && is_interrupt_enable) interrupt_enable_q <= reg_wdata[2:0];
 
   assign interrupt_status = {mem_reset_seen_q, timeout_flag, completion_shown};
@@ -260,12 +329,12 @@ module register_port #(
   logic [31:0] read_data;
 
   assign status = {19'd0, 5'(completion_count & {COMPLETION_POINTER{~stopped}}), 4'd0,
-                   single_mode, commit_in_flight | access_in_flight | clear_pending_q, ~mem_reset_n, linked};
+                   single_mode, commit_busy | access_busy | clear_pending_q, ~mem_reset_n, linked};
 
   always_comb begin
     read_data = '0;
     if (is_control)
-      read_data = {31'd0, control};
+      read_data = {31'd0, control_next};
     else if (is_status)
       read_data = status;
     else if (is_interrupt_status)
@@ -279,28 +348,28 @@ module register_port #(
     else if (is_timeout_maximum)
       read_data = {16'd0, timeout_maximum};
     else if (is_queue_low)
-      read_data = queue_data[31:0];
+      read_data = queue_data_next[31:0];
     else if (is_queue_high)
-      read_data = queue_data[63:32];
+      read_data = queue_data_next[63:32];
     else if (is_queue_command)
-      read_data = {19'd0, queue_half, 3'd0, queue_slot, 1'b0, 3'(queue_channel)};
+      read_data = {19'd0, queue_command_next[0], 3'd0, queue_command_next[5:1], 1'b0,
+                   3'(queue_command_next[CHANNEL_BITS+5:6])};
     else if (is_config && channel_present)
-      read_data = {28'd0, configs[32'(reg_addr[2:0])*4 +: 4]};
+      read_data = {28'd0, configs_next[32'(reg_addr[2:0])*4 +: 4]};
   end
 
   reset_register #(.WIDTH(32)) u_read_data (
     .clock   (clock),
-    .reset_n (reset_n),
+    .reset_n (port_reset_n),
     .load    (read),
     .d       (read_data),
     .q       (reg_rdata)
   );
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) reg_rvalid <= 1'b0;
-    else          reg_rvalid <= read;
+  always_ff @(posedge clock or negedge port_reset_n)
+    if (!port_reset_n) reg_rvalid <= 1'b0;
+    else               reg_rvalid <= read;
 
-  assign reg_ready      = accept;
   assign commit_request = commit_request_q;
   assign access_request = access_request_q;
 
