@@ -211,6 +211,102 @@ module dma_engine_tb #(
     end
   end
 
+  // Transfers carried out against the port
+  // A doorbell, queue command or commit that reg_ready showed taken at an edge is carried out whole at the next edge,
+  // where a reset falls between the two as well, and one that the port refused is never carried out. A mem flush
+  // that clears the command FIFO's write pointer at that edge drops the entry with every other. Each cycle's transfer
+  // is judged two falling edges after the port monitor records it.
+  localparam int CHANNEL_BITS  = $clog2(CHANNELS);
+  localparam int COMMAND_WIDTH = CHANNEL_BITS + 71;
+
+  typedef struct {
+    bit                       push;
+    logic [COMMAND_WIDTH-1:0] entry;
+    bit                       commit;
+    bit                       access;
+  } transfer_t;
+
+  transfer_t   transfer_taken = '{default: '0};
+  transfer_t   transfer_due = '{default: '0};
+  bit          transfers_started = 1'b0;
+  logic [2:0]  command_pointer_before;
+  logic        command_clear_before;
+  logic        commit_request_before;
+  logic        access_request_before;
+  int          transfers_checked [3] = '{0, 0, 0};
+
+  always @(negedge clk_bus) begin
+    logic [2:0]               pointer;
+    logic [COMMAND_WIDTH-1:0] entry;
+    transfer_t                taken;
+
+    #0.003;
+    pointer = dut.u_command_fifo.u_write.binary_q;
+    if (transfers_started) begin
+      if (!command_clear_before) begin
+        if (transfer_due.push) begin
+          entry = dut.u_command_fifo.entries[int'(command_pointer_before[1:0]) * COMMAND_WIDTH +: COMMAND_WIDTH];
+          if (pointer != command_pointer_before + 3'd1)
+            fail($sformatf("a command taken by the port was not pushed (write pointer %0d to %0d)",
+                           command_pointer_before, pointer));
+          if (entry !== transfer_due.entry)
+            fail($sformatf("command entry %h pushed where the port took %h", entry, transfer_due.entry));
+          transfers_checked[0]++;
+        end else if (pointer != command_pointer_before) begin
+          fail($sformatf("command FIFO pushed with no command taken (write pointer %0d to %0d)", command_pointer_before,
+                         pointer));
+        end
+      end
+      if (dut.u_register_port.commit_request_q && !commit_request_before && !transfer_due.commit)
+        fail("commit request raised with no commit taken");
+      if (transfer_due.commit) begin
+        if (!dut.u_register_port.commit_request_q) fail("a commit taken by the port raised no request");
+        transfers_checked[1]++;
+      end
+      if (dut.u_register_port.access_request_q && !access_request_before && !transfer_due.access)
+        fail("queue access request raised with no queue command taken");
+      if (transfer_due.access) begin
+        if (!dut.u_register_port.access_request_q) fail("a queue command taken by the port raised no access request");
+        transfers_checked[2]++;
+      end
+    end
+
+    // What the port takes at the coming edge
+    taken = '{default: '0};
+    if (write_taken) begin
+      if (written_address >= DOORBELL && written_address < DOORBELL + 8'(CHANNELS)) begin
+        taken.push  = 1'b1;
+        taken.entry = {1'b1, CHANNEL_BITS'(written_address), 6'd0, 58'd0, written_data[5:0]};
+      end else if (written_address == QUEUE_COMMAND && int'(written_data[2:0]) < CHANNELS) begin
+        taken.push   = !single_mode;
+        taken.access = single_mode;
+        taken.entry  = {1'b0, CHANNEL_BITS'(written_data), written_data[8:4], written_data[12], data_high_copy,
+                        data_low_copy};
+      end else if (written_address == COMMIT) begin
+        taken.commit = 1'b1;
+      end
+    end
+    transfer_due           = transfer_taken;
+    transfer_taken         = taken;
+    command_pointer_before = pointer;
+    command_clear_before   = dut.u_command_fifo.write_clear;
+    commit_request_before  = dut.u_register_port.commit_request_q;
+    access_request_before  = dut.u_register_port.access_request_q;
+    transfers_started      = bus_edges > 2;
+  end
+
+  // Set by +port_break, which keeps a mem reset from the register port's logic until the second clk_bus edge after
+  // its fall, so that a doorbell or commit refused as the reset falls is carried out
+  bit port_break = 1'b0;
+
+  always @(negedge rst_mem_n)
+    if (port_break && bus_edges > 2) begin
+      force dut.u_register_port.mem_reset_n = 1'b1;
+      repeat (2) @(posedge clk_bus);
+      #0.001;
+      release dut.u_register_port.mem_reset_n;
+    end
+
   // Register copies, as software wrote them
   logic        control_copy;
   logic [3:0]  config_copy [CHANNELS];
@@ -943,6 +1039,11 @@ module dma_engine_tb #(
         if (!(posted[c][i].silent() && posted[c][i].status == DONE)) completions_expected++;
       end
       posted[c].delete();
+    endfunction
+
+    // The tail of the channel's last doorbell, which a doorbell may repeat without moving anything
+    function automatic int rung_tail(input int c);
+      return (tail[c] - posted[c].size() + 64) % 64;
     endfunction
 
     task automatic ring(input int c, output bit done);
@@ -1871,13 +1972,19 @@ module dma_engine_tb #(
       tail[c] = (tail[c] + 1) % 64;
       note_rung(c);
 
+      // The held doorbell is first presented in the cycle in which the reset falls, where it is refused, and the stream's
+      // doorbell, taken at the edge before, is pushed at the edge after the fall.
       @(negedge clk_bus);
       bus_reset_fall();
       next_valid   = 1'b1;
+      next_write   = 1'b1;
+      next_address = DOORBELL + 8'(c_held);
+      next_data    = 32'(tail[c_held]);
+      hold = $urandom_range(8, 4);
+      @(negedge clk_bus);
       next_write   = 1'b0;
       next_address = STATUS;
-      hold = $urandom_range(8, 4);
-      repeat (hold - 1) @(negedge clk_bus);
+      repeat (hold - 2) @(negedge clk_bus);
       @(negedge clk_bus);
       next_rst_bus_n = 1'b1;
       #0.002;
@@ -1989,6 +2096,11 @@ module dma_engine_tb #(
         if (++polls > 20000) fail("no read request to hold at the mem reset");
       end
 
+      // A doorbell that repeats the last tail, presented in the cycle before the fall, is pushed at the edge after it
+      next_valid   = 1'b1;
+      next_write   = 1'b1;
+      next_address = DOORBELL + 8'(round % CHANNELS);
+      next_data    = 32'(rung_tail(round % CHANNELS));
       @(negedge clk_bus);
       mem_reset_fall();
       fall_edge = bus_edges;
@@ -2106,8 +2218,16 @@ module dma_engine_tb #(
         end
         begin
           if (bus_first) repeat (offset) @(negedge clk_bus);
+
+          // A doorbell that repeats the last tail, presented as the mem reset falls, is refused and never pushed
           mem_reset_fall();
-          repeat (mem_hold) @(negedge clk_bus);
+          next_valid   = 1'b1;
+          next_write   = 1'b1;
+          next_address = DOORBELL + 8'(offset % CHANNELS);
+          next_data    = 32'(rung_tail(offset % CHANNELS));
+          @(negedge clk_bus);
+          next_valid   = 1'b0;
+          repeat (mem_hold - 1) @(negedge clk_bus);
           next_rst_mem_n = 1'b1;
           #0.002;
           mem_released = 1'b1;
@@ -2263,9 +2383,17 @@ module dma_engine_tb #(
       @(negedge clk_bus);
       next_valid   = 1'b0;
       repeat (delay) @(negedge clk_bus);
+
+      // A doorbell presented in the cycle in which the reset falls is refused and never pushed
       if (mem_kind) mem_reset_fall();
       else bus_reset_fall();
-      repeat (5) @(negedge clk_bus);
+      next_valid   = 1'b1;
+      next_write   = 1'b1;
+      next_address = DOORBELL + 8'(c);
+      next_data    = 32'(rung_tail(c));
+      @(negedge clk_bus);
+      next_valid   = 1'b0;
+      repeat (4) @(negedge clk_bus);
       if (mem_kind) next_rst_mem_n = 1'b1;
       else next_rst_bus_n = 1'b1;
       wait_linked();
@@ -2365,6 +2493,7 @@ module dma_engine_tb #(
     void'($value$plusargs("test=%s", test_name));
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     if ($test$plusargs("model_break")) model_break = 1'b1;
+    if ($test$plusargs("port_break")) port_break = 1'b1;
     void'($value$plusargs("watchdog=%d", watchdog_edges));
     #0.001;
     $display("dma_engine_tb: test %s, %0d channels, %0d-beat halves, mode %s, clk_bus %0.3f ns, clk_mem %0.3f ns, seed %0d",
@@ -2389,6 +2518,8 @@ module dma_engine_tb #(
       "access_reset":       bench.run_access_reset();
       default:              fail("unknown test");
     endcase
+    $display("transfers carried out as taken by the port: %0d commands pushed, %0d commits, %0d queue accesses",
+             transfers_checked[0], transfers_checked[1], transfers_checked[2]);
     $display("BENCH PASS");
     $finish;
   end
