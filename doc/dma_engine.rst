@@ -912,6 +912,19 @@ clk_bus (``u_mem_reset_bus_sync``), asserted at once and released on the second 
 knows at once when the mem side is in reset. At power-up both resets are low together for at least four edges of
 each clock. A reset of one side alone lasts at least one edge of that side's clock.
 
+A register that no reset clears, a clock gate and an SRAM input capture at a clock edge. A reset term that reached
+one through logic and changed close to that edge would leave each bit to settle its own way, for example a command
+FIFO pointer that moves while its entry keeps part of the old value. So the rule is that no reset that asserts
+between clock edges reaches logic in front of a register, gate or SRAM that it does not clear. Every copy above is a
+register with no clear that takes the synchronizer's output at each edge, so it asserts at F1, the first edge of its
+clock after the reset input falls, and is released with the synchronizer's other copies. A second output of
+``u_mem_reset_bus_sync`` works the same way and is released with it. Only the registers behind the bus side's pins
+(the register port's read data, read valid, interrupt and timeout limit registers, the divider and the timeout) keep
+a copy that clears them at once, and the register port and the bus master close their pins with it. The register
+port stages each write that its logic takes at an edge and carries it out at the next edge, unless a reset had
+closed the port at the first of them. So a transfer lands exactly when ``reg_ready`` was high at that edge, a reset
+that falls between the two edges does not stop it, and a read in the cycle after a write returns the value written.
+
 Flush handshakes
 ~~~~~~~~~~~~~~~~
 
@@ -932,8 +945,8 @@ bus, and on the mem side, when it carries out the command FIFO, only once that F
 The command FIFO is the one exception to the stop. When the mem side answers a bus flush while its own request is
 down, it keeps taking that FIFO's entries, with its synchronizer of the write pointer running, and clears the read
 pointer only as it raises its acknowledge, so every queue word and doorbell that the register port accepted before
-the reset is carried out. The entries and the write pointer take no reset and stand still from the fall of
-``rst_bus_n``, so the pointer last moved at a clk_bus edge before the request rose. The pointer and the request
+the reset is carried out. The entries and the write pointer take no reset and stand still from F1, at which the
+request rises, so the pointer last moved no later than the request. The pointer and the request
 both reach the mem side through two-flop synchronizers on paths bounded by the clk_mem period or less, so the
 pointer can lag the request by two edges at most, and the mem side takes the FIFO as empty only from the second
 edge after it saw the request. While the mem side's own request is up, the entries are dropped like those of every
@@ -953,13 +966,14 @@ Bus reset alone
      - When
      - What happens
    * - 1
-     - ``rst_bus_n`` falls
-     - The bus side clears at once: the register port apart from its transfer registers, the bus master, the
-       divider and the timeout. ``reg_ready``, ``reg_rvalid``, ``irq``, ``bus_timeout`` and every bus valid and ready
-       go low, ``bus_timeout_phase`` goes high, and the memory ends its transactions. The bus link's request
-       rises. The bus side's pointers and the command FIFO's entries keep their values.
+     - ``rst_bus_n`` falls, and F1
+     - ``reg_ready``, ``reg_rvalid``, ``irq``, ``bus_timeout`` and every bus valid and ready go low at once,
+       ``bus_timeout_phase`` goes high, and the memory ends its transactions. The registers behind those pins, the
+       divider and the timeout clear at once, and the bus master and the bus link at F1, where the bus link's
+       request rises. A write taken at the edge before the fall is carried out at F1. The bus side's pointers and
+       the command FIFO's entries keep their values.
    * - 2
-     - 2 or 3 clk_mem edges later
+     - 2 or 3 clk_mem edges after F1
      - The mem side sees the request. On that edge it marks every channel in move or drain that has issued a
        burst of its descriptor as aborted (it goes to complete and forgets its bursts in flight), drops the
        response in its response stage, and clears its pointers apart from the command FIFO's. It issues no burst
@@ -1018,14 +1032,14 @@ Mem reset alone
      - When
      - What happens
    * - 1
-     - ``rst_mem_n`` falls
-     - The mem side clears at once: every channel (head = tail = 0), the command stage, the response stage, the
-       access unit, the read data registers, the arbiter and completion unit and the shadows. The mem link's request
-       rises, and the mem side's pointers and the FIFO entries it holds keep their values. ``u_mem_reset_bus_sync``
-       asserts at once, so status bit 1 rises, interrupt status bit 2 is set on the next clk_bus edge, and commits,
-       queue commands and doorbells wait.
+     - ``rst_mem_n`` falls, and F1
+     - ``u_mem_reset_bus_sync`` asserts at once, so commits, queue commands and doorbells wait. At F1 of clk_mem the
+       mem side clears: every channel (head = tail = 0), the command stage, the response stage, the access unit,
+       the read data registers, the arbiter and completion unit and the shadows. The mem link's request rises there,
+       and the mem side's pointers and the FIFO entries it holds keep their values. Status bit 1 rises at F1 of
+       clk_bus, and interrupt status bit 2 is set on the clk_bus edge after it.
    * - 2
-     - 2 or 3 clk_bus edges later
+     - 2 or 3 clk_bus edges after F1 of clk_mem
      - The bus side sees the request and clears its pointers, and from this edge it shows the completion queue as
        empty. The bus master takes no more requests, and drops the bursts in its read queue that it has not
        presented and those read but not yet presented for writing. A read or write request whose valid is already
@@ -1084,7 +1098,7 @@ Ports during a reset
 No port accepts a transfer while the logic behind it is in reset. During a bus reset the register port and the bus
 port are closed. During a mem reset, and until the mem side is linked again, the register port keeps ``reg_ready``
 low for commits, queue commands and doorbells and serves every other register. It shows the completion queue as
-empty from step 2 of a mem reset until link up. A completion read in the 2 or 3 cycles before step 2 returns a
+empty from step 2 of a mem reset until link up. A completion read in the cycles before step 2 returns a
 completion that really was queued, because the FIFO's storage takes no reset. The first cycle after a reset ends is
 an ordinary cycle, and an access in it must work.
 
@@ -1166,20 +1180,20 @@ enable comes from mem-side registers.
      - inferred
      - A load or shift, a read request for the half, the next write request, a write beat taken
    * - register groups
-     - ``u_register_port.g_channel_config[c]``, ``u_timeout_limit``, ``u_queue_data_low``, ``u_queue_data_high``,
-       ``u_queue_command``, ``u_read_data``
+     - ``u_register_port.u_stage``, ``g_channel_config[c]``, ``u_timeout_limit``, ``u_queue_data_low``,
+       ``u_queue_data_high``, ``u_queue_command``, ``u_read_data``
      - inferred
-     - A write to the register, or a read accepted
+     - A write taken, a staged write to the register carried out, a read accepted
    * - timeout
      - ``u_timeout.u_count``, ``u_timeout.u_maximum``, on clk_bus_div
      - inferred, fixed
      - Waiting or a count to clear, a count above the maximum or a clear
 
 Gating nests three levels deep in the channel engines (engine, channel, field group) and two in the bus master
-(half, entry). About 46 gates take their enable from a port through logic alone, with no register between. They
+(half, entry). About 32 gates take their enable from a port through logic alone, with no register between. They
 are the two buffer halves and their 16 entries (``bus_rdata_valid``), the bus master's two read queue entries, two
 trackings, write request and write data (``bus_read_ready``, ``bus_write_ready``, ``bus_wdata_ready``), the
-register port's 13 groups and the command FIFO's four entries (``reg_valid``, ``reg_write``, ``reg_addr``), the
+register port's write stage, timeout limit and read data (``reg_valid``, ``reg_write``, ``reg_addr``), the
 response FIFO's four entries (``bus_resp_valid``) and the completion FIFO's read pointer (a completion read). The
 full engine has about 148 gates, 15 of them instantiated. Each channel's source and destination gates, and the
 eight shadows' gates, have equal enables computed in sibling modules, so they give the tool gates to merge. Groups
@@ -1404,12 +1418,17 @@ takes the status that the model expects for it from the blocks marked as failing
 that status, apart from one that was in progress at this or an earlier bus reset, which is checked as old or new.
 Every queue word and doorbell accepted before a bus reset lands, so the bench never rings a channel again.
 
+In every run the bench also holds each doorbell, queue command and commit against ``reg_ready``. One taken at an edge
+must be carried out whole at the next edge, pushed into the command FIFO as written or raising its request, and one
+refused must never be carried out. The reset runs present a doorbell in the cycle in which a reset falls and take
+one at the edge before a fall.
+
 The workload is the same in both modes: chains of 1 to 12 descriptors on all channels, rows of 8 to 512 bytes, 1
 to 4 rows with strides, every burst code, one and two bursts in flight, silent descriptors, and idle gaps between
 chains that grow with the channel number, so that channel 0 is busy about 80% of the time and channel 7 about 5%,
 and the channel gates switch at different rates. Each mode's workload run writes the SAIF of its mode, from which the
 judging takes that mode's activity. The run script takes ``+bus_period_ns``, ``+mem_period_ns``, ``+single_mode=1``
-and ``+seed``, and ``+crossing_break=NAME`` or ``+model_break`` in any run.
+and ``+seed``, and ``+crossing_break=NAME``, ``+model_break`` or ``+port_break`` in any run.
 
 .. list-table::
    :header-rows: 1
@@ -1467,7 +1486,9 @@ and ``+seed``, and ``+crossing_break=NAME`` or ``+model_break`` in any run.
 
 A check written from this document must be seen to fail once. The crossing checks do so with ``+crossing_break``,
 and the reference model's checks with ``+model_break``, which changes one destination word in the memory model
-behind the engine's back.
+behind the engine's back. The check of transfers against ``reg_ready`` does so with ``+port_break``, which keeps a
+mem reset from the register port's logic until the second clk_bus edge after its fall, so that a doorbell refused as
+the reset falls is pushed (``+test=overlapping_resets``).
 
 Cases found sound
 -----------------
