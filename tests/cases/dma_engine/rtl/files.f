@@ -26,5 +26,6 @@ tests/cases/dma_engine/rtl/buffer_half.sv
 tests/cases/dma_engine/rtl/read_queue.sv
 tests/cases/dma_engine/rtl/bus_master.sv
 tests/cases/dma_engine/rtl/timeout.sv
+tests/cases/dma_engine/rtl/port_accept.sv
 tests/cases/dma_engine/rtl/register_port.sv
 tests/cases/dma_engine/rtl/dma_engine.sv

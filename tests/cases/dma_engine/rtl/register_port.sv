@@ -87,6 +87,19 @@ module register_port #(
     .clock (clock), .reset_n (mem_reset_n), .d (access_acknowledge), .q (access_acknowledge_seen)
   );
 
+  // Transfer state
+  logic commit_request_q;
+  logic access_request_q;
+  logic clear_pending_q;
+  logic commit_in_flight;
+  logic access_in_flight;
+  logic commit_busy;
+  logic access_busy;
+  logic command_busy;
+  logic reset_request;
+  logic clear_allowed;
+  logic transfer_clear;
+
   // Access decode
   logic linked;
   logic is_control;
@@ -103,10 +116,6 @@ module register_port #(
   logic is_doorbell;
   logic is_config;
   logic channel_present;
-  logic commit_busy;
-  logic access_busy;
-  logic command_busy;
-  logic write_blocked;
   logic accept;
   logic write;
   logic read;
@@ -128,28 +137,53 @@ module register_port #(
   assign is_config           = reg_addr[7:3] == 5'h03;
   assign channel_present     = 32'(reg_addr[2:0]) < CHANNELS;
 
-  assign write_blocked = (is_control | is_config) & (commit_busy | clear_pending_q)
-                       | is_commit & (~linked | commit_busy | clear_pending_q)
-                       | (is_queue_low | is_queue_high) & (access_busy | clear_pending_q)
-                       | is_queue_command & (~linked | clear_pending_q | (single_mode ? access_busy : command_busy))
-                       | is_doorbell & (~linked | command_busy | single_mode & access_busy);
+  // Writes blocked, by register class
+  function automatic logic [4:0] blocked(input logic link_up);
+    return {commit_busy | clear_pending_q,
+            ~link_up | commit_busy | clear_pending_q,
+            access_busy | clear_pending_q,
+            ~link_up | clear_pending_q | (single_mode ? access_busy : command_busy),
+            ~link_up | command_busy | single_mode & access_busy};
+  endfunction
 
-  assign accept = reg_valid & reset_n & ~(reg_write & write_blocked);
-  assign write  = accept & reg_write;
-  assign read   = accept & ~reg_write;
+  port_accept u_accept (
+    .valid   (reg_valid),
+    .write   (reg_write),
+    .address (reg_addr),
+    .open    (reset_n),
+    .blocked (blocked(linked)),
+    .accept  (accept)
+  );
+
+  assign write = accept & reg_write;
+  assign read  = accept & ~reg_write;
 
   // The pins close at once on a reset, and the logic above only at the next edge, so a write that they refuse there
   // is still staged, and dropped at the edge after.
-  assign reg_ready = accept & port_reset_n
-                   & ~(reg_write & (is_commit | is_queue_command | is_doorbell) & ~port_mem_reset_n);
+  port_accept u_ready (
+    .valid   (reg_valid),
+    .write   (reg_write),
+    .address (reg_addr),
+    .open    (port_reset_n),
+    .blocked (blocked(linked & port_mem_reset_n)),
+    .accept  (reg_ready)
+  );
 
   // Write stage
+  // Queue commands and doorbells for a channel from CHANNELS on are accepted and dropped.
   logic        stage_valid_q;
+  logic        stage_commit_q;
+  logic        stage_queue_q;
+  logic        stage_doorbell_q;
   logic [7:0]  stage_address;
   logic [31:0] stage_data;
 
-  always_ff @(posedge clock)
-    stage_valid_q <= write;
+  always_ff @(posedge clock) begin
+    stage_valid_q    <= write;
+    stage_commit_q   <= write & is_commit;
+    stage_queue_q    <= write & is_queue_command & (32'(reg_wdata[2:0]) < CHANNELS);
+    stage_doorbell_q <= write & is_doorbell & channel_present;
+  end
 
   load_register #(.WIDTH(40)) u_stage (
     .clock (clock),
@@ -160,49 +194,23 @@ module register_port #(
 
   // Staged write, carried out at the coming edge
   // reset_n and mem_reset_n are low here where a reset had closed the pins at the edge that took the write.
-  logic stage_control;
-  logic stage_commit;
-  logic stage_queue_low;
-  logic stage_queue_high;
-  logic stage_queue_command;
-  logic stage_doorbell;
-  logic stage_config;
   logic staged;
   logic staged_commit;
   logic staged_queue_write;
   logic staged_doorbell;
 
-  assign stage_control       = stage_address == 8'h00;
-  assign stage_commit        = stage_address == 8'h02;
-  assign stage_queue_low     = stage_address == 8'h08;
-  assign stage_queue_high    = stage_address == 8'h09;
-  assign stage_queue_command = stage_address == 8'h0A;
-  assign stage_doorbell      = stage_address[7:3] == 5'h02;
-  assign stage_config        = stage_address[7:3] == 5'h03;
-
-  assign staged = stage_valid_q & reset_n & (mem_reset_n | ~(stage_commit | stage_queue_command | stage_doorbell));
-
-  // Queue commands and doorbells for a channel from CHANNELS on are accepted and dropped.
-  assign staged_commit      = staged & stage_commit;
-  assign staged_queue_write = staged & stage_queue_command & (32'(stage_data[2:0]) < CHANNELS);
-  assign staged_doorbell    = staged & stage_doorbell & (32'(stage_address[2:0]) < CHANNELS);
+  assign staged             = stage_valid_q & reset_n;
+  assign staged_commit      = stage_commit_q & reset_n & mem_reset_n;
+  assign staged_queue_write = stage_queue_q & reset_n & mem_reset_n;
+  assign staged_doorbell    = stage_doorbell_q & reset_n & mem_reset_n;
 
   // Held-off reset of the transfer registers
   // No write to a held register, commit or queue command is taken while a clear is pending, so none is staged when
-  // a clear is applied.
-  logic commit_request_q;
-  logic access_request_q;
-  logic clear_pending_q;
-  logic commit_in_flight;
-  logic access_in_flight;
-  logic reset_request;
-  logic clear_allowed;
-  logic transfer_clear;
-
+  // a clear is applied. A staged write blocks the next one as if it were carried out, whether or not it is.
   assign commit_in_flight = commit_request_q | commit_acknowledge_seen;
   assign access_in_flight = access_request_q | access_acknowledge_seen;
-  assign commit_busy      = commit_in_flight | staged_commit;
-  assign access_busy      = access_in_flight | staged_queue_write & single_mode;
+  assign commit_busy      = commit_in_flight | stage_commit_q;
+  assign access_busy      = access_in_flight | stage_queue_q & single_mode;
   assign reset_request    = ~reset_n | clear_pending_q;
   assign clear_allowed    = ~commit_in_flight & ~access_in_flight | ~mem_reset_n;
   assign transfer_clear   = reset_request & clear_allowed;
@@ -233,7 +241,7 @@ module register_port #(
   held_register #(.WIDTH(1)) u_control (
     .clock      (clock),
     .clear      (transfer_clear),
-    .load       (staged & stage_control),
+    .load       (staged && stage_address == 8'h00),
     .d          (stage_data[0]),
     .q          (control),
     .next_value (control_next)
@@ -243,7 +251,7 @@ module register_port #(
     held_register #(.WIDTH(4)) u_config (
       .clock      (clock),
       .clear      (transfer_clear),
-      .load       (staged && stage_config && stage_address[2:0] == 3'(c)),
+      .load       (staged && stage_address == 8'h18 + 8'(c)),
       .d          (stage_data[3:0]),
       .q          (configs[c*4 +: 4]),
       .next_value (configs_next[c*4 +: 4])
@@ -253,7 +261,7 @@ module register_port #(
   held_register #(.WIDTH(32)) u_queue_data_low (
     .clock      (clock),
     .clear      (transfer_clear),
-    .load       (staged & stage_queue_low),
+    .load       (staged && stage_address == 8'h08),
     .d          (stage_data),
     .q          (queue_data[31:0]),
     .next_value (queue_data_next[31:0])
@@ -262,7 +270,7 @@ module register_port #(
   held_register #(.WIDTH(32)) u_queue_data_high (
     .clock      (clock),
     .clear      (transfer_clear),
-    .load       (staged & stage_queue_high),
+    .load       (staged && stage_address == 8'h09),
     .d          (stage_data),
     .q          (queue_data[63:32]),
     .next_value (queue_data_next[63:32])
@@ -283,7 +291,7 @@ module register_port #(
   assign command_entry = staged_doorbell
                        ? {1'b1, stage_address[CHANNEL_BITS-1:0], 6'd0, 58'd0, stage_data[5:0]}
                        : {1'b0, stage_data[CHANNEL_BITS-1:0], stage_data[8:4], stage_data[12], queue_data};
-  assign command_busy  = command_full | command_almost_full & command_push;
+  assign command_busy  = command_full | command_almost_full & (stage_doorbell_q | stage_queue_q & ~single_mode);
 
   // Timeout limit
   reset_register #(.WIDTH(16)) u_timeout_limit (
@@ -325,11 +333,14 @@ module register_port #(
   assign irq              = |(interrupt_status & interrupt_enable_q);
 
   // Read data
+  logic        in_flight;
   logic [31:0] status;
   logic [31:0] read_data;
 
-  assign status = {19'd0, 5'(completion_count & {COMPLETION_POINTER{~stopped}}), 4'd0,
-                   single_mode, commit_busy | access_busy | clear_pending_q, ~mem_reset_n, linked};
+  assign in_flight = commit_in_flight | access_in_flight | staged_commit | staged_queue_write & single_mode
+                   | clear_pending_q;
+  assign status    = {19'd0, 5'(completion_count & {COMPLETION_POINTER{~stopped}}), 4'd0,
+                   single_mode, in_flight, ~mem_reset_n, linked};
 
   always_comb begin
     read_data = '0;
