@@ -1,7 +1,7 @@
 `timescale 1ns / 1ps
 
 // Whether the register port takes the request on its pins: a read always, and a write unless its register's class
-// is blocked. Kept as a module of its own so that synthesis maps this path from reg_addr on its own.
+// is blocked. It is a module of its own so that synthesis maps the path to reg_ready apart from the rest of the port.
 module port_accept (
   input  logic       valid,
   input  logic       write,
