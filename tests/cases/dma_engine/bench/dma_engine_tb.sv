@@ -215,7 +215,11 @@ module dma_engine_tb #(
   // A doorbell, queue command or commit that reg_ready showed taken at an edge is carried out whole at the next edge,
   // where a reset falls between the two as well, and one that the port refused is never carried out. A mem flush
   // that clears the command FIFO's write pointer at that edge drops the entry with every other. Each cycle's transfer
-  // is judged two falling edges after the port monitor records it.
+  // is judged two falling edges after the port monitor records it. The check reads the design's own registers, so
+  // it is left out where the bench runs on the netlist.
+`ifdef DMA_BENCH_RTL
+  int transfers_checked [3] = '{0, 0, 0};
+
   localparam int CHANNEL_BITS  = $clog2(CHANNELS);
   localparam int COMMAND_WIDTH = CHANNEL_BITS + 71;
 
@@ -233,7 +237,6 @@ module dma_engine_tb #(
   logic        command_clear_before;
   logic        commit_request_before;
   logic        access_request_before;
-  int          transfers_checked [3] = '{0, 0, 0};
 
   always @(negedge clk_bus) begin
     logic [2:0]               pointer;
@@ -294,11 +297,13 @@ module dma_engine_tb #(
     access_request_before  = dut.u_register_port.access_request_q;
     transfers_started      = bus_edges > 2;
   end
+`endif
 
   // Set by +port_break, which keeps a mem reset from the register port's logic until the second clk_bus edge after
   // its fall, so that a doorbell or commit refused as the reset falls is carried out
   bit port_break = 1'b0;
 
+`ifdef DMA_BENCH_RTL
   always @(negedge rst_mem_n)
     if (port_break && bus_edges > 2) begin
       force dut.u_register_port.mem_reset_n = 1'b1;
@@ -306,6 +311,7 @@ module dma_engine_tb #(
       #0.001;
       release dut.u_register_port.mem_reset_n;
     end
+`endif
 
   // Register copies, as software wrote them
   logic        control_copy;
@@ -2518,8 +2524,10 @@ module dma_engine_tb #(
       "access_reset":       bench.run_access_reset();
       default:              fail("unknown test");
     endcase
+`ifdef DMA_BENCH_RTL
     $display("transfers carried out as taken by the port: %0d commands pushed, %0d commits, %0d queue accesses",
              transfers_checked[0], transfers_checked[1], transfers_checked[2]);
+`endif
     $display("BENCH PASS");
     $finish;
   end

@@ -71,7 +71,7 @@ if [[ ! -x $build/dma_engine_tb || $(cat "$build/build.stamp" 2>/dev/null) != "$
   rm -f "$build/build.stamp"
 
   # The kit models carry timing checks and primitives that Verilator only warns about
-  verilator --binary --timing -j 3 -O3 \
+  verilator --binary --timing -j 3 -O3 -DDMA_BENCH_RTL \
     --top-module dma_engine_tb --Mdir "$build" -o dma_engine_tb \
     -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
     "${tracing[@]}" "${overrides[@]}" \
