@@ -320,6 +320,21 @@ def synchronizer_stage(design, instance, pin, index):
     return design.kind[load] == "register" and design.roles[load][load_pin] == "capture" and load_clock == clock
 
 
+def sampling_stage(design, instance, pin, index, stages):
+    """A register without a clear or preset whose D is a stage of the reset's own synchronizer, through buffers and
+    inverters alone, on that stage's clock: a copy of the reset that asserts on the first edge after it falls."""
+    if design.kind[instance] != "register" or "async" in design.roles[instance].values():
+        return False
+    source = design.driver.get(design.through_single(design.pin_net(instance, pin, index)))
+    if source is None or source[0] == "port" or source[0] not in stages:
+        return False
+
+    def clock_of(element):
+        return [design.through_single(design.pin_net(element, p)) for p, r in design.roles[element].items()
+                if r == "clock"]
+    return clock_of(instance) == clock_of(source[0])
+
+
 def synchronizers(design, reset, cleared):
     """The reset's own synchronizer and copy registers: D constant, or D from another of them."""
     def source_of(instance):
@@ -403,8 +418,10 @@ def main():
             print(f"clock {instance}/{pin} reset {design.name(bit)}: not judged")
 
     # Capture pins reached
+    own_stages = {bit: synchronizers(design, bit, cleared) for bit, (_, cleared, _, _) in trees.items()}
     findings = []
     exempt = []
+    sampled = []
     gate_sinks = {}
     for bit, (came_from, _, reached, _) in trees.items():
         for instance, pin, index, net in reached:
@@ -417,11 +434,16 @@ def main():
             if synchronizer_stage(design, instance, pin, index):
                 exempt.append((instance, pin, design.name(bit)))
                 continue
+            if sampling_stage(design, instance, pin, index, own_stages[bit]):
+                sampled.append((instance, pin, design.name(bit)))
+                continue
             findings.append({"instance": instance, "pin": pin, "index": index, "reset": bit,
                              "path": path_of(design, came_from, net)})
 
     for instance, pin, reset in sorted(set(exempt)):
         print(f"exempt {instance}/{pin}: first stage of a synchronizer, reset {reset}")
+    for instance, pin, reset in sorted(set(sampled)):
+        print(f"exempt {instance}/{pin}: samples reset {reset}'s synchronizer on its clock with no clear (one stage)")
     findings.sort(key=lambda f: (f["instance"], f["pin"], f["index"], design.name(f["reset"])))
     for finding in findings:
         instance, pin, index = finding["instance"], finding["pin"], finding["index"]
@@ -461,7 +483,8 @@ def main():
     by_kind = collections.Counter(design.kind[instance] for instance in elements)
     print(f"reset_terms: {len(findings)} findings at {len(elements)} elements "
           f"({by_kind['register']} flip-flops, {by_kind['gate']} clock gates, {by_kind['macro']} SRAMs), "
-          f"{len(set(exempt))} synchronizer stages exempt, resets {', '.join(design.name(bit) for bit in ports)}")
+          f"{len(set(exempt))} synchronizer stages and {len(set(sampled))} one-stage samplers exempt, "
+          f"resets {', '.join(design.name(bit) for bit in ports)}")
     print(f"reset_terms: {len(reset_terms)} of the findings are reached from a reset port or reset synchronizer "
           f"through logic alone")
     return 1 if findings else 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The reset-term check on its own case: the planted version fails at exactly its four pins, the mended one passes,
+# The reset-term check on its own case: the planted version fails at exactly its five pins, the mended one passes,
 # and input that the check can't judge stops it
 set -uo pipefail
 cd "$(dirname "$0")/../../.."
@@ -21,9 +21,10 @@ sed -n 's/^\(finding\|exempt\|reset_terms:\)/planted \1/p' "$out/planted.txt" | 
 [ $status -eq 1 ] || miss "the planted case gave status $status, not 1"
 found=$(sed -n 's/^finding \([^ ]*\) [^ ]* reset \([^ :]*\).*/\1 \2/p' "$out/planted.txt" \
   | sed -E 's/\$_[A-Za-z0-9_]+//; s/clock_gate_[0-9]+/clock_gate/' | sort | paste -sd ';')
-expected="flag/D rst_a_n;u_held.clock_gate/ENA rst_a_n;u_sram/ce_in rst_a_n;u_sram/we_in rst_a_n"
+expected="flag/D rst_a_n;gated_copy/D rst_a_n;u_held.clock_gate/ENA rst_a_n;u_sram/ce_in rst_a_n;u_sram/we_in rst_a_n"
 [ "$found" = "$expected" ] || miss "planted findings '$found', expected '$expected'"
 grep -q '^exempt u_busy_sync\.sync_q\[0\]' "$out/planted.txt" || miss "the level synchronizer was not exempted"
+grep -q "^exempt [^ ]*/D: samples reset rst_a_n's synchronizer" "$out/planted.txt" || miss "the one-stage copy was not exempted"
 
 # Mended: no reset term
 bash "$check" reset_terms mended > "$out/mended.txt" 2>&1
@@ -60,4 +61,4 @@ for input in missing empty no_cells no_reset unknown_cell unparsed; do
 done
 
 [ $failed -eq 0 ] || exit 1
-echo "reset_terms_case: planted fails at its four pins, mended passes, six bad netlists refused"
+echo "reset_terms_case: planted fails at its five pins, mended passes, six bad netlists refused"

@@ -19,7 +19,9 @@ module reset_terms_case #(
   output logic [7:0]  cleared,
   output logic        flag,
   output logic [31:0] word,
-  output logic        seen
+  output logic        seen,
+  output logic [7:0]  sampled,
+  output logic        gated_copy
 );
 
   // Resets
@@ -52,6 +54,21 @@ module reset_terms_case #(
     else            busy_q <= valid;
 
   assign flag = flag_q;
+
+  // One-stage copies of reset a
+  // The copy that samples the synchronizer alone asserts on the first edge after the fall and is exempt. The planted
+  // one takes the synchronizer through logic and is a finding.
+  logic a_copy_q;
+  logic gated_copy_q;
+
+  always_ff @(posedge clock)
+    a_copy_q <= a_reset_n;
+
+  always_ff @(posedge clock)
+    gated_copy_q <= PLANTED ? a_reset_n & valid : valid;
+
+  load_register u_sampled (.clock (clock), .load (valid & a_copy_q), .d (data), .q (sampled));
+  assign gated_copy = gated_copy_q;
 
   // SRAM
   fakeram7_256x32 u_sram (

@@ -44,7 +44,10 @@ A capture pin reached from reset R is a finding, unless:
 - the element is a clock gate and every register behind it, through buffers and nested gates, is cleared by R (an
   SRAM behind a gate is never cleared), or
 - the element is the first stage of a synchronizer. Its D comes from one register output or port through buffers
-  and inverters alone, and its output drives only the D of one other register on the same clock net.
+  and inverters alone, and its output drives only the D of one other register on the same clock net, or
+- the element is a one-stage copy of R. It has no clear or preset, and its D is a register of R's own synchronizer
+  through buffers and inverters alone, on that register's clock. Such a copy asserts on the first edge after R
+  falls. It can go metastable when R falls inside its window, and the check does not judge that.
 
 A reset synchronizer's own stages that the reset clears need no exemption, since their D is a constant or the
 stage before and the reset they sample also clears them. A stage without a clear that samples such a stage, as in
@@ -59,7 +62,7 @@ clears) is listed as `clock` and not judged.
 | Line | Contents |
 |---|---|
 | `reset` | Each reset port, the elements it clears and the nets that change with it |
-| `exempt` | Each first synchronizer stage set apart |
+| `exempt` | Each first synchronizer stage and one-stage copy set apart |
 | `finding` | Element and pin, cell, reset port, one path of nets from the port, with each clear or preset pin passed |
 | `cause` | Each register group or port whose logic alone reaches findings of its reset, as reset port, reset synchronizer or register |
 | `reset_terms:` | Counts of findings and elements by kind, and how many come from a port or synchronizer used as logic |
@@ -82,3 +85,6 @@ cell, a syntax error).
 | `flag_q` | `accept` | b | Finding at D | Clean |
 | `u_sram` `ce_in`, `we_in` | `accept` | none | Findings | Clean |
 | `u_busy_sync` first stage | `busy_q`, cleared by reset a | b | Exempt | Exempt |
+| `a_copy_q` | reset a's synchronizer | none | Exempt, one-stage copy | Exempt, one-stage copy |
+| `u_sampled` (8 bits, gated) | `valid & a_copy_q` | none | Clean | Clean |
+| `gated_copy_q` | `a_reset_n & valid` (planted), `valid` (mended) | none | Finding at D | Clean |
