@@ -29,10 +29,10 @@ workload files written beside the output folder.
 .. code-block:: bash
 
    results=build/flow/compute_tile_reduced/results/asap7/compute_tile_reduced/base
-   flow/activity/run.sh reduced $results/1_2_yosys.v build/activity/reduced.saif \
-     +period_ns=0.870 +host_period_ns=0.875
-   flow/activity/run.sh reduced $results/1_2_yosys.v build/activity/reduced.host.saif \
-     +period_ns=0.870 +host_period_ns=0.875 +host_mode=1
+   flow/activity/run.sh compute_tile reduced $results/1_2_yosys.v build/activity/reduced.saif \
+     +period_ns=0.860 +host_period_ns=0.865
+   flow/activity/run.sh compute_tile reduced $results/1_2_yosys.v build/activity/reduced.host.saif \
+     +period_ns=0.860 +host_period_ns=0.865 +host_mode=1
 
    lib=$FLOW_HOME/platforms/asap7/lib/NLDM
    liberty=()

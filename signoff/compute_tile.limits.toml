@@ -4,21 +4,21 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 0.875
+max_delay_ns = 0.865
 max_fanout = 32
 
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.01, 0.02]
-period_ns = 0.875
+period_ns = 0.865
 
 [[timing.clock]]
 name = "clk_core"
-period_ns = 0.87
+period_ns = 0.86
 
 [[timing.clock]]
 name = "clk_host_div"
-period_ns = 1.75
+period_ns = 1.73
 
 [[timing.port]]
 name = "*"
