@@ -49,8 +49,8 @@ make test
 
 It checks the frozen inputs of both full-size starts, builds the engine, runs the unit tests (CTest), checks the flow
 scripts on their own small cases (repair in both modes among them), and then takes each block's reduced
-configuration through the same steps: the workload bench in both modes with its crossing checks (eight runs on the
-compute tile, seventeen on the DMA engine), the stock flow to its start, a null edit judged at the start, sign-off's
+configuration through the same steps, the two blocks side by side: the workload bench in both modes with its
+crossing checks (ten runs on the compute tile, seventeen on the DMA engine), the stock flow to its start, a null edit judged at the start, sign-off's
 early checks, the reset-term check on the synthesized netlist (`tests/cases/reset_terms/README.md`, also run on its
 own case), the workload's annotation of the netlist, and `regate` on the start with its result checks (legal
 placement and equivalence by sign-off, replay and test enables by our own check). The compute tile is also
@@ -230,14 +230,28 @@ What is open is in the known issues.
 
 ## Known issues
 
-- **Both blocks fail the reset-term check.** CI steps `reset_terms` and `dma_reset_terms` fail on the current RTL,
-  and stay failing until both blocks are mended. On the reduced configurations the check finds 427 pins at 251
-  elements on the compute tile and 1,645 pins at 1,256 elements on the DMA engine, and on the full ones 1,421 at
-  1,039 and 2,840 at 2,387 (`tests/ci/reset_terms.sh BLOCK BLOCK_CONFIG` at the commit that adds this item). 343,
-  790, 685 and 874 of them are reached from a reset synchronizer used as a logic term (the accept terms, the held-off
-  transfer clears, `load_ready`, `linked`, `bus_rdata_ready`). The rest come from asynchronously cleared registers
-  (handshake flags and their synchronizers, `stopped`, state machines, pointers, valid flags and SRAM address
-  registers) that load registers, FIFO entries, clock gates or SRAM pins that their reset doesn't clear.
+- **Paths through a register's clear pin are not timed.** Both blocks' reset copies now change only just after a
+  clock edge, so a path from a copy through a cleared register's clear pin and on to a register, gate enable or SRAM
+  input that the reset does not clear is a single-cycle path. The timer leaves clear and preset arcs out unless
+  `sta_preset_clear_arcs_enabled` is set before the design is read, and neither the flow's repair nor sign-off sets
+  it. With the arcs in (`flow/probe/clear_arcs.tcl` on the reduced starts at 521981f, placement parasitics, slow
+  corner, mode func), the compute tile has -69.1 ps at an activation SRAM's `addr_in` and -3.4 ps at that bank's
+  SRAM gate enable, and the DMA engine -6.0 ps at a request FIFO entry's gate enable. The probe also reports paths
+  that end on elements which the same reset clears, such as the DMA engine's timeout gates behind the bus reset's
+  divider (-457.5 ps), which can't capture while that reset holds. Turning the arcs on in the flow therefore needs
+  exceptions for those first, and no run was made with them.
+- **The DMA engine's reset copies are one flip-flop deep.** Each copy that reaches logic samples its synchronizer's
+  output on the first edge after the reset falls ("DMA engine", section "Resets"), and can go metastable when the
+  reset falls inside that flop's window. The reset-term check sets such a copy apart and does not judge this. The
+  compute tile puts a second stage in front of each copy. A two-stage copy on the DMA engine's mem side failed the
+  link-up bound of the mem reset bench run at two of three seeds, and the design was not changed further.
+- **Port inputs are outside the reset-term check.** If the memory outside the DMA engine drops `bus_resp_valid` or
+  `bus_rdata_valid` with no clock on its own reset, that input still reaches the response FIFO's push and the buffer
+  halves' gates. The check follows resets from the block's reset ports only.
+- **The DMA engine bench's link-up bounds.** Its reset tests time link up from B6 and M6, where the specification
+  now counts from step 5, which can come later ("Bus reset alone", "Mem reset alone"). The bench runs pass, but a run
+  in which step 5 comes after B6 or M6 would fail on a correct design. The mem reset test also takes step 2 by the
+  third clk_bus edge, which holds at the bench's periods and is close at the specification's 1.5 clock ratio.
 - **Release 1.0 misses five of its bars.** The failing enables in both modes, clock power in both modes and cell
   area are missed on the compute tile (the three items below), so the release does not meet its bars on the block
   that it names. Six attempts were made in all, four of them on the current start ("regate on the current start").

@@ -1,5 +1,59 @@
 # Compute tile start with five layers
 
+## Start after the reset mend
+
+Every reset of the tile now reaches the registers behind a logic term through a copy that asserts on a clock edge
+("Specification", section "Resets"), so the RTL, and with it the netlist and the start, changed. The start was made
+again with `make start_report BLOCK=compute_tile BLOCK_CONFIG=plus NUM_CORES=7`, first with the earlier periods and
+then with shorter ones, each in a clone of main at 60aafe2 or 0e00231 with the periods set in both SDCs:
+
+| clk_core / clk_host (ps) | Utilization | func WNS | host WNS | Result |
+|---|---|---|---|---|
+| 870 / 875 | 64.8% | -44.0 ps (-5.06%), MAC product register | -39.0 ps (-4.46%) | host outside the window |
+| 860 / 865 | 66.0% | -52.2 ps on clk_host (`host_addr[0]` into a mask register), clk_core -39.4 ps (-4.58%) | -52.2 ps (-6.04%) | func's worst path not on clk_core |
+| 850 / 855 | 66.7% | -80.2 ps (-9.44%), MAC product register | -75.2 ps (-8.80%) | inside |
+
+The mend made the MAC paths about 10 ps shorter after placement, and the rule that mode func's worst path ends on
+clk_core ("Specification", section "Start") rules out 860/865 ps, where a host input path leads. So the periods are
+850 ps for clk_core and 855 ps for clk_host from 521981f on, and the port budgets and sign-off limits follow them.
+Synthesis reads no period, so all three starts have the same netlist.
+
+| File | md5 |
+|---|---|
+| `1_2_yosys.v` | 5c39a88f |
+| `3_place.odb` | 53fba352 |
+
+`make full` at 521981f in `/work/r2full` took this start as up to date, since its inputs' content is the same, and
+judged its null edits there. This start was not made a second time from a clean checkout.
+
+| Figure | After the mend | Before (below) |
+|---|---|---|
+| Cells (taps and end caps aside) | 62,209, of which 4,633 flip-flops | 59,724 |
+| Standard-cell area | 7,630.0 um2 | 7,415.7 um2 |
+| Utilization | 66.7% | 64.8% |
+| Clock gates | 255 (55, 8 and 192 at depths 1, 2 and 3) | same |
+| func WNS | -80.2 ps (-9.44% of 850 ps) | -54.0 ps (-6.21% of 870 ps) |
+| host WNS | -75.2 ps (-8.80% of 855 ps) | -49.0 ps (-5.60% of 875 ps) |
+| Worst endpoint, both modes | `u_array.g_row[1].u_row.g_column[1].u_mac.u_product.product_q[14]` | a MAC product register |
+
+At 870/875 ps the mended start had 59,720 cells and 7,418.2 um2, so the cells added come from the repair at the
+shorter periods (4,633 flip-flops at each of the three periods). Every
+crossing is timed under its exception in both modes (276 and 37 endpoints in func, 275 and 37 in host). Sign-off's
+early checks (`signoff run signoff/compute_tile.toml --early ... -D config=plus`, folder
+`build/signoff/early_compute_tile_plus` in `/work/r2full`) pass placement, constrained, sdc and exceptions: 14,907
+timed endpoints and 24 exceptions covering 1,268 endpoints.
+
+The null edits of seeds 2, 3 and 4 agree with the start (`null_edits.txt`): WNS moves by at most 0.001 ps, TNS by
+at most 0.006 ps and wirelength by at most 0.017%, and `flow/start_window.py` gives -9.44% and -8.80%. The inputs
+were frozen again (54 files in `freeze.sha256`).
+
+![start placement after the reset mend, each gate's registers in a colour of their own](start.png)
+
+Every section below describes the start before the mend. Its judged runs ("Tree setting of the five-layer start")
+were made on that start and are superseded with it.
+
+## Start before the reset mend
+
 The second release's netlist drop adds one layer to the compute tile: the sequencer's parameter registers and the
 host's register groups for a fifth layer, each with its own gates, and nothing else. Release 1's tile has four
 layers ("Specification", section "Configurations"), so this is the configuration `plus` (LAYERS = 5), with the same
@@ -38,7 +92,7 @@ step `synth_paths` now adds an unread setting to one of its copies, which fails 
 start and the screen made on it are superseded, and this record and "Tree setting of the five-layer start" give the
 start made at 2fc0d46.
 
-## Figures
+### Figures
 
 Measured by `flow/start_report.tcl` as it was at 2fc0d46 on `3_place.odb` with placement parasitics, ideal clocks,
 the slow corner and 5% early and late derates. That version left the placement blockage in the pin channel out of
@@ -71,15 +125,14 @@ host, which the bench's crossing checks back.
 The bench passes on the RTL in both modes with five layers (`tests/cases/compute_tile/bench/run.sh plus
 +test=workload`, with and without `+host_mode=1`: 118 and 141 results match the model).
 
-## Null edits
+### Null edits
 
 The reruns' null edits (seeds 2, 3 and 4) were judged at this start by `flow/null_edit_check.tcl`
 (`null_edits.txt`). With release 1's recipe, setup WNS did not move, TNS moved by at most 1.30 ps and wirelength by
 at most 0.015%, in both modes, inside the guard of 2 ps and 0.1%. The recipe then changed: a flip-flop within the
 guard of failing in either mode is no longer drawn ("Specification", section "Baseline, owner variant and noise band"), because on the DMA
 engine's start one such register moved TNS by 2%. With that recipe (210 of this start's flip-flops left in place),
-WNS does not move, TNS moves by at most 0.003 ps and wirelength by at most 0.014% (`null_edits.txt` as now
+WNS does not move, TNS moves by at most 0.003 ps and wirelength by at most 0.014% (`null_edits.txt` as it was
 committed, at the commit that changed the recipe). `flow/start_window.py` gives -6.21% in func and -5.60% in host,
 inside the window. No rerun had been made with the earlier recipe.
 
-![start placement, each gate's registers in a colour of their own](start.png)
