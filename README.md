@@ -118,13 +118,18 @@ Work toward the second release, at the commit that adds this paragraph:
   113 s of a 508 s run ("Trial tree"). The core tree's built W lies 42 and 63 ps after the prediction there, within
   14 ps of it on the reduced compute tile and 59 and 84 ps after it on the reduced DMA engine. Nine tool tests cover
   it. The engine does not read the figures yet.
-- The five-layer start (`BLOCK_CONFIG=plus`) is made and frozen ("Compute tile start with five layers"): 59,724
-  cells, 64.8% utilization, WNS -6.21% and -5.60% of the periods. Two further tree settings, BUFx10 and BUFx6f, were
-  derived from the BUFx4 list's loss ("Why the BUFx4 tree lost timing") and screened at the tree step on it with the
-  default and the list ("Tree setting of the five-layer start"). BUFx6f and BUFx10 are continued with the default,
-  each with three reruns. Its stock run (49 and 33 failing enables, -59.7 ps, 2,081 uW in func) and bufx6f_stock
-  (54 and 39, -78.2 ps, 1,150 uW) are judged ("Tree setting of the five-layer start", section "Judged runs so
-  far"), and the ten other candidate runs are to come.
+- Both blocks' resets now reach the registers behind a logic term through copies that assert on a clock edge, so
+  no register without that reset, gate enable or SRAM input captures a reset that falls between edges, and each
+  port carries out whole what it took ("Specification", section "Resets", and "DMA engine", section "Resets"). CI
+  step `reset_terms` and `dma_reset_terms` check each reduced block's synthesized netlist for any such path
+  (`tests/cases/reset_terms/README.md`), which found 427 and 1,645 pins before the mend and none after it. The
+  compute tile's bench gained run `transfer_reset` and the DMA engine's a check of every taken transfer.
+- The five-layer start (`BLOCK_CONFIG=plus`) was made again after the mend ("Compute tile start with five
+  layers"): 62,209 cells, 66.7% utilization, WNS -9.44% and -8.80% of new periods of 850 and 855 ps, since at the
+  earlier periods host mode lay outside the window. It is frozen, and its null edits and early checks pass. The
+  tree settings BUFx10 and BUFx6f, derived from the BUFx4 list's loss ("Why the BUFx4 tree lost timing"), are
+  continued with the default, each with three reruns. The two runs judged on the earlier start ("Tree setting of
+  the five-layer start", section "Judged runs so far") are superseded with it.
 - The DMA engine exists: its specification, reviewed by working cases before any RTL (rows Z1 to Z19 of the design
   review), RTL, a self-checking bench with a reference model and crossing checks (nine tests, both modes, each reset
   alone), SDCs for modes func and single, and its own flow settings. Its start ("DMA engine start") has 20,329

@@ -7,6 +7,10 @@ Every variant of the five-layer start runs one tree setting, chosen by the rule 
 candidates it sends on. The choice itself is made by `flow/tree_setting.py` once every candidate's four runs are
 judged, and `make full` writes it beside this record.
 
+The screen and the judged runs below were made on the start before the reset mend (md5 189c56d0), which
+"Compute tile start with five layers" supersedes. They led to the candidates that `make full` continues on the new
+start, and their figures are not compared with that start's runs.
+
 ## Screen at the tree step
 
 `flow/probe/screen.sh plus SETTING` runs the continuation's own tree step, repair included, on the start (md5
