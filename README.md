@@ -132,13 +132,13 @@ Work toward the second release, at the commit that adds this paragraph:
   the five-layer start", section "Judged runs so far") are superseded with it.
 - The DMA engine exists: its specification, reviewed by working cases before any RTL (rows Z1 to Z19 of the design
   review), RTL, a self-checking bench with a reference model and crossing checks (nine tests, both modes, each reset
-  alone), SDCs for modes func and single, and its own flow settings. Its start ("DMA engine start") has 20,329
-  cells at 65.1% utilization, 180 gates nested up to three deep, WNS -7.90% of 935 ps in both modes and every
-  crossing under its exception, and sign-off's early checks pass. It is frozen with its inputs. The floorplan was
-  derived again from the first starts' placed area (59.9%), and the periods were set from starts at seven periods,
-  whose WNS jumps by up to 130 ps from one start to the next. The tree-step screen ("Tree setting of the DMA engine
-  start") sends BUFx6f and BUFx10 on with the default. Its stock run was routed and its judging had begun when this
-  text was written; no DMA engine variant is judged yet.
+  alone), SDCs for modes func and single, and its own flow settings. Its start after the reset mend ("DMA engine
+  start") has 21,006 cells at 66.8% utilization, 181 gates nested up to three deep, WNS -8.96% of 860 ps in both
+  modes and every crossing under its exception, and sign-off's early checks and the null edits pass. It is frozen
+  with its inputs. The floorplan was derived again from the first starts' placed area (59.9%), and the periods were
+  set from starts at nine periods after the mend, as at seven before it, since the worst path's delay moves by tens
+  of picoseconds from one start to the next. The tree-step screen on the earlier start ("Tree setting of the DMA
+  engine start") sends BUFx6f and BUFx10 on with the default. No DMA engine variant is judged yet.
 - Both blocks share one set of flow hooks, which take each block's names from its settings; `make start`,
   `make variant`, `make full` and the flow's scripts take `BLOCK` and `BLOCK_CONFIG`. The three starts came out byte
   for byte as before the change.
@@ -379,17 +379,18 @@ What is open is in the known issues.
   requirements' range of 25,000 to 45,000. Nothing was cut to match.
 - **The full-adder map is off.** The stock hold repair stopped with ODB-1200 on FAx1 cells, so synthesis maps adders
   to simple gates, as the closing notes for ASAP7 at size advise.
-- **Second release not done.** The five-layer start has two of its twelve candidate runs judged and the DMA engine none,
-  so no tree setting is chosen and no baseline, band or enable table is recorded. The compute tile's runs take about two
-  hours each, and the two blocks' runs are made one at a time each, side by side. The tool does not yet predict the tree
-  builder's own view of the tree (the engine's builder-view model is on a branch where 57 of its 65 engine tests, derived
-  again, pass), has no margin, and builds its trial tree but neither fits its model to it nor decides again.
-- **The DMA engine is smaller than the requirements' size.** Its start has 20,329 cells where the requirements give
+- **Second release not done.** Both starts were made again after the reset mend, and no candidate run on them is
+  judged yet, so no tree setting is chosen and no baseline, band or enable table is recorded. The compute tile's
+  runs take about two hours each, and the two blocks' runs are made one at a time each, side by side. The tool does
+  not yet predict the tree builder's own view of the tree (engine tests derived again for the builder-view model,
+  57 of 65 of them passing, were not kept and are not in the repository), has no margin, and builds its trial tree
+  but neither fits its model to it nor decides again.
+- **The DMA engine is smaller than the requirements' size.** Its start has 21,006 cells where the requirements give
   about 25,000, and nothing was added to reach that.
-- **The DMA engine's worst path moves from start to start.** The path from the synchronized flush request through
-  the arbiter into a channel's state register (about 20 cells) gave WNS that jumps by up to 130 ps between starts
-  at periods 5 ps apart, so the 935 ps start lies in its window by the luck of its placement ("DMA engine start").
-- **The DMA engine's tree loses its timing.** At the tree step more than half of its 180 gates fail their enables in
+- **The DMA engine's worst path moves from start to start.** Before the reset mend, WNS jumped by up to 130 ps
+  between starts at periods 5 ps apart, and after it the worst path's delay lay between 924 and 968 ps over nine
+  starts, so the 860 ps start lies in its window by the luck of its placement ("DMA engine start").
+- **The DMA engine's tree loses its timing.** On the start before the reset mend, at the tree step more than half of its 180 gates fail their enables in
   every tree setting, and the other paths fall from -73.8 ps with ideal clocks to between -103 and -126 ps in func
   and about -270 ps in mode single after the repair, while the hold repair inserts up to 1,950 buffers, most of them
   for the divided clock's timeout counters. The causes were not traced ("Tree setting of the DMA engine start").

@@ -1,5 +1,67 @@
 # DMA engine start
 
+## Start after the reset mend
+
+Every reset copy of the DMA engine that reaches logic now asserts on a clock edge, and the register port carries out
+a write at the edge after it took it ("DMA engine", section "Resets"), so the RTL, the netlist and the start
+changed. At 935 ps the new start lay at -3.48% in both modes, outside the window, so the periods were tried again,
+each with `make start_report BLOCK=dma_engine BLOCK_CONFIG=full NUM_CORES=4` in a clone of main with the periods
+set in both SDCs:
+
+| Period (ps) | Cells | Utilization | func WNS | single WNS | func worst path |
+|---|---|---|---|---|---|
+| 935 | 20,593 | 65.9% | -3.48% | -3.48% | mem side's synchronized flush request into a request FIFO entry |
+| 925 | | 65.9% | -1.94% | -2.79% | |
+| 920 | | 65.9% | -2.04% | -2.04% | |
+| 915 | | 66.1% | -3.66% | -3.66% | flush request into a request FIFO entry |
+| 900 | 20,741 | 66.3% | -5.68% | -5.68% | flush request into a request FIFO entry |
+| 890 | 20,800 | 66.4% | -5.45% | -5.45% | flush request into a request FIFO entry |
+| 880 | 20,887 | 66.6% | -5.03% | -5.03% | completion FIFO's read pointer synchronizer into an entry's gate |
+| 870 | | 66.6% | -10.34% | -10.34% | flush request into a request FIFO entry |
+| 860 | 21,006 | 66.8% | -8.96% | -8.96% | a channel's configuration shadow into its word counter |
+
+As before the mend, the WNS does not follow the period: the worst path's delay (period less WNS) lies between 924
+and 968 ps from one start to the next. 860 ps
+lies nearest the middle of the window in both modes, so both clocks run at 860 ps and clk_bus_div at 1,720 ps from
+eff4255 on, and the port budgets and sign-off limits follow. The netlist is the same at every period.
+
+| File | md5 |
+|---|---|
+| `1_2_yosys.v` | 483c348b |
+| `3_place.odb` | 32f7ccd6 |
+
+`make full` at eff4255 in `/work/r2dma` took this start as up to date, since its inputs' content is the same, and
+judged its null edits there. This start was not made a second time from a clean checkout.
+
+| Figure | After the mend | Before (below) |
+|---|---|---|
+| Cells (taps and end caps aside) | 21,006, of which 4,596 flip-flops | 20,329, of which 4,548 |
+| Standard-cell area | 3,343.5 um2 | 3,259.0 um2 |
+| Utilization | 66.8% | 65.1% |
+| Clock gates | 181: 85 at depth 1, 40 at depth 2, 56 at depth 3 | 180: 84, 40, 56 |
+| func WNS | -77.0 ps (-8.96% of clk_mem's 860 ps) | -73.8 ps (-7.90% of 935 ps) |
+| func worst path captured by clk_bus | -39.0 ps (a command FIFO pointer to `reg_ready`) | +22.6 ps |
+| func worst path captured by clk_bus_div | +25.3 ps (timeout limit to a timeout gate's enable) | +31.2 ps |
+| single WNS | -77.0 ps (-8.96% of clk_bus's 860 ps) | -73.8 ps |
+
+The worst path runs from `u_shadows.g_channel[1].u_config.q[2]` into `u_engines.g_channel[1].u_channel.u_counter.words_left[8]`
+in both modes. The block still has about 21,000 cells where the requirements give about 25,000. Every crossing is
+timed under its exception (205 and 157 endpoints each way, in both modes). Sign-off's early checks
+(`signoff run signoff/dma_engine.toml --early ... -D config=full`, folder `build/signoff/early_dma_full` in
+`/work/r2dma`) pass placement, constrained, sdc and exceptions: 11,331 timed endpoints and 54 exceptions covering
+1,500 endpoints.
+
+The null edits of seeds 2, 3 and 4 (807 flip-flops within the guard left in place) agree with the start
+(`null_edits.txt`): WNS does not move, TNS moves by at most 0.023 ps and wirelength by at most 0.030%, and
+`flow/start_window.py` gives -8.96% in both modes. The inputs were frozen again (61 files in `freeze.sha256`).
+
+![start placement after the reset mend, each gate's registers in a colour of their own, SRAMs grey](start.png)
+
+Every section below describes the start before the mend. Its tree-step screen ("Tree setting of the DMA engine
+start") was made on that start and is superseded with it.
+
+## Start before the reset mend
+
 The DMA engine's full configuration (eight channels, four fakeram7_128x64 banks) taken by the stock flow from RTL to
 detailed placement, with `make start BLOCK=dma_engine BLOCK_CONFIG=full` at commit fa7bf66. It was made in
 `/work/main` and in a fresh clone at a path of 30 characters, each with its own build folder, and both gave the
@@ -13,7 +75,7 @@ same netlist and start byte for byte:
 The synthesized netlist is the one of every earlier start, since synthesis reads neither the periods nor the
 floorplan.
 
-## Floorplan and periods
+### Floorplan and periods
 
 The first starts stood in a core of 94 x 82 um, derived in the specification ("DMA engine", section "Floorplan")
 from the cell area estimated before the RTL. Their placed cell area of 3,274 um2 put them at 59.9% utilization,
@@ -41,7 +103,7 @@ The first four rows come from commit 3f24ca2 and the rest from clones of fa7bf66
 row (`flow/start_report.tcl`). 935 ps lies nearest the middle of the window in both modes, so both clocks run at
 935 ps and clk_bus_div at 1,870 ps.
 
-## Figures
+### Figures
 
 Measured by `flow/start_report.tcl` (`make start_report BLOCK=dma_engine BLOCK_CONFIG=full`) on `3_place.odb` with
 placement parasitics, ideal clocks, the slow corner and the SDCs' derates.
@@ -76,12 +138,12 @@ Sign-off's early checks on this start (`signoff run signoff/dma_engine.toml --ea
 and 54 exceptions covering 1,500 endpoints. Sign-off notes the false paths inside one clock in mode single, which the
 bench's crossing checks back ("DMA engine", section "Crossings").
 
-## Null edits
+### Null edits
 
 The reruns' null edits (seeds 2, 3 and 4, with the flip-flops near failing left in place, 409 of them here) were
-judged at this start by `flow/null_edit_check.tcl` (`null_edits.txt`): WNS, TNS and wirelength agree with the start
+judged at this start by `flow/null_edit_check.tcl` (`null_edits.txt` as committed before the mend): WNS, TNS and
+wirelength agree with the start
 in both modes. With release 1's recipe, which drew among every flip-flop, seed 3 moved TNS by 109 ps (2%) on the
 880 ps start in the 94 x 82 um core, and that recipe was changed ("Specification", section "Baseline, owner variant
 and noise band"). `flow/start_window.py` on `null_edits.txt` gives -7.90% in both modes.
 
-![start placement, each gate's registers in a colour of their own, SRAMs grey](start.png)

@@ -7,6 +7,10 @@ compute tile ("Why the BUFx4 tree lost timing"), BUFx10 and BUFx6f. This record 
 the candidates it sends on. The choice is made by `flow/tree_setting.py` once every candidate's four runs are judged,
 and `make full` writes it beside this record.
 
+The screen below was made on the start before the reset mend (md5 7b103fd6), which "DMA engine start" supersedes.
+It chose the candidates that `make full` continues on the new start, and its figures are not compared with that
+start's runs.
+
 ## Screen at the tree step
 
 `flow/probe/screen.sh dma_engine full SETTING` ran the continuation's own tree step, repair included, on the start
