@@ -121,6 +121,9 @@ module compute_tile_tb #(
   logic [31:0] sram [BANKS][256];
   logic [31:0] sram_expected [BANKS][256];
 
+  // The images and the bank enables below are read by hierarchical name, which only the RTL build keeps, so
+  // run transfer_reset is refused on a netlist.
+`ifdef TILE_BENCH_RTL
   for (genvar b = 0; b < WBANKS; b++) begin : g_weight_image
     always_comb sram[b] = dut.g_weight_bank[b].u_bank.u_sram.memory;
   end
@@ -128,6 +131,15 @@ module compute_tile_tb #(
   for (genvar b = 0; b < ABANKS; b++) begin : g_activation_image
     always_comb sram[WBANKS + b] = dut.g_activation_bank[b].u_bank.u_sram.memory;
   end
+
+  function automatic logic [BANKS-1:0] bank_enables();
+    return dut.u_bank_access.enable_q;
+  endfunction
+`else
+  function automatic logic [BANKS-1:0] bank_enables();
+    return '0;
+  endfunction
+`endif
 
   task automatic check_sram(input string label);
     for (int b = 0; b < BANKS; b++)
@@ -1126,9 +1138,9 @@ module compute_tile_tb #(
         do begin
           @(negedge core_clock);
           if (++waits > 20) fail($sformatf("%s: the bank was never enabled", label));
-        end while (dut.u_bank_access.enable_q == '0);
+        end while (bank_enables() == '0);
         reset_before_edge(core_period, lead, rst_core_n);
-        if (!dut.u_bank_access.enable_q[bank])
+        if (!bank_enables()[bank])
           fail($sformatf("%s: bank enable low on the reset's first core edge", label));
         @(posedge core_clock);
         #0.001;
@@ -1148,6 +1160,10 @@ module compute_tile_tb #(
 
   task automatic run_transfer_reset;
     layer_t layers [LAYERS];
+
+`ifndef TILE_BENCH_RTL
+    fail("transfer_reset reads the SRAM images and bank enables of the RTL and does not run on a netlist");
+`endif
 
     if (host_mode) begin
       for (int i = 0; i < $size(reset_leads); i++) begin

@@ -41,7 +41,7 @@ sed 's/^  compute_tile dut (\.\*);/  compute_tile #(.ROWS(ROWS), .COLS(COLS), .W
 grep -q 'compute_tile #(.ROWS(ROWS)' "$bench" || { echo "run.sh: the bench's design instance was not found" >&2; exit 1; }
 
 # The kit models carry timing checks and primitives that Verilator only warns about
-verilator --binary --timing -j 4 -O3 \
+verilator --binary --timing -j 4 -O3 -DTILE_BENCH_RTL \
   --top-module compute_tile_tb --Mdir "$build" -o compute_tile_tb \
   -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-ZERODLY \
   "${overrides[@]}" \
