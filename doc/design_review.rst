@@ -11,11 +11,15 @@ to V5 from a reading of the plan as revised for them, rows X1 to X4 from a readi
 from a reading of the plan as revised after release 1.0. Rows Z1 to Z19 come from a reading of the DMA engine's
 specification by working cases through it (FIFO depths, crossings, the mode change and the resets), and they name
 that block's own bench runs and crossing checks. Their figures are those of the reading, at periods of 750 ps. The
-periods were later set to 935 ps from the start, where each case fails in the same way (Z3's pointer bit, for
-example, routed in 1,200 ps against a clk_mem of 1,402.5 ps, and Z4's output sampled 935 ps after launch). Unit
-tests are named as CTest knows them, bench runs are the compute tile's testbench with the plusarg given, CI steps are
-named as the CI log names them, and run records are cited by title. "Not yet" means that the test or run is still to be made. The figures behind R1 are worked out in
-"Specification", section "Clock power".
+periods were later set to 935 ps from the start, where each case fails in the same way (Z3's pointer bit, for example,
+routed in 1,200 ps against a clk_mem of 1,402.5 ps, and Z4's output sampled 935 ps after launch). Rows Q1 to Q4 come
+from a reading of the later change to both blocks' resets, after which no reset that asserts between clock edges
+reaches logic in front of a register without that reset, a gate enable or an SRAM input. It worked cases through the
+compute tile's section "Resets" and the DMA engine's section "Resets" and those after it, at the current periods
+(860 ps on both of the DMA engine's clocks, 855 ps on clk_host), and the cases that it found sound are listed below the
+table. Unit tests are named as CTest knows them, bench runs are the compute tile's testbench with the plusarg given,
+CI steps are named as the CI log names them, and run records are cited by title. "Not yet" means that the test or run
+is still to be made. The figures behind R1 are worked out in "Specification", section "Clock power".
 
 .. list-table::
    :header-rows: 1
@@ -606,3 +610,117 @@ named as the CI log names them, and run records are cited by title. "Not yet" me
      - A pin table gives ``clk`` from the SRAM gate, ``ce_in`` high for an access, ``we_in`` high to write, the
        address map, and ``rd_out`` 218 ps after the edge, holding the old word on a write.
      - Not yet (every DMA engine bench run, with the SRAM model written from that table)
+   * - Q1
+     - A doorbell is held on the DMA engine's register port with ``reg_ready`` high, and ``rst_bus_n`` falls so that
+       ``reg_ready``, which the bus reset closes with no clock, falls within the last 258 ps before the clk_bus edge
+       E (30% of 860 ps, the time that the port leaves its master). The master's flop can take the doorbell as
+       accepted at E, while the port, whose pins had closed before E, drops the staged write at the next edge.
+       Software counts on every doorbell accepted before a bus reset landing, so the channel's new descriptors never
+       run, and a queue command lost the same way leaves its slot with the descriptor of 32 posts before, which the
+       next doorbell runs (as in Z1). A read taken at the edge before the fall loses ``reg_rvalid`` and ``reg_rdata``
+       inside the same window, ``irq`` falls the same way, and a mem reset closes ``reg_ready`` to commits and
+       doorbells at once through ``u_mem_reset_bus_sync``. The bench changes both resets only just after a falling
+       clk_bus edge and samples the pins there, so it never reaches this window.
+     - Serious
+     - Every register-port output changes only just after a clk_bus edge, as on the compute tile's host port. The
+       pins close with a clocked copy of each reset, and each write that they took is carried out whole, which the
+       command FIFO's drain must then allow for one edge after the flush request rises. The bus port may keep
+       closing at once, since the memory behind it shares ``rst_bus_n``.
+     - Not yet (a DMA engine bench run in which the master takes ``reg_ready``, ``reg_rvalid`` and ``reg_rdata``
+       258 ps before each clk_bus edge, as the port's budget allows, and each reset falls after that point around a
+       doorbell, a queue command, a commit and a read, under the check of transfers against ``reg_ready``)
+   * - Q2
+     - Both clocks run at 860 ps with clk_mem edges 300 ps after clk_bus edges (edge b0 at 0 ps), and ``rst_mem_n`` is
+       low from 200 to 700 ps, which covers one clk_mem edge, as the shortest mem reset alone may, and no clk_bus
+       edge. The mem link's request rises at the clk_mem edge at 300 ps and, inside its bound of one clk_bus period,
+       reaches the bus side after b1 (860 ps), which sees it at b3 (2,580 ps). ``u_mem_reset_bus_sync`` is released at
+       b2 (1,720 ps), so from b2 to b3 the register port counts the mem side as linked, status bit 0 reads 1, and a
+       held doorbell is taken at b3 while the mem side is in reset until M3 (2,880 ps). It is pushed at b4, the edge
+       at which the bus side clears its pointers, and lost although ``reg_ready`` showed it taken. A queue command in
+       mode ``func`` is lost the same way, and a commit is taken into a side in reset.
+     - Serious
+     - After a mem reset the register port counts the mem side as linked only once the bus side has seen that
+       reset's flush request. A bit set while ``u_mem_reset_bus_sync`` is asserted and cleared at the edge that sees
+       the mem link's request holds the port unlinked in between, whatever the reset's length.
+     - Not yet (the DMA engine's bench run ``+test=mem_reset`` with a mem reset that covers one clk_mem edge and no
+       clk_bus edge, the flush request delayed by most of a clk_bus period on its way to the bus side, and the
+       bench's check against commits, queue commands and doorbells taken during a mem reset held from the fall of
+       ``rst_mem_n`` to link up instead of while ``rst_mem_n`` is low)
+   * - Q3
+     - A status read is taken at clk_host edge E0, and ``rst_host_n`` falls within the last 256.5 ps before E1 (30%
+       of 855 ps). ``host_rvalid``, which has no reset, is high, but ``host_rdata`` is cleared with no clock inside the
+       time that the port leaves the host, so the host can take a word that is partly the status and partly zero, and
+       ``host_irq`` falls the same way. A read of layer 0's masks taken at the first or second edge after the fall
+       returns 0, while the register keeps its value until the third edge, or until the end of a commit's handshake
+       when one is open, so the same register reads 0 and then its old value. The port takes these reads while the
+       read data register behind them is in reset.
+     - Minor
+     - The divider, the status counters and the interrupt take ``u_host_reset_copy`` in place of the synchronizer's
+       output, and the read data register takes no clear, so every host output changes only just after a clk_host
+       edge and a read taken on the first two edges returns the value of the register read.
+     - Not yet (the compute tile's bench run ``+test=transfer_reset``, whose reads during a host reset now require
+       zero data, with reads taken at the edge before the fall and at the first two edges after it checked against
+       the register's value)
+   * - Q4
+     - In mode ``host`` ``rst_host_n`` and ``rst_core_n`` fall together, and a bank write command is taken at the
+       first clk_host edge after the fall and raises its request. At the second edge both of the host's copies
+       assert, and the held-off clear, which a core in reset allows at once, clears the request and bank command at
+       the third, while the core's synchronizer of the request is held in reset. The word never reaches its SRAM,
+       although the port took it on an edge on which the specification has a transfer carried out in full. A commit
+       or start taken there is dropped the same way, and the specification gives no outcome for overlapping resets.
+     - Minor
+     - The specification gives the outcome of overlapping resets, as the DMA engine's does. Where the core is in
+       reset the host's clear is applied at once, so a commit, start or bank command taken on the first two edges of
+       the host reset is dropped, and the rule that such a transfer is carried out in full holds for a reset of one
+       domain alone.
+     - Not yet (a compute tile bench run that drops both resets together in each mode around a bank write, a commit
+       and a start, and checks the SRAM word, the shadows and the interrupt against the stated outcome)
+
+Cases found sound in the reset reading
+--------------------------------------
+
+The reading that gave rows Q1 to Q4 worked the cases below in full and found no fault in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Result
+   * - Copy depths in the compute tile
+     - Every core copy asserts at the second core edge after the fall and is released at the third after the rise,
+       the host's two copies do the same on clk_host, and the host synchronizer's second register releases at the
+       second edge. A reset shorter than one edge is held by the first register until the next edge, so every copy
+       still asserts for at least one cycle. A copy whose stage misses the fall asserts one edge late and is released
+       with the others.
+   * - Load and result ports through a core reset
+     - A load taken at the first or second edge writes its SRAM at that edge, since the SRAM's enable, address and
+       data come from the port and ``load_ready``, also where the sequencer's copy asserts one edge late.
+       ``load_ready`` and ``res_valid`` change only just after core edges, and the first load after the reset is
+       taken at the fourth edge after the rise, with every group out.
+   * - One reset during the other's handshake, compute tile
+     - A commit, start or bank command taken on the first two edges of a host reset alone raises its request, and
+       the clear waits for the handshake to end. One taken after the host's copy of a core reset is released waits
+       in its handshake until the core is out, and the completion handshake follows the core reset only.
+   * - Cycle counts of the DMA engine's reset tables
+     - F1 for every clocked copy, B3 and M3, B2 for ``u_mem_reset_bus_sync``, step 5 no earlier than B6 since the
+       bus side's synchronizer of the acknowledge is held until B3, link up after B11 and after B9 in mode
+       ``single``, and the bounds after step 5 in mode ``func`` all hold. In mode ``single`` the last push into the
+       command FIFO comes at F1, and the mem side's acknowledge rises at the sixth edge after the fall, by B3 for a
+       bus reset of three edges or more.
+   * - The DMA engine's write stage, edge by edge
+     - A write taken at the edge before a fall is carried out at F1, and a commit or queue command carried out there
+       holds the bus reset's clear until its handshake ends. A write that the pins refused after the fall is staged
+       at F1 and dropped at the next edge, through the bus reset's copy or the mem reset's. A read in the cycle
+       after a write returns the value written. Q1 concerns the moment of the fall against the master's window,
+       not this order.
+   * - Command FIFO drain after the change
+     - The write pointer last moves at F1 together with the flush request, so it lags the request by at most one
+       clk_mem edge, inside the two that the drain allows.
+   * - Registers cleared with no clock, and SRAM inputs
+     - The registers that a reset clears at once feed only each other and the pins, which Q1 and Q3 concern. They
+       are the compute tile's read data, interrupt, divider, status counters and their staging registers, and the
+       DMA engine's read data, read valid, interrupt enable, mem-reset bit, timeout limit, divider, phase register
+       and timeout. Every SRAM enable, write, address and data input comes from a port transfer, from held registers
+       that a handshake keeps still, or from registers cleared by clocked copies, so SRAM contents survive both
+       resets in both blocks.
