@@ -56,7 +56,8 @@ own case), the workload's annotation of the netlist, and `regate` on the start w
 placement and equivalence by sign-off, replay and test enables by our own check). The compute tile is also
 synthesized again from two copies at paths of other lengths, which must give the same netlist. Last, it plants the
 drawn faults in copies and requires each to be caught without the freeze check. It ends with a line
-`CI: N passed, N failed`.
+`CI: N passed, N failed`. From a clean clone with an empty HOME at 45bc2b2, with NUM_CORES=4 beside two
+full-size continuations, it passed 55 steps in 10 minutes.
 
 Full-size runs are make targets outside CI. `BLOCK` is `compute_tile` (configurations `reduced`, `full` for
 release 1, `plus` with five layers) or `dma_engine` (`reduced`, `full`):
@@ -402,8 +403,6 @@ What is open is in the known issues.
   least intrinsic delay plus drive resistance times its load rather than searching the sizes. The figure is the
   timer's for that one sizing, or the slack as placed where that is higher, so it can lie below what a repair of
   one cone alone reaches. A cone cut at `cone_limit` or at a loop is sized up to the cut only.
-- **CI time.** With the DMA engine's steps CI took about 26 minutes with NUM_CORES=4 on a loaded machine (the aim is
-  20), since the two blocks' steps run one after the other.
 - **A mem reset of the DMA engine posts no error completions.** The plan asks for an error completion for every
   channel with a move in flight after a reset of either domain. A mem reset clears the only record of each channel's
   descriptor, so the bus side could post records for some channels only, and the specification reports the reset in
