@@ -72,15 +72,11 @@ module compute_tile #(
   );
 
   // Reset synchronizers
-  // The core and the host's view of the core reset use the synchronizers' clocked
-  // stages alone. The host reset also clears the divider, the status counters,
-  // the interrupt and the read data with no clock, since they feed only each
-  // other and the ports.
+  // Every reset leaves its synchronizer through the clocked stages alone.
   localparam int SEQUENCER_RESET = 0;
   localparam int MEMORY_RESET    = 1;
   localparam int ROW_RESET       = 2;
 
-  logic            host_reset_n;
   logic            host_reset_stage_n;
   logic [ROWS+1:0] core_reset_stage_n;
   logic            core_reset_host_stage_n;
@@ -88,7 +84,7 @@ module compute_tile #(
   reset_sync u_host_reset_sync (
     .clock         (clk_host),
     .reset_n       (rst_host_n),
-    .reset_sync_n  (host_reset_n),
+    .reset_sync_n  (),
     .reset_stage_n (host_reset_stage_n)
   );
 
@@ -107,10 +103,9 @@ module compute_tile #(
   );
 
   // Host reset copies
-  // The host port, the transfer registers and everything on the host side that
-  // follows the core reset take their reset from these copies, which change only
-  // on clk_host edges. A request accepted before a reset takes hold is then
-  // carried out whole, and never half cleared.
+  // Every register on the host side takes its reset from these copies, which
+  // change only on clk_host edges. A request accepted before a reset takes hold
+  // is then carried out whole, and every host output changes just after an edge.
   logic host_port_reset_n;
   logic core_reset_host_n;
 
@@ -137,9 +132,9 @@ module compute_tile #(
   logic clk_div_q;
   logic divided_clock;
 
-  always_ff @(posedge clk_host or negedge host_reset_n)
-    if (!host_reset_n) clk_div_q <= 1'b0;
-    else               clk_div_q <= ~clk_div_q;
+  always_ff @(posedge clk_host or negedge host_port_reset_n)
+    if (!host_port_reset_n) clk_div_q <= 1'b0;
+    else                    clk_div_q <= ~clk_div_q;
 
   BUFx2_ASAP7_75t_R u_clock_div_buf (
     .A (clk_div_q),
@@ -167,7 +162,6 @@ module compute_tile #(
 
   host_interface #(.ROWS(ROWS), .COLS(COLS), .LAYERS(LAYERS)) u_host (
     .clock              (clk_host),
-    .reset_n            (host_reset_n),
     .port_reset_n       (host_port_reset_n),
     .core_reset_n       (core_reset_host_n),
     .host_mode          (host_mode),

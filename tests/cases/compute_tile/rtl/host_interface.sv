@@ -4,16 +4,16 @@
 // configuration of every layer and the bank access registers, and passes
 // commits, starts and bank accesses to the core over four-phase handshakes. A
 // host reset is held off the handshake registers and the data they carry until
-// no transfer is pending, so the core never loads a partly cleared value. The
-// port and the transfer registers see both resets through copies that change
-// only on clock edges, so a request is either taken whole or refused.
+// no transfer is pending, so the core never loads a partly cleared value. Every
+// register here takes both resets from copies that change only on clock edges,
+// so a request is either taken whole or refused, and the outputs never change
+// between edges.
 module host_interface #(
   parameter int ROWS   = 8,
   parameter int COLS   = 8,
   parameter int LAYERS = 4
 ) (
   input  logic                          clock,
-  input  logic                          reset_n,
   input  logic                          port_reset_n,
   input  logic                          core_reset_n,
   input  logic                          host_mode,
@@ -234,8 +234,8 @@ module host_interface #(
 
   assign run_event = done_request_synced & ~done_ack_q;
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n)                      irq_q <= 1'b0;
+  always_ff @(posedge clock or negedge port_reset_n)
+    if (!port_reset_n)                 irq_q <= 1'b0;
     else if (run_event)                irq_q <= 1'b1;
     else if (write && is_control)      irq_q <= 1'b0;
 
@@ -249,8 +249,8 @@ module host_interface #(
 
   // Events are staged on the host edges where the divided clock falls, so the
   // counters, which sample on its rising edge, always see a settled value.
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n) begin
+  always_ff @(posedge clock or negedge port_reset_n)
+    if (!port_reset_n) begin
       access_half_q  <= 1'b0;
       run_half_q     <= 1'b0;
       access_stage_q <= '0;
@@ -265,14 +265,14 @@ module host_interface #(
 
   status_counter #(.WIDTH(16)) u_access_counter (
     .clock     (divided_clock),
-    .reset_n   (reset_n),
+    .reset_n   (port_reset_n),
     .increment (access_stage_q),
     .count_q   (access_count)
   );
 
   status_counter #(.WIDTH(8)) u_run_counter (
     .clock     (divided_clock),
-    .reset_n   (reset_n),
+    .reset_n   (port_reset_n),
     .increment (run_stage_q),
     .count_q   (run_count)
   );
@@ -308,12 +308,11 @@ module host_interface #(
       read_data = {4'd0, layer_geometry};
   end
 
-  always_ff @(posedge clock or negedge reset_n)
-    if (!reset_n)  host_rdata <= '0;
-    else if (read) host_rdata <= read_data;
+  // The read data and valid have no reset, so a read accepted on the first two
+  // edges of a host reset is answered with the value of the register read.
+  always_ff @(posedge clock)
+    if (read) host_rdata <= read_data;
 
-  // The valid has no reset of its own, so that a read accepted before the host
-  // reset takes hold on the port is still answered, with the cleared read data.
   always_ff @(posedge clock)
     host_rvalid <= read;
 
