@@ -272,17 +272,19 @@ module compute_tile_tb #(
     data = host_rdata;
   endtask
 
-  // Reads presented while the host reset holds. One taken before the reset's second host edge is answered with the
-  // cleared read data, and every later one is refused.
-  task automatic reads_in_host_reset(input logic [7:0] address, input int cycles);
+  // Reads presented while the host reset holds. One taken on the reset's first two host edges is answered with the
+  // value that the register held, and every later one is refused.
+  task automatic reads_in_host_reset(input logic [7:0] address, input int cycles, input logic [31:0] expected);
     logic accepted;
     bit   answer_due;
 
     answer_due = 0;
     repeat (cycles) begin
       host_cycle(1'b1, 1'b0, address, '0, accepted);
-      if (answer_due && (!host_rvalid || host_rdata !== '0))
-        fail("read taken as the host reset fell not answered with zero");
+      if (answer_due && !host_rvalid) fail("read taken in the host reset's first two edges not answered");
+      if (answer_due && host_rdata !== expected)
+        fail($sformatf("read of %02h taken in the host reset's first two edges answered with %08h, expected %08h",
+                       address, host_rdata, expected));
       if (accepted && host_reset_edges >= RESET_EDGES) fail("host access accepted during host reset");
       if (host_irq) fail("host_irq set during host reset");
       answer_due = accepted;
@@ -677,7 +679,7 @@ module compute_tile_tb #(
       host_masks[l] = '0;
       host_geometry[l] = '0;
     end
-    reads_in_host_reset(8'h10, 8);
+    reads_in_host_reset(8'h10, 8, masks_word(layers[0]));
     host_accesses = 0;
 
     // First access after the reset
@@ -742,7 +744,7 @@ module compute_tile_tb #(
         repeat (delay) @(negedge clk_host);
         rst_host_n = 1'b0;
       end
-      reads_in_host_reset(STATUS, 6);
+      reads_in_host_reset(8'h10, 6, masks_word(new_layers[0]));
       rst_host_n = 1'b1;
       host_idle(3);
       wait_transfer_idle();
@@ -820,8 +822,9 @@ module compute_tile_tb #(
   endtask
 
   // Bank writes that give up when the traffic is stopped
-  bit traffic_stop;
-  int traffic_words;
+  bit          traffic_stop;
+  int          traffic_words;
+  logic [31:0] traffic_data;
 
   task automatic try_write(input logic [7:0] address, input logic [31:0] data, output bit done);
     logic accepted;
@@ -847,6 +850,7 @@ module compute_tile_tb #(
       data    = $urandom();
       try_write(BANK_DATA, data, done);
       if (!done) break;
+      traffic_data = data;
       try_write(BANK_COMMAND, bank_command(bank, address, 1'b1), done);
       if (!done) break;
       memory[bank][address]  = data;
@@ -937,6 +941,7 @@ module compute_tile_tb #(
     if (!host_mode) fail("bank_host_reset needs +host_mode=1");
     for (int round = 0; round < 8; round++) begin
       traffic_stop = 0;
+      traffic_data = '0;
       fork
         bank_traffic();
         begin
@@ -945,7 +950,7 @@ module compute_tile_tb #(
           traffic_stop = 1;
         end
       join
-      reads_in_host_reset(BANK_DATA, 4);
+      reads_in_host_reset(BANK_DATA, 4, traffic_data);
       rst_host_n = 1'b1;
       host_idle(2);
       wait_transfer_idle();
@@ -1057,7 +1062,7 @@ module compute_tile_tb #(
     host_wdata = '0;
     reset_before_edge(host_period, lead, rst_host_n);
     if (!host_ready) fail($sformatf("%s: host_ready low on the reset's first host edge", label));
-    reads_in_host_reset(8'h10, 5);
+    reads_in_host_reset(8'h10, 5, masks_word(new_layers[0]));
     rst_host_n = 1'b1;
     host_idle(3);
     wait_transfer_idle();
@@ -1100,7 +1105,7 @@ module compute_tile_tb #(
     host_wdata = bank_command(bank, address, write);
     reset_before_edge(host_period, lead, rst_host_n);
     if (!host_ready) fail($sformatf("%s: host_ready low on the reset's first host edge", label));
-    reads_in_host_reset(8'h10, 4);
+    reads_in_host_reset(BANK_DATA, 4, data);
     rst_host_n = 1'b1;
     host_idle(3);
     wait_transfer_idle();
@@ -1158,6 +1163,88 @@ module compute_tile_tb #(
     check_sram(label);
   endtask
 
+  // Reads taken at the edge before a host reset falls and on the reset's first two edges. The host takes each answer
+  // on the edge after the read, so the bench samples it 1 ps before that edge, and the interrupt with it.
+  task automatic host_sample(input string label, input logic ready, input logic [31:0] answer, input logic irq);
+    #(host_period / 2.0 - 0.001);
+    if (host_ready !== ready)
+      fail($sformatf("%s: host_ready %b, expected %b", label, host_ready, ready));
+    if (!host_rvalid) fail($sformatf("%s: read not answered", label));
+    if (host_rdata !== answer)
+      fail($sformatf("%s: read answered with %08h, expected %08h", label, host_rdata, answer));
+    if (host_irq !== irq) fail($sformatf("%s: host_irq %b, expected %b", label, host_irq, irq));
+  endtask
+
+  task automatic reads_in_reset_cycle(input real lead);
+    layer_t      layer;
+    logic [31:0] status;
+    logic [15:0] accesses;
+    string       label;
+
+    label = $sformatf("host reset %0.3f periods before the edge after a read", lead);
+    layer = random_layer(0, 12);
+    layer.weight_base = 8'hff;
+    write_layer(0, layer);
+    start_run(1);
+    wait_irq();
+    host_idle(8);
+    host_read_register(STATUS, status);
+    host_idle(8);
+
+    // Layer 0's masks at the edge before the fall
+    @(negedge clk_host);
+    host_valid = 1'b1;
+    host_write = 1'b0;
+    host_addr  = 8'h10;
+    host_wdata = '0;
+    #(host_period / 2.0 - 0.001);
+    if (!host_ready) fail($sformatf("%s: read refused before the reset", label));
+
+    // Geometry on the first edge, status on the second
+    @(negedge clk_host);
+    host_addr = 8'h11;
+    reset_before_edge(host_period, lead, rst_host_n);
+    if (!host_ready) fail($sformatf("%s: host_ready low on the reset's first host edge", label));
+    if (!host_rvalid || host_rdata !== masks_word(layer))
+      fail($sformatf("%s: read at the edge before the fall answered with %08h, expected %08h", label, host_rdata,
+                     masks_word(layer)));
+    if (!host_irq) fail($sformatf("%s: host_irq low on the reset's first host edge", label));
+    @(negedge clk_host);
+    host_addr = STATUS;
+    host_sample($sformatf("%s, read on the first edge", label), 1'b1, geometry_word(layer), 1'b1);
+    @(negedge clk_host);
+    host_addr = 8'h10;
+
+    // The counters see an access two to four host edges after it is taken, so the reads above may be counted
+    #(host_period / 2.0 - 0.001);
+    if (host_ready) fail($sformatf("%s: read taken once the host reset has taken hold", label));
+    if (!host_rvalid) fail($sformatf("%s, read on the second edge: read not answered", label));
+    if (host_rdata[15:0] !== status[15:0])
+      fail($sformatf("%s, read on the second edge: status bits 15:0 read %04h, expected %04h", label,
+                     host_rdata[15:0], status[15:0]));
+    accesses = host_rdata[31:16];
+    if (accesses < status[31:16] + 16'd1 || accesses > status[31:16] + 16'd3)
+      fail($sformatf("%s, read on the second edge: %0d accesses counted, expected %0d to %0d", label, accesses,
+                     status[31:16] + 16'd1, status[31:16] + 16'd3));
+    if (host_irq) fail($sformatf("%s: host_irq high once the host reset has taken hold", label));
+    @(posedge clk_host);
+    #0.001;
+    if (host_rvalid) fail($sformatf("%s: read answered once the host reset has taken hold", label));
+    @(negedge clk_host);
+    host_valid = 1'b0;
+    host_addr  = '0;
+
+    host_idle(3);
+    rst_host_n = 1'b1;
+    host_idle(3);
+    wait_transfer_idle();
+    host_masks[0]    = '0;
+    host_geometry[0] = '0;
+    host_expect(8'h10, '0);
+    host_write_register(CONTROL, '0);
+    $display("%s: every read answered with the register's value", label);
+  endtask
+
   task automatic run_transfer_reset;
     layer_t layers [LAYERS];
 
@@ -1171,6 +1258,7 @@ module compute_tile_tb #(
         bank_command_in_reset_cycle(reset_leads[i], 1'b0);
         bank_access_in_reset_cycle(reset_leads[i]);
       end
+      for (int i = 0; i < $size(reset_leads); i++) reads_in_reset_cycle(reset_leads[i]);
       check_written();
     end else begin
       for (int i = 0; i < $size(reset_leads); i++) loads_in_reset_cycle(reset_leads[i]);
@@ -1179,6 +1267,109 @@ module compute_tile_tb #(
       configure(layers);
       commit();
       for (int i = 0; i < $size(reset_leads); i++) commit_in_reset_cycle(reset_leads[i], layers);
+      for (int i = 0; i < $size(reset_leads); i++) reads_in_reset_cycle(reset_leads[i]);
+    end
+  endtask
+
+  // Both resets falling together
+  // The host's copy of the core reset asserts on the same host edge as the port's copy, so the host reset's clear is
+  // applied at once, and a command taken on the reset's first or second host edge is dropped.
+  task automatic command_in_overlapping_resets(input logic [7:0] address, input logic [31:0] data, input int taken_edge,
+                                               input string label);
+    logic accepted;
+
+    @(negedge clk_host);
+    host_valid = taken_edge == 1;
+    host_write = 1'b1;
+    host_addr  = address;
+    host_wdata = data;
+    #(host_period * 0.2);
+    rst_host_n = 1'b0;
+    rst_core_n = 1'b0;
+    #(host_period * 0.3 - 0.001);
+    if (taken_edge == 1 && !host_ready) fail($sformatf("%s: not taken on the resets' first host edge", label));
+    @(negedge clk_host);
+    host_valid = taken_edge == 2;
+    #(host_period / 2.0 - 0.001);
+    if (taken_edge == 2 && !host_ready) fail($sformatf("%s: not taken on the resets' second host edge", label));
+    @(negedge clk_host);
+    host_valid = 1'b0;
+    host_idle(4);
+    rst_core_n = 1'b1;
+    rst_host_n = 1'b1;
+    host_idle(4);
+    wait_transfer_idle();
+    for (int l = 0; l < LAYERS; l++) begin
+      host_masks[l] = '0;
+      host_geometry[l] = '0;
+    end
+  endtask
+
+  task automatic run_overlap_reset;
+    layer_t      layers [LAYERS];
+    logic [31:0] status;
+    int          bank;
+    logic [7:0]  address;
+    logic [31:0] data;
+    string       label;
+
+    for (int taken_edge = 1; taken_edge <= RESET_EDGES; taken_edge++) begin
+      // Bank write, which leaves its word unchanged
+      if (host_mode) begin
+        label   = $sformatf("bank write taken on edge %0d of both resets", taken_edge);
+        bank    = $urandom_range(BANKS - 1);
+        address = 8'($urandom());
+        bank_write(bank, address, $urandom());
+        data = ~memory[bank][address];
+        host_write_register(BANK_DATA, data);
+        command_in_overlapping_resets(BANK_COMMAND, bank_command(bank, address, 1'b1), taken_edge, label);
+        host_expect(BANK_COMMAND, '0);
+        host_expect(BANK_DATA, '0);
+        bank_read(bank, address, data);
+        if (data !== memory[bank][address])
+          fail($sformatf("%s: bank %0d word %02h reads %08h, expected the old word %08h", label, bank, address, data,
+                         memory[bank][address]));
+        $display("%s: dropped", label);
+      end
+
+      // Commit, which leaves the shadows cleared, so a start then completes with no result
+      label = $sformatf("commit taken on edge %0d of both resets", taken_edge);
+      for (int l = 0; l < LAYERS; l++) layers[l] = random_layer(l, 8);
+      configure(layers);
+      command_in_overlapping_resets(COMMIT, '0, taken_edge, label);
+      for (int l = 0; l < LAYERS; l++) begin
+        host_expect(8'(8'h10 + 4 * l), '0);
+        host_expect(8'(8'h11 + 4 * l), '0);
+      end
+      received.delete();
+      start_run(LAYERS);
+      wait_irq();
+      host_idle(4);
+      if (received.size() != 0)
+        fail($sformatf("%s: %0d results from the shadows, expected none", label, received.size()));
+      host_write_register(CONTROL, '0);
+      $display("%s: dropped", label);
+
+      // Start, which sets no interrupt and counts no run
+      label = $sformatf("start taken on edge %0d of both resets", taken_edge);
+      received.delete();
+      command_in_overlapping_resets(CONTROL, {20'd0, 4'(LAYERS), 7'd0, 1'b1}, taken_edge, label);
+      host_idle(200);
+      if (host_irq) fail($sformatf("%s: host_irq set", label));
+      host_read_register(STATUS, status);
+      if (status[15:8] != 0) fail($sformatf("%s: status counts %0d runs, expected none", label, status[15:8]));
+      if (status[0]) fail($sformatf("%s: status shows the core busy", label));
+      if (received.size() != 0) fail($sformatf("%s: %0d results, expected none", label, received.size()));
+      host_expect(CONTROL, '0);
+      $display("%s: dropped", label);
+
+      // The port and core work on after the resets
+      start_run(1);
+      wait_irq();
+      host_idle(6);
+      host_read_register(STATUS, status);
+      if (status[15:8] != 1) fail($sformatf("after the %s: status counts %0d runs, expected 1", label, status[15:8]));
+      host_write_register(CONTROL, '0);
     end
   endtask
 
@@ -1198,6 +1389,7 @@ module compute_tile_tb #(
       "bank_core_reset":     run_bank_core_reset();
       "bank_host_reset":     run_bank_host_reset();
       "transfer_reset":      run_transfer_reset();
+      "overlap_reset":       run_overlap_reset();
       default:               fail("unknown test");
     endcase
     $display("BENCH PASS");
