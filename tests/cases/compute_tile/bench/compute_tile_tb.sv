@@ -1187,6 +1187,8 @@ module compute_tile_tb #(
     write_layer(0, layer);
     start_run(1);
     wait_irq();
+    do host_read_register(STATUS, status);
+    while (status[0]);
     host_idle(8);
     host_read_register(STATUS, status);
     host_idle(8);
