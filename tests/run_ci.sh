@@ -73,7 +73,8 @@ tile_chain() {
   local run name
   for run in "+test=workload" "+test=workload +host_mode=1" "+test=core_reset" "+test=host_reset" \
       "+test=host_reset_transfer" "+test=bank_access +host_mode=1" "+test=bank_core_reset +host_mode=1" \
-      "+test=bank_host_reset +host_mode=1" "+test=transfer_reset" "+test=transfer_reset +host_mode=1"; do
+      "+test=bank_host_reset +host_mode=1" "+test=transfer_reset" "+test=transfer_reset +host_mode=1" \
+      "+test=overlap_reset" "+test=overlap_reset +host_mode=1"; do
     name=bench_$(echo "$run" | tr -c 'a-z0-9\n' '_' | sed 's/_*$//; s/^_*//')
     step "$name" bash tests/cases/compute_tile/bench/run.sh reduced $run
   done
