@@ -655,8 +655,8 @@ is still to be made. The figures behind R1 are worked out in "Specification", se
        when one is open, so the same register reads 0 and then its old value. The port takes these reads while the
        read data register behind them is in reset.
      - Minor
-     - The divider, the status counters and the interrupt take ``u_host_reset_copy`` in place of the synchronizer's
-       output, and the read data register takes no clear, so every host output changes only just after a clk_host
+     - The divider, the status counters with their staging registers and the interrupt take ``u_host_reset_copy`` in
+       place of the synchronizer's output, and the read data register takes no clear, so every host output changes only just after a clk_host
        edge and a read taken on the first two edges returns the value of the register read.
      - Not yet (the compute tile's bench run ``+test=transfer_reset``, whose reads during a host reset now require
        zero data, with reads taken at the edge before the fall and at the first two edges after it checked against

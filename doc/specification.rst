@@ -1097,12 +1097,12 @@ just after an edge. The register before each copy is a synchronizer stage whose 
 
 On the host side two more copies serve the host port and the transfer registers: ``u_host_reset_copy`` for the host
 reset and ``u_core_reset_host_copy`` for the host's view of the core reset, which also clears the host's
-synchronizers and its completion acknowledge. The clock divider, the status counters, the interrupt and the read
-data register are cleared by the host synchronizer's second register with no clock, since they feed only each
-other and the ports.
+synchronizers and its completion acknowledge. The clock divider, the status counters and the interrupt are cleared
+by ``u_host_reset_copy`` as well, and the read data register has no clear, so every host output changes only just
+after a clk_host edge.
 
-A host reset alone clears the host's control, layer and bank registers, the interrupt, the clock divider, the status
-counters and the read port, and leaves the core's shadows and traffic undisturbed. The completion handshake on the
+A host reset alone clears the host's control, layer and bank registers, the interrupt, the clock divider and the
+status counters, and leaves the core's shadows and traffic undisturbed. The completion handshake on the
 host side follows the core reset, not the host reset, so a host reset neither stalls the core nor counts a run
 twice. A run that completes while the host is in reset sets no interrupt and is not counted.
 
@@ -1115,14 +1115,21 @@ survive both resets.
 
 No port accepts a transfer while the logic behind it is in reset. For a port a reset begins on the second edge of
 its clock after the reset input falls, and a transfer that the port accepts on either of the first two edges is
-carried out in full. A read accepted on them during a host reset is answered with zero data, because the read data
-register is already cleared. The host port holds ``host_ready`` low during a host reset, and low for control, commit
+carried out in full. A read accepted on them during a host reset is answered with the value of the register read,
+since no register that it reads is cleared before the second edge has passed. The host port holds ``host_ready`` low during a host reset, and low for control, commit
 and bank command writes during a core reset. The load port holds ``load_ready`` low during a core reset, and the
 result port's ``res_valid`` is cleared by it. The first cycle after a reset ends is an ordinary cycle, and an access
 in it must work. For the host port either reset ends when the host's copy of it is released, three host edges after
 the reset input rises. In mode ``host`` the core leaves reset on that same edge. A commit or bank command accepted
 before the core itself is out waits in its handshake, whose synchronizer in the core is still held in reset, and is
 carried out once the core is out.
+
+The two resets may overlap. Where the core is in reset when the host reset takes hold, the host's clear is applied
+at once, since the core's side of every handshake is held in reset. A commit, start or bank command taken on the first two
+edges of such a host reset is therefore dropped: a bank write leaves its SRAM word as it was, the shadows stay
+cleared by the core reset, and a start sets no interrupt and counts no run. This is the case when both resets fall
+together, in either mode. The rule that a transfer taken on the first two edges is carried out in full holds for a
+reset of one domain alone.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1517,9 +1524,9 @@ a macro tree among them),
 the SAT solver against enumeration, bad Liberty, and the tool on small hand-written blocks with their bad-input,
 locking, joint-rate, replay, test-enable, fallback, blame, area-budget, port-budget, corner-latency, activity and
 trial-tree checks. It checks the flow scripts on their own cases, repair in both modes among them (``two_mode``). It runs the
-workload bench on the reduced tile ten ways (the workload in each mode, a core reset, a host reset, a host reset
+workload bench on the reduced tile twelve ways (the workload in each mode, a core reset, a host reset, a host reset
 around a commit, in mode host the bank access alone, with a core reset and with a host reset, and in each mode a
-reset that falls inside a transfer's cycle), each with the crossing checks, takes the reduced tile from RTL to its
+reset that falls inside a transfer's cycle and both resets falling together), each with the crossing checks, takes the reduced tile from RTL to its
 start, judges a null edit there, and runs sign-off's early
 checks on that start in both modes against the specification's limits. It then runs ``regate`` on the start and replays the change list on the unedited start. Our own check requires
 the replay to give the same placement and netlist and every clone's test-enable pin to carry its original's signal, and
@@ -1598,6 +1605,7 @@ The tests below cover the faults that review of the plan found. Each must be see
 
 The compute tile's testbench runs the workload in each mode, a core reset and a host reset each alone and in
 mid-traffic with an access in the first cycle after each ends, a host reset just before a commit and one to
-seven host cycles after it, and each reset falling at five points inside the cycle of a load, a commit, a bank
-command or a bank write's SRAM edge. Results are checked against a reference model in every run. "Design review"
+seven host cycles after it, each reset falling at five points inside the cycle of a load, a commit, a bank
+command, a read or a bank write's SRAM edge, and in each mode both resets falling together around a commit, a start
+and a bank write. Results are checked against a reference model in every run. "Design review"
 gives, for each finding, the test or run that now covers it.

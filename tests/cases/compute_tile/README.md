@@ -14,7 +14,7 @@ Row `r` takes byte `(r / WBANKS) % 4` of weight bank `r % WBANKS`, and column `c
 
 The core domain runs on `clk_core` when `host_mode` is 0 and on `clk_host` when it is 1. The mux is the kit inverter `u_clock_mux_inv` and the AO22 cell `u_clock_mux`. The register `clk_div_q` divides `clk_host` by two and drives the buffer `u_clock_div_buf`, whose output clocks the two status counters. Events reach those counters through registers that change only on the `clk_host` edges where the divided clock falls, so each counter sees a settled value on its rising edge.
 
-Each reset is taken asynchronously by the first register of a synchronizer, and a second register cleared with it releases the reset on the second edge. The core synchronizer feeds `u_core_reset_tree`, which holds a registered copy of the reset for the sequencer, for the banks with the bank access, and for each MAC row. The copies keep each reset net to a few hundred pins, where one net to all of the core's reset pins missed recovery. Each copy has no clear and takes the reset from a synchronizer register of its own, so the core enters reset on the second core edge after `rst_core_n` falls and leaves it on the third after it rises, with every group on the same edge, and no term that the core feeds to a register without reset, a gate enable or an SRAM changes between edges. On the host side `u_host_reset_copy` and `u_core_reset_host_copy` do the same for the port, the transfer registers and everything that follows the core reset, so the host port takes either reset on the second `clk_host` edge and leaves it on the third. The divider, the status counters, the interrupt and the read data leave a host reset on the second edge. A port carries out whole every transfer that it takes on the first two edges after a reset falls, and it takes its first transfer in the cycle after its reset ends. Configuration, commits, starts, completions and bank accesses cross between the domains over four-phase handshakes with two-flop synchronizers. Every synchronizer register is named `sync_q`.
+Each reset is taken asynchronously by the first register of a synchronizer, and a second register cleared with it releases the reset on the second edge. The core synchronizer feeds `u_core_reset_tree`, which holds a registered copy of the reset for the sequencer, for the banks with the bank access, and for each MAC row. The copies keep each reset net to a few hundred pins, where one net to all of the core's reset pins missed recovery. Each copy has no clear and takes the reset from a synchronizer register of its own, so the core enters reset on the second core edge after `rst_core_n` falls and leaves it on the third after it rises, with every group on the same edge, and no term that the core feeds to a register without reset, a gate enable or an SRAM changes between edges. On the host side `u_host_reset_copy` and `u_core_reset_host_copy` do the same for the port, the transfer registers and everything that follows the core reset, so the host port takes either reset on the second `clk_host` edge and leaves it on the third. The divider, the status counters and the interrupt take `u_host_reset_copy` too, and the read data register has no clear, so every host output changes only just after a `clk_host` edge, and a read taken on the first two edges of a host reset returns the register's value. A port carries out whole every transfer that it takes on the first two edges after a reset of its own domain alone falls, and it takes its first transfer in the cycle after its reset ends. Where the core is in reset when a host reset takes hold, as when both resets fall together, the host's clear is not held off, so a commit, start or bank command taken on the host reset's first two edges is dropped. Configuration, commits, starts, completions and bank accesses cross between the domains over four-phase handshakes with two-flop synchronizers. Every synchronizer register is named `sync_q`.
 
 A host reset alone clears the host registers, bank registers included, and leaves the core running. The commit and start requests and the configuration they carry are cleared synchronously, and only once no transfer is pending or the core is in reset, so the core loads either the old or the new configuration in full. A core reset alone clears the sequencer, the shadows, the accumulators, the result port and the bank access registers other than `data_q`, and the host port then refuses writes to the control, commit and bank command registers. SRAM contents survive both resets.
 
@@ -84,12 +84,14 @@ Gates on SRAM clock pins and gates that feed other gates are instantiated `ICGx1
 | `+test=workload` | random SRAM contents and layers with different masks and lengths, every result against the model under random `res_ready` stalls, register readback, status counts, `host_irq` |
 | `+test=workload +host_mode=1` | the same in mode host, with the SRAMs loaded and sampled through the bank registers and the model computing on the words last read, and a bank command refused during the run |
 | `+test=core_reset` | core reset while results flow, with no load or result transfer and no commit or control write accepted during it, and a load and a commit in the first cycle after it |
-| `+test=host_reset` | host reset while results flow, with every result still correct and a write in the first cycle after it |
+| `+test=host_reset` | host reset while results flow, with every result still correct, a read taken in the reset's first two edges answered with the register's value, and a write in the first cycle after it |
 | `+test=host_reset_transfer` | host reset before and one to seven host cycles after a commit, with the results of the following run matching the old or the new configuration in full |
 | `+test=bank_access +host_mode=1` | writes and reads back words of every bank through the bank registers, a bank beyond the last, register readback |
 | `+test=bank_core_reset +host_mode=1` | core reset in mid bank traffic, with no bank command accepted during it, every word written read back, and a bank command in the first cycle after it |
-| `+test=bank_host_reset +host_mode=1` | host reset in mid bank traffic and zero to seven cycles after a bank write, with the write landing, the bank registers cleared, and a bank command in the first cycle after it |
-| `+test=transfer_reset` | core reset falling at five points of a load's cycle and host reset at five points of a commit's cycle, with the ready high on the reset's first two edges, both loads written and no other SRAM word changed, and the commit loaded in full |
-| `+test=transfer_reset +host_mode=1` | host reset falling at five points of a bank command's cycle and core reset at five points of the cycle before a bank write's SRAM edge, with the ready or enable high on the reset's first edge, the access carried out whole and no other SRAM word changed |
+| `+test=bank_host_reset +host_mode=1` | host reset in mid bank traffic and zero to seven cycles after a bank write, with the write landing, a read of bank write data in the reset's first two edges answered with the last word written, the bank registers cleared, and a bank command in the first cycle after it |
+| `+test=transfer_reset` | core reset falling at five points of a load's cycle and host reset at five points of a commit's cycle and of a read's next cycle, with the ready high on the reset's first two edges, both loads written and no other SRAM word changed, the commit loaded in full, and reads taken at the edge before the fall and on the first two edges answered with the register's value, `host_irq` held until the second |
+| `+test=transfer_reset +host_mode=1` | host reset falling at five points of a bank command's cycle and core reset at five points of the cycle before a bank write's SRAM edge, with the ready or enable high on the reset's first edge, the access carried out whole and no other SRAM word changed, and the reads around a host reset as in mode func |
+| `+test=overlap_reset` | both resets falling together with a commit or a start taken on the first or the second host edge, each dropped: no result from the shadows after the commit, no interrupt or run counted after the start |
+| `+test=overlap_reset +host_mode=1` | the same, and a bank write taken there, which leaves its SRAM word unchanged |
 
 The kit's SRAM model ORs a written word into the stored one, so the bench uses its own model (`bench/fakeram7_256x32.sv`), which stores the word as the macro does. In mode func the workload also checks that a bank command is refused.
