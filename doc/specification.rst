@@ -1113,20 +1113,20 @@ is still up at a core reset is carried out once the core leaves reset, the commi
 on the cleared shadows and completes with no result. The banks' read data registers keep their words. SRAM contents
 survive both resets.
 
-No port accepts a transfer while the logic behind it is in reset. For a port a reset begins on the second edge of
-its clock after the reset input falls, and a transfer that the port accepts on either of the first two edges is
-carried out in full. A read accepted on them during a host reset is answered with the value of the register read,
-since no register that it reads is cleared before the second edge has passed. The host port holds ``host_ready`` low during a host reset, and low for control, commit
-and bank command writes during a core reset. The load port holds ``load_ready`` low during a core reset, and the
-result port's ``res_valid`` is cleared by it. The first cycle after a reset ends is an ordinary cycle, and an access
-in it must work. For the host port either reset ends when the host's copy of it is released, three host edges after
-the reset input rises. In mode ``host`` the core leaves reset on that same edge. A commit or bank command accepted
-before the core itself is out waits in its handshake, whose synchronizer in the core is still held in reset, and is
-carried out once the core is out.
+No port accepts a transfer while the logic behind it is in reset. For a port a reset begins on the second edge of its
+clock after the reset input falls, and a transfer that the port accepts on either of the first two edges is carried
+out in full. A read accepted on them during a host reset is answered with the value of the register read, since no
+register that it reads is cleared before the second edge has passed. The host port holds ``host_ready`` low during a
+host reset, and low for control, commit and bank command writes during a core reset. The load port holds
+``load_ready`` low during a core reset, and the result port's ``res_valid`` is cleared by it. The first cycle after a
+reset ends is an ordinary cycle, and an access in it must work. For the host port either reset ends when the host's
+copy of it is released, three host edges after the reset input rises. In mode ``host`` the core leaves reset on that
+same edge. A commit or bank command accepted before the core itself is out waits in its handshake, whose synchronizer
+in the core is still held in reset, and is carried out once the core is out.
 
-The two resets may overlap. Where the core is in reset when the host reset takes hold, the host's clear is applied
-at once, since the core's side of every handshake is held in reset. A commit, start or bank command taken on the first two
-edges of such a host reset is therefore dropped: a bank write leaves its SRAM word as it was, the shadows stay
+The two resets may overlap. Where the core is in reset when the host reset takes hold, the host's clear is applied at
+once, since the core's side of every handshake is held in reset. A commit, start or bank command taken on the first
+two edges of such a host reset is therefore dropped: a bank write leaves its SRAM word as it was, the shadows stay
 cleared by the core reset, and a start sets no interrupt and counts no run. This is the case when both resets fall
 together, in either mode. The rule that a transfer taken on the first two edges is carried out in full holds for a
 reset of one domain alone.
