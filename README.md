@@ -126,9 +126,9 @@ Work toward the second release, at the commit that adds this paragraph:
   (`tests/cases/reset_terms/README.md`), which found 427 and 1,645 pins before the mend and none after it. The
   compute tile's bench gained run `transfer_reset` and the DMA engine's a check of every taken transfer.
 - The five-layer start (`BLOCK_CONFIG=plus`) was made again after the mend ("Compute tile start with five
-  layers"): 62,209 cells, 66.7% utilization, WNS -9.44% and -8.80% of new periods of 850 and 855 ps, since at the
-  earlier periods host mode lay outside the window. It is frozen, and its null edits and early checks pass. The
-  tree settings BUFx10 and BUFx6f, derived from the BUFx4 list's loss ("Why the BUFx4 tree lost timing"), are
+  layers"): 61,805 cells, 66.5% utilization, WNS -8.40% and -7.77% of new periods of 855 and 860 ps, since at the
+  earlier periods the mended start lay outside the window. It is frozen, and its null edits and early checks pass.
+  The tree settings BUFx10 and BUFx6f, derived from the BUFx4 list's loss ("Why the BUFx4 tree lost timing"), are
   continued with the default, each with three reruns. The two runs judged on the earlier start ("Tree setting of
   the five-layer start", section "Judged runs so far") are superseded with it.
 - The DMA engine exists: its specification, reviewed by working cases before any RTL (rows Z1 to Z19 of the design

@@ -2,50 +2,56 @@
 
 ## Start after the reset mend
 
-Every reset of the tile now reaches the registers behind a logic term through a copy that asserts on a clock edge
-("Specification", section "Resets"), so the RTL, and with it the netlist and the start, changed. The start was made
-again with `make start_report BLOCK=compute_tile BLOCK_CONFIG=plus NUM_CORES=7`, first with the earlier periods and
-then with shorter ones, each in a clone of main at 60aafe2 or 0e00231 with the periods set in both SDCs:
+Every reset of the tile now reaches the registers behind a logic term through a copy that asserts on a clock edge,
+and every host output changes only just after a clk_host edge ("Specification", section "Resets", and design review
+rows Q3 and Q4), so the RTL, and with it the netlist and the start, changed. The mend went in two steps, and the
+start was made at several periods after each, with `make start_report BLOCK=compute_tile BLOCK_CONFIG=plus` in a
+clone of main with the periods set in both SDCs:
 
-| clk_core / clk_host (ps) | Utilization | func WNS | host WNS | Result |
-|---|---|---|---|---|
-| 870 / 875 | 64.8% | -44.0 ps (-5.06%), MAC product register | -39.0 ps (-4.46%) | host outside the window |
-| 860 / 865 | 66.0% | -52.2 ps on clk_host (`host_addr[0]` into a mask register), clk_core -39.4 ps (-4.58%) | -52.2 ps (-6.04%) | func's worst path not on clk_core |
-| 850 / 855 | 66.7% | -80.2 ps (-9.44%), MAC product register | -75.2 ps (-8.80%) | inside |
+| RTL | clk_core / clk_host (ps) | Utilization | func WNS | host WNS | Result |
+|---|---|---|---|---|---|
+| Copies (0e00231) | 870 / 875 | 64.8% | -44.0 ps (-5.06%) | -39.0 ps (-4.46%) | host outside the window |
+| Copies | 860 / 865 | 66.0% | -52.2 ps on clk_host (`host_addr[0]` into a mask register), clk_core -39.4 ps (-4.58%) | -52.2 ps (-6.04%) | func's worst path not on clk_core |
+| Copies | 850 / 855 | 66.7% | -80.2 ps (-9.44%) | -75.2 ps (-8.80%) | inside, start 53fba352, superseded by the second step |
+| Host outputs on copies (870af91) | 850 / 855 | 66.8% | -41.8 ps (-4.92%) | -36.8 ps (-4.31%) | both outside |
+| Host outputs on copies | 845 / 850 | 67.2% | -85.2 ps (-10.08%) | -80.2 ps (-9.43%) | func outside |
+| Host outputs on copies | 855 / 860 | 66.5% | -71.9 ps (-8.40%) | -66.9 ps (-7.77%) | inside |
 
-The mend made the MAC paths about 10 ps shorter after placement, and the rule that mode func's worst path ends on
-clk_core ("Specification", section "Start") rules out 860/865 ps, where a host input path leads. So the periods are
-850 ps for clk_core and 855 ps for clk_host from 521981f on, and the port budgets and sign-off limits follow them.
-Synthesis reads no period, so all three starts have the same netlist.
+The worst path is a MAC product register's in every row but the second, and it moves by up to 40 ps between starts
+5 ps apart, so the WNS does not follow the period in order. The rule that mode func's worst path ends on clk_core
+("Specification", section "Start") rules out 860/865 ps. The periods are 855 ps for clk_core and 860 ps for
+clk_host from 635a99b on, and the port budgets and sign-off limits follow them. Synthesis reads no period, so the
+starts of each step share one netlist.
 
 | File | md5 |
 |---|---|
-| `1_2_yosys.v` | 5c39a88f |
-| `3_place.odb` | 53fba352 |
+| `1_2_yosys.v` | 109a28ac |
+| `3_place.odb` | 32882da2 |
 
-`make full` at 521981f in `/work/r2full` took this start as up to date, since its inputs' content is the same, and
+`make full` at 635a99b in `/work/r2full` took this start as up to date, since its inputs' content is the same, and
 judged its null edits there. This start was not made a second time from a clean checkout.
 
 | Figure | After the mend | Before (below) |
 |---|---|---|
-| Cells (taps and end caps aside) | 62,209, of which 4,633 flip-flops | 59,724 |
-| Standard-cell area | 7,630.0 um2 | 7,415.7 um2 |
-| Utilization | 66.7% | 64.8% |
+| Cells (taps and end caps aside) | 61,805, of which 4,632 flip-flops | 59,724 |
+| Standard-cell area | 7,601.9 um2 | 7,415.7 um2 |
+| Utilization | 66.5% | 64.8% |
 | Clock gates | 255 (55, 8 and 192 at depths 1, 2 and 3) | same |
-| func WNS | -80.2 ps (-9.44% of 850 ps) | -54.0 ps (-6.21% of 870 ps) |
-| host WNS | -75.2 ps (-8.80% of 855 ps) | -49.0 ps (-5.60% of 875 ps) |
+| func WNS | -71.9 ps (-8.40% of 855 ps) | -54.0 ps (-6.21% of 870 ps) |
+| func worst path captured by clk_host | -27.6 ps (`host_addr[2]` into the read data register) | |
+| host WNS | -66.9 ps (-7.77% of 860 ps) | -49.0 ps (-5.60% of 875 ps) |
 | Worst endpoint, both modes | `u_array.g_row[1].u_row.g_column[1].u_mac.u_product.product_q[14]` | a MAC product register |
 
-At 870/875 ps the mended start had 59,720 cells and 7,418.2 um2, so the cells added come from the repair at the
-shorter periods (4,633 flip-flops at each of the three periods). Every
-crossing is timed under its exception in both modes (276 and 37 endpoints in func, 275 and 37 in host). Sign-off's
-early checks (`signoff run signoff/compute_tile.toml --early ... -D config=plus`, folder
-`build/signoff/early_compute_tile_plus` in `/work/r2full`) pass placement, constrained, sdc and exceptions: 14,907
-timed endpoints and 24 exceptions covering 1,268 endpoints.
+Most of the cells added come from the repair at the shorter periods: with the copies alone the start had 59,720
+cells and 7,418.2 um2 at 870/875 ps. Every crossing is timed under its exception in both modes (276 and 37
+endpoints in func, 275 and 37 in host).
 
-The null edits of seeds 2, 3 and 4 agree with the start (`null_edits.txt`): WNS moves by at most 0.001 ps, TNS by
-at most 0.006 ps and wirelength by at most 0.017%, and `flow/start_window.py` gives -9.44% and -8.80%. The inputs
-were frozen again (54 files in `freeze.sha256`).
+Sign-off's early checks (`signoff run signoff/compute_tile.toml --early ... -D config=plus`, folder
+`build/signoff/early_compute_tile_plus` in `/work/r2full`) pass placement, constrained, sdc and exceptions: 14,839
+timed endpoints and 24 exceptions covering 1,264 endpoints. The null edits of seeds 2, 3 and 4 (405 flip-flops within
+the guard left in place) agree with the start (`null_edits.txt`): WNS does not move, TNS moves by at most 0.021 ps
+and wirelength by at most 0.018%, and `flow/start_window.py` gives -8.40% and -7.77%. The inputs were frozen again
+(`freeze.sha256`).
 
 ![start placement after the reset mend, each gate's registers in a colour of their own](start.png)
 
