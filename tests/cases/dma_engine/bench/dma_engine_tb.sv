@@ -167,9 +167,127 @@ module dma_engine_tb #(
   always @(single_mode)
     if ($time > 0 && (rst_bus_n || rst_mem_n)) fail("single_mode changed while a reset was high");
 
+  // Register port outputs in the master's window
+  // The master may take the port's outputs as late as 30% of a clk_bus period before the edge, the port's output
+  // budget, so none of them may change from there to the edge.
+  always @(negedge clk_bus) begin
+    logic        ready_early;
+    logic        rvalid_early;
+    logic [31:0] rdata_early;
+    logic        irq_early;
+
+    #(bus_period * 0.2);
+    ready_early  = reg_ready;
+    rvalid_early = reg_rvalid;
+    rdata_early  = reg_rdata;
+    irq_early    = irq;
+    #(bus_period * 0.3 - 0.001);
+    if (reg_ready !== ready_early) fail("reg_ready changed in the last 30% of a clk_bus cycle");
+    if (reg_rvalid !== rvalid_early) fail("reg_rvalid changed in the last 30% of a clk_bus cycle");
+    if (reg_rvalid && reg_rdata !== rdata_early) fail("reg_rdata changed in the last 30% of a clk_bus cycle");
+    if (irq !== irq_early) fail("irq changed in the last 30% of a clk_bus cycle");
+  end
+
+  // Resets that fall late in a cycle, 10% of a period before the edge, after the master's window has opened
+  bit late_bus_fall = 1'b0;
+  bit late_mem_fall = 1'b0;
+
+  always @(negedge clk_bus) begin
+    #(bus_period * 0.4);
+    if (late_bus_fall) begin
+      rst_bus_n      = 1'b0;
+      next_rst_bus_n = 1'b0;
+      late_bus_fall  = 1'b0;
+    end
+    if (late_mem_fall) begin
+      rst_mem_n      = 1'b0;
+      next_rst_mem_n = 1'b0;
+      late_mem_fall  = 1'b0;
+    end
+  end
+
+  // Mem reset around one clk_mem edge and no clk_bus edge, mode func
+  // Once asked for, rst_mem_n falls 80 ps before the first clk_mem edge that lies inside one half of a clk_bus cycle
+  // with room on both sides, and rises 80 ps after it.
+  bit      short_mem_reset = 1'b0;
+  longint  short_mem_reset_edge = 0;
+  realtime last_bus_edge = 0;
+
+  always @(posedge clk_bus) last_bus_edge = $realtime;
+
+  always @(posedge clk_mem)
+    if (short_mem_reset) begin
+      realtime next_edge;
+      realtime offset;
+
+      next_edge = $realtime + mem_period;
+      offset = next_edge - last_bus_edge;
+      while (offset >= bus_period) offset -= bus_period;
+      if ((offset > 0.1 && offset < bus_period / 2.0 - 0.1) || (offset > bus_period / 2.0 + 0.1 && offset < bus_period - 0.1))
+      begin
+        #(mem_period - 0.08);
+        short_mem_reset_edge = bus_edges;
+        rst_mem_n = 1'b0;
+        #0.16;
+        rst_mem_n = 1'b1;
+        short_mem_reset = 1'b0;
+      end
+    end
+
+`ifdef DMA_BENCH_RTL
+  // Flush request from the mem side delayed on its way to the bus side by 90% of a clk_bus period, within its bound.
+  // The force is put on and taken off only while the request has stood still for longer than the delay.
+  bit      delay_mem_request = 1'b0;
+  bit      mem_request_delayed = 1'b0;
+  logic    mem_request_late = 1'b0;
+  realtime mem_request_changed = 0;
+
+  always @(dut.u_mem_link.request_q) begin
+    mem_request_changed = $realtime;
+    mem_request_late <= #(bus_period * 0.9) dut.u_mem_link.request_q;
+  end
+
+  // The simulator takes the forced value once, so the force is put on again at every change of the late copy.
+  always @(posedge clk_bus)
+    if (delay_mem_request != mem_request_delayed && $realtime - mem_request_changed > bus_period) begin
+      if (delay_mem_request) force dut.u_bus_link.mem_request = mem_request_late;
+      else release dut.u_bus_link.mem_request;
+      mem_request_delayed = delay_mem_request;
+    end
+
+  always @(mem_request_late)
+    if (mem_request_delayed) force dut.u_bus_link.mem_request = mem_request_late;
+`endif
+
+  // Reset edges
+  // bus_reset_edges counts the clk_bus edges met by the present bus reset, so it is 1 from F1. mem_closed is set at the
+  // first clk_bus edge after rst_mem_n falls and cleared at M6 after it rises, which no link up can precede.
+  int  bus_reset_edges = 0;
+  bit  mem_fell = 1'b0;
+  bit  mem_closed = 1'b0;
+  int  mem_edges_after_rise = 0;
+
+  always @(posedge clk_bus) begin
+    bus_reset_edges = rst_bus_n ? 0 : bus_reset_edges + 1;
+    if (bus_reset_edges == 1) clear_copies();
+    if (mem_fell) mem_closed = 1'b1;
+    mem_fell = 1'b0;
+  end
+
+  always @(negedge rst_mem_n) begin
+    mem_fell             = 1'b1;
+    mem_edges_after_rise = 0;
+  end
+
+  always @(posedge mem_clock)
+    if (rst_mem_n && mem_closed) begin
+      mem_edges_after_rise++;
+      if (mem_edges_after_rise == 6) mem_closed = 1'b0;
+    end
+
   // Register port monitor
   // Every request is taken at the rising edge after the bench presents it, and every accepted read is answered in
-  // the next cycle. Nothing may pass while the bus side is in reset.
+  // the next cycle. From F1 of a bus reset nothing passes but the answer to a read taken at F1.
   bit          port_accepted = 1'b0;
   bit          rvalid_expected = 1'b0;
   logic [31:0] read_data;
@@ -181,12 +299,18 @@ module dma_engine_tb #(
   always @(negedge clk_bus) begin
     #0.002;
     write_taken = 1'b0;
-    if (!rst_bus_n) begin
-      if (reg_valid && reg_ready) fail("reg_ready during a bus reset");
-      if (reg_rvalid) fail("reg_rvalid during a bus reset");
-      if (irq) fail("irq during a bus reset");
-      if (bus_timeout) fail("bus_timeout during a bus reset");
-      if (!bus_timeout_phase) fail("bus_timeout_phase low during a bus reset");
+    if (!rst_bus_n && bus_timeout) fail("bus_timeout during a bus reset");
+    if (!rst_bus_n && bus_reset_edges > 0) begin
+      if (reg_valid && reg_ready) fail("reg_ready after F1 of a bus reset");
+      if (rvalid_expected) begin
+        if (!reg_rvalid) fail("no reg_rvalid for a read taken at F1 of a bus reset");
+        read_data = reg_rdata;
+        read_answers++;
+      end else if (reg_rvalid) begin
+        fail("reg_rvalid after F1 of a bus reset without a read taken at F1");
+      end
+      if (irq) fail("irq after F1 of a bus reset");
+      if (bus_reset_edges > 1 && !bus_timeout_phase) fail("bus_timeout_phase low from F2 of a bus reset");
       rvalid_expected = 1'b0;
       port_accepted   = 1'b0;
     end else begin
@@ -199,9 +323,9 @@ module dma_engine_tb #(
       end
       port_accepted   = reg_valid && reg_ready;
       rvalid_expected = port_accepted && !reg_write;
-      if (port_accepted && reg_write && !rst_mem_n
+      if (port_accepted && reg_write && mem_closed
           && (reg_addr == COMMIT || reg_addr == QUEUE_COMMAND || (reg_addr >= DOORBELL && reg_addr < DOORBELL + 8)))
-        fail($sformatf("write to %02h accepted during a mem reset", reg_addr));
+        fail($sformatf("write to %02h accepted after F1 of a mem reset and before M6 after its rise", reg_addr));
       if (port_accepted && reg_write) begin
         write_taken     = 1'b1;
         written_address = reg_addr;
@@ -212,11 +336,11 @@ module dma_engine_tb #(
   end
 
   // Transfers carried out against the port
-  // A doorbell, queue command or commit that reg_ready showed taken at an edge is carried out whole at the next edge,
-  // where a reset falls between the two as well, and one that the port refused is never carried out. A mem flush
-  // that clears the command FIFO's write pointer at that edge drops the entry with every other. Each cycle's transfer
-  // is judged two falling edges after the port monitor records it. The check reads the design's own registers, so
-  // it is left out where the bench runs on the netlist.
+  // A doorbell, queue command or commit that reg_ready showed taken at an edge is carried out whole at that edge, also
+  // where a reset falls just before it, and one that the port refused is never carried out. A mem flush that clears
+  // the command FIFO's write pointer at that edge drops the entry with every other. Each cycle's transfer is judged
+  // at the falling edge after the port monitor records it. The check reads the design's own registers, so it is left
+  // out where the bench runs on the netlist.
 `ifdef DMA_BENCH_RTL
   int transfers_checked [3] = '{0, 0, 0};
 
@@ -230,7 +354,6 @@ module dma_engine_tb #(
     bit                       access;
   } transfer_t;
 
-  transfer_t   transfer_taken = '{default: '0};
   transfer_t   transfer_due = '{default: '0};
   bit          transfers_started = 1'b0;
   logic [2:0]  command_pointer_before;
@@ -289,8 +412,7 @@ module dma_engine_tb #(
         taken.commit = 1'b1;
       end
     end
-    transfer_due           = transfer_taken;
-    transfer_taken         = taken;
+    transfer_due           = taken;
     command_pointer_before = pointer;
     command_clear_before   = dut.u_command_fifo.write_clear;
     commit_request_before  = dut.u_register_port.commit_request_q;
@@ -929,9 +1051,9 @@ module dma_engine_tb #(
     // Completions still queued are lost. The first completion that a channel posts afterwards shows which of its
     // descriptors had finished, so only those outstanding at a reset that no later completion settled may have been
     // cut short and lost their aborted completion as well.
+    // The register copies are cleared at F1, since the port still takes writes at that edge.
     function automatic void model_bus_reset();
       bus_reset_count++;
-      clear_copies();
       for (int c = 0; c < CHANNELS; c++) begin
         if (unresolved_reset[c])
           foreach (outstanding[c][i]) if (outstanding[c][i].at_reset) outstanding[c][i].candidate = 1'b1;
@@ -1978,19 +2100,23 @@ module dma_engine_tb #(
       tail[c] = (tail[c] + 1) % 64;
       note_rung(c);
 
-      // The held doorbell is first presented in the cycle in which the reset falls, where it is refused, and the stream's
-      // doorbell, taken at the edge before, is pushed at the edge after the fall.
+      // A status read presented in the cycle in which the reset falls is taken at F1 and answered. The held doorbell is
+      // presented from the cycle after F1, where it is refused.
       @(negedge clk_bus);
       bus_reset_fall();
+      answers_at_rise = read_answers;
       next_valid   = 1'b1;
+      next_write   = 1'b0;
+      next_address = STATUS;
+      hold = $urandom_range(8, 4);
+      @(negedge clk_bus);
       next_write   = 1'b1;
       next_address = DOORBELL + 8'(c_held);
       next_data    = 32'(tail[c_held]);
-      hold = $urandom_range(8, 4);
       @(negedge clk_bus);
-      next_write   = 1'b0;
-      next_address = STATUS;
-      repeat (hold - 2) @(negedge clk_bus);
+      #0.003;
+      if (read_answers != answers_at_rise + 1) fail("status read taken at F1 of a bus reset not answered");
+      repeat (hold - 3) @(negedge clk_bus);
       @(negedge clk_bus);
       next_rst_bus_n = 1'b1;
       #0.002;
@@ -2176,6 +2302,43 @@ module dma_engine_tb #(
       resume_traffic();
     endtask
 
+    // A mem reset around one clk_mem edge and no clk_bus edge, mode func. On the RTL the mem link's request reaches
+    // the bus side 90% of a clk_bus period late, so the bus side sees it at the third clk_bus edge after the fall, one
+    // edge after u_mem_reset_bus_sync is released. A commit held from the cycle after F1 waits for link up.
+    task automatic short_mem_reset_round(input int round);
+      bit          accepted;
+      int          tries = 0;
+      longint      taken_edge;
+      logic [31:0] value;
+
+      pause_traffic();
+`ifdef DMA_BENCH_RTL
+      delay_mem_request = 1'b1;
+      while (!mem_request_delayed) @(negedge clk_bus);
+`endif
+      short_mem_reset = 1'b1;
+      while (short_mem_reset) @(negedge clk_bus);
+      mem_reset_count++;
+      while (bus_edges <= short_mem_reset_edge) @(negedge clk_bus);
+      do begin
+        reg_cycle(1'b1, 1'b1, COMMIT, '0, accepted);
+        if (++tries > 5000) fail("commit held after a short mem reset never accepted");
+      end while (!accepted);
+      taken_edge = bus_edges + 1;
+      reg_cycle(1'b0, 1'b0, '0, '0, accepted);
+`ifdef DMA_BENCH_RTL
+      delay_mem_request = 1'b0;
+`endif
+      wait_transfer_idle();
+      model_mem_reset();
+      check_irq(value);
+      if (!value[2]) fail($sformatf("interrupt status %08h after a short mem reset", value));
+      write_register(INTERRUPT_STATUS, 32'h4);
+      $display("short mem reset %0d: held commit taken %0d clk_bus edges after F1", round,
+               taken_edge - short_mem_reset_edge - 1);
+      resume_traffic();
+    endtask
+
     task automatic run_mem_reset;
       int rounds = 6;
 
@@ -2188,6 +2351,7 @@ module dma_engine_tb #(
           for (int round = 0; round < rounds; round++) begin
             while (!(bus_edges >= traffic_start + 1500 * (round + 1))) @(negedge clk_bus);
             mem_reset_round(round);
+            if (!single_mode) short_mem_reset_round(round);
           end
           while (!(bus_edges >= traffic_start + 1500 * (rounds + 1))) @(negedge clk_bus);
           traffic_quiet = 1'b1;
@@ -2290,6 +2454,86 @@ module dma_engine_tb #(
         end
       join
       drain(200000);
+      check_memory();
+    endtask
+
+    // Resets that fall inside the master's window
+    // A doorbell, queue command, commit or read is presented in the cycle in which a reset falls, after the master has
+    // taken reg_ready, so the port takes it at F1 and carries it out there. A read taken at the edge before the fall is
+    // answered in the cycle the fall lands in, and both reads are answered in full.
+    task automatic window_round(input bit mem_kind, input int kind, input int round);
+      logic [7:0]  address;
+      logic [31:0] data;
+      bit          write;
+      bit          accepted;
+      int          answers;
+      int          c;
+
+      c = round % CHANNELS;
+      wait_linked();
+      wait_transfer_idle();
+      reg_idle(2);
+      case (kind)
+        0:       {write, address, data} = {1'b1, DOORBELL + 8'(c), 32'(rung_tail(c))};
+        1:       {write, address, data} = {1'b1, QUEUE_COMMAND, queue_command(c, 31 - round % 8, round % 2)};
+        2:       {write, address, data} = {1'b1, COMMIT, 32'(round)};
+        default: {write, address, data} = {1'b0, STATUS, 32'd0};
+      endcase
+      if (!write) begin
+        reg_cycle(1'b1, 1'b0, COMPLETION, '0, accepted);
+        if (!accepted) fail("read refused before a late reset");
+      end
+      @(negedge clk_bus);
+      next_valid   = 1'b1;
+      next_write   = write;
+      next_address = address;
+      next_data    = data;
+      if (mem_kind) begin
+        late_mem_fall = 1'b1;
+        mem_reset_count++;
+      end else begin
+        late_bus_fall = 1'b1;
+        model_bus_reset();
+      end
+      #0.003;
+      if (!port_accepted) fail($sformatf("request to %02h refused in the cycle in which a reset falls late", address));
+      answers = read_answers;
+      @(negedge clk_bus);
+      next_valid = 1'b0;
+      #0.003;
+      if (!write && read_answers == answers) fail("read taken at F1 of a reset not answered");
+      repeat (4) @(negedge clk_bus);
+      if (mem_kind) begin
+        next_rst_mem_n = 1'b1;
+        wait_linked();
+        model_mem_reset();
+        write_register(INTERRUPT_STATUS, 32'h4);
+      end else begin
+        next_rst_bus_n = 1'b1;
+        handled_bus_resets = bus_reset_count;
+        wait_linked();
+      end
+      wait_transfer_idle();
+      reconfigure();
+      begin
+        string names [4] = '{"doorbell", "queue command", "commit", "read"};
+        string side;
+
+        side = mem_kind ? "mem" : "bus";
+        $display("%s reset falling late in the cycle of a %s: taken at F1 and carried out", side, names[kind]);
+      end
+    endtask
+
+    task automatic run_reset_window;
+      int taken;
+
+      initial_configuration(16'd0);
+      for (int round = 0; round < 16; round++) window_round(round % 2 == 1, (round / 2) % 4, round);
+      for (int c = 0; c < CHANNELS; c++) begin
+        post(small_descriptor(c));
+        post(small_descriptor(c));
+      end
+      drain(40000);
       check_memory();
     endtask
 
@@ -2522,6 +2766,7 @@ module dma_engine_tb #(
       "overlapping_resets": bench.run_overlapping_resets();
       "bus_reset_commit":   bench.run_bus_reset_commit();
       "access_reset":       bench.run_access_reset();
+      "reset_window":       bench.run_reset_window();
       default:              fail("unknown test");
     endcase
 `ifdef DMA_BENCH_RTL

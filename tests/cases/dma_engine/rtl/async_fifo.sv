@@ -12,7 +12,6 @@ module async_fifo #(
   input  logic               write_hold,
   input  logic [WIDTH-1:0]   write_data,
   output logic               full,
-  output logic               almost_full,
 
   input  logic               read_clock,
   input  logic               pop,
@@ -42,7 +41,6 @@ module async_fifo #(
     .read_pointer_gray  (read_pointer_gray),
     .write_pointer_gray (write_pointer_gray),
     .full               (full),
-    .almost_full        (almost_full),
     .entries            (entries)
   );
 

@@ -94,8 +94,9 @@ module dma_engine #(
   // Reset synchronizers and copies
   // A register that no reset clears, a clock gate and an SRAM input must not see a reset term change between clock
   // edges, or each bit takes its own part of the change. So the copies that reach logic (bus_edge_reset_n,
-  // mem_reset_n, mem_reset_bus_edge_n) assert only at the first edge after their reset falls. The ones that assert at
-  // once (bus_reset_n, mem_reset_bus_n) only close the bus side's pins and clear the registers behind them.
+  // mem_reset_n, mem_reset_bus_edge_n) assert only at the first edge after their reset falls, and the register port
+  // closes on them too, so that its outputs never change inside the master's window. The copies that assert at once
+  // (bus_reset_n) only close the bus port and bus_timeout, since the memory behind the bus port shares rst_bus_n.
   localparam int REGISTER_RESET = 0;
   localparam int MASTER_RESET   = 1;
   localparam int BANK_RESET     = CHANNELS;
@@ -103,7 +104,6 @@ module dma_engine #(
 
   logic                bus_reset_synced_n;
   logic                mem_reset_synced_n;
-  logic                mem_reset_bus_n;
   logic                mem_reset_bus_edge_n;
   logic [1:0]          bus_reset_n;
   logic [1:0]          bus_edge_reset_n;
@@ -118,7 +118,7 @@ module dma_engine #(
   );
 
   reset_sync u_mem_reset_bus_sync (
-    .clock (clk_bus), .reset_n (rst_mem_n), .reset_sync_n (mem_reset_bus_n), .reset_edge_n (mem_reset_bus_edge_n)
+    .clock (clk_bus), .reset_n (rst_mem_n), .reset_sync_n (), .reset_edge_n (mem_reset_bus_edge_n)
   );
 
   reset_distribution #(.COPIES(2)) u_bus_reset_tree (
@@ -141,18 +141,16 @@ module dma_engine #(
 
   // Divided bus clock
   // timeout_phase_q copies the divider, so it is high in each clk_bus cycle that ends with a rising edge of the
-  // divided clock. The bus reset sets it, because the divider rises at the first edge after the reset.
+  // divided clock. The bus reset sets it, because the divider rises at the first edge after the reset. Both take the
+  // reset at a clk_bus edge, which keeps runt pulses off the divided clock.
   logic clk_div_q;
   logic timeout_phase_q;
   logic divided_clock;
 
-  always_ff @(posedge clk_bus or negedge bus_reset_n[REGISTER_RESET])
-    if (!bus_reset_n[REGISTER_RESET]) clk_div_q <= 1'b0;
-    else                              clk_div_q <= ~clk_div_q;
-
-  always_ff @(posedge clk_bus or negedge bus_reset_n[REGISTER_RESET])
-    if (!bus_reset_n[REGISTER_RESET]) timeout_phase_q <= 1'b1;
-    else                              timeout_phase_q <= clk_div_q;
+  always_ff @(posedge clk_bus) begin
+    clk_div_q       <= bus_edge_reset_n[REGISTER_RESET] & ~clk_div_q;
+    timeout_phase_q <= ~bus_edge_reset_n[REGISTER_RESET] | clk_div_q;
+  end
 
   BUFx2_ASAP7_75t_R u_clock_div_buf (
     .A (clk_div_q),
@@ -218,7 +216,6 @@ module dma_engine #(
   logic [4:0]                    queue_slot;
   logic                          queue_half;
   logic                          command_full;
-  logic                          command_almost_full;
   logic                          command_push;
   logic [COMMAND_WIDTH-1:0]      command_entry;
   logic                          completion_empty;
@@ -238,8 +235,6 @@ module dma_engine #(
     .single_mode           (single_mode),
     .reset_n               (bus_edge_reset_n[REGISTER_RESET]),
     .mem_reset_n           (mem_reset_bus_edge_n),
-    .port_reset_n          (bus_reset_n[REGISTER_RESET]),
-    .port_mem_reset_n      (mem_reset_bus_n),
     .reg_valid             (reg_valid),
     .reg_write             (reg_write),
     .reg_addr              (reg_addr),
@@ -261,7 +256,6 @@ module dma_engine #(
     .queue_slot            (queue_slot),
     .queue_half            (queue_half),
     .command_full          (command_full),
-    .command_almost_full   (command_almost_full),
     .command_push          (command_push),
     .command_entry         (command_entry),
     .completion_empty      (completion_empty),
@@ -281,7 +275,7 @@ module dma_engine #(
   timeout u_timeout (
     .bus_clock     (clk_bus),
     .divided_clock (divided_clock),
-    .reset_n       (bus_reset_n[REGISTER_RESET]),
+    .reset_n       (bus_edge_reset_n[REGISTER_RESET]),
     .divider_phase (clk_div_q),
     .waiting       (bus_waiting),
     .clear_flag    (clear_timeout_flag),
@@ -291,7 +285,7 @@ module dma_engine #(
     .maximum       (timeout_maximum)
   );
 
-  assign bus_timeout = timeout_flag;
+  assign bus_timeout = timeout_flag & bus_reset_n[REGISTER_RESET];
 
   // Command FIFO and stage
   // The mem side keeps taking this FIFO's entries while it answers a bus flush, so every queue word and doorbell
@@ -313,7 +307,6 @@ module dma_engine #(
     .write_hold  (bus_stopped),
     .write_data  (command_entry),
     .full        (command_full),
-    .almost_full (command_almost_full),
     .read_clock  (mem_clock),
     .pop         (command_pop),
     .read_clear  (command_clear),
@@ -434,7 +427,6 @@ module dma_engine #(
     .write_hold  (bus_stopped),
     .write_data  (response_entry),
     .full        (response_full),
-    .almost_full (),
     .read_clock  (mem_clock),
     .pop         (response_pop),
     .read_clear  (mem_clear),
@@ -533,7 +525,6 @@ module dma_engine #(
     .write_hold  (mem_stopped),
     .write_data  (request_entry),
     .full        (request_full),
-    .almost_full (),
     .read_clock  (clk_bus),
     .pop         (request_pop),
     .read_clear  (bus_clear),
@@ -551,7 +542,6 @@ module dma_engine #(
     .write_hold  (mem_stopped),
     .write_data  (completion_entry),
     .full        (completion_full),
-    .almost_full (),
     .read_clock  (clk_bus),
     .pop         (completion_pop),
     .read_clear  (bus_clear),

@@ -16,7 +16,6 @@ module fifo_write_side #(
   input  logic [POINTER-1:0]     read_pointer_gray,
   output logic [POINTER-1:0]     write_pointer_gray,
   output logic                   full,
-  output logic                   almost_full,
   output logic [DEPTH*WIDTH-1:0] entries
 );
 
@@ -50,8 +49,7 @@ module fifo_write_side #(
       gray_q   <= binary_next ^ (binary_next >> 1);
     end
 
-  assign full        = (binary_q ^ read_binary) == {1'b1, {INDEX{1'b0}}};
-  assign almost_full = POINTER'(binary_q - read_binary) >= POINTER'(DEPTH - 1);
+  assign full = (binary_q ^ read_binary) == {1'b1, {INDEX{1'b0}}};
 
   // Entries
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry

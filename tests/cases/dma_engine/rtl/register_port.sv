@@ -2,10 +2,10 @@
 
 // Register port on clk_bus. It holds control, the channel configurations and the queue staging registers, passes
 // commits and, in mode single, queue writes to the mem side over four-phase handshakes, and pushes queue words (in
-// mode func) and doorbells into the command FIFO. A write is carried out from a write stage at the edge after the one
-// that takes it, and dropped there if a reset had closed the port at that edge, so registers alone decide whether it
-// lands and the outcome is the one that reg_ready showed. A bus reset reaches the transfer registers synchronously
-// and is held off while either handshake is open, so the mem side never loads a partly cleared value.
+// mode func) and doorbells into the command FIFO. The pins and the logic behind them close together on clocked copies
+// of both resets, so every output changes only just after a clk_bus edge and a write is carried out at the edge that
+// takes it exactly when reg_ready showed it taken. A bus reset reaches the transfer registers synchronously and is
+// held off while either handshake is open, so the mem side never loads a partly cleared value.
 module register_port #(
   parameter int CHANNELS            = 8,
   parameter int CHANNEL_BITS        = 3,
@@ -16,14 +16,9 @@ module register_port #(
   input  logic                          clock,
   input  logic                          single_mode,
 
-  // Resets
-  // reset_n and mem_reset_n assert at the first clk_bus edge after their reset falls, and only they reach the logic in
-  // front of registers. port_reset_n and port_mem_reset_n assert at once, and close the port and clear the registers
-  // behind its pins.
+  // Resets, each asserted at the first clk_bus edge after its reset input falls
   input  logic                          reset_n,
   input  logic                          mem_reset_n,
-  input  logic                          port_reset_n,
-  input  logic                          port_mem_reset_n,
 
   // Register port pins
   input  logic                          reg_valid,
@@ -55,7 +50,6 @@ module register_port #(
 
   // Command FIFO
   input  logic                          command_full,
-  input  logic                          command_almost_full,
   output logic                          command_push,
   output logic [COMMAND_WIDTH-1:0]      command_entry,
 
@@ -93,9 +87,6 @@ module register_port #(
   logic clear_pending_q;
   logic commit_in_flight;
   logic access_in_flight;
-  logic commit_busy;
-  logic access_busy;
-  logic command_busy;
   logic reset_request;
   logic clear_allowed;
   logic transfer_clear;
@@ -120,7 +111,16 @@ module register_port #(
   logic write;
   logic read;
 
-  assign linked = mem_reset_n & ~stopped;
+  // Mem side link
+  // A mem reset can end before its flush request reaches the bus side, so after one the port waits until it sees
+  // that request before it counts the mem side as linked again.
+  logic mem_flush_unseen_q;
+
+  always_ff @(posedge clock)
+    if (!mem_reset_n)          mem_flush_unseen_q <= 1'b1;
+    else if (mem_request_seen) mem_flush_unseen_q <= 1'b0;
+
+  assign linked = mem_reset_n & ~stopped & ~mem_flush_unseen_q;
 
   assign is_control          = reg_addr == 8'h00;
   assign is_status           = reg_addr == 8'h01;
@@ -139,11 +139,11 @@ module register_port #(
 
   // Writes blocked, by register class
   function automatic logic [4:0] blocked(input logic link_up);
-    return {commit_busy | clear_pending_q,
-            ~link_up | commit_busy | clear_pending_q,
-            access_busy | clear_pending_q,
-            ~link_up | clear_pending_q | (single_mode ? access_busy : command_busy),
-            ~link_up | command_busy | single_mode & access_busy};
+    return {commit_in_flight | clear_pending_q,
+            ~link_up | commit_in_flight | clear_pending_q,
+            access_in_flight | clear_pending_q,
+            ~link_up | clear_pending_q | (single_mode ? access_in_flight : command_full),
+            ~link_up | command_full | single_mode & access_in_flight};
   endfunction
 
   port_accept u_accept (
@@ -158,59 +158,31 @@ module register_port #(
   assign write = accept & reg_write;
   assign read  = accept & ~reg_write;
 
-  // The pins close at once on a reset, and the logic above only at the next edge, so a write that they refuse there
-  // is still staged, and dropped at the edge after.
+  // Same function as u_accept, kept apart so that the path to the pin stays short
   port_accept u_ready (
     .valid   (reg_valid),
     .write   (reg_write),
     .address (reg_addr),
-    .open    (port_reset_n),
-    .blocked (blocked(linked & port_mem_reset_n)),
+    .open    (reset_n),
+    .blocked (blocked(linked)),
     .accept  (reg_ready)
   );
 
-  // Write stage
+  // Writes carried out at the taking edge
   // Queue commands and doorbells for a channel from CHANNELS on are accepted and dropped.
-  logic        stage_valid_q;
-  logic        stage_commit_q;
-  logic        stage_queue_q;
-  logic        stage_doorbell_q;
-  logic [7:0]  stage_address;
-  logic [31:0] stage_data;
+  logic write_commit;
+  logic write_queue;
+  logic write_doorbell;
 
-  always_ff @(posedge clock) begin
-    stage_valid_q    <= write;
-    stage_commit_q   <= write & is_commit;
-    stage_queue_q    <= write & is_queue_command & (32'(reg_wdata[2:0]) < CHANNELS);
-    stage_doorbell_q <= write & is_doorbell & channel_present;
-  end
-
-  load_register #(.WIDTH(40)) u_stage (
-    .clock (clock),
-    .load  (write),
-    .d     ({reg_addr, reg_wdata}),
-    .q     ({stage_address, stage_data})
-  );
-
-  // Staged write, carried out at the coming edge
-  // reset_n and mem_reset_n are low here where a reset had closed the pins at the edge that took the write.
-  logic staged;
-  logic staged_commit;
-  logic staged_queue_write;
-  logic staged_doorbell;
-
-  assign staged             = stage_valid_q & reset_n;
-  assign staged_commit      = stage_commit_q & reset_n & mem_reset_n;
-  assign staged_queue_write = stage_queue_q & reset_n & mem_reset_n;
-  assign staged_doorbell    = stage_doorbell_q & reset_n & mem_reset_n;
+  assign write_commit   = write & is_commit;
+  assign write_queue    = write & is_queue_command & (32'(reg_wdata[2:0]) < CHANNELS);
+  assign write_doorbell = write & is_doorbell & channel_present;
 
   // Held-off reset of the transfer registers
-  // No write to a held register, commit or queue command is taken while a clear is pending, so none is staged when
-  // a clear is applied. A staged write blocks the next one as if it were carried out, whether or not it is.
+  // No write to a held register, commit or queue command is taken while a clear is pending, and none is taken once
+  // reset_n is low, so a clear never meets a load.
   assign commit_in_flight = commit_request_q | commit_acknowledge_seen;
   assign access_in_flight = access_request_q | access_acknowledge_seen;
-  assign commit_busy      = commit_in_flight | stage_commit_q;
-  assign access_busy      = access_in_flight | stage_queue_q & single_mode;
   assign reset_request    = ~reset_n | clear_pending_q;
   assign clear_allowed    = ~commit_in_flight & ~access_in_flight | ~mem_reset_n;
   assign transfer_clear   = reset_request & clear_allowed;
@@ -224,79 +196,70 @@ module register_port #(
       commit_request_q <= 1'b0;
       access_request_q <= 1'b0;
     end else begin
-      if (staged_commit)                     commit_request_q <= 1'b1;
+      if (write_commit)                      commit_request_q <= 1'b1;
       else if (commit_acknowledge_seen)      commit_request_q <= 1'b0;
 
-      if (staged_queue_write && single_mode) access_request_q <= 1'b1;
+      if (write_queue && single_mode)        access_request_q <= 1'b1;
       else if (access_acknowledge_seen)      access_request_q <= 1'b0;
     end
 
   // Transfer registers
-  // A read in the cycle of a load returns the value loaded.
-  logic                      control_next;
-  logic [CHANNELS*4-1:0]     configs_next;
-  logic [63:0]               queue_data_next;
-  logic [CHANNEL_BITS+5:0]   queue_command_next;
+  logic [CHANNEL_BITS+5:0] queue_command;
 
   held_register #(.WIDTH(1)) u_control (
-    .clock      (clock),
-    .clear      (transfer_clear),
-    .load       (staged && stage_address == 8'h00),
-    .d          (stage_data[0]),
-    .q          (control),
-    .next_value (control_next)
+    .clock (clock),
+    .clear (transfer_clear),
+    .load  (write && is_control),
+    .d     (reg_wdata[0]),
+    .q     (control)
   );
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel_config
     held_register #(.WIDTH(4)) u_config (
-      .clock      (clock),
-      .clear      (transfer_clear),
-      .load       (staged && stage_address == 8'h18 + 8'(c)),
-      .d          (stage_data[3:0]),
-      .q          (configs[c*4 +: 4]),
-      .next_value (configs_next[c*4 +: 4])
+      .clock (clock),
+      .clear (transfer_clear),
+      .load  (write && reg_addr == 8'h18 + 8'(c)),
+      .d     (reg_wdata[3:0]),
+      .q     (configs[c*4 +: 4])
     );
   end
 
   held_register #(.WIDTH(32)) u_queue_data_low (
-    .clock      (clock),
-    .clear      (transfer_clear),
-    .load       (staged && stage_address == 8'h08),
-    .d          (stage_data),
-    .q          (queue_data[31:0]),
-    .next_value (queue_data_next[31:0])
+    .clock (clock),
+    .clear (transfer_clear),
+    .load  (write && is_queue_low),
+    .d     (reg_wdata),
+    .q     (queue_data[31:0])
   );
 
   held_register #(.WIDTH(32)) u_queue_data_high (
-    .clock      (clock),
-    .clear      (transfer_clear),
-    .load       (staged && stage_address == 8'h09),
-    .d          (stage_data),
-    .q          (queue_data[63:32]),
-    .next_value (queue_data_next[63:32])
+    .clock (clock),
+    .clear (transfer_clear),
+    .load  (write && is_queue_high),
+    .d     (reg_wdata),
+    .q     (queue_data[63:32])
   );
 
   held_register #(.WIDTH(CHANNEL_BITS + 6)) u_queue_command (
-    .clock      (clock),
-    .clear      (transfer_clear),
-    .load       (staged_queue_write),
-    .d          ({stage_data[CHANNEL_BITS-1:0], stage_data[8:4], stage_data[12]}),
-    .q          ({queue_channel, queue_slot, queue_half}),
-    .next_value (queue_command_next)
+    .clock (clock),
+    .clear (transfer_clear),
+    .load  (write_queue),
+    .d     ({reg_wdata[CHANNEL_BITS-1:0], reg_wdata[8:4], reg_wdata[12]}),
+    .q     (queue_command)
   );
 
+  assign {queue_channel, queue_slot, queue_half} = queue_command;
+
   // Command FIFO entry: kind, channel, slot, half and word
-  // The FIFO must have room for a staged entry as well as the one being taken.
-  assign command_push  = staged_doorbell | staged_queue_write & ~single_mode;
-  assign command_entry = staged_doorbell
-                       ? {1'b1, stage_address[CHANNEL_BITS-1:0], 6'd0, 58'd0, stage_data[5:0]}
-                       : {1'b0, stage_data[CHANNEL_BITS-1:0], stage_data[8:4], stage_data[12], queue_data};
-  assign command_busy  = command_full | command_almost_full & (stage_doorbell_q | stage_queue_q & ~single_mode);
+  assign command_push  = write_doorbell | write_queue & ~single_mode;
+  assign command_entry = is_doorbell
+                       ? {1'b1, reg_addr[CHANNEL_BITS-1:0], 6'd0, 58'd0, reg_wdata[5:0]}
+                       : {1'b0, reg_wdata[CHANNEL_BITS-1:0], reg_wdata[8:4], reg_wdata[12], queue_data};
 
   // Timeout limit
   reset_register #(.WIDTH(16)) u_timeout_limit (
     .clock   (clock),
-    .reset_n (port_reset_n),
+    .reset_n (reset_n),
     .load    (write & is_timeout_limit),
     .d       (reg_wdata[15:0]),
     .q       (timeout_limit)
@@ -320,13 +283,13 @@ module register_port #(
   logic [2:0] interrupt_enable_q;
   logic [2:0] interrupt_status;
 
-  always_ff @(posedge clock or negedge port_reset_n)
-    if (!port_reset_n)                                     mem_reset_seen_q <= 1'b0;
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)                                          mem_reset_seen_q <= 1'b0;
     else if (!mem_reset_n || mem_request_seen)             mem_reset_seen_q <= 1'b1;
     else if (write && is_interrupt_status && reg_wdata[2]) mem_reset_seen_q <= 1'b0;
 
-  always_ff @(posedge clock or negedge port_reset_n)
-    if (!port_reset_n)                     interrupt_enable_q <= '0;
+  always_ff @(posedge clock or negedge reset_n)
+    if (!reset_n)                          interrupt_enable_q <= '0;
     else if (write && is_interrupt_enable) interrupt_enable_q <= reg_wdata[2:0];
 
   assign interrupt_status = {mem_reset_seen_q, timeout_flag, completion_shown};
@@ -337,15 +300,14 @@ module register_port #(
   logic [31:0] status;
   logic [31:0] read_data;
 
-  assign in_flight = commit_in_flight | access_in_flight | staged_commit | staged_queue_write & single_mode
-                   | clear_pending_q;
+  assign in_flight = commit_in_flight | access_in_flight | clear_pending_q;
   assign status    = {19'd0, 5'(completion_count & {COMPLETION_POINTER{~stopped}}), 4'd0,
                    single_mode, in_flight, ~mem_reset_n, linked};
 
   always_comb begin
     read_data = '0;
     if (is_control)
-      read_data = {31'd0, control_next};
+      read_data = {31'd0, control};
     else if (is_status)
       read_data = status;
     else if (is_interrupt_status)
@@ -359,27 +321,25 @@ module register_port #(
     else if (is_timeout_maximum)
       read_data = {16'd0, timeout_maximum};
     else if (is_queue_low)
-      read_data = queue_data_next[31:0];
+      read_data = queue_data[31:0];
     else if (is_queue_high)
-      read_data = queue_data_next[63:32];
+      read_data = queue_data[63:32];
     else if (is_queue_command)
-      read_data = {19'd0, queue_command_next[0], 3'd0, queue_command_next[5:1], 1'b0,
-                   3'(queue_command_next[CHANNEL_BITS+5:6])};
+      read_data = {19'd0, queue_half, 3'd0, queue_slot, 1'b0, 3'(queue_channel)};
     else if (is_config && channel_present)
-      read_data = {28'd0, configs_next[32'(reg_addr[2:0])*4 +: 4]};
+      read_data = {28'd0, configs[32'(reg_addr[2:0])*4 +: 4]};
   end
 
-  reset_register #(.WIDTH(32)) u_read_data (
-    .clock   (clock),
-    .reset_n (port_reset_n),
-    .load    (read),
-    .d       (read_data),
-    .q       (reg_rdata)
+  // A read taken at the first edge of a bus reset is still answered, so neither register takes a clear.
+  load_register #(.WIDTH(32)) u_read_data (
+    .clock (clock),
+    .load  (read),
+    .d     (read_data),
+    .q     (reg_rdata)
   );
 
-  always_ff @(posedge clock or negedge port_reset_n)
-    if (!port_reset_n) reg_rvalid <= 1'b0;
-    else               reg_rvalid <= read;
+  always_ff @(posedge clock)
+    reg_rvalid <= read;
 
   assign commit_request = commit_request_q;
   assign access_request = access_request_q;
