@@ -421,17 +421,17 @@ module dma_engine_tb #(
   end
 `endif
 
-  // Set by +port_break, which keeps a mem reset from the register port's logic until the second clk_bus edge after
-  // its fall, so that a doorbell or commit refused as the reset falls is carried out
+  // Set by +port_break, which keeps the register port's logic, but not its pins, from taking a write at the first
+  // clk_bus edge of every bus reset, so that a write that reg_ready showed taken there is dropped
   bit port_break = 1'b0;
 
 `ifdef DMA_BENCH_RTL
-  always @(negedge rst_mem_n)
+  always @(negedge rst_bus_n)
     if (port_break && bus_edges > 2) begin
-      force dut.u_register_port.mem_reset_n = 1'b1;
-      repeat (2) @(posedge clk_bus);
+      force dut.u_register_port.write = 1'b0;
+      @(posedge clk_bus);
       #0.001;
-      release dut.u_register_port.mem_reset_n;
+      release dut.u_register_port.write;
     end
 `endif
 
