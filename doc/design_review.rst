@@ -623,12 +623,14 @@ is still to be made. The figures behind R1 are worked out in "Specification", se
        clk_bus edge and samples the pins there, so it never reaches this window.
      - Serious
      - Every register-port output changes only just after a clk_bus edge, as on the compute tile's host port. The
-       pins close with a clocked copy of each reset, and each write that they took is carried out whole, which the
-       command FIFO's drain must then allow for one edge after the flush request rises. The bus port may keep
-       closing at once, since the memory behind it shares ``rst_bus_n``.
-     - Not yet (a DMA engine bench run in which the master takes ``reg_ready``, ``reg_rvalid`` and ``reg_rdata``
-       258 ps before each clk_bus edge, as the port's budget allows, and each reset falls after that point around a
-       doorbell, a queue command, a commit and a read, under the check of transfers against ``reg_ready``)
+       pins and the port's logic close together on the clocked copy of each reset, and each write is carried out
+       whole at the edge that takes it, F1 included, so the command FIFO's pointer still moves no later than the
+       flush request and the drain is unchanged. Read data and read valid take no clear, so a read taken at F1 is
+       answered, and the interrupt registers, the timeout and the divider take the clocked copy. The bus port and
+       ``bus_timeout`` keep closing at once, since the memory behind the bus port shares ``rst_bus_n``.
+     - Not yet (the DMA engine's bench run ``+test=reset_window``, in which each reset falls 10% of a period before
+       a clk_bus edge around a doorbell, a queue command, a commit and a read, under the check of transfers against
+       ``reg_ready`` and a check in every run that the port's outputs stay still over the last 30% of each cycle)
    * - Q2
      - Both clocks run at 860 ps with clk_mem edges 300 ps after clk_bus edges (edge b0 at 0 ps), and ``rst_mem_n`` is
        low from 200 to 700 ps, which covers one clk_mem edge, as the shortest mem reset alone may, and no clk_bus
@@ -644,8 +646,8 @@ is still to be made. The figures behind R1 are worked out in "Specification", se
        the mem link's request holds the port unlinked in between, whatever the reset's length.
      - Not yet (the DMA engine's bench run ``+test=mem_reset`` with a mem reset that covers one clk_mem edge and no
        clk_bus edge, the flush request delayed by most of a clk_bus period on its way to the bus side, and the
-       bench's check against commits, queue commands and doorbells taken during a mem reset held from the fall of
-       ``rst_mem_n`` to link up instead of while ``rst_mem_n`` is low)
+       bench's check against commits, queue commands and doorbells taken during a mem reset held from the first
+       clk_bus edge after the fall of ``rst_mem_n`` to M6 after its rise instead of while ``rst_mem_n`` is low)
    * - Q3
      - A status read is taken at clk_host edge E0, and ``rst_host_n`` falls within the last 256.5 ps before E1 (30%
        of 855 ps). ``host_rvalid``, which has no reset, is high, but ``host_rdata`` is cleared with no clock inside the

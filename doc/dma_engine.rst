@@ -455,7 +455,7 @@ a read is answered only once accepted. Reads wait only for the bus reset.
    * - Register
      - ``reg_ready`` stays low for a write while
    * - Every register
-     - the bus side is in reset
+     - the bus side is in reset, from F1 of clk_bus
    * - control, channel configurations
      - a commit is in flight or a bus reset's clear is pending
    * - commit
@@ -909,7 +909,7 @@ side has one for each channel, one for the banks with the command stage and the 
 arbiter, the shadows and the mem link. A side therefore leaves reset on the third edge of its clock after its reset
 input rises (B3 or M3 below, Bn being the n-th clk_bus edge after the rise). ``rst_mem_n`` is also synchronized to
 clk_bus (``u_mem_reset_bus_sync``), asserted at once and released on the second clk_bus edge, so the register port
-knows at once when the mem side is in reset. At power-up both resets are low together for at least four edges of
+knows from the first clk_bus edge after the fall that the mem side is in reset. At power-up both resets are low together for at least four edges of
 each clock. A reset of one side alone lasts at least one edge of that side's clock.
 
 A register that no reset clears, a clock gate and an SRAM input capture at a clock edge. A reset term that reached
@@ -918,12 +918,17 @@ FIFO pointer that moves while its entry keeps part of the old value. So the rule
 between clock edges reaches logic in front of a register, gate or SRAM that it does not clear. Every copy above is a
 register with no clear that takes the synchronizer's output at each edge, so it asserts at F1, the first edge of its
 clock after the reset input falls, and is released with the synchronizer's other copies. A second output of
-``u_mem_reset_bus_sync`` works the same way and is released with it. Only the registers behind the bus side's pins
-(the register port's read data, read valid, interrupt and timeout limit registers, the divider and the timeout) keep
-a copy that clears them at once, and the register port and the bus master close their pins with it. The register
-port stages each write that its logic takes at an edge and carries it out at the next edge, unless a reset had
-closed the port at the first of them. So a transfer lands exactly when ``reg_ready`` was high at that edge, a reset
-that falls between the two edges does not stop it, and a read in the cycle after a write returns the value written.
+``u_mem_reset_bus_sync`` works the same way and is released with it, and the register port takes only that output.
+
+The master of the register port may take the port's outputs as late as 30% of a period before an edge, so an output
+that changed between that point and the edge could show a write as taken that the port drops. Every output of the
+register port therefore changes only just after a clk_bus edge. Its pins and its logic close together on the
+clocked copies, at F1, and a write is carried out at the edge that takes it, so a transfer lands exactly when
+``reg_ready`` was high at that edge, also when a reset fell just before it. A read taken at F1 is answered in the
+following cycle, since the read data and read valid registers take no clear. The interrupt enable, mem-reset and
+timeout limit registers, the timeout and the divider take the bus side's clocked copy, so ``irq`` and
+``bus_timeout_phase`` change only at edges too. Only the bus port and ``bus_timeout`` close at once, on a bus-side
+copy that clears with the synchronizer, since the memory behind the bus port shares ``rst_bus_n``.
 
 Flush handshakes
 ~~~~~~~~~~~~~~~~
@@ -953,7 +958,11 @@ edge after it saw the request. While the mem side's own request is up, the entri
 other FIFO, because its reset has emptied the queues they were meant for.
 
 The mem side is linked, in its own view, while it is not stopped. The register port counts it as linked when
-``u_mem_reset_bus_sync`` is released and the bus side is not stopped.
+``u_mem_reset_bus_sync`` is released, the bus side is not stopped, and the bus side has seen the mem link's request
+since the last mem reset. A mem reset can cover one clk_mem edge and no clk_bus edge, and its request can then reach
+the bus side one clk_bus edge after ``u_mem_reset_bus_sync`` is released. The register port sets a bit
+(``mem_flush_unseen_q``) at every edge at which the synchronizer's clocked output is asserted and clears it at the
+edge after the bus side sees the request, which keeps the port unlinked in between.
 
 Bus reset alone
 ~~~~~~~~~~~~~~~
@@ -967,11 +976,12 @@ Bus reset alone
      - What happens
    * - 1
      - ``rst_bus_n`` falls, and F1
-     - ``reg_ready``, ``reg_rvalid``, ``irq``, ``bus_timeout`` and every bus valid and ready go low at once,
-       ``bus_timeout_phase`` goes high, and the memory ends its transactions. The registers behind those pins, the
-       divider and the timeout clear at once, and the bus master and the bus link at F1, where the bus link's
-       request rises. A write taken at the edge before the fall is carried out at F1. The bus side's pointers and
-       the command FIFO's entries keep their values.
+     - ``bus_timeout`` and every bus valid and ready go low at once, and the memory ends its transactions. The
+       register port takes a request at F1 and carries out a write there, and from F1 ``reg_ready`` and ``irq`` are
+       low. ``reg_rvalid`` answers a read taken at F1 in the cycle after it and is low from then on.
+       ``bus_timeout_phase`` goes high at F2. The bus master, the bus link, the timeout and the registers behind
+       the port's pins clear at F1, where the bus link's request rises. The bus side's pointers and the command
+       FIFO's entries keep their values.
    * - 2
      - 2 or 3 clk_mem edges after F1
      - The mem side sees the request. On that edge it marks every channel in move or drain that has issued a
@@ -1033,11 +1043,14 @@ Mem reset alone
      - What happens
    * - 1
      - ``rst_mem_n`` falls, and F1
-     - ``u_mem_reset_bus_sync`` asserts at once, so commits, queue commands and doorbells wait. At F1 of clk_mem the
-       mem side clears: every channel (head = tail = 0), the command stage, the response stage, the access unit,
-       the read data registers, the arbiter and completion unit and the shadows. The mem link's request rises there,
-       and the mem side's pointers and the FIFO entries it holds keep their values. Status bit 1 rises at F1 of
-       clk_bus, and interrupt status bit 2 is set on the clk_bus edge after it.
+     - ``u_mem_reset_bus_sync`` asserts at once and its clocked output at F1 of clk_bus, from which commits, queue
+       commands and doorbells wait. One taken at F1 of clk_bus is carried out there. A commit keeps its request up
+       and loads the shadows once the mem side is out of reset, and a queue word or doorbell pushed into the command
+       FIFO is dropped with the queues. At F1 of clk_mem the mem side clears: every channel (head = tail = 0), the
+       command stage, the response stage, the access unit, the read data registers, the arbiter and completion unit
+       and the shadows. The mem link's request rises there, and the mem side's pointers and the FIFO entries it
+       holds keep their values. Status bit 1 rises at F1 of clk_bus, and interrupt status bit 2 is set on the
+       clk_bus edge after it.
    * - 2
      - 2 or 3 clk_bus edges after F1 of clk_mem
      - The bus side sees the request and clears its pointers, and from this edge it shows the completion queue as
@@ -1057,7 +1070,8 @@ Mem reset alone
    * - 6
      - 2 or 3 clk_bus edges later, and one more
      - The bus side sees the request fall, drops its acknowledge and is linked. Commits, queue commands and doorbells
-       are accepted from this cycle and wait in their FIFO or handshake until step 7.
+       are accepted from this cycle and wait in their FIFO or handshake until step 7. Where the reset ended before
+       step 2, the register port counts the mem side as unlinked from F1 of clk_bus to this cycle all the same.
    * - 7
      - 2 or 3 clk_mem edges later
      - The mem side sees the acknowledge fall and carries on
@@ -1095,9 +1109,10 @@ ends, because the mem side's request is still up then.
 Ports during a reset
 ~~~~~~~~~~~~~~~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset. During a bus reset the register port and the bus
-port are closed. During a mem reset, and until the mem side is linked again, the register port keeps ``reg_ready``
-low for commits, queue commands and doorbells and serves every other register. It shows the completion queue as
+No port accepts a transfer while the logic behind it is in reset. The bus port is closed during a bus reset, and
+the register port from F1 of clk_bus to the end of the bus reset. From F1 of clk_bus after a mem reset falls until
+the mem side is linked again, the register port keeps ``reg_ready`` low for commits, queue commands and doorbells
+and serves every other register. It shows the completion queue as
 empty from step 2 of a mem reset until link up. A completion read in the cycles before step 2 returns a
 completion that really was queued, because the FIFO's storage takes no reset. The first cycle after a reset ends is
 an ordinary cycle, and an access in it must work.
@@ -1180,20 +1195,20 @@ enable comes from mem-side registers.
      - inferred
      - A load or shift, a read request for the half, the next write request, a write beat taken
    * - register groups
-     - ``u_register_port.u_stage``, ``g_channel_config[c]``, ``u_timeout_limit``, ``u_queue_data_low``,
-       ``u_queue_data_high``, ``u_queue_command``, ``u_read_data``
+     - ``u_register_port.g_channel_config[c]``, ``u_timeout_limit``, ``u_queue_data_low``, ``u_queue_data_high``,
+       ``u_queue_command``, ``u_read_data``
      - inferred
-     - A write taken, a staged write to the register carried out, a read accepted
+     - A write to the register, or a read accepted
    * - timeout
      - ``u_timeout.u_count``, ``u_timeout.u_maximum``, on clk_bus_div
      - inferred, fixed
      - Waiting or a count to clear, a count above the maximum or a clear
 
 Gating nests three levels deep in the channel engines (engine, channel, field group) and two in the bus master
-(half, entry). About 32 gates take their enable from a port through logic alone, with no register between. They
+(half, entry). About 46 gates take their enable from a port through logic alone, with no register between. They
 are the two buffer halves and their 16 entries (``bus_rdata_valid``), the bus master's two read queue entries, two
 trackings, write request and write data (``bus_read_ready``, ``bus_write_ready``, ``bus_wdata_ready``), the
-register port's write stage, timeout limit and read data (``reg_valid``, ``reg_write``, ``reg_addr``), the
+register port's 13 groups and the command FIFO's four entries (``reg_valid``, ``reg_write``, ``reg_addr``), the
 response FIFO's four entries (``bus_resp_valid``) and the completion FIFO's read pointer (a completion read). The
 full engine has about 148 gates, 15 of them instantiated. Each channel's source and destination gates, and the
 eight shadows' gates, have equal enables computed in sibling modules, so they give the tool gates to merge. Groups
@@ -1422,9 +1437,12 @@ that status, apart from one that was in progress at this or an earlier bus reset
 Every queue word and doorbell accepted before a bus reset lands, so the bench never rings a channel again.
 
 In every run the bench also holds each doorbell, queue command and commit against ``reg_ready``. One taken at an edge
-must be carried out whole at the next edge, pushed into the command FIFO as written or raising its request, and one
-refused must never be carried out. The reset runs present a doorbell in the cycle in which a reset falls and take
-one at the edge before a fall.
+must be carried out whole at that edge, pushed into the command FIFO as written or raising its request, and one
+refused must never be carried out. In every run ``reg_ready``, ``reg_rvalid``, ``reg_rdata`` and ``irq`` must not
+change over the last 30% of each clk_bus cycle, where the master may take them. From F1 of a bus reset the pins
+must be closed but for the answer to a read taken at F1, and no commit, queue command or doorbell may be taken
+after F1 of clk_bus of a mem reset and before M6 after its rise, which no link up can precede. The reset runs take a
+write at the edge before a fall and a read at F1.
 
 The workload is the same in both modes: chains of 1 to 12 descriptors on all channels, rows of 8 to 512 bytes, 1
 to 4 rows with strides, every burst code, one and two bursts in flight, silent descriptors, and idle gaps between
@@ -1459,8 +1477,8 @@ and ``+seed``, and ``+crossing_break=NAME``, ``+model_break`` or ``+port_break``
        and clears of the flag and the maximum at the edge of a set or an update, where the clear wins.
        ``bus_timeout`` is sampled only on the edges that ``bus_timeout_phase`` marks.
    * - ``+test=bus_reset``
-     - A bus reset in mid-traffic, with queue words and doorbells in the command FIFO. ``reg_ready`` and every bus
-       valid and ready stay low during it, every queue word and doorbell accepted before the reset lands, each
+     - A bus reset in mid-traffic, with queue words and doorbells in the command FIFO. Every bus valid and ready
+       stays low during it and ``reg_ready`` from F1, a status read taken at F1 is answered, every queue word and doorbell accepted before the reset lands, each
        channel with a move in flight posts one aborted completion (or done, where its last response crossed back
        at the reset), no completion is lost but queued ones, every other destination is exact, and the chains
        carry on. Status and completion reads in the cycle after B3 are
@@ -1472,13 +1490,20 @@ and ``+seed``, and ``+crossing_break=NAME``, ``+model_break`` or ``+port_break``
        between step 2 and link up, commits and doorbells wait while status reads are served, a completion read
        before step 2 returns a queued completion and one from step 2 to link up reads 0, the mem-reset bit and
        ``irq`` are set, no completion is posted for a move that the reset cut short, the queues are empty
-       afterwards, a commit held from before is accepted in the first cycle of link up, and new chains complete
+       afterwards, a commit held from before is accepted in the first cycle of link up, and new chains complete.
+       In mode ``func`` six more mem resets each cover one clk_mem edge and no clk_bus edge, with the mem link's
+       request delayed by 90% of a clk_bus period on its way to the bus side (RTL only), and a commit held from the
+       cycle after F1 waits for link up.
    * - ``+test=bus_reset +single_mode=1``, ``+test=mem_reset +single_mode=1``
      - The same in mode ``single``, with link up in the cycle after B11 and after B9
    * - ``+test=overlapping_resets``, also with ``+single_mode=1``
      - Each reset asserted during each step of the other's flush, and both falling together, in mid-traffic. Both
        handshakes end linked, the outcome is a mem reset's on the mem side and a bus reset's on the bus side,
        interrupt status bit 2 is set, and new chains complete.
+   * - ``+test=reset_window``, also with ``+single_mode=1``
+     - Each reset falls 10% of a period before a clk_bus edge, after the master has taken the port's outputs, around
+       a doorbell, a queue command, a commit and a read presented in that cycle. Each is taken at F1 and carried out
+       there, a read taken at the edge before is answered in full, and new chains complete.
    * - ``+test=bus_reset_commit``
      - A bus reset from 0 to 7 cycles after a commit, after which the shadows hold the old or the new configuration
        in full, as the burst lengths on the bus show
@@ -1489,9 +1514,9 @@ and ``+seed``, and ``+crossing_break=NAME``, ``+model_break`` or ``+port_break``
 
 A check written from this document must be seen to fail once. The crossing checks do so with ``+crossing_break``,
 and the reference model's checks with ``+model_break``, which changes one destination word in the memory model
-behind the engine's back. The check of transfers against ``reg_ready`` does so with ``+port_break``, which keeps a
-mem reset from the register port's logic until the second clk_bus edge after its fall, so that a doorbell refused as
-the reset falls is pushed (``+test=overlapping_resets``).
+behind the engine's back. The check of transfers against ``reg_ready`` does so with ``+port_break``, which keeps the
+register port's logic, but not its pins, from taking a write at F1 of a bus reset, so that a doorbell taken there is
+not pushed (``+test=reset_window``).
 
 Cases found sound
 -----------------
