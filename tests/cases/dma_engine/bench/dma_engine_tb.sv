@@ -260,9 +260,11 @@ module dma_engine_tb #(
 `endif
 
   // Reset edges
-  // bus_reset_edges counts the clk_bus edges met by the present bus reset, so it is 1 from F1. mem_closed is set at the
-  // first clk_bus edge after rst_mem_n falls and cleared at M6 after it rises, which no link up can precede.
-  int  bus_reset_edges = 0;
+  // bus_reset_edges counts the clk_bus edges met by the present bus reset, so it is 1 from F1. The power-up reset is
+  // low from time 0 with no fall, and the netlist's synchronizer clears only at the first edge, so there F1 is the
+  // second edge. mem_closed is set at the first clk_bus edge after rst_mem_n falls and cleared at M6 after it rises,
+  // which no link up can precede.
+  int  bus_reset_edges = -1;
   bit  mem_fell = 1'b0;
   bit  mem_closed = 1'b0;
   int  mem_edges_after_rise = 0;
