@@ -455,7 +455,7 @@ a read is answered only once accepted. Reads wait only for the bus reset.
    * - Register
      - ``reg_ready`` stays low for a write while
    * - Every register
-     - the bus side is in reset, from F1 of clk_bus
+     - the bus side is in reset (from F1 of clk_bus)
    * - control, channel configurations
      - a commit is in flight or a bus reset's clear is pending
    * - commit
@@ -909,8 +909,9 @@ side has one for each channel, one for the banks with the command stage and the 
 arbiter, the shadows and the mem link. A side therefore leaves reset on the third edge of its clock after its reset
 input rises (B3 or M3 below, Bn being the n-th clk_bus edge after the rise). ``rst_mem_n`` is also synchronized to
 clk_bus (``u_mem_reset_bus_sync``), asserted at once and released on the second clk_bus edge, so the register port
-knows from the first clk_bus edge after the fall that the mem side is in reset. At power-up both resets are low together for at least four edges of
-each clock. A reset of one side alone lasts at least one edge of that side's clock.
+knows from the first clk_bus edge after the fall that the mem side is in reset. At power-up both resets are low
+together for at least four edges of each clock. A reset of one side alone lasts at least one edge of that side's
+clock.
 
 A register that no reset clears, a clock gate and an SRAM input capture at a clock edge. A reset term that reached
 one through logic and changed close to that edge would leave each bit to settle its own way, for example a command
@@ -1112,10 +1113,9 @@ Ports during a reset
 No port accepts a transfer while the logic behind it is in reset. The bus port is closed during a bus reset, and
 the register port from F1 of clk_bus to the end of the bus reset. From F1 of clk_bus after a mem reset falls until
 the mem side is linked again, the register port keeps ``reg_ready`` low for commits, queue commands and doorbells
-and serves every other register. It shows the completion queue as
-empty from step 2 of a mem reset until link up. A completion read in the cycles before step 2 returns a
-completion that really was queued, because the FIFO's storage takes no reset. The first cycle after a reset ends is
-an ordinary cycle, and an access in it must work.
+and serves every other register. It shows the completion queue as empty from step 2 of a mem reset until link up.
+A completion read in the cycles before step 2 returns a completion that really was queued, because the FIFO's
+storage takes no reset. The first cycle after a reset ends is an ordinary cycle, and an access in it must work.
 
 Clock gating
 ------------
