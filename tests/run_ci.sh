@@ -97,7 +97,8 @@ dma_chain() {
       "+test=backpressure" "+test=backpressure +single_mode=1" "+test=timeout" "+test=timeout +single_mode=1" \
       "+test=bus_reset" "+test=bus_reset +single_mode=1" "+test=mem_reset" "+test=mem_reset +single_mode=1" \
       "+test=overlapping_resets" "+test=overlapping_resets +single_mode=1" "+test=bus_reset_commit" \
-      "+test=bus_reset_commit +single_mode=1" "+test=access_reset +single_mode=1"; do
+      "+test=bus_reset_commit +single_mode=1" "+test=access_reset +single_mode=1" "+test=reset_window" \
+      "+test=reset_window +single_mode=1"; do
     name=dma_bench_$(echo "$run" | tr -c 'a-z0-9\n' '_' | sed 's/_*$//; s/^_*//')
     step "$name" bash tests/cases/dma_engine/bench/run.sh reduced $run
   done
