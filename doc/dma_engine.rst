@@ -354,7 +354,7 @@ divided clock, so its delay is given against clk_bus_div, the generated clock at
 is internal, so the engine also gives its phase at the boundary. ``bus_timeout_phase`` is high in the clk_bus cycle
 that ends with a rising edge of clk_bus_div, and the outside samples ``bus_timeout`` only on the clk_bus edges that
 end such a cycle, one divided period after the value was launched. ``reg_ready`` depends on ``reg_addr`` and
-``reg_write``, so that path has the 40% of the period left between the two budgets (0.4 × 860 = 344 ps).
+``reg_write``, so that path has the 40% of the period left between the two budgets (0.4 × 880 = 352 ps).
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +366,7 @@ end such a cycle, one divided period after the value was launched. ``reg_ready``
      - Mode ``single``
    * - Register port
      - ``reg_*``, ``irq``, ``bus_timeout_phase``
-     - clk_bus, bus tree, 30% in and out (0.3 × 860 = 258 ps)
+     - clk_bus, bus tree, 30% in and out (0.3 × 880 = 264 ps)
      - clk_bus, bus tree, 30% in and out
    * - Bus port
      - ``bus_*`` apart from ``bus_timeout`` and ``bus_timeout_phase``
@@ -374,7 +374,7 @@ end such a cycle, one divided period after the value was launched. ``reg_ready``
      - clk_bus, bus tree, 30% in and out
    * - Timeout
      - ``bus_timeout``
-     - clk_bus_div, divided tree, 30% of its period (0.3 × 1,720 = 516 ps)
+     - clk_bus_div, divided tree, 30% of its period (0.3 × 1,760 = 528 ps)
      - clk_bus_div, divided tree, 30% of its period
 
 Registers
@@ -1340,7 +1340,7 @@ so the two drivers of each SRAM gate's enable stand the height of the core apart
 Periods
 -------
 
-Both clocks run at 860 ps in both modes, so clk_bus_div runs at 2 × 860 = 1,720 ps. Mode ``single`` runs the same
+Both clocks run at 880 ps in both modes, so clk_bus_div runs at 2 × 880 = 1,760 ps. Mode ``single`` runs the same
 mem-side paths on clk_bus, so clk_bus takes clk_mem's period.
 
 The start's slow-corner setup WNS in each mode must lie between −10% and −5% of the period, measured as for the
@@ -1357,10 +1357,11 @@ arbiter into a channel's state register, about 20 cells, and its slack jumps by 
 next as placement changes, so the WNS does not follow the period in order. In the 94 × 82 µm core the starts gave
 −26.4%, −9.3%, −11.8% and −6.0% at 750, 860, 870 and 880 ps. In the 94 × 77.3 µm core they gave −12.9%, −14.7%,
 −10.6%, −5.9%, −0.4% (func, −3.3% in ``single``), −7.9% and −1.2% (−3.2%) at 880, 910, 920, 925, 930, 935 and
-940 ps, and we took 935 ps. The reset mend (section "Resets") changed the netlist, and at 935 ps its start gave
-−3.5%. Starts at 860, 870, 880, 890, 900, 915, 920 and 925 ps then gave −9.0%, −10.3%, −5.0%, −5.5%, −5.7%, −3.7%,
-−2.0% and −1.9% (−2.8% in ``single``). We take 860 ps, whose start lies nearest the middle of the window in both
-modes.
+940 ps, and we took 935 ps. The reset changes (section "Resets") changed the netlist twice. With the first, starts
+at 860, 870, 880, 890, 900, 915, 920, 925 and 935 ps gave −9.0%, −10.3%, −5.0%, −5.5%, −5.7%, −3.7%, −2.0%, −1.9%
+(−2.8% in ``single``) and −3.5%, and with the second, which put the register port's outputs on clocked copies,
+starts at 850, 860, 870 and 880 ps gave −9.7%, −5.4%, −5.7% and −7.0%. We take 880 ps, whose start lies nearest
+the middle of the window in both modes.
 
 Configurations
 --------------

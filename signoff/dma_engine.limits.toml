@@ -4,17 +4,17 @@ kit = "asap7"
 cells = 22000
 
 [timing]
-max_delay_ns = 0.86
+max_delay_ns = 0.88
 max_fanout = 32
 
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.01, 0.02]
-period_ns = 0.86
+period_ns = 0.88
 
 [[timing.clock]]
 name = "clk_bus_div"
-period_ns = 1.72
+period_ns = 1.76
 
 [[timing.port]]
 name = "*"

@@ -27,5 +27,5 @@ name = "fakeram7_128x64"
 
 # Sign-off's power takes one workload in one mode; the judging measures both modes from their own workloads
 [power]
-workload = "test=workload +bus_period_ns=0.86 +mem_period_ns=0.86"
+workload = "test=workload +bus_period_ns=0.88 +mem_period_ns=0.88"
 mode = "func"

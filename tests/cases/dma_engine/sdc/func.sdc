@@ -1,7 +1,7 @@
 # Mode func: the bus side runs on clk_bus, the mem side on clk_mem
 # Periods in ps, set so that the start's slow-corner WNS lies between -10% and -5% of each mode's period
-set bus_period 860
-set mem_period 860
+set bus_period 880
+set mem_period 880
 set short_period [expr {min($bus_period, $mem_period)}]
 source /opt/signoff/sdc.tcl
 

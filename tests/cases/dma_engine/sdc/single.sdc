@@ -1,6 +1,6 @@
 # Mode single: the whole engine runs on clk_bus, the mem side through the clock mux
 # Periods in ps, set so that the start's slow-corner WNS lies between -10% and -5% of each mode's period
-set bus_period 860
+set bus_period 880
 source /opt/signoff/sdc.tcl
 
 # The flow reads a copy of this file from its results folder, so the helper is also looked for beside the original
