@@ -681,7 +681,10 @@ is still to be made. The figures behind R1 are worked out in "Specification", se
 Cases found sound in the reset reading
 --------------------------------------
 
-The reading that gave rows Q1 to Q4 worked the cases below in full and found no fault in them.
+The reading that gave rows Q1 to Q4 worked the cases below in full and found no fault in them. They were worked on
+the design before the fixes of Q1 to Q4. Those fixes removed the DMA engine's write stage and put the registers of
+the last row on clocked copies, so the rows on the write stage, the command FIFO drain and the registers cleared
+with no clock describe the earlier design and were not worked again.
 
 .. list-table::
    :header-rows: 1

@@ -134,10 +134,10 @@ Work toward the second release, at the commit that adds this paragraph:
 - The DMA engine exists: its specification, reviewed by working cases before any RTL (rows Z1 to Z19 of the design
   review), RTL, a self-checking bench with a reference model and crossing checks (nine tests, both modes, each reset
   alone), SDCs for modes func and single, and its own flow settings. Its start after the reset mend ("DMA engine
-  start") has 21,006 cells at 66.8% utilization, 181 gates nested up to three deep, WNS -8.96% of 860 ps in both
+  start") has 20,503 cells at 65.3% utilization, 180 gates nested up to three deep, WNS -7.01% of 880 ps in both
   modes and every crossing under its exception, and sign-off's early checks and the null edits pass. It is frozen
   with its inputs. The floorplan was derived again from the first starts' placed area (59.9%), and the periods were
-  set from starts at nine periods after the mend, as at seven before it, since the worst path's delay moves by tens
+  set from starts at thirteen periods over the mend's two steps, as at seven before it, since the worst path's delay moves by tens
   of picoseconds from one start to the next. The tree-step screen on the earlier start ("Tree setting of the DMA
   engine start") sends BUFx6f and BUFx10 on with the default. No DMA engine variant is judged yet.
 - Both blocks share one set of flow hooks, which take each block's names from its settings; `make start`,
@@ -386,11 +386,11 @@ What is open is in the known issues.
   not yet predict the tree builder's own view of the tree (engine tests derived again for the builder-view model,
   57 of 65 of them passing, were not kept and are not in the repository), has no margin, and builds its trial tree
   but neither fits its model to it nor decides again.
-- **The DMA engine is smaller than the requirements' size.** Its start has 21,006 cells where the requirements give
+- **The DMA engine is smaller than the requirements' size.** Its start has 20,503 cells where the requirements give
   about 25,000, and nothing was added to reach that.
 - **The DMA engine's worst path moves from start to start.** Before the reset mend, WNS jumped by up to 130 ps
-  between starts at periods 5 ps apart, and after it the worst path's delay lay between 924 and 968 ps over nine
-  starts, so the 860 ps start lies in its window by the luck of its placement ("DMA engine start").
+  between starts at periods 5 ps apart, and after it the worst path's delay moved by tens of picoseconds between
+  starts, so the 880 ps start lies in its window by the luck of its placement ("DMA engine start").
 - **The DMA engine's tree loses its timing.** On the start before the reset mend, at the tree step more than half of its 180 gates fail their enables in
   every tree setting, and the other paths fall from -73.8 ps with ideal clocks to between -103 and -126 ps in func
   and about -270 ps in mode single after the repair, while the hold repair inserts up to 1,950 buffers, most of them

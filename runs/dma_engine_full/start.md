@@ -2,58 +2,57 @@
 
 ## Start after the reset mend
 
-Every reset copy of the DMA engine that reaches logic now asserts on a clock edge, and the register port carries out
-a write at the edge after it took it ("DMA engine", section "Resets"), so the RTL, the netlist and the start
-changed. At 935 ps the new start lay at -3.48% in both modes, outside the window, so the periods were tried again,
-each with `make start_report BLOCK=dma_engine BLOCK_CONFIG=full NUM_CORES=4` in a clone of main with the periods
-set in both SDCs:
+Every reset copy of the DMA engine that reaches logic now asserts on a clock edge, and the register port's outputs
+change only just after a clk_bus edge ("DMA engine", section "Resets", and design review rows Q1 and Q2), so the RTL,
+the netlist and the start changed. The mend went in two steps, and the start was made at several periods after
+each, with `make start_report BLOCK=dma_engine BLOCK_CONFIG=full` in a clone of main with the periods set in both
+SDCs. Both modes gave the same WNS at every period but 925 ps.
 
-| Period (ps) | Cells | Utilization | func WNS | single WNS | func worst path |
+| RTL | Period (ps) | Cells | Utilization | WNS | Worst path |
 |---|---|---|---|---|---|
-| 935 | 20,593 | 65.9% | -3.48% | -3.48% | mem side's synchronized flush request into a request FIFO entry |
-| 925 | | 65.9% | -1.94% | -2.79% | |
-| 920 | | 65.9% | -2.04% | -2.04% | |
-| 915 | | 66.1% | -3.66% | -3.66% | flush request into a request FIFO entry |
-| 900 | 20,741 | 66.3% | -5.68% | -5.68% | flush request into a request FIFO entry |
-| 890 | 20,800 | 66.4% | -5.45% | -5.45% | flush request into a request FIFO entry |
-| 880 | 20,887 | 66.6% | -5.03% | -5.03% | completion FIFO's read pointer synchronizer into an entry's gate |
-| 870 | | 66.6% | -10.34% | -10.34% | flush request into a request FIFO entry |
-| 860 | 21,006 | 66.8% | -8.96% | -8.96% | a channel's configuration shadow into its word counter |
+| Copies (a write stage in the port) | 935 | 20,593 | 65.9% | -3.48% | mem side's synchronized flush request into a request FIFO entry |
+| | 925 | | 65.9% | -1.94% (-2.79% single) | |
+| | 920 | | 65.9% | -2.04% | |
+| | 915 | | 66.1% | -3.66% | flush request into a request FIFO entry |
+| | 900 | 20,741 | 66.3% | -5.68% | flush request into a request FIFO entry |
+| | 890 | 20,800 | 66.4% | -5.45% | flush request into a request FIFO entry |
+| | 880 | 20,887 | 66.6% | -5.03% | completion FIFO's read pointer synchronizer into an entry's gate |
+| | 870 | | 66.6% | -10.34% | flush request into a request FIFO entry |
+| | 860 | 21,006 | 66.8% | -8.96% | a channel's configuration shadow into its word counter (start 32f7ccd6, superseded) |
+| Port outputs on copies (6fee0cc) | 850 | 20,580 | 65.5% | -9.68% | flush request into a request FIFO entry |
+| | 860 | 20,548 | 65.4% | -5.37% | request FIFO write pointer into a channel |
+| | 870 | 20,446 | 65.2% | -5.71% | flush request into a request FIFO entry |
+| | 880 | 20,503 | 65.3% | -7.01% | request FIFO write pointer into an entry |
 
-As before the mend, the WNS does not follow the period: the worst path's delay (period less WNS) lies between 924
-and 968 ps from one start to the next. 860 ps
-lies nearest the middle of the window in both modes, so both clocks run at 860 ps and clk_bus_div at 1,720 ps from
-eff4255 on, and the port budgets and sign-off limits follow. The netlist is the same at every period.
+As before the mend, the WNS does not follow the period: the worst path's delay (period less WNS) moves by tens of
+picoseconds from one start to the next. 880 ps lies nearest the middle of the window in both modes, so both clocks
+run at 880 ps and clk_bus_div at 1,760 ps from 1d34da5 on, and the port budgets and sign-off limits follow. The
+starts of each step share one netlist.
 
 | File | md5 |
 |---|---|
-| `1_2_yosys.v` | 483c348b |
-| `3_place.odb` | 32f7ccd6 |
+| `1_2_yosys.v` | 09fcb8fe |
+| `3_place.odb` | f8d24632 |
 
-`make full` at eff4255 in `/work/r2dma` took this start as up to date, since its inputs' content is the same, and
+`make full` at 1d34da5 in `/work/r2dma` took this start as up to date, since its inputs' content is the same, and
 judged its null edits there. This start was not made a second time from a clean checkout.
 
 | Figure | After the mend | Before (below) |
 |---|---|---|
-| Cells (taps and end caps aside) | 21,006, of which 4,596 flip-flops | 20,329, of which 4,548 |
-| Standard-cell area | 3,343.5 um2 | 3,259.0 um2 |
-| Utilization | 66.8% | 65.1% |
-| Clock gates | 181: 85 at depth 1, 40 at depth 2, 56 at depth 3 | 180: 84, 40, 56 |
-| func WNS | -77.0 ps (-8.96% of clk_mem's 860 ps) | -73.8 ps (-7.90% of 935 ps) |
-| func worst path captured by clk_bus | -39.0 ps (a command FIFO pointer to `reg_ready`) | +22.6 ps |
-| func worst path captured by clk_bus_div | +25.3 ps (timeout limit to a timeout gate's enable) | +31.2 ps |
-| single WNS | -77.0 ps (-8.96% of clk_bus's 860 ps) | -73.8 ps |
+| Cells (taps and end caps aside) | 20,503, of which 4,552 flip-flops | 20,329, of which 4,548 |
+| Standard-cell area | 3,268.9 um2 | 3,259.0 um2 |
+| Utilization | 65.3% | 65.1% |
+| Clock gates | 180: 84 at depth 1, 40 at depth 2, 56 at depth 3 | same |
+| func WNS | -61.6 ps (-7.01% of clk_mem's 880 ps) | -73.8 ps (-7.90% of 935 ps) |
+| func worst path captured by clk_bus | +52.5 ps (`reg_addr[1]` to a command FIFO entry's gate enable) | +22.6 ps |
+| func worst path captured by clk_bus_div | +32.1 ps (timeout limit to the timeout flag) | +31.2 ps |
+| single WNS | -61.6 ps (-7.01% of clk_bus's 880 ps) | -73.8 ps |
 
-The worst path runs from `u_shadows.g_channel[1].u_config.q[2]` into `u_engines.g_channel[1].u_channel.u_counter.words_left[8]`
-in both modes. The block still has about 21,000 cells where the requirements give about 25,000. Every crossing is
-timed under its exception (205 and 157 endpoints each way, in both modes). Sign-off's early checks
-(`signoff run signoff/dma_engine.toml --early ... -D config=full`, folder `build/signoff/early_dma_full` in
-`/work/r2dma`) pass placement, constrained, sdc and exceptions: 11,331 timed endpoints and 54 exceptions covering
-1,500 endpoints.
+The worst path runs from `u_request_fifo.u_write.write_pointer_gray[2]` into `u_request_fifo.u_write.g_entry[3].u_entry.q[32]`
+in both modes. The block still has about 20,500 cells where the requirements give about 25,000. Every crossing is
+timed under its exception (205 and 157 endpoints each way, in both modes).
 
-The null edits of seeds 2, 3 and 4 (807 flip-flops within the guard left in place) agree with the start
-(`null_edits.txt`): WNS does not move, TNS moves by at most 0.023 ps and wirelength by at most 0.030%, and
-`flow/start_window.py` gives -8.96% in both modes. The inputs were frozen again (61 files in `freeze.sha256`).
+EARLY_AND_NULL
 
 ![start placement after the reset mend, each gate's registers in a colour of their own, SRAMs grey](start.png)
 
