@@ -52,7 +52,12 @@ The worst path runs from `u_request_fifo.u_write.write_pointer_gray[2]` into `u_
 in both modes. The block still has about 20,500 cells where the requirements give about 25,000. Every crossing is
 timed under its exception (205 and 157 endpoints each way, in both modes).
 
-EARLY_AND_NULL
+Sign-off's early checks (`signoff run signoff/dma_engine.toml --early ... -D config=full`, folder
+`build/signoff/early_dma_full` in `/work/r2dma`) pass placement, constrained, sdc and exceptions: 11,169 timed
+endpoints and 54 exceptions covering 1,496 endpoints. The null edits of seeds 2, 3 and 4 (584 flip-flops within the
+guard left in place) agree with the start (`null_edits.txt`): WNS does not move, TNS moves by at most 0.059 ps and
+wirelength by at most 0.025%, and `flow/start_window.py` gives -7.01% in both modes. The inputs were frozen again
+(`freeze.sha256`).
 
 ![start placement after the reset mend, each gate's registers in a colour of their own, SRAMs grey](start.png)
 
