@@ -48,16 +48,16 @@ make test
 ```
 
 It checks the frozen inputs of both full-size starts, builds the engine, runs the unit tests (CTest), checks the flow
-scripts on their own small cases (repair in both modes among them), and then takes each block's reduced
-configuration through the same steps, the two blocks side by side: the workload bench in both modes with its
-crossing checks (ten runs on the compute tile, seventeen on the DMA engine), the stock flow to its start, a null edit judged at the start, sign-off's
-early checks, the reset-term check on the synthesized netlist (`tests/cases/reset_terms/README.md`, also run on its
-own case), the workload's annotation of the netlist, and `regate` on the start with its result checks (legal
-placement and equivalence by sign-off, replay and test enables by our own check). The compute tile is also
+scripts on their own small cases (repair in both modes among them), and then takes each block's reduced configuration
+through the same steps, the two blocks side by side: the workload bench in both modes with its crossing checks (twelve
+runs on the compute tile, nineteen on the DMA engine), the stock flow to its start, a null edit judged at the start,
+sign-off's early checks, the reset-term check on the synthesized netlist (`tests/cases/reset_terms/README.md`, also
+run on its own case), the workload's annotation of the netlist, and `regate` on the start with its result checks
+(legal placement and equivalence by sign-off, replay and test enables by our own check). The compute tile is also
 synthesized again from two copies at paths of other lengths, which must give the same netlist. Last, it plants the
 drawn faults in copies and requires each to be caught without the freeze check. It ends with a line
-`CI: N passed, N failed`. From a clean clone with an empty HOME at 45bc2b2, with NUM_CORES=4 beside two
-full-size continuations, it passed 55 steps in 10 minutes.
+`CI: N passed, N failed`. From a clean clone with an empty HOME at 45bc2b2, with NUM_CORES=4 beside two full-size continuations, it
+passed 55 steps in 10 minutes.
 
 Full-size runs are make targets outside CI. `BLOCK` is `compute_tile` (configurations `reduced`, `full` for
 release 1, `plus` with five layers) or `dma_engine` (`reduced`, `full`):
@@ -123,8 +123,12 @@ Work toward the second release, at the commit that adds this paragraph:
   no register without that reset, gate enable or SRAM input captures a reset that falls between edges, and each
   port carries out whole what it took ("Specification", section "Resets", and "DMA engine", section "Resets"). CI
   step `reset_terms` and `dma_reset_terms` check each reduced block's synthesized netlist for any such path
-  (`tests/cases/reset_terms/README.md`), which found 427 and 1,645 pins before the mend and none after it. The
-  compute tile's bench gained run `transfer_reset` and the DMA engine's a check of every taken transfer.
+  (`tests/cases/reset_terms/README.md`), which found 427 and 1,645 pins before the mend and none after it
+  ("Reset terms before and after the reset mend"). A design review of the change (rows Q1 to Q4) then put every
+  register-port and host-port output on clocked copies as well, held the DMA engine's port unlinked until it sees a
+  mem reset's flush request, and stated the outcome of overlapping resets on the compute tile. The compute tile's
+  bench gained runs `transfer_reset` and `overlap_reset`, and the DMA engine's `reset_window` and a check of every
+  taken transfer against `reg_ready`.
 - The five-layer start (`BLOCK_CONFIG=plus`) was made again after the mend ("Compute tile start with five
   layers"): 61,805 cells, 66.5% utilization, WNS -8.40% and -7.77% of new periods of 855 and 860 ps, since at the
   earlier periods the mended start lay outside the window. It is frozen, and its null edits and early checks pass.
@@ -146,7 +150,7 @@ Work toward the second release, at the commit that adds this paragraph:
 - The null edit leaves flip-flops within the guard of failing in place (`flow/near_critical.tcl`), since on the
   DMA engine's start release 1's recipe moved TNS by 2% through one register on a net feeding 400 failing endpoints.
   No rerun had been made with the earlier recipe.
-- CI runs the reduced DMA engine's bench (seventeen runs), start, null edit, early checks, annotation and regate
+- CI runs the reduced DMA engine's bench (nineteen runs), start, null edit, early checks, annotation and regate
   with its checks, and plants four further faults in its constraints, flow settings and RTL (F07, F08, F09, F12),
   two of which make the start again side by side in folders of their own (design review Y6). A fault in the flow
   settings that synthesis reads (F09, the full-adder map) is caught by a check of the start's cells.
@@ -251,6 +255,13 @@ What is open is in the known issues.
   reset falls inside that flop's window. The reset-term check sets such a copy apart and does not judge this. The
   compute tile puts a second stage in front of each copy. A two-stage copy on the DMA engine's mem side failed the
   link-up bound of the mem reset bench run at two of three seeds, and the design was not changed further.
+- **Reset corners not covered.** `bus_timeout` still falls between clk_bus edges on a bus reset, since its
+  outside receiver samples it only on the edges that `bus_timeout_phase` marks ("DMA engine", section "Ports"). A
+  new mem reset that lands as the previous flush request falls (the request low for under three edges) could clear
+  the bit that holds the register port unlinked (design review Q2) on the old request, and no bench run makes that
+  case. The compute tile's run `overlap_reset` drops both resets at one instant of the cycle at the bench's clock
+  ratio only, and the outcome it checks holds only where the core is in reset by the time its side would take the
+  request (design review Q4).
 - **Port inputs are outside the reset-term check.** If the memory outside the DMA engine drops `bus_resp_valid` or
   `bus_rdata_valid` with no clock on its own reset, that input still reaches the response FIFO's push and the buffer
   halves' gates. The check follows resets from the block's reset ports only.
