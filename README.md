@@ -244,12 +244,15 @@ What is open is in the known issues.
   clock edge, so a path from a copy through a cleared register's clear pin and on to a register, gate enable or SRAM
   input that the reset does not clear is a single-cycle path. The timer leaves clear and preset arcs out unless
   `sta_preset_clear_arcs_enabled` is set before the design is read, and neither the flow's repair nor sign-off sets
-  it. With the arcs in (`flow/probe/clear_arcs.tcl` on the reduced starts at 521981f, placement parasitics, slow
-  corner, mode func), the compute tile has -69.1 ps at an activation SRAM's `addr_in` and -3.4 ps at that bank's
-  SRAM gate enable, and the DMA engine -6.0 ps at a request FIFO entry's gate enable. The probe also reports paths
-  that end on elements which the same reset clears, such as the DMA engine's timeout gates behind the bus reset's
-  divider (-457.5 ps), which can't capture while that reset holds. Turning the arcs on in the flow therefore needs
-  exceptions for those first, and no run was made with them.
+  it. With the arcs in (`flow/probe/clear_arcs.tcl` on the reduced starts at 28d6c04, placement parasitics, slow
+  corner, mode func), the compute tile has -76.7 ps at an activation SRAM's `addr_in` and -44.4 ps at weight bank
+  0's SRAM gate enable, and the DMA engine -201.9 ps at the command FIFO entries' gate enables, on a path from the
+  bus reset's copy through the clear of the bus link's request synchronizer, and -8.2 ps at a channel counter's
+  gate. The probe cannot tell a path that matters from one whose endpoint another input holds at that edge (the
+  register port closes on the same copy, which may hold the push low by itself), and none of these was traced. It
+  also reports paths that end on elements which the same reset clears, such as the DMA engine's timeout gates
+  behind the bus reset's divider (-390.0 ps). Turning the arcs on in the flow would therefore need exceptions first,
+  and no run was made with them.
 - **The DMA engine's reset copies are one flip-flop deep.** Each copy that reaches logic samples its synchronizer's
   output on the first edge after the reset falls ("DMA engine", section "Resets"), and can go metastable when the
   reset falls inside that flop's window. The reset-term check sets such a copy apart and does not judge this. The

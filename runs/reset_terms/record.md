@@ -19,6 +19,11 @@ configurations were run at 521981f too.
 | DMA engine, reduced | 1,645 pins at 1,256 elements (1,195 flip-flops, 60 clock gates, 1 SRAM), exit 1 | none, 1 synchronizer stage and 7 one-stage copies set apart, exit 0 |
 | DMA engine, full | | none, 1 synchronizer stage and 13 one-stage copies set apart, exit 0 (at 60aafe2) |
 
+The design review that followed (rows Q1 to Q4) moved the register port's and host port's outputs onto clocked
+copies too. At 28d6c04, after those fixes, every configuration gives no finding again: 6, 12 and 12 synchronizer
+stages set apart on the compute tile's reduced, full and plus configurations, and 1 stage with 7 and 13 one-stage
+copies on the DMA engine's reduced and full.
+
 Lines from the runs before the mend:
 
 ```
