@@ -461,8 +461,8 @@ def main():
     # Causes
     sources = [(design.name(bit), bit, bit) for bit in ports]
     kinds = {design.name(bit): "reset port" for bit in ports}
-    for bit, (_, cleared, _, _) in trees.items():
-        for instance in synchronizers(design, bit, cleared):
+    for stages in own_stages.values():
+        for instance in stages:
             kinds[instance] = "reset synchronizer"
     for instance, resets in resets_of.items():
         for reset in resets:
