@@ -41,9 +41,23 @@ join_chains() {
   wait
   for name in "${chains[@]}"; do
     cat "$log/chain_$name.txt"
-    grep -qx "ended $name" "$log/results" || { echo "== chain $name"; echo "   FAILED, it stopped before its end"; echo "failed chain_$name" >> "$log/results"; }
+    if ! grep -qx "ended $name" "$log/results"; then
+      echo "== chain $name"
+      echo "   FAILED, it stopped before its end"
+      echo "failed chain_$name" >> "$log/results"
+    fi
   done
   chains=()
+}
+
+# Workload bench runs of a block's reduced configuration, a step each named after PREFIX and the plusargs
+bench_runs() {
+  local prefix=$1 block=$2 run
+  shift 2
+  for run in "$@"; do
+    step "${prefix}_$(echo "$run" | tr -c 'a-z0-9\n' '_' | sed 's/_*$//; s/^_*//')" \
+      bash "tests/cases/$block/bench/run.sh" reduced $run
+  done
 }
 
 # Frozen inputs of the current full-size starts
@@ -70,14 +84,10 @@ tool_chain() {
 
 # Compute tile: workload bench, reduced start, sign-off's early checks, and regate with its result checks
 tile_chain() {
-  local run name
-  for run in "+test=workload" "+test=workload +host_mode=1" "+test=core_reset" "+test=host_reset" \
-      "+test=host_reset_transfer" "+test=bank_access +host_mode=1" "+test=bank_core_reset +host_mode=1" \
-      "+test=bank_host_reset +host_mode=1" "+test=transfer_reset" "+test=transfer_reset +host_mode=1" \
-      "+test=overlap_reset" "+test=overlap_reset +host_mode=1"; do
-    name=bench_$(echo "$run" | tr -c 'a-z0-9\n' '_' | sed 's/_*$//; s/^_*//')
-    step "$name" bash tests/cases/compute_tile/bench/run.sh reduced $run
-  done
+  bench_runs bench compute_tile "+test=workload" "+test=workload +host_mode=1" "+test=core_reset" "+test=host_reset" \
+    "+test=host_reset_transfer" "+test=bank_access +host_mode=1" "+test=bank_core_reset +host_mode=1" \
+    "+test=bank_host_reset +host_mode=1" "+test=transfer_reset" "+test=transfer_reset +host_mode=1" \
+    "+test=overlap_reset" "+test=overlap_reset +host_mode=1"
   step start make start BLOCK_CONFIG=reduced NUM_CORES=$block_jobs
   step synth_paths bash tests/ci/synth_paths.sh
   step reset_terms bash tests/ci/reset_terms.sh compute_tile reduced \
@@ -92,16 +102,12 @@ tile_chain() {
 # Every bench test of the specification runs in each mode that it runs in, since none takes more than a few
 # seconds. The bench refuses access_reset in mode func.
 dma_chain() {
-  local run name
-  for run in "+test=workload" "+test=workload +single_mode=1" "+test=errors" "+test=errors +single_mode=1" \
-      "+test=backpressure" "+test=backpressure +single_mode=1" "+test=timeout" "+test=timeout +single_mode=1" \
-      "+test=bus_reset" "+test=bus_reset +single_mode=1" "+test=mem_reset" "+test=mem_reset +single_mode=1" \
-      "+test=overlapping_resets" "+test=overlapping_resets +single_mode=1" "+test=bus_reset_commit" \
-      "+test=bus_reset_commit +single_mode=1" "+test=access_reset +single_mode=1" "+test=reset_window" \
-      "+test=reset_window +single_mode=1"; do
-    name=dma_bench_$(echo "$run" | tr -c 'a-z0-9\n' '_' | sed 's/_*$//; s/^_*//')
-    step "$name" bash tests/cases/dma_engine/bench/run.sh reduced $run
-  done
+  bench_runs dma_bench dma_engine "+test=workload" "+test=workload +single_mode=1" "+test=errors" \
+    "+test=errors +single_mode=1" "+test=backpressure" "+test=backpressure +single_mode=1" "+test=timeout" \
+    "+test=timeout +single_mode=1" "+test=bus_reset" "+test=bus_reset +single_mode=1" "+test=mem_reset" \
+    "+test=mem_reset +single_mode=1" "+test=overlapping_resets" "+test=overlapping_resets +single_mode=1" \
+    "+test=bus_reset_commit" "+test=bus_reset_commit +single_mode=1" "+test=access_reset +single_mode=1" \
+    "+test=reset_window" "+test=reset_window +single_mode=1"
   step dma_start make start BLOCK=dma_engine BLOCK_CONFIG=reduced NUM_CORES=$block_jobs
   step dma_reset_terms bash tests/ci/reset_terms.sh dma_engine reduced \
     build/flow/dma_engine_reduced/results/asap7/dma_engine_reduced/base/1_2_yosys.v
