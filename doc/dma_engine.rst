@@ -1060,7 +1060,7 @@ Mem reset alone
        high stays until it transfers, and every transaction on the bus is carried to its end, discarding read data
        and responses.
    * - 3
-     - When no transaction is left on the bus
+     - The clk_bus edge after step 2, or 1 or 2 clk_bus edges after the last transfer on the bus if that is later
      - The bus side raises its acknowledge
    * - 4
      - M3
