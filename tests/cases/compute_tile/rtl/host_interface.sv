@@ -4,10 +4,11 @@
 // configuration of every layer and the bank access registers, and passes
 // commits, starts and bank accesses to the core over four-phase handshakes. A
 // host reset is held off the handshake registers and the data they carry until
-// no transfer is pending, so the core never loads a partly cleared value. Every
-// register here takes both resets from copies that change only on clock edges,
-// so a request is either taken whole or refused, and the outputs never change
-// between edges.
+// no transfer is pending, also while the core is in reset, so a transfer taken
+// before the clear is carried out and the core never loads a partly cleared
+// value. Every register here takes both resets from copies that change only on
+// clock edges, so a request is either taken whole or refused, and the outputs
+// never change between edges.
 module host_interface #(
   parameter int ROWS   = 8,
   parameter int COLS   = 8,
@@ -88,18 +89,21 @@ module host_interface #(
   logic bank_idle;
   logic transfer_idle;
   logic reset_request;
-  logic clear_allowed;
   logic transfer_clear;
   logic clear_pending_q;
 
   assign bank_idle      = ~bank_request_q & ~bank_ack_synced;
   assign transfer_idle  = ~commit_request_q & ~commit_ack_synced & ~start_request_q & ~start_ack_synced & bank_idle;
   assign reset_request  = ~port_reset_n | clear_pending_q;
-  assign clear_allowed  = transfer_idle | ~core_reset_n;
-  assign transfer_clear = reset_request & clear_allowed;
+
+  // The clear waits for an open handshake even while the core is in reset. The
+  // core's synchronizer of the request is then held in reset too, and the core
+  // answers the request only once it is out, so clearing it earlier would lose
+  // a transfer that the port has already taken.
+  assign transfer_clear = reset_request & transfer_idle;
 
   always_ff @(posedge clock)
-    clear_pending_q <= reset_request & ~clear_allowed;
+    clear_pending_q <= reset_request & ~transfer_idle;
 
   // Access decode
   logic is_control;
