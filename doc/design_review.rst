@@ -670,13 +670,15 @@ is still to be made. The figures behind R1 are worked out in "Specification", se
        the third, while the core's synchronizer of the request is held in reset. The word never reaches its SRAM,
        although the port took it on an edge on which the specification has a transfer carried out in full. A commit
        or start taken there is dropped the same way, and the specification gives no outcome for overlapping resets.
-     - Minor
-     - The specification gives the outcome of overlapping resets, as the DMA engine's does. Where the core is in
-       reset the host's clear is applied at once, so a commit, start or bank command taken on the first two edges of
-       the host reset is dropped, and the rule that such a transfer is carried out in full holds for a reset of one
-       domain alone.
-     - Not yet (a compute tile bench run that drops both resets together in each mode around a bank write, a commit
-       and a start, and checks the SRAM word, the shadows and the interrupt against the stated outcome)
+     - Serious
+     - The host reset's clear of the transfer registers waits for an open handshake to end also while the core is
+       in reset, so a commit, start or bank command taken before the clear keeps its request and held data until the
+       core is out and has answered it. The transfer then has the outcome that it has under a core reset alone, and
+       the specification gives that outcome for overlapping resets, with the writes that the host port refuses while
+       the clear waits.
+     - Not yet (the compute tile's bench run ``+test=overlap_reset`` in both modes, which drops both resets together
+       around a bank write, a commit and a start and checks that the SRAM word is written, the shadows are loaded and
+       the start runs once with its interrupt and run count)
 
 Cases found sound in the reset reading
 --------------------------------------

@@ -1022,6 +1022,9 @@ ABANKS. The rules below decide when a bank command is taken and what it does.
      - The access completes, and then bank command, bank write data and bank read data are cleared
    * - Core reset during an access
      - The request stays up, and the core carries out the access again once it leaves reset
+   * - Both resets during an access
+     - The request stays up, the core carries out the access once it leaves reset, and then bank command, bank write
+       data and bank read data are cleared
 
 The crossings of the bank access are these.
 
@@ -1108,10 +1111,16 @@ twice. A run that completes while the host is in reset sets no interrupt and is 
 
 A core reset alone stops the core, clears the sequencer, the shadows, the accumulators, the result port and the bank
 access registers other than ``data_q``, and makes the host port refuse writes to control, commit and bank command
-until it ends. Layer registers stay writable, because they live in the host domain. A commit or start whose request
-is still up at a core reset is carried out once the core leaves reset, the commit first, so a start alone then runs
-on the cleared shadows and completes with no result. The banks' read data registers keep their words. SRAM contents
-survive both resets.
+until it ends. Layer registers and bank write data stay writable, because they live in the host domain, unless a
+transfer is pending (see "Configuration crossing"). A commit, start or bank command whose request is still up when
+the host's copy of the core reset asserts stays up, and the core carries it out once it leaves reset. This includes
+a transfer that the core had already answered before its reset but whose acknowledge the host had not yet seen. The
+commit then loads the shadows again, the bank access is done again, and a run that the start had begun is stopped by
+the reset and run once more from its first layer, so the start completes exactly once, with one interrupt and one
+count. A start alone runs on the shadows as the reset left them, cleared, and completes with no result. A transfer
+whose acknowledge the host saw before that edge has been carried out in full, and the reset then clears the shadows
+and stops a run in progress as usual, so a run stopped this way never completes. The banks' read data registers keep
+their words. SRAM contents survive both resets.
 
 No port accepts a transfer while the logic behind it is in reset. For a port a reset begins on the second edge of its
 clock after the reset input falls, and a transfer that the port accepts on either of the first two edges is carried
@@ -1124,12 +1133,21 @@ copy of it is released, three host edges after the reset input rises. In mode ``
 same edge. A commit or bank command accepted before the core itself is out waits in its handshake, whose synchronizer
 in the core is still held in reset, and is carried out once the core is out.
 
-The two resets may overlap. Where the core is in reset when the host reset takes hold, the host's clear is applied at
-once, since the core's side of every handshake is held in reset. A commit, start or bank command taken on the first
-two edges of such a host reset is therefore dropped: a bank write leaves its SRAM word as it was, the shadows stay
-cleared by the core reset, and a start sets no interrupt and counts no run. This is the case when both resets fall
-together, in either mode. The rule that a transfer taken on the first two edges is carried out in full holds for a
-reset of one domain alone.
+The two resets may overlap, in either order and in either mode, and a transfer then has the outcome that it has
+under the core reset alone. The host reset's clear of the transfer registers waits for an open handshake to end also
+while the core is in reset, so a commit, start or bank command that the host port took before the clear keeps its
+request and its held data until the core is out of reset and has answered it. Only then are the host's control,
+layer and bank registers cleared. For example, in mode ``host`` the host puts 0x5e5d53aa in bank write data and
+writes 0x00010b01 to bank command, and both resets fall in the cycle in which the command is taken. Once the core
+leaves reset it writes 0x5e5d53aa to word 0x0b of bank 1, then the host's clear lands, and bank command and bank
+write data read 0. A read of the word after that returns 0x5e5d53aa. A commit taken the same way loads the shadows
+once the core is out, and a start then written runs on them. A start taken the same way runs once and sets the
+interrupt and counts the run, unless the host is still in reset when the run completes.
+
+The host port can leave its own reset while the clear still waits. It then answers reads, and refuses writes to
+control, commit, the layer registers, bank command and bank write data until the handshake has ended and the clear
+has landed. Status bit 3 reads 1 until the handshake has ended, and bit 1 while the core is in reset. A core reset
+held for a long time holds the clear as long, and the host's registers keep their values until the core is out.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1172,12 +1190,16 @@ change while its handshake is open (from the request until the acknowledge has b
 only while its request is up, and every synchronizer input must hold each value for at least three edges of the
 capturing clock. A run with ``+crossing_break=NAME`` forces one of them to break, to show that its check fires.
 
-A host reset during a transfer must not reach the configuration while the core may be loading it. The host reset
-therefore reaches the transfer registers (the commit and start requests, control and layer registers) synchronously,
-and is held off while a handshake is in progress. It is applied when the handshake is idle or when the core is in
-reset, and until then the clear stays pending. Host writes to control, commit and the layer registers are refused
-while a handshake is in progress or a clear is pending, so the core loads either the old or the new configuration in
-full. Status bit 3 shows a transfer pending.
+A host reset during a transfer must not reach the configuration while the core may be loading it, and must not drop
+a transfer that the port has taken. The host reset therefore reaches the transfer registers (the commit, start and
+bank requests, the control, layer and bank registers) synchronously, and is held off while a handshake is open, from
+the request until the host sees the acknowledge fall. It is applied on the first clk_host edge with no handshake
+open, and until then the clear stays pending. This holds also while the core is in reset, because the core's side of
+the handshake answers only once the core is out. Host writes to control, commit, the layer registers, bank command
+and bank write data are refused while a handshake is open or a clear is pending, so the core loads either the old or
+the new configuration in full. The port keeps at most one commit, start or bank command open, so a start written
+after a commit is taken only once the commit's handshake has ended, and runs on the committed configuration. Status
+bit 3 shows a transfer pending.
 
 Clock gating
 ~~~~~~~~~~~~
