@@ -145,6 +145,7 @@ class Design:
         self.inputs = {}
         self.port_loads = set()
         self.names = {}
+        self.ports = {name: (port["direction"], port["bits"]) for name, port in module["ports"].items()}
         for name, port in module["ports"].items():
             for index, bit in enumerate(port["bits"]):
                 if isinstance(bit, int):
@@ -195,6 +196,10 @@ class Design:
         bit = self.cells[instance]["connections"][pin][index]
         return bit if isinstance(bit, int) else None
 
+    def clock_of(self, instance):
+        return [self.through_single(self.pin_net(instance, pin)) for pin, role in self.roles[instance].items()
+                if role == "clock"]
+
     def through_single(self, bit):
         """The net behind a chain of buffers and inverters."""
         seen = set()
@@ -235,10 +240,11 @@ def reset_ports(design):
     return sorted(found, key=design.name)
 
 
-def spread(design, start):
-    """Nets that a reset changes with no clock, the elements it clears and the capture pins it reaches."""
-    came_from = {start: None}
-    queue = collections.deque([start])
+def spread(design, starts):
+    """Nets that change with no clock from the start nets, the elements they clear and the capture pins they reach.
+    starts maps each start net to its step back, None for a port or (None, register, None) for a register output."""
+    came_from = dict(starts)
+    queue = collections.deque(starts)
     cleared = set()
     reached = []
     clocks = []
@@ -261,15 +267,20 @@ def spread(design, start):
 
 
 def path_of(design, came_from, bit):
-    """Nets from the reset port to a pin, with the clear or preset pin of each register passed through."""
+    """Nets from the start to a pin, with the clear or preset pin of each register passed through, and the register
+    that the walk started from, if any."""
     steps = []
+    origin = None
     while bit is not None:
         step = came_from[bit]
         steps.append(design.name(bit))
+        if step and step[0] is None:
+            origin = step[1]
+            break
         if step and design.roles[step[1]][step[2]] == "async":
             steps.append(f"{step[1]}/{step[2]}")
         bit = step[0] if step else None
-    return " > ".join(reversed(steps))
+    return " > ".join(reversed(steps)), origin
 
 
 # Elements behind a clock gate
@@ -320,19 +331,62 @@ def synchronizer_stage(design, instance, pin, index):
     return design.kind[load] == "register" and design.roles[load][load_pin] == "capture" and load_clock == clock
 
 
-def sampling_stage(design, instance, pin, index, stages):
-    """A register without a clear or preset whose D is a stage of the reset's own synchronizer, through buffers and
-    inverters alone, on that stage's clock: a copy of the reset that asserts on the first edge after it falls."""
+def direct_copy(design, instance, pin, index, stages, inputs):
+    """A register without a clear or preset whose D is, through buffers and inverters alone, a stage of the reset's
+    own synchronizer on that stage's clock or a one-bit input that the reset changes. It changes only at its own
+    edges, but can go metastable when its source changes inside its window."""
     if design.kind[instance] != "register" or "async" in design.roles[instance].values():
         return False
-    source = design.driver.get(design.through_single(design.pin_net(instance, pin, index)))
-    if source is None or source[0] == "port" or source[0] not in stages:
+    bit = design.through_single(design.pin_net(instance, pin, index))
+    source = design.driver.get(bit)
+    if source is None:
         return False
+    if source[0] == "port":
+        return bit in inputs
+    return source[0] in stages and design.clock_of(instance) == design.clock_of(source[0])
 
-    def clock_of(element):
-        return [design.through_single(design.pin_net(element, p)) for p, r in design.roles[element].items()
-                if r == "clock"]
-    return clock_of(instance) == clock_of(source[0])
+
+def settled_stage(design, instance, pin, index, copies):
+    """A register whose D is a one-stage copy's output through buffers and inverters alone, on that copy's clock."""
+    if design.kind[instance] != "register":
+        return False
+    source = design.driver.get(design.through_single(design.pin_net(instance, pin, index)))
+    return (source is not None and source[0] in copies
+            and design.clock_of(instance) == design.clock_of(source[0]))
+
+
+def read_declaration(path, design, ports):
+    """Input ports that each reset port changes between clock edges: one line for every reset port, the reset's name,
+    a colon and the inputs."""
+    names = {design.inputs[bit]: bit for bit in ports}
+    declared = {}
+    try:
+        with open(path) as handle:
+            lines = handle.readlines()
+    except OSError as error:
+        raise CheckError(f"can't read the reset input declaration {path}: {error}")
+    for number, raw in enumerate(lines, 1):
+        line = raw.split("#")[0].strip()
+        if not line:
+            continue
+        reset, colon, inputs = line.partition(":")
+        reset = reset.strip()
+        if not colon or reset not in names:
+            raise CheckError(f"{path}:{number}: '{reset}' is not a reset port of the netlist "
+                             f"({', '.join(sorted(names))})")
+        if names[reset] in declared:
+            raise CheckError(f"{path}:{number}: reset port {reset} is declared twice")
+        bits = []
+        for name in inputs.split():
+            direction, port_bits = design.ports.get(name, (None, []))
+            if direction != "input":
+                raise CheckError(f"{path}:{number}: '{name}' is not an input port of the netlist")
+            bits.append((name, [bit for bit in port_bits if isinstance(bit, int)]))
+        declared[names[reset]] = bits
+    missing = sorted(name for name, bit in names.items() if bit not in declared)
+    if missing:
+        raise CheckError(f"{path}: no line for reset port {', '.join(missing)}")
+    return declared
 
 
 def synchronizers(design, reset, cleared):
@@ -365,10 +419,11 @@ def synchronizers(design, reset, cleared):
 
 
 def causes(design, sources, findings):
-    """The async-changing signals whose logic cone reaches each finding's pin with no sequential element between."""
+    """The signals that change between edges whose logic cone reaches each finding's pin with no sequential element
+    between."""
     targets = {(f["instance"], f["pin"], f["index"], f["reset"]) for f in findings}
     counts = {}
-    for label, bit, reset in sources:
+    for label, bit, reset, kind in sources:
         stack = [bit]
         seen = {bit}
         hit = set()
@@ -384,8 +439,8 @@ def causes(design, sources, findings):
                 elif role == "capture" and (instance, pin, index, reset) in targets:
                     hit.add((instance, pin, index))
         if hit:
-            previous = counts.get((label, reset), (set(), set()))
-            counts[(label, reset)] = (previous[0] | hit, previous[1] | {key[0] for key in hit})
+            previous = counts.get((label, reset, kind), (set(), set()))
+            counts[(label, reset, kind)] = (previous[0] | hit, previous[1] | {key[0] for key in hit})
     return counts
 
 
@@ -394,6 +449,7 @@ def main():
     parser.add_argument("--netlist", required=True, help="netlist as Yosys JSON")
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
+    parser.add_argument("--inputs", required=True, help="input ports that each reset changes between clock edges")
     options = parser.parse_args()
 
     module = read_netlist(options.netlist, options.top)
@@ -404,75 +460,117 @@ def main():
     ports = reset_ports(design)
     if not ports:
         raise CheckError("no reset port: no input port reaches an asynchronous clear or preset pin")
+    declared = read_declaration(options.inputs, design, ports)
     trees = {}
     for bit in ports:
-        trees[bit] = spread(design, bit)
+        trees[bit] = spread(design, {bit: None})
     resets_of = collections.defaultdict(set)
     for bit, (_, cleared, _, _) in trees.items():
         for instance in cleared:
             resets_of[instance].add(bit)
     for bit, (came_from, cleared, _, clocks) in trees.items():
+        inputs = " ".join(name for name, _ in declared[bit]) or "none"
         print(f"reset {design.name(bit)}: clears or presets {len(cleared)} elements, "
-              f"{len(came_from)} nets change with no clock, {len(clocks)} clock pins reached")
+              f"{len(came_from)} nets change with no clock, {len(clocks)} clock pins reached, inputs {inputs}")
         for instance, pin in sorted(clocks):
             print(f"clock {instance}/{pin} reset {design.name(bit)}: not judged")
 
-    # Capture pins reached
-    own_stages = {bit: synchronizers(design, bit, cleared) for bit, (_, cleared, _, _) in trees.items()}
-    findings = []
-    exempt = []
-    sampled = []
-    gate_sinks = {}
-    for bit, (came_from, _, reached, _) in trees.items():
-        for instance, pin, index, net in reached:
-            if bit in resets_of[instance]:
-                continue
-            if design.kind[instance] == "gate":
-                sinks = gate_sinks.setdefault(instance, gated_sinks(design, instance))
-                if sinks and all(bit in resets_of[sink] for sink in sinks):
-                    continue
-            if synchronizer_stage(design, instance, pin, index):
-                exempt.append((instance, pin, design.name(bit)))
-                continue
-            if sampling_stage(design, instance, pin, index, own_stages[bit]):
-                sampled.append((instance, pin, design.name(bit)))
-                continue
-            findings.append({"instance": instance, "pin": pin, "index": index, "reset": bit,
-                             "path": path_of(design, came_from, net)})
+    # Walks from each reset and from the inputs that it changes
+    walks = [(bit, "reset term", design.name(bit), came_from, set(), reached)
+             for bit, (came_from, _, reached, _) in trees.items()]
+    for bit, inputs in declared.items():
+        for name, bits in inputs:
+            for input_bit in bits:
+                came_from, cleared, reached, clocks = spread(design, {input_bit: None})
+                walks.append((bit, "port input", name, came_from, cleared, reached))
+                for instance, pin in sorted(clocks):
+                    print(f"clock {instance}/{pin} reset {design.name(bit)} input {name}: not judged")
+    one_bit_inputs = {bit: {bits[0] for _, bits in inputs if len(bits) == 1} for bit, inputs in declared.items()}
 
-    for instance, pin, reset in sorted(set(exempt)):
+    own_stages = {bit: synchronizers(design, bit, cleared) for bit, (_, cleared, _, _) in trees.items()}
+    findings = {}
+    exempt = set()
+    copies = {bit: {} for bit in ports}
+    gate_sinks = {}
+
+    def cleared_by(instance, reset, also):
+        if reset in resets_of[instance] or instance in also:
+            return True
+        if design.kind[instance] != "gate":
+            return False
+        sinks = gate_sinks.setdefault(instance, gated_sinks(design, instance))
+        return bool(sinks) and all(reset in resets_of[sink] or sink in also for sink in sinks)
+
+    def judge(reset, kind, source, instance, pin, index, path, copy=False):
+        if synchronizer_stage(design, instance, pin, index):
+            exempt.add((instance, pin, design.name(reset)))
+        elif not copy and (instance, pin, index, reset) not in findings:
+            findings[(instance, pin, index, reset)] = {"instance": instance, "pin": pin, "index": index,
+                                                       "reset": reset, "kind": kind, "source": source, "path": path}
+
+    for reset, kind, source, came_from, also, reached in walks:
+        for instance, pin, index, net in reached:
+            if cleared_by(instance, reset, also):
+                continue
+            path = path_of(design, came_from, net)[0]
+            if design.kind[instance] == "register":
+                copies[reset].setdefault(instance, f"{path} > {instance}/{pin}")
+            judge(reset, kind, source, instance, pin, index, path,
+                  direct_copy(design, instance, pin, index, own_stages[reset], one_bit_inputs[reset]))
+
+    # One-stage copies
+    # Every register that a reset or its inputs reach without that reset clearing it changes at its own edges, but
+    # can go metastable when the change falls inside its window. Its output is followed like the reset, and a
+    # register that samples it directly on its clock settles it.
+    copy_cleared = {}
+    for reset, sources in copies.items():
+        starts = {}
+        for instance in sources:
+            for out in design.outputs(instance):
+                starts.setdefault(out, (None, instance, None))
+        came_from, cleared, reached, clocks = spread(design, starts)
+        copy_cleared[reset] = cleared
+        for instance, pin in sorted(clocks):
+            print(f"clock {instance}/{pin} reset {design.name(reset)} one-stage copy: not judged")
+        for instance, pin, index, net in reached:
+            if cleared_by(instance, reset, cleared) or settled_stage(design, instance, pin, index, sources):
+                continue
+            path, origin = path_of(design, came_from, net)
+            judge(reset, "one-stage copy", origin, instance, pin, index, f"{sources[origin]} > {path}")
+
+    for instance, pin, reset in sorted(exempt):
         print(f"exempt {instance}/{pin}: first stage of a synchronizer, reset {reset}")
-    for instance, pin, reset in sorted(set(sampled)):
-        print(f"exempt {instance}/{pin}: samples reset {reset}'s synchronizer on its clock with no clear (one stage)")
-    findings.sort(key=lambda f: (f["instance"], f["pin"], f["index"], design.name(f["reset"])))
+    findings = sorted(findings.values(), key=lambda f: (f["instance"], f["pin"], f["index"], design.name(f["reset"])))
     for finding in findings:
         instance, pin, index = finding["instance"], finding["pin"], finding["index"]
         width = len(design.cells[instance]["connections"][pin])
         label = f"{instance}/{pin}" + (f"[{index}]" if width > 1 else "")
-        kind = design.kind[instance]
         note = ""
-        if kind == "gate":
-            sinks = gate_sinks[instance]
+        if design.kind[instance] == "gate":
+            sinks = gate_sinks.setdefault(instance, gated_sinks(design, instance))
             macros = sum(design.kind[sink] == "macro" for sink in sinks)
             note = f" [gates {len(sinks) - macros} registers, {macros} SRAMs]"
-        print(f"finding {label} {design.cells[instance]['type']} reset {design.name(finding['reset'])}{note}: "
-              f"{finding['path']}")
+        print(f"finding {label} {design.cells[instance]['type']} reset {design.name(finding['reset'])} "
+              f"({finding['kind']} {finding['source']}){note}: {finding['path']}")
 
     # Causes
-    sources = [(design.name(bit), bit, bit) for bit in ports]
-    kinds = {design.name(bit): "reset port" for bit in ports}
-    for stages in own_stages.values():
-        for instance in stages:
-            kinds[instance] = "reset synchronizer"
+    sources = [(design.name(bit), bit, bit, "reset port") for bit in ports]
     for instance, resets in resets_of.items():
         for reset in resets:
-            sources.extend((instance, out, reset) for out in design.outputs(instance))
-    reset_terms = set()
+            kind = "reset synchronizer" if instance in own_stages[reset] else "register"
+            sources.extend((instance, out, reset, kind) for out in design.outputs(instance))
+    for reset, inputs in declared.items():
+        sources.extend((name, bit, reset, "port input") for name, bits in inputs for bit in bits)
+    for reset, registers in copies.items():
+        for instance in registers:
+            sources.extend((instance, out, reset, "one-stage copy") for out in design.outputs(instance))
+        for instance in copy_cleared[reset] - set(registers):
+            sources.extend((instance, out, reset, "register") for out in design.outputs(instance))
+    direct = set()
     groups = {}
-    for (source, reset), (pins, elements) in causes(design, sources, findings).items():
-        kind = kinds.get(source, "register")
+    for (source, reset, kind), (pins, elements) in causes(design, sources, findings).items():
         if kind != "register":
-            reset_terms |= {pin + (reset,) for pin in pins}
+            direct |= {pin + (reset,) for pin in pins}
         group = (re.sub(r"\[\d+\]$", "", source.split("$")[0]), design.name(reset), kind)
         previous = groups.get(group, (set(), set()))
         groups[group] = (previous[0] | pins, previous[1] | elements)
@@ -480,13 +578,16 @@ def main():
         print(f"cause {source} (reset {reset}, {kind}): {len(pins)} pins of {len(elements)} elements")
 
     elements = {f["instance"] for f in findings}
-    by_kind = collections.Counter(design.kind[instance] for instance in elements)
+    by_element = collections.Counter(design.kind[instance] for instance in elements)
+    by_source = collections.Counter(f["kind"] for f in findings)
     print(f"reset_terms: {len(findings)} findings at {len(elements)} elements "
-          f"({by_kind['register']} flip-flops, {by_kind['gate']} clock gates, {by_kind['macro']} SRAMs), "
-          f"{len(set(exempt))} synchronizer stages and {len(set(sampled))} one-stage samplers exempt, "
+          f"({by_element['register']} flip-flops, {by_element['gate']} clock gates, {by_element['macro']} SRAMs), "
+          f"{by_source['reset term']} reset terms, {by_source['one-stage copy']} one-stage copies, "
+          f"{by_source['port input']} port inputs, {len(exempt)} synchronizer stages exempt, "
+          f"{sum(map(len, copies.values()))} registers followed as one-stage copies, "
           f"resets {', '.join(design.name(bit) for bit in ports)}")
-    print(f"reset_terms: {len(reset_terms)} of the findings are reached from a reset port or reset synchronizer "
-          f"through logic alone")
+    print(f"reset_terms: {len(direct)} of the findings are reached from a reset port, reset synchronizer, "
+          f"one-stage copy or port input through logic alone")
     return 1 if findings else 0
 
 

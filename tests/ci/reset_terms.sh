@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # Asynchronous resets used as logic in front of registers, clock gates and SRAMs that they don't clear, on the
 # block's synthesized netlist
-# usage: reset_terms.sh BLOCK BLOCK_CONFIG [NETLIST]; exit 0 with no finding, 1 with findings, 2 when it can't run
+# usage: reset_terms.sh BLOCK BLOCK_CONFIG [NETLIST]; exit 0 with no finding, 1 with findings, 2 when it can't run.
+# RESET_INPUTS names another file of the inputs that each reset changes between clock edges.
 set -uo pipefail
+given_inputs=${RESET_INPUTS:+$(realpath -m "$RESET_INPUTS")}
 cd "$(dirname "$0")/../.."
 root=$PWD
 fail() { echo "reset_terms: $*"; exit 2; }
@@ -11,6 +13,8 @@ block=$1
 config=$2
 block_dir=tests/cases/$block
 [ -f "$block_dir/config.mk" ] || fail "no block $block ($block_dir/config.mk)"
+inputs=${given_inputs:-$block_dir/reset_inputs.txt}
+[ -f "$inputs" ] || fail "no declaration of the inputs that each reset changes ($inputs)"
 [ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 command -v yosys > /dev/null || fail "no yosys on PATH"
 work=$root/build/reset_terms/${block}_$config
@@ -54,8 +58,8 @@ rm -f "$work/netlist.json"
 yosys -q -l "$work/read.log" -s "$script" > /dev/null 2>&1 \
   || { tail -n 5 "$work/read.log"; fail "yosys could not read $netlist (log $work/read.log)"; }
 
-python3 tests/ci/reset_terms.py --netlist "$work/netlist.json" --top "$top" --liberty "${liberty[@]}" \
-  > "$work/report.txt"
+python3 tests/ci/reset_terms.py --netlist "$work/netlist.json" --top "$top" --inputs "$inputs" \
+  --liberty "${liberty[@]}" > "$work/report.txt"
 status=$?
 cat "$work/report.txt"
 case $status in

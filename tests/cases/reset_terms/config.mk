@@ -1,5 +1,5 @@
 # Synthesis settings of the reset-term check's own case, for ORFS on ASAP7
-# BLOCK_CONFIG picks planted (reset a's copy in the accept term) or mended (no reset term).
+# BLOCK_CONFIG picks planted (reset terms, one-stage copies and the ready input in front of registers) or mended.
 BLOCK_CONFIG ?= planted
 CASE_DIR := $(PROJECT_ROOT)/tests/cases/reset_terms
 

@@ -1,9 +1,11 @@
 `timescale 1ns / 1ps
 
 // Write port with two resets. With PLANTED set, the port's accept term contains reset a's synchronized copy, which
-// falls with no clock, in front of a register with no reset, an SRAM and a flag that only reset b clears. The
-// register cleared by reset a and the register loaded without any reset term stay clean in both versions, and so
-// does the level synchronizer that carries a reset a register into the clock_b domain.
+// falls with no clock, in front of a register with no reset, an SRAM and a flag that only reset b clears. Reset a's
+// registered copy and the register that samples the ready input are one flip-flop deep and feed logic, and the ready
+// input, which the sender drops at once on reset a, feeds a register with no reset through logic. Mended, the copy
+// and the ready input each take two stages. The register cleared by reset a, the register loaded without any reset
+// term and the level synchronizer that carries a reset a register into the clock_b domain stay clean in both.
 module reset_terms_case #(
   parameter bit PLANTED = 1
 ) (
@@ -12,6 +14,7 @@ module reset_terms_case #(
   input  logic        rst_a_n,
   input  logic        rst_b_n,
   input  logic        valid,
+  input  logic        ready,
   input  logic [7:0]  data,
   input  logic [7:0]  address,
   output logic [7:0]  held,
@@ -21,7 +24,10 @@ module reset_terms_case #(
   output logic [31:0] word,
   output logic        seen,
   output logic [7:0]  sampled,
-  output logic        gated_copy
+  output logic        gated_copy,
+  output logic        copy_follow,
+  output logic        taken,
+  output logic        granted
 );
 
   // Resets
@@ -55,20 +61,52 @@ module reset_terms_case #(
 
   assign flag = flag_q;
 
-  // One-stage copies of reset a
-  // The copy that samples the synchronizer alone asserts on the first edge after the fall and is exempt. The planted
-  // one takes the synchronizer through logic and is a finding.
+  // Registered copies of reset a
+  // The planted copy samples the synchronizer alone and asserts on the first edge after the fall, and the mended one
+  // has a stage in front. The copy through logic is a finding in the planted version.
+  logic a_stage_q;
   logic a_copy_q;
   logic gated_copy_q;
+  logic copy_cleared_q;
+  logic copy_follow_q;
 
   always_ff @(posedge clock)
-    a_copy_q <= a_reset_n;
+    a_stage_q <= a_reset_n;
+
+  always_ff @(posedge clock)
+    a_copy_q <= PLANTED ? a_reset_n : a_stage_q;
 
   always_ff @(posedge clock)
     gated_copy_q <= PLANTED ? a_reset_n & valid : valid;
 
+  always_ff @(posedge clock or negedge a_copy_q)
+    if (!a_copy_q) copy_cleared_q <= 1'b0;
+    else           copy_cleared_q <= valid;
+
+  always_ff @(posedge clock)
+    copy_follow_q <= copy_cleared_q & data[0];
+
   load_register u_sampled (.clock (clock), .load (valid & a_copy_q), .d (data), .q (sampled));
   assign gated_copy = gated_copy_q;
+  assign copy_follow = copy_follow_q;
+
+  // Ready input, dropped at once on reset a
+  logic ready_stage_q;
+  logic ready_q;
+  logic taken_q;
+  logic granted_q;
+
+  always_ff @(posedge clock)
+    ready_stage_q <= ready;
+
+  always_ff @(posedge clock) begin
+    ready_q   <= PLANTED ? ready : ready_stage_q;
+    taken_q   <= valid & (PLANTED ? ready : ready_q);
+    granted_q <= data[1] & ready_q;
+  end
+
+  assign taken = taken_q;
+  assign granted = granted_q;
 
   // SRAM
   fakeram7_256x32 u_sram (
