@@ -92,4 +92,4 @@ for input in typo output not_reset no_line absent; do
 done
 
 [ $failed -eq 0 ] || exit 1
-echo "reset_terms_case: planted fails at its nine pins, mended passes, six bad netlists and five bad declarations refused"
+echo "reset_terms_case: planted fails at its nine pins, mended passes, six bad netlists and five declarations refused"
