@@ -71,8 +71,8 @@ kind one-stage copy, unless:
   register's clock. It is the second stage of a synchronizer, which gives the value a whole cycle to settle, or
 - the element is the first stage of a synchronizer.
 
-The walk does not go on from the elements that it reports itself, and a pin already reported from R or its inputs is not
-reported again. SRAM outputs and the registers behind a reported gate are not followed.
+The walk does not go on from the elements that it reports itself, and a pin already reported from R or its inputs
+is not reported again. SRAM outputs and the registers behind a reported gate are not followed.
 
 For example, the compute tile feeds each reset copy from a stage without a clear that samples the synchronizer's
 first register. The stage is a one-stage register, and the copy samples it directly on the same clock, so the copy
@@ -108,7 +108,7 @@ sign-off reads `design.json`.
 | `exempt` | Each first synchronizer stage set apart |
 | `finding` | Element and pin, cell, reset port, kind and source, and one path of nets with each clear pin passed |
 | `cause` | Each register group or port whose logic alone reaches findings of its reset, and its kind |
-| `reset_terms:` | Counts of findings by element and kind, and how many are reached from their source through logic alone |
+| `reset_terms:` | Counts of findings by element and kind, and how many come from their source through logic alone |
 
 A finding has one of three kinds, each with its source:
 
