@@ -2,24 +2,25 @@ Design review
 =============
 
 Each row is a fault found in the plan by working a concrete case through it, with its fix and the test or run that
-covers it. Rows R1 to R11 and m1 to m4 come from the first reading of the plan, rows S1 to S5 from a second reading
-of the revised plan, rows T1 to T5 from a reading of two later changes, the deepest-arrival decision and the blame
-by ``mover`` records, and rows U1 to U4 from a reading of four earlier changes (dont_touch cleared before the tree,
-repair in mode func only, the hold allowance, registers at their root's arrival in retiming), both made from the
-documents and the run records alone. Rows W1 to W9 come from a reading of the first full-size results, rows V1
-to V5 from a reading of the plan as revised for them, rows X1 to X4 from a reading of release 1.0, and rows Y1 to Y6
-from a reading of the plan as revised after release 1.0. Rows Z1 to Z19 come from a reading of the DMA engine's
-specification by working cases through it (FIFO depths, crossings, the mode change and the resets), and they name
-that block's own bench runs and crossing checks. Their figures are those of the reading, at periods of 750 ps. The
-periods were later set to 935 ps from the start, where each case fails in the same way (Z3's pointer bit, for example,
-routed in 1,200 ps against a clk_mem of 1,402.5 ps, and Z4's output sampled 935 ps after launch). Rows Q1 to Q4 come
-from a reading of the later change to both blocks' resets, after which no reset that asserts between clock edges
-reaches logic in front of a register without that reset, a gate enable or an SRAM input. It worked cases through the
-compute tile's section "Resets" and the DMA engine's section "Resets" and those after it, at the current periods
-(860 ps on both of the DMA engine's clocks, 855 ps on clk_host), and the cases that it found sound are listed below the
-table. Unit tests are named as CTest knows them, bench runs are the compute tile's testbench with the plusarg given,
-CI steps are named as the CI log names them, and run records are cited by title. "Not yet" means that the test or run
-is still to be made. The figures behind R1 are worked out in "Specification", section "Clock power".
+covers it. Rows R1 to R11 and m1 to m4 come from the first reading of the plan, rows S1 to S5 from a second reading of
+the revised plan, rows T1 to T5 from a reading of two later changes, the deepest-arrival decision and the blame by
+``mover`` records, and rows U1 to U4 from a reading of four earlier changes (dont_touch cleared before the tree, repair
+in mode func only, the hold allowance, registers at their root's arrival in retiming), both made from the documents and
+the run records alone. Rows W1 to W9 come from a reading of the first full-size results, rows V1 to V5 from a reading of
+the plan as revised for them, rows X1 to X4 from a reading of release 1.0, and rows Y1 to Y6 from a reading of the plan
+as revised after release 1.0. Rows Z1 to Z19 come from a reading of the DMA engine's specification by working cases
+through it (FIFO depths, crossings, the mode change and the resets), and they name that block's own bench runs and
+crossing checks. Their figures are those of the reading, at periods of 750 ps. The periods were later set to 935 ps from
+the start, where each case fails in the same way (Z3's pointer bit, for example, routed in 1,200 ps against a clk_mem of
+1,402.5 ps, and Z4's output sampled 935 ps after launch). Rows Q1 to Q4 come from a reading of the later change to both
+blocks' resets, after which no reset that asserts between clock edges reaches logic in front of a register without that
+reset, a gate enable or an SRAM input. It worked cases through the compute tile's section "Resets" and the DMA engine's
+section "Resets" and those after it, at the current periods (860 ps on both of the DMA engine's clocks, 855 ps on
+clk_host), and the cases that it found sound are listed below the table. Rows Q5 to Q7 come from working cases through
+the DMA engine's reset copies, its bus port at a bus reset and its overlapping resets as the fixes of Q1 to Q4 left
+them. Unit tests are named as CTest knows them, bench runs are the compute tile's testbench with the plusarg given, CI
+steps are named as the CI log names them, and run records are cited by title. "Not yet" means that the test or run is
+still to be made. The figures behind R1 are worked out in "Specification", section "Clock power".
 
 .. list-table::
    :header-rows: 1
@@ -679,6 +680,53 @@ is still to be made. The figures behind R1 are worked out in "Specification", se
      - Not yet (the compute tile's bench run ``+test=overlap_reset`` in both modes, which drops both resets together
        around a bank write, a commit and a start and checks that the SRAM word is written, the shadows are loaded and
        the start runs once with its interrupt and run count)
+   * - Q5
+     - Mode ``func``, a doorbell for channel 3 is presented in cycle n, and ``rst_bus_n`` falls inside the setup and
+       hold window of the register port's reset copy at the edge F1 that ends cycle n. The doorbell is taken at F1.
+       The copy sampled the synchronizer's first register directly, one flip-flop deep, so it can leave F1
+       unresolved and settle late in cycle n + 1. At F2 ``reg_ready`` and the command FIFO's pointer and entry
+       gates then see a term changing inside their window, and a doorbell presented in cycle n + 1 can be shown as
+       taken and dropped, or pushed in part. Every copy of both resets, and the register port's copy of the mem
+       reset, had the same single flip-flop in front of the register port, the bus link, the bus master, the
+       timeout and the mem side's units.
+     - Serious
+     - Each copy takes the synchronizer's first register through a stage of its own with no clear, as in the
+       compute tile, so it asserts at F2 and is released at B3 or M3 as before. The register port takes requests
+       at F1 and F2 and carries them out, the command FIFO's pointer still moves no later than the flush request,
+       which rises on the same copy, and the reset tables, the link-up figures of mode ``single`` and the port
+       text count from F2.
+     - Not yet (the reset-term check once it stops setting one-stage copies apart, and the DMA engine's bench run
+       ``+test=reset_window`` with requests presented in the cycles that end at F1 and at F2)
+   * - Q6
+     - A write response is presented on the DMA engine's bus port in cycle n, and ``rst_bus_n`` falls so that the
+       memory, which shares that reset, drops ``bus_resp_valid`` with no clock inside the window of the edge that
+       ends cycle n. The response reaches the response FIFO's push through logic alone, and neither its write
+       pointer nor its entries take a reset, so the pointer can move while the entry keeps part of an older
+       response. The mem side pops it until step 2 and can take it as a response for another channel or with
+       another status. ``bus_rdata_valid`` reaches the buffer halves' gates and entries the same way, and the
+       engine's own bus outputs and ``bus_timeout`` fell at once, on a copy cleared with the synchronizer.
+     - Serious
+     - The memory behind the bus port must take ``rst_bus_n`` through a synchronizer of two stages or more and
+       close every valid and ready on a clocked copy just after F2 of clk_bus, so its outputs change only just
+       after clk_bus edges. The bus master closes the port on its own clocked copy at F2, so both sides see the
+       same valids and readies at every edge and agree on the transfers, also where one copy asserts an edge late.
+       ``bus_timeout`` falls with the timeout flag on the register port's copy.
+     - Not yet (the DMA engine's bench with its memory model closing at F2, a check that the bus port's outputs
+       stay still over the last 30% of each cycle, and ``+test=reset_window`` around a read beat and a write
+       response; the reset-term check follows resets from the block's ports only)
+   * - Q7
+     - In mode ``single`` of the DMA engine ``rst_bus_n`` and ``rst_mem_n`` fall together, and a queue command is
+       taken at F1 and raises the access request. At F2 both of the register port's copies assert, and the held-off
+       clear, which the mem side's reset allowed at once, clears the request, queue data and queue command at F3
+       while the access unit's synchronizer of the request is held in reset. The word never reaches its SRAM,
+       although ``reg_ready`` showed it taken, and a commit taken there is dropped the same way.
+     - Minor
+     - The bus reset's clear waits while either handshake is open whatever the mem reset does. The request stays
+       up until the mem side is out of reset and answers it, the shadows load or the word lands, and the clear
+       follows the handshake's end. Queue words and doorbells in the command FIFO are still dropped with the
+       queues, as the mem reset's stated outcome.
+     - Not yet (the DMA engine's bench runs ``+test=overlapping_resets`` in both modes with a commit and a queue
+       command taken at F1 or F2 of both resets falling together)
 
 Cases found sound in the reset reading
 --------------------------------------
@@ -686,7 +734,9 @@ Cases found sound in the reset reading
 The reading that gave rows Q1 to Q4 worked the cases below in full and found no fault in them. They were worked on
 the design before the fixes of Q1 to Q4. Those fixes removed the DMA engine's write stage and put the registers of
 the last row on clocked copies, so the rows on the write stage, the command FIFO drain and the registers cleared
-with no clock describe the earlier design and were not worked again.
+with no clock describe the earlier design and were not worked again. The fixes of Q5 to Q7 then moved each DMA copy's
+assertion to F2 and made the bus reset's clear wait for its handshake, so the row on the cycle counts of the DMA
+engine's reset tables also describes the earlier design. Those tables now give the figures for the second stage.
 
 .. list-table::
    :header-rows: 1

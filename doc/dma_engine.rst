@@ -342,8 +342,16 @@ A transfer happens in a cycle in which a valid and its ready are both high. Once
 it and its payload stay until the transfer, unless the sender is reset. On the bus, each read request is answered
 by its beats in request order, and each write request by one response in request order after its last beat. The
 bus master sends a write request's beats only after the request has transferred, and all of them before the next
-request's. A beat at address a + 8i is the i-th of a burst at a. The memory side shares ``rst_bus_n``, and a bus
-reset ends every transaction on the bus.
+request's. A beat at address a + 8i is the i-th of a burst at a.
+
+The memory behind the bus port is reset by ``rst_bus_n`` too, and a bus reset ends every transaction on the bus. The
+memory must take ``rst_bus_n`` as the engine does, through a synchronizer of two stages or more on clk_bus into a
+clocked copy, and close every valid and ready on that copy just after F2 of clk_bus ("Resets"). Its valids, readies
+and data therefore change only just after clk_bus edges, within the input delays below, through a bus reset as at
+any other time. The engine's bus port outputs close at the same edge on its own copies, so at every edge both sides
+see the same valids and readies and agree on which transfers happened. Where ``rst_bus_n`` falls inside the window
+of F1, either side's copy can assert one edge later, at F3. In the cycle between, the closed side's valids and
+readies are low, so no transfer happens on any channel and the two sides still agree.
 
 Every input has an outside delay of 30% of its clock's period, and every output leaves 30% of the period to the
 outside. Both count from the mean clock arrival at the registers of the tree that serves the interface, taken as in
@@ -455,7 +463,7 @@ a read is answered only once accepted. Reads wait only for the bus reset.
    * - Register
      - ``reg_ready`` stays low for a write while
    * - Every register
-     - the bus side is in reset (from F1 of clk_bus)
+     - the bus side is in reset (from F2 of clk_bus)
    * - control, channel configurations
      - a commit is in flight or a bus reset's clear is pending
    * - commit
@@ -908,28 +916,37 @@ compute tile. The bus side has one copy for the register port with the bus link 
 side has one for each channel, one for the banks with the command stage and the access unit, and one for the
 arbiter, the shadows and the mem link. A side therefore leaves reset on the third edge of its clock after its reset
 input rises (B3 or M3 below, Bn being the n-th clk_bus edge after the rise). ``rst_mem_n`` is also synchronized to
-clk_bus (``u_mem_reset_bus_sync``), asserted at once and released on the second clk_bus edge, so the register port
-knows from the first clk_bus edge after the fall that the mem side is in reset. At power-up both resets are low
-together for at least four edges of each clock. A reset of one side alone lasts at least one edge of that side's
-clock.
+clk_bus (``u_mem_reset_bus_sync``) into one clocked copy, which the register port takes. It asserts at F2 of clk_bus
+and is released at the third clk_bus edge after ``rst_mem_n`` rises. At power-up both resets are low together for at
+least four edges of each clock. A reset of one side alone lasts at least one edge of that side's clock.
 
 A register that no reset clears, a clock gate and an SRAM input capture at a clock edge. A reset term that reached
 one through logic and changed close to that edge would leave each bit to settle its own way, for example a command
 FIFO pointer that moves while its entry keeps part of the old value. So the rule is that no reset that asserts
-between clock edges reaches logic in front of a register, gate or SRAM that it does not clear. Every copy above is a
-register with no clear that takes the synchronizer's output at each edge, so it asserts at F1, the first edge of its
-clock after the reset input falls, and is released with the synchronizer's other copies. A second output of
-``u_mem_reset_bus_sync`` works the same way and is released with it, and the register port takes only that output.
+between clock edges reaches logic in front of a register, gate or SRAM that it does not clear, and that such logic
+sees a reset only through a synchronizer of two stages or more. Every copy above is a register with no clear, and in
+front of each stands a synchronizer stage of its own, also with no clear, which samples the synchronizer's first
+register. A copy therefore asserts at F2, the second edge of its clock after the reset input falls (F1 being the
+first), and is released at the third edge after the reset input rises. A copy that sampled the first register itself
+could go metastable whenever the reset fell inside its window and pass that on to the logic behind it, while the
+stage has a whole cycle to settle. Where the reset falls inside the window of F1, a stage can miss the fall and its
+copy then asserts at F3. The units behind that copy take each step below one edge later, and every rule below holds
+with that edge in place of F2.
 
 The master of the register port may take the port's outputs as late as 30% of a period before an edge, so an output
 that changed between that point and the edge could show a write as taken that the port drops. Every output of the
 register port therefore changes only just after a clk_bus edge. Its pins and its logic close together on the
-clocked copies, at F1, and a write is carried out at the edge that takes it, so a transfer lands exactly when
-``reg_ready`` was high at that edge, also when a reset fell just before it. A read taken at F1 is answered in the
-following cycle, since the read data and read valid registers take no clear. The interrupt enable, mem-reset and
-timeout limit registers, the timeout and the divider take the bus side's clocked copy, so ``irq`` and
-``bus_timeout_phase`` change only at edges too. Only the bus port and ``bus_timeout`` close at once, on a bus-side
-copy that clears with the synchronizer, since the memory behind the bus port shares ``rst_bus_n``.
+clocked copies, at F2, and a write is carried out at the edge that takes it, so a transfer lands exactly when
+``reg_ready`` was high at that edge. The port still takes requests at F1 and F2, also when the reset fell just before
+the edge. A read taken at F2 is answered in the following cycle, since the read data and read valid registers take
+no clear. The interrupt enable, mem-reset and timeout limit registers, the timeout and the divider take the bus
+side's clocked copy, so ``irq``, ``bus_timeout`` and ``bus_timeout_phase`` change only at edges too.
+
+The bus master closes the bus port on its own clocked copy at F2, as the memory behind it does ("Ports"), so no bus
+input or output changes between clk_bus edges through a bus reset, and every transfer that either side took at F1
+or F2 was taken whole on both. Only the bus link's acknowledge to the mem side falls at once, on a copy that clears
+with the synchronizer, so that the mem side takes no acknowledge after the bus reset has fallen. It reaches nothing
+but the mem side's synchronizer of it.
 
 Flush handshakes
 ~~~~~~~~~~~~~~~~
@@ -948,22 +965,22 @@ still be reading them. Its request falls on the first edge, after its reset, at 
 acknowledge follows the other side's request as it sees it, on the bus side only once no transaction is on the
 bus, and on the mem side, when it carries out the command FIFO, only once that FIFO is empty.
 
-The command FIFO is the one exception to the stop. When the mem side answers a bus flush while its own request is
-down, it keeps taking that FIFO's entries, with its synchronizer of the write pointer running, and clears the read
-pointer only as it raises its acknowledge, so every queue word and doorbell that the register port accepted before
-the reset is carried out. The entries and the write pointer take no reset and stand still from F1, at which the
-request rises, so the pointer last moved no later than the request. The pointer and the request
-both reach the mem side through two-flop synchronizers on paths bounded by the clk_mem period or less, so the
-pointer can lag the request by two edges at most, and the mem side takes the FIFO as empty only from the second
-edge after it saw the request. While the mem side's own request is up, the entries are dropped like those of every
-other FIFO, because its reset has emptied the queues they were meant for.
+The command FIFO is the one exception to the stop. When the mem side answers a bus flush while its own request is down,
+it keeps taking that FIFO's entries, with its synchronizer of the write pointer running, and clears the read pointer
+only as it raises its acknowledge, so every queue word and doorbell that the register port accepted before the reset is
+carried out. The entries and the write pointer take no reset and stand still from F2, at which the request rises on the
+same copy as the register port's, so the pointer last moved no later than the request. The pointer and the request both
+reach the mem side through two-flop synchronizers on paths bounded by the clk_mem period or less, so the pointer can lag
+the request by two edges at most, and the mem side takes the FIFO as empty only from the second edge after it saw the
+request. While the mem side's own request is up, the entries are dropped like those of every other FIFO, because its
+reset has emptied the queues they were meant for.
 
-The mem side is linked, in its own view, while it is not stopped. The register port counts it as linked when
-``u_mem_reset_bus_sync`` is released, the bus side is not stopped, and the bus side has seen the mem link's request
-since the last mem reset. A mem reset can cover one clk_mem edge and no clk_bus edge, and its request can then reach
-the bus side one clk_bus edge after ``u_mem_reset_bus_sync`` is released. The register port sets a bit
-(``mem_flush_unseen_q``) at every edge at which the synchronizer's clocked output is asserted and clears it at the
-edge after the bus side sees the request, which keeps the port unlinked in between.
+The mem side is linked, in its own view, while it is not stopped. The register port counts it as linked when the
+copy of ``u_mem_reset_bus_sync`` is released, the bus side is not stopped, and the bus side has seen the mem link's
+request since the last mem reset. A mem reset can cover one clk_mem edge and no clk_bus edge, and its request can
+then reach the bus side one or two clk_bus edges after that copy is released. The register port sets a bit
+(``mem_flush_unseen_q``) at every edge at which the copy is asserted and clears it at the edge after the bus side
+sees the request, which keeps the port unlinked in between.
 
 Bus reset alone
 ~~~~~~~~~~~~~~~
@@ -976,15 +993,16 @@ Bus reset alone
      - When
      - What happens
    * - 1
-     - ``rst_bus_n`` falls, and F1
-     - ``bus_timeout`` and every bus valid and ready go low at once, and the memory ends its transactions. The
-       register port takes a request at F1 and carries out a write there, and from F1 ``reg_ready`` and ``irq`` are
-       low. ``reg_rvalid`` answers a read taken at F1 in the cycle after it and is low from then on.
-       ``bus_timeout_phase`` goes high at F2. The bus master, the bus link, the timeout and the registers behind
-       the port's pins clear at F1, where the bus link's request rises. The bus side's pointers and the command
-       FIFO's entries keep their values.
+     - ``rst_bus_n`` falls, F1 and F2
+     - The register port takes requests at F1 and F2 and carries out a write at the edge that takes it. From F2
+       ``reg_ready``, ``irq`` and ``bus_timeout`` are low, and ``reg_rvalid`` answers a read taken at F2 in the
+       cycle after it and is low from then on. Every bus valid and ready goes low at F2, on the engine's side and
+       on the memory's, and the memory ends its transactions there. A bus transfer at F1 or F2 is carried out on
+       both sides. ``bus_timeout_phase`` goes high at F3. The bus master, the bus link, the timeout and the
+       registers behind the port's pins clear at F2, where the bus link's request rises. The bus side's pointers
+       and the command FIFO's entries keep their values.
    * - 2
-     - 2 or 3 clk_mem edges after F1
+     - 2 or 3 clk_mem edges after F2
      - The mem side sees the request. On that edge it marks every channel in move or drain that has issued a
        burst of its descriptor as aborted (it goes to complete and forgets its bursts in flight), drops the
        response in its response stage, and clears its pointers apart from the command FIFO's. It issues no burst
@@ -1009,11 +1027,13 @@ Bus reset alone
      - The bus side sees the acknowledge fall and the mem side is linked. Commits, queue commands and doorbells are
        accepted from this cycle.
 
-In mode ``single`` in RTL simulation, where both sides take the same edges, a bus reset longer than three edges
-links up in the cycle after B11 (request falling at B6, the mem side's acknowledge at B9, seen by the bus side at
-B11), whatever the command FIFO holds, because it holds four entries at most and the mem side's acknowledge
-rises by B3. In mode ``func`` it links up
-within four clk_mem edges and then three clk_bus edges after step 5.
+In mode ``single`` in RTL simulation, where both sides take the same edges, a bus reset of four edges or more links
+up in the cycle after B11 (request falling at B6, the mem side's acknowledge falling at B9 and seen by the bus side
+at B11), whatever the command FIFO holds. The mem side sees the request at F4, and it pops an entry in every cycle
+in which it sees one, so the last entry, pushed at F2 and seen at F4, is taken at F5. Its acknowledge rises at F7,
+two edges after it saw the request, which is B3 for a reset of four edges. A shorter reset links up one edge later
+for each edge that it lacks. In mode ``func`` a bus reset links up within four clk_mem edges and then three clk_bus
+edges after step 5.
 
 A bus reset loses every entry of the request, response and completion FIFOs, so completions still queued are gone.
 The command FIFO is carried out before it is cleared, so every queue word and doorbell that the register port
@@ -1028,9 +1048,9 @@ software should write and commit its configuration again.
 A bus reset must not reach the configuration while the mem side may be loading it, or the queue registers while an
 access is in flight. It reaches the commit and access requests, control, the channel configurations, queue data and
 queue command synchronously, and is held off while either handshake is open, as in the compute tile. It is applied
-when both are idle or the mem side is in reset, and until then the clear stays pending. The bus side's synchronizers
-of the commit and access acknowledges take the mem reset's bus-side copy, not the bus reset, so both handshakes run
-to their end through a bus reset.
+when both are idle, also while the mem side is in reset, and until then the clear stays pending. The bus side's
+synchronizers of the commit and access acknowledges take the mem reset's bus-side copy, not the bus reset, so both
+handshakes run to their end through a bus reset.
 
 Mem reset alone
 ~~~~~~~~~~~~~~~
@@ -1043,17 +1063,17 @@ Mem reset alone
      - When
      - What happens
    * - 1
-     - ``rst_mem_n`` falls, and F1
-     - ``u_mem_reset_bus_sync`` asserts at once and its clocked output at F1 of clk_bus, from which commits, queue
-       commands and doorbells wait. One taken at F1 of clk_bus is carried out there. A commit keeps its request up
-       and loads the shadows once the mem side is out of reset, and a queue word or doorbell pushed into the command
-       FIFO is dropped with the queues. At F1 of clk_mem the mem side clears: every channel (head = tail = 0), the
+     - ``rst_mem_n`` falls, F1 and F2
+     - The copy of ``u_mem_reset_bus_sync`` asserts at F2 of clk_bus, from which commits, queue commands and
+       doorbells wait. One taken at F1 or F2 of clk_bus is carried out there. A commit keeps its request up and
+       loads the shadows once the mem side is out of reset, and a queue word or doorbell pushed into the command
+       FIFO is dropped with the queues. At F2 of clk_mem the mem side clears: every channel (head = tail = 0), the
        command stage, the response stage, the access unit, the read data registers, the arbiter and completion unit
        and the shadows. The mem link's request rises there, and the mem side's pointers and the FIFO entries it
-       holds keep their values. Status bit 1 rises at F1 of clk_bus, and interrupt status bit 2 is set on the
+       holds keep their values. Status bit 1 rises at F2 of clk_bus, and interrupt status bit 2 is set on the
        clk_bus edge after it.
    * - 2
-     - 2 or 3 clk_bus edges after F1 of clk_mem
+     - 2 or 3 clk_bus edges after F2 of clk_mem
      - The bus side sees the request and clears its pointers, and from this edge it shows the completion queue as
        empty. The bus master takes no more requests, and drops the bursts in its read queue that it has not
        presented and those read but not yet presented for writing. A read or write request whose valid is already
@@ -1072,13 +1092,15 @@ Mem reset alone
      - 2 or 3 clk_bus edges later, and one more
      - The bus side sees the request fall, drops its acknowledge and is linked. Commits, queue commands and doorbells
        are accepted from this cycle and wait in their FIFO or handshake until step 7. Where the reset ended before
-       step 2, the register port counts the mem side as unlinked from F1 of clk_bus to this cycle all the same.
+       step 2, the register port counts the mem side as unlinked from F2 of clk_bus to this cycle all the same.
    * - 7
      - 2 or 3 clk_mem edges later
      - The mem side sees the acknowledge fall and carries on
 
-In mode ``single`` in RTL simulation a mem reset links the register port up in the cycle after B9, once the bus was
-idle before M3. In mode ``func`` it links up within four clk_bus edges after step 5.
+In mode ``single`` in RTL simulation a mem reset links the register port up in the cycle after B9 when step 3 comes
+by M3 (request falling at M6, the bus side's acknowledge falling at B9). Step 2 comes at F4 and step 3 at F5 at the
+earliest, so this holds for a mem reset of two edges or more during which the bus becomes idle by F4. A later step 3
+links up as many edges later. In mode ``func`` a mem reset links up within four clk_bus edges after step 5.
 
 A mem reset clears the channels themselves, so no channel is left with a move in flight, and none posts a
 completion, not even an aborted one. The bus side can't post them in its place. The record of which descriptor each
@@ -1103,19 +1125,27 @@ a bus reset during step 2 of a mem flush, or both resets falling together in mid
 is cleared by its own side's reset and raised again once that side is out of it and still sees the other side's
 request, both sides clear their pointers, and both handshakes end with the engine linked. The outcome is a mem
 reset's on the mem side (every channel and queue cleared whatever the command FIFO held, and no completion posted)
-and a bus reset's on the bus side (the register port's copies and the bus master cleared). A bus reset's pending
-clear is applied at once, because the mem side is in reset, and interrupt status bit 2 is set after the bus reset
-ends, because the mem side's request is still up then.
+and a bus reset's on the bus side (the register port's copies and the bus master cleared). Interrupt status bit 2
+is set after the bus reset ends, because the mem side's request is still up then.
+
+A commit or queue access that the register port took is carried out here too. The bus reset's clear waits while
+either handshake is open, whatever the mem reset does, and the request stays up until the mem side is out of reset
+and answers it. The shadows then load the committed configuration, or the queue word lands in its SRAM, and the
+clear is applied once the handshake has ended. For example, with both resets falling together in mode ``single``
+and a queue command taken at F1, the access request rises at F1, the word is written after the access unit leaves
+reset at M3, and queue data and queue command are cleared after the bus side sees the acknowledge fall. A clear
+applied at once would drop the request at F3, and the word would never land although ``reg_ready`` showed it taken.
 
 Ports during a reset
 ~~~~~~~~~~~~~~~~~~~~
 
-No port accepts a transfer while the logic behind it is in reset. The bus port is closed during a bus reset, and
-the register port from F1 of clk_bus to the end of the bus reset. From F1 of clk_bus after a mem reset falls until
-the mem side is linked again, the register port keeps ``reg_ready`` low for commits, queue commands and doorbells
-and serves every other register. It shows the completion queue as empty from step 2 of a mem reset until link up.
-A completion read in the cycles before step 2 returns a completion that really was queued, because the FIFO's
-storage takes no reset. The first cycle after a reset ends is an ordinary cycle, and an access in it must work.
+No port accepts a transfer while the logic behind it is in reset. The bus port and the register port are closed from F2
+of clk_bus to the end of the bus reset, and a transfer taken at F1 or F2 is carried out whole. From F2 of clk_bus after
+a mem reset falls until the mem side is linked again, the register port keeps ``reg_ready`` low for commits, queue
+commands and doorbells and serves every other register. It shows the completion queue as empty from step 2 of a mem
+reset until link up. A completion read in the cycles before step 2 returns a completion that really was queued, because
+the FIFO's storage takes no reset. The first cycle after a reset ends is an ordinary cycle, and an access in it must
+work.
 
 Clock gating
 ------------
@@ -1419,7 +1449,8 @@ Testbench
 
 The testbench drives the register port and answers the bus port with a memory model, and a reference model of the
 moves checks the outcome. The memory model answers each bus channel with random latency and random gaps in its
-valid and ready, in order, and drops every transaction when ``rst_bus_n`` is low. A read burst returns the memory as
+valid and ready, in order. On a bus reset it closes every valid and ready and drops every transaction at F2 of
+clk_bus, as the memory behind the bus port must ("Ports"). A read burst returns the memory as
 it stands at its request, and a write beat changes memory when it transfers. Blocks marked as failing reads set
 ``bus_rdata_error`` on their beats, and a write touching a block marked as failing writes changes nothing and
 reports an error. The kit gives fakeram7_128x64 as a black box only, so the bench has its own model of it, which
@@ -1439,11 +1470,11 @@ Every queue word and doorbell accepted before a bus reset lands, so the bench ne
 
 In every run the bench also holds each doorbell, queue command and commit against ``reg_ready``. One taken at an edge
 must be carried out whole at that edge, pushed into the command FIFO as written or raising its request, and one
-refused must never be carried out. In every run ``reg_ready``, ``reg_rvalid``, ``reg_rdata`` and ``irq`` must not
-change over the last 30% of each clk_bus cycle, where the master may take them. From F1 of a bus reset the pins
-must be closed but for the answer to a read taken at F1, and no commit, queue command or doorbell may be taken
-after F1 of clk_bus of a mem reset and before M6 after its rise, which no link up can precede. The reset runs take a
-write at the edge before a fall and a read at F1.
+refused must never be carried out. In every run ``reg_ready``, ``reg_rvalid``, ``reg_rdata``, ``irq``,
+``bus_timeout`` and the bus port's outputs must not change over the last 30% of each clk_bus cycle, where the
+master or the memory may take them. From F2 of a bus reset the pins must be closed but for the answer to a read
+taken at F2, and no commit, queue command or doorbell may be taken after F2 of clk_bus of a mem reset and before M6
+after its rise, which no link up can precede. The reset runs take writes at F1 and F2 and a read at F2.
 
 The workload is the same in both modes: chains of 1 to 12 descriptors on all channels, rows of 8 to 512 bytes, 1
 to 4 rows with strides, every burst code, one and two bursts in flight, silent descriptors, and idle gaps between
@@ -1479,10 +1510,10 @@ and ``+seed``, and ``+crossing_break=NAME``, ``+model_break`` or ``+port_break``
        ``bus_timeout`` is sampled only on the edges that ``bus_timeout_phase`` marks.
    * - ``+test=bus_reset``
      - A bus reset in mid-traffic, with queue words and doorbells in the command FIFO. Every bus valid and ready
-       stays low during it and ``reg_ready`` from F1, a status read taken at F1 is answered, every queue word and doorbell accepted before the reset lands, each
-       channel with a move in flight posts one aborted completion (or done, where its last response crossed back
-       at the reset), no completion is lost but queued ones, every other destination is exact, and the chains
-       carry on. Status and completion reads in the cycle after B3 are
+       and ``reg_ready`` stay low from F2 to B3, a status read taken at F1 is answered, every queue word and doorbell
+       accepted before the reset lands, each channel with a move in flight posts one aborted completion (or done,
+       where its last response crossed back at the reset), no completion is lost but queued ones, every other
+       destination is exact, and the chains carry on. Status and completion reads in the cycle after B3 are
        answered, with status bits 12:8 at 0, interrupt status bit 0 clear and the completion register at 0, and a
        doorbell held from before is accepted in the first cycle of link up.
    * - ``+test=mem_reset``
@@ -1494,17 +1525,21 @@ and ``+seed``, and ``+crossing_break=NAME``, ``+model_break`` or ``+port_break``
        afterwards, a commit held from before is accepted in the first cycle of link up, and new chains complete.
        In mode ``func`` six more mem resets each cover one clk_mem edge and no clk_bus edge, with the mem link's
        request delayed by 90% of a clk_bus period on its way to the bus side (RTL only), and a commit held from the
-       cycle after F1 waits for link up.
+       cycle after F2 waits for link up.
    * - ``+test=bus_reset +single_mode=1``, ``+test=mem_reset +single_mode=1``
-     - The same in mode ``single``, with link up in the cycle after B11 and after B9
+     - The same in mode ``single``, with link up in the cycle after B11 (bus resets of four edges or more) and
+       after B9
    * - ``+test=overlapping_resets``, also with ``+single_mode=1``
      - Each reset asserted during each step of the other's flush, and both falling together, in mid-traffic. Both
-       handshakes end linked, the outcome is a mem reset's on the mem side and a bus reset's on the bus side,
+       handshakes end linked, the outcome is a mem reset's on the mem side and a bus reset's on the bus side, a
+       commit or queue command taken at F1 or F2 of the bus reset is carried out once the mem side is out of reset,
        interrupt status bit 2 is set, and new chains complete.
    * - ``+test=reset_window``, also with ``+single_mode=1``
      - Each reset falls 10% of a period before a clk_bus edge, after the master has taken the port's outputs, around
-       a doorbell, a queue command, a commit and a read presented in that cycle. Each is taken at F1 and carried out
-       there, a read taken at the edge before is answered in full, and new chains complete.
+       a doorbell, a queue command, a commit and a read presented in that cycle or in the next, and a bus reset
+       around a read beat and a write response presented in them. Each request is taken at F1 or F2 and carried
+       out there, a read taken at F2 is answered in full, each beat and response is taken on both sides or on
+       neither, and new chains complete.
    * - ``+test=bus_reset_commit``
      - A bus reset from 0 to 7 cycles after a commit, after which the shadows hold the old or the new configuration
        in full, as the burst lengths on the bus show
@@ -1516,7 +1551,7 @@ and ``+seed``, and ``+crossing_break=NAME``, ``+model_break`` or ``+port_break``
 A check written from this document must be seen to fail once. The crossing checks do so with ``+crossing_break``,
 and the reference model's checks with ``+model_break``, which changes one destination word in the memory model
 behind the engine's back. The check of transfers against ``reg_ready`` does so with ``+port_break``, which keeps the
-register port's logic, but not its pins, from taking a write at F1 of a bus reset, so that a doorbell taken there is
+register port's logic, but not its pins, from taking a write at F2 of a bus reset, so that a doorbell taken there is
 not pushed (``+test=reset_window``).
 
 Cases found sound
@@ -1562,7 +1597,9 @@ later fix touched says so.
        counted from step 5, hold.
        Each side's pointers are cleared while the other side holds its synchronizer at zero, pushes after the
        acknowledge falls show only after link up, and nothing deadlocks. The command FIFO's drain (Z1) was added
-       after this case was worked, and B11 was derived again for it.
+       after this case was worked, and B11 was derived again for it. The second stage in front of each reset copy
+       (design review Q5) came later still. It moved every copy's assertion from F1 to F2, and the steps counted
+       from the fall, B11 (now for bus resets of four edges or more) and B9 were derived again for it.
    * - The marking edge of a bus reset
      - The aborted marks and the arbiter's linked bit come from the same synchronized bit, so no grant is lost at
        that edge.
@@ -1572,7 +1609,9 @@ later fix touched says so.
    * - Handshakes through a reset
      - The commit and access handshakes run to their end through a bus reset and are carried out again with the
        same data after a mem reset, so a queue word lands at every offset from 0 to 7 cycles. A bus reset's pending
-       clear meeting the end of a mem reset loads all zeros or nothing into the shadows, never a mix.
+       clear meeting the end of a mem reset loaded all zeros or nothing into the shadows, never a mix. Since the fix
+       of design review Q7 the clear waits for the handshake whatever the mem reset does, so the shadows load the
+       held configuration in full and the clear comes after.
    * - Port budgets
      - 30% of the period in and out, 40% from ``reg_addr`` to ``reg_ready``, the only path through the engine from
        port to port, and 30% of the divided period for ``bus_timeout``, each counted from its own tree in mode
