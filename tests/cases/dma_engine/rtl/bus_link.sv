@@ -44,7 +44,7 @@ module bus_link (
     end
 
   // Acknowledge to the mem side
-  // reset_n clears answering_q only at the first clk_bus edge of a bus reset. The copy that the mem side sees is
+  // reset_n clears answering_q only at the second clk_bus edge of a bus reset. The copy that the mem side sees is
   // cleared at once, so the mem side never takes an acknowledge after the bus reset has fallen.
   always_ff @(posedge clock or negedge crossing_reset_n)
     if (!crossing_reset_n) acknowledge_q <= 1'b0;

@@ -14,7 +14,6 @@ module bus_master #(
 ) (
   input  logic                      clock,
   input  logic                      reset_n,
-  input  logic                      port_reset_n,
   input  logic                      test_enable,
   input  logic                      stopped,
 
@@ -244,17 +243,18 @@ module bus_master #(
     end
 
   // Bus outputs
-  // The sequence registers are cleared at the first clk_bus edge of a bus reset, and port_reset_n closes the port
-  // at once in front of them.
-  assign bus_read_valid  = read_valid_q & port_reset_n;
+  // The port closes with the sequence registers, on the clocked copy at the second clk_bus edge of a bus reset, and
+  // the memory behind it closes at the same edge on its own copy. Every input and output then changes only just
+  // after an edge, so both sides see the same transfers.
+  assign bus_read_valid  = read_valid_q;
   assign bus_read_addr   = {queue_head[BEAT_BITS + 29 +: 29], 3'd0};
   assign bus_read_beats  = 3'(queue_head[BEAT_BITS-1:0]);
-  assign bus_rdata_ready = reset_n & port_reset_n;
-  assign bus_write_valid = write_valid_q & port_reset_n;
+  assign bus_rdata_ready = reset_n;
+  assign bus_write_valid = write_valid_q;
   assign bus_write_addr  = {write_destination, 3'd0};
   assign bus_write_beats = 3'(write_beats);
-  assign bus_wdata_valid = wdata_valid_q & port_reset_n;
-  assign bus_resp_ready  = resp_ready & port_reset_n;
+  assign bus_wdata_valid = wdata_valid_q;
+  assign bus_resp_ready  = resp_ready;
 
   // Flush and timeout
   logic [1:0] on_bus;

@@ -93,50 +93,59 @@ module dma_engine #(
 
   // Reset synchronizers and copies
   // A register that no reset clears, a clock gate and an SRAM input must not see a reset term change between clock
-  // edges, or each bit takes its own part of the change. So the copies that reach logic (bus_edge_reset_n,
-  // mem_reset_n, mem_reset_bus_edge_n) assert only at the first edge after their reset falls, and the register port
-  // closes on them too, so that its outputs never change inside the master's window. The copies that assert at once
-  // (bus_reset_n) only close the bus port and bus_timeout, since the memory behind the bus port shares rst_bus_n.
+  // edges, or each bit takes its own part of the change. So every copy that reaches logic (bus_edge_reset_n,
+  // mem_reset_n, mem_reset_bus_edge_n) follows its synchronizer through a stage of its own and asserts at the second
+  // edge after its reset falls. The register port and the bus port close on them too, so their outputs never change
+  // between edges, and the memory behind the bus port closes on its own copy at the same edge. Only the bus link's
+  // acknowledge drops at once (bus_reset_n), since it reaches nothing but the mem side's synchronizer.
   localparam int REGISTER_RESET = 0;
   localparam int MASTER_RESET   = 1;
   localparam int BANK_RESET     = CHANNELS;
   localparam int CONTROL_RESET  = CHANNELS + 1;
 
   logic                bus_reset_synced_n;
-  logic                mem_reset_synced_n;
+  logic [1:0]          bus_reset_stage_n;
+  logic [CHANNELS+1:0] mem_reset_stage_n;
+  logic                mem_reset_bus_stage_n;
   logic                mem_reset_bus_edge_n;
-  logic [1:0]          bus_reset_n;
+  logic [0:0]          bus_reset_n;
   logic [1:0]          bus_edge_reset_n;
   logic [CHANNELS+1:0] mem_reset_n;
 
-  reset_sync u_bus_reset_sync (
-    .clock (clk_bus), .reset_n (rst_bus_n), .reset_sync_n (bus_reset_synced_n), .reset_edge_n ()
+  reset_sync #(.COPIES(2)) u_bus_reset_sync (
+    .clock (clk_bus), .reset_n (rst_bus_n), .reset_sync_n (bus_reset_synced_n), .reset_stage_n (bus_reset_stage_n)
   );
 
-  reset_sync u_mem_reset_sync (
-    .clock (mem_clock), .reset_n (rst_mem_n), .reset_sync_n (mem_reset_synced_n), .reset_edge_n ()
+  reset_sync #(.COPIES(CHANNELS + 2)) u_mem_reset_sync (
+    .clock (mem_clock), .reset_n (rst_mem_n), .reset_sync_n (), .reset_stage_n (mem_reset_stage_n)
   );
 
-  reset_sync u_mem_reset_bus_sync (
-    .clock (clk_bus), .reset_n (rst_mem_n), .reset_sync_n (), .reset_edge_n (mem_reset_bus_edge_n)
+  reset_sync #(.COPIES(1)) u_mem_reset_bus_sync (
+    .clock (clk_bus), .reset_n (rst_mem_n), .reset_sync_n (), .reset_stage_n (mem_reset_bus_stage_n)
   );
 
-  reset_distribution #(.COPIES(2)) u_bus_reset_tree (
+  reset_copy u_bus_crossing_reset (
     .clock        (clk_bus),
     .reset_n      (bus_reset_synced_n),
-    .reset_copy_n (bus_reset_n)
+    .reset_copy_n (bus_reset_n[0])
   );
 
-  reset_distribution #(.COPIES(2), .AT_EDGE(1'b1)) u_bus_edge_reset_tree (
+  reset_distribution #(.COPIES(2)) u_bus_edge_reset_tree (
     .clock        (clk_bus),
-    .reset_n      (bus_reset_synced_n),
+    .reset_n      (bus_reset_stage_n),
     .reset_copy_n (bus_edge_reset_n)
   );
 
-  reset_distribution #(.COPIES(CHANNELS + 2), .AT_EDGE(1'b1)) u_mem_reset_tree (
+  reset_distribution #(.COPIES(CHANNELS + 2)) u_mem_reset_tree (
     .clock        (mem_clock),
-    .reset_n      (mem_reset_synced_n),
+    .reset_n      (mem_reset_stage_n),
     .reset_copy_n (mem_reset_n)
+  );
+
+  reset_distribution #(.COPIES(1)) u_mem_reset_bus_tree (
+    .clock        (clk_bus),
+    .reset_n      (mem_reset_bus_stage_n),
+    .reset_copy_n (mem_reset_bus_edge_n)
   );
 
   // Divided bus clock
@@ -178,7 +187,7 @@ module dma_engine #(
   bus_link u_bus_link (
     .clock            (clk_bus),
     .reset_n          (bus_edge_reset_n[REGISTER_RESET]),
-    .crossing_reset_n (bus_reset_n[REGISTER_RESET]),
+    .crossing_reset_n (bus_reset_n[0]),
     .mem_request      (mem_request),
     .mem_acknowledge  (mem_acknowledge),
     .bus_idle         (bus_idle),
@@ -285,7 +294,7 @@ module dma_engine #(
     .maximum       (timeout_maximum)
   );
 
-  assign bus_timeout = timeout_flag & bus_reset_n[REGISTER_RESET];
+  assign bus_timeout = timeout_flag;
 
   // Command FIFO and stage
   // The mem side keeps taking this FIFO's entries while it answers a bus flush, so every queue word and doorbell
@@ -557,7 +566,6 @@ module dma_engine #(
   ) u_bus_master (
     .clock           (clk_bus),
     .reset_n         (bus_edge_reset_n[MASTER_RESET]),
-    .port_reset_n    (bus_reset_n[MASTER_RESET]),
     .test_enable     (test_en),
     .stopped         (bus_stopped),
     .request_empty   (request_empty),

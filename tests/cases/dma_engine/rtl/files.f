@@ -1,3 +1,4 @@
+tests/cases/dma_engine/rtl/reset_stage.sv
 tests/cases/dma_engine/rtl/reset_sync.sv
 tests/cases/dma_engine/rtl/bit_sync.sv
 tests/cases/dma_engine/rtl/gray_sync.sv

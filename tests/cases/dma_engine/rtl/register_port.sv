@@ -16,7 +16,7 @@ module register_port #(
   input  logic                          clock,
   input  logic                          single_mode,
 
-  // Resets, each asserted at the first clk_bus edge after its reset input falls
+  // Resets, each asserted at the second clk_bus edge after its reset input falls
   input  logic                          reset_n,
   input  logic                          mem_reset_n,
 
@@ -180,11 +180,12 @@ module register_port #(
 
   // Held-off reset of the transfer registers
   // No write to a held register, commit or queue command is taken while a clear is pending, and none is taken once
-  // reset_n is low, so a clear never meets a load.
+  // reset_n is low, so a clear never meets a load. The clear waits for an open handshake also while the mem side is
+  // in reset, since a commit or queue command taken on the bus reset's first two edges must still be carried out.
   assign commit_in_flight = commit_request_q | commit_acknowledge_seen;
   assign access_in_flight = access_request_q | access_acknowledge_seen;
   assign reset_request    = ~reset_n | clear_pending_q;
-  assign clear_allowed    = ~commit_in_flight & ~access_in_flight | ~mem_reset_n;
+  assign clear_allowed    = ~commit_in_flight & ~access_in_flight;
   assign transfer_clear   = reset_request & clear_allowed;
 
   always_ff @(posedge clock)
@@ -330,7 +331,7 @@ module register_port #(
       read_data = {28'd0, configs[32'(reg_addr[2:0])*4 +: 4]};
   end
 
-  // A read taken at the first edge of a bus reset is still answered, so neither register takes a clear.
+  // A read taken at either of the first two edges of a bus reset is still answered, so neither register takes a clear.
   load_register #(.WIDTH(32)) u_read_data (
     .clock (clock),
     .load  (read),

@@ -7,9 +7,9 @@ module reset_edge_copy (
   output logic reset_copy_n
 );
 
-  // The copy has no clear of its own, so it follows reset_n at the first clock edge after the fall and leaves reset
-  // on the same edge as the copies that do. Registers that it clears change only at clock edges, so their outputs may
-  // reach registers, gates and SRAM inputs that no reset clears.
+  // The copy has no clear of its own and follows its synchronizer stage, so it asserts at the second clock edge after
+  // the fall and leaves reset on the third edge after the rise. Registers that it clears change only at clock edges,
+  // so their outputs may reach registers, gates and SRAM inputs that no reset clears.
   logic copy_q;
 
   always_ff @(posedge clock)
