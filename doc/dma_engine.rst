@@ -1077,8 +1077,8 @@ Mem reset alone
      - The bus side sees the request and clears its pointers, and from this edge it shows the completion queue as
        empty. The bus master takes no more requests, and drops the bursts in its read queue that it has not
        presented and those read but not yet presented for writing. A read or write request whose valid is already
-       high stays until it transfers, and every transaction on the bus is carried to its end, discarding read data
-       and responses.
+       high, or rises at this edge because the bus master chose it before seeing the request, stays until it
+       transfers, and every transaction on the bus is carried to its end, discarding read data and responses.
    * - 3
      - The clk_bus edge after step 2, or 1 or 2 clk_bus edges after the last transfer on the bus if that is later
      - The bus side raises its acknowledge
