@@ -1274,105 +1274,203 @@ module compute_tile_tb #(
   endtask
 
   // Both resets falling together
-  // The host's copy of the core reset asserts on the same host edge as the port's copy, so the host reset's clear is
-  // applied at once, and a command taken on the reset's first or second host edge is dropped.
-  task automatic command_in_overlapping_resets(input logic [7:0] address, input logic [31:0] data, input int taken_edge,
-                                               input string label);
-    logic accepted;
+  // A transfer that the host port takes on an edge before the fall or on the resets' first two host edges is carried
+  // out in full. The port takes it on the third host edge after an aligned edge, and the resets fall at a fraction of
+  // the host period into the cycle that puts the take at the given place: -2 and -1 are the edges before the fall,
+  // 1 and 2 the resets' first and second host edges.
+  localparam int OVERLAP_EDGES = 6;
 
-    @(negedge clk_host);
-    host_valid = taken_edge == 1;
-    host_write = 1'b1;
-    host_addr  = address;
-    host_wdata = data;
-    #(host_period * 0.2);
-    rst_host_n = 1'b0;
-    rst_core_n = 1'b0;
-    #(host_period * 0.3 - 0.001);
-    if (taken_edge == 1 && !host_ready) fail($sformatf("%s: not taken on the resets' first host edge", label));
-    @(negedge clk_host);
-    host_valid = taken_edge == 2;
-    #(host_period / 2.0 - 0.001);
-    if (taken_edge == 2 && !host_ready) fail($sformatf("%s: not taken on the resets' second host edge", label));
-    @(negedge clk_host);
-    host_valid = 1'b0;
-    host_idle(4);
+  int overlap_places [4] = '{-2, -1, 1, 2};
+  real overlap_fractions [4] = '{0.1, 0.5, 0.9, 0.0};
+  int irq_rises = 0;
+
+  always @(posedge host_irq) irq_rises++;
+
+  function automatic string overlap_label(input string transfer, input int place, input real fraction);
+    string taken;
+
+    case (place)
+      -2:      taken = "two edges before the fall";
+      -1:      taken = "on the edge before the fall";
+      1:       taken = "on the resets' first host edge";
+      default: taken = "on the resets' second host edge";
+    endcase
+    return $sformatf("%s taken %s, resets falling %0.2f periods into the cycle", transfer, taken, fraction);
+  endfunction
+
+  // Both resets stay low for OVERLAP_EDGES edges of each clock and rise together
+  task automatic take_in_overlap(input logic [7:0] address, input logic [31:0] data, input int place,
+                                 input real fraction, input string label);
+    int fall_edge;
+
+    fall_edge = place < 0 ? 3 - place : 4 - place;
+    @(posedge clk_host);
+    fork
+      begin
+        #(host_period * (fall_edge - 1 + fraction));
+        rst_host_n = 1'b0;
+        rst_core_n = 1'b0;
+      end
+      begin
+        repeat (3) @(negedge clk_host);
+        host_valid = 1'b1;
+        host_write = 1'b1;
+        host_addr  = address;
+        host_wdata = data;
+        #(host_period / 2.0 - 0.001);
+        if (!host_ready) fail($sformatf("%s: host_ready low at the take", label));
+        @(negedge clk_host);
+        host_valid = 1'b0;
+        host_write = 1'b0;
+        host_addr  = '0;
+        host_wdata = '0;
+      end
+    join
+    while (host_reset_edges < OVERLAP_EDGES || core_reset_host_edges < OVERLAP_EDGES
+           || core_reset_edges < OVERLAP_EDGES)
+      @(negedge clk_host);
     rst_core_n = 1'b1;
     rst_host_n = 1'b1;
-    host_idle(4);
-    wait_transfer_idle();
     for (int l = 0; l < LAYERS; l++) begin
       host_masks[l] = '0;
       host_geometry[l] = '0;
     end
   endtask
 
-  task automatic run_overlap_reset;
-    layer_t      layers [LAYERS];
-    logic [31:0] status;
+  // Bank write, whose new word must land
+  task automatic bank_write_in_overlap(input int place, input real fraction);
     int          bank;
     logic [7:0]  address;
     logic [31:0] data;
     string       label;
 
-    for (int taken_edge = 1; taken_edge <= RESET_EDGES; taken_edge++) begin
-      // Bank write, which leaves its word unchanged
-      if (host_mode) begin
-        label   = $sformatf("bank write taken on edge %0d of both resets", taken_edge);
-        bank    = $urandom_range(BANKS - 1);
-        address = 8'($urandom());
-        bank_write(bank, address, $urandom());
-        data = ~memory[bank][address];
-        host_write_register(BANK_DATA, data);
-        command_in_overlapping_resets(BANK_COMMAND, bank_command(bank, address, 1'b1), taken_edge, label);
-        host_expect(BANK_COMMAND, '0);
-        host_expect(BANK_DATA, '0);
-        bank_read(bank, address, data);
-        if (data !== memory[bank][address])
-          fail($sformatf("%s: bank %0d word %02h reads %08h, expected the old word %08h", label, bank, address, data,
-                         memory[bank][address]));
-        $display("%s: dropped", label);
-      end
+    bank    = $urandom_range(BANKS - 1);
+    address = 8'($urandom());
+    label   = overlap_label("bank write", place, fraction);
+    bank_write(bank, address, $urandom());
+    data = ~memory[bank][address];
+    host_write_register(BANK_DATA, data);
+    wait_transfer_idle();
+    sram_expected = sram;
+    sram_expected[bank][address] = data;
 
-      // Commit, which leaves the shadows cleared, so a start then completes with no result
-      label = $sformatf("commit taken on edge %0d of both resets", taken_edge);
-      for (int l = 0; l < LAYERS; l++) layers[l] = random_layer(l, 8);
-      configure(layers);
-      command_in_overlapping_resets(COMMIT, '0, taken_edge, label);
-      for (int l = 0; l < LAYERS; l++) begin
-        host_expect(8'(8'h10 + 4 * l), '0);
-        host_expect(8'(8'h11 + 4 * l), '0);
-      end
-      received.delete();
-      start_run(LAYERS);
-      wait_irq();
-      host_idle(4);
-      if (received.size() != 0)
-        fail($sformatf("%s: %0d results from the shadows, expected none", label, received.size()));
-      host_write_register(CONTROL, '0);
-      $display("%s: dropped", label);
+    take_in_overlap(BANK_COMMAND, bank_command(bank, address, 1'b1), place, fraction, label);
+    memory[bank][address]  = data;
+    written[bank][address] = 1'b1;
+    wait_transfer_idle();
+    host_expect(BANK_DATA, '0);
+    bank_read(bank, address, data);
+    if (data !== memory[bank][address])
+      fail($sformatf("%s: bank %0d word %02h reads %08h, expected the new word %08h", label, bank, address, data,
+                     memory[bank][address]));
+    check_sram(label);
+    $display("%s: carried out", label);
+  endtask
 
-      // Start, which sets no interrupt and counts no run
-      label = $sformatf("start taken on edge %0d of both resets", taken_edge);
-      received.delete();
-      command_in_overlapping_resets(CONTROL, {20'd0, 4'(LAYERS), 7'd0, 1'b1}, taken_edge, label);
-      host_idle(200);
-      if (host_irq) fail($sformatf("%s: host_irq set", label));
-      host_read_register(STATUS, status);
-      if (status[15:8] != 0) fail($sformatf("%s: status counts %0d runs, expected none", label, status[15:8]));
-      if (status[0]) fail($sformatf("%s: status shows the core busy", label));
-      if (received.size() != 0) fail($sformatf("%s: %0d results, expected none", label, received.size()));
-      host_expect(CONTROL, '0);
-      $display("%s: dropped", label);
+  // Commit, whose layers the shadows must hold, every row and column active so that cleared shadows give no result
+  task automatic commit_in_overlap(input int place, input real fraction);
+    layer_t  layers [LAYERS];
+    result_t expected [$];
+    string   label;
 
-      // The port and core work on after the resets
-      start_run(1);
-      wait_irq();
-      host_idle(6);
-      host_read_register(STATUS, status);
-      if (status[15:8] != 1) fail($sformatf("after the %s: status counts %0d runs, expected 1", label, status[15:8]));
-      host_write_register(CONTROL, '0);
+    label = overlap_label("commit", place, fraction);
+    for (int l = 0; l < LAYERS; l++) begin
+      layers[l] = random_layer(l, 8);
+      layers[l].row_mask    = 8'((1 << ROWS) - 1);
+      layers[l].column_mask = 8'((1 << COLS) - 1);
     end
+    configure(layers);
+    wait_transfer_idle();
+
+    take_in_overlap(COMMIT, '0, place, fraction, label);
+    wait_transfer_idle();
+    for (int l = 0; l < LAYERS; l++) begin
+      host_expect(8'(8'h10 + 4 * l), '0);
+      host_expect(8'(8'h11 + 4 * l), '0);
+    end
+    model_run(layers, LAYERS, expected);
+    received.delete();
+    start_run(LAYERS);
+    wait_irq();
+    host_idle(4);
+    check_results(expected, $sformatf("%s, run after it", label));
+    host_write_register(CONTROL, '0);
+    $display("%s: carried out", label);
+  endtask
+
+  // Start, which must run exactly once on the shadows that the core reset cleared
+  task automatic start_in_overlap(input int place, input real fraction);
+    logic [31:0] status;
+    string       label;
+
+    label = overlap_label("start", place, fraction);
+    host_write_register(CONTROL, '0);
+    wait_transfer_idle();
+    host_idle(2);
+    if (host_irq) fail($sformatf("%s: host_irq high before the start", label));
+    received.delete();
+    irq_rises = 0;
+
+    take_in_overlap(CONTROL, {20'd0, 4'(LAYERS), 7'd0, 1'b1}, place, fraction, label);
+    wait_irq();
+    host_idle(6);
+    host_read_register(STATUS, status);
+    if (status[0]) fail($sformatf("%s: core busy after the run", label));
+    if (status[15:8] != 8'd1) fail($sformatf("%s: status counts %0d runs, expected 1", label, status[15:8]));
+
+    // A second run would set the cleared interrupt again
+    host_write_register(CONTROL, {20'd0, 4'(LAYERS), 8'd0});
+    host_idle(300);
+    if (host_irq) fail($sformatf("%s: host_irq set again after it was cleared", label));
+    if (irq_rises != 1) fail($sformatf("%s: host_irq rose %0d times, expected once", label, irq_rises));
+    host_read_register(STATUS, status);
+    if (status[15:8] != 8'd1) fail($sformatf("%s: status counts %0d runs, expected 1", label, status[15:8]));
+    if (received.size() != 0)
+      fail($sformatf("%s: %0d results from the cleared shadows, expected none", label, received.size()));
+    $display("%s: carried out once", label);
+  endtask
+
+  // Port and core afterwards
+  task automatic work_after_overlap(input string label);
+    layer_t  layers [LAYERS];
+    result_t expected [$];
+
+    if (host_mode) bank_write(0, 8'($urandom()), $urandom());
+    for (int l = 0; l < LAYERS; l++) layers[l] = random_layer(l, 8);
+    configure(layers);
+    commit();
+    if (host_mode) hold_words();
+    model_run(layers, LAYERS, expected);
+    received.delete();
+    start_run(LAYERS);
+    wait_irq();
+    host_idle(4);
+    check_results(expected, $sformatf("run after the %s", label));
+    host_write_register(CONTROL, '0);
+  endtask
+
+  task automatic run_overlap_reset;
+    int seed = 0;
+
+`ifndef TILE_BENCH_RTL
+    if (host_mode) fail("overlap_reset in mode host reads the SRAM images of the RTL and does not run on a netlist");
+`endif
+
+    void'($value$plusargs("verilator+seed+%d", seed));
+    overlap_fractions[3] = $urandom_range(2, 98) / 100.0;
+    $display("overlap_reset: seed %0d, resets falling at %0.2f, %0.2f, %0.2f and %0.2f of the host period", seed,
+             overlap_fractions[0], overlap_fractions[1], overlap_fractions[2], overlap_fractions[3]);
+    load_all();
+    if (host_mode) hold_words();
+
+    foreach (overlap_fractions[i])
+      foreach (overlap_places[j]) begin
+        if (host_mode) bank_write_in_overlap(overlap_places[j], overlap_fractions[i]);
+        commit_in_overlap(overlap_places[j], overlap_fractions[i]);
+        start_in_overlap(overlap_places[j], overlap_fractions[i]);
+        work_after_overlap($sformatf("resets falling %0.2f periods into the cycle", overlap_fractions[i]));
+      end
+    if (host_mode) check_written();
   endtask
 
   // Test selection

@@ -91,7 +91,7 @@ Gates on SRAM clock pins and gates that feed other gates are instantiated `ICGx1
 | `+test=bank_host_reset +host_mode=1` | host reset in mid bank traffic and zero to seven cycles after a bank write, with the write landing, a read of bank write data in the reset's first two edges answered with the last word written, the bank registers cleared, and a bank command in the first cycle after it |
 | `+test=transfer_reset` | core reset falling at five points of a load's cycle and host reset at five points of a commit's cycle and of a read's next cycle, with the ready high on the reset's first two edges, both loads written and no other SRAM word changed, the commit loaded in full, and reads taken at the edge before the fall and on the first two edges answered with the register's value, `host_irq` held until the second |
 | `+test=transfer_reset +host_mode=1` | host reset falling at five points of a bank command's cycle and core reset at five points of the cycle before a bank write's SRAM edge, with the ready or enable high on the reset's first edge, the access carried out whole and no other SRAM word changed, and the reads around a host reset as in mode func |
-| `+test=overlap_reset` | both resets falling together with a commit or a start taken on the first or the second host edge, each dropped: no result from the shadows after the commit, no interrupt or run counted after the start |
-| `+test=overlap_reset +host_mode=1` | the same, and a bank write taken there, which leaves its SRAM word unchanged |
+| `+test=overlap_reset` | both resets falling together at 0.1, 0.5, 0.9 and a random fraction of the host period (printed with the seed) into a cycle, so that a commit or a start is taken two edges or one edge before the fall or on the resets' first or second host edge, with the resets low for six edges of each clock, and each transfer carried out in full: a run after the commit gives the committed layers' results with every row and column active, and the start runs once, with one interrupt and one run counted. Each round ends with a commit and a run checked against the model |
+| `+test=overlap_reset +host_mode=1` | the same, and a bank write taken there, whose new word is read back through the port and found in the SRAM image with no other word changed. It is refused on a netlist, since it reads the SRAM images |
 
 The kit's SRAM model ORs a written word into the stored one, so the bench uses its own model (`bench/fakeram7_256x32.sv`), which stores the word as the macro does. In mode func the workload also checks that a bank command is refused.
