@@ -1301,13 +1301,17 @@ module compute_tile_tb #(
   // Both resets stay low for OVERLAP_EDGES edges of each clock and rise together
   task automatic take_in_overlap(input logic [7:0] address, input logic [31:0] data, input int place,
                                  input real fraction, input string label);
-    int fall_edge;
+    int      fall_edge;
+    realtime fall_time;
+    realtime take_time;
+    real     span;
 
     fall_edge = place < 0 ? 3 - place : 4 - place;
     @(posedge clk_host);
     fork
       begin
         #(host_period * (fall_edge - 1 + fraction));
+        fall_time  = $realtime;
         rst_host_n = 1'b0;
         rst_core_n = 1'b0;
       end
@@ -1318,6 +1322,7 @@ module compute_tile_tb #(
         host_addr  = address;
         host_wdata = data;
         #(host_period / 2.0 - 0.001);
+        take_time = $realtime + 0.001;
         if (!host_ready) fail($sformatf("%s: host_ready low at the take", label));
         @(negedge clk_host);
         host_valid = 1'b0;
@@ -1326,6 +1331,12 @@ module compute_tile_tb #(
         host_wdata = '0;
       end
     join
+
+    // Bench timing
+    span = (place > 0 ? take_time - fall_time : fall_time - take_time) / host_period;
+    if (span <= (place > 0 ? place : -place) - 1 || span >= (place > 0 ? place : -place))
+      fail($sformatf("%s: the take lies %0.2f periods from the fall, outside its place", label, span));
+
     while (host_reset_edges < OVERLAP_EDGES || core_reset_host_edges < OVERLAP_EDGES
            || core_reset_edges < OVERLAP_EDGES)
       @(negedge clk_host);
