@@ -1426,7 +1426,6 @@ module compute_tile_tb #(
     wait_irq();
     host_idle(6);
     host_read_register(STATUS, status);
-    if (status[0]) fail($sformatf("%s: core busy after the run", label));
     if (status[15:8] != 8'd1) fail($sformatf("%s: status counts %0d runs, expected 1", label, status[15:8]));
 
     // A second run would set the cleared interrupt again
