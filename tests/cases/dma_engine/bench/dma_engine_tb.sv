@@ -121,11 +121,30 @@ module dma_engine_tb #(
     end
   end
 
-  longint bus_edges = 0;
-  longint mem_edges = 0;
+  longint  bus_edges = 0;
+  longint  mem_edges = 0;
+  realtime bus_edge_time = -1.0;
+  realtime mem_edge_time = -1.0;
 
-  always @(posedge clk_bus) bus_edges++;
-  always @(posedge mem_clock) mem_edges++;
+  always @(posedge clk_bus) begin
+    bus_edges++;
+    bus_edge_time = $realtime;
+  end
+
+  always @(posedge mem_clock) begin
+    mem_edges++;
+    mem_edge_time = $realtime;
+  end
+
+  // Edges strictly before the present instant, so that an edge of one clock that coincides with an event of the
+  // other is never counted as passed
+  function automatic longint bus_edges_before();
+    return bus_edges - (bus_edge_time == $realtime ? 1 : 0);
+  endfunction
+
+  function automatic longint mem_edges_before();
+    return mem_edges - (mem_edge_time == $realtime ? 1 : 0);
+  endfunction
 
   // Inputs of the design
   // A write made inside a class method wakes no process in Verilator, so the procedures below only post the next
@@ -751,16 +770,45 @@ module dma_engine_tb #(
   // Resets are asserted on a falling edge of clk_bus, and B1 is the first rising edge after one rises.
   longint reset_rise_edge;
 
-  // Link up bounds of mode func: a bus reset links up within four clk_mem edges and then three clk_bus edges
-  // after B6, a mem reset within four clk_bus edges after M6.
-  longint mem_edges_at_rise;
-  longint bus_edges_at_m6;
+  // Steps of each flush as the design's own links take them
+  // Step 5 is the edge at which the initiating side's flush request falls, and it can come later than B6 or M6
+  // while the other side drains or finishes the bus. In mode func a bus reset links up within four clk_mem edges and
+  // then three clk_bus edges after its step 5, and a mem reset within four clk_bus edges after its step 5. Step 2
+  // of a mem reset is the clk_bus edge at which the bus side sees the mem link's request. The links are internal,
+  // so the netlist build has none of these and the reset tests refuse to run there.
+  longint bus_step5_edge = 0;
+  longint bus_step5_mem_edges = 0;
+  longint bus_link_up_edges = 0;
+  longint mem_step5_bus_edges = 0;
+  bit     mem_step5_seen = 1'b0;
+  longint mem_step2_edge = 0;
+  bit     mem_step2_seen = 1'b0;
+
+`ifdef DMA_BENCH_RTL
+  always @(negedge dut.u_bus_link.request_q) begin
+    bus_step5_edge      = bus_edges;
+    bus_step5_mem_edges = mem_edges_before();
+    bus_link_up_edges   = 0;
+  end
 
   always @(posedge mem_clock)
-    if (mem_edges == mem_edges_at_rise + 6) bus_edges_at_m6 = bus_edges;
+    if (bus_link_up_edges == 0 && bus_step5_edge != 0 && mem_edges == bus_step5_mem_edges + 4)
+      bus_link_up_edges = bus_edges_before() + 3;
+
+  always @(negedge dut.u_mem_link.request_q) begin
+    mem_step5_bus_edges = bus_edges_before();
+    mem_step5_seen      = 1'b1;
+  end
+
+  always @(posedge dut.u_bus_link.mem_request_seen)
+    if (!mem_step2_seen) begin
+      mem_step2_edge = bus_edges;
+      mem_step2_seen = 1'b1;
+    end
+`endif
 
   // No new bus request during a mem flush
-  // Step 2 falls on the second or third clk_bus edge after rst_mem_n, so a request may still rise on the third.
+  // A request may still rise at the edge of step 2, which the bus master takes with its view from before it.
   bit     watch_requests = 1'b0;
   longint watch_fall_edge = 0;
   bit     read_valid_before = 1'b0;
@@ -768,10 +816,10 @@ module dma_engine_tb #(
 
   always @(negedge clk_bus) begin
     #0.006;
-    if (watch_requests && bus_edges >= watch_fall_edge + 4
+    if (watch_requests && mem_step2_seen && bus_edges > mem_step2_edge
         && ((bus_read_valid && !read_valid_before) || (bus_write_valid && !write_valid_before)))
-      fail($sformatf("a bus request rose at clk_bus edge %0d after a mem reset fell, after step 2 and before link up",
-                     bus_edges - watch_fall_edge));
+      fail($sformatf("a bus request rose at clk_bus edge %0d after a mem reset fell, after step 2 at edge %0d",
+                     bus_edges - watch_fall_edge, mem_step2_edge - watch_fall_edge));
     read_valid_before  = bus_read_valid;
     write_valid_before = bus_write_valid;
   end
@@ -2162,17 +2210,24 @@ module dma_engine_tb #(
         if (taken_edge != reset_rise_edge + 12)
           fail($sformatf("held doorbell taken at B%0d, link up is in the cycle after B11", taken_edge - reset_rise_edge));
       end else begin
-        deadline = reset_rise_edge + 6 + longint'($ceil(4.0 * mem_period / bus_period)) + 3 + 1;
+        if (bus_step5_edge <= reset_rise_edge) fail("held doorbell taken before step 5 of the bus reset");
+        if (bus_link_up_edges == 0) fail("held doorbell taken before the fourth clk_mem edge after step 5");
+        deadline = bus_link_up_edges + 1;
         if (taken_edge > deadline)
-          fail($sformatf("held doorbell taken at B%0d, later than four clk_mem and three clk_bus edges after B6",
-                         taken_edge - reset_rise_edge));
+          fail($sformatf("held doorbell taken at B%0d, later than four clk_mem and three clk_bus edges after step 5 at B%0d",
+                         taken_edge - reset_rise_edge, bus_step5_edge - reset_rise_edge));
       end
-      $display("bus reset %0d: %0d edges long, held doorbell taken at B%0d", round, hold, taken_edge - reset_rise_edge);
+      $display("bus reset %0d: %0d edges long, step 5 at B%0d, held doorbell taken at B%0d", round, hold,
+               bus_step5_edge - reset_rise_edge, taken_edge - reset_rise_edge);
       resume_traffic();
     endtask
 
     task automatic run_bus_reset;
       int rounds = 6;
+
+`ifndef DMA_BENCH_RTL
+      fail("bus_reset times link up from the design's own flush links, which only the RTL build has");
+`endif
 
       initial_configuration(16'd2000);
       traffic_limit = 16'd2000;
@@ -2236,6 +2291,7 @@ module dma_engine_tb #(
       next_address = DOORBELL + 8'(round % CHANNELS);
       next_data    = 32'(rung_tail(round % CHANNELS));
       @(negedge clk_bus);
+      mem_step2_seen = 1'b0;
       mem_reset_fall();
       fall_edge = bus_edges;
       watch_fall_edge = fall_edge;
@@ -2252,7 +2308,11 @@ module dma_engine_tb #(
       watch_requests = 1'b1;
 
       // Until link up, status reads are served and commits, queue commands and doorbells wait
-      reg_idle(2);
+      polls = 0;
+      while (!mem_step2_seen) begin
+        reg_idle(1);
+        if (++polls > 20) fail("the bus side never saw the mem link's request during a mem reset");
+      end
       read_register(COMPLETION, value);
       if (value != 0) fail($sformatf("completion read after step 2 of a mem reset returned %08h", value));
       model_mem_reset();
@@ -2276,25 +2336,27 @@ module dma_engine_tb #(
       read_register(COMPLETION, value);
       if (value != 0) fail($sformatf("completion read during a mem reset returned %08h", value));
       refused(COMMIT, "commit");
+      if (!mem_step2_seen) fail("the bus side never saw the mem link's request during a mem reset");
       @(negedge clk_bus);
+      mem_step5_seen = 1'b0;
       next_rst_mem_n = 1'b1;
       #0.002;
-      reset_rise_edge   = bus_edges;
-      mem_edges_at_rise = mem_edges;
-      bus_edges_at_m6   = 0;
+      reset_rise_edge = bus_edges;
       hold_until_taken(COMMIT, '0, taken_edge);
       watch_requests = 1'b0;
       if (single_mode) begin
         if (taken_edge != reset_rise_edge + 10)
           fail($sformatf("held commit taken at B%0d, link up is in the cycle after B9", taken_edge - reset_rise_edge));
       end else begin
-        if (bus_edges_at_m6 == 0) fail("held commit taken before M6");
-        deadline = bus_edges_at_m6 + 4 + 1;
+        if (!mem_step5_seen) fail("held commit taken before step 5 of the mem reset");
+        deadline = mem_step5_bus_edges + 4 + 1;
         if (taken_edge > deadline)
-          fail($sformatf("held commit taken %0d clk_bus edges after M6, later than four", taken_edge - bus_edges_at_m6));
+          fail($sformatf("held commit taken %0d clk_bus edges after step 5, later than four",
+                         taken_edge - mem_step5_bus_edges));
       end
       wait_transfer_idle();
-      $display("mem reset %0d: held commit taken at B%0d", round, taken_edge - reset_rise_edge);
+      $display("mem reset %0d: step 2 at clk_bus edge %0d after the fall, held commit taken at B%0d, %0d clk_bus edges after step 5",
+               round, mem_step2_edge - fall_edge, taken_edge - reset_rise_edge, taken_edge - mem_step5_bus_edges);
 
       // The queues are empty, bit 2 clears, and traffic carries on
       check_no_activity(200, "after a mem reset");
@@ -2343,6 +2405,10 @@ module dma_engine_tb #(
 
     task automatic run_mem_reset;
       int rounds = 6;
+
+`ifndef DMA_BENCH_RTL
+      fail("mem_reset times its steps from the design's own flush links, which only the RTL build has");
+`endif
 
       initial_configuration(16'd2000);
       traffic_limit = 16'd2000;
