@@ -2,7 +2,8 @@
 
 // Memory behind the DMA engine's bus port, answering each channel in order with random latency and gaps.
 // Every output changes on the falling edge of clk_bus, and each transfer is taken just before the rising edge
-// that makes it, so the bench's state is always that of the last edge.
+// that makes it, so the bench's state is always that of the last edge. The rising edge itself checks that both
+// sides still show the transfers so taken.
 module bus_memory (
   input  logic        clk,
   input  logic        rst_n,
@@ -92,6 +93,11 @@ module bus_memory (
   bit           transaction = 1'b0;
   bit           transfer = 1'b0;
 
+  // Transfers taken for the coming edge, and the write response of the last edge for the bench's push check
+  logic [4:0]   planned = '0;
+  bit           edge_resp_transfer = 1'b0;
+  bit           edge_resp_error = 1'b0;
+
   // Held requests of the engine, for the rule that a valid stays until its transfer
   bit           read_pending = 1'b0;
   logic [34:0]  read_held;
@@ -173,10 +179,27 @@ module bus_memory (
   initial drop_all();
 
   // Bus reset
-  // The engine's valids and readies must go low at once, and the memory drops every transaction.
-  always @(negedge rst_n) begin
-    drop_all();
-    edges_out_of_reset = 0;
+  // The memory takes rst_bus_n through a synchronizer of two stages and a clocked copy, as the engine does, so
+  // the copy asserts at F2 and is released at B3. Transfers up to F2 are carried out, and just after F2 every valid
+  // and ready goes low and every transaction is dropped. The engine's port closes at the same edges.
+  logic reset_first = 1'b0;
+  logic reset_stage = 1'b0;
+  logic reset_copy = 1'b0;
+  bit   closed = 1'b1;
+
+  always @(posedge clk or negedge rst_n)
+    if (!rst_n) reset_first <= 1'b0;
+    else        reset_first <= 1'b1;
+
+  always @(posedge clk) begin
+    reset_stage <= reset_first;
+    reset_copy  <= reset_stage;
+  end
+
+  always @(posedge clk) begin
+    #0.001;
+    if (!reset_copy && !closed) drop_all();
+    closed = !reset_copy;
   end
 
   always @(posedge clk)
@@ -185,9 +208,23 @@ module bus_memory (
 
   always @(posedge clk or negedge clk) begin
     #0.002;
-    if (!rst_n && (read_valid || write_valid || wdata_valid || rdata_ready || resp_ready))
-      fail($sformatf("bus valid or ready high during a bus reset (read %b write %b wdata %b rdata_ready %b resp_ready %b)",
+    if (closed && (read_valid || write_valid || wdata_valid || rdata_ready || resp_ready))
+      fail($sformatf("bus valid or ready high between F2 of a bus reset and B3 (read %b write %b wdata %b rdata_ready %b resp_ready %b)",
                      read_valid, write_valid, wdata_valid, rdata_ready, resp_ready));
+  end
+
+  // Both sides agree at the edge on the transfers taken for it
+  always @(posedge clk) begin
+    logic [4:0] seen;
+
+    seen = {read_valid === 1'b1 && read_ready, rdata_valid && rdata_ready === 1'b1,
+            write_valid === 1'b1 && write_ready, wdata_valid === 1'b1 && wdata_ready,
+            resp_valid && resp_ready === 1'b1};
+    if (seen != planned)
+      fail($sformatf("transfers at the edge (read, rdata, write, wdata, resp) %05b where the memory took %05b before it",
+                     seen, planned));
+    edge_resp_transfer = planned[0];
+    edge_resp_error    = resp_error;
   end
 
   always @(negedge clk) begin
@@ -200,7 +237,8 @@ module bus_memory (
     write_burst_t write;
 
     cycle++;
-    if (!rst_n) begin
+    planned = '0;
+    if (closed) begin
       drop_all();
       transaction = 1'b0;
       transfer    = 1'b0;
@@ -236,14 +274,13 @@ module bus_memory (
 
       // Take the transfers of the coming edge
       #0.002;
-      if (!rst_n) begin
-        drop_all();
-      end else begin
+      begin
         read_transfer  = read_valid && read_ready;
         rdata_transfer = rdata_valid && rdata_ready;
         write_transfer = write_valid && write_ready;
         wdata_transfer = wdata_valid && wdata_ready;
         resp_transfer  = resp_valid && resp_ready;
+        planned = {read_transfer, rdata_transfer, write_transfer, wdata_transfer, resp_transfer};
 
         transaction = read_valid || write_valid || wdata_valid || outstanding();
         transfer    = read_transfer || rdata_transfer || write_transfer || wdata_transfer || resp_transfer;

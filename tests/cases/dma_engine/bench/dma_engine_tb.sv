@@ -186,26 +186,46 @@ module dma_engine_tb #(
   always @(single_mode)
     if ($time > 0 && (rst_bus_n || rst_mem_n)) fail("single_mode changed while a reset was high");
 
-  // Register port outputs in the master's window
-  // The master may take the port's outputs as late as 30% of a clk_bus period before the edge, the port's output
-  // budget, so none of them may change from there to the edge.
+  // Port outputs in the master's and the memory's window
+  // The master and the memory may take the engine's outputs as late as 30% of a clk_bus period before the edge,
+  // the output budget, so none of them may change from there to the edge.
+  logic [138:0] bus_outputs;
+
+  assign bus_outputs = {bus_read_valid, bus_read_addr, bus_read_beats, bus_rdata_ready, bus_write_valid,
+                        bus_write_addr, bus_write_beats, bus_wdata_valid, bus_wdata, bus_resp_ready};
+
   always @(negedge clk_bus) begin
-    logic        ready_early;
-    logic        rvalid_early;
-    logic [31:0] rdata_early;
-    logic        irq_early;
+    logic         ready_early;
+    logic         rvalid_early;
+    logic [31:0]  rdata_early;
+    logic         irq_early;
+    logic         timeout_early;
+    logic [138:0] bus_early;
 
     #(bus_period * 0.2);
-    ready_early  = reg_ready;
-    rvalid_early = reg_rvalid;
-    rdata_early  = reg_rdata;
-    irq_early    = irq;
+    ready_early   = reg_ready;
+    rvalid_early  = reg_rvalid;
+    rdata_early   = reg_rdata;
+    irq_early     = irq;
+    timeout_early = bus_timeout;
+    bus_early     = bus_outputs;
     #(bus_period * 0.3 - 0.001);
     if (reg_ready !== ready_early) fail("reg_ready changed in the last 30% of a clk_bus cycle");
     if (reg_rvalid !== rvalid_early) fail("reg_rvalid changed in the last 30% of a clk_bus cycle");
     if (reg_rvalid && reg_rdata !== rdata_early) fail("reg_rdata changed in the last 30% of a clk_bus cycle");
     if (irq !== irq_early) fail("irq changed in the last 30% of a clk_bus cycle");
+    if (bus_timeout !== timeout_early) fail("bus_timeout changed in the last 30% of a clk_bus cycle");
+    if (bus_outputs !== bus_early)
+      fail($sformatf("bus port outputs changed in the last 30%% of a clk_bus cycle (%h to %h)", bus_early,
+                     bus_outputs));
   end
+
+  // Outputs that come from registers change only at a clk_bus edge, also where a reset falls between edges.
+  // reg_ready is left out, since it follows reg_addr and reg_write.
+  always @(bus_outputs, bus_timeout, bus_timeout_phase, irq, reg_rvalid)
+    if (bus_edges > 0 && $realtime != bus_edge_time)
+      fail($sformatf("an output changed between clk_bus edges, %0.3f ns after the last (bus %h, bus_timeout %b, bus_timeout_phase %b, irq %b, reg_rvalid %b)",
+                     $realtime - bus_edge_time, bus_outputs, bus_timeout, bus_timeout_phase, irq, reg_rvalid));
 
   // Resets that fall late in a cycle, 10% of a period before the edge, after the master's window has opened
   bit late_bus_fall = 1'b0;
@@ -279,36 +299,49 @@ module dma_engine_tb #(
 `endif
 
   // Reset edges
-  // bus_reset_edges counts the clk_bus edges met by the present bus reset, so it is 1 from F1. The power-up reset is
-  // low from time 0 with no fall, and the netlist's synchronizer clears only at the first edge, so there F1 is the
-  // second edge. mem_closed is set at the first clk_bus edge after rst_mem_n falls and cleared at M6 after it rises,
-  // which no link up can precede.
+  // bus_reset_edges counts the clk_bus edges since rst_bus_n last fell, so it is 1 at F1. The power-up reset is low
+  // from time 0 with no fall, and the netlist's synchronizer clears only at the first edge, so there F1 is the second
+  // edge. Both ports are closed from F2 to B3, where the bus side's copies assert and are released. mem_closed is set
+  // at F2 of clk_bus after rst_mem_n falls and cleared at M6 after it rises, which no link up can precede.
   int  bus_reset_edges = -1;
-  bit  mem_fell = 1'b0;
+  int  bus_rise_edges = 0;
+  bit  bus_closed = 1'b1;
+  int  mem_reset_edges = -1;
   bit  mem_closed = 1'b0;
   int  mem_edges_after_rise = 0;
 
+  always @(negedge rst_bus_n) bus_reset_edges = 0;
+
   always @(posedge clk_bus) begin
-    bus_reset_edges = rst_bus_n ? 0 : bus_reset_edges + 1;
-    if (bus_reset_edges == 1) clear_copies();
-    if (mem_fell) mem_closed = 1'b1;
-    mem_fell = 1'b0;
+    if (bus_reset_edges < 1000) bus_reset_edges++;
+    bus_rise_edges = rst_bus_n ? bus_rise_edges + 1 : 0;
+    if (bus_reset_edges == 2) begin
+      clear_copies();
+      bus_closed = 1'b1;
+    end
+    if (rst_bus_n && bus_rise_edges >= 3) bus_closed = 1'b0;
+    if (mem_reset_edges >= 0) begin
+      mem_reset_edges++;
+      if (mem_reset_edges == 2) begin
+        mem_closed      = 1'b1;
+        mem_reset_edges = -1;
+      end
+    end
   end
 
-  always @(negedge rst_mem_n) begin
-    mem_fell             = 1'b1;
-    mem_edges_after_rise = 0;
-  end
+  always @(negedge rst_mem_n) mem_reset_edges = 0;
+
+  always @(posedge rst_mem_n) mem_edges_after_rise = 0;
 
   always @(posedge mem_clock)
-    if (rst_mem_n && mem_closed) begin
-      mem_edges_after_rise++;
-      if (mem_edges_after_rise == 6) mem_closed = 1'b0;
+    if (rst_mem_n) begin
+      if (mem_edges_after_rise < 1000) mem_edges_after_rise++;
+      if (mem_closed && mem_reset_edges < 0 && mem_edges_after_rise >= 6) mem_closed = 1'b0;
     end
 
   // Register port monitor
   // Every request is taken at the rising edge after the bench presents it, and every accepted read is answered in
-  // the next cycle. From F1 of a bus reset nothing passes but the answer to a read taken at F1.
+  // the next cycle. From F2 of a bus reset to B3 nothing passes but the answer to a read taken at F2.
   bit          port_accepted = 1'b0;
   bit          rvalid_expected = 1'b0;
   logic [31:0] read_data;
@@ -320,18 +353,18 @@ module dma_engine_tb #(
   always @(negedge clk_bus) begin
     #0.002;
     write_taken = 1'b0;
-    if (!rst_bus_n && bus_timeout) fail("bus_timeout during a bus reset");
-    if (!rst_bus_n && bus_reset_edges > 0) begin
-      if (reg_valid && reg_ready) fail("reg_ready after F1 of a bus reset");
+    if (bus_closed && bus_timeout) fail("bus_timeout between F2 of a bus reset and B3");
+    if (bus_closed) begin
+      if (reg_valid && reg_ready) fail("reg_ready between F2 of a bus reset and B3");
       if (rvalid_expected) begin
-        if (!reg_rvalid) fail("no reg_rvalid for a read taken at F1 of a bus reset");
+        if (!reg_rvalid) fail("no reg_rvalid for a read taken at F2 of a bus reset");
         read_data = reg_rdata;
         read_answers++;
       end else if (reg_rvalid) begin
-        fail("reg_rvalid after F1 of a bus reset without a read taken at F1");
+        fail("reg_rvalid after F2 of a bus reset without a read taken at F2");
       end
-      if (irq) fail("irq after F1 of a bus reset");
-      if (bus_reset_edges > 1 && !bus_timeout_phase) fail("bus_timeout_phase low from F2 of a bus reset");
+      if (irq) fail("irq between F2 of a bus reset and B3");
+      if (!rst_bus_n && bus_reset_edges > 2 && !bus_timeout_phase) fail("bus_timeout_phase low from F3 of a bus reset");
       rvalid_expected = 1'b0;
       port_accepted   = 1'b0;
     end else begin
@@ -346,7 +379,7 @@ module dma_engine_tb #(
       rvalid_expected = port_accepted && !reg_write;
       if (port_accepted && reg_write && mem_closed
           && (reg_addr == COMMIT || reg_addr == QUEUE_COMMAND || (reg_addr >= DOORBELL && reg_addr < DOORBELL + 8)))
-        fail($sformatf("write to %02h accepted after F1 of a mem reset and before M6 after its rise", reg_addr));
+        fail($sformatf("write to %02h accepted after F2 of a mem reset and before M6 after its rise", reg_addr));
       if (port_accepted && reg_write) begin
         write_taken     = 1'b1;
         written_address = reg_addr;
@@ -440,15 +473,58 @@ module dma_engine_tb #(
     access_request_before  = dut.u_register_port.access_request_q;
     transfers_started      = bus_edges > 2;
   end
+
+  // Write responses pushed against the memory's
+  // A response pushed with a write status must be one that the memory gave at that same edge, with its error, and
+  // every response that the memory gave while the bus side was not stopped must be pushed there, also at F1 and F2
+  // of a bus reset. A burst with a read error pushes its response with no bus transfer. Entries hold the channel
+  // above a two-bit status.
+  localparam int RESPONSE_WIDTH = CHANNEL_BITS + 2;
+
+  int         responses_pushed = 0;
+  bit         responses_started = 1'b0;
+  logic [2:0] response_pointer_before;
+  logic       response_clear_before;
+  logic       response_hold_before;
+
+  always @(negedge clk_bus) begin
+    logic [2:0]                pointer;
+    logic [RESPONSE_WIDTH-1:0] entry;
+
+    #0.003;
+    pointer = dut.u_response_fifo.u_write.binary_q;
+    if (responses_started && !response_clear_before) begin
+      if (pointer != response_pointer_before) begin
+        entry = dut.u_response_fifo.entries[int'(response_pointer_before[1:0]) * RESPONSE_WIDTH +: RESPONSE_WIDTH];
+        if (pointer != response_pointer_before + 3'd1)
+          fail($sformatf("response FIFO write pointer moved from %0d to %0d", response_pointer_before, pointer));
+        if (entry[1:0] != 2'd1) begin
+          if (!u_memory.edge_resp_transfer)
+            fail($sformatf("response %h pushed with no write response from the memory at that edge", entry));
+          if (entry[1:0] != (u_memory.edge_resp_error ? 2'd2 : 2'd0))
+            fail($sformatf("response %h pushed where the memory gave error %b", entry, u_memory.edge_resp_error));
+        end
+        responses_pushed++;
+      end else if (u_memory.edge_resp_transfer && !response_hold_before) begin
+        fail("a write response that the memory gave at an edge was not pushed");
+      end
+    end
+    response_pointer_before = pointer;
+    response_clear_before   = dut.u_response_fifo.write_clear;
+    response_hold_before    = dut.u_response_fifo.write_hold;
+    responses_started       = bus_edges > 2;
+  end
 `endif
 
-  // Set by +port_break, which keeps the register port's logic, but not its pins, from taking a write at the first
-  // clk_bus edge of every bus reset, so that a write that reg_ready showed taken there is dropped
+  // Set by +port_break, which keeps the register port's logic, but not its pins, from taking a write at F2 of every
+  // bus reset, so that a write that reg_ready showed taken there is dropped
   bit port_break = 1'b0;
 
 `ifdef DMA_BENCH_RTL
   always @(negedge rst_bus_n)
     if (port_break && bus_edges > 2) begin
+      @(posedge clk_bus);
+      #0.001;
       force dut.u_register_port.write = 1'b0;
       @(posedge clk_bus);
       #0.001;
@@ -2367,8 +2443,8 @@ module dma_engine_tb #(
     endtask
 
     // A mem reset around one clk_mem edge and no clk_bus edge, mode func. On the RTL the mem link's request reaches
-    // the bus side 90% of a clk_bus period late, so the bus side sees it at the third clk_bus edge after the fall, one
-    // edge after u_mem_reset_bus_sync is released. A commit held from the cycle after F1 waits for link up.
+    // the bus side 90% of a clk_bus period late, so the bus side sees it one or two edges after the register port's
+    // copy of the mem reset is released. A commit held from the cycle after F2 waits for link up.
     task automatic short_mem_reset_round(input int round);
       bit          accepted;
       int          tries = 0;
@@ -2383,7 +2459,7 @@ module dma_engine_tb #(
       short_mem_reset = 1'b1;
       while (short_mem_reset) @(negedge clk_bus);
       mem_reset_count++;
-      while (bus_edges <= short_mem_reset_edge) @(negedge clk_bus);
+      while (bus_edges <= short_mem_reset_edge + 1) @(negedge clk_bus);
       do begin
         reg_cycle(1'b1, 1'b1, COMMIT, '0, accepted);
         if (++tries > 5000) fail("commit held after a short mem reset never accepted");
@@ -2398,8 +2474,8 @@ module dma_engine_tb #(
       check_irq(value);
       if (!value[2]) fail($sformatf("interrupt status %08h after a short mem reset", value));
       write_register(INTERRUPT_STATUS, 32'h4);
-      $display("short mem reset %0d: held commit taken %0d clk_bus edges after F1", round,
-               taken_edge - short_mem_reset_edge - 1);
+      $display("short mem reset %0d: held commit taken at F%0d of clk_bus", round,
+               taken_edge - short_mem_reset_edge);
       resume_traffic();
     endtask
 
@@ -2457,7 +2533,8 @@ module dma_engine_tb #(
         begin
           if (bus_first) repeat (offset) @(negedge clk_bus);
 
-          // A doorbell that repeats the last tail, presented as the mem reset falls, is refused and never pushed
+          // A doorbell that repeats the last tail, presented as the mem reset falls, is taken at F1 unless the bus
+          // reset has closed the port, and dropped with the queues
           mem_reset_fall();
           next_valid   = 1'b1;
           next_write   = 1'b1;
@@ -2702,7 +2779,8 @@ module dma_engine_tb #(
       next_valid   = 1'b0;
       repeat (delay) @(negedge clk_bus);
 
-      // A doorbell presented in the cycle in which the reset falls is refused and never pushed
+      // A doorbell presented in the cycle in which the reset falls waits for the access or is taken at F1, and it
+      // repeats the tail
       if (mem_kind) mem_reset_fall();
       else bus_reset_fall();
       next_valid   = 1'b1;
@@ -2840,6 +2918,7 @@ module dma_engine_tb #(
 `ifdef DMA_BENCH_RTL
     $display("transfers carried out as taken by the port: %0d commands pushed, %0d commits, %0d queue accesses",
              transfers_checked[0], transfers_checked[1], transfers_checked[2]);
+    $display("responses pushed, each against the memory's: %0d", responses_pushed);
 `endif
     $display("BENCH PASS");
     $finish;
