@@ -245,6 +245,21 @@ module dma_engine_tb #(
     end
   end
 
+  // Bus reset at a set instant, bus_fall_delay after the falling edge of clk_bus at which it is asked for and less
+  // than a period, so it lands before or after the rising edge that follows
+  bit      bus_fall_pending = 1'b0;
+  realtime bus_fall_delay = 0;
+
+  always @(negedge clk_bus) begin
+    #0.002;
+    if (bus_fall_pending) begin
+      bus_fall_pending = 1'b0;
+      #(bus_fall_delay - 0.002);
+      rst_bus_n      = 1'b0;
+      next_rst_bus_n = 1'b0;
+    end
+  end
+
   // Mem reset around one clk_mem edge and no clk_bus edge, mode func
   // Once asked for, rst_mem_n falls 80 ps before the first clk_mem edge that lies inside one half of a clk_bus cycle
   // with room on both sides, and rises 80 ps after it.
@@ -2196,6 +2211,7 @@ module dma_engine_tb #(
       longint      deadline;
       int          answers_at_rise;
       bit          done;
+      real         fraction;
 
       pause_traffic();
 
@@ -2226,21 +2242,33 @@ module dma_engine_tb #(
       tail[c] = (tail[c] + 1) % 64;
       note_rung(c);
 
-      // A status read presented in the cycle in which the reset falls is taken at F1 and answered. The held doorbell is
-      // presented from the cycle after F1, where it is refused.
+      // Each round's reset falls at its own instant of the cycle before F1, one of eighths spread over the cycle,
+      // before or after the falling edge. A status read presented in the cycle that ends at F1 is taken there and
+      // answered. The held doorbell is presented from the cycle after F2, where it is refused.
+      fraction = (real'(round % 8) + 0.5) / 8.0;
       @(negedge clk_bus);
-      bus_reset_fall();
+      model_bus_reset();
+      bus_fall_pending = 1'b1;
+      if (fraction < 0.5) begin
+        bus_fall_delay = bus_period * (0.5 + fraction);
+        @(negedge clk_bus);
+      end else begin
+        bus_fall_delay = bus_period * (fraction - 0.5);
+      end
       answers_at_rise = read_answers;
       next_valid   = 1'b1;
       next_write   = 1'b0;
       next_address = STATUS;
       hold = $urandom_range(8, 4);
       @(negedge clk_bus);
+      next_valid = 1'b0;
+      @(negedge clk_bus);
+      next_valid   = 1'b1;
       next_write   = 1'b1;
       next_address = DOORBELL + 8'(c_held);
       next_data    = 32'(tail[c_held]);
-      @(negedge clk_bus);
       #0.003;
+      if (bus_reset_edges != 2) fail("scenario: the bus reset did not fall in the cycle before F1");
       if (read_answers != answers_at_rise + 1) fail("status read taken at F1 of a bus reset not answered");
       repeat (hold - 3) @(negedge clk_bus);
       @(negedge clk_bus);
@@ -2293,13 +2321,13 @@ module dma_engine_tb #(
           fail($sformatf("held doorbell taken at B%0d, later than four clk_mem and three clk_bus edges after step 5 at B%0d",
                          taken_edge - reset_rise_edge, bus_step5_edge - reset_rise_edge));
       end
-      $display("bus reset %0d: %0d edges long, step 5 at B%0d, held doorbell taken at B%0d", round, hold,
-               bus_step5_edge - reset_rise_edge, taken_edge - reset_rise_edge);
+      $display("bus reset %0d: falling %0.0f%% into the cycle, %0d edges long, step 5 at B%0d, held doorbell taken at B%0d",
+               round, 100.0 * fraction, hold, bus_step5_edge - reset_rise_edge, taken_edge - reset_rise_edge);
       resume_traffic();
     endtask
 
     task automatic run_bus_reset;
-      int rounds = 6;
+      int rounds = 8;
 
 `ifndef DMA_BENCH_RTL
       fail("bus_reset times link up from the design's own flush links, which only the RTL build has");
