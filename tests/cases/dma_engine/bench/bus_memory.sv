@@ -69,6 +69,7 @@ module bus_memory (
   int  stall_max        = 200;
   bit  hold_read_ready  = 1'b0;
   bit  hold_rdata       = 1'b0;
+  bit  hold_resp        = 1'b0;
   bit  log_requests     = 1'b0;
 
   // State
@@ -86,6 +87,7 @@ module bus_memory (
   int           reads_taken = 0;
   int           writes_taken = 0;
   int           responses_given = 0;
+  int           beats_given = 0;
   int           write_errors_given = 0;
   int           read_errors_given = 0;
 
@@ -264,7 +266,8 @@ module bus_memory (
         end
       end
       if (!resp_valid) begin
-        if (responses.size() != 0 && responses[0].due <= cycle && !stalled(4) && chance(valid_percent)) begin
+        if (responses.size() != 0 && responses[0].due <= cycle && !hold_resp && !stalled(4)
+            && chance(valid_percent)) begin
           resp_valid = 1'b1;
           resp_error = responses[0].error;
         end else begin
@@ -326,6 +329,7 @@ module bus_memory (
 
         if (rdata_transfer) begin
           if (rdata_error) read_errors_given++;
+          beats_given++;
           rdata_sent = 1'b1;
           read_beat++;
           if (read_beat == reads[0].beats) begin

@@ -2632,35 +2632,62 @@ module dma_engine_tb #(
 
     // Resets that fall inside the master's window
     // A doorbell, queue command, commit or read is presented in the cycle in which a reset falls, after the master has
-    // taken reg_ready, so the port takes it at F1 and carries it out there. A read taken at the edge before the fall is
-    // answered in the cycle the fall lands in, and both reads are answered in full.
-    task automatic window_round(input bit mem_kind, input int kind, input int round);
+    // taken reg_ready, or in the cycle after, so the port takes it at F1 or F2 and carries it out there. A read taken
+    // at the edge before the fall is answered in the cycle the fall lands in, and both reads are answered in full. In
+    // a bus round the doorbell rings a descriptor written before, and the queue command writes the second word of a
+    // descriptor that is rung after link up, so both must land.
+    task automatic window_round(input bit mem_kind, input int kind, input bit second, input int round);
       logic [7:0]  address;
       logic [31:0] data;
       bit          write;
       bit          accepted;
+      bit          done;
       int          answers;
       int          c;
+      descriptor   d;
 
       c = round % CHANNELS;
       wait_linked();
       wait_transfer_idle();
       reg_idle(2);
+      d = null;
       case (kind)
-        0:       {write, address, data} = {1'b1, DOORBELL + 8'(c), 32'(rung_tail(c))};
-        1:       {write, address, data} = {1'b1, QUEUE_COMMAND, queue_command(c, 31 - round % 8, round % 2)};
+        0: begin
+          if (!mem_kind) begin
+            d = small_descriptor(c);
+            write_descriptor(d, done);
+            if (!done) fail("scenario: descriptor before a late bus reset not written");
+          end
+          {write, address, data} = {1'b1, DOORBELL + 8'(c), 32'(mem_kind ? rung_tail(c) : tail[c])};
+        end
+        1: begin
+          if (mem_kind) begin
+            {write, address, data} = {1'b1, QUEUE_COMMAND, queue_command(c, 31 - round % 8, round % 2)};
+          end else begin
+            d = small_descriptor(c);
+            d.index = tail[c];
+            queue_word(c, d.slot(), 0, d.word0(), done);
+            write_register(QUEUE_DATA_LOW, d.word1() & 64'hffff_ffff);
+            write_register(QUEUE_DATA_HIGH, d.word1() >> 32);
+            {write, address, data} = {1'b1, QUEUE_COMMAND, queue_command(c, d.slot(), 1)};
+          end
+        end
         2:       {write, address, data} = {1'b1, COMMIT, 32'(round)};
         default: {write, address, data} = {1'b0, STATUS, 32'd0};
       endcase
+      wait_transfer_idle();
       if (!write) begin
         reg_cycle(1'b1, 1'b0, COMPLETION, '0, accepted);
         if (!accepted) fail("read refused before a late reset");
       end
       @(negedge clk_bus);
-      next_valid   = 1'b1;
-      next_write   = write;
-      next_address = address;
-      next_data    = data;
+      if (second) next_valid = 1'b0;
+      else begin
+        next_valid   = 1'b1;
+        next_write   = write;
+        next_address = address;
+        next_data    = data;
+      end
       if (mem_kind) begin
         late_mem_fall = 1'b1;
         mem_reset_count++;
@@ -2668,13 +2695,22 @@ module dma_engine_tb #(
         late_bus_fall = 1'b1;
         model_bus_reset();
       end
+      if (second) begin
+        @(negedge clk_bus);
+        next_valid   = 1'b1;
+        next_write   = write;
+        next_address = address;
+        next_data    = data;
+      end
       #0.003;
-      if (!port_accepted) fail($sformatf("request to %02h refused in the cycle in which a reset falls late", address));
+      if (!port_accepted)
+        fail($sformatf("request to %02h refused in the cycle that ends at F%0d of a reset falling late", address,
+                       second ? 2 : 1));
       answers = read_answers;
       @(negedge clk_bus);
       next_valid = 1'b0;
       #0.003;
-      if (!write && read_answers == answers) fail("read taken at F1 of a reset not answered");
+      if (!write && read_answers == answers) fail($sformatf("read taken at F%0d of a reset not answered", second ? 2 : 1));
       repeat (4) @(negedge clk_bus);
       if (mem_kind) begin
         next_rst_mem_n = 1'b1;
@@ -2688,12 +2724,96 @@ module dma_engine_tb #(
       end
       wait_transfer_idle();
       reconfigure();
+      if (d != null) begin
+        if (kind == 1) begin
+          posted[c].push_back(d);
+          tail[c] = (tail[c] + 1) % 64;
+          ring(c, done);
+        end else begin
+          note_rung(c);
+        end
+        drain(20000);
+      end
       begin
         string names [4] = '{"doorbell", "queue command", "commit", "read"};
         string side;
+        string cycle;
 
-        side = mem_kind ? "mem" : "bus";
-        $display("%s reset falling late in the cycle of a %s: taken at F1 and carried out", side, names[kind]);
+        side  = mem_kind ? "mem" : "bus";
+        cycle = second ? "before" : "of";
+        $display("%s reset falling late in the cycle %s a %s: taken at F%0d and carried out", side, cycle, names[kind],
+                 second ? 2 : 1);
+      end
+    endtask
+
+    // A read beat or a write response presented by the memory in the cycle that ends at F1 or F2 of a bus reset
+    // falling late, where both sides still take it
+    task automatic window_bus_round(input bit response, input bit second, input int round);
+      descriptor d;
+      int        c;
+      int        given;
+      int        polls = 0;
+
+      c = round % CHANNELS;
+      wait_linked();
+      wait_transfer_idle();
+      u_memory.valid_percent = 100;
+      u_memory.stall_percent = 0;
+      if (response) u_memory.hold_resp = 1'b1;
+      else u_memory.hold_rdata = 1'b1;
+      d = small_descriptor(c);
+      post(d);
+
+      // The beat or response waits, due, until the cycle chosen
+      while (response ? !(u_memory.responses.size() != 0 && u_memory.responses[0].due < u_memory.cycle)
+                      : !(u_memory.reads.size() != 0 && u_memory.reads[0].due < u_memory.cycle)) begin
+        reg_idle(1);
+        if (++polls > 2000) fail("scenario: no read beat or write response to hold for a late bus reset");
+      end
+      given = response ? u_memory.responses_given : u_memory.beats_given;
+
+      // From a falling edge N, the reset falls at N + 1.4 periods, 10% before F1. The memory takes the released hold
+      // at its next falling edge and presents the beat or response in the cycle that ends at F1 or F2.
+      @(negedge clk_bus);
+      if (!second) begin
+        #(bus_period / 4.0);
+        u_memory.hold_rdata = 1'b0;
+        u_memory.hold_resp  = 1'b0;
+      end
+      @(posedge clk_bus);
+      late_bus_fall = 1'b1;
+      model_bus_reset();
+      @(negedge clk_bus);
+      if (second) begin
+        #0.003;
+        if ((response ? u_memory.responses_given : u_memory.beats_given) != given)
+          fail("scenario: beat or response taken before the cycle chosen");
+        #(bus_period / 4.0);
+        u_memory.hold_rdata = 1'b0;
+        u_memory.hold_resp  = 1'b0;
+        @(negedge clk_bus);
+      end
+      #0.003;
+      if ((response ? u_memory.responses_given : u_memory.beats_given) != given + 1)
+        fail($sformatf("scenario: the %s presented in the cycle that ends at F%0d was not taken there",
+                       response ? "write response" : "read beat", second ? 2 : 1));
+      @(negedge clk_bus);
+      #0.003;
+      if (bus_reset_edges != (second ? 2 : 1)) fail("scenario: the bus reset did not fall 10% before F1");
+      repeat (4) @(negedge clk_bus);
+      next_rst_bus_n = 1'b1;
+      handled_bus_resets = bus_reset_count;
+      wait_linked();
+      wait_transfer_idle();
+      reconfigure();
+      u_memory.valid_percent = 80;
+      begin
+        string cycle;
+        string what;
+
+        cycle = second ? "before" : "of";
+        what  = response ? "write response" : "read beat";
+        $display("bus reset falling late in the cycle %s a %s: taken on both sides at F%0d", cycle, what, second ? 2 : 1);
       end
     endtask
 
@@ -2701,7 +2821,9 @@ module dma_engine_tb #(
       int taken;
 
       initial_configuration(16'd0);
-      for (int round = 0; round < 16; round++) window_round(round % 2 == 1, (round / 2) % 4, round);
+      for (int round = 0; round < 16; round++)
+        window_round(round % 2 == 1, (round / 2) % 4, round >= 8, round);
+      for (int round = 0; round < 4; round++) window_bus_round(round % 2 == 1, round >= 2, round);
       for (int c = 0; c < CHANNELS; c++) begin
         post(small_descriptor(c));
         post(small_descriptor(c));
