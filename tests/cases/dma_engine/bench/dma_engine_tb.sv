@@ -2608,6 +2608,102 @@ module dma_engine_tb #(
       resume_traffic();
     endtask
 
+    // Both resets falling together with a commit, or in mode single a queue command, taken at F1 or F2
+    // The handshake runs to its end once the mem side is out of reset, so the shadows hold the committed
+    // configuration, which the burst lengths show with no commit since, or the word lands in its SRAM and its
+    // descriptor runs. The bus reset's clear of the register port's copies follows the handshake.
+    task automatic together_round(input bit queue_kind, input bit second, input int round);
+      logic [7:0]  address;
+      logic [31:0] data;
+      descriptor   d;
+      int          c;
+      bit          done;
+      int          old_codes [CHANNELS];
+
+      c = round % CHANNELS;
+      wait_linked();
+      wait_transfer_idle();
+      if (queue_kind) begin
+        d = small_descriptor(c);
+        d.index = 0;
+        queue_word(c, d.slot(), 0, d.word0(), done);
+        write_register(QUEUE_DATA_LOW, d.word1() & 64'hffff_ffff);
+        write_register(QUEUE_DATA_HIGH, d.word1() >> 32);
+        {address, data} = {QUEUE_COMMAND, queue_command(c, d.slot(), 1)};
+      end else begin
+        for (int k = 0; k < CHANNELS; k++) begin
+          old_codes[k] = code_now[k];
+          if (HALF_BEATS == 2) code_now[k] = old_codes[k] == 0 ? 1 + (k + round) % 3 : 0;
+          else code_now[k] = (old_codes[k] + 1 + (k + round) % 3) % 4;
+          code_before[k] = old_codes[k];
+          write_register(CHANNEL_CONFIG + 8'(k), config_word(k));
+        end
+        write_register(CONTROL, 32'h1);
+        {address, data} = {COMMIT, 32'(round)};
+      end
+      wait_transfer_idle();
+
+      @(negedge clk_bus);
+      bus_reset_fall();
+      mem_reset_fall();
+      next_valid   = !second;
+      next_write   = 1'b1;
+      next_address = address;
+      next_data    = data;
+      if (second) begin
+        @(negedge clk_bus);
+        next_valid = 1'b1;
+      end
+      #0.003;
+      if (!port_accepted)
+        fail($sformatf("request to %02h refused at F%0d of both resets falling together", address, second ? 2 : 1));
+      @(negedge clk_bus);
+      next_valid = 1'b0;
+      repeat (5) @(negedge clk_bus);
+      next_rst_bus_n = 1'b1;
+      next_rst_mem_n = 1'b1;
+      wait_linked();
+      wait_transfer_idle();
+      model_mem_reset();
+      handled_bus_resets = bus_reset_count;
+      handled_mem_resets = mem_reset_count;
+      write_register(INTERRUPT_STATUS, 32'h4);
+      reg_expect(CONTROL, '0, "after both resets and the handshake");
+      reg_expect(CHANNEL_CONFIG, '0, "after both resets and the handshake");
+      reg_expect(QUEUE_DATA_LOW, '0, "after both resets and the handshake");
+      reg_expect(QUEUE_COMMAND, '0, "after both resets and the handshake");
+
+      if (queue_kind) begin
+        reconfigure();
+        posted[c].push_back(d);
+        tail[c] = 1;
+        ring(c, done);
+        drain(20000);
+      end else begin
+        u_memory.log_requests = 1'b1;
+        foreach (first_beats[k]) first_beats[k] = 0;
+        for (int k = 0; k < CHANNELS; k++) begin
+          d = burst_descriptor(k, 2, 3);
+          plan(d, code_now[k]);
+          post(d);
+        end
+        drain(40000);
+        u_memory.log_requests = 1'b0;
+        for (int k = 0; k < CHANNELS; k++)
+          if (first_beats[k] != shown_beats(code_now[k]))
+            fail($sformatf("commit at F%0d of both resets: channel %0d bursts of %0d beats, committed %0d, before %0d",
+                           second ? 2 : 1, k, first_beats[k], shown_beats(code_now[k]), shown_beats(old_codes[k])));
+        reconfigure();
+      end
+      begin
+        string what;
+
+        what = queue_kind ? "queue command" : "commit";
+        $display("both resets falling together with a %s taken at F%0d: carried out after the mem reset", what,
+                 second ? 2 : 1);
+      end
+    endtask
+
     task automatic run_overlapping_resets;
       initial_configuration(16'd2000);
       traffic_limit = 16'd2000;
@@ -2627,6 +2723,8 @@ module dma_engine_tb #(
         end
       join
       drain(200000);
+      for (int round = 0; round < 4; round++) together_round(1'b0, round % 2 == 1, round);
+      if (single_mode) for (int round = 0; round < 4; round++) together_round(1'b1, round % 2 == 1, round);
       check_memory();
     endtask
 
