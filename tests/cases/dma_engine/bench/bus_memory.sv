@@ -208,9 +208,24 @@ module bus_memory (
     if (rst_n) edges_out_of_reset++;
     else edges_out_of_reset = 0;
 
+  // The engine's port, closed from F2 to B3. The power-up reset is low from time 0 with no fall, and the netlist's
+  // synchronizer clears only at the first edge, so there F1 is the second edge.
+  int reset_edges = -1;
+  int rise_edges = 0;
+  bit port_closed = 1'b0;
+
+  always @(negedge rst_n) reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (reset_edges < 1000) reset_edges++;
+    rise_edges = rst_n ? rise_edges + 1 : 0;
+    if (reset_edges == 2) port_closed = 1'b1;
+    if (rst_n && rise_edges >= 3) port_closed = 1'b0;
+  end
+
   always @(posedge clk or negedge clk) begin
     #0.002;
-    if (closed && (read_valid || write_valid || wdata_valid || rdata_ready || resp_ready))
+    if (port_closed && (read_valid || write_valid || wdata_valid || rdata_ready || resp_ready))
       fail($sformatf("bus valid or ready high between F2 of a bus reset and B3 (read %b write %b wdata %b rdata_ready %b resp_ready %b)",
                      read_valid, write_valid, wdata_valid, rdata_ready, resp_ready));
   end

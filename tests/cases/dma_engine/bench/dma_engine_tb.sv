@@ -320,7 +320,7 @@ module dma_engine_tb #(
   // at F2 of clk_bus after rst_mem_n falls and cleared at M6 after it rises, which no link up can precede.
   int  bus_reset_edges = -1;
   int  bus_rise_edges = 0;
-  bit  bus_closed = 1'b1;
+  bit  bus_closed = 1'b0;
   int  mem_reset_edges = -1;
   bit  mem_closed = 1'b0;
   int  mem_edges_after_rise = 0;
