@@ -226,7 +226,7 @@ module bus_memory (
   always @(posedge clk or negedge clk) begin
     #0.002;
     if (port_closed && (read_valid || write_valid || wdata_valid || rdata_ready || resp_ready))
-      fail($sformatf("bus valid or ready high between F2 of a bus reset and B3 (read %b write %b wdata %b rdata_ready %b resp_ready %b)",
+      fail($sformatf("bus valid or ready high from F2 of a bus reset to B3 (valids %b%b%b, readies %b%b)",
                      read_valid, write_valid, wdata_valid, rdata_ready, resp_ready));
   end
 
@@ -238,7 +238,7 @@ module bus_memory (
             write_valid === 1'b1 && write_ready, wdata_valid === 1'b1 && wdata_ready,
             resp_valid && resp_ready === 1'b1};
     if (seen != planned)
-      fail($sformatf("transfers at the edge (read, rdata, write, wdata, resp) %05b where the memory took %05b before it",
+      fail($sformatf("transfers at the edge (read, rdata, write, wdata, resp) %05b, the memory took %05b",
                      seen, planned));
     edge_resp_transfer = planned[0];
     edge_resp_error    = resp_error;

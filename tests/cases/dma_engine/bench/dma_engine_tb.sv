@@ -224,7 +224,7 @@ module dma_engine_tb #(
   // reg_ready is left out, since it follows reg_addr and reg_write.
   always @(bus_outputs, bus_timeout, bus_timeout_phase, irq, reg_rvalid)
     if (bus_edges > 0 && $realtime != bus_edge_time)
-      fail($sformatf("an output changed between clk_bus edges, %0.3f ns after the last (bus %h, bus_timeout %b, bus_timeout_phase %b, irq %b, reg_rvalid %b)",
+      fail($sformatf("an output changed %0.3f ns after an edge (bus %h, timeout %b, phase %b, irq %b, rvalid %b)",
                      $realtime - bus_edge_time, bus_outputs, bus_timeout, bus_timeout_phase, irq, reg_rvalid));
 
   // Resets that fall late in a cycle, 10% of a period before the edge, after the master's window has opened
@@ -1192,7 +1192,7 @@ module dma_engine_tb #(
     // Completions still queued are lost. The first completion that a channel posts afterwards shows which of its
     // descriptors had finished, so only those outstanding at a reset that no later completion settled may have been
     // cut short and lost their aborted completion as well.
-    // The register copies are cleared at F1, since the port still takes writes at that edge.
+    // The register copies are cleared at F2, since the port still takes writes at F1 and F2.
     function automatic void model_bus_reset();
       bus_reset_count++;
       for (int c = 0; c < CHANNELS; c++) begin
@@ -2318,10 +2318,10 @@ module dma_engine_tb #(
         if (bus_link_up_edges == 0) fail("held doorbell taken before the fourth clk_mem edge after step 5");
         deadline = bus_link_up_edges + 1;
         if (taken_edge > deadline)
-          fail($sformatf("held doorbell taken at B%0d, later than four clk_mem and three clk_bus edges after step 5 at B%0d",
+          fail($sformatf("held doorbell taken at B%0d, later than 4 clk_mem and 3 clk_bus edges after step 5 at B%0d",
                          taken_edge - reset_rise_edge, bus_step5_edge - reset_rise_edge));
       end
-      $display("bus reset %0d: falling %0.0f%% into the cycle, %0d edges long, step 5 at B%0d, held doorbell taken at B%0d",
+      $display("bus reset %0d: falling %0.0f%% into the cycle, %0d edges, step 5 at B%0d, held doorbell taken at B%0d",
                round, 100.0 * fraction, hold, bus_step5_edge - reset_rise_edge, taken_edge - reset_rise_edge);
       resume_traffic();
     endtask
@@ -2459,7 +2459,7 @@ module dma_engine_tb #(
                          taken_edge - mem_step5_bus_edges));
       end
       wait_transfer_idle();
-      $display("mem reset %0d: step 2 at clk_bus edge %0d after the fall, held commit taken at B%0d, %0d clk_bus edges after step 5",
+      $display("mem reset %0d: step 2 at F%0d of clk_bus, held commit taken at B%0d, %0d clk_bus edges after step 5",
                round, mem_step2_edge - fall_edge, taken_edge - reset_rise_edge, taken_edge - mem_step5_bus_edges);
 
       // The queues are empty, bit 2 clears, and traffic carries on
@@ -2808,7 +2808,8 @@ module dma_engine_tb #(
       @(negedge clk_bus);
       next_valid = 1'b0;
       #0.003;
-      if (!write && read_answers == answers) fail($sformatf("read taken at F%0d of a reset not answered", second ? 2 : 1));
+      if (!write && read_answers == answers)
+        fail($sformatf("read taken at F%0d of a reset not answered", second ? 2 : 1));
       repeat (4) @(negedge clk_bus);
       if (mem_kind) begin
         next_rst_mem_n = 1'b1;
@@ -2911,7 +2912,8 @@ module dma_engine_tb #(
 
         cycle = second ? "before" : "of";
         what  = response ? "write response" : "read beat";
-        $display("bus reset falling late in the cycle %s a %s: taken on both sides at F%0d", cycle, what, second ? 2 : 1);
+        $display("bus reset falling late in the cycle %s a %s: taken on both sides at F%0d", cycle, what,
+                 second ? 2 : 1);
       end
     endtask
 
