@@ -18,7 +18,7 @@ reset, a gate enable or an SRAM input. It worked cases through the compute tile'
 section "Resets" and those after it, at the current periods (860 ps on both of the DMA engine's clocks, 855 ps on
 clk_host), and the cases that it found sound are listed below the table. Rows Q5 to Q7 come from working cases through
 the DMA engine's reset copies, its bus port at a bus reset and its overlapping resets as the fixes of Q1 to Q4 left
-them. Unit tests are named as CTest knows them, bench runs are the compute tile's testbench with the plusarg given, CI
+them. Unit tests are named as CTest knows them, bench runs are the testbench of the block that the row concerns, with the plusarg given, CI
 steps are named as the CI log names them, and run records are cited by title. "Not yet" means that the test or run is
 still to be made. The figures behind R1 are worked out in "Specification", section "Clock power".
 
@@ -625,13 +625,12 @@ still to be made. The figures behind R1 are worked out in "Specification", secti
      - Serious
      - Every register-port output changes only just after a clk_bus edge, as on the compute tile's host port. The
        pins and the port's logic close together on the clocked copy of each reset, and each write is carried out
-       whole at the edge that takes it, F1 included, so the command FIFO's pointer still moves no later than the
-       flush request and the drain is unchanged. Read data and read valid take no clear, so a read taken at F1 is
-       answered, and the interrupt registers, the timeout and the divider take the clocked copy. The bus port and
-       ``bus_timeout`` keep closing at once, since the memory behind the bus port shares ``rst_bus_n``.
-     - Not yet (the DMA engine's bench run ``+test=reset_window``, in which each reset falls 10% of a period before
-       a clk_bus edge around a doorbell, a queue command, a commit and a read, under the check of transfers against
-       ``reg_ready`` and a check in every run that the port's outputs stay still over the last 30% of each cycle)
+       whole at the edge that takes it, up to the edge at which the copy asserts, so the command FIFO's pointer
+       still moves no later than the flush request and the drain is unchanged. Read data and read valid take no
+       clear, so a read taken at that edge is answered, and the interrupt registers, the timeout and the divider
+       take the clocked copy.
+     - Bench run ``+test=reset_window`` in both modes, under the check of every transfer against ``reg_ready`` and the
+       check that the port's outputs stay still over the last 30% of each cycle
    * - Q2
      - Both clocks run at 860 ps with clk_mem edges 300 ps after clk_bus edges (edge b0 at 0 ps), and ``rst_mem_n`` is
        low from 200 to 700 ps, which covers one clk_mem edge, as the shortest mem reset alone may, and no clk_bus
@@ -645,10 +644,8 @@ still to be made. The figures behind R1 are worked out in "Specification", secti
      - After a mem reset the register port counts the mem side as linked only once the bus side has seen that
        reset's flush request. A bit set while ``u_mem_reset_bus_sync`` is asserted and cleared at the edge that sees
        the mem link's request holds the port unlinked in between, whatever the reset's length.
-     - Not yet (the DMA engine's bench run ``+test=mem_reset`` with a mem reset that covers one clk_mem edge and no
-       clk_bus edge, the flush request delayed by most of a clk_bus period on its way to the bus side, and the
-       bench's check against commits, queue commands and doorbells taken during a mem reset held from the first
-       clk_bus edge after the fall of ``rst_mem_n`` to M6 after its rise instead of while ``rst_mem_n`` is low)
+     - Bench run ``+test=mem_reset``, in mode ``func`` with mem resets that cover one clk_mem edge and no clk_bus
+       edge and the flush request delayed by 90% of a clk_bus period on its way to the bus side
    * - Q3
      - A status read is taken at clk_host edge E0, and ``rst_host_n`` falls within the last 256.5 ps before E1 (30%
        of 855 ps). ``host_rvalid``, which has no reset, is high, but ``host_rdata`` is cleared with no clock inside the
@@ -661,9 +658,7 @@ still to be made. The figures behind R1 are worked out in "Specification", secti
      - The divider, the status counters with their staging registers and the interrupt take ``u_host_reset_copy`` in
        place of the synchronizer's output, and the read data register takes no clear, so every host output changes only just after a clk_host
        edge and a read taken on the first two edges returns the value of the register read.
-     - Not yet (the compute tile's bench run ``+test=transfer_reset``, whose reads during a host reset now require
-       zero data, with reads taken at the edge before the fall and at the first two edges after it checked against
-       the register's value)
+     - Bench run ``+test=transfer_reset`` in both modes
    * - Q4
      - In mode ``host`` ``rst_host_n`` and ``rst_core_n`` fall together, and a bank write command is taken at the
        first clk_host edge after the fall and raises its request. At the second edge both of the host's copies
@@ -677,9 +672,7 @@ still to be made. The figures behind R1 are worked out in "Specification", secti
        core is out and has answered it. The transfer then has the outcome that it has under a core reset alone, and
        the specification gives that outcome for overlapping resets, with the writes that the host port refuses while
        the clear waits.
-     - Not yet (the compute tile's bench run ``+test=overlap_reset`` in both modes, which drops both resets together
-       around a bank write, a commit and a start and checks that the SRAM word is written, the shadows are loaded and
-       the start runs once with its interrupt and run count)
+     - Bench run ``+test=overlap_reset`` in both modes
    * - Q5
      - Mode ``func``, a doorbell for channel 3 is presented in cycle n, and ``rst_bus_n`` falls inside the setup and
        hold window of the register port's reset copy at the edge F1 that ends cycle n. The doorbell is taken at F1.
@@ -695,8 +688,8 @@ still to be made. The figures behind R1 are worked out in "Specification", secti
        at F1 and F2 and carries them out, the command FIFO's pointer still moves no later than the flush request,
        which rises on the same copy, and the reset tables, the link-up figures of mode ``single`` and the port
        text count from F2.
-     - Not yet (the reset-term check once it stops setting one-stage copies apart, and the DMA engine's bench run
-       ``+test=reset_window`` with requests presented in the cycles that end at F1 and at F2)
+     - CI step ``dma_reset_terms`` (one-stage copies are findings), and bench run ``+test=reset_window`` in both
+       modes with requests taken at F1 and at F2
    * - Q6
      - A write response is presented on the DMA engine's bus port in cycle n, and ``rst_bus_n`` falls so that the
        memory, which shares that reset, drops ``bus_resp_valid`` with no clock inside the window of the edge that
@@ -711,22 +704,21 @@ still to be made. The figures behind R1 are worked out in "Specification", secti
        after clk_bus edges. The bus master closes the port on its own clocked copy at F2, so both sides see the
        same valids and readies at every edge and agree on the transfers, also where one copy asserts an edge late.
        ``bus_timeout`` falls with the timeout flag on the register port's copy.
-     - Not yet (the DMA engine's bench with its memory model closing at F2, a check that the bus port's outputs
-       stay still over the last 30% of each cycle, and ``+test=reset_window`` around a read beat and a write
-       response; the reset-term check follows resets from the block's ports only)
+     - Bench runs ``+test=bus_reset`` and ``+test=reset_window`` in both modes, with the memory model closing at F2,
+       the checks that every bus transfer and response push is one that both sides took at an edge, and the check
+       that the bus port's outputs stay still over the last 30% of each cycle
    * - Q7
      - In mode ``single`` of the DMA engine ``rst_bus_n`` and ``rst_mem_n`` fall together, and a queue command is
        taken at F1 and raises the access request. At F2 both of the register port's copies assert, and the held-off
        clear, which the mem side's reset allowed at once, clears the request, queue data and queue command at F3
        while the access unit's synchronizer of the request is held in reset. The word never reaches its SRAM,
        although ``reg_ready`` showed it taken, and a commit taken there is dropped the same way.
-     - Minor
+     - Serious
      - The bus reset's clear waits while either handshake is open whatever the mem reset does. The request stays
        up until the mem side is out of reset and answers it, the shadows load or the word lands, and the clear
        follows the handshake's end. Queue words and doorbells in the command FIFO are still dropped with the
        queues, as the mem reset's stated outcome.
-     - Not yet (the DMA engine's bench runs ``+test=overlapping_resets`` in both modes with a commit and a queue
-       command taken at F1 or F2 of both resets falling together)
+     - Bench run ``+test=overlapping_resets`` in both modes
 
 Cases found sound in the reset reading
 --------------------------------------
