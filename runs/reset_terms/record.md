@@ -45,9 +45,43 @@ engine's one-stage copies were 7 and 13 findings. The check now sets apart a reg
 its reset's own synchronizer on the same clock, since such a register is a stage of that synchronizer, and its own
 case holds one copy set apart and one planted copy that takes the synchronizer through logic and is found.
 
+## One-stage copies and declared inputs
+
+The check above set apart the DMA engine's one-stage copies, and it followed resets from the reset ports alone. A
+copy one flip-flop deep can go metastable when its reset falls inside its window and settle late in the next cycle,
+inside the window of every element behind it. The memory behind the DMA engine's bus port dropped its valids and
+readies with no clock on `rst_bus_n`, and they reached the response FIFO's push and the buffer halves' loads through
+logic. From 501b696 the check follows every register that a reset reaches without clearing it as a one-stage source,
+settled only by a second register that samples it directly, and it follows the input ports that each block declares
+in `reset_inputs.txt` as changing between edges on a reset. Its own case gained a planted one-stage copy, a register
+cleared by such a copy, and a declared input (9 findings, none mended), and five bad declarations that stop it.
+
+The DMA engine's mend puts a synchronizer stage without a clear in front of each copy, as on the compute tile, and
+closes the bus port and the memory behind it on clocked copies, so the block declares no input (3529fcd). Both
+columns were run with the check at 501b696 on each reduced netlist, before on the RTL at 2b9d3d6 with the inputs
+declared as that RTL's specification gave them, after on the RTL at e6596e5.
+
+| Block, configuration | Before | After |
+|---|---|---|
+| DMA engine, reduced | 1,186 pins at 1,075 elements (1,013 flip-flops, 61 clock gates, 1 SRAM): 1,083 one-stage copy, 103 port input, exit 1 | none, 8 synchronizer stages set apart, exit 0 |
+| DMA engine, full | 2,375 pins: 2,259 one-stage copy, 116 port input, exit 1 | none, 14 synchronizer stages set apart, exit 0 |
+
+```
+finding g_bank[0].u_bank.u_read_data.clock_gate_1/ENA ICGx1_ASAP7_75t_R reset rst_mem_n (one-stage copy u_mem_reset_tree.g_copy[2].g_edge.u_copy.reset_copy_n$_DFF_P_) [gates 64 registers, 0 SRAMs]: ...
+cause bus_resp_valid (reset rst_bus_n, port input): 22 pins of 22 elements
+cause bus_read_ready (reset rst_bus_n, port input): 68 pins of 68 elements
+```
+
+Of the DMA engine's 1,186 findings before the mend, 441 were reached through logic alone and the rest through the
+clear pins of registers that the one-stage copies clear. On the compute tile's RTL at 2b9d3d6 the extended check
+gives no finding on the reduced and full configurations (6 and 12 synchronizer stages set apart). The compute tile's
+change of this step (e0735c6) touches only the host reset's clear term, and CI step `reset_terms` runs the check on
+it. The compute tile's plus configuration was not run with the extended check.
+
 ## What was not checked
 
-A one-stage copy can go metastable when its reset falls in its window, and the check does not judge it. Paths from a
-copy through a register's clear pin to an element that the reset does not clear are now single-cycle paths that the
-timer leaves out by default (README, known issues). Port inputs that another block drops on its own reset are not
-followed.
+Paths from a copy through a register's clear pin to an element that the reset does not clear are single-cycle paths
+that the timer leaves out by default (README, known issues). A port input is followed only where its block declares
+it, and nothing checks the outside memory against the DMA engine's specification. Payload inputs (`bus_rdata`,
+`bus_rdata_error`, `bus_resp_error`) were never declared, and the walk does not go on from registers that it reports
+itself or from SRAM outputs.
