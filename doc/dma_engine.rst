@@ -1387,11 +1387,12 @@ arbiter into a channel's state register, about 20 cells, and its slack jumps by 
 next as placement changes, so the WNS does not follow the period in order. In the 94 × 82 µm core the starts gave
 −26.4%, −9.3%, −11.8% and −6.0% at 750, 860, 870 and 880 ps. In the 94 × 77.3 µm core they gave −12.9%, −14.7%,
 −10.6%, −5.9%, −0.4% (func, −3.3% in ``single``), −7.9% and −1.2% (−3.2%) at 880, 910, 920, 925, 930, 935 and
-940 ps, and we took 935 ps. The reset changes (section "Resets") changed the netlist twice. With the first, starts
+940 ps, and we took 935 ps. The reset changes (section "Resets") changed the netlist three times. With the first, starts
 at 860, 870, 880, 890, 900, 915, 920, 925 and 935 ps gave −9.0%, −10.3%, −5.0%, −5.5%, −5.7%, −3.7%, −2.0%, −1.9%
 (−2.8% in ``single``) and −3.5%, and with the second, which put the register port's outputs on clocked copies,
-starts at 850, 860, 870 and 880 ps gave −9.7%, −5.4%, −5.7% and −7.0%. We take 880 ps, whose start lies nearest
-the middle of the window in both modes.
+starts at 850, 860, 870 and 880 ps gave −9.7%, −5.4%, −5.7% and −7.0%. With the third, the second synchronizer
+stage and the clocked bus port, the start at 880 ps gave −7.3% in both modes. We take 880 ps, whose start lies
+nearest the middle of the window in both modes.
 
 Configurations
 --------------

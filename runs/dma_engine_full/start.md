@@ -1,6 +1,52 @@
 # DMA engine start
 
-## Start after the reset mend
+## Start after the second reset stage
+
+Every reset copy of the DMA engine that reaches logic now has a synchronizer stage without a clear in front of it
+and asserts at the second edge after the fall, the bus port and the memory behind it close on clocked copies, and
+the bus reset's clear waits for an open handshake while the mem side is in reset ("DMA engine", sections "Ports"
+and "Resets", design review rows Q5 to Q7). The netlist and the start changed again. `make start_report
+BLOCK=dma_engine BLOCK_CONFIG=full NUM_CORES=4` in a clone of main at 3dde2d7 (`/work/s3d`) gave a start inside the
+window at the present 880 ps on the first try, so the periods stay.
+
+| File | md5 |
+|---|---|
+| `1_2_yosys.v` | dc02e75b |
+| `3_place.odb` | de17baf3 |
+
+| Figure | After the second stage | Before (below) |
+|---|---|---|
+| Cells (taps and end caps aside) | 20,435, of which 4,563 flip-flops | 20,503, of which 4,552 |
+| Standard-cell area | 3,272.8 um2 | 3,268.9 um2 |
+| Utilization | 65.4% | 65.3% |
+| Clock gates | 180: 84 at depth 1, 40 at depth 2, 56 at depth 3 | same |
+| func WNS | -64.3 ps (-7.31% of clk_mem's 880 ps) | -61.6 ps (-7.01%) |
+| func worst path captured by clk_bus | +34.7 ps (`reg_addr[1]` to a completion FIFO read gate's enable) | +52.5 ps |
+| func worst path captured by clk_bus_div | -2.0 ps (timeout limit register to a gate enable in the timeout) | +32.1 ps |
+| single WNS | -64.3 ps (-7.31% of clk_bus's 880 ps) | -61.6 ps |
+
+```
+worst_path_func -64.3 clk_mem u_request_fifo.u_write.write_pointer_gray[2]$_DFF_P_/Q u_request_fifo.u_write.g_entry[3].u_entry.q[4]$_DFF_P_/D
+crossing_func_clk_bus_to_clk_mem endpoints 205 excepted 205 outside 0 worst 573.3 clk_mem ...
+crossing_func_clk_mem_to_clk_bus endpoints 157 excepted 157 outside 0 worst 343.7 clk_bus ...
+```
+
+The worst path is the same request FIFO path as before, in both modes, and every crossing is timed under its
+exception. The path into the divided clock's timeout gate now fails by 2.0 ps, which the window does not judge.
+
+`make full` with `FULL_BLOCKS=dma_engine:full` in the same clone took this start as up to date and judged its null
+edits: the seeds 2, 3 and 4 (426 flip-flops within the guard left in place) agree with the start
+(`null_edits.txt`), WNS does not move, TNS moves by at most 0.006 ps and wirelength by at most 0.028%, and
+`flow/start_window.py` gives -7.31% in both modes. Sign-off's early checks (`signoff run signoff/dma_engine.toml
+--early ... -D config=full`, folder `build/signoff/early_dma_full` there) pass placement, constrained, sdc and
+exceptions: 11,189 timed endpoints and 54 exceptions covering 1,492 endpoints. The inputs were frozen again
+(`freeze.sha256`). This start was not made a second time from a clean checkout.
+
+![start placement after the second reset stage, each gate's registers in a colour of their own, SRAMs grey](start.png)
+
+The section below describes the start before this change, and the picture it names is now this start's.
+
+## Start after the reset mend, superseded
 
 Every reset copy of the DMA engine that reaches logic now asserts on a clock edge, and the register port's outputs
 change only just after a clk_bus edge ("DMA engine", section "Resets", and design review rows Q1 and Q2), so the RTL,
@@ -59,7 +105,7 @@ guard left in place) agree with the start (`null_edits.txt`): WNS does not move,
 wirelength by at most 0.025%, and `flow/start_window.py` gives -7.01% in both modes. The inputs were frozen again
 (`freeze.sha256`).
 
-![start placement after the reset mend, each gate's registers in a colour of their own, SRAMs grey](start.png)
+(The picture of this start was replaced by the one above.)
 
 Every section below describes the start before the mend. Its tree-step screen ("Tree setting of the DMA engine
 start") was made on that start and is superseded with it.
