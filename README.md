@@ -119,16 +119,21 @@ Work toward the second release, at the commit that adds this paragraph:
   113 s of a 508 s run ("Trial tree"). The core tree's built W lies 42 and 63 ps after the prediction there, within
   14 ps of it on the reduced compute tile and 59 and 84 ps after it on the reduced DMA engine. Nine tool tests cover
   it. The engine does not read the figures yet.
-- Both blocks' resets now reach the registers behind a logic term through copies that assert on a clock edge, so
-  no register without that reset, gate enable or SRAM input captures a reset that falls between edges, and each
-  port carries out whole what it took ("Specification", section "Resets", and "DMA engine", section "Resets"). CI
-  step `reset_terms` and `dma_reset_terms` check each reduced block's synthesized netlist for any such path
-  (`tests/cases/reset_terms/README.md`), which found 427 and 1,645 pins before the mend and none after it
-  ("Reset terms before and after the reset mend"). A design review of the change (rows Q1 to Q4) then put every
-  register-port and host-port output on clocked copies as well, held the DMA engine's port unlinked until it sees a
-  mem reset's flush request, and stated the outcome of overlapping resets on the compute tile. The compute tile's
-  bench gained runs `transfer_reset` and `overlap_reset`, and the DMA engine's `reset_window` and a check of every
-  taken transfer against `reg_ready`.
+- Both blocks' resets reach the registers behind a logic term only through copies that assert on the second clock
+  edge after the fall, each behind a synchronizer stage of its own, so no register without that reset, gate enable,
+  SRAM input or port output sees a reset that falls between edges, even where a copy's first flop goes metastable.
+  The DMA engine's bus port and the memory behind it close on clocked copies of `rst_bus_n` at that edge, so no bus
+  input changes between edges either. Each port carries out whole what it took, also when both of a block's resets
+  fall together: the held-off clear of the transfer registers waits for an open handshake whatever the other
+  reset does ("Specification", section "Resets", and "DMA engine", sections "Ports" and "Resets"). CI steps
+  `reset_terms` and `dma_reset_terms` check each reduced block's synthesized netlist for any reset, copy one flop
+  deep or declared port input that reaches such an element through logic (`tests/cases/reset_terms/README.md`). The
+  check found 427 and 1,645 pins on the blocks' first RTL, then 1,186 on the DMA engine's one-flop copies and bus
+  inputs once it followed them, and none after each mend ("Reset terms before and after the reset mend"). Design
+  review rows Q1 to Q7 give the faults found in the resets and their fixes. The compute tile's bench runs
+  `transfer_reset` and `overlap_reset` and the DMA engine's `reset_window`, `bus_reset` and `overlapping_resets`
+  take transfers on the edges around each reset and both resets falling together, and the DMA engine's bench checks
+  every taken transfer against `reg_ready`, and every bus transfer against the memory's, at each edge.
 - The five-layer start (`BLOCK_CONFIG=plus`) was made again after the mend ("Compute tile start with five
   layers"): 61,805 cells, 66.5% utilization, WNS -8.40% and -7.77% of new periods of 855 and 860 ps, since at the
   earlier periods the mended start lay outside the window. It is frozen, and its null edits and early checks pass.
@@ -253,25 +258,17 @@ What is open is in the known issues.
   also reports paths that end on elements which the same reset clears, such as the DMA engine's timeout gates
   behind the bus reset's divider (-390.0 ps). Turning the arcs on in the flow would therefore need exceptions first,
   and no run was made with them.
-- **The DMA engine's reset copies are one flip-flop deep.** Each copy that reaches logic samples its synchronizer's
-  output on the first edge after the reset falls ("DMA engine", section "Resets"), and can go metastable when the
-  reset falls inside that flop's window. The reset-term check sets such a copy apart and does not judge this. The
-  compute tile puts a second stage in front of each copy. A two-stage copy on the DMA engine's mem side failed the
-  link-up bound of the mem reset bench run at two of three seeds, and the design was not changed further.
-- **Reset corners not covered.** `bus_timeout` still falls between clk_bus edges on a bus reset, since its
-  outside receiver samples it only on the edges that `bus_timeout_phase` marks ("DMA engine", section "Ports"). A
-  new mem reset that lands as the previous flush request falls (the request low for under three edges) could clear
-  the bit that holds the register port unlinked (design review Q2) on the old request, and no bench run makes that
-  case. The compute tile's run `overlap_reset` drops both resets at one instant of the cycle at the bench's clock
-  ratio only, and the outcome it checks holds only where the core is in reset by the time its side would take the
-  request (design review Q4).
-- **Port inputs are outside the reset-term check.** If the memory outside the DMA engine drops `bus_resp_valid` or
-  `bus_rdata_valid` with no clock on its own reset, that input still reaches the response FIFO's push and the buffer
-  halves' gates. The check follows resets from the block's reset ports only.
-- **The DMA engine bench's link-up bounds.** Its reset tests time link up from B6 and M6, where the specification
-  now counts from step 5, which can come later ("Bus reset alone", "Mem reset alone"). The bench runs pass, but a run
-  in which step 5 comes after B6 or M6 would fail on a correct design. The mem reset test also takes step 2 by the
-  third clk_bus edge, which holds at the bench's periods and is close at the specification's 1.5 clock ratio.
+- **Reset corners not covered.** A new mem reset that lands as the previous flush request falls (the request low
+  for under three edges) could clear the bit that holds the register port unlinked (design review Q2) on the old
+  request, and no bench run makes that case. The compute tile's run `overlap_reset` drops both resets at one
+  instant, at four points of the host cycle, and never one reset shortly after the other. In mode host the core
+  runs on clk_host, so there the fall never moves against the core clock. The case of the DMA engine's
+  specification in which a stage misses the fall and its copy asserts one edge late, at F3, can't occur in RTL
+  simulation and is not exercised.
+- **The memory outside the DMA engine is taken on trust.** The DMA engine's specification requires the memory
+  behind the bus port to close on a clocked copy of `rst_bus_n` at F2, and the bench's memory model does so. Nothing
+  in the block can enforce it, and the reset-term check follows a port input only where the block declares it
+  (`reset_inputs.txt`), which the DMA engine does for none now. Payload inputs were never declared.
 - **Release 1.0 misses five of its bars.** The failing enables in both modes, clock power in both modes and cell
   area are missed on the compute tile (the three items below), so the release does not meet its bars on the block
   that it names. Six attempts were made in all, four of them on the current start ("regate on the current start").
