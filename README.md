@@ -134,19 +134,21 @@ Work toward the second release, at the commit that adds this paragraph:
   `transfer_reset` and `overlap_reset` and the DMA engine's `reset_window`, `bus_reset` and `overlapping_resets`
   take transfers on the edges around each reset and both resets falling together, and the DMA engine's bench checks
   every taken transfer against `reg_ready`, and every bus transfer against the memory's, at each edge.
-- The five-layer start (`BLOCK_CONFIG=plus`) was made again after the mend ("Compute tile start with five
-  layers"): 61,805 cells, 66.5% utilization, WNS -8.40% and -7.77% of new periods of 855 and 860 ps, since at the
-  earlier periods the mended start lay outside the window. It is frozen, and its null edits and early checks pass.
-  The tree settings BUFx10 and BUFx6f, derived from the BUFx4 list's loss ("Why the BUFx4 tree lost timing"), are
-  continued with the default, each with three reruns. The two runs judged on the earlier start ("Tree setting of
-  the five-layer start", section "Judged runs so far") are superseded with it.
+- The five-layer start (`BLOCK_CONFIG=plus`) was made again after each reset change ("Compute tile start with
+  five layers"). The latest, after the overlapping-reset mend, has 61,815 cells, 66.4% utilization and WNS -9.26%
+  and -8.63% of the periods of 855 and 860 ps, set after the first reset change since at the earlier periods that
+  start lay outside the window. It is frozen, and its null edits and early checks pass. The tree settings BUFx10
+  and BUFx6f, derived from the BUFx4 list's loss ("Why the BUFx4 tree lost timing"), are to be continued with the
+  default, each with three reruns. The two runs judged on the first start ("Tree setting of the five-layer start",
+  section "Judged runs so far") are superseded with it.
 - The DMA engine exists: its specification, reviewed by working cases before any RTL (rows Z1 to Z19 of the design
   review), RTL, a self-checking bench with a reference model and crossing checks (nine tests, both modes, each reset
-  alone), SDCs for modes func and single, and its own flow settings. Its start after the reset mend ("DMA engine
-  start") has 20,503 cells at 65.3% utilization, 180 gates nested up to three deep, WNS -7.01% of 880 ps in both
-  modes and every crossing under its exception, and sign-off's early checks and the null edits pass. It is frozen
+  alone), SDCs for modes func and single, and its own flow settings. Its start after the second reset stage
+  ("DMA engine start") has 20,435 cells at 65.4% utilization, 180 gates nested up to three deep, WNS -7.31% of
+  880 ps in both modes and every crossing under its exception, and sign-off's early checks and the null edits
+  pass. It is frozen
   with its inputs. The floorplan was derived again from the first starts' placed area (59.9%), and the periods were
-  set from starts at thirteen periods over the mend's two steps, as at seven before it, since the worst path's delay moves by tens
+  set from starts at thirteen periods over the first reset change's two steps, as at seven before it, since the worst path's delay moves by tens
   of picoseconds from one start to the next. The tree-step screen on the earlier start ("Tree setting of the DMA
   engine start") sends BUFx6f and BUFx10 on with the default. No DMA engine variant is judged yet.
 - Both blocks share one set of flow hooks, which take each block's names from its settings; `make start`,
@@ -391,13 +393,13 @@ What is open is in the known issues.
   requirements' range of 25,000 to 45,000. Nothing was cut to match.
 - **The full-adder map is off.** The stock hold repair stopped with ODB-1200 on FAx1 cells, so synthesis maps adders
   to simple gates, as the closing notes for ASAP7 at size advise.
-- **Second release not done.** Both starts were made again after the reset mend, and no candidate run on them is
+- **Second release not done.** Both starts were made again after each reset change, and no candidate run on them is
   judged yet, so no tree setting is chosen and no baseline, band or enable table is recorded. The compute tile's
   runs take about two hours each, and the two blocks' runs are made one at a time each, side by side. The tool does
   not yet predict the tree builder's own view of the tree (engine tests derived again for the builder-view model,
   57 of 65 of them passing, were not kept and are not in the repository), has no margin, and builds its trial tree
   but neither fits its model to it nor decides again.
-- **The DMA engine is smaller than the requirements' size.** Its start has 20,503 cells where the requirements give
+- **The DMA engine is smaller than the requirements' size.** Its start has 20,435 cells where the requirements give
   about 25,000, and nothing was added to reach that.
 - **The DMA engine's worst path moves from start to start.** Before the reset mend, WNS jumped by up to 130 ps
   between starts at periods 5 ps apart, and after it the worst path's delay moved by tens of picoseconds between

@@ -1,6 +1,52 @@
 # Compute tile start with five layers
 
-## Start after the reset mend
+## Start after the overlapping-reset mend
+
+The host reset's clear of the transfer registers now waits for an open handshake also while the core is in reset,
+so a transfer that the host port took is carried out when both resets fall together ("Specification", section
+"Resets", design review row Q4). The change is one term in `host_interface.sv`, and it changed the netlist and the
+start. `make start_report BLOCK=compute_tile BLOCK_CONFIG=plus NUM_CORES=5` in a clone of main at 3dde2d7
+(`/work/s3c`) gave a start inside the window at the present periods on the first try, so they stay.
+
+| File | md5 |
+|---|---|
+| `1_2_yosys.v` | 8970fcc2 |
+| `3_place.odb` | 6e08e730 |
+
+| Figure | After the mend | Before (below) |
+|---|---|---|
+| Cells (taps and end caps aside) | 61,815, of which 4,632 flip-flops | 61,805, of which 4,632 |
+| Standard-cell area | 7,598.3 um2 | 7,601.9 um2 |
+| Utilization | 66.4% | 66.5% |
+| Clock gates | 255 (55, 8 and 192 at depths 1, 2 and 3) | same |
+| func WNS | -79.2 ps (-9.26% of 855 ps) | -71.9 ps (-8.40%) |
+| func worst path captured by clk_host | -26.7 ps (`host_addr[1]` into a layer geometry register) | -27.6 ps |
+| host WNS | -74.2 ps (-8.63% of 860 ps) | -66.9 ps (-7.77%) |
+
+```
+worst_path_func -79.2 clk_core u_array.g_row[5].u_row.g_column[0].u_mac.u_operands.activation_q[3]$_DFF_P_/Q u_array.g_row[5].u_row.g_column[0].u_mac.u_product.product_q[15]$_DFF_P_/D
+crossing_func_clk_host_to_clk_core endpoints 276 excepted 276 outside 0 worst 366.9 clk_core ...
+crossing_host_core_to_host endpoints 37 excepted 37 outside 0 worst 655.5 clk_host ...
+```
+
+The worst path is again a MAC product register's, now in row 5, and mode func's worst path ends on clk_core as the
+specification requires. Every crossing is timed under its exception in both modes (276 and 37 endpoints in func,
+275 and 37 in host). The change to the netlist is a few cells, and the 7 ps of WNS come from the placement, as
+between the starts 5 ps apart below.
+
+`make full` with `FULL_BLOCKS=compute_tile:plus` in the same clone took this start as up to date and judged its null
+edits: the seeds 2, 3 and 4 (525 flip-flops within the guard left in place) agree with the start (`null_edits.txt`),
+WNS does not move, TNS moves by at most 0.009 ps and wirelength by at most 0.016%, and `flow/start_window.py` gives
+-9.26% and -8.63%. Sign-off's early checks (`signoff run signoff/compute_tile.toml --early ... -D config=plus`,
+folder `build/signoff/early_compute_tile_plus` there) pass placement, constrained, sdc and exceptions: 14,839 timed
+endpoints and 24 exceptions covering 1,264 endpoints. The inputs were frozen again (`freeze.sha256`). This start was
+not made a second time from a clean checkout.
+
+![start placement after the overlapping-reset mend, each gate's registers in a colour of their own](start.png)
+
+The sections below describe the starts before this change, and the picture they name is now this start's.
+
+## Start after the reset mend, superseded
 
 Every reset of the tile now reaches the registers behind a logic term through a copy that asserts on a clock edge,
 and every host output changes only just after a clk_host edge ("Specification", section "Resets", and design review
@@ -53,7 +99,7 @@ the guard left in place) agree with the start (`null_edits.txt`): WNS does not m
 and wirelength by at most 0.018%, and `flow/start_window.py` gives -8.40% and -7.77%. The inputs were frozen again
 (`freeze.sha256`).
 
-![start placement after the reset mend, each gate's registers in a colour of their own](start.png)
+(The picture of this start was replaced by the one above.)
 
 Every section below describes the start before the mend. Its judged runs ("Tree setting of the five-layer start")
 were made on that start and are superseded with it.
