@@ -31,8 +31,8 @@ crossing_host_core_to_host endpoints 37 excepted 37 outside 0 worst 655.5 clk_ho
 
 The worst path is again a MAC product register's, now in row 5, and mode func's worst path ends on clk_core as the
 specification requires. Every crossing is timed under its exception in both modes (276 and 37 endpoints in func,
-275 and 37 in host). The change to the netlist is a few cells, and the 7 ps of WNS come from the placement, as
-between the starts 5 ps apart below.
+275 and 37 in host). The start gained 10 cells and lost 7.3 ps of WNS. Starts 5 ps apart below moved the worst
+path by up to 40 ps, so we take the change for one of placement, which was not traced.
 
 `make full` with `FULL_BLOCKS=compute_tile:plus` in the same clone took this start as up to date and judged its null
 edits: the seeds 2, 3 and 4 (525 flip-flops within the guard left in place) agree with the start (`null_edits.txt`),
