@@ -56,7 +56,7 @@ run on its own case), the workload's annotation of the netlist, and `regate` on 
 (legal placement and equivalence by sign-off, replay and test enables by our own check). The compute tile is also
 synthesized again from two copies at paths of other lengths, which must give the same netlist. Last, it plants the
 drawn faults in copies and requires each to be caught without the freeze check. It ends with a line
-`CI: N passed, N failed`. From a clean clone with an empty HOME at 26c1d26, with NUM_CORES=4 beside two full-size
+`CI: N passed, N failed`. From a clean clone with an empty HOME at c54c4bb, with NUM_CORES=4 beside two full-size
 continuations, it passed 59 steps in 12 minutes.
 
 Full-size runs are make targets outside CI. `BLOCK` is `compute_tile` (configurations `reduced`, `full` for
@@ -247,19 +247,22 @@ What is open is in the known issues.
 
 ## Known issues
 
-- **Paths through a register's clear pin are not timed.** Both blocks' reset copies now change only just after a
-  clock edge, so a path from a copy through a cleared register's clear pin and on to a register, gate enable or SRAM
-  input that the reset does not clear is a single-cycle path. The timer leaves clear and preset arcs out unless
+- **Paths through a register's clear pin are not timed.** Both blocks' reset copies change only just after a clock
+  edge, so a path from a copy through a cleared register's clear pin and on to a register, gate enable or SRAM input
+  that the reset does not clear is a single-cycle path. The timer leaves clear and preset arcs out unless
   `sta_preset_clear_arcs_enabled` is set before the design is read, and neither the flow's repair nor sign-off sets
-  it. With the arcs in (`flow/probe/clear_arcs.tcl` on the reduced starts at 28d6c04, placement parasitics, slow
-  corner, mode func), the compute tile has -76.7 ps at an activation SRAM's `addr_in` and -44.4 ps at weight bank
-  0's SRAM gate enable, and the DMA engine -201.9 ps at the command FIFO entries' gate enables, on a path from the
-  bus reset's copy through the clear of the bus link's request synchronizer, and -8.2 ps at a channel counter's
-  gate. The probe cannot tell a path that matters from one whose endpoint another input holds at that edge (the
-  register port closes on the same copy, which may hold the push low by itself), and none of these was traced. It
-  also reports paths that end on elements which the same reset clears, such as the DMA engine's timeout gates
-  behind the bus reset's divider (-390.0 ps). Turning the arcs on in the flow would therefore need exceptions first,
-  and no run was made with them.
+  it. With the arcs in (`flow/probe/clear_arcs.tcl` on the reduced starts that CI made from a clean clone at
+  c54c4bb, placement parasitics, slow corner, mode func), the compute tile has -186.2 ps at an activation SRAM's
+  `addr_in`, on a path from the sequencer's copy through the clear of a sequencer state register, and -161.3 ps at
+  weight bank 0's SRAM gate enable. The DMA engine has -66.7 ps at the command FIFO's write gates, on a path from
+  the bus reset's copy through the clear of the bus link's request synchronizer, and -3.4 ps at request FIFO entry
+  gates. The probe cannot tell a path that matters from one whose endpoint another input holds at that edge (an
+  SRAM's address is ignored while its gate is closed, and the register port closes on the same copy, which may hold
+  the push low by itself), and none of these was traced. It also reports paths that end on elements which the same
+  reset clears, such as the DMA engine's timeout gates behind the bus reset's copy (-269.1 ps). Turning the arcs on
+  in the flow would therefore need exceptions first, and no run was made with them. On the reduced starts at
+  28d6c04, before the second reset stage and the overlapping-reset mend, the same probe gave -76.7, -44.4, -201.9
+  and -390.0 ps at those places.
 - **Reset corners not covered.** A new mem reset that lands as the previous flush request falls (the request low
   for under three edges) could clear the bit that holds the register port unlinked (design review Q2) on the old
   request, and no bench run makes that case. The compute tile's run `overlap_reset` drops both resets at one
