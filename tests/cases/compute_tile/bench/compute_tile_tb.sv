@@ -1273,12 +1273,21 @@ module compute_tile_tb #(
     end
   endtask
 
-  // Both resets falling together
-  // A transfer that the host port takes on an edge before the fall or on the resets' first two host edges is carried
-  // out in full. The port takes it on the third host edge after an aligned edge, and the resets fall at a fraction of
-  // the host period into the cycle that puts the take at the given place: -2 and -1 are the edges before the fall,
-  // 1 and 2 the resets' first and second host edges.
+  // Both resets overlapping
+  // A transfer that the host port takes on an edge before the fall or on the host reset's first two host edges is
+  // carried out in full. The port takes it on the third host edge after an aligned edge, and the host reset falls at a
+  // fraction of the host period into the cycle that puts the take at the given place: -2 and -1 are the edges before
+  // the fall, 1 and 2 the host reset's first and second host edges. The core reset falls core_offset host periods
+  // after the host reset (before it where negative), and rises release_gap host periods after it (before it where
+  // negative).
   localparam int OVERLAP_EDGES = 6;
+
+  typedef struct {
+    int  place;
+    real fraction;
+    real core_offset;
+    real release_gap;
+  } overlap_t;
 
   int overlap_places [4] = '{-2, -1, 1, 2};
   real overlap_fractions [4] = '{0.1, 0.5, 0.9, 0.0};
@@ -1286,33 +1295,65 @@ module compute_tile_tb #(
 
   always @(posedge host_irq) irq_rises++;
 
-  function automatic string overlap_label(input string transfer, input int place, input real fraction);
-    string taken;
+  function automatic string overlap_resets(input overlap_t overlap);
+    string core_side;
+    string released;
 
-    case (place)
-      -2:      taken = "two edges before the fall";
-      -1:      taken = "on the edge before the fall";
-      1:       taken = "on the resets' first host edge";
-      default: taken = "on the resets' second host edge";
-    endcase
-    return $sformatf("%s taken %s, resets falling %0.2f periods into the cycle", transfer, taken, fraction);
+    if (overlap.core_offset == 0.0 && overlap.release_gap == 0.0)
+      return $sformatf("resets falling %0.2f periods into the cycle", overlap.fraction);
+
+    // String variables, since a conditional between literals pads the shorter one
+    core_side = "later";
+    released  = "core";
+    if (overlap.core_offset < 0.0) core_side = "earlier";
+    if (overlap.release_gap < 0.0) released = "host";
+    released = $sformatf("%s released %0.2f periods after the other", released,
+                         overlap.release_gap < 0.0 ? -overlap.release_gap : overlap.release_gap);
+    return $sformatf("host reset falling %0.2f periods into the cycle, core reset %0.2f periods %s, %s",
+                     overlap.fraction, overlap.core_offset < 0.0 ? -overlap.core_offset : overlap.core_offset,
+                     core_side, released);
   endfunction
 
-  // Both resets stay low for OVERLAP_EDGES edges of each clock and rise together
-  task automatic take_in_overlap(input logic [7:0] address, input logic [31:0] data, input int place,
-                                 input real fraction, input string label);
-    int      fall_edge;
-    realtime fall_time;
-    realtime take_time;
-    real     span;
+  function automatic string overlap_label(input string transfer, input overlap_t overlap);
+    string taken;
 
-    fall_edge = place < 0 ? 3 - place : 4 - place;
+    case (overlap.place)
+      -2:      taken = "two edges before the fall";
+      -1:      taken = "on the edge before the fall";
+      1:       taken = "on the host reset's first host edge";
+      default: taken = "on the host reset's second host edge";
+    endcase
+    return $sformatf("%s taken %s, %s", transfer, taken, overlap_resets(overlap));
+  endfunction
+
+  // Latest fall of the core reset, in host periods after the take, for which the core carries out the transfer
+  function automatic real overlap_window_end();
+    return host_mode ? 4.0 : 2.0;
+  endfunction
+
+  // Each reset stays low for OVERLAP_EDGES edges of its clock
+  task automatic take_in_overlap(input logic [7:0] address, input logic [31:0] data, input overlap_t overlap,
+                                 input string label);
+    int      fall_edge;
+    realtime host_fall_time;
+    realtime core_fall_time;
+    realtime take_time;
+    real     host_lead;
+    real     span;
+    real     core_span;
+
+    fall_edge = overlap.place < 0 ? 3 - overlap.place : 4 - overlap.place;
+    host_lead = fall_edge - 1 + overlap.fraction;
     @(posedge clk_host);
     fork
       begin
-        #(host_period * (fall_edge - 1 + fraction));
-        fall_time  = $realtime;
+        #(host_period * host_lead);
+        host_fall_time = $realtime;
         rst_host_n = 1'b0;
+      end
+      begin
+        #(host_period * (host_lead + overlap.core_offset));
+        core_fall_time = $realtime;
         rst_core_n = 1'b0;
       end
       begin
@@ -1333,15 +1374,27 @@ module compute_tile_tb #(
     join
 
     // Bench timing
-    span = (place > 0 ? take_time - fall_time : fall_time - take_time) / host_period;
-    if (span <= (place > 0 ? place : -place) - 1 || span >= (place > 0 ? place : -place))
-      fail($sformatf("%s: the take lies %0.2f periods from the fall, outside its place", label, span));
+    span = (overlap.place > 0 ? take_time - host_fall_time : host_fall_time - take_time) / host_period;
+    if (span <= (overlap.place > 0 ? overlap.place : -overlap.place) - 1
+        || span >= (overlap.place > 0 ? overlap.place : -overlap.place))
+      fail($sformatf("%s: the take lies %0.2f periods from the host reset's fall, outside its place", label, span));
+    core_span = (core_fall_time - take_time) / host_period;
+    if (core_span <= -2.0 || core_span >= overlap_window_end())
+      fail($sformatf("%s: the core reset falls %0.2f periods after the take, outside -2 to %0.0f", label, core_span,
+                     overlap_window_end()));
 
     while (host_reset_edges < OVERLAP_EDGES || core_reset_host_edges < OVERLAP_EDGES
            || core_reset_edges < OVERLAP_EDGES)
       @(negedge clk_host);
-    rst_core_n = 1'b1;
-    rst_host_n = 1'b1;
+    if (overlap.release_gap < 0.0) begin
+      rst_core_n = 1'b1;
+      #(host_period * -overlap.release_gap);
+      rst_host_n = 1'b1;
+    end else begin
+      rst_host_n = 1'b1;
+      #(host_period * overlap.release_gap);
+      rst_core_n = 1'b1;
+    end
     for (int l = 0; l < LAYERS; l++) begin
       host_masks[l] = '0;
       host_geometry[l] = '0;
@@ -1349,7 +1402,7 @@ module compute_tile_tb #(
   endtask
 
   // Bank write, whose new word must land
-  task automatic bank_write_in_overlap(input int place, input real fraction);
+  task automatic bank_write_in_overlap(input overlap_t overlap);
     int          bank;
     logic [7:0]  address;
     logic [31:0] data;
@@ -1357,7 +1410,7 @@ module compute_tile_tb #(
 
     bank    = $urandom_range(BANKS - 1);
     address = 8'($urandom());
-    label   = overlap_label("bank write", place, fraction);
+    label   = overlap_label("bank write", overlap);
     bank_write(bank, address, $urandom());
     data = ~memory[bank][address];
     host_write_register(BANK_DATA, data);
@@ -1365,7 +1418,7 @@ module compute_tile_tb #(
     sram_expected = sram;
     sram_expected[bank][address] = data;
 
-    take_in_overlap(BANK_COMMAND, bank_command(bank, address, 1'b1), place, fraction, label);
+    take_in_overlap(BANK_COMMAND, bank_command(bank, address, 1'b1), overlap, label);
     memory[bank][address]  = data;
     written[bank][address] = 1'b1;
     wait_transfer_idle();
@@ -1379,12 +1432,12 @@ module compute_tile_tb #(
   endtask
 
   // Commit, whose layers the shadows must hold, every row and column active so that cleared shadows give no result
-  task automatic commit_in_overlap(input int place, input real fraction);
+  task automatic commit_in_overlap(input overlap_t overlap);
     layer_t  layers [LAYERS];
     result_t expected [$];
     string   label;
 
-    label = overlap_label("commit", place, fraction);
+    label = overlap_label("commit", overlap);
     for (int l = 0; l < LAYERS; l++) begin
       layers[l] = random_layer(l, 8);
       layers[l].row_mask    = 8'((1 << ROWS) - 1);
@@ -1393,7 +1446,7 @@ module compute_tile_tb #(
     configure(layers);
     wait_transfer_idle();
 
-    take_in_overlap(COMMIT, '0, place, fraction, label);
+    take_in_overlap(COMMIT, '0, overlap, label);
     wait_transfer_idle();
     for (int l = 0; l < LAYERS; l++) begin
       host_expect(8'(8'h10 + 4 * l), '0);
@@ -1410,11 +1463,11 @@ module compute_tile_tb #(
   endtask
 
   // Start, which must run exactly once on the shadows that the core reset cleared
-  task automatic start_in_overlap(input int place, input real fraction);
+  task automatic start_in_overlap(input overlap_t overlap);
     logic [31:0] status;
     string       label;
 
-    label = overlap_label("start", place, fraction);
+    label = overlap_label("start", overlap);
     host_write_register(CONTROL, '0);
     wait_transfer_idle();
     host_idle(2);
@@ -1422,7 +1475,7 @@ module compute_tile_tb #(
     received.delete();
     irq_rises = 0;
 
-    take_in_overlap(CONTROL, {20'd0, 4'(LAYERS), 7'd0, 1'b1}, place, fraction, label);
+    take_in_overlap(CONTROL, {20'd0, 4'(LAYERS), 7'd0, 1'b1}, overlap, label);
     wait_irq();
     host_idle(6);
     host_read_register(STATUS, status);
@@ -1459,8 +1512,21 @@ module compute_tile_tb #(
     host_write_register(CONTROL, '0);
   endtask
 
+  task automatic transfers_in_overlap(input overlap_t overlap);
+    if (host_mode) bank_write_in_overlap(overlap);
+    commit_in_overlap(overlap);
+    start_in_overlap(overlap);
+    work_after_overlap(overlap_resets(overlap));
+  endtask
+
+  // Whole hundredths from low to high, so that the printed offset is the one used
+  function automatic real random_hundredths(input real low, input real high);
+    return $urandom_range(int'($floor(high * 100.0 + 0.001)), int'($ceil(low * 100.0 - 0.001))) / 100.0;
+  endfunction
+
   task automatic run_overlap_reset;
-    int seed = 0;
+    int       seed = 0;
+    overlap_t overlap;
 
 `ifndef TILE_BENCH_RTL
     if (host_mode) fail("overlap_reset in mode host reads the SRAM images of the RTL and does not run on a netlist");
@@ -1473,13 +1539,38 @@ module compute_tile_tb #(
     load_all();
     if (host_mode) hold_words();
 
+    // Together
     foreach (overlap_fractions[i])
       foreach (overlap_places[j]) begin
-        if (host_mode) bank_write_in_overlap(overlap_places[j], overlap_fractions[i]);
-        commit_in_overlap(overlap_places[j], overlap_fractions[i]);
-        start_in_overlap(overlap_places[j], overlap_fractions[i]);
-        work_after_overlap($sformatf("resets falling %0.2f periods into the cycle", overlap_fractions[i]));
+        overlap = '{overlap_places[j], overlap_fractions[i], 0.0, 0.0};
+        transfers_in_overlap(overlap);
       end
+
+    // One after the other
+    // The core reset falls after the second host edge before the take, so that the port still takes the transfer.
+    // It falls less than two host periods after the take (four in mode host) so that its host copy asserts before the
+    // acknowledge can have passed the core's and the host's synchronizers, since a transfer whose acknowledge the host
+    // has seen is carried out and then cleared by the core reset.
+    // The releases lie less than a host period apart, so that a start's run completes after the host is out of reset.
+    for (int longer = 0; longer < 2; longer++)
+      for (int core_first = 0; core_first < 2; core_first++)
+        foreach (overlap_places[j]) begin
+          real host_fall;
+          real largest;
+
+          overlap.place    = overlap_places[j];
+          overlap.fraction = random_hundredths(0.2, 0.8);
+          host_fall        = (overlap.place < 0 ? -1 - overlap.place : -overlap.place) + overlap.fraction;
+          largest = core_first ? host_fall + 2.0 : overlap_window_end() - host_fall;
+          if (largest > 2.0) largest = 2.0;
+          largest -= 0.05;
+          if (longer) overlap.core_offset = random_hundredths(largest > 0.35 ? largest - 0.3 : 0.05, largest);
+          else        overlap.core_offset = random_hundredths(0.05, largest < 0.95 ? largest : 0.95);
+          if (core_first) overlap.core_offset = -overlap.core_offset;
+          overlap.release_gap = random_hundredths(0.05, 0.95);
+          if ((j + longer) % 2 == 1) overlap.release_gap = -overlap.release_gap;
+          transfers_in_overlap(overlap);
+        end
     if (host_mode) check_written();
   endtask
 
