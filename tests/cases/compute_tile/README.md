@@ -91,7 +91,7 @@ Gates on SRAM clock pins and gates that feed other gates are instantiated `ICGx1
 | `+test=bank_host_reset +host_mode=1` | host reset in mid bank traffic and zero to seven cycles after a bank write, with the write landing, a read of bank write data in the reset's first two edges answered with the last word written, the bank registers cleared, and a bank command in the first cycle after it |
 | `+test=transfer_reset` | core reset falling at five points of a load's cycle and host reset at five points of a commit's cycle and of a read's next cycle, with the ready high on the reset's first two edges, both loads written and no other SRAM word changed, the commit loaded in full, and reads taken at the edge before the fall and on the first two edges answered with the register's value, `host_irq` held until the second |
 | `+test=transfer_reset +host_mode=1` | host reset falling at five points of a bank command's cycle and core reset at five points of the cycle before a bank write's SRAM edge, with the ready or enable high on the reset's first edge, the access carried out whole and no other SRAM word changed, and the reads around a host reset as in mode func |
-| `+test=overlap_reset` | both resets falling together at 0.1, 0.5, 0.9 and a random fraction of the host period (printed with the seed) into a cycle, so that a commit or a start is taken two edges or one edge before the fall or on the resets' first or second host edge. Then sixteen rounds in which one reset falls after the other, with the take placed the same way against the host reset's fall. The core reset falls 0.05 to 2 host periods after or before the host reset, and after the second host edge before the take and less than two host periods after it, so that the port still takes the transfer and the host's copy of the core reset asserts before the acknowledge can have reached the host. The resets rise in either order less than a host period apart (fractions and offsets printed). Each reset is low for at least six edges of its clock, and each transfer is carried out in full: a run after the commit gives the committed layers' results with every row and column active, and the start runs once, with one interrupt and one run counted. Each round ends with a commit and a run checked against the model |
+| `+test=overlap_reset` | both resets falling together at 0.1, 0.5, 0.9 and a random fraction of the host period (printed with the seed) into a cycle, so that a commit or a start is taken two edges or one edge before the fall or on the resets' first or second host edge. Then sixteen rounds in which one reset falls after the other, with the take placed the same way against the host reset's fall. The core reset falls 0.05 to 1.95 host periods after or before the host reset, and after the second host edge before the take and less than two host periods after it, so that the port still takes the transfer and the host's copy of the core reset asserts before the acknowledge can have reached the host. The resets rise in either order less than a host period apart (fractions and offsets printed). Each reset is low for at least six edges of its clock, and each transfer is carried out in full: a run after the commit gives the committed layers' results with every row and column active, and the start runs once, with one interrupt and one run counted. Each round ends with a commit and a run checked against the model |
 | `+test=overlap_reset +host_mode=1` | the same, with the core reset falling less than four host periods after the take, since the core then runs on clk_host, and a bank write taken there, whose new word is read back through the port and found in the SRAM image with no other word changed. It is refused on a netlist, since it reads the SRAM images |
 
 The kit's SRAM model ORs a written word into the stored one, so the bench uses its own model (`bench/fakeram7_256x32.sv`), which stores the word as the macro does. In mode func the workload also checks that a bank command is refused.
