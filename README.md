@@ -132,7 +132,7 @@ Work toward the second release, at the commit that adds this paragraph:
   inputs once it followed them, and none after each mend ("Reset terms before and after the reset mend"). Design
   review rows Q1 to Q7 give the faults found in the resets and their fixes. The compute tile's bench runs
   `transfer_reset` and `overlap_reset` and the DMA engine's `reset_window`, `bus_reset` and `overlapping_resets`
-  take transfers on the edges around each reset and both resets falling together, and the DMA engine's bench checks
+  take transfers on the edges around each reset and both resets falling together or one after the other, and the DMA engine's bench checks
   every taken transfer against `reg_ready`, and every bus transfer against the memory's, at each edge.
 - The five-layer start (`BLOCK_CONFIG=plus`) was made again after each reset change ("Compute tile start with
   five layers"). The latest, after the overlapping-reset mend, has 61,815 cells, 66.4% utilization and WNS -9.26%
@@ -266,7 +266,9 @@ What is open is in the known issues.
 - **Reset corners not covered.** A new mem reset that lands as the previous flush request falls (the request low
   for under three edges) could clear the bit that holds the register port unlinked (design review Q2) on the old
   request, and no bench run makes that case. The compute tile's run `overlap_reset` drops both resets at one
-  instant, at four points of the host cycle, and never one reset shortly after the other. In mode host the core
+  instant at four points of the host cycle, and one after the other in either order up to 1.95 host periods apart,
+  released under a host period apart. Later falls, where the host may have seen the acknowledge first and the
+  outcome is a transfer carried out and then cleared, and longer release gaps are not run. In mode host the core
   runs on clk_host, so there the fall never moves against the core clock. The case of the DMA engine's
   specification in which a stage misses the fall and its copy asserts one edge late, at F3, can't occur in RTL
   simulation and is not exercised.
