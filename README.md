@@ -119,21 +119,21 @@ Work toward the second release, at the commit that adds this paragraph:
   113 s of a 508 s run ("Trial tree"). The core tree's built W lies 42 and 63 ps after the prediction there, within
   14 ps of it on the reduced compute tile and 59 and 84 ps after it on the reduced DMA engine. Nine tool tests cover
   it. The engine does not read the figures yet.
-- Both blocks' resets reach the registers behind a logic term only through copies that assert on the second clock
-  edge after the fall, each behind a synchronizer stage of its own, so no register without that reset, gate enable,
-  SRAM input or port output sees a reset that falls between edges, even where a copy's first flop goes metastable.
+- Both blocks' resets reach the registers behind a logic term only through copies that assert on the second clock edge
+  after the fall, each behind a synchronizer stage of its own, so no register without that reset, gate enable, SRAM
+  input or port output sees a reset that falls between edges, and a stage that goes metastable has a cycle to settle.
   The DMA engine's bus port and the memory behind it close on clocked copies of `rst_bus_n` at that edge, so no bus
-  input changes between edges either. Each port carries out whole what it took, also when both of a block's resets
-  fall together: the held-off clear of the transfer registers waits for an open handshake whatever the other
-  reset does ("Specification", section "Resets", and "DMA engine", sections "Ports" and "Resets"). CI steps
-  `reset_terms` and `dma_reset_terms` check each reduced block's synthesized netlist for any reset, copy one flop
-  deep or declared port input that reaches such an element through logic (`tests/cases/reset_terms/README.md`). The
-  check found 427 and 1,645 pins on the blocks' first RTL, then 1,186 on the DMA engine's one-flop copies and bus
-  inputs once it followed them, and none after each mend ("Reset terms before and after the reset mend"). Design
-  review rows Q1 to Q7 give the faults found in the resets and their fixes. The compute tile's bench runs
-  `transfer_reset` and `overlap_reset` and the DMA engine's `reset_window`, `bus_reset` and `overlapping_resets`
-  take transfers on the edges around each reset and both resets falling together or one after the other, and the DMA engine's bench checks
-  every taken transfer against `reg_ready`, and every bus transfer against the memory's, at each edge.
+  input changes between edges either. Each port carries out whole what it took, also when both of a block's resets fall
+  together: the held-off clear of the transfer registers waits for an open handshake whatever the other reset does
+  ("Specification", section "Resets", and "DMA engine", sections "Ports" and "Resets"). CI steps `reset_terms` and
+  `dma_reset_terms` check each reduced block's synthesized netlist for any reset, copy one flop deep or declared port
+  input that reaches such an element through logic (`tests/cases/reset_terms/README.md`). The check found 427 and 1,645
+  pins on the blocks' first RTL, then 1,186 on the DMA engine's one-flop copies and bus inputs once it followed them,
+  and none after each mend ("Reset terms before and after the reset mend"). Design review rows Q1 to Q7 give the faults
+  found in the resets and their fixes. The compute tile's bench runs `transfer_reset` and `overlap_reset` and the DMA
+  engine's `reset_window`, `bus_reset` and `overlapping_resets` take transfers on the edges around each reset and both
+  resets falling together or one after the other, and the DMA engine's bench checks every taken transfer against
+  `reg_ready`, and every bus transfer against the memory's, at each edge.
 - The five-layer start (`BLOCK_CONFIG=plus`) was made again after each reset change ("Compute tile start with
   five layers"). The latest, after the overlapping-reset mend, has 61,815 cells, 66.4% utilization and WNS -9.26%
   and -8.63% of the periods of 855 and 860 ps, set after the first reset change since at the earlier periods that
@@ -142,15 +142,14 @@ Work toward the second release, at the commit that adds this paragraph:
   default, each with three reruns. The two runs judged on the first start ("Tree setting of the five-layer start",
   section "Judged runs so far") are superseded with it.
 - The DMA engine exists: its specification, reviewed by working cases before any RTL (rows Z1 to Z19 of the design
-  review), RTL, a self-checking bench with a reference model and crossing checks (nine tests, both modes, each reset
-  alone), SDCs for modes func and single, and its own flow settings. Its start after the second reset stage
-  ("DMA engine start") has 20,435 cells at 65.4% utilization, 180 gates nested up to three deep, WNS -7.31% of
-  880 ps in both modes and every crossing under its exception, and sign-off's early checks and the null edits
-  pass. It is frozen
-  with its inputs. The floorplan was derived again from the first starts' placed area (59.9%), and the periods were
-  set from starts at thirteen periods over the first reset change's two steps, as at seven before it, since the worst path's delay moves by tens
-  of picoseconds from one start to the next. The tree-step screen on the earlier start ("Tree setting of the DMA
-  engine start") sends BUFx6f and BUFx10 on with the default. No DMA engine variant is judged yet.
+  review), RTL, a self-checking bench with a reference model and crossing checks (ten tests, both modes, each reset
+  alone), SDCs for modes func and single, and its own flow settings. Its start after the second reset stage ("DMA engine
+  start") has 20,435 cells at 65.4% utilization, 180 gates nested up to three deep, WNS -7.31% of 880 ps in both modes
+  and every crossing under its exception, and sign-off's early checks and the null edits pass. It is frozen with its
+  inputs. The floorplan was derived again from the first starts' placed area (59.9%), and the periods were set from
+  starts at thirteen periods over the first reset change's two steps, as at seven before it, since the worst path's
+  delay moves by tens of picoseconds from one start to the next. The tree-step screen on the earlier start ("Tree
+  setting of the DMA engine start") sends BUFx6f and BUFx10 on with the default. No DMA engine variant is judged yet.
 - Both blocks share one set of flow hooks, which take each block's names from its settings; `make start`,
   `make variant`, `make full` and the flow's scripts take `BLOCK` and `BLOCK_CONFIG`. The three starts came out byte
   for byte as before the change.
