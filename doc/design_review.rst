@@ -18,9 +18,9 @@ reset, a gate enable or an SRAM input. It worked cases through the compute tile'
 section "Resets" and those after it, at the current periods (860 ps on both of the DMA engine's clocks, 855 ps on
 clk_host), and the cases that it found sound are listed below the table. Rows Q5 to Q7 come from working cases through
 the DMA engine's reset copies, its bus port at a bus reset and its overlapping resets as the fixes of Q1 to Q4 left
-them. Unit tests are named as CTest knows them, bench runs are the testbench of the block that the row concerns, with the plusarg given, CI
-steps are named as the CI log names them, and run records are cited by title. "Not yet" means that the test or run is
-still to be made. The figures behind R1 are worked out in "Specification", section "Clock power".
+them. Unit tests are named as CTest knows them, bench runs are the testbench of the block that the row concerns, with
+the plusarg given, CI steps are named as the CI log names them, and run records are cited by title. "Not yet" means that
+the test or run is still to be made. The figures behind R1 are worked out in "Specification", section "Clock power".
 
 .. list-table::
    :header-rows: 1
@@ -656,8 +656,9 @@ still to be made. The figures behind R1 are worked out in "Specification", secti
        read data register behind them is in reset.
      - Minor
      - The divider, the status counters with their staging registers and the interrupt take ``u_host_reset_copy`` in
-       place of the synchronizer's output, and the read data register takes no clear, so every host output changes only just after a clk_host
-       edge and a read taken on the first two edges returns the value of the register read.
+       place of the synchronizer's output, and the read data register takes no clear, so every host output changes
+       only just after a clk_host edge and a read taken on the first two edges returns the value of the register
+       read.
      - Bench run ``+test=transfer_reset`` in both modes
    * - Q4
      - In mode ``host`` ``rst_host_n`` and ``rst_core_n`` fall together, and a bank write command is taken at the
