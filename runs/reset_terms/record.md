@@ -76,7 +76,8 @@ Of the DMA engine's 1,186 findings before the mend, 441 were reached through log
 clear pins of registers that the one-stage copies clear. On the compute tile's RTL at 2b9d3d6 the extended check
 gives no finding on the reduced and full configurations (6 and 12 synchronizer stages set apart). The compute tile's
 change of this step (e0735c6) touches only the host reset's clear term, and CI step `reset_terms` runs the check on
-it. The compute tile's plus configuration was not run with the extended check.
+it. On the plus configuration at eb2cdcf, the RTL of the new five-layer start, it gives no finding (12 synchronizer
+stages set apart, 12 registers followed as one-stage copies, each settled by the copy that samples it).
 
 ## What was not checked
 
