@@ -24,6 +24,8 @@ sdc = ["tests/cases/dma_engine/sdc/single.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"
+# The kit gives this SRAM as a black box only, so sign-off simulates the bench's own model of it
+model = "tests/cases/dma_engine/bench/fakeram7_128x64.sv"
 
 # Sign-off's power takes one workload in one mode; the judging measures both modes from their own workloads
 [power]
