@@ -149,7 +149,9 @@ Work toward the second release, at the commit that adds this paragraph:
   inputs. The floorplan was derived again from the first starts' placed area (59.9%), and the periods were set from
   starts at thirteen periods over the first reset change's two steps, as at seven before it, since the worst path's
   delay moves by tens of picoseconds from one start to the next. The tree-step screen on the earlier start ("Tree
-  setting of the DMA engine start") sends BUFx6f and BUFx10 on with the default. No DMA engine variant is judged yet.
+  setting of the DMA engine start") sends BUFx6f and BUFx10 on with the default. No DMA engine variant is judged yet:
+  the first routed one, stock on the present start, stops in the judging ("First judging of a routed DMA engine
+  variant").
 - Both blocks share one set of flow hooks, which take each block's names from its settings; `make start`,
   `make variant`, `make full` and the flow's scripts take `BLOCK` and `BLOCK_CONFIG`. The three starts came out byte
   for byte as before the change.
@@ -408,6 +410,11 @@ What is open is in the known issues.
 - **The DMA engine's worst path moves from start to start.** Before the reset mend, WNS jumped by up to 130 ps
   between starts at periods 5 ps apart, and after it the worst path's delay moved by tens of picoseconds between
   starts, so the 880 ps start lies in its window by the luck of its placement ("DMA engine start").
+- **The DMA engine's judging stops at the enable table.** On the stock variant of the present start,
+  `flow/enable_table.tcl` finds a register below `u_queue_access.u_fetch_order.clock_gate_79` whose clock pin has no
+  arrival in mode func, so no DMA engine variant has figures. Its sign-off verdict is FAIL on slack, clocks,
+  electrical and sdc, with a slew of 2.5 ns at 625 pins among them, none traced ("First judging of a routed DMA
+  engine variant"). Two faults of the block's sign-off configuration that the same run found are mended.
 - **The DMA engine's tree loses its timing.** On the start before the reset mend, at the tree step more than half of its 180 gates fail their enables in
   every tree setting, and the other paths fall from -73.8 ps with ideal clocks to between -103 and -126 ps in func
   and about -270 ps in mode single after the repair, while the hold repair inserts up to 1,950 buffers, most of them
