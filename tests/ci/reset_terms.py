@@ -493,12 +493,17 @@ def main():
     copies = {bit: {} for bit in ports}
     gate_sinks = {}
 
+    def sinks_of(gate):
+        if gate not in gate_sinks:
+            gate_sinks[gate] = gated_sinks(design, gate)
+        return gate_sinks[gate]
+
     def cleared_by(instance, reset, also):
         if reset in resets_of[instance] or instance in also:
             return True
         if design.kind[instance] != "gate":
             return False
-        sinks = gate_sinks.setdefault(instance, gated_sinks(design, instance))
+        sinks = sinks_of(instance)
         return bool(sinks) and all(reset in resets_of[sink] or sink in also for sink in sinks)
 
     def judge(reset, kind, source, instance, pin, index, path, copy=False):
@@ -547,7 +552,7 @@ def main():
         label = f"{instance}/{pin}" + (f"[{index}]" if width > 1 else "")
         note = ""
         if design.kind[instance] == "gate":
-            sinks = gate_sinks.setdefault(instance, gated_sinks(design, instance))
+            sinks = sinks_of(instance)
             macros = sum(design.kind[sink] == "macro" for sink in sinks)
             note = f" [gates {len(sinks) - macros} registers, {macros} SRAMs]"
         print(f"finding {label} {design.cells[instance]['type']} reset {design.name(finding['reset'])} "
