@@ -2680,14 +2680,7 @@ module dma_engine_tb #(
         ring(c, done);
         drain(20000);
       end else begin
-        u_memory.log_requests = 1'b1;
-        foreach (first_beats[k]) first_beats[k] = 0;
-        for (int k = 0; k < CHANNELS; k++) begin
-          d = burst_descriptor(k, 2, 3);
-          plan(d, code_now[k]);
-          post(d);
-        end
-        drain(40000);
+        first_bursts();
         u_memory.log_requests = 1'b0;
         for (int k = 0; k < CHANNELS; k++)
           if (first_beats[k] != shown_beats(code_now[k]))
@@ -2937,13 +2930,26 @@ module dma_engine_tb #(
       return beats_for(code, 1 << 16);
     endfunction
 
+    // Each channel's first burst length under its present code, from one long row per channel with requests logged
+    task automatic first_bursts;
+      descriptor d;
+
+      u_memory.log_requests = 1'b1;
+      foreach (first_beats[c]) first_beats[c] = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        d = burst_descriptor(c, 2, 3);
+        plan(d, code_now[c]);
+        post(d);
+      end
+      drain(40000);
+    endtask
+
     task automatic run_bus_reset_commit;
       int          old_codes [CHANNELS];
       int          new_codes [CHANNELS];
       bit          accepted;
       bit          matches_old;
       bit          matches_new;
-      descriptor   d;
 
       initial_configuration(16'd0);
       for (int delay = 0; delay < 8; delay++) begin
@@ -2970,14 +2976,7 @@ module dma_engine_tb #(
         for (int c = 0; c < CHANNELS; c++) reg_expect(CHANNEL_CONFIG + 8'(c), '0, "after a bus reset");
 
         // Long rows show each channel's burst length, without a commit since the reset
-        u_memory.log_requests = 1'b1;
-        foreach (first_beats[c]) first_beats[c] = 0;
-        for (int c = 0; c < CHANNELS; c++) begin
-          d = burst_descriptor(c, 2, 3);
-          plan(d, code_now[c]);
-          post(d);
-        end
-        drain(40000);
+        first_bursts();
         matches_old = 1'b1;
         matches_new = 1'b1;
         for (int c = 0; c < CHANNELS; c++) begin
