@@ -1273,6 +1273,18 @@ module compute_tile_tb #(
     end
   endtask
 
+  // Run of every layer on the committed configuration, checked against the model
+  task automatic checked_run(input layer_t layers [LAYERS], input string label);
+    result_t expected [$];
+
+    model_run(layers, LAYERS, expected);
+    received.delete();
+    start_run(LAYERS);
+    wait_irq();
+    host_idle(4);
+    check_results(expected, label);
+  endtask
+
   // Both resets overlapping
   // A transfer that the host port takes on an edge before the fall or on the host reset's first two host edges is
   // carried out in full. The port takes it on the third host edge after an aligned edge, and the host reset falls at a
@@ -1434,7 +1446,6 @@ module compute_tile_tb #(
   // Commit, whose layers the shadows must hold, every row and column active so that cleared shadows give no result
   task automatic commit_in_overlap(input overlap_t overlap);
     layer_t  layers [LAYERS];
-    result_t expected [$];
     string   label;
 
     label = overlap_label("commit", overlap);
@@ -1452,12 +1463,7 @@ module compute_tile_tb #(
       host_expect(8'(8'h10 + 4 * l), '0);
       host_expect(8'(8'h11 + 4 * l), '0);
     end
-    model_run(layers, LAYERS, expected);
-    received.delete();
-    start_run(LAYERS);
-    wait_irq();
-    host_idle(4);
-    check_results(expected, $sformatf("%s, run after it", label));
+    checked_run(layers, $sformatf("%s, run after it", label));
     host_write_register(CONTROL, '0);
     $display("%s: carried out", label);
   endtask
@@ -1496,19 +1502,13 @@ module compute_tile_tb #(
   // Port and core afterwards
   task automatic work_after_overlap(input string label);
     layer_t  layers [LAYERS];
-    result_t expected [$];
 
     if (host_mode) bank_write(0, 8'($urandom()), $urandom());
     for (int l = 0; l < LAYERS; l++) layers[l] = random_layer(l, 8);
     configure(layers);
     commit();
     if (host_mode) hold_words();
-    model_run(layers, LAYERS, expected);
-    received.delete();
-    start_run(LAYERS);
-    wait_irq();
-    host_idle(4);
-    check_results(expected, $sformatf("run after the %s", label));
+    checked_run(layers, $sformatf("run after the %s", label));
     host_write_register(CONTROL, '0);
   endtask
 
