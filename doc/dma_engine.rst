@@ -912,13 +912,14 @@ Resets
 
 Each side has its own reset, asserted asynchronously and released through a two-flop synchronizer on its own clock
 (``u_bus_reset_sync``, ``u_mem_reset_sync``). Each synchronizer feeds a reset tree of registered copies, as in the
-compute tile. The bus side has one copy for the register port with the bus link and one for the bus master. The mem
-side has one for each channel, one for the banks with the command stage and the access unit, and one for the
-arbiter, the shadows and the mem link. A side therefore leaves reset on the third edge of its clock after its reset
-input rises (B3 or M3 below, Bn being the n-th clk_bus edge after the rise). ``rst_mem_n`` is also synchronized to
-clk_bus (``u_mem_reset_bus_sync``) into one clocked copy, which the register port takes. It asserts at F2 of clk_bus
-and is released at the third clk_bus edge after ``rst_mem_n`` rises. At power-up both resets are low together for at
-least four edges of each clock. A reset of one side alone lasts at least one edge of that side's clock.
+compute tile. The bus side has one copy for the register port with the bus link and one for the bus master. The mem side
+has one for each channel, one for the banks with the command stage and the access unit, and one for the arbiter, the
+shadows and the mem link. A side therefore leaves reset on the third edge of its clock after its reset input rises (B3
+or M3 below, Bn being the n-th clk_bus edge after the rise). ``rst_mem_n`` is also synchronized to clk_bus
+(``u_mem_reset_bus_sync``) into one clocked copy, which the register port takes. It asserts at F2 of clk_bus and is
+released at the third clk_bus edge after ``rst_mem_n`` rises. At power-up both resets are low together across at least
+seven clk_bus edges and four clk_mem edges ("Power-up reset" below). A reset of one side alone lasts at least one edge
+of that side's clock.
 
 A register that no reset clears, a clock gate and an SRAM input capture at a clock edge. A reset term that reached
 one through logic and changed close to that edge would leave each bit to settle its own way, for example a command
@@ -1047,10 +1048,10 @@ software should write and commit its configuration again.
 
 A bus reset must not reach the configuration while the mem side may be loading it, or the queue registers while an
 access is in flight. It reaches the commit and access requests, control, the channel configurations, queue data and
-queue command synchronously, and is held off while either handshake is open, as in the compute tile. It is applied
-when both are idle, also while the mem side is in reset, and until then the clear stays pending. The bus side's
-synchronizers of the commit and access acknowledges take the mem reset's bus-side copy, not the bus reset, so both
-handshakes run to their end through a bus reset.
+queue command synchronously, and is held off while either handshake is open, as in the compute tile. It is applied when
+both are idle, also while the mem side is in reset, and until then the clear stays pending. A power-up reset applies it
+at once. The bus side's synchronizers of the commit and access acknowledges take the mem reset's bus-side copy, not the
+bus reset, so both handshakes run to their end through a bus reset.
 
 Mem reset alone
 ~~~~~~~~~~~~~~~
@@ -1128,13 +1129,40 @@ reset's on the mem side (every channel and queue cleared whatever the command FI
 and a bus reset's on the bus side (the register port's copies and the bus master cleared). Interrupt status bit 2
 is set after the bus reset ends, because the mem side's request is still up then.
 
-A commit or queue access that the register port took is carried out here too. The bus reset's clear waits while
-either handshake is open, whatever the mem reset does, and the request stays up until the mem side is out of reset
-and answers it. The shadows then load the committed configuration, or the queue word lands in its SRAM, and the
-clear is applied once the handshake has ended. For example, with both resets falling together in mode ``single``
-and a queue command taken at F1, the access request rises at F1, the word is written after the access unit leaves
-reset at M3, and queue data and queue command are cleared after the bus side sees the acknowledge fall. A clear
-applied at once would drop the request at F3, and the word would never land although ``reg_ready`` showed it taken.
+Where both resets are low together across four clk_bus edges or fewer, a commit or queue access that the register port
+took is carried out here too. The bus reset's clear waits while either handshake is open, whatever the mem reset does,
+and the request stays up until the mem side is out of reset and answers it. The shadows then load the committed
+configuration, or the queue word lands in its SRAM, and the clear is applied once the handshake has ended. For example,
+with both resets falling together in mode ``single`` and a queue command taken at F1, the access request rises at F1,
+the word is written after the access unit leaves reset at M3, and queue data and queue command are cleared after the bus
+side sees the acknowledge fall. A clear applied at once would drop the request at F3, and the word would never land
+although ``reg_ready`` showed it taken.
+
+Power-up reset
+~~~~~~~~~~~~~~
+
+The commit and access requests, the clear-pending bit, control, the channel configurations, queue data and queue
+command have no reset of their own, so at power-up any of them may hold either value, and to the register port a
+request that powered up set looks like a transfer that it took. The held-off clear would keep that request through
+the reset, and the mem side would load the shadows from a control and configurations that nobody wrote, or write a
+queue word that nobody posted. So the register port counts the clk_bus edges at which both its copies (the bus
+reset's and that of ``u_mem_reset_bus_sync``) are asserted, and at the seventh such edge in a row it applies the clear
+whatever handshake is open. The mem side is in reset then and the port's acknowledge synchronizers are cleared, so no
+handshake is left open. The count restarts at zero whenever either copy is released.
+
+A power-up reset therefore loads no shadow and writes no queue word, not even for a commit or queue command that the
+port took on its first two edges or before, and the command FIFO's entries are dropped because the mem side's own
+flush request is up. Once it ends the shadows are clear, control and the channel configurations read 0, and a write
+presented in the first cycle after the bus reset ends is taken if its register is served then ("Ports during a
+reset").
+
+Every reset in which both reset inputs are low together across seven or more clk_bus edges is a power-up reset,
+whatever the order of their falls. Each copy asserts at F2 and is released at the third edge after its input rises,
+and either may come one edge later, so for both inputs low across N clk_bus edges the count reaches between N and
+N + 2. Across four edges or fewer it never reaches seven and the resets overlap as described under "Both resets", and
+across five or six edges either outcome can occur. For example, in mode ``single`` software writes 1 to commit, and
+both resets fall in the cycle in which the write is taken and stay low for ten clk_bus edges. The commit request is
+up at the seventh counted edge and is cleared there, so the shadows stay clear after the reset.
 
 Ports during a reset
 ~~~~~~~~~~~~~~~~~~~~

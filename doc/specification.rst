@@ -1080,7 +1080,8 @@ register catches a reset of any length, and its second, cleared with it, release
 further register without a clear samples the first one for each registered copy of the reset, so a copy asserts on
 the second edge after the reset input falls and releases on the third edge after it rises. The core reset is also
 synchronized to clk_host, so the host side knows when the core is in reset. A reset of one domain alone lasts at
-least one edge of that domain's clock.
+least one edge of that domain's clock. At power-up both resets are low together across at least seven clk_host edges
+and four clk_core edges ("Power-up reset" below).
 
 The core's synchronizer does not drive the core's registers itself. It drives a small reset tree
 (``u_core_reset_tree``) with a registered copy for each group of registers: one for the sequencer, one for the banks
@@ -1133,21 +1134,45 @@ copy of it is released, three host edges after the reset input rises. In mode ``
 same edge. A commit or bank command accepted before the core itself is out waits in its handshake, whose synchronizer
 in the core is still held in reset, and is carried out once the core is out.
 
-The two resets may overlap, in either order and in either mode, and a transfer then has the outcome that it has
-under the core reset alone. The host reset's clear of the transfer registers waits for an open handshake to end also
-while the core is in reset, so a commit, start or bank command that the host port took before the clear keeps its
-request and its held data until the core is out of reset and has answered it. Only then are the host's control,
-layer and bank registers cleared. For example, in mode ``host`` the host puts 0x5e5d53aa in bank write data and
-writes 0x00010b01 to bank command, and both resets fall in the cycle in which the command is taken. Once the core
-leaves reset it writes 0x5e5d53aa to word 0x0b of bank 1, then the host's clear lands, and bank command and bank
-write data read 0. A read of the word after that returns 0x5e5d53aa. A commit taken the same way loads the shadows
-once the core is out, and a start then written runs on them. A start taken the same way runs once and sets the
-interrupt and counts the run, unless the host is still in reset when the run completes.
+The two resets may overlap, in either order and in either mode. Where both are low together across four clk_host edges
+or fewer, a transfer then has the outcome that it has under the core reset alone. The host reset's clear of the transfer
+registers waits for an open handshake to end also while the core is in reset, so a commit, start or bank command that
+the host port took before the clear keeps its request and its held data until the core is out of reset and has answered
+it. Only then are the host's control, layer and bank registers cleared. For example, in mode ``host`` the host puts
+0x5e5d53aa in bank write data and writes 0x00010b01 to bank command, and both resets fall in the cycle in which the
+command is taken. Once the core leaves reset it writes 0x5e5d53aa to word 0x0b of bank 1, then the host's clear lands,
+and bank command and bank write data read 0. A read of the word after that returns 0x5e5d53aa. A commit taken the same
+way loads the shadows once the core is out, and a start then written runs on them. A start taken the same way runs once
+and sets the interrupt and counts the run, unless the host is still in reset when the run completes.
 
 The host port can leave its own reset while the clear still waits. It then answers reads, and refuses writes to
 control, commit, the layer registers, bank command and bank write data until the handshake has ended and the clear
 has landed. Status bit 3 reads 1 until the handshake has ended, and bit 1 while the core is in reset. A core reset
-held for a long time holds the clear as long, and the host's registers keep their values until the core is out.
+held for a long time holds the clear as long, and the host's registers keep their values until the core is out,
+unless a host reset of seven clk_host edges or more falls inside it, which makes a power-up reset.
+
+Power-up reset
+^^^^^^^^^^^^^^
+
+The commit, start and bank requests, the clear-pending bit and the control, layer and bank registers have no reset
+of their own, so at power-up any of them may hold either value, and to the port a request that powered up set looks
+like a transfer that it took. The held-off clear would then keep that request through the reset, and the core would
+carry out a commit, start or bank access that nobody wrote. So the host side counts the clk_host edges at which its
+copies of both resets are asserted, and at the seventh such edge in a row it applies the clear whatever handshake is
+open. The core's side of every handshake is in reset then and its acknowledges are cleared, so no handshake is left
+open. The count restarts at zero whenever either copy is released.
+
+A power-up reset therefore carries out no commit, start or bank access, not even one that the port took on its first
+two edges or before. Once it ends, status reads 0, ``host_irq`` is low, the shadows are clear, and a write presented
+in the first cycle after it is taken.
+
+Every reset in which both reset inputs are low together across seven or more clk_host edges is a power-up reset,
+whatever the order of their falls. A copy asserts two edges after its input falls and is released three edges after
+it rises, and either may come one edge later, so for both inputs low across N edges the count reaches between N and
+N + 2. Across four edges or fewer it never reaches seven and the resets overlap as described above, and across five or
+six edges either outcome can occur. For example, in mode ``host`` the host writes 1 to control, and both resets fall
+in the cycle in which the write is taken and stay low for ten clk_host edges. The start request is up at the seventh
+counted edge and is cleared there, so no run follows, status reads 0 after the reset, and control reads 0.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1190,16 +1215,16 @@ change while its handshake is open (from the request until the acknowledge has b
 only while its request is up, and every synchronizer input must hold each value for at least three edges of the
 capturing clock. A run with ``+crossing_break=NAME`` forces one of them to break, to show that its check fires.
 
-A host reset during a transfer must not reach the configuration while the core may be loading it, and must not drop
-a transfer that the port has taken. The host reset therefore reaches the transfer registers (the commit, start and
-bank requests, the control, layer and bank registers) synchronously, and is held off while a handshake is open, from
-the request until the host sees the acknowledge fall. It is applied on the first clk_host edge with no handshake
-open, and until then the clear stays pending. This holds also while the core is in reset, because the core's side of
-the handshake answers only once the core is out. Host writes to control, commit, the layer registers, bank command
-and bank write data are refused while a handshake is open or a clear is pending, so the core loads either the old or
-the new configuration in full. The port keeps at most one commit, start or bank command open, so a start written
-after a commit is taken only once the commit's handshake has ended, and runs on the committed configuration. Status
-bit 3 shows a transfer pending.
+A host reset during a transfer must not reach the configuration while the core may be loading it, and must not drop a
+transfer that the port has taken. The host reset therefore reaches the transfer registers (the commit, start and bank
+requests, the control, layer and bank registers) synchronously, and is held off while a handshake is open, from the
+request until the host sees the acknowledge fall. It is applied on the first clk_host edge with no handshake open, and
+until then the clear stays pending. This holds also while the core is in reset, because the core's side of the handshake
+answers only once the core is out, but not in a power-up reset, which applies the clear at once. Host writes to control,
+commit, the layer registers, bank command and bank write data are refused while a handshake is open or a clear is
+pending, so the core loads either the old or the new configuration in full. The port keeps at most one commit, start or
+bank command open, so a start written after a commit is taken only once the commit's handshake has ended, and runs on
+the committed configuration. Status bit 3 shows a transfer pending.
 
 Clock gating
 ~~~~~~~~~~~~

@@ -6,13 +6,16 @@
 // host reset is held off the handshake registers and the data they carry until
 // no transfer is pending, also while the core is in reset, so a transfer taken
 // before the clear is carried out and the core never loads a partly cleared
-// value. Every register here takes both resets from copies that change only on
-// clock edges, so a request is either taken whole or refused, and the outputs
-// never change between edges.
+// value. A power-up reset, both resets seen together on POWER_UP_EDGES edges
+// in a row, clears them at once instead, since they power up in any state.
+// Every register here takes both resets from copies that change only on clock
+// edges, so a request is either taken whole or refused, and the outputs never
+// change between edges.
 module host_interface #(
   parameter int ROWS   = 8,
   parameter int COLS   = 8,
-  parameter int LAYERS = 4
+  parameter int LAYERS = 4,
+  parameter int POWER_UP_EDGES = 7
 ) (
   input  logic                          clock,
   input  logic                          port_reset_n,
@@ -55,6 +58,9 @@ module host_interface #(
 
   localparam int MASKS_WIDTH = ROWS + COLS;
 
+  if (POWER_UP_EDGES < 2 || POWER_UP_EDGES > 8)
+    $error("host_interface: POWER_UP_EDGES must lie between 2 and 8, the range of its 3-bit count");
+
   // Core handshake synchronizers
   logic commit_ack_synced;
   logic start_ack_synced;
@@ -92,18 +98,39 @@ module host_interface #(
   logic transfer_clear;
   logic clear_pending_q;
 
+  logic [2:0] both_reset_edges_q;
+  logic       both_in_reset;
+  logic       power_up_clear;
+  logic       clear_allowed;
+
   assign bank_idle      = ~bank_request_q & ~bank_ack_synced;
   assign transfer_idle  = ~commit_request_q & ~commit_ack_synced & ~start_request_q & ~start_ack_synced & bank_idle;
   assign reset_request  = ~port_reset_n | clear_pending_q;
 
-  // The clear waits for an open handshake even while the core is in reset. The
-  // core's synchronizer of the request is then held in reset too, and the core
-  // answers the request only once it is out, so clearing it earlier would lose
-  // a transfer that the port has already taken.
-  assign transfer_clear = reset_request & transfer_idle;
+  // Power-up reset
+  // A request register has no reset of its own and may power up set, which to
+  // the port looks like a transfer that it took. Clk_host edges at which both
+  // copies are asserted are counted, and on the POWER_UP_EDGES-th in a row the
+  // clear is applied whatever handshake is open. The core's side of every
+  // handshake is then in reset and its acknowledges are cleared, so nothing is
+  // left open. The count restarts whenever either copy is released, so it
+  // starts from zero in every reset after power-up.
+  assign both_in_reset  = ~port_reset_n & ~core_reset_n;
+  assign power_up_clear = both_in_reset & (both_reset_edges_q == 3'(POWER_UP_EDGES - 1));
 
   always_ff @(posedge clock)
-    clear_pending_q <= reset_request & ~transfer_idle;
+    if (!both_in_reset)       both_reset_edges_q <= '0;
+    else if (!power_up_clear) both_reset_edges_q <= both_reset_edges_q + 3'd1;
+
+  // Otherwise the clear waits for an open handshake even while the core is in
+  // reset. The core's synchronizer of the request is then held in reset too,
+  // and the core answers the request only once it is out, so clearing it
+  // earlier would lose a transfer that the port has already taken.
+  assign clear_allowed  = transfer_idle | power_up_clear;
+  assign transfer_clear = reset_request & clear_allowed;
+
+  always_ff @(posedge clock)
+    clear_pending_q <= reset_request & ~clear_allowed;
 
   // Access decode
   logic is_control;

@@ -5,9 +5,12 @@
 // mode func) and doorbells into the command FIFO. The pins and the logic behind them close together on clocked copies
 // of both resets, so every output changes only just after a clk_bus edge and a write is carried out at the edge that
 // takes it exactly when reg_ready showed it taken. A bus reset reaches the transfer registers synchronously and is
-// held off while either handshake is open, so the mem side never loads a partly cleared value.
+// held off while either handshake is open, so the mem side never loads a partly cleared value. A power-up reset, both
+// resets seen together on POWER_UP_EDGES clk_bus edges in a row, clears them at once instead, since they power up in
+// any state.
 module register_port #(
   parameter int CHANNELS            = 8,
+  parameter int POWER_UP_EDGES      = 7,
   parameter int CHANNEL_BITS        = 3,
   parameter int COMPLETION_POINTER  = 5,
   localparam int COMMAND_WIDTH      = CHANNEL_BITS + 71,
@@ -66,6 +69,9 @@ module register_port #(
   output logic                          clear_timeout_flag,
   output logic                          clear_timeout_maximum
 );
+
+  if (POWER_UP_EDGES < 2 || POWER_UP_EDGES > 8)
+    $error("register_port: POWER_UP_EDGES must lie between 2 and 8, the range of its 3-bit count");
 
   // Acknowledge synchronizers
   // They follow the mem reset's bus-side copy, not the bus reset, so both handshakes run to their end through a
@@ -181,11 +187,30 @@ module register_port #(
   // Held-off reset of the transfer registers
   // No write to a held register, commit or queue command is taken while a clear is pending, and none is taken once
   // reset_n is low, so a clear never meets a load. The clear waits for an open handshake also while the mem side is
-  // in reset, since a commit or queue command taken on the bus reset's first two edges must still be carried out.
+  // in reset, since a commit or queue command taken on the bus reset's first two edges must still be carried out, unless
+  // both resets last long enough to be a power-up reset.
   assign commit_in_flight = commit_request_q | commit_acknowledge_seen;
   assign access_in_flight = access_request_q | access_acknowledge_seen;
   assign reset_request    = ~reset_n | clear_pending_q;
-  assign clear_allowed    = ~commit_in_flight & ~access_in_flight;
+
+  // Power-up reset
+  // The request registers have no reset of their own and may power up set, which to the port looks like a transfer
+  // that it took. Clk_bus edges at which both copies are asserted are counted, and on the POWER_UP_EDGES-th in a row
+  // the clear is applied whatever handshake is open. The mem side is then in reset and the acknowledge synchronizers
+  // are cleared, so nothing is left open. The count restarts whenever either copy is released, so it starts from zero
+  // in every reset after power-up.
+  logic [2:0] both_reset_edges_q;
+  logic       both_in_reset;
+  logic       power_up_clear;
+
+  assign both_in_reset  = ~reset_n & ~mem_reset_n;
+  assign power_up_clear = both_in_reset & (both_reset_edges_q == 3'(POWER_UP_EDGES - 1));
+
+  always_ff @(posedge clock)
+    if (!both_in_reset)       both_reset_edges_q <= '0;
+    else if (!power_up_clear) both_reset_edges_q <= both_reset_edges_q + 3'd1;
+
+  assign clear_allowed    = ~commit_in_flight & ~access_in_flight | power_up_clear;
   assign transfer_clear   = reset_request & clear_allowed;
 
   always_ff @(posedge clock)
