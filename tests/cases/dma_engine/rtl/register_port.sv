@@ -187,8 +187,8 @@ module register_port #(
   // Held-off reset of the transfer registers
   // No write to a held register, commit or queue command is taken while a clear is pending, and none is taken once
   // reset_n is low, so a clear never meets a load. The clear waits for an open handshake also while the mem side is
-  // in reset, since a commit or queue command taken on the bus reset's first two edges must still be carried out, unless
-  // both resets last long enough to be a power-up reset.
+  // in reset, since a commit or queue command taken on the bus reset's first two edges must still be carried out,
+  // unless both resets last long enough to be a power-up reset.
   assign commit_in_flight = commit_request_q | commit_acknowledge_seen;
   assign access_in_flight = access_request_q | access_acknowledge_seen;
   assign reset_request    = ~reset_n | clear_pending_q;
