@@ -659,13 +659,13 @@ recorded in the run record of the seed runs.
 Start window
 ~~~~~~~~~~~~
 
-The start is the stock flow's detailed placement. Its slow-corner setup WNS in each mode must lie between −10% and
-−5% of that mode's period, so that enable paths fail for real reasons and the block is still closable. In mode
-``func`` the worst path must end on clk_core, and the window is taken against clk_core's period. In mode ``host``
-the window is taken against clk_host's period, on host mode's own worst path. The window is measured on the start
-with placement parasitics, ideal clocks and 5% early and late derates. The periods that place the start in the
-window are set in the SDCs, 855 ps for clk_core and 860 ps for clk_host. The run record "Compute tile start with five
-layers" gives the start's cell count, cell area, utilization and WNS in each mode, and how the periods were reached.
+The start is the stock flow's detailed placement. Its slow-corner setup WNS in each mode must lie between −10% and −5%
+of that mode's period, so that enable paths fail for real reasons and the block is still closable. In mode ``func`` the
+worst path must end on clk_core, and the window is taken against clk_core's period. In mode ``host`` the window is taken
+against clk_host's period, on host mode's own worst path. The window is measured on the start with placement parasitics,
+ideal clocks and 5% early and late derates. The periods that place the start in the window are set in the SDCs, 850 ps
+for clk_core and 855 ps for clk_host. The run record "Compute tile start with five layers" gives the start's cell count,
+cell area, utilization and WNS in each mode, and how the periods were reached.
 
 ``flow/null_edit_check.tcl`` writes, for the start in each mode, the clock that captures the worst path
 (``start.MODE.worst_clock``) and the period of every clock of that mode as the timer reads it
@@ -867,12 +867,12 @@ are 0. A port delay is held to its budget within 1 ps, the resolution of sign-of
      - Mode ``host``
    * - Host
      - ``host_*``
-     - clk_host, host tree, 258 ps in and out
-     - clk_host, host tree, 258 ps in and out
+     - clk_host, host tree, 256.5 ps in and out
+     - clk_host, host tree, 256.5 ps in and out
    * - Load and result
      - ``load_*``, ``res_*``
-     - clk_core, core tree, 256.5 ps in and out
-     - clk_host, core tree below the mux, 258 ps in and out
+     - clk_core, core tree, 255 ps in and out
+     - clk_host, core tree below the mux, 256.5 ps in and out
 
 In mode ``host`` the load port stays closed (``load_ready`` low), and the banks are reached through the bank access
 registers.

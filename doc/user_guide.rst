@@ -30,9 +30,9 @@ workload files written beside the output folder.
 
    results=build/flow/compute_tile_reduced/results/asap7/compute_tile_reduced/base
    flow/activity/run.sh compute_tile reduced $results/1_2_yosys.v build/activity/reduced.saif \
-     +period_ns=0.855 +host_period_ns=0.860
+     +period_ns=0.850 +host_period_ns=0.855
    flow/activity/run.sh compute_tile reduced $results/1_2_yosys.v build/activity/reduced.host.saif \
-     +period_ns=0.855 +host_period_ns=0.860 +host_mode=1
+     +period_ns=0.850 +host_period_ns=0.855 +host_mode=1
 
    lib=$FLOW_HOME/platforms/asap7/lib/NLDM
    liberty=()

@@ -4,21 +4,21 @@ kit = "asap7"
 cells = 45000
 
 [timing]
-max_delay_ns = 0.86
+max_delay_ns = 0.855
 max_fanout = 32
 
 [[timing.clock]]
 name = "*"
 uncertainty_ns = [0.01, 0.02]
-period_ns = 0.86
-
-[[timing.clock]]
-name = "clk_core"
 period_ns = 0.855
 
 [[timing.clock]]
+name = "clk_core"
+period_ns = 0.85
+
+[[timing.clock]]
 name = "clk_host_div"
-period_ns = 1.72
+period_ns = 1.71
 
 [[timing.port]]
 name = "*"

@@ -27,5 +27,5 @@ name = "fakeram7_256x32"
 
 # Sign-off's power takes one workload in one mode; flow/judge.sh measures both modes from their own workloads
 [power]
-workload = "test=workload +host_period_ns=0.86"
+workload = "test=workload +host_period_ns=0.855"
 mode = "func"

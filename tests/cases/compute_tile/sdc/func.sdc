@@ -1,7 +1,7 @@
 # Mode func: the core domain runs on clk_core, the host on clk_host
 # Periods in ps, set so that the start's slow-corner WNS lies between -10% and -5% of each mode's period
-set core_period 855
-set host_period 860
+set core_period 850
+set host_period 855
 source /opt/signoff/sdc.tcl
 
 # The flow reads a copy of this file from its results folder, so the helper is also looked for beside the original
