@@ -52,14 +52,16 @@ module crossing_level_check #(
 
 endmodule
 
-// Data held still while its handshake is open, from the request's rise until the bus side sees the acknowledge fall
+// Data held still while its handshake is open, from the request's rise until the bus side sees the acknowledge fall.
+// Only the clear of a power-up reset may end it early, at an edge that power_up marks beforehand, where the handshake
+// closes and the data clear together.
 module crossing_hold_check #(
   parameter string CHECK = "",
   parameter int    WIDTH = 1
 ) (
   input logic             clock,
   input logic             open,
-  input logic             exempt,
+  input logic             power_up,
   input logic [WIDTH-1:0] data
 );
 
@@ -67,15 +69,15 @@ module crossing_hold_check #(
 
   logic [WIDTH-1:0] last_data;
   logic             last_open = 1'b0;
-  logic             last_exempt = 1'b0;
+  logic             last_power_up = 1'b0;
 
   always @(negedge clock) begin
     #0.002;
-    if (last_open && !last_exempt && data !== last_data)
+    if (last_open && data !== last_data && !(last_power_up && !open && data === '0))
       crossing_fail(CHECK, "held data changed while the handshake was open");
-    last_data   = data;
-    last_open   = open;
-    last_exempt = exempt;
+    last_data     = data;
+    last_open     = open;
+    last_power_up = power_up;
   end
 
 endmodule
@@ -420,14 +422,33 @@ module crossing_checks #(
   assign mem_control_reset = !rst_mem_n || !mem_reset_n[CHANNELS + 1];
   assign mem_bank_reset    = !rst_mem_n || !mem_reset_n[CHANNELS];
 
+  // Power-up clear
+  // The register port counts the clk_bus edges in a row at which both of its reset copies are asserted, and at the
+  // seventh it clears the transfer registers, while the mem side is in reset. The count powers up in any state, so in
+  // the reset that begins at power-up any such edge may be that one. power_up_edge marks the coming edge.
+  int both_copies_edges = 0;
+  bit powered_up = 1'b0;
+  bit power_up_edge = 1'b0;
+
+  always @(negedge clk_bus) begin
+    #0.001;
+    if (!u_register_port.reset_n && !u_register_port.mem_reset_n) begin
+      both_copies_edges++;
+    end else begin
+      both_copies_edges = 0;
+      if (rst_bus_n && rst_mem_n && u_register_port.reset_n && u_register_port.mem_reset_n) powered_up = 1'b1;
+    end
+    power_up_edge = both_copies_edges == 7 || !powered_up && both_copies_edges != 0;
+  end
+
   // Commit: control and every channel configuration into the shadows
   logic [CHANNELS*4:0] commit_data;
 
   assign commit_data = {control, configs};
 
   crossing_hold_check #(.CHECK("commit"), .WIDTH(CHANNELS * 4 + 1)) u_commit_data (
-    .clock (clk_bus), .open (u_register_port.commit_in_flight), .exempt (u_register_port.transfer_clear),
-    .data  (commit_data)
+    .clock    (clk_bus), .open (u_register_port.commit_in_flight),
+    .power_up (power_up_edge && !mem_reset_n[CHANNELS + 1]), .data (commit_data)
   );
 
   crossing_load_check #(.CHECK("commit")) u_commit_load (
@@ -449,8 +470,8 @@ module crossing_checks #(
   assign access_data = {queue_data, queue_channel, queue_slot, queue_half};
 
   crossing_hold_check #(.CHECK("queue_access"), .WIDTH($bits(access_data))) u_access_data (
-    .clock (clk_bus), .open (u_register_port.access_in_flight), .exempt (u_register_port.transfer_clear),
-    .data  (access_data)
+    .clock    (clk_bus), .open (u_register_port.access_in_flight),
+    .power_up (power_up_edge && !mem_reset_n[CHANNELS]), .data (access_data)
   );
 
   crossing_load_check #(.CHECK("queue_access")) u_access_load (
@@ -636,6 +657,26 @@ module crossing_checks #(
       end
       "queue_access_request":     `CROSSING_DIP(u_register_port.access_request_q, clk_bus, 3)
       "queue_access_acknowledge": `CROSSING_DIP(u_queue_access.acknowledge, mem_clock, 1)
+
+      // A clear of the held data while the handshake is open in a bus reset that is not a power-up reset
+      "commit_clear": begin
+        $display("crossing_break: %s", broken);
+        wait (powered_up);
+        wait (u_register_port.commit_request_q === 1'b1 && u_register_port.reset_n === 1'b0);
+        @(negedge clk_bus);
+        force u_register_port.clear_allowed = 1'b1;
+        @(negedge clk_bus);
+        release u_register_port.clear_allowed;
+      end
+      "queue_access_clear": begin
+        $display("crossing_break: %s", broken);
+        wait (powered_up);
+        wait (u_register_port.access_request_q === 1'b1 && u_register_port.reset_n === 1'b0);
+        @(negedge clk_bus);
+        force u_register_port.clear_allowed = 1'b1;
+        @(negedge clk_bus);
+        release u_register_port.clear_allowed;
+      end
 
       // Each of these skips the flush of the power-up reset and meets the first flush of the run's own resets. A
       // request is broken by a one-edge pulse while its side is linked, an acknowledge by a one-edge dip.
