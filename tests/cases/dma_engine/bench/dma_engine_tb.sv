@@ -354,6 +354,36 @@ module dma_engine_tb #(
       if (mem_closed && mem_reset_edges < 0 && mem_edges_after_rise >= 6) mem_closed = 1'b0;
     end
 
+  // Both resets low together
+  // A run is the clk_bus and mem clock edges in a row at which both reset inputs are low. One of four clk_bus edges
+  // or fewer keeps the transfers that the register port took, and one of seven clk_bus edges or more with four mem
+  // clock edges is a power-up reset, which carries none of them out. Five or six edges may end either way, so each
+  // round sets power_up_expected for the outcome that it checks, and any run outside that range fails the bench.
+  int both_low_bus = 0;
+  int both_low_mem = 0;
+  int overlap_bus_edges = 0;
+  int overlap_mem_edges = 0;
+  bit power_up_expected = 1'b1;
+
+  always @(posedge clk_bus)
+    if (!rst_bus_n && !rst_mem_n) begin
+      both_low_bus++;
+    end else if (both_low_bus != 0) begin
+      overlap_bus_edges = both_low_bus;
+      overlap_mem_edges = both_low_mem;
+      both_low_bus = 0;
+      both_low_mem = 0;
+      if (power_up_expected && (overlap_bus_edges < 7 || overlap_mem_edges < 4))
+        fail($sformatf("both resets low together across %0d clk_bus and %0d mem clock edges, short of a power-up reset",
+                       overlap_bus_edges, overlap_mem_edges));
+      if (!power_up_expected && overlap_bus_edges > 4)
+        fail($sformatf("both resets low together across %0d clk_bus edges, where the port's transfers are carried out",
+                       overlap_bus_edges));
+    end
+
+  always @(posedge mem_clock)
+    if (!rst_bus_n && !rst_mem_n) both_low_mem++;
+
   // Register port monitor
   // Every request is taken at the rising edge after the bench presents it, and every accepted read is answered in
   // the next cycle. From F2 of a bus reset to B3 nothing passes but the answer to a read taken at F2.
@@ -528,6 +558,81 @@ module dma_engine_tb #(
     response_clear_before   = dut.u_response_fifo.write_clear;
     response_hold_before    = dut.u_response_fifo.write_hold;
     responses_started       = bus_edges > 2;
+  end
+
+  // Transfer registers set as they may power up
+  // Each register is written by its name and keeps the value until the design next assigns it. Control and every
+  // channel's enable bit are set, and queue data and queue command hold a word for the watched address. A force and
+  // release would not do, since the simulator restores a register that is forced elsewhere as well on its release.
+  bit                      deposit_pending = 1'b0;
+  bit                      deposit_go = 1'b0;
+  bit                      deposit_commit = 1'b0;
+  bit                      deposit_access = 1'b0;
+  logic [63:0]             deposit_data = '0;
+  logic [CHANNEL_BITS+5:0] deposit_command = '0;
+
+  task automatic deposit_transfer_registers;
+    deposit_go = 1'b1;
+    dut.u_register_port.commit_request_q = deposit_commit;
+    dut.u_register_port.access_request_q = deposit_access;
+    dut.u_register_port.u_control.q = 1'b1;
+    dut.u_register_port.u_queue_data_low.q = deposit_data[31:0];
+    dut.u_register_port.u_queue_data_high.q = deposit_data[63:32];
+    dut.u_register_port.u_queue_command.q = deposit_command;
+    #0.001;
+    deposit_go = 1'b0;
+    if (dut.u_register_port.commit_request_q !== deposit_commit
+        || dut.u_register_port.access_request_q !== deposit_access || dut.u_register_port.control !== 1'b1
+        || dut.u_register_port.queue_data !== deposit_data || dut.u_register_port.queue_command !== deposit_command)
+      fail("scenario: the transfer registers did not keep the values written");
+    for (int c = 0; c < CHANNELS; c++)
+      if (dut.u_register_port.configs[c*4 +: 4] !== 4'hf) fail("scenario: a configuration did not keep its value");
+
+    // The port took no request here, so the transfer check must not count these as raised by a write
+    commit_request_before = dut.u_register_port.commit_request_q;
+    access_request_before = dut.u_register_port.access_request_q;
+  endtask
+
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_deposit
+    always @(posedge deposit_go) dut.u_register_port.g_channel_config[c].u_config.q = 4'hf;
+  end
+
+  always @(negedge clk_bus) begin
+    #0.01;
+    if (deposit_pending) begin
+      deposit_transfer_registers();
+      deposit_pending = 1'b0;
+    end
+  end
+
+  // Queue word writes at one watched SRAM address, and fetch reads of every bank
+  int         watch_bank = -1;
+  logic [6:0] watch_address = '0;
+  int         watched_writes = 0;
+  int         sram_reads = 0;
+
+  for (genvar b = 0; b < CHANNELS / 2; b++) begin : g_sram_watch
+    always @(negedge mem_clock) begin
+      #0.001;
+      if (dut.g_bank[b].u_bank.u_sram.ce_in) begin
+        if (!dut.g_bank[b].u_bank.u_sram.we_in) sram_reads++;
+        else if (b == watch_bank && dut.g_bank[b].u_bank.u_sram.addr_in == watch_address) watched_writes++;
+      end
+    end
+  end
+
+  // In the power-up run the registers are set before the first edge as well
+  initial begin
+    #0.002;
+    if (test_name == "power_up") begin
+      deposit_commit  = 1'b1;
+      deposit_access  = single_mode;
+      deposit_data    = 64'h0123_4567_89ab_cdef;
+      deposit_command = {CHANNEL_BITS'(CHANNELS - 1), 5'd9, 1'b1};
+      watch_bank      = (CHANNELS - 1) / 2;
+      watch_address   = {1'b1, 5'd9, 1'b1};
+      deposit_transfer_registers();
+    end
   end
 `endif
 
@@ -1662,18 +1767,21 @@ module dma_engine_tb #(
       if (value != 0) fail($sformatf("%s: completion %08h with every queue empty", label, value));
     endtask
 
-    // Power-up reset, both resets low together for more than four edges of each clock
+    // Power-up reset
+    // Both resets are held low together one edge of each clock longer than a power-up reset needs, since on the
+    // netlist the synchronizers clear only at the first edge.
     task automatic power_up;
       logic [31:0] status;
 
       next_rst_bus_n = 1'b0;
       next_rst_mem_n = 1'b0;
-      repeat (6) @(posedge clk_bus);
-      if (!single_mode) repeat (6) @(posedge clk_mem);
-      @(negedge clk_bus);
+      while (both_low_bus < 8 || both_low_mem < 5) @(negedge clk_bus);
       next_rst_bus_n = 1'b1;
       next_rst_mem_n = 1'b1;
       wait_linked();
+      power_up_expected = 1'b0;
+      $display("power-up reset: both resets low together across %0d clk_bus and %0d mem clock edges",
+               overlap_bus_edges, overlap_mem_edges);
       read_status(status);
       if (status !== {28'd0, single_mode, 3'b001}) fail($sformatf("status %08h after power-up", status));
       reg_expect(CONTROL, '0);
@@ -1703,6 +1811,192 @@ module dma_engine_tb #(
       end
       setup_interrupts(limit);
       configure(1'b0);
+    endtask
+
+    // Power-up resets after the run's own
+    // Both resets fall lead clk_bus edges apart, the bus reset first for a positive lead, and rise together once they
+    // have been low together across the given clk_bus edges and four mem clock edges.
+    task automatic power_up_fall(input int lead);
+      @(negedge clk_bus);
+      overlap_bus_edges = 0;
+      power_up_expected = 1'b1;
+      if (lead >= 0) bus_reset_fall();
+      if (lead <= 0) mem_reset_fall();
+      repeat (lead < 0 ? -lead : lead) @(negedge clk_bus);
+      if (lead > 0) mem_reset_fall();
+      if (lead < 0) bus_reset_fall();
+    endtask
+
+    task automatic power_up_release(input int edges);
+      while (both_low_bus < edges || both_low_mem < 4) @(negedge clk_bus);
+      next_rst_bus_n = 1'b1;
+      next_rst_mem_n = 1'b1;
+      #0.002;
+      reset_rise_edge = bus_edges;
+    endtask
+
+    // Outcome of a power-up reset
+    // With first_write set, a write presented in the first cycle after the bus reset ends must be taken, since its
+    // register is served then. Nothing that the register port held is carried out: its registers read 0, the
+    // shadows stay clear and no queue word lands at the watched address, so descriptors posted and rung afterwards
+    // move nothing until a commit, after which they complete. Every fault found before the commit is reported.
+    task automatic power_up_outcome(input string label, input bit first_write, input logic [7:0] first_address,
+                                    input logic [31:0] first_data);
+      string       faults [$];
+      string       message;
+      logic [31:0] value;
+      logic [31:0] expected;
+      bit          accepted;
+      int          reads;
+      int          fetches;
+
+      if (first_write) begin
+        while (bus_edges < reset_rise_edge + 2) reg_idle(1);
+        reg_cycle(1'b1, 1'b1, first_address, first_data, accepted);
+        if (bus_edges != reset_rise_edge + 3) fail("scenario: the first write was not presented in the cycle after B3");
+`ifdef DMA_BENCH_RTL
+        if (dut.u_register_port.commit_request_q || dut.u_register_port.access_request_q
+            || dut.u_register_port.clear_pending_q)
+          faults.push_back("a commit or queue access request, or a clear, still pending after B3");
+        if (dut.u_register_port.control || dut.u_register_port.configs != '0 || dut.u_register_port.queue_data != '0
+            || dut.u_register_port.queue_command != '0)
+          faults.push_back("control, a channel configuration, queue data or queue command still set after B3");
+`endif
+        if (accepted) begin
+          reg_idle(1);
+        end else begin
+          faults.push_back($sformatf("write to %02h refused in the first cycle after the bus reset ended",
+                                     first_address));
+          write_register(first_address, first_data);
+        end
+      end
+
+      wait_linked();
+      power_up_expected = 1'b0;
+      wait_transfer_idle();
+      model_mem_reset();
+      handled_bus_resets = bus_reset_count;
+      handled_mem_resets = mem_reset_count;
+      write_register(INTERRUPT_STATUS, 32'h4);
+
+      // Registers, apart from the one written in the first cycle
+      read_register(CONTROL, value);
+      if (value != 0) faults.push_back($sformatf("control reads %08h", value));
+      for (int c = 0; c < CHANNELS; c++) begin
+        expected = first_write && first_address == CHANNEL_CONFIG + 8'(c) ? {28'd0, first_data[3:0]} : '0;
+        read_register(CHANNEL_CONFIG + 8'(c), value);
+        if (value != expected)
+          faults.push_back($sformatf("channel %0d configuration reads %08h, expected %08h", c, value, expected));
+      end
+      expected = first_write && first_address == QUEUE_DATA_LOW ? first_data : '0;
+      read_register(QUEUE_DATA_LOW, value);
+      if (value != expected) faults.push_back($sformatf("queue data low reads %08h, expected %08h", value, expected));
+      read_register(QUEUE_DATA_HIGH, value);
+      if (value != 0) faults.push_back($sformatf("queue data high reads %08h", value));
+      read_register(QUEUE_COMMAND, value);
+      if (value != 0) faults.push_back($sformatf("queue command reads %08h", value));
+
+`ifdef DMA_BENCH_RTL
+      if (dut.u_shadows.engine_enable !== 1'b0 || dut.u_shadows.channel_configs !== '0)
+        faults.push_back($sformatf("the shadows hold enable %b and configurations %h with no commit since",
+                                   dut.u_shadows.engine_enable, dut.u_shadows.channel_configs));
+      if (watched_writes != 0)
+        faults.push_back($sformatf("a queue word written at word %02h of bank %0d with no queue command since",
+                                   watch_address, watch_bank));
+      fetches = sram_reads;
+`endif
+
+      // Descriptors rung with no commit since the reset
+      reads = u_memory.reads_taken;
+      for (int c = 0; c < CHANNELS; c++) post(small_descriptor(c));
+      reg_idle(300);
+      if (u_memory.reads_taken != reads)
+        faults.push_back($sformatf("%0d bus reads with no commit since", u_memory.reads_taken - reads));
+`ifdef DMA_BENCH_RTL
+      if (sram_reads != fetches) faults.push_back($sformatf("%0d descriptor fetches with no commit since",
+                                                            sram_reads - fetches));
+`endif
+      read_status(value);
+      if (value[12:8] != 0) faults.push_back($sformatf("%0d completions queued with no commit since", value[12:8]));
+      read_register(COMPLETION, value);
+      if (value != 0) faults.push_back($sformatf("completion %08h with no commit since", value));
+      if (faults.size() != 0) begin
+        message = faults[0];
+        for (int i = 1; i < faults.size(); i++) message = {message, "; ", faults[i]};
+        fail($sformatf("%s: %s", label, message));
+      end
+
+      // A commit starts them
+      initial_configuration(16'd0);
+      drain(20000);
+    endtask
+
+    // A power-up reset with the register port's transfer registers set at its start, once both sides are in reset
+    task automatic power_up_round(input int round, input bit commit, input bit access);
+`ifdef DMA_BENCH_RTL
+      int          holds [4] = '{7, 8, 10, 12};
+      int          leads [4] = '{0, 2, -2, 0};
+      int          c;
+      int          slot;
+      bit          half;
+      logic [7:0]  first_address;
+      logic [31:0] first_data;
+      string       requests;
+      string       falls;
+
+      wait_linked();
+      wait_transfer_idle();
+      c    = (CHANNELS - 1 + round) % CHANNELS;
+      slot = (5 * round + 3) % 32;
+      half = round % 2 == 1;
+      watch_bank      = c / 2;
+      watch_address   = {1'(c), 5'(slot), half};
+      watched_writes  = 0;
+      deposit_commit  = commit;
+      deposit_access  = access;
+      deposit_data    = {$urandom(), $urandom() | 32'h1};
+      deposit_command = {CHANNEL_BITS'(c), 5'(slot), half};
+
+      power_up_fall(leads[round % 4]);
+      while (dut.bus_edge_reset_n[0] || dut.mem_reset_bus_edge_n || dut.mem_reset_n != '0) @(negedge clk_bus);
+      deposit_pending = 1'b1;
+      while (deposit_pending) @(negedge clk_bus);
+      power_up_release(holds[round % 4]);
+
+      requests      = commit && access ? "commit and access requests" : (commit ? "commit request" : "access request");
+      first_address = commit ? CHANNEL_CONFIG : QUEUE_DATA_LOW;
+      first_data    = commit ? 32'hffff_fff6 : $urandom();
+      power_up_outcome($sformatf("power-up reset %0d with the %s set", round, requests), 1'b1, first_address,
+                       first_data);
+      case (leads[round % 4])
+        0:       falls = "both resets falling together";
+        2:       falls = "the bus reset falling two edges first";
+        default: falls = "the mem reset falling two edges first";
+      endcase
+      $display("power-up reset %0d, %s set at its start, %s: low together across %0d clk_bus", round, requests, falls,
+               overlap_bus_edges);
+      $display("  and %0d mem clock edges, nothing carried out, a write taken in the cycle after B3",
+               overlap_mem_edges);
+`endif
+    endtask
+
+    task automatic run_power_up;
+`ifndef DMA_BENCH_RTL
+      fail("power_up sets the register port's transfer registers by their names, which only the RTL build has");
+`else
+      int    round = 0;
+      string requests;
+
+      // The run's own power-up, with the registers set from time 0
+      power_up_outcome("the run's own power-up", 1'b0, '0, '0);
+      requests = single_mode ? "commit and access requests" : "commit request";
+      $display("power-up reset from time 0 with the %s set: nothing carried out", requests);
+
+      // Each request alone, and both together, where it applies
+      for (int kind = 0; kind < (single_mode ? 3 : 1); kind++)
+        for (int i = 0; i < (single_mode ? 2 : 4); i++) power_up_round(round++, kind != 1, kind != 0);
+      check_memory();
+`endif
     endtask
 
     // Register readback, with unnamed bits written as ones
@@ -2545,10 +2839,12 @@ module dma_engine_tb #(
       bit          late_bus_reset;
       longint      mem_edges_at_release;
 
+      // The bus reset lasts four edges, so both resets are low together across four clk_bus edges at most
       pause_traffic();
-      bus_hold = 5;
+      bus_hold = 4;
       mem_hold = 6;
       @(negedge clk_bus);
+      overlap_bus_edges = 0;
       mem_released = 1'b0;
       fork
         begin
@@ -2599,8 +2895,8 @@ module dma_engine_tb #(
       if (!value[2] && !late_bus_reset)
         fail($sformatf("interrupt status %08h after overlapping resets (%s reset first, offset %0d)", value,
                        bus_first ? "bus" : "mem", offset));
-      $display("overlapping resets, %s first, offset %0d: linked after %0d status reads, interrupt status %0h",
-               bus_first ? "bus" : "mem", offset, polls, value);
+      $display("overlapping resets, %s first, offset %0d, both low across %0d clk_bus edges: linked after %0d reads,",
+               bus_first ? "bus" : "mem", offset, overlap_bus_edges, polls, " interrupt status %0h", value);
       reconfigure();
       check_no_activity(100, "after overlapping resets");
       write_register(INTERRUPT_STATUS, 32'h4);
@@ -2609,18 +2905,23 @@ module dma_engine_tb #(
     endtask
 
     // Both resets falling together with a commit, or in mode single a queue command, taken at F1 or F2
-    // The handshake runs to its end once the mem side is out of reset, so the shadows hold the committed
-    // configuration, which the burst lengths show with no commit since, or the word lands in its SRAM and its
-    // descriptor runs. The bus reset's clear of the register port's copies follows the handshake.
-    task automatic together_round(input bit queue_kind, input bit second, input int round);
+    // Low together across four clk_bus edges, the handshake runs to its end once the mem side is out of reset, so the
+    // shadows hold the committed configuration, which the burst lengths show with no commit since, or the word lands
+    // in its SRAM and its descriptor runs. The bus reset's clear of the register port's copies follows the handshake.
+    // Low together across seven edges or more, the resets are a power-up reset, which carries out neither.
+    task automatic together_round(input bit queue_kind, input bit second, input int round, input bit power_up_kind);
       logic [7:0]  address;
       logic [31:0] data;
       descriptor   d;
       int          c;
       bit          done;
       int          old_codes [CHANNELS];
+      longint      fall_edge;
+      int          hold;
+      string       what;
 
       c = round % CHANNELS;
+      hold = power_up_kind ? 7 + round % 4 : 4;
       wait_linked();
       wait_transfer_idle();
       if (queue_kind) begin
@@ -2642,8 +2943,16 @@ module dma_engine_tb #(
         {address, data} = {COMMIT, 32'(round)};
       end
       wait_transfer_idle();
+`ifdef DMA_BENCH_RTL
+      watch_bank     = queue_kind ? c / 2 : -1;
+      watch_address  = {1'(c), 5'(d == null ? 0 : d.slot()), 1'b1};
+      watched_writes = 0;
+`endif
 
       @(negedge clk_bus);
+      overlap_bus_edges = 0;
+      power_up_expected = power_up_kind;
+      fall_edge = bus_edges;
       bus_reset_fall();
       mem_reset_fall();
       next_valid   = !second;
@@ -2659,9 +2968,24 @@ module dma_engine_tb #(
         fail($sformatf("request to %02h refused at F%0d of both resets falling together", address, second ? 2 : 1));
       @(negedge clk_bus);
       next_valid = 1'b0;
-      repeat (5) @(negedge clk_bus);
-      next_rst_bus_n = 1'b1;
-      next_rst_mem_n = 1'b1;
+      if (power_up_kind) begin
+        power_up_release(hold);
+      end else begin
+        while (bus_edges < fall_edge + hold) @(negedge clk_bus);
+        next_rst_bus_n = 1'b1;
+        next_rst_mem_n = 1'b1;
+      end
+      what = queue_kind ? "queue command" : "commit";
+
+      // Neither the commit nor the queue word is carried out after a power-up reset
+      if (power_up_kind) begin
+        power_up_outcome($sformatf("%s at F%0d of a power-up reset", what, second ? 2 : 1), 1'b1,
+                         queue_kind ? QUEUE_DATA_LOW : CHANNEL_CONFIG + 8'(c), $urandom() & 32'hffff_fffe);
+        $display("both resets falling together with a %s taken at F%0d, low together across %0d clk_bus edges: %s",
+                 what, second ? 2 : 1, overlap_bus_edges, "not carried out");
+        return;
+      end
+
       wait_linked();
       wait_transfer_idle();
       model_mem_reset();
@@ -2688,13 +3012,8 @@ module dma_engine_tb #(
                            second ? 2 : 1, k, first_beats[k], shown_beats(code_now[k]), shown_beats(old_codes[k])));
         reconfigure();
       end
-      begin
-        string what;
-
-        what = queue_kind ? "queue command" : "commit";
-        $display("both resets falling together with a %s taken at F%0d: carried out after the mem reset", what,
-                 second ? 2 : 1);
-      end
+      $display("both resets falling together with a %s taken at F%0d, low together across %0d clk_bus edges: %s",
+               what, second ? 2 : 1, overlap_bus_edges, "carried out after the mem reset");
     endtask
 
     task automatic run_overlapping_resets;
@@ -2716,8 +3035,10 @@ module dma_engine_tb #(
         end
       join
       drain(200000);
-      for (int round = 0; round < 4; round++) together_round(1'b0, round % 2 == 1, round);
-      if (single_mode) for (int round = 0; round < 4; round++) together_round(1'b1, round % 2 == 1, round);
+      for (int round = 0; round < 4; round++) together_round(1'b0, round % 2 == 1, round, 1'b0);
+      if (single_mode) for (int round = 0; round < 4; round++) together_round(1'b1, round % 2 == 1, round, 1'b0);
+      for (int round = 0; round < 4; round++) together_round(1'b0, round % 2 == 1, round, 1'b1);
+      if (single_mode) for (int round = 0; round < 4; round++) together_round(1'b1, round % 2 == 1, round, 1'b1);
       check_memory();
     endtask
 
@@ -3162,6 +3483,7 @@ module dma_engine_tb #(
       "bus_reset_commit":   bench.run_bus_reset_commit();
       "access_reset":       bench.run_access_reset();
       "reset_window":       bench.run_reset_window();
+      "power_up":           bench.run_power_up();
       default:              fail("unknown test");
     endcase
 `ifdef DMA_BENCH_RTL
