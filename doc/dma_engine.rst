@@ -1578,6 +1578,11 @@ and ``+seed``, and ``+crossing_break=NAME``, ``+model_break`` or ``+port_break``
      - A bus reset and a mem reset from 0 to 7 cycles after a queue write, after which the word has landed (after
        the mem reset, once it ends), queue data and command are cleared after the bus reset, and a queue command in
        the first cycle of link up is carried out
+   * - ``+test=power_up``, also with ``+single_mode=1``
+     - Power-up resets with the commit request set at their start, and in mode ``single`` the access request alone
+       and with it (set by name, RTL only), after each of which a write in the first cycle after B3 is taken, the
+       transfer registers read 0, the shadows stay clear, no queue word lands, and descriptors rung before a commit
+       move nothing until one
 
 A check written from this document must be seen to fail once. The crossing checks do so with ``+crossing_break``,
 and the reference model's checks with ``+model_break``, which changes one destination word in the memory model

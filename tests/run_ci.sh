@@ -107,7 +107,7 @@ dma_chain() {
     "+test=timeout +single_mode=1" "+test=bus_reset" "+test=bus_reset +single_mode=1" "+test=mem_reset" \
     "+test=mem_reset +single_mode=1" "+test=overlapping_resets" "+test=overlapping_resets +single_mode=1" \
     "+test=bus_reset_commit" "+test=bus_reset_commit +single_mode=1" "+test=access_reset +single_mode=1" \
-    "+test=reset_window" "+test=reset_window +single_mode=1"
+    "+test=reset_window" "+test=reset_window +single_mode=1" "+test=power_up" "+test=power_up +single_mode=1"
   step dma_start make start BLOCK=dma_engine BLOCK_CONFIG=reduced NUM_CORES=$block_jobs
   step dma_reset_terms bash tests/ci/reset_terms.sh dma_engine reduced \
     build/flow/dma_engine_reduced/results/asap7/dma_engine_reduced/base/1_2_yosys.v
