@@ -1561,10 +1561,12 @@ and ``+seed``, and ``+crossing_break=NAME``, ``+model_break`` or ``+port_break``
      - The same in mode ``single``, with link up in the cycle after B11 (bus resets of four edges or more) and
        after B9
    * - ``+test=overlapping_resets``, also with ``+single_mode=1``
-     - Each reset asserted during each step of the other's flush, and both falling together, in mid-traffic. Both
-       handshakes end linked, the outcome is a mem reset's on the mem side and a bus reset's on the bus side, a
-       commit or queue command taken at F1 or F2 of the bus reset is carried out once the mem side is out of reset,
-       interrupt status bit 2 is set, and new chains complete.
+     - Each reset asserted during each step of the other's flush, and both falling together, in mid-traffic, with
+       both low together across four clk_bus edges at most. Both handshakes end linked, the outcome is a mem
+       reset's on the mem side and a bus reset's on the bus side, a commit or queue command taken at F1 or F2 of the
+       bus reset is carried out once the mem side is out of reset, interrupt status bit 2 is set, and new chains
+       complete. Further rounds hold both low together across seven to ten clk_bus edges with a commit (and in mode
+       ``single`` a queue command) taken at F1 or F2, which is then not carried out.
    * - ``+test=reset_window``, also with ``+single_mode=1``
      - Each reset falls 10% of a period before a clk_bus edge, after the master has taken the port's outputs, around
        a doorbell, a queue command, a commit and a read presented in that cycle or in the next, and a bus reset
