@@ -8,27 +8,36 @@
 // +crossing_break=NAME breaks one of them from the bench, to see its check fire.
 
 // Data held still while a handshake is open, sampled between the edges of the
-// clock that launches it
+// clock that launches it. The clear of a power-up reset may change it: the
+// request falls and the data clears on one edge while the receiving side is
+// in reset (core_held), which ends the handshake.
 module crossing_hold_check #(
   parameter string NAME  = "",
   parameter int    WIDTH = 1
 ) (
   input logic             clock,
   input logic             open,
+  input logic             request,
+  input logic             core_held,
   input logic             exempt,
   input logic [WIDTH-1:0] data
 );
 
   logic [WIDTH-1:0] last_data;
   logic             last_open = 1'b0;
+  logic             last_request = 1'b0;
+  logic             power_up_clear;
+
+  assign power_up_clear = last_request && !request && !open && data === '0 && core_held;
 
   always @(negedge clock) begin
-    if (last_open && !exempt && data !== last_data) begin
+    if (last_open && !exempt && data !== last_data && !power_up_clear) begin
       $display("BENCH FAIL crossing %s: data changed while its handshake was open at %0t", NAME, $realtime);
       $fatal(1, "BENCH FAIL");
     end
-    last_data <= data;
-    last_open <= open;
+    last_data    <= data;
+    last_open    <= open;
+    last_request <= request;
   end
 
 endmodule
@@ -64,17 +73,19 @@ module crossing_level_check #(
 
 endmodule
 
-// A load that takes crossing data only while the request that holds it is up
+// A load that takes crossing data only while the request that holds it is up,
+// checked once the loading side has been in reset
 module crossing_load_check #(
   parameter string NAME = ""
 ) (
   input logic clock,
+  input logic armed,
   input logic load,
   input logic request
 );
 
   always @(negedge clock)
-    if (load && !request) begin
+    if (armed && load && !request) begin
       $display("BENCH FAIL crossing %s: loaded with no request up at %0t", NAME, $realtime);
       $fatal(1, "BENCH FAIL");
     end
@@ -128,46 +139,77 @@ module crossing_checks #(
   assign exempt_host = !rst_core_n || !core_reset_host_n;
   assign exempt_core = !rst_core_n || !core_reset_n;
 
+  // The core counts as held in reset at a clk_host edge from the assertion of
+  // its reset until its first own edge after the release, since until then no
+  // core register has left its reset value.
+  realtime host_edge_time = 0.0;
+  realtime core_run_time  = -1.0;
+  logic    core_held;
+
+  always @(posedge clk_host)
+    host_edge_time = $realtime;
+
+  always @(negedge core_reset_n)
+    core_run_time = -1.0;
+
+  always @(posedge core_clock)
+    if (!core_reset_n)            core_run_time = -1.0;
+    else if (core_run_time < 0.0) core_run_time = $realtime;
+
+  assign core_held = core_run_time < 0.0 || core_run_time > host_edge_time;
+
+  // A power-up leaves the registers in any state until the resets have taken
+  // hold, so each load check starts once its loading side has been in reset.
+  logic core_reset_seen = 1'b0;
+  logic host_reset_seen = 1'b0;
+
+  always @(posedge core_clock)
+    if (!core_reset_n) core_reset_seen <= 1'b1;
+
+  always @(posedge clk_host)
+    if (!core_reset_host_n) host_reset_seen <= 1'b1;
+
   // Commit: layer configuration into the shadows
   crossing_hold_check #(.NAME("commit data"), .WIDTH(MASKS_WIDTH + GEOMETRY_WIDTH)) u_commit_data (
-    .clock (clk_host), .open (commit_request | commit_ack_synced), .exempt (exempt_host),
-    .data  ({config_masks, config_geometry})
+    .clock (clk_host), .open (commit_request | commit_ack_synced), .request (commit_request),
+    .core_held (core_held), .exempt (exempt_host), .data ({config_masks, config_geometry})
   );
 
   crossing_load_check #(.NAME("commit load")) u_commit_load (
-    .clock (core_clock), .load (shadow_load), .request (commit_request)
+    .clock (core_clock), .armed (core_reset_seen), .load (shadow_load), .request (commit_request)
   );
 
   // Start: layer count into the sequencer
   crossing_hold_check #(.NAME("start count"), .WIDTH(4)) u_start_count (
-    .clock (clk_host), .open (start_request | start_ack_synced), .exempt (exempt_host),
-    .data  (start_count)
+    .clock (clk_host), .open (start_request | start_ack_synced), .request (start_request),
+    .core_held (core_held), .exempt (exempt_host), .data (start_count)
   );
 
   crossing_load_check #(.NAME("start load")) u_start_load (
-    .clock (core_clock), .load (run_start), .request (start_request)
+    .clock (core_clock), .armed (core_reset_seen), .load (run_start), .request (start_request)
   );
 
   // Bank access: command and write data into the access registers, read word back
   // The host's data register takes the read word while a read is still open,
   // which the core never loads, so its write data counts only for a write.
   crossing_hold_check #(.NAME("bank command"), .WIDTH(45)) u_bank_command (
-    .clock (clk_host), .open (bank_request | bank_ack_synced), .exempt (exempt_host),
+    .clock (clk_host), .open (bank_request | bank_ack_synced), .request (bank_request),
+    .core_held (core_held), .exempt (exempt_host),
     .data  ({bank_command_bank, bank_command_write, bank_command_address,
              bank_command_write ? bank_command_data : 32'd0})
   );
 
   crossing_load_check #(.NAME("bank command load")) u_bank_command_load (
-    .clock (core_clock), .load (bank_start), .request (bank_request)
+    .clock (core_clock), .armed (core_reset_seen), .load (bank_start), .request (bank_request)
   );
 
   crossing_hold_check #(.NAME("bank read word"), .WIDTH(32)) u_bank_read_word (
-    .clock (core_clock), .open (bank_acknowledge), .exempt (exempt_core),
+    .clock (core_clock), .open (bank_acknowledge), .request (1'b0), .core_held (1'b0), .exempt (exempt_core),
     .data  (bank_read_data)
   );
 
   crossing_load_check #(.NAME("bank read load")) u_bank_read_load (
-    .clock (clk_host), .load (bank_return), .request (bank_acknowledge)
+    .clock (clk_host), .armed (host_reset_seen), .load (bank_return), .request (bank_acknowledge)
   );
 
   // Synchronizer inputs, by the clock that captures them
@@ -245,6 +287,15 @@ module crossing_checks #(
         @(posedge core_clock);
         flipped = ~128'(u_bank_access.data_q);
         force u_bank_access.data_q = flipped[31:0];
+      end
+      "commit_clear": begin
+        // A clear of the request and its data on one edge, as a power-up
+        // reset's, but with the core out of reset
+        @(posedge commit_request);
+        repeat (3) @(posedge clk_host);
+        force u_host.commit_request_q = 1'b0;
+        force u_host.config_masks     = '0;
+        force u_host.config_geometry  = '0;
       end
       "commit_load": begin
         @(negedge commit_acknowledge);
