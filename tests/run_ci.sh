@@ -87,7 +87,7 @@ tile_chain() {
   bench_runs bench compute_tile "+test=workload" "+test=workload +host_mode=1" "+test=core_reset" "+test=host_reset" \
     "+test=host_reset_transfer" "+test=bank_access +host_mode=1" "+test=bank_core_reset +host_mode=1" \
     "+test=bank_host_reset +host_mode=1" "+test=transfer_reset" "+test=transfer_reset +host_mode=1" \
-    "+test=overlap_reset" "+test=overlap_reset +host_mode=1"
+    "+test=overlap_reset" "+test=overlap_reset +host_mode=1" "+test=power_up" "+test=power_up +host_mode=1"
   step start make start BLOCK_CONFIG=reduced NUM_CORES=$block_jobs
   step synth_paths bash tests/ci/synth_paths.sh
   step reset_terms bash tests/ci/reset_terms.sh compute_tile reduced \

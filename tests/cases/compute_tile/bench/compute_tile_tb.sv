@@ -226,6 +226,22 @@ module compute_tile_tb #(
   always @(posedge core_clock)
     core_reset_edges <= rst_core_n ? 0 : core_reset_edges + 1;
 
+  // Edges at which both reset inputs are low together, on clk_host and on clk_core, the longest such run on clk_host
+  // since a case cleared it, and clk_host edges since the host reset input rose
+  int both_low_edges      = 0;
+  int both_low_core_edges = 0;
+  int both_low_longest    = 0;
+  int host_release_edges  = 0;
+
+  always @(posedge clk_host) begin
+    both_low_edges     <= rst_host_n || rst_core_n ? 0 : both_low_edges + 1;
+    host_release_edges <= rst_host_n ? host_release_edges + 1 : 0;
+    if (!rst_host_n && !rst_core_n && both_low_edges + 1 > both_low_longest) both_low_longest <= both_low_edges + 1;
+  end
+
+  always @(posedge clk_core)
+    both_low_core_edges <= rst_host_n || rst_core_n ? 0 : both_low_core_edges + 1;
+
   // Host port
   task automatic host_cycle(input logic valid, input logic write, input logic [7:0] address,
                             input logic [31:0] data, output logic accepted);
@@ -465,11 +481,32 @@ module compute_tile_tb #(
     end
   endtask
 
+  // The simulator applies an asynchronous clear on the edge of its reset only, so a reset copy that powered up
+  // asserted would never clear the status counters, whose divided clock stops in reset. A randomized power-up
+  // (+verilator+rand+reset+2) therefore starts the copies released, and their assertion clears what they reset.
+`ifdef TILE_BENCH_RTL
+  initial
+    if ($test$plusargs("verilator+rand+reset+2")) begin
+      dut.u_host_reset_copy.copy_q      = 1'b1;
+      dut.u_core_reset_host_copy.copy_q = 1'b1;
+    end
+
+  for (genvar i = 0; i < ROWS + 2; i++) begin : g_core_reset_copy
+    initial
+      if ($test$plusargs("verilator+rand+reset+2")) dut.u_core_reset_tree.g_copy[i].u_copy.copy_q = 1'b1;
+  end
+`endif
+
+  // Every run begins with a power-up reset. Its SRAM image is kept, so that a case can show that no bank access
+  // followed it.
+  localparam int POWER_UP_HOST_EDGES = 7;
+  localparam int POWER_UP_CORE_EDGES = 4;
+
   task automatic reset_all;
     rst_core_n = 1'b0;
     rst_host_n = 1'b0;
-    repeat (4) @(negedge clk_host);
-    repeat (4) @(negedge core_clock);
+    while (both_low_edges < POWER_UP_HOST_EDGES || both_low_core_edges < POWER_UP_CORE_EDGES) @(negedge clk_host);
+    sram_expected = sram;
     rst_core_n = 1'b1;
     rst_host_n = 1'b1;
     host_idle(4);
@@ -891,7 +928,7 @@ module compute_tile_tb #(
   endtask
 
   // Core reset in mid-traffic, then on an idle port with an access in the first cycle after it
-  bit core_in_reset;
+  bit core_in_reset = 1'b0;
 
   always @(posedge clk_host)
     if (core_in_reset && core_reset_host_edges >= RESET_EDGES && host_valid && host_ready && host_write
@@ -1287,18 +1324,21 @@ module compute_tile_tb #(
 
   // Both resets overlapping
   // A transfer that the host port takes on an edge before the fall or on the host reset's first two host edges is
-  // carried out in full. The port takes it on the third host edge after an aligned edge, and the host reset falls at a
-  // fraction of the host period into the cycle that puts the take at the given place: -2 and -1 are the edges before
-  // the fall, 1 and 2 the host reset's first and second host edges. The core reset falls core_offset host periods
-  // after the host reset (before it where negative), and rises release_gap host periods after it (before it where
-  // negative).
-  localparam int OVERLAP_EDGES = 6;
+  // carried out in full where both resets are low together across at most OVERLAP_EDGES host edges, and not at all
+  // where they are low together across POWER_UP_HOST_EDGES or more, which makes a power-up reset. The port takes it on
+  // the third host edge after an aligned edge, and the host reset falls at a fraction of the host period into the cycle
+  // that puts the take at the given place: -2 and -1 are the edges before the fall, 1 and 2 the host reset's first and
+  // second host edges. The core reset falls core_offset host periods after the host reset (before it where negative).
+  // Once both have been low together across edges host edges, the host reset rises and the core reset release_gap
+  // host periods after it (before it where negative).
+  localparam int OVERLAP_EDGES = 4;
 
   typedef struct {
     int  place;
     real fraction;
     real core_offset;
     real release_gap;
+    int  edges;
   } overlap_t;
 
   int overlap_places [4] = '{-2, -1, 1, 2};
@@ -1328,6 +1368,7 @@ module compute_tile_tb #(
 
   function automatic string overlap_label(input string transfer, input overlap_t overlap);
     string taken;
+    string kind;
 
     case (overlap.place)
       -2:      taken = "two edges before the fall";
@@ -1335,7 +1376,9 @@ module compute_tile_tb #(
       1:       taken = "on the host reset's first host edge";
       default: taken = "on the host reset's second host edge";
     endcase
-    return $sformatf("%s taken %s, %s", transfer, taken, overlap_resets(overlap));
+    kind = "";
+    if (overlap.edges >= POWER_UP_HOST_EDGES) kind = "power-up reset, ";
+    return $sformatf("%s taken %s, %s%s", transfer, taken, kind, overlap_resets(overlap));
   endfunction
 
   // Latest fall of the core reset, in host periods after the take, for which the core carries out the transfer
@@ -1343,19 +1386,20 @@ module compute_tile_tb #(
     return host_mode ? 4.0 : 2.0;
   endfunction
 
-  // Each reset stays low for OVERLAP_EDGES edges of its clock
   task automatic take_in_overlap(input logic [7:0] address, input logic [31:0] data, input overlap_t overlap,
-                                 input string label);
+                                 input string label, output real core_span);
     int      fall_edge;
     realtime host_fall_time;
     realtime core_fall_time;
     realtime take_time;
     real     host_lead;
     real     span;
-    real     core_span;
+    bit      power_up;
 
+    power_up = overlap.edges >= POWER_UP_HOST_EDGES;
     fall_edge = overlap.place < 0 ? 3 - overlap.place : 4 - overlap.place;
     host_lead = fall_edge - 1 + overlap.fraction;
+    both_low_longest = 0;
     @(posedge clk_host);
     fork
       begin
@@ -1395,8 +1439,7 @@ module compute_tile_tb #(
       fail($sformatf("%s: the core reset falls %0.2f periods after the take, outside -2 to %0.0f", label, core_span,
                      overlap_window_end()));
 
-    while (host_reset_edges < OVERLAP_EDGES || core_reset_host_edges < OVERLAP_EDGES
-           || core_reset_edges < OVERLAP_EDGES)
+    while (both_low_edges < overlap.edges || power_up && both_low_core_edges < POWER_UP_CORE_EDGES)
       @(negedge clk_host);
     if (overlap.release_gap < 0.0) begin
       rst_core_n = 1'b1;
@@ -1411,6 +1454,14 @@ module compute_tile_tb #(
       host_masks[l] = '0;
       host_geometry[l] = '0;
     end
+
+    $display("%s: both resets low together across %0d host edges", label, both_low_longest);
+    if (!power_up && both_low_longest > OVERLAP_EDGES)
+      fail($sformatf("%s: both resets low together across %0d host edges, more than the %0d of a carried-out transfer",
+                     label, both_low_longest, OVERLAP_EDGES));
+    if (power_up && both_low_longest < POWER_UP_HOST_EDGES)
+      fail($sformatf("%s: both resets low together across %0d host edges, fewer than the %0d of a power-up reset",
+                     label, both_low_longest, POWER_UP_HOST_EDGES));
   endtask
 
   // Bank write, whose new word must land
@@ -1419,6 +1470,7 @@ module compute_tile_tb #(
     logic [7:0]  address;
     logic [31:0] data;
     string       label;
+    real         core_span;
 
     bank    = $urandom_range(BANKS - 1);
     address = 8'($urandom());
@@ -1430,7 +1482,7 @@ module compute_tile_tb #(
     sram_expected = sram;
     sram_expected[bank][address] = data;
 
-    take_in_overlap(BANK_COMMAND, bank_command(bank, address, 1'b1), overlap, label);
+    take_in_overlap(BANK_COMMAND, bank_command(bank, address, 1'b1), overlap, label, core_span);
     memory[bank][address]  = data;
     written[bank][address] = 1'b1;
     wait_transfer_idle();
@@ -1447,6 +1499,7 @@ module compute_tile_tb #(
   task automatic commit_in_overlap(input overlap_t overlap);
     layer_t  layers [LAYERS];
     string   label;
+    real     core_span;
 
     label = overlap_label("commit", overlap);
     for (int l = 0; l < LAYERS; l++) begin
@@ -1457,7 +1510,7 @@ module compute_tile_tb #(
     configure(layers);
     wait_transfer_idle();
 
-    take_in_overlap(COMMIT, '0, overlap, label);
+    take_in_overlap(COMMIT, '0, overlap, label, core_span);
     wait_transfer_idle();
     for (int l = 0; l < LAYERS; l++) begin
       host_expect(8'(8'h10 + 4 * l), '0);
@@ -1472,6 +1525,7 @@ module compute_tile_tb #(
   task automatic start_in_overlap(input overlap_t overlap);
     logic [31:0] status;
     string       label;
+    real         core_span;
 
     label = overlap_label("start", overlap);
     host_write_register(CONTROL, '0);
@@ -1481,7 +1535,7 @@ module compute_tile_tb #(
     received.delete();
     irq_rises = 0;
 
-    take_in_overlap(CONTROL, {20'd0, 4'(LAYERS), 7'd0, 1'b1}, overlap, label);
+    take_in_overlap(CONTROL, {20'd0, 4'(LAYERS), 7'd0, 1'b1}, overlap, label, core_span);
     wait_irq();
     host_idle(6);
     host_read_register(STATUS, status);
@@ -1519,9 +1573,265 @@ module compute_tile_tb #(
     work_after_overlap(overlap_resets(overlap));
   endtask
 
+  // Power-up reset
+  // The commit, start and bank requests, the clear-pending bit and the control, layer and bank registers have no reset,
+  // so a power-up may leave any of them set. A case sets them by hierarchical name, which only the RTL build keeps.
+  // Its requests are given as bits: 0 commit, 1 start, 2 bank.
+
+  // Host cycles in which a transfer left over from a power-up reset would show
+  localparam int POWER_UP_WAIT = 200;
+
+`ifdef TILE_BENCH_RTL
+  int          power_up_deposits = 0;
+  logic [27:0] power_up_geometry;
+
+  // Generate blocks are named by constant index only, so each layer's registers are set from a block of their own
+  for (genvar l = 0; l < LAYERS; l++) begin : g_power_up_layer
+    always @(power_up_deposits) begin
+      dut.u_host.g_layer[l].u_masks.masks_q       = '1;
+      dut.u_host.g_layer[l].u_geometry.geometry_q = power_up_geometry;
+    end
+  end
+
+  task automatic set_power_up_state(input logic [2:0] requests, input logic [31:0] command, input logic [31:0] word);
+    dut.u_host.commit_request_q         = requests[0];
+    dut.u_host.start_request_q          = requests[1];
+    dut.u_host.bank_request_q           = requests[2];
+    dut.u_host.clear_pending_q          = 1'b1;
+    dut.u_host.u_control.control_q      = {4'(LAYERS), 1'b1};
+    dut.u_host.u_bank_command.command_q = {command[16], command[15:8], command[3:0]};
+    dut.u_host.u_bank_data.data_q       = word;
+    dut.u_host.u_bank_read.word_q       = ~word;
+    power_up_deposits++;
+  endtask
+
+  // The registers set must have reached the host interface's logic, and hold until the power-up reset clears them
+  task automatic check_power_up_state(input string label);
+    #0.001;
+    @(negedge clk_host);
+    if (dut.u_host.transfer_idle || dut.u_host.config_masks !== '1 || dut.u_host.start_count !== 4'(LAYERS))
+      fail($sformatf("%s: the registers set by name did not reach the host interface", label));
+  endtask
+`else
+  task automatic set_power_up_state(input logic [2:0] requests, input logic [31:0] command, input logic [31:0] word);
+    fail("power_up sets registers by their RTL names and does not run on a netlist");
+  endtask
+
+  task automatic check_power_up_state(input string label);
+  endtask
+`endif
+
+  function automatic string request_names(input logic [2:0] requests);
+    string names;
+
+    names = "";
+    if (requests[0]) names = "commit";
+    if (requests[1] && names == "") names = "start";
+    else if (requests[1])           names = {names, " and start"};
+    if (requests[2] && names == "") names = "bank";
+    else if (requests[2])           names = {names, " and bank"};
+    if (requests != 3'b001 && requests != 3'b010 && requests != 3'b100) return {names, " requests"};
+    return {names, " request"};
+  endfunction
+
+  // A write presented from the end of a reset. The port leaves its reset on the third clk_host edge after its input
+  // rises, so the write must be refused on those edges and taken on the next.
+  localparam int PORT_RELEASE_EDGES = 3;
+
+  task automatic first_cycle_write(input logic [7:0] address, input logic [31:0] data, input string label);
+    logic accepted;
+
+    if (!rst_host_n || host_release_edges >= PORT_RELEASE_EDGES)
+      fail($sformatf("%s: the first write was not presented before the port left its reset", label));
+    do begin
+      host_cycle(1'b1, 1'b1, address, data, accepted);
+      if (accepted && host_release_edges < PORT_RELEASE_EDGES)
+        fail($sformatf("%s: write taken on host edge %0d after the release, before the reset ended", label,
+                       host_release_edges + 1));
+      if (!accepted && host_release_edges >= PORT_RELEASE_EDGES)
+        fail($sformatf("%s: write not taken in the first cycle after the reset", label));
+    end while (!accepted);
+    host_cycle(1'b0, 1'b0, '0, '0, accepted);
+  endtask
+
+  // Outcome of a power-up reset: no run, no commit and no bank access, and every register reads 0 but the one that
+  // the first write set. A start then runs on the shadows as the reset left them, cleared, and completes with no
+  // result.
+  task automatic power_up_outcome(input string label, input logic [31:0] first_masks);
+    logic [31:0] data;
+
+    repeat (POWER_UP_WAIT) begin
+      host_idle(1);
+      if (host_irq) fail($sformatf("%s: host_irq set after the power-up reset", label));
+    end
+    if (received.size() != 0)
+      fail($sformatf("%s: %0d results after the power-up reset, expected none", label, received.size()));
+    host_read_register(STATUS, data);
+    if (data !== {16'(host_accesses - 1), 16'd0})
+      fail($sformatf("%s: status reads %08h, expected %08h", label, data, {16'(host_accesses - 1), 16'd0}));
+    host_expect(CONTROL, '0);
+    for (int l = 0; l < LAYERS; l++) begin
+      host_expect(8'(8'h10 + 4 * l), l == 0 ? first_masks : '0);
+      host_expect(8'(8'h11 + 4 * l), '0);
+    end
+    host_expect(BANK_COMMAND, '0);
+    host_expect(BANK_DATA, '0);
+    host_expect(BANK_READ, '0);
+`ifdef TILE_BENCH_RTL
+    for (int l = 0; l < LAYERS; l++)
+      if (dut.u_sequencer.shadow[l] !== '0)
+        fail($sformatf("%s: layer %0d's shadow holds %h after the power-up reset", label, l,
+                       dut.u_sequencer.shadow[l]));
+`endif
+    check_sram(label);
+
+    received.delete();
+    start_run(LAYERS);
+    wait_irq();
+    host_idle(6);
+    if (received.size() != 0)
+      fail($sformatf("%s: a start after the power-up reset gave %0d results, expected none from cleared shadows", label,
+                     received.size()));
+    host_read_register(STATUS, data);
+    if (data[15:8] != 8'd1) fail($sformatf("%s: status counts %0d runs after one start", label, data[15:8]));
+    host_write_register(CONTROL, '0);
+    host_idle(2);
+  endtask
+
+  task automatic power_up_after(input string label);
+    logic [31:0] first_masks;
+
+    host_accesses = 0;
+    first_masks = masks_word(random_layer(0, 8));
+    first_cycle_write(8'h10, first_masks, label);
+    host_masks[0] = first_masks;
+    power_up_outcome(label, first_masks);
+  endtask
+
+  // Transfers taken around a power-up reset, which carries none of them out. A bank write whose SRAM edge comes
+  // before the core reset takes hold has been done by then, and stays done, since the SRAMs keep their contents
+  // through every reset. The core enables the bank on the third core edge after the take and the SRAM is written on
+  // the fourth, and the core reset clears the enable from its second edge, so in mode host the word lands where the
+  // core reset falls more than two host periods after the take.
+  localparam real BANK_WRITE_LEAD = 2.0;
+
+  task automatic bank_write_in_power_up(input overlap_t overlap);
+    int          bank;
+    logic [7:0]  address;
+    logic [31:0] data;
+    string       label;
+    real         core_span;
+
+    bank    = $urandom_range(BANKS - 1);
+    address = 8'($urandom());
+    label   = overlap_label("bank write", overlap);
+    bank_write(bank, address, $urandom());
+    data = ~memory[bank][address];
+    host_write_register(BANK_DATA, data);
+    wait_transfer_idle();
+    sram_expected = sram;
+    received.delete();
+
+    take_in_overlap(BANK_COMMAND, bank_command(bank, address, 1'b1), overlap, label, core_span);
+    if (core_span > BANK_WRITE_LEAD) begin
+      sram_expected[bank][address] = data;
+      memory[bank][address]        = data;
+      written[bank][address]       = 1'b1;
+    end
+    power_up_after(label);
+    bank_expect(bank, address);
+    if (core_span > BANK_WRITE_LEAD)
+      $display("%s: done before the core reset took hold, %0.2f host periods after the take", label, core_span);
+    else
+      $display("%s: not carried out", label);
+  endtask
+
+  task automatic commit_in_power_up(input overlap_t overlap);
+    layer_t  layers [LAYERS];
+    string   label;
+    real     core_span;
+
+    label = overlap_label("commit", overlap);
+    for (int l = 0; l < LAYERS; l++) begin
+      layers[l] = random_layer(l, 8);
+      layers[l].row_mask    = 8'((1 << ROWS) - 1);
+      layers[l].column_mask = 8'((1 << COLS) - 1);
+    end
+    configure(layers);
+    wait_transfer_idle();
+    sram_expected = sram;
+    received.delete();
+
+    take_in_overlap(COMMIT, '0, overlap, label, core_span);
+    power_up_after(label);
+    $display("%s: not carried out", label);
+  endtask
+
+  task automatic start_in_power_up(input overlap_t overlap);
+    string label;
+    real   core_span;
+
+    label = overlap_label("start", overlap);
+    host_write_register(CONTROL, '0);
+    wait_transfer_idle();
+    host_idle(2);
+    if (host_irq) fail($sformatf("%s: host_irq high before the start", label));
+    sram_expected = sram;
+    received.delete();
+    irq_rises = 0;
+
+    take_in_overlap(CONTROL, {20'd0, 4'(LAYERS), 7'd0, 1'b1}, overlap, label, core_span);
+    power_up_after(label);
+    if (irq_rises != 1) fail($sformatf("%s: host_irq rose %0d times, expected once for the later start", label,
+                                       irq_rises));
+    $display("%s: not carried out", label);
+  endtask
+
+  task automatic transfers_in_power_up(input overlap_t overlap);
+    if (host_mode) bank_write_in_power_up(overlap);
+    commit_in_power_up(overlap);
+    start_in_power_up(overlap);
+    work_after_overlap(overlap_resets(overlap));
+  endtask
+
   // Whole hundredths from low to high, so that the printed offset is the one used
   function automatic real random_hundredths(input real low, input real high);
     return $urandom_range(int'($floor(high * 100.0 + 0.001)), int'($ceil(low * 100.0 - 0.001))) / 100.0;
+  endfunction
+
+  // A point in host periods after a clk_host edge that lies at least a twentieth of a period from every edge
+  function automatic bit off_edges(input real at);
+    real part;
+
+    part = at - $floor(at);
+    return part >= 0.05 && part <= 0.95;
+  endfunction
+
+  // One reset after the other
+  // The core reset falls after the second host edge before the take, so that the port still takes the transfer. It
+  // falls less than two host periods after the take (four in mode host) so that its host copy asserts before the
+  // acknowledge can have passed the core's and the host's synchronizers, since a transfer whose acknowledge the host
+  // has seen is carried out and then cleared by the core reset. The releases lie less than a host period apart, so
+  // that a start's run completes after the host is out of reset.
+  function automatic overlap_t staggered(input int place, input bit longer, input bit core_first,
+                                         input bit core_released_first);
+    overlap_t overlap;
+    real      host_fall;
+    real      largest;
+
+    overlap.place    = place;
+    overlap.fraction = random_hundredths(0.2, 0.8);
+    host_fall        = (place < 0 ? -1 - place : -place) + overlap.fraction;
+    largest = core_first ? host_fall + 2.0 : overlap_window_end() - host_fall;
+    if (largest > 2.0) largest = 2.0;
+    largest -= 0.05;
+    if (longer) overlap.core_offset = random_hundredths(largest > 0.35 ? largest - 0.3 : 0.05, largest);
+    else        overlap.core_offset = random_hundredths(0.05, largest < 0.95 ? largest : 0.95);
+    if (core_first) overlap.core_offset = -overlap.core_offset;
+    overlap.release_gap = random_hundredths(0.05, 0.95);
+    if (core_released_first) overlap.release_gap = -overlap.release_gap;
+    overlap.edges = OVERLAP_EDGES;
+    return overlap;
   endfunction
 
   task automatic run_overlap_reset;
@@ -1542,36 +1852,162 @@ module compute_tile_tb #(
     // Together
     foreach (overlap_fractions[i])
       foreach (overlap_places[j]) begin
-        overlap = '{overlap_places[j], overlap_fractions[i], 0.0, 0.0};
+        overlap = '{overlap_places[j], overlap_fractions[i], 0.0, 0.0, OVERLAP_EDGES};
         transfers_in_overlap(overlap);
       end
 
     // One after the other
-    // The core reset falls after the second host edge before the take, so that the port still takes the transfer.
-    // It falls less than two host periods after the take (four in mode host) so that its host copy asserts before the
-    // acknowledge can have passed the core's and the host's synchronizers, since a transfer whose acknowledge the host
-    // has seen is carried out and then cleared by the core reset.
-    // The releases lie less than a host period apart, so that a start's run completes after the host is out of reset.
     for (int longer = 0; longer < 2; longer++)
       for (int core_first = 0; core_first < 2; core_first++)
-        foreach (overlap_places[j]) begin
-          real host_fall;
-          real largest;
+        foreach (overlap_places[j])
+          transfers_in_overlap(staggered(overlap_places[j], longer, core_first, (j + longer) % 2 == 1));
 
-          overlap.place    = overlap_places[j];
-          overlap.fraction = random_hundredths(0.2, 0.8);
-          host_fall        = (overlap.place < 0 ? -1 - overlap.place : -overlap.place) + overlap.fraction;
-          largest = core_first ? host_fall + 2.0 : overlap_window_end() - host_fall;
-          if (largest > 2.0) largest = 2.0;
-          largest -= 0.05;
-          if (longer) overlap.core_offset = random_hundredths(largest > 0.35 ? largest - 0.3 : 0.05, largest);
-          else        overlap.core_offset = random_hundredths(0.05, largest < 0.95 ? largest : 0.95);
-          if (core_first) overlap.core_offset = -overlap.core_offset;
-          overlap.release_gap = random_hundredths(0.05, 0.95);
-          if ((j + longer) % 2 == 1) overlap.release_gap = -overlap.release_gap;
-          transfers_in_overlap(overlap);
+    // Power-up, together and one after the other, low together across seven to nine host edges. A round that puts
+    // the core reset's fall on a clk_host edge is drawn again, since the edge may see the reset or not and the
+    // outcome of a bank write depends on it.
+    foreach (overlap_places[j])
+      for (int apart = 0; apart < 2; apart++) begin
+        if (apart) begin
+          do overlap = staggered(overlap_places[j], 0, j % 2 == 1, j < 2);
+          while (!off_edges(overlap.fraction + overlap.core_offset));
+        end else begin
+          overlap = '{overlap_places[j], random_hundredths(0.02, 0.98), 0.0, 0.0, 0};
         end
+        overlap.edges = POWER_UP_HOST_EDGES + $urandom_range(2);
+        transfers_in_power_up(overlap);
+      end
     if (host_mode) check_written();
+  endtask
+
+  // A point from 0.05 to 1.5 host periods after another, off the clk_host edges
+  function automatic real random_spread(input real from);
+    real at;
+
+    do at = from + random_hundredths(0.05, 1.5);
+    while (!off_edges(at));
+    return at;
+  endfunction
+
+  // Power-up reset with registers set as a power-up may leave them, as the second reset falls or once both hold. Each
+  // reset input moves at a fraction of the host period after a clk_host edge, never at an edge, and the resets are
+  // released once both have been low together across the round's count of host edges.
+  task automatic power_up_round(input logic [2:0] requests, input bit once_held);
+    string       label;
+    string       order;
+    string       when;
+    int          bank;
+    logic [7:0]  address;
+    logic [31:0] word;
+    logic [31:0] command;
+    int          edges;
+    int          core_edges;
+    real         host_fall;
+    real         core_fall;
+    real         host_rise;
+    real         core_rise;
+
+    bank    = $urandom_range(BANKS - 1);
+    address = 8'($urandom());
+    word    = ~sram[bank][address];
+`ifdef TILE_BENCH_RTL
+    power_up_geometry = {4'd0, 8'd3, 8'($urandom()), 8'($urandom())};
+`endif
+    edges = POWER_UP_HOST_EDGES;
+    if ($urandom_range(1)) edges += $urandom_range(1, 3);
+
+    host_fall = random_hundredths(0.05, 0.95);
+    core_fall = host_fall;
+    case ($urandom_range(2))
+      1: core_fall = random_spread(host_fall);
+      2: host_fall = random_spread(core_fall);
+      default: ;
+    endcase
+    host_rise = 0.5 + random_hundredths(0.0, 0.4);
+    core_rise = host_rise;
+    case ($urandom_range(2))
+      1: core_rise = random_spread(host_rise);
+      2: host_rise = random_spread(core_rise);
+      default: ;
+    endcase
+
+    order = "together";
+    if (host_fall < core_fall)
+      order = $sformatf("the core reset %0.2f periods after the host reset", core_fall - host_fall);
+    if (core_fall < host_fall)
+      order = $sformatf("the host reset %0.2f periods after the core reset", host_fall - core_fall);
+    when = "as the second reset falls";
+    if (once_held) when = "once both hold";
+    label = $sformatf("power-up with the %s set %s, resets falling %s", request_names(requests), when, order);
+
+    sram_expected = sram;
+    received.delete();
+    irq_rises = 0;
+    both_low_longest = 0;
+
+    // Falls, with the registers set at the second
+    @(posedge clk_host);
+    command = bank_command(bank, address, 1'b1);
+    fork
+      begin
+        #(host_period * host_fall);
+        rst_host_n = 1'b0;
+        if (!once_held && host_fall >= core_fall) set_power_up_state(requests, command, word);
+      end
+      begin
+        #(host_period * core_fall);
+        rst_core_n = 1'b0;
+        if (!once_held && core_fall > host_fall) set_power_up_state(requests, command, word);
+      end
+    join
+    if (once_held) begin
+      while (both_low_edges < 3) @(negedge clk_host);
+      set_power_up_state(requests, command, word);
+    end
+    check_power_up_state(label);
+
+    // Releases, timed from the clk_host edge on which both have been low together across edges host edges
+    while (both_low_edges < edges || both_low_core_edges < POWER_UP_CORE_EDGES) @(negedge clk_host);
+    core_edges = both_low_core_edges;
+    fork
+      begin
+        #(host_period * (host_rise - 0.5));
+        rst_host_n = 1'b1;
+      end
+      begin
+        #(host_period * (core_rise - 0.5));
+        rst_core_n = 1'b1;
+      end
+    join
+    if (both_low_longest < POWER_UP_HOST_EDGES || core_edges < POWER_UP_CORE_EDGES)
+      fail($sformatf("%s: both resets low together across %0d host and %0d core edges, fewer than %0d and %0d", label,
+                     both_low_longest, core_edges, POWER_UP_HOST_EDGES, POWER_UP_CORE_EDGES));
+    order = "released together";
+    if (host_rise < core_rise) order = "host released first";
+    if (core_rise < host_rise) order = "core released first";
+    label = $sformatf("%s, low together across %0d host and %0d core edges, %s", label, both_low_longest, core_edges,
+                      order);
+    for (int l = 0; l < LAYERS; l++) begin
+      host_masks[l] = '0;
+      host_geometry[l] = '0;
+    end
+
+    power_up_after(label);
+    $display("%s: nothing carried out", label);
+  endtask
+
+  task automatic run_power_up;
+`ifndef TILE_BENCH_RTL
+    fail("power_up sets registers by their RTL names and reads the SRAM images, and does not run on a netlist");
+`endif
+
+    // The power-up reset that the run began with, from whatever state the registers powered up in
+    received.delete();
+    power_up_outcome("power-up reset at the start of the run", '0);
+    $display("power-up reset at the start of the run: nothing carried out");
+
+    for (int requests = 1; requests < 8; requests++)
+      for (int once_held = 0; once_held < 2; once_held++)
+        power_up_round(3'(requests), once_held[0]);
   endtask
 
   // Test selection
@@ -1591,6 +2027,7 @@ module compute_tile_tb #(
       "bank_host_reset":     run_bank_host_reset();
       "transfer_reset":      run_transfer_reset();
       "overlap_reset":       run_overlap_reset();
+      "power_up":            run_power_up();
       default:               fail("unknown test");
     endcase
     $display("BENCH PASS");

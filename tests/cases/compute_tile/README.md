@@ -14,7 +14,7 @@ Row `r` takes byte `(r / WBANKS) % 4` of weight bank `r % WBANKS`, and column `c
 
 The core domain runs on `clk_core` when `host_mode` is 0 and on `clk_host` when it is 1. The mux is the kit inverter `u_clock_mux_inv` and the AO22 cell `u_clock_mux`. The register `clk_div_q` divides `clk_host` by two and drives the buffer `u_clock_div_buf`, whose output clocks the two status counters. Events reach those counters through registers that change only on the `clk_host` edges where the divided clock falls, so each counter sees a settled value on its rising edge.
 
-Each reset is taken asynchronously by the first register of a synchronizer, and a second register cleared with it releases the reset on the second edge. The core synchronizer feeds `u_core_reset_tree`, which holds a registered copy of the reset for the sequencer, for the banks with the bank access, and for each MAC row. The copies keep each reset net to a few hundred pins, where one net to all of the core's reset pins missed recovery. Each copy has no clear and takes the reset from a synchronizer register of its own, so the core enters reset on the second core edge after `rst_core_n` falls and leaves it on the third after it rises, with every group on the same edge, and no term that the core feeds to a register without reset, a gate enable or an SRAM changes between edges. On the host side `u_host_reset_copy` and `u_core_reset_host_copy` do the same for the port, the transfer registers and everything that follows the core reset, so the host port takes either reset on the second `clk_host` edge and leaves it on the third. The divider, the status counters and the interrupt take `u_host_reset_copy` too, and the read data register has no clear, so every host output changes only just after a `clk_host` edge, and a read taken on the first two edges of a host reset returns the register's value. A port carries out whole every transfer that it takes on the first two edges after a reset falls, also when both resets fall together, and it takes its first transfer in the cycle after its reset ends. Configuration, commits, starts, completions and bank accesses cross between the domains over four-phase handshakes with two-flop synchronizers. Every synchronizer register is named `sync_q`.
+Each reset is taken asynchronously by the first register of a synchronizer, and a second register cleared with it releases the reset on the second edge. The core synchronizer feeds `u_core_reset_tree`, which holds a registered copy of the reset for the sequencer, for the banks with the bank access, and for each MAC row. The copies keep each reset net to a few hundred pins, where one net to all of the core's reset pins missed recovery. Each copy has no clear and takes the reset from a synchronizer register of its own, so the core enters reset on the second core edge after `rst_core_n` falls and leaves it on the third after it rises, with every group on the same edge, and no term that the core feeds to a register without reset, a gate enable or an SRAM changes between edges. On the host side `u_host_reset_copy` and `u_core_reset_host_copy` do the same for the port, the transfer registers and everything that follows the core reset, so the host port takes either reset on the second `clk_host` edge and leaves it on the third. The divider, the status counters and the interrupt take `u_host_reset_copy` too, and the read data register has no clear, so every host output changes only just after a `clk_host` edge, and a read taken on the first two edges of a host reset returns the register's value. A port carries out whole every transfer that it takes on the first two edges after a reset falls, also when both resets fall together and stay low together across four `clk_host` edges or fewer, and it takes its first transfer in the cycle after its reset ends. Where both stay low together across seven `clk_host` edges or more, a power-up reset, the host side clears the transfer registers at once, so a request that powered up set, or one that the port took, is not carried out. Configuration, commits, starts, completions and bank accesses cross between the domains over four-phase handshakes with two-flop synchronizers. Every synchronizer register is named `sync_q`.
 
 A host reset alone clears the host registers, bank registers included, and leaves the core running. The commit and start requests and the configuration they carry are cleared synchronously, and only once no transfer is pending, also while the core is in reset, so the core loads either the old or the new configuration in full. A core reset alone clears the sequencer, the shadows, the accumulators, the result port and the bank access registers other than `data_q`, and the host port then refuses writes to the control, commit and bank command registers. SRAM contents survive both resets.
 
@@ -91,7 +91,16 @@ Gates on SRAM clock pins and gates that feed other gates are instantiated `ICGx1
 | `+test=bank_host_reset +host_mode=1` | host reset in mid bank traffic and zero to seven cycles after a bank write, with the write landing, a read of bank write data in the reset's first two edges answered with the last word written, the bank registers cleared, and a bank command in the first cycle after it |
 | `+test=transfer_reset` | core reset falling at five points of a load's cycle and host reset at five points of a commit's cycle and of a read's next cycle, with the ready high on the reset's first two edges, both loads written and no other SRAM word changed, the commit loaded in full, and reads taken at the edge before the fall and on the first two edges answered with the register's value, `host_irq` held until the second |
 | `+test=transfer_reset +host_mode=1` | host reset falling at five points of a bank command's cycle and core reset at five points of the cycle before a bank write's SRAM edge, with the ready or enable high on the reset's first edge, the access carried out whole and no other SRAM word changed, and the reads around a host reset as in mode func |
-| `+test=overlap_reset` | both resets falling together at 0.1, 0.5, 0.9 and a random fraction of the host period (printed with the seed) into a cycle, so that a commit or a start is taken two edges or one edge before the fall or on the resets' first or second host edge. Then sixteen rounds in which one reset falls after the other, with the take placed the same way against the host reset's fall. The core reset falls 0.05 to 1.95 host periods after or before the host reset, and after the second host edge before the take and less than two host periods after it, so that the port still takes the transfer and the host's copy of the core reset asserts before the acknowledge can have reached the host. The resets rise in either order less than a host period apart (fractions and offsets printed). Each reset is low for at least six edges of its clock, and each transfer is carried out in full: a run after the commit gives the committed layers' results with every row and column active, and the start runs once, with one interrupt and one run counted. Each round ends with a commit and a run checked against the model |
-| `+test=overlap_reset +host_mode=1` | the same, with the core reset falling less than four host periods after the take, since the core then runs on clk_host, and a bank write taken there, whose new word is read back through the port and found in the SRAM image with no other word changed. It is refused on a netlist, since it reads the SRAM images |
+| `+test=overlap_reset` | both resets falling together at 0.1, 0.5, 0.9 and a random fraction of the host period (printed with the seed) into a cycle, so that a commit or a start is taken two edges or one edge before the fall or on the resets' first or second host edge. Then sixteen rounds in which one reset falls after the other, with the take placed the same way against the host reset's fall. The core reset falls 0.05 to 1.95 host periods after or before the host reset, and after the second host edge before the take and less than two host periods after it, so that the port still takes the transfer and the host's copy of the core reset asserts before the acknowledge can have reached the host. The resets rise in either order less than a host period apart (fractions and offsets printed). Both resets are low together across four host edges, the most for which a transfer is carried out, and each transfer is carried out in full: a run after the commit gives the committed layers' results with every row and column active, and the start runs once, with one interrupt and one run counted. Eight more rounds take the transfer at each place with the resets falling together and one after the other, low together across seven to nine host edges, which makes a power-up reset: nothing is carried out, every register reads 0, a write presented from the release is taken in the first cycle after the reset, and a start then completes with no result. Each round prints its count of host edges with both resets low and fails outside these bounds, and ends with a commit and a run checked against the model |
+| `+test=overlap_reset +host_mode=1` | the same, with the core reset falling less than four host periods after the take, since the core then runs on clk_host, and a bank write taken there, whose new word is read back through the port and found in the SRAM image with no other word changed. In a power-up round the word lands only where the core reset falls more than two host periods after the take, since the core has then written the SRAM before its reset takes hold, and no word changes otherwise. It is refused on a netlist, since it reads the SRAM images |
+| `+test=power_up` | the power-up reset that the run begins with, then fourteen power-up resets, one for each set of the commit, start and bank requests, set by name as the second reset falls or once both hold, together with the clear-pending bit, control (start bit and layer count), every layer's masks and geometry and the bank registers. The resets fall and rise in random order and stay low together across seven to ten host edges and at least four `clk_core` edges (printed). No run follows (`host_irq` low, status 0, no result), control, layer and bank registers read 0, the shadows are clear, the SRAM image is unchanged, a write presented from the release is taken in the first cycle after the reset, and a start then completes with no result. It is refused on a netlist, since it sets registers by their RTL names |
+| `+test=power_up +host_mode=1` | the same in mode host, where a bank access left over would change the SRAM image |
+
+Every run begins with a power-up reset, both resets low together across seven `clk_host` edges and four `clk_core`
+edges. With `+verilator+rand+reset+2 +verilator+seed+N` every register without a reset starts from a random value, and
+`+test=power_up` then checks the outcome of that first reset from a random power-up before its own rounds. The bench
+starts the reset copies released in such a run, because the simulator applies an asynchronous clear only on the edge of
+its reset, and a copy that powered up asserted would leave the status counters uncleared, their divided clock being
+stopped in reset.
 
 The kit's SRAM model ORs a written word into the stored one, so the bench uses its own model (`bench/fakeram7_256x32.sv`), which stores the word as the macro does. In mode func the workload also checks that a bank command is refused.
