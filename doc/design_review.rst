@@ -18,9 +18,10 @@ reset, a gate enable or an SRAM input. It worked cases through the compute tile'
 section "Resets" and those after it, at the current periods (860 ps on both of the DMA engine's clocks, 855 ps on
 clk_host), and the cases that it found sound are listed below the table. Rows Q5 to Q7 come from working cases through
 the DMA engine's reset copies, its bus port at a bus reset and its overlapping resets as the fixes of Q1 to Q4 left
-them. Unit tests are named as CTest knows them, bench runs are the testbench of the block that the row concerns, with
-the plusarg given, CI steps are named as the CI log names them, and run records are cited by title. "Not yet" means that
-the test or run is still to be made. The figures behind R1 are worked out in "Specification", section "Clock power".
+them, and row Q8 from a power-up worked through the fixes of Q4 and Q7. Unit tests are named as CTest knows them, bench
+runs are the testbench of the block that the row concerns, with the plusarg given, CI steps are named as the CI log
+names them, and run records are cited by title. "Not yet" means that the test or run is still to be made. The figures
+behind R1 are worked out in "Specification", section "Clock power".
 
 .. list-table::
    :header-rows: 1
@@ -672,7 +673,7 @@ the test or run is still to be made. The figures behind R1 are worked out in "Sp
        in reset, so a commit, start or bank command taken before the clear keeps its request and held data until the
        core is out and has answered it. The transfer then has the outcome that it has under a core reset alone, and
        the specification gives that outcome for overlapping resets, with the writes that the host port refuses while
-       the clear waits.
+       the clear waits. A power-up reset clears at once (Q8).
      - Bench run ``+test=overlap_reset`` in both modes
    * - Q5
      - Mode ``func``, a doorbell for channel 3 is presented in cycle n, and ``rst_bus_n`` falls inside the setup and
@@ -718,8 +719,27 @@ the test or run is still to be made. The figures behind R1 are worked out in "Sp
      - The bus reset's clear waits while either handshake is open whatever the mem reset does. The request stays
        up until the mem side is out of reset and answers it, the shadows load or the word lands, and the clear
        follows the handshake's end. Queue words and doorbells in the command FIFO are still dropped with the
-       queues, as the mem reset's stated outcome.
+       queues, as the mem reset's stated outcome. A power-up reset clears at once (Q8).
      - Bench run ``+test=overlapping_resets`` in both modes
+   * - Q8
+     - In mode ``host`` the compute tile powers up with ``start_request_q`` at 1, and ``rst_host_n`` and
+       ``rst_core_n`` are low together for seven clk_host edges. The request registers have no reset, and after Q4
+       the host reset's clear waits for the open handshake, so the request stays up through the reset and the core
+       runs a start that nobody wrote (``host_irq`` rises and status reads 0x00000104). A bank or commit request that
+       powers up set is carried out the same way, the commit loading whatever the layer registers powered up with,
+       and the port refuses writes until it ends. The DMA engine's register port, after Q7, carries out a commit or
+       queue access that powered up set in the same way. To the port such a request looks like one that it took on
+       the first two edges of both resets falling together, which must be carried out.
+     - Serious
+     - Both blocks count the edges of the port's clock at which its copies of both resets are asserted, and at the
+       seventh in a row apply the clear whatever handshake is open. Both resets low together across seven edges or
+       more is a power-up reset, which carries out no transfer, and across four or fewer the outcomes of Q4 and Q7
+       stand. Every power-up reset holds both low for seven edges of the port's clock and four of the other. The
+       seventh counted edge can fall after the other side has left reset, since the copies are released three or
+       four edges after the rise, so that side's request synchronizers are released eight of its edges after its
+       copies, and in mode ``func`` neither clock's period may exceed 2.5 times the other's.
+     - Bench runs ``+test=power_up`` of both blocks in both modes, with each request register set at power-up, and
+       ``+test=overlap_reset`` and ``+test=overlapping_resets`` with rounds on both sides of the bound
 
 Cases found sound in the reset reading
 --------------------------------------

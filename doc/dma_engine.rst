@@ -1136,9 +1136,9 @@ took is carried out here too. The bus reset's clear waits while either handshake
 and the request stays up until the mem side is out of reset and answers it. The shadows then load the committed
 configuration, or the queue word lands in its SRAM, and the clear is applied once the handshake has ended. For example,
 with both resets falling together in mode ``single`` and a queue command taken at F1, the access request rises at F1,
-the word is written after the access unit leaves reset at M3, and queue data and queue command are cleared after the bus
-side sees the acknowledge fall. A clear applied at once would drop the request at F3, and the word would never land
-although ``reg_ready`` showed it taken.
+the word is written once the access unit samples the request from M12, and queue data and queue command are cleared
+after the bus side sees the acknowledge fall. A clear applied at once would drop the request at F3, and the word would
+never land although ``reg_ready`` showed it taken.
 
 Power-up reset
 ~~~~~~~~~~~~~~
@@ -1152,11 +1152,11 @@ reset's and that of ``u_mem_reset_bus_sync``) are asserted, and at the seventh s
 whatever handshake is open. The mem side is in reset then and the port's acknowledge synchronizers are cleared, so no
 handshake is left open. The count restarts at zero whenever either copy is released.
 
-A power-up reset therefore loads no shadow and writes no queue word, not even for a commit or queue command that the
-port took on its first two edges or before, and the command FIFO's entries are dropped because the mem side's own
-flush request is up. Once it ends the shadows are clear, control and the channel configurations read 0, and a write
-presented in the first cycle after the bus reset ends is taken if its register is served then ("Ports during a
-reset").
+A power-up reset therefore loads no shadow and writes no queue word that the mem side had not taken before its own reset
+took hold, not even for a commit or queue command that the port took on its first two edges or before, and the command
+FIFO's entries are dropped because the mem side's own flush request is up. Once it ends the shadows are clear, control
+and the channel configurations read 0, and a write presented in the first cycle after the bus reset ends is taken if its
+register is served then ("Ports during a reset").
 
 Every reset in which both reset inputs are low together across seven or more clk_bus edges is a power-up reset,
 whatever the order of their falls. Each copy asserts at F2 and is released at the third edge after its input rises,
@@ -1165,6 +1165,15 @@ N + 2. Across four edges or fewer it never reaches seven and the resets overlap 
 across five or six edges either outcome can occur. For example, in mode ``single`` software writes 1 to commit, and
 both resets fall in the cycle in which the write is taken and stay low for ten clk_bus edges. The commit request is
 up at the seventh counted edge and is cleared there, so the shadows stay clear after the reset.
+
+The register port's copies are released three or four clk_bus edges after their inputs rise, so the seventh counted
+edge can come up to four clk_bus periods after the earlier of the two rises, when the mem side may already be out of
+reset. The mem side's synchronizers of the commit and access requests are therefore released eight clk_mem edges after
+its own copies (``u_request_release`` in ``u_shadows`` and in ``u_queue_access``), so the mem side first samples a
+request at M12, and a request that such a clear drops never reaches it. In mode ``func`` this holds while neither
+clock's period exceeds 2.5 times the other's. The clear then lands before M12, within four clk_bus periods of the
+rise, and no earlier than eight clk_bus periods after the later fall, once the mem side's own copies have asserted.
+Every other commit and queue access waits those eight edges too once the mem side leaves reset.
 
 Ports during a reset
 ~~~~~~~~~~~~~~~~~~~~

@@ -1162,9 +1162,9 @@ copies of both resets are asserted, and at the seventh such edge in a row it app
 open. The core's side of every handshake is in reset then and its acknowledges are cleared, so no handshake is left
 open. The count restarts at zero whenever either copy is released.
 
-A power-up reset therefore carries out no commit, start or bank access, not even one that the port took on its first
-two edges or before. Once it ends, status reads 0, ``host_irq`` is low, the shadows are clear, and a write presented
-in the first cycle after it is taken.
+A power-up reset therefore carries out no commit, start or bank access that the core had not answered before its own
+reset took hold, not even one that the port took on its first two edges or before. Once it ends, status reads 0,
+``host_irq`` is low, the shadows are clear, and a write presented in the first cycle after it is taken.
 
 Every reset in which both reset inputs are low together across seven or more clk_host edges is a power-up reset,
 whatever the order of their falls. A copy asserts two edges after its input falls and is released three edges after
@@ -1173,6 +1173,15 @@ N + 2. Across four edges or fewer it never reaches seven and the resets overlap 
 six edges either outcome can occur. For example, in mode ``host`` the host writes 1 to control, and both resets fall
 in the cycle in which the write is taken and stay low for ten clk_host edges. The start request is up at the seventh
 counted edge and is cleared there, so no run follows, status reads 0 after the reset, and control reads 0.
+
+The host's copies are released three or four clk_host edges after their inputs rise, so the seventh counted edge can
+come up to four clk_host periods after the earlier of the two rises, when the core may already be out of reset. The
+core's synchronizers of the commit, start and bank requests are therefore released eight clk_core edges after the
+core's own copies (``u_request_release`` in the sequencer and in the bank access), so the core first samples a request
+on the twelfth clk_core edge after ``rst_core_n`` rises, and a request that such a clear drops never reaches it. In
+mode ``func`` this holds while neither clock's period exceeds 2.5 times the other's. The clear then lands before the
+core's twelfth edge, within four host periods of the rise, and no earlier than eight host periods after the later fall,
+once the core's own copies have asserted. Every other transfer waits those eight edges too once the core leaves reset.
 
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~

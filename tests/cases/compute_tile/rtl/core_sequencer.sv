@@ -81,13 +81,18 @@ module core_sequencer #(
   logic commit_request_synced;
   logic start_request_synced;
   logic done_acknowledge_synced;
+  logic request_reset_n;
+
+  release_delay u_request_release (
+    .clock (clock), .reset_n (reset_n), .release_n (request_reset_n)
+  );
 
   bit_sync u_commit_request_sync (
-    .clock (clock), .reset_n (reset_n), .d (commit_request), .q (commit_request_synced)
+    .clock (clock), .reset_n (request_reset_n), .d (commit_request), .q (commit_request_synced)
   );
 
   bit_sync u_start_request_sync (
-    .clock (clock), .reset_n (reset_n), .d (start_request), .q (start_request_synced)
+    .clock (clock), .reset_n (request_reset_n), .d (start_request), .q (start_request_synced)
   );
 
   bit_sync u_done_acknowledge_sync (

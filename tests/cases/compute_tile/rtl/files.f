@@ -1,6 +1,7 @@
 tests/cases/compute_tile/rtl/reset_stage.sv
 tests/cases/compute_tile/rtl/reset_sync.sv
 tests/cases/compute_tile/rtl/bit_sync.sv
+tests/cases/compute_tile/rtl/release_delay.sv
 tests/cases/compute_tile/rtl/reset_copy.sv
 tests/cases/compute_tile/rtl/reset_distribution.sv
 tests/cases/compute_tile/rtl/parameter_register.sv

@@ -1,6 +1,7 @@
 tests/cases/dma_engine/rtl/reset_stage.sv
 tests/cases/dma_engine/rtl/reset_sync.sv
 tests/cases/dma_engine/rtl/bit_sync.sv
+tests/cases/dma_engine/rtl/release_delay.sv
 tests/cases/dma_engine/rtl/gray_sync.sv
 tests/cases/dma_engine/rtl/reset_copy.sv
 tests/cases/dma_engine/rtl/reset_edge_copy.sv

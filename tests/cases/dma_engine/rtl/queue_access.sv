@@ -34,9 +34,14 @@ module queue_access #(
 
   // Request synchronizer
   logic request_synced;
+  logic request_reset_n;
+
+  release_delay u_request_release (
+    .clock (clock), .reset_n (reset_n), .release_n (request_reset_n)
+  );
 
   bit_sync u_request_sync (
-    .clock (clock), .reset_n (reset_n), .d (request), .q (request_synced)
+    .clock (clock), .reset_n (request_reset_n), .d (request), .q (request_synced)
   );
 
   // Register-port write first

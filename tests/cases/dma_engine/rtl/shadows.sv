@@ -19,9 +19,14 @@ module shadows #(
   logic commit_synced;
   logic commit_seen_q;
   logic load;
+  logic request_reset_n;
+
+  release_delay u_request_release (
+    .clock (clock), .reset_n (reset_n), .release_n (request_reset_n)
+  );
 
   bit_sync u_commit_sync (
-    .clock (clock), .reset_n (reset_n), .d (commit_request), .q (commit_synced)
+    .clock (clock), .reset_n (request_reset_n), .d (commit_request), .q (commit_synced)
   );
 
   assign load = commit_synced & ~commit_seen_q;
