@@ -14,7 +14,7 @@ Row `r` takes byte `(r / WBANKS) % 4` of weight bank `r % WBANKS`, and column `c
 
 The core domain runs on `clk_core` when `host_mode` is 0 and on `clk_host` when it is 1. The mux is the kit inverter `u_clock_mux_inv` and the AO22 cell `u_clock_mux`. The register `clk_div_q` divides `clk_host` by two and drives the buffer `u_clock_div_buf`, whose output clocks the two status counters. Events reach those counters through registers that change only on the `clk_host` edges where the divided clock falls, so each counter sees a settled value on its rising edge.
 
-Each reset is taken asynchronously by the first register of a synchronizer, and a second register cleared with it releases the reset on the second edge. The core synchronizer feeds `u_core_reset_tree`, which holds a registered copy of the reset for the sequencer, for the banks with the bank access, and for each MAC row. The copies keep each reset net to a few hundred pins, where one net to all of the core's reset pins missed recovery. Each copy has no clear and takes the reset from a synchronizer register of its own, so the core enters reset on the second core edge after `rst_core_n` falls and leaves it on the third after it rises, with every group on the same edge, and no term that the core feeds to a register without reset, a gate enable or an SRAM changes between edges. On the host side `u_host_reset_copy` and `u_core_reset_host_copy` do the same for the port, the transfer registers and everything that follows the core reset, so the host port takes either reset on the second `clk_host` edge and leaves it on the third. The divider, the status counters and the interrupt take `u_host_reset_copy` too, and the read data register has no clear, so every host output changes only just after a `clk_host` edge, and a read taken on the first two edges of a host reset returns the register's value. A port carries out whole every transfer that it takes on the first two edges after a reset falls, also when both resets fall together and stay low together across four `clk_host` edges or fewer, and it takes its first transfer in the cycle after its reset ends. Where both stay low together across seven `clk_host` edges or more, a power-up reset, the host side clears the transfer registers at once, so a request that powered up set, or one that the port took, is not carried out. Configuration, commits, starts, completions and bank accesses cross between the domains over four-phase handshakes with two-flop synchronizers. Every synchronizer register is named `sync_q`.
+Each reset is taken asynchronously by the first register of a synchronizer, and a second register cleared with it releases the reset on the second edge. The core synchronizer feeds `u_core_reset_tree`, which holds a registered copy of the reset for the sequencer, for the banks with the bank access, and for each MAC row. The copies keep each reset net to a few hundred pins, where one net to all of the core's reset pins missed recovery. Each copy has no clear and takes the reset from a synchronizer register of its own, so the core enters reset on the second core edge after `rst_core_n` falls and leaves it on the third after it rises, with every group on the same edge, and no term that the core feeds to a register without reset, a gate enable or an SRAM changes between edges. On the host side `u_host_reset_copy` and `u_core_reset_host_copy` do the same for the port, the transfer registers and everything that follows the core reset, so the host port takes either reset on the second `clk_host` edge and leaves it on the third. The divider, the status counters and the interrupt take `u_host_reset_copy` too, and the read data register has no clear, so every host output changes only just after a `clk_host` edge, and a read taken on the first two edges of a host reset returns the register's value. A port carries out whole every transfer that it takes on the first two edges after a reset falls, also when both resets fall together and stay low together across four `clk_host` edges or fewer, and it takes its first transfer in the cycle after its reset ends. Where both stay low together across seven `clk_host` edges or more, a power-up reset, the host side clears the transfer registers at once, so a request that powered up set, or one that the port took, is not carried out. The core's synchronizers of those requests are released eight core edges after its copies, since that clear can land on the last edges before the host's copies are released, when the core may already be out of reset. Configuration, commits, starts, completions and bank accesses cross between the domains over four-phase handshakes with two-flop synchronizers. Every synchronizer register is named `sync_q`.
 
 A host reset alone clears the host registers, bank registers included, and leaves the core running. The commit and start requests and the configuration they carry are cleared synchronously, and only once no transfer is pending, also while the core is in reset, so the core loads either the old or the new configuration in full. A core reset alone clears the sequencer, the shadows, the accumulators, the result port and the bank access registers other than `data_q`, and the host port then refuses writes to the control, commit and bank command registers. SRAM contents survive both resets.
 
