@@ -9,8 +9,9 @@
 
 // Data held still while a handshake is open, sampled between the edges of the
 // clock that launches it. The clear of a power-up reset may change it: the
-// request falls and the data clears on one edge while the receiving side is
-// in reset (core_held), which ends the handshake.
+// request falls and the data clears on one edge while the receiving side's
+// synchronizer of the request is held in reset (core_held), which ends the
+// handshake.
 module crossing_hold_check #(
   parameter string NAME  = "",
   parameter int    WIDTH = 1
@@ -73,6 +74,34 @@ module crossing_level_check #(
 
 endmodule
 
+// A receiving synchronizer counts as held at a clk_host edge from the assertion
+// of its reset until its first own edge after the release, since until then it
+// has sampled nothing. A power-up reset may clear a request after the core has
+// left its reset, while the synchronizer of that request is still held.
+module crossing_receiver_held (
+  input  logic clk_host,
+  input  logic clock,
+  input  logic reset_n,
+  output logic held
+);
+
+  realtime host_edge_time = 0.0;
+  realtime run_time       = -1.0;
+
+  always @(posedge clk_host)
+    host_edge_time = $realtime;
+
+  always @(negedge reset_n)
+    run_time = -1.0;
+
+  always @(posedge clock)
+    if (!reset_n)            run_time = -1.0;
+    else if (run_time < 0.0) run_time = $realtime;
+
+  assign held = run_time < 0.0 || run_time > host_edge_time;
+
+endmodule
+
 // A load that takes crossing data only while the request that holds it is up,
 // checked once the loading side has been in reset
 module crossing_load_check #(
@@ -101,6 +130,9 @@ module crossing_checks #(
   input logic                      rst_core_n,
   input logic                      core_reset_host_n,
   input logic                      core_reset_n,
+  input logic                      commit_sync_reset_n,
+  input logic                      start_sync_reset_n,
+  input logic                      bank_sync_reset_n,
 
   // Handshakes as they cross
   input logic                      commit_request,
@@ -139,24 +171,22 @@ module crossing_checks #(
   assign exempt_host = !rst_core_n || !core_reset_host_n;
   assign exempt_core = !rst_core_n || !core_reset_n;
 
-  // The core counts as held in reset at a clk_host edge from the assertion of
-  // its reset until its first own edge after the release, since until then no
-  // core register has left its reset value.
-  realtime host_edge_time = 0.0;
-  realtime core_run_time  = -1.0;
-  logic    core_held;
+  // The core's synchronizers of the requests
+  logic commit_held;
+  logic start_held;
+  logic bank_held;
 
-  always @(posedge clk_host)
-    host_edge_time = $realtime;
+  crossing_receiver_held u_commit_held (
+    .clk_host (clk_host), .clock (core_clock), .reset_n (commit_sync_reset_n), .held (commit_held)
+  );
 
-  always @(negedge core_reset_n)
-    core_run_time = -1.0;
+  crossing_receiver_held u_start_held (
+    .clk_host (clk_host), .clock (core_clock), .reset_n (start_sync_reset_n), .held (start_held)
+  );
 
-  always @(posedge core_clock)
-    if (!core_reset_n)            core_run_time = -1.0;
-    else if (core_run_time < 0.0) core_run_time = $realtime;
-
-  assign core_held = core_run_time < 0.0 || core_run_time > host_edge_time;
+  crossing_receiver_held u_bank_held (
+    .clk_host (clk_host), .clock (core_clock), .reset_n (bank_sync_reset_n), .held (bank_held)
+  );
 
   // A power-up leaves the registers in any state until the resets have taken
   // hold, so each load check starts once its loading side has been in reset.
@@ -172,7 +202,7 @@ module crossing_checks #(
   // Commit: layer configuration into the shadows
   crossing_hold_check #(.NAME("commit data"), .WIDTH(MASKS_WIDTH + GEOMETRY_WIDTH)) u_commit_data (
     .clock (clk_host), .open (commit_request | commit_ack_synced), .request (commit_request),
-    .core_held (core_held), .exempt (exempt_host), .data ({config_masks, config_geometry})
+    .core_held (commit_held), .exempt (exempt_host), .data ({config_masks, config_geometry})
   );
 
   crossing_load_check #(.NAME("commit load")) u_commit_load (
@@ -182,7 +212,7 @@ module crossing_checks #(
   // Start: layer count into the sequencer
   crossing_hold_check #(.NAME("start count"), .WIDTH(4)) u_start_count (
     .clock (clk_host), .open (start_request | start_ack_synced), .request (start_request),
-    .core_held (core_held), .exempt (exempt_host), .data (start_count)
+    .core_held (start_held), .exempt (exempt_host), .data (start_count)
   );
 
   crossing_load_check #(.NAME("start load")) u_start_load (
@@ -194,7 +224,7 @@ module crossing_checks #(
   // which the core never loads, so its write data counts only for a write.
   crossing_hold_check #(.NAME("bank command"), .WIDTH(45)) u_bank_command (
     .clock (clk_host), .open (bank_request | bank_ack_synced), .request (bank_request),
-    .core_held (core_held), .exempt (exempt_host),
+    .core_held (bank_held), .exempt (exempt_host),
     .data  ({bank_command_bank, bank_command_write, bank_command_address,
              bank_command_write ? bank_command_data : 32'd0})
   );
@@ -350,12 +380,15 @@ bind compute_tile crossing_checks #(
   .GEOMETRY_WIDTH (LAYERS * 28)
 ) u_crossing_checks (
   .*,
-  .core_reset_n      (u_sequencer.reset_n),
-  .commit_ack_synced (u_host.commit_ack_synced),
-  .start_ack_synced  (u_host.start_ack_synced),
-  .bank_ack_synced   (u_host.bank_ack_synced),
-  .shadow_load       (u_sequencer.shadow_load),
-  .run_start         (u_sequencer.run_start),
-  .bank_start        (u_bank_access.start),
-  .bank_return       (u_host.bank_return)
+  .core_reset_n        (u_sequencer.reset_n),
+  .commit_sync_reset_n (u_sequencer.u_commit_request_sync.reset_n),
+  .start_sync_reset_n  (u_sequencer.u_start_request_sync.reset_n),
+  .bank_sync_reset_n   (u_bank_access.u_request_sync.reset_n),
+  .commit_ack_synced   (u_host.commit_ack_synced),
+  .start_ack_synced    (u_host.start_ack_synced),
+  .bank_ack_synced     (u_host.bank_ack_synced),
+  .shadow_load         (u_sequencer.shadow_load),
+  .run_start           (u_sequencer.run_start),
+  .bank_start          (u_bank_access.start),
+  .bank_return         (u_host.bank_return)
 );

@@ -54,7 +54,7 @@ endmodule
 
 // Data held still while its handshake is open, from the request's rise until the bus side sees the acknowledge fall.
 // Only the clear of a power-up reset may end it early, at an edge that power_up marks beforehand, where the handshake
-// closes and the data clear together.
+// closes and the data clear together while the mem side's synchronizer of the request is held (held).
 module crossing_hold_check #(
   parameter string CHECK = "",
   parameter int    WIDTH = 1
@@ -62,6 +62,7 @@ module crossing_hold_check #(
   input logic             clock,
   input logic             open,
   input logic             power_up,
+  input logic             held,
   input logic [WIDTH-1:0] data
 );
 
@@ -73,12 +74,39 @@ module crossing_hold_check #(
 
   always @(negedge clock) begin
     #0.002;
-    if (last_open && data !== last_data && !(last_power_up && !open && data === '0))
+    if (last_open && data !== last_data && !(last_power_up && held && !open && data === '0))
       crossing_fail(CHECK, "held data changed while the handshake was open");
     last_data     = data;
     last_open     = open;
     last_power_up = power_up;
   end
+
+endmodule
+
+// A mem-side synchronizer counts as held at a clk_bus edge from the assertion of its reset until its first own edge
+// after the release, since until then it has sampled nothing. A power-up reset may clear a request after the mem side
+// has left its reset, while the synchronizer of that request is still held.
+module crossing_receiver_held (
+  input  logic clk_bus,
+  input  logic clock,
+  input  logic reset_n,
+  output logic held
+);
+
+  realtime bus_edge_time = 0.0;
+  realtime run_time      = -1.0;
+
+  always @(posedge clk_bus)
+    bus_edge_time = $realtime;
+
+  always @(negedge reset_n)
+    run_time = -1.0;
+
+  always @(posedge clock)
+    if (!reset_n)            run_time = -1.0;
+    else if (run_time < 0.0) run_time = $realtime;
+
+  assign held = run_time < 0.0 || run_time > bus_edge_time;
 
 endmodule
 
@@ -443,12 +471,17 @@ module crossing_checks #(
 
   // Commit: control and every channel configuration into the shadows
   logic [CHANNELS*4:0] commit_data;
+  logic                commit_held;
 
   assign commit_data = {control, configs};
 
+  crossing_receiver_held u_commit_held (
+    .clk_bus (clk_bus), .clock (mem_clock), .reset_n (u_shadows.u_commit_sync.reset_n), .held (commit_held)
+  );
+
   crossing_hold_check #(.CHECK("commit"), .WIDTH(CHANNELS * 4 + 1)) u_commit_data (
-    .clock    (clk_bus), .open (u_register_port.commit_in_flight),
-    .power_up (power_up_edge && !mem_reset_n[CHANNELS + 1]), .data (commit_data)
+    .clock (clk_bus), .open (u_register_port.commit_in_flight), .power_up (power_up_edge), .held (commit_held),
+    .data  (commit_data)
   );
 
   crossing_load_check #(.CHECK("commit")) u_commit_load (
@@ -466,12 +499,17 @@ module crossing_checks #(
 
   // Queue access: queue data and command into the access registers, mode single
   logic [63+5+1+CHANNEL_BITS:0] access_data;
+  logic                         access_held;
 
   assign access_data = {queue_data, queue_channel, queue_slot, queue_half};
 
+  crossing_receiver_held u_access_held (
+    .clk_bus (clk_bus), .clock (mem_clock), .reset_n (u_queue_access.u_request_sync.reset_n), .held (access_held)
+  );
+
   crossing_hold_check #(.CHECK("queue_access"), .WIDTH($bits(access_data))) u_access_data (
-    .clock    (clk_bus), .open (u_register_port.access_in_flight),
-    .power_up (power_up_edge && !mem_reset_n[CHANNELS]), .data (access_data)
+    .clock (clk_bus), .open (u_register_port.access_in_flight), .power_up (power_up_edge), .held (access_held),
+    .data  (access_data)
   );
 
   crossing_load_check #(.CHECK("queue_access")) u_access_load (
