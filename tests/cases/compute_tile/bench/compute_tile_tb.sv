@@ -1330,7 +1330,10 @@ module compute_tile_tb #(
   // that puts the take at the given place: -2 and -1 are the edges before the fall, 1 and 2 the host reset's first and
   // second host edges. The core reset falls core_offset host periods after the host reset (before it where negative).
   // Once both have been low together across edges host edges, the host reset rises and the core reset release_gap
-  // host periods after it (before it where negative).
+  // host periods after it (before it where negative). The earlier of the two rises at the falling edge of clk_host
+  // after the last edge with both low, or rise_fraction of a host period after that edge where it is set.
+  // Across five or six edges, between the two bounds, the transfer may end either way, but only in one of the two
+  // outcomes whole.
   localparam int OVERLAP_EDGES = 4;
 
   typedef struct {
@@ -1339,6 +1342,7 @@ module compute_tile_tb #(
     real core_offset;
     real release_gap;
     int  edges;
+    real rise_fraction;
   } overlap_t;
 
   int overlap_places [4] = '{-2, -1, 1, 2};
@@ -1350,9 +1354,14 @@ module compute_tile_tb #(
   function automatic string overlap_resets(input overlap_t overlap);
     string core_side;
     string released;
+    string falls;
+    string rise;
 
+    rise = "";
+    if (overlap.rise_fraction != 0.0)
+      rise = $sformatf(", the first rising %0.2f periods after the last edge", overlap.rise_fraction);
     if (overlap.core_offset == 0.0 && overlap.release_gap == 0.0)
-      return $sformatf("resets falling %0.2f periods into the cycle", overlap.fraction);
+      return $sformatf("resets falling %0.2f periods into the cycle%s", overlap.fraction, rise);
 
     // String variables, since a conditional between literals pads the shorter one
     core_side = "later";
@@ -1361,9 +1370,12 @@ module compute_tile_tb #(
     if (overlap.release_gap < 0.0) released = "host";
     released = $sformatf("%s released %0.2f periods after the other", released,
                          overlap.release_gap < 0.0 ? -overlap.release_gap : overlap.release_gap);
-    return $sformatf("host reset falling %0.2f periods into the cycle, core reset %0.2f periods %s, %s",
-                     overlap.fraction, overlap.core_offset < 0.0 ? -overlap.core_offset : overlap.core_offset,
-                     core_side, released);
+    if (overlap.release_gap == 0.0) released = "released together";
+    falls = $sformatf("host reset falling %0.2f periods into the cycle, core reset %0.2f periods %s",
+                      overlap.fraction, overlap.core_offset < 0.0 ? -overlap.core_offset : overlap.core_offset,
+                      core_side);
+    if (overlap.core_offset == 0.0) falls = $sformatf("resets falling %0.2f periods into the cycle", overlap.fraction);
+    return $sformatf("%s, %s%s", falls, released, rise);
   endfunction
 
   function automatic string overlap_label(input string transfer, input overlap_t overlap);
@@ -1395,8 +1407,10 @@ module compute_tile_tb #(
     real     host_lead;
     real     span;
     bit      power_up;
+    bit      either;
 
     power_up = overlap.edges >= POWER_UP_HOST_EDGES;
+    either   = overlap.edges > OVERLAP_EDGES && !power_up;
     fall_edge = overlap.place < 0 ? 3 - overlap.place : 4 - overlap.place;
     host_lead = fall_edge - 1 + overlap.fraction;
     both_low_longest = 0;
@@ -1439,8 +1453,14 @@ module compute_tile_tb #(
       fail($sformatf("%s: the core reset falls %0.2f periods after the take, outside -2 to %0.0f", label, core_span,
                      overlap_window_end()));
 
-    while (both_low_edges < overlap.edges || power_up && both_low_core_edges < POWER_UP_CORE_EDGES)
-      @(negedge clk_host);
+    if (overlap.rise_fraction == 0.0) begin
+      while (both_low_edges < overlap.edges || power_up && both_low_core_edges < POWER_UP_CORE_EDGES)
+        @(negedge clk_host);
+    end else begin
+      while (both_low_edges < overlap.edges - 1) @(negedge clk_host);
+      @(posedge clk_host);
+      #(host_period * overlap.rise_fraction);
+    end
     if (overlap.release_gap < 0.0) begin
       rst_core_n = 1'b1;
       #(host_period * -overlap.release_gap);
@@ -1456,7 +1476,10 @@ module compute_tile_tb #(
     end
 
     $display("%s: both resets low together across %0d host edges", label, both_low_longest);
-    if (!power_up && both_low_longest > OVERLAP_EDGES)
+    if (either && both_low_longest != overlap.edges)
+      fail($sformatf("%s: both resets low together across %0d host edges, not the %0d of a round that may end %s",
+                     label, both_low_longest, overlap.edges, "either way"));
+    if (!power_up && !either && both_low_longest > OVERLAP_EDGES)
       fail($sformatf("%s: both resets low together across %0d host edges, more than the %0d of a carried-out transfer",
                      label, both_low_longest, OVERLAP_EDGES));
     if (power_up && both_low_longest < POWER_UP_HOST_EDGES)
@@ -1483,6 +1506,12 @@ module compute_tile_tb #(
     sram_expected[bank][address] = data;
 
     take_in_overlap(BANK_COMMAND, bank_command(bank, address, 1'b1), overlap, label, core_span);
+    bank_write_landed(bank, address, data, label);
+    $display("%s: carried out", label);
+  endtask
+
+  task automatic bank_write_landed(input int bank, input logic [7:0] address, input logic [31:0] data,
+                                   input string label);
     memory[bank][address]  = data;
     written[bank][address] = 1'b1;
     wait_transfer_idle();
@@ -1492,7 +1521,6 @@ module compute_tile_tb #(
       fail($sformatf("%s: bank %0d word %02h reads %08h, expected the new word %08h", label, bank, address, data,
                      memory[bank][address]));
     check_sram(label);
-    $display("%s: carried out", label);
   endtask
 
   // Commit, whose layers the shadows must hold, every row and column active so that cleared shadows give no result
@@ -1511,21 +1539,25 @@ module compute_tile_tb #(
     wait_transfer_idle();
 
     take_in_overlap(COMMIT, '0, overlap, label, core_span);
+    commit_carried_out(layers, '0, label);
+    $display("%s: carried out", label);
+  endtask
+
+  // The layer registers read 0 once the clear has landed, apart from layer 0's masks where a write followed it
+  task automatic commit_carried_out(input layer_t layers [LAYERS], input logic [31:0] first_masks, input string label);
     wait_transfer_idle();
     for (int l = 0; l < LAYERS; l++) begin
-      host_expect(8'(8'h10 + 4 * l), '0);
+      host_expect(8'(8'h10 + 4 * l), l == 0 ? first_masks : '0);
       host_expect(8'(8'h11 + 4 * l), '0);
     end
     checked_run(layers, $sformatf("%s, run after it", label));
     host_write_register(CONTROL, '0);
-    $display("%s: carried out", label);
   endtask
 
   // Start, which must run exactly once on the shadows that the core reset cleared
   task automatic start_in_overlap(input overlap_t overlap);
-    logic [31:0] status;
-    string       label;
-    real         core_span;
+    string label;
+    real   core_span;
 
     label = overlap_label("start", overlap);
     host_write_register(CONTROL, '0);
@@ -1536,6 +1568,13 @@ module compute_tile_tb #(
     irq_rises = 0;
 
     take_in_overlap(CONTROL, {20'd0, 4'(LAYERS), 7'd0, 1'b1}, overlap, label, core_span);
+    start_carried_out(label);
+    $display("%s: carried out once", label);
+  endtask
+
+  task automatic start_carried_out(input string label);
+    logic [31:0] status;
+
     wait_irq();
     host_idle(6);
     host_read_register(STATUS, status);
@@ -1550,7 +1589,6 @@ module compute_tile_tb #(
     if (status[15:8] != 8'd1) fail($sformatf("%s: status counts %0d runs, expected 1", label, status[15:8]));
     if (received.size() != 0)
       fail($sformatf("%s: %0d results from the cleared shadows, expected none", label, received.size()));
-    $display("%s: carried out once", label);
   endtask
 
   // Port and core afterwards
@@ -1794,6 +1832,159 @@ module compute_tile_tb #(
     work_after_overlap(overlap_resets(overlap));
   endtask
 
+  // Transfers taken around both resets low together across five or six host edges
+  // The port's count of edges with both its copies asserted reaches six to eight, so a transfer is either carried out
+  // in full or not at all, as after a power-up reset. A write presented from the release tells which. After a
+  // power-up reset the port takes it in the first cycle. Otherwise the clear waits for the handshake, which the core
+  // answers no earlier than its twelfth edge after its reset rises, and the port, out of reset long before, takes
+  // the write only once the clear has landed.
+  int either_rounds [2] = '{0, 0};
+  int late_clears = 0;
+  bit core_ran_at_clear;
+
+`ifdef TILE_BENCH_RTL
+  // A power-up clear that lands with the core already out of reset, possible in mode func only
+  always @(posedge clk_host)
+    if (dut.u_host.power_up_clear && dut.u_sequencer.reset_n) core_ran_at_clear = 1'b1;
+`endif
+
+  task automatic either_write(input string label, output bit power_up, output logic [31:0] first_masks);
+    logic accepted;
+    bit   first;
+    int   tries;
+
+    host_accesses = 0;
+    first_masks = masks_word(random_layer(0, 8));
+    if (!rst_host_n || host_release_edges >= PORT_RELEASE_EDGES)
+      fail($sformatf("%s: the first write was not presented before the port left its reset", label));
+    first = 1'b1;
+    tries = 0;
+    do begin
+      host_cycle(1'b1, 1'b1, 8'h10, first_masks, accepted);
+      if (accepted && host_release_edges < PORT_RELEASE_EDGES)
+        fail($sformatf("%s: write taken on host edge %0d after the release, before the reset ended", label,
+                       host_release_edges + 1));
+      if (first && host_release_edges >= PORT_RELEASE_EDGES) begin
+        power_up = accepted;
+        first = 1'b0;
+      end
+      if (++tries > 5000) fail($sformatf("%s: the write presented from the release was never taken", label));
+    end while (!accepted);
+    host_cycle(1'b0, 1'b0, '0, '0, accepted);
+    host_masks[0] = first_masks;
+  endtask
+
+  task automatic either_outcome(input string label, input bit power_up);
+    string late;
+
+    late = "";
+    if (core_ran_at_clear) begin
+      late = ", the clear landing with the core out of reset";
+      late_clears++;
+    end
+    either_rounds[power_up]++;
+    if (power_up) $display("%s: %0d host edges with both low, not carried out%s", label, both_low_longest, late);
+    else          $display("%s: %0d host edges with both low, carried out in full", label, both_low_longest);
+  endtask
+
+  task automatic bank_write_in_either(input overlap_t overlap);
+    int          bank;
+    logic [7:0]  address;
+    logic [31:0] data;
+    logic [31:0] first_masks;
+    string       label;
+    real         core_span;
+    bit          power_up;
+
+    bank    = $urandom_range(BANKS - 1);
+    address = 8'($urandom());
+    label   = overlap_label("bank write", overlap);
+    bank_write(bank, address, $urandom());
+    data = ~memory[bank][address];
+    host_write_register(BANK_DATA, data);
+    wait_transfer_idle();
+    sram_expected = sram;
+    received.delete();
+    core_ran_at_clear = 1'b0;
+
+    take_in_overlap(BANK_COMMAND, bank_command(bank, address, 1'b1), overlap, label, core_span);
+    either_write(label, power_up, first_masks);
+    if (power_up) begin
+      if (core_span > BANK_WRITE_LEAD) begin
+        sram_expected[bank][address] = data;
+        memory[bank][address]        = data;
+        written[bank][address]       = 1'b1;
+      end
+      power_up_outcome(label, first_masks);
+      bank_expect(bank, address);
+    end else begin
+      sram_expected[bank][address] = data;
+      bank_write_landed(bank, address, data, label);
+    end
+    either_outcome(label, power_up);
+  endtask
+
+  task automatic commit_in_either(input overlap_t overlap);
+    layer_t      layers [LAYERS];
+    logic [31:0] first_masks;
+    string       label;
+    real         core_span;
+    bit          power_up;
+
+    label = overlap_label("commit", overlap);
+    for (int l = 0; l < LAYERS; l++) begin
+      layers[l] = random_layer(l, 8);
+      layers[l].row_mask    = 8'((1 << ROWS) - 1);
+      layers[l].column_mask = 8'((1 << COLS) - 1);
+    end
+    configure(layers);
+    wait_transfer_idle();
+    sram_expected = sram;
+    received.delete();
+    core_ran_at_clear = 1'b0;
+
+    take_in_overlap(COMMIT, '0, overlap, label, core_span);
+    either_write(label, power_up, first_masks);
+    if (power_up) power_up_outcome(label, first_masks);
+    else          commit_carried_out(layers, first_masks, label);
+    either_outcome(label, power_up);
+  endtask
+
+  task automatic start_in_either(input overlap_t overlap);
+    logic [31:0] first_masks;
+    string       label;
+    real         core_span;
+    bit          power_up;
+
+    label = overlap_label("start", overlap);
+    host_write_register(CONTROL, '0);
+    wait_transfer_idle();
+    host_idle(2);
+    if (host_irq) fail($sformatf("%s: host_irq high before the start", label));
+    sram_expected = sram;
+    received.delete();
+    irq_rises = 0;
+    core_ran_at_clear = 1'b0;
+
+    take_in_overlap(CONTROL, {20'd0, 4'(LAYERS), 7'd0, 1'b1}, overlap, label, core_span);
+    either_write(label, power_up, first_masks);
+    if (power_up) begin
+      power_up_outcome(label, first_masks);
+      if (irq_rises != 1) fail($sformatf("%s: host_irq rose %0d times, expected once for the later start", label,
+                                         irq_rises));
+    end else begin
+      start_carried_out(label);
+    end
+    either_outcome(label, power_up);
+  endtask
+
+  task automatic transfers_in_either(input overlap_t overlap);
+    if (host_mode) bank_write_in_either(overlap);
+    commit_in_either(overlap);
+    start_in_either(overlap);
+    work_after_overlap(overlap_resets(overlap));
+  endtask
+
   // Whole hundredths from low to high, so that the printed offset is the one used
   function automatic real random_hundredths(input real low, input real high);
     return $urandom_range(int'($floor(high * 100.0 + 0.001)), int'($ceil(low * 100.0 - 0.001))) / 100.0;
@@ -1831,6 +2022,7 @@ module compute_tile_tb #(
     overlap.release_gap = random_hundredths(0.05, 0.95);
     if (core_released_first) overlap.release_gap = -overlap.release_gap;
     overlap.edges = OVERLAP_EDGES;
+    overlap.rise_fraction = 0.0;
     return overlap;
   endfunction
 
@@ -1852,7 +2044,7 @@ module compute_tile_tb #(
     // Together
     foreach (overlap_fractions[i])
       foreach (overlap_places[j]) begin
-        overlap = '{overlap_places[j], overlap_fractions[i], 0.0, 0.0, OVERLAP_EDGES};
+        overlap = '{overlap_places[j], overlap_fractions[i], 0.0, 0.0, OVERLAP_EDGES, 0.0};
         transfers_in_overlap(overlap);
       end
 
@@ -1871,11 +2063,35 @@ module compute_tile_tb #(
           do overlap = staggered(overlap_places[j], 0, j % 2 == 1, j < 2);
           while (!off_edges(overlap.fraction + overlap.core_offset));
         end else begin
-          overlap = '{overlap_places[j], random_hundredths(0.02, 0.98), 0.0, 0.0, 0};
+          overlap = '{overlap_places[j], random_hundredths(0.02, 0.98), 0.0, 0.0, 0, 0.0};
         end
         overlap.edges = POWER_UP_HOST_EDGES + $urandom_range(2);
         transfers_in_power_up(overlap);
       end
+
+    // Five and six edges, with the falls together and one after the other and the first rise at any point of the
+    // host cycle. Two in three rounds release the core first or together, where in mode func the core may leave its
+    // reset before a clear on the last counted edge, three host edges after the first rise.
+    foreach (overlap_places[j])
+      for (int edges = OVERLAP_EDGES + 1; edges < POWER_UP_HOST_EDGES; edges++)
+        for (int falls = 0; falls < 3; falls++) begin
+          int releases;
+
+          if (falls == 0) begin
+            overlap = '{overlap_places[j], random_hundredths(0.02, 0.98), 0.0, 0.0, 0, 0.0};
+          end else begin
+            do overlap = staggered(overlap_places[j], edges % 2, falls == 1, 0);
+            while (!off_edges(overlap.fraction + overlap.core_offset));
+          end
+          releases = (j + falls + edges) % 3;
+          overlap.release_gap   = releases == 1 ? 0.0 : random_hundredths(0.05, 0.95);
+          if (releases == 0) overlap.release_gap = -overlap.release_gap;
+          overlap.rise_fraction = random_hundredths(0.05, 0.95);
+          overlap.edges         = edges;
+          transfers_in_either(overlap);
+        end
+    $display("overlap_reset: resets of five or six edges carried out %0d transfers and %0d not,", either_rounds[0],
+             either_rounds[1], " %0d with the clear landing after the core left reset", late_clears);
     if (host_mode) check_written();
   endtask
 

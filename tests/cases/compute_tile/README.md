@@ -91,7 +91,7 @@ Gates on SRAM clock pins and gates that feed other gates are instantiated `ICGx1
 | `+test=bank_host_reset +host_mode=1` | host reset in mid bank traffic and zero to seven cycles after a bank write, with the write landing, a read of bank write data in the reset's first two edges answered with the last word written, the bank registers cleared, and a bank command in the first cycle after it |
 | `+test=transfer_reset` | core reset falling at five points of a load's cycle and host reset at five points of a commit's cycle and of a read's next cycle, with the ready high on the reset's first two edges, both loads written and no other SRAM word changed, the commit loaded in full, and reads taken at the edge before the fall and on the first two edges answered with the register's value, `host_irq` held until the second |
 | `+test=transfer_reset +host_mode=1` | host reset falling at five points of a bank command's cycle and core reset at five points of the cycle before a bank write's SRAM edge, with the ready or enable high on the reset's first edge, the access carried out whole and no other SRAM word changed, and the reads around a host reset as in mode func |
-| `+test=overlap_reset` | both resets falling together at 0.1, 0.5, 0.9 and a random fraction of the host period (printed with the seed) into a cycle, so that a commit or a start is taken two edges or one edge before the fall or on the resets' first or second host edge. Then sixteen rounds in which one reset falls after the other, with the take placed the same way against the host reset's fall. The core reset falls 0.05 to 1.95 host periods after or before the host reset, and after the second host edge before the take and less than two host periods after it, so that the port still takes the transfer and the host's copy of the core reset asserts before the acknowledge can have reached the host. The resets rise in either order less than a host period apart (fractions and offsets printed). Both resets are low together across four host edges, the most for which a transfer is carried out, and each transfer is carried out in full: a run after the commit gives the committed layers' results with every row and column active, and the start runs once, with one interrupt and one run counted. Eight more rounds take the transfer at each place with the resets falling together and one after the other, low together across seven to nine host edges, which makes a power-up reset: nothing is carried out, every register reads 0, a write presented from the release is taken in the first cycle after the reset, and a start then completes with no result. Each round prints its count of host edges with both resets low and fails outside these bounds, and ends with a commit and a run checked against the model |
+| `+test=overlap_reset` | both resets falling together at 0.1, 0.5, 0.9 and a random fraction of the host period (printed with the seed) into a cycle, so that a commit or a start is taken two edges or one edge before the fall or on the resets' first or second host edge. Then sixteen rounds in which one reset falls after the other, with the take placed the same way against the host reset's fall. The core reset falls 0.05 to 1.95 host periods after or before the host reset, and after the second host edge before the take and less than two host periods after it, so that the port still takes the transfer and the host's copy of the core reset asserts before the acknowledge can have reached the host. The resets rise in either order less than a host period apart (fractions and offsets printed). Both resets are low together across four host edges, the most for which a transfer is carried out, and each transfer is carried out in full: a run after the commit gives the committed layers' results with every row and column active, and the start runs once, with one interrupt and one run counted. Eight more rounds take the transfer at each place with the resets falling together and one after the other, low together across seven to nine host edges, which makes a power-up reset: nothing is carried out, every register reads 0, a write presented from the release is taken in the first cycle after the reset, and a start then completes with no result. Each round prints its count of host edges with both resets low and fails outside these bounds, and ends with a commit and a run checked against the model. Twenty-four more rounds take the transfer at each place with the resets falling together and either first, low together across five or six host edges and rising in either order or together, the first at a random fraction of the host period after the last of those edges, and accept either outcome whole: carried out as in the carry-out rounds, or nothing carried out as in a power-up reset, told apart by a write presented from the release, which the port takes in the first cycle only after a power-up reset, and each round prints its count and its outcome |
 | `+test=overlap_reset +host_mode=1` | the same, with the core reset falling less than four host periods after the take, since the core then runs on clk_host, and a bank write taken there, whose new word is read back through the port and found in the SRAM image with no other word changed. In a power-up round the word lands only where the core reset falls more than two host periods after the take, since the core has then written the SRAM before its reset takes hold, and no word changes otherwise. It is refused on a netlist, since it reads the SRAM images |
 | `+test=power_up` | the power-up reset that the run begins with, then fourteen power-up resets, one for each set of the commit, start and bank requests, set by name as the second reset falls or once both hold, together with the clear-pending bit, control (start bit and layer count), every layer's masks and geometry and the bank registers. The resets fall and rise in random order and stay low together across seven to ten host edges and at least four `clk_core` edges (printed). No run follows (`host_irq` low, status 0, no result), control, layer and bank registers read 0, the shadows are clear, the SRAM image is unchanged, a write presented from the release is taken in the first cycle after the reset, and a start then completes with no result. It is refused on a netlist, since it sets registers by their RTL names |
 | `+test=power_up +host_mode=1` | the same in mode host, where a bank access left over would change the SRAM image |
