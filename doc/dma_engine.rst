@@ -1575,7 +1575,12 @@ and ``+seed``, and ``+crossing_break=NAME``, ``+model_break`` or ``+port_break``
        reset's on the mem side and a bus reset's on the bus side, a commit or queue command taken at F1 or F2 of the
        bus reset is carried out once the mem side is out of reset, interrupt status bit 2 is set, and new chains
        complete. Further rounds hold both low together across seven to ten clk_bus edges with a commit (and in mode
-       ``single`` a queue command) taken at F1 or F2, which is then not carried out.
+       ``single`` a queue command) taken at F1 or F2, which is then not carried out. Eighteen rounds for each kind of
+       transfer take it at the edge before the earlier fall or at F1 or F2 of it, with the resets falling together
+       or either first and rising together or either first at random fractions of a cycle, low together across five
+       or six clk_bus edges, and accept either outcome whole, carried out or nothing carried out as after a power-up
+       reset, told apart by a write presented in the cycle after B3, which is taken there only after a power-up
+       reset.
    * - ``+test=reset_window``, also with ``+single_mode=1``
      - Each reset falls 10% of a period before a clk_bus edge, after the master has taken the port's outputs, around
        a doorbell, a queue command, a commit and a read presented in that cycle or in the next, and a bus reset

@@ -260,6 +260,37 @@ module dma_engine_tb #(
     end
   end
 
+  // Reset inputs moved at set instants, each a delay after the falling edge of clk_bus at which it is asked for, so
+  // that it can land at any point of a cycle. The clk_bus edges before the last rise of rst_bus_n are kept.
+  bit      bus_move_pending = 1'b0;
+  logic    bus_move_to;
+  realtime bus_move_delay;
+  bit      mem_move_pending = 1'b0;
+  logic    mem_move_to;
+  realtime mem_move_delay;
+  longint  bus_rise_edges_before = 0;
+
+  always @(negedge clk_bus) begin
+    #0.002;
+    if (bus_move_pending) begin
+      bus_move_pending = 1'b0;
+      #(bus_move_delay - 0.002);
+      rst_bus_n      = bus_move_to;
+      next_rst_bus_n = bus_move_to;
+      if (bus_move_to) bus_rise_edges_before = bus_edges_before();
+    end
+  end
+
+  always @(negedge clk_bus) begin
+    #0.002;
+    if (mem_move_pending) begin
+      mem_move_pending = 1'b0;
+      #(mem_move_delay - 0.002);
+      rst_mem_n      = mem_move_to;
+      next_rst_mem_n = mem_move_to;
+    end
+  end
+
   // Mem reset around one clk_mem edge and no clk_bus edge, mode func
   // Once asked for, rst_mem_n falls 80 ps before the first clk_mem edge that lies inside one half of a clk_bus cycle
   // with room on both sides, and rises 80 ps after it.
@@ -358,12 +389,14 @@ module dma_engine_tb #(
   // A run is the clk_bus and mem clock edges in a row at which both reset inputs are low. One of four clk_bus edges
   // or fewer keeps the transfers that the register port took, and one of seven clk_bus edges or more with four mem
   // clock edges is a power-up reset, which carries none of them out. Five or six edges may end either way, so each
-  // round sets power_up_expected for the outcome that it checks, and any run outside that range fails the bench.
+  // round sets power_up_expected for the outcome that it checks, and any run outside that range fails the bench. A
+  // round that accepts both outcomes sets either_expected and checks its own count.
   int both_low_bus = 0;
   int both_low_mem = 0;
   int overlap_bus_edges = 0;
   int overlap_mem_edges = 0;
   bit power_up_expected = 1'b1;
+  bit either_expected = 1'b0;
 
   always @(posedge clk_bus)
     if (!rst_bus_n && !rst_mem_n) begin
@@ -373,10 +406,10 @@ module dma_engine_tb #(
       overlap_mem_edges = both_low_mem;
       both_low_bus = 0;
       both_low_mem = 0;
-      if (power_up_expected && (overlap_bus_edges < 7 || overlap_mem_edges < 4))
+      if (!either_expected && power_up_expected && (overlap_bus_edges < 7 || overlap_mem_edges < 4))
         fail($sformatf("both resets low together across %0d clk_bus and %0d mem clock edges, short of a power-up reset",
                        overlap_bus_edges, overlap_mem_edges));
-      if (!power_up_expected && overlap_bus_edges > 4)
+      if (!either_expected && !power_up_expected && overlap_bus_edges > 4)
         fail($sformatf("both resets low together across %0d clk_bus edges, where the port's transfers are carried out",
                        overlap_bus_edges));
     end
@@ -634,6 +667,15 @@ module dma_engine_tb #(
       deposit_transfer_registers();
     end
   end
+`endif
+
+  // A power-up clear that lands with the mem side already out of reset, possible in mode func only
+  bit mem_ran_at_clear = 1'b0;
+
+`ifdef DMA_BENCH_RTL
+  always @(posedge clk_bus)
+    if (dut.u_register_port.power_up_clear && (dut.u_shadows.reset_n || dut.u_queue_access.reset_n))
+      mem_ran_at_clear = 1'b1;
 `endif
 
   // Set by +port_break, which keeps the register port's logic, but not its pins, from taking a write at F2 of every
@@ -1835,6 +1877,9 @@ module dma_engine_tb #(
       reset_rise_edge = bus_edges;
     endtask
 
+    // Faults of a power-up reset's outcome, reported together
+    string faults [$];
+
     // Outcome of a power-up reset
     // With first_write set, a write presented in the first cycle after the bus reset ends must be taken, since its
     // register is served then. Nothing that the register port held is carried out: its registers read 0, the
@@ -1842,26 +1887,11 @@ module dma_engine_tb #(
     // move nothing until a commit, after which they complete. Every fault found before the commit is reported.
     task automatic power_up_outcome(input string label, input bit first_write, input logic [7:0] first_address,
                                     input logic [31:0] first_data);
-      string       faults [$];
-      string       message;
-      logic [31:0] value;
-      logic [31:0] expected;
-      bit          accepted;
-      int          reads;
-      int          fetches;
+      bit accepted;
 
+      faults.delete();
       if (first_write) begin
-        while (bus_edges < reset_rise_edge + 2) reg_idle(1);
-        reg_cycle(1'b1, 1'b1, first_address, first_data, accepted);
-        if (bus_edges != reset_rise_edge + 3) fail("scenario: the first write was not presented in the cycle after B3");
-`ifdef DMA_BENCH_RTL
-        if (dut.u_register_port.commit_request_q || dut.u_register_port.access_request_q
-            || dut.u_register_port.clear_pending_q)
-          faults.push_back("a commit or queue access request, or a clear, still pending after B3");
-        if (dut.u_register_port.control || dut.u_register_port.configs != '0 || dut.u_register_port.queue_data != '0
-            || dut.u_register_port.queue_command != '0)
-          faults.push_back("control, a channel configuration, queue data or queue command still set after B3");
-`endif
+        first_write_after_reset(first_address, first_data, accepted);
         if (accepted) begin
           reg_idle(1);
         end else begin
@@ -1870,6 +1900,32 @@ module dma_engine_tb #(
           write_register(first_address, first_data);
         end
       end
+      power_up_state(label, first_write, first_address, first_data);
+    endtask
+
+    // The write presented in the cycle after B3, with the faults of a power-up reset in what the register port holds
+    task automatic first_write_after_reset(input logic [7:0] address, input logic [31:0] data, output bit accepted);
+      while (bus_edges < reset_rise_edge + 2) reg_idle(1);
+      reg_cycle(1'b1, 1'b1, address, data, accepted);
+      if (bus_edges != reset_rise_edge + 3) fail("scenario: the first write was not presented in the cycle after B3");
+`ifdef DMA_BENCH_RTL
+      if (dut.u_register_port.commit_request_q || dut.u_register_port.access_request_q
+          || dut.u_register_port.clear_pending_q)
+        faults.push_back("a commit or queue access request, or a clear, still pending after B3");
+      if (dut.u_register_port.control || dut.u_register_port.configs != '0 || dut.u_register_port.queue_data != '0
+          || dut.u_register_port.queue_command != '0)
+        faults.push_back("control, a channel configuration, queue data or queue command still set after B3");
+`endif
+    endtask
+
+    // Everything after the first write, with the faults found so far
+    task automatic power_up_state(input string label, input bit first_write, input logic [7:0] first_address,
+                                  input logic [31:0] first_data);
+      string       message;
+      logic [31:0] value;
+      logic [31:0] expected;
+      int          reads;
+      int          fetches;
 
       wait_linked();
       power_up_expected = 1'b0;
@@ -3016,6 +3072,188 @@ module dma_engine_tb #(
                what, second ? 2 : 1, overlap_bus_edges, "carried out after the mem reset");
     endtask
 
+    // Both resets low together across five or six clk_bus edges
+    // The register port's count of edges with both its copies asserted reaches six to eight, so a commit or queue
+    // command that it took is either carried out, as where both are low across four edges or fewer, or not at all,
+    // as after a power-up reset, and never in part. The write presented in the cycle after B3 tells which. After a
+    // power-up reset it is taken there. Otherwise it waits for the handshake, which the mem side answers no earlier
+    // than M12 after its reset rises, long after B3 since the resets rise less than a clk_bus period apart. The
+    // earlier reset falls a fraction of a cycle after a clk_bus edge and the other lag cycles after it (falls 0
+    // together, 1 the bus reset first, 2 the mem reset first), and the port takes the request at that edge or at F1
+    // or F2 of the earlier fall (place -1, 1 or 2). Taken at the edge, both fall within the cycle, before the mem
+    // side can answer. Once both have been low together across edges clk_bus edges, the earlier rises a fraction of
+    // a cycle after the last of them and the other gap cycles later (rises 0 the mem reset first, 1 together, 2 the
+    // bus reset first).
+    int either_places [3] = '{-1, 1, 2};
+    int either_outcomes [2] = '{0, 0};
+    int either_late_clears = 0;
+
+    task automatic either_round(input bit queue_kind, input int place, input int falls, input int rises,
+                                input int edges, input int round);
+      logic [7:0]  address;
+      logic [31:0] data;
+      logic [7:0]  first_address;
+      logic [31:0] first_data;
+      descriptor   d;
+      int          c;
+      bit          done;
+      bit          accepted;
+      int          old_codes [CHANNELS];
+      real         fall_fraction;
+      real         lag;
+      real         rise_fraction;
+      real         gap;
+      string       what;
+      string       taken;
+      string       earlier;
+      string       fell;
+      string       rose;
+      string       label;
+      string       late;
+
+      c = round % CHANNELS;
+      wait_linked();
+      wait_transfer_idle();
+      if (queue_kind) begin
+        d = small_descriptor(c);
+        d.index = 0;
+        queue_word(c, d.slot(), 0, d.word0(), done);
+        write_register(QUEUE_DATA_LOW, d.word1() & 64'hffff_ffff);
+        write_register(QUEUE_DATA_HIGH, d.word1() >> 32);
+        {address, data} = {QUEUE_COMMAND, queue_command(c, d.slot(), 1)};
+      end else begin
+        for (int k = 0; k < CHANNELS; k++) begin
+          old_codes[k] = code_now[k];
+          if (HALF_BEATS == 2) code_now[k] = old_codes[k] == 0 ? 1 + (k + round) % 3 : 0;
+          else code_now[k] = (old_codes[k] + 1 + (k + round) % 3) % 4;
+          code_before[k] = old_codes[k];
+          write_register(CHANNEL_CONFIG + 8'(k), config_word(k));
+        end
+        write_register(CONTROL, 32'h1);
+        {address, data} = {COMMIT, 32'(round)};
+      end
+      wait_transfer_idle();
+`ifdef DMA_BENCH_RTL
+      watch_bank     = queue_kind ? c / 2 : -1;
+      watch_address  = {1'(c), 5'(d == null ? 0 : d.slot()), 1'b1};
+      watched_writes = 0;
+`endif
+
+      // Falls, and the take
+      fall_fraction = $urandom_range(place < 0 ? 45 : 95, 5) / 100.0;
+      lag           = falls == 0 ? 0.0 : $urandom_range(place < 0 ? 45 : 95, 5) / 100.0;
+      @(negedge clk_bus);
+      overlap_bus_edges = 0;
+      either_expected   = 1'b1;
+      mem_ran_at_clear  = 1'b0;
+      model_bus_reset();
+      mem_reset_count++;
+      bus_move_to      = 1'b0;
+      mem_move_to      = 1'b0;
+      bus_move_delay   = bus_period * (0.5 + fall_fraction + (falls == 2 ? lag : 0.0));
+      mem_move_delay   = bus_period * (0.5 + fall_fraction + (falls == 1 ? lag : 0.0));
+      bus_move_pending = 1'b1;
+      mem_move_pending = 1'b1;
+      repeat (place < 0 ? 0 : place) @(negedge clk_bus);
+      next_valid   = 1'b1;
+      next_write   = 1'b1;
+      next_address = address;
+      next_data    = data;
+      #0.003;
+      if (!port_accepted) fail($sformatf("request to %02h refused at place %0d of the earlier fall", address, place));
+      @(negedge clk_bus);
+      next_valid = 1'b0;
+
+      // Rises
+      rise_fraction = $urandom_range(95, 5) / 100.0;
+      gap           = rises == 1 ? 0.0 : $urandom_range(95, 5) / 100.0;
+      while (both_low_bus < edges - 1) @(negedge clk_bus);
+      bus_move_to      = 1'b1;
+      mem_move_to      = 1'b1;
+      bus_move_delay   = bus_period * (0.5 + rise_fraction + (rises == 0 ? gap : 0.0));
+      mem_move_delay   = bus_period * (0.5 + rise_fraction + (rises == 2 ? gap : 0.0));
+      bus_move_pending = 1'b1;
+      mem_move_pending = 1'b1;
+      @(negedge clk_bus);
+      while (!rst_bus_n || !rst_mem_n) @(negedge clk_bus);
+      reset_rise_edge = bus_rise_edges_before;
+
+      // String variables, since a conditional between literals pads the shorter one
+      what = "commit";
+      if (queue_kind) what = "queue command";
+      taken = "at F1";
+      if (place < 0) taken = "at the edge before the fall";
+      if (place == 2) taken = "at F2";
+      earlier = "bus";
+      if (falls == 2) earlier = "mem";
+      fell = $sformatf("the %s reset falling %0.2f into a cycle, the other %0.2f later", earlier, fall_fraction, lag);
+      if (falls == 0) fell = $sformatf("both resets falling %0.2f into a cycle", fall_fraction);
+      earlier = "bus";
+      if (rises == 0) earlier = "mem";
+      rose = $sformatf("the %s reset rising %0.2f after the last edge, the other %0.2f later", earlier,
+                       rise_fraction, gap);
+      if (rises == 1) rose = $sformatf("both rising %0.2f after the last edge", rise_fraction);
+      label = $sformatf("%s taken %s, %s, %s", what, taken, fell, rose);
+
+      // Outcome, told by the first write
+      first_address = queue_kind ? QUEUE_DATA_LOW : CHANNEL_CONFIG + 8'(c);
+      first_data    = $urandom() & 32'hffff_fffe;
+      faults.delete();
+      first_write_after_reset(first_address, first_data, accepted);
+      if (overlap_bus_edges != edges)
+        fail($sformatf("%s: both resets low together across %0d clk_bus edges, not the %0d of the round", label,
+                       overlap_bus_edges, edges));
+      either_expected   = 1'b0;
+      power_up_expected = 1'b0;
+      late = "";
+      if (mem_ran_at_clear) begin
+        late = ", the clear landing with the mem side out of reset";
+        either_late_clears++;
+      end
+      either_outcomes[accepted]++;
+
+      // Not carried out, as after a power-up reset
+      if (accepted) begin
+        reg_idle(1);
+        power_up_state(label, 1'b1, first_address, first_data);
+        $display("%s: low together across %0d clk_bus and %0d mem clock edges, not carried out%s", label,
+                 overlap_bus_edges, overlap_mem_edges, late);
+        return;
+      end
+
+      // Carried out once the mem side is out of reset, and the clear applied after the handshake
+      write_register(first_address, first_data);
+      wait_linked();
+      wait_transfer_idle();
+      model_mem_reset();
+      handled_bus_resets = bus_reset_count;
+      handled_mem_resets = mem_reset_count;
+      write_register(INTERRUPT_STATUS, 32'h4);
+      reg_expect(CONTROL, '0, label);
+      for (int k = 0; k < CHANNELS; k++)
+        reg_expect(CHANNEL_CONFIG + 8'(k), first_address == CHANNEL_CONFIG + 8'(k) ? {28'd0, first_data[3:0]} : '0,
+                   label);
+      reg_expect(QUEUE_DATA_LOW, first_address == QUEUE_DATA_LOW ? first_data : '0, label);
+      reg_expect(QUEUE_COMMAND, '0, label);
+      if (queue_kind) begin
+        reconfigure();
+        posted[c].push_back(d);
+        tail[c] = 1;
+        ring(c, done);
+        drain(20000);
+      end else begin
+        first_bursts();
+        u_memory.log_requests = 1'b0;
+        for (int k = 0; k < CHANNELS; k++)
+          if (first_beats[k] != shown_beats(code_now[k]))
+            fail($sformatf("%s: channel %0d bursts of %0d beats, committed %0d, before %0d", label, k, first_beats[k],
+                           shown_beats(code_now[k]), shown_beats(old_codes[k])));
+        reconfigure();
+      end
+      $display("%s: low together across %0d clk_bus and %0d mem clock edges, carried out", label, overlap_bus_edges,
+               overlap_mem_edges);
+    endtask
+
     task automatic run_overlapping_resets;
       initial_configuration(16'd2000);
       traffic_limit = 16'd2000;
@@ -3039,6 +3277,17 @@ module dma_engine_tb #(
       if (single_mode) for (int round = 0; round < 4; round++) together_round(1'b1, round % 2 == 1, round, 1'b0);
       for (int round = 0; round < 4; round++) together_round(1'b0, round % 2 == 1, round, 1'b1);
       if (single_mode) for (int round = 0; round < 4; round++) together_round(1'b1, round % 2 == 1, round, 1'b1);
+
+      // Five and six edges, with either reset first or both together, at any point of a cycle
+      foreach (either_places[p])
+        for (int edges = 5; edges <= 6; edges++)
+          for (int falls = 0; falls < 3; falls++) begin
+            either_round(1'b0, either_places[p], falls, (p + falls + edges) % 3, edges, p + falls);
+            if (single_mode) either_round(1'b1, either_places[p], falls, (p + falls + edges + 1) % 3, edges, p + falls);
+          end
+      $display("overlapping resets of five or six clk_bus edges: %0d carried out, %0d not, %0d of them with the %s",
+               either_outcomes[0], either_outcomes[1], either_late_clears,
+               "clear landing after the mem side left reset");
       check_memory();
     endtask
 
