@@ -1599,6 +1599,10 @@ and ``+seed``, and ``+crossing_break=NAME``, ``+model_break`` or ``+port_break``
        and with it (set by name, RTL only), after each of which a write in the first cycle after B3 is taken, the
        transfer registers read 0, the shadows stay clear, no queue word lands, and descriptors rung before a commit
        move nothing until one
+   * - ``+test=power_up +bus_period_ns=2.4 +mem_period_ns=1.0``, ``+test=power_up +bus_period_ns=1.0
+       +mem_period_ns=2.4``, ``+test=overlapping_resets +bus_period_ns=2.4 +mem_period_ns=1.0``
+     - The same in mode ``func`` at the bound of the clock ratio, where in the rounds of five or six edges the mem
+       side can leave its reset before the clear of a power-up reset on the last counted edge
 
 A check written from this document must be seen to fail once. The crossing checks do so with ``+crossing_break``,
 and the reference model's checks with ``+model_break``, which changes one destination word in the memory model

@@ -87,7 +87,8 @@ tile_chain() {
   bench_runs bench compute_tile "+test=workload" "+test=workload +host_mode=1" "+test=core_reset" "+test=host_reset" \
     "+test=host_reset_transfer" "+test=bank_access +host_mode=1" "+test=bank_core_reset +host_mode=1" \
     "+test=bank_host_reset +host_mode=1" "+test=transfer_reset" "+test=transfer_reset +host_mode=1" \
-    "+test=overlap_reset" "+test=overlap_reset +host_mode=1" "+test=power_up" "+test=power_up +host_mode=1"
+    "+test=overlap_reset" "+test=overlap_reset +host_mode=1" "+test=power_up" "+test=power_up +host_mode=1" \
+    "+test=power_up +host_period_ns=2.4" "+test=power_up +period_ns=2.4 +host_period_ns=1.0"
   step start make start BLOCK_CONFIG=reduced NUM_CORES=$block_jobs
   step synth_paths bash tests/ci/synth_paths.sh
   step reset_terms bash tests/ci/reset_terms.sh compute_tile reduced \
@@ -107,7 +108,9 @@ dma_chain() {
     "+test=timeout +single_mode=1" "+test=bus_reset" "+test=bus_reset +single_mode=1" "+test=mem_reset" \
     "+test=mem_reset +single_mode=1" "+test=overlapping_resets" "+test=overlapping_resets +single_mode=1" \
     "+test=bus_reset_commit" "+test=bus_reset_commit +single_mode=1" "+test=access_reset +single_mode=1" \
-    "+test=reset_window" "+test=reset_window +single_mode=1" "+test=power_up" "+test=power_up +single_mode=1"
+    "+test=reset_window" "+test=reset_window +single_mode=1" "+test=power_up" "+test=power_up +single_mode=1" \
+    "+test=power_up +bus_period_ns=2.4 +mem_period_ns=1.0" "+test=power_up +bus_period_ns=1.0 +mem_period_ns=2.4" \
+    "+test=overlapping_resets +bus_period_ns=2.4 +mem_period_ns=1.0"
   step dma_start make start BLOCK=dma_engine BLOCK_CONFIG=reduced NUM_CORES=$block_jobs
   step dma_reset_terms bash tests/ci/reset_terms.sh dma_engine reduced \
     build/flow/dma_engine_reduced/results/asap7/dma_engine_reduced/base/1_2_yosys.v

@@ -95,6 +95,7 @@ Gates on SRAM clock pins and gates that feed other gates are instantiated `ICGx1
 | `+test=overlap_reset +host_mode=1` | the same, with the core reset falling less than four host periods after the take, since the core then runs on clk_host, and a bank write taken there, whose new word is read back through the port and found in the SRAM image with no other word changed. In a power-up round the word lands only where the core reset falls more than two host periods after the take, since the core has then written the SRAM before its reset takes hold, and no word changes otherwise. It is refused on a netlist, since it reads the SRAM images |
 | `+test=power_up` | the power-up reset that the run begins with, then fourteen power-up resets, one for each set of the commit, start and bank requests, set by name as the second reset falls or once both hold, together with the clear-pending bit, control (start bit and layer count), every layer's masks and geometry and the bank registers. The resets fall and rise in random order and stay low together across seven to ten host edges and at least four `clk_core` edges (printed). No run follows (`host_irq` low, status 0, no result), control, layer and bank registers read 0, the shadows are clear, the SRAM image is unchanged, a write presented from the release is taken in the first cycle after the reset, and a start then completes with no result. It is refused on a netlist, since it sets registers by their RTL names |
 | `+test=power_up +host_mode=1` | the same in mode host, where a bank access left over would change the SRAM image |
+| `+test=power_up +host_period_ns=2.4`, `+test=power_up +period_ns=2.4 +host_period_ns=1.0` | the same in mode func at the bound of the clock ratio, with either clock's period 2.4 times the other's |
 
 Every run begins with a power-up reset, both resets low together across seven `clk_host` edges and four `clk_core`
 edges. With `+verilator+rand+reset+2 +verilator+seed+N` every register without a reset starts from a random value, and
