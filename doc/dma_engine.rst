@@ -897,10 +897,10 @@ that it fires.
        capturing clock.
    * - ``commit``, ``queue_access``
      - The held data do not change from the request's rise until the bus side sees the acknowledge fall, apart from
-       the clear of a power-up reset, which drops the request and clears the data at one edge while the mem side is
-       in reset. The mem side loads once for each request, while it is up. Request and acknowledge each hold every
-       value for at least three edges of the capturing clock, unless a reset of the side that holds it ends the
-       value.
+       the clear of a power-up reset, which drops the request and clears the data at one edge while the mem side's
+       synchronizer of the request is still held in reset. The mem side loads once for each request, while it is up.
+       Request and acknowledge each hold every value for at least three edges of the capturing clock, unless a reset
+       of the side that holds it ends the value.
    * - ``bus_flush``, ``mem_flush``
      - Request and acknowledge each hold every value for at least three edges of the capturing clock, unless a
        reset of the side that holds it ends the value. The initiating side moves no pointer from its reset until it

@@ -1221,9 +1221,9 @@ way, and a read word comes back held by the same handshake. These are all the pa
 
 The testbench checks every row in every run. Data must not change while its handshake is open (from the request until
 the acknowledge has been seen back), apart from the clear of a power-up reset, which ends the handshake at the edge at
-which it clears the data while the core is in reset. A load must happen only while its request is up, and every
-synchronizer input must hold each value for at least three edges of the capturing clock. A run with
-``+crossing_break=NAME`` forces one of them to break, to show that its check fires.
+which it clears the data while the core's synchronizer of the request is still held in reset. A load must happen only
+while its request is up, and every synchronizer input must hold each value for at least three edges of the capturing
+clock. A run with ``+crossing_break=NAME`` forces one of them to break, to show that its check fires.
 
 A host reset during a transfer must not reach the configuration while the core may be loading it, and must not drop a
 transfer that the port has taken. The host reset therefore reaches the transfer registers (the commit, start and bank
