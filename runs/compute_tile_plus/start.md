@@ -1,6 +1,69 @@
 # Compute tile start with five layers
 
-## Start after the overlapping-reset mend
+## Start after the power-up mend
+
+A power-up reset, both of the host side's reset copies asserted on seven clk_host edges in a row, now clears the
+transfer registers at once, so a commit, start or bank access whose request register powered up set is no longer
+carried out after the reset ("Specification", section "Power-up reset", design review row Q8). The mend went in two
+steps. The first added a 3-bit count and one term to `host_interface.sv`. The second releases the core's synchronizers
+of the commit, start and bank requests eight clk_core edges after its copies, since the seventh counted edge can fall
+after the core has left reset. Each step changed the netlist, and the start was made with `make start_report
+BLOCK=compute_tile BLOCK_CONFIG=plus` in clones of main with the periods set in both SDCs:
+
+| RTL | clk_core / clk_host (ps) | Cells | Utilization | func WNS | host WNS | Result |
+|---|---|---|---|---|---|---|
+| Count (166bda5) | 855 / 860 (`/work/s4c`) | 61,555 | 66.3% | -46.0 ps (-5.38%) | -41.0 ps (-4.77%) | host outside |
+| Count | 850 / 855 (`/work/t850`) | 62,265 | 66.8% | -81.1 ps (-9.55%) | -76.1 ps (-8.91%) | inside, start 2f655927, superseded by the second step |
+| Count | 845 / 850 (`/work/t845`) | 62,808 | 67.2% | -81.1 ps (-9.59%) | -76.1 ps (-8.95%) | inside |
+| Release delay (ca7fd6a) | 855 / 860 (`/work/t5b`) | 61,702 | 66.4% | -56.6 ps (-6.62%) | -51.6 ps (-6.00%) | inside |
+| Release delay | 850 / 855 (`/work/s5c`) | 62,501 | 67.0% | -69.1 ps (-8.13%) | -64.1 ps (-7.50%) | inside |
+| Release delay | 845 / 850 (`/work/t5a`) | 63,038 | 67.4% | -90.7 ps (-10.73%) | -85.7 ps (-10.08%) | both outside |
+
+The starts of each step share one netlist. The worst path is a MAC product register's in each, in row 5 or row 0, and
+it moved by up to 35 ps between starts 5 ps apart, as at the earlier steps, so the WNS does not follow the period in
+order. After the first step the nearer pair inside the window was 850/855 ps, and the periods, port budgets, sign-off
+limits and workload were set to it (2d9dbd3). After the second step 855/860 ps would lie inside as well, but the
+periods stay at 850/855 ps, where the start lies inside too, so that nothing else changes with them.
+
+| File | md5 |
+|---|---|
+| `1_2_yosys.v` | d7b8d1ce |
+| `3_place.odb` | 6e8dbc70 |
+
+| Figure | After the power-up mend | Before (below) |
+|---|---|---|
+| Periods, clk_core / clk_host | 850 / 855 ps | 855 / 860 ps |
+| Cells (taps and end caps aside) | 62,501, of which 4,651 flip-flops | 61,815, of which 4,632 |
+| Standard-cell area | 7,662.1 um2 | 7,598.3 um2 |
+| Utilization | 67.0% | 66.4% |
+| Clock gates | 255 (55, 8 and 192 at depths 1, 2 and 3) | same |
+| func WNS | -69.1 ps (-8.13% of 850 ps) | -79.2 ps (-9.26% of 855 ps) |
+| func worst path captured by clk_host | -32.7 ps (`host_addr[0]` into a layer mask register) | -26.7 ps |
+| host WNS | -64.1 ps (-7.50% of 855 ps) | -74.2 ps (-8.63% of 860 ps) |
+
+```
+worst_path_func -69.1 clk_core u_array.g_row[5].u_row.g_column[6].u_mac.u_operands.activation_q[3]$_DFF_P_/Q u_array.g_row[5].u_row.g_column[6].u_mac.u_product.product_q[15]$_DFF_P_/D
+crossing_func_clk_host_to_clk_core endpoints 276 excepted 276 outside 0 worst 244.2 clk_core ...
+crossing_host_core_to_host endpoints 37 excepted 37 outside 0 worst 656.0 clk_host ...
+```
+
+Mode func's worst path ends on clk_core as the specification requires, and every crossing is timed under its
+exception in both modes (276 and 37 endpoints in func, 275 and 37 in host).
+
+`make full` with `FULL_BLOCKS=compute_tile:plus` in `/work/s5c` took this start as up to date and judged its null
+edits: the seeds 2, 3 and 4 (484 flip-flops within the guard left in place) agree with the start (`null_edits.txt`),
+WNS does not move, TNS moves by at most 0.015 ps and wirelength by at most 0.017%, and `flow/start_window.py` gives
+-8.13% and -7.50%. Sign-off's early checks (`signoff run signoff/compute_tile.toml --early ... -D config=plus`, folder
+`build/signoff/early_compute_tile_plus` there) pass placement, constrained, sdc and exceptions: 14,905 timed
+endpoints and 24 exceptions covering 1,264 endpoints. The reset-term check (`tests/ci/reset_terms.sh compute_tile
+plus` on this netlist) finds nothing, as it did on the first step's. The inputs were frozen again (`freeze.sha256`).
+This start was not made a second time from a clean checkout.
+
+![start placement after the power-up mend, each gate's registers in a colour of their own](start.png)
+
+The sections below describe the starts before this change. `null_edits.txt` and the picture now hold this start's.
+
+## Start after the overlapping-reset mend, superseded
 
 The host reset's clear of the transfer registers now waits for an open handshake also while the core is in reset,
 so a transfer that the host port took is carried out when both resets fall together ("Specification", section
@@ -42,9 +105,9 @@ folder `build/signoff/early_compute_tile_plus` there) pass placement, constraine
 endpoints and 24 exceptions covering 1,264 endpoints. The inputs were frozen again (`freeze.sha256`). This start was
 not made a second time from a clean checkout.
 
-![start placement after the overlapping-reset mend, each gate's registers in a colour of their own](start.png)
+(The picture of this start was replaced by the one above.)
 
-The sections below describe the starts before this change, and the picture they name is now this start's.
+The sections below describe the starts before this change.
 
 ## Start after the reset mend, superseded
 

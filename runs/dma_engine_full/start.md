@@ -4,45 +4,52 @@
 
 A power-up reset, both of the register port's reset copies asserted on seven clk_bus edges in a row, now clears the
 transfer registers at once, so a commit or queue access whose request register powered up set is no longer carried out
-after the reset ("DMA engine", section "Power-up reset", design review row Q8). The change adds a 3-bit count and one
-term to `register_port.sv`, and it changed the netlist and the start. `make start_report BLOCK=dma_engine
-BLOCK_CONFIG=full NUM_CORES=4` in a clone of main at 166bda5 (`/work/s4d`) gave a start inside the window at the
-present 880 ps on the first try, so the periods stay.
+after the reset ("DMA engine", section "Power-up reset", design review row Q8). The mend went in two steps. The first
+added a 3-bit count and one term to `register_port.sv`. The second releases the mem side's synchronizers of the commit
+and access requests eight clk_mem edges after its copies, since the seventh counted edge can fall after the mem side has
+left reset. Each step changed the netlist, and `make start_report BLOCK=dma_engine BLOCK_CONFIG=full` in a clone of
+main gave a start inside the window at the present 880 ps on the first try, so the periods stay.
+
+| RTL | Cells | Utilization | WNS, both modes | Result |
+|---|---|---|---|---|
+| Count (166bda5, `/work/s4d`) | 20,534, of which 4,566 flip-flops | 65.5% | -54.3 ps (-6.17%) | inside, start 4b717f65, superseded by the second step |
+| Release delay (ca7fd6a, `/work/s5d`) | 20,652, of which 4,582 flip-flops | 65.8% | -46.6 ps (-5.30%) | inside |
 
 | File | md5 |
 |---|---|
-| `1_2_yosys.v` | 2184c57a |
-| `3_place.odb` | 4b717f65 |
+| `1_2_yosys.v` | 5572e394 |
+| `3_place.odb` | f86e479d |
 
 | Figure | After the power-up mend | Before (below) |
 |---|---|---|
-| Cells (taps and end caps aside) | 20,534, of which 4,566 flip-flops | 20,435, of which 4,563 |
-| Standard-cell area | 3,277.7 um2 | 3,272.8 um2 |
-| Utilization | 65.5% | 65.4% |
+| Cells (taps and end caps aside) | 20,652, of which 4,582 flip-flops | 20,435, of which 4,563 |
+| Standard-cell area | 3,290.8 um2 | 3,272.8 um2 |
+| Utilization | 65.8% | 65.4% |
 | Clock gates | 180: 84 at depth 1, 40 at depth 2, 56 at depth 3 | same |
-| func WNS | -54.3 ps (-6.17% of clk_mem's 880 ps) | -64.3 ps (-7.31%) |
-| func worst path captured by clk_bus | +46.8 ps (`reg_addr[1]` into a read data register) | +34.7 ps |
-| func worst path captured by clk_bus_div | +29.1 ps (timeout limit register to a gate enable in the timeout) | -2.0 ps |
-| single WNS | -54.3 ps (-6.17% of clk_bus's 880 ps) | -64.3 ps |
+| func WNS | -46.6 ps (-5.30% of clk_mem's 880 ps) | -64.3 ps (-7.31%) |
+| func worst path captured by clk_bus | +37.9 ps (`reg_addr[2]` into a read data register) | +34.7 ps |
+| func worst path captured by clk_bus_div | +10.6 ps (timeout limit register to a gate enable in the timeout) | -2.0 ps |
+| single WNS | -46.6 ps (-5.30% of clk_bus's 880 ps) | -64.3 ps |
 
 ```
-worst_path_func -54.3 clk_mem u_request_fifo.u_write.write_pointer_gray[2]$_DFF_P_/Q u_engines.g_channel[3].u_channel.in_flight_q[1]$_DFFE_PN0P_/D
-crossing_func_clk_bus_to_clk_mem endpoints 205 excepted 205 outside 0 worst 571.5 clk_mem ...
-crossing_func_clk_mem_to_clk_bus endpoints 157 excepted 157 outside 0 worst 379.5 clk_bus ...
+worst_path_func -46.6 clk_mem u_request_fifo.u_write.write_pointer_gray[2]$_DFF_P_/Q u_engines.g_channel[6].u_channel.state_q[2]$_DFFE_PN0P_/D
+crossing_func_clk_bus_to_clk_mem endpoints 205 excepted 205 outside 0 worst 576.5 clk_mem ...
+crossing_func_clk_mem_to_clk_bus endpoints 157 excepted 157 outside 0 worst 376.0 clk_bus ...
 ```
 
-The worst path starts at the same request FIFO pointer as before and now ends in channel 3's count of bursts in
-flight, in both modes, and every crossing is timed under its exception. The three flip-flops of the count and the 99
-cells more than before moved the worst path by 10 ps, which we take for a change of placement, not traced.
+The worst path starts at the same request FIFO pointer as before and now ends in channel 6's state, in both modes, and
+every crossing is timed under its exception. The 19 flip-flops of the two steps moved the worst path by 10 and then 8
+ps, each time toward the window's edge, which we take for changes of placement, not traced. The start lies 2.6 ps
+inside the window.
 
-`make full` with `FULL_BLOCKS=dma_engine:full` in the same clone took this start as up to date and judged its null
-edits: the seeds 2, 3 and 4 (449 flip-flops within the guard left in place) agree with the start (`null_edits.txt`),
-WNS does not move, TNS moves by at most 1.93 ps (seed 3, against a guard of 2 ps) and wirelength by at most 0.031%,
-and `flow/start_window.py` gives -6.17% in both modes. Sign-off's early checks (`signoff run signoff/dma_engine.toml
---early ... -D config=full`, folder `build/signoff/early_dma_full` there) pass placement, constrained, sdc and
-exceptions: 11,195 timed endpoints and 54 exceptions covering 1,492 endpoints. The reset-term check
-(`tests/ci/reset_terms.sh dma_engine full` on this netlist) finds nothing. The inputs were frozen again
-(`freeze.sha256`). This start was not made a second time from a clean checkout.
+`make full` with `FULL_BLOCKS=dma_engine:full` in `/work/s5d` took this start as up to date and judged its null edits:
+the seeds 2, 3 and 4 (511 flip-flops within the guard left in place) agree with the start (`null_edits.txt`), WNS
+does not move, TNS moves by at most 0.031 ps and wirelength by at most 0.036%, and `flow/start_window.py` gives
+-5.30% in both modes. Sign-off's early checks (`signoff run signoff/dma_engine.toml --early ... -D config=full`,
+folder `build/signoff/early_dma_full` there) pass placement, constrained, sdc and exceptions: 11,255 timed endpoints
+and 54 exceptions covering 1,492 endpoints. The reset-term check (`tests/ci/reset_terms.sh dma_engine full` on this
+netlist) finds nothing, as it did on the first step's. The inputs were frozen again (`freeze.sha256`). This start was
+not made a second time from a clean checkout.
 
 ![start placement after the power-up mend, each gate's registers in a colour of their own, SRAMs grey](start.png)
 
