@@ -49,8 +49,8 @@ make test
 
 It checks the frozen inputs of both full-size starts, builds the engine, runs the unit tests (CTest), checks the flow
 scripts on their own small cases (repair in both modes among them), and then takes each block's reduced configuration
-through the same steps, the two blocks side by side: the workload bench in both modes with its crossing checks (twelve
-runs on the compute tile, nineteen on the DMA engine), the stock flow to its start, a null edit judged at the start,
+through the same steps, the two blocks side by side: the workload bench in both modes with its crossing checks (sixteen
+runs on the compute tile, twenty-four on the DMA engine), the stock flow to its start, a null edit judged at the start,
 sign-off's early checks, the reset-term check on the synthesized netlist (`tests/cases/reset_terms/README.md`, also
 run on its own case), the workload's annotation of the netlist, and `regate` on the start with its result checks
 (legal placement and equivalence by sign-off, replay and test enables by our own check). The compute tile is also
@@ -125,33 +125,39 @@ Work toward the second release, at the commit that adds this paragraph:
   The DMA engine's bus port and the memory behind it close on clocked copies of `rst_bus_n` at that edge, so no bus
   input changes between edges either. Each port carries out whole what it took, also when both of a block's resets fall
   together: the held-off clear of the transfer registers waits for an open handshake whatever the other reset does
-  ("Specification", section "Resets", and "DMA engine", sections "Ports" and "Resets"). CI steps `reset_terms` and
-  `dma_reset_terms` check each reduced block's synthesized netlist for any reset, copy one flop deep or declared port
-  input that reaches such an element through logic (`tests/cases/reset_terms/README.md`). The check found 427 and 1,645
-  pins on the blocks' first RTL, then 1,186 on the DMA engine's one-flop copies and bus inputs once it followed them,
-  and none after each mend ("Reset terms before and after the reset mend"). Design review rows Q1 to Q7 give the faults
-  found in the resets and their fixes. The compute tile's bench runs `transfer_reset` and `overlap_reset` and the DMA
-  engine's `reset_window`, `bus_reset` and `overlapping_resets` take transfers on the edges around each reset and both
-  resets falling together or one after the other, and the DMA engine's bench checks every taken transfer against
-  `reg_ready`, and every bus transfer against the memory's, at each edge.
-- The five-layer start (`BLOCK_CONFIG=plus`) was made again after each reset change ("Compute tile start with
-  five layers"). The latest, after the overlapping-reset mend, has 61,815 cells, 66.4% utilization and WNS -9.26%
-  and -8.63% of the periods of 855 and 860 ps, set after the first reset change since at the earlier periods that
-  start lay outside the window. It is frozen, and its null edits and early checks pass. The tree settings BUFx10
-  and BUFx6f, derived from the BUFx4 list's loss ("Why the BUFx4 tree lost timing"), are to be continued with the
-  default, each with three reruns. The two runs judged on the first start ("Tree setting of the five-layer start",
-  section "Judged runs so far") are superseded with it.
+  ("Specification", section "Resets", and "DMA engine", sections "Ports" and "Resets"). A power-up reset, both resets
+  low together across seven edges of the port's clock or more, applies that clear at once instead, since the request
+  registers have no reset and one that powered up set would otherwise be carried out ("Power-up reset" in both
+  documents, design review row Q8). Overlaps of four edges or fewer keep every transfer that the port took. The other
+  side's request synchronizers are released eight of its edges after its reset copies, so a clear that lands after that
+  side has left reset is never sampled, and in mode func neither clock's period may exceed 2.5 times the other's. CI
+  steps `reset_terms` and `dma_reset_terms` check each reduced block's synthesized netlist for any reset, copy one flop
+  deep or declared port input that reaches such an element through logic (`tests/cases/reset_terms/README.md`). The
+  check found 427 and 1,645 pins on the blocks' first RTL, then 1,186 on the DMA engine's one-flop copies and bus inputs
+  once it followed them, and none after each mend ("Reset terms before and after the reset mend"). Design review rows Q1
+  to Q8 give the faults found in the resets and their fixes. The compute tile's bench runs `transfer_reset` and
+  `overlap_reset` and the DMA engine's `reset_window`, `bus_reset` and `overlapping_resets` take transfers on the edges
+  around each reset and both resets falling together or one after the other, and the DMA engine's bench checks every
+  taken transfer against `reg_ready`, and every bus transfer against the memory's, at each edge. Both benches' run
+  `power_up` sets each request register by name at power-up and checks that nothing is carried out.
+- The five-layer start (`BLOCK_CONFIG=plus`) was made again after each reset change ("Compute tile start with five
+  layers"). The latest, after the power-up mend, has 62,501 cells, 67.0% utilization and WNS -8.13% and -7.50% of the
+  periods of 850 and 855 ps, set again since at 855 and 860 ps the first step of that mend put the host mode's WNS at
+  -4.77%, outside the window. It is frozen, and its null edits and early checks pass. The tree settings BUFx10 and
+  BUFx6f, derived from the BUFx4 list's loss ("Why the BUFx4 tree lost timing"), are to be continued with the default,
+  each with three reruns. The two runs judged on the first start ("Tree setting of the five-layer start", section
+  "Judged runs so far") are superseded with it.
 - The DMA engine exists: its specification, reviewed by working cases before any RTL (rows Z1 to Z19 of the design
   review), RTL, a self-checking bench with a reference model and crossing checks (ten tests, both modes, each reset
-  alone), SDCs for modes func and single, and its own flow settings. Its start after the second reset stage ("DMA engine
-  start") has 20,435 cells at 65.4% utilization, 180 gates nested up to three deep, WNS -7.31% of 880 ps in both modes
+  alone), SDCs for modes func and single, and its own flow settings. Its start after the power-up mend ("DMA engine
+  start") has 20,652 cells at 65.8% utilization, 180 gates nested up to three deep, WNS -5.30% of 880 ps in both modes
   and every crossing under its exception, and sign-off's early checks and the null edits pass. It is frozen with its
   inputs. The floorplan was derived again from the first starts' placed area (59.9%), and the periods were set from
   starts at thirteen periods over the first reset change's two steps, as at seven before it, since the worst path's
   delay moves by tens of picoseconds from one start to the next. The tree-step screen on the earlier start ("Tree
   setting of the DMA engine start") sends BUFx6f and BUFx10 on with the default. No DMA engine variant is judged yet:
-  the first routed one, stock on the present start, stops in the judging ("First judging of a routed DMA engine
-  variant").
+  the first routed one, stock on the start before the power-up mend, stopped in the judging ("First judging of a routed
+  DMA engine variant").
 - Both blocks share one set of flow hooks, which take each block's names from its settings; `make start`,
   `make variant`, `make full` and the flow's scripts take `BLOCK` and `BLOCK_CONFIG`. The three starts came out byte
   for byte as before the change.
@@ -264,15 +270,35 @@ What is open is in the known issues.
   in the flow would therefore need exceptions first, and no run was made with them. On the reduced starts at
   28d6c04, before the second reset stage and the overlapping-reset mend, the same probe gave -76.7, -44.4, -201.9
   and -390.0 ps at those places.
-- **Reset corners not covered.** A new mem reset that lands as the previous flush request falls (the request low
-  for under three edges) could clear the bit that holds the register port unlinked (design review Q2) on the old
-  request, and no bench run makes that case. The compute tile's run `overlap_reset` drops both resets at one
-  instant at four points of the host cycle, and one after the other in either order up to 1.95 host periods apart,
-  released under a host period apart. Later falls, where the host may have seen the acknowledge first and the
-  outcome is a transfer carried out and then cleared, and longer release gaps are not run. In mode host the core
-  runs on clk_host, so there the fall never moves against the core clock. The case of the DMA engine's
-  specification in which a stage misses the fall and its copy asserts one edge late, at F3, can't occur in RTL
+- **Reset corners not covered.** A new mem reset that lands as the previous flush request falls (the request low for
+  under three edges) could clear the bit that holds the register port unlinked (design review Q2) on the old request,
+  and no bench run makes that case. The compute tile's run `overlap_reset` drops both resets at one instant at four
+  points of the host cycle, and one after the other in either order up to 1.95 host periods apart, released under a host
+  period apart, with both low together across four host edges. Rounds across five and six edges (either outcome allowed,
+  and each seen to be one of the two whole) and across seven to ten (power-up) follow, as they do in the DMA engine's
+  `overlapping_resets`. In simulation five edges always carried the transfer out and six never did, so neither bench
+  shows both outcomes at one count. `overlap_reset` holds its timing only near the default ratio of the clocks. With a
+  host period of 2.4 core periods it fails in its first four-edge round (a run after the commit gives no results), which
+  we take for the bench's window for the core reset's fall, set for the default ratio so that the core can't answer
+  before its own reset, not traced further, and that run is not in CI. Later falls, where the host may have seen the
+  acknowledge first and the outcome is a transfer carried out and then cleared, and longer release gaps are not run. In
+  mode host the core runs on clk_host, so there the fall never moves against the core clock. The case of the DMA
+  engine's specification in which a stage misses the fall and its copy asserts one edge late, at F3, can't occur in RTL
   simulation and is not exercised.
+- **The power-up reset is told by its length.** Each port counts the edges of its clock at which its copies of both
+  resets are asserted, so a reset source that holds both resets low together across seven edges or more in normal
+  operation drops the transfers that the port took then, and a power-up reset shorter than seven edges, which the
+  specifications rule out, leaves a request that powered up set to be carried out. The release delay that keeps the
+  other side from sampling a request that the clear drops holds only while neither clock's period exceeds 2.5 times the
+  other's in mode func, which the specifications require and nothing in the blocks checks. CI runs `power_up` of both
+  blocks in mode func with one period 2.4 times the other, each way, and the DMA engine's `overlapping_resets` with
+  clk_bus at 2.4 times clk_mem. On the RTL before the release delay the runs with the port's clock the slower failed at
+  some of three seeds, and those with it the faster passed. The benches set the request registers by name at power-up.
+  The compute tile's bench also passed `power_up` from Verilator's random initial values at 100 seeds in each mode, and
+  `overlap_reset` and `workload` at 10 (run by hand on the RTL of ca7fd6a, not in CI). On the DMA engine such runs at
+  166bda5 failed at about half of ten seeds in each mode on effects of the simulator's random start that the bench can't
+  tell from faults (crossing checks firing before the reset reaches the copies, asynchronous clears that start low and
+  never act), so they were not kept.
 - **The memory outside the DMA engine is taken on trust.** The DMA engine's specification requires the memory
   behind the bus port to close on a clocked copy of `rst_bus_n` at F2, and the bench's memory model does so. Nothing
   in the block can enforce it, and the reset-term check follows a port input only where the block declares it
@@ -405,16 +431,16 @@ What is open is in the known issues.
   not yet predict the tree builder's own view of the tree (engine tests derived again for the builder-view model,
   57 of 65 of them passing, were not kept and are not in the repository), has no margin, and builds its trial tree
   but neither fits its model to it nor decides again.
-- **The DMA engine is smaller than the requirements' size.** Its start has 20,435 cells where the requirements give
+- **The DMA engine is smaller than the requirements' size.** Its start has 20,652 cells where the requirements give
   about 25,000, and nothing was added to reach that.
 - **The DMA engine's worst path moves from start to start.** Before the reset mend, WNS jumped by up to 130 ps
   between starts at periods 5 ps apart, and after it the worst path's delay moved by tens of picoseconds between
   starts, so the 880 ps start lies in its window by the luck of its placement ("DMA engine start").
-- **The DMA engine's judging stops at the enable table.** On the stock variant of the present start,
+- **The DMA engine's judging stops at the enable table.** On the stock variant of the start before the power-up mend,
   `flow/enable_table.tcl` finds a register below `u_queue_access.u_fetch_order.clock_gate_79` whose clock pin has no
-  arrival in mode func, so no DMA engine variant has figures. Its sign-off verdict is FAIL on slack, clocks,
-  electrical and sdc, with a slew of 2.5 ns at 625 pins among them, none traced ("First judging of a routed DMA
-  engine variant"). Two faults of the block's sign-off configuration that the same run found are mended.
+  arrival in mode func, so no DMA engine variant has figures. Its sign-off verdict is FAIL on slack, clocks, electrical
+  and sdc, with a slew of 2.5 ns at 625 pins among them, none traced ("First judging of a routed DMA engine variant").
+  Two faults of the block's sign-off configuration that the same run found are mended.
 - **The DMA engine's tree loses its timing.** On the start before the reset mend, at the tree step more than half of its 180 gates fail their enables in
   every tree setting, and the other paths fall from -73.8 ps with ideal clocks to between -103 and -126 ps in func
   and about -270 ps in mode single after the repair, while the hold repair inserts up to 1,950 buffers, most of them
