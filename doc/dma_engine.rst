@@ -1143,14 +1143,14 @@ never land although ``reg_ready`` showed it taken.
 Power-up reset
 ~~~~~~~~~~~~~~
 
-The commit and access requests, the clear-pending bit, control, the channel configurations, queue data and queue
-command have no reset of their own, so at power-up any of them may hold either value, and to the register port a
-request that powered up set looks like a transfer that it took. The held-off clear would keep that request through
-the reset, and the mem side would load the shadows from a control and configurations that nobody wrote, or write a
-queue word that nobody posted. So the register port counts the clk_bus edges at which both its copies (the bus
-reset's and that of ``u_mem_reset_bus_sync``) are asserted, and at the seventh such edge in a row it applies the clear
-whatever handshake is open. The mem side is in reset then and the port's acknowledge synchronizers are cleared, so no
-handshake is left open. The count restarts at zero whenever either copy is released.
+The commit and access requests, the clear-pending bit, control, the channel configurations, queue data and queue command
+have no reset of their own, so at power-up any of them may hold either value, and to the register port a request that
+powered up set looks like a transfer that it took. The held-off clear would keep that request through the reset, and the
+mem side would load the shadows from a control and configurations that nobody wrote, or write a queue word that nobody
+posted. So the register port counts the clk_bus edges at which both its copies (the bus reset's and that of
+``u_mem_reset_bus_sync``) are asserted, and at the seventh such edge in a row it applies the clear whatever handshake is
+open. The mem side's synchronizers of the requests are held in reset then (see below) and the port's acknowledge
+synchronizers are cleared, so no handshake is left open. The count restarts at zero whenever either copy is released.
 
 A power-up reset therefore loads no shadow and writes no queue word that the mem side had not taken before its own reset
 took hold, not even for a commit or queue command that the port took on its first two edges or before, and the command

@@ -1154,13 +1154,13 @@ unless a host reset of seven clk_host edges or more falls inside it, which makes
 Power-up reset
 ^^^^^^^^^^^^^^
 
-The commit, start and bank requests, the clear-pending bit and the control, layer and bank registers have no reset
-of their own, so at power-up any of them may hold either value, and to the port a request that powered up set looks
-like a transfer that it took. The held-off clear would then keep that request through the reset, and the core would
-carry out a commit, start or bank access that nobody wrote. So the host side counts the clk_host edges at which its
-copies of both resets are asserted, and at the seventh such edge in a row it applies the clear whatever handshake is
-open. The core's side of every handshake is in reset then and its acknowledges are cleared, so no handshake is left
-open. The count restarts at zero whenever either copy is released.
+The commit, start and bank requests, the clear-pending bit and the control, layer and bank registers have no reset of
+their own, so at power-up any of them may hold either value, and to the port a request that powered up set looks like a
+transfer that it took. The held-off clear would then keep that request through the reset, and the core would carry out a
+commit, start or bank access that nobody wrote. So the host side counts the clk_host edges at which its copies of both
+resets are asserted, and at the seventh such edge in a row it applies the clear whatever handshake is open. The core's
+synchronizers of the requests are held in reset then (see below) and the host's synchronizers of the acknowledges are
+cleared, so no handshake is left open. The count restarts at zero whenever either copy is released.
 
 A power-up reset therefore carries out no commit, start or bank access that the core had not answered before its own
 reset took hold, not even one that the port took on its first two edges or before. Once it ends, status reads 0,

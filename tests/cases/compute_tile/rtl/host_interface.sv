@@ -111,9 +111,9 @@ module host_interface #(
   // A request register has no reset of its own and may power up set, which to
   // the port looks like a transfer that it took. Clk_host edges at which both
   // copies are asserted are counted, and on the POWER_UP_EDGES-th in a row the
-  // clear is applied whatever handshake is open. The core's side of every
-  // handshake is then in reset and its acknowledges are cleared, so nothing is
-  // left open. The count restarts whenever either copy is released, so it
+  // clear is applied whatever handshake is open. The core's synchronizers of
+  // the requests are still held in reset then, so none is carried out. The
+  // count restarts whenever either copy is released, so it
   // starts from zero in every reset after power-up.
   assign both_in_reset  = ~port_reset_n & ~core_reset_n;
   assign power_up_clear = both_in_reset & (both_reset_edges_q == 3'(POWER_UP_EDGES - 1));

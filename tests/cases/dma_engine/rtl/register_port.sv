@@ -196,8 +196,8 @@ module register_port #(
   // Power-up reset
   // The request registers have no reset of their own and may power up set, which to the port looks like a transfer
   // that it took. Clk_bus edges at which both copies are asserted are counted, and on the POWER_UP_EDGES-th in a row
-  // the clear is applied whatever handshake is open. The mem side is then in reset and the acknowledge synchronizers
-  // are cleared, so nothing is left open. The count restarts whenever either copy is released, so it starts from zero
+  // the clear is applied whatever handshake is open. The mem side's synchronizers of the requests are still held in
+  // reset then, so none is carried out. The count restarts whenever either copy is released, so it starts from zero
   // in every reset after power-up.
   logic [2:0] both_reset_edges_q;
   logic       both_in_reset;
