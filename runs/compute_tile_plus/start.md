@@ -50,14 +50,15 @@ crossing_host_core_to_host endpoints 37 excepted 37 outside 0 worst 656.0 clk_ho
 Mode func's worst path ends on clk_core as the specification requires, and every crossing is timed under its
 exception in both modes (276 and 37 endpoints in func, 275 and 37 in host).
 
-`make full` with `FULL_BLOCKS=compute_tile:plus` in `/work/s5c` took this start as up to date and judged its null
-edits: the seeds 2, 3 and 4 (484 flip-flops within the guard left in place) agree with the start (`null_edits.txt`),
-WNS does not move, TNS moves by at most 0.015 ps and wirelength by at most 0.017%, and `flow/start_window.py` gives
--8.13% and -7.50%. Sign-off's early checks (`signoff run signoff/compute_tile.toml --early ... -D config=plus`, folder
-`build/signoff/early_compute_tile_plus` there) pass placement, constrained, sdc and exceptions: 14,905 timed
-endpoints and 24 exceptions covering 1,264 endpoints. The reset-term check (`tests/ci/reset_terms.sh compute_tile
-plus` on this netlist) finds nothing, as it did on the first step's. The inputs were frozen again (`freeze.sha256`).
-This start was not made a second time from a clean checkout.
+`make full` with `FULL_BLOCKS=compute_tile:plus` in `/work/s5c` took this start as up to date and judged its null edits:
+the seeds 2, 3 and 4 (484 flip-flops within the guard left in place) agree with the start (`null_edits.txt`), WNS does
+not move, TNS moves by at most 0.015 ps and wirelength by at most 0.017%, and `flow/start_window.py` gives -8.13% and
+-7.50%. Sign-off's early checks (`signoff run signoff/compute_tile.toml --early ... -D config=plus`, folder
+`build/signoff/early_compute_tile_plus` there) pass placement, constrained, sdc and exceptions: 14,905 timed endpoints
+and 24 exceptions covering 1,264 endpoints. The reset-term check (`tests/ci/reset_terms.sh compute_tile plus` on this
+netlist) finds nothing, as it did on the first step's. The inputs were frozen again (`freeze.sha256`). At 99cca23, which
+rewords two RTL comments and keeps every source line in place, `make start` in a fresh clone of main with an empty build
+folder (`/work/v6c`) gave the same netlist and start byte for byte.
 
 ![start placement after the power-up mend, each gate's registers in a colour of their own](start.png)
 

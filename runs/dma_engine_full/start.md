@@ -43,13 +43,14 @@ ps, each time toward the window's edge, which we take for changes of placement, 
 inside the window.
 
 `make full` with `FULL_BLOCKS=dma_engine:full` in `/work/s5d` took this start as up to date and judged its null edits:
-the seeds 2, 3 and 4 (511 flip-flops within the guard left in place) agree with the start (`null_edits.txt`), WNS
-does not move, TNS moves by at most 0.031 ps and wirelength by at most 0.036%, and `flow/start_window.py` gives
--5.30% in both modes. Sign-off's early checks (`signoff run signoff/dma_engine.toml --early ... -D config=full`,
-folder `build/signoff/early_dma_full` there) pass placement, constrained, sdc and exceptions: 11,255 timed endpoints
-and 54 exceptions covering 1,492 endpoints. The reset-term check (`tests/ci/reset_terms.sh dma_engine full` on this
-netlist) finds nothing, as it did on the first step's. The inputs were frozen again (`freeze.sha256`). This start was
-not made a second time from a clean checkout.
+the seeds 2, 3 and 4 (511 flip-flops within the guard left in place) agree with the start (`null_edits.txt`), WNS does
+not move, TNS moves by at most 0.031 ps and wirelength by at most 0.036%, and `flow/start_window.py` gives -5.30% in
+both modes. Sign-off's early checks (`signoff run signoff/dma_engine.toml --early ... -D config=full`, folder
+`build/signoff/early_dma_full` there) pass placement, constrained, sdc and exceptions: 11,255 timed endpoints and 54
+exceptions covering 1,492 endpoints. The reset-term check (`tests/ci/reset_terms.sh dma_engine full` on this netlist)
+finds nothing, as it did on the first step's. The inputs were frozen again (`freeze.sha256`). At 99cca23, which rewords
+two RTL comments and keeps every source line in place, `make start` in a fresh clone of main with an empty build folder
+(`/work/v6d`) gave the same netlist and start byte for byte.
 
 ![start placement after the power-up mend, each gate's registers in a colour of their own, SRAMs grey](start.png)
 
