@@ -1487,29 +1487,6 @@ module compute_tile_tb #(
                      label, both_low_longest, POWER_UP_HOST_EDGES));
   endtask
 
-  // Bank write, whose new word must land
-  task automatic bank_write_in_overlap(input overlap_t overlap);
-    int          bank;
-    logic [7:0]  address;
-    logic [31:0] data;
-    string       label;
-    real         core_span;
-
-    bank    = $urandom_range(BANKS - 1);
-    address = 8'($urandom());
-    label   = overlap_label("bank write", overlap);
-    bank_write(bank, address, $urandom());
-    data = ~memory[bank][address];
-    host_write_register(BANK_DATA, data);
-    wait_transfer_idle();
-    sram_expected = sram;
-    sram_expected[bank][address] = data;
-
-    take_in_overlap(BANK_COMMAND, bank_command(bank, address, 1'b1), overlap, label, core_span);
-    bank_write_landed(bank, address, data, label);
-    $display("%s: carried out", label);
-  endtask
-
   task automatic bank_write_landed(input int bank, input logic [7:0] address, input logic [31:0] data,
                                    input string label);
     memory[bank][address]  = data;
@@ -1523,26 +1500,6 @@ module compute_tile_tb #(
     check_sram(label);
   endtask
 
-  // Commit, whose layers the shadows must hold, every row and column active so that cleared shadows give no result
-  task automatic commit_in_overlap(input overlap_t overlap);
-    layer_t  layers [LAYERS];
-    string   label;
-    real     core_span;
-
-    label = overlap_label("commit", overlap);
-    for (int l = 0; l < LAYERS; l++) begin
-      layers[l] = random_layer(l, 8);
-      layers[l].row_mask    = 8'((1 << ROWS) - 1);
-      layers[l].column_mask = 8'((1 << COLS) - 1);
-    end
-    configure(layers);
-    wait_transfer_idle();
-
-    take_in_overlap(COMMIT, '0, overlap, label, core_span);
-    commit_carried_out(layers, '0, label);
-    $display("%s: carried out", label);
-  endtask
-
   // The layer registers read 0 once the clear has landed, apart from layer 0's masks where a write followed it
   task automatic commit_carried_out(input layer_t layers [LAYERS], input logic [31:0] first_masks, input string label);
     wait_transfer_idle();
@@ -1552,24 +1509,6 @@ module compute_tile_tb #(
     end
     checked_run(layers, $sformatf("%s, run after it", label));
     host_write_register(CONTROL, '0);
-  endtask
-
-  // Start, which must run exactly once on the shadows that the core reset cleared
-  task automatic start_in_overlap(input overlap_t overlap);
-    string label;
-    real   core_span;
-
-    label = overlap_label("start", overlap);
-    host_write_register(CONTROL, '0);
-    wait_transfer_idle();
-    host_idle(2);
-    if (host_irq) fail($sformatf("%s: host_irq high before the start", label));
-    received.delete();
-    irq_rises = 0;
-
-    take_in_overlap(CONTROL, {20'd0, 4'(LAYERS), 7'd0, 1'b1}, overlap, label, core_span);
-    start_carried_out(label);
-    $display("%s: carried out once", label);
   endtask
 
   task automatic start_carried_out(input string label);
@@ -1602,13 +1541,6 @@ module compute_tile_tb #(
     if (host_mode) hold_words();
     checked_run(layers, $sformatf("run after the %s", label));
     host_write_register(CONTROL, '0);
-  endtask
-
-  task automatic transfers_in_overlap(input overlap_t overlap);
-    if (host_mode) bank_write_in_overlap(overlap);
-    commit_in_overlap(overlap);
-    start_in_overlap(overlap);
-    work_after_overlap(overlap_resets(overlap));
   endtask
 
   // Power-up reset
@@ -1736,13 +1668,17 @@ module compute_tile_tb #(
     host_idle(2);
   endtask
 
-  task automatic power_up_after(input string label);
-    logic [31:0] first_masks;
-
+  task automatic power_up_first_write(input string label, output logic [31:0] first_masks);
     host_accesses = 0;
     first_masks = masks_word(random_layer(0, 8));
     first_cycle_write(8'h10, first_masks, label);
     host_masks[0] = first_masks;
+  endtask
+
+  task automatic power_up_after(input string label);
+    logic [31:0] first_masks;
+
+    power_up_first_write(label, first_masks);
     power_up_outcome(label, first_masks);
   endtask
 
@@ -1752,85 +1688,6 @@ module compute_tile_tb #(
   // the fourth, and the core reset clears the enable from its second edge, so in mode host the word lands where the
   // core reset falls more than two host periods after the take.
   localparam real BANK_WRITE_LEAD = 2.0;
-
-  task automatic bank_write_in_power_up(input overlap_t overlap);
-    int          bank;
-    logic [7:0]  address;
-    logic [31:0] data;
-    string       label;
-    real         core_span;
-
-    bank    = $urandom_range(BANKS - 1);
-    address = 8'($urandom());
-    label   = overlap_label("bank write", overlap);
-    bank_write(bank, address, $urandom());
-    data = ~memory[bank][address];
-    host_write_register(BANK_DATA, data);
-    wait_transfer_idle();
-    sram_expected = sram;
-    received.delete();
-
-    take_in_overlap(BANK_COMMAND, bank_command(bank, address, 1'b1), overlap, label, core_span);
-    if (core_span > BANK_WRITE_LEAD) begin
-      sram_expected[bank][address] = data;
-      memory[bank][address]        = data;
-      written[bank][address]       = 1'b1;
-    end
-    power_up_after(label);
-    bank_expect(bank, address);
-    if (core_span > BANK_WRITE_LEAD)
-      $display("%s: done before the core reset took hold, %0.2f host periods after the take", label, core_span);
-    else
-      $display("%s: not carried out", label);
-  endtask
-
-  task automatic commit_in_power_up(input overlap_t overlap);
-    layer_t  layers [LAYERS];
-    string   label;
-    real     core_span;
-
-    label = overlap_label("commit", overlap);
-    for (int l = 0; l < LAYERS; l++) begin
-      layers[l] = random_layer(l, 8);
-      layers[l].row_mask    = 8'((1 << ROWS) - 1);
-      layers[l].column_mask = 8'((1 << COLS) - 1);
-    end
-    configure(layers);
-    wait_transfer_idle();
-    sram_expected = sram;
-    received.delete();
-
-    take_in_overlap(COMMIT, '0, overlap, label, core_span);
-    power_up_after(label);
-    $display("%s: not carried out", label);
-  endtask
-
-  task automatic start_in_power_up(input overlap_t overlap);
-    string label;
-    real   core_span;
-
-    label = overlap_label("start", overlap);
-    host_write_register(CONTROL, '0);
-    wait_transfer_idle();
-    host_idle(2);
-    if (host_irq) fail($sformatf("%s: host_irq high before the start", label));
-    sram_expected = sram;
-    received.delete();
-    irq_rises = 0;
-
-    take_in_overlap(CONTROL, {20'd0, 4'(LAYERS), 7'd0, 1'b1}, overlap, label, core_span);
-    power_up_after(label);
-    if (irq_rises != 1) fail($sformatf("%s: host_irq rose %0d times, expected once for the later start", label,
-                                       irq_rises));
-    $display("%s: not carried out", label);
-  endtask
-
-  task automatic transfers_in_power_up(input overlap_t overlap);
-    if (host_mode) bank_write_in_power_up(overlap);
-    commit_in_power_up(overlap);
-    start_in_power_up(overlap);
-    work_after_overlap(overlap_resets(overlap));
-  endtask
 
   // Transfers taken around both resets low together across five or six host edges
   // The port's count of edges with both its copies asserted reaches six to eight, so a transfer is either carried out
@@ -1887,14 +1744,36 @@ module compute_tile_tb #(
     else          $display("%s: %0d host edges with both low, carried out in full", label, both_low_longest);
   endtask
 
-  task automatic bank_write_in_either(input overlap_t overlap);
+  // Transfers taken around both resets, the round's count of host edges with both low telling the outcome to expect:
+  // carried out, not carried out (power-up reset), or either of the two whole, which the write presented from the
+  // release tells. dropped is set where the transfer was not carried out, and first_masks is then that write's word.
+  task automatic round_outcome(input overlap_t overlap, input string label, output bit dropped,
+                               output logic [31:0] first_masks);
+    first_masks = '0;
+    dropped     = 1'b0;
+    if (overlap.edges >= POWER_UP_HOST_EDGES) begin
+      power_up_first_write(label, first_masks);
+      dropped = 1'b1;
+    end else if (overlap.edges > OVERLAP_EDGES) begin
+      either_write(label, dropped, first_masks);
+    end
+  endtask
+
+  task automatic round_report(input overlap_t overlap, input string label, input bit dropped, input string carried);
+    if (overlap.edges > OVERLAP_EDGES && overlap.edges < POWER_UP_HOST_EDGES) either_outcome(label, dropped);
+    else if (dropped)                                                       $display("%s: not carried out", label);
+    else                                                                    $display("%s: %s", label, carried);
+  endtask
+
+  // Bank write, whose new word must land where it is carried out
+  task automatic bank_write_around_reset(input overlap_t overlap);
     int          bank;
     logic [7:0]  address;
     logic [31:0] data;
     logic [31:0] first_masks;
     string       label;
     real         core_span;
-    bit          power_up;
+    bit          dropped;
 
     bank    = $urandom_range(BANKS - 1);
     address = 8'($urandom());
@@ -1908,8 +1787,8 @@ module compute_tile_tb #(
     core_ran_at_clear = 1'b0;
 
     take_in_overlap(BANK_COMMAND, bank_command(bank, address, 1'b1), overlap, label, core_span);
-    either_write(label, power_up, first_masks);
-    if (power_up) begin
+    round_outcome(overlap, label, dropped, first_masks);
+    if (dropped) begin
       if (core_span > BANK_WRITE_LEAD) begin
         sram_expected[bank][address] = data;
         memory[bank][address]        = data;
@@ -1921,15 +1800,20 @@ module compute_tile_tb #(
       sram_expected[bank][address] = data;
       bank_write_landed(bank, address, data, label);
     end
-    either_outcome(label, power_up);
+    if (dropped && core_span > BANK_WRITE_LEAD && overlap.edges >= POWER_UP_HOST_EDGES)
+      $display("%s: done before the core reset took hold, %0.2f host periods after the take", label, core_span);
+    else
+      round_report(overlap, label, dropped, "carried out");
   endtask
 
-  task automatic commit_in_either(input overlap_t overlap);
+  // Commit, whose layers the shadows must hold where it is carried out, every row and column active so that cleared
+  // shadows give no result
+  task automatic commit_around_reset(input overlap_t overlap);
     layer_t      layers [LAYERS];
     logic [31:0] first_masks;
     string       label;
     real         core_span;
-    bit          power_up;
+    bit          dropped;
 
     label = overlap_label("commit", overlap);
     for (int l = 0; l < LAYERS; l++) begin
@@ -1944,17 +1828,18 @@ module compute_tile_tb #(
     core_ran_at_clear = 1'b0;
 
     take_in_overlap(COMMIT, '0, overlap, label, core_span);
-    either_write(label, power_up, first_masks);
-    if (power_up) power_up_outcome(label, first_masks);
-    else          commit_carried_out(layers, first_masks, label);
-    either_outcome(label, power_up);
+    round_outcome(overlap, label, dropped, first_masks);
+    if (dropped) power_up_outcome(label, first_masks);
+    else         commit_carried_out(layers, first_masks, label);
+    round_report(overlap, label, dropped, "carried out");
   endtask
 
-  task automatic start_in_either(input overlap_t overlap);
+  // Start, which must run exactly once on the shadows that the core reset cleared where it is carried out
+  task automatic start_around_reset(input overlap_t overlap);
     logic [31:0] first_masks;
     string       label;
     real         core_span;
-    bit          power_up;
+    bit          dropped;
 
     label = overlap_label("start", overlap);
     host_write_register(CONTROL, '0);
@@ -1967,23 +1852,24 @@ module compute_tile_tb #(
     core_ran_at_clear = 1'b0;
 
     take_in_overlap(CONTROL, {20'd0, 4'(LAYERS), 7'd0, 1'b1}, overlap, label, core_span);
-    either_write(label, power_up, first_masks);
-    if (power_up) begin
+    round_outcome(overlap, label, dropped, first_masks);
+    if (dropped) begin
       power_up_outcome(label, first_masks);
       if (irq_rises != 1) fail($sformatf("%s: host_irq rose %0d times, expected once for the later start", label,
                                          irq_rises));
     end else begin
       start_carried_out(label);
     end
-    either_outcome(label, power_up);
+    round_report(overlap, label, dropped, "carried out once");
   endtask
 
-  task automatic transfers_in_either(input overlap_t overlap);
-    if (host_mode) bank_write_in_either(overlap);
-    commit_in_either(overlap);
-    start_in_either(overlap);
+  task automatic transfers_around_reset(input overlap_t overlap);
+    if (host_mode) bank_write_around_reset(overlap);
+    commit_around_reset(overlap);
+    start_around_reset(overlap);
     work_after_overlap(overlap_resets(overlap));
   endtask
+
 
   // Whole hundredths from low to high, so that the printed offset is the one used
   function automatic real random_hundredths(input real low, input real high);
@@ -2045,14 +1931,14 @@ module compute_tile_tb #(
     foreach (overlap_fractions[i])
       foreach (overlap_places[j]) begin
         overlap = '{overlap_places[j], overlap_fractions[i], 0.0, 0.0, OVERLAP_EDGES, 0.0};
-        transfers_in_overlap(overlap);
+        transfers_around_reset(overlap);
       end
 
     // One after the other
     for (int longer = 0; longer < 2; longer++)
       for (int core_first = 0; core_first < 2; core_first++)
         foreach (overlap_places[j])
-          transfers_in_overlap(staggered(overlap_places[j], longer, core_first, (j + longer) % 2 == 1));
+          transfers_around_reset(staggered(overlap_places[j], longer, core_first, (j + longer) % 2 == 1));
 
     // Power-up, together and one after the other, low together across seven to nine host edges. A round that puts
     // the core reset's fall on a clk_host edge is drawn again, since the edge may see the reset or not and the
@@ -2066,7 +1952,7 @@ module compute_tile_tb #(
           overlap = '{overlap_places[j], random_hundredths(0.02, 0.98), 0.0, 0.0, 0, 0.0};
         end
         overlap.edges = POWER_UP_HOST_EDGES + $urandom_range(2);
-        transfers_in_power_up(overlap);
+        transfers_around_reset(overlap);
       end
 
     // Five and six edges, with the falls together and one after the other and the first rise at any point of the
@@ -2088,7 +1974,7 @@ module compute_tile_tb #(
           if (releases == 0) overlap.release_gap = -overlap.release_gap;
           overlap.rise_fraction = random_hundredths(0.05, 0.95);
           overlap.edges         = edges;
-          transfers_in_either(overlap);
+          transfers_around_reset(overlap);
         end
     $display("overlap_reset: resets of five or six edges carried out %0d transfers and %0d not,", either_rounds[0],
              either_rounds[1], " %0d with the clear landing after the core left reset", late_clears);
