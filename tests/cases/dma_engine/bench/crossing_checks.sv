@@ -697,19 +697,14 @@ module crossing_checks #(
       "queue_access_acknowledge": `CROSSING_DIP(u_queue_access.acknowledge, mem_clock, 1)
 
       // A clear of the held data while the handshake is open in a bus reset that is not a power-up reset
-      "commit_clear": begin
+      "commit_clear", "queue_access_clear": begin
+        bit commit;
+
         $display("crossing_break: %s", broken);
+        commit = broken == "commit_clear";
         wait (powered_up);
-        wait (u_register_port.commit_request_q === 1'b1 && u_register_port.reset_n === 1'b0);
-        @(negedge clk_bus);
-        force u_register_port.clear_allowed = 1'b1;
-        @(negedge clk_bus);
-        release u_register_port.clear_allowed;
-      end
-      "queue_access_clear": begin
-        $display("crossing_break: %s", broken);
-        wait (powered_up);
-        wait (u_register_port.access_request_q === 1'b1 && u_register_port.reset_n === 1'b0);
+        wait ((commit ? u_register_port.commit_request_q : u_register_port.access_request_q) === 1'b1
+              && u_register_port.reset_n === 1'b0);
         @(negedge clk_bus);
         force u_register_port.clear_allowed = 1'b1;
         @(negedge clk_bus);

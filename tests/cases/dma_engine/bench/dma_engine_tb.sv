@@ -2960,26 +2960,13 @@ module dma_engine_tb #(
       resume_traffic();
     endtask
 
-    // Both resets falling together with a commit, or in mode single a queue command, taken at F1 or F2
-    // Low together across four clk_bus edges, the handshake runs to its end once the mem side is out of reset, so the
-    // shadows hold the committed configuration, which the burst lengths show with no commit since, or the word lands
-    // in its SRAM and its descriptor runs. The bus reset's clear of the register port's copies follows the handshake.
-    // Low together across seven edges or more, the resets are a power-up reset, which carries out neither.
-    task automatic together_round(input bit queue_kind, input bit second, input int round, input bit power_up_kind);
-      logic [7:0]  address;
-      logic [31:0] data;
-      descriptor   d;
-      int          c;
-      bit          done;
-      int          old_codes [CHANNELS];
-      longint      fall_edge;
-      int          hold;
-      string       what;
+    // The transfer of a round: a queue command for channel c's first slot, with its queue data, or a commit of new
+    // burst codes with the engine enabled. The request to present is returned in address and data.
+    task automatic round_transfer(input bit queue_kind, input int round, input int c, output logic [7:0] address,
+                                  output logic [31:0] data, output descriptor d);
+      bit done;
 
-      c = round % CHANNELS;
-      hold = power_up_kind ? 7 + round % 4 : 4;
-      wait_linked();
-      wait_transfer_idle();
+      d = null;
       if (queue_kind) begin
         d = small_descriptor(c);
         d.index = 0;
@@ -2989,10 +2976,9 @@ module dma_engine_tb #(
         {address, data} = {QUEUE_COMMAND, queue_command(c, d.slot(), 1)};
       end else begin
         for (int k = 0; k < CHANNELS; k++) begin
-          old_codes[k] = code_now[k];
-          if (HALF_BEATS == 2) code_now[k] = old_codes[k] == 0 ? 1 + (k + round) % 3 : 0;
-          else code_now[k] = (old_codes[k] + 1 + (k + round) % 3) % 4;
-          code_before[k] = old_codes[k];
+          code_before[k] = code_now[k];
+          if (HALF_BEATS == 2) code_now[k] = code_before[k] == 0 ? 1 + (k + round) % 3 : 0;
+          else code_now[k] = (code_before[k] + 1 + (k + round) % 3) % 4;
           write_register(CHANNEL_CONFIG + 8'(k), config_word(k));
         end
         write_register(CONTROL, 32'h1);
@@ -3004,6 +2990,49 @@ module dma_engine_tb #(
       watch_address  = {1'(c), 5'(d == null ? 0 : d.slot()), 1'b1};
       watched_writes = 0;
 `endif
+    endtask
+
+    // A round's transfer carried out: the queue word's descriptor runs, or the committed codes show in the burst
+    // lengths with no commit since
+    task automatic round_carried_out(input bit queue_kind, input int c, input descriptor d, input string label);
+      bit done;
+
+      if (queue_kind) begin
+        reconfigure();
+        posted[c].push_back(d);
+        tail[c] = 1;
+        ring(c, done);
+        drain(20000);
+      end else begin
+        first_bursts();
+        u_memory.log_requests = 1'b0;
+        for (int k = 0; k < CHANNELS; k++)
+          if (first_beats[k] != shown_beats(code_now[k]))
+            fail($sformatf("%s: channel %0d bursts of %0d beats, committed %0d, before %0d", label, k, first_beats[k],
+                           shown_beats(code_now[k]), shown_beats(code_before[k])));
+        reconfigure();
+      end
+    endtask
+
+    // Both resets falling together with a commit, or in mode single a queue command, taken at F1 or F2
+    // Low together across four clk_bus edges, the handshake runs to its end once the mem side is out of reset, so the
+    // shadows hold the committed configuration, which the burst lengths show with no commit since, or the word lands
+    // in its SRAM and its descriptor runs. The bus reset's clear of the register port's copies follows the handshake.
+    // Low together across seven edges or more, the resets are a power-up reset, which carries out neither.
+    task automatic together_round(input bit queue_kind, input bit second, input int round, input bit power_up_kind);
+      logic [7:0]  address;
+      logic [31:0] data;
+      descriptor   d;
+      int          c;
+      longint      fall_edge;
+      int          hold;
+      string       what;
+
+      c = round % CHANNELS;
+      hold = power_up_kind ? 7 + round % 4 : 4;
+      wait_linked();
+      wait_transfer_idle();
+      round_transfer(queue_kind, round, c, address, data, d);
 
       @(negedge clk_bus);
       overlap_bus_edges = 0;
@@ -3053,21 +3082,7 @@ module dma_engine_tb #(
       reg_expect(QUEUE_DATA_LOW, '0, "after both resets and the handshake");
       reg_expect(QUEUE_COMMAND, '0, "after both resets and the handshake");
 
-      if (queue_kind) begin
-        reconfigure();
-        posted[c].push_back(d);
-        tail[c] = 1;
-        ring(c, done);
-        drain(20000);
-      end else begin
-        first_bursts();
-        u_memory.log_requests = 1'b0;
-        for (int k = 0; k < CHANNELS; k++)
-          if (first_beats[k] != shown_beats(code_now[k]))
-            fail($sformatf("commit at F%0d of both resets: channel %0d bursts of %0d beats, committed %0d, before %0d",
-                           second ? 2 : 1, k, first_beats[k], shown_beats(code_now[k]), shown_beats(old_codes[k])));
-        reconfigure();
-      end
+      round_carried_out(queue_kind, c, d, $sformatf("commit at F%0d of both resets", second ? 2 : 1));
       $display("both resets falling together with a %s taken at F%0d, low together across %0d clk_bus edges: %s",
                what, second ? 2 : 1, overlap_bus_edges, "carried out after the mem reset");
     endtask
@@ -3096,9 +3111,7 @@ module dma_engine_tb #(
       logic [31:0] first_data;
       descriptor   d;
       int          c;
-      bit          done;
       bit          accepted;
-      int          old_codes [CHANNELS];
       real         fall_fraction;
       real         lag;
       real         rise_fraction;
@@ -3114,30 +3127,7 @@ module dma_engine_tb #(
       c = round % CHANNELS;
       wait_linked();
       wait_transfer_idle();
-      if (queue_kind) begin
-        d = small_descriptor(c);
-        d.index = 0;
-        queue_word(c, d.slot(), 0, d.word0(), done);
-        write_register(QUEUE_DATA_LOW, d.word1() & 64'hffff_ffff);
-        write_register(QUEUE_DATA_HIGH, d.word1() >> 32);
-        {address, data} = {QUEUE_COMMAND, queue_command(c, d.slot(), 1)};
-      end else begin
-        for (int k = 0; k < CHANNELS; k++) begin
-          old_codes[k] = code_now[k];
-          if (HALF_BEATS == 2) code_now[k] = old_codes[k] == 0 ? 1 + (k + round) % 3 : 0;
-          else code_now[k] = (old_codes[k] + 1 + (k + round) % 3) % 4;
-          code_before[k] = old_codes[k];
-          write_register(CHANNEL_CONFIG + 8'(k), config_word(k));
-        end
-        write_register(CONTROL, 32'h1);
-        {address, data} = {COMMIT, 32'(round)};
-      end
-      wait_transfer_idle();
-`ifdef DMA_BENCH_RTL
-      watch_bank     = queue_kind ? c / 2 : -1;
-      watch_address  = {1'(c), 5'(d == null ? 0 : d.slot()), 1'b1};
-      watched_writes = 0;
-`endif
+      round_transfer(queue_kind, round, c, address, data, d);
 
       // Falls, and the take
       fall_fraction = $urandom_range(place < 0 ? 45 : 95, 5) / 100.0;
@@ -3235,21 +3225,7 @@ module dma_engine_tb #(
                    label);
       reg_expect(QUEUE_DATA_LOW, first_address == QUEUE_DATA_LOW ? first_data : '0, label);
       reg_expect(QUEUE_COMMAND, '0, label);
-      if (queue_kind) begin
-        reconfigure();
-        posted[c].push_back(d);
-        tail[c] = 1;
-        ring(c, done);
-        drain(20000);
-      end else begin
-        first_bursts();
-        u_memory.log_requests = 1'b0;
-        for (int k = 0; k < CHANNELS; k++)
-          if (first_beats[k] != shown_beats(code_now[k]))
-            fail($sformatf("%s: channel %0d bursts of %0d beats, committed %0d, before %0d", label, k, first_beats[k],
-                           shown_beats(code_now[k]), shown_beats(old_codes[k])));
-        reconfigure();
-      end
+      round_carried_out(queue_kind, c, d, label);
       $display("%s: low together across %0d clk_bus and %0d mem clock edges, carried out", label, overlap_bus_edges,
                overlap_mem_edges);
     endtask
