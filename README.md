@@ -56,8 +56,8 @@ run on its own case), the workload's annotation of the netlist, and `regate` on 
 (legal placement and equivalence by sign-off, replay and test enables by our own check). The compute tile is also
 synthesized again from two copies at paths of other lengths, which must give the same netlist. Last, it plants the
 drawn faults in copies and requires each to be caught without the freeze check. It ends with a line
-`CI: N passed, N failed`. From a clean clone with an empty HOME at 5e15623, with NUM_CORES=4 beside two full-size
-continuations, it passed 68 steps in 19 minutes.
+`CI: N passed, N failed`. From a clean clone with an empty HOME at 52781e2, with NUM_CORES=4 beside two full-size
+continuations, it passed 68 steps in 35 minutes.
 
 Full-size runs are make targets outside CI. `BLOCK` is `compute_tile` (configurations `reduced`, `full` for
 release 1, `plus` with five layers) or `dma_engine` (`reduced`, `full`):
